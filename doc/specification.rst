@@ -524,19 +524,22 @@ resets a divider.
 11.2 Eye Training and Comma Alignment
 -------------------------------------
 
-Each receiver sweeps its DELAYF over all 128 taps of 25 ps (3.2 ns, more than
-one 2 ns bit). At each tap it waits for the delay to settle, searches for a
-comma, and on finding one checks an error-free window. It then picks the
-centre of the widest run of good taps. A run cut off by either end of the tap
-range is centred half an eye from its inner edge, with the eye taken as one bit
-less the widest error band. The chosen tap is checked once more, and the link is
-declared aligned at the next comma. The parameters are listed in the following
-table.
+Each receiver sweeps its DELAYF over its 128 taps of 25 ps (3.2 ns, more than
+one 2 ns bit), testing every fourth tap. At each tested tap it waits for the
+delay to settle, searches for a comma, and on finding one checks an error-free
+window. It then picks the centre of the widest run of good taps, which the
+four-tap step places within two taps (50 ps) of the centre of the eye that the
+sweep saw. A run cut off by either end of the tap range is centred half an eye
+from its inner edge, with the eye taken as one bit less the widest error band.
+The chosen tap is checked once more, and the link is declared aligned at the
+next comma. A failed check starts a new sweep. The parameters are listed in the
+following table.
 
 =============  ==========  ==============================================
 Parameter      Value       Meaning
 =============  ==========  ==============================================
 TAP_PS         25 ps       DELAYF step, 128 taps
+SWEEP_STEP     4 taps      distance between tested taps, 32 tested taps
 SETTLE_CYCLES  16 sclk     wait after each tap change
 COMMA_WAIT     2,304 sym.  search for a comma at one tap, longer than a maximum frame and its idle (2,063 symbols)
 TRAIN_SYMBOLS  128 sym.    error-free symbols that pass a tap
@@ -549,22 +552,29 @@ ERROR_LIMIT    8           errors in one window before loss
 ---------------------
 
 The following table bounds the time from a loss to a realigned link, with every
-tap taking its longest path.
+tested tap taking its longest path: a comma found only at the end of the search
+and the error-free window passed. One attempt is the sweep, the move to the
+chosen tap, its check and the comma search there.
 
 ===================================================  ===========
 Step                                                 Worst case
 ===================================================  ===========
 Loss detected (4,096 symbols without a comma)        81.9 µs
-Sweep, 128 taps of (128 ns + 2,431 symbols + 40 ns)  6,245 µs
+Sweep, 32 taps of (128 ns + 2,431 symbols + 136 ns)  1,564.3 µs
 Move to the chosen tap, 127 steps of 40 ns           5.1 µs
 Check of the chosen tap                              48.8 µs
 Comma at the chosen tap                              46.1 µs
-Total                                                6,427 µs
+One attempt                                          1,664.3 µs
+Loss and one attempt                                 1,746.2 µs
+Loss and four attempts (three failed checks)         6,739.1 µs
 ===================================================  ===========
 
-This leaves 3.57 ms under the specification's 10 ms limit. The bound holds when
-the chosen tap passes its check. A failed check starts a new sweep, and the
-link then needs up to 12.7 ms.
+A link that realigns within four attempts therefore does so in 6.74 ms, which
+leaves 3.26 ms under the specification's 10 ms limit, and five attempts still
+take only 8.40 ms. A check fails only when the eye moved during the sweep or
+the line has errors, so repeated failures mean a faulty link, which stays
+unaligned and keeps retrying. The sweep tested all 128 taps before the MAC
+release, which took 6.4 ms for one attempt and 12.7 ms with one failed check.
 
 11.4 Exact Prior Latency
 ------------------------

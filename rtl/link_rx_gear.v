@@ -6,6 +6,7 @@ module link_rx_gear #(
   parameter TAP_PS        = 25,      // DELAYF step
   parameter BIT_PS        = 2000,
   parameter SETTLE_CYCLES = 16,
+  parameter SWEEP_STEP    = 4,       // taps between tested taps in the sweep
   parameter TRAIN_SYMBOLS = 128,     // error-free symbols that pass a tap
   parameter COMMA_WAIT    = 2304,    // symbols to find a comma at one tap
   parameter COMMA_LIMIT   = 4096,    // symbols without a comma while aligned
@@ -35,6 +36,9 @@ module link_rx_gear #(
 
   localparam integer UI_TAPS_COUNT = BIT_PS / TAP_PS;
   localparam [7:0]   UI_TAPS       = UI_TAPS_COUNT[7:0];
+  localparam [7:0]   STEP          = SWEEP_STEP;
+  localparam [6:0]   STEP_MASK     = SWEEP_STEP - 1;
+  localparam [6:0]   LAST_TAP      = 128 - SWEEP_STEP;
 
   assign delay_direction = 1'b0;
 
@@ -317,7 +321,7 @@ module link_rx_gear #(
               if (run_len == 8'd0)
                 run_start <= tap;
               if (run_len >= best_len) begin
-                best_len   <= run_len + 8'd1;
+                best_len   <= run_len + STEP;
                 best_start <= (run_len == 8'd0) ? tap : run_start;
                 best_end   <= tap;
               end
@@ -325,25 +329,29 @@ module link_rx_gear #(
                 gap_len <= bad_len;
                 eye_len <= UI_TAPS - bad_len;
               end
-              run_len   <= run_len + 8'd1;
+              run_len   <= run_len + STEP;
               bad_len   <= 8'd0;
               seen_good <= 1'b1;
             end else begin
               run_len <= 8'd0;
-              bad_len <= bad_len + 8'd1;
+              bad_len <= bad_len + STEP;
             end
-            state <= (tap == 7'd127) ? S_PICK : S_MOVE;
+            state <= (tap >= LAST_TAP) ? S_PICK : S_MOVE;
           end
         end
 
-        // one DELAYF step, taken on the falling edge of MOVE
+        // one DELAYF step, taken on the falling edge of MOVE, repeated up
+        // to the next tested tap during the sweep
         S_MOVE: begin
           count      <= count + 13'd1;
           delay_move <= (count < 13'd2);
           if (count == 13'd3) begin
             tap   <= tap + 7'd1;
             count <= 13'd0;
-            state <= verify ? S_GOTO : S_SETTLE;
+            if (verify)
+              state <= S_GOTO;
+            else if (((tap + 7'd1) & STEP_MASK) == 7'd0)
+              state <= S_SETTLE;
           end
         end
 
@@ -362,7 +370,7 @@ module link_rx_gear #(
             else if (gap_len != 8'd0 && best_end == 7'd127 && best_len < eye_len)
               target <= best_start + eye_len[7:1];
             else
-              target <= best_start + ((best_len[6:0] - 7'd1) >> 1);
+              target <= best_start + ((best_len[6:0] - STEP[6:0]) >> 1);
             state <= S_GOTO;
           end
         end

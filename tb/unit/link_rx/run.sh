@@ -7,7 +7,7 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/link_rx
+build=${BUILD:-$root/build/link_rx}
 mkdir -p "$build"
 cd "$root" || exit 1
 
