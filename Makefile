@@ -15,10 +15,12 @@ RTL       := $(sort $(wildcard rtl/*.v)) rtl/fhs_defs.vh
 PRIMS     := $(sort $(wildcard sim/prims/*.v))
 LPF       := constraints/fhs.lpf
 
-CI_CASES  := smoke load90 late dr2 dr5 dr6 dr10 case2 resets3 dr3 registers framing ramerrors
-FULL_CASES := resets load90full
+CI_CASES  := smoke load90 late dr2 dr5 dr6 dr10 case2 resets3 dr3 registers framing ramerrors \
+             ethbasic ethptp ethdrift ethrate ethram
+FULL_CASES := resets load90full ethload resets20
+UNITS     := clocks ethbuf fwd link_rx link_tx mac out_port phy reasm router
 
-.PHONY: test pins model-test flow-test mutants-test mutants lint sim sim-full cov xcheck netlist ooc synth pack pnr bit crossings seeds release clean
+.PHONY: test pins model-test flow-test mutants-test mutants lint sim sim-full units cov xcheck netlist ooc synth pack pnr bit crossings seeds release area clean
 
 # ---- Continuous integration ------------------------------------------------
 
@@ -60,10 +62,18 @@ xcheck:
 sim-full:
 	TB_BUILD=$(BUILD)/tb-full tb/run_cases.sh 8 $(CI_CASES) $(FULL_CASES)
 
+# Unit testbenches, each in its own build folder
+units:
+	status=0; for unit in $(UNITS); do \
+	    echo "unit $$unit"; BUILD=$(CURDIR)/$(BUILD)/units/$$unit sh tb/unit/$$unit/run.sh > $(BUILD)/units-$$unit.out 2>&1 || \
+	    { echo "unit $$unit FAILED, see $(BUILD)/units-$$unit.out"; status=1; }; done; \
+	$(MAKE) -C tb/unit/regs sim BUILD=$(CURDIR)/$(BUILD)/units/regs > $(BUILD)/units-regs.out 2>&1 || \
+	    { echo "unit regs FAILED, see $(BUILD)/units-regs.out"; status=1; }; exit $$status
+
 # ---- Out-of-context timing, a third above each clock -------------------------
 
 ooc:
-	printf '%s\n' link_rx link_tx router out_port regs timebase bringup | xargs -P 5 -I{} flow/ooc/run.sh {} $(OOC_SEED)
+	printf '%s\n' link_rx link_tx router out_port regs timebase bringup frame_buf_async frame_buf_sync ptp_fix rgmii_rx rgmii_tx eth_fwd reasm eth_tx_arb | xargs -P 8 -I{} flow/ooc/run.sh {} $(OOC_SEED)
 
 # ---- Implementation --------------------------------------------------------
 
@@ -103,7 +113,7 @@ seeds: synth
 
 # ---- Full-size release runs ------------------------------------------------
 
-release: synth sim-full cov xcheck netlist seeds
+release: synth sim-full units cov xcheck netlist seeds
 	$(MAKE) --no-print-directory bit crossings
 
 clean:

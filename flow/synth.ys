@@ -10,6 +10,8 @@ read_verilog -I rtl rtl/router.v rtl/xbar.v rtl/secded.v
 read_verilog -I rtl rtl/out_port.v rtl/delay_writer.v rtl/delay_reader.v rtl/out_sched.v rtl/crc_adjust.v
 read_verilog -I rtl rtl/link_tx.v rtl/enc8b10b.v
 read_verilog -I rtl rtl/spi_port.v rtl/reg_bridge.v rtl/regfile.v rtl/stats.v
+read_verilog -I rtl rtl/frame_buf.v rtl/ptp_fix.v rtl/rgmii_rx.v rtl/rgmii_tx.v rtl/eth_fwd.v rtl/eth_tx_arb.v
+read_verilog -I rtl rtl/ctl_queue.v rtl/reasm.v rtl/ptp_parse.v rtl/event_cross.v
 
 # ---- Keep the per-output slot grids apart -----------------------------------
 

@@ -18,29 +18,29 @@ module crc_adjust (
   // one zero byte for each of the 2 + length bytes up to the CRC. The result
   // is XORed into the CRC bytes, least significant byte first.
 
-  reg [31:0] stream;
+  // Four bytes fed into a zero register leave the same register as four zero
+  // bytes fed into those bytes loaded in line order from bit 0. The change is
+  // therefore loaded byte-reversed and only zero bytes are fed, so the term
+  // matches the byte-serial form from the fourth step on.
   reg [16:0] steps;
 
   wire [31:0] next_adjust;
 
   crc32_byte step (
     .crc  (adjust),
-    .data (stream[31:24]),
+    .data (8'h00),
     .next (next_adjust)
   );
 
   always @(posedge clk) begin
     if (rst) begin
       adjust <= 32'h0;
-      stream <= 32'h0;
       steps  <= 17'd0;
     end else if (start) begin
-      adjust <= 32'h0;
-      stream <= delta;
+      adjust <= {delta[7:0], delta[15:8], delta[23:16], delta[31:24]};
       steps  <= {1'b0, length} + 17'd6;
     end else if (steps != 17'd0) begin
       adjust <= next_adjust;
-      stream <= {stream[23:0], 8'h00};
       steps  <= steps - 17'd1;
     end
   end

@@ -74,23 +74,41 @@ module delay_writer (
   reg  [15:0] stored;
   reg  [63:0] lanes;
   reg  [2:0]  lane_index;
-  reg  [7:0]  lane_keep;
   reg  [2:0]  crc_count;
   reg         cut;
   reg  [2:0]  ingress_status;
+  integer     lane;
 
   // ==========================================================================
   // Release time and room
   // ==========================================================================
 
-  wire [31:0] span_check   = planned - rx_time;
-  wire        plan_timeerr = span_check > SPAN;
-  wire        plan_late    = !plan_timeerr && span_check < LAT_MIN;
-  wire [31:0] plan_release = (plan_timeerr || plan_late) ? rx_time + LAT_MIN : planned;
+  // Bounds against constants as plain logic, which saves two carry chains
+  function above;
+    input [31:0] value;
+    input [31:0] bound;
+    integer      i;
+    begin
+      above = 1'b0;
+      for (i = 0; i < 32; i = i + 1)
+        above = bound[i] ? value[i] && above : value[i] || above;
+    end
+  endfunction
 
-  wire [15:0] used       = {4'd0, write_ptr - release_ptr};
-  wire [15:0] need_words = 16'd1 + ((length + 16'd11) >> 3);
-  wire        room       = need_words <= 16'd2048 - used;
+  wire [31:0] span_check   = planned - rx_time;
+  wire        plan_timeerr = above(span_check, SPAN);
+  wire        plan_late    = !plan_timeerr && !above(span_check, LAT_MIN - 32'd1);
+  wire [27:0] floor_high   = rx_time[31:4] + LAT_MIN[31:4];
+  wire [31:0] plan_release = (plan_timeerr || plan_late) ? {floor_high, rx_time[3:0]} : planned;
+
+  // Room for the header and (length + 11) / 8 words. A fill above 2048
+  // words wraps the free count high, so such a fill always finds room.
+  wire [11:0] write_next = write_ptr + 12'd1;
+  wire [15:0] data_sum   = length + 16'd11;
+  wire [13:0] data_words = {1'b0, data_sum[15:3]};
+  wire [13:0] room_sum   = data_words + {2'd0, fill_words};
+  wire        room       = room_sum[13:11] == 3'd0 ||
+                           (fill_words[11] && fill_words[10:0] != 11'd0);
 
   assign fill_words = write_ptr - release_ptr;
 
@@ -129,11 +147,9 @@ module delay_writer (
   wire [7:0]  close_status = {1'b1, end_flag, late, time_error, 1'b0, ingress_status};
   wire [63:0] header_word  = {wr_fresh ? 8'h00 : close_status, path, release_time,
                               wr_fresh ? length : stored - 16'd4};
-  wire [63:0] keep_mask    = {{8{lane_keep[7]}}, {8{lane_keep[6]}}, {8{lane_keep[5]}},
-                              {8{lane_keep[4]}}, {8{lane_keep[3]}}, {8{lane_keep[2]}},
-                              {8{lane_keep[1]}}, {8{lane_keep[0]}}};
 
-  assign wr_data = wr_header ? header_word : lanes & keep_mask;
+  // The first byte of a word clears the rest, so a short last word is padded
+  assign wr_data = wr_header ? header_word : lanes;
 
   wire body_beat = beat_valid && !beat_eop && (state == PLAN || state == BODY);
   wire body_fits = !cut && (state == PLAN || write_ptr != alloc_end);
@@ -185,13 +201,16 @@ module delay_writer (
           crc_count <= crc_count + 3'd1;
         if (body_fits) begin
           stored     <= stored + 16'd1;
-          lanes[{~lane_index, 3'd0} +: 8] <= body_byte;
+          for (lane = 0; lane < 8; lane = lane + 1)
+            if (lane_index == lane[2:0])
+              lanes[8*(7-lane) +: 8] <= body_byte;
+            else if (lane_index == 3'd0)
+              lanes[8*(7-lane) +: 8] <= 8'h00;
           lane_index <= lane_index + 3'd1;
           if (lane_index == 3'd7) begin
             wr_en     <= 1'b1;
             wr_addr   <= write_ptr;
-            lane_keep <= 8'hFF;
-            write_ptr <= write_ptr + 12'd1;
+            write_ptr <= write_next;
           end
         end else begin
           cut <= 1'b1;
@@ -244,9 +263,9 @@ module delay_writer (
             wr_header   <= 1'b1;
             wr_fresh    <= 1'b1;
             wr_addr     <= write_ptr;
-            write_ptr   <= write_ptr + 12'd1;
+            write_ptr   <= write_next;
             frame_start <= write_ptr;
-            alloc_end   <= write_ptr + need_words[11:0];
+            alloc_end   <= write_next + data_words[11:0];
             late_event  <= plan_late;
             time_event  <= plan_timeerr;
             if (beat_valid && beat_eop) begin
@@ -267,8 +286,7 @@ module delay_writer (
             if (lane_index != 3'd0) begin
               wr_en     <= 1'b1;
               wr_addr   <= write_ptr;
-              lane_keep <= ~(8'hFF >> lane_index);
-              write_ptr <= write_ptr + 12'd1;
+              write_ptr <= write_next;
             end
             state <= CLOSE;
           end

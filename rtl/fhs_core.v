@@ -20,12 +20,24 @@ module fhs_core (
     input  wire        pll_lock,
     input  wire        side_ready_left,
     input  wire        side_ready_right,
+    input  wire        side_fail_left,
+    input  wire        side_fail_right,
+    input  wire        phase_error_left,
+    input  wire        phase_error_right,
     output wire        side_reset_left,
     output wire        side_reset_right,
 
     input  wire [11:0] link_rx,
     output wire [11:0] link_tx,
     input  wire        sync_in,
+
+    input  wire [1:0]  rgmii_rxc,
+    input  wire [7:0]  rgmii_rxd,
+    input  wire [1:0]  rgmii_rx_ctl,
+    output wire [1:0]  rgmii_txc,
+    output wire [7:0]  rgmii_txd,
+    output wire [1:0]  rgmii_tx_ctl,
+    output wire [1:0]  rgmii_phy_reset_n,
 
     input  wire        spi_sck,
     input  wire        spi_cs_n,
@@ -40,12 +52,39 @@ module fhs_core (
     localparam LINKS = 12;
     localparam LANE  = 35;
 
+    // ---- mac_tx_clk reset -----------------------------------------------
+
+    // CTRL.mac_reset resets the mac_tx_clk logic alone. The pulse is held for
+    // eight core_clk cycles and taken into mac_tx_clk through two flops.
+    wire       mac_reset_req;
+    reg  [2:0] mac_reset_hold;
+    reg        mac_reset_level;
+    reg        mac_reset_meta;
+    reg        mac_reset_sync;
+
+    always @(posedge core_clk)
+        if (core_rst || mac_reset_req) begin
+            mac_reset_hold  <= 3'd0;
+            mac_reset_level <= mac_reset_req;
+        end else if (mac_reset_level) begin
+            mac_reset_hold  <= mac_reset_hold + 3'd1;
+            mac_reset_level <= (mac_reset_hold != 3'd7);
+        end
+
+    always @(posedge mac_tx_clk) begin
+        mac_reset_meta <= mac_reset_level;
+        mac_reset_sync <= mac_reset_meta;
+    end
+
+    wire mac_rst_any = mac_rst || mac_reset_sync;
+
     // ---- Time base -----------------------------------------------------
 
     wire        tb_arm;
     wire [63:0] tb_prog;
     wire [31:0] sync_period;
     wire [31:0] local_count;
+    wire [31:0] mac_time;
     wire [63:0] tb_offset;
     wire        tb_loaded;
     wire [31:0] sync_last;
@@ -55,12 +94,13 @@ module fhs_core (
         .core_clk    (core_clk),
         .core_rst    (core_rst),
         .mac_tx_clk  (mac_tx_clk),
-        .mac_rst     (mac_rst),
+        .mac_rst     (mac_rst_any),
         .sync_pad    (sync_in),
         .arm         (tb_arm),
         .prog        (tb_prog),
         .sync_period (sync_period),
         .local_count (local_count),
+        .mac_time    (mac_time),
         .offset      (tb_offset),
         .tb_loaded   (tb_loaded),
         .sync_last   (sync_last),
@@ -71,6 +111,7 @@ module fhs_core (
 
     wire [LINKS-1:0]      link_enable;
     wire [LINKS-1:0]      link_relink;
+    wire [LINKS-1:0]      link_eth_port;
     wire [LINKS-1:0]      link_aligned;
     wire [LINKS*7-1:0]    link_tap;
     wire [LINKS*5-1:0]    link_phase;
@@ -83,7 +124,9 @@ module fhs_core (
     wire [LINKS*4-1:0]    out_source;
     wire [LINKS*32-1:0]   out_latency;
     wire [LINKS*12-1:0]   out_fill;
+    wire [LINKS*11-1:0]   out_queue_fill;
     wire [LINKS*16-1:0]   out_events;
+    wire [LINKS*4-1:0]    queue_events;
     wire [LINKS-1:0]      out_violation;
 
     wire                  active_bank;
@@ -100,6 +143,14 @@ module fhs_core (
     wire [LINKS-1:0]      router_inj_done;
     wire [LINKS-1:0]      out_inj_arm;
     wire [LINKS-1:0]      out_inj_done;
+    wire [LINKS-1:0]      queue_inj_arm;
+    wire [LINKS-1:0]      queue_inj_done;
+    wire [LINKS-1:0]      reasm_inj_arm;
+    wire [LINKS-1:0]      reasm_inj_done;
+    wire [1:0]            rxfifo_inj_arm;
+    wire [1:0]            rxfifo_inj_done;
+    wire [1:0]            txfifo_inj_arm;
+    wire [1:0]            txfifo_inj_done;
     wire [6:0]            inj_bit;
     wire                  inj_double;
     wire                  inj_header;
@@ -107,16 +158,46 @@ module fhs_core (
     wire [LINKS*LANE-1:0] lanes_in;
     wire [LINKS*LANE-1:0] lanes_out;
 
+    // ---- Side of every link --------------------------------------------
+
+    // Links 0 to 5 sit on the left edge and 6 to 11 on the right
+    wire [LINKS-1:0] unit_eclk     = {{6{eclk_right}},     {6{eclk_left}}};
+    wire [LINKS-1:0] unit_sclk     = {{6{sclk_right}},     {6{sclk_left}}};
+    wire [LINKS-1:0] unit_sclk_rst = {{6{sclk_rst_right}}, {6{sclk_rst_left}}};
+    wire [LINKS-1:0] unit_sclk_mid = {{6{sclk_mid_right}}, {6{sclk_mid_left}}};
+
+    // ---- Control frames between links and MACs -------------------------
+
+    wire [LINKS-1:0]      reasm_head_valid;
+    wire [LINKS*48-1:0]   reasm_head;
+    wire [LINKS-1:0]      reasm_valid;
+    wire [LINKS*16-1:0]   reasm_data;
+    wire [LINKS-1:0]      reasm_last;
+    wire [LINKS-1:0]      reasm_ready;
+    wire [LINKS-1:0]      reasm_drop;
+    wire [LINKS*8-1:0]    reasm_events;
+    wire [LINKS-1:0]      reasm_parity_error;
+
+    wire [LINKS-1:0]      q_wr_valid;
+    wire [LINKS*16-1:0]   q_wr_data;
+    wire [LINKS-1:0]      q_wr_commit;
+    wire [LINKS*48-1:0]   q_wr_head;
+    wire [LINKS-1:0]      q_wr_abort;
+    wire [LINKS-1:0]      q_wr_ready;
+    wire [LINKS*11-1:0]   q_free;
+    wire [LINKS-1:0]      queue_drop;
+
     // ---- Links, routers and transmitters -------------------------------
 
     genvar i;
     generate
-        for (i = 0; i < LINKS; i = i + 1) begin : link_rx_g
-            wire        eclk     = (i < 6) ? eclk_left     : eclk_right;
-            wire        sclk     = (i < 6) ? sclk_left     : sclk_right;
-            wire        sclk_rst = (i < 6) ? sclk_rst_left : sclk_rst_right;
-            wire        sclk_mid = (i < 6) ? sclk_mid_left : sclk_mid_right;
+        for (i = 0; i < LINKS; i = i + 1) begin : reasm_parity
+            assign reasm_parity_error[i] = reasm_events[8*i + 7];
+        end
+    endgenerate
 
+    generate
+        for (i = 0; i < LINKS; i = i + 1) begin : link_rx_g
             wire        fr_valid, fr_sop, fr_eop;
             wire [7:0]  fr_data;
             wire [2:0]  fr_status;
@@ -124,18 +205,20 @@ module fhs_core (
             wire        cf_valid, cf_sof, cf_eof;
             wire [7:0]  cf_data;
             wire [2:0]  cf_kind;
+            wire [31:0] cf_t_rx;
 
             link_rx rx (
-                .eclk         (eclk),
-                .sclk         (sclk),
-                .sclk_rst     (sclk_rst),
-                .sclk_mid     (sclk_mid),
+                .eclk         (unit_eclk[i]),
+                .sclk         (unit_sclk[i]),
+                .sclk_rst     (unit_sclk_rst[i]),
+                .sclk_mid     (unit_sclk_mid[i]),
                 .pad_in       (link_rx[i]),
                 .core_clk     (core_clk),
                 .core_rst     (core_rst),
                 .local_count  (local_count),
                 .enable       (link_enable[i]),
                 .relink_req   (link_relink[i]),
+                .side_ready   ((i < 6) ? side_ready_left : side_ready_right),
                 .tb_loaded    (tb_loaded),
                 .tb_offset_lo (tb_offset[31:0]),
                 .aligned      (link_aligned[i]),
@@ -154,6 +237,7 @@ module fhs_core (
                 .cf_eof       (cf_eof),
                 .cf_data      (cf_data),
                 .cf_kind      (cf_kind),
+                .cf_t_rx      (cf_t_rx),
                 .events       (link_events[i*8 +: 8])
             );
 
@@ -185,6 +269,31 @@ module fhs_core (
                 .lane         (lanes_in[i*LANE +: LANE]),
                 .events       (router_events[i*8 +: 8])
             );
+
+            reasm reassembly (
+                .clk           (core_clk),
+                .rst           (core_rst),
+                .cf_valid      (cf_valid),
+                .cf_sof        (cf_sof),
+                .cf_eof        (cf_eof),
+                .cf_data       (cf_data),
+                .cf_kind       (cf_kind),
+                .cf_t_rx       (cf_t_rx),
+                .rd_head_valid (reasm_head_valid[i]),
+                .rd_head       (reasm_head[i*48 +: 48]),
+                .rd_valid      (reasm_valid[i]),
+                .rd_data       (reasm_data[i*16 +: 16]),
+                .rd_last       (reasm_last[i]),
+                .rd_ready      (reasm_ready[i]),
+                .rd_drop       (reasm_drop[i]),
+                .fill          (),
+                .inj_arm       (reasm_inj_arm[i]),
+                .inj_bit       (inj_bit[4:0]),
+                .inj_double    (inj_double),
+                .inj_header    (inj_header),
+                .inj_done      (reasm_inj_done[i]),
+                .events        (reasm_events[i*8 +: 8])
+            );
         end
     endgenerate
 
@@ -200,14 +309,8 @@ module fhs_core (
 
     generate
         for (i = 0; i < LINKS; i = i + 1) begin : out_g
-            wire       eclk     = (i < 6) ? eclk_left     : eclk_right;
-            wire       sclk     = (i < 6) ? sclk_left     : sclk_right;
-            wire       sclk_rst = (i < 6) ? sclk_rst_left : sclk_rst_right;
-            wire       sclk_mid = (i < 6) ? sclk_mid_left : sclk_mid_right;
-
             wire       tx_valid, tx_k;
             wire [7:0] tx_data;
-            wire       cf_take, cf_next;
 
             // Every output keeps its own copy of the slot grid, because the
             // strobe and slot time of a shared grid reached all twelve
@@ -224,7 +327,6 @@ module fhs_core (
                 .slot_time   (slot_time)
             );
 
-            // Control fragments arrive with the Ethernet MACs, so the queue port is idle
             out_port #(.OUTPUT(i)) port (
                 .core_clk       (core_clk),
                 .core_rst       (core_rst),
@@ -241,13 +343,17 @@ module fhs_core (
                 .inj_double     (inj_double),
                 .inj_header     (inj_header),
                 .inj_done       (out_inj_done[i]),
-                .cf_avail       (1'b0),
-                .cf_len         (6'd0),
-                .cf_first       (1'b0),
-                .cf_last        (1'b0),
-                .cf_take        (cf_take),
-                .cf_data        (8'd0),
-                .cf_next        (cf_next),
+                .q_wr_valid     (q_wr_valid[i]),
+                .q_wr_data      (q_wr_data[i*16 +: 16]),
+                .q_wr_commit    (q_wr_commit[i]),
+                .q_wr_head      (q_wr_head[i*48 +: 48]),
+                .q_wr_abort     (q_wr_abort[i]),
+                .q_wr_ready     (q_wr_ready[i]),
+                .q_wr_free      (q_free[i*11 +: 11]),
+                .q_fill         (out_queue_fill[i*11 +: 11]),
+                .q_inj_arm      (queue_inj_arm[i]),
+                .q_inj_done     (queue_inj_done[i]),
+                .q_events       (queue_events[i*4 +: 4]),
                 .tx_valid       (tx_valid),
                 .tx_k           (tx_k),
                 .tx_data        (tx_data),
@@ -262,14 +368,168 @@ module fhs_core (
                 .tx_valid (tx_valid),
                 .tx_k     (tx_k),
                 .tx_data  (tx_data),
-                .eclk     (eclk),
-                .sclk     (sclk),
-                .sclk_rst (sclk_rst),
-                .sclk_mid (sclk_mid),
+                .eclk     (unit_eclk[i]),
+                .sclk     (unit_sclk[i]),
+                .sclk_rst (unit_sclk_rst[i]),
+                .sclk_mid (unit_sclk_mid[i]),
                 .pad_out  (link_tx[i])
             );
         end
     endgenerate
+
+    // ---- Ethernet ports ------------------------------------------------
+
+    wire [1:0]    eth_enable;
+    wire [1:0]    eth_rx_reset;
+    wire [2*12-1:0] eth_flood;
+    wire [2*12-1:0] eth_rx_fill;
+    wire [2*12-1:0] eth_tx_fill;
+    wire [1:0]    eth_rx_clock_ok;
+    wire [16*48-1:0] da_addr;
+    wire [16*12-1:0] da_mask;
+    wire [15:0]   da_valid;
+
+    wire [1:0]    mac_rx_head_valid;
+    wire [2*48-1:0] mac_rx_head;
+    wire [1:0]    mac_rx_valid;
+    wire [2*16-1:0] mac_rx_data;
+    wire [1:0]    mac_rx_last;
+    wire [1:0]    mac_rx_ready;
+    wire [1:0]    mac_rx_drop;
+    wire [2*8-1:0] mac_rx_events;
+    wire [2*8-1:0] mac_tx_events;
+    wire [2*8-1:0] fwd_events;
+    wire [2*12-1:0] arb_fcs_drop;
+    wire [LINKS-1:0] reasm_ready_port [0:1];
+    wire [LINKS-1:0] reasm_drop_port [0:1];
+    wire [3:0]    byte_add_valid;
+    wire [4*11-1:0] byte_add_value;
+
+    reg  [1:0]    phy_run;
+
+    always @(posedge core_clk)
+        phy_run <= core_rst ? 2'b00 : eth_enable;
+
+    assign rgmii_phy_reset_n = phy_run;
+
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : eth_g
+            wire        tx_wr_valid, tx_wr_commit, tx_wr_abort, tx_wr_ready;
+            wire [15:0] tx_wr_data;
+            wire [47:0] tx_wr_head;
+            wire [11:0] tx_wr_free;
+
+            rgmii_rx #(.PORT(i)) rx (
+                .rxc           (rgmii_rxc[i]),
+                .rxd           (rgmii_rxd[i*4 +: 4]),
+                .rx_ctl        (rgmii_rx_ctl[i]),
+                .mac_tx_clk    (mac_tx_clk),
+                .mac_rst       (mac_rst_any),
+                .mac_time      (mac_time),
+                .core_clk      (core_clk),
+                .core_rst      (core_rst),
+                .enable        (eth_enable[i]),
+                .port_reset    (eth_rx_reset[i]),
+                .rd_head_valid (mac_rx_head_valid[i]),
+                .rd_head       (mac_rx_head[i*48 +: 48]),
+                .rd_valid      (mac_rx_valid[i]),
+                .rd_data       (mac_rx_data[i*16 +: 16]),
+                .rd_last       (mac_rx_last[i]),
+                .rd_ready      (mac_rx_ready[i]),
+                .rd_drop       (mac_rx_drop[i]),
+                .fill          (eth_rx_fill[i*12 +: 12]),
+                .clock_ok      (eth_rx_clock_ok[i]),
+                .inj_arm       (rxfifo_inj_arm[i]),
+                .inj_bit       (inj_bit[4:0]),
+                .inj_double    (inj_double),
+                .inj_header    (inj_header),
+                .inj_done      (rxfifo_inj_done[i]),
+                .events        (mac_rx_events[i*8 +: 8]),
+                .bytes_valid   (byte_add_valid[i]),
+                .bytes         (byte_add_value[i*11 +: 11])
+            );
+
+            eth_tx_arb #(.PORT(i)) arb (
+                .clk            (core_clk),
+                .rst            (core_rst),
+                .link_port      (link_eth_port),
+                .src_head_valid (reasm_head_valid),
+                .src_head       (reasm_head),
+                .src_valid      (reasm_valid),
+                .src_data       (reasm_data),
+                .src_last       (reasm_last),
+                .src_parity_error (reasm_parity_error),
+                .src_ready      (reasm_ready_port[i]),
+                .src_drop       (reasm_drop_port[i]),
+                .wr_valid       (tx_wr_valid),
+                .wr_data        (tx_wr_data),
+                .wr_commit      (tx_wr_commit),
+                .wr_head        (tx_wr_head),
+                .wr_abort       (tx_wr_abort),
+                .wr_ready       (tx_wr_ready),
+                .wr_free        (tx_wr_free),
+                .fcs_drop       (arb_fcs_drop[i*12 +: 12])
+            );
+
+            rgmii_tx #(.PORT(i)) tx (
+                .core_clk    (core_clk),
+                .core_rst    (core_rst),
+                .wr_valid    (tx_wr_valid),
+                .wr_data     (tx_wr_data),
+                .wr_commit   (tx_wr_commit),
+                .wr_head     (tx_wr_head),
+                .wr_abort    (tx_wr_abort),
+                .wr_ready    (tx_wr_ready),
+                .wr_free     (tx_wr_free),
+                .fill        (eth_tx_fill[i*12 +: 12]),
+                .mac_tx_clk  (mac_tx_clk),
+                .mac_rst     (mac_rst_any),
+                .mac_time    (mac_time),
+                .enable      (eth_enable[i]),
+                .txc         (rgmii_txc[i]),
+                .txd         (rgmii_txd[i*4 +: 4]),
+                .tx_ctl      (rgmii_tx_ctl[i]),
+                .inj_arm     (txfifo_inj_arm[i]),
+                .inj_bit     (inj_bit[4:0]),
+                .inj_double  (inj_double),
+                .inj_header  (inj_header),
+                .inj_done    (txfifo_inj_done[i]),
+                .events      (mac_tx_events[i*8 +: 8]),
+                .bytes_valid (byte_add_valid[2 + i]),
+                .bytes       (byte_add_value[(2 + i)*11 +: 11])
+            );
+        end
+    endgenerate
+
+    // A link belongs to one port, so only that port's arbiter reads its buffer
+    assign reasm_ready = (reasm_ready_port[0] & ~link_eth_port) | (reasm_ready_port[1] & link_eth_port);
+    assign reasm_drop  = (reasm_drop_port[0]  & ~link_eth_port) | (reasm_drop_port[1]  & link_eth_port);
+
+    eth_fwd forward (
+        .clk           (core_clk),
+        .rst           (core_rst),
+        .rx_head_valid (mac_rx_head_valid),
+        .rx_head       (mac_rx_head),
+        .rx_valid      (mac_rx_valid),
+        .rx_data       (mac_rx_data),
+        .rx_last       (mac_rx_last),
+        .rx_parity_error ({mac_rx_events[15], mac_rx_events[7]}),
+        .rx_ready      (mac_rx_ready),
+        .rx_drop       (mac_rx_drop),
+        .da_addr       (da_addr),
+        .da_mask       (da_mask),
+        .da_valid      (da_valid),
+        .flood_mask    (eth_flood),
+        .q_wr_valid    (q_wr_valid),
+        .q_wr_data     (q_wr_data),
+        .q_wr_commit   (q_wr_commit),
+        .q_wr_head     (q_wr_head),
+        .q_wr_abort    (q_wr_abort),
+        .q_wr_ready    (q_wr_ready),
+        .q_free        (q_free),
+        .port_events   (fwd_events),
+        .queue_drop    (queue_drop)
+    );
 
     // ---- Host port -----------------------------------------------------
 
@@ -316,75 +576,138 @@ module fhs_core (
     );
 
     wire        cnt_rd, cnt_rvalid;
-    wire [8:0]  cnt_index;
+    wire [9:0]  cnt_index;
     wire [31:0] cnt_rdata;
     wire [4:0]  alarm;
     wire        bank_swap;
 
     regfile regs (
-        .core_clk         (core_clk),
-        .core_rst         (core_rst),
-        .bus_req          (bus_req),
-        .bus_write        (bus_write),
-        .bus_addr         (bus_addr),
-        .bus_wdata        (bus_wdata),
-        .bus_ack          (bus_ack),
-        .bus_rdata        (bus_rdata),
-        .tb_arm           (tb_arm),
-        .bank_swap        (bank_swap),
-        .active_bank      (active_bank),
-        .side_reset_left  (side_reset_left),
-        .side_reset_right (side_reset_right),
-        .tb_prog          (tb_prog),
-        .sync_period      (sync_period),
-        .pll_lock         (pll_lock),
-        .left_ready       (side_ready_left),
-        .right_ready      (side_ready_right),
-        .tb_loaded        (tb_loaded),
-        .tb_offset        (tb_offset),
-        .sync_last        (sync_last),
-        .local_count      (local_count),
-        .link_enable      (link_enable),
-        .link_relink      (link_relink),
-        .link_aligned     (link_aligned),
-        .link_tap         (link_tap),
-        .link_phase       (link_phase),
-        .link_delay       (link_delay),
-        .link_delay_valid (link_delay_valid),
-        .out_enable       (out_enable),
-        .out_mode         (out_mode),
-        .out_source       (out_source),
-        .out_latency      (out_latency),
-        .out_fill         (out_fill),
-        .pt_wr            (pt_wr),
-        .pt_rd            (pt_rd),
-        .pt_bank          (pt_bank),
-        .pt_addr          (pt_addr),
-        .pt_wdata         (pt_wdata),
-        .pt_rvalid        (pt_rvalid),
-        .pt_rdata         (pt_rdata),
-        .router_inj_arm   (router_inj_arm),
-        .router_inj_done  (router_inj_done),
-        .out_inj_arm      (out_inj_arm),
-        .out_inj_done     (out_inj_done),
-        .inj_bit          (inj_bit),
-        .inj_double       (inj_double),
-        .inj_header       (inj_header),
-        .cnt_rd           (cnt_rd),
-        .cnt_index        (cnt_index),
-        .cnt_rvalid       (cnt_rvalid),
-        .cnt_rdata        (cnt_rdata),
-        .alarm            (alarm),
-        .irq              (irq)
+        .core_clk          (core_clk),
+        .core_rst          (core_rst),
+        .bus_req           (bus_req),
+        .bus_write         (bus_write),
+        .bus_addr          (bus_addr),
+        .bus_wdata         (bus_wdata),
+        .bus_ack           (bus_ack),
+        .bus_rdata         (bus_rdata),
+        .tb_arm            (tb_arm),
+        .bank_swap         (bank_swap),
+        .active_bank       (active_bank),
+        .side_reset_left   (side_reset_left),
+        .side_reset_right  (side_reset_right),
+        .mac_reset         (mac_reset_req),
+        .tb_prog           (tb_prog),
+        .sync_period       (sync_period),
+        .pll_lock          (pll_lock),
+        .left_ready        (side_ready_left),
+        .right_ready       (side_ready_right),
+        .left_fail         (side_fail_left),
+        .right_fail        (side_fail_right),
+        .left_phase_error  (phase_error_left),
+        .right_phase_error (phase_error_right),
+        .tb_loaded         (tb_loaded),
+        .tb_offset         (tb_offset),
+        .sync_last         (sync_last),
+        .local_count       (local_count),
+        .link_enable       (link_enable),
+        .link_relink       (link_relink),
+        .link_eth_port     (link_eth_port),
+        .link_aligned      (link_aligned),
+        .link_tap          (link_tap),
+        .link_phase        (link_phase),
+        .link_delay        (link_delay),
+        .link_delay_valid  (link_delay_valid),
+        .out_enable        (out_enable),
+        .out_mode          (out_mode),
+        .out_source        (out_source),
+        .out_latency       (out_latency),
+        .out_fill          (out_fill),
+        .out_queue_fill    (out_queue_fill),
+        .eth_enable        (eth_enable),
+        .eth_rx_reset      (eth_rx_reset),
+        .eth_flood         (eth_flood),
+        .eth_rx_fill       (eth_rx_fill),
+        .eth_tx_fill       (eth_tx_fill),
+        .eth_rx_clock_ok   (eth_rx_clock_ok),
+        .da_addr           (da_addr),
+        .da_mask           (da_mask),
+        .da_valid          (da_valid),
+        .pt_wr             (pt_wr),
+        .pt_rd             (pt_rd),
+        .pt_bank           (pt_bank),
+        .pt_addr           (pt_addr),
+        .pt_wdata          (pt_wdata),
+        .pt_rvalid         (pt_rvalid),
+        .pt_rdata          (pt_rdata),
+        .router_inj_arm    (router_inj_arm),
+        .router_inj_done   (router_inj_done),
+        .out_inj_arm       (out_inj_arm),
+        .out_inj_done      (out_inj_done),
+        .queue_inj_arm     (queue_inj_arm),
+        .queue_inj_done    (queue_inj_done),
+        .reasm_inj_arm     (reasm_inj_arm),
+        .reasm_inj_done    (reasm_inj_done),
+        .rxfifo_inj_arm    (rxfifo_inj_arm),
+        .rxfifo_inj_done   (rxfifo_inj_done),
+        .txfifo_inj_arm    (txfifo_inj_arm),
+        .txfifo_inj_done   (txfifo_inj_done),
+        .inj_bit           (inj_bit),
+        .inj_double        (inj_double),
+        .inj_header        (inj_header),
+        .cnt_rd            (cnt_rd),
+        .cnt_index         (cnt_index),
+        .cnt_rvalid        (cnt_rvalid),
+        .cnt_rdata         (cnt_rdata),
+        .alarm             (alarm),
+        .irq               (irq)
     );
+
+    // ---- Counters ------------------------------------------------------
+
+    // Event strobes in counter order, n = base + k. Bit k1 of every unit is
+    // the high word of the 64-bit counter at k0 and has no strobe.
+    wire [LINKS*16-1:0] link_counter_events;
+    wire [LINKS*16-1:0] out_counter_events;
+    wire [LINKS*16-1:0] lctl_counter_events;
+    wire [2*32-1:0]     port_counter_events;
+    wire [15:0]         global_counter_events;
+
+    generate
+        for (i = 0; i < LINKS; i = i + 1) begin : counter_map
+            assign link_counter_events[16*i +: 16] = {router_events[8*i +: 7], link_events[8*i + 1 +: 7],
+                                                      1'b0, link_events[8*i]};
+            assign out_counter_events[16*i +: 16]  = {queue_events[4*i + 2], queue_drop[i],
+                                                      queue_events[4*i +: 2],
+                                                      out_events[16*i + 1 +: 10], 1'b0, out_events[16*i]};
+            assign lctl_counter_events[16*i +: 16] = {6'd0, queue_events[4*i + 3],
+                                                      arb_fcs_drop[i] | arb_fcs_drop[12 + i],
+                                                      reasm_events[8*i + 7], reasm_events[8*i + 6],
+                                                      reasm_events[8*i +: 6]};
+        end
+        for (i = 0; i < 2; i = i + 1) begin : port_counter_map
+            assign port_counter_events[32*i +: 32] = {
+                8'd0,
+                mac_tx_events[8*i + 4], mac_tx_events[8*i + 3], mac_tx_events[8*i + 2], mac_tx_events[8*i + 1],
+                1'b0, 1'b0, 1'b0, mac_tx_events[8*i],
+                1'b0, fwd_events[8*i + 3], mac_rx_events[8*i + 7], mac_rx_events[8*i + 6],
+                fwd_events[8*i + 2], mac_rx_events[8*i + 5], fwd_events[8*i + 1], fwd_events[8*i],
+                mac_rx_events[8*i + 4], mac_rx_events[8*i + 3], mac_rx_events[8*i + 2], mac_rx_events[8*i + 1],
+                1'b0, 1'b0, 1'b0, mac_rx_events[8*i]};
+        end
+    endgenerate
+
+    assign global_counter_events = {8'd0, tb_events};
 
     stats stats (
         .core_clk      (core_clk),
         .core_rst      (core_rst),
-        .link_events   (link_events),
-        .router_events (router_events),
-        .out_events    (out_events),
-        .tb_events     (tb_events),
+        .link_events   (link_counter_events),
+        .out_events    (out_counter_events),
+        .global_events (global_counter_events),
+        .lctl_events   (lctl_counter_events),
+        .port_events   (port_counter_events),
+        .add_valid     (byte_add_valid),
+        .add_value     (byte_add_value),
         .cnt_rd        (cnt_rd),
         .cnt_index     (cnt_index),
         .cnt_rvalid    (cnt_rvalid),

@@ -95,11 +95,22 @@ module fhs_top (
         .pll_lock         (pll_lock),
         .side_ready_left  (side_ready_left),
         .side_ready_right (side_ready_right),
+        .side_fail_left   (side_fail_left),
+        .side_fail_right  (side_fail_right),
+        .phase_error_left (phase_error_left),
+        .phase_error_right(phase_error_right),
         .side_reset_left  (side_reset_left),
         .side_reset_right (side_reset_right),
         .link_rx          (link_rx),
         .link_tx          (link_tx),
         .sync_in          (sync_in),
+        .rgmii_rxc        ({rgmii1_rxc, rgmii0_rxc}),
+        .rgmii_rxd        ({rgmii1_rxd, rgmii0_rxd}),
+        .rgmii_rx_ctl     ({rgmii1_rx_ctl, rgmii0_rx_ctl}),
+        .rgmii_txc        ({rgmii1_txc, rgmii0_txc}),
+        .rgmii_txd        ({rgmii1_txd, rgmii0_txd}),
+        .rgmii_tx_ctl     ({rgmii1_tx_ctl, rgmii0_tx_ctl}),
+        .rgmii_phy_reset_n({rgmii1_phy_reset_n, rgmii0_phy_reset_n}),
         .spi_sck          (spi_sck),
         .spi_cs_n         (spi_cs_n),
         .spi_mosi         (spi_mosi),
@@ -111,17 +122,5 @@ module fhs_top (
 
     assign spi_miso = spi_miso_oe ? spi_miso_data : 1'bz;
     assign irq_n    = ~irq;
-
-    // ---- RGMII ports, idle until the MACs are built ---------------------
-
-    // PHYs are held in reset and the transmit pins stay low, so no PHY sends a frame
-    assign rgmii0_txc         = 1'b0;
-    assign rgmii0_txd         = 4'd0;
-    assign rgmii0_tx_ctl      = 1'b0;
-    assign rgmii0_phy_reset_n = 1'b0;
-    assign rgmii1_txc         = 1'b0;
-    assign rgmii1_txd         = 4'd0;
-    assign rgmii1_tx_ctl      = 1'b0;
-    assign rgmii1_phy_reset_n = 1'b0;
 
 endmodule

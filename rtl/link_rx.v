@@ -19,6 +19,7 @@ module link_rx #(
   input  wire [31:0] local_count,
   input  wire        enable,
   input  wire        relink_req,
+  input  wire        side_ready,
   input  wire        tb_loaded,
   input  wire [31:0] tb_offset_lo,
   output wire        aligned,
@@ -37,6 +38,7 @@ module link_rx #(
   output wire        cf_eof,
   output wire [7:0]  cf_data,
   output wire [2:0]  cf_kind,
+  output wire [31:0] cf_t_rx,
   output wire [7:0]  events
 );
 
@@ -139,6 +141,22 @@ module link_rx #(
   // Symbol time
   // ==========================================================================
 
+  // Residues mod 5 of 0 to 31, three bits each, as a table in logic
+  function [95:0] five_table;
+    input integer unused;
+    integer       k;
+    integer       residue;
+    begin
+      five_table = 96'd0;
+      for (k = 0; k < 32; k = k + 1) begin
+        residue = k % 5;
+        five_table[3*k +: 3] = residue[2:0];
+      end
+    end
+  endfunction
+
+  localparam [95:0] FIVE_TABLE = five_table(0);
+
   function [4:0] mod20;
     input [31:0] value;
     reg   [31:0] quarter;
@@ -153,11 +171,8 @@ module link_rx #(
       for (i = 0; i < 8; i = i + 1)
         sum = sum + {3'd0, quarter[4*i +: 4]};
       fold = {2'b00, sum[6:4]} + {1'b0, sum[3:0]};
-      five = (fold >= 5'd20) ? fold - 5'd20 :
-             (fold >= 5'd15) ? fold - 5'd15 :
-             (fold >= 5'd10) ? fold - 5'd10 :
-             (fold >= 5'd5)  ? fold - 5'd5  : fold;
-      mod20 = {five[2:0], 2'b00} + {3'd0, value[1:0]};
+      five = {2'b00, FIVE_TABLE[3*fold +: 3]};
+      mod20 = {five[2:0], value[1:0]};
     end
   endfunction
 
@@ -171,7 +186,10 @@ module link_rx #(
   reg [31:0] s1_time;
   reg        seen;
 
-  wire       cap_live   = cap_aligned && !core_rst;
+  // The side's edge clock stops during bring-up, so the sclk alignment flag
+  // keeps its old value until the side runs again. It counts only once the
+  // side is ready.
+  wire       cap_live   = cap_aligned && side_ready && !core_rst;
 
   always @(posedge core_clk) begin
     s1_valid   <= cap_valid && cap_live;
@@ -198,6 +216,8 @@ module link_rx #(
   reg [4:0]  new_phase;
   reg [31:0] sym_time;
 
+  wire [31:0] sym_following = sym_time + `FHS_SYMBOL_NS;
+
   always @(posedge core_clk) begin
     {s2_valid, s2_k, s2_err, s2_aligned, s2_first, s2_data} <=
       {s1_valid, s1_k, s1_err, s1_aligned, s1_first, s1_data};
@@ -205,7 +225,7 @@ module link_rx #(
       {s2_valid, s2_k, s2_err, s2_aligned, s2_first, s2_data};
     if (s1_first) begin
       first_time <= s1_time;
-      first_gap  <= s1_time - sym_time - `FHS_SYMBOL_NS;
+      first_gap  <= s1_time - sym_following;
     end
     if (s2_first) begin
       gap_phase <= mod20(first_gap);
@@ -236,7 +256,7 @@ module link_rx #(
         phase_valid   <= 1'b1;
       end
     end else if (s3_valid)
-      sym_time <= sym_time + `FHS_SYMBOL_NS;
+      sym_time <= sym_following;
   end
 
   // ==========================================================================
@@ -448,6 +468,7 @@ module link_rx #(
   assign cf_eof      = cf_eof_r;
   assign cf_data     = cf_data_r;
   assign cf_kind     = cf_kind_r;
+  assign cf_t_rx     = t_start;
   assign events      = events_r;
 
 endmodule

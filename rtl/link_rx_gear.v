@@ -36,9 +36,11 @@ module link_rx_gear #(
 
   localparam integer UI_TAPS_COUNT = BIT_PS / TAP_PS;
   localparam [7:0]   UI_TAPS       = UI_TAPS_COUNT[7:0];
-  localparam [7:0]   STEP          = SWEEP_STEP;
-  localparam [6:0]   STEP_MASK     = SWEEP_STEP - 1;
-  localparam [6:0]   LAST_TAP      = 128 - SWEEP_STEP;
+  localparam integer LAST_COUNT    = 128 - SWEEP_STEP;
+  localparam integer MASK_COUNT    = SWEEP_STEP - 1;
+  localparam [7:0]   STEP          = SWEEP_STEP[7:0];
+  localparam [6:0]   STEP_MASK     = MASK_COUNT[6:0];
+  localparam [6:0]   LAST_TAP      = LAST_COUNT[6:0];
 
   assign delay_direction = 1'b0;
 

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// out_port.v  One output: delay line, reader and slot scheduler
+// out_port.v  One output: delay line, control queue and scheduler
 // ----------------------------------------------------------------------------
 
 `include "fhs_defs.vh"
@@ -22,13 +22,17 @@ module out_port #(
   input  wire        inj_double,
   input  wire        inj_header,
   output reg         inj_done,
-  input  wire        cf_avail,
-  input  wire [5:0]  cf_len,
-  input  wire        cf_first,
-  input  wire        cf_last,
-  output wire        cf_take,
-  input  wire [7:0]  cf_data,
-  output wire        cf_next,
+  input  wire        q_wr_valid,
+  input  wire [15:0] q_wr_data,
+  input  wire        q_wr_commit,
+  input  wire [47:0] q_wr_head,
+  input  wire        q_wr_abort,
+  output wire        q_wr_ready,
+  output wire [10:0] q_wr_free,
+  output wire [10:0] q_fill,
+  input  wire        q_inj_arm,
+  output wire        q_inj_done,
+  output wire [3:0]  q_events,
   output wire        tx_valid,
   output wire        tx_k,
   output wire [7:0]  tx_data,
@@ -217,6 +221,41 @@ module out_port #(
   );
 
   // ==========================================================================
+  // Control-frame queue
+  // ==========================================================================
+
+  wire        cf_avail, cf_first, cf_bad, cf_take, cf_next;
+  wire [10:0] cf_remaining;
+  wire [7:0]  cf_data;
+
+  ctl_queue queue (
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .wr_valid     (q_wr_valid),
+    .wr_data      (q_wr_data),
+    .wr_commit    (q_wr_commit),
+    .wr_head      (q_wr_head),
+    .wr_abort     (q_wr_abort),
+    .wr_ready     (q_wr_ready),
+    .wr_free      (q_wr_free),
+    .fill         (q_fill),
+    .slot_time    (slot_time),
+    .cf_avail     (cf_avail),
+    .cf_remaining (cf_remaining),
+    .cf_first     (cf_first),
+    .cf_data      (cf_data),
+    .cf_bad       (cf_bad),
+    .cf_take      (cf_take),
+    .cf_next      (cf_next),
+    .inj_arm      (q_inj_arm),
+    .inj_bit      (inj_bit[4:0]),
+    .inj_double   (inj_double),
+    .inj_header   (inj_header),
+    .inj_done     (q_inj_done),
+    .events       (q_events)
+  );
+
+  // ==========================================================================
   // Scheduler
   // ==========================================================================
 
@@ -244,9 +283,9 @@ module out_port #(
     .pop            (pop),
     .finish         (finish),
     .cf_avail       (cf_avail),
-    .cf_len         (cf_len),
+    .cf_remaining   (cf_remaining),
     .cf_first       (cf_first),
-    .cf_last        (cf_last),
+    .cf_bad         (cf_bad),
     .cf_take        (cf_take),
     .cf_data        (cf_data),
     .cf_next        (cf_next),

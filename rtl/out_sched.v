@@ -29,9 +29,9 @@ module out_sched (
   output reg         finish,
 
   input  wire        cf_avail,
-  input  wire [5:0]  cf_len,
+  input  wire [10:0] cf_remaining,
   input  wire        cf_first,
-  input  wire        cf_last,
+  input  wire        cf_bad,
   output reg         cf_take,
   input  wire [7:0]  cf_data,
   output reg         cf_next,
@@ -52,7 +52,8 @@ module out_sched (
                    BODY   = 2'd2,
                    FRAG   = 2'd3;
 
-  localparam [31:0] LOOKAHEAD = `FHS_LOOKAHEAD_NS;
+  localparam [31:0] LOOKAHEAD    = `FHS_LOOKAHEAD_NS;
+  localparam [5:0]  FRAGMENT_MAX = `FHS_FRAGMENT_MAX;
 
   reg  [1:0]  state;
   reg         gap_needed;
@@ -61,8 +62,6 @@ module out_sched (
   reg  [31:0] egress;
   reg  [7:0]  frame_path;
   reg  [15:0] frame_length;
-  reg  [5:0]  frag_left;
-  reg         frag_last;
 
   // ==========================================================================
   // Departure and fragment tests
@@ -71,14 +70,28 @@ module out_sched (
   wire [31:0] start_gap  = slot_time - next_release;
   wire        frame_due  = next_valid && !start_gap[31];
 
-  // A fragment with its start, end and one idle takes cf_len + 3 slots, and
-  // all of them must end by the next visible release time and by t + H. At
-  // 36 bytes it takes 39 slots, inside H, so only the release time is tested,
-  // as slot_time - R + 20 (cf_len + 3) - 1 < 0.
-  wire [31:0] frag_limit = {21'd0, cf_len, 4'd0} + {23'd0, cf_len, 2'd0} + 32'd59;
-  wire [31:0] frag_room  = start_gap + frag_limit;
-  wire        frag_fits  = cf_avail && cf_len != 6'd0 && cf_len <= `FHS_FRAGMENT_MAX &&
-                           (!next_valid || frag_room[31]);
+  // A fragment of n bytes with its start, end and one idle takes n + 3 slots,
+  // which must all end by the next visible release time, 20 (n + 3) <= R - t.
+  // It starts when one byte fits (R - t >= 80), and each further byte is sent
+  // while the byte, the end and the idle still fit (R - t >= 60 in that slot),
+  // which gives the largest n. The byte test is the start test taken one slot
+  // earlier and registered, so the queue's read handshake does not wait on the
+  // subtraction. A header that becomes visible during the fragment has R
+  // beyond t + H, later than any 36-byte fragment can reach, so the header
+  // visible at each slot gives the same n as the one visible at the start.
+  wire        room_start = start_gap[31] && (!(&start_gap[30:7]) || start_gap[6:0] <= 7'h30);
+  wire        frag_fits  = cf_avail && (!next_valid || room_start);
+
+  reg  [5:0]  frag_count;
+  reg         frag_last;
+  reg         frag_bad;
+  reg         frag_room;
+
+  always @(posedge clk)
+    if (slot_strobe)
+      frag_room <= !next_valid || room_start;
+
+  wire        frag_more  = !frag_last && frag_count != FRAGMENT_MAX && frag_room;
 
   // ==========================================================================
   // Frame bytes
@@ -180,7 +193,7 @@ module out_sched (
         else
           action = SEND_BYTE;
       FRAG:
-        action = (frag_left != 6'd0) ? SEND_BYTE : SEND_CLOSE;
+        action = frag_more ? SEND_BYTE : SEND_CLOSE;
     endcase
   end
 
@@ -236,10 +249,10 @@ module out_sched (
           end
 
           SEND_FRAG: begin
-            tx_data   <= cf_first ? `FHS_K_CF_FIRST : `FHS_K_CF_NEXT;
-            frag_left <= cf_len;
-            frag_last <= cf_last;
-            state     <= FRAG;
+            tx_data    <= cf_first ? `FHS_K_CF_FIRST : `FHS_K_CF_NEXT;
+            frag_count <= 6'd0;
+            frag_last  <= 1'b0;
+            state      <= FRAG;
           end
 
           SEND_HEADER: begin
@@ -254,8 +267,10 @@ module out_sched (
           SEND_BYTE: begin
             tx_k <= 1'b0;
             if (state == FRAG) begin
-              tx_data   <= cf_data;
-              frag_left <= frag_left - 6'd1;
+              tx_data    <= cf_data;
+              frag_count <= frag_count + 6'd1;
+              frag_last  <= cf_remaining == 11'd1;
+              frag_bad   <= cf_bad;
             end else begin
               tx_data  <= body_byte;
               position <= position + 16'd1;
@@ -278,8 +293,10 @@ module out_sched (
             state          <= IDLE;
           end
 
+          // The queue's parity verdict is final by the last byte of the frame
           SEND_CLOSE: begin
-            tx_data        <= frag_last ? `FHS_K_END_LAST : `FHS_K_END;
+            tx_data        <= !frag_last ? `FHS_K_END :
+                              frag_bad   ? `FHS_K_ABORT : `FHS_K_END_LAST;
             fragment_event <= 1'b1;
             gap_needed     <= 1'b1;
             state          <= IDLE;

@@ -20,12 +20,17 @@ module regfile #(
     output reg            active_bank,
     output reg            side_reset_left,
     output reg            side_reset_right,
+    output reg            mac_reset,
     output reg  [63:0]    tb_prog,
     output reg  [31:0]    sync_period,
 
     input  wire           pll_lock,
     input  wire           left_ready,
     input  wire           right_ready,
+    input  wire           left_fail,
+    input  wire           right_fail,
+    input  wire           left_phase_error,
+    input  wire           right_phase_error,
     input  wire           tb_loaded,
     input  wire [63:0]    tb_offset,
     input  wire [31:0]    sync_last,
@@ -33,6 +38,7 @@ module regfile #(
 
     output reg  [11:0]    link_enable,
     output reg  [11:0]    link_relink,
+    output reg  [11:0]    link_eth_port,
     input  wire [11:0]    link_aligned,
     input  wire [12*7-1:0]  link_tap,
     input  wire [12*5-1:0]  link_phase,
@@ -44,6 +50,17 @@ module regfile #(
     output reg  [12*4-1:0]  out_source,
     output reg  [12*32-1:0] out_latency,
     input  wire [12*12-1:0] out_fill,
+    input  wire [12*11-1:0] out_queue_fill,
+
+    output reg  [1:0]     eth_enable,
+    output reg  [1:0]     eth_rx_reset,
+    output reg  [2*12-1:0]  eth_flood,
+    input  wire [2*12-1:0]  eth_rx_fill,
+    input  wire [2*12-1:0]  eth_tx_fill,
+    input  wire [1:0]     eth_rx_clock_ok,
+    output reg  [16*48-1:0] da_addr,
+    output reg  [16*12-1:0] da_mask,
+    output reg  [15:0]    da_valid,
 
     output reg  [11:0]    pt_wr,
     output reg  [11:0]    pt_rd,
@@ -57,12 +74,20 @@ module regfile #(
     input  wire [11:0]    router_inj_done,
     output wire [11:0]    out_inj_arm,
     input  wire [11:0]    out_inj_done,
+    output wire [11:0]    queue_inj_arm,
+    input  wire [11:0]    queue_inj_done,
+    output wire [11:0]    reasm_inj_arm,
+    input  wire [11:0]    reasm_inj_done,
+    output wire [1:0]     rxfifo_inj_arm,
+    input  wire [1:0]     rxfifo_inj_done,
+    output wire [1:0]     txfifo_inj_arm,
+    input  wire [1:0]     txfifo_inj_done,
     output wire [6:0]     inj_bit,
     output wire           inj_double,
     output wire           inj_header,
 
     output reg            cnt_rd,
-    output reg  [8:0]     cnt_index,
+    output reg  [9:0]     cnt_index,
     input  wire           cnt_rvalid,
     input  wire [31:0]    cnt_rdata,
 
@@ -71,8 +96,7 @@ module regfile #(
 );
 
     localparam [31:0] ID_VALUE      = 32'h4648_5331;
-    localparam [31:0] VERSION_VALUE = 32'h0001_0000;
-    localparam [8:0]  COUNTER_LAST  = 9'd392;
+    localparam [31:0] VERSION_VALUE = 32'h0002_0000;
 
     // ------------------------------------------------------------------------
     // Address decode
@@ -90,11 +114,30 @@ module regfile #(
     wire is_link    = (bus_addr[15:8] == 8'h01) && unit_ok;
     wire is_output  = (bus_addr[15:8] == 8'h02) && unit_ok;
     wire is_path    = (path_block < 7'd12);
-    wire is_counter = (bus_addr[15:9] == 7'b0100_000);
+    wire is_counter = (bus_addr[15:10] == 6'b0100_00);
+    wire is_eth     = (bus_addr[15:8] == 8'h03) && (unit < 4'd2);
+    wire is_da      = (bus_addr[15:6] == 10'b0000_0100_00) && !bus_addr[1];
+
+    wire [3:0] da_entry = bus_addr[5:2];
 
     wire host_write_global = bus_req && bus_write && is_global;
     wire host_write_link   = bus_req && bus_write && is_link;
     wire host_write_output = bus_req && bus_write && is_output;
+    wire host_write_eth    = bus_req && bus_write && is_eth;
+    wire host_write_da     = bus_req && bus_write && is_da;
+
+    // ------------------------------------------------------------------------
+    // PLL lock synchronizer
+    // ------------------------------------------------------------------------
+
+    // The PLL's lock output is asynchronous to every clock it makes
+    reg pll_lock_meta;
+    reg pll_lock_sync;
+
+    always @(posedge core_clk) begin
+        pll_lock_meta <= pll_lock;
+        pll_lock_sync <= pll_lock_meta;
+    end
 
     // ------------------------------------------------------------------------
     // Global registers
@@ -106,19 +149,40 @@ module regfile #(
     reg [31:0] offset_snapshot;
     reg [31:0] inject;
 
-    wire [3:0] inject_unit  = inject[15:12];
-    wire       inject_table = inject[16];
-    wire       inject_arm   = inject[31];
+    wire [3:0] inject_unit   = inject[15:12];
+    wire [2:0] inject_target = inject[18:16];
+    wire       inject_arm    = inject[31];
+
+    localparam [2:0] TARGET_DELAY  = 3'd0,
+                     TARGET_TABLE  = 3'd1,
+                     TARGET_QUEUE  = 3'd2,
+                     TARGET_REASM  = 3'd3,
+                     TARGET_RXFIFO = 3'd4,
+                     TARGET_TXFIFO = 3'd5;
+
+    wire inject_port_ok = (inject_target == TARGET_RXFIFO || inject_target == TARGET_TXFIFO) ?
+                          (inject_unit < 4'd2) : (inject_target <= TARGET_REASM && inject_unit < 4'd12);
 
     // A host write to INJECT wins over a done in the same cycle.
-    wire inject_done = inject_table ? router_inj_done[inject_unit]
-                                    : out_inj_done[inject_unit];
+    reg inject_done;
+
+    always @(*)
+        case (inject_target)
+            TARGET_DELAY:  inject_done = out_inj_done[inject_unit];
+            TARGET_TABLE:  inject_done = router_inj_done[inject_unit];
+            TARGET_QUEUE:  inject_done = queue_inj_done[inject_unit];
+            TARGET_REASM:  inject_done = reasm_inj_done[inject_unit];
+            TARGET_RXFIFO: inject_done = rxfifo_inj_done[inject_unit[0]];
+            TARGET_TXFIFO: inject_done = txfifo_inj_done[inject_unit[0]];
+            default:       inject_done = 1'b0;
+        endcase
 
     always @(posedge core_clk) begin
         tb_arm           <= 1'b0;
         bank_swap        <= 1'b0;
         side_reset_left  <= 1'b0;
         side_reset_right <= 1'b0;
+        mac_reset        <= 1'b0;
 
         if (core_rst) begin
             active_bank <= 1'b0;
@@ -137,6 +201,7 @@ module regfile #(
                         bank_swap        <= bus_wdata[1];
                         side_reset_left  <= bus_wdata[4];
                         side_reset_right <= bus_wdata[5];
+                        mac_reset        <= bus_wdata[6];
                         if (bus_wdata[1])
                             active_bank <= ~active_bank;
                     end
@@ -156,8 +221,8 @@ module regfile #(
                 irq_status <= irq_status | alarm;
 
             if (host_write_global && register == 4'hE)
-                inject <= {bus_wdata[31], 14'd0, bus_wdata[16:12], 3'd0, bus_wdata[8:0]};
-            else if (inject_arm && inject_unit < 4'd12 && inject_done)
+                inject <= {bus_wdata[31], 12'd0, bus_wdata[18:12], 3'd0, bus_wdata[8:0]};
+            else if (inject_arm && inject_port_ok && inject_done)
                 inject[31] <= 1'b0;
 
             irq <= |(irq_status & irq_enable);
@@ -172,8 +237,14 @@ module regfile #(
 
     generate
         for (i = 0; i < 12; i = i + 1) begin : inject_select
-            assign router_inj_arm[i] = inject_arm &  inject_table & (inject_unit == i);
-            assign out_inj_arm[i]    = inject_arm & ~inject_table & (inject_unit == i);
+            assign out_inj_arm[i]    = inject_arm && inject_target == TARGET_DELAY && inject_unit == i;
+            assign router_inj_arm[i] = inject_arm && inject_target == TARGET_TABLE && inject_unit == i;
+            assign queue_inj_arm[i]  = inject_arm && inject_target == TARGET_QUEUE && inject_unit == i;
+            assign reasm_inj_arm[i]  = inject_arm && inject_target == TARGET_REASM && inject_unit == i;
+        end
+        for (i = 0; i < 2; i = i + 1) begin : inject_port_select
+            assign rxfifo_inj_arm[i] = inject_arm && inject_target == TARGET_RXFIFO && inject_unit == i;
+            assign txfifo_inj_arm[i] = inject_arm && inject_target == TARGET_TXFIFO && inject_unit == i;
         end
     endgenerate
 
@@ -192,6 +263,7 @@ module regfile #(
 
                 if (core_rst) begin
                     link_enable[i]          <= 1'b1;
+                    link_eth_port[i]        <= 1'b0;
                     out_enable[i]           <= 1'b0;
                     out_mode[i]             <= 1'b0;
                     out_source[4*i +: 4]    <= 4'd0;
@@ -200,6 +272,7 @@ module regfile #(
                     if (host_write_link && unit == i && register == 4'h0) begin
                         link_enable[i] <= bus_wdata[0];
                         link_relink[i] <= bus_wdata[1];
+                        link_eth_port[i] <= bus_wdata[2];
                     end
                     if (host_write_output && unit == i && register == 4'h0) begin
                         out_enable[i]        <= bus_wdata[0];
@@ -210,6 +283,47 @@ module regfile #(
                         out_latency[32*i +: 32] <= bus_wdata;
                 end
             end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Ethernet ports and address table
+    // ------------------------------------------------------------------------
+
+    generate
+        for (i = 0; i < 2; i = i + 1) begin : port_registers
+            always @(posedge core_clk) begin
+                eth_rx_reset[i] <= 1'b0;
+
+                if (core_rst) begin
+                    eth_enable[i]          <= 1'b0;
+                    eth_flood[12*i +: 12]  <= 12'd0;
+                end else if (host_write_eth && unit == i) begin
+                    if (register == 4'h0) begin
+                        eth_enable[i]   <= bus_wdata[0];
+                        eth_rx_reset[i] <= bus_wdata[1];
+                    end
+                    if (register == 4'h1)
+                        eth_flood[12*i +: 12] <= bus_wdata[11:0];
+                end
+            end
+        end
+
+        for (i = 0; i < 16; i = i + 1) begin : address_entries
+            always @(posedge core_clk)
+                if (core_rst) begin
+                    da_addr[48*i +: 48] <= 48'd0;
+                    da_mask[12*i +: 12] <= 12'd0;
+                    da_valid[i]         <= 1'b0;
+                end else if (host_write_da && da_entry == i) begin
+                    if (!bus_addr[0])
+                        da_addr[48*i +: 32] <= bus_wdata;
+                    else begin
+                        da_addr[48*i + 32 +: 16] <= bus_wdata[15:0];
+                        da_mask[12*i +: 12]      <= bus_wdata[27:16];
+                        da_valid[i]              <= bus_wdata[31];
+                    end
+                end
         end
     endgenerate
 
@@ -225,8 +339,9 @@ module regfile #(
         case (register)
             4'h0: global_data = ID_VALUE;
             4'h1: global_data = VERSION_VALUE;
-            4'h3: global_data = {4'd0, link_aligned, 11'd0, active_bank, tb_loaded,
-                                 right_ready, left_ready, pll_lock};
+            4'h3: global_data = {4'd0, link_aligned, 6'd0, right_phase_error, left_phase_error,
+                                 right_fail, left_fail, 1'b0, active_bank, tb_loaded,
+                                 right_ready, left_ready, pll_lock_sync};
             4'h4: global_data = {27'd0, irq_status};
             4'h5: global_data = {27'd0, irq_enable};
             4'h6: global_data = scratch;
@@ -244,7 +359,7 @@ module regfile #(
 
     always @(*) begin
         case (register)
-            4'h0: link_data = {31'd0, link_enable[unit]};
+            4'h0: link_data = {29'd0, link_eth_port[unit], 1'b0, link_enable[unit]};
             4'h1: link_data = {11'd0, link_phase[5*unit +: 5], 1'b0, link_tap[7*unit +: 7],
                                7'd0, link_aligned[unit]};
             4'h2: link_data = link_delay[32*unit +: 32];
@@ -257,8 +372,20 @@ module regfile #(
         case (register)
             4'h0: output_data = {20'd0, out_source[4*unit +: 4], 6'd0, out_mode[unit], out_enable[unit]};
             4'h1: output_data = out_latency[32*unit +: 32];
-            4'h2: output_data = {20'd0, out_fill[12*unit +: 12]};
+            4'h2: output_data = {5'd0, out_queue_fill[11*unit +: 11], 4'd0, out_fill[12*unit +: 12]};
             default: output_data = 32'd0;
+        endcase
+    end
+
+    reg [31:0] eth_data;
+
+    always @(*) begin
+        case (register)
+            4'h0: eth_data = {31'd0, eth_enable[unit[0]]};
+            4'h1: eth_data = {20'd0, eth_flood[12*unit[0] +: 12]};
+            4'h2: eth_data = {eth_rx_clock_ok[unit[0]], 3'd0, eth_tx_fill[12*unit[0] +: 12],
+                              4'd0, eth_rx_fill[12*unit[0] +: 12]};
+            default: eth_data = 32'd0;
         endcase
     end
 
@@ -274,7 +401,7 @@ module regfile #(
     reg [5:0] access_timer;
     reg [3:0] access_router;
 
-    wire [8:0] counter_index = bus_addr[8:0];
+    wire [9:0] counter_index = bus_addr[9:0];
 
     always @(posedge core_clk) begin
         bus_ack <= 1'b0;
@@ -298,7 +425,7 @@ module regfile #(
                         if (is_path && !bus_write) begin
                             pt_rd[path_router] <= 1'b1;
                             access_state <= ACCESS_PATH;
-                        end else if (is_counter && !bus_write && counter_index <= COUNTER_LAST) begin
+                        end else if (is_counter && !bus_write) begin
                             cnt_rd       <= 1'b1;
                             cnt_index    <= counter_index;
                             access_state <= ACCESS_COUNTER;
@@ -314,6 +441,8 @@ module regfile #(
                                 bus_rdata <= link_data;
                             else if (is_output)
                                 bus_rdata <= output_data;
+                            else if (is_eth)
+                                bus_rdata <= eth_data;
                             else
                                 bus_rdata <= 32'd0;
                             if (!bus_write && is_global && register == 4'hA)

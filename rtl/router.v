@@ -299,7 +299,10 @@ module router (
   // --------------------------------------------------------------------------
 
   wire [15:0] length = {length_high, in_data};
-  wire length_bad = length < `FHS_PAYLOAD_MIN || length > `FHS_PAYLOAD_MAX || length[1:0] != 2'b00;
+  // Limits as plain logic on the bits, which keeps two carry chains out
+  wire length_short = length[15:6] == 10'd0;
+  wire length_long  = length[15:12] != 4'd0 || (length[11] && length[10:0] != 11'd0);
+  wire length_bad   = length_short || length_long || length[1:0] != 2'b00;
   wire path_bad   = path_high != 8'd0 || !entry_ready || !entry_enable;
   wire time_error = tb_loaded && delay_valid && stamp_off;
 

@@ -132,12 +132,18 @@ module secded_dec #(
   assign single    = odd_valid;
   assign double    = (!parity && syndrome != 0) || (parity && syndrome > LAST);
 
-  // Correction
+  // Correction, the syndrome decoded in two halves that every bit shares
+  localparam LOW  = HAMMING / 2;
+  localparam HIGH = HAMMING - LOW;
+
+  wire [(1<<LOW)-1:0]  low_hit  = {{((1<<LOW)-1){1'b0}}, 1'b1} << syndrome[LOW-1:0];
+  wire [(1<<HIGH)-1:0] high_hit = {{((1<<HIGH)-1){1'b0}}, odd_valid} << syndrome[HAMMING-1:LOW];
+
   genvar j;
   generate
     for (j = 0; j < DATA; j = j + 1) begin : fix
       localparam integer POSITION = code_position(j);
-      assign corrected[j] = data[j] ^ (odd_valid && syndrome == POSITION[HAMMING-1:0]);
+      assign corrected[j] = data[j] ^ (high_hit[POSITION >> LOW] && low_hit[POSITION % (1 << LOW)]);
     end
   endgenerate
 

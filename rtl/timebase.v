@@ -14,6 +14,7 @@ module timebase (
   input  wire [31:0] sync_period,
 
   output wire [31:0] local_count,
+  output reg  [31:0] mac_time,
   output reg  [63:0] offset,
   output reg         tb_loaded,
   output reg  [31:0] sync_last,
@@ -70,6 +71,15 @@ module timebase (
   // edge so core_clk takes a value that is 8 ns old and 8 ns from changing.
   reg [1:0] pair_last;
   reg [3:0] window;
+
+  // Local count of every mac_tx_clk rising edge. The value a core edge loads
+  // is the time of that edge, so the midway edge is 8 ns later, and the
+  // count is reloaded there while local_count is 8 ns clear of changing.
+  always @(posedge mac_tx_clk)
+    if (at_mid)
+      mac_time <= local_count + 32'd8;
+    else
+      mac_time <= mac_time + 32'd8;
 
   always @(posedge mac_tx_clk) begin
     toggle_seen <= toggle_fall;

@@ -14,3 +14,4 @@ lint_off -rule SYNCASYNCNET
 
 // The divider model drives its state from both clock edges to mimic the cell
 lint_off -rule MULTIDRIVEN -file "*sim/prims/CLKDIVF.v"
+lint_off -rule MULTIDRIVEN -file "*sim/prims/ODDRX1F.v"

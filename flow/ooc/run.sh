@@ -33,7 +33,7 @@ case $unit in
     extra=$root/tb/unit/router/router_slice.v ;;
   out_port)
     top=out_port
-    sources="out_port.v delay_writer.v delay_reader.v out_sched.v crc_adjust.v secded.v crc32_byte.v"
+    sources="out_port.v delay_writer.v delay_reader.v out_sched.v crc_adjust.v secded.v crc32_byte.v ctl_queue.v frame_buf.v ptp_fix.v"
     extra="" ;;
   regs)
     top=ooc_regs
@@ -47,6 +47,40 @@ case $unit in
   bringup)
     top=bringup
     sources="bringup.v"
+    extra="" ;;
+  frame_buf_async)
+    top=ooc_frame_buf_async
+    sources="frame_buf.v"
+    extra=$here/ooc_ethbuf.v ;;
+  frame_buf_sync)
+    top=ooc_frame_buf_sync
+    sources="frame_buf.v"
+    extra=$here/ooc_ethbuf.v ;;
+  ptp_fix)
+    top=ooc_ptp_fix
+    sources="ptp_fix.v crc32_byte.v"
+    extra=$here/ooc_ethbuf.v ;;
+  rgmii_rx)
+    top=rgmii_rx
+    sources="rgmii_rx.v frame_buf.v ptp_parse.v crc32_byte.v event_cross.v"
+    map="-map DELAYG delayg_stand_in -map IDDRX1F iddrx1f_stand_in"
+    extra="" ;;
+  rgmii_tx)
+    top=rgmii_tx
+    sources="rgmii_tx.v frame_buf.v ptp_fix.v crc32_byte.v event_cross.v"
+    map="-map ODDRX1F oddrx1f_stand_in"
+    extra="" ;;
+  eth_fwd)
+    top=eth_fwd
+    sources="eth_fwd.v crc32_byte.v"
+    extra="" ;;
+  reasm)
+    top=reasm
+    sources="reasm.v frame_buf.v ptp_parse.v crc32_byte.v"
+    extra="" ;;
+  eth_tx_arb)
+    top=eth_tx_arb
+    sources="eth_tx_arb.v crc32_byte.v"
     extra="" ;;
   *)
     echo "run.sh: unknown unit $unit" >&2
@@ -77,7 +111,7 @@ TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
 # ---- Place and route -------------------------------------------------------
 
 # A missed clock stops nextpnr with an error, and the log is still read below
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --threads 1 --seed "$seed" \
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --threads 1 --seed "$seed" \
   --json "$out/$unit.json" --pre-pack "$clocks" \
   --report "$out/report.json" -l "$out/nextpnr.log" > /dev/null 2>&1
 

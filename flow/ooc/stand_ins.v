@@ -98,3 +98,39 @@ module iddrx1f_stand_in (
     end
 
 endmodule
+
+// ---- DELAYG ----------------------------------------------------------------
+
+module delayg_stand_in #(
+  parameter DEL_MODE  = "USER_DEFINED",
+  parameter DEL_VALUE = 0
+) (
+  input  wire A,
+  output wire Z
+);
+
+  assign Z = A;
+
+endmodule
+
+// ---- ODDRX1F ---------------------------------------------------------------
+
+module oddrx1f_stand_in (
+  input  wire SCLK,
+  input  wire RST,
+  input  wire D0,
+  input  wire D1,
+  output wire Q
+);
+
+  reg [1:0] pair;
+
+  always @(posedge SCLK or posedge RST)
+    if (RST)
+      pair <= 2'd0;
+    else
+      pair <= {D1, D0};
+
+  assign Q = ^pair;
+
+endmodule

@@ -15,10 +15,13 @@ module out_port_xcheck;
   integer     cycle = 0;
   integer     unknown = 0;
 
-  wire        inj_done, cf_take, cf_next, tx_valid, tx_k, rule_violation;
+  wire        inj_done, tx_valid, tx_k, rule_violation;
   wire [7:0]  tx_data;
   wire [11:0] fill_words;
   wire [15:0] events;
+  wire        q_wr_ready, q_inj_done;
+  wire [10:0] q_wr_free, q_fill;
+  wire [3:0]  q_events;
 
   always #8000 clk = !clk;
 
@@ -38,13 +41,17 @@ module out_port_xcheck;
     .inj_double     (1'b0),
     .inj_header     (1'b0),
     .inj_done       (inj_done),
-    .cf_avail       (1'b0),
-    .cf_len         (6'd0),
-    .cf_first       (1'b0),
-    .cf_last        (1'b0),
-    .cf_take        (cf_take),
-    .cf_data        (8'd0),
-    .cf_next        (cf_next),
+    .q_wr_valid     (1'b0),
+    .q_wr_data      (16'd0),
+    .q_wr_commit    (1'b0),
+    .q_wr_head      (48'd0),
+    .q_wr_abort     (1'b0),
+    .q_wr_ready     (q_wr_ready),
+    .q_wr_free      (q_wr_free),
+    .q_fill         (q_fill),
+    .q_inj_arm      (1'b0),
+    .q_inj_done     (q_inj_done),
+    .q_events       (q_events),
     .tx_valid       (tx_valid),
     .tx_k           (tx_k),
     .tx_data        (tx_data),
@@ -64,8 +71,8 @@ module out_port_xcheck;
 
   // Every output from the first cycle after reset
   always @(negedge clk)
-    if (!rst && ^{inj_done, cf_take, cf_next, tx_valid, tx_k, tx_data, fill_words,
-                  rule_violation, events} === 1'bx) begin
+    if (!rst && ^{inj_done, tx_valid, tx_k, tx_data, fill_words, rule_violation, events,
+                  q_wr_ready, q_wr_free, q_fill, q_inj_done, q_events} === 1'bx) begin
       unknown = unknown + 1;
       if (unknown <= 5)
         $display("unknown output at cycle %0d: tx %b %b %h events %h fill %h",

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile  Register port unit simulation and out-of-context run
+# Makefile  Register port unit simulation, lint and out-of-context run
 # ----------------------------------------------------------------------------
 
 ROOT  ?= ../../..
@@ -7,25 +7,28 @@ RTL   ?= $(ROOT)/rtl
 BUILD ?= $(ROOT)/build/regs
 SEED  ?= 1
 
-SOURCES = $(RTL)/spi_port.v $(RTL)/reg_bridge.v $(RTL)/regfile.v $(RTL)/stats.v regs_unit.v
+SOURCES = $(RTL)/spi_port.v $(RTL)/reg_bridge.v $(RTL)/regfile.v $(RTL)/stats.v \
+          $(ROOT)/flow/ooc/ooc_regs.v
 
-.PHONY: sim lint synth pnr
+.PHONY: sim overrate lint ooc
 
-sim:
+$(BUILD)/tb_regs.vvp: tb_regs.v $(SOURCES)
 	mkdir -p $(BUILD)
-	iverilog -g2012 -I$(RTL) -o $(BUILD)/tb_regs.vvp tb_regs.v $(SOURCES)
+	iverilog -g2012 -I$(RTL) -o $@ tb_regs.v $(SOURCES)
+
+sim: $(BUILD)/tb_regs.vvp
 	vvp -n $(BUILD)/tb_regs.vvp | tee $(BUILD)/tb_regs.log
 	grep -q "^PASS tb_regs" $(BUILD)/tb_regs.log
 
+# Every strobe in every cycle, beyond the contract's rates. This target
+# passes only when the counter loss check fails the run.
+overrate: $(BUILD)/tb_regs.vvp
+	vvp -n $(BUILD)/tb_regs.vvp +overrate | tee $(BUILD)/overrate.log
+	grep -q "stats: pending count wrapped" $(BUILD)/overrate.log
+	grep -q "^FAIL tb_regs" $(BUILD)/overrate.log
+
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -I$(RTL) --top-module regs_unit $(SOURCES)
+	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -I$(RTL) --top-module ooc_regs $(SOURCES)
 
-synth:
-	mkdir -p $(BUILD)
-	TMPDIR=/tmp yosys -q -l $(BUILD)/synth.log -p "read_verilog -I$(RTL) $(SOURCES); \
-	    synth_ecp5 -nowidelut -top regs_unit -json $(BUILD)/regs_unit.json; stat"
-
-pnr: synth
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --threads 1 --seed $(SEED) \
-	    --json $(BUILD)/regs_unit.json --pre-pack regs_clocks.py \
-	    --report $(BUILD)/pnr_report.json -l $(BUILD)/pnr.log
+ooc:
+	BUILD=$(BUILD)/ooc $(ROOT)/flow/ooc/run.sh regs $(SEED)

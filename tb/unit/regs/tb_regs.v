@@ -10,7 +10,11 @@ module tb_regs;
     localparam CORE_PERIOD = 16000;
     localparam SCK_CYCLES  = 5;         // half period of SCK in reg_clk cycles, 5 MHz
     localparam MISO_MAX_PS = 60000;     // falling SCK edge to MISO, design limit
-    localparam COUNTERS    = 394;
+    localparam COUNTERS    = 1024;
+    localparam ROUND       = 552;       // core_clk cycles between flushes of one counter
+    localparam CLEAR_END   = 540;       // core_clk cycles from reset to the RAM cleared
+    localparam SUM_LIMIT   = 511;       // largest pending count a flush can carry
+    localparam READ_LIMIT  = 31;        // register file waits this long for a counter
 
     // ------------------------------------------------------------------------
     // Clocks and resets
@@ -65,15 +69,16 @@ module tb_regs;
     reg  [15:0] direct_addr  = 16'd0;
     reg  [31:0] direct_wdata = 32'd0;
 
-    wire        tb_arm, bank_swap, active_bank, side_reset_left, side_reset_right;
+    wire        tb_arm, bank_swap, active_bank, side_reset_left, side_reset_right, mac_reset;
     wire [63:0] tb_prog;
     wire [31:0] sync_period;
     reg         pll_lock = 1'b1, left_ready = 1'b0, right_ready = 1'b1, tb_loaded = 1'b1;
+    reg         left_fail = 1'b0, right_fail = 1'b1, left_phase_error = 1'b1, right_phase_error = 1'b0;
     reg  [63:0] tb_offset   = 64'h0123_4567_89AB_CDEF;
     reg  [31:0] sync_last   = 32'h5A5A_0001;
     reg  [31:0] local_count = 32'd0;
 
-    wire [11:0]      link_enable, link_relink;
+    wire [11:0]      link_enable, link_relink, link_eth_port;
     reg  [11:0]      link_aligned;
     reg  [12*7-1:0]  link_tap;
     reg  [12*5-1:0]  link_phase;
@@ -84,6 +89,16 @@ module tb_regs;
     wire [12*4-1:0]  out_source;
     wire [12*32-1:0] out_latency;
     reg  [12*12-1:0] out_fill;
+    reg  [12*11-1:0] out_queue_fill;
+
+    wire [1:0]       eth_enable, eth_rx_reset;
+    wire [2*12-1:0]  eth_flood;
+    reg  [2*12-1:0]  eth_rx_fill  = {12'd321, 12'd123};
+    reg  [2*12-1:0]  eth_tx_fill  = {12'd4001, 12'd77};
+    reg  [1:0]       eth_rx_clock_ok = 2'b10;
+    wire [16*48-1:0] da_addr;
+    wire [16*12-1:0] da_mask;
+    wire [15:0]      da_valid;
 
     wire [11:0]      pt_wr, pt_rd;
     wire             pt_bank;
@@ -92,20 +107,26 @@ module tb_regs;
     reg  [11:0]      pt_rvalid = 12'd0;
     reg  [12*13-1:0] pt_rdata  = 0;
 
-    wire [11:0]      router_inj_arm, out_inj_arm;
+    wire [11:0]      router_inj_arm, out_inj_arm, queue_inj_arm, reasm_inj_arm;
+    wire [1:0]       rxfifo_inj_arm, txfifo_inj_arm;
     reg  [11:0]      router_inj_done = 12'd0, out_inj_done = 12'd0;
+    reg  [11:0]      queue_inj_done = 12'd0, reasm_inj_done = 12'd0;
+    reg  [1:0]       rxfifo_inj_done = 2'd0, txfifo_inj_done = 2'd0;
     wire [6:0]       inj_bit;
     wire             inj_double, inj_header;
 
-    reg  [12*8-1:0]  link_events   = 0;
-    reg  [12*8-1:0]  router_events = 0;
+    reg  [12*16-1:0] link_events   = 0;
     reg  [12*16-1:0] out_events    = 0;
-    reg  [7:0]       tb_events     = 0;
+    reg  [15:0]      global_events = 0;
+    reg  [12*16-1:0] lctl_events   = 0;
+    reg  [2*32-1:0]  port_events   = 0;
+    reg  [3:0]       add_valid     = 0;
+    reg  [4*11-1:0]  add_value     = 0;
 
     wire             irq, bus_ack;
     wire [31:0]      bus_rdata;
 
-    regs_unit dut (
+    ooc_regs #(.DIRECT_BUS(1)) dut (
         .reg_clk(reg_clk), .reg_rst(reg_rst), .core_clk(core_clk), .core_rst(core_rst),
         .spi_sck(spi_sck), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),
         .spi_miso(spi_miso), .spi_miso_oe(spi_miso_oe),
@@ -113,22 +134,32 @@ module tb_regs;
         .direct_addr(direct_addr), .direct_wdata(direct_wdata),
         .tb_arm(tb_arm), .bank_swap(bank_swap), .active_bank(active_bank),
         .side_reset_left(side_reset_left), .side_reset_right(side_reset_right),
-        .tb_prog(tb_prog), .sync_period(sync_period),
+        .mac_reset(mac_reset), .tb_prog(tb_prog), .sync_period(sync_period),
         .pll_lock(pll_lock), .left_ready(left_ready), .right_ready(right_ready),
+        .left_fail(left_fail), .right_fail(right_fail),
+        .left_phase_error(left_phase_error), .right_phase_error(right_phase_error),
         .tb_loaded(tb_loaded), .tb_offset(tb_offset), .sync_last(sync_last),
         .local_count(local_count),
-        .link_enable(link_enable), .link_relink(link_relink), .link_aligned(link_aligned),
-        .link_tap(link_tap), .link_phase(link_phase), .link_delay(link_delay),
-        .link_delay_valid(link_delay_valid),
+        .link_enable(link_enable), .link_relink(link_relink), .link_eth_port(link_eth_port),
+        .link_aligned(link_aligned), .link_tap(link_tap), .link_phase(link_phase),
+        .link_delay(link_delay), .link_delay_valid(link_delay_valid),
         .out_enable(out_enable), .out_mode(out_mode), .out_source(out_source),
-        .out_latency(out_latency), .out_fill(out_fill),
+        .out_latency(out_latency), .out_fill(out_fill), .out_queue_fill(out_queue_fill),
+        .eth_enable(eth_enable), .eth_rx_reset(eth_rx_reset), .eth_flood(eth_flood),
+        .eth_rx_fill(eth_rx_fill), .eth_tx_fill(eth_tx_fill), .eth_rx_clock_ok(eth_rx_clock_ok),
+        .da_addr(da_addr), .da_mask(da_mask), .da_valid(da_valid),
         .pt_wr(pt_wr), .pt_rd(pt_rd), .pt_bank(pt_bank), .pt_addr(pt_addr),
         .pt_wdata(pt_wdata), .pt_rvalid(pt_rvalid), .pt_rdata(pt_rdata),
         .router_inj_arm(router_inj_arm), .router_inj_done(router_inj_done),
         .out_inj_arm(out_inj_arm), .out_inj_done(out_inj_done),
+        .queue_inj_arm(queue_inj_arm), .queue_inj_done(queue_inj_done),
+        .reasm_inj_arm(reasm_inj_arm), .reasm_inj_done(reasm_inj_done),
+        .rxfifo_inj_arm(rxfifo_inj_arm), .rxfifo_inj_done(rxfifo_inj_done),
+        .txfifo_inj_arm(txfifo_inj_arm), .txfifo_inj_done(txfifo_inj_done),
         .inj_bit(inj_bit), .inj_double(inj_double), .inj_header(inj_header),
-        .link_events(link_events), .router_events(router_events),
-        .out_events(out_events), .tb_events(tb_events),
+        .link_events(link_events), .out_events(out_events), .global_events(global_events),
+        .lctl_events(lctl_events), .port_events(port_events),
+        .add_valid(add_valid), .add_value(add_value),
         .irq(irq), .bus_ack(bus_ack), .bus_rdata(bus_rdata)
     );
 
@@ -170,20 +201,30 @@ module tb_regs;
     // Stub injection targets
     // ------------------------------------------------------------------------
 
+    // Every target reports done nine cycles after its arm rises
     reg inject_manual = 1'b0;
 
-    generate
-        for (g = 0; g < 12; g = g + 1) begin : stub_inject
-            reg [3:0] router_wait = 4'd0, out_wait = 4'd0;
+    wire [51:0] inject_arms = {txfifo_inj_arm, rxfifo_inj_arm, reasm_inj_arm, queue_inj_arm,
+                               router_inj_arm, out_inj_arm};
+    reg  [51:0] inject_arm_seen = 52'd0;
+    wire [51:0] inject_done;
 
-            always @(posedge core_clk) begin
-                router_wait <= router_inj_arm[g] ? router_wait + 4'd1 : 4'd0;
-                out_wait    <= out_inj_arm[g] ? out_wait + 4'd1 : 4'd0;
-                if (!inject_manual) begin
-                    router_inj_done[g] <= (router_wait == 4'd9);
-                    out_inj_done[g]    <= (out_wait == 4'd9);
-                end
-            end
+    always @(posedge core_clk) begin
+        if (!core_rst)
+            inject_arm_seen <= inject_arm_seen | inject_arms;
+        if (!inject_manual)
+            {txfifo_inj_done, rxfifo_inj_done, reasm_inj_done, queue_inj_done,
+             router_inj_done, out_inj_done} <= inject_done;
+    end
+
+    generate
+        for (g = 0; g < 52; g = g + 1) begin : stub_inject
+            reg [3:0] wait_cycles = 4'd0;
+
+            always @(posedge core_clk)
+                wait_cycles <= inject_arms[g] ? wait_cycles + 4'd1 : 4'd0;
+
+            assign inject_done[g] = (wait_cycles == 4'd9);
         end
     endgenerate
 
@@ -191,38 +232,39 @@ module tb_regs;
     // Pulse monitors
     // ------------------------------------------------------------------------
 
-    integer arm_pulses = 0, swap_pulses = 0, left_pulses = 0, right_pulses = 0;
+    integer arm_pulses = 0, swap_pulses = 0, left_pulses = 0, right_pulses = 0, mac_pulses = 0;
     integer relink_pulses [0:11];
+    integer rx_reset_pulses [0:1];
     integer wide_pulse = 0;
     reg [11:0] relink_last = 12'd0;
-    reg [3:0]  control_last = 4'd0;
+    reg [6:0]  control_last = 7'd0;
     integer    m;
 
-    initial
+    initial begin
         for (m = 0; m < 12; m = m + 1)
             relink_pulses[m] = 0;
+        rx_reset_pulses[0] = 0;
+        rx_reset_pulses[1] = 0;
+    end
 
     always @(posedge core_clk) if (!core_rst) begin
         arm_pulses   = arm_pulses + tb_arm;
         swap_pulses  = swap_pulses + bank_swap;
         left_pulses  = left_pulses + side_reset_left;
         right_pulses = right_pulses + side_reset_right;
+        mac_pulses   = mac_pulses + mac_reset;
         for (m = 0; m < 12; m = m + 1) begin
             relink_pulses[m] = relink_pulses[m] + link_relink[m];
             if (link_relink[m] && relink_last[m])
                 wide_pulse = wide_pulse + 1;
         end
-        if (|({tb_arm, bank_swap, side_reset_left, side_reset_right} & control_last))
+        for (m = 0; m < 2; m = m + 1)
+            rx_reset_pulses[m] = rx_reset_pulses[m] + eth_rx_reset[m];
+        if (|({tb_arm, bank_swap, side_reset_left, side_reset_right, mac_reset, eth_rx_reset} &
+              control_last))
             wide_pulse = wide_pulse + 1;
         relink_last  <= link_relink;
-        control_last <= {tb_arm, bank_swap, side_reset_left, side_reset_right};
-    end
-
-    reg [11:0] router_arm_seen = 12'd0, out_arm_seen = 12'd0;
-
-    always @(posedge core_clk) if (!core_rst) begin
-        router_arm_seen <= router_arm_seen | router_inj_arm;
-        out_arm_seen    <= out_arm_seen | out_inj_arm;
+        control_last <= {tb_arm, bank_swap, side_reset_left, side_reset_right, mac_reset, eth_rx_reset};
     end
 
     integer oe_cycles = 0;
@@ -240,117 +282,285 @@ module tb_regs;
     // Counter model
     // ------------------------------------------------------------------------
 
-    reg [63:0] model [0:COUNTERS-1];
-    reg [63:0] expect_value;
-    reg [31:0] expect_high;
-    reg        expect_valid = 1'b0;
-    reg [8:0]  expect_index;
-    integer    counter_checks = 0;
-    reg        events_on = 1'b0;
-
+    // Counter of each strobe bit, in the order link, output, global, link
+    // control, port, or -1 for a spare bit
     function integer counter_of;
-        input integer source;       // 0..95 link, 96..191 router, 192..383 out, 384..391 tb
-        integer unit, bit_index;
+        input integer source;
+        integer k;
         begin
-            if (source < 96) begin
-                unit = source / 8; bit_index = source % 8;
-                counter_of = 16*unit + (bit_index == 0 ? 0 : bit_index + 1);
-            end else if (source < 192) begin
-                unit = (source - 96) / 8; bit_index = (source - 96) % 8;
-                counter_of = (bit_index == 7) ? -1 : 16*unit + 9 + bit_index;
+            counter_of = -1;
+            if (source < 192) begin
+                k = source % 16;
+                if (k == 0 || (k >= 2 && k <= 13))
+                    counter_of = source;
             end else if (source < 384) begin
-                unit = (source - 192) / 16; bit_index = (source - 192) % 16;
-                counter_of = (bit_index == 15) ? -1 :
-                             192 + 16*unit + (bit_index == 0 ? 0 : bit_index + 1);
-            end else
-                counter_of = 384 + (source - 384);
+                if (source % 16 != 1)
+                    counter_of = source;
+            end else if (source < 400) begin
+                k = source - 384;
+                if (k <= 2 || k == 9)
+                    counter_of = source;
+            end else if (source < 592) begin
+                if ((source - 400) % 16 < 10)
+                    counter_of = source;
+            end else begin
+                k = (source - 592) % 32;
+                if (k == 0 || (k >= 4 && k <= 14) || k == 16 || (k >= 20 && k <= 23))
+                    counter_of = source + 16;
+            end
         end
     endfunction
 
-    function wide_counter;
-        input integer index;
+    function wide_low;
+        input integer n;
+        integer k;
         begin
-            wide_counter = (index < 384) && (index % 16 == 0);
+            k = (n - 608) % 32;
+            wide_low = (n < 384 && n % 16 == 0) ||
+                       (n >= 608 && n < 672 && (k == 0 || k == 2 || k == 16 || k == 18));
         end
     endfunction
 
-    integer source, target;
-    reg [391:0] source_events;
+    function wide_high;
+        input integer n;
+        begin
+            wide_high = (n % 2 == 1) && wide_low(n - 1);
+        end
+    endfunction
+
+    // Byte counter fed by add_valid bit b
+    function integer byte_counter;
+        input integer b;
+        begin
+            byte_counter = 610 + 32*(b % 2) + 16*(b / 2);
+        end
+    endfunction
+
+    // Counter RAM word of a counter, {group, position}
+    function integer ram_word;
+        input integer n;
+        integer k, unit, word;
+        begin
+            ram_word = -1;
+            if (n < 192) begin
+                k = n % 16;
+                if (k < 14)
+                    ram_word = 16*(n / 16) + k / 2;
+            end else if (n < 384) begin
+                unit = (n - 192) / 16;
+                word = 24*(unit / 3) + 8*(unit % 3) + ((n - 192) % 16) / 2;
+                ram_word = 16*(12 + word / 12) + word % 12;
+            end else if (n < 400) begin
+                word = (n - 384) / 2;
+                if (word < 2)
+                    ram_word = 16*22 + word;
+                else if (word == 4)
+                    ram_word = 16*22 + 2;
+            end else if (n < 592) begin
+                k = (n - 400) % 16;
+                if (k < 10)
+                    ram_word = 16*((n - 400) / 16) + 7 + k / 2;
+            end else if (n >= 608 && n < 672) begin
+                k = (n - 608) % 32;
+                if (k < 24)
+                    ram_word = 16*(20 + (n - 608) / 32) + k / 2;
+            end
+        end
+    endfunction
+
+    reg [63:0]  model [0:COUNTERS-1];   // wide counters in full at their low index
+    integer     source_counter [0:655];
+    reg [655:0] counted_bits;
+    integer     n, b;
 
     initial
-        for (target = 0; target < COUNTERS; target = target + 1)
-            model[target] = 64'd0;
-
-    // A host read returns every event strobed before its cnt_rd cycle.
-    always @(posedge core_clk) begin
-        if (core_rst) begin
-            for (target = 0; target < COUNTERS; target = target + 1)
-                model[target] = 64'd0;
-            expect_high = 32'd0;
-        end else begin
-            if (dut.cnt_rd) begin
-                expect_index = dut.cnt_index;
-                if (dut.cnt_index[0] && wide_counter(dut.cnt_index - 1))
-                    expect_value = {32'd0, expect_high};
-                else begin
-                    expect_value = model[dut.cnt_index];
-                    if (wide_counter(dut.cnt_index))
-                        expect_high = model[dut.cnt_index][63:32];
-                end
-                expect_valid = 1'b1;
-            end
-            source_events = {tb_events, out_events, router_events, link_events};
-            if (|source_events)
-                for (source = 0; source < 392; source = source + 1)
-                    if (source_events[source]) begin
-                        target = counter_of(source);
-                        if (target >= 0)
-                            model[target] = model[target] + 64'd1;
-                    end
-        end
-    end
-
-    always @(posedge core_clk)
-        if (dut.cnt_rvalid && expect_valid && expect_index != 9'd392) begin
-            counter_checks = counter_checks + 1;
-            if (dut.cnt_rdata !== expect_value[31:0]) begin
-                errors = errors + 1;
-                $display("FAIL %0t ps: counter %0d got %h expected %h", $time,
-                         expect_index, dut.cnt_rdata, expect_value[31:0]);
-            end
+        for (b = 0; b < 656; b = b + 1) begin
+            source_counter[b] = counter_of(b);
+            counted_bits[b]   = (counter_of(b) >= 0);
         end
 
-    // Events change just after the core_clk edge
-    reg [1:0] event_density = 2'd0;    // 0 quiet, 1 sparse, 2 half, 3 every cycle
+    // Events, each bit at most once every 2 cycles and code errors at most 4
+    // in every 5, unless EV_OVER
+    localparam EV_QUIET  = 0;
+    localparam EV_SPARSE = 1;
+    localparam EV_BUSY   = 2;
+    localparam EV_WORST  = 3;
+    localparam EV_OVER   = 4;
 
-    function [31:0] pattern;
-        input [1:0] density;
+    localparam [655:0] ODD_BITS = {328{2'b10}};
+
+    integer     event_mode  = EV_QUIET;
+    integer     event_cycle = 0;
+    reg [655:0] strobe_now  = 656'd0;
+    reg [655:0] strobe_last = 656'd0;
+    reg [655:0] code_mask   = 656'd0;
+    reg [47:0]  code_history = 48'd0;
+    reg [3:0]   add_last    = 4'd0;
+    reg [655:0] random_bits;
+    integer     r;
+
+    initial
+        for (r = 0; r < 12; r = r + 1)
+            code_mask[16*r + 4] = 1'b1;
+
+    function [655:0] random_vector;
+        input integer density;      // 1 every cycle, 2 one in two, 16 one in sixteen
+        integer w;
+        reg [31:0] chunk;
         begin
-            case (density)
-                2'd0: pattern = 32'd0;
-                2'd1: pattern = $random & $random & $random;
-                2'd2: pattern = $random;
-                default: pattern = 32'hFFFF_FFFF;
-            endcase
+            for (w = 0; w < 21; w = w + 1) begin
+                chunk = $random;
+                if (density == 16)
+                    chunk = chunk & $random & $random & $random;
+                else if (density == 1)
+                    chunk = 32'hFFFF_FFFF;
+                if (w < 20)
+                    random_vector[32*w +: 32] = chunk;
+                else
+                    random_vector[640 +: 16] = chunk[15:0];
+            end
         end
     endfunction
 
+    // Events change just after the core_clk edge
     always @(posedge core_clk) begin
         #1;
-        if (events_on) begin
-            link_events   = {pattern(event_density), pattern(event_density), pattern(event_density)};
-            router_events = {pattern(event_density), pattern(event_density), pattern(event_density)};
-            out_events    = {pattern(event_density), pattern(event_density), pattern(event_density),
-                             pattern(event_density), pattern(event_density), pattern(event_density)};
-            tb_events     = pattern(event_density);
-            tb_events[1]  = 1'b0;
-        end else if (!inject_manual) begin
-            link_events   = 0;
-            router_events = 0;
-            out_events    = 0;
-            tb_events     = 0;
+        event_cycle = event_cycle + 1;
+        if (!inject_manual) begin
+            case (event_mode)
+                EV_SPARSE: strobe_now = random_vector(16) & ~strobe_last;
+                EV_BUSY:   strobe_now = random_vector(2) & ~strobe_last;
+                EV_WORST:  strobe_now = event_cycle % 2 ? ODD_BITS : ~ODD_BITS;
+                EV_OVER:   strobe_now = ~656'd0;
+                default:   strobe_now = 656'd0;
+            endcase
+            for (r = 0; r < 12; r = r + 1)
+                if (event_mode == EV_WORST)
+                    strobe_now[16*r + 4] = (event_cycle % 5 != 0);
+                else if (event_mode == EV_SPARSE || event_mode == EV_BUSY)
+                    strobe_now[16*r + 4] = $random & (code_history[4*r +: 4] != 4'hF);
+            {port_events, lctl_events, global_events, out_events, link_events} = strobe_now;
+
+            for (r = 0; r < 4; r = r + 1) begin
+                case (event_mode)
+                    EV_SPARSE: add_valid[r] = !add_last[r] && ($random % 8 == 0);
+                    EV_BUSY:   add_valid[r] = !add_last[r] && $random;
+                    EV_WORST:  add_valid[r] = (event_cycle + r) % 2 == 0;
+                    EV_OVER:   add_valid[r] = 1'b1;
+                    default:   add_valid[r] = 1'b0;
+                endcase
+                add_value[11*r +: 11] = (event_mode >= EV_WORST) ? 11'd2047 : $random;
+            end
         end
     end
+
+    // The generator keeps to the contract's rates
+    always @(posedge core_clk)
+        if (event_mode != EV_OVER && !inject_manual) begin
+            if (|({port_events, lctl_events, global_events, out_events, link_events} &
+                  strobe_last & ~code_mask) || |(add_valid & add_last))
+                fail("strobe faster than once every 2 cycles");
+            for (r = 0; r < 12; r = r + 1)
+                if (link_events[16*r + 4] && code_history[4*r +: 4] == 4'hF)
+                    fail("code errors more than 4 in 5 cycles");
+        end
+
+    always @(posedge core_clk) begin
+        strobe_last <= {port_events, lctl_events, global_events, out_events, link_events};
+        add_last    <= add_valid;
+        for (r = 0; r < 12; r = r + 1)
+            code_history[4*r +: 4] <= {code_history[4*r +: 3], link_events[16*r + 4]};
+    end
+
+    // ------------------------------------------------------------------------
+    // Counter reads
+    // ------------------------------------------------------------------------
+
+    // A read returns every event strobed before its cnt_rd cycle, and may
+    // include events up to its answer.
+    reg        read_open = 1'b0;
+    integer    read_index, read_cycles;
+    reg [63:0] read_from;
+    reg [63:0] snapshot_value = 64'd0;  // value whose high word the snapshot holds
+    reg [63:0] candidate, upto;
+    reg [31:0] got;
+    integer    counter_checks = 0, read_wait_max = 0;
+    reg [655:0] strobes_seen;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            for (n = 0; n < COUNTERS; n = n + 1)
+                model[n] = 64'd0;
+            snapshot_value = 64'd0;
+            read_open      = 1'b0;
+        end else begin
+            if (read_open) begin
+                read_cycles = read_cycles + 1;
+                if (read_cycles > READ_LIMIT) begin
+                    errors = errors + 1;
+                    $display("FAIL %0t ps: counter %0d not answered", $time, read_index);
+                    read_open = 1'b0;
+                end
+            end
+
+            if (read_open && dut.cnt_rvalid) begin
+                read_open = 1'b0;
+                counter_checks = counter_checks + 1;
+                if (read_cycles > read_wait_max)
+                    read_wait_max = read_cycles;
+                got = dut.cnt_rdata;
+                if (wide_high(read_index)) begin
+                    if (got !== snapshot_value[63:32]) begin
+                        errors = errors + 1;
+                        $display("FAIL %0t ps: counter %0d got %h snapshot %h", $time, read_index,
+                                 got, snapshot_value[63:32]);
+                    end
+                end else begin
+                    upto = model[read_index];
+                    candidate = {read_from[63:32], got};
+                    if (candidate < read_from)
+                        candidate = candidate + 64'h1_0000_0000;
+                    if (candidate > upto) begin
+                        errors = errors + 1;
+                        $display("FAIL %0t ps: counter %0d got %h expected %h to %h", $time,
+                                 read_index, got, read_from, upto);
+                    end
+                    if (wide_low(read_index))
+                        snapshot_value = candidate;
+                end
+            end
+
+            if (dut.cnt_rd) begin
+                read_open   = 1'b1;
+                read_index  = dut.cnt_index;
+                read_cycles = 0;
+                read_from   = wide_high(read_index) ? 64'd0 : model[read_index];
+            end
+
+            strobes_seen = {port_events, lctl_events, global_events, out_events, link_events} &
+                           counted_bits;
+            if (|strobes_seen)
+                for (b = 0; b < 656; b = b + 1)
+                    if (strobes_seen[b])
+                        model[source_counter[b]] = model[source_counter[b]] + 64'd1;
+            for (b = 0; b < 4; b = b + 1)
+                if (add_valid[b])
+                    model[byte_counter(b)] = model[byte_counter(b)] + add_value[11*b +: 11];
+            if (dut.u_stats.parity_event)
+                model[392] = model[392] + 64'd1;
+        end
+    end
+
+    // Largest pending count carried by one flush, against SUM_LIMIT
+    integer pending_max = 0;
+
+    always @(posedge core_clk)
+        if (!core_rst) begin
+            if (dut.u_stats.even_gathered > pending_max)
+                pending_max = dut.u_stats.even_gathered;
+            if (dut.u_stats.odd_gathered > pending_max)
+                pending_max = dut.u_stats.odd_gathered;
+        end
 
     // ------------------------------------------------------------------------
     // SPI host model
@@ -490,26 +700,71 @@ module tb_regs;
     endtask
 
     // ------------------------------------------------------------------------
-    // RAM access for the parity and wrap checks
+    // Counter helpers
     // ------------------------------------------------------------------------
 
-    function [7:0] byte_parity;
-        input [63:0] data;
-        integer b;
+    function [3:0] byte_parity;
+        input [31:0] data;
         begin
-            for (b = 0; b < 8; b = b + 1)
-                byte_parity[b] = ^data[8*b +: 8];
+            byte_parity = {^data[31:24], ^data[23:16], ^data[15:8], ^data[7:0]};
         end
     endfunction
 
-    // Waits until the sweep has just left the word, so it is idle for a round
-    task wait_sweep_past;
-        input [7:0] word;
+    task direct_read_counter;
+        input  integer index;
+        output [31:0]  result;
+        begin
+            direct_access(1'b0, 16'h4000 + index, 32'd0, result);
+        end
+    endtask
+
+    // Waits for the scheduled flush to write a word back, so the RAM can be
+    // changed before the next access to that word
+    task wait_word_written;
+        input integer word;
         begin
             @(posedge core_clk);
-            while (dut.u_stats.sweep_word != word + 8'd3 || dut.u_stats.clearing)
+            while (!(dut.u_stats.write_enable && dut.u_stats.write_word == word))
                 @(posedge core_clk);
+            @(posedge core_clk);
             #2;
+        end
+    endtask
+
+    // Adds to a 64-bit counter in the RAM, with fresh parity
+    task ram_add_wide;
+        input integer    index;
+        input [63:0]     amount;
+        reg   [71:0]     word_value;
+        reg   [63:0]     wide_value;
+        begin
+            wait_word_written(ram_word(index));
+            word_value = dut.u_stats.counter_ram[ram_word(index)];
+            wide_value = {word_value[67:36], word_value[31:0]} + amount;
+            dut.u_stats.counter_ram[ram_word(index)] = {byte_parity(wide_value[63:32]), wide_value[63:32],
+                                                        byte_parity(wide_value[31:0]), wide_value[31:0]};
+            model[index] = model[index] + amount;
+        end
+    endtask
+
+    // Inverts one stored bit of a counter, 0 to 31 data, 32 to 35 parity
+    task ram_flip;
+        input integer index;
+        input integer bit_index;
+        reg   [71:0]  word_value;
+        integer       position;
+        begin
+            wait_word_written(ram_word(index));
+            position   = 36*(index % 2) + bit_index;
+            word_value = dut.u_stats.counter_ram[ram_word(index)];
+            if (bit_index < 32) begin
+                if (word_value[position])
+                    model[index] = model[index] - (64'd1 << bit_index);
+                else
+                    model[index] = model[index] + (64'd1 << bit_index);
+            end
+            word_value[position] = ~word_value[position];
+            dut.u_stats.counter_ram[ram_word(index)] = word_value;
         end
     endtask
 
@@ -531,20 +786,19 @@ module tb_regs;
     // Sequence
     // ------------------------------------------------------------------------
 
-    reg  [31:0] data, data_low, data_high;
-    reg  [71:0] word_value;
-    reg  [63:0] wide_value;
-    integer     i, n, pass_count;
+    reg  [31:0] data, data_high;
+    integer     i, pass_count, start;
     reg  [31:0] value;
 
     initial begin
         for (i = 0; i < 12; i = i + 1) begin
-            link_aligned[i]            = i[0];
-            link_tap[7*i +: 7]         = 7'd10 + i;
-            link_phase[5*i +: 5]       = 2 * (i % 10);
-            link_delay[32*i +: 32]     = 32'hFFFF_0000 + 1000 * i;
-            link_delay_valid[i]        = (i % 3 == 0);
-            out_fill[12*i +: 12]       = 12'd100 * i + 7;
+            link_aligned[i]              = i[0];
+            link_tap[7*i +: 7]           = 7'd10 + i;
+            link_phase[5*i +: 5]         = 2 * (i % 10);
+            link_delay[32*i +: 32]       = 32'hFFFF_0000 + 1000 * i;
+            link_delay_valid[i]          = (i % 3 == 0);
+            out_fill[12*i +: 12]         = 12'd100 * i + 7;
+            out_queue_fill[11*i +: 11]   = 11'd150 * i + 3;
         end
 
         repeat (20) @(posedge reg_clk);
@@ -556,13 +810,14 @@ module tb_regs;
         // ---- Identity and reset values ------------------------------------
 
         spi_expect(16'h0000, 32'h4648_5331);
-        spi_expect(16'h0001, 32'h0001_0000);
+        spi_expect(16'h0001, 32'h0002_0000);
         spi_expect(16'h0002, 32'h0000_0000);
         spi_expect(16'h000D, 32'd1_000_000);
         spi_expect(16'h0201, 32'd2000);
         spi_expect(16'h0100, 32'd1);
         spi_expect(16'h0006, 32'd0);
         spi_expect(16'h0007, 32'd0);
+        spi_expect(16'h0300, 32'd0);
 
         // ---- Read-write registers -----------------------------------------
 
@@ -582,24 +837,50 @@ module tb_regs;
         check("sync_period", sync_period, 32'd999_983);
 
         for (i = 0; i < 12; i = i + 1) begin
-            spi_write(16'h0100 + 16*i, i[0] ? 32'h0 : 32'hFFFF_FFFC | 32'h1);
+            spi_write(16'h0100 + 16*i, i[0] ? 32'h0 : 32'hFFFF_FFF8 | {i[1], 2'b01});
             spi_write(16'h0200 + 16*i, {20'd0, i[3:0], 6'd0, i[1], 1'b1});
             spi_write(16'h0201 + 16*i, 32'd1560 + 37 * i);
         end
         for (i = 0; i < 12; i = i + 1) begin
-            spi_expect(16'h0100 + 16*i, i[0] ? 32'h0 : 32'h1);
+            spi_expect(16'h0100 + 16*i, i[0] ? 32'h0 : {29'd0, i[1], 2'b01});
             spi_expect(16'h0200 + 16*i, {20'd0, i[3:0], 6'd0, i[1], 1'b1});
             spi_expect(16'h0201 + 16*i, 32'd1560 + 37 * i);
             check("link_enable", link_enable[i], !i[0]);
+            check("link_eth_port", link_eth_port[i], !i[0] && i[1]);
             check("out_enable", out_enable[i], 1'b1);
             check("out_mode", out_mode[i], i[1]);
             check("out_source", out_source[4*i +: 4], i[3:0]);
             check("out_latency", out_latency[32*i +: 32], 32'd1560 + 37 * i);
         end
 
+        // Ethernet ports and the address table
+        spi_write(16'h0301, 32'hFFFF_F5A5);
+        spi_write(16'h0311, 32'h0000_0A5A);
+        spi_write(16'h0300, 32'h0000_0001);
+        spi_expect(16'h0300, 32'h1);
+        spi_expect(16'h0310, 32'h0);
+        spi_expect(16'h0301, 32'h0000_05A5);
+        spi_expect(16'h0311, 32'h0000_0A5A);
+        check("eth_flood", eth_flood, {12'hA5A, 12'h5A5});
+        check("eth_enable", eth_enable, 2'b01);
+        for (i = 0; i < 16; i = i + 2) begin
+            spi_write(16'h0400 + 4*i, 32'hC0DE_0000 + i);
+            spi_write(16'h0401 + 4*i, {i[1], 3'd7, 12'h100 + i[11:0], 16'hBE00 + i[15:0]});
+        end
+        // The address table is write-only and reads 0
+        for (i = 0; i < 16; i = i + 1) begin
+            spi_expect(16'h0400 + 4*i, 32'd0);
+            spi_expect(16'h0401 + 4*i, 32'd0);
+            check("da_valid", da_valid[i], !i[0] && i[1]);
+        end
+        check("da_addr", da_addr[48*6 +: 48], 48'hBE06_C0DE_0006);
+        check("da_mask", da_mask[12*6 +: 12], 12'h106);
+        spi_expect(16'h0402, 32'd0);
+
         // ---- Read-only registers ------------------------------------------
 
-        spi_expect(16'h0003, {4'd0, link_aligned, 11'd0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1});
+        spi_expect(16'h0003, {4'd0, link_aligned, 6'd0, right_phase_error, left_phase_error,
+                              right_fail, left_fail, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1});
         spi_expect(16'h000C, 32'h5A5A_0001);
         spi_read(16'h000F, data);
         if (data == 32'd0 || data[3:0] != 4'd0)
@@ -608,12 +889,16 @@ module tb_regs;
             spi_expect(16'h0101 + 16*i, {11'd0, link_phase[5*i +: 5], 1'b0, link_tap[7*i +: 7], 7'd0, link_aligned[i]});
             spi_expect(16'h0102 + 16*i, link_delay[32*i +: 32]);
             spi_expect(16'h0103 + 16*i, {31'd0, link_delay_valid[i]});
-            spi_expect(16'h0202 + 16*i, {20'd0, out_fill[12*i +: 12]});
+            spi_expect(16'h0202 + 16*i, {5'd0, out_queue_fill[11*i +: 11], 4'd0, out_fill[12*i +: 12]});
         end
+        spi_expect(16'h0302, {1'b0, 3'd0, eth_tx_fill[11:0], 4'd0, eth_rx_fill[11:0]});
+        spi_expect(16'h0312, {1'b1, 3'd0, eth_tx_fill[23:12], 4'd0, eth_rx_fill[23:12]});
         spi_expect(16'h0104, 32'd0);
         spi_expect(16'h01C0, 32'd0);
+        spi_expect(16'h0320, 32'd0);
         spi_write(16'h0003, 32'hFFFF_FFFF);
-        spi_expect(16'h0003, {4'd0, link_aligned, 11'd0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1});
+        spi_expect(16'h0003, {4'd0, link_aligned, 6'd0, right_phase_error, left_phase_error,
+                              right_fail, left_fail, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b1});
 
         // Offset snapshot: HI returns the value seen when LO was read
         spi_expect(16'h000A, 32'h89AB_CDEF);
@@ -624,14 +909,16 @@ module tb_regs;
 
         // ---- Self-clearing bits -------------------------------------------
 
-        spi_write(16'h0002, 32'h0000_0033);
+        spi_write(16'h0002, 32'h0000_0073);
         spi_expect(16'h0002, 32'h0);
         check("tb_arm pulses", arm_pulses, 1);
         check("bank_swap pulses", swap_pulses, 1);
         check("side reset left", left_pulses, 1);
         check("side reset right", right_pulses, 1);
+        check("mac reset pulses", mac_pulses, 1);
         check("active bank", active_bank, 1'b1);
-        spi_expect(16'h0003, {4'd0, link_aligned, 11'd0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1});
+        spi_expect(16'h0003, {4'd0, link_aligned, 6'd0, right_phase_error, left_phase_error,
+                              right_fail, left_fail, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1});
         spi_write(16'h0002, 32'h0000_0002);
         check("active bank", active_bank, 1'b0);
         for (i = 0; i < 12; i = i + 3)
@@ -639,6 +926,10 @@ module tb_regs;
         for (i = 0; i < 12; i = i + 1)
             check("relink pulses", relink_pulses[i], (i % 3 == 0) ? 1 : 0);
         spi_expect(16'h0100, 32'h1);
+        spi_write(16'h0310, 32'h3);
+        check("rx_reset pulses", rx_reset_pulses[1], 1);
+        check("rx_reset pulses", rx_reset_pulses[0], 0);
+        spi_expect(16'h0310, 32'h1);
         check("pulse width", wide_pulse, 0);
 
         // ---- Path tables --------------------------------------------------
@@ -660,16 +951,29 @@ module tb_regs;
         spi_write(16'h000E, 32'h8000_51A3);
         check("inject fields", {inj_header, inj_double, inj_bit}, {1'b1, 1'b1, 7'h23});
         spi_expect(16'h000E, 32'h0000_51A3);
-        check("out arm seen", out_arm_seen, 12'h020);
         spi_write(16'h000E, 32'h8001_3005);
-        check("router arm seen", router_arm_seen, 12'h008);
         spi_expect(16'h000E, 32'h0001_3005);
+        spi_write(16'h000E, 32'h8002_B005);
+        spi_expect(16'h000E, 32'h0002_B005);
+        spi_write(16'h000E, 32'h8003_0005);
+        spi_expect(16'h000E, 32'h0003_0005);
+        spi_write(16'h000E, 32'h8004_1011);
+        spi_expect(16'h000E, 32'h0004_1011);
+        spi_write(16'h000E, 32'h8005_0011);
+        spi_expect(16'h000E, 32'h0005_0011);
+        check("arms seen", inject_arm_seen, {2'b01, 2'b10, 12'h001, 12'h800, 12'h008, 12'h020});
+
+        // Units beyond each target's range arm nothing and stay armed
         spi_write(16'h000E, 32'h8000_D005);
+        spi_write(16'h000E, 32'h8004_2005);
         repeat (20) @(posedge core_clk);
-        check("no target armed", {router_inj_arm, out_inj_arm}, 24'd0);
-        spi_expect(16'h000E, 32'h8000_D005);
+        check("no target armed", inject_arms, 52'd0);
+        spi_expect(16'h000E, 32'h8004_2005);
+        spi_write(16'h000E, 32'h8006_0005);
+        repeat (20) @(posedge core_clk);
+        check("no target armed", inject_arms, 52'd0);
         spi_write(16'h000E, 32'h0);
-        check("arms seen", {router_arm_seen, out_arm_seen}, {12'h008, 12'h020});
+        check("arms seen", inject_arm_seen, {2'b01, 2'b10, 12'h001, 12'h800, 12'h008, 12'h020});
 
         // Arm held until the target reports done
         direct_mode(1'b1);
@@ -702,19 +1006,19 @@ module tb_regs;
 
         // Alarm in the same cycle as its W1C: the bit stays set
         direct_access(1'b1, 16'h0005, 32'h1, data);
-        out_events[2] = 1'b1;
+        out_events[16*4 + 3] = 1'b1;
         @(posedge core_clk);
         #1;
-        out_events[2] = 1'b0;
+        out_events[16*4 + 3] = 1'b0;
         @(posedge core_clk);
         #1;
         check("alarm pending", dut.u_regfile.irq_status[0], 1'b1);
-        out_events[2] = 1'b1;
+        out_events[16*4 + 3] = 1'b1;
         @(posedge core_clk);
         #1;
-        out_events[2] = 1'b0;
+        out_events[16*4 + 3] = 1'b0;
         direct_req = 1'b1; direct_write = 1'b1; direct_addr = 16'h0004; direct_wdata = 32'h1;
-        check("alarm meets W1C", dut.alarm[0], 1'b1);
+        check("alarm meets W1C", dut.u_stats.alarm[0], 1'b1);
         @(posedge core_clk);
         #1;
         direct_req = 1'b0;
@@ -725,6 +1029,23 @@ module tb_regs;
         direct_expect(16'h0004, 32'h0);
         repeat (2) @(posedge core_clk);
         check("irq", irq, 1'b0);
+
+        // Every alarm source
+        direct_access(1'b1, 16'h0004, 32'h1F, data);
+        link_events[16*7 + 13]    = 1'b1;
+        global_events[1]          = 1'b1;
+        link_events[16*11 + 6]    = 1'b1;
+        @(posedge core_clk);
+        #1;
+        link_events[16*7 + 13]    = 1'b0;
+        global_events[1]          = 1'b0;
+        link_events[16*11 + 6]    = 1'b0;
+        out_events[16*2 + 8]      = 1'b1;
+        @(posedge core_clk);
+        #1;
+        out_events[16*2 + 8]      = 1'b0;
+        direct_expect(16'h0004, 32'hE);
+        direct_access(1'b1, 16'h0004, 32'h1F, data);
         inject_manual = 1'b0;
 
         // Offset changing on the cycle LO is read: LO and HI agree
@@ -741,72 +1062,113 @@ module tb_regs;
         check("LO with new offset", bus_rdata, 32'h3333_4444);
         direct_expect(16'h000B, 32'h1111_2222);
 
-        // ---- Counters under load ------------------------------------------
+        // ---- Rates beyond the contract ------------------------------------
 
-        events_on = 1'b1;
-        event_density = 2'd3;
-        repeat (1500) @(posedge core_clk);
-        for (n = 0; n < COUNTERS; n = n + 1)
-            if (n % 16 != 1 || n >= 384)
-                direct_expect_counter(n);
-        event_density = 2'd2;
-        for (n = 0; n < 64; n = n + 1)
-            direct_expect_counter(($random & 32'h1FF) % 393);
-        direct_mode(1'b0);
-        for (n = 0; n < 6; n = n + 1)
-            spi_read(16'h4000 + 16*n + 5, data);
-        spi_read(16'h4000 + 192, data);
-        spi_read(16'h4000 + 193, data);
+        // Run only with +overrate: every strobe in every cycle must wrap a
+        // pending count, and the loss check must then fail the run.
+        if ($test$plusargs("overrate")) begin
+            event_mode = EV_OVER;
+            repeat (2 * ROUND) @(posedge core_clk);
+            event_mode = EV_QUIET;
+            repeat (ROUND) @(posedge core_clk);
+            for (i = 0; i < 16; i = i + 1)
+                direct_read_counter(i, data);
+        end else begin
 
-        // 64-bit carry: move a link counter to just below 2^32
-        direct_mode(1'b1);
-        event_density = 2'd3;
-        wait_sweep_past(8'd8);
-        word_value = dut.u_stats.counter_ram[8];
-        wide_value = word_value[63:0] + 64'h0000_0000_FFFF_FF00;
-        dut.u_stats.counter_ram[8] = {byte_parity(wide_value), wide_value};
-        model[16] = model[16] + 64'h0000_0000_FFFF_FF00;
-        repeat (900) @(posedge core_clk);
-        direct_expect_counter(16);
-        data_high = expect_high;
-        repeat (50) @(posedge core_clk);
-        direct_expect_counter(17);
-        if (data_high == 32'd0 || bus_rdata !== data_high)
-            fail("64-bit high snapshot");
-        events_on = 1'b0;
-        repeat (2) @(posedge core_clk);
+            // ---- Counters under load --------------------------------------
 
-        // ---- Parity errors ------------------------------------------------
+            event_mode = EV_BUSY;
+            repeat (2 * ROUND) @(posedge core_clk);
+            for (i = 0; i < COUNTERS; i = i + 1)
+                direct_read_counter(i, data);
+            event_mode = EV_SPARSE;
+            for (i = 0; i < 64; i = i + 1)
+                direct_read_counter($random & 32'h3FF, data);
+            direct_mode(1'b0);
+            spi_read(16'h4000 + 16*3 + 4, data);
+            spi_read(16'h4000 + 192, data);
+            spi_read(16'h4000 + 193, data);
+            spi_read(16'h4000 + 610, data);
+            spi_read(16'h4000 + 611, data);
+            direct_mode(1'b1);
 
-        direct_access(1'b1, 16'h0005, 32'h10, data);
-        direct_access(1'b1, 16'h0004, 32'h1F, data);
-        direct_read_counter(392, value);
-        wait_sweep_past(8'd50);
-        word_value = dut.u_stats.counter_ram[50];
-        word_value[70] = ~word_value[70];
-        dut.u_stats.counter_ram[50] = word_value;
-        direct_expect_counter(101);
-        wait_sweep_past(8'd60);
-        word_value = dut.u_stats.counter_ram[60];
-        if (word_value[4])
-            model[120] = model[120] - 64'd16;
-        else
-            model[120] = model[120] + 64'd16;
-        word_value[4] = ~word_value[4];
-        dut.u_stats.counter_ram[60] = word_value;
-        direct_expect_counter(120);
-        repeat (4) @(posedge core_clk);
-        direct_expect_counter(392);
-        if (bus_rdata !== value + 32'd2)
-            fail("parity counter");
-        direct_expect(16'h0004, 32'h10);
-        check("irq on parity", irq, 1'b1);
-        direct_access(1'b1, 16'h0004, 32'h1F, data);
-        direct_access(1'b1, 16'h0005, 32'h0, data);
-        repeat (400) @(posedge core_clk);
-        direct_read_counter(392, data);
-        check("parity counted once", data, value + 32'd2);
-        direct_mode(1'b0);
+            // Quiet: every counter exact and every spare index zero
+            event_mode = EV_QUIET;
+            repeat (ROUND) @(posedge core_clk);
+            for (i = 0; i < COUNTERS; i = i + 1) begin
+                direct_read_counter(i, data);
+                if (ram_word(i) < 0 && data !== 32'd0)
+                    fail("spare counter not zero");
+            end
+
+            // ---- Worst-case rates -----------------------------------------
+
+            // Every strobe once every 2 cycles, code errors 4 in every 5 and
+            // byte adds of 2047 every 2 cycles, with back-to-back reads
+            event_mode = EV_WORST;
+            start = event_cycle;
+            while (event_cycle - start < 3 * ROUND)
+                direct_read_counter($random & 32'h3FF, data);
+            event_mode = EV_QUIET;
+            repeat (ROUND) @(posedge core_clk);
+            for (i = 0; i < COUNTERS; i = i + 1)
+                direct_read_counter(i, data);
+            $display("largest pending count flushed %0d of %0d", pending_max, SUM_LIMIT);
+            if (pending_max < 400)
+                fail("worst-case rates did not approach the pending limit");
+
+            // ---- 64-bit carry ---------------------------------------------
+
+            // Link 1 frames received and port 0 bytes received, each moved to
+            // just below 2^32
+            ram_add_wide(16, 64'h0000_0000_FFFF_FF00);
+            ram_add_wide(610, 64'h0000_0000_FFFF_0000);
+            event_mode = EV_WORST;
+            repeat (ROUND) @(posedge core_clk);
+            event_mode = EV_QUIET;
+            repeat (ROUND) @(posedge core_clk);
+            direct_read_counter(16, data);
+            direct_read_counter(17, data_high);
+            check("link 1 frames high word", data_high, 32'd1);
+            direct_read_counter(610, data);
+            direct_read_counter(611, data_high);
+            check("port 0 bytes high word", data_high, 32'd1);
+
+            // ---- Shared high-word snapshot --------------------------------
+
+            direct_read_counter(16, data);
+            direct_read_counter(192, data);
+            direct_read_counter(17, data_high);
+            check("snapshot shared with output 0", data_high, 32'd0);
+            direct_read_counter(17, data_high);
+            check("snapshot kept", data_high, 32'd0);
+            direct_read_counter(16, data);
+            direct_read_counter(17, data_high);
+            check("snapshot of link 1", data_high, 32'd1);
+
+            // ---- Parity errors --------------------------------------------
+
+            direct_access(1'b1, 16'h0005, 32'h10, data);
+            direct_access(1'b1, 16'h0004, 32'h1F, data);
+            direct_read_counter(392, value);
+
+            // A data bit found by a host read, a parity bit by the schedule
+            ram_flip(101, 4);
+            direct_read_counter(101, data);
+            ram_flip(120, 34);
+            repeat (ROUND + 20) @(posedge core_clk);
+            direct_read_counter(120, data);
+            direct_read_counter(392, data);
+            check("parity errors counted", data, value + 32'd2);
+            direct_expect(16'h0004, 32'h10);
+            check("irq on parity", irq, 1'b1);
+            direct_access(1'b1, 16'h0004, 32'h1F, data);
+            direct_access(1'b1, 16'h0005, 32'h0, data);
+            repeat (ROUND + 20) @(posedge core_clk);
+            direct_read_counter(392, data);
+            check("parity counted once", data, value + 32'd2);
+            direct_mode(1'b0);
+        end
 
         // ---- reg_clk reset in mid-transfer --------------------------------
 
@@ -922,9 +1284,20 @@ module tb_regs;
         end
         check("first read after core_rst", bus_rdata, 32'd2000);
 
-        // Counters read during the clearing pass under load
-        events_on = 1'b1;
-        event_density = 2'd3;
+        // A one-cycle reset under load leaves no count from before it
+        event_mode = EV_BUSY;
+        repeat (ROUND) @(posedge core_clk);
+        @(posedge core_clk);
+        core_rst <= 1'b1;
+        @(posedge core_clk);
+        core_rst <= 1'b0;
+        start = event_cycle;
+        while (event_cycle - start < CLEAR_END + ROUND)
+            direct_read_counter($random & 32'h3FF, data);
+
+        // Counters under load are cleared by a reset and read through the
+        // RAM clearing pass, the first in the first cycle after the reset
+        repeat (ROUND) @(posedge core_clk);
         @(posedge core_clk);
         core_rst <= 1'b1;
         repeat (8) @(posedge core_clk);
@@ -938,12 +1311,15 @@ module tb_regs;
             @(posedge core_clk);
             #1;
         end
-        for (n = 0; n < 40; n = n + 1)
-            direct_expect_counter(393 - 10 * n);
-        repeat (400) @(posedge core_clk);
-        for (n = 0; n < 40; n = n + 1)
-            direct_expect_counter(2 + 10 * n);
-        events_on = 1'b0;
+        start = event_cycle;
+        while (event_cycle - start < CLEAR_END)
+            direct_read_counter($random & 32'h3FF, data);
+        for (i = 0; i < 40; i = i + 1)
+            direct_read_counter(2 + 17 * i, data);
+        event_mode = EV_QUIET;
+        repeat (ROUND) @(posedge core_clk);
+        for (i = 0; i < 64; i = i + 1)
+            direct_read_counter(10 * i + 3, data);
         direct_mode(1'b0);
 
         // SPI phase sweep
@@ -956,9 +1332,13 @@ module tb_regs;
 
         // ---- Result -------------------------------------------------------
 
-        $display("counter reads checked %0d", counter_checks);
+        if (dut.u_stats.events_lost != 0) begin
+            errors = errors + 1;
+            $display("FAIL tb_regs: %0d cycles with events lost", dut.u_stats.events_lost);
+        end
+        $display("counter reads checked %0d, longest wait %0d cycles", counter_checks, read_wait_max);
         $display("MISO after falling SCK: %0d to %0d ps", miso_delay_min, miso_delay_max);
-        if (counter_checks < 400)
+        if (counter_checks < 3000 && !$test$plusargs("overrate"))
             fail("too few counter reads checked");
         if (errors == 0)
             $display("PASS tb_regs");
@@ -978,24 +1358,6 @@ module tb_regs;
             @(posedge core_clk);
             #1;
             bus_direct = on;
-        end
-    endtask
-
-    task direct_read_counter;
-        input  integer index;
-        output [31:0]  result;
-        begin
-            direct_access(1'b0, 16'h4000 + index, 32'd0, result);
-        end
-    endtask
-
-    task direct_expect_counter;
-        input integer index;
-        reg   [31:0]  result;
-        begin
-            direct_access(1'b0, 16'h4000 + index, 32'd0, result);
-            if (index > 392 && result !== 32'd0)
-                fail("counter beyond the map");
         end
     endtask
 

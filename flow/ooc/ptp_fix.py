@@ -1,6 +1,5 @@
 # ----------------------------------------------------------------------------
-# regs_clocks.py  Out-of-context clocks, a third above nominal
+# ptp_fix.py  Unit clocks, a third above their rates
 # ----------------------------------------------------------------------------
 
-ctx.addClock("reg_clk", 67)
-ctx.addClock("core_clk", 83)
+ctx.addClock("clk", 167)

@@ -1,0 +1,239 @@
+// ----------------------------------------------------------------------------
+// eth_tx_arb.v  Round-robin copy of reassembled frames to a MAC
+// ----------------------------------------------------------------------------
+
+module eth_tx_arb #(
+  parameter PORT = 0
+) (
+  input  wire             clk,
+  input  wire             rst,
+
+  input  wire [11:0]      link_port,
+
+  input  wire [11:0]      src_head_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [12*48-1:0] src_head,   // bits 15..13 are 0 for reassembled frames
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  wire [11:0]      src_valid,
+  input  wire [12*16-1:0] src_data,
+  input  wire [11:0]      src_last,
+  input  wire [11:0]      src_parity_error,
+  output wire [11:0]      src_ready,
+  output wire [11:0]      src_drop,
+
+  output wire             wr_valid,
+  output wire [15:0]      wr_data,
+  output wire             wr_commit,
+  output wire [47:0]      wr_head,
+  output wire             wr_abort,
+  input  wire             wr_ready,
+  input  wire [11:0]      wr_free,
+
+  output wire [11:0]      fcs_drop
+);
+
+  localparam [10:0] LENGTH_MIN = 11'd64;
+  localparam [10:0] LENGTH_MAX = 11'd1522;
+
+  // A link that moves to this port is served only after the other arbiter
+  // has had time to finish a frame it started on that link (at most 761
+  // words at one per cycle), so no buffer is ever read by both.
+  localparam [9:0]  SETTLE     = 10'd1023;
+
+  localparam [2:0] PICK  = 3'd0,
+                   LOAD  = 3'd1,
+                   WAIT  = 3'd2,
+                   COPY  = 3'd3,
+                   DRAIN = 3'd4,
+                   CHECK = 3'd5,
+                   HOLD  = 3'd6;
+
+  // ==========================================================================
+  // Links of this port
+  // ==========================================================================
+
+  wire [11:0] mine = (PORT != 0) ? link_port : ~link_port;
+
+  reg  [11:0] mine_seen;
+  reg  [11:0] served;
+  reg  [9:0]  settle;
+
+  always @(posedge clk) begin
+    mine_seen <= mine;
+    if (rst) begin
+      served <= mine;
+      settle <= 10'd0;
+    end else if ((mine & ~mine_seen) != 12'd0) begin
+      served <= served & mine;
+      settle <= SETTLE;
+    end else if (settle != 10'd0) begin
+      served <= served & mine;
+      settle <= settle - 10'd1;
+    end else
+      served <= mine;
+  end
+
+  // ==========================================================================
+  // Round robin
+  // ==========================================================================
+
+  // Grant and last are one-hot, so every source is picked by an AND-OR
+  // rather than a multiplexer tree
+  reg  [2:0]  state;
+  reg  [11:0] grant;
+  reg  [11:0] last;
+
+  wire [11:0] request = src_head_valid & served;
+  wire [11:0] above   = request & ~((last << 1) - 12'd1);
+  wire [11:0] pool    = (above != 12'd0) ? above : request;
+  wire [11:0] choice  = pool & (~pool + 12'd1);
+
+  // Header bits 15..13 are always 0 for a reassembled frame and are not
+  // carried. Each LUT takes two sources with their grant bits, and the keep
+  // attribute holds that pairing through logic optimization.
+  wire [12*61-1:0] source;
+  (* keep *) wire [6*61-1:0] pair_pick;
+  reg  [60:0]      picked;
+
+  genvar l;
+  generate
+    for (l = 0; l < 12; l = l + 1) begin : link
+      assign source[61*l +: 61] = {src_head[48*l+16 +: 32], src_head[48*l +: 13],
+                                   src_data[16*l +: 16]};
+    end
+    for (l = 0; l < 6; l = l + 1) begin : link_pair
+      assign pair_pick[61*l +: 61] = (source[122*l +: 61] & {61{grant[2*l]}}) |
+                                     (source[122*l+61 +: 61] & {61{grant[2*l+1]}});
+    end
+  endgenerate
+
+  integer i;
+
+  always @(*) begin
+    picked = 61'd0;
+    for (i = 0; i < 6; i = i + 1)
+      picked = picked | pair_pick[61*i +: 61];
+  end
+
+  // ==========================================================================
+  // Copy
+  // ==========================================================================
+
+  reg  [47:0] head;
+  reg  [10:0] words_left;
+  reg  [15:0] word;
+  reg         word_valid;
+  reg         parity_bad;
+  reg  [2:0]  hold_count;
+  reg         commit_r, abort_r, drop_r;
+  reg  [11:0] fcs_drop_r;
+
+  wire [10:0] length    = head[10:0];
+  wire [10:0] words     = (length + 11'd1) >> 1;
+  wire [11:0] need      = {1'b0, words} + 12'd3;
+  wire        legal     = length >= LENGTH_MIN && length <= LENGTH_MAX;
+
+  wire        source_on = |(src_head_valid & grant);
+  wire        still_mine = |(served & grant);
+  wire        parity    = |(src_parity_error & grant);
+  wire        take      = state == COPY && |(src_valid & grant);
+  wire        take_last = take && |(src_last & grant);
+
+  // A parity pulse follows its word by one cycle from frame_buf, or by two
+  // through an event register, so the check waits for both in DRAIN and
+  // CHECK.
+  always @(posedge clk) begin
+    commit_r   <= 1'b0;
+    abort_r    <= 1'b0;
+    drop_r     <= 1'b0;
+    fcs_drop_r <= 12'd0;
+    word_valid <= take;
+
+    if (take) begin
+      word       <= picked[15:0];
+      words_left <= words_left - 11'd1;
+    end
+    if (parity)
+      parity_bad <= 1'b1;
+
+    case (state)
+      PICK:
+        if (request != 12'd0) begin
+          grant <= choice;
+          last  <= choice;
+          state <= LOAD;
+        end
+
+      LOAD: begin
+        head       <= {picked[60:29], 3'b000, picked[28:16]};
+        parity_bad <= 1'b0;
+        state      <= WAIT;
+      end
+
+      // the header is read once, and a source flush sends the arbiter back
+      WAIT: begin
+        words_left <= words;
+        if (!source_on || !still_mine)
+          state <= PICK;
+        else if (!legal) begin
+          drop_r     <= 1'b1;
+          fcs_drop_r <= grant;
+          state      <= HOLD;
+        end else if (wr_ready && wr_free >= need)
+          state <= COPY;
+      end
+
+      COPY:
+        if (take_last)
+          state <= DRAIN;
+        else if (!source_on && !take) begin
+          abort_r <= 1'b1;
+          state   <= HOLD;
+        end
+
+      DRAIN:
+        state <= CHECK;
+
+      CHECK: begin
+        if (!parity_bad && !parity && words_left == 11'd0)
+          commit_r <= 1'b1;
+        else begin
+          abort_r    <= 1'b1;
+          fcs_drop_r <= grant;
+        end
+        state <= HOLD;
+      end
+
+      default:
+        if (hold_count == 3'd0)
+          state <= PICK;
+    endcase
+
+    // source and buffer settle after a frame end
+    if (state != HOLD)
+      hold_count <= 3'd4;
+    else if (hold_count != 3'd0 && wr_ready)
+      hold_count <= hold_count - 3'd1;
+
+    if (rst) begin
+      state      <= PICK;
+      grant      <= 12'd0;
+      last       <= 12'h800;
+      word_valid <= 1'b0;
+      commit_r   <= 1'b0;
+      abort_r    <= 1'b0;
+      drop_r     <= 1'b0;
+      fcs_drop_r <= 12'd0;
+    end
+  end
+
+  assign src_ready = (state == COPY) ? grant : 12'd0;
+  assign src_drop  = drop_r ? grant : 12'd0;
+  assign wr_valid  = word_valid;
+  assign wr_data   = word;
+  assign wr_commit = commit_r;
+  assign wr_abort  = abort_r;
+  assign wr_head   = head;
+  assign fcs_drop  = fcs_drop_r;
+
+endmodule

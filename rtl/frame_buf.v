@@ -1,0 +1,482 @@
+// ----------------------------------------------------------------------------
+// frame_buf.v  Control-frame buffer with byte parity
+// ----------------------------------------------------------------------------
+
+module frame_buf #(
+  parameter DEPTH_LOG2 = 10,
+  parameter ASYNC      = 0
+) (
+  input  wire                  wr_clk,
+  input  wire                  wr_rst,
+  input  wire                  wr_valid,
+  input  wire [15:0]           wr_data,
+  input  wire                  wr_commit,
+  input  wire [47:0]           wr_head,
+  input  wire                  wr_abort,
+  output wire                  wr_ready,
+  output wire [DEPTH_LOG2:0]   wr_free,
+
+  input  wire                  rd_clk,
+  input  wire                  rd_rst,
+  output wire                  rd_head_valid,
+  output wire [47:0]           rd_head,
+  output wire                  rd_valid,
+  output wire [15:0]           rd_data,
+  output wire                  rd_last,
+  input  wire                  rd_ready,
+  input  wire                  rd_drop,
+  output wire [DEPTH_LOG2:0]   rd_fill,
+  output reg                   rd_parity_error,
+  output reg                   rd_flush,
+
+  input  wire                  inj_arm,
+  input  wire [4:0]            inj_bit,
+  input  wire                  inj_double,
+  input  wire                  inj_header,
+  output reg                   inj_done
+);
+
+  localparam DEPTH = 1 << DEPTH_LOG2;
+  localparam PW    = DEPTH_LOG2 + 1;
+
+  // Pointers carry one bit above the address, so full and empty differ
+  wire [PW-1:0] commit_seen;
+  wire [PW-1:0] release_seen;
+
+  function word_bad;
+    input [17:0] value;
+    word_bad = (value[16] != ^value[7:0]) || (value[17] != ^value[15:8]);
+  endfunction
+
+  // ==========================================================================
+  // RAM
+  // ==========================================================================
+
+  reg  [17:0]           ram [0:DEPTH-1];
+  reg  [17:0]           ram_q;
+  wire                  ram_we;
+  wire [DEPTH_LOG2-1:0] ram_waddr;
+  wire [17:0]           ram_wdata;
+  wire                  ram_re;
+  wire [DEPTH_LOG2-1:0] ram_raddr;
+
+  always @(posedge wr_clk)
+    if (ram_we)
+      ram[ram_waddr] <= ram_wdata;
+
+  always @(posedge rd_clk)
+    if (ram_re)
+      ram_q <= ram[ram_raddr];
+
+  // ==========================================================================
+  // Write side
+  // ==========================================================================
+
+  // frame_ptr is the header slot of the frame in progress and word_ptr is
+  // frame_ptr plus the data words written, so data word k of a frame sits
+  // at word_ptr + 3. A commit moves word_ptr on to the next header slot at
+  // once, while frame_ptr follows only after the write-back, so the reader
+  // never sees a header in part.
+  reg  [PW-1:0] frame_ptr;
+  reg  [PW-1:0] word_ptr;
+  reg  [1:0]    header_left;
+  reg  [47:0]   header_word;
+
+  wire          writing_header = header_left != 2'd0;
+  wire          header_end     = header_left == 2'd1;
+  wire          data_we        = wr_valid && !writing_header;
+  wire          data_commit    = wr_commit && !writing_header;
+
+  // One sum addresses the header words (offsets 0, 1, 2) and the data words
+  wire [DEPTH_LOG2-1:0] write_base = writing_header ? frame_ptr[DEPTH_LOG2-1:0] : word_ptr[DEPTH_LOG2-1:0];
+  wire [DEPTH_LOG2-1:0] write_addr = write_base + {{DEPTH_LOG2-2{1'b0}}, ~header_left};
+
+  // A commit steps past the next header slot and a word written with it
+  wire [2:0]    word_step  = {data_commit && data_we, data_commit && !data_we, data_commit != data_we};
+
+  always @(posedge wr_clk) begin
+    if (wr_rst) begin
+      frame_ptr   <= {PW{1'b0}};
+      word_ptr    <= {PW{1'b0}};
+      header_left <= 2'd0;
+    end else begin
+      if (wr_abort && !writing_header)
+        word_ptr <= frame_ptr;
+      else if (data_we || data_commit)
+        word_ptr <= word_ptr + {{PW-3{1'b0}}, word_step};
+
+      if (header_end)
+        frame_ptr <= word_ptr;
+
+      if (writing_header)
+        header_left <= header_left - 2'd1;
+      else if (wr_commit)
+        header_left <= 2'd3;
+    end
+  end
+
+  always @(posedge wr_clk)
+    if (wr_commit && !writing_header)
+      header_word <= wr_head;
+    else if (writing_header)
+      header_word <= {header_word[47:32], header_word[47:16]};
+
+  // The frame's own header words count as free, as the writer expects
+  assign wr_ready = !wr_rst && !writing_header;
+  assign wr_free  = {~release_seen[PW-1], release_seen[PW-2:0]} - word_ptr;
+
+  // ---- Error injection -----------------------------------------------------
+
+  reg         inj_arm_q;
+  reg         inj_pending;
+  reg  [4:0]  inj_group;
+  reg  [17:0] inj_mask;
+  integer     b;
+  integer     prior;
+
+  wire inj_apply = inj_pending && ram_we && (!inj_header || writing_header);
+
+  // Decoded in two levels, bits 4..2 with the strobe and bits 1..0 apart,
+  // so that each mask bit is one LUT where the pair stays in one group
+  always @* begin
+    for (b = 0; b < 5; b = b + 1)
+      inj_group[b] = inj_apply && inj_bit[4:2] == b[2:0];
+    for (b = 0; b < 18; b = b + 1) begin
+      prior       = (b + 17) % 18;
+      inj_mask[b] = inj_group[b / 4] && inj_bit[1:0] == b[1:0] ||
+                    inj_double && inj_group[prior / 4] && inj_bit[1:0] == prior[1:0];
+    end
+  end
+
+  always @(posedge wr_clk) begin
+    if (wr_rst) begin
+      inj_arm_q   <= 1'b0;
+      inj_pending <= 1'b0;
+      inj_done    <= 1'b0;
+    end else begin
+      inj_arm_q <= inj_arm;
+      inj_done  <= inj_apply;
+      if (inj_apply)
+        inj_pending <= 1'b0;
+      else if (inj_arm && !inj_arm_q)
+        inj_pending <= 1'b1;
+    end
+  end
+
+  // ---- RAM write port ------------------------------------------------------
+
+  wire [15:0] store_data = writing_header ? header_word[15:0] : wr_data;
+
+  assign ram_we    = writing_header || data_we;
+  assign ram_waddr = write_addr;
+  assign ram_wdata = {^store_data[15:8], ^store_data[7:0], store_data} ^ inj_mask;
+
+  // ==========================================================================
+  // Read side
+  // ==========================================================================
+
+  // Words leave the RAM in order: three header words, then the data words.
+  // The word at the end of the read pipeline is either handed to rd_data or
+  // loaded into rd_head, and a new read is issued whenever that leaves room.
+
+  reg  [PW-1:0] fetch_ptr;
+  reg  [PW-1:0] end_ptr;
+  reg           data_more;
+  reg  [1:0]    header_count;
+  reg           head_valid;
+  reg  [47:0]   head;
+
+  // Word presented at the end of the pipeline
+  wire [17:0]   out_word;
+  wire          out_valid;
+  wire          out_header;
+  wire          out_last;
+  wire [1:0]    out_index;
+
+  wire out_bad    = word_bad(out_word);
+  wire take       = rd_ready && out_valid && !out_header && !rd_drop;
+  wire load       = out_valid && out_header && !head_valid;
+  wire out_free   = !out_valid || take || load;
+  wire frame_done = head_valid && (rd_drop || (take && out_last));
+  wire flush      = load && out_bad;
+  wire promote    = load && !out_bad && out_index == 2'd2;
+
+  // ---- Issue ---------------------------------------------------------------
+
+  // Reads issued in a cycle that drops or flushes are discarded below. A
+  // frame has at most 1024 data words, so ten bits find its last one.
+  wire          pipe_free;
+  wire          waiting;
+  wire          issue_data   = head_valid && data_more && pipe_free;
+  wire          issue_header = !data_more && header_count != 2'd3 && pipe_free &&
+                               (header_count != 2'd0 || waiting);
+  wire          issue        = issue_data || issue_header;
+  wire [PW-1:0] fetch_next   = fetch_ptr + 1'b1;
+  wire          issue_last   = fetch_next[9:0] == end_ptr[9:0];
+  wire [10:0]   length       = head[10:0];
+
+  assign ram_re    = issue;
+  assign ram_raddr = fetch_ptr[DEPTH_LOG2-1:0];
+
+  always @(posedge rd_clk) begin
+    if (rd_rst) begin
+      fetch_ptr    <= {PW{1'b0}};
+      data_more    <= 1'b0;
+      header_count <= 2'd0;
+      head_valid   <= 1'b0;
+      rd_flush     <= 1'b0;
+    end else begin
+      rd_flush <= flush;
+
+      if (flush || (frame_done && rd_drop)) begin
+        fetch_ptr    <= end_ptr;
+        data_more    <= 1'b0;
+        header_count <= 2'd0;
+        head_valid   <= 1'b0;
+      end else begin
+        if (issue)
+          fetch_ptr <= fetch_next;
+        if (issue_header)
+          header_count <= header_count + 2'd1;
+        if (issue_data)
+          data_more <= !issue_last;
+        if (frame_done)
+          head_valid <= 1'b0;
+        if (promote) begin
+          head_valid   <= 1'b1;
+          data_more    <= length != 11'd0;
+          header_count <= 2'd0;
+        end
+      end
+    end
+  end
+
+  // From the end of a frame on end_ptr follows the commit pointer, so a
+  // flush discards every frame committed up to the cycle before
+  always @(posedge rd_clk)
+    if (promote)
+      end_ptr <= fetch_ptr + {{(PW - 10){1'b0}}, length[10:1]} + {{(PW - 1){1'b0}}, length[0]};
+    else if (!head_valid || frame_done)
+      end_ptr <= commit_seen;
+
+  always @(posedge rd_clk) begin
+    if (load && out_index == 2'd0)
+      head[15:0] <= out_word[15:0];
+    if (load && out_index == 2'd1)
+      head[31:16] <= out_word[15:0];
+    if (load && out_index == 2'd2)
+      head[47:32] <= out_word[15:0];
+  end
+
+  // ---- Pipeline ------------------------------------------------------------
+
+  // A drop or a flush empties the pipeline
+  wire pipe_clear = rd_rst || flush || (frame_done && rd_drop);
+
+  reg  fetch_valid;
+  reg  fetch_header;
+  reg  fetch_last;
+
+  generate
+    if (ASYNC) begin : staged
+
+      // An output register after the RAM keeps its slow clock-to-output off
+      // the reader and the parity checks
+      reg  [17:0] stage_word;
+      reg         stage_valid;
+      reg         stage_header;
+      reg         stage_last;
+      reg  [1:0]  stage_index;
+
+      // A compare keeps the fill subtractor off the RAM enable
+      assign waiting = fetch_ptr != commit_seen;
+
+      wire advance = fetch_valid && out_free;
+      assign pipe_free = !fetch_valid || advance;
+
+      always @(posedge rd_clk) begin
+        if (pipe_clear) begin
+          fetch_valid <= 1'b0;
+          stage_valid <= 1'b0;
+        end else begin
+          if (issue)
+            fetch_valid <= 1'b1;
+          else if (advance)
+            fetch_valid <= 1'b0;
+          if (advance)
+            stage_valid <= 1'b1;
+          else if (out_free)
+            stage_valid <= 1'b0;
+        end
+        if (issue) begin
+          fetch_header <= issue_header;
+          fetch_last   <= issue_last;
+        end
+        if (advance) begin
+          stage_word   <= ram_q;
+          stage_header <= fetch_header;
+          stage_last   <= fetch_last;
+          stage_index  <= header_count - 2'd1;
+        end
+      end
+
+      assign out_word   = stage_word;
+      assign out_valid  = stage_valid;
+      assign out_header = stage_header;
+      assign out_last   = stage_last;
+      assign out_index  = stage_index;
+
+    end else begin : direct
+
+      assign pipe_free = out_free;
+      assign waiting   = rd_fill != {PW{1'b0}};
+
+      always @(posedge rd_clk) begin
+        if (pipe_clear)
+          fetch_valid <= 1'b0;
+        else if (issue)
+          fetch_valid <= 1'b1;
+        else if (out_free)
+          fetch_valid <= 1'b0;
+        if (issue) begin
+          fetch_header <= issue_header;
+          fetch_last   <= issue_last;
+        end
+      end
+
+      assign out_word   = ram_q;
+      assign out_valid  = fetch_valid;
+      assign out_header = fetch_header;
+      assign out_last   = fetch_last;
+      assign out_index  = header_count - 2'd1;
+
+    end
+  endgenerate
+
+  always @(posedge rd_clk) begin
+    if (rd_rst)
+      rd_parity_error <= 1'b0;
+    else
+      rd_parity_error <= take && out_bad;
+  end
+
+  assign rd_head_valid = head_valid;
+  assign rd_head       = head;
+  assign rd_valid      = out_valid && !out_header;
+  assign rd_data       = out_word[15:0];
+  assign rd_last       = out_valid && !out_header && out_last;
+  assign rd_fill       = commit_seen - fetch_ptr;
+
+  // ==========================================================================
+  // Pointer crossing
+  // ==========================================================================
+
+  generate
+    if (ASYNC) begin : crossing
+
+      // Both pointers jump by a whole frame, so a gray code cannot carry them.
+      // Each is held in a register while a toggle crosses through two flops,
+      // and the far side captures it only after seeing the toggle change.
+      // The round trip repeats without waiting for a change, which saves
+      // the comparators.
+
+      reg          commit_post;
+      reg [PW-1:0] commit_hold;
+      reg          commit_take;
+      reg          release_post;
+      reg [PW-1:0] release_hold;
+      reg          release_take;
+
+      (* keep *) reg [PW-1:0] commit_capture;
+      (* keep *) reg [PW-1:0] release_capture;
+
+      (* keep *) reg commit_post_meta;
+      (* keep *) reg commit_post_sync;
+      (* keep *) reg commit_take_meta;
+      (* keep *) reg commit_take_sync;
+      (* keep *) reg release_post_meta;
+      (* keep *) reg release_post_sync;
+      (* keep *) reg release_take_meta;
+      (* keep *) reg release_take_sync;
+
+      // ---- Commit pointer, write to read ---------------------------------
+
+      always @(posedge wr_clk) begin
+        if (wr_rst) begin
+          commit_post      <= 1'b0;
+          commit_hold      <= {PW{1'b0}};
+          commit_take_meta <= 1'b0;
+          commit_take_sync <= 1'b0;
+        end else begin
+          commit_take_meta <= commit_take;
+          commit_take_sync <= commit_take_meta;
+          if (commit_take_sync == commit_post) begin
+            commit_hold <= frame_ptr;
+            commit_post <= !commit_post;
+          end
+        end
+      end
+
+      always @(posedge rd_clk) begin
+        if (rd_rst) begin
+          commit_post_meta <= 1'b0;
+          commit_post_sync <= 1'b0;
+          commit_take      <= 1'b0;
+          commit_capture   <= {PW{1'b0}};
+        end else begin
+          commit_post_meta <= commit_post;
+          commit_post_sync <= commit_post_meta;
+          if (commit_post_sync != commit_take) begin
+            commit_capture <= commit_hold;
+            commit_take    <= commit_post_sync;
+          end
+        end
+      end
+
+      assign commit_seen = commit_capture;
+
+      // ---- Release pointer, read to write --------------------------------
+
+      always @(posedge rd_clk) begin
+        if (rd_rst) begin
+          release_post      <= 1'b0;
+          release_hold      <= {PW{1'b0}};
+          release_take_meta <= 1'b0;
+          release_take_sync <= 1'b0;
+        end else begin
+          release_take_meta <= release_take;
+          release_take_sync <= release_take_meta;
+          if (release_take_sync == release_post) begin
+            release_hold <= fetch_ptr;
+            release_post <= !release_post;
+          end
+        end
+      end
+
+      always @(posedge wr_clk) begin
+        if (wr_rst) begin
+          release_post_meta <= 1'b0;
+          release_post_sync <= 1'b0;
+          release_take      <= 1'b0;
+          release_capture   <= {PW{1'b0}};
+        end else begin
+          release_post_meta <= release_post;
+          release_post_sync <= release_post_meta;
+          if (release_post_sync != release_take) begin
+            release_capture <= release_hold;
+            release_take    <= release_post_sync;
+          end
+        end
+      end
+
+      assign release_seen = release_capture;
+
+    end else begin : direct_pointers
+
+      assign commit_seen  = frame_ptr;
+      assign release_seen = fetch_ptr;
+
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,609 @@
+// ----------------------------------------------------------------------------
+// rgmii_rx.v  RGMII receive half, pins to receive FIFO
+// ----------------------------------------------------------------------------
+
+module rgmii_rx #(
+  parameter PORT       = 0,
+  parameter DELAY_TAPS = 0
+) (
+  input  wire        rxc,
+  input  wire [3:0]  rxd,
+  input  wire        rx_ctl,
+
+  input  wire        mac_tx_clk,
+  input  wire        mac_rst,
+  input  wire [31:0] mac_time,
+
+  input  wire        core_clk,
+  input  wire        core_rst,
+  input  wire        enable,
+  input  wire        port_reset,
+
+  output wire        rd_head_valid,
+  output wire [47:0] rd_head,
+  output wire        rd_valid,
+  output wire [15:0] rd_data,
+  output wire        rd_last,
+  input  wire        rd_ready,
+  input  wire        rd_drop,
+  output wire [11:0] fill,
+  output wire        clock_ok,
+
+  input  wire        inj_arm,
+  input  wire [4:0]  inj_bit,
+  input  wire        inj_double,
+  input  wire        inj_header,
+  output reg         inj_done,
+
+  output reg  [7:0]  events,
+  output reg         bytes_valid,
+  output reg  [10:0] bytes
+);
+
+  localparam [31:0] RESIDUE    = 32'hDEBB20E3;
+  localparam [11:0] LENGTH_MIN = 12'd64;
+  localparam [11:0] LENGTH_MAX = 12'd1522;
+
+  // The SFD toggle changes three RXC periods after the RXC edge of the SFD's
+  // first nibble (IDDRX1F, line register, toggle). The first mac_tx_clk edge
+  // after it takes it 0 to 8 ns later, and the stamp reads mac_time of the
+  // next edge. 24 + 8 + 4 ns puts the edge in the middle of that window, so
+  // the stamp error lies in (-4, +4] ns. DELAY_TAPS is set to the RXC
+  // insertion from the pin to the IOLOGIC, so its delay is added to refer
+  // the stamp to the pin.
+  localparam [31:0] STAMP_LATENCY = 32'd36 + (DELAY_TAPS * 25 + 500) / 1000;
+
+  // The stamp returned for a frame is taken at this byte, well after the
+  // round trip of at most nine RXC periods from the SFD.
+  localparam [11:0] STAMP_BYTE = 12'd16;
+
+  localparam S_WAIT  = 3'd0;
+  localparam S_IDLE  = 3'd1;
+  localparam S_PRE   = 3'd2;
+  localparam S_FRAME = 3'd3;
+  localparam S_DROP  = 3'd4;
+
+  localparam OP_WORD   = 2'd1;
+  localparam OP_COMMIT = 2'd2;
+  localparam OP_ABORT  = 2'd3;
+
+  // ==========================================================================
+  // Pins
+  // ==========================================================================
+
+  wire [4:0] pin_in = {rx_ctl, rxd};
+  wire [4:0] rise_bits;
+  wire [4:0] fall_bits;
+
+  genvar p;
+  generate
+    for (p = 0; p < 5; p = p + 1) begin : pin
+      wire delayed;
+
+      DELAYG #(
+        .DEL_MODE  ("USER_DEFINED"),
+        .DEL_VALUE (DELAY_TAPS)
+      ) delay (
+        .A (pin_in[p]),
+        .Z (delayed)
+      );
+
+      IDDRX1F capture (
+        .D    (delayed),
+        .SCLK (rxc),
+        .RST  (1'b0),
+        .Q0   (rise_bits[p]),
+        .Q1   (fall_bits[p])
+      );
+    end
+  endgenerate
+
+  // Rising edge: low nibble and RX_DV. Falling edge: high nibble and RX_DV ^ RX_ER.
+  reg [4:0] line_rise;
+  reg [4:0] line_fall;
+
+  always @(posedge rxc) begin
+    line_rise <= rise_bits;
+    line_fall <= fall_bits;
+  end
+
+  wire       line_dv   = line_rise[4];
+  wire       line_er   = line_rise[4] ^ line_fall[4];
+  wire [7:0] line_byte = {line_fall[3:0], line_rise[3:0]};
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // ---- Port reset hold, core_clk -------------------------------------------
+
+  reg [3:0] port_hold_count;
+  reg       port_hold;
+
+  always @(posedge core_clk)
+    if (core_rst) begin
+      port_hold_count <= 4'd0;
+      port_hold       <= 1'b0;
+    end else if (port_reset) begin
+      port_hold_count <= 4'd15;
+      port_hold       <= 1'b1;
+    end else if (port_hold_count != 4'd0)
+      port_hold_count <= port_hold_count - 4'd1;
+    else
+      port_hold <= 1'b0;
+
+  // ---- RXC loss, mac_tx_clk ------------------------------------------------
+
+  // Bit 1 of a free-running count changes every second RXC period, which
+  // mac_tx_clk samples without aliasing.
+  reg [1:0] rxc_count;
+  reg [2:0] rxc_sample;
+  reg [5:0] rxc_quiet;
+  reg       rxc_lost;
+  wire      fifo_rst;
+
+  always @(posedge rxc)
+    if (fifo_rst)
+      rxc_count <= 2'd0;
+    else
+      rxc_count <= rxc_count + 2'd1;
+
+  always @(posedge mac_tx_clk) begin
+    rxc_sample <= {rxc_sample[1:0], rxc_count[1]};
+    if (mac_rst) begin
+      rxc_quiet <= 6'd0;
+      rxc_lost  <= 1'b0;
+    end else if (rxc_sample[2] != rxc_sample[1]) begin
+      rxc_quiet <= 6'd0;
+      rxc_lost  <= 1'b0;
+    end else if (rxc_quiet == 6'd63)
+      rxc_lost <= 1'b1;
+    else
+      rxc_quiet <= rxc_quiet + 6'd1;
+  end
+
+  // ---- Reset synchronizers into rxc ----------------------------------------
+
+  // Requests are register outputs of core_clk and mac_tx_clk. Both resets are
+  // synchronous in rxc, so they take effect only while RXC runs, and the FIFO
+  // read side is held below until the write side has been seen in reset.
+  wire      fifo_reset_request = core_rst;
+  wire      rx_reset_request   = core_rst | port_hold | rxc_lost;
+  reg [1:0] fifo_reset_sync;
+  reg [1:0] rx_reset_sync;
+
+  always @(posedge rxc) begin
+    fifo_reset_sync <= {fifo_reset_sync[0], fifo_reset_request};
+    rx_reset_sync   <= {rx_reset_sync[0], rx_reset_request};
+  end
+
+  assign fifo_rst = fifo_reset_sync[1];
+  wire   rx_rst   = rx_reset_sync[1];
+
+  // ---- FIFO read side hold, core_clk ---------------------------------------
+
+  reg [1:0] wr_reset_seen;
+  reg       rd_hold;
+  reg       rd_hold_armed;
+
+  always @(posedge core_clk) begin
+    wr_reset_seen <= {wr_reset_seen[0], fifo_rst};
+    if (core_rst) begin
+      rd_hold       <= 1'b1;
+      rd_hold_armed <= 1'b0;
+    end else if (wr_reset_seen[1]) begin
+      rd_hold       <= 1'b1;
+      rd_hold_armed <= 1'b1;
+    end else if (rd_hold_armed)
+      rd_hold <= 1'b0;
+  end
+
+  wire rd_rst = core_rst | rd_hold;
+
+  // ==========================================================================
+  // Enable and SFD stamp
+  // ==========================================================================
+
+  reg [1:0] enable_sync;
+
+  always @(posedge rxc)
+    enable_sync <= {enable_sync[0], enable};
+
+  wire rx_enable = enable_sync[1];
+
+  // ---- SFD toggle to mac_tx_clk and the stamp back -------------------------
+
+  // The mac_tx_clk side has no reset and follows the toggle, and the stamp
+  // returns with the toggle value it belongs to, so a mac_tx_clk reset alone
+  // makes no false stamp event.
+  reg        sfd_toggle;
+  reg [2:0]  sfd_sample;
+  reg [31:0] stamp_value;
+
+  always @(posedge mac_tx_clk) begin
+    sfd_sample <= {sfd_sample[1:0], sfd_toggle};
+    if (sfd_sample[2] != sfd_sample[1])
+      stamp_value <= mac_time - STAMP_LATENCY;
+  end
+
+  wire       stamp_toggle = sfd_sample[2];
+  reg [2:0]  return_sample;
+  reg [31:0] returned_stamp;
+
+  always @(posedge rxc) begin
+    return_sample <= {return_sample[1:0], stamp_toggle};
+    if (return_sample[2] != return_sample[1])
+      returned_stamp <= stamp_value;
+  end
+
+  // ==========================================================================
+  // Receive state machine
+  // ==========================================================================
+
+  reg [2:0]  state;
+  reg [11:0] count;
+  reg        has_word;
+  reg        below_min;
+  reg        below_max;
+  reg        at_max;
+  reg        at_stamp;
+  reg [31:0] crc;
+  reg        crc_good;
+  reg [7:0]  low_byte;
+  reg        er_seen;
+  reg        oversize;
+  reg        full;
+  reg [31:0] frame_stamp;
+  reg        commit_pending;
+  reg [47:0] commit_head;
+
+  wire [31:0] crc_next;
+  wire        ptp;
+  wire        vlan;
+
+  crc32_byte fcs (
+    .crc  (crc),
+    .data (line_byte),
+    .next (crc_next)
+  );
+
+  wire starting   = (state == S_IDLE || state == S_PRE) && line_dv && !line_er;
+  wire sfd_found  = starting && line_byte == 8'hD5 && rx_enable && !rx_rst;
+
+  wire frame_byte = state == S_FRAME && line_dv && !rx_rst;
+  wire frame_end  = state == S_FRAME && !line_dv && !rx_rst;
+
+  always @(posedge rxc)
+    if (fifo_rst)
+      sfd_toggle <= 1'b0;
+    else if (sfd_found)
+      sfd_toggle <= ~sfd_toggle;
+
+  ptp_parse parse (
+    .clk    (rxc),
+    .rst    (rx_rst),
+    .start  (sfd_found),
+    .valid  (frame_byte),
+    .data   (line_byte),
+    .ptp    (ptp),
+    .vlan   (vlan)
+  );
+
+  // ---- Write queue in front of frame_buf -----------------------------------
+
+  // Holds words across the three cycles of a header write-back
+  reg  [17:0] queue [0:3];
+  reg  [1:0]  queue_read;
+  reg  [1:0]  queue_write;
+  reg  [2:0]  queue_count;
+  reg  [2:0]  queue_words;
+
+  wire [11:0] fb_wr_free;
+
+  // frame_buf inputs are registered. A commit is followed by the three
+  // cycles of its header write-back, in which nothing is presented, so
+  // wr_ready is known ahead and is not needed.
+  reg         fb_valid;
+  reg         fb_commit;
+  reg         fb_abort;
+  reg  [15:0] fb_data;
+  reg  [1:0]  write_back;
+
+  wire [1:0]  queue_op   = queue[queue_read][17:16];
+  wire        queue_pop  = queue_count != 3'd0 && write_back == 2'd0;
+
+  // wr_free counts the words left for the frame and its header, so a word
+  // needs its own place, the header's three and those still queued. The
+  // free count and the limit are registered, so the decision is two cycles
+  // old, and one more word is held back for a push in those cycles.
+  reg  [11:0] free_seen;
+  reg  [11:0] free_limit;
+  reg         room;
+
+  always @(posedge rxc) begin
+    free_seen  <= fb_wr_free;
+    free_limit <= {9'd0, queue_words} + {11'd0, fb_valid} + 12'd4;
+    room       <= free_seen > free_limit;
+  end
+
+  // ---- Frame outcome -------------------------------------------------------
+
+  // Length comparisons are registered flags of the byte count
+  wire in_buffer = !oversize && !full;
+  wire word_due  = frame_byte && count[0] && in_buffer && below_max;
+  wire word_full = word_due && !room;
+  wire too_long  = frame_byte && at_max;
+
+  // Each frame is counted once. A full FIFO is counted only for a frame that
+  // would otherwise have been good.
+  wire end_runt  = frame_end && below_min;
+  wire end_long  = frame_end && !end_runt && oversize;
+  wire end_bad   = frame_end && !end_runt && !oversize && (er_seen || !crc_good);
+  wire end_good  = frame_end && !end_runt && !oversize && !end_bad;
+  wire end_full  = end_good && (full || (count[0] && !room));
+  wire end_ok    = end_good && !end_full;
+
+  // A frame cut by a reset is counted as an error
+  wire cut       = rx_rst && state == S_FRAME;
+
+  reg        push;
+  reg [17:0] push_entry;
+
+  always @* begin
+    push       = 1'b0;
+    push_entry = {OP_ABORT, 16'd0};
+    if (commit_pending) begin
+      push       = 1'b1;
+      push_entry = {OP_COMMIT, 16'd0};
+    end else if (cut)
+      push = in_buffer && has_word;
+    else if (word_due && room) begin
+      push       = 1'b1;
+      push_entry = {OP_WORD, line_byte, low_byte};
+    end else if (word_full || too_long)
+      push = in_buffer && has_word;
+    else if (end_ok) begin
+      push       = 1'b1;
+      push_entry = count[0] ? {OP_WORD, 8'h00, low_byte} : {OP_COMMIT, 16'd0};
+    end else if (end_runt || end_bad || end_full)
+      push = in_buffer && has_word;
+  end
+
+  // In reset the state follows RX_DV alone, so a frame whose first byte
+  // arrives in the first cycle after the reset is taken whole
+  always @(posedge rxc) begin
+    if (rx_rst)
+      state <= line_dv ? S_WAIT : S_IDLE;
+    else
+      case (state)
+        S_WAIT:  if (!line_dv) state <= S_IDLE;
+        S_IDLE,
+        S_PRE:   if (!line_dv)
+                   state <= S_IDLE;
+                 else if (sfd_found)
+                   state <= S_FRAME;
+                 else if (starting && line_byte == 8'h55)
+                   state <= S_PRE;
+                 else
+                   state <= S_DROP;
+        S_FRAME: if (!line_dv) state <= S_IDLE;
+        default: if (!line_dv) state <= S_IDLE;
+      endcase
+  end
+
+  wire [11:0] count_next = count + 12'd1;
+
+  always @(posedge rxc) begin
+    if (sfd_found) begin
+      count     <= 12'd0;
+      has_word  <= 1'b0;
+      below_min <= 1'b1;
+      below_max <= 1'b1;
+      at_max    <= 1'b0;
+      at_stamp  <= 1'b0;
+      crc       <= 32'hFFFFFFFF;
+      crc_good  <= 1'b0;
+      er_seen   <= 1'b0;
+      oversize  <= 1'b0;
+      full      <= 1'b0;
+    end else if (frame_byte) begin
+      if (count != 12'hFFF) begin
+        count     <= count_next;
+        has_word  <= count_next > 12'd1;
+        below_min <= count_next < LENGTH_MIN;
+        below_max <= count_next < LENGTH_MAX;
+        at_max    <= count_next == LENGTH_MAX;
+        at_stamp  <= count_next == STAMP_BYTE;
+      end
+      crc       <= crc_next;
+      crc_good  <= crc_next == RESIDUE;
+      er_seen   <= er_seen | line_er;
+      if (!count[0])
+        low_byte <= line_byte;
+      if (too_long)
+        oversize <= 1'b1;
+      if (word_full)
+        full <= 1'b1;
+      if (at_stamp)
+        frame_stamp <= returned_stamp;
+    end
+
+    if (end_ok)
+      commit_head <= {frame_stamp, 2'b00, 1'b0, vlan, ptp, count[10:0]};
+    commit_pending <= end_ok && count[0];
+  end
+
+  // ---- Queue ---------------------------------------------------------------
+
+  always @(posedge rxc) begin
+    if (push)
+      queue[queue_write] <= push_entry;
+    if (fifo_rst) begin
+      queue_read  <= 2'd0;
+      queue_write <= 2'd0;
+      queue_count <= 3'd0;
+      queue_words <= 3'd0;
+    end else begin
+      if (push)
+        queue_write <= queue_write + 2'd1;
+      if (queue_pop)
+        queue_read <= queue_read + 2'd1;
+      queue_count <= queue_count + {2'd0, push} - {2'd0, queue_pop};
+      queue_words <= queue_words + {2'd0, push && push_entry[17:16] == OP_WORD}
+                                 - {2'd0, queue_pop && queue_op == OP_WORD};
+    end
+  end
+
+  always @(posedge rxc) begin
+    fb_data <= queue[queue_read][15:0];
+    if (fifo_rst) begin
+      fb_valid   <= 1'b0;
+      fb_commit  <= 1'b0;
+      fb_abort   <= 1'b0;
+      write_back <= 2'd0;
+    end else begin
+      fb_valid  <= queue_pop && queue_op == OP_WORD;
+      fb_commit <= queue_pop && queue_op == OP_COMMIT;
+      fb_abort  <= queue_pop && queue_op == OP_ABORT;
+      if (queue_pop && queue_op == OP_COMMIT)
+        write_back <= 2'd3;
+      else if (write_back != 2'd0)
+        write_back <= write_back - 2'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Receive FIFO
+  // ==========================================================================
+
+  reg  [1:0] inj_arm_sync;
+  wire       fb_head_valid;
+  wire       fb_rd_valid;
+  wire       fb_inj_done;
+  wire       fb_parity_error;
+  wire       fb_flush;
+
+  always @(posedge rxc)
+    inj_arm_sync <= {inj_arm_sync[0], inj_arm};
+
+  frame_buf #(
+    .DEPTH_LOG2 (11),
+    .ASYNC      (1)
+  ) fifo (
+    .wr_clk          (rxc),
+    .wr_rst          (fifo_rst),
+    .wr_valid        (fb_valid & ~fifo_rst),
+    .wr_data         (fb_data),
+    .wr_commit       (fb_commit & ~fifo_rst),
+    .wr_head         (commit_head),
+    .wr_abort        (fb_abort & ~fifo_rst),
+    .wr_ready        (),
+    .wr_free         (fb_wr_free),
+    .rd_clk          (core_clk),
+    .rd_rst          (rd_rst),
+    .rd_head_valid   (fb_head_valid),
+    .rd_head         (rd_head),
+    .rd_valid        (fb_rd_valid),
+    .rd_data         (rd_data),
+    .rd_last         (rd_last),
+    .rd_ready        (rd_ready),
+    .rd_drop         (rd_drop),
+    .rd_fill         (fill),
+    .rd_parity_error (fb_parity_error),
+    .rd_flush        (fb_flush),
+    .inj_arm         (inj_arm_sync[1]),
+    .inj_bit         (inj_bit),
+    .inj_double      (inj_double),
+    .inj_header      (inj_header),
+    .inj_done        (fb_inj_done)
+  );
+
+  // The read port shows nothing in a reset cycle, before the FIFO registers clear
+  assign rd_head_valid = fb_head_valid & ~rd_rst;
+  assign rd_valid      = fb_rd_valid & ~rd_rst;
+
+  // ==========================================================================
+  // Events to core_clk
+  // ==========================================================================
+
+  // ---- Good frames, toggle with length -------------------------------------
+
+  // A good frame is at least 64 bytes, so the length register is held for
+  // far longer than the three core_clk cycles the toggle needs.
+  reg        good_toggle;
+  reg [10:0] good_length;
+  reg        good_ptp;
+  reg        inj_toggle;
+
+  always @(posedge rxc)
+    if (fifo_rst) begin
+      good_toggle <= 1'b0;
+      inj_toggle  <= 1'b0;
+    end else begin
+      if (end_ok) begin
+        good_toggle <= ~good_toggle;
+        good_length <= count[10:0];
+        good_ptp    <= ptp;
+      end
+      if (fb_inj_done)
+        inj_toggle <= ~inj_toggle;
+    end
+
+  // ---- Counted events, gray counters ---------------------------------------
+
+  // Bad frames can end two RXC periods apart, faster than the two core_clk
+  // cycles stats needs between strobes of one bit, so each kind is counted
+  // in a 4-bit gray counter and drained at one strobe every second cycle.
+  wire [3:0] bad_event = {end_full,
+                          end_long,
+                          end_runt,
+                          end_bad | cut};
+
+  wire       core_hold = rd_rst;
+  wire [3:0] bad_strobe;
+
+  genvar e;
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : bad_count
+      event_cross counter (
+        .src_clk  (rxc),
+        .src_rst  (fifo_rst),
+        .event_in (bad_event[e]),
+        .dst_clk  (core_clk),
+        .dst_hold (core_hold),
+        .strobe   (bad_strobe[e])
+      );
+    end
+  endgenerate
+
+  // ---- core_clk side -------------------------------------------------------
+
+  reg [2:0] good_sample;
+  reg [2:0] inj_sample;
+  reg [1:0] clock_sync;
+
+  always @(posedge core_clk) begin
+    good_sample <= {good_sample[1:0], good_toggle};
+    inj_sample  <= {inj_sample[1:0], inj_toggle};
+    clock_sync  <= {clock_sync[0], ~rxc_lost};
+
+    if (core_hold) begin
+      events      <= 8'd0;
+      bytes_valid <= 1'b0;
+      inj_done    <= 1'b0;
+    end else begin
+      bytes_valid <= good_sample[2] != good_sample[1];
+      if (good_sample[2] != good_sample[1])
+        bytes <= good_length;
+      inj_done    <= inj_sample[2] != inj_sample[1];
+      events      <= {fb_parity_error,
+                      good_sample[2] != good_sample[1] && good_ptp,
+                      fb_flush,
+                      bad_strobe,
+                      good_sample[2] != good_sample[1]};
+    end
+  end
+
+  assign clock_ok = clock_sync[1];
+
+endmodule

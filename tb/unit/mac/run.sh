@@ -1,0 +1,56 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# run.sh  Build and run the RGMII MAC unit tests
+# ----------------------------------------------------------------------------
+# Usage: run.sh [TEST...]. A test named bad_data or bad_stamp feeds the
+# testbench a wrong input and passes only if the check meant for it fails.
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD:-$root/build/mac/sim}
+tests=${*:-"rx_gap rx_stall rx_errors rx_full rx_reset rx_inject tx_gap tx_full tx_reset tx_inject loop bad_data bad_stamp"}
+sources="rtl/rgmii_rx.v rtl/rgmii_tx.v rtl/frame_buf.v rtl/ptp_parse.v rtl/ptp_fix.v rtl/crc32_byte.v rtl/event_cross.v
+  sim/prims/DELAYG.v sim/prims/IDDRX1F.v sim/prims/ODDRX1F.v"
+mkdir -p "$build"
+
+files=""
+for file in $sources; do
+  [ -f "$root/$file" ] || { echo "run.sh: $file missing" >&2; exit 2; }
+  files="$files $root/$file"
+done
+
+verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique \
+  +1364-2005ext+v --timescale 1ps/1ps -j 2 -I"$root/rtl" --top-module mac_tb -Mdir "$build" \
+  "$root/tb/unit/mac/mac_tb.sv" $files > "$build.log" 2>&1 || { cat "$build.log"; exit 1; }
+
+status=0
+for test in $tests; do
+  case $test in
+    bad_*) args="+test=rx_gap +bad=${test#bad_}" ;;
+    *)     args="+test=$test" ;;
+  esac
+  "$build/Vmac_tb" $args +verilator+seed+1 > "$build.$test.log" 2>&1 || true
+  if grep -q "^PASS mac_tb" "$build.$test.log"; then
+    result=pass
+  else
+    result=fail
+  fi
+  case $test in
+    bad_data)  expect="receive frame [0-9]* differs" ;;
+    bad_stamp) expect="stamp error" ;;
+  esac
+  case $test in
+    bad_*)
+      if [ $result = fail ] && grep -q "^FAIL mac_tb" "$build.$test.log" &&
+         grep -q "^ERROR.*$expect" "$build.$test.log"; then
+        echo "PASS $test: the testbench failed the bad input"
+        grep -m 3 "^ERROR" "$build.$test.log"
+      else
+        echo "FAIL $test: the testbench passed a bad input"
+        status=1
+      fi ;;
+    *)
+      grep -v "^- " "$build.$test.log" | tail -n 12
+      [ $result = pass ] || status=1 ;;
+  esac
+done
+exit $status
