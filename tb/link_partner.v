@@ -86,6 +86,56 @@ module link_partner #(
   endfunction
 
   // ==========================================================================
+  // Fragment content
+  // ==========================================================================
+
+  localparam integer FRAGMENT_MAX_BYTES = 64;
+
+  reg  [7:0]      fragment_bytes [0:FRAGMENT_MAX_BYTES-1];
+  reg             fragment;
+  reg  [7:0]      fragment_end;
+  integer         fragment_code_error;
+  integer         fragment_line;
+  integer         byte_fd;
+  reg [8*512-1:0] vector_path;
+  reg [8*600-1:0] byte_path;
+
+  // Records of this link's byte file, in the order of its frag vectors
+  task read_fragment_bytes;
+    input integer line;
+    input integer count;
+    integer       record_line;
+    integer       record_count;
+    integer       index;
+    integer       scanned;
+    reg     [7:0] value;
+    begin
+      if (byte_fd == 0) begin
+        if (!$value$plusargs("vec=%s", vector_path)) ;
+        $sformat(byte_path, "%0s.link%0d", vector_path, LINK);
+        byte_fd = $fopen(byte_path, "r");
+        if (byte_fd == 0) begin
+          $display("FATAL: cannot open byte file %0s", byte_path);
+          $finish(2);
+        end
+      end
+      scanned = $fscanf(byte_fd, "%d %d\n", record_line, record_count);
+      if (scanned != 2 || record_line != line || record_count != count || count > FRAGMENT_MAX_BYTES) begin
+        $display("FATAL: link %0d byte file out of step at stimulus line %0d", LINK, line);
+        $finish(2);
+      end
+      for (index = 0; index < count; index = index + 1) begin
+        scanned = $fscanf(byte_fd, "%x", value);
+        if (scanned != 1) begin
+          $display("FATAL: link %0d byte file ends inside stimulus line %0d", LINK, line);
+          $finish(2);
+        end
+        fragment_bytes[index] = value;
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Link settings
   // ==========================================================================
 
@@ -242,13 +292,14 @@ module link_partner #(
     begin
       have_event = 1'b0;
       while (!have_event && read_vector(stream_fd))
-        if ((v_kind == `VEC_FRAME || v_kind == `VEC_LINK_DOWN) && v_a == LINK)
+        if ((v_kind == `VEC_FRAME || v_kind == `VEC_FRAG || v_kind == `VEC_LINK_DOWN) && v_a == LINK)
           have_event = 1'b1;
     end
   endtask
 
   task begin_frame;
     begin
+      fragment         = 1'b0;
       frame_path       = v_b[15:0];
       frame_length     = v_c[15:0];
       frame_seed       = v_d[31:0];
@@ -274,6 +325,27 @@ module link_partner #(
     end
   endtask
 
+  // Fragment vector: b start (0 K28.2, 1 K28.0), c count, d end (0 K29.7,
+  // 1 K23.7, 2 K30.7), e byte sent as an invalid code group or -1, f line
+  reg [7:0] fragment_start;
+
+  task begin_fragment;
+    begin
+      fragment            = 1'b1;
+      fragment_start      = v_b[0] ? 8'h1C : 8'h5C;
+      fragment_end        = (v_d == 0) ? 8'hFD : (v_d == 1) ? 8'hF7 : 8'hFE;
+      frame_total         = v_c;
+      fragment_code_error = v_e;
+      fragment_line       = v_f;
+      frame_sent          = 0;
+      read_fragment_bytes(fragment_line, frame_total);
+
+      start_ps = next_edge(1'b0);
+      local_ns = $signed(start_ps - epoch_ps) / 1000.0;
+      $fdisplay(log_fd, "cfrx %0d %.3f %0d", LINK, local_ns, fragment_line);
+    end
+  endtask
+
   initial begin
     pad           = 1'b0;
     level         = 1'b0;
@@ -286,6 +358,8 @@ module link_partner #(
     down          = 1'b0;
     down_until_ps = 0;
     frame_pending = 1'b0;
+    fragment      = 1'b0;
+    byte_fd       = 0;
     idles         = 0;
     #1;
     open_vectors(stream_fd);
@@ -320,7 +394,19 @@ module link_partner #(
 
       if (down)
         send_dead_symbol;
-      else if (in_frame) begin
+      else if (in_frame && fragment) begin
+        if (frame_sent == frame_total) begin
+          in_frame = 1'b0;
+          idles    = 0;
+          send_symbol(fragment_end, 1'b1);
+        end else begin
+          if (frame_sent == fragment_code_error)
+            send_bad_symbol;
+          else
+            send_symbol(fragment_bytes[frame_sent], 1'b0);
+          frame_sent = frame_sent + 1;
+        end
+      end else if (in_frame) begin
         if (frame_sent == frame_total) begin
           in_frame = 1'b0;
           idles    = 0;
@@ -336,11 +422,17 @@ module link_partner #(
           frame_sent = frame_sent + 1;
         end
       end else if (frame_pending && idles >= 1) begin
-        begin_frame;
         frame_pending = 1'b0;
         in_frame      = 1'b1;
-        next_event;
-        send_symbol(8'hFB, 1'b1);
+        if (v_kind == `VEC_FRAG) begin
+          begin_fragment;
+          next_event;
+          send_symbol(fragment_start, 1'b1);
+        end else begin
+          begin_frame;
+          next_event;
+          send_symbol(8'hFB, 1'b1);
+        end
       end else begin
         idles = idles + 1;
         send_symbol(8'hBC, 1'b1);

@@ -22,6 +22,7 @@ module link_sink #(
 );
 
 `include "tb_8b10b.vh"
+`include "fhs_defs.vh"
 
   localparam integer BIT_PS     = 2000;
   localparam integer HALF_PS    = 1000;
@@ -100,6 +101,7 @@ module link_sink #(
   integer     idles;
   reg         after_fragment;
   reg         fragment_first;
+  reg         fragment_bad;
   reg  [63:0] start_ps;
   reg  [63:0] grid_offset;
   integer     print_index;
@@ -108,21 +110,42 @@ module link_sink #(
     begin
       for (print_index = 0; print_index < byte_count; print_index = print_index + 1)
         $fwrite(log_fd, "%02x", frame_bytes[print_index]);
-      $fwrite(log_fd, "\n");
     end
   endtask
 
+  task violation;
+    input [63:0] at_ps;
+    begin
+      local_ns = $signed(at_ps - epoch_ps) / 1000.0;
+      $fdisplay(log_fd, "viol %0d %.3f", PORT, local_ns);
+      error_count = error_count + 1;
+    end
+  endtask
+
+  // A fragment cut by another control symbol is logged with the end abort
+  // and the symbol in a comment, because the record has no word for it.
   task close_frame;
     input [8*5-1:0] ending;
+    input [7:0]     cut_by;
     begin
       local_ns = $signed(start_ps - epoch_ps) / 1000.0;
       if (parse_state == IQ) begin
         frame_count = frame_count + 1;
         $fwrite(log_fd, "tx %0d %.3f %0s ", PORT, local_ns, ending);
-      end else
-        $fwrite(log_fd, "# frag %0d %.3f %0s %0s ", PORT, local_ns,
-                fragment_first ? "first" : "next", ending);
-      write_bytes;
+        write_bytes;
+        $fwrite(log_fd, "\n");
+      end else begin
+        if (byte_count > `FHS_FRAGMENT_MAX && !fragment_bad)
+          violation(start_ps);
+        $fwrite(log_fd, "cftx %0d %.3f %0s %0d %0s ", PORT, local_ns,
+                fragment_first ? "first" : "next", byte_count, ending);
+        if (byte_count == 0)
+          $fwrite(log_fd, "-");
+        write_bytes;
+        if (cut_by != 8'h00)
+          $fwrite(log_fd, "  # cut by K symbol %02x", cut_by);
+        $fwrite(log_fd, "\n");
+      end
       after_fragment = (parse_state == FRAGMENT);
       parse_state = BETWEEN;
       idles = 0;
@@ -133,11 +156,11 @@ module link_sink #(
     input [1:0]  kind;
     input [63:0] at_ps;
     begin
+      fragment_bad = 1'b0;
       if (idles == 0) begin
-        if (after_fragment && kind == IQ) begin
-          local_ns = $signed(at_ps - epoch_ps) / 1000.0;
-          $fdisplay(log_fd, "viol %0d %.3f", PORT, local_ns);
-          error_count = error_count + 1;
+        if (after_fragment || kind == FRAGMENT) begin
+          violation(at_ps);
+          fragment_bad = (kind == FRAGMENT);
         end else
           fail(at_ps, "start without idle");
       end
@@ -183,12 +206,17 @@ module link_sink #(
               parse_state = BETWEEN;
             end
           end else if (value == 8'hFD)
-            close_frame(parse_state == IQ ? "good" : "more");
+            close_frame(parse_state == IQ ? "good" : "more", 8'h00);
           else if (value == 8'hFE)
-            close_frame("abort");
+            close_frame("abort", 8'h00);
           else if (value == 8'hF7 && parse_state == FRAGMENT)
-            close_frame("last");
-          else begin
+            close_frame("last", 8'h00);
+          else if (parse_state == FRAGMENT) begin
+            if (!fragment_bad)
+              violation(start_ps);
+            close_frame("abort", value);
+            idles = (value == 8'hBC) ? 1 : 0;
+          end else begin
             fail(at_ps, "control symbol inside frame");
             parse_state = BETWEEN;
             idles = (value == 8'hBC) ? 1 : 0;
@@ -347,6 +375,7 @@ module link_sink #(
     rd             = 1'b0;
     after_fragment = 1'b0;
     fragment_first = 1'b0;
+    fragment_bad   = 1'b0;
     last_edge_ps   = 0;
     drop_alignment;
   end

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 // A netlist run defines FHS_NO_PROBES, and the log then relies on the
-// register reads alone.
+// register reads alone. FHS_NO_ETH_PROBES leaves out the Ethernet receive
+// probes for a design without the MACs.
 
 `define PROBE_CORE_CLK          dut.core_clk
 `define PROBE_LOCAL_COUNT       dut.core.timebase.local_count
@@ -16,3 +17,12 @@
 `define PROBE_SLOT_STROBE       dut.core.out_g[0].grid.slot_strobe
 `define PROBE_ALIGNWD_LEFT      dut.clocks.alignwd_left
 `define PROBE_ALIGNWD_RIGHT     dut.clocks.alignwd_right
+
+// Receive FIFO of each RGMII port: the write side in the port's rxc domain,
+// and the commit pointer as the read side has taken it from the crossing,
+// which moves once for every committed frame that becomes visible
+`define PROBE_ETH_RX_WR_CLK(p)  dut.core.eth_g[p].rx.fifo.wr_clk
+`define PROBE_ETH_RX_COMMIT(p)  dut.core.eth_g[p].rx.fifo.wr_commit
+`define PROBE_ETH_RX_HEAD(p)    dut.core.eth_g[p].rx.fifo.wr_head
+`define PROBE_ETH_RX_RD_RST(p)  dut.core.eth_g[p].rx.fifo.rd_rst
+`define PROBE_ETH_RX_SEEN(p)    dut.core.eth_g[p].rx.fifo.crossing.commit_capture

@@ -24,6 +24,13 @@ build=${TB_BUILD:-build/tb}
 log=${2:-$build/$name.log}
 sources=${DUT_SOURCES:-$(ls rtl/*.v sim/prims/*.v)}
 tb_sources="tb/tb_top.v tb/link_partner.v tb/link_sink.v tb/spi_host.v"
+defines=${TB_DEFINES:-}
+
+# A design without the RGMII receive unit has no receive FIFO to probe
+# shellcheck disable=SC2086
+if ! grep -qs '^\s*module\s\+rgmii_rx\b' $sources; then
+    defines="$defines -DFHS_NO_ETH_PROBES"
+fi
 export PYTHONPATH="$root/tests/model${PYTHONPATH:+:$PYTHONPATH}"
 
 mkdir -p "$build" "$(dirname "$log")"
@@ -39,7 +46,7 @@ flock 9
 
 # Rebuild only when a source, include or define is newer than the model
 stamp="$build/$simulator.sources"
-echo "$simulator ${TB_DEFINES:-} $sources $tb_sources" > "$stamp.new.$$"
+echo "$simulator $defines $sources $tb_sources" > "$stamp.new.$$"
 rebuild=1
 if [ "$simulator" = verilator ]; then
     binary="$build/obj_verilator/Vtb_top"
@@ -48,7 +55,7 @@ else
 fi
 if [ -x "$binary" ] && cmp -s "$stamp.new.$$" "$stamp"; then
     rebuild=0
-    for file in $sources $tb_sources tb/*.vh rtl/*.vh; do
+    for file in $sources $tb_sources tb/*.v tb/*.vh rtl/*.vh; do
         if [ "$file" -nt "$binary" ]; then
             rebuild=1
         fi
@@ -62,14 +69,14 @@ if [ $rebuild = 1 ]; then
         # shellcheck disable=SC2086
         verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique \
             --timescale 1ps/1ps --top-module tb_top -Itb -Irtl -j 0 \
-            -Mdir "$build/obj_verilator" ${TB_DEFINES:-} \
+            -Mdir "$build/obj_verilator" $defines \
             $tb_sources $sources > "$build/verilator_build.txt" 2>&1 \
             || { tail -30 "$build/verilator_build.txt"; echo "run_case: build failed"; exit 2; }
     elif [ "$simulator" = icarus ]; then
         # Design files carry no timescale, so one is given ahead of them
         echo '`timescale 1ps/1ps' > "$build/timescale.v"
         # shellcheck disable=SC2086
-        iverilog -g2012 -o "$binary" -s tb_top -Itb -Irtl ${TB_DEFINES:-} \
+        iverilog -g2012 -o "$binary" -s tb_top -Itb -Irtl $defines \
             "$build/timescale.v" $tb_sources $sources > "$build/icarus_build.txt" 2>&1 \
             || { tail -30 "$build/icarus_build.txt"; echo "run_case: build failed"; exit 2; }
     else

@@ -90,12 +90,22 @@ module spi_host (
   always @(posedge core_reset)
     reset_seen = 1'b1;
 
+  // A stimulus transfer that cannot start at its time, because the host was
+  // still busy, is noted, so an access meant for the first cycle after a
+  // reset is never taken for one that was
+  reg [63:0] due_ps;
+
   task start_transfer;
     reg [63:0] phase;
     begin
       phase = ($time + 20000 - spi_phase_ps) % 20000;
       if (phase != 0)
         #(20000 - phase);
+      if (due_ps != 0 && $time >= due_ps + 20000) begin
+        local_ns = $signed($time - epoch_ps) / 1000.0;
+        $fdisplay(log_fd, "# spi late start at %.3f, %0d ps after its stimulus time", local_ns, $time - due_ps);
+      end
+      due_ps = 0;
       busy  = 1'b1;
       cs_n  = 1'b0;
       mosi  = shift_out[63];
@@ -241,6 +251,7 @@ module spi_host (
     mosi           = 1'b0;
     busy           = 1'b0;
     reset_seen     = 1'b0;
+    due_ps         = 0;
     side_reset     = 2'b00;
     error_count    = 0;
     link_pending   = 12'd0;
@@ -253,6 +264,7 @@ module spi_host (
 
     forever begin
       if (have_event && v_time <= $time) begin
+        due_ps = (v_time != 0) ? v_time : 64'd1;
         case (v_kind)
           `VEC_HOST_WRITE:
             spi_write(v_a[15:0], v_b[31:0]);

@@ -7,6 +7,10 @@
 /* verilator lint_off WIDTHEXPAND */
 /* verilator lint_off WIDTHTRUNC */
 
+// The PHY model is included rather than listed, so every script that builds
+// this testbench from its own source list picks it up
+`include "rgmii_phy.v"
+
 module tb_top;
 
 `include "tb_vectors.vh"
@@ -23,8 +27,9 @@ module tb_top;
   wire [11:0] link_tx;
   wire        phase_pad_left;
   wire        phase_pad_right;
-  reg         rgmii0_rxc;
-  reg         rgmii1_rxc;
+  wire        rgmii0_rxc, rgmii0_rx_ctl;
+  wire        rgmii1_rxc, rgmii1_rx_ctl;
+  wire [3:0]  rgmii0_rxd, rgmii1_rxd;
   wire        rgmii0_txc, rgmii0_tx_ctl, rgmii0_phy_reset_n;
   wire        rgmii1_txc, rgmii1_tx_ctl, rgmii1_phy_reset_n;
   wire [3:0]  rgmii0_txd, rgmii1_txd;
@@ -42,15 +47,15 @@ module tb_top;
     .phase_pad_left     (phase_pad_left),
     .phase_pad_right    (phase_pad_right),
     .rgmii0_rxc         (rgmii0_rxc),
-    .rgmii0_rxd         (4'd0),
-    .rgmii0_rx_ctl      (1'b0),
+    .rgmii0_rxd         (rgmii0_rxd),
+    .rgmii0_rx_ctl      (rgmii0_rx_ctl),
     .rgmii0_txc         (rgmii0_txc),
     .rgmii0_txd         (rgmii0_txd),
     .rgmii0_tx_ctl      (rgmii0_tx_ctl),
     .rgmii0_phy_reset_n (rgmii0_phy_reset_n),
     .rgmii1_rxc         (rgmii1_rxc),
-    .rgmii1_rxd         (4'd0),
-    .rgmii1_rx_ctl      (1'b0),
+    .rgmii1_rxd         (rgmii1_rxd),
+    .rgmii1_rx_ctl      (rgmii1_rx_ctl),
     .rgmii1_txc         (rgmii1_txc),
     .rgmii1_txd         (rgmii1_txd),
     .rgmii1_tx_ctl      (rgmii1_tx_ctl),
@@ -118,29 +123,6 @@ module tb_top;
   initial begin
     ref_clk = 1'b0;
     forever #20000 ref_clk = ~ref_clk;
-  end
-
-  // RGMII receive clocks drift 50 ppm either way of 125 MHz
-  reg [63:0] rxc0_fs, rxc1_fs;
-
-  initial begin
-    rgmii0_rxc = 1'b0;
-    rxc0_fs = 0;
-    forever begin
-      rxc0_fs = rxc0_fs + 4000200;
-      #(rxc0_fs / 1000 - $time);
-      rgmii0_rxc = ~rgmii0_rxc;
-    end
-  end
-
-  initial begin
-    rgmii1_rxc = 1'b0;
-    rxc1_fs = 1300000;
-    forever begin
-      rxc1_fs = rxc1_fs + 3999800;
-      #(rxc1_fs / 1000 - $time);
-      rgmii1_rxc = ~rgmii1_rxc;
-    end
   end
 
   // ==========================================================================
@@ -232,6 +214,49 @@ module tb_top;
       end
     end
   endgenerate
+
+  // ==========================================================================
+  // RGMII PHYs
+  // ==========================================================================
+
+  wire [31:0] phy_line   [0:1];
+  wire [31:0] phy_sent   [0:1];
+  wire [31:0] phy_seen   [0:1];
+  wire [31:0] phy_faults [0:1];
+
+  rgmii_phy #(.PORT(0)) phy0 (
+    .rxc         (rgmii0_rxc),
+    .rxd         (rgmii0_rxd),
+    .rx_ctl      (rgmii0_rx_ctl),
+    .txc         (rgmii0_txc),
+    .txd         (rgmii0_txd),
+    .tx_ctl      (rgmii0_tx_ctl),
+    .phy_reset_n (rgmii0_phy_reset_n),
+    .hold        (!reset_n),
+    .epoch_ps    (epoch_ps),
+    .log_fd      (log_handle),
+    .last_line   (phy_line[0]),
+    .sent_count  (phy_sent[0]),
+    .seen_count  (phy_seen[0]),
+    .fault_count (phy_faults[0])
+  );
+
+  rgmii_phy #(.PORT(1)) phy1 (
+    .rxc         (rgmii1_rxc),
+    .rxd         (rgmii1_rxd),
+    .rx_ctl      (rgmii1_rx_ctl),
+    .txc         (rgmii1_txc),
+    .txd         (rgmii1_txd),
+    .tx_ctl      (rgmii1_tx_ctl),
+    .phy_reset_n (rgmii1_phy_reset_n),
+    .hold        (!reset_n),
+    .epoch_ps    (epoch_ps),
+    .log_fd      (log_handle),
+    .last_line   (phy_line[1]),
+    .sent_count  (phy_sent[1]),
+    .seen_count  (phy_seen[1]),
+    .fault_count (phy_faults[1])
+  );
 
   // ==========================================================================
   // Register host
@@ -342,15 +367,21 @@ module tb_top;
   generate
     for (p = 0; p < LINKS; p = p + 1) begin : probe_g
 
-      // Phase at alignment, read after the flag settles
+      // Phase at alignment, read after the flag settles. The flag's own
+      // edge time goes in the align records, for the realignment times.
+      real flag_ns;
+
       always @(`PROBE_ALIGNED(p)) begin
+        flag_ns = $signed($time - epoch_ps) / 1000.0;
         #1;
         probe_phase[5 * p +: 5] = `PROBE_RX_PHASE(p);
-        probe_aligned[p]        = (`PROBE_ALIGNED(p) === 1'b1);
-        if (probe_aligned[p]) begin
+        if (`PROBE_ALIGNED(p) === 1'b1) begin
           local_ns = $signed($time - epoch_ps) / 1000.0;
           $fdisplay(log_fd, "rxphase %0d %0d  # at %.3f", p, `PROBE_RX_PHASE(p), local_ns);
-        end
+          $fdisplay(log_fd, "align %0d %.3f", p, flag_ns);
+        end else if (probe_aligned[p])
+          $fdisplay(log_fd, "# unaligned %0d %.3f", p, flag_ns);
+        probe_aligned[p] = (`PROBE_ALIGNED(p) === 1'b1);
       end
 
       always @(posedge `PROBE_CORE_CLK)
@@ -361,6 +392,105 @@ module tb_top;
         end
     end
   endgenerate
+
+`ifndef FHS_NO_ETH_PROBES
+
+  // Receive crossing of each RGMII port. Commits are queued in the rxc
+  // domain with the line of the frame the PHY finished last, and each move
+  // of the read side's commit pointer in core_clk takes the oldest. Commits
+  // of frames of 64 bytes are at least 672 ns apart, so a commit older than
+  // COMMIT_STALE_PS behind a later one was never seen to cross, and one
+  // alone is given COMMIT_LOST_PS in case RXC stopped before it crossed.
+  // The queue empties while the read side is in reset, which discards
+  // every commit that has not crossed.
+  localparam integer COMMIT_QUEUE    = 8;
+  localparam [63:0]  COMMIT_STALE_PS = 64'd500000;
+  localparam [63:0]  COMMIT_LOST_PS  = 64'd20000000;
+
+  generate
+    for (p = 0; p < 2; p = p + 1) begin : commit_g
+      reg  [31:0] queue_line [0:COMMIT_QUEUE-1];
+      reg  [47:0] queue_head [0:COMMIT_QUEUE-1];
+      reg  [63:0] queue_ps   [0:COMMIT_QUEUE-1];
+      integer     queued;
+      integer     index;
+      reg  [31:0] seen_before;
+      reg         reset_before;
+      reg  [63:0] edge_before_ps;
+      real        commit_ns;
+
+      initial begin
+        queued         = 0;
+        seen_before    = 0;
+        reset_before   = 1'b1;
+        edge_before_ps = 0;
+      end
+
+      task drop_oldest;
+        begin
+          for (index = 1; index < queued; index = index + 1) begin
+            queue_line[index - 1] = queue_line[index];
+            queue_head[index - 1] = queue_head[index];
+            queue_ps[index - 1]   = queue_ps[index];
+          end
+          queued = queued - 1;
+        end
+      endtask
+
+      always @(posedge `PROBE_ETH_RX_WR_CLK(p))
+        if (reset_n && `PROBE_ETH_RX_COMMIT(p) === 1'b1) begin
+          if (queued == COMMIT_QUEUE) begin
+            probe_errors = probe_errors + 1;
+            $fdisplay(log_fd, "# fail rxcommit %0d %.3f commit queue full", p,
+                      $signed($time - epoch_ps) / 1000.0);
+          end else begin
+            queue_line[queued] = phy_line[p];
+            queue_head[queued] = `PROBE_ETH_RX_HEAD(p);
+            queue_ps[queued]   = $time;
+            queued = queued + 1;
+          end
+        end
+
+      always begin
+        #1000000;
+        if (queued != 0 && $time - queue_ps[0] > COMMIT_LOST_PS) begin
+          probe_errors = probe_errors + 1;
+          $fdisplay(log_fd, "# fail rxcommit %0d %.3f commit of line %0d never crossed", p,
+                    $signed($time - epoch_ps) / 1000.0, queue_line[0]);
+          drop_oldest;
+        end
+      end
+
+      // The pointer seen after edge E is compared at E + 1, so a move is
+      // dated to E, and the read-side reset acting at E is taken at E
+      always @(posedge `PROBE_CORE_CLK) begin
+        if (reset_before === 1'b1)
+          queued = 0;
+        else if (`PROBE_ETH_RX_SEEN(p) !== seen_before) begin
+          commit_ns = $signed(edge_before_ps - epoch_ps) / 1000.0;
+          while (queued > 1 && edge_before_ps - queue_ps[0] > COMMIT_STALE_PS) begin
+            probe_errors = probe_errors + 1;
+            $fdisplay(log_fd, "# fail rxcommit %0d %.3f commit of line %0d never crossed", p,
+                      commit_ns, queue_line[0]);
+            drop_oldest;
+          end
+          if (queued == 0) begin
+            probe_errors = probe_errors + 1;
+            $fdisplay(log_fd, "# fail rxcommit %0d %.3f crossing without a commit", p, commit_ns);
+          end else begin
+            $fdisplay(log_fd, "rxcommit %0d %.3f %0d %08x %04x", p, commit_ns, queue_line[0],
+                      queue_head[0][47:16], queue_head[0][15:0]);
+            drop_oldest;
+          end
+        end
+        seen_before    = `PROBE_ETH_RX_SEEN(p);
+        reset_before   = `PROBE_ETH_RX_RD_RST(p);
+        edge_before_ps = $time;
+      end
+    end
+  endgenerate
+
+`endif
 
 `endif
 
@@ -384,6 +514,9 @@ module tb_top;
     $fclose(log_fd);
     $display("tb_top: end at %0d ns, %0d frames sent by the slice, %0d of 12 outputs decoded, %0d testbench failures",
              $time / 1000, frames, $countones(sink_checking), failures);
+    if (phy_sent[0] + phy_sent[1] + phy_seen[0] + phy_seen[1] + phy_faults[0] + phy_faults[1] != 0)
+      $display("tb_top: RGMII frames sent %0d and %0d, seen %0d and %0d, line faults %0d and %0d",
+               phy_sent[0], phy_sent[1], phy_seen[0], phy_seen[1], phy_faults[0], phy_faults[1]);
     $finish;
   end
 

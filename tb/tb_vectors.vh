@@ -5,6 +5,15 @@
 // After one title line, every line holds eleven decimal integers: kind,
 // time in ps, fields a to i. Settings come first and timed lines follow in
 // time order, so each reader can act on its own events in turn.
+//
+// Fields of the Ethernet kinds, line being the stimulus line:
+//   VEC_PHY       port, first RXC rising edge in ps
+//   VEC_PHY_PPM   port, RXC offset in 0.001 ppm, line
+//   VEC_PHY_STOP  port, duration in ns, line
+//   VEC_ETH       port, length, RX_ER byte or -1, preamble bytes, gap, line
+//   VEC_FRAG      link, start (0 K28.2, 1 K28.0), count, end (0 K29.7,
+//                 1 K23.7, 2 K30.7), invalid code group byte or -1, line
+// Frame bytes are in the byte files next to the vector file.
 
 `ifndef TB_VECTOR_KINDS
 `define TB_VECTOR_KINDS
@@ -18,6 +27,11 @@
 `define VEC_RESET_CORE   7
 `define VEC_RESET_SIDE   8
 `define VEC_LINK_DOWN    9
+`define VEC_PHY          10
+`define VEC_PHY_PPM      11
+`define VEC_PHY_STOP     12
+`define VEC_ETH          13
+`define VEC_FRAG         14
 `endif
 
   reg [63:0] v_kind, v_time, v_a, v_b, v_c, v_d, v_e, v_f, v_g, v_h, v_i;
