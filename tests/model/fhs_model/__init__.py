@@ -5,5 +5,8 @@
 
 Modules: constants, crc, stim (stimulus files), log (testbench logs),
 model (prediction), compare and gen (command lines), ideal (log of a
-faultless slice, used to test compare itself).
+faultless slice, used to test compare itself).  The Ethernet side adds
+ethframe (frame builder and correction), ethline (fragment rule), eth
+(checks), ethsim (records of the ideal log), ethcases (scenarios) and
+paths (latency across disturbances).
 """

@@ -5,9 +5,10 @@
 
     python3 -m fhs_model.compare STIM LOG
 
-Prints one line per mismatch and, alone on the last line,
-"N passed, M failed".  Every predicted frame, every read with an
-expectation and every issue is one check.  Exit status: 0 when M is 0,
+Prints one line per mismatch, then the record lines of an Ethernet case
+(rates, drops, path latencies, realignment times), and, alone on the last
+line, "N passed, M failed".  Every predicted frame, every read with an
+expectation, every issue and every Ethernet check is one check.  Exit status: 0 when M is 0,
 1 on any failed check, 2 when the stimulus or log cannot be parsed or lacks
 a record that the prediction needs (a check that cannot run fails).
 """
@@ -18,7 +19,9 @@ from fractions import Fraction
 
 from . import constants as c
 from .log import LogError, read_log
-from .model import ModelInputError, predict
+from .eth import check as check_ethernet
+from .model import Model, ModelInputError
+from .paths import check_paths
 from .stim import StimulusError, read_stimulus
 
 
@@ -102,8 +105,16 @@ def run(stimulus_path, log_path, stream=sys.stdout):
         return cannot_run("log %s has no rx records" % log_path)
     if stimulus.frames and not log.of_kind("rxphase"):
         return cannot_run("log %s has no rxphase records" % log_path)
+    if stimulus.eth and not log.of_kind("ethin"):
+        return cannot_run("log %s has no ethin records" % log_path)
+    if stimulus.fragments and not log.of_kind("cfrx"):
+        return cannot_run("log %s has no cfrx records" % log_path)
+    if any(frame.length >= c.ETH_MIN and not frame.fcs_err and frame.rx_er is None for frame in stimulus.eth) \
+            and not log.of_kind("rxcommit"):
+        return cannot_run("log %s has no rxcommit records" % log_path)
     try:
-        prediction = predict(stimulus, log)
+        engine = Model(stimulus, log)
+        prediction = engine.run()
     except ModelInputError as error:
         return cannot_run("log %s: %s" % (log_path, error))
     report = Report(stream)
@@ -125,6 +136,7 @@ def run(stimulus_path, log_path, stream=sys.stdout):
             continue
         seen.setdefault((record.segment, record.link), []).append(record)
     expected = {}
+    matched = []
     for frame in prediction.frames:
         expected.setdefault((frame.segment, frame.output), []).append(frame)
     for key in sorted(set(seen) | set(expected)):
@@ -142,6 +154,7 @@ def run(stimulus_path, log_path, stream=sys.stdout):
                     continue
                 if compare_frame(report, predicted, record, lengths[int(predicted.label.split(":")[1])]):
                     report.passed += 1
+                    matched.append((predicted, record))
                 else:
                     report.failed += 1
             elif predicted is None or (record is not None and record.time < predicted.departure):
@@ -186,6 +199,17 @@ def run(stimulus_path, log_path, stream=sys.stdout):
         report.line("out %d" % record.link, "log:%d" % record.line, "rule", "none",
                     "violation at %s" % _time_text(record.time))
         report.failed += 1
+
+    # Ethernet ports, control frames and path latencies
+    if stimulus.has_ethernet():
+        result = check_ethernet(stimulus, log, engine)
+        check_paths(stimulus, log, engine, matched, result)
+        for where, frame, field, wanted, got in result.failures:
+            report.line(where, frame, field, wanted, got)
+        report.passed += result.passed
+        report.failed += len(result.failures)
+        for text in result.records:
+            stream.write("record: %s\n" % text)
 
     if report.passed + report.failed == 0:
         return cannot_run("nothing to check")

@@ -9,6 +9,8 @@ LAT_MIN must follow FHS_LAT_MIN_NS in rtl/fhs_defs.vh, and the slot origin is
 always taken from the log (txslot record), never assumed.
 """
 
+from fractions import Fraction
+
 # ----------------------------------------------------------------------------
 # Line and core timing
 # ----------------------------------------------------------------------------
@@ -160,7 +162,7 @@ REG_PATH_BASE   = 0x1000
 REG_COUNTER_BASE = 0x4000
 
 ID_VALUE        = 0x46485331
-VERSION_VALUE   = 0x00010000
+VERSION_VALUE   = 0x00020000
 
 CTRL_TB_ARM     = 0x01
 CTRL_BANK_SWAP  = 0x02
@@ -249,3 +251,191 @@ def link_register(link, offset):
 def path_register(link, bank, path):
     """Word address of path entry (link, bank, path)."""
     return REG_PATH_BASE + PATH_LINK_STRIDE * link + PATH_BANK_STRIDE * bank + path
+
+# ----------------------------------------------------------------------------
+# Ethernet ports and control frames
+# ----------------------------------------------------------------------------
+PORTS           = 2
+RGMII_BYTE_NS   = 8             # one byte per RXC or TXC period at 125 MHz
+MAC_GRID_NS     = 8             # mac_tx_clk edges on the local count
+PREAMBLE_BYTES  = 7
+SFD_BYTE        = 0xD5
+IFG_BYTES       = 12
+ETH_MIN         = 64            # DA through FCS
+ETH_MAX         = 1522
+ETH_BUILD_MAX   = 2000          # longest stimulus frame, oversize cases included
+FCS_BYTES       = 4
+ETHERTYPE_VLAN  = 0x8100
+ETHERTYPE_PTP   = 0x88F7
+ETHERTYPE_LOCAL = 0x88B5        # default of generated frames, never tag or 1588
+PTP_VERSION     = 0x02
+PTP_LENGTH      = 44
+PTP_CORRECTION_OFFSET = 8       # from the first 1588 byte
+PTP_EVENT_TYPES = range(0, 4)
+FRAGMENT_BYTES_MAX = 48         # longest fragment a stimulus may send
+
+# Buffers in 18-bit words, three header words per frame
+RX_FIFO_WORDS   = 2048
+TX_FIFO_WORDS   = 2048
+QUEUE_WORDS     = 1024
+REASM_WORDS     = 1024
+FRAME_HEAD_WORDS = 3
+
+# Each figure below is a window that the checks allow, never a prediction that
+# a frame depends on to the cycle. The ingress stamp and the FWD_ and QUEUE_
+# latencies are derived from the design (README section 8.2), the others are
+# first estimates, to be replaced by the figures seen in the top-level runs.
+
+# Ingress stamp against the true SFD pin time, (-4, +4] ns with DELAYG at 0
+# and three RXC periods of drift at 100 ppm
+RX_STAMP_EARLY_NS = 4
+RX_STAMP_LATE_NS  = 4
+RX_STAMP_DRIFT_NS = Fraction(24, 10000)
+RX_STAMP_GRID_NS  = 8           # mac_tx_clk grid of the ideal log's stamps
+RX_STAMP_PHASE_NS = 4
+
+# Last frame byte at the pin to the rxcommit core_clk edge
+RX_COMMIT_EARLY_NS = 8
+RX_COMMIT_LATE_NS  = 400
+RX_COMMIT_NOMINAL_NS = 160
+
+# rxcommit to the frame visible in every target queue, in core_clk cycles
+# from the README's derivation. The early figure is the first sample of the
+# queue's free count, three cycles ahead of the earliest start.
+FWD_START_EARLY_NS = 176        # 11 cycles
+FWD_START_LATE_NS  = 240        # 14 cycles and one lost to the other port's lookup
+FWD_START_NOMINAL_NS = 224
+FWD_WORD_NS     = 16
+FWD_COMMIT_NS   = 48            # 3 + ceil(N / 2) words counted, then 2 cycles, 1 of them a deferred commit
+FWD_FRAME_GAP_NS = 64           # queue visibility of one frame to the start of the port's next
+FWD_HANDOVER_NS = 48            # queue visibility to a start of the other port in that queue
+FWD_DECIDE_NS   = 200000        # settings a frame reads between rxcommit and this
+
+# Queue visibility to the first slot that can carry the frame's first
+# fragment (13 cycles and the 60 ns pin lead), and the end of one frame's
+# last fragment, idle included, to the first slot for the next frame
+QUEUE_READY_NS  = 268
+QUEUE_NEXT_NS   = 100
+QUEUE_FREE_LAG_NS = 200         # last fragment sent to its words free
+
+# Queue words the reader can hold fetched ahead of the line (next header
+# staged, four-word read queue, two prefetch words and the eight-byte window
+# of the head frame with its header), and the lead of a fragment's byte
+# reads over its start symbol at the pin
+QUEUE_PREFETCH_WORDS = 16
+QUEUE_TAKE_LEAD_NS = 200
+
+# Link side: fragment pin time to reassembled frame committed, arbiter and
+# transmit FIFO, SFD at the pin
+REASM_DONE_EARLY_NS = 100
+REASM_DONE_LATE_NS  = 600
+REASM_DONE_NOMINAL_NS = 320
+ARB_START_NS    = 64
+TX_START_EARLY_NS = 32          # transmit FIFO commit to the first preamble byte
+TX_START_LATE_NS  = 400
+TX_START_NOMINAL_NS = 96
+TX_FREE_LAG_NS  = 200
+
+# A port's RXC loss detector, and the frames around a port or core reset
+RXC_LOSS_NS     = 512
+PORT_RESET_GUARD_NS = 1000
+ETH_SETTLE_NS   = 20000         # core reset to the ports counting again
+SIDE_TX_DOWN_NS = 45000         # side reset to its transmitters sending again
+ETH_DRAIN_NS    = 60000         # last Ethernet activity to counters being final
+COUNTER_READ_NS = SPI_READ_NS
+
+# Registers of the MAC release
+REG_ETH_BASE    = 0x0300
+ETH_STRIDE      = 16
+ETH_CTRL        = 0
+ETH_FLOOD       = 1
+ETH_STATUS      = 2
+ETH_CTRL_ENABLE = 0x1
+ETH_CTRL_RX_RESET = 0x2
+REG_DA_BASE     = 0x0400
+DA_STRIDE       = 4
+DA_ENTRIES      = 16
+LINK_CTRL_ETH_PORT = 0x4
+
+INJECT_QUEUE    = 2
+INJECT_REASM    = 3
+INJECT_RX_FIFO  = 4
+INJECT_TX_FIFO  = 5
+
+# Counters of the MAC release
+COUNTER_LCTL_BASE = 400
+COUNTER_PORT_BASE = 608
+COUNTER_PORT_STRIDE = 32
+
+C_OUT_CF_SENT     = 12
+C_OUT_CF_ABORTED  = 13
+C_OUT_CF_DROPPED  = 14
+C_OUT_CF_FLUSH    = 15
+
+C_LCTL_GOOD       = 0
+C_LCTL_FCS        = 1
+C_LCTL_LENGTH     = 2
+C_LCTL_ABORTED    = 3
+C_LCTL_SEQUENCE   = 4
+C_LCTL_NO_ROOM    = 5
+C_LCTL_FLUSH      = 6
+C_LCTL_PARITY     = 7
+C_LCTL_COPY_FCS   = 8
+C_LCTL_QUEUE_PARITY = 9          # control-frame queue of the output with the link's index
+
+C_PORT_RX_GOOD    = 0           # 64 bit
+C_PORT_RX_BYTES   = 2           # 64 bit
+C_PORT_RX_FCS     = 4
+C_PORT_RX_RUNT    = 5
+C_PORT_RX_OVERSIZE = 6
+C_PORT_RX_FULL    = 7
+C_PORT_NO_DEST    = 8
+C_PORT_NO_QUEUE   = 9
+C_PORT_RX_FLUSH   = 10
+C_PORT_FWD_FCS    = 11
+C_PORT_RX_PTP     = 12
+C_PORT_RX_PARITY  = 13
+C_PORT_FORWARDED  = 14
+C_PORT_TX_SENT    = 16          # 64 bit
+C_PORT_TX_BYTES   = 18          # 64 bit
+C_PORT_TX_ER      = 20
+C_PORT_TX_FLUSH   = 21
+C_PORT_TX_PTP     = 22
+C_PORT_TX_PARITY  = 23
+
+
+PORT_WIDE_COUNTERS = {C_PORT_RX_GOOD, C_PORT_RX_BYTES, C_PORT_TX_SENT, C_PORT_TX_BYTES}
+
+
+def lctl_counter(link, k):
+    """Counter index of link control-frame event k."""
+    return COUNTER_LCTL_BASE + COUNTER_STRIDE * link + k
+
+
+def port_counter(port, k):
+    """Counter index of Ethernet port event k."""
+    return COUNTER_PORT_BASE + COUNTER_PORT_STRIDE * port + k
+
+
+def eth_register(port, offset):
+    """Word address of register offset of port."""
+    return REG_ETH_BASE + ETH_STRIDE * port + offset
+
+
+def da_register(entry, high):
+    """Word address of the low or high word of DA entry."""
+    return REG_DA_BASE + DA_STRIDE * entry + int(high)
+
+
+def eth_counter_indices():
+    """Every counter index that the MAC release adds or gives a meaning."""
+    indices = []
+    for output in range(OUTPUTS):
+        indices += [out_counter(output, k) for k in (C_OUT_FRAGMENT, C_OUT_CF_SENT, C_OUT_CF_ABORTED,
+                                                      C_OUT_CF_DROPPED, C_OUT_CF_FLUSH)]
+    for link in range(LINKS):
+        indices.append(link_counter(link, C_LINK_FRAGMENT))
+        indices += [lctl_counter(link, k) for k in list(range(9)) + [C_LCTL_QUEUE_PARITY]]
+    for port in range(PORTS):
+        indices += [port_counter(port, k) for k in range(24) if k != 15]
+    return indices

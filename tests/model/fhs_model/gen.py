@@ -23,6 +23,7 @@ from math import ceil
 from fractions import Fraction
 
 from . import constants as c
+from . import ethcases
 from .ideal import ideal_log, pin_time_ps
 from .log import parse_log
 from .model import frame_writes, inject_start_ps, predict
@@ -707,6 +708,10 @@ DESCRIPTIONS = {
 }
 
 
+SCENARIOS.update(ethcases.SCENARIOS)
+DESCRIPTIONS.update(ethcases.DESCRIPTIONS)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m fhs_model.gen", description="write stimulus files")
     parser.add_argument("--out", default=os.path.join("tests", "cases"))
@@ -724,6 +729,9 @@ def main(argv=None):
                   % (arguments.seed, name),
                   "%s, %d frames, %d host transfers, %d ns"
                   % (DESCRIPTIONS[name], len(stimulus.frames), len(stimulus.host), stimulus.end_ns)]
+        if stimulus.has_ethernet():
+            header.append("%d Ethernet frames, %d control frames in %d fragments"
+                          % (len(stimulus.eth), len(stimulus.control), len(stimulus.fragments)))
         write_stimulus(os.path.join(arguments.out, name + ".stim"), stimulus, header)
     return 0
 

@@ -11,6 +11,13 @@
     tx <output> <t_local_ns> <good|abort> <hex bytes, header..crc>
     read <addr> <data>
     viol <output> <t_local_ns>    scheduler rule violation
+    ethin <port> <t_local_ns> <line>          SFD of a PHY frame at the pin
+    cfrx <link> <t_local_ns> <line>           control fragment start at the pin
+    ethtx <port> <t_local_ns> <pre> <sfd> <len> <er> <hex bytes | ->
+    ethfault <port> <t_local_ns> half|er_idle|txc
+    cftx <output> <t_local_ns> first|next <n> more|last|abort <hex bytes>
+    rxcommit <port> <t_local_ns> <line> <stamp hex8> <head hex4>
+    align <link> <t_local_ns>
 
 Local times may carry a fraction (decimal ns).  The tx bytes are one hex
 string or space-separated hex bytes.  Every record keeps its position in the
@@ -41,6 +48,16 @@ class Record:
     data: Optional[int] = None          # read data
     end_kind: Optional[str] = None      # 'good' or 'abort'
     payload: Optional[bytes] = None     # tx bytes
+    port: Optional[int] = None          # RGMII port
+    stim_line: Optional[int] = None     # stimulus line named by the record
+    start_kind: Optional[str] = None    # cftx: 'first' or 'next'
+    count: Optional[int] = None         # ethtx length, cftx byte count
+    preamble: Optional[int] = None      # ethtx
+    sfd: Optional[int] = None           # ethtx
+    er_at: Optional[int] = None         # ethtx, -1 when no TX_ER
+    stamp: Optional[int] = None         # rxcommit
+    head: Optional[int] = None          # rxcommit
+    what: Optional[str] = None          # ethfault
 
 
 @dataclass
@@ -145,6 +162,65 @@ def parse_log(text):
                 raise LogError("line %d: read <addr> <data>" % number)
             record.value = _hex(words[1], "address", number, 16)
             record.data = _hex(words[2], "data", number, 32)
+        elif kind in ("ethin", "cfrx"):
+            if len(words) != 4:
+                raise LogError("line %d: %s <unit> <t_local_ns> <line>" % (number, kind))
+            if kind == "ethin":
+                record.port = _integer(words[1], "port", number, 0, 1)
+            else:
+                record.link = _integer(words[1], "link", number, 0, 11)
+            record.time = _time(words[2], "time", number)
+            record.stim_line = _integer(words[3], "line", number, 1)
+        elif kind == "ethtx":
+            if len(words) != 8:
+                raise LogError("line %d: ethtx <port> <t> <pre> <sfd> <len> <er> <bytes>" % number)
+            record.port = _integer(words[1], "port", number, 0, 1)
+            record.time = _time(words[2], "time", number)
+            record.preamble = _integer(words[3], "pre", number, 0)
+            record.sfd = _hex(words[4], "sfd", number, 8)
+            record.count = _integer(words[5], "len", number, 0)
+            record.er_at = _integer(words[6], "er", number, -1)
+            record.payload = b"" if words[7] == "-" else _bytes(words[7:], number)
+            if len(record.payload) != record.count:
+                raise LogError("line %d: ethtx length %d but %d bytes" % (number, record.count,
+                                                                          len(record.payload)))
+        elif kind == "ethfault":
+            if len(words) != 4:
+                raise LogError("line %d: ethfault <port> <t> <what>" % number)
+            record.port = _integer(words[1], "port", number, 0, 1)
+            record.time = _time(words[2], "time", number)
+            if words[3] not in ("half", "er_idle", "txc"):
+                raise LogError("line %d: ethfault must be half, er_idle or txc" % number)
+            record.what = words[3]
+        elif kind == "cftx":
+            if len(words) != 7:
+                raise LogError("line %d: cftx <output> <t> first|next <n> more|last|abort <bytes>" % number)
+            record.link = _integer(words[1], "output", number, 0, 11)
+            record.time = _time(words[2], "time", number)
+            if words[3] not in ("first", "next"):
+                raise LogError("line %d: cftx start must be first or next" % number)
+            record.start_kind = words[3]
+            record.count = _integer(words[4], "count", number, 0)
+            if words[5] not in ("more", "last", "abort"):
+                raise LogError("line %d: cftx end must be more, last or abort" % number)
+            record.end_kind = words[5]
+            record.payload = b"" if words[6] == "-" else _bytes(words[6:], number)
+            if len(record.payload) != record.count:
+                raise LogError("line %d: cftx count %d but %d bytes" % (number, record.count,
+                                                                        len(record.payload)))
+        elif kind == "rxcommit":
+            if len(words) != 6:
+                raise LogError("line %d: rxcommit <port> <t> <line> <stamp> <head>" % number)
+            record.port = _integer(words[1], "port", number, 0, 1)
+            record.time = _time(words[2], "time", number)
+            record.stim_line = _integer(words[3], "line", number, 1)
+            record.stamp = _hex(words[4], "stamp", number, 32)
+            record.head = _hex(words[5], "head", number, 16)
+        elif kind == "align":
+            if len(words) != 3:
+                raise LogError("line %d: align <link> <t_local_ns>" % number)
+            record.link = _integer(words[1], "link", number, 0, 11)
+            record.time = _time(words[2], "time", number)
         elif kind == "viol":
             if len(words) != 3:
                 raise LogError("line %d: viol <output> <t_local_ns>" % number)

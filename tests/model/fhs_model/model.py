@@ -47,6 +47,7 @@ ASSUMPTIONS = (
     "an output's sent counter counts frames ending in K29.7 only; aborted frames count apart",
     "a default stamp uses the true pin time in whole ns, rounded down",
     "a frame truncated by a relink ends after an unknown number of bytes",
+    "a side reset stops that side's transmitters for up to SIDE_TX_DOWN_NS, so frames leaving then are optional",
 )
 
 
@@ -434,7 +435,8 @@ class Model:
         for record in self.log.records:
             if record.kind == "epoch":
                 timed.append(record.time / 1000)
-            elif record.kind in ("rx", "tx", "viol"):
+            elif record.kind in ("rx", "tx", "viol", "ethin", "cfrx", "ethtx", "ethfault", "cftx", "rxcommit",
+                                 "align"):
                 timed.append(self.segments[record.segment].epoch_ns + record.time)
             else:
                 timed.append(None)
@@ -484,7 +486,7 @@ class Model:
                 low = segment.local(start + c.INJECT_EARLY_NS)
                 high = segment.local(start + c.INJECT_LATE_NS)
                 segment.inject.write(low, high, data)
-                if data >> 31 & 1 and not data >> 16 & 1:
+                if data >> 31 & 1 and not data >> 16 & 7:
                     segment.inject_arms[data >> 12 & 0xF].append((low, high))
             elif c.REG_OUT_BASE <= address < c.REG_OUT_BASE + c.OUT_STRIDE * c.OUTPUTS:
                 output, offset = divmod(address - c.REG_OUT_BASE, c.OUT_STRIDE)
@@ -645,8 +647,8 @@ class Model:
                 alignments[(segment.index, link)] = chain
         return alignments
 
-    def _arrivals(self, pairs):
-        """Received frames per segment and link, with T_rx and status."""
+    def _phase_state(self):
+        """Alignment chains and the stored phase after each rxphase record."""
         outages = self._disturbances()
         alignments = self._alignments(outages)
         phases = self.log.of_kind("rxphase")
@@ -654,16 +656,42 @@ class Model:
         # A realignment keeps the stored phase when the new one is within a bit
         effective = {}
         stored = {}
+        changed = []
         for record in phases:
             key = (record.segment, record.link)
             if key in stored:
                 distance = (record.value - stored[key]) % c.SYMBOL_NS
                 if min(distance, c.SYMBOL_NS - distance) > c.BIT_NS:
                     stored[key] = record.value
-                    self.segments[record.segment].count(c.link_counter(record.link, c.C_LINK_PHASE_CHANGED))
+                    changed.append(record)
             else:
                 stored[key] = record.value
             effective[record.index] = stored[key]
+        return outages, alignments, phases, effective, changed
+
+    def arrival(self, link, record):
+        """T_rx of a start symbol logged by record (rx or cfrx), or None while the link is not aligned."""
+        if not hasattr(self, "_phases"):
+            self._phases = self._phase_state()
+        _, alignments, phases, effective, _ = self._phases
+        segment = self.segments[record.segment]
+        true_sim = segment.epoch_ns + record.time
+        if self.segment_of(true_sim) is not segment:
+            return None
+        chain = [item for item in alignments[(segment.index, link)] if item[0] <= true_sim]
+        aligned_by = chain[-1][1]
+        if aligned_by is None or aligned_by.index > record.index:
+            return None
+        phase = [item for item in phases if item.link == link
+                 and aligned_by.index <= item.index < record.index][-1]
+        return round_to_phase(record.time, effective[phase.index])
+
+    def _arrivals(self, pairs):
+        """Received frames per segment and link, with T_rx and status."""
+        outages, alignments, phases, effective, changed = self._phase_state()
+        self._phases = (outages, alignments, phases, effective, changed)
+        for record in changed:
+            self.segments[record.segment].count(c.link_counter(record.link, c.C_LINK_PHASE_CHANGED))
         for segment in self.segments:
             for link in range(c.LINKS):
                 lost = len(alignments[(segment.index, link)]) - 1
@@ -808,6 +836,12 @@ class Model:
                                   path=frame.path, time_error=time_error,
                                   pin=Fraction(true_sim) - segment.epoch_ns))
         return lane
+
+    def transmit_outages(self, segment, output):
+        """Local windows in which a side reset stops the transmitter of output."""
+        side = "left" if output in c.LEFT_LINKS else "right"
+        return [(segment.local(event.time_ns), segment.local(event.time_ns + c.SIDE_TX_DOWN_NS))
+                for event in self.stimulus.events if event.kind == "reset_side" and event.side == side]
 
     # ------------------------------------------------------------------------
     # Source selection
@@ -966,6 +1000,8 @@ class Model:
             if departure >= run_end:
                 continue
             optional = (local_end is not None and end_hi + c.P_OUT_NS >= local_end) or end_hi >= run_end
+            optional = optional or any(start <= end_hi + c.P_OUT_NS and departure <= stop
+                                       for start, stop in self.transmit_outages(segment, output))
 
             # Egress stamp and CRC
             try:

@@ -16,17 +16,30 @@ simulation time.  Hex fields take an optional 0x prefix.
           [crc_err] [code_err <byte>] [trunc <bytes>] [abort]
     event <t_ns> relink <link> | reset core | reset side left|right
           | link_down <link> <dur_ns>
+    phy <port> phase_ps <0..7999> | ppm_at <t_ns> <ppm> | stop <t_ns> <dur_ns>
+    eth <port> <t_ns> len <bytes> seed <s> [da <hex12>] [sa <hex12>]
+          [tag <hex4>] [type <hex4>] [ptp <type> corr <hex16>] [fcs_err]
+          [rx_er <byte>] [pre <k>] [gap <g>]
+    cfrm <id> len <bytes> seed <s> [da ..] [sa ..] [tag ..] [type ..]
+          [ptp <type> corr <hex16>] [fcs_err]
+    frag <link> <t_ns> <id> <offset> <count> first|next more|last|abort
+          [flip <byte>] [code_err <byte>]
 
 parse_stimulus() is strict: an unknown or malformed line raises StimulusError
 naming its line number.  Frame flags are read as follows by the model:
 crc_err inverts bit 0 of the first CRC byte, code_err <b> replaces the byte
 at index b (counted from header byte 0) by an invalid code group, trunc <n>
 sends only the first n bytes after the start symbol, and abort ends the frame
-with K30.7 instead of K29.7.
+with K30.7 instead of K29.7.  Ethernet and control frames are built by
+ethframe.build_frame(); the meaning of every Ethernet field is fixed in the
+model README.
 """
 
 from dataclasses import dataclass, field
 from typing import List, Optional
+
+from . import constants as c
+from .ethframe import build_frame, ethertype_position
 
 
 class StimulusError(Exception):
@@ -97,6 +110,69 @@ class Event:
 
 
 @dataclass
+class PhySpec:
+    """RGMII PHY of one port: RXC phase, frequency steps and clock stops."""
+    port: int
+    phase_ps: int = 0
+    ppm: list = field(default_factory=list)         # (t_ns, ppm, line)
+    stops: list = field(default_factory=list)       # (t_ns, dur_ns, line)
+    line: int = 0
+
+
+@dataclass
+class FrameContent:
+    """Fields of an Ethernet or control frame (ethframe.build_frame)."""
+    length: int = 0
+    seed: int = 0
+    da: Optional[int] = None
+    sa: Optional[int] = None
+    tag: Optional[int] = None
+    ethertype: Optional[int] = None
+    ptp: Optional[int] = None
+    correction: int = 0
+    fcs_err: bool = False
+
+    def data(self):
+        """Frame bytes, DA through FCS."""
+        return build_frame(self.length, self.seed, da=self.da, sa=self.sa, tag=self.tag,
+                           ethertype=self.ethertype, ptp=self.ptp, correction=self.correction,
+                           fcs_err=self.fcs_err)
+
+
+@dataclass
+class EthSpec(FrameContent):
+    """One frame a PHY sends into an RGMII port."""
+    port: int = 0
+    time_ns: int = 0
+    rx_er: Optional[int] = None
+    preamble: int = c.PREAMBLE_BYTES
+    gap: int = c.IFG_BYTES
+    line: int = 0
+
+
+@dataclass
+class ControlFrame(FrameContent):
+    """Bytes of a control frame that link partners send in fragments."""
+    ident: int = 0
+    line: int = 0
+
+
+@dataclass
+class FragmentSpec:
+    """One control fragment a link partner sends."""
+    link: int
+    time_ns: int
+    ident: int
+    offset: int
+    count: int
+    start: str                      # 'first' (K28.2) or 'next' (K28.0)
+    end: str                        # 'more' (K29.7), 'last' (K23.7), 'abort' (K30.7)
+    flip: Optional[int] = None
+    code_err: Optional[int] = None
+    line: int = 0
+
+
+@dataclass
 class Stimulus:
     """A whole stimulus file."""
     seed: Optional[int] = None
@@ -107,6 +183,13 @@ class Stimulus:
     frames: List[FrameSpec] = field(default_factory=list)
     events: List[Event] = field(default_factory=list)
     comments: List[str] = field(default_factory=list)
+    phys: dict = field(default_factory=dict)
+    eth: List[EthSpec] = field(default_factory=list)
+    control: dict = field(default_factory=dict)
+    fragments: List[FragmentSpec] = field(default_factory=list)
+
+    def has_ethernet(self):
+        return bool(self.eth or self.fragments or self.phys)
 
 
 # ----------------------------------------------------------------------------
@@ -256,6 +339,135 @@ def _parse_event(words, line):
     raise StimulusError("line %d: malformed event" % line)
 
 
+def _parse_phy(words, line, phys):
+    if len(words) < 4:
+        raise StimulusError("line %d: phy needs a port and a setting" % line)
+    port = _integer(words[1], "port", line, 0, c.PORTS - 1)
+    spec = phys.setdefault(port, PhySpec(port, line=line))
+    kind = words[2]
+    if kind == "phase_ps" and len(words) == 4:
+        spec.phase_ps = _integer(words[3], "phase_ps", line, 0, 7999)
+    elif kind == "ppm_at" and len(words) == 5:
+        time_ns = _integer(words[3], "time", line, 0)
+        ppm = _number(words[4], "ppm", line)
+        if not -200 <= ppm <= 200 or round(ppm * 1000) != ppm * 1000:
+            raise StimulusError("line %d: ppm must lie in -200..200 with at most 3 decimals" % line)
+        spec.ppm.append((time_ns, ppm, line))
+    elif kind == "stop" and len(words) == 5:
+        spec.stops.append((_integer(words[3], "time", line, 0), _integer(words[4], "duration", line, 1), line))
+    else:
+        raise StimulusError("line %d: malformed phy line" % line)
+
+
+def _parse_content(words, index, content, line, allowed):
+    """Frame options from words[index:] into content; returns unknown options as a dict."""
+    seen = set()
+    extra = {}
+    while index < len(words):
+        word = words[index]
+        if word in seen:
+            raise StimulusError("line %d: option %s given twice" % (line, word))
+        seen.add(word)
+        if word not in allowed:
+            raise StimulusError("line %d: unknown option %r" % (line, word))
+        if word == "fcs_err":
+            content.fcs_err = True
+            index += 1
+            continue
+        if word == "ptp":
+            if index + 3 >= len(words) or words[index + 2] != "corr":
+                raise StimulusError("line %d: ptp takes <type> corr <hex16>" % line)
+            content.ptp = _integer(words[index + 1], "ptp type", line, 0, 15)
+            content.correction = _hex(words[index + 3], "corr", line, 64)
+            index += 4
+            continue
+        if index + 1 >= len(words):
+            raise StimulusError("line %d: option %s needs a value" % (line, word))
+        text = words[index + 1]
+        if word in ("da", "sa"):
+            setattr(content, word, _hex(text, word, line, 48))
+        elif word == "tag":
+            content.tag = _hex(text, "tag", line, 16)
+        elif word == "type":
+            content.ethertype = _hex(text, "type", line, 16)
+        else:
+            extra[word] = _integer(text, word, line, 0)
+        index += 2
+    if content.ptp is not None and content.ethertype is not None:
+        raise StimulusError("line %d: ptp and type exclude each other" % line)
+    body = content.length - c.FCS_BYTES
+    at = ethertype_position(content.tag is not None)
+    limits = [(content.tag is not None, 20, "tag"), (content.ptp is not None, at + 18 + c.FCS_BYTES, "ptp"),
+              (content.ethertype is not None, at + 2 + c.FCS_BYTES, "type"),
+              (content.da is not None, 10, "da"), (content.sa is not None, 16, "sa")]
+    for given, least, name in limits:
+        if given and content.length < least:
+            raise StimulusError("line %d: %s needs len >= %d" % (line, name, least))
+    if body < 1:
+        raise StimulusError("line %d: len below 5" % line)
+    return extra
+
+
+def _parse_eth(words, line):
+    if len(words) < 7:
+        raise StimulusError("line %d: eth needs port, time, len and seed" % line)
+    spec = EthSpec(port=_integer(words[1], "port", line, 0, c.PORTS - 1),
+                   time_ns=_integer(words[2], "time", line, 0), line=line)
+    _expect_word(words, 3, "len", line)
+    spec.length = _integer(words[4], "len", line, 5, c.ETH_BUILD_MAX)
+    _expect_word(words, 5, "seed", line)
+    spec.seed = _integer(words[6], "seed", line, 0, 0xFFFFFFFF)
+    extra = _parse_content(words, 7, spec, line,
+                           {"da", "sa", "tag", "type", "ptp", "fcs_err", "rx_er", "pre", "gap"})
+    if "rx_er" in extra:
+        if extra["rx_er"] >= spec.length:
+            raise StimulusError("line %d: rx_er beyond the frame" % line)
+        spec.rx_er = extra["rx_er"]
+    spec.preamble = extra.get("pre", c.PREAMBLE_BYTES)
+    if not 1 <= spec.preamble <= c.PREAMBLE_BYTES:
+        raise StimulusError("line %d: pre must be 1..7" % line)
+    spec.gap = extra.get("gap", c.IFG_BYTES)
+    if spec.gap < c.IFG_BYTES:
+        raise StimulusError("line %d: gap below 12 bytes" % line)
+    return spec
+
+
+def _parse_cfrm(words, line):
+    if len(words) < 6:
+        raise StimulusError("line %d: cfrm needs id, len and seed" % line)
+    spec = ControlFrame(ident=_integer(words[1], "id", line, 0), line=line)
+    _expect_word(words, 2, "len", line)
+    spec.length = _integer(words[3], "len", line, 5, c.ETH_BUILD_MAX)
+    _expect_word(words, 4, "seed", line)
+    spec.seed = _integer(words[5], "seed", line, 0, 0xFFFFFFFF)
+    _parse_content(words, 6, spec, line, {"da", "sa", "tag", "type", "ptp", "fcs_err"})
+    return spec
+
+
+def _parse_frag(words, line):
+    if len(words) < 8:
+        raise StimulusError("line %d: frag needs link, time, id, offset, count, start and end" % line)
+    spec = FragmentSpec(link=_integer(words[1], "link", line, 0, 11), time_ns=_integer(words[2], "time", line, 0),
+                        ident=_integer(words[3], "id", line, 0), offset=_integer(words[4], "offset", line, 0),
+                        count=_integer(words[5], "count", line, 0, c.FRAGMENT_BYTES_MAX),
+                        start=words[6], end=words[7], line=line)
+    if spec.start not in ("first", "next"):
+        raise StimulusError("line %d: fragment start must be first or next" % line)
+    if spec.end not in ("more", "last", "abort"):
+        raise StimulusError("line %d: fragment end must be more, last or abort" % line)
+    index = 8
+    while index < len(words):
+        word = words[index]
+        if word not in ("flip", "code_err") or index + 1 >= len(words) or getattr(spec, word) is not None:
+            raise StimulusError("line %d: unknown, repeated or incomplete fragment option %r" % (line, word))
+        value = _integer(words[index + 1], word, line, 0)
+        if value >= spec.count:
+            raise StimulusError("line %d: %s beyond the fragment" % (line, word))
+        setattr(spec, word, value)
+        index += 2
+    return spec
+
+
 def parse_stimulus(text):
     """Parse stimulus text and return a Stimulus; raises StimulusError."""
     stimulus = Stimulus()
@@ -290,6 +502,17 @@ def parse_stimulus(text):
             stimulus.frames.append(_parse_frame(words, number))
         elif head == "event":
             stimulus.events.append(_parse_event(words, number))
+        elif head == "phy":
+            _parse_phy(words, number, stimulus.phys)
+        elif head == "eth":
+            stimulus.eth.append(_parse_eth(words, number))
+        elif head == "cfrm":
+            spec = _parse_cfrm(words, number)
+            if spec.ident in stimulus.control:
+                raise StimulusError("line %d: control frame %d defined twice" % (number, spec.ident))
+            stimulus.control[spec.ident] = spec
+        elif head == "frag":
+            stimulus.fragments.append(_parse_frag(words, number))
         else:
             raise StimulusError("line %d: unknown directive %r" % (number, head))
     if stimulus.end_ns is None:
@@ -297,7 +520,21 @@ def parse_stimulus(text):
     for frame in stimulus.frames:
         if frame.link not in stimulus.links:
             raise StimulusError("line %d: frame on link %d, which has no link line" % (frame.line, frame.link))
+    for fragment in stimulus.fragments:
+        if fragment.link not in stimulus.links:
+            raise StimulusError("line %d: fragment on link %d, which has no link line"
+                                % (fragment.line, fragment.link))
+        frame = stimulus.control.get(fragment.ident)
+        if frame is None:
+            raise StimulusError("line %d: control frame %d is not defined" % (fragment.line, fragment.ident))
+        if fragment.offset + fragment.count > frame.length:
+            raise StimulusError("line %d: fragment beyond its frame" % fragment.line)
+    for spec in stimulus.phys.values():
+        spec.ppm.sort()
+        spec.stops.sort()
     stimulus.host.sort(key=lambda op: (op.time_ns, op.line))
+    stimulus.eth.sort(key=lambda frame: (frame.time_ns, frame.line))
+    stimulus.fragments.sort(key=lambda fragment: (fragment.time_ns, fragment.line))
     stimulus.frames.sort(key=lambda frame: (frame.time_ns, frame.link, frame.line))
     stimulus.events.sort(key=lambda event: (event.time_ns, event.line))
     return stimulus
@@ -352,6 +589,65 @@ def format_event(event):
     return "event %d link_down %d %d" % (event.time_ns, event.link, event.duration_ns)
 
 
+def _content_words(content):
+    words = []
+    if content.da is not None:
+        words += ["da", "%012x" % content.da]
+    if content.sa is not None:
+        words += ["sa", "%012x" % content.sa]
+    if content.tag is not None:
+        words += ["tag", "%04x" % content.tag]
+    if content.ethertype is not None:
+        words += ["type", "%04x" % content.ethertype]
+    if content.ptp is not None:
+        words += ["ptp", str(content.ptp), "corr", "%016x" % content.correction]
+    if content.fcs_err:
+        words.append("fcs_err")
+    return words
+
+
+def format_eth(frame):
+    """Return the directive line of one Ethernet frame."""
+    words = ["eth", str(frame.port), str(frame.time_ns), "len", str(frame.length), "seed", str(frame.seed)]
+    words += _content_words(frame)
+    if frame.rx_er is not None:
+        words += ["rx_er", str(frame.rx_er)]
+    if frame.preamble != c.PREAMBLE_BYTES:
+        words += ["pre", str(frame.preamble)]
+    if frame.gap != c.IFG_BYTES:
+        words += ["gap", str(frame.gap)]
+    return " ".join(words)
+
+
+def format_control(frame):
+    """Return the directive line of one control frame."""
+    return " ".join(["cfrm", str(frame.ident), "len", str(frame.length), "seed", str(frame.seed)]
+                    + _content_words(frame))
+
+
+def format_fragment(fragment):
+    """Return the directive line of one fragment."""
+    words = ["frag", str(fragment.link), str(fragment.time_ns), str(fragment.ident), str(fragment.offset),
+             str(fragment.count), fragment.start, fragment.end]
+    if fragment.flip is not None:
+        words += ["flip", str(fragment.flip)]
+    if fragment.code_err is not None:
+        words += ["code_err", str(fragment.code_err)]
+    return " ".join(words)
+
+
+def format_phy(spec):
+    """Return the directive lines of one PHY."""
+    lines = []
+    if spec.phase_ps:
+        lines.append((0, "phy %d phase_ps %d" % (spec.port, spec.phase_ps)))
+    lines += [(time_ns, "phy %d ppm_at %d %s" % (spec.port, time_ns, ("%.3f" % ppm).rstrip("0").rstrip(".")))
+              for time_ns, ppm, _ in spec.ppm]
+    lines += [(time_ns, "phy %d stop %d %d" % (spec.port, time_ns, duration))
+              for time_ns, duration, _ in spec.stops]
+    return lines
+
+
 def format_stimulus(stimulus, header=()):
     """Return stimulus text; header lines are written first as comments."""
     lines = ["# " + text if not text.startswith("#") else text for text in header]
@@ -367,7 +663,13 @@ def format_stimulus(stimulus, header=()):
     if stimulus.sync is not None:
         sync = stimulus.sync
         lines.append("sync first_ns %d period_ns %d prog 0x%016x" % (sync.first_ns, sync.period_ns, sync.prog))
+    for ident in sorted(stimulus.control):
+        lines.append(format_control(stimulus.control[ident]))
     timed = [(op.time_ns, 0, format_host(op)) for op in stimulus.host]
+    for port in sorted(stimulus.phys):
+        timed += [(time_ns, 1, text) for time_ns, text in format_phy(stimulus.phys[port])]
+    timed += [(frame.time_ns, 3, format_eth(frame)) for frame in stimulus.eth]
+    timed += [(fragment.time_ns, 2, format_fragment(fragment)) for fragment in stimulus.fragments]
     timed += [(event.time_ns, 1, format_event(event)) for event in stimulus.events]
     timed += [(frame.time_ns, 2, format_frame(frame)) for frame in stimulus.frames]
     lines += [text for _, _, text in sorted(timed, key=lambda item: (item[0], item[1]))]

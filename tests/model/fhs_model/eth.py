@@ -1,0 +1,1561 @@
+# ----------------------------------------------------------------------------
+# eth.py  Checks of the Ethernet ports and control traffic
+# ----------------------------------------------------------------------------
+"""Check a testbench log's Ethernet and control-frame records.
+
+check(stimulus, log, model) runs after the IQ prediction (model is the
+model.Model that made it) and returns an EthResult.  The checks follow the
+frame through the slice:
+
+  * RGMII receive: each eth line's ethin record, its class (good, FCS or
+    RX_ER, runt, oversize), and for good frames the rxcommit probe with its
+    head word, ingress stamp window and crossing time,
+  * forwarding: destination mask from the DA table and flood mask, and on
+    every target output either an exact delivery or a counted drop, taken
+    or left out by the queue's fill wherever its bounds decide it,
+  * fragments on every output: the fragment rule to the slot, the first
+    fragment no earlier than the frame can be ready and no later than the
+    first free slot once it surely is, the bytes with the correction field
+    and incremental FCS for the egress slot,
+  * control frames from link partners: reassembly (sequence, FCS, length,
+    abort, link loss), the port each one goes to, the transmitted bytes with
+    the correction for the SFD pin time, the order per link, the round-robin
+    order between links and the inter-frame gap,
+  * RAM injections into the four new buffers,
+  * counters read at the end, from the outcomes seen.
+
+Exact checks need no window.  Accounting checks allow an outcome only when
+the model shows it is possible (a drop needs a buffer that can be full), and
+every frame offered must end delivered intact or in one drop counter.
+"""
+
+from dataclasses import dataclass, field
+from fractions import Fraction
+from math import ceil, floor
+from typing import Optional
+
+from . import constants as c
+from .ethframe import corrected, correction_offset, damage, fcs_good, head_of, identity, inject_bits, ptp_flags
+from .ethline import LineSchedule, fragment_span, snap
+from .model import Ambiguous, Register, inject_start_ps, signed32
+
+ASSUMPTIONS = (
+    "a frame with an FCS error or RX_ER and a length fault counts in one of the two counters, either",
+    "port counter 14 counts a frame that at least one queue took",
+    "link-control counter 0 counts every frame reassembled good, also one dropped later at the copy",
+    "a continuation fragment without an open frame counts one out-of-sequence event and is discarded",
+    "the residence time is added to the correctionField as an unsigned 32-bit value",
+)
+
+TIME_TOLERANCE_NS = Fraction(1, 1000) + c.DEPARTURE_TOLERANCE_NS
+LINK_DRAIN_NS = 250000
+SEARCH_AHEAD = 256
+MAX_COPY_NS = (c.FRAME_HEAD_WORDS + ceil(c.ETH_MAX / 2)) * c.FWD_WORD_NS + c.FWD_COMMIT_NS
+RX_INJECT_EXTRA_NS = 32             # arm crossing into rxc
+RX_FLUSH_SPAN_NS = 200000           # a receive FIFO flush follows its cause within this
+FWD_PREFETCH_WORDS = 16             # header, read queue and address words ahead of the copy
+LINK_REALIGN_NS = 400000            # a disturbed link may miss fragments this long
+
+
+def words_of(length):
+    """Buffer words of a frame: three header words and two bytes a word."""
+    return c.FRAME_HEAD_WORDS + ceil(length / 2)
+
+
+def text(time):
+    time = Fraction(time)
+    return str(time.numerator) if time.denominator == 1 else "%.3f" % float(time)
+
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+@dataclass
+class Counter:
+    """Predicted value of one counter: exact part and possible extra."""
+    low: int = 0
+    extra: int = 0
+
+    def add(self, amount=1, certain=True):
+        if certain:
+            self.low += amount
+        else:
+            self.extra += amount
+
+
+@dataclass
+class EthResult:
+    passed: int = 0
+    failures: list = field(default_factory=list)        # (where, frame, field, expected, got)
+    counters: list = field(default_factory=list)        # per segment {index: Counter}
+    groups: list = field(default_factory=list)          # per segment [(name, indices, total)]
+    records: list = field(default_factory=list)         # summary lines
+    unchecked: int = 0
+
+    def fail(self, where, frame, field_name, expected, got):
+        self.failures.append((where, frame, field_name, str(expected), str(got)))
+
+    def check(self, good, where, frame, field_name, expected, got):
+        if good:
+            self.passed += 1
+        else:
+            self.fail(where, frame, field_name, expected, got)
+        return good
+
+
+# ----------------------------------------------------------------------------
+# Frame state
+# ----------------------------------------------------------------------------
+@dataclass
+class RxFrame:
+    """One eth line and what became of it."""
+    spec: object
+    data: bytes
+    segment: Optional[object] = None
+    sfd: Optional[Fraction] = None          # local ns, from ethin
+    classes: set = field(default_factory=set)
+    live: bool = True                       # False: around a reset or the run end, nothing checked
+    commit: Optional[object] = None         # rxcommit record
+    stamp: Optional[int] = None
+    mask: Optional[int] = None              # destination outputs, None before the decision
+    mask_certain: bool = True
+    no_destination: bool = False
+    flushed_maybe: bool = False
+    damaged: Optional[str] = None           # injection outcome in the receive FIFO
+    done_hi: Fraction = Fraction(0)         # visible in its queues at the latest
+    done_anchor: Fraction = Fraction(0)     # done_hi, or the first fragment seen if earlier
+    delivered: dict = field(default_factory=dict)       # output -> assembled frame
+    dropped: dict = field(default_factory=dict)         # output -> None
+    damaged_queue: dict = field(default_factory=dict)   # output -> (bytes, sent with K30.7)
+    flushed_queue: set = field(default_factory=set)     # outputs whose queue flush may take it
+    start_lo: Fraction = Fraction(0)        # forwarder start window, the queue admission instant
+    start_hi: Fraction = Fraction(0)
+    admission: dict = field(default_factory=dict)       # output -> 'admit', 'drop' or None
+    key: Optional[tuple] = None
+
+    @property
+    def label(self):
+        return "stim:%d" % self.spec.line
+
+    @property
+    def end(self):
+        return self.sfd + c.RGMII_BYTE_NS * len(self.data)
+
+
+@dataclass
+class Assembled:
+    """A control frame as seen in fragments on one output."""
+    output: int
+    records: list
+    data: bytes = b""
+    end_kind: str = "last"
+    frame: Optional[object] = None
+
+    @property
+    def first_slot(self):
+        return self.records[0][1]
+
+    @property
+    def free_at(self):
+        slot, count = self.records[-1][1], self.records[-1][0].count
+        return slot + fragment_span(count)
+
+
+@dataclass
+class LinkFrame:
+    """A control frame reassembled from a link partner's fragments."""
+    link: int
+    ident: int
+    data: bytes
+    fragments: list                         # FragmentSpec
+    segment: object
+    stamp: int                              # T_rx of the first fragment start
+    first: Fraction
+    end: Fraction                           # end symbol pin time of the last fragment
+    status: set                             # 'good', 'fcs', 'length', 'aborted'
+    live: bool = True
+    port: Optional[int] = None
+    port_certain: bool = True
+    damaged_tx: Optional[tuple] = None      # (bytes, parity error) after a transmit FIFO error
+    lost: Optional[str] = None              # 'flush' or 'fcs' after a reassembly buffer error
+    sent: Optional[object] = None           # ethtx record
+    key: Optional[tuple] = None
+
+    @property
+    def label(self):
+        return "stim:%d" % self.fragments[0].line
+
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+class Settings:
+    """Registers of the MAC release per segment, each write with its landing window."""
+
+    def __init__(self, model):
+        self.model = model
+        self.per_segment = {}
+        for segment in model.segments:
+            self.per_segment[segment.index] = {
+                "eth_ctrl": [Register(0) for _ in range(c.PORTS)],
+                "flood": [Register(0) for _ in range(c.PORTS)],
+                "da_lo": [Register(0) for _ in range(c.DA_ENTRIES)],
+                "da_hi": [Register(0) for _ in range(c.DA_ENTRIES)],
+                "link_ctrl": [Register(1) for _ in range(c.LINKS)],
+                "rx_resets": [[] for _ in range(c.PORTS)],
+                "injects": [],
+            }
+        for op in model.stimulus.host:
+            if op.kind != "write":
+                continue
+            apply_lo, apply_hi = op.time_ns + c.APPLY_EARLY_NS, op.time_ns + c.APPLY_LATE_NS
+            segment = model.segment_of(apply_lo)
+            if segment is None or segment is not model.segment_of(apply_hi):
+                continue
+            state = self.per_segment[segment.index]
+            low, high = segment.local(apply_lo), segment.local(apply_hi)
+            address, data = op.address, op.data
+            if c.REG_ETH_BASE <= address < c.REG_ETH_BASE + c.ETH_STRIDE * c.PORTS:
+                port, offset = divmod(address - c.REG_ETH_BASE, c.ETH_STRIDE)
+                if offset == c.ETH_CTRL:
+                    state["eth_ctrl"][port].write(low, high, data & c.ETH_CTRL_ENABLE)
+                    if data & c.ETH_CTRL_RX_RESET:
+                        state["rx_resets"][port].append((low, high))
+                elif offset == c.ETH_FLOOD:
+                    state["flood"][port].write(low, high, data & 0xFFF)
+            elif c.REG_DA_BASE <= address < c.REG_DA_BASE + c.DA_STRIDE * c.DA_ENTRIES:
+                entry, offset = divmod(address - c.REG_DA_BASE, c.DA_STRIDE)
+                if offset == 0:
+                    state["da_lo"][entry].write(low, high, data)
+                elif offset == 1:
+                    state["da_hi"][entry].write(low, high, data)
+            elif c.REG_LINK_BASE <= address < c.REG_LINK_BASE + c.LINK_STRIDE * c.LINKS:
+                link, offset = divmod(address - c.REG_LINK_BASE, c.LINK_STRIDE)
+                if offset == c.LINK_CTRL:
+                    state["link_ctrl"][link].write(low, high, data & ~2)
+            elif address == c.REG_INJECT and data >> 31 & 1 and (data >> 16 & 7) >= c.INJECT_QUEUE:
+                start = Fraction(inject_start_ps(op.time_ns), 1000)
+                state["injects"].append((segment.local(start + c.INJECT_EARLY_NS),
+                                         segment.local(start + c.INJECT_LATE_NS), data, op.line))
+
+    def of(self, segment):
+        return self.per_segment[segment.index]
+
+    def destination(self, segment, port, data, low, high):
+        """Output mask of a frame read in [low, high]; raises Ambiguous."""
+        state = self.of(segment)
+        if data[0] & 1:
+            return state["flood"][port].value(low, high)
+        address = int.from_bytes(data[0:6], "big")
+        for entry in range(c.DA_ENTRIES):
+            high_word = state["da_hi"][entry].value(low, high)
+            if not high_word >> 31 & 1:
+                continue
+            low_word = state["da_lo"][entry].value(low, high)
+            if ((high_word & 0xFFFF) << 32 | low_word) == address:
+                return high_word >> 16 & 0xFFF
+        return None
+
+    def enabled(self, segment, port, low, high):
+        return bool(self.of(segment)["eth_ctrl"][port].value(low, high))
+
+    def link_port(self, segment, link, low, high):
+        return self.of(segment)["link_ctrl"][link].value(low, high, extract=lambda value: value >> 2 & 1)
+
+
+# ----------------------------------------------------------------------------
+# Checker
+# ----------------------------------------------------------------------------
+class EthChecker:
+    """Runs every Ethernet check over one stimulus and log."""
+
+    def __init__(self, stimulus, log, model):
+        self.stimulus = stimulus
+        self.log = log
+        self.model = model
+        self.prediction = model.result
+        self.result = EthResult()
+        self.settings = Settings(model)
+        self.counters = {segment.index: {} for segment in model.segments}
+        self.groups = {segment.index: [] for segment in model.segments}
+        self.activity = {segment.index: Fraction(0) for segment in model.segments}
+        self.rx_frames = []
+        self.link_frames = []
+        self.reasm_writes = {}
+        self.recoveries = {}
+        self.assembled = {}                 # (segment, output) -> [Assembled]
+        self.schedules = {}
+        self.stats = {"port_rx": [[0, 0] for _ in range(c.PORTS)], "port_tx": [[0, 0] for _ in range(c.PORTS)],
+                      "link_frames": [0] * c.OUTPUTS, "link_bytes": [0] * c.OUTPUTS, "admission": [0, 0]}
+
+    # ------------------------------------------------------------------------
+    # Helpers
+    # ------------------------------------------------------------------------
+    def count(self, segment, index, amount=1, certain=True):
+        self.counters[segment.index].setdefault(index, Counter()).add(amount, certain)
+
+    def touch(self, segment, time):
+        if time > self.activity[segment.index]:
+            self.activity[segment.index] = Fraction(time)
+
+    def local_end(self, segment):
+        end = segment.end_ns if segment.end_ns is not None else self.stimulus.end_ns
+        return Fraction(end) - segment.epoch_ns
+
+    def schedule(self, segment, output):
+        key = (segment.index, output)
+        if key not in self.schedules:
+            outages = list(self.model.transmit_outages(segment, output))
+            self.schedules[key] = LineSchedule.from_prediction(self.prediction, segment, output, outages)
+        return self.schedules[key]
+
+    def records(self, kind):
+        return self.log.of_kind(kind)
+
+    def sim_of(self, record):
+        return self.model.segments[record.segment].epoch_ns + record.time
+
+    def injections(self, segment, target, unit):
+        """Landing windows and values of the INJECT writes aimed at one buffer."""
+        found = []
+        for low, high, value, line in self.settings.of(segment)["injects"]:
+            if (value >> 16 & 7) == target and (value >> 12 & 0xF) == unit:
+                found.append((low, high, value, line))
+        return found
+
+    # ------------------------------------------------------------------------
+    # RGMII receive
+    # ------------------------------------------------------------------------
+    def _receive(self):
+        ethin = {}
+        for record in self.records("ethin"):
+            if record.stim_line in ethin:
+                self.result.fail("port %d" % record.port, "log:%d" % record.line, "ethin", "one record",
+                                 "second record for stim:%d" % record.stim_line)
+                continue
+            ethin[record.stim_line] = record
+        lines = {spec.line: spec for spec in self.stimulus.eth}
+        for line, record in ethin.items():
+            if line not in lines or lines[line].port != record.port:
+                self.result.fail("port %d" % record.port, "log:%d" % record.line, "ethin", "an eth line",
+                                 "stim:%d" % line)
+
+        for spec in self.stimulus.eth:
+            frame = RxFrame(spec=spec, data=spec.data())
+            self.rx_frames.append(frame)
+            record = ethin.get(spec.line)
+            where = "port %d" % spec.port
+            if record is None:
+                if not self._may_lack_ethin(spec):
+                    self.result.fail(where, frame.label, "ethin", "present", "missing")
+                frame.live = False
+                continue
+            segment = self.model.segments[record.segment]
+            frame.segment = segment
+            frame.sfd = record.time
+            sim = segment.epoch_ns + record.time
+            if self.model.segment_of(sim) is not segment or sim < spec.time_ns - TIME_TOLERANCE_NS:
+                if sim < spec.time_ns - TIME_TOLERANCE_NS:
+                    self.result.fail(where, frame.label, "ethin", "at or after %d" % spec.time_ns, text(sim))
+                frame.live = False
+                continue
+            span_end = frame.end + c.RX_COMMIT_LATE_NS + c.FWD_START_LATE_NS
+            if segment.end_ns is not None and segment.epoch_ns + span_end >= segment.end_ns:
+                frame.live = False
+                continue
+            self.touch(segment, frame.end)
+            frame.classes = self._classify(frame, segment)
+        self._rx_gaps(ethin)
+        self._commits()
+
+    def _may_lack_ethin(self, spec):
+        """A frame may lack its record when the run, a reset or a PHY stop can have held it back."""
+        if spec.time_ns + 200000 >= self.stimulus.end_ns:
+            return True
+        phy = self.stimulus.phys.get(spec.port)
+        if phy is not None and any(start <= spec.time_ns + 200000 for start, _, _ in phy.stops):
+            return True
+        return any(event.kind == "reset_core" and abs(event.time_ns - spec.time_ns) < 200000
+                   for event in self.stimulus.events)
+
+    def _rx_gaps(self, ethin):
+        """Frames of a port follow the stimulus order with the gap each one asks for."""
+        previous = {}
+        for frame in self.rx_frames:
+            if frame.sfd is None or frame.segment is None:
+                continue
+            port = frame.spec.port
+            sim = frame.segment.epoch_ns + frame.sfd
+            if port in previous:
+                before_sim, before = previous[port]
+                start = sim - c.RGMII_BYTE_NS * frame.spec.preamble
+                gap = start - (before_sim + c.RGMII_BYTE_NS * len(before.data))
+                least = c.RGMII_BYTE_NS * frame.spec.gap * Fraction(999, 1000)
+                if gap < least - TIME_TOLERANCE_NS:
+                    self.result.fail("port %d" % port, frame.label, "PHY gap", ">= %d bytes" % frame.spec.gap,
+                                     text(gap) + " ns")
+            previous[port] = (sim, frame)
+
+    def _classify(self, frame, segment):
+        """Possible receive outcomes of a frame: good, fcs, runt, oversize, ignored."""
+        spec = frame.spec
+        start = frame.sfd - c.RGMII_BYTE_NS * (spec.preamble + 1)
+        finish = frame.end + c.RX_COMMIT_LATE_NS
+        classes = set()
+        phy = self.stimulus.phys.get(spec.port)
+        cut = phy is not None and any(frame.sfd <= segment.local(time) < frame.end for time, _, _ in phy.stops)
+        length = len(frame.data)
+        if cut:
+            classes.add("fcs")
+        else:
+            if spec.rx_er is not None or not fcs_good(frame.data):
+                classes.add("fcs")
+            if length < c.ETH_MIN:
+                classes.add("runt")
+            if length > c.ETH_MAX:
+                classes.add("oversize")
+            if not classes:
+                classes.add("good")
+        try:
+            if not self.settings.enabled(segment, spec.port, start, finish):
+                return {"ignored"}
+        except Ambiguous:
+            classes.add("ignored")
+        for low, high in self.settings.of(segment)["rx_resets"][spec.port]:
+            if low - c.PORT_RESET_GUARD_NS <= finish and high + c.PORT_RESET_GUARD_NS >= start:
+                classes |= {"fcs", "ignored"}
+        return classes
+
+    def _commits(self):
+        by_line = {frame.spec.line: frame for frame in self.rx_frames}
+        for record in self.records("rxcommit"):
+            where = "port %d" % record.port
+            frame = by_line.get(record.stim_line)
+            if frame is None or frame.spec.port != record.port:
+                self.result.fail(where, "log:%d" % record.line, "rxcommit", "an eth line of the port",
+                                 "stim:%d" % record.stim_line)
+                continue
+            if frame.commit is not None:
+                self.result.fail(where, frame.label, "rxcommit", "one record", "second at log:%d" % record.line)
+                continue
+            frame.commit = record
+            if not frame.live:
+                continue
+            segment = frame.segment
+            if self.model.segments[record.segment] is not segment:
+                self.result.fail(where, frame.label, "rxcommit", "same segment as ethin", "after a reset")
+                continue
+            if "good" not in frame.classes:
+                self.result.fail(where, frame.label, "rxcommit", "none (%s)" % "/".join(sorted(frame.classes)),
+                                 "committed")
+                continue
+            self.result.check(record.head == head_of(frame.data), where, frame.label, "head",
+                              "%04x" % head_of(frame.data), "%04x" % record.head)
+            whole = floor(frame.sfd)
+            error = signed32(record.stamp - whole) - (frame.sfd - whole)
+            good_stamp = -c.RX_STAMP_EARLY_NS - c.RX_STAMP_DRIFT_NS < error \
+                <= c.RX_STAMP_LATE_NS + c.RX_STAMP_DRIFT_NS
+            self.result.check(good_stamp, where, frame.label, "ingress stamp",
+                              "%s (-%d, +%d] ns and %s ps drift" % (text(frame.sfd), c.RX_STAMP_EARLY_NS,
+                                                                    c.RX_STAMP_LATE_NS,
+                                                                    text(c.RX_STAMP_DRIFT_NS * 1000)),
+                              "%d" % record.stamp)
+            delay = record.time - frame.end
+            on_grid = (record.time - 0) % c.CORE_STEP_NS == 0
+            self.result.check(c.RX_COMMIT_EARLY_NS <= delay <= c.RX_COMMIT_LATE_NS and on_grid, where,
+                              frame.label, "rxcommit time",
+                              "%d..%d ns after the last byte, on core_clk" % (c.RX_COMMIT_EARLY_NS,
+                                                                             c.RX_COMMIT_LATE_NS),
+                              text(delay))
+            frame.stamp = record.stamp
+            self.touch(segment, record.time)
+
+    # ------------------------------------------------------------------------
+    # Forwarding
+    # ------------------------------------------------------------------------
+    def _forward(self):
+        committed = [frame for frame in self.rx_frames if frame.live and frame.stamp is not None]
+        committed.sort(key=lambda frame: (frame.segment.index, frame.commit.time, frame.spec.port))
+        for frame in committed:
+            segment, port = frame.segment, frame.spec.port
+            commit = frame.commit.time
+            try:
+                mask = self.settings.destination(segment, port, frame.data, commit, commit + c.FWD_DECIDE_NS)
+            except Ambiguous:
+                mask, frame.mask_certain = (1 << c.OUTPUTS) - 1, False
+            if mask is None:
+                frame.no_destination = True
+                mask = 0
+            frame.mask = mask
+        self.committed = committed
+        self._forward_bounds()
+        self._forward_drops(committed)
+
+    def _forward_bounds(self, anchored=False):
+        """Latest time each committed frame can be visible in its queues (done_hi).
+
+        The forwarder of a port takes its frames in order, each at most
+        FWD_FRAME_GAP_NS after the last, and can wait once for the other
+        forwarder's copy into a shared queue.  With anchored, a frame seen
+        on an output was visible by its first fragment, which bounds the
+        frames behind it, so the bounds of a port never drift away.  The
+        receive FIFO bounds them as well (_fifo_caps).
+        """
+        committed = self.committed
+        done = [(None, Fraction(0))] * c.PORTS
+        by_port = [[frame for frame in committed if frame.spec.port == port] for port in range(c.PORTS)]
+        caps = self._fifo_caps(by_port)
+        low = [0, 0]
+        known = set()
+        for frame in committed:
+            segment, port, mask = frame.segment, frame.spec.port, frame.mask
+            commit = frame.commit.time
+            # The other forwarder can hold a shared queue for the copy it is
+            # doing, and the alternating win lets it do so once
+            ready = commit + c.FWD_START_LATE_NS
+            if done[port][0] is segment:
+                ready = max(ready, done[port][1] + c.FWD_FRAME_GAP_NS)
+            start = ready
+            others = by_port[1 - port]
+            while low[1 - port] < len(others) and (others[low[1 - port]].segment.index < frame.segment.index
+                                                   or (others[low[1 - port]].done_hi
+                                                       and others[low[1 - port]].done_hi + MAX_COPY_NS < commit)):
+                low[1 - port] += 1
+            for other in others[low[1 - port]:]:
+                if other.segment is not frame.segment or other.commit.time > ready:
+                    break
+                if not mask & (other.mask if other.mask is not None else 0xFFF):
+                    continue
+                copy = c.FWD_WORD_NS * words_of(len(other.data)) + c.FWD_COMMIT_NS
+                other_done = other.done_anchor if id(other) in known else \
+                    other.commit.time + c.FWD_START_LATE_NS + copy
+                if other.commit.time + c.FWD_START_EARLY_NS <= ready < other_done + c.FWD_HANDOVER_NS:
+                    start = max(start, other_done + c.FWD_HANDOVER_NS)
+            if id(frame) in caps:
+                start = min(start, caps[id(frame)])
+            frame.start_lo = commit + c.FWD_START_EARLY_NS
+            frame.start_hi = start
+            frame.done_hi = start + c.FWD_WORD_NS * words_of(len(frame.data)) + c.FWD_COMMIT_NS
+            frame.done_anchor = frame.done_hi
+            if anchored and frame.delivered:
+                frame.done_anchor = min(frame.done_hi, min(item.first_slot for item in frame.delivered.values()))
+            known.add(id(frame))
+            done[port] = (segment, frame.done_anchor)
+
+    def _fifo_caps(self, by_port):
+        """Latest forwarder start of each frame that the receive FIFO's depth gives.
+
+        A later frame G of the port was committed only if the words still
+        unread ahead of it left room for it, so once the frames from F up to
+        G hold more than the FIFO, the forwarder had started F by G's
+        rxcommit.  The reader's prefetch is allowed for, and no bound is
+        taken across a possible FIFO flush.
+        """
+        caps = {}
+        limit = c.RX_FIFO_WORDS + c.FRAME_HEAD_WORDS + FWD_PREFETCH_WORDS
+        for port, frames in enumerate(by_port):
+            flushes = {}
+            for segment in self.model.segments:
+                state = self.settings.of(segment)
+                windows = list(state["rx_resets"][port])
+                windows += [(low, high) for low, high, value in state["eth_ctrl"][port].writes if not value]
+                windows += [(low, high) for low, high, _, _ in self.injections(segment, c.INJECT_RX_FIFO, port)]
+                flushes[segment.index] = [(low, high + RX_FLUSH_SPAN_NS) for low, high in windows]
+            last = 0
+            total = 0
+            for number, frame in enumerate(frames):
+                if last <= number:
+                    last, total = number, 0
+                while last < len(frames) and frames[last].segment is frame.segment and total <= limit:
+                    total += words_of(len(frames[last].data))
+                    last += 1
+                if total > limit:
+                    bound = frames[last - 1].commit.time
+                    if not any(low <= bound and high >= frame.commit.time for low, high in
+                               flushes[frame.segment.index]):
+                        caps[id(frame)] = bound
+                total -= words_of(len(frame.data))
+        return caps
+
+    def _forward_drops(self, committed):
+        # Good frames that no rxcommit names
+        for frame in self.rx_frames:
+            if not frame.live or frame.commit is not None or frame.classes == {"ignored"}:
+                continue
+            segment, port = frame.segment, frame.spec.port
+            for name in frame.classes - {"good", "ignored"}:
+                self.count(segment, c.port_counter(port, {"fcs": c.C_PORT_RX_FCS, "runt": c.C_PORT_RX_RUNT,
+                                                          "oversize": c.C_PORT_RX_OVERSIZE}[name]),
+                           certain=len(frame.classes) == 1)
+            if "good" not in frame.classes:
+                continue
+            if len(frame.classes) > 1 or self._injected_near(segment, c.INJECT_RX_FIFO, port, frame):
+                self.count(segment, c.port_counter(port, c.C_PORT_RX_FULL), certain=False)
+                continue
+            if self._contended(frame, committed):
+                self.count(segment, c.port_counter(port, c.C_PORT_RX_FULL))
+                self.result.passed += 1
+            else:
+                self.result.fail("port %d" % port, frame.label, "receive FIFO", "committed",
+                                 "dropped while no other port shared a queue")
+
+    def _contended(self, frame, committed):
+        """Both ports fed a common queue shortly before the frame arrived."""
+        low = frame.sfd - 2 * c.RX_FIFO_WORDS * c.FWD_WORD_NS
+        masks = [0, 0]
+        for other in committed:
+            if other.segment is frame.segment and low <= other.commit.time <= frame.end:
+                masks[other.spec.port] |= other.mask or 0
+        return bool(masks[0] & masks[1])
+
+    def _injected_near(self, segment, target, unit, frame):
+        return any(low - 5000 <= frame.sfd <= high + 50000 for low, high, _, _ in
+                   self.injections(segment, target, unit))
+
+    # ------------------------------------------------------------------------
+    # Fragments on the outputs
+    # ------------------------------------------------------------------------
+    def _assemble(self):
+        streams = {}
+        for record in self.records("cftx"):
+            streams.setdefault((record.segment, record.link), []).append(record)
+        for (segment_index, output), records in streams.items():
+            segment = self.model.segments[segment_index]
+            where = "out %d" % output
+            records.sort(key=lambda record: (record.time, record.index))
+            outages = self.model.transmit_outages(segment, output)
+            frames = []
+            current = None
+            previous_slot = Fraction(-10 ** 12)
+            after_outage = False
+            for record in records:
+                slot = snap(record.time, segment.tx_origin)
+                crossed = any(previous_slot < stop and start - c.SYMBOL_NS * 40 <= slot for start, stop in outages)
+                previous_slot = slot
+                inside = any(start - c.SYMBOL_NS * 40 <= slot <= stop for start, stop in outages)
+                if inside or crossed:
+                    after_outage = True
+                    if current is not None:
+                        current.end_kind = "cut"
+                        current = None
+                if inside or (after_outage and record.start_kind == "next" and current is None):
+                    self.result.unchecked += 1
+                    continue
+                if record.start_kind == "first":
+                    after_outage = False
+                self.result.check(abs(slot - record.time) <= TIME_TOLERANCE_NS, where, "log:%d" % record.line,
+                                  "fragment slot", text(slot), text(record.time))
+                self.touch(segment, slot)
+                if not 1 <= record.count <= c.FRAGMENT_MAX:
+                    self.result.fail(where, "log:%d" % record.line, "fragment length", "1..36", record.count)
+                if record.start_kind == "first":
+                    if current is not None:
+                        self.result.fail(where, "log:%d" % record.line, "fragment", "next of the open frame",
+                                         "first")
+                        current.end_kind = "broken"
+                    current = Assembled(output, [])
+                    frames.append(current)
+                elif current is None:
+                    self.result.fail(where, "log:%d" % record.line, "fragment", "first", "next without a frame")
+                    continue
+                current.records.append((record, slot))
+                current.data += record.payload
+                if record.end_kind != "more":
+                    current.end_kind = record.end_kind
+                    current = None
+            if current is not None:
+                current.end_kind = "open"
+            self.assembled[(segment_index, output)] = frames
+
+            # A frame sent into a stopped transmitter holds the queue unseen
+            # until the first frame that starts after the outage
+            for start, stop in outages:
+                after = [item.first_slot for item in frames if item.first_slot > stop]
+                self.recoveries.setdefault((segment_index, output), []).append(
+                    (start, after[0] if after else self.local_end(segment)))
+
+    def _outputs(self):
+        self._assemble()
+        candidates = {}
+        for frame in self.rx_frames:
+            if frame.mask is None or frame.no_destination or frame.damaged in ("lost", "fcs"):
+                continue
+            frame.key = identity(frame.data)
+            for output in range(c.OUTPUTS):
+                if frame.mask >> output & 1:
+                    key = (frame.segment.index, output)
+                    candidates.setdefault(key, [[], []])[frame.spec.port].append(frame)
+        keys = set(candidates) | set(self.assembled)
+        for key in sorted(keys):
+            self._match_output(key[1], self.assembled.get(key, []), candidates.get(key, [[], []]))
+        self._forward_bounds(anchored=True)
+        for key in sorted(keys):
+            segment = self.model.segments[key[0]]
+            self._check_output(segment, key[1], self.assembled.get(key, []), candidates.get(key, [[], []]))
+        for key in sorted(candidates):
+            self._admission(self.model.segments[key[0]], key[1], candidates[key])
+        self.delivered_on = {}
+        self.latest_delivered = {}
+        for frame in self.rx_frames:
+            for output, item in frame.delivered.items():
+                key = (frame.segment.index, output)
+                self.latest_delivered[key] = max(self.latest_delivered.get(key, Fraction(-1)), frame.commit.time)
+                self.delivered_on.setdefault((frame.segment.index, output), []).append(
+                    (frame, frame.commit.time, item.free_at, words_of(len(frame.data))))
+        self.undelivered = {}
+        for frame in self.rx_frames:
+            for output in frame.dropped:
+                if output not in frame.delivered:
+                    self.undelivered.setdefault((frame.segment.index, output), []).append(frame)
+        for frame in self.rx_frames:
+            if frame.mask is None:
+                continue
+            if frame.damaged == "fcs":
+                self.count(frame.segment, c.port_counter(frame.spec.port, c.C_PORT_FWD_FCS))
+            elif frame.damaged != "lost":
+                self._settle_drops(frame)
+
+    # ------------------------------------------------------------------------
+    # Queue admission
+    # ------------------------------------------------------------------------
+    def _admission(self, segment, output, candidates):
+        """Decide every frame's admission to one queue where its fill is known well enough.
+
+        The fill at a frame's admission lies between two bounds.  The upper
+        counts every earlier frame that can still hold words, less what the
+        fragments on the line show surely read, and every frame of the other
+        port whose admission can come first.  The lower counts only frames
+        surely admitted earlier, less every byte that can have been read by
+        then and the reader's prefetch.  A frame that fits the free space of
+        the upper bound must be taken, and one that misses the free space of
+        the lower bound must be left out and counted.  Between them, and
+        around a queue flush, a receive FIFO flush, a transmitter outage or an
+        unsure mask, only the accounting check of _settle_drops applies.
+        """
+        frames = sorted(candidates[0] + candidates[1], key=lambda frame: (frame.start_lo, frame.commit.time))
+        where = "out %d" % output
+        lag, lead = c.QUEUE_FREE_LAG_NS, c.QUEUE_TAKE_LEAD_NS
+        disturbed = [(start - MAX_COPY_NS, recovered)
+                     for start, recovered in self.recoveries.get((segment.index, output), [])]
+
+        def after(later, earlier):
+            return later.spec.port == earlier.spec.port or later.start_lo > earlier.start_hi
+
+        # An unseen frame holds no word once a frame admitted after it has started on the line
+        gone = {}
+        for number, frame in enumerate(frames):
+            if output in frame.delivered:
+                continue
+            for other in frames[number + 1:]:
+                if output in other.delivered and after(other, frame) and other.commit.time > frame.commit.time:
+                    gone[id(frame)] = other.delivered[output].first_slot + lag
+                    break
+        for frame in frames:
+            if output in frame.flushed_queue:
+                disturbed.append((frame.start_lo, gone.get(id(frame), self.local_end(segment))))
+
+        active = []                             # (frame, item or None), admitted or possibly
+        for number, frame in enumerate(frames):
+            low, high = frame.start_lo, frame.start_hi
+            words = words_of(len(frame.data))
+            fill_high = fill_low = 0
+            kept = []
+            oldest = low
+            for other, item in active:
+                size = words_of(len(other.data))
+                if item is None:
+                    held = 0 if gone.get(id(other), high + 1) <= low else size
+                    firm = 0
+                else:
+                    held = size - _read_surely(item, size, len(other.data), low - lag)
+                    firm = size - _read_maybe(item, size, len(other.data), high + lead) \
+                        if frame.spec.port == other.spec.port or other.start_hi < low else 0
+                if held:
+                    kept.append((other, item))
+                    oldest = min(oldest, other.start_lo)
+                fill_high += held
+                fill_low += firm
+            active = kept
+            for other in frames[number + 1:]:
+                if other.start_lo > high:
+                    break
+                if other.spec.port != frame.spec.port:
+                    fill_high += words_of(len(other.data))
+            fill_low = max(0, fill_low - c.QUEUE_PREFETCH_WORDS)
+
+            unsure = not frame.mask_certain or frame.flushed_maybe or output in frame.flushed_queue \
+                or any(start <= high and stop >= oldest for start, stop in disturbed)
+            free_low, free_high = c.QUEUE_WORDS - fill_high, c.QUEUE_WORDS - fill_low
+            decision = None
+            if not unsure and free_low >= words:
+                decision = (words, free_low)
+            elif not unsure and free_high < words:
+                decision = (words, free_high)
+            frame.admission[output] = decision
+            self.stats["admission"][decision is None] += 1
+
+            item = frame.delivered.get(output)
+            if decision is not None and item is not None:
+                self.result.check(decision[1] >= words, where, frame.label, "queue admission",
+                                  "left out (at most %d words free for %d)" % (free_high, words), "delivered")
+            if item is not None or decision is None or decision[1] >= words:
+                active.append((frame, item))
+
+    def _match_output(self, output, assembled, candidates):
+        where = "out %d" % output
+        pointers = [0, 0]
+        for item in assembled:
+            key = identity(item.data)
+            found = None
+            for port in range(c.PORTS):
+                queue = candidates[port]
+                for index in range(pointers[port], min(len(queue), pointers[port] + SEARCH_AHEAD)):
+                    frame = queue[index]
+                    head = output in frame.damaged_queue and index == pointers[port]
+                    if item.end_kind == "open":
+                        same = _begins(frame.data, item.data, head)
+                    else:
+                        same = frame.key == key or (head and len(frame.data) == len(item.data))
+                    if same:
+                        if found is None or frame.commit.time < found[2].commit.time:
+                            found = (port, index, frame)
+                        break
+            if found is None:
+                # Only a frame cut by a transmitter outage may go unnamed, and
+                # a fragment out of sequence has failed already
+                if item.end_kind not in ("cut", "broken"):
+                    self.result.fail(where, "slot %s" % text(item.first_slot), "control frame",
+                                     "a forwarded frame", "unknown, %d bytes ending %s" % (len(item.data),
+                                                                                         item.end_kind))
+                continue
+            port, index, frame = found
+            for skipped in candidates[port][pointers[port]:index]:
+                skipped.dropped.setdefault(output, None)
+            pointers[port] = index + 1
+            frame.delivered[output] = item
+            item.frame = frame
+        for port in range(c.PORTS):
+            for frame in candidates[port][pointers[port]:]:
+                frame.dropped.setdefault(output, None)
+
+    def _check_output(self, segment, output, assembled, candidates):
+        """Rule, timing and bytes of every delivered frame in queue order."""
+        schedule = self.schedule(segment, output)
+        previous = None
+        for item in assembled:
+            self._fragments(segment, output, schedule, item, item.frame, previous)
+            previous = item
+
+    def _fragments(self, segment, output, schedule, item, frame, previous):
+        where = "out %d" % output
+        label = frame.label if frame is not None else "slot %s" % text(item.first_slot)
+        if item.end_kind == "open" and frame is not None:
+            remaining = len(frame.data) - len(item.data)
+            following = schedule.first_eligible(item.free_at, remaining)
+            if following is not None and following[0] + fragment_span(following[1]) < self.local_end(segment):
+                self.result.fail(where, label, "fragments", "%d bytes ending K23.7 or K30.7" % len(frame.data),
+                                 "%d bytes, next fragment due at %s missing" % (len(item.data),
+                                                                              text(following[0])))
+                return
+        if item.end_kind in ("cut", "broken", "open"):
+            self.count(segment, c.out_counter(output, c.C_OUT_FRAGMENT), len(item.records), certain=False)
+            self.result.unchecked += 1
+            return
+        self.count(segment, c.out_counter(output, c.C_OUT_FRAGMENT), len(item.records))
+        if item.end_kind in ("last", "abort"):
+            self.count(segment, c.out_counter(output, c.C_OUT_CF_SENT if item.end_kind == "last"
+                                              else c.C_OUT_CF_ABORTED))
+        if frame is None:
+            return
+        length = len(frame.data)
+        self.stats["link_frames"][output] += 1
+        self.stats["link_bytes"][output] += length
+
+        # Fragment rule and slots
+        remaining = length
+        slot_of_end = None
+        for number, (record, slot) in enumerate(item.records):
+            if number == 0:
+                busy = schedule.busy_until(slot)
+                if busy is not None:
+                    self.result.fail(where, label, "fragment start", "free line", "inside an IQ frame")
+                elif not schedule.touches_uncertain(slot - c.SYMBOL_NS, slot + fragment_span(record.count)):
+                    self.result.check(record.count == schedule.allowed(slot, remaining), where, label,
+                                      "fragment 0 length", schedule.allowed(slot, remaining), record.count)
+                    earliest = frame.commit.time + c.FWD_START_EARLY_NS + c.FWD_WORD_NS * words_of(length)
+                    if previous is not None and previous.end_kind in ("last", "abort"):
+                        earliest = max(earliest, previous.free_at)
+                    self.result.check(slot >= earliest, where, label, "first fragment",
+                                      "at or after %s" % text(earliest), text(slot))
+                    ready = frame.done_hi + c.QUEUE_READY_NS
+                    if previous is not None:
+                        ready = max(ready, previous.free_at + c.QUEUE_NEXT_NS)
+                    latest = schedule.first_eligible(ready, remaining)
+                    outages = self.model.transmit_outages(segment, output)
+                    if latest is not None and not any(start <= slot and stop >= (previous.first_slot if previous
+                                                                                  else frame.commit.time)
+                                                      for start, stop in outages):
+                        self.result.check(slot <= latest[0], where, label, "first fragment",
+                                          "by %s" % text(latest[0]), text(slot))
+                    else:
+                        self.result.unchecked += 1
+                else:
+                    self.result.unchecked += 1
+            else:
+                expected = schedule.first_eligible(slot_of_end, remaining)
+                if expected is None:
+                    self.result.unchecked += 1
+                else:
+                    self.result.check((slot, record.count) == expected, where, label,
+                                      "fragment %d" % number, "%d bytes at %s" % (expected[1], text(expected[0])),
+                                      "%d bytes at %s" % (record.count, text(slot)))
+            remaining -= record.count
+            slot_of_end = slot + fragment_span(record.count)
+            if remaining < 0:
+                break
+        self.result.check(remaining == 0 and item.end_kind in ("last", "abort"), where, label, "fragments",
+                          "%d bytes ending K23.7 or K30.7" % length,
+                          "%d bytes ending %s" % (len(item.data), item.end_kind))
+
+        # Bytes with the residence time of the first start symbol
+        residence = (int(item.first_slot) - frame.stamp) & c.COUNT_MASK
+        damaged = frame.damaged_queue.get(output)
+        source = damaged[0] if damaged else frame.data
+        expected = corrected(source, residence, ptp_flags(frame.data))
+        end_kind = "abort" if damaged and damaged[1] else "last"
+        good = item.data == expected and item.end_kind == end_kind
+        if not good:
+            at = next((index for index in range(min(len(item.data), len(expected)))
+                       if item.data[index] != expected[index]), min(len(item.data), len(expected)))
+            self.result.fail(where, label, "bytes from %d" % at,
+                             expected[at:at + 8].hex() + " end " + end_kind,
+                             item.data[at:at + 8].hex() + " end " + item.end_kind)
+        else:
+            self.result.passed += 1
+
+    def _queue_bound(self, frame, output):
+        """Words that can be in the queue of output when frame is admitted, itself included."""
+        total = words_of(len(frame.data))
+        key = (frame.segment.index, output)
+        for other, commit, free_at, words in self.delivered_on.get(key, []):
+            if other is not frame and commit <= frame.done_hi \
+                    and free_at + c.QUEUE_FREE_LAG_NS > frame.commit.time:
+                total += words
+
+        # Frames never seen that can still have been in the queue at the end
+        latest = self.latest_delivered.get(key, Fraction(-1))
+        for other in self.undelivered.get(key, []):
+            if other is not frame and other.commit.time <= frame.done_hi and latest <= other.done_hi:
+                total += words_of(len(other.data))
+        return total
+
+    def _settle_drops(self, frame):
+        segment, port = frame.segment, frame.spec.port
+        end = self.local_end(segment)
+        taken = bool(frame.delivered) or bool(frame.flushed_queue)
+        unsure = False
+        for output in sorted(frame.dropped):
+            if output in frame.delivered:
+                continue
+            where = "out %d" % output
+            decision = frame.admission.get(output)
+            if decision is not None and decision[1] < decision[0]:
+                self.count(segment, c.out_counter(output, c.C_OUT_CF_DROPPED))
+                self.result.passed += 1
+                continue
+            if output in frame.flushed_queue or not frame.mask_certain or frame.flushed_maybe:
+                self.count(segment, c.out_counter(output, c.C_OUT_CF_DROPPED), certain=False)
+                unsure = True
+                continue
+
+            # A later frame that left the queue shows this one was never in
+            # it, unless a transmitter outage took it while it was sent
+            bound = self._queue_bound(frame, output)
+            later = self.latest_delivered.get((segment.index, output), Fraction(-1)) > frame.done_hi
+            schedule = self.schedule(segment, output)
+            due = schedule.place(frame.done_hi + c.QUEUE_READY_NS, 2 * bound)
+            finish = None if due is None else due[-1][0] + fragment_span(due[-1][1]) + c.QUEUE_NEXT_NS
+            outages = [(start, stop) for start, stop in self.model.transmit_outages(segment, output)
+                       if stop >= frame.commit.time]
+            if outages:
+                worst = schedule.place(frame.done_hi + c.QUEUE_READY_NS, 2 * c.QUEUE_WORDS)
+                finish = None if worst is None else worst[-1][0] + fragment_span(worst[-1][1])
+            recoveries = self.recoveries.get((segment.index, output), [])
+            if any(start <= (finish if finish is not None else end) for start, stop in outages) \
+                    or any(start - MAX_COPY_NS <= frame.done_hi and frame.commit.time <= recovered
+                           for start, recovered in recoveries):
+                self.count(segment, c.out_counter(output, c.C_OUT_CF_DROPPED), certain=False)
+                unsure = True
+                continue
+            if not later and (finish is None or finish >= end):
+                self.count(segment, c.out_counter(output, c.C_OUT_CF_DROPPED), certain=False)
+                unsure = True
+                continue
+            if decision is not None:
+                self.result.fail(where, frame.label, "control frame",
+                                 "delivered (queue had %d words free for %d)" % (decision[1], decision[0]), "missing")
+                continue
+            if bound <= c.QUEUE_WORDS:
+                self.result.fail(where, frame.label, "control frame", "delivered (queue can hold %d words)" % bound,
+                                 "missing")
+                continue
+            self.count(segment, c.out_counter(output, c.C_OUT_CF_DROPPED))
+            self.result.passed += 1
+        if frame.mask == 0 and not frame.no_destination:
+            unsure = True
+        if frame.no_destination:
+            self.count(segment, c.port_counter(port, c.C_PORT_NO_DEST), certain=frame.mask_certain)
+        elif taken:
+            self.count(segment, c.port_counter(port, c.C_PORT_FORWARDED))
+        elif unsure:
+            self.count(segment, c.port_counter(port, c.C_PORT_FORWARDED), certain=False)
+            self.count(segment, c.port_counter(port, c.C_PORT_NO_QUEUE), certain=False)
+        else:
+            self.count(segment, c.port_counter(port, c.C_PORT_NO_QUEUE))
+
+    # ------------------------------------------------------------------------
+    # Control frames from link partners
+    # ------------------------------------------------------------------------
+    def _reassemble(self):
+        cfrx = {}
+        for record in self.records("cfrx"):
+            if record.stim_line in cfrx:
+                self.result.fail("link %d" % record.link, "log:%d" % record.line, "cfrx", "one record",
+                                 "second for stim:%d" % record.stim_line)
+            cfrx[record.stim_line] = record
+        lines = {spec.line: spec for spec in self.stimulus.fragments}
+        for line, record in cfrx.items():
+            if line not in lines or lines[line].link != record.link:
+                self.result.fail("link %d" % record.link, "log:%d" % record.line, "cfrx", "a frag line",
+                                 "stim:%d" % line)
+        outages = self.model._disturbances()
+        for link in range(c.LINKS):
+            fragments = [spec for spec in self.stimulus.fragments if spec.link == link]
+            state = None                    # [segment, specs, t_rx list, bytes]
+            previous_sim = None
+            for spec in fragments:
+                where = "link %d" % link
+                record = cfrx.get(spec.line)
+                if record is None:
+                    if spec.time_ns + 100000 < self.stimulus.end_ns and not self._link_disturbed(link, spec.time_ns):
+                        self.result.fail(where, "stim:%d" % spec.line, "cfrx", "present", "missing")
+                    continue
+                segment = self.model.segments[record.segment]
+                sim = segment.epoch_ns + record.time
+                if sim < spec.time_ns - TIME_TOLERANCE_NS:
+                    self.result.fail(where, "stim:%d" % spec.line, "cfrx", "at or after %d" % spec.time_ns,
+                                     text(sim))
+                if state is not None and (state[0] is not segment or
+                                          any(previous_sim < start <= sim for start, _ in outages[link])):
+                    self._reassembly_end(link, state, "aborted")
+                    state = None
+                previous_sim = sim
+                t_rx = self.model.arrival(link, record)
+                if t_rx is None or self.model.segment_of(sim) is not segment:
+                    continue
+                self.touch(segment, t_rx)
+                self.count(segment, c.link_counter(link, c.C_LINK_FRAGMENT))
+                data = bytearray(self.stimulus.control[spec.ident].data()[spec.offset:spec.offset + spec.count])
+                if spec.flip is not None:
+                    data[spec.flip] ^= 0x01
+                abort = spec.count > c.FRAGMENT_MAX or spec.code_err is not None or spec.end == "abort"
+                if spec.start == "first":
+                    if state is not None:
+                        self._reassembly_end(link, state, "sequence")
+                    state = [segment, [], [], bytearray()]
+                    self.reasm_writes.setdefault((segment.index, link), []).append([t_rx, None, None])
+                elif state is None:
+                    self.count(segment, c.lctl_counter(link, c.C_LCTL_SEQUENCE))
+                    continue
+                state[1].append(spec)
+                state[2].append(t_rx)
+                state[3] += data
+                if abort:
+                    self._reassembly_end(link, state, "aborted")
+                    state = None
+                elif spec.end == "last":
+                    self._reassembly_end(link, state, "last")
+                    state = None
+            if state is not None and state[0].end_ns is not None:
+                self._reassembly_end(link, state, "aborted")
+
+    def _link_disturbed(self, link, time_ns):
+        return any(start - 1000 <= time_ns <= start + max(duration, LINK_REALIGN_NS)
+                   for start, duration in self.model._disturbances()[link]) \
+            or any(event.kind == "reset_core" and event.time_ns - 1000 <= time_ns <= event.time_ns + 500000
+                   for event in self.stimulus.events)
+
+    def _reassembly_end(self, link, state, how):
+        segment, specs, times, data = state
+        writes = self.reasm_writes.get((segment.index, link))
+        if writes and writes[-1][1] is None:
+            writes[-1][1] = times[-1] + c.SYMBOL_NS * (specs[-1].count + 1) + c.REASM_DONE_LATE_NS
+        if how == "aborted":
+            self.count(segment, c.lctl_counter(link, c.C_LCTL_ABORTED))
+            return
+        if how == "sequence":
+            self.count(segment, c.lctl_counter(link, c.C_LCTL_SEQUENCE))
+            return
+        data = bytes(data)
+        status = set()
+        if not c.ETH_MIN <= len(data) <= c.ETH_MAX:
+            status.add("length")
+        if not fcs_good(data):
+            status.add("fcs")
+        end = times[-1] + c.SYMBOL_NS * (specs[-1].count + 1)
+        for name in status:
+            self.count(segment, c.lctl_counter(link, c.C_LCTL_FCS if name == "fcs" else c.C_LCTL_LENGTH),
+                       certain=len(status) == 1)
+        if status:
+            return
+        frame = LinkFrame(link=link, ident=specs[0].ident, data=data, fragments=list(specs), segment=segment,
+                          stamp=int(times[0]) & c.COUNT_MASK, first=times[0], end=end, status={"good"})
+        local_end = self.local_end(segment)
+        frame.live = end + LINK_DRAIN_NS < local_end or segment.end_ns is None
+        writes[-1][2] = frame
+        try:
+            frame.port = self.settings.link_port(segment, link, end, end + c.REASM_DONE_LATE_NS)
+        except Ambiguous:
+            frame.port_certain = False
+        self.link_frames.append(frame)
+
+    def _transmit(self):
+        sent = {}
+        for record in self.records("ethtx"):
+            sent.setdefault((record.segment, record.port), []).append(record)
+        candidates = {}
+        for frame in self.link_frames:
+            if frame.lost:
+                continue
+            ports = [frame.port] if frame.port_certain else list(range(c.PORTS))
+            frame.key = identity(frame.data)
+            for port in ports:
+                candidates.setdefault((frame.segment.index, port), {}).setdefault(frame.link, []).append(frame)
+        for key in sorted(set(sent) | set(candidates)):
+            segment = self.model.segments[key[0]]
+            records = sorted(sent.get(key, []), key=lambda record: (record.time, record.index))
+            self._match_port(segment, key[1], records, candidates.get(key, {}))
+        for record in self.records("ethfault"):
+            self.result.fail("port %d" % record.port, "log:%d" % record.line, "line", "no fault",
+                             "%s at %s" % (record.what, text(record.time)))
+        self._settle_link_frames()
+
+    def _match_port(self, segment, port, records, per_link):
+        where = "port %d" % port
+        pointers = {link: 0 for link in per_link}
+        matched = []
+        for record in records:
+            self.touch(segment, record.time)
+            key = identity(record.payload)
+            found = None
+            for link, queue in per_link.items():
+                for index in range(pointers[link], min(len(queue), pointers[link] + SEARCH_AHEAD)):
+                    frame = queue[index]
+                    if frame.sent is not None:
+                        continue
+                    if frame.key == key or (frame.damaged_tx and index == pointers[link]
+                                            and len(frame.data) == record.count):
+                        exact = self._expected_tx(frame, record)[0] == record.payload
+                        rank = (not exact, frame.end)
+                        if found is None or rank < found[0]:
+                            found = (rank, link, index, frame)
+                        break
+            if found is None:
+                self.result.fail(where, "log:%d" % record.line, "frame", "a reassembled control frame",
+                                 "unknown, %d bytes at %s" % (record.count, text(record.time)))
+                continue
+            _, link, index, frame = found
+            pointers[link] = index + 1
+            frame.sent = record
+            matched.append((record, frame))
+            self._check_tx(segment, port, record, frame)
+
+        # Gap, round-robin order and waiting
+        previous = None
+        for number, (record, frame) in enumerate(matched):
+            start = record.time - c.RGMII_BYTE_NS * record.preamble
+            if previous is not None:
+                end = previous.time + c.RGMII_BYTE_NS * (previous.count + 1)
+                self.result.check(start - end >= c.RGMII_BYTE_NS * c.IFG_BYTES - TIME_TOLERANCE_NS, where,
+                                  frame.label, "inter-frame gap", ">= 96 ns", text(start - end) + " ns")
+            previous = record
+            ready = frame.end + c.REASM_DONE_LATE_NS + c.ARB_START_NS + c.FWD_WORD_NS * words_of(len(frame.data)) \
+                + c.TX_START_LATE_NS
+            if start > ready:
+                explained = Fraction(0)
+                for other_record, other in reversed(matched[max(0, number - 64):number]):
+                    other_start = other_record.time - c.RGMII_BYTE_NS * other_record.preamble
+                    copy = c.FWD_WORD_NS * words_of(len(other.data)) + c.TX_START_LATE_NS
+                    if other_start + c.RGMII_BYTE_NS * (other_record.count + 1 + other_record.preamble
+                                                        + c.IFG_BYTES) > ready:
+                        explained += c.RGMII_BYTE_NS * (other_record.preamble + other_record.count + 1
+                                                        + c.IFG_BYTES) + copy
+                    elif other_start > frame.end:
+                        explained += copy
+                self.result.check(start - ready <= explained, where, frame.label, "wait",
+                                  "<= %s ns behind other frames" % text(explained),
+                                  "%s ns" % text(start - ready))
+        for number, (record, frame) in enumerate(matched):
+            following = next((later for later in matched[number + 1:] if later[1].link == frame.link), None)
+            if following is None:
+                continue
+            for other_record, other in matched[number + 1:]:
+                if other.link == frame.link:
+                    continue
+                if other_record.time > following[0].time \
+                        and other.end + c.REASM_DONE_LATE_NS <= frame.end + c.REASM_DONE_EARLY_NS:
+                    self.result.fail(where, other.label, "round-robin", "ahead of link %d's next frame" % frame.link,
+                                     "after %s" % following[1].label)
+                    break
+
+    def _expected_tx(self, frame, record):
+        residence = (int(record.time) - frame.stamp) & c.COUNT_MASK
+        source = frame.damaged_tx[0] if frame.damaged_tx else frame.data
+        error = bool(frame.damaged_tx and frame.damaged_tx[1])
+        return corrected(source, residence, ptp_flags(frame.data)), error
+
+    def _check_tx(self, segment, port, record, frame):
+        where = "port %d" % port
+        expected, error = self._expected_tx(frame, record)
+        self.result.check(record.preamble == c.PREAMBLE_BYTES and record.sfd == c.SFD_BYTE, where, frame.label,
+                          "preamble", "7 x 55 d5", "%d x 55 %02x" % (record.preamble, record.sfd))
+        er_expected = record.preamble + record.count if error else -1
+        self.result.check(record.er_at == er_expected, where, frame.label, "TX_ER", er_expected, record.er_at)
+        if record.payload == expected:
+            self.result.passed += 1
+        else:
+            at = next((index for index in range(min(len(expected), len(record.payload)))
+                       if expected[index] != record.payload[index]), min(len(expected), len(record.payload)))
+            self.result.fail(where, frame.label, "bytes from %d" % at, expected[at:at + 8].hex(),
+                             record.payload[at:at + 8].hex())
+        earliest = frame.end + c.REASM_DONE_EARLY_NS + c.FWD_WORD_NS * words_of(len(frame.data)) \
+            + c.TX_START_EARLY_NS
+        start = record.time - c.RGMII_BYTE_NS * record.preamble
+        self.result.check(start >= earliest - TIME_TOLERANCE_NS, where, frame.label, "transmit start",
+                          "at or after %s" % text(earliest), text(start))
+        self.count(segment, c.port_counter(port, c.C_PORT_TX_SENT))
+        self.count(segment, c.port_counter(port, c.C_PORT_TX_BYTES), record.count)
+        if record.er_at >= 0:
+            self.count(segment, c.port_counter(port, c.C_PORT_TX_ER))
+        if ptp_flags(frame.data)[0]:
+            self.count(segment, c.port_counter(port, c.C_PORT_TX_PTP))
+        self.count(segment, c.lctl_counter(frame.link, c.C_LCTL_GOOD))
+        self.stats["port_tx"][port][0] += 1
+        self.stats["port_tx"][port][1] += record.count
+
+    def _settle_link_frames(self):
+        for frame in self.link_frames:
+            if frame.sent is not None:
+                continue
+            segment = frame.segment
+            if frame.lost:
+                self.count(segment, c.lctl_counter(frame.link, c.C_LCTL_GOOD))
+                continue
+            later = [other for other in self.link_frames if other.link == frame.link and other.segment is segment
+                     and other.end < frame.end and other.sent is not None
+                     and other.sent.time > frame.first]
+            bound = words_of(len(frame.data)) + sum(words_of(len(other.data)) for other in later)
+            if not frame.live or not frame.port_certain:
+                for k in (c.C_LCTL_GOOD, c.C_LCTL_NO_ROOM):
+                    self.count(segment, c.lctl_counter(frame.link, k), certain=False)
+                continue
+            if bound <= c.REASM_WORDS:
+                self.result.fail("link %d" % frame.link, frame.label, "control frame",
+                                 "sent on port %d (buffer can hold %d words)" % (frame.port, bound), "missing")
+                continue
+            self.count(segment, c.lctl_counter(frame.link, c.C_LCTL_NO_ROOM))
+            self.result.passed += 1
+
+    # ------------------------------------------------------------------------
+    # RAM errors in the control-frame buffers
+    # ------------------------------------------------------------------------
+    def _hit(self, where, line, low, high, writes, header):
+        """Frame whose write takes an injection landing in [low, high].
+
+        writes are (start, end, frame) of every frame written to the buffer,
+        frame None for one that is aborted.  An injection that lands while a
+        frame is written is reported, because the word it takes is not known.
+        """
+        writes = sorted(writes, key=lambda item: item[0])
+        for start, end, frame in writes:
+            if start <= high and end >= low:
+                self.result.fail(where, "stim:%d" % line, "injection", "landing between frames",
+                                 "lands while a frame is written")
+                return None
+        for start, end, frame in writes:
+            if start > high and (frame is not None or not header):
+                return frame
+        return None
+
+    def _inject(self, segment, target, unit):
+        found = self.injections(segment, target, unit)
+        return [(low, high, inject_bits(value), bool(value >> 8 & 1), line) for low, high, value, line in found]
+
+    def _inject_receive(self):
+        for segment in self.model.segments:
+            for port in range(c.PORTS):
+                injections = self._inject(segment, c.INJECT_RX_FIFO, port)
+                if not injections:
+                    continue
+                frames = [frame for frame in self.rx_frames if frame.live and frame.segment is segment
+                          and frame.spec.port == port and frame.classes != {"ignored"}]
+                writes = [(frame.sfd, frame.end + c.RX_COMMIT_LATE_NS, frame if frame.stamp is not None else None)
+                          for frame in frames]
+                for low, high, bits, header, line in injections:
+                    frame = self._hit("port %d" % port, line, low, high + RX_INJECT_EXTRA_NS, writes, header)
+                    if frame is None or not bits:
+                        continue
+                    if header:
+                        frame.damaged = "lost"
+                        self.count(segment, c.port_counter(port, c.C_PORT_RX_FLUSH))
+                        for other in frames:
+                            if other is not frame and other.stamp is not None \
+                                    and frame.commit.time <= other.commit.time <= frame.commit.time + 2000:
+                                other.flushed_maybe = True
+                        continue
+                    data, parity, changed = damage(frame.data, 0, bits)
+                    if parity:
+                        self.count(segment, c.port_counter(port, c.C_PORT_RX_PARITY))
+                    if parity or changed:
+                        frame.damaged = "fcs"
+                        try:
+                            mask = self.settings.destination(segment, port, data, frame.commit.time,
+                                                             frame.commit.time + c.FWD_DECIDE_NS)
+                        except Ambiguous:
+                            mask = 0
+                        if mask is None:
+                            frame.damaged = "lost"
+                            self.count(segment, c.port_counter(port, c.C_PORT_NO_DEST))
+
+    def _inject_queues(self):
+        for segment in self.model.segments:
+            for output in range(c.OUTPUTS):
+                injections = self._inject(segment, c.INJECT_QUEUE, output)
+                if not injections:
+                    continue
+                frames = [frame for frame in self.rx_frames if frame.mask is not None and frame.segment is segment
+                          and frame.mask >> output & 1 and not frame.damaged]
+                writes = [(frame.commit.time + c.FWD_START_EARLY_NS, frame.done_hi, frame) for frame in frames]
+                for low, high, bits, header, line in injections:
+                    frame = self._hit("out %d" % output, line, low, high, writes, header)
+                    if frame is None or not bits:
+                        continue
+                    if header:
+                        frame.flushed_queue.add(output)
+                        self.count(segment, c.out_counter(output, c.C_OUT_CF_FLUSH))
+                        continue
+                    data, parity, changed = damage(frame.data, 0, bits)
+                    if parity:
+                        self.count(segment, c.lctl_counter(output, c.C_LCTL_QUEUE_PARITY))
+                    if parity or changed:
+                        frame.damaged_queue[output] = (data, parity)
+
+    def _inject_links(self):
+        for segment in self.model.segments:
+            for link in range(c.LINKS):
+                injections = self._inject(segment, c.INJECT_REASM, link)
+                writes = [(start, end, frame) for start, end, frame in self.reasm_writes.get((segment.index, link), [])]
+                for low, high, bits, header, line in injections:
+                    frame = self._hit("link %d" % link, line, low, high, writes, header)
+                    if frame is None or not bits:
+                        continue
+                    if header:
+                        frame.lost = "flush"
+                        self.count(segment, c.lctl_counter(link, c.C_LCTL_FLUSH))
+                        continue
+                    _, parity, changed = damage(frame.data, 0, bits)
+                    if parity:
+                        self.count(segment, c.lctl_counter(link, c.C_LCTL_PARITY))
+                    if parity or changed:
+                        frame.lost = "fcs"
+                        self.count(segment, c.lctl_counter(link, c.C_LCTL_COPY_FCS))
+            for port in range(c.PORTS):
+                injections = self._inject(segment, c.INJECT_TX_FIFO, port)
+                if not injections:
+                    continue
+                frames = [frame for frame in self.link_frames if frame.segment is segment and frame.port == port
+                          and not frame.lost]
+                writes = [(frame.end + c.REASM_DONE_EARLY_NS,
+                           frame.end + c.REASM_DONE_LATE_NS + c.ARB_START_NS
+                           + c.FWD_WORD_NS * words_of(len(frame.data)), frame) for frame in frames]
+                for low, high, bits, header, line in injections:
+                    frame = self._hit("port %d" % port, line, low, high, writes, header)
+                    if frame is None or not bits:
+                        continue
+                    if header:
+                        frame.lost = "flush"
+                        self.count(segment, c.port_counter(port, c.C_PORT_TX_FLUSH))
+                        continue
+                    data, parity, changed = damage(frame.data, 0, bits)
+                    if parity:
+                        self.count(segment, c.port_counter(port, c.C_PORT_TX_PARITY))
+                    frame.damaged_tx = (data, parity)
+
+    # ------------------------------------------------------------------------
+    # Receive counters and the reads at the end
+    # ------------------------------------------------------------------------
+    def _receive_counters(self):
+        for frame in self.rx_frames:
+            if not frame.live or frame.segment is None:
+                continue
+            segment, port = frame.segment, frame.spec.port
+            if frame.stamp is None:
+                continue
+            self.count(segment, c.port_counter(port, c.C_PORT_RX_GOOD))
+            self.count(segment, c.port_counter(port, c.C_PORT_RX_BYTES), len(frame.data))
+            if ptp_flags(frame.data)[0]:
+                self.count(segment, c.port_counter(port, c.C_PORT_RX_PTP))
+            self.stats["port_rx"][port][0] += 1
+            self.stats["port_rx"][port][1] += len(frame.data)
+
+    def _reads(self):
+        indices = set(c.eth_counter_indices())
+        reads = [op for op in self.stimulus.host if op.kind == "read"]
+        logged = self.log.of_kind("read")
+        for number, op in enumerate(reads):
+            index = op.address - c.REG_COUNTER_BASE
+            if index not in indices or number >= len(logged) or op.expect is not None:
+                continue
+            record = logged[number]
+            segment = self.model.segment_of(op.time_ns)
+            if segment is None or record.value != op.address:
+                continue
+            if segment.local(op.time_ns) < self.activity[segment.index] + c.ETH_DRAIN_NS:
+                self.result.unchecked += 1
+                continue
+            high = self._is_high_word(index)
+            counter = self.counters[segment.index].get(index - 1 if high else index, Counter())
+            low_value, high_value = counter.low, counter.low + counter.extra
+            if high:
+                good = low_value >> 32 <= record.data <= high_value >> 32
+                wanted = "%d" % (low_value >> 32) if not counter.extra else "%d..%d" % (low_value >> 32,
+                                                                                      high_value >> 32)
+            else:
+                good = low_value <= record.data <= high_value if high_value < 1 << 32 else True
+                wanted = "%d" % low_value if not counter.extra else "%d..%d" % (low_value, high_value)
+            self.result.check(good, "host", "stim:%d" % op.line, "counter %d" % index, wanted, record.data)
+
+    @staticmethod
+    def _is_high_word(index):
+        if index >= c.COUNTER_PORT_BASE:
+            return (index - c.COUNTER_PORT_BASE) % c.COUNTER_PORT_STRIDE in {k + 1 for k in c.PORT_WIDE_COUNTERS}
+        return False
+
+    # ------------------------------------------------------------------------
+    # Record of the run
+    # ------------------------------------------------------------------------
+    def _summary(self):
+        lines = self.result.records
+        for port in range(c.PORTS):
+            frames = [frame for frame in self.rx_frames if frame.spec.port == port and frame.sfd is not None]
+            if not frames:
+                continue
+            first = min(frame.segment.epoch_ns + frame.sfd for frame in frames)
+            last = max(frame.segment.epoch_ns + frame.end for frame in frames)
+            offered = sum(len(frame.data) + c.PREAMBLE_BYTES + 1 for frame in frames)
+            span = max(last - first, 1)
+            committed = self.stats["port_rx"][port]
+            lines.append("eth port %d receive: %d frames offered, %.1f Mb/s on the line with preamble, "
+                         "%d good frames committed (%d bytes, %.1f Mb/s)"
+                         % (port, len(frames), 8000 * offered / span, committed[0], committed[1],
+                            8000 * committed[1] / span))
+        for port in range(c.PORTS):
+            frames, size = self.stats["port_tx"][port]
+            times = [self.sim_of(record) for record in self.records("ethtx") if record.port == port]
+            if times:
+                span = max(max(times) - min(times), 1)
+                lines.append("eth port %d transmit: %d frames, %d bytes, %.1f Mb/s"
+                             % (port, frames, size, 8000 * size / span))
+        delivered = [(output, self.stats["link_frames"][output], self.stats["link_bytes"][output])
+                     for output in range(c.OUTPUTS) if self.stats["link_frames"][output]]
+        if delivered:
+            lines.append("control frames into links: " + ", ".join("out %d %d frames %d bytes" % item
+                                                                  for item in delivered))
+        names = {c.C_PORT_RX_FCS: "fcs/rx_er", c.C_PORT_RX_RUNT: "runt", c.C_PORT_RX_OVERSIZE: "oversize",
+                 c.C_PORT_RX_FULL: "rx fifo full", c.C_PORT_NO_DEST: "no destination",
+                 c.C_PORT_NO_QUEUE: "no queue", c.C_PORT_FWD_FCS: "fcs in forwarder"}
+        for segment in self.model.segments:
+            counters = self.counters[segment.index]
+            drops = []
+            for port in range(c.PORTS):
+                for k, name in names.items():
+                    counter = counters.get(c.port_counter(port, k))
+                    if counter and (counter.low or counter.extra):
+                        drops.append("port %d %s %s" % (port, name, _range(counter)))
+            for output in range(c.OUTPUTS):
+                counter = counters.get(c.out_counter(output, c.C_OUT_CF_DROPPED))
+                if counter and (counter.low or counter.extra):
+                    drops.append("out %d queue full %s" % (output, _range(counter)))
+            for link in range(c.LINKS):
+                for k, name in ((c.C_LCTL_FCS, "fcs"), (c.C_LCTL_LENGTH, "length"), (c.C_LCTL_ABORTED, "aborted"),
+                                (c.C_LCTL_SEQUENCE, "sequence"), (c.C_LCTL_NO_ROOM, "no room"),
+                                (c.C_LCTL_COPY_FCS, "fcs at copy")):
+                    counter = counters.get(c.lctl_counter(link, k))
+                    if counter and (counter.low or counter.extra):
+                        drops.append("link %d %s %s" % (link, name, _range(counter)))
+            if drops:
+                lines.append("segment %d drops: %s" % (segment.index, ", ".join(drops)))
+        decided, undecided = self.stats["admission"]
+        if decided + undecided:
+            lines.append("queue admissions: %d decided from the fill, %d left to the accounting check"
+                         % (decided, undecided))
+        if self.result.unchecked:
+            lines.append("%d Ethernet checks could not be decided to the slot or cycle and were skipped"
+                         % self.result.unchecked)
+
+    def run(self):
+        self._receive()
+        self._inject_receive()
+        self._forward()
+        self._inject_queues()
+        self._outputs()
+        self._reassemble()
+        self._inject_links()
+        self._transmit()
+        self._receive_counters()
+        self._reads()
+        self._summary()
+        self.result.counters = [self.counters[segment.index] for segment in self.model.segments]
+        return self.result
+
+
+def _read_surely(item, words, length, time):
+    """Queue words of a delivered frame surely read once its fragments ended by time."""
+    sent = 0
+    for record, slot in item.records:
+        if slot + c.SYMBOL_NS * (record.count + 1) > time:
+            break
+        sent += record.count
+    if sent >= length:
+        return words
+    return c.FRAME_HEAD_WORDS + sent // 2 if sent else 0
+
+
+def _read_maybe(item, words, length, time):
+    """Queue words of a delivered frame that can be read once fragments start by time, prefetch aside."""
+    sent = sum(record.count for record, slot in item.records if slot <= time)
+    if sent >= length or (sent and item.end_kind not in ("last", "abort")
+                          and len(item.records) == sum(1 for _, slot in item.records if slot <= time)):
+        return words
+    return min(words, c.FRAME_HEAD_WORDS + ceil(sent / 2)) if sent else 0
+
+
+def _begins(data, part, damaged):
+    """part is a proper beginning of data, correctionField and FCS aside (and word 0 when damaged)."""
+    if len(part) >= len(data):
+        return False
+    ptp, tagged = ptp_flags(data)
+    skip = set(range(correction_offset(tagged), correction_offset(tagged) + 8)) if ptp else set()
+    skip |= set(range(len(data) - c.FCS_BYTES, len(data)))
+    if damaged:
+        skip |= {0, 1}
+    return all(part[index] == data[index] for index in range(len(part)) if index not in skip)
+
+
+def _range(counter):
+    return str(counter.low) if not counter.extra else "%d..%d" % (counter.low, counter.low + counter.extra)
+
+
+def check(stimulus, log, model):
+    """Run every Ethernet check; returns an EthResult."""
+    return EthChecker(stimulus, log, model).run()

@@ -4,6 +4,8 @@
 
 The package `fhs_model` is a bit-exact model of the slice's IQ path, written for Python 3.11 with the standard library only. From a stimulus file and the testbench log it predicts every output frame: its departure slot, its bytes from header to CRC, and whether it ends with K29.7 or K30.7. It also keeps the counters that those frames produce.
 
+The same package checks the Ethernet ports and the control traffic (sections 7 to 10). Those checks follow every Ethernet frame from the PHY pins to the link outputs, and every control frame from a link partner to the RGMII transmit pins, and they are exact wherever the design is synchronous.
+
 The model takes from the log only what it cannot know in advance. These are the epoch of each core reset, the phase each link aligned to, the loaded time-base offset, the TX slot origin and the true pin time of every start symbol. Routing, release times, late and time-error handling, delay-line room, source changes, bank swaps, egress stamps and the incremental CRC all follow from the stimulus. A frame that arrived with a bad CRC leaves with a bad CRC, because the egress CRC is derived from the received CRC bytes and never recomputed.
 
 ## 2 Commands
@@ -12,12 +14,12 @@ The commands below are run from the repository root with `PYTHONPATH=tests/model
 
 | Command | Result |
 |---|---|
-| `python3 -m fhs_model.compare STIM LOG` | one line per mismatch, then `N passed, M failed` |
+| `python3 -m fhs_model.compare STIM LOG` | one line per mismatch, the `record:` lines of an Ethernet case, then `N passed, M failed` |
 | `python3 -m fhs_model.gen [NAME ...]` | stimulus files in `tests/cases/` |
 | `python3 -m fhs_model.ideal STIM LOG` | the log of a faultless slice, for testing `compare` |
 | `python3 -m fhs_model.crc` | CRC self-check against full recomputation |
 
-`compare` exits with 0 only when every predicted frame was seen once with the right bytes, end symbol and departure, no other frame was seen, every read expectation held and no scheduler violation was logged. It exits with 1 on any failed check. It exits with 2 when the stimulus or log cannot be parsed or when the log lacks an epoch, txslot, rxphase, rx or offset record that the prediction needs.
+`compare` exits with 0 only when every predicted frame was seen once with the right bytes, end symbol and departure, no other frame was seen, every read expectation held and no scheduler violation was logged. It exits with 1 on any failed check. It exits with 2 when the stimulus or log cannot be parsed or when the log lacks an epoch, txslot, rxphase, rx or offset record that the prediction needs, or, in an Ethernet case, every ethin, cfrx or rxcommit record.
 
 A mismatch line names the output, the frame by its stimulus line (`stim:120`) or log line, the field, the expected value and the value seen. Each predicted frame, read expectation, unexpected frame and model issue counts as one check.
 
@@ -67,3 +69,174 @@ The points below are not settled by the interface description. They are listed i
 - An output's sent counter counts aborted frames too.
 - A default stamp uses the true pin time in whole ns, rounded down. Generated cases give every stamp explicitly.
 - A frame cut by a relink ends after an unknown number of bytes.
+- A side reset stops that side's transmitters for up to `SIDE_TX_DOWN_NS`, so IQ frames and fragments leaving then are not judged.
+
+## 7 Ethernet Formats
+
+### 7.1 Frame Builder
+
+The PHY models and the link partners send frames that both the testbench and the model build from a length N (DA through FCS), a seed S and the options below. Every byte k of the body that no option sets is `g(S, k) = (167 S + 13 k + 59 (k >> 8)) mod 256`, and the FCS is the CRC-32 of the body, least significant byte first. The fields are placed as given in the following table, and a field that falls beyond byte N - 5 is cut off.
+
+| Option | Bytes | Value |
+|---|---|---|
+| `da HEX12` | 0 to 5 | the address, most significant byte first; without it g(S, k) with bit 0 of byte 0 cleared |
+| `sa HEX12` | 6 to 11 | as `da`; without it bit 0 of byte 6 is cleared |
+| `tag HEX4` | 12 to 15 | 0x8100 and the TCI; the EtherType then moves from byte 12 to byte 16 |
+| `type HEX4` | EtherType | the value; without `type` or `ptp` it is 0x88B5 |
+| `ptp T corr HEX16` | EtherType on | 0x88F7, then T, 0x02, 0x002C, four zero bytes and the 8-byte correctionField (bytes 22 to 29, or 26 to 33 behind a tag) |
+| `fcs_err` | N - 4 | bit 0 inverted after the FCS is formed |
+
+A message type T of 0 to 3 is an event message, whose correctionField the slice increases by the residence time in ns times 2^16, with the FCS updated incrementally. Other types pass unchanged.
+
+### 7.2 Stimulus Lines
+
+The Ethernet lines of a stimulus are listed in the following table. Times are simulation ns, as for the IQ lines.
+
+| Line | Meaning |
+|---|---|
+| `phy P phase_ps X` | first RXC rising edge of port P at X ps (0 to 7999) |
+| `phy P ppm_at T PPM` | RXC at 125 MHz x (1 + PPM 1e-6) from T, -200 to 200 ppm |
+| `phy P stop T DUR` | RXC, RX_CTL and RXD low from T for DUR ns; a frame cut after its SFD is an RXC loss |
+| `eth P T len N seed S [options] [rx_er B] [pre K] [gap G]` | a frame from the PHY of port P, at the first RXC edge at or after T that lies G byte times (12 or more) after the port's previous frame, with K preamble bytes (7) |
+| `cfrm ID len N seed S [options]` | the bytes of control frame ID, sent only by `frag` lines |
+| `frag L T ID OFFSET COUNT first\|next more\|last\|abort [flip B] [code_err B]` | bytes OFFSET to OFFSET + COUNT - 1 of frame ID as one fragment on link L; `flip` inverts bit 0 of fragment byte B, `code_err` sends it as an invalid code group |
+
+Frames of one port, and the IQ frames and fragments of one link, are sent in the order of time and stimulus line, each after the one before it.
+
+### 7.3 Log Records
+
+The records that the testbench adds for the Ethernet side are listed in the following table. Times are local-count ns, as for `rx` and `tx`.
+
+| Record | Written by | Meaning |
+|---|---|---|
+| `ethin P T LINE` | PHY model | SFD of stimulus line LINE at the receive pins, T is the RXC edge that carries its low nibble |
+| `cfrx L T LINE` | link partner | start symbol of fragment line LINE at the pin |
+| `ethtx P T PRE SFD LEN ER BYTES` | transmit capture | a frame on the transmit pins, T is the TXC edge that launches the SFD, ER is the index of the first byte with TX_ER from the first preamble byte, or -1 |
+| `ethfault P T WHAT` | transmit capture | a line fault, WHAT `half` (half byte), `er_idle` (TX_ER while idle) or `txc` (TXC period) |
+| `cftx O T first\|next N more\|last\|abort BYTES` | link capture | a control fragment on output O, T is its start symbol slot |
+| `rxcommit P T LINE STAMP HEAD` | probe | the core_clk edge at which the receive FIFO shows the frame, with head[47:16] and head[15:0] |
+| `align L T` | probe | written with every `rxphase` record |
+
+The probes are taken only at the receive clock crossing and at alignment. The crossing decides the ingress stamp (to a window, because the stamp passes a synchronizer on a drifting clock) and which frames a full receive FIFO refuses, and `rxcommit` names exactly the frames that were committed. Nothing inside the forwarder, the queues, the scheduler, the reassembly buffers or the arbiter is probed.
+
+## 8 Ethernet Checks
+
+### 8.1 Exact Checks
+
+The following checks allow no window. Each is one check in the count.
+
+| Check | Rule |
+|---|---|
+| receive class | good, FCS or RX_ER, runt (below 64), oversize (above 1522), from the stimulus; a committed frame must be good |
+| receive head | HEAD of `rxcommit` is the length with the ptp and tagged bits of the frame's bytes |
+| destination | DA table entry with the lowest index, flood mask for a group address, none for an unknown DA |
+| queue admission | a frame is taken when the queue's free space at its admission is at least 3 + ceil(N / 2) words, and otherwise left out and counted, wherever the fill bounds of section 8.3 decide it |
+| fragments seen | every fragment on an output belongs to a forwarded frame, and a frame still open at the end of its segment has its next fragment due after that end |
+| fragment length | in a free slot t, the largest n with 1 <= n <= min(36, remaining) and 20 (n + 3) <= R - t for the next IQ frame's release R |
+| continuation slot | every fragment after the first starts in the first slot where the rule allows one after the fragment before and its idle |
+| link fragment bytes | the frame's bytes with the correctionField increased by (first start slot - ingress stamp) x 2^16 and the FCS XOR-ed with the CRC of the change |
+| end symbol | K23.7, or K30.7 after a queue RAM error |
+| reassembly | sequence, FCS, length, abort and link loss of the partners' fragments; the stamp is T_rx of the first fragment |
+| transmit bytes | the reassembled frame with the correction for (SFD pin time - stamp), 7 preamble bytes, SFD 0xD5, no TX_ER unless a transmit FIFO error is injected |
+| order | a port's frames leave its queues in receive order, a link's frames leave the port in reassembly order |
+| round robin | a frame ready on one link never leaves after a later frame of a link that the arbiter served before it |
+| inter-frame gap | at least 12 byte times on the transmit pins |
+| RAM errors | the frame an injection lands on, and whether it is flushed, dropped at the next FCS check, sent with K30.7 or TX_ER, or only counted |
+| path latency | every frame of a path has one latency within a segment, across a relink of its link unless the stored phase changed, and across every other disturbance |
+| realignment | each alignment comes within 10 ms of its relink or side reset |
+
+### 8.2 Window Checks
+
+The following checks use the windows in `constants.py` (section "Ethernet ports and control frames"). The ingress stamp and the forwarding and queue latencies are derived from the design below; the other windows are still first estimates, to be replaced by figures seen in the top-level runs.
+
+| Check | Window |
+|---|---|
+| ingress stamp | within (-4, +4] ns of the `ethin` time, widened by 2.4 ps of drift on each side, with no grid |
+| receive commit | 8 to 400 ns after the last byte, on a core_clk edge |
+| first fragment | no earlier than the copy of the frame into its queue can end, and no later than the first allowed slot at or after the latest of the three bounds of section 8.2.2 |
+| transmit start | no earlier than reassembly, the copy into the transmit FIFO and its start latency allow, and every ns of waiting taken by other frames of the port |
+
+#### 8.2.1 Ingress Stamp
+
+The stamp window is that of the specification (section 14.5) with DELAYG at 0, as in simulation. The SFD flag changes three RXC periods after the edge that carried the SFD, the next mac_tx_clk edge takes it 0 to 8 ns later, and the stamp is mac_time of the following edge less 36 ns. The stamp therefore lies within (-4, +4] ns of the true pin time, and a clock 100 ppm off moves the three periods by 2.4 ps. The stamps fall on one phase of the 8 ns mac_tx_clk grid, which the check does not rely on. The ideal log writes the one stamp of that grid phase inside the window.
+
+#### 8.2.2 Forwarding and Queue Latency
+
+The latencies are counted in core_clk cycles of 16 ns from the edge that `rxcommit` names (cycle E), with D = ceil(N / 2) data words and the forwarder, the queue and the output idle. The steps are listed in the following table.
+
+| Edge | Event | Unit |
+|---|---|---|
+| E + 1 | first header word read from the receive FIFO | frame_buf, read side |
+| E + 5 | header complete (rd_head_valid) | frame_buf |
+| E + 8 to E + 10 | three address words taken | eth_fwd_port |
+| E + 11 to E + 13 | lookup key, compare, result | eth_fwd |
+| E + 14 | grant, copy starts (queue free count sampled at E + 11) | eth_fwd |
+| E + 14 + D | last data word in the copy register | eth_fwd_port |
+| E + 15 + D | commit to the queue | eth_fwd |
+| E + 19 + D | three header words written, frame visible | frame_buf, write side |
+| E + 23 + D | header loaded at the queue's reader | frame_buf, read side |
+| E + 32 + D | eight bytes in the correction window, cf_avail | ctl_queue |
+
+The slot decided in a cycle whose local count is L leaves the pin at L + 60 + 4 p, p being the slot's phase 0 to 3 (slot_grid), so the first slot that can carry the fragment is the first slot at or after L + 60, with L the local count of the cf_avail cycle. From `rxcommit` to that point it is 572 + 16 D ns.
+
+The model splits this path into the constants of the following table, each a worst case.
+
+| Constant | Value | Derivation |
+|---|---|---|
+| `FWD_START_EARLY_NS` | 176 ns | E + 11, the first sample of the queue's free count |
+| `FWD_START_LATE_NS` | 240 ns | E + 14, and one cycle when both ports ask for the lookup together |
+| `FWD_COMMIT_NS` | 48 ns | E + 19 + D less 16 (D + 3) from the start, and one cycle when port 1 defers its commit |
+| `QUEUE_READY_NS` | 268 ns | 13 cycles from the frame visible to cf_avail, and the 60 ns pin lead |
+| `FWD_FRAME_GAP_NS` | 64 ns | a port's next frame starts 9 cycles after the last data word of the one before (its header is read behind that word), so 4 cycles after it is visible, one of them a lookup tie |
+| `FWD_HANDOVER_NS` | 48 ns | a queue that the other port released is taken 3 cycles after its frame is visible (settle count and two cycles of wr_ready) |
+| `QUEUE_NEXT_NS` | 100 ns | the queue's reader returns to WAIT after the last byte, loads the next header and fills the window, 10 cycles, so the next frame's first slot is 160 ns after the last byte's slot, 100 ns after the end of the fragment and its idle |
+
+A frame's latest start is the latest of its `rxcommit` plus `FWD_START_LATE_NS`, the port's previous frame visible plus `FWD_FRAME_GAP_NS`, and a frame of the other port in a common queue visible plus `FWD_HANDOVER_NS` where the forwarder can be waiting for it. The arbitration lets a port wait for one such frame only, which lasts at most one maximum frame (775 cycles, Interface Description). A frame is visible in its queues `FWD_COMMIT_NS` after the last of its 3 + D words has passed the copy at 16 ns a word. Its first fragment must leave in the first allowed slot at or after the later of that visibility plus `QUEUE_READY_NS` and the end of the queue's previous frame plus `QUEUE_NEXT_NS`. The earliest first fragment is checked against `FWD_START_EARLY_NS` and the copy alone, which is looser than the design.
+
+Each allowance is used in the CI cases. Without the lookup tie and the deferred commit `ethrate` has 142 late first fragments. With `QUEUE_READY_NS` one slot shorter it has 18, and the five cases have 732 once the two single-cycle allowances are also removed. With `QUEUE_NEXT_NS` one slot shorter the five cases have 73.
+
+### 8.3 Accounting Checks
+
+Where the order of two asynchronous events decides a frame's fate, the check is an accounting check. A frame must then either be delivered intact or be counted as a drop, and it may be dropped only when the model shows that the buffer can be full. The following table lists them.
+
+| Drop | Allowed when |
+|---|---|
+| receive FIFO full | both ports fed a common queue in the preceding 65 us; otherwise a good frame without `rxcommit` fails |
+| queue full | the admission is left undecided by the fill bounds below, and the words of every frame that can be in the queue at admission exceed 1024; a frame that a later frame of the queue overtook was surely dropped |
+| reassembly buffer full | the frames of the link still in the buffer exceed 1024 words |
+| around a port receive reset, a PHY stop, a core reset or a side's transmitter outage | the frame may be delivered, counted or lost |
+
+Queue admission is judged from two bounds on the queue's fill at the admission instant, which lies in the forwarder's start window. The upper bound counts every earlier frame that can still hold words, less the words that its fragments on the line show surely read, and every frame of the other port whose admission can come first. The lower bound counts only the frames surely admitted earlier, less every byte of a fragment that can have started and less the `QUEUE_PREFETCH_WORDS` that the reader can hold ahead of the line. A frame that fits the free space left by the upper bound must be taken, and one that misses the free space left by the lower bound must be left out and counted. The fill is known to within that prefetch only while no fragment of the queue leaves during the window, so the bounds decide a frame only when its size lies outside their spread. Where they straddle it, and around a queue flush, a receive FIFO flush, a transmitter outage or a destination that a register write makes uncertain, only the accounting check above applies. In the generated cases that is 2 of 147 admissions in `ethram` (around the queue flush), 406 of 1,075 in `ethload` (fragments leaving while the start window is open) and 7,500 of 12,298 in `resets20`, where the resets and outages add to them, and none in the other cases.
+
+Each counter read at the end is compared with the count of the outcomes seen, as an exact value or as an interval where some outcome was uncertain. A counter read is judged only when it starts at least `ETH_DRAIN_NS` after the last Ethernet record of its segment.
+
+### 8.4 Record Lines
+
+An Ethernet case prints `record:` lines ahead of the count. They give each port's offered and committed rate, each port's transmit rate, the control frames delivered into each link, the drop counts per segment, the queue admissions decided from the fill and those left to the accounting check, the latency of every path by alignment, the worst realignment time per link and the number of checks that no slot could decide.
+
+## 9 Ethernet Cases
+
+The cases in the following table are written by `gen`. The first five run in CI, the last two with `make sim-full`.
+
+| Case | Simulated | Content |
+|---|---|---|
+| `ethbasic` | 0.81 ms | both ports, minimum gap, FCS, RX_ER, runt, oversize, unknown DA, broadcast, tagged 1522 bytes, short preamble, control frames to both ports |
+| `ethptp` | 0.72 ms | event and general 1588 messages both ways, tagged and not, a line error and a code error in timing messages from links |
+| `ethdrift` | 0.67 ms | both RXC between -100 and +100 ppm with steps, at line rate |
+| `ethrate` | 0.69 ms | both ports at line rate into free links, 120 us of 64-byte frames with the receive FIFO fill read in mid-burst |
+| `ethram` | 1.10 ms | single, parity, double and header injections into both receive and transmit FIFOs, all twelve queues and all twelve reassembly buffers |
+| `ethload` | 3.0 ms | 2 ms of 90 % IQ on every link, both ports at line rate with 64 to 1522 bytes and timing messages, control frames from every partner |
+| `resets20` | 26.1 ms | twenty core resets, twenty of each side reset with a relink on the other side, forty port receive resets, 90 % IQ and both ports at line rate |
+
+Every case passes against its ideal log with no failed check. The ideal log of an Ethernet case comes from `ethsim.py` with the NOMINAL figures of `constants.py`, and the checks themselves decide its classes and RAM errors, so it tests the formats and the consistency of the checks, never the design.
+
+## 10 Ethernet Assumptions
+
+The points below are listed in `eth.ASSUMPTIONS`.
+
+- A frame with an FCS error or RX_ER and a length fault counts in either of the two counters.
+- Port counter 14 counts a frame that at least one queue took.
+- Link-control counter 0 counts every frame reassembled good, also one dropped later at the copy.
+- A continuation fragment without an open frame counts one out-of-sequence event and is discarded.
+- The residence time is added to the correctionField as an unsigned 32-bit value.
+
