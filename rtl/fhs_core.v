@@ -95,6 +95,7 @@ module fhs_core (
         .core_rst    (core_rst),
         .mac_tx_clk  (mac_tx_clk),
         .mac_rst     (mac_rst_any),
+        .mac_hold    (mac_reset_level),
         .sync_pad    (sync_in),
         .arm         (tb_arm),
         .prog        (tb_prog),

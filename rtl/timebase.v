@@ -7,6 +7,7 @@ module timebase (
   input  wire        core_rst,
   input  wire        mac_tx_clk,
   input  wire        mac_rst,
+  input  wire        mac_hold,
   input  wire        sync_pad,
 
   input  wire        arm,
@@ -132,7 +133,13 @@ module timebase (
       sync_last   <= 32'd0;
     end else begin
       last_sample <= window_core[3];
-      if (warmup != 3'd7)
+
+      // A mac_tx_clk reset forces the window and the IDDRX1F, so the search
+      // waits until the window again holds only real samples. An edge inside
+      // that time is not captured.
+      if (mac_hold)
+        warmup <= 3'd0;
+      else if (warmup != 3'd7)
         warmup <= warmup + 3'd1;
 
       if (warmup == 3'd7 && rising != 4'b0000) begin

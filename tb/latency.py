@@ -17,7 +17,7 @@ from fractions import Fraction
 
 try:
     from fhs_model.log import LogError, read_log
-    from fhs_model.stim import StimulusError, read_stimulus
+    from fhs_model.stim import CORE_RESETS, StimulusError, read_stimulus
 except ImportError as error:
     sys.stderr.write("latency: cannot import fhs_model (%s); "
                      "run with PYTHONPATH=tests/model\n" % error)
@@ -56,7 +56,7 @@ class Settings:
             if offset in (0, 1):
                 self.changes.append((op.time_ns, output, offset, op.data))
         self.resets = sorted(event.time_ns for event in stimulus.events
-                             if event.kind == "reset_core")
+                             if event.kind in CORE_RESETS)
 
     def at(self, output, time_ns):
         """(mode, latency, source, settled) of an output at a simulation time."""

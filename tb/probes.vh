@@ -17,6 +17,11 @@
 `define PROBE_SLOT_STROBE       dut.core.out_g[0].grid.slot_strobe
 `define PROBE_ALIGNWD_LEFT      dut.clocks.alignwd_left
 `define PROBE_ALIGNWD_RIGHT     dut.clocks.alignwd_right
+`define PROBE_PLL_LOCK          dut.clocks.pll_lock
+`define PROBE_REG_RESET         dut.clocks.reg_rst
+`define PROBE_MAC_RESET         dut.core.mac_reset_sync
+`define PROBE_SYNC_EVENTS       dut.core.timebase.events
+`define PROBE_SYNC_LAST         dut.core.timebase.sync_last
 
 // Receive FIFO of each RGMII port: the write side in the port's rxc domain,
 // and the commit pointer as the read side has taken it from the crossing,
@@ -26,3 +31,4 @@
 `define PROBE_ETH_RX_HEAD(p)    dut.core.eth_g[p].rx.fifo.wr_head
 `define PROBE_ETH_RX_RD_RST(p)  dut.core.eth_g[p].rx.fifo.rd_rst
 `define PROBE_ETH_RX_SEEN(p)    dut.core.eth_g[p].rx.fifo.crossing.commit_capture
+`define PROBE_ETH_RX_RESET(p)   dut.core.eth_g[p].rx.rx_rst

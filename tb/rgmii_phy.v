@@ -19,6 +19,7 @@ module rgmii_phy #(
   input  wire        tx_ctl,
   input  wire        phy_reset_n,
   input  wire        hold,
+  input  wire        rx_reset,
   input  wire [63:0] epoch_ps,
   input  wire [31:0] log_fd,
   output reg  [31:0] last_line,
@@ -147,6 +148,8 @@ module rgmii_phy #(
   integer     frame_preamble;
   integer     frame_gap;
   integer     frame_line;
+  reg         frame_after;
+  reg         after_seen;
 
   task next_frame;
     begin
@@ -160,6 +163,8 @@ module rgmii_phy #(
           frame_preamble = v_d;
           frame_gap      = v_e;
           frame_line     = v_f;
+          frame_after    = v_g[0];
+          after_seen     = 1'b0;
           read_bytes(frame_line, frame_length);
         end
     end
@@ -208,6 +213,8 @@ module rgmii_phy #(
     sent_count   = 0;
     byte_fd      = 0;
     sending      = 1'b0;
+    frame_after  = 1'b0;
+    after_seen   = 1'b0;
     wire_index   = 0;
     wire_total   = 0;
     idle_cycles  = 1 << 20;
@@ -257,9 +264,22 @@ module rgmii_phy #(
         edge_ps      = restart_ps;
       end
 
+      // A frame marked for the first cycle after the port's receive reset
+      // waits until the reset has been seen and has ended at the edge before
+      if (next_rising && !sending && have_frame && frame_after && frame_due_ps <= edge_ps) begin
+        if (rx_reset === 1'b1)
+          after_seen = 1'b1;
+        else if (after_seen) begin
+          frame_after = 1'b0;
+          local_ns = $signed(edge_ps - epoch_ps) / 1000.0;
+          $fdisplay(log_fd, "# ethfirst %0d %.3f %0d first RXC edge after the receive reset", PORT, local_ns,
+                    frame_line);
+        end
+      end
+
       // Pin levels for this edge, from the byte in flight
       if (next_rising) begin
-        if (!sending && have_frame && frame_due_ps <= edge_ps && idle_cycles >= frame_gap) begin
+        if (!sending && have_frame && !frame_after && frame_due_ps <= edge_ps && idle_cycles >= frame_gap) begin
           sending    = 1'b1;
           wire_index = 0;
           wire_total = frame_preamble + 1 + frame_length;

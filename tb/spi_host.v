@@ -15,6 +15,7 @@ module spi_host (
   input  wire [63:0] epoch_ps,
   input  wire [31:0] log_fd,
   input  wire        core_reset,
+  input  wire        reg_reset,
   input  wire        probes_valid,
   input  wire [11:0] link_aligned,
   input  wire [59:0] link_phase,
@@ -245,6 +246,20 @@ module spi_host (
     end
   endtask
 
+  // A transfer marked for the first cycle after a reset waits for reg_rst
+  // to rise and fall, then lowers CS_N 0.1 ns after the reg_clk edge that
+  // ended the reset. Without probes it starts at its stimulus time.
+  task wait_reset_end;
+    begin
+      if (reg_reset !== 1'b1)
+        @(posedge reg_reset);
+      @(negedge reg_reset);
+      due_ps = $time;
+      local_ns = $signed($time - epoch_ps) / 1000.0;
+      $fdisplay(log_fd, "# spi reg_rst ended at %.3f, transfer starts in the next reg_clk cycle", local_ns);
+    end
+  endtask
+
   initial begin
     sck            = 1'b0;
     cs_n           = 1'b1;
@@ -265,6 +280,8 @@ module spi_host (
     forever begin
       if (have_event && v_time <= $time) begin
         due_ps = (v_time != 0) ? v_time : 64'd1;
+        if ((v_kind == `VEC_HOST_WRITE || v_kind == `VEC_HOST_READ) && v_e[0] && probes_valid)
+          wait_reset_end;
         case (v_kind)
           `VEC_HOST_WRITE:
             spi_write(v_a[15:0], v_b[31:0]);

@@ -48,6 +48,7 @@ VEC_PHY_PPM = 11
 VEC_PHY_STOP = 12
 VEC_ETH = 13
 VEC_FRAG = 14
+VEC_PLL_LOSS = 15
 
 FIELDS = 9
 
@@ -173,6 +174,7 @@ class EthFrame:
     rx_er: Optional[int] = None
     preamble: int = 7
     gap: int = 12
+    after_reset: bool = False
     line: int = 0
 
 
@@ -314,8 +316,8 @@ def _parse_eth(words, line, eth):
     port = _integer(words[1], "port", line, 0, PORTS - 1)
     time_ns = _integer(words[2], "time", line, 0)
     content = _frame_head(words, 3, line)
-    flags = _frame_options(words, 7, line, content, {"rx_er": 1, "pre": 1, "gap": 1})
-    frame = EthFrame(port, time_ns, content, line=line)
+    flags = _frame_options(words, 7, line, content, {"rx_er": 1, "pre": 1, "gap": 1, "after_reset": 0})
+    frame = EthFrame(port, time_ns, content, after_reset="after_reset" in flags, line=line)
     if "rx_er" in flags:
         frame.rx_er = _integer(flags["rx_er"][0], "rx_er", line, 0, content.length - 1)
     if "pre" in flags:
@@ -421,8 +423,8 @@ def cross_check(text, eth):
         differ(min(set(frames) ^ {spec.line for spec in model.eth}), "eth lines")
     for spec in model.eth:
         ours = frames[spec.line]
-        if (ours.port, ours.time_ns, ours.rx_er, ours.preamble, ours.gap) != \
-                (spec.port, spec.time_ns, spec.rx_er, spec.preamble, spec.gap):
+        if (ours.port, ours.time_ns, ours.rx_er, ours.preamble, ours.gap, ours.after_reset) != \
+                (spec.port, spec.time_ns, spec.rx_er, spec.preamble, spec.gap, spec.after_reset):
             differ(spec.line, "eth timing or flags")
         if build_frame(ours.content) != spec.data():
             differ(spec.line, "frame bytes")
@@ -472,6 +474,8 @@ def convert(stimulus, eth=None):
             item = vector(VEC_RESET_CORE, time_ps)
         elif event.kind == "reset_side":
             item = vector(VEC_RESET_SIDE, time_ps, 1 if event.side == "right" else 0)
+        elif event.kind == "pll_loss":
+            item = vector(VEC_PLL_LOSS, time_ps, event.duration_ns)
         else:
             item = vector(VEC_LINK_DOWN, time_ps, event.link, event.duration_ns)
         timed.append((time_ps, 0, event.line, item))
@@ -482,11 +486,11 @@ def convert(stimulus, eth=None):
     for op in stimulus.host:
         time_ps = op.time_ns * 1000
         if op.kind == "write":
-            item = vector(VEC_HOST_WRITE, time_ps, op.address, op.data)
+            item = vector(VEC_HOST_WRITE, time_ps, op.address, op.data, 0, 0, int(op.after_reset))
         else:
             expect = op.expect is not None
             item = vector(VEC_HOST_READ, time_ps, op.address, int(expect),
-                          op.expect if expect else 0, op.mask if expect else 0)
+                          op.expect if expect else 0, op.mask if expect else 0, int(op.after_reset))
         timed.append((time_ps, 1, op.line, item))
     for frame in stimulus.frames:
         time_ps = frame.time_ns * 1000
@@ -503,7 +507,7 @@ def convert(stimulus, eth=None):
         time_ps = frame.time_ns * 1000
         item = vector(VEC_ETH, time_ps, frame.port, frame.content.length,
                       -1 if frame.rx_er is None else frame.rx_er,
-                      frame.preamble, frame.gap, frame.line)
+                      frame.preamble, frame.gap, frame.line, int(frame.after_reset))
         timed.append((time_ps, 2, frame.line, item, "phy%d" % frame.port, build_frame(frame.content)))
     built = {frame_id: build_frame(content) for frame_id, (content, _) in eth.control.items()}
     for fragment in eth.fragments:

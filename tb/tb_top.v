@@ -120,9 +120,17 @@ module tb_top;
   // Clocks
   // ==========================================================================
 
+  // The reference keeps one 40 ns grid, also when it comes back after a
+  // stop, and its rising edges fall at odd multiples of 20 ns
+  reg ref_stopped;
+
   initial begin
-    ref_clk = 1'b0;
-    forever #20000 ref_clk = ~ref_clk;
+    ref_clk     = 1'b0;
+    ref_stopped = 1'b0;
+    forever begin
+      #20000;
+      ref_clk = !ref_stopped && ($time / 20000) % 2 == 1;
+    end
   end
 
   // ==========================================================================
@@ -143,6 +151,34 @@ module tb_top;
         reset_n = 1'b0;
         #(reset_ns * 1000);
         reset_n = 1'b1;
+      end
+  end
+
+  // PLL lock loss: the reference stops, the PLL drops LOCK and its outputs,
+  // and the slice restarts as after RESET_N. The pins are not judged until
+  // the PLL has locked again and the core holds its outputs in reset.
+  localparam [63:0] PLL_SETTLE_PS = 64'd6000000;
+
+  reg        pll_hold;
+  reg [63:0] pll_stop_ps;
+  integer    pll_fd;
+
+  initial begin
+    pll_hold = 1'b0;
+    open_vectors(pll_fd);
+    while (read_vector(pll_fd))
+      if (v_kind == `VEC_PLL_LOSS) begin
+        pll_stop_ps = v_a * 64'd1000;
+        if (v_time > $time)
+          #(v_time - $time);
+        ref_stopped = 1'b1;
+        pll_hold    = 1'b1;
+        $fdisplay(log_fd, "# pll reference stopped at %.3f for %0d ns", $signed($time - epoch_ps) / 1000.0,
+                  pll_stop_ps / 1000);
+        #(pll_stop_ps);
+        ref_stopped = 1'b0;
+        #(PLL_SETTLE_PS);
+        pll_hold = 1'b0;
       end
   end
 
@@ -169,7 +205,7 @@ module tb_top;
 
   wire [1:0]  side_reset;
   reg  [1:0]  side_hold;
-  wire        core_hold = !reset_n || (led[1] !== 1'b1 && side_hold == 2'b00);
+  wire        core_hold = !reset_n || pll_hold || (led[1] !== 1'b1 && side_hold == 2'b00);
   wire [31:0] sink_errors [0:LINKS-1];
   wire [31:0] sink_frames [0:LINKS-1];
   wire [11:0] sink_checking;
@@ -219,6 +255,22 @@ module tb_top;
   // RGMII PHYs
   // ==========================================================================
 
+  // Receive reset of each port, for frames that start in the first RXC
+  // cycle after it. A design without probes gives a level that never rises.
+  wire [1:0]  port_rx_reset;
+  wire        host_reg_reset;
+
+`ifdef FHS_NO_PROBES
+  assign port_rx_reset  = 2'b00;
+  assign host_reg_reset = 1'b0;
+`elsif FHS_NO_ETH_PROBES
+  assign port_rx_reset  = 2'b00;
+  assign host_reg_reset = `PROBE_REG_RESET;
+`else
+  assign port_rx_reset  = {`PROBE_ETH_RX_RESET(1), `PROBE_ETH_RX_RESET(0)};
+  assign host_reg_reset = `PROBE_REG_RESET;
+`endif
+
   wire [31:0] phy_line   [0:1];
   wire [31:0] phy_sent   [0:1];
   wire [31:0] phy_seen   [0:1];
@@ -232,7 +284,8 @@ module tb_top;
     .txd         (rgmii0_txd),
     .tx_ctl      (rgmii0_tx_ctl),
     .phy_reset_n (rgmii0_phy_reset_n),
-    .hold        (!reset_n),
+    .hold        (!reset_n || pll_hold),
+    .rx_reset    (port_rx_reset[0]),
     .epoch_ps    (epoch_ps),
     .log_fd      (log_handle),
     .last_line   (phy_line[0]),
@@ -249,7 +302,8 @@ module tb_top;
     .txd         (rgmii1_txd),
     .tx_ctl      (rgmii1_tx_ctl),
     .phy_reset_n (rgmii1_phy_reset_n),
-    .hold        (!reset_n),
+    .hold        (!reset_n || pll_hold),
+    .rx_reset    (port_rx_reset[1]),
     .epoch_ps    (epoch_ps),
     .log_fd      (log_handle),
     .last_line   (phy_line[1]),
@@ -282,7 +336,8 @@ module tb_top;
     .miso         (spi_miso),
     .epoch_ps     (epoch_ps),
     .log_fd       (log_handle),
-    .core_reset   (!reset_n),
+    .core_reset   (!reset_n || pll_hold),
+    .reg_reset    (host_reg_reset),
     .probes_valid (PROBES),
     .link_aligned (probe_aligned),
     .link_phase   (probe_phase),
@@ -345,6 +400,26 @@ module tb_top;
       end
       slot_expected = `PROBE_SLOT_TIME + 32'd20;
     end
+
+  // mac_tx_clk reset from CTRL.mac_reset, at the flop that resets the
+  // transmitters, and PLL lock for the log
+  real mac_reset_on_ns;
+
+  always @(posedge `PROBE_MAC_RESET)
+    mac_reset_on_ns = $signed($time - epoch_ps) / 1000.0;
+
+  always @(negedge `PROBE_MAC_RESET)
+    $fdisplay(log_fd, "macreset %.3f %.3f", mac_reset_on_ns, $signed($time - epoch_ps) / 1000.0);
+
+  // SYNC edges as the time base takes them, a comment for the reader of a log
+  always @(posedge `PROBE_CORE_CLK)
+    if (reset_n && `PROBE_SYNC_EVENTS[0] === 1'b1)
+      $fdisplay(log_fd, "# sync edge at %0d, seen at %.3f%0s", `PROBE_SYNC_LAST,
+                $signed($time - epoch_ps) / 1000.0, `PROBE_SYNC_EVENTS[1] === 1'b1 ? ", sync error" : "");
+
+  always @(`PROBE_PLL_LOCK)
+    if (epoch_ps != 0)
+      $fdisplay(log_fd, "# pll lock %0d at %.3f", `PROBE_PLL_LOCK, $signed($time - epoch_ps) / 1000.0);
 
   // Gearing slips, so a log shows that bring-up took the retry path
   always @(posedge `PROBE_ALIGNWD_LEFT)

@@ -6,11 +6,16 @@
 // time in ps, fields a to i. Settings come first and timed lines follow in
 // time order, so each reader can act on its own events in turn.
 //
+// Field e of VEC_HOST_WRITE and VEC_HOST_READ is 1 for a transfer that waits
+// for the end of a reg_clk reset, and field a of VEC_PLL_LOSS is the time the
+// reference stops, in ns.
+//
 // Fields of the Ethernet kinds, line being the stimulus line:
 //   VEC_PHY       port, first RXC rising edge in ps
 //   VEC_PHY_PPM   port, RXC offset in 0.001 ppm, line
 //   VEC_PHY_STOP  port, duration in ns, line
-//   VEC_ETH       port, length, RX_ER byte or -1, preamble bytes, gap, line
+//   VEC_ETH       port, length, RX_ER byte or -1, preamble bytes, gap, line,
+//                 1 to start in the first RXC cycle after the port's reset
 //   VEC_FRAG      link, start (0 K28.2, 1 K28.0), count, end (0 K29.7,
 //                 1 K23.7, 2 K30.7), invalid code group byte or -1, line
 // Frame bytes are in the byte files next to the vector file.
@@ -32,6 +37,7 @@
 `define VEC_PHY_STOP     12
 `define VEC_ETH          13
 `define VEC_FRAG         14
+`define VEC_PLL_LOSS     15
 `endif
 
   reg [63:0] v_kind, v_time, v_a, v_b, v_c, v_d, v_e, v_f, v_g, v_h, v_i;

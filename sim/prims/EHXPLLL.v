@@ -108,10 +108,14 @@ module EHXPLLL (
   reg        locked  = 1'b0;
   integer    ref_edges = 0;
   integer    epoch = 0;
+  integer    lock_epoch = 0;
+
+  reg [63:0] last_ref_ps = 0;
 
   // Start on the fourth reference edge after reset, so the outputs begin
   // phase-aligned with CLKI.
   always @(posedge CLKI or posedge RST) begin
+    last_ref_ps = $time;
     if (RST) begin
       ref_edges = 0;
       running   = 1'b0;
@@ -120,14 +124,29 @@ module EHXPLLL (
     end else if (!running) begin
       ref_edges = ref_edges + 1;
       if (ref_edges == 4) begin
-        running = 1'b1;
-        epoch   = epoch + 1;
+        running    = 1'b1;
+        epoch      = epoch + 1;
+        lock_epoch = epoch;
         fork : lock_wait
           begin
             #(LOCK_TIME_PS);
-            if (running) locked = 1'b1;
+            if (running && epoch == lock_epoch) locked = 1'b1;
           end
         join_none
+      end
+    end
+  end
+
+  // A reference that misses two edges stops the outputs and drops LOCK, and
+  // the PLL starts again as after reset once the reference returns
+  always @(posedge running) begin : ref_watch
+    while (running) begin
+      #(2 * CLKI_PERIOD_PS);
+      if (running && $time - last_ref_ps > 2 * CLKI_PERIOD_PS) begin
+        ref_edges = 0;
+        running   = 1'b0;
+        locked    = 1'b0;
+        epoch     = epoch + 1;
       end
     end
   end

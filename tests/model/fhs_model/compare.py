@@ -22,7 +22,7 @@ from .log import LogError, read_log
 from .eth import check as check_ethernet
 from .model import Model, ModelInputError
 from .paths import check_paths
-from .stim import StimulusError, read_stimulus
+from .stim import CORE_RESETS, StimulusError, read_stimulus
 
 
 def _time_text(value):
@@ -127,7 +127,7 @@ def run(stimulus_path, log_path, stream=sys.stdout):
 
     # Frames per segment and output
     epochs = [record.time / 1000 for record in log.of_kind("epoch")]
-    resets = [event.time_ns for event in stimulus.events if event.kind == "reset_core"]
+    resets = [event.time_ns for event in stimulus.events if event.kind in CORE_RESETS]
     seen = {}
     for record in log.of_kind("tx"):
         sim = epochs[record.segment] + record.time

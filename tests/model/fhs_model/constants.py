@@ -166,6 +166,7 @@ VERSION_VALUE   = 0x00020000
 
 CTRL_TB_ARM     = 0x01
 CTRL_BANK_SWAP  = 0x02
+CTRL_MAC_RESET  = 0x40
 
 OUT_CTRL        = 0             # offsets inside an output's 16 words
 OUT_LATENCY     = 1
@@ -342,6 +343,17 @@ PORT_RESET_GUARD_NS = 1000
 ETH_SETTLE_NS   = 20000         # core reset to the ports counting again
 SIDE_TX_DOWN_NS = 45000         # side reset to its transmitters sending again
 ETH_DRAIN_NS    = 60000         # last Ethernet activity to counters being final
+
+# CTRL.mac_reset: landing of the write to the reset at the transmitters,
+# its length, the last transmit byte of a cut frame after it, and the SFD of
+# a committed frame after its end. The transmitter decides in the first
+# cycle after the release, starts on the next edge and launches the SFD
+# 80 ns after that.
+MAC_RESET_EARLY_NS = 0
+MAC_RESET_LATE_NS  = 32
+MAC_RESET_NS       = 128
+MAC_CUT_NS         = 16
+MAC_RESTART_SFD_NS = 88
 COUNTER_READ_NS = SPI_READ_NS
 
 # Registers of the MAC release

@@ -38,6 +38,7 @@ from . import constants as c
 from .ethframe import corrected, correction_offset, damage, fcs_good, head_of, identity, inject_bits, ptp_flags
 from .ethline import LineSchedule, fragment_span, snap
 from .model import Ambiguous, Register, inject_start_ps, signed32
+from .stim import CORE_RESETS
 
 ASSUMPTIONS = (
     "a frame with an FCS error or RX_ER and a length fault counts in one of the two counters, either",
@@ -45,6 +46,7 @@ ASSUMPTIONS = (
     "link-control counter 0 counts every frame reassembled good, also one dropped later at the copy",
     "a continuation fragment without an open frame counts one out-of-sequence event and is discarded",
     "the residence time is added to the correctionField as an unsigned 32-bit value",
+    "a frame cut on the transmit pins by CTRL.mac_reset is lost, the transmit FIFO keeps the frames behind it",
 )
 
 TIME_TOLERANCE_NS = Fraction(1, 1000) + c.DEPARTURE_TOLERANCE_NS
@@ -179,6 +181,7 @@ class LinkFrame:
     damaged_tx: Optional[tuple] = None      # (bytes, parity error) after a transmit FIFO error
     lost: Optional[str] = None              # 'flush' or 'fcs' after a reassembly buffer error
     sent: Optional[object] = None           # ethtx record
+    cut: Optional[str] = None               # the mac_tx_clk reset that cut it on the pins
     key: Optional[tuple] = None
 
     @property
@@ -203,6 +206,7 @@ class Settings:
                 "da_hi": [Register(0) for _ in range(c.DA_ENTRIES)],
                 "link_ctrl": [Register(1) for _ in range(c.LINKS)],
                 "rx_resets": [[] for _ in range(c.PORTS)],
+                "mac_resets": [],
                 "injects": [],
             }
         for op in model.stimulus.host:
@@ -215,6 +219,8 @@ class Settings:
             state = self.per_segment[segment.index]
             low, high = segment.local(apply_lo), segment.local(apply_hi)
             address, data = op.address, op.data
+            if address == c.REG_CTRL and data & c.CTRL_MAC_RESET:
+                state["mac_resets"].append((low, high, op.line))
             if c.REG_ETH_BASE <= address < c.REG_ETH_BASE + c.ETH_STRIDE * c.PORTS:
                 port, offset = divmod(address - c.REG_ETH_BASE, c.ETH_STRIDE)
                 if offset == c.ETH_CTRL:
@@ -284,6 +290,8 @@ class EthChecker:
         self.reasm_writes = {}
         self.recoveries = {}
         self.assembled = {}                 # (segment, output) -> [Assembled]
+        self.mac_resets = {}                # segment -> [(assert, release, label)], local ns
+        self.mac_windows = {}               # segment -> [(earliest, latest, label)] of resets without a record
         self.schedules = {}
         self.stats = {"port_rx": [[0, 0] for _ in range(c.PORTS)], "port_tx": [[0, 0] for _ in range(c.PORTS)],
                       "link_frames": [0] * c.OUTPUTS, "link_bytes": [0] * c.OUTPUTS, "admission": [0, 0]}
@@ -375,7 +383,7 @@ class EthChecker:
         phy = self.stimulus.phys.get(spec.port)
         if phy is not None and any(start <= spec.time_ns + 200000 for start, _, _ in phy.stops):
             return True
-        return any(event.kind == "reset_core" and abs(event.time_ns - spec.time_ns) < 200000
+        return any(event.kind in CORE_RESETS and abs(event.time_ns - spec.time_ns) < 200000
                    for event in self.stimulus.events)
 
     def _rx_gaps(self, ethin):
@@ -421,9 +429,12 @@ class EthChecker:
                 return {"ignored"}
         except Ambiguous:
             classes.add("ignored")
-        for low, high in self.settings.of(segment)["rx_resets"][spec.port]:
-            if low - c.PORT_RESET_GUARD_NS <= finish and high + c.PORT_RESET_GUARD_NS >= start:
-                classes |= {"fcs", "ignored"}
+        # A frame that starts in the first RXC cycle after a receive reset
+        # ends must be taken whole
+        if not spec.after_reset:
+            for low, high in self.settings.of(segment)["rx_resets"][spec.port]:
+                if low - c.PORT_RESET_GUARD_NS <= finish and high + c.PORT_RESET_GUARD_NS >= start:
+                    classes |= {"fcs", "ignored"}
         return classes
 
     def _commits(self):
@@ -1082,7 +1093,7 @@ class EthChecker:
     def _link_disturbed(self, link, time_ns):
         return any(start - 1000 <= time_ns <= start + max(duration, LINK_REALIGN_NS)
                    for start, duration in self.model._disturbances()[link]) \
-            or any(event.kind == "reset_core" and event.time_ns - 1000 <= time_ns <= event.time_ns + 500000
+            or any(event.kind in CORE_RESETS and event.time_ns - 1000 <= time_ns <= event.time_ns + 500000
                    for event in self.stimulus.events)
 
     def _reassembly_end(self, link, state, how):
@@ -1119,7 +1130,34 @@ class EthChecker:
             frame.port_certain = False
         self.link_frames.append(frame)
 
+    def _check_mac_resets(self):
+        """Pair every CTRL.mac_reset write with its macreset record."""
+        records = self.records("macreset")
+        for segment in self.model.segments:
+            writes = self.settings.of(segment)["mac_resets"]
+            found = [record for record in records if record.segment == segment.index]
+            resets = []
+            for number, (low, high, line) in enumerate(writes):
+                label = "stim:%d" % line
+                if number >= len(found):
+                    self.result.fail("mac_tx_clk", label, "macreset", "asserted", "missing")
+                    self.mac_windows.setdefault(segment.index, []).append(
+                        (low + c.MAC_RESET_EARLY_NS, high + c.MAC_RESET_LATE_NS, label))
+                    continue
+                record = found[number]
+                self.result.check(low + c.MAC_RESET_EARLY_NS <= record.time <= high + c.MAC_RESET_LATE_NS,
+                                  "mac_tx_clk", label, "reset start",
+                                  "%s..%s" % (text(low + c.MAC_RESET_EARLY_NS), text(high + c.MAC_RESET_LATE_NS)),
+                                  text(record.time))
+                self.result.check(record.until - record.time == c.MAC_RESET_NS, "mac_tx_clk", label,
+                                  "reset length", "%d ns" % c.MAC_RESET_NS, text(record.until - record.time) + " ns")
+                resets.append((record.time, record.until, label))
+            for record in found[len(writes):]:
+                self.result.fail("mac_tx_clk", "log:%d" % record.line, "macreset", "no reset", text(record.time))
+            self.mac_resets[segment.index] = resets
+
     def _transmit(self):
+        self._check_mac_resets()
         sent = {}
         for record in self.records("ethtx"):
             sent.setdefault((record.segment, record.port), []).append(record)
@@ -1144,8 +1182,18 @@ class EthChecker:
         where = "port %d" % port
         pointers = {link: 0 for link in per_link}
         matched = []
+        resets = self.mac_resets.get(segment.index, [])
+        cuts = []
         for record in records:
             self.touch(segment, record.time)
+            begin = record.time - c.RGMII_BYTE_NS * record.preamble
+            finish = record.time + c.RGMII_BYTE_NS * (record.count + 1)
+            cut_by = next((reset for reset in resets if begin <= reset[0] + c.MAC_CUT_NS and finish > reset[0]),
+                          None)
+            if cut_by is not None:
+                self._cut_record(segment, port, record, per_link, pointers, cut_by)
+                cuts.append((record, cut_by))
+                continue
             key = identity(record.payload)
             found = None
             for link, queue in per_link.items():
@@ -1181,6 +1229,8 @@ class EthChecker:
             previous = record
             ready = frame.end + c.REASM_DONE_LATE_NS + c.ARB_START_NS + c.FWD_WORD_NS * words_of(len(frame.data)) \
                 + c.TX_START_LATE_NS
+            if any(frame.end + c.REASM_DONE_EARLY_NS <= release and start >= on for on, release, _ in resets):
+                continue
             if start > ready:
                 explained = Fraction(0)
                 for other_record, other in reversed(matched[max(0, number - 64):number]):
@@ -1195,6 +1245,16 @@ class EthChecker:
                 self.result.check(start - ready <= explained, where, frame.label, "wait",
                                   "<= %s ns behind other frames" % text(explained),
                                   "%s ns" % text(start - ready))
+        self._restart(segment, port, matched, cuts, per_link, resets)
+
+        # A reset whose record is missing still cuts a frame that spans its whole window
+        for earliest, latest, label in self.mac_windows.get(segment.index, []):
+            for record, frame in matched:
+                begin = record.time - c.RGMII_BYTE_NS * record.preamble
+                finish = record.time + c.RGMII_BYTE_NS * (record.count + 1)
+                if begin < earliest and finish > latest + c.MAC_CUT_NS:
+                    self.result.fail(where, frame.label, "cut at " + label, "cut without FCS",
+                                     "whole, %d bytes" % record.count)
         for number, (record, frame) in enumerate(matched):
             following = next((later for later in matched[number + 1:] if later[1].link == frame.link), None)
             if following is None:
@@ -1207,6 +1267,79 @@ class EthChecker:
                     self.result.fail(where, other.label, "round-robin", "ahead of link %d's next frame" % frame.link,
                                      "after %s" % following[1].label)
                     break
+
+    def _cut_record(self, segment, port, record, per_link, pointers, reset):
+        """A frame on the pins when CTRL.mac_reset asserts: cut short, never sent again."""
+        where = "port %d" % port
+        on, release, label = reset
+        found = None
+        for link, queue in per_link.items():
+            index = pointers[link]
+            while index < len(queue) and queue[index].sent is not None:
+                index += 1
+            expected = self._expected_tx(queue[index], record)[0] if index < len(queue) else b""
+            if record.payload and expected.startswith(record.payload):
+                found = (link, index, queue[index])
+                break
+        if found is None:
+            self.result.fail(where, "log:%d" % record.line, "cut frame",
+                             "a prefix of the next frame of a link" if record.payload else "cut after its SFD",
+                             "%d bytes at %s" % (record.count, text(record.time)))
+            return
+        link, index, frame = found
+        pointers[link] = index + 1
+        frame.sent = record
+        frame.cut = label
+        finish = record.time + c.RGMII_BYTE_NS * (record.count + 1)
+        self.result.check(finish <= on + c.MAC_CUT_NS, where, frame.label, "cut at " + label,
+                          "last byte by %s" % text(on + c.MAC_CUT_NS), text(finish))
+        self.result.check(record.count < len(frame.data) and record.er_at < 0, where, frame.label,
+                          "cut without FCS", "under %d bytes" % len(frame.data), "%d bytes" % record.count)
+        self.count(segment, c.lctl_counter(frame.link, c.C_LCTL_GOOD))
+        self.stats.setdefault("mac_cuts", []).append((port, label, frame.label, record.count))
+
+    def _restart(self, segment, port, matched, cuts, per_link, resets):
+        """No frame starts inside a mac_tx_clk reset, and a committed frame leaves in its first cycle after."""
+        where = "port %d" % port
+        frames = [frame for queue in per_link.values() for frame in queue]
+        for on, release, label in resets:
+            restart = release + c.MAC_RESTART_SFD_NS
+            after = [(record, frame) for record, frame in matched if record.time > on]
+            for record, frame in after:
+                self.result.check(record.time >= restart, where, frame.label, "start after " + label,
+                                  "SFD at or after %s" % text(restart), text(record.time))
+            if not after:
+                continue
+            record, frame = after[0]
+            cut = [item for item in cuts if item[1][2] == label]
+            committed = [other for other in frames if other.sent is not None and other.sent.time > on
+                         and other.cut is None
+                         and self._committed_by(other, frames, on)]
+            if committed:
+                self.result.check(record.time == restart, where, frame.label, "first frame after " + label,
+                                  "SFD at %s" % text(restart), text(record.time))
+                self.stats.setdefault("mac_restarts", []).append((port, label, frame.label,
+                                                                  record.time - release))
+            elif cut:
+                self.result.unchecked += 1
+
+    def _committed_by(self, frame, frames, time):
+        """frame is surely in the transmit FIFO at time, copied behind every frame that can go first."""
+        def ready(item, late):
+            return item.end + (c.REASM_DONE_LATE_NS if late else c.REASM_DONE_EARLY_NS) + c.ARB_START_NS
+
+        latest = ready(frame, True)
+        ahead = sorted((other for other in frames if other is not frame and other.segment is frame.segment
+                        and ready(other, False) <= latest
+                        and (other.sent is None or other.sent.time > frame.end)),
+                       key=lambda other: ready(other, True))
+        free = Fraction(0)
+        for other in ahead:
+            free = max(free, ready(other, True)) + c.FWD_WORD_NS * words_of(len(other.data)) + c.ARB_START_NS
+        if sum(words_of(len(other.data)) for other in ahead) + words_of(len(frame.data)) > c.TX_FIFO_WORDS:
+            return False
+        commit = max(free, latest) + c.FWD_WORD_NS * words_of(len(frame.data)) + c.FWD_COMMIT_NS
+        return commit < time
 
     def _expected_tx(self, frame, record):
         residence = (int(record.time) - frame.stamp) & c.COUNT_MASK
@@ -1466,6 +1599,11 @@ class EthChecker:
                 span = max(max(times) - min(times), 1)
                 lines.append("eth port %d transmit: %d frames, %d bytes, %.1f Mb/s"
                              % (port, frames, size, 8000 * size / span))
+        for port, label, frame, count in self.stats.get("mac_cuts", []):
+            lines.append("mac reset %s: port %d cut %s after %d bytes" % (label, port, frame, count))
+        for port, label, frame, delay in self.stats.get("mac_restarts", []):
+            lines.append("mac reset %s: port %d sent %s with its SFD %s ns after the release"
+                         % (label, port, frame, text(delay)))
         delivered = [(output, self.stats["link_frames"][output], self.stats["link_bytes"][output])
                      for output in range(c.OUTPUTS) if self.stats["link_frames"][output]]
         if delivered:

@@ -17,6 +17,10 @@ from . import constants as c
 from .stim import ControlFrame, EthSpec, FragmentSpec, PhySpec
 
 COUNTER_DRAIN_NS = c.ETH_DRAIN_NS + 20000
+SYNC_READ_LANDING_NS = 5000             # a read reaches the counters after its 24th bit
+PLL_STOP_NS = 3000
+SYNC_HIGH_NS = 1000                     # SYNC pulse of the testbench
+PLL_RELOCK_NS = PLL_STOP_NS + 6000      # reference back, four edges, 5 us to LOCK, reset release
 RX_INJECT_SETTLE_NS = 1000
 RX_FILL_LIMIT_MASK = 0xF80          # ETH_STATUS receive FIFO fill below 128 words
 PORT_COUNTERS = (c.C_PORT_RX_GOOD, c.C_PORT_RX_BYTES, c.C_PORT_RX_FCS, c.C_PORT_RX_RUNT, c.C_PORT_RX_OVERSIZE,
@@ -602,8 +606,125 @@ def resets2(seed):
     return resets20(seed, cycles=2)
 
 
+def domains(seed):
+    """Each domain reset alone in mid-traffic, and a transfer in the first cycle after each."""
+    from .eth import LINK_DRAIN_NS
+    from .gen import ALIGN_NS, CONFIG_START_NS, REG_SCRATCH
+    build = builder("domains", seed)
+    iq_links = (1, 7)
+    senders = {0: (0, 2), 1: (6, 8)}        # port: (link of the long frame, link of the short ones)
+    for link in iq_links + senders[0] + senders[1]:
+        build.link(link)
+    build.phy(0)
+    build.phy(1)
+    # SYNC starts after the period write has landed, so every edge meets
+    # the programmed period and the error count stays 0
+    period = 20000
+    build.sync(period, first_ns=40000)
+    build.write(c.REG_SYNC_PERIOD, period, block=False)
+
+    def configure():
+        for link in iq_links:
+            build.route(link, path_of(link), [crossing(link)])
+            build.output(crossing(link), link)
+        build.da(0, mac(0x0803), [3])
+        build.da(1, mac(0x0809), [9])
+        for port, links in senders.items():
+            for link in links:
+                build.link_port(link, port)
+        build.enable_ports()
+
+    configure()
+    build.arm()
+    build.write(REG_SCRATCH, 0x5A5A0001, block=False)
+    start = build.configured()
+
+    # Two mac_tx_clk resets, one inside the 1 us SYNC pulse and one while
+    # SYNC is low. Each lands in the middle of a 1,500-byte frame on both
+    # ports, with a shorter frame committed behind it.
+    first_edge = build.next_edge(start + 60000)
+    resets = [first_edge + SYNC_HIGH_NS // 2, first_edge + 3 * period + period // 2]
+    for reset in resets:
+        origin = reset - 53000
+        for port, (long_link, short_link) in senders.items():
+            build.control(long_link, origin + 500 * port, 1500, sizes=(36,))
+            build.control(short_link, origin + 500 * port, 100, sizes=(36,))
+            build.control(short_link, origin + 33000 + 500 * port, 300, sizes=(36,))
+            build.control(short_link, origin + 60000 + 500 * port, 200, sizes=(36,))
+        build.host_time = reset - (c.APPLY_EARLY_NS + c.APPLY_LATE_NS) // 2
+        build.write(c.REG_CTRL, c.CTRL_MAC_RESET, block=False)
+
+    # Frames from both PHYs across the resets, and a receive reset of each
+    # port with a frame that starts in the first RXC cycle after it
+    traffic_end = resets[-1] + 20000
+    receive_resets = [resets[0] + 25000, resets[0] + 45000]
+    for port in range(c.PORTS):
+        time_ns = resets[0] - 50000 + 700 * port
+        quiet = receive_resets[port] - 4000
+        while time_ns < traffic_end:
+            if quiet <= time_ns < receive_resets[port] + 16000:
+                time_ns = receive_resets[port] + 16000
+                continue
+            build.eth(port, time_ns, build.random.choice([64, 200, 300]), da=mac(0x0803 + 6 * port),
+                      ptp=1, correction=time_ns)
+            time_ns += 6000
+        build.host_time = receive_resets[port]
+        build.write(c.eth_register(port, c.ETH_CTRL), c.ETH_CTRL_ENABLE | c.ETH_CTRL_RX_RESET, block=False)
+        build.eth(port, receive_resets[port] + c.APPLY_EARLY_NS - 1000, 128, da=mac(0x0803 + 6 * port),
+                  after_reset=True)
+
+    # Counters and SYNC once the Ethernet traffic has drained. A false SYNC
+    # edge at either reset would add an edge and a sync error. The edge
+    # count is read midway between edges.
+    port = c.port_counter
+    build.read_counters(ports=(), extra=(port(0, c.C_PORT_TX_SENT), port(1, c.C_PORT_TX_SENT),
+                                         port(0, c.C_PORT_RX_GOOD), port(1, c.C_PORT_RX_GOOD)))
+    build.read(c.REG_COUNTER_BASE + c.global_counter(c.C_SYNC_ERROR), 0)
+    landing = SYNC_READ_LANDING_NS
+    while (build.host_time + landing - build.stimulus.sync.first_ns) % period != period // 2:
+        build.host_time += 1
+    edges = (build.host_time + landing - build.stimulus.sync.first_ns) // period + 1
+    build.read(c.REG_COUNTER_BASE + c.global_counter(c.C_SYNC_EDGE), edges)
+    # The lock loss comes once every control frame is judged
+    pll_loss = max(build.host_time + 5000, build.eth_last + LINK_DRAIN_NS + 10000)
+
+    # IQ on two paths up to the PLL lock loss
+    for link in iq_links:
+        build.stream(link, start + 31 * link, pll_loss + 3000, path_of(link), [64, 128, 256], load=0.6)
+
+    # PLL lock loss in mid-traffic; the first access after it is a write in
+    # the first reg_clk cycle, read back, and the links realign
+    build.event(pll_loss, "pll_loss", duration_ns=PLL_STOP_NS)
+    build.host_time = pll_loss + 100
+    build.write(REG_SCRATCH, 0x5A5A0002, block=False)
+    build.stimulus.host[-1].after_reset = True
+    build.host_time = pll_loss + PLL_RELOCK_NS + c.SPI_WRITE_NS + 1000
+    build.read(REG_SCRATCH, 0x5A5A0002)
+    build.read(c.out_register(crossing(iq_links[0]), c.OUT_CTRL), 0)
+    build.read(c.eth_register(0, c.ETH_CTRL), 0)
+    build.read(c.REG_SYNC_PERIOD, c.SYNC_PERIOD_RESET)
+    build.read(c.REG_TB_OFFSET_LO, 0)
+    configure()
+    resume = pll_loss + ALIGN_NS
+    for link in iq_links:
+        build.link_free[link] = max(build.link_free[link], resume)
+        build.stream(link, resume + 31 * link, resume + 30000, path_of(link), [64, 128, 256], load=0.6)
+
+    # RESET_N, and a read in the first reg_clk cycle after it
+    core_reset = resume + 45000
+    build.event(core_reset, "reset_core")
+    build.host_time = core_reset + 100
+    build.read(REG_SCRATCH, 0)
+    build.stimulus.host[-1].after_reset = True
+    build.host_time = core_reset + CONFIG_START_NS
+    build.read(c.REG_ID, c.ID_VALUE)
+    stimulus = build.finish(c.OUT_LATENCY_RESET)
+    stimulus.end_ns = max(stimulus.end_ns, build.host_time + 2000)
+    return stimulus
+
+
 SCENARIOS = {"ethbasic": ethbasic, "ethptp": ethptp, "ethdrift": ethdrift, "ethrate": ethrate, "ethram": ethram,
-             "ethload": ethload, "resets20": resets20, "resets2": resets2}
+             "ethload": ethload, "resets20": resets20, "resets2": resets2, "domains": domains}
 DESCRIPTIONS = {
     "ethbasic": "both ports, minimum gap, FCS, RX_ER, runt, oversize, unknown DA, broadcast, link control frames",
     "ethptp": "1588 event and general messages both ways, tagged and not, line and code errors from a link",
@@ -613,4 +734,5 @@ DESCRIPTIONS = {
     "ethload": "90 % IQ on every link, both ports at line rate, control frames from every partner, 2 ms",
     "resets20": "twenty of each reset: core, side left and right, relinks, port receive, under full load",
     "resets2": "two cycles of resets20",
+    "domains": "mac_tx_clk resets and port receive resets in mid-traffic, PLL lock loss, first access after each",
 }

@@ -14,7 +14,7 @@ stimulus says.
 """
 
 from fractions import Fraction
-from math import ceil
+from math import ceil, floor
 
 from . import constants as c
 from .eth import EthChecker, words_of
@@ -357,13 +357,15 @@ class EthernetSim:
         checker._receive()
         checker._reassemble()
         checker._inject_links()
+        checker._check_mac_resets()
         frames = [frame for frame in checker.link_frames if frame.live and frame.port_certain and not frame.lost]
         for port in range(c.PORTS):
             mine = sorted([frame for frame in frames if frame.port == port], key=lambda frame: frame.end)
             for segment in model.segments:
-                self._port(segment, port, [frame for frame in mine if frame.segment is segment])
+                self._port(segment, port, [frame for frame in mine if frame.segment is segment],
+                           checker.mac_resets.get(segment.index, []))
 
-    def _port(self, segment, port, frames):
+    def _port(self, segment, port, frames, resets=()):
         state = {"arbiter": Fraction(-10 ** 12), "mac": Fraction(-10 ** 12), "pointer": -1}
         copies = {}
         sent = []                                       # (transmit end, words)
@@ -394,9 +396,21 @@ class EthernetSim:
                 state["pointer"] = link
                 begin = max(copy_end + c.TX_START_NOMINAL_NS, state["mac"])
                 begin = Fraction(ceil(begin / c.MAC_GRID_NS) * c.MAC_GRID_NS)
+
+                # A mac_tx_clk reset holds the start until its first cycle
+                # after the release, and cuts a frame on the pins
+                for on, release, _ in resets:
+                    restart = release + c.MAC_RESTART_SFD_NS - c.RGMII_BYTE_NS * c.PREAMBLE_BYTES
+                    if on <= begin < restart:
+                        begin = restart
                 sfd = begin + c.RGMII_BYTE_NS * c.PREAMBLE_BYTES
                 finish = sfd + c.RGMII_BYTE_NS * (len(chosen.data) + 1)
-                state["mac"] = finish + c.RGMII_BYTE_NS * c.IFG_BYTES
+                cut = next(((on, release) for on, release, _ in resets if sfd < on < finish), None)
+                if cut is not None:
+                    finish = sfd + c.RGMII_BYTE_NS * floor((cut[0] - sfd) / c.RGMII_BYTE_NS)
+                    state["mac"] = cut[1] + c.MAC_RESTART_SFD_NS - c.RGMII_BYTE_NS * c.PREAMBLE_BYTES
+                else:
+                    state["mac"] = finish + c.RGMII_BYTE_NS * c.IFG_BYTES
                 sent.append((finish, words))
                 if segment.epoch_ns + sfd >= self.stimulus.end_ns:
                     continue
@@ -404,6 +418,9 @@ class EthernetSim:
                 source = damaged[0] if damaged else chosen.data
                 data = corrected(source, (int(sfd) - chosen.stamp) & c.COUNT_MASK, ptp_flags(chosen.data))
                 error = c.PREAMBLE_BYTES + len(data) if damaged and damaged[1] else -1
+                if cut is not None:
+                    data = data[:floor((cut[0] - sfd) / c.RGMII_BYTE_NS)]
+                    error = -1
                 self.add(segment.epoch_ns + sfd, 8, "ethtx %d %s %d d5 %d %d %s"
                          % (port, self.local_text(segment.epoch_ns + sfd), c.PREAMBLE_BYTES, len(data), error,
                             data.hex()))

@@ -24,7 +24,7 @@ from .log import parse_log
 from .eth import EthChecker
 from .ethsim import add_ethernet
 from .model import Model, predict
-from .stim import read_stimulus
+from .stim import CORE_RESETS, read_stimulus
 
 EPOCH_NS = 2000
 RESET_EPOCH_NS = 3000
@@ -47,7 +47,7 @@ def pin_time_ps(stimulus, frame):
 
 def ideal_log(stimulus, epoch_ns=EPOCH_NS, tx_origin=0):
     """Return the text of the ideal log for stimulus."""
-    resets = [event.time_ns for event in stimulus.events if event.kind == "reset_core"]
+    resets = [event.time_ns for event in stimulus.events if event.kind in CORE_RESETS]
     epochs = [epoch_ns] + [time + RESET_EPOCH_NS for time in resets]
     bounds = resets + [None]
     timed = []                                  # (sim ns, order, text)
@@ -86,6 +86,16 @@ def ideal_log(stimulus, epoch_ns=EPOCH_NS, tx_origin=0):
                    for event in stimulus.events)
         if not down:
             timed.append((sim, 3, "rx %d %s %d" % (frame.link, _time_text(sim - epochs[index]), frame.path)))
+
+    # CTRL.mac_reset at the middle of its landing window, on the mac_tx_clk grid
+    for op in stimulus.host:
+        if op.kind == "write" and op.address == c.REG_CTRL and op.data & c.CTRL_MAC_RESET:
+            landing = op.time_ns + (c.APPLY_EARLY_NS + c.APPLY_LATE_NS) // 2
+            index = segment_at(landing)
+            if index is None:
+                continue
+            on = ceil((landing - epochs[index]) / c.MAC_GRID_NS) * c.MAC_GRID_NS
+            timed.append((Fraction(epochs[index] + on), 2, "macreset %d %d" % (on, on + c.MAC_RESET_NS)))
 
     reads = []
     for op in stimulus.host:

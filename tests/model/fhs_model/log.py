@@ -18,6 +18,7 @@
     cftx <output> <t_local_ns> first|next <n> more|last|abort <hex bytes>
     rxcommit <port> <t_local_ns> <line> <stamp hex8> <head hex4>
     align <link> <t_local_ns>
+    macreset <t_local_ns> <t_local_ns>     CTRL.mac_reset asserted and released at the transmitters
 
 Local times may carry a fraction (decimal ns).  The tx bytes are one hex
 string or space-separated hex bytes.  Every record keeps its position in the
@@ -58,6 +59,7 @@ class Record:
     stamp: Optional[int] = None         # rxcommit
     head: Optional[int] = None          # rxcommit
     what: Optional[str] = None          # ethfault
+    until: Optional[Fraction] = None    # macreset release
 
 
 @dataclass
@@ -221,6 +223,13 @@ def parse_log(text):
                 raise LogError("line %d: align <link> <t_local_ns>" % number)
             record.link = _integer(words[1], "link", number, 0, 11)
             record.time = _time(words[2], "time", number)
+        elif kind == "macreset":
+            if len(words) != 3:
+                raise LogError("line %d: macreset <t_local_ns> <t_local_ns>" % number)
+            record.time = _time(words[1], "time", number)
+            record.until = _time(words[2], "time", number)
+            if record.until <= record.time:
+                raise LogError("line %d: macreset ends before it starts" % number)
         elif kind == "viol":
             if len(words) != 3:
                 raise LogError("line %d: viol <output> <t_local_ns>" % number)

@@ -40,6 +40,7 @@ from typing import List, Optional
 
 from . import constants as c
 from . import crc
+from .stim import CORE_RESETS
 
 ASSUMPTIONS = (
     "core reset returns every register, path entry and counter to its reset value",
@@ -408,7 +409,7 @@ class Model:
     # ------------------------------------------------------------------------
     def _build_segments(self):
         epochs = self.log.of_kind("epoch")
-        resets = [event for event in self.stimulus.events if event.kind == "reset_core"]
+        resets = [event for event in self.stimulus.events if event.kind in CORE_RESETS]
         if not epochs:
             raise ModelInputError("log has no epoch record")
         if len(epochs) != len(resets) + 1:
@@ -436,7 +437,7 @@ class Model:
             if record.kind == "epoch":
                 timed.append(record.time / 1000)
             elif record.kind in ("rx", "tx", "viol", "ethin", "cfrx", "ethtx", "ethfault", "cftx", "rxcommit",
-                                 "align"):
+                                 "align", "macreset"):
                 timed.append(self.segments[record.segment].epoch_ns + record.time)
             else:
                 timed.append(None)

@@ -10,16 +10,16 @@ simulation time.  Hex fields take an optional 0x prefix.
     end <t_ns>
     link <i> phase_ps <0..1999> delay_ns <d> [wander_ppm <w>]
     sync first_ns <t> period_ns <p> prog <hex64>
-    host <t_ns> write <addr_hex> <data_hex>
-    host <t_ns> read <addr_hex> [expect <data_hex> [mask <hex>]]
+    host <t_ns> write <addr_hex> <data_hex> [after_reset]
+    host <t_ns> read <addr_hex> [expect <data_hex> [mask <hex>]] [after_reset]
     frame <link> <t_ns> path <p> len <bytes> seed <s> [stamp <hex>]
           [crc_err] [code_err <byte>] [trunc <bytes>] [abort]
     event <t_ns> relink <link> | reset core | reset side left|right
-          | link_down <link> <dur_ns>
+          | link_down <link> <dur_ns> | pll_loss <dur_ns>
     phy <port> phase_ps <0..7999> | ppm_at <t_ns> <ppm> | stop <t_ns> <dur_ns>
     eth <port> <t_ns> len <bytes> seed <s> [da <hex12>] [sa <hex12>]
           [tag <hex4>] [type <hex4>] [ptp <type> corr <hex16>] [fcs_err]
-          [rx_er <byte>] [pre <k>] [gap <g>]
+          [rx_er <byte>] [pre <k>] [gap <g>] [after_reset]
     cfrm <id> len <bytes> seed <s> [da ..] [sa ..] [tag ..] [type ..]
           [ptp <type> corr <hex16>] [fcs_err]
     frag <link> <t_ns> <id> <offset> <count> first|next more|last|abort
@@ -30,7 +30,11 @@ naming its line number.  Frame flags are read as follows by the model:
 crc_err inverts bit 0 of the first CRC byte, code_err <b> replaces the byte
 at index b (counted from header byte 0) by an invalid code group, trunc <n>
 sends only the first n bytes after the start symbol, and abort ends the frame
-with K30.7 instead of K29.7.  Ethernet and control frames are built by
+with K30.7 instead of K29.7.  A host transfer or eth frame marked
+after_reset waits from its time for the end of the reset that is then
+asserted (reg_clk, or the port's receive reset) and starts in the first
+cycle after it.  pll_loss stops the reference clock for <dur_ns>, which
+resets the slice as RESET_N does.  Ethernet and control frames are built by
 ethframe.build_frame(); the meaning of every Ethernet field is fixed in the
 model README.
 """
@@ -40,6 +44,10 @@ from typing import List, Optional
 
 from . import constants as c
 from .ethframe import build_frame, ethertype_position
+
+
+# Events that reset the whole slice
+CORE_RESETS = ("reset_core", "pll_loss")
 
 
 class StimulusError(Exception):
@@ -74,6 +82,7 @@ class HostOp:
     data: Optional[int] = None      # write data
     expect: Optional[int] = None    # read expectation
     mask: int = 0xFFFFFFFF
+    after_reset: bool = False
     line: int = 0
 
 
@@ -102,7 +111,7 @@ class FrameSpec:
 class Event:
     """Relink, core or side reset, or a link outage."""
     time_ns: int
-    kind: str                       # 'relink', 'reset_core', 'reset_side', 'link_down'
+    kind: str                       # 'relink', 'reset_core', 'reset_side', 'link_down', 'pll_loss'
     link: Optional[int] = None
     side: Optional[str] = None
     duration_ns: int = 0
@@ -147,6 +156,7 @@ class EthSpec(FrameContent):
     rx_er: Optional[int] = None
     preamble: int = c.PREAMBLE_BYTES
     gap: int = c.IFG_BYTES
+    after_reset: bool = False
     line: int = 0
 
 
@@ -265,13 +275,17 @@ def _parse_host(words, line):
     time_ns = _integer(words[1], "time", line, 0)
     kind = words[2]
     address = _hex(words[3], "address", line, 16)
+    after_reset = words[-1] == "after_reset"
+    if after_reset:
+        words = words[:-1]
     if kind == "write":
         if len(words) != 5:
             raise StimulusError("line %d: host write takes address and data" % line)
-        return HostOp(time_ns, kind, address, data=_hex(words[4], "data", line, 32), line=line)
+        return HostOp(time_ns, kind, address, data=_hex(words[4], "data", line, 32), after_reset=after_reset,
+                      line=line)
     if kind != "read":
         raise StimulusError("line %d: unknown host transfer %r" % (line, kind))
-    op = HostOp(time_ns, kind, address, line=line)
+    op = HostOp(time_ns, kind, address, after_reset=after_reset, line=line)
     rest = words[4:]
     if rest:
         if len(rest) not in (2, 4) or rest[0] != "expect":
@@ -336,6 +350,8 @@ def _parse_event(words, line):
     if kind == "link_down" and len(words) == 5:
         return Event(time_ns, "link_down", link=_integer(words[3], "link", line, 0, 11),
                      duration_ns=_integer(words[4], "duration", line, 1), line=line)
+    if kind == "pll_loss" and len(words) == 4:
+        return Event(time_ns, "pll_loss", duration_ns=_integer(words[3], "duration", line, 1), line=line)
     raise StimulusError("line %d: malformed event" % line)
 
 
@@ -372,6 +388,10 @@ def _parse_content(words, index, content, line, allowed):
             raise StimulusError("line %d: unknown option %r" % (line, word))
         if word == "fcs_err":
             content.fcs_err = True
+            index += 1
+            continue
+        if word == "after_reset":
+            extra[word] = 1
             index += 1
             continue
         if word == "ptp":
@@ -418,7 +438,8 @@ def _parse_eth(words, line):
     _expect_word(words, 5, "seed", line)
     spec.seed = _integer(words[6], "seed", line, 0, 0xFFFFFFFF)
     extra = _parse_content(words, 7, spec, line,
-                           {"da", "sa", "tag", "type", "ptp", "fcs_err", "rx_er", "pre", "gap"})
+                           {"da", "sa", "tag", "type", "ptp", "fcs_err", "rx_er", "pre", "gap", "after_reset"})
+    spec.after_reset = "after_reset" in extra
     if "rx_er" in extra:
         if extra["rx_er"] >= spec.length:
             raise StimulusError("line %d: rx_er beyond the frame" % line)
@@ -569,13 +590,14 @@ def format_frame(frame):
 def format_host(op):
     """Return the directive line of one host transfer."""
     if op.kind == "write":
-        return "host %d write 0x%04x 0x%08x" % (op.time_ns, op.address, op.data)
-    text = "host %d read 0x%04x" % (op.time_ns, op.address)
-    if op.expect is not None:
-        text += " expect 0x%08x" % op.expect
-        if op.mask != 0xFFFFFFFF:
-            text += " mask 0x%08x" % op.mask
-    return text
+        text = "host %d write 0x%04x 0x%08x" % (op.time_ns, op.address, op.data)
+    else:
+        text = "host %d read 0x%04x" % (op.time_ns, op.address)
+        if op.expect is not None:
+            text += " expect 0x%08x" % op.expect
+            if op.mask != 0xFFFFFFFF:
+                text += " mask 0x%08x" % op.mask
+    return text + " after_reset" if op.after_reset else text
 
 
 def format_event(event):
@@ -586,6 +608,8 @@ def format_event(event):
         return "event %d reset core" % event.time_ns
     if event.kind == "reset_side":
         return "event %d reset side %s" % (event.time_ns, event.side)
+    if event.kind == "pll_loss":
+        return "event %d pll_loss %d" % (event.time_ns, event.duration_ns)
     return "event %d link_down %d %d" % (event.time_ns, event.link, event.duration_ns)
 
 
@@ -616,6 +640,8 @@ def format_eth(frame):
         words += ["pre", str(frame.preamble)]
     if frame.gap != c.IFG_BYTES:
         words += ["gap", str(frame.gap)]
+    if frame.after_reset:
+        words.append("after_reset")
     return " ".join(words)
 
 

@@ -97,11 +97,13 @@ The Ethernet lines of a stimulus are listed in the following table. Times are si
 | `phy P phase_ps X` | first RXC rising edge of port P at X ps (0 to 7999) |
 | `phy P ppm_at T PPM` | RXC at 125 MHz x (1 + PPM 1e-6) from T, -200 to 200 ppm |
 | `phy P stop T DUR` | RXC, RX_CTL and RXD low from T for DUR ns; a frame cut after its SFD is an RXC loss |
-| `eth P T len N seed S [options] [rx_er B] [pre K] [gap G]` | a frame from the PHY of port P, at the first RXC edge at or after T that lies G byte times (12 or more) after the port's previous frame, with K preamble bytes (7) |
+| `eth P T len N seed S [options] [rx_er B] [pre K] [gap G] [after_reset]` | a frame from the PHY of port P, at the first RXC edge at or after T that lies G byte times (12 or more) after the port's previous frame, with K preamble bytes (7); with `after_reset` at the first RXC edge after the port's receive reset has been seen and has ended |
 | `cfrm ID len N seed S [options]` | the bytes of control frame ID, sent only by `frag` lines |
 | `frag L T ID OFFSET COUNT first\|next more\|last\|abort [flip B] [code_err B]` | bytes OFFSET to OFFSET + COUNT - 1 of frame ID as one fragment on link L; `flip` inverts bit 0 of fragment byte B, `code_err` sends it as an invalid code group |
 
 Frames of one port, and the IQ frames and fragments of one link, are sent in the order of time and stimulus line, each after the one before it.
+
+Two lines of the IQ format serve the domain resets. `event T pll_loss D` stops the reference clock for D ns, so the PLL drops LOCK and its outputs and the slice restarts as after RESET_N, and the model takes it as a core reset. A `host` line ending in `after_reset` waits from T until reg_clk has been in reset and lowers CS_N 0.1 ns after the reg_clk edge that ends the reset.
 
 ### 7.3 Log Records
 
@@ -116,6 +118,7 @@ The records that the testbench adds for the Ethernet side are listed in the foll
 | `cftx O T first\|next N more\|last\|abort BYTES` | link capture | a control fragment on output O, T is its start symbol slot |
 | `rxcommit P T LINE STAMP HEAD` | probe | the core_clk edge at which the receive FIFO shows the frame, with head[47:16] and head[15:0] |
 | `align L T` | probe | written with every `rxphase` record |
+| `macreset T R` | probe | CTRL.mac_reset asserted at the transmitters at T and released at R |
 
 The probes are taken only at the receive clock crossing and at alignment. The crossing decides the ingress stamp (to a window, because the stamp passes a synchronizer on a drifting clock) and which frames a full receive FIFO refuses, and `rxcommit` names exactly the frames that were committed. Nothing inside the forwarder, the queues, the scheduler, the reassembly buffers or the arbiter is probed.
 
@@ -144,6 +147,10 @@ The following checks allow no window. Each is one check in the count.
 | RAM errors | the frame an injection lands on, and whether it is flushed, dropped at the next FCS check, sent with K30.7 or TX_ER, or only counted |
 | path latency | every frame of a path has one latency within a segment, across a relink of its link unless the stored phase changed, and across every other disturbance |
 | realignment | each alignment comes within 10 ms of its relink or side reset |
+| mac reset | every CTRL.mac_reset write has one `macreset` record, asserted within 0 to 32 ns after its landing window and 128 ns long |
+| cut frame | a frame on the transmit pins when the reset asserts ends within 16 ns, is a proper beginning of its bytes (no FCS, no TX_ER), is not counted as sent and never leaves again; without a `macreset` record every frame that spans the landing window must be cut |
+| restart | no frame starts before the SFD time R + 88 ns, and when a frame was surely in the transmit FIFO before the reset, the first SFD after it is exactly R + 88 ns (decision in the first cycle after the release) |
+| first frame after a receive reset | a frame marked `after_reset` is taken whole and committed |
 
 ### 8.2 Window Checks
 
@@ -216,7 +223,7 @@ An Ethernet case prints `record:` lines ahead of the count. They give each port'
 
 ## 9 Ethernet Cases
 
-The cases in the following table are written by `gen`. The first five run in CI, the last two with `make sim-full`.
+The cases in the following table are written by `gen`. The first five run in CI, `domains` is run alone with `tb/run_cases.sh`, and the last two run with `make sim-full`.
 
 | Case | Simulated | Content |
 |---|---|---|
@@ -225,6 +232,7 @@ The cases in the following table are written by `gen`. The first five run in CI,
 | `ethdrift` | 0.67 ms | both RXC between -100 and +100 ppm with steps, at line rate |
 | `ethrate` | 0.69 ms | both ports at line rate into free links, 120 us of 64-byte frames with the receive FIFO fill read in mid-burst |
 | `ethram` | 1.10 ms | single, parity, double and header injections into both receive and transmit FIFOs, all twelve queues and all twelve reassembly buffers |
+| `domains` | 1.30 ms | two CTRL.mac_reset with both ports transmitting (SYNC high and SYNC low), a receive reset of each port with a frame in the first RXC cycle after it, the SYNC edge and error counts, a PLL lock loss under IQ traffic with a write in the first reg_clk cycle after it and realignment, RESET_N with a read in the first reg_clk cycle after it |
 | `ethload` | 3.0 ms | 2 ms of 90 % IQ on every link, both ports at line rate with 64 to 1522 bytes and timing messages, control frames from every partner |
 | `resets20` | 26.1 ms | twenty core resets, twenty of each side reset with a relink on the other side, forty port receive resets, 90 % IQ and both ports at line rate |
 
@@ -239,4 +247,5 @@ The points below are listed in `eth.ASSUMPTIONS`.
 - Link-control counter 0 counts every frame reassembled good, also one dropped later at the copy.
 - A continuation fragment without an open frame counts one out-of-sequence event and is discarded.
 - The residence time is added to the correctionField as an unsigned 32-bit value.
+- A frame cut on the transmit pins by CTRL.mac_reset is lost, and the transmit FIFO keeps only the frames behind it.
 
