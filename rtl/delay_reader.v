@@ -13,10 +13,9 @@ module delay_reader (
 
   input  wire [11:0] commit_ptr,
   input  wire        write_en,
-  input  wire [10:0] write_addr,
+  input  wire [11:0] write_addr,
   input  wire        fresh_valid,
   input  wire        fresh_clean,
-  input  wire [11:0] fresh_addr,
   input  wire [63:0] fresh_word,
   input  wire        end_valid,
   input  wire [11:0] end_hdr_addr,
@@ -108,9 +107,10 @@ module delay_reader (
 
   // A header read on the cycle its word is written back would see a mixed
   // word, so it waits one cycle. Data words are never rewritten.
+  wire write_at_ahead = write_addr[10:0] == ahead_addr[10:0];
   wire header_want = !next_valid && ahead_known && !flushing && !header_busy &&
                      ahead_addr != commit_ptr &&
-                     !(write_en && write_addr == ahead_addr[10:0]);
+                     !(write_en && write_at_ahead);
   wire data_want   = cur_active && ({1'b0, fifo_count} + {1'b0, inflight} < 3'd2) &&
                      read_ptr != commit_ptr && words_issued < word_limit;
 
@@ -135,7 +135,30 @@ module delay_reader (
   assign word_bad   = fifo_bad[fifo_head];
 
   wire fresh_bypass = fresh_valid && fresh_clean && !next_valid &&
-                      (flushing || (ahead_known && ahead_addr == fresh_addr));
+                      (flushing || (ahead_known && write_at_ahead && write_addr[11] == ahead_addr[11]));
+  wire header_read  = s2_valid && s2_header && !double;
+
+  // One adder serves both pointers. A frame is taken only while none is
+  // active and words are popped only while one is, so the released pointer
+  // steps past the popped word in a frame and the header between frames.
+  wire [11:0] step_base = cur_active ? release_ptr : next_addr;
+  wire [11:0] step_next = step_base + {11'd0, cur_active || take};
+
+  // Between frames the pointer releases up to the next header, or to the
+  // commit point while flushing
+  wire between_frames = !cur_active && !take;
+  wire release_step   = pop || take || (between_frames && next_valid);
+  wire release_jump   = between_frames && (flushing || ahead_known);
+
+  reg  [11:0] release_target;
+
+  always @(*)
+    if (release_step)
+      release_target = step_next;
+    else if (flushing)
+      release_target = commit_ptr;
+    else
+      release_target = ahead_addr;
 
   // ==========================================================================
   // Reader control
@@ -176,10 +199,12 @@ module delay_reader (
       s2_tag    <= s1_tag;
       s2_word   <= read_word;
 
-      if (issue_data) begin
-        read_ptr     <= read_ptr + 12'd1;
+      if (take || issue_data)
+        read_ptr <= take ? step_next : read_ptr + 12'd1;
+      if (take)
+        words_issued <= 13'd0;
+      else if (issue_data)
         words_issued <= words_issued + 13'd1;
-      end
 
       // End records
       if (fresh_valid)
@@ -192,11 +217,19 @@ module delay_reader (
         record_error <= end_error;
       end
 
-      if (record_for_next) begin
-        next_end_known <= 1'b1;
-        next_end_bytes <= record_bytes;
-        next_end_error <= record_error;
+      // Header fields, from the RAM ahead of the writer's copy
+      if (record_for_next || header_read) begin
+        next_end_bytes <= header_read ? decoded[15:0] : record_bytes;
+        next_end_error <= header_read ? decoded[62] : record_error;
       end
+      if (fresh_bypass || header_read) begin
+        next_addr    <= header_read ? ahead_addr : write_addr;
+        next_path    <= header_read ? decoded[55:48] : fresh_word[55:48];
+        next_release <= header_read ? decoded[47:16] : fresh_word[47:16];
+        next_length  <= header_read ? decoded[15:0] : fresh_word[15:0];
+      end
+      if (record_for_next || fresh_bypass || header_read)
+        next_end_known <= header_read ? decoded[63] : !fresh_bypass;
 
       if (record_for_cur) begin
         cur_end_known <= 1'b1;
@@ -210,14 +243,9 @@ module delay_reader (
 
       // Header from the writer as it is written
       if (fresh_bypass) begin
-        next_valid     <= 1'b1;
-        next_load      <= 1'b1;
-        next_addr      <= fresh_addr;
-        next_path      <= fresh_word[55:48];
-        next_release   <= fresh_word[47:16];
-        next_length    <= fresh_word[15:0];
-        next_end_known <= 1'b0;
-        flushing       <= 1'b0;
+        next_valid <= 1'b1;
+        next_load  <= 1'b1;
+        flushing   <= 1'b0;
       end
 
       // Header from the RAM
@@ -228,16 +256,9 @@ module delay_reader (
           flushing    <= 1'b1;
           ahead_known <= 1'b0;
         end else begin
-          sec_event      <= single;
-          next_valid     <= 1'b1;
-          next_load      <= 1'b1;
-          next_addr      <= ahead_addr;
-          next_path      <= decoded[55:48];
-          next_release   <= decoded[47:16];
-          next_length    <= decoded[15:0];
-          next_end_known <= decoded[63];
-          next_end_error <= decoded[62];
-          next_end_bytes <= decoded[15:0];
+          sec_event  <= single;
+          next_valid <= 1'b1;
+          next_load  <= 1'b1;
         end
       end
 
@@ -249,10 +270,10 @@ module delay_reader (
         fifo_bad[fifo_head ^ fifo_count[0]]  <= double;
       end
 
-      if (pop) begin
-        fifo_head   <= !fifo_head;
-        release_ptr <= release_ptr + 12'd1;
-      end
+      if (pop)
+        fifo_head <= !fifo_head;
+      if (release_step || release_jump)
+        release_ptr <= release_target;
       fifo_count <= fifo_count
                     + (s2_valid && !s2_header && s2_tag == tag && cur_active ? 2'd1 : 2'd0)
                     - (pop ? 2'd1 : 2'd0);
@@ -269,9 +290,6 @@ module delay_reader (
         cur_end_error <= record_for_next ? record_error : next_end_error;
         ahead_addr    <= next_following;
         ahead_known   <= next_end_known || record_for_next;
-        read_ptr      <= next_addr + 12'd1;
-        words_issued  <= 13'd0;
-        release_ptr   <= next_addr + 12'd1;
         tag           <= !tag;
         fifo_count    <= 2'd0;
       end
@@ -281,16 +299,6 @@ module delay_reader (
         cur_active <= 1'b0;
         tag        <= !tag;
         fifo_count <= 2'd0;
-      end
-
-      // Release between frames
-      if (!cur_active && !take) begin
-        if (next_valid)
-          release_ptr <= next_addr;
-        else if (flushing)
-          release_ptr <= commit_ptr;
-        else if (ahead_known)
-          release_ptr <= ahead_addr;
       end
     end
   end

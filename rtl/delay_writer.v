@@ -69,9 +69,8 @@ module delay_writer (
 
   reg  [11:0] write_ptr;
   reg  [11:0] frame_start;
-  reg  [11:0] alloc_end;
   reg  [15:0] received;
-  reg  [15:0] stored;
+  reg  [15:0] stored;       // bytes stored less the four CRC bytes
   reg  [63:0] lanes;
   reg  [2:0]  lane_index;
   reg  [2:0]  crc_count;
@@ -83,21 +82,9 @@ module delay_writer (
   // Release time and room
   // ==========================================================================
 
-  // Bounds against constants as plain logic, which saves two carry chains
-  function above;
-    input [31:0] value;
-    input [31:0] bound;
-    integer      i;
-    begin
-      above = 1'b0;
-      for (i = 0; i < 32; i = i + 1)
-        above = bound[i] ? value[i] && above : value[i] || above;
-    end
-  endfunction
-
   wire [31:0] span_check   = planned - rx_time;
-  wire        plan_timeerr = above(span_check, SPAN);
-  wire        plan_late    = !plan_timeerr && !above(span_check, LAT_MIN - 32'd1);
+  wire        plan_timeerr = span_check > SPAN;
+  wire        plan_late    = !plan_timeerr && span_check < LAT_MIN;
   wire [27:0] floor_high   = rx_time[31:4] + LAT_MIN[31:4];
   wire [31:0] plan_release = (plan_timeerr || plan_late) ? {floor_high, rx_time[3:0]} : planned;
 
@@ -146,13 +133,18 @@ module delay_writer (
 
   wire [7:0]  close_status = {1'b1, end_flag, late, time_error, 1'b0, ingress_status};
   wire [63:0] header_word  = {wr_fresh ? 8'h00 : close_status, path, release_time,
-                              wr_fresh ? length : stored - 16'd4};
+                              wr_fresh ? length : stored};
 
   // The first byte of a word clears the rest, so a short last word is padded
   assign wr_data = wr_header ? header_word : lanes;
 
+  // Until a frame is cut every byte is stored, and the word count is the
+  // received count over eight, so the allocation is checked against it
   wire body_beat = beat_valid && !beat_eop && (state == PLAN || state == BODY);
-  wire body_fits = !cut && (state == PLAN || write_ptr != alloc_end);
+  wire body_fits = !cut && (state == PLAN || received[14:3] != data_words[11:0]);
+  wire body_word = body_beat && body_fits && lane_index == 3'd7;
+  wire last_word = state == BODY && beat_valid && beat_eop && lane_index != 3'd0;
+  wire advance   = body_word || last_word || (state == PLAN && room);
   wire accept    = beat_valid && beat_sop && beat_selected && cfg_enable &&
                    (!cfg_mode || beat_tvalid);
 
@@ -178,7 +170,7 @@ module delay_writer (
       lane_index   <= 3'd0;
       crc_count    <= 3'd0;
       received     <= 16'd0;
-      stored       <= 16'd0;
+      stored       <= 16'hFFFC;
     end else begin
       wr_en        <= 1'b0;
       wr_header    <= 1'b0;
@@ -189,8 +181,12 @@ module delay_writer (
       time_event   <= 1'b0;
       refuse_event <= 1'b0;
 
-      // RAM holds the word one cycle after the request
+      // RAM holds the word one cycle after the request. The address is
+      // only used with wr_en, so it follows the write pointer.
       commit_ptr <= write_ptr;
+      wr_addr    <= (state == CLOSE) ? frame_start : write_ptr;
+      if (advance)
+        write_ptr <= write_next;
 
       // Body bytes and packing
       if (body_beat) begin
@@ -207,11 +203,8 @@ module delay_writer (
             else if (lane_index == 3'd0)
               lanes[8*(7-lane) +: 8] <= 8'h00;
           lane_index <= lane_index + 3'd1;
-          if (lane_index == 3'd7) begin
-            wr_en     <= 1'b1;
-            wr_addr   <= write_ptr;
-            write_ptr <= write_next;
-          end
+          if (lane_index == 3'd7)
+            wr_en <= 1'b1;
         end else begin
           cut <= 1'b1;
         end
@@ -244,7 +237,7 @@ module delay_writer (
                 length[7:0] <= beat_data;
                 planned     <= (cfg_mode ? {launch_high, beat_aux} : rx_time) + cfg_latency;
                 received    <= 16'd0;
-                stored      <= 16'd0;
+                stored      <= 16'hFFFC;
                 lane_index  <= 3'd0;
                 crc_count   <= 3'd0;
                 cut         <= 1'b0;
@@ -262,10 +255,7 @@ module delay_writer (
             wr_en       <= 1'b1;
             wr_header   <= 1'b1;
             wr_fresh    <= 1'b1;
-            wr_addr     <= write_ptr;
-            write_ptr   <= write_next;
             frame_start <= write_ptr;
-            alloc_end   <= write_next + data_words[11:0];
             late_event  <= plan_late;
             time_event  <= plan_timeerr;
             if (beat_valid && beat_eop) begin
@@ -283,11 +273,8 @@ module delay_writer (
         BODY: begin
           if (beat_valid && beat_eop) begin
             ingress_status <= beat_status;
-            if (lane_index != 3'd0) begin
-              wr_en     <= 1'b1;
-              wr_addr   <= write_ptr;
-              write_ptr <= write_next;
-            end
+            if (lane_index != 3'd0)
+              wr_en <= 1'b1;
             state <= CLOSE;
           end
         end
@@ -301,7 +288,6 @@ module delay_writer (
         CLOSE: begin
           wr_en     <= 1'b1;
           wr_header <= 1'b1;
-          wr_addr   <= frame_start;
           state     <= REPORT;
         end
 
@@ -310,7 +296,7 @@ module delay_writer (
           end_valid     <= 1'b1;
           end_hdr_addr  <= frame_start;
           end_next_addr <= write_ptr;
-          end_bytes     <= stored - 16'd4;
+          end_bytes     <= stored;
           end_error     <= end_flag;
           state         <= IDLE;
         end

@@ -23,48 +23,39 @@ module enc8b10b (
   // 5b/6b sub-block
   // --------------------------------------------------------------------------
 
-  // Negative-disparity form, written abcdei
-  reg [5:0] abcdei;
+  // Negative-disparity form, written abcdei. The table is split on x[4] so
+  // each code bit maps to two 4-input lookups and a select.
+  reg [5:0] abcdei_low, abcdei_high;
   always @(*) begin
-    case (x)
-      5'd0:  abcdei = 6'b100111;
-      5'd1:  abcdei = 6'b011101;
-      5'd2:  abcdei = 6'b101101;
-      5'd3:  abcdei = 6'b110001;
-      5'd4:  abcdei = 6'b110101;
-      5'd5:  abcdei = 6'b101001;
-      5'd6:  abcdei = 6'b011001;
-      5'd7:  abcdei = 6'b111000;
-      5'd8:  abcdei = 6'b111001;
-      5'd9:  abcdei = 6'b100101;
-      5'd10: abcdei = 6'b010101;
-      5'd11: abcdei = 6'b110100;
-      5'd12: abcdei = 6'b001101;
-      5'd13: abcdei = 6'b101100;
-      5'd14: abcdei = 6'b011100;
-      5'd15: abcdei = 6'b010111;
-      5'd16: abcdei = 6'b011011;
-      5'd17: abcdei = 6'b100011;
-      5'd18: abcdei = 6'b010011;
-      5'd19: abcdei = 6'b110010;
-      5'd20: abcdei = 6'b001011;
-      5'd21: abcdei = 6'b101010;
-      5'd22: abcdei = 6'b011010;
-      5'd23: abcdei = 6'b111010;
-      5'd24: abcdei = 6'b110011;
-      5'd25: abcdei = 6'b100110;
-      5'd26: abcdei = 6'b010110;
-      5'd27: abcdei = 6'b110110;
-      5'd28: abcdei = k ? 6'b001111 : 6'b001110;
-      5'd29: abcdei = 6'b101110;
-      5'd30: abcdei = 6'b011110;
-      default: abcdei = 6'b101011;
+    case (x[3:0])
+      4'd0:  begin abcdei_low = 6'b100111; abcdei_high = 6'b011011; end
+      4'd1:  begin abcdei_low = 6'b011101; abcdei_high = 6'b100011; end
+      4'd2:  begin abcdei_low = 6'b101101; abcdei_high = 6'b010011; end
+      4'd3:  begin abcdei_low = 6'b110001; abcdei_high = 6'b110010; end
+      4'd4:  begin abcdei_low = 6'b110101; abcdei_high = 6'b001011; end
+      4'd5:  begin abcdei_low = 6'b101001; abcdei_high = 6'b101010; end
+      4'd6:  begin abcdei_low = 6'b011001; abcdei_high = 6'b011010; end
+      4'd7:  begin abcdei_low = 6'b111000; abcdei_high = 6'b111010; end
+      4'd8:  begin abcdei_low = 6'b111001; abcdei_high = 6'b110011; end
+      4'd9:  begin abcdei_low = 6'b100101; abcdei_high = 6'b100110; end
+      4'd10: begin abcdei_low = 6'b010101; abcdei_high = 6'b010110; end
+      4'd11: begin abcdei_low = 6'b110100; abcdei_high = 6'b110110; end
+      4'd12: begin abcdei_low = 6'b001101; abcdei_high = 6'b001110; end
+      4'd13: begin abcdei_low = 6'b101100; abcdei_high = 6'b101110; end
+      4'd14: begin abcdei_low = 6'b011100; abcdei_high = 6'b011110; end
+      4'd15: begin abcdei_low = 6'b010111; abcdei_high = 6'b101011; end
     endcase
   end
 
-  wire [2:0] ones6 = {2'b00, abcdei[0]} + {2'b00, abcdei[1]} + {2'b00, abcdei[2]} +
-                     {2'b00, abcdei[3]} + {2'b00, abcdei[4]} + {2'b00, abcdei[5]};
-  wire       unbalanced6 = (ones6 != 3'd3);
+  // K28 differs from D.28 only in bit i
+  wire [5:0] abcdei = (x[4] ? abcdei_high : abcdei_low) | {5'd0, k && x == 5'd28};
+
+  // Unbalanced codes (x = 0, 1, 2, 4, 8, 15, 16, 23, 24, 27, 29, 30, 31 and
+  // K28), split the same way
+  wire [15:0] unbalanced_low  = 16'b1000_0001_0001_0111;
+  wire [15:0] unbalanced_high = 16'b1110_1001_1000_0001;
+  wire        unbalanced6     = (x[4] ? unbalanced_high[x[3:0]] : unbalanced_low[x[3:0]]) ||
+                                (k && x == 5'd28);
 
   // D.7 is balanced but still has two forms
   wire       flip6 = disparity_in && (unbalanced6 || (x == 5'd7 && !k));
@@ -100,8 +91,8 @@ module enc8b10b (
   wire       k_complement = k && (y == 3'd1 || y == 3'd2 || y == 3'd5 || y == 3'd6);
   wire [3:0] fghj = k_complement ? ~fghj_data : fghj_data;
 
-  wire [2:0] ones4 = {2'b00, fghj[0]} + {2'b00, fghj[1]} + {2'b00, fghj[2]} + {2'b00, fghj[3]};
-  wire       unbalanced4 = (ones4 != 3'd2);
+  // The complement keeps the balance, so y alone gives it
+  wire       unbalanced4 = (y == 3'd0 || y == 3'd4 || y == 3'd7);
 
   wire       flip4 = disparity6 && (unbalanced4 || y == 3'd3 || k_complement);
   wire [3:0] four = flip4 ? ~fghj : fghj;

@@ -12,7 +12,7 @@ module eth_tx_arb #(
 
   input  wire [11:0]      src_head_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  wire [12*48-1:0] src_head,   // bits 15..13 are 0 for reassembled frames
+  input  wire [12*48-1:0] src_head,   // header words 0, 1, 2 in turn on bits 15..0
   /* verilator lint_on UNUSEDSIGNAL */
   input  wire [11:0]      src_valid,
   input  wire [12*16-1:0] src_data,
@@ -31,9 +31,6 @@ module eth_tx_arb #(
 
   output wire [11:0]      fcs_drop
 );
-
-  localparam [10:0] LENGTH_MIN = 11'd64;
-  localparam [10:0] LENGTH_MAX = 11'd1522;
 
   // A link that moves to this port is served only after the other arbiter
   // has had time to finish a frame it started on that link (at most 761
@@ -77,49 +74,52 @@ module eth_tx_arb #(
   // Round robin
   // ==========================================================================
 
-  // Grant and last are one-hot, so every source is picked by an AND-OR
-  // rather than a multiplexer tree
+  // Grant is one-hot, so every source is picked by an AND-OR rather than a
+  // multiplexer tree. Above holds the links after the last one served.
   reg  [2:0]  state;
   reg  [11:0] grant;
-  reg  [11:0] last;
+  reg  [11:0] above_last;
 
   wire [11:0] request = src_head_valid & served;
-  wire [11:0] above   = request & ~((last << 1) - 12'd1);
+  wire [11:0] above   = request & above_last;
   wire [11:0] pool    = (above != 12'd0) ? above : request;
-  wire [11:0] choice  = pool & (~pool + 12'd1);
+  wire [11:0] below   = pool - 12'd1;
+  wire [11:0] choice  = pool & ~below;
 
-  // Header bits 15..13 are always 0 for a reassembled frame and are not
-  // carried. Each LUT takes two sources with their grant bits, and the keep
-  // attribute holds that pairing through logic optimization.
-  wire [12*61-1:0] source;
-  (* keep *) wire [6*61-1:0] pair_pick;
-  reg  [60:0]      picked;
+  // A source shows its header words on the low head bits one at a time,
+  // word 0 until the first data word is taken and words 1 and 2 after the
+  // first and second. Each LUT takes two sources with their grant bits, and
+  // the keep attribute holds that pairing through logic optimization.
+  wire [12*32-1:0] source;
+  (* keep *) wire [6*32-1:0] pair_pick;
+  reg  [31:0]      picked;
 
   genvar l;
   generate
     for (l = 0; l < 12; l = l + 1) begin : link
-      assign source[61*l +: 61] = {src_head[48*l+16 +: 32], src_head[48*l +: 13],
-                                   src_data[16*l +: 16]};
+      assign source[32*l +: 32] = {src_head[48*l +: 16], src_data[16*l +: 16]};
     end
     for (l = 0; l < 6; l = l + 1) begin : link_pair
-      assign pair_pick[61*l +: 61] = (source[122*l +: 61] & {61{grant[2*l]}}) |
-                                     (source[122*l+61 +: 61] & {61{grant[2*l+1]}});
+      assign pair_pick[32*l +: 32] = (source[64*l +: 32] & {32{grant[2*l]}}) |
+                                     (source[64*l+32 +: 32] & {32{grant[2*l+1]}});
     end
   endgenerate
 
   integer i;
 
   always @(*) begin
-    picked = 61'd0;
+    picked = 32'd0;
     for (i = 0; i < 6; i = i + 1)
-      picked = picked | pair_pick[61*i +: 61];
+      picked = picked | pair_pick[32*i +: 32];
   end
 
   // ==========================================================================
   // Copy
   // ==========================================================================
 
-  reg  [47:0] head;
+  reg  [12:0] head;
+  reg  [31:0] stamp;
+  reg  [1:0]  stamp_due;
   reg  [10:0] words_left;
   reg  [15:0] word;
   reg         word_valid;
@@ -129,9 +129,13 @@ module eth_tx_arb #(
   reg  [11:0] fcs_drop_r;
 
   wire [10:0] length    = head[10:0];
-  wire [10:0] words     = (length + 11'd1) >> 1;
-  wire [11:0] need      = {1'b0, words} + 12'd3;
-  wire        legal     = length >= LENGTH_MIN && length <= LENGTH_MAX;
+  wire [10:0] words     = length[10:1] + {10'd0, length[0]};
+  wire [11:0] need      = ({1'b0, length} + 12'd7) >> 1;
+  // 64 to 1522 bytes, written out as gates because a compare with a
+  // constant is built as a carry chain
+  wire        too_long  = length[10] && (length[9] || (&length[8:4] &&
+                          (length[3] || length[2] || (length[1] && length[0]))));
+  wire        legal     = length[10:6] != 5'd0 && !too_long;
 
   wire        source_on = |(src_head_valid & grant);
   wire        still_mine = |(served & grant);
@@ -153,19 +157,26 @@ module eth_tx_arb #(
       word       <= picked[15:0];
       words_left <= words_left - 11'd1;
     end
+
+    // stamp words follow the first and second data words taken
+    if (word_valid && stamp_due != 2'd0) begin
+      stamp     <= {picked[31:16], stamp[31:16]};
+      stamp_due <= stamp_due - 2'd1;
+    end
     if (parity)
       parity_bad <= 1'b1;
 
     case (state)
       PICK:
         if (request != 12'd0) begin
-          grant <= choice;
-          last  <= choice;
-          state <= LOAD;
+          grant      <= choice;
+          above_last <= ~(pool ^ below);
+          state      <= LOAD;
         end
 
       LOAD: begin
-        head       <= {picked[60:29], 3'b000, picked[28:16]};
+        head       <= picked[28:16];
+        stamp_due  <= 2'd2;
         parity_bad <= 1'b0;
         state      <= WAIT;
       end
@@ -218,7 +229,7 @@ module eth_tx_arb #(
     if (rst) begin
       state      <= PICK;
       grant      <= 12'd0;
-      last       <= 12'h800;
+      above_last <= 12'h000;
       word_valid <= 1'b0;
       commit_r   <= 1'b0;
       abort_r    <= 1'b0;
@@ -233,7 +244,7 @@ module eth_tx_arb #(
   assign wr_data   = word;
   assign wr_commit = commit_r;
   assign wr_abort  = abort_r;
-  assign wr_head   = head;
+  assign wr_head   = {stamp, 3'b000, head};
   assign fcs_drop  = fcs_drop_r;
 
 endmodule

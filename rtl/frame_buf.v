@@ -4,7 +4,8 @@
 
 module frame_buf #(
   parameter DEPTH_LOG2 = 10,
-  parameter ASYNC      = 0
+  parameter ASYNC      = 0,
+  parameter HEAD_SHIFT = 0
 ) (
   input  wire                  wr_clk,
   input  wire                  wr_rst,
@@ -213,7 +214,7 @@ module frame_buf #(
   wire          issue        = issue_data || issue_header;
   wire [PW-1:0] fetch_next   = fetch_ptr + 1'b1;
   wire          issue_last   = fetch_next[9:0] == end_ptr[9:0];
-  wire [10:0]   length       = head[10:0];
+  wire [10:0]   length       = HEAD_SHIFT ? head[26:16] : head[10:0];
 
   assign ram_re    = issue;
   assign ram_raddr = fetch_ptr[DEPTH_LOG2-1:0];
@@ -259,14 +260,25 @@ module frame_buf #(
     else if (!head_valid || frame_done)
       end_ptr <= commit_seen;
 
-  always @(posedge rd_clk) begin
-    if (load && out_index == 2'd0)
-      head[15:0] <= out_word[15:0];
-    if (load && out_index == 2'd1)
-      head[31:16] <= out_word[15:0];
-    if (load && out_index == 2'd2)
-      head[47:32] <= out_word[15:0];
-  end
+  // With HEAD_SHIFT the header words shift in from the top, and every data
+  // word taken shifts once more, so rd_head[15:0] gives header words 1 and 2
+  // after the first and second take. Word 0 sits at bits 31..16 at promote.
+  generate
+    if (HEAD_SHIFT) begin : head_shift
+      always @(posedge rd_clk)
+        if (load || take)
+          head <= {out_word[15:0], head[47:16]};
+    end else begin : head_load
+      always @(posedge rd_clk) begin
+        if (load && out_index == 2'd0)
+          head[15:0] <= out_word[15:0];
+        if (load && out_index == 2'd1)
+          head[31:16] <= out_word[15:0];
+        if (load && out_index == 2'd2)
+          head[47:32] <= out_word[15:0];
+      end
+    end
+  endgenerate
 
   // ---- Pipeline ------------------------------------------------------------
 

@@ -176,8 +176,8 @@ module link_rx #(
     end
   endfunction
 
-  wire [7:0] extra_bits = (({25'd0, cap_tap} > TAP_EDGE_1) ? 8'd1 : 8'd0) +
-                          (({25'd0, cap_tap} > TAP_EDGE_2) ? 8'd1 : 8'd0);
+  wire [7:0] extra_bits = ({25'd0, cap_tap} > TAP_EDGE_1 ? 8'd1 : 8'd0) +
+                          ({25'd0, cap_tap} > TAP_EDGE_2 ? 8'd1 : 8'd0);
   wire [7:0] lag_bits   = BASE_BITS[7:0] + extra_bits + {4'd0, cap_age};
 
   // stage 1, exact time of every symbol
@@ -211,12 +211,16 @@ module link_rx #(
   reg        s3_valid, s3_k, s3_err, s3_aligned, s3_first;
   reg [7:0]  s3_data;
   reg [31:0] first_time;
-  reg [31:0] first_gap;
+  reg [31:0] residue_source;
   reg [4:0]  gap_phase;
-  reg [4:0]  new_phase;
   reg [31:0] sym_time;
 
   wire [31:0] sym_following = sym_time + `FHS_SYMBOL_NS;
+
+  // One mod-20 unit serves both residues. Its source holds the gap in stage
+  // 2 and the first time in stage 3, where the new phase is taken directly.
+  wire [4:0] residue   = mod20(residue_source);
+  wire [4:0] new_phase = residue;
 
   always @(posedge core_clk) begin
     {s2_valid, s2_k, s2_err, s2_aligned, s2_first, s2_data} <=
@@ -224,12 +228,12 @@ module link_rx #(
     {s3_valid, s3_k, s3_err, s3_aligned, s3_first, s3_data} <=
       {s2_valid, s2_k, s2_err, s2_aligned, s2_first, s2_data};
     if (s1_first) begin
-      first_time <= s1_time;
-      first_gap  <= s1_time - sym_following;
+      first_time     <= s1_time;
+      residue_source <= s1_time - sym_following;
     end
     if (s2_first) begin
-      gap_phase <= mod20(first_gap);
-      new_phase <= mod20(first_time);
+      gap_phase      <= residue;
+      residue_source <= first_time;
     end
   end
 
@@ -287,6 +291,7 @@ module link_rx #(
   reg         cf_first;
   reg         was_aligned;
   reg         relink_seen;
+  reg  [31:0] flight;
 
   wire [31:0] crc_next;
 
@@ -319,7 +324,7 @@ module link_rx #(
       events_r[2] <= (status == `FHS_ST_LEN);
       events_r[4] <= (status == `FHS_ST_TRUNC);
       if (status == `FHS_ST_GOOD && tb_loaded) begin
-        delay_d_r     <= t_start - stamp + tb_offset_lo;
+        delay_d_r     <= flight + tb_offset_lo;
         delay_valid_r <= 1'b1;
       end
     end
@@ -344,6 +349,11 @@ module link_rx #(
       frame_state <= iq_start ? F_IQ : F_CF;
     end
   endtask
+
+  // A good frame ends at least six beats after its last stamp byte, so the
+  // flight time registered a cycle earlier has settled by then.
+  always @(posedge core_clk)
+    flight <= t_start - stamp;
 
   always @(posedge core_clk) begin
     fr_valid_r    <= 1'b0;

@@ -100,7 +100,7 @@ module link_rx_gear #(
   end
 
   wire       found       = search && (comma_at != 4'b0000);
-  wire       due         = (remaining < 4'd4);
+  wire       due         = (remaining[3:2] == 2'b00);
   wire [1:0] pick        = found ? comma_first : remaining[1:0];
   wire [3:0] pick_mask   = (found || due) ? (4'b0001 << pick) : 4'b0000;
 
@@ -114,7 +114,7 @@ module link_rx_gear #(
   always @(posedge sclk) begin
     sel_valid   <= !reset_local && (found || due);
     sel_code    <= shift[{2'b00, pick} +: 10];
-    sel_age     <= 4'd9 - {2'b00, pick};
+    sel_age     <= {!pick[1], pick[1], pick[1], !pick[0]};
     sel_first   <= found;
     sel_comma   <= comma_at[pick];
     sel_foreign <= !search && ((comma_at & ~pick_mask) != 4'b0000);
@@ -122,9 +122,9 @@ module link_rx_gear #(
     if (reset_local)
       remaining <= 4'd0;
     else if (found || due)
-      remaining <= {2'b00, pick} + 4'd6;
+      remaining <= {pick[1], !pick[1], !pick[1], pick[0]};
     else
-      remaining <= remaining - 4'd4;
+      remaining <= {remaining[3:2] - 2'd1, remaining[1:0]};
   end
 
   // ==========================================================================
@@ -346,7 +346,7 @@ module link_rx_gear #(
         // to the next tested tap during the sweep
         S_MOVE: begin
           count      <= count + 13'd1;
-          delay_move <= (count < 13'd2);
+          delay_move <= (count[12:1] == 12'd0);
           if (count == 13'd3) begin
             tap   <= tap + 7'd1;
             count <= 13'd0;
@@ -454,7 +454,7 @@ module link_rx_gear #(
         hand_data <= pend_data;
         hand_k    <= pend_k;
         hand_err  <= pend_err;
-        hand_age  <= pend_age + 4'd4;
+        hand_age  <= {pend_age[3:2] + 2'd1, pend_age[1:0]};
       end
     end else begin
       pend_valid <= dec_valid && deliver;

@@ -124,19 +124,34 @@ module out_port #(
   );
 
   // The mask is decoded from the shared bit number without a register, so the
-  // twelve outputs can share one decoder once the design is flattened.
+  // twelve outputs can share one decoder once the design is flattened. The
+  // mask is kept as a net, because the mapper otherwise folds the decoder into
+  // every output's write data, where the twelve copies can no longer merge.
   reg        inj_arm_q;
   reg        inj_pending;
+  (* keep *)
   reg [71:0] inj_mask;
 
-  wire [6:0] inj_second = (inj_bit == 7'd71) ? 7'd0 : inj_bit + 7'd1;
-  wire       inj_apply  = inj_pending && wr_en && (!inj_header || wr_header);
+  wire       inj_apply = inj_pending && wr_en && (!inj_header || wr_header);
+
+  // Bit number split in groups of eight. The second bit of a double error is
+  // the next one, wrapping from 71 to 0, so its mask is the single mask
+  // rotated by one place.
+  reg [8:0] inj_group;
+  reg [7:0] inj_place, inj_place_pair;
 
   integer i;
 
-  always @(*)
+  always @(*) begin
+    for (i = 0; i < 9; i = i + 1)
+      inj_group[i] = inj_bit[6:3] == i[3:0];
+    for (i = 0; i < 8; i = i + 1)
+      inj_place[i] = inj_bit[2:0] == i[2:0];
+    inj_place_pair = inj_place | ({8{inj_double}} & {inj_place[6:0], 1'b0});
     for (i = 0; i < 72; i = i + 1)
-      inj_mask[i] = inj_bit == i[6:0] || (inj_double && inj_bit < 7'd72 && inj_second == i[6:0]);
+      inj_mask[i] = inj_group[i / 8] && inj_place_pair[i % 8] ||
+                    (i % 8 == 0 && inj_double && inj_place[7] && inj_group[(i + 71) / 8 % 9]);
+  end
 
   always @(posedge core_clk) begin
     if (core_rst) begin
@@ -190,10 +205,9 @@ module out_port #(
     .read_word     (ram_q),
     .commit_ptr    (commit_ptr),
     .write_en      (wr_en),
-    .write_addr    (wr_addr[10:0]),
+    .write_addr    (wr_addr),
     .fresh_valid   (wr_en && wr_fresh),
     .fresh_clean   (!inj_apply),
-    .fresh_addr    (wr_addr),
     .fresh_word    (wr_data),
     .end_valid     (end_valid),
     .end_hdr_addr  (end_hdr_addr),

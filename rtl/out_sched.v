@@ -79,7 +79,8 @@ module out_sched (
   // subtraction. A header that becomes visible during the fragment has R
   // beyond t + H, later than any 36-byte fragment can reach, so the header
   // visible at each slot gives the same n as the one visible at the start.
-  wire        room_start = start_gap[31] && (!(&start_gap[30:7]) || start_gap[6:0] <= 7'h30);
+  wire        room_start = start_gap[31] &&
+                           (!(&start_gap[30:7]) || start_gap[6:0] <= 7'h30);
   wire        frag_fits  = cf_avail && (!next_valid || room_start);
 
   reg  [5:0]  frag_count;
@@ -104,31 +105,23 @@ module out_sched (
   // The egress stamp is formed one cycle after the start from registered
   // operands. The offset reaches all twelve outputs across the die, and adding
   // it in the decision cycle put that route and a carry chain in one core_clk
-  // period. The stamp bytes leave three slots after the start.
+  // period. The stamp bytes leave three slots after the start. The start is
+  // decided on a strobe, so the slot time of the last strobe is still the
+  // start slot's time in the cycle that uses it.
   reg         start_late;
-  reg  [31:0] start_slot, start_release, offset_copy;
+  reg  [31:0] strobe_slot, start_release, offset_copy;
 
   always @(posedge clk) begin
     offset_copy <= tb_loaded ? tb_offset_lo : 32'd0;
     start_late  <= take && !rst;
-    if (take) begin
-      start_slot    <= slot_time;
+    if (slot_strobe)
+      strobe_slot <= slot_time;
+    if (take)
       start_release <= next_release;
-    end
   end
 
-  wire [31:0] adjust;
-  wire [31:0] departure = start_slot + offset_copy;
-
-  crc_adjust stamp_fix (
-    .clk    (clk),
-    .rst    (rst),
-    .start  (start_late),
-    .delta  (start_release ^ departure),
-    .length (frame_length),
-    .adjust (adjust),
-    .done   ()
-  );
+  wire [31:0] departure = strobe_slot + offset_copy;
+  wire [31:0] delta     = start_release ^ departure;
 
   // Byte count of the frame after its header, one cycle behind the end record
   reg  [15:0] frame_bytes;
@@ -136,11 +129,12 @@ module out_sched (
   always @(posedge clk)
     frame_bytes <= (cur_end_known ? cur_end_bytes : frame_length) + 16'd4;
 
+  reg  [31:0] adjust;
   wire [15:0] crc_offset   = position - frame_length;
+  wire        crc_zone     = crc_offset[15:2] == 14'd0;
   wire [63:0] word_shift   = word_data >> {~position[2:0], 3'd0};
   wire [31:0] adjust_shift = adjust >> {crc_offset[1:0], 3'd0};
-  wire [7:0]  body_byte    = (crc_offset < 16'd4) ? word_shift[7:0] ^ adjust_shift[7:0]
-                                                   : word_shift[7:0];
+  wire [7:0]  body_byte    = crc_zone ? word_shift[7:0] ^ adjust_shift[7:0] : word_shift[7:0];
 
   // ==========================================================================
   // Look-ahead rule
@@ -153,12 +147,13 @@ module out_sched (
   // one leaves at its own R, which is at least one minimum frame (1,580 ns,
   // more than H + P_OUT) earlier on the same input. So R >= T_rx + LAT_MIN
   // meets the rule once LAT_MIN covers the fixed delay plus H and P_OUT.
-  reg  [31:0] horizon;
-  wire [31:0] rule_gap = next_release - horizon;
+  localparam [31:0] HORIZON = `FHS_SYMBOL_NS + LOOKAHEAD;
 
-  always @(posedge clk)
-    if (slot_strobe)
-      horizon <= slot_time + `FHS_SYMBOL_NS + LOOKAHEAD;
+  // The rule is the sign of R - t - HORIZON, which the sign of R - t decides
+  // unless R - t lies within HORIZON of zero or of 2^31. That window is tested
+  // in logic, so the horizon needs no adder of its own.
+  wire [31:0] rule_gap  = next_release - strobe_slot;
+  wire        rule_late = rule_gap[31] ^ (rule_gap[30:0] < HORIZON[30:0]);
 
   // ==========================================================================
   // Slot decision
@@ -207,6 +202,37 @@ module out_sched (
   end
 
   // ==========================================================================
+  // Stamp correction
+  // ==========================================================================
+
+  // The stamp change is loaded byte-reversed into a zero CRC register, which
+  // then takes one zero byte for each of the 6 + length bytes from the first
+  // stamp byte up to the CRC. The steps follow the bytes as they are sent, so
+  // the term is complete when the first CRC byte needs it. A header length
+  // within three of 2^16 puts CRC bytes at the start of the body, long before
+  // 6 + length steps, and for such a frame the register steps every cycle.
+  wire [31:0] adjust_next;
+
+  crc32_byte stamp_step (
+    .crc  (adjust),
+    .data (8'h00),
+    .next (adjust_next)
+  );
+
+  wire length_wraps = &frame_length[15:2] && frame_length[1:0] != 2'd0;
+  wire adjust_step  = length_wraps ||
+                      (slot_strobe && state == HEADER && header_index[2:1] != 2'd0) ||
+                      (slot_strobe && state == BODY && action == SEND_BYTE && !crc_zone);
+
+  always @(posedge clk)
+    if (rst)
+      adjust <= 32'd0;
+    else if (start_late)
+      adjust <= {delta[7:0], delta[15:8], delta[23:16], delta[31:24]};
+    else if (adjust_step)
+      adjust <= adjust_next;
+
+  // ==========================================================================
   // Slot state and transmit register
   // ==========================================================================
 
@@ -228,7 +254,7 @@ module out_sched (
       underrun_event <= 1'b0;
       fragment_event <= 1'b0;
       tx_valid       <= slot_strobe;
-      rule_violation <= next_load && rule_gap[31];
+      rule_violation <= next_load && rule_late;
 
       if (start_late)
         egress <= departure;

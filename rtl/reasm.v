@@ -122,38 +122,32 @@ module reasm (
   // 1588 event message
   // ==========================================================================
 
-  // Flags are set at fixed byte positions of the frame. Positions pass in
-  // order for every frame long enough to be committed, so nothing is cleared
-  // at its start.
-  reg  ether_high;
-  reg  tag_seen;
-  reg  type_match;
-  reg  plain_event;
-  reg  tagged_event;
+  // Byte matches are kept for every byte, and only the two event flags are
+  // set at fixed positions. Positions pass in order for every frame long
+  // enough to be committed, so nothing is cleared at its start.
+  reg        ether_high;
+  reg        vlan_high;
+  reg  [3:0] tag_seen;
+  reg        plain_type;
+  reg        tagged_type;
+  reg        plain_event;
+  reg        tagged_event;
 
   wire event_type = cf_data[3:0] <= 4'd3;
+  wire low_count  = count[10:5] == 6'd0;
 
   always @(posedge clk)
-    if (take)
-      case (count)
-        11'd12: begin
-          ether_high <= cf_data == 8'h88;
-          tag_seen   <= cf_data == 8'h81;
-        end
-        11'd13: begin
-          type_match <= ether_high && cf_data == 8'hF7;
-          tag_seen   <= tag_seen && cf_data == 8'h00;
-        end
-        11'd14:
-          plain_event <= type_match && event_type;
-        11'd16:
-          ether_high <= cf_data == 8'h88;
-        11'd17:
-          type_match <= tag_seen && ether_high && cf_data == 8'hF7;
-        11'd18:
-          tagged_event <= type_match && event_type;
-        default: ;
-      endcase
+    if (take) begin
+      ether_high  <= cf_data == 8'h88;
+      vlan_high   <= cf_data == 8'h81;
+      tag_seen    <= {tag_seen[2:0], vlan_high && cf_data == 8'h00};
+      plain_type  <= ether_high && cf_data == 8'hF7;
+      tagged_type <= tag_seen[3] && ether_high && cf_data == 8'hF7;
+      if (low_count && count[4:0] == 5'd14)
+        plain_event <= plain_type && event_type;
+      if (low_count && count[4:0] == 5'd18)
+        tagged_event <= tagged_type && event_type;
+    end
 
   // ==========================================================================
   // Sequence, length and FCS
@@ -209,9 +203,11 @@ module reasm (
   // Buffer
   // ==========================================================================
 
+  // The header leaves 16 bits at a time on rd_head[15:0], as the arbiter reads it
   frame_buf #(
     .DEPTH_LOG2(10),
-    .ASYNC(0)
+    .ASYNC(0),
+    .HEAD_SHIFT(1)
   ) buffer (
     .wr_clk(clk), .wr_rst(rst),
     .wr_valid(wr_valid), .wr_data(word), .wr_commit(wr_commit),

@@ -7,6 +7,10 @@
 // is the parity of the whole codeword. CHECK is derived from DATA and must not
 // be overridden.
 
+// Both sides first fold the data bits of each group of four positions. Check
+// bits 2 and up cover whole groups, and the data parity is the parity of the
+// groups, so the trees share their first level.
+
 // ----------------------------------------------------------------------------
 // Encoder
 // ----------------------------------------------------------------------------
@@ -25,6 +29,7 @@ module secded_enc #(
 );
 
   localparam HAMMING = CHECK - 1;
+  localparam GROUPS  = 1 << (HAMMING - 2);
 
   // Codeword position of data bit
   function integer code_position;
@@ -55,19 +60,54 @@ module secded_enc #(
     end
   endfunction
 
+  // Data bits of one group of four positions
+  function [DATA-1:0] members;
+    input integer group_index;
+    integer j;
+    begin
+      members = {DATA{1'b0}};
+      for (j = 0; j < DATA; j = j + 1)
+        members[j] = (code_position(j) >> 2) == group_index;
+    end
+  endfunction
+
+  // Groups covered by check bit
+  function [GROUPS-1:0] group_coverage;
+    input integer check_index;
+    integer g, shifted;
+    begin
+      for (g = 0; g < GROUPS; g = g + 1) begin
+        shifted           = g >> (check_index - 2);
+        group_coverage[g] = shifted[0];
+      end
+    end
+  endfunction
+
+  (* keep *) wire [GROUPS-1:0] group_parity;
+
   genvar i;
   generate
     if (CHECK != 1 + $clog2(DATA + CHECK)) begin : bad_check_width
       secded_check_parameter_is_derived_from_data never_override_it ();
     end
 
+    for (i = 0; i < GROUPS; i = i + 1) begin : group
+      localparam [DATA-1:0] MEMBERS = members(i);
+      assign group_parity[i] = ^(data & MEMBERS);
+    end
+
     for (i = 0; i < HAMMING; i = i + 1) begin : hamming
-      localparam [DATA-1:0] COVERAGE = coverage(i);
-      assign check[i] = ^(data & COVERAGE);
+      if (i < 2) begin : bits
+        localparam [DATA-1:0] COVERAGE = coverage(i);
+        assign check[i] = ^(data & COVERAGE);
+      end else begin : groups
+        localparam [GROUPS-1:0] COVERAGE = group_coverage(i);
+        assign check[i] = ^(group_parity & COVERAGE);
+      end
     end
   endgenerate
 
-  assign check[HAMMING] = ^{data, check[HAMMING-1:0]};
+  assign check[HAMMING] = ^{group_parity, check[HAMMING-1:0]};
 
 endmodule
 
@@ -97,6 +137,7 @@ module secded_dec #(
 
   localparam HAMMING = CHECK - 1;
   localparam LAST    = DATA + HAMMING;
+  localparam GROUPS  = 1 << (HAMMING - 2);
 
   // Codeword position of data bit
   function integer code_position;
@@ -114,30 +155,81 @@ module secded_dec #(
     end
   endfunction
 
-  wire [CHECK-1:0]   expected;
+  // Data bits covered by check bit
+  function [DATA-1:0] coverage;
+    input integer check_index;
+    integer j, shifted;
+    begin
+      coverage = {DATA{1'b0}};
+      for (j = 0; j < DATA; j = j + 1) begin
+        shifted     = code_position(j) >> check_index;
+        coverage[j] = shifted[0];
+      end
+    end
+  endfunction
+
+  // Data bits of one group of four positions
+  function [DATA-1:0] members;
+    input integer group_index;
+    integer j;
+    begin
+      members = {DATA{1'b0}};
+      for (j = 0; j < DATA; j = j + 1)
+        members[j] = (code_position(j) >> 2) == group_index;
+    end
+  endfunction
+
+  // Groups covered by check bit
+  function [GROUPS-1:0] group_coverage;
+    input integer check_index;
+    integer g, shifted;
+    begin
+      for (g = 0; g < GROUPS; g = g + 1) begin
+        shifted           = g >> (check_index - 2);
+        group_coverage[g] = shifted[0];
+      end
+    end
+  endfunction
+
+  (* keep *) wire [GROUPS-1:0]  group_parity;
   wire [HAMMING-1:0] syndrome;
   wire               parity;
   wire               odd_valid;
 
-  secded_enc #(.DATA(DATA), .CHECK(CHECK)) recompute (
-    .data  (data),
-    .check (expected)
-  );
+  // Syndrome and codeword parity
+  genvar i;
+  generate
+    for (i = 0; i < GROUPS; i = i + 1) begin : group
+      localparam [DATA-1:0] MEMBERS = members(i);
+      assign group_parity[i] = ^(data & MEMBERS);
+    end
 
-  assign syndrome = expected[HAMMING-1:0] ^ check[HAMMING-1:0];
-  assign parity   = ^{data, check};
+    for (i = 0; i < HAMMING; i = i + 1) begin : hamming
+      if (i < 2) begin : bits
+        localparam [DATA-1:0] COVERAGE = coverage(i);
+        assign syndrome[i] = ^{data & COVERAGE, check[i]};
+      end else begin : groups
+        localparam [GROUPS-1:0] COVERAGE = group_coverage(i);
+        assign syndrome[i] = ^{group_parity & COVERAGE, check[i]};
+      end
+    end
+  endgenerate
+
+  assign parity = ^{group_parity, check};
 
   // Odd error count
   assign odd_valid = parity && (syndrome <= LAST);
   assign single    = odd_valid;
   assign double    = (!parity && syndrome != 0) || (parity && syndrome > LAST);
 
-  // Correction, the syndrome decoded in two halves that every bit shares
+  // Correction, the syndrome decoded in two halves that every bit shares. A
+  // syndrome that names a data position is never above LAST, so the parity
+  // alone qualifies the low half.
   localparam LOW  = HAMMING / 2;
   localparam HIGH = HAMMING - LOW;
 
-  wire [(1<<LOW)-1:0]  low_hit  = {{((1<<LOW)-1){1'b0}}, 1'b1} << syndrome[LOW-1:0];
-  wire [(1<<HIGH)-1:0] high_hit = {{((1<<HIGH)-1){1'b0}}, odd_valid} << syndrome[HAMMING-1:LOW];
+  wire [(1<<LOW)-1:0]  low_hit  = {{((1<<LOW)-1){1'b0}}, parity} << syndrome[LOW-1:0];
+  wire [(1<<HIGH)-1:0] high_hit = {{((1<<HIGH)-1){1'b0}}, 1'b1} << syndrome[HAMMING-1:LOW];
 
   genvar j;
   generate

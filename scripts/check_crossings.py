@@ -36,6 +36,18 @@ CROSSINGS = [
     ("posedge reg_clk",    "<async>",            20.0, "MISO and its enable, budgeted in the SPI timing"),
     ("posedge sclk_left",  "<async>",             8.0, "phase pad loop"),
     ("posedge sclk_right", "<async>",             8.0, "phase pad loop"),
+    ("posedge core_clk",   "posedge mac_tx_clk",  7.0, "local count into mac_time on the midway edge, transmit FIFO pointer"),
+    ("posedge mac_tx_clk", "<async>",             8.0, "RGMII transmit pins from ODDRX1F"),
+    ("posedge rgmii0_rxc$TRELLIS_IO_IN", "posedge core_clk", 16.0, "receive FIFO commit pointer, events and lengths, held values with toggles"),
+    ("posedge core_clk", "posedge rgmii0_rxc$TRELLIS_IO_IN", 8.0, "receive FIFO release pointer, enable and port reset, two flops"),
+    ("posedge rgmii0_rxc$TRELLIS_IO_IN", "posedge mac_tx_clk", 8.0, "SFD flag and RXC activity toggle, two flops"),
+    ("posedge mac_tx_clk", "posedge rgmii0_rxc$TRELLIS_IO_IN", 8.0, "ingress stamp, held value with its toggle"),
+    ("<async>", "posedge rgmii0_rxc$TRELLIS_IO_IN", 8.0, "RGMII receive pins into IDDRX1F"),
+    ("posedge rgmii1_rxc$TRELLIS_IO_IN", "posedge core_clk", 16.0, "receive FIFO commit pointer, events and lengths, held values with toggles"),
+    ("posedge core_clk", "posedge rgmii1_rxc$TRELLIS_IO_IN", 8.0, "receive FIFO release pointer, enable and port reset, two flops"),
+    ("posedge rgmii1_rxc$TRELLIS_IO_IN", "posedge mac_tx_clk", 8.0, "SFD flag and RXC activity toggle, two flops"),
+    ("posedge mac_tx_clk", "posedge rgmii1_rxc$TRELLIS_IO_IN", 8.0, "ingress stamp, held value with its toggle"),
+    ("<async>", "posedge rgmii1_rxc$TRELLIS_IO_IN", 8.0, "RGMII receive pins into IDDRX1F"),
 ]
 
 LINE_RE = re.compile(r"^Info: Max delay (<async>|(?:pos|neg)edge \S+)\s*->\s*(<async>|(?:pos|neg)edge \S+)\s*:\s*([\d.]+) ns\s*$")

@@ -104,7 +104,7 @@ stand_in_pass=""
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   read_verilog -I$rtl $files $extra;
   $stand_in_pass
-  synth_ecp5 -nowidelut -top $top -json $out/$unit.json;
+  synth_ecp5 -nowidelut -cmp2softlogic -top $top -json $out/$unit.json;
   tee -q -o $out/utilisation.txt stat" > /dev/null 2>&1 ||
   { echo "run.sh: synthesis of $unit failed, see $out/yosys.log" >&2; exit 2; }
 
