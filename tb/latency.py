@@ -9,6 +9,10 @@ record of the same frame, found by path, length and payload.  Its latency
 must lie in [L - 2 ns, L + 20 ns), and all frames of one input, output,
 path and L must agree to within one bit (2 ns) across resets and relinks.
 Every frame and every such group is one check.
+
+Path, length and payload repeat every 256 frame seeds, and a frame lost in
+a reset never leaves, so only an arrival of the same core reset segment and
+at most HOLD_MAX_NS earlier can pair with a departure.
 """
 
 import argparse
@@ -28,6 +32,8 @@ LATE_NS = 20
 BIT_NS = 2
 SYMBOL_NS = 20
 LAT_MIN_NS = 1680          # pin-to-pin floor, FHS_LAT_MIN_NS of the slice
+SPAN_NS = 327680           # largest release time after arrival that the writer keeps
+HOLD_MAX_NS = SPAN_NS + LAT_MIN_NS
 LATENCY_RESET_NS = 2000
 OUT_BASE = 0x0200
 OUT_STRIDE = 16
@@ -114,7 +120,7 @@ def departures(log):
         data = record.payload
         identity = (int.from_bytes(data[0:2], "big"), int.from_bytes(data[6:8], "big"), data[8])
         result.append({"output": record.link, "sim": epochs[record.segment] + record.time,
-                       "identity": identity, "line": record.line})
+                       "identity": identity, "line": record.line, "segment": record.segment})
     return result
 
 
@@ -131,7 +137,8 @@ def check(stimulus, log, stream):
             continue
         candidates = [item for item in received
                       if sent["output"] not in item["paired"] and item["identity"] == sent["identity"]
-                      and item["sim"] < sent["sim"]
+                      and item["segment"] == sent["segment"]
+                      and sent["sim"] - HOLD_MAX_NS <= item["sim"] < sent["sim"]
                       and (source is None or item["link"] == source)]
         if not candidates:
             stream.write("out %d log:%d no rx record pairs with this frame\n"

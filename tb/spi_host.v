@@ -83,6 +83,7 @@ module spi_host (
   integer        bit_total;
   reg            miso_bad;
   reg            miso_early;
+  reg     [1:0]  side_request;
 
   // A core reset during a read voids its comparison with the probes, which
   // the reset has already cleared
@@ -90,6 +91,20 @@ module spi_host (
 
   always @(posedge core_reset)
     reset_seen = 1'b1;
+
+  // A relink event writes back the link's last LINK_CTRL value with the
+  // relink bit set, so it keeps the port select. A core reset returns the
+  // copies to the reset value.
+  reg     [31:0] link_ctrl [0:11];
+  integer        link_number;
+
+  initial
+    for (link_number = 0; link_number < 12; link_number = link_number + 1)
+      link_ctrl[link_number] = 32'h1;
+
+  always @(posedge core_reset)
+    for (link_number = 0; link_number < 12; link_number = link_number + 1)
+      link_ctrl[link_number] = 32'h1;
 
   // A stimulus transfer that cannot start at its time, because the host was
   // still busy, is noted, so an access meant for the first cycle after a
@@ -125,6 +140,8 @@ module spi_host (
         miso_early = miso;
         #(setup_ps);
         sck = 1'b1;
+        if (bit_index == bit_total - 1)
+          side_reset = side_request;
         if (bit_index >= bit_total - 32 &&
             (miso !== miso_early || (miso !== 1'b0 && miso !== 1'b1)))
           miso_bad = 1'b1;
@@ -146,13 +163,16 @@ module spi_host (
     begin
       shift_out = {8'h02, address, data, 8'h00};
       bit_total = 56;
+      if (address >= LINK_CTRL && address < LINK_CTRL + 16 * 12 && address[3:0] == 4'h0)
+        link_ctrl[(address - LINK_CTRL) >> 4] = data & ~32'h2;
+
+      // A side reset is flagged at the last rising SCK edge, because the
+      // write can land and drop the ready LED before CS_N rises
+      side_request = (address == CTRL) ? data[5:4] : 2'b00;
       start_transfer;
       clock_bits;
-      if (address == CTRL && data[5:4] != 2'b00) begin
-        side_reset = data[5:4];
-        #1;
-        side_reset = 2'b00;
-      end
+      side_request = 2'b00;
+      side_reset   = 2'b00;
     end
   endtask
 
@@ -268,6 +288,7 @@ module spi_host (
     reset_seen     = 1'b0;
     due_ps         = 0;
     side_reset     = 2'b00;
+    side_request   = 2'b00;
     error_count    = 0;
     link_pending   = 12'd0;
     offset_pending = 1'b0;
@@ -286,7 +307,7 @@ module spi_host (
           `VEC_HOST_WRITE:
             spi_write(v_a[15:0], v_b[31:0]);
           `VEC_RELINK:
-            spi_write(LINK_CTRL + 16 * v_a[3:0], 32'h3);
+            spi_write(LINK_CTRL + 16 * v_a[3:0], link_ctrl[v_a[3:0]] | 32'h3);
           `VEC_RESET_SIDE:
             spi_write(CTRL, v_a[0] ? 32'h20 : 32'h10);
           default: begin

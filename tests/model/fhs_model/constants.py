@@ -94,6 +94,7 @@ SPI_READ_NS     = SPI_READ_BYTES * 8 * SPI_BIT_NS
 # because the register bus handshake into core_clk is not cycle exact.
 APPLY_EARLY_NS  = SPI_WRITE_NS - 200
 APPLY_LATE_NS   = SPI_WRITE_NS + 800
+LANDING_SPREAD_NS = APPLY_LATE_NS - APPLY_EARLY_NS
 
 # ----------------------------------------------------------------------------
 # Error injection and delay-line writes
@@ -103,6 +104,10 @@ APPLY_LATE_NS   = SPI_WRITE_NS + 800
 SPI_GRID_PS     = 20000
 SPI_PHASE_PS    = 100
 SPI_LAST_RISE_NS = (SPI_WRITE_BYTES * 8 - 1) * SPI_BIT_NS + SPI_BIT_NS // 2
+
+# After its last bit the host holds SCK low for half a bit and CS_N high for
+# 200 ns before it starts the next transfer
+SPI_TAIL_NS     = SPI_BIT_NS // 2 + 200
 
 # INJECT arms its output 148 to 160 ns after the last rising SCK in the
 # top-level testbench, over every core_clk phase. The window adds 16 ns on
@@ -341,7 +346,7 @@ TX_FREE_LAG_NS  = 200
 RXC_LOSS_NS     = 512
 PORT_RESET_GUARD_NS = 1000
 ETH_SETTLE_NS   = 20000         # core reset to the ports counting again
-SIDE_TX_DOWN_NS = 45000         # side reset to its transmitters sending again
+SIDE_TX_DOWN_NS = 45000         # side reset landing to its transmitters sending again
 ETH_DRAIN_NS    = 60000         # last Ethernet activity to counters being final
 
 # CTRL.mac_reset: landing of the write to the reset at the transmitters,

@@ -1042,8 +1042,11 @@ class EthChecker:
         outages = self.model._disturbances()
         for link in range(c.LINKS):
             fragments = [spec for spec in self.stimulus.fragments if spec.link == link]
-            state = None                    # [segment, specs, t_rx list, bytes]
+            state = None                    # [segment, specs, t_rx list, bytes, first unsure, any unsure]
             previous_sim = None
+
+            # A register write takes the link down somewhere in its landing window
+            windows = [(start - c.LANDING_SPREAD_NS, start) for start, duration in outages[link] if not duration]
             for spec in fragments:
                 where = "link %d" % link
                 record = cfrx.get(spec.line)
@@ -1064,8 +1067,9 @@ class EthChecker:
                 t_rx = self.model.arrival(link, record)
                 if t_rx is None or self.model.segment_of(sim) is not segment:
                     continue
+                unsure = any(low < sim + c.SYMBOL_NS * (spec.count + 2) and sim <= high for low, high in windows)
                 self.touch(segment, t_rx)
-                self.count(segment, c.link_counter(link, c.C_LINK_FRAGMENT))
+                self.count(segment, c.link_counter(link, c.C_LINK_FRAGMENT), certain=not unsure)
                 data = bytearray(self.stimulus.control[spec.ident].data()[spec.offset:spec.offset + spec.count])
                 if spec.flip is not None:
                     data[spec.flip] ^= 0x01
@@ -1073,11 +1077,12 @@ class EthChecker:
                 if spec.start == "first":
                     if state is not None:
                         self._reassembly_end(link, state, "sequence")
-                    state = [segment, [], [], bytearray()]
+                    state = [segment, [], [], bytearray(), unsure, False]
                     self.reasm_writes.setdefault((segment.index, link), []).append([t_rx, None, None])
                 elif state is None:
-                    self.count(segment, c.lctl_counter(link, c.C_LCTL_SEQUENCE))
+                    self.count(segment, c.lctl_counter(link, c.C_LCTL_SEQUENCE), certain=not unsure)
                     continue
+                state[5] = state[5] or unsure
                 state[1].append(spec)
                 state[2].append(t_rx)
                 state[3] += data
@@ -1097,16 +1102,25 @@ class EthChecker:
                    for event in self.stimulus.events)
 
     def _reassembly_end(self, link, state, how):
-        segment, specs, times, data = state
+        """Close a reassembled frame.
+
+        A frame with a fragment that a loss in a landing window can reach
+        may have been cut there, so it may be sent or not and its counts are
+        uncertain. Its abort is certain only when its first fragment was
+        surely received.
+        """
+        segment, specs, times, data, first_unsure, unsure = state
         writes = self.reasm_writes.get((segment.index, link))
         if writes and writes[-1][1] is None:
             writes[-1][1] = times[-1] + c.SYMBOL_NS * (specs[-1].count + 1) + c.REASM_DONE_LATE_NS
         if how == "aborted":
-            self.count(segment, c.lctl_counter(link, c.C_LCTL_ABORTED))
+            self.count(segment, c.lctl_counter(link, c.C_LCTL_ABORTED), certain=not first_unsure)
             return
         if how == "sequence":
-            self.count(segment, c.lctl_counter(link, c.C_LCTL_SEQUENCE))
+            self.count(segment, c.lctl_counter(link, c.C_LCTL_SEQUENCE), certain=not unsure)
             return
+        if unsure:
+            self.count(segment, c.lctl_counter(link, c.C_LCTL_ABORTED), certain=False)
         data = bytes(data)
         status = set()
         if not c.ETH_MIN <= len(data) <= c.ETH_MAX:
@@ -1116,13 +1130,13 @@ class EthChecker:
         end = times[-1] + c.SYMBOL_NS * (specs[-1].count + 1)
         for name in status:
             self.count(segment, c.lctl_counter(link, c.C_LCTL_FCS if name == "fcs" else c.C_LCTL_LENGTH),
-                       certain=len(status) == 1)
+                       certain=len(status) == 1 and not unsure)
         if status:
             return
         frame = LinkFrame(link=link, ident=specs[0].ident, data=data, fragments=list(specs), segment=segment,
                           stamp=int(times[0]) & c.COUNT_MASK, first=times[0], end=end, status={"good"})
         local_end = self.local_end(segment)
-        frame.live = end + LINK_DRAIN_NS < local_end or segment.end_ns is None
+        frame.live = (end + LINK_DRAIN_NS < local_end or segment.end_ns is None) and not unsure
         writes[-1][2] = frame
         try:
             frame.port = self.settings.link_port(segment, link, end, end + c.REASM_DONE_LATE_NS)
@@ -1184,11 +1198,16 @@ class EthChecker:
         matched = []
         resets = self.mac_resets.get(segment.index, [])
         cuts = []
+
+        # A core reset cuts a frame on the pins as CTRL.mac_reset does
+        cutters = list(resets)
+        if segment.end_ns is not None:
+            cutters.append((self.local_end(segment), None, "core reset"))
         for record in records:
             self.touch(segment, record.time)
             begin = record.time - c.RGMII_BYTE_NS * record.preamble
             finish = record.time + c.RGMII_BYTE_NS * (record.count + 1)
-            cut_by = next((reset for reset in resets if begin <= reset[0] + c.MAC_CUT_NS and finish > reset[0]),
+            cut_by = next((reset for reset in cutters if begin <= reset[0] + c.MAC_CUT_NS and finish > reset[0]),
                           None)
             if cut_by is not None:
                 self._cut_record(segment, port, record, per_link, pointers, cut_by)
@@ -1269,7 +1288,7 @@ class EthChecker:
                     break
 
     def _cut_record(self, segment, port, record, per_link, pointers, reset):
-        """A frame on the pins when CTRL.mac_reset asserts: cut short, never sent again."""
+        """A frame on the pins when CTRL.mac_reset or a core reset asserts: cut short, never sent again."""
         where = "port %d" % port
         on, release, label = reset
         found = None

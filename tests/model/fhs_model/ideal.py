@@ -7,9 +7,10 @@
 
 The measured records are nominal: the epoch lies EPOCH_NS after time 0 and
 RESET_EPOCH_NS after each core reset, every link aligns ALIGN_NS after an
-epoch or a disturbance to the phase of its partner's bit grid, start symbols
-reach the pin on the partner's symbol grid without wander, and each read
-returns its expectation (0 when it has none).  The tx records are the
+epoch, a link outage or the late end of a relink's or side reset's landing
+window to the phase of its partner's bit grid, start symbols reach the pin
+on the partner's symbol grid without wander, and each read returns its
+expectation (0 when it has none).  The tx records are the
 model's own prediction, so this log checks the formats and compare, never
 the model.
 """
@@ -23,7 +24,7 @@ from . import constants as c
 from .log import parse_log
 from .eth import EthChecker
 from .ethsim import add_ethernet
-from .model import Model, predict
+from .model import Model, event_landings, predict
 from .stim import CORE_RESETS, read_stimulus
 
 EPOCH_NS = 2000
@@ -51,6 +52,7 @@ def ideal_log(stimulus, epoch_ns=EPOCH_NS, tx_origin=0):
     epochs = [epoch_ns] + [time + RESET_EPOCH_NS for time in resets]
     bounds = resets + [None]
     timed = []                                  # (sim ns, order, text)
+    landings = event_landings(stimulus)
 
     def segment_at(sim_ns):
         for index, epoch in enumerate(epochs):
@@ -63,18 +65,21 @@ def ideal_log(stimulus, epoch_ns=EPOCH_NS, tx_origin=0):
         timed.append((Fraction(epoch), 1, "txslot %d" % tx_origin))
         starts = [(epoch, link) for link in stimulus.links]
         for event in stimulus.events:
-            if event.kind in ("relink", "link_down") and segment_at(event.time_ns) == index:
+            if event.kind == "link_down" and segment_at(event.time_ns) == index:
                 starts.append((event.time_ns + event.duration_ns, event.link))
+            elif event.kind == "relink" and segment_at(event.time_ns) == index:
+                starts.append((landings[id(event)][1], event.link))
             elif event.kind == "reset_side" and segment_at(event.time_ns) == index:
                 side = c.LEFT_LINKS if event.side == "left" else c.RIGHT_LINKS
-                starts += [(event.time_ns, link) for link in stimulus.links if link in side]
+                starts += [(landings[id(event)][1], link) for link in stimulus.links if link in side]
         for start, link in starts:
             phase_ps = stimulus.links[link].phase_ps
             local_ps = (phase_ps - epoch * 1000) % (c.SYMBOL_NS * 1000)
             phase = (2 * round(local_ps / c.BIT_PS)) % c.SYMBOL_NS
             timed.append((Fraction(start + ALIGN_NS), 2, "rxphase %d %d" % (link, phase)))
             if stimulus.has_ethernet():
-                timed.append((Fraction(start + ALIGN_NS), 2, "align %d %d" % (link, start + ALIGN_NS - epoch)))
+                timed.append((Fraction(start + ALIGN_NS), 2,
+                              "align %d %s" % (link, _time_text(start + ALIGN_NS - epoch))))
 
     for frame in stimulus.frames:
         sim = Fraction(pin_time_ps(stimulus, frame), 1000)

@@ -48,7 +48,8 @@ ASSUMPTIONS = (
     "an output's sent counter counts frames ending in K29.7 only; aborted frames count apart",
     "a default stamp uses the true pin time in whole ns, rounded down",
     "a frame truncated by a relink ends after an unknown number of bytes",
-    "a side reset stops that side's transmitters for up to SIDE_TX_DOWN_NS, so frames leaving then are optional",
+    "a side reset stops that side's transmitters for up to SIDE_TX_DOWN_NS from its landing, so frames leaving "
+    "then are optional",
 )
 
 
@@ -191,6 +192,30 @@ def inject_start_ps(time_ns):
     """Sim ps at which the testbench starts a transfer asked for at time_ns."""
     step = c.SPI_GRID_PS
     return c.SPI_PHASE_PS + step * ceil((time_ns * 1000 - c.SPI_PHASE_PS) / step)
+
+
+def event_landings(stimulus):
+    """Landing window (sim ns) of every relink and side reset, by id of the event.
+
+    The testbench performs these events as LINK_CTRL and CTRL writes. Its
+    host runs one transfer at a time, each from the first SCK grid point at
+    or after the later of its own time and the end of the transfer before
+    it, with an event ahead of a host transfer of the same time. So an event
+    lands like a host write, but from the start of its own transfer.
+    """
+    events = [event for event in stimulus.events if event.kind in ("relink", "reset_side")]
+    items = [(Fraction(event.time_ns), 0, event.line, number, c.SPI_WRITE_NS)
+             for number, event in enumerate(events)]
+    items += [(Fraction(op.time_ns), 1, op.line, number, c.SPI_WRITE_NS if op.kind == "write" else c.SPI_READ_NS)
+              for number, op in enumerate(stimulus.host)]
+    landings = {}
+    free = Fraction(0)
+    for time_ns, rank, _, number, length in sorted(items):
+        start = Fraction(inject_start_ps(max(time_ns, free)), 1000)
+        free = start + length + c.SPI_TAIL_NS
+        if rank == 0:
+            landings[id(events[number])] = (start + c.APPLY_EARLY_NS, start + c.APPLY_LATE_NS)
+    return landings
 
 
 def frame_writes(pin, length):
@@ -571,15 +596,34 @@ class Model:
     # ------------------------------------------------------------------------
     # Arrivals
     # ------------------------------------------------------------------------
+    def landings(self):
+        if not hasattr(self, "_landings"):
+            self._landings = event_landings(self.stimulus)
+        return self._landings
+
     def _disturbances(self):
-        """Sim times at which each link loses alignment."""
+        """Sim times at which each link loses alignment.
+
+        A relink or side reset is taken at the late end of its landing
+        window, as a relink written by the host is. The loss can come up to
+        LANDING_SPREAD_NS earlier. requests keeps the stimulus time of each,
+        keyed by link and that sim time.
+        """
+        landings = self.landings()
         times = {link: [] for link in range(c.LINKS)}
+        self.requests = {}
         for event in self.stimulus.events:
-            if event.kind in ("relink", "link_down"):
+            if event.kind == "link_down":
                 times[event.link].append((Fraction(event.time_ns), event.duration_ns))
-            elif event.kind == "reset_side":
-                for link in (c.LEFT_LINKS if event.side == "left" else c.RIGHT_LINKS):
-                    times[link].append((Fraction(event.time_ns), 0))
+            elif event.kind in ("relink", "reset_side"):
+                if event.kind == "relink":
+                    links = [event.link]
+                else:
+                    links = c.LEFT_LINKS if event.side == "left" else c.RIGHT_LINKS
+                landing = landings[id(event)][1]
+                for link in links:
+                    times[link].append((landing, 0))
+                    self.requests[(link, landing)] = Fraction(event.time_ns)
         for time, link in self._register_relinks:
             times[link].append((Fraction(time), 0))
         for link in times:
@@ -841,8 +885,10 @@ class Model:
     def transmit_outages(self, segment, output):
         """Local windows in which a side reset stops the transmitter of output."""
         side = "left" if output in c.LEFT_LINKS else "right"
-        return [(segment.local(event.time_ns), segment.local(event.time_ns + c.SIDE_TX_DOWN_NS))
-                for event in self.stimulus.events if event.kind == "reset_side" and event.side == side]
+        landings = self.landings()
+        starts = [landings[id(event)][0] for event in self.stimulus.events
+                  if event.kind == "reset_side" and event.side == side]
+        return [(segment.local(start), segment.local(start + c.SIDE_TX_DOWN_NS)) for start in starts]
 
     # ------------------------------------------------------------------------
     # Source selection

@@ -75,6 +75,8 @@ def check_paths(stimulus, log, model, matched, result):
     worst = {}
     for link, starts in disturbances.items():
         for start, duration in starts:
+            # Timed from the stimulus time of a relink or side reset, not its landing
+            start = model.requests.get((link, start), start)
             begin = start + duration
             later = [time for time in aligns.get(link, []) if time > begin]
             if not later:

@@ -42,6 +42,8 @@ A host write lands at an instant that the model knows only to a window, and a fr
 
 Frames whose end symbol could be cut by a core reset or by the end of the run are optional. They are matched if they appear and are not checked.
 
+The testbench performs a relink or side reset event as a LINK_CTRL or CTRL write, which its host starts once the transfer before it has ended. The model lands the write like a host write from that start and takes the loss of alignment at the late end of the window. A control frame from a link partner that still has a fragment on the line inside the window may be reassembled or aborted, and its counts are left open.
+
 ## 5 RAM Error Injection
 
 The model follows the INJECT register for the delay lines and the path tables. An injection hits the first write
@@ -69,7 +71,7 @@ The points below are not settled by the interface description. They are listed i
 - An output's sent counter counts aborted frames too.
 - A default stamp uses the true pin time in whole ns, rounded down. Generated cases give every stamp explicitly.
 - A frame cut by a relink ends after an unknown number of bytes.
-- A side reset stops that side's transmitters for up to `SIDE_TX_DOWN_NS`, so IQ frames and fragments leaving then are not judged.
+- A side reset stops that side's transmitters for up to `SIDE_TX_DOWN_NS` from the early end of its landing window, so IQ frames and fragments leaving then are not judged.
 
 ## 7 Ethernet Formats
 
