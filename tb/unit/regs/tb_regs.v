@@ -13,7 +13,7 @@ module tb_regs;
     localparam COUNTERS    = 1024;
     localparam ROUND       = 552;       // core_clk cycles between flushes of one counter
     localparam CLEAR_END   = 540;       // core_clk cycles from reset to the RAM cleared
-    localparam SUM_LIMIT   = 511;       // largest pending count a flush can carry
+    localparam SUM_LIMIT   = 1023;      // largest pending count a flush can carry
     localparam READ_LIMIT  = 31;        // register file waits this long for a counter
 
     // ------------------------------------------------------------------------
@@ -380,12 +380,15 @@ module tb_regs;
         end
 
     // Events, each bit at most once every 2 cycles and code errors at most 4
-    // in every 5, unless EV_OVER
-    localparam EV_QUIET  = 0;
-    localparam EV_SPARSE = 1;
-    localparam EV_BUSY   = 2;
-    localparam EV_WORST  = 3;
-    localparam EV_OVER   = 4;
+    // in every 5, except in EV_EVERY, where every event bit fires in every
+    // cycle. Byte adds come at most once every 2 cycles, except in
+    // EV_BYTES_OVER, which adds 2047 in every cycle and must lose bytes.
+    localparam EV_QUIET      = 0;
+    localparam EV_SPARSE     = 1;
+    localparam EV_BUSY       = 2;
+    localparam EV_WORST      = 3;
+    localparam EV_EVERY      = 4;
+    localparam EV_BYTES_OVER = 5;
 
     localparam [655:0] ODD_BITS = {328{2'b10}};
 
@@ -431,7 +434,8 @@ module tb_regs;
                 EV_SPARSE: strobe_now = random_vector(16) & ~strobe_last;
                 EV_BUSY:   strobe_now = random_vector(2) & ~strobe_last;
                 EV_WORST:  strobe_now = event_cycle % 2 ? ODD_BITS : ~ODD_BITS;
-                EV_OVER:   strobe_now = ~656'd0;
+                EV_EVERY, EV_BYTES_OVER:
+                           strobe_now = ~656'd0;
                 default:   strobe_now = 656'd0;
             endcase
             for (r = 0; r < 12; r = r + 1)
@@ -445,8 +449,10 @@ module tb_regs;
                 case (event_mode)
                     EV_SPARSE: add_valid[r] = !add_last[r] && ($random % 8 == 0);
                     EV_BUSY:   add_valid[r] = !add_last[r] && $random;
-                    EV_WORST:  add_valid[r] = (event_cycle + r) % 2 == 0;
-                    EV_OVER:   add_valid[r] = 1'b1;
+                    EV_WORST, EV_EVERY:
+                               add_valid[r] = (event_cycle + r) % 2 == 0;
+                    EV_BYTES_OVER:
+                               add_valid[r] = 1'b1;
                     default:   add_valid[r] = 1'b0;
                 endcase
                 add_value[11*r +: 11] = (event_mode >= EV_WORST) ? 11'd2047 : $random;
@@ -454,15 +460,19 @@ module tb_regs;
         end
     end
 
-    // The generator keeps to the contract's rates
+    // The generator keeps to the rates of its mode
     always @(posedge core_clk)
-        if (event_mode != EV_OVER && !inject_manual) begin
-            if (|({port_events, lctl_events, global_events, out_events, link_events} &
-                  strobe_last & ~code_mask) || |(add_valid & add_last))
-                fail("strobe faster than once every 2 cycles");
-            for (r = 0; r < 12; r = r + 1)
-                if (link_events[16*r + 4] && code_history[4*r +: 4] == 4'hF)
-                    fail("code errors more than 4 in 5 cycles");
+        if (!inject_manual) begin
+            if (event_mode != EV_EVERY && event_mode != EV_BYTES_OVER) begin
+                if (|({port_events, lctl_events, global_events, out_events, link_events} &
+                      strobe_last & ~code_mask))
+                    fail("strobe faster than once every 2 cycles");
+                for (r = 0; r < 12; r = r + 1)
+                    if (link_events[16*r + 4] && code_history[4*r +: 4] == 4'hF)
+                        fail("code errors more than 4 in 5 cycles");
+            end
+            if (event_mode != EV_BYTES_OVER && |(add_valid & add_last))
+                fail("byte add faster than once every 2 cycles");
         end
 
     always @(posedge core_clk) begin
@@ -768,6 +778,59 @@ module tb_regs;
         end
     endtask
 
+    // A stuck-at-one parity bit of the even counter's top byte in every word.
+    // While counters stay below 2^24 it makes every flushed word fail parity.
+    reg     parity_stuck = 1'b0;
+    reg     stuck_write;
+    integer stuck_word, stuck_cycles = 0;
+
+    always @(posedge core_clk) begin
+        stuck_write = dut.u_stats.write_enable;
+        stuck_word  = dut.u_stats.write_word;
+        if (parity_stuck) begin
+            stuck_cycles = stuck_cycles + 1;
+            #2;
+            if (stuck_write)
+                dut.u_stats.counter_ram[stuck_word][35] = 1'b1;
+        end
+    end
+
+    task stick_parity;
+        integer word;
+        begin
+            @(posedge core_clk);
+            #2;
+            for (word = 0; word < 512; word = word + 1)
+                dut.u_stats.counter_ram[word][35] = 1'b1;
+            parity_stuck = 1'b1;
+        end
+    endtask
+
+    // Reads every counter once no event is pending; each must equal the model
+    integer exact_checked = 0, exact_mismatches = 0;
+
+    task check_counters_exact;
+        integer    index;
+        reg [31:0] result, expected;
+        begin
+            for (index = 0; index < COUNTERS; index = index + 1) begin
+                direct_read_counter(index, result);
+                if (wide_high(index))
+                    expected = model[index - 1][63:32];
+                else
+                    expected = model[index][31:0];
+                exact_checked = exact_checked + 1;
+                if (result !== expected) begin
+                    errors = errors + 1;
+                    exact_mismatches = exact_mismatches + 1;
+                    $display("FAIL %0t ps: counter %0d read %h expected exactly %h", $time, index,
+                             result, expected);
+                end
+            end
+            $display("exact check: %0d counters, %0d mismatches", exact_checked, exact_mismatches);
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Reset helpers
     // ------------------------------------------------------------------------
@@ -806,6 +869,60 @@ module tb_regs;
         repeat (4) @(posedge core_clk);
         core_rst <= 1'b0;
         repeat (400) @(posedge core_clk);
+
+        // ---- Every event in every cycle -----------------------------------
+
+        // Run only with +everycycle or +everycycle_bytes_over, which also
+        // feeds the byte counters 2047 in every cycle and must fail.
+        if ($test$plusargs("everycycle")) begin
+            direct_mode(1'b1);
+            event_mode = $test$plusargs("everycycle_bytes_over") ? EV_BYTES_OVER : EV_EVERY;
+            start = event_cycle;
+            while (event_cycle - start < 3 * ROUND)
+                direct_read_counter($random & 32'h3FF, data);
+
+            // One-cycle reset in mid-traffic, a counter read in the first
+            // cycle after it
+            @(posedge core_clk);
+            core_rst <= 1'b1;
+            @(posedge core_clk);
+            core_rst <= 1'b0;
+            #1;
+            direct_req = 1'b1; direct_write = 1'b0; direct_addr = 16'h4000 + 16'd405;
+            @(posedge core_clk);
+            #1;
+            direct_req = 1'b0;
+            while (!bus_ack) begin
+                @(posedge core_clk);
+                #1;
+            end
+
+            // Reads through the RAM clearing pass, then a stuck parity bit
+            start = event_cycle;
+            while (event_cycle - start < CLEAR_END + ROUND)
+                direct_read_counter($random & 32'h3FF, data);
+            stick_parity;
+            start = event_cycle;
+            while (event_cycle - start < 2 * ROUND)
+                direct_read_counter($random & 32'h3FF, data);
+            parity_stuck = 1'b0;
+            start = event_cycle;
+            while (event_cycle - start < ROUND)
+                direct_read_counter($random & 32'h3FF, data);
+
+            // Quiet until every word has been flushed twice, then every
+            // counter exact
+            event_mode = EV_QUIET;
+            repeat (2 * ROUND + 40) @(posedge core_clk);
+            check_counters_exact;
+            $display("parity events %0d in %0d cycles with a stuck bit", model[392], stuck_cycles);
+            $display("largest pending count flushed %0d of %0d", pending_max, SUM_LIMIT);
+            if (model[392] < stuck_cycles / 2)
+                fail("stuck parity bit raised too few parity events");
+            if (pending_max < 540)
+                fail("every-cycle events did not approach 552 pending");
+            finish_run;
+        end
 
         // ---- Identity and reset values ------------------------------------
 
@@ -1062,113 +1179,99 @@ module tb_regs;
         check("LO with new offset", bus_rdata, 32'h3333_4444);
         direct_expect(16'h000B, 32'h1111_2222);
 
-        // ---- Rates beyond the contract ------------------------------------
+        // ---- Counters under load ------------------------------------------
 
-        // Run only with +overrate: every strobe in every cycle must wrap a
-        // pending count, and the loss check must then fail the run.
-        if ($test$plusargs("overrate")) begin
-            event_mode = EV_OVER;
-            repeat (2 * ROUND) @(posedge core_clk);
-            event_mode = EV_QUIET;
-            repeat (ROUND) @(posedge core_clk);
-            for (i = 0; i < 16; i = i + 1)
-                direct_read_counter(i, data);
-        end else begin
+        event_mode = EV_BUSY;
+        repeat (2 * ROUND) @(posedge core_clk);
+        for (i = 0; i < COUNTERS; i = i + 1)
+            direct_read_counter(i, data);
+        event_mode = EV_SPARSE;
+        for (i = 0; i < 64; i = i + 1)
+            direct_read_counter($random & 32'h3FF, data);
+        direct_mode(1'b0);
+        spi_read(16'h4000 + 16*3 + 4, data);
+        spi_read(16'h4000 + 192, data);
+        spi_read(16'h4000 + 193, data);
+        spi_read(16'h4000 + 610, data);
+        spi_read(16'h4000 + 611, data);
+        direct_mode(1'b1);
 
-            // ---- Counters under load --------------------------------------
-
-            event_mode = EV_BUSY;
-            repeat (2 * ROUND) @(posedge core_clk);
-            for (i = 0; i < COUNTERS; i = i + 1)
-                direct_read_counter(i, data);
-            event_mode = EV_SPARSE;
-            for (i = 0; i < 64; i = i + 1)
-                direct_read_counter($random & 32'h3FF, data);
-            direct_mode(1'b0);
-            spi_read(16'h4000 + 16*3 + 4, data);
-            spi_read(16'h4000 + 192, data);
-            spi_read(16'h4000 + 193, data);
-            spi_read(16'h4000 + 610, data);
-            spi_read(16'h4000 + 611, data);
-            direct_mode(1'b1);
-
-            // Quiet: every counter exact and every spare index zero
-            event_mode = EV_QUIET;
-            repeat (ROUND) @(posedge core_clk);
-            for (i = 0; i < COUNTERS; i = i + 1) begin
-                direct_read_counter(i, data);
-                if (ram_word(i) < 0 && data !== 32'd0)
-                    fail("spare counter not zero");
-            end
-
-            // ---- Worst-case rates -----------------------------------------
-
-            // Every strobe once every 2 cycles, code errors 4 in every 5 and
-            // byte adds of 2047 every 2 cycles, with back-to-back reads
-            event_mode = EV_WORST;
-            start = event_cycle;
-            while (event_cycle - start < 3 * ROUND)
-                direct_read_counter($random & 32'h3FF, data);
-            event_mode = EV_QUIET;
-            repeat (ROUND) @(posedge core_clk);
-            for (i = 0; i < COUNTERS; i = i + 1)
-                direct_read_counter(i, data);
-            $display("largest pending count flushed %0d of %0d", pending_max, SUM_LIMIT);
-            if (pending_max < 400)
-                fail("worst-case rates did not approach the pending limit");
-
-            // ---- 64-bit carry ---------------------------------------------
-
-            // Link 1 frames received and port 0 bytes received, each moved to
-            // just below 2^32
-            ram_add_wide(16, 64'h0000_0000_FFFF_FF00);
-            ram_add_wide(610, 64'h0000_0000_FFFF_0000);
-            event_mode = EV_WORST;
-            repeat (ROUND) @(posedge core_clk);
-            event_mode = EV_QUIET;
-            repeat (ROUND) @(posedge core_clk);
-            direct_read_counter(16, data);
-            direct_read_counter(17, data_high);
-            check("link 1 frames high word", data_high, 32'd1);
-            direct_read_counter(610, data);
-            direct_read_counter(611, data_high);
-            check("port 0 bytes high word", data_high, 32'd1);
-
-            // ---- Shared high-word snapshot --------------------------------
-
-            direct_read_counter(16, data);
-            direct_read_counter(192, data);
-            direct_read_counter(17, data_high);
-            check("snapshot shared with output 0", data_high, 32'd0);
-            direct_read_counter(17, data_high);
-            check("snapshot kept", data_high, 32'd0);
-            direct_read_counter(16, data);
-            direct_read_counter(17, data_high);
-            check("snapshot of link 1", data_high, 32'd1);
-
-            // ---- Parity errors --------------------------------------------
-
-            direct_access(1'b1, 16'h0005, 32'h10, data);
-            direct_access(1'b1, 16'h0004, 32'h1F, data);
-            direct_read_counter(392, value);
-
-            // A data bit found by a host read, a parity bit by the schedule
-            ram_flip(101, 4);
-            direct_read_counter(101, data);
-            ram_flip(120, 34);
-            repeat (ROUND + 20) @(posedge core_clk);
-            direct_read_counter(120, data);
-            direct_read_counter(392, data);
-            check("parity errors counted", data, value + 32'd2);
-            direct_expect(16'h0004, 32'h10);
-            check("irq on parity", irq, 1'b1);
-            direct_access(1'b1, 16'h0004, 32'h1F, data);
-            direct_access(1'b1, 16'h0005, 32'h0, data);
-            repeat (ROUND + 20) @(posedge core_clk);
-            direct_read_counter(392, data);
-            check("parity counted once", data, value + 32'd2);
-            direct_mode(1'b0);
+        // Quiet: every counter exact and every spare index zero
+        event_mode = EV_QUIET;
+        repeat (ROUND) @(posedge core_clk);
+        for (i = 0; i < COUNTERS; i = i + 1) begin
+            direct_read_counter(i, data);
+            if (ram_word(i) < 0 && data !== 32'd0)
+                fail("spare counter not zero");
         end
+
+        // ---- Worst-case rates ---------------------------------------------
+
+        // Every strobe once every 2 cycles, code errors 4 in every 5 and
+        // byte adds of 2047 every 2 cycles, with back-to-back reads
+        event_mode = EV_WORST;
+        start = event_cycle;
+        while (event_cycle - start < 3 * ROUND)
+            direct_read_counter($random & 32'h3FF, data);
+        event_mode = EV_QUIET;
+        repeat (ROUND) @(posedge core_clk);
+        for (i = 0; i < COUNTERS; i = i + 1)
+            direct_read_counter(i, data);
+        $display("largest pending count flushed %0d of %0d", pending_max, SUM_LIMIT);
+        if (pending_max < 400)
+            fail("worst-case rates did not approach the pending limit");
+
+        // ---- 64-bit carry -------------------------------------------------
+
+        // Link 1 frames received and port 0 bytes received, each moved to
+        // just below 2^32
+        ram_add_wide(16, 64'h0000_0000_FFFF_FF00);
+        ram_add_wide(610, 64'h0000_0000_FFFF_0000);
+        event_mode = EV_WORST;
+        repeat (ROUND) @(posedge core_clk);
+        event_mode = EV_QUIET;
+        repeat (ROUND) @(posedge core_clk);
+        direct_read_counter(16, data);
+        direct_read_counter(17, data_high);
+        check("link 1 frames high word", data_high, 32'd1);
+        direct_read_counter(610, data);
+        direct_read_counter(611, data_high);
+        check("port 0 bytes high word", data_high, 32'd1);
+
+        // ---- Shared high-word snapshot ------------------------------------
+
+        direct_read_counter(16, data);
+        direct_read_counter(192, data);
+        direct_read_counter(17, data_high);
+        check("snapshot shared with output 0", data_high, 32'd0);
+        direct_read_counter(17, data_high);
+        check("snapshot kept", data_high, 32'd0);
+        direct_read_counter(16, data);
+        direct_read_counter(17, data_high);
+        check("snapshot of link 1", data_high, 32'd1);
+
+        // ---- Parity errors ------------------------------------------------
+
+        direct_access(1'b1, 16'h0005, 32'h10, data);
+        direct_access(1'b1, 16'h0004, 32'h1F, data);
+        direct_read_counter(392, value);
+
+        // A data bit found by a host read, a parity bit by the schedule
+        ram_flip(101, 4);
+        direct_read_counter(101, data);
+        ram_flip(120, 34);
+        repeat (ROUND + 20) @(posedge core_clk);
+        direct_read_counter(120, data);
+        direct_read_counter(392, data);
+        check("parity errors counted", data, value + 32'd2);
+        direct_expect(16'h0004, 32'h10);
+        check("irq on parity", irq, 1'b1);
+        direct_access(1'b1, 16'h0004, 32'h1F, data);
+        direct_access(1'b1, 16'h0005, 32'h0, data);
+        repeat (ROUND + 20) @(posedge core_clk);
+        direct_read_counter(392, data);
+        check("parity counted once", data, value + 32'd2);
+        direct_mode(1'b0);
 
         // ---- reg_clk reset in mid-transfer --------------------------------
 
@@ -1330,22 +1433,31 @@ module tb_regs;
         end
         sck_phase = 1;
 
-        // ---- Result -------------------------------------------------------
-
-        if (dut.u_stats.events_lost != 0) begin
-            errors = errors + 1;
-            $display("FAIL tb_regs: %0d cycles with events lost", dut.u_stats.events_lost);
-        end
-        $display("counter reads checked %0d, longest wait %0d cycles", counter_checks, read_wait_max);
-        $display("MISO after falling SCK: %0d to %0d ps", miso_delay_min, miso_delay_max);
-        if (counter_checks < 3000 && !$test$plusargs("overrate"))
-            fail("too few counter reads checked");
-        if (errors == 0)
-            $display("PASS tb_regs");
-        else
-            $display("FAIL tb_regs: %0d errors", errors);
-        $finish;
+        finish_run;
     end
+
+    // ------------------------------------------------------------------------
+    // Result
+    // ------------------------------------------------------------------------
+
+    task finish_run;
+        begin
+            if (dut.u_stats.events_lost != 0) begin
+                errors = errors + 1;
+                $display("FAIL tb_regs: %0d cycles with events lost", dut.u_stats.events_lost);
+            end
+            $display("counter reads checked %0d, longest wait %0d cycles", counter_checks, read_wait_max);
+            if (miso_delay_max > 0)
+                $display("MISO after falling SCK: %0d to %0d ps", miso_delay_min, miso_delay_max);
+            if (counter_checks < ($test$plusargs("everycycle") ? COUNTERS + 200 : 3000))
+                fail("too few counter reads checked");
+            if (errors == 0)
+                $display("PASS tb_regs");
+            else
+                $display("FAIL tb_regs: %0d errors", errors);
+            $finish;
+        end
+    endtask
 
     // ------------------------------------------------------------------------
     // Sequence helpers
