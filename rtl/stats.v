@@ -26,8 +26,8 @@ module stats (
     // The ring takes every position once in POSITIONS cycles, and its
     // revolutions alternate between flushing one whole group into the RAM and
     // serving host reads. Every counter therefore reaches the RAM once in 552
-    // cycles, so its 10-bit pending sum holds every event even of a strobe
-    // in every cycle.
+    // cycles. A strobe's LFSR holds at most 11 events between takes, so even
+    // a strobe in every cycle leaves at most 552 events in its 10-bit sum.
     localparam POSITIONS = 12;
     localparam GROUPS    = 23;
     localparam SUM_BITS  = 10;
@@ -169,22 +169,14 @@ module stats (
         end
     end
 
-    // Take lines, one-hot on the position two ahead of this cycle's, because
-    // the gathered states reach the sums through two register stages. A host
-    // read is flushed one cycle after its request at the earliest, so its take
-    // still holds every event strobed before the request.
-    localparam LEAD = 2;
-
-    wire [3:0] lead_position = (position >= POSITIONS - LEAD - 1) ? position - (POSITIONS - LEAD - 1)
-                                                                  : position + LEAD + 1;
-
+    // Take lines, one-hot on this cycle's position
     genvar j;
 
     generate
         for (j = 0; j < POSITIONS; j = j + 1) begin : ring_bits
             always @(posedge core_clk) begin
-                ring[j]   <= (core_rst ? LEAD : lead_position) == j;
-                ring_n[j] <= (core_rst ? LEAD : lead_position) != j;
+                ring[j]   <= (core_rst ? 4'd0 : next_position) == j;
+                ring_n[j] <= (core_rst ? 4'd0 : next_position) != j;
             end
         end
     endgenerate
@@ -326,21 +318,13 @@ module stats (
     reg  [3:0]        byte_take;
     reg  [3:0]        byte_keep_n;
 
-    // States gathered in the first LEAD + 1 cycles after a reset come from
-    // takes made before or during it, so the sums and flush copies drop them.
-    reg  [LEAD-1:0]   reset_delay;
-    wire              reset_tail = core_rst || |reset_delay;
-
-    always @(posedge core_clk)
-        reset_delay <= {reset_delay[LEAD-2:0], core_rst};
-
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : flush_select
             wire chosen = host_turn ? host_go && host_onehot[g] : scheduled_onehot[g];
 
             always @(posedge core_clk) begin
-                select_n[g] <= !chosen || reset_tail;
-                clear[g]    <= reset_tail || (chosen && !peek_now);
+                select_n[g] <= !chosen;
+                clear[g]    <= core_rst || (chosen && !peek_now);
             end
         end
     endgenerate
@@ -487,28 +471,15 @@ module stats (
 
                 if (half_used(g, half)) begin : sums
 
-                    // Copies are merged in two register stages, each of which
-                    // ORs pairs through the set input of its flops. Only one
-                    // copy is non-zero in any cycle.
-                    reg [5*POSITIONS/2-1:0] pairs;
-                    reg [5*POSITIONS/4-1:0] quads;
-                    integer                 k;
+                    // Gathered copy of the position taken last cycle
+                    reg [4:0] gathered;
+                    integer   k;
 
-                    always @(posedge core_clk) begin
-                        for (k = 0; k < 5*POSITIONS/2; k = k + 1)
-                            if (copies[k])
-                                pairs[k] <= 1'b1;
-                            else
-                                pairs[k] <= copies[5*POSITIONS/2 + k];
-
-                        for (k = 0; k < 5*POSITIONS/4; k = k + 1)
-                            if (pairs[k])
-                                quads[k] <= 1'b1;
-                            else
-                                quads[k] <= pairs[5*POSITIONS/4 + k];
+                    always @(*) begin
+                        gathered = 5'd0;
+                        for (k = 0; k < POSITIONS; k = k + 1)
+                            gathered = gathered | copies[5*k +: 5];
                     end
-
-                    wire [4:0] gathered = quads[0 +: 5] | quads[5 +: 5] | quads[10 +: 5];
 
                     // Sums rotate with the ring, so the oldest stage always
                     // belongs to the position being gathered.
@@ -517,8 +488,8 @@ module stats (
                     reg  [STAGE_BITS-1:0] stages;
                     reg  [SUM_BITS-1:0]   flush_copy;
                     wire [SUM_BITS-1:0]   oldest = stages[STAGE_BITS-1 -: SUM_BITS];
-                    wire [3:0]            count = LFSR_COUNTS[4*gathered[3:0] +: 4];
-                    wire [SUM_BITS:0]     sum = {1'b0, oldest} + {{(SUM_BITS-3){1'b0}}, count} +
+                    wire [SUM_BITS:0]     sum = {1'b0, oldest} +
+                                                {{(SUM_BITS-3){1'b0}}, LFSR_COUNTS[4*gathered[3:0] +: 4]} +
                                                 {{SUM_BITS{1'b0}}, gathered[4]};
 
                     always @(posedge core_clk) begin
