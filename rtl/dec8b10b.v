@@ -34,157 +34,133 @@ endmodule
 // receiver can register it ahead of the check. Its result is packed as
 //   {data[7:0], k, valid6, valid4, rules_ok, class6[1:0], class4[1:0],
 //    k28_inverted, rd6_force[1:0], rd4_force[1:0]}
+//
+// It is written as gates and bit columns, never as a case table. Yosys
+// turns a case table into a ROM and can take the register on its input as
+// the address register, which puts the lookup back in the cycle ahead.
 
 module dec8b10b_lookup (
   input  wire [9:0]  code,
   output wire [20:0] fields
 );
 
-  localparam NEUTRAL  = 2'd0;
-  localparam NEGATIVE = 2'd1;     // valid only when the disparity is negative
-  localparam POSITIVE = 2'd2;     // valid only when the disparity is positive
+  wire a = code[0];
+  wire b = code[1];
+  wire c = code[2];
+  wire d = code[3];
+  wire e = code[4];
+  wire i = code[5];
 
-  // Sub-blocks written as on the line, first bit in the MSB
-  wire [5:0] abcdei = {code[0], code[1], code[2], code[3], code[4], code[5]};
-  wire [3:0] fghj   = {code[6], code[7], code[8], code[9]};
-
-  // ==========================================================================
-  // 6b/5b
-  // ==========================================================================
-
-  reg [4:0] x;
-  reg [1:0] class6;
-  reg       valid6;
-
-  always @(*) begin
-    valid6 = 1'b1;
-    class6 = NEUTRAL;
-    x      = 5'd0;
-    case (abcdei)
-      6'b100111: begin x = 5'd0;  class6 = NEGATIVE; end
-      6'b011000: begin x = 5'd0;  class6 = POSITIVE; end
-      6'b011101: begin x = 5'd1;  class6 = NEGATIVE; end
-      6'b100010: begin x = 5'd1;  class6 = POSITIVE; end
-      6'b101101: begin x = 5'd2;  class6 = NEGATIVE; end
-      6'b010010: begin x = 5'd2;  class6 = POSITIVE; end
-      6'b110001:       x = 5'd3;
-      6'b110101: begin x = 5'd4;  class6 = NEGATIVE; end
-      6'b001010: begin x = 5'd4;  class6 = POSITIVE; end
-      6'b101001:       x = 5'd5;
-      6'b011001:       x = 5'd6;
-      6'b111000: begin x = 5'd7;  class6 = NEGATIVE; end
-      6'b000111: begin x = 5'd7;  class6 = POSITIVE; end
-      6'b111001: begin x = 5'd8;  class6 = NEGATIVE; end
-      6'b000110: begin x = 5'd8;  class6 = POSITIVE; end
-      6'b100101:       x = 5'd9;
-      6'b010101:       x = 5'd10;
-      6'b110100:       x = 5'd11;
-      6'b001101:       x = 5'd12;
-      6'b101100:       x = 5'd13;
-      6'b011100:       x = 5'd14;
-      6'b010111: begin x = 5'd15; class6 = NEGATIVE; end
-      6'b101000: begin x = 5'd15; class6 = POSITIVE; end
-      6'b011011: begin x = 5'd16; class6 = NEGATIVE; end
-      6'b100100: begin x = 5'd16; class6 = POSITIVE; end
-      6'b100011:       x = 5'd17;
-      6'b010011:       x = 5'd18;
-      6'b110010:       x = 5'd19;
-      6'b001011:       x = 5'd20;
-      6'b101010:       x = 5'd21;
-      6'b011010:       x = 5'd22;
-      6'b111010: begin x = 5'd23; class6 = NEGATIVE; end
-      6'b000101: begin x = 5'd23; class6 = POSITIVE; end
-      6'b110011: begin x = 5'd24; class6 = NEGATIVE; end
-      6'b001100: begin x = 5'd24; class6 = POSITIVE; end
-      6'b100110:       x = 5'd25;
-      6'b010110:       x = 5'd26;
-      6'b110110: begin x = 5'd27; class6 = NEGATIVE; end
-      6'b001001: begin x = 5'd27; class6 = POSITIVE; end
-      6'b001110:       x = 5'd28;
-      6'b101110: begin x = 5'd29; class6 = NEGATIVE; end
-      6'b010001: begin x = 5'd29; class6 = POSITIVE; end
-      6'b011110: begin x = 5'd30; class6 = NEGATIVE; end
-      6'b100001: begin x = 5'd30; class6 = POSITIVE; end
-      6'b101011: begin x = 5'd31; class6 = NEGATIVE; end
-      6'b010100: begin x = 5'd31; class6 = POSITIVE; end
-      6'b001111: begin x = 5'd28; class6 = NEGATIVE; end
-      6'b110000: begin x = 5'd28; class6 = POSITIVE; end
-      default:         valid6 = 1'b0;
-    endcase
-  end
-
-  wire k28          = (abcdei == 6'b001111) || (abcdei == 6'b110000);
-  wire k28_inverted = (abcdei == 6'b110000);
-
-  // Sub-blocks that set the disparity, positive in bit 1 and negative in bit 0
-  wire [2:0] ones6 = {2'b00, code[0]} + {2'b00, code[1]} + {2'b00, code[2]} +
-                     {2'b00, code[3]} + {2'b00, code[4]} + {2'b00, code[5]};
-  wire [2:0] ones4 = {2'b00, code[6]} + {2'b00, code[7]} + {2'b00, code[8]} + {2'b00, code[9]};
-
-  wire [1:0] rd6_force = {ones6 > 3'd3 || abcdei == 6'b000111, ones6 < 3'd3 || abcdei == 6'b111000};
-  wire [1:0] rd4_force = {ones4 > 3'd2 || fghj == 4'b0011,     ones4 < 3'd2 || fghj == 4'b1100};
+  wire [3:0] fghj = {code[6], code[7], code[8], code[9]};
 
   // ==========================================================================
-  // 4b/3b
+  // 6b sub-block
   // ==========================================================================
 
-  // K28 after 110000 is the complement of its negative form, so its 4b
-  // sub-block is decoded inverted, as if it followed 001111.
-  wire [3:0] f4 = k28_inverted ? ~fghj : fghj;
+  // Ones among abcd
+  wire ones0 = !a && !b && !c && !d;
+  wire ones1 = ((a ^ b) && !c && !d) || ((c ^ d) && !a && !b);
+  wire ones2 = (a && b && !c && !d) || (c && d && !a && !b) || ((a ^ b) && (c ^ d));
+  wire ones3 = ((a ^ b) && c && d) || ((c ^ d) && a && b);
+  wire ones4 = a && b && c && d;
 
-  reg [2:0] y;
-  reg [1:0] class4;
-  reg       valid4;
-  reg       primary7;
-  reg       alternate7;
+  // D.7 forms 111000 and 000111 without e and i
+  wire d7_negative = a && b && c && !d;
+  wire d7_positive = !a && !b && !c && d;
 
-  always @(*) begin
-    valid4     = 1'b1;
-    class4     = NEUTRAL;
-    y          = 3'd0;
-    primary7   = 1'b0;
-    alternate7 = 1'b0;
-    case (f4)
-      4'b1011: begin y = 3'd0; class4 = NEGATIVE; end
-      4'b0100: begin y = 3'd0; class4 = POSITIVE; end
-      4'b1001:       y = 3'd1;
-      4'b0101:       y = 3'd2;
-      4'b1100: begin y = 3'd3; class4 = NEGATIVE; end
-      4'b0011: begin y = 3'd3; class4 = POSITIVE; end
-      4'b1101: begin y = 3'd4; class4 = NEGATIVE; end
-      4'b0010: begin y = 3'd4; class4 = POSITIVE; end
-      4'b1010:       y = 3'd5;
-      4'b0110:       y = 3'd6;
-      4'b1110: begin y = 3'd7; class4 = NEGATIVE; primary7   = 1'b1; end
-      4'b0001: begin y = 3'd7; class4 = POSITIVE; primary7   = 1'b1; end
-      4'b0111: begin y = 3'd7; class4 = NEGATIVE; alternate7 = 1'b1; end
-      4'b1000: begin y = 3'd7; class4 = POSITIVE; alternate7 = 1'b1; end
-      default:       valid4 = 1'b0;
-    endcase
-  end
+  // Each result is picked by two groups of abcd and then by e and i
+  wire odd    = ones1 || ones3;
+  wire middle = ones2 || ones3;
+  wire valid6 = odd ? (middle ? !(e && i) : e || i) : middle;
+
+  wire two_or_negative   = ones2 || d7_negative;
+  wire three_or_negative = ones3 || d7_negative;
+  wire two_or_positive   = ones2 || d7_positive;
+
+  wire [1:0] class6;
+  assign class6[0] = two_or_negative ? (three_or_negative ? !(e && i) : e && i) :
+                                       three_or_negative && (e ^ i);
+  assign class6[1] = two_or_positive ? (ones1 ? e || i : !e && !i) : ones1 && (e ^ i);
+
+  wire low_count  = ones0 || ones1;
+  wire low_pick   = ones0 || two_or_negative;
+  wire high_count = ones3 || ones4;
+  wire high_pick  = ones4 || two_or_positive;
+
+  wire [1:0] rd6_force;
+  assign rd6_force[0] = low_count  ? (low_pick  || !(e && i)) : low_pick  && !e && !i;
+  assign rd6_force[1] = high_count ? (high_pick || e || i)    : high_pick && e && i;
+
+  // 5b value, abcde with some bits complemented
+  wire same_ei = e == i;
+  wire two_bc  = ones2 && b && c && same_ei;
+  wire two_nbc = ones2 && !b && !c && same_ei;
+  wire two_ac  = ones2 && a && c && same_ei;
+  wire two_nac = ones2 && !a && !c && same_ei;
+  wire high_ab = a && b && e && i;
+  wire low_ab  = !a && !b && !e && !i;
+  wire shared  = (ones1 && d && e && i) || (ones1 && !e) || (!c && !d && !e && !i);
+  wire three_i = ones3 && i;
+
+  wire [4:0] flip;
+  assign flip[0] = shared || three_i || two_nbc || two_nac || high_ab;
+  assign flip[1] = shared || three_i || two_bc  || two_ac  || high_ab;
+  assign flip[2] = shared || three_i || two_bc  || two_nac || low_ab;
+  assign flip[3] = shared || three_i || two_nbc || two_ac  || high_ab;
+  assign flip[4] = shared || (ones1 && !i) || two_nbc || two_nac || low_ab;
+
+  // Masked with an AND, not a select of zero, to avoid a register behind
+  // the lookup taking valid6 as a synchronous reset.
+  wire [4:0] x = {5{valid6}} & (code[4:0] ^ flip);
+
+  // Special codes
+  wire k28_negative = !a && !b && c && d;
+  wire k28_positive = a && b && !c && !d;
+  wire k28          = (k28_negative && e && i) || (k28_positive && !e && !i);
+  wire k28_inverted = k28_positive && !e && !i;
+  wire k_x7         = (ones3 && e && !i) || (ones1 && !e && i);
+  wire a7_low       = ones1 && !d && e && i;
+  wire a7_high      = ones3 && d && !e && !i;
+
+  // ==========================================================================
+  // 4b sub-block
+  // ==========================================================================
+
+  wire valid4 = fghj != 4'b0000 && fghj != 4'b1111;
+
+  localparam [15:0] MANY_ONES = 16'b1110_1000_1000_1000;
+  localparam [15:0] FEW_ONES  = 16'b0001_0001_0001_0111;
+  wire [1:0] rd4_force = {MANY_ONES[fghj], FEW_ONES[fghj]};
+
+  // y by columns, indexed by fghj
+  localparam [15:0] Y0 = 16'b0101_0111_1000_1010;
+  localparam [15:0] Y1 = 16'b0101_0001_1110_1010;
+  localparam [15:0] Y2 = 16'b0110_0101_1100_0110;
+
+  // K28 after 110000 is the complement of its negative form. Complementing
+  // fghj keeps y for 0, 3, 4 and 7 and complements it for 1, 2, 5 and 6.
+  wire       mixed4 = (fghj[3] ^ fghj[2]) && (fghj[1] ^ fghj[0]);
+  wire [2:0] y      = {Y2[fghj], Y1[fghj], Y0[fghj]} ^ {3{k28_inverted && mixed4}};
+
+  wire negative4 = fghj == 4'b1011 || fghj == 4'b1100 || fghj == 4'b1101 ||
+                   fghj == 4'b1110 || fghj == 4'b0111;
+  wire positive4 = fghj == 4'b0100 || fghj == 4'b0011 || fghj == 4'b0010 ||
+                   fghj == 4'b0001 || fghj == 4'b1000;
+  wire [1:0] class4 = k28_inverted ? {negative4, positive4} : {positive4, negative4};
 
   // ==========================================================================
   // Combination rules
   // ==========================================================================
 
-  // Taken from the code bits, not from x, to keep the check shallow
-  wire k_x7    = (abcdei == 6'b111010) || (abcdei == 6'b000101) ||
-                 (abcdei == 6'b110110) || (abcdei == 6'b001001) ||
-                 (abcdei == 6'b101110) || (abcdei == 6'b010001) ||
-                 (abcdei == 6'b011110) || (abcdei == 6'b100001);
-  wire a7_low  = (abcdei == 6'b100011) || (abcdei == 6'b010011) || (abcdei == 6'b001011);
-  wire a7_high = (abcdei == 6'b110100) || (abcdei == 6'b101100) || (abcdei == 6'b011100);
-
   // Alternate 7 is for K symbols and for the data codes that would
   // otherwise give a run of five, primary 7 for every other data code.
-  wire a7_ok = k28 || k_x7 ||
-               (a7_low  && fghj == 4'b0111) ||
-               (a7_high && fghj == 4'b1000);
-  wire p7_ok = !k28 &&
-               !(a7_low  && fghj == 4'b1110) &&
-               !(a7_high && fghj == 4'b0001);
+  // Complementing fghj keeps both sets, so K28 inverted needs no care here.
+  wire alternate7 = fghj == 4'b0111 || fghj == 4'b1000;
 
-  wire rules_ok = (!alternate7 || a7_ok) && (!primary7 || p7_ok);
+  wire rules_ok = !((fghj == 4'b0111 && !(k28 || k_x7 || a7_low))  ||
+                    (fghj == 4'b1000 && !(k28 || k_x7 || a7_high)) ||
+                    (fghj == 4'b1110 && (k28 || a7_low))           ||
+                    (fghj == 4'b0001 && (k28 || a7_high)));
 
   assign fields = {y, x, k28 || (alternate7 && k_x7), valid6, valid4, rules_ok,
                    class6, class4, k28_inverted, rd6_force, rd4_force};

@@ -128,24 +128,35 @@ module frame_buf #(
 
   // ---- Error injection -----------------------------------------------------
 
+  // The pattern depends only on the shared bit number. It is kept as a net,
+  // because the mapper otherwise folds it into each buffer's write data and
+  // the buffers of the flattened design can no longer share one decoder.
   reg         inj_arm_q;
   reg         inj_pending;
+  (* keep *)
+  reg  [17:0] inj_pattern;
+  reg  [3:0]  inj_place;
   reg  [4:0]  inj_group;
-  reg  [17:0] inj_mask;
   integer     b;
   integer     prior;
 
   wire inj_apply = inj_pending && ram_we && (!inj_header || writing_header);
 
-  // Decoded in two levels, bits 4..2 with the strobe and bits 1..0 apart,
-  // so that each mask bit is one LUT where the pair stays in one group
+  // The RAM ignores its write data without ram_we, so the gate leaves it out
+  wire        inj_gate = inj_pending && (!inj_header || writing_header);
+  wire [17:0] inj_mask = inj_pattern & {18{inj_gate}};
+
+  // Bit number split in groups of four. The second bit of a double error is
+  // the next one, wrapping from 17 to 0.
   always @* begin
     for (b = 0; b < 5; b = b + 1)
-      inj_group[b] = inj_apply && inj_bit[4:2] == b[2:0];
+      inj_group[b] = inj_bit[4:2] == b[2:0];
+    for (b = 0; b < 4; b = b + 1)
+      inj_place[b] = inj_bit[1:0] == b[1:0];
     for (b = 0; b < 18; b = b + 1) begin
-      prior       = (b + 17) % 18;
-      inj_mask[b] = inj_group[b / 4] && inj_bit[1:0] == b[1:0] ||
-                    inj_double && inj_group[prior / 4] && inj_bit[1:0] == prior[1:0];
+      prior          = (b + 17) % 18;
+      inj_pattern[b] = inj_group[b / 4] && inj_place[b % 4] ||
+                       inj_double && inj_group[prior / 4] && inj_place[prior % 4];
     end
   end
 
