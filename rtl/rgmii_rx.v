@@ -291,10 +291,8 @@ module rgmii_rx #(
 
   // ---- Write queue in front of frame_buf -----------------------------------
 
-  // Holds words across the three cycles of a header write-back. Kept in
-  // registers: as distributed RAM its outputs feed fb_data directly, and
-  // nextpnr pairs those flip-flops into the RAM slices, whose LSR carries
-  // the write enable, so no legal place exists for them.
+  // Holds words across the three cycles of a header write-back, in
+  // registers rather than distributed RAM
   (* ram_style = "registers" *)
   reg  [17:0] queue [0:3];
   reg  [1:0]  queue_read;

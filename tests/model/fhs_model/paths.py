@@ -73,6 +73,8 @@ def check_paths(stimulus, log, model, matched, result):
     for record in log.of_kind("align"):
         aligns.setdefault(record.link, []).append(model.segments[record.segment].epoch_ns + record.time)
     worst = {}
+    relinks = {(event.link, event.time_ns) for event in stimulus.events if event.kind == "relink"}
+    each = []
     for link, starts in disturbances.items():
         for start, duration in starts:
             # Timed from the stimulus time of a relink or side reset, not its landing
@@ -88,6 +90,19 @@ def check_paths(stimulus, log, model, matched, result):
             result.check(took <= REALIGN_LIMIT_NS, "link %d" % link, "event at %s" % _text(start),
                          "realignment", "<= 10 ms", _text(took))
             worst[link] = max(worst.get(link, 0), took)
+            each.append((start, link, took, (link, start) in relinks))
+    if each:
+        relink_times = [(start, link, took) for start, link, took, relink in sorted(each) if relink]
+        side_times = [took for _, _, took, relink in each if not relink]
+        if relink_times:
+            result.records.append("realignment after each relink: "
+                                  + ", ".join("link %d at %.1f us %.1f us" % (link, float(start) / 1000,
+                                                                             float(took) / 1000)
+                                              for start, link, took in relink_times))
+        if side_times:
+            result.records.append("realignment after side resets and other losses: %d links, %.1f to %.1f us"
+                                  % (len(side_times), float(min(side_times)) / 1000,
+                                     float(max(side_times)) / 1000))
     if worst:
         result.records.append("realignment after relinks and side resets, worst per link: "
                               + ", ".join("link %d %.1f us" % (link, float(took) / 1000)

@@ -215,7 +215,7 @@ Where the order of two asynchronous events decides a frame's fate, the check is 
 | reassembly buffer full | the frames of the link still in the buffer exceed 1024 words |
 | around a port receive reset, a PHY stop, a core reset or a side's transmitter outage | the frame may be delivered, counted or lost |
 
-Queue admission is judged from two bounds on the queue's fill at the admission instant, which lies in the forwarder's start window. The upper bound counts every earlier frame that can still hold words, less the words that its fragments on the line show surely read, and every frame of the other port whose admission can come first. The lower bound counts only the frames surely admitted earlier, less every byte of a fragment that can have started and less the `QUEUE_PREFETCH_WORDS` that the reader can hold ahead of the line. A frame that fits the free space left by the upper bound must be taken, and one that misses the free space left by the lower bound must be left out and counted. The fill is known to within that prefetch only while no fragment of the queue leaves during the window, so the bounds decide a frame only when its size lies outside their spread. Where they straddle it, and around a queue flush, a receive FIFO flush, a transmitter outage or a destination that a register write makes uncertain, only the accounting check above applies. In the generated cases that is 2 of 147 admissions in `ethram` (around the queue flush), 406 of 1,075 in `ethload` (fragments leaving while the start window is open) and 7,500 of 12,298 in `resets20`, where the resets and outages add to them, and none in the other cases.
+Queue admission is judged from two bounds on the queue's fill at the admission instant, which lies in the forwarder's start window. The upper bound counts every earlier frame that can still hold words, less the words that its fragments on the line show surely read, and every frame of the other port whose admission can come first. The lower bound counts only the frames surely admitted earlier, less every byte of a fragment that can have started and less the `QUEUE_PREFETCH_WORDS` that the reader can hold ahead of the line. A frame that fits the free space left by the upper bound must be taken, and one that misses the free space left by the lower bound must be left out and counted. The fill is known to within that prefetch only while no fragment of the queue leaves during the window, so the bounds decide a frame only when its size lies outside their spread. Where they straddle it, and around a queue flush, a receive FIFO flush, a transmitter outage or a destination that a register write makes uncertain, only the accounting check above applies. In the runs of runs/s02-release-simulation that is 2 of 146 admissions in `ethram` (around the queue flush), 486 of 1,097 in `ethload` (fragments leaving while the start window is open) and 8,450 of 12,312 in `resets20`, where the resets and outages add to them, and none in the other cases.
 
 Each counter read at the end is compared with the count of the outcomes seen, as an exact value or as an interval where some outcome was uncertain. A counter read is judged only when it starts at least `ETH_DRAIN_NS` after the last Ethernet record of its segment.
 
