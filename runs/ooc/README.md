@@ -154,3 +154,52 @@ same flow (`BUILD=build/rxfix/ooc flow/ooc/run.sh link_rx N`) and now passes on 
 
 The cell count changed by 5 COMB and 5 FF. The worst sclk path is now the eye-training state machine (5.1 to 5.8 ns),
 with about 3 % margin on seed 3.
+
+## 10 Every Unit of the Whole Slice, Commit a5405ef
+
+With the Ethernet ports, control-frame queues and reassembly in the RTL, eight new units were added to the flow
+(`flow/ooc/*.py`): the forwarder (`eth_fwd`), the transmit arbiter (`eth_tx_arb`), both frame buffer variants, the
+timing-message correction (`ptp_fix`), the MAC receiver and transmitter (`rgmii_rx`, `rgmii_tx`) and the reassembly
+buffer (`reasm`). RGMII receive and mac_tx_clk are timed at 167 MHz and core_clk at 83 MHz. The synthesis step now
+uses `synth_ecp5 -nowidelut -cmp2softlogic`, as the whole slice does. Seed 1 of every unit was run five at a time:
+
+```
+printf '%s\n' link_rx link_tx router out_port regs timebase bringup frame_buf_async frame_buf_sync ptp_fix \
+    rgmii_rx rgmii_tx eth_fwd reasm eth_tx_arb | xargs -P 5 -I{} flow/ooc/run.sh {} 1
+```
+
+Every unit passed every clock target, as the following table shows.
+
+| Unit | COMB | FF | DP16KD | Clock | Target | Achieved | Margin |
+|---|--:|--:|--:|---|--:|--:|--:|
+| bringup | 100 | 57 | 0 | sclk | 167 | 331.02 | +98.2 % |
+| | | | | core_clk | 83 | 238.61 | +187.5 % |
+| eth_fwd | 2,120 | 1,164 | 0 | clk | 83 | 108.98 | +31.3 % |
+| eth_tx_arb | 588 | 159 | 0 | clk | 83 | 159.69 | +92.4 % |
+| frame_buf_async | 322 | 413 | 2 | wr_clk | 167 | 205.51 | +23.1 % |
+| | | | | rd_clk | 167 | 197.01 | +18.0 % |
+| frame_buf_sync | 334 | 372 | 1 | core_clk | 83 | 102.10 | +23.0 % |
+| link_rx | 1,176 | 699 | 0 | sclk | 167 | 176.03 | +5.4 % |
+| | | | | core_clk | 83 | 108.64 | +30.9 % |
+| link_tx | 147 | 114 | 0 | sclk | 167 | 340.95 | +104.2 % |
+| | | | | core_clk | 83 | 188.96 | +127.7 % |
+| out_port | 2,862 | 1,632 | 9 | core_clk | 83 | 92.06 | +10.9 % |
+| ptp_fix | 198 | 233 | 0 | clk | 167 | 241.37 | +44.5 % |
+| reasm | 476 | 314 | 1 | clk | 83 | 96.09 | +15.8 % |
+| regs | 3,910 | 17,047 | 2 | reg_clk | 67 | 197.43 | +194.7 % |
+| | | | | core_clk | 83 | 132.63 | +59.8 % |
+| rgmii_rx | 750 | 682 | 2 | rxc | 167 | 169.46 | +1.5 % |
+| | | | | mac_tx_clk | 167 | 484.73 | +190.3 % |
+| | | | | core_clk | 83 | 172.15 | +107.4 % |
+| rgmii_tx | 787 | 611 | 2 | mac_tx_clk | 167 | 181.69 | +8.8 % |
+| | | | | core_clk | 83 | 203.17 | +144.8 % |
+| router | 6,452 | 10,906 | 12 | core_clk | 83 | 164.80 | +98.6 % |
+| timebase | 462 | 210 | 0 | mac_tx_clk | 167 | 236.18 | +41.4 % |
+| | | | | core_clk | 83 | 105.31 | +26.9 % |
+
+The counter block (`regs`) now passes core_clk at 132.63 MHz, 60 % above the 83 MHz target, against 85.38 to 89.81
+MHz in section 5, before the counter block was rebuilt around a counter RAM with a 4-bit LFSR per strobe (commit
+b32da2e) and then given OR-gathered groups and per-word read registers (a01). Its flip-flop count grew from 4,430 to
+17,047 on the way. The smallest margins are the MAC receiver's RXC
+(169.46 MHz, +1.5 %) and the output port (92.06 MHz, +10.9 %). Not checked here: seeds 2 and 3, hold, and the
+crossings, which belong to the full-device runs.
