@@ -26,8 +26,8 @@ sclk_right     125 MHz    8 ns    CLKDIVF divide by 2 of eclk_right             
 core_clk       62.5 MHz   16 ns   CLKOS                                             reference for all others
 mac_tx_clk     125 MHz    8 ns    CLKOS2                                            rises with every core_clk edge and midway between them
 reg_clk        50 MHz     20 ns   CLKOS3                                            meets core_clk every 80 ns, treated as asynchronous
-rgmii_rx_clk0  125 MHz    8 ns    RXC on A12 (PCLKT0_0)                             asynchronous, PHY tolerance (MAC release)
-rgmii_rx_clk1  125 MHz    8 ns    RXC on D13 (PCLKT1_0)                             asynchronous, PHY tolerance (MAC release)
+rgmii_rx_clk0  125 MHz    8 ns    RXC on A12 (PCLKT0_0)                             asynchronous, within the PHY's tolerance of +-100 ppm
+rgmii_rx_clk1  125 MHz    8 ns    RXC on D13 (PCLKT1_0)                             asynchronous, within the PHY's tolerance of +-100 ppm
 =============  =========  ======  ================================================  ===================================================================
 
 The PLL settings are given in the following table. Every output uses the
@@ -136,8 +136,10 @@ bound its routed delays must meet. nextpnr does not time paths between
 different PLL outputs, so the routed delays of every crossing are read from the
 nextpnr report of the full place and route and compared with these bounds by
 the crossing check (scripts/check_crossings.py). nextpnr reports one maximum per
-clock pair, so rows that share a pair share its figure. The figures are from
-the committed seed of the release run (runs/r07-release).
+clock pair, so rows that share a pair share its figure. The figures of rows 1
+to 16 are from the committed seed of runs/r07-release, before the Ethernet side
+was built. Rows 17 to 27 have no routed figure, because the whole slice did
+not place (runs/r08-whole-slice), and the crossing check lists their bounds.
 
 ===  ===========================  ================================================  ===================================================  =======================================================  ===================================
 No.  Crossing                     Signals                                           Synchronizer                                         Bound                                                    Routed maximum
@@ -155,10 +157,20 @@ No.  Crossing                     Signals                                       
 11   core_clk to reg_clk          core_rst as seen by the register bridge           two flops                                            level, quasi-static                                      in the core_clk to reg_clk pair, row 10
 12   pins to reg_clk              spi_sck, spi_cs_n, spi_mosi                       two flops each, a third on SCK for edge detection    asynchronous, SPI limits in the Interface Specification  5.14 ns
 13   pin to MISO enable           spi_cs_n                                          none, gates the MISO enable directly                 releases MISO at once when CS_N rises                    9.59 ns pad to pad
-14   PLL to core_clk              pll_lock for STATUS and led[0]                    one register, quasi-static                           status only, the reset path is row 15                    in the pins to core_clk pair, 5.15 ns
+14   PLL to core_clk              pll_lock for led[0]                               one register, quasi-static                           status only, the reset path is row 15                    in the pins to core_clk pair, 5.15 ns
 15   pins and PLL to all domains  reset_n, pll_lock                                 asynchronous assert, release through three flops     one per domain, table in section 5                       5.15 ns into core_clk
 16   line to edge clock           link_rx pads                                      DELAYF eye training                                  centred in the eye, Slice Specification section 11       trained, not a routed path
-17   rgmii_rx_clk to core_clk     receive FIFOs                                     asynchronous FIFO (MAC release)                      MAC release                                              MAC release
+17   rgmii_rx_clk to core_clk     receive FIFO commit pointer                       held value, toggle through two flops                 one core_clk period, the value is held two or more       not routed (r08)
+18   core_clk to rgmii_rx_clk     receive FIFO release pointer and toggle acks      held value, toggle through two flops                 one RXC period                                           not routed (r08)
+19   rgmii_rx_clk to mac_tx_clk   SFD flag                                          toggle through two flops                             one mac_tx_clk period, sets the stamp window             not routed (r08)
+20   mac_tx_clk to rgmii_rx_clk   ingress stamp and its toggle                      held value, toggle through two flops                 one RXC period                                           not routed (r08)
+21   rgmii_rx_clk to core_clk     receive events and good-frame lengths             gray counters and held values with toggles           one core_clk period                                      in the pair of row 17
+22   core_clk to rgmii_rx_clk     enable, port reset, injection arm, core reset     two flops each, reset asserted at once               level, quasi-static                                      in the pair of row 18
+23   rgmii_rx_clk to mac_tx_clk   RXC activity toggle for the loss detector         two flops                                            level change, counted over 64 cycles                     in the pair of row 19
+24   core_clk to mac_tx_clk       transmit FIFO commit pointer, enable, mac_reset   held value or level, two flops                       one mac_tx_clk period                                    not routed (r08)
+25   mac_tx_clk to core_clk       transmit FIFO release pointer, transmit events    held value, gray counters, two flops                  one core_clk period                                      in the pair of row 7
+26   core_clk to mac_tx_clk       local count into mac_time                         loaded on the midway mac_tx_clk edge                 8 ns window, as row 7                                    in the pair of row 24
+27   PLL to core_clk              pll_lock for STATUS                               two flops                                            level, quasi-static                                      in the pins to core_clk pair, row 15
 ===  ===========================  ================================================  ===================================================  =======================================================  ===================================
 
 Rows 1 and 2 hold only in the wanted phase, which bring-up guarantees. Row 6
@@ -169,6 +181,15 @@ reloaded, so core_clk always takes a window value that is 8 ns old and 8 ns
 from changing. In rows 9 and 10 the address, data and read data are launched
 with the handshake level and held while it is up, so they need no synchronizer
 of their own.
+
+The pointers of the asynchronous control-frame FIFOs (rows 17, 18, 24 and 25)
+jump by a whole frame, so a gray code cannot carry them. Each pointer is held
+in a register while a toggle crosses through two flops, and the far side takes
+the held value only after it sees the toggle change, at least two of its cycles
+after the value settled. The far side's view of a pointer therefore lags by one
+handshake, which keeps the free space conservative. The RGMII ingress stamp
+(row 20) crosses the same way. Row 26 is the reload of mac_time on the midway
+edge, which has the same 8 ns window as the SYNC sample window of row 7.
 
 5 Resets
 ========
@@ -189,7 +210,8 @@ reg_rst               RESET_N low or PLL unlocked           async assert, three 
 sclk_rst_left, right  bring-up (core_rst, CTRL.side_reset)  async assert, two sclk flops          receive gearboxes, decoders and alignment of the six links, IDDRX2F and ODDRX2F, transmit gearboxes
 detector reset        bring-up, each measurement            async assert, two sclk flops          phase detector and sclk_mid of that side
 link alignment        enable, relink, loss of alignment     enable and relink taken on E1         that link's eye training and alignment state
-rgmii_rx              register, RXC loss                    MAC release                           MAC release
+rgmii_rx              ETH_CTRL.rx_reset, RXC loss, core     async assert, two RXC flops           receive state machine of that port; the FIFO pointers only with core_rst
+mac_rst (alone)       CTRL.mac_reset                        eight core_clk cycles, two flops      both transmitters, SYNC capture and mac_time; the transmit FIFO pointers only with core_rst
 ====================  ====================================  ====================================  ==========================================================================
 
 Every domain reset is synchronous inside its domain. A core reset also holds

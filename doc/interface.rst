@@ -13,8 +13,7 @@ The slice is seen through its device pins, its SPI register port and the
 counters behind it. Frame formats and timing rules on the links are given in
 the Slice Specification. The top-level ports of fhs_top are listed in the
 following table. Each LVDS port names its true pad, and the complement pad is
-implied (Pin and Bank Plan, section 2). Ports on the RGMII pins are placed and
-driven now, but their MACs come with the MAC release.
+implied (Pin and Bank Plan, section 2).
 
 ==================  ===  =====  ====  ============  ====================  ============================================================
 Port                Dir  Width  Bank  I/O standard  Clock domain          Pins and notes
@@ -30,17 +29,17 @@ phase_pad_right     io   1      3     LVCMOS25      core_clk, eclk_right  T24, a
 rgmii0_rxc          in   1      0     LVCMOS25      rgmii_rx_clk0         A12 (PCLKT0_0), 125 MHz
 rgmii0_rxd[3:0]     in   4      0     LVCMOS25      rgmii_rx_clk0         C10 B10 A10 A11
 rgmii0_rx_ctl       in   1      0     LVCMOS25      rgmii_rx_clk0         E10
-rgmii0_txc          out  1      0     LVCMOS25      mac_tx_clk            A8, held low until the MAC release
-rgmii0_txd[3:0]     out  4      0     LVCMOS25      mac_tx_clk            A9 B8 C8 E8, held low
-rgmii0_tx_ctl       out  1      0     LVCMOS25      mac_tx_clk            D8, held low
-rgmii0_phy_reset_n  out  1      0     LVCMOS25      core_clk              D9, held low, so the PHY stays in reset
+rgmii0_txc          out  1      0     LVCMOS25      mac_tx_clk            A8, 125 MHz, edge-aligned with the data
+rgmii0_txd[3:0]     out  4      0     LVCMOS25      mac_tx_clk            A9 B8 C8 E8, both edges
+rgmii0_tx_ctl       out  1      0     LVCMOS25      mac_tx_clk            D8, TX_EN on the rising edge, TX_EN xor TX_ER on the falling edge
+rgmii0_phy_reset_n  out  1      0     LVCMOS25      core_clk              D9, low until ETH_CTRL.enable is set
 rgmii1_rxc          in   1      1     LVCMOS25      rgmii_rx_clk1         D13 (PCLKT1_0), 125 MHz
 rgmii1_rxd[3:0]     in   4      1     LVCMOS25      rgmii_rx_clk1         B13 B14 A14 A15
 rgmii1_rx_ctl       in   1      1     LVCMOS25      rgmii_rx_clk1         D16
-rgmii1_txc          out  1      1     LVCMOS25      mac_tx_clk            B16, held low
-rgmii1_txd[3:0]     out  4      1     LVCMOS25      mac_tx_clk            C16 A16 A17 B17, held low
-rgmii1_tx_ctl       out  1      1     LVCMOS25      mac_tx_clk            C17, held low
-rgmii1_phy_reset_n  out  1      1     LVCMOS25      core_clk              D17, held low
+rgmii1_txc          out  1      1     LVCMOS25      mac_tx_clk            B16, as rgmii0_txc
+rgmii1_txd[3:0]     out  4      1     LVCMOS25      mac_tx_clk            C16 A16 A17 B17
+rgmii1_tx_ctl       out  1      1     LVCMOS25      mac_tx_clk            C17
+rgmii1_phy_reset_n  out  1      1     LVCMOS25      core_clk              D17
 spi_sck             in   1      4     LVCMOS33      asynchronous          AA22, sampled by reg_clk
 spi_cs_n            in   1      4     LVCMOS33      asynchronous          AA23, pull-up, sampled by reg_clk
 spi_mosi            in   1      4     LVCMOS33      asynchronous          AB24, sampled by reg_clk
@@ -130,9 +129,9 @@ register map is given in the following table.
 Address                         Name                Access  Reset         Fields
 ==============================  ==================  ======  ============  =========================================================
 0x0000                          ID                  RO      0x46485331
-0x0001                          VERSION             RO      0x00010000
-0x0002                          CTRL                WO      0             [0] tb_arm, [1] bank_swap, [4] side_reset_left, [5] side_reset_right, self-clearing, reads 0
-0x0003                          STATUS              RO                    [0] pll_lock, [1] left_ready, [2] right_ready, [3] tb_loaded, [4] active_bank, [27:16] aligned[11:0]
+0x0001                          VERSION             RO      0x00020000
+0x0002                          CTRL                WO      0             [0] tb_arm, [1] bank_swap, [4] side_reset_left, [5] side_reset_right, [6] mac_reset, self-clearing, reads 0
+0x0003                          STATUS              RO                    [0] pll_lock, [1] left_ready, [2] right_ready, [3] tb_loaded, [4] active_bank, [6] left_fail, [7] right_fail, [8] left_phase_error, [9] right_phase_error, [27:16] aligned[11:0]
 0x0004                          IRQ_STATUS          W1C     0             [0] drop, [1] ded, [2] sync error, [3] link down, [4] counter parity
 0x0005                          IRQ_ENABLE          RW      0             as IRQ_STATUS
 0x0006                          SCRATCH             RW      0
@@ -144,19 +143,26 @@ Address                         Name                Access  Reset         Fields
 0x000D                          SYNC_PERIOD         RW      1,000,000     expected SYNC period in ns
 0x000E                          INJECT              RW      0             see section 3.3
 0x000F                          LOCAL_COUNT         RO      0             local count when the read reaches core_clk
-0x0100 + 16 i                   LINK_CTRL i         RW      0x00000001    [0] enable, [1] relink (self-clearing, reads 0)
+0x0100 + 16 i                   LINK_CTRL i         RW      0x00000001    [0] enable, [1] relink (self-clearing, reads 0), [2] eth_port, the port that sends the link's control frames
 0x0101 + 16 i                   LINK_STATUS i       RO                    [0] aligned, [14:8] DELAYF tap, [20:16] rx_phase in ns
 0x0102 + 16 i                   LINK_DELAY i        RO                    D, signed ns
 0x0103 + 16 i                   LINK_DELAY_VALID i  RO      0             [0] D valid
 0x0200 + 16 o                   OUT_CTRL o          RW      0             [0] enable, [1] mode (1 link-compensated), [11:8] source link
 0x0201 + 16 o                   OUT_LATENCY o       RW      2,000         L in ns
-0x0202 + 16 o                   OUT_STATUS o        RO      0             [11:0] delay-line fill in words
+0x0202 + 16 o                   OUT_STATUS o        RO      0             [11:0] delay-line fill in words, [26:16] control-frame queue fill in words
+0x0300 + 16 p                   ETH_CTRL p          RW      0             [0] enable (PHY reset released, receive and transmit on), [1] rx_reset (self-clearing, reads 0)
+0x0301 + 16 p                   ETH_FLOOD p         RW      0             [11:0] links that take broadcast and multicast frames from port p
+0x0302 + 16 p                   ETH_STATUS p        RO                    [11:0] receive FIFO fill in words, [27:16] transmit FIFO fill in words, [31] RXC present
+0x0400 + 4 e                    ETH_DA_LO e         WO      0             address bytes 2 to 5, byte 5 in [7:0], reads 0
+0x0401 + 4 e                    ETH_DA_HI e         WO      0             [15:0] address bytes 0 and 1, byte 0 in [15:8], [27:16] link mask, [31] valid, reads 0
 0x1000 + 0x200 i + 0x100 b + p  PATH i, b, p        RW      0 at config.  [11:0] output mask, [12] enable
-0x4000 + n                      COUNTER n           RO      0             section 4, n from 0 to 392
+0x4000 + n                      COUNTER n           RO      0             section 4, n from 0 to 1023
 ==============================  ==================  ======  ============  =========================================================
 
-Link and output indices i and o run from 0 to 11, and other values in the unit
-field read 0. IRQ_N is low while any bit is set in both IRQ_STATUS and
+Link and output indices i and o run from 0 to 11, port p is 0 or 1, address
+entry e runs from 0 to 15, and other values in the unit field read 0. STATUS
+bits 6 to 9 come from the gearing bring-up of each side (Slice Specification,
+section 11.1). pll_lock reaches STATUS through a two-flop synchronizer. IRQ_N is low while any bit is set in both IRQ_STATUS and
 IRQ_ENABLE, one core_clk cycle after the bit is set.
 
 3.2 Path Table
@@ -179,17 +185,18 @@ are given in the following table.
 =======  ======  ==============================================================
 Bits     Field   Meaning
 =======  ======  ==============================================================
-[6:0]    bit     bit to invert, 0 to 71 in a delay line, 0 to 35 in a path table
-[7]      double  also invert the next bit (71 wraps to 0 in a delay line, 35 to 0 in a path table)
-[8]      header  delay line only, wait for the next header-word write
-[15:12]  unit    router or output 0 to 11
-[16]     target  0 delay line of output unit, 1 path table of router unit
+[6:0]    bit     bit to invert, 0 to 71 in a delay line, 0 to 35 in a path table, 0 to 17 in a control-frame RAM
+[7]      double  also invert the next bit (71 wraps to 0 in a delay line, 35 to 0 in a path table, 17 to 0 in a control-frame RAM)
+[8]      header  delay line and control-frame RAMs, wait for the next header-word write
+[15:12]  unit    router, output or link 0 to 11, or port 0 to 1
+[18:16]  target  0 delay line of output unit, 1 path table of router unit, 2 control-frame queue of output unit, 3 reassembly buffer of link unit, 4 receive FIFO of port unit, 5 transmit FIFO of port unit
 [31]     arm     set by the host, cleared when the injection is done
 =======  ======  ==============================================================
 
 A path-table injection applies to the next host write of an entry in that
-router. A delay-line injection applies to the next word the writer stores, or
-to the next header word when [8] is set.
+router. A delay-line or control-frame RAM injection applies to the next word
+the writer stores, or to the next header word when [8] is set. Bits 16 and 17
+of a control-frame RAM word are its byte parity bits.
 
 4 Counters
 ==========
@@ -202,14 +209,34 @@ take the indices k0 (low word) and k1 (high word). Reading a low word also
 takes a snapshot of its high word, and a read of the high word returns that
 snapshot. The snapshot register is shared by every 64-bit counter, so the high
 word must be read before the low word of another 64-bit counter. Counters are
-cleared by a core reset, and they read 0 while the counter RAM is cleared in
-about the first 197 core_clk cycles after it. Spare indices read 0.
+cleared by a core reset. The counter RAM is cleared in the first 540 core_clk
+cycles after it, and a read in that time returns the events counted since the
+reset. Spare indices read 0. A read is answered within 28 core_clk cycles.
+
+The counters live in two DP16KD of 512 words of 72 bits, each word holding an
+even and an odd counter with even parity per byte. Every event strobe steps its
+own 4-bit LFSR, and a one-hot ring of 12 positions copies and clears the LFSRs
+of one position in each of 23 groups every cycle. The twelve copies of a group
+are gathered by OR in two register stages, so the take ring runs two positions
+ahead of the flush. Each group adds the gathered counts to a 10-bit pending sum
+per counter, kept in a shift register that turns with the ring. The ring's
+revolutions alternate between flushing one whole group into the RAM through one
+read-modify-write pipeline and serving host reads at their counter's position,
+so every counter reaches the RAM every 552 cycles. A strobe in every cycle
+therefore brings at most 552 events against the sum's limit of 1,023, and no
+event is lost at any rate, a stuck RAM bit that raises a parity strobe on every
+word included. Events strobed while the core reset is asserted are not counted,
+and every event from the first cycle after it is. The four byte counters add
+frame lengths in 20-bit accumulators that are flushed the same way. They lose
+nothing while less than 1,048,576 bytes reach one of them in any 552 cycles,
+which is far above the 1,104 bytes that a 1 Gb/s port can bring in that time.
 
 4.2 Index Map
 -------------
 
 A counter index is n = base + k. The bases are 16 i for link i, 192 + 16 o for
-output o and 384 for the global counters. The link counters are given in the
+output o, 384 for the global counters, 400 + 16 i for the control frames of
+link i and 608 + 32 p for Ethernet port p. The link counters are given in the
 following table.
 
 =====  =========================================================================
@@ -247,7 +274,10 @@ k      Output event
 9      delay-line flushes after a header double-bit error
 10     underruns
 11     control fragments sent
-12-15  spare
+12     control frames sent with K23.7
+13     control frames sent with K30.7, a data word read from the queue with bad parity
+14     control frames dropped, no room in the queue
+15     queue flushes after a header-word parity error
 =====  =========================================================================
 
 The global counters are given in the following table.
@@ -260,7 +290,55 @@ k    Global event
 2    time-base loads
 3-7  spare
 8    counter RAM parity errors
+9    spare
 ===  =========================================================================
+
+The control-frame counters of each link are given in the following table.
+
+=====  =========================================================================
+k      Link control-frame event
+=====  =========================================================================
+0      frames reassembled with a good FCS and length
+1      frames dropped, FCS error
+2      frames dropped, runt or oversize
+3      frames dropped, ended by K30.7 or by loss of alignment
+4      fragments out of sequence
+5      frames dropped, no room in the reassembly buffer
+6      reassembly buffer flushes after a header-word parity error
+7      reassembly buffer parity errors in data words
+8      frames dropped at the copy into the MAC transmit FIFO, a data word with bad parity
+9      parity errors in data words of the control-frame queue of output i
+10-15  spare
+=====  =========================================================================
+
+The Ethernet port counters are given in the following table. The byte counts
+cover the frame from the destination address through the FCS.
+
+=======  =======================================================================
+k        Port event
+=======  =======================================================================
+0, 1     frames received good (64 bit)
+2, 3     bytes received in good frames (64 bit)
+4        frames with an FCS error or RX_ER
+5        runts, shorter than 64 bytes
+6        oversize frames, longer than 1,522 bytes
+7        frames dropped, receive FIFO full
+8        frames dropped, no destination
+9        frames dropped, no queue had room
+10       receive FIFO flushes after a header-word parity error
+11       frames dropped in the forwarder, a receive FIFO data word with bad parity
+12       timing messages received
+13       receive FIFO parity errors in data words
+14       frames forwarded to at least one queue
+15       spare
+16, 17   frames sent (64 bit)
+18, 19   bytes sent (64 bit)
+20       frames sent with TX_ER, a transmit FIFO data word with bad parity
+21       transmit FIFO flushes after a header-word parity error
+22       timing messages sent with an updated correction field
+23       transmit FIFO parity errors in data words
+24-31    spare
+=======  =======================================================================
 
 5 Concurrent Requests
 =====================
@@ -281,7 +359,8 @@ INJECT write and done   The host write wins.
 tb_arm and SYNC edge    An edge in the cycle of the arming write is not used. The next edge loads the offset.
 Source change, queue    The crossbar changes source only when the output is between frames, and it ignores the new lane up to that lane's next frame start. Queued frames keep their release times and leave as planned.
 Latency or mode, queue  Queued frames keep their release times. A frame takes its acceptance from the setting at its first header byte and its R from the setting at its last header byte. A lower L can put a new R inside the frame ahead, and the new frame then leaves 40 ns after the end of the one ahead.
-Two MACs, one queue     MAC release. Whole frames are taken one at a time, in round-robin order when both ports offer at once, so the order between the ports is free.
+Two MACs, one queue     Each port's forwarder takes all the queues of its frame at once or waits. Whole frames are written one at a time, and when both ports want a queue in the same cycle the port that did not win last goes first, so the order between the ports is free. A wait lasts at most one maximum frame of the other port (775 core_clk cycles).
+Address entry, lookup   A lookup reads the whole table in one cycle. An entry written while frames arrive is used from the next lookup on, and an entry whose two words are written one after the other can match with one old and one new word in between, so an entry is changed by clearing its valid bit first.
 Relink or side reset    A relink request during alignment, or CTRL.side_reset during bring-up, starts that sequence again.
 ======================  ==============================================================================
 

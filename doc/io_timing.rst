@@ -64,8 +64,64 @@ limit, which is not restated here. The reserved copy on W25 is unused.
 5 RGMII Ports
 =============
 
-The RGMII ports run at 1000 Mb/s with the PHY adding both clock delays (an
-assumed PHY mode). The transmit data leaves on ODDRX1F cells clocked by
-mac_tx_clk and the receive data is captured by IDDRX1F cells behind DELAYG.
-The MACs are not built in this release, so this budget is not yet worked and
-the pins are held idle.
+5.1 Receive
+-----------
+
+The PHY is assumed to run in its internal-delay mode (RGMII-ID), so RXC
+arrives at the pin about a quarter period after each data transition. RXC
+enters on a PCLK pin and clocks IDDRX1F cells directly, and each data and
+control input passes a DELAYG with a fixed value (DELAY_TAPS, 25 ps a tap)
+before its IDDRX1F. The value moves the data by the clock's insertion from the
+pin to the IOLOGIC less the data pad's own delay, so the capture edge keeps
+the position it has at the pin. The receive budget for one half period of
+4,000 ps is given in the following table.
+
+==============================================  ==========  ==========================
+Term                                            Value       Status
+==============================================  ==========  ==========================
+Half period of RXC at 125 MHz                   4,000 ps    design
+PHY setup before RXC at the pin, minimum        1,200 ps    assumed (RGMII-ID output)
+PHY hold after RXC at the pin, minimum          1,200 ps    assumed (RGMII-ID output)
+Board skew between RXC and data                 +-100 ps    assumed
+IDDRX1F setup and hold window                   500 ps      assumed
+Insertion left after DELAYG, one tap            +-25 ps     design
+Margin on each side, DELAYG set                 825 ps      1,200 - 100 - 250 - 25
+==============================================  ==========  ==========================
+
+DELAY_TAPS is 0 in this release. nextpnr does not report the clock network's
+insertion on this device, so the value cannot be derived from the routed
+design here and must be set from the board's measurement or the vendor's
+static timing before hardware use. The receive stamp of section 14.5 of the
+Slice Specification adds the same delay, so the residence time stays referred
+to the pin.
+
+5.2 Transmit
+------------
+
+TXD, TX_CTL and the forwarded TXC leave on ODDRX1F cells clocked by
+mac_tx_clk, TXC with the constant pattern 1 then 0, so data and clock are edge
+aligned at the pins. The PHY's internal delay is assumed to add about 2 ns to
+TXC, which puts the capture edge in the middle of each half period. The
+transmit budget is given in the following table.
+
+==============================================  ==========  ==========================
+Term                                            Value       Status
+==============================================  ==========  ==========================
+Half period of mac_tx_clk                       4,000 ps    design
+Output skew between ODDRX1F pins of one bank    +-300 ps    assumed
+Board skew between TXC and data                 +-100 ps    assumed
+PHY internal TXC delay                          2,000 ps    assumed (1,500 to 2,500)
+PHY setup and hold at its pins, minimum         1,000 ps    assumed
+Setup margin, worst                             100 ps      1,500 - 400 - 1,000
+Hold margin, worst                              1,100 ps    4,000 - 2,500 - 400
+==============================================  ==========  ==========================
+
+The setup margin is small at the low end of the PHY's delay range, because an
+edge-aligned launch relies on that delay alone. If the board's PHY cannot
+guarantee 1,500 ps, TXC can be shifted by a DELAYG on its output, which is
+not built in this release.
+
+The egress stamp is the mac_time of the transmitter's start cycle plus 80 ns,
+which is the SFD's launch from the ODDRX1F. Output buffer delay is not
+included, so the stamp refers to the IOLOGIC output and the pad adds the same
+small delay to every frame.

@@ -8,21 +8,17 @@ listed here with its reason. The README names the commit these entries describe.
 1 Parts Not Built
 =================
 
-The following parts of the specification are not built in this release. Their
-pins are on the top level and held in a safe state.
+The following parts of the specification are not built in this release.
 
 =====  ==================================================  ==============================================
-Item   Part                                                State of the pins and logic
+Item   Part                                                State of the logic
 =====  ==================================================  ==============================================
-B-1    Ethernet MACs with FIFOs, counters and residence     RGMII transmit pins low, PHY resets asserted,
-       time correction                                      receive pins unused
-B-2    Control-frame reassembly buffers and output queues   receiver fragment stream unused, scheduler
-                                                            fragment port tied idle (its rule is built and
-                                                            unit tested)
-B-3    Hitless remapping with a shadow path table           two path-table banks and the bank swap at a
-                                                            frame boundary are built, the remap procedure
-                                                            is not
-B-4    Register reset of reg_clk alone                      reg_rst follows the core reset only
+B-1    Hitless remapping with a shadow path table          two path-table banks and the bank swap at a
+                                                           frame boundary are built, the remap procedure
+                                                           is not
+B-2    Register reset of reg_clk alone                     reg_rst follows the core reset and the PLL
+                                                           lock only, so no pin or register resets
+                                                           reg_clk alone
 =====  ==================================================  ==============================================
 
 2 Targets Not Met
@@ -33,23 +29,21 @@ The figures below name the run that produced them.
 =====  ==================================================  ==============================================
 Item   Target                                              Best figure and limit
 =====  ==================================================  ==============================================
-T-1    Resource estimate of the register port and           about 10,000 LUTs against 2,500 (unit run in
-       statistics                                           tb/unit/regs): 369 eight-bit pending counters
-                                                            and their select
-T-2    Resource estimates of the output port, router and    out_port 3,100 LUTs against 1,300 per output,
-       receiver                                             routers and crossbar 7,800 against 6,000,
-                                                            receiver 1,245 against 1,100 (unit runs)
-T-3    Margin of the counter block on core_clk              out of context 84 to 90 MHz against the 83 MHz
-                                                            target (runs/ooc, 3 to 8 % margin); on the full
-                                                            device its 197-to-1 select of pending counts is
-                                                            the worst core_clk path of r07 seed 4 (79.75 MHz
-                                                            against 62.5 MHz)
-T-4    Release seed 1                                       router1 did not converge on seed 1 of the release
-                                                            netlist (unrouted arcs rising after 42 minutes),
-                                                            so the committed seed is 2; seeds 2, 3 and 4 met
-                                                            every clock (runs/r07-release)
-T-5    Logic against the plan                               66,452 TRELLIS_COMB against the plan's 50,800
-                                                            LUTs (r07); it fits the device at 79 %
+T-1    Resource estimates of the plan per unit             output port 2,703 COMB per output against
+                                                           1,300, register port and counters 3,581
+                                                           against 2,500, routers and crossbar 7,673
+                                                           against 6,000 (runs/a01-area, hierarchical
+                                                           synthesis); the receiver is inside its 1,100
+T-2    Logic against the plan                              70,880 TRELLIS_COMB against the plan's 50,800
+                                                           LUTs; it packs into the device at 84.7 %
+                                                           (runs/a01-area)
+T-3    Whole slice placed and routed on four seeds, the    no seed of the whole slice finished placement:
+       committed seed and one other meeting every clock    flip-flops need 82 % of the logic tiles (one
+                                                           CLK and LSR per tile) while logic cells fill
+                                                           85 %, and the strict legaliser did not finish
+                                                           with the static, heap or annealing placer
+                                                           (runs/r08-whole-slice); r07 without the
+                                                           Ethernet side is the last routed release
 =====  ==================================================  ==============================================
 
 The estimates are not cut targets of the specification, so the design is not
@@ -66,32 +60,55 @@ W-1    A core reset restarts the transmit slot grid on a core_clk edge whose pha
        link partners' symbol grid is a multiple of 4 ns, so a path's latency can move by up to
        16 ns across core resets. It stays inside the one-symbol limit. A relink keeps it to the
        bit.
-W-2    Realignment takes one full DELAYF sweep of about 6.4 ms in the worst case. If the chosen
-       tap fails its final check twice in a row the sweep repeats and the 10 ms limit can be
-       exceeded. Training under 90 % load was not simulated.
-W-3    The phase-detect thresholds (PHASE_EDGE_BIT_LEFT and RIGHT) are set for the simulation
+W-2    The phase-detect thresholds (PHASE_EDGE_BIT_LEFT and RIGHT) are set for the simulation
        models. On the device they must follow the routed loop delay of each phase pad, which
        nextpnr does not report, so the hardware margin of the gearing phase decision is unchecked.
-W-4    The EHXPLLL phase settings use CPHASE = DIV - 1 as zero phase. The convention was not
+W-3    The EHXPLLL phase settings use CPHASE = DIV - 1 as zero phase. The convention was not
        confirmed against the device documentation. The bring-up measurement and the time-base
        crossing absorb a static offset.
-W-5    The primitive models' bit order (IDDRX2F Q0 and ODDRX2F D0 first in time) and latencies are
+W-4    The primitive models' bit order (IDDRX2F Q0 and ODDRX2F D0 first in time) and latencies are
        stated in each model. The technical note text confirming the bit order was not found.
-W-6    Verilator has no X, so the edge uncertainty that the link partners drive as X is replaced
+W-5    Verilator has no X, so the edge uncertainty that the link partners drive as X is replaced
        by random levels in Verilator runs. Icarus keeps the X.
-W-7    side_fail and phase_error of the gearing bring-up are not visible in a register.
-W-8    pll_lock reaches STATUS and led[0] through a single core_clk register.
-W-9    Every 64-bit counter shares one high-word snapshot register, so the host must read a
+W-6    Every 64-bit counter shares one high-word snapshot register, so the host must read a
        counter's high word before the low word of another 64-bit counter.
-W-10   nextpnr accepts an LVDS output on a pad that is not a true-LVDS A pad. The project's pin
+W-7    nextpnr accepts an LVDS output on a pad that is not a true-LVDS A pad. The project's pin
        check enforces the rule instead.
-W-12   nextpnr models no clock-network skew on this device, so its hold check (no violation on
-       any finished seed) covers data paths only. The sclk and core_clk tree skew behind the
-       mid-edge handoffs is bounded by the 4 ns crossing bound, not by a hold analysis.
-W-13   router2 diverged on all four seeds of one netlist (runs/r05-router2-seeds), so the flow uses
-       router1, which takes 15 to 25 minutes per seed.
-W-14   The coverage runs use the default divider start, so the gearing retry path is covered only
-       by the random-start runs, which are not part of the coverage figure.
-W-11   While the core is in reset a transmitter holds its pad low instead of sending K28.5,
+W-8    While the core is in reset a transmitter holds its pad low instead of sending K28.5,
        because the slot grid that places whole symbols exists only in the core.
+W-9    nextpnr models no clock-network skew on this device, so its hold check covers data paths
+       only. The sclk and core_clk tree skew behind the mid-edge handoffs is bounded by the 4 ns
+       crossing bound, not by a hold analysis.
+W-10   router2 diverged on all four seeds of one netlist (runs/r05-router2-seeds), so the flow
+       uses router1.
+W-11   The coverage runs use the default divider start, so the gearing retry path is covered only
+       by the random-start runs, which are not part of the coverage figure.
+W-12   The RGMII receive delay (DELAY_TAPS) is 0, because nextpnr does not report the clock
+       network's insertion from the RXC pin to the IOLOGIC. It must be set from a board
+       measurement or the vendor's static timing (External Interface Timing, section 5.1).
+W-13   The RGMII transmit launch is edge aligned and relies on the PHY's internal TXC delay. With
+       the assumed figures the setup margin is 100 ps at the low end of that delay (External
+       Interface Timing, section 5.2). No output delay on TXC is built.
+W-14   The destination-address table is write-only, so the host cannot read back an entry.
+W-15   The PLL model drops LOCK 80 to 160 ns after the reference stops and locks 5 µs after
+       it returns. These figures are the model's own, and the device's lock-loss behaviour was
+       not checked.
+W-16   The domains case places its first-cycle accesses from internal reset probes (reg_rst and
+       each port's rx_rst), so it needs the RTL probes and does not run on the netlist. It does
+       not test that a transfer already under way when a reset ends is ignored.
+W-17   The model cannot decide some Ethernet checks to the slot or cycle near a disturbance, and
+       skips them with a count in the record: 2 in ethload and 2,466 in resets20 (runs/s02).
+       In the same runs 486 of 1,097 and 8,450 of 12,312 queue admissions are judged only by the
+       accounting check, not by the fill bound.
+W-18   Three changes of the area round rest on conditions that hold by construction but are
+       stated only in comments, not asserted: the delay reader's shared pointer incrementer
+       (the scheduler takes a frame only while none is open), the receiver's shared mod-20 unit
+       (two stages never mark a first symbol in the same cycle) and its delay record (a good
+       frame ends at least six bytes after its last stamp byte).
+W-19   The error-injection decoder of the output ports is shared by all twelve outputs and its
+       mask reaches every delay-line write port in one core_clk cycle. It is a test path driven
+       from a quasi-static register, timed as an ordinary path.
+W-20   The register file answers a plain register read one core_clk cycle later than before the
+       area round (two cycles after the request). The SPI timing hides it, and the register
+       unit test and every top-level case pass.
 =====  =========================================================================================

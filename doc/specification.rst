@@ -24,11 +24,11 @@ same reference, so links are frequency-locked and only their phase is unknown.
 The receivers align bit phase and symbol boundary but never insert or delete
 symbols.
 
-This release contains the IQ path, the time base, SYNC capture and the host
-port. The Ethernet MACs, control-frame reassembly, the control-frame queues and
-timing-message correction come with the MAC release. They are specified here
-(sections 4, 10 and 14) so that the IQ path already keeps room for them, and
-the scheduler's fragment port is tied idle until then.
+The slice contains the IQ path, the time base and SYNC capture, the host port,
+both RGMII MACs, the control-frame queues of the outputs, control-frame
+reassembly in the receivers and timing-message correction (sections 4, 10 and
+14). The shadow path table is built, and the hitless remap procedure that uses
+it is listed as not built in the known issues.
 
 The resource plan is given in the following table. The LUT figures are
 estimates and the RAM figures count DP16KD blocks.
@@ -190,8 +190,15 @@ transmit slot grid all use it. Times are compared as 32-bit wrapping signed
 differences, which are valid within 2.147 s of each other.
 
 The time base is the local count plus a 64-bit offset, and it is used only to
-convert stamps and, with the MAC release, for timing messages. The offset is
-set by SYNC (section 15). Loading it moves no queued release time.
+convert the launch stamps of IQ frames. The offset is set by SYNC (section 15).
+Loading it moves no queued release time. Timing messages use the local count
+alone, because a residence time is a difference of two local-count times.
+
+The value a core_clk edge loads into the local count is the time of that edge.
+mac_tx_clk has a rising edge with every core_clk edge and one midway between
+them, so its own copy of the count (mac_time) advances by 8 ns every cycle and
+is reloaded as local count plus 8 on every midway edge, where the core_clk
+value is 8 ns clear of changing.
 
 6.2 Arrival Time
 ----------------
@@ -461,6 +468,20 @@ n bytes, its end symbol and one idle, n + 3 slots in all, finish before the next
 visible R and within t + H. A fragment is at most 36 bytes, so it takes at most
 39 of the 48 slots of H, and the second condition always holds.
 
+In a slot where no IQ frame is due and no idle is forced, and the output's
+control-frame queue holds a frame, the scheduler starts a fragment of the
+largest n with 1 <= n <= min(36, remaining bytes of the frame) and, when a next
+header is visible, 20 (n + 3) <= R - t. So n = min(36, remaining) when no
+header is visible or R - t >= 780 ns, and n = floor((R - t) / 20) - 3 otherwise,
+and no fragment starts when R - t < 80 ns. The scheduler takes q = floor((R -
+t) / 4) from the low ten bits of R - t and forms floor(q / 5) exactly as
+3h + floor((h + l) / 5), with q = 16h + l, and registers the length in the
+cycle after the start, before the second byte leaves. The fragment is the
+frame's last when n equals the remaining bytes. Its end is then K23.7, or K30.7
+when a word of the frame was read from the queue with bad parity (section
+14.6). A fragment is started whenever the line is free, whether or not the
+output's IQ enable is set.
+
 10.3 Proof That an IQ Frame Never Waits
 ---------------------------------------
 
@@ -616,9 +637,14 @@ Delay line, header   SECDED       double  line flushed to the writer's next fram
 Path table entry     SECDED       single  corrected at every lookup, link counter 12
 Path table entry     SECDED       double  entry taken as disabled, frames of the path discarded, link counters 13 and 9, DED alarm
 Counter RAM          byte parity  any     counter continues from the value read, global counter 8, parity alarm
-Reassembly buffer    FCS          any     frame dropped and counted at its FCS check after reassembly (MAC release)
-Control-frame queue  FCS          any     frame dropped and counted at the FCS check in the MAC (MAC release)
-MAC FIFOs            FCS          any     frame dropped and counted at the next FCS check (MAC release)
+MAC receive FIFO     byte parity  data    frame dropped in every queue, port counters 13 and 11
+MAC receive FIFO     byte parity  header  FIFO flushed, port counter 10
+Control-frame queue  byte parity  data    frame sent with K30.7 on its last fragment, link control counter 9 and output counter 13
+Control-frame queue  byte parity  header  queue flushed, output counter 15
+Reassembly buffer    byte parity  data    frame dropped at the copy into the MAC, link control counters 7 and 8
+Reassembly buffer    byte parity  header  buffer flushed, link control counter 6
+MAC transmit FIFO    byte parity  data    frame sent with TX_ER on its last byte, port counters 23 and 20
+MAC transmit FIFO    byte parity  header  FIFO flushed, port counter 21
 ===================  ===========  ======  ===================================================================
 
 RAM contents are never scrubbed. An error in a path entry stays until the host
@@ -636,21 +662,22 @@ in simulation (Interface Specification, section 3.3).
 The following table gives what a reset of each domain alone does in
 mid-traffic.
 
-========================  ================================  ==================================================================
-Domain                    Source                            Effect when reset alone
-========================  ================================  ==================================================================
-core_clk                  RESET_N, PLL lock loss            Whole slice. Registers and counters return to their reset values, outputs are disabled, both sides are brought up again, every link realigns, the time base must be re-armed and frames in flight are lost. Path-table RAM keeps its contents.
-sclk of one side          CTRL.side_reset, core reset       The six links of that side lose alignment, cut frames end with TRUNC, the side is brought up to the same phase and the links realign. The other side, the delay lines and the slot grid run on, so departures resume in the same slots.
-one link's alignment      loss, LINK_CTRL relink or enable  That link realigns within the specification's 10 ms and returns to its prior latency (section 11.4). Other links are untouched.
-mac_tx_clk                RESET_N, PLL lock loss            SYNC capture window cleared, so no false edge is seen. The RGMII transmitters come with the MAC release.
-reg_clk                   RESET_N, PLL lock loss            SPI port and register bus return to idle, MISO is released and a transfer in progress is dropped. Configuration in core_clk is kept.
-rgmii_rx_clk of one port  register, RXC loss (MAC release)  Partial frame dropped and counted, FIFO flushed by handshake.
-========================  ================================  ==================================================================
+========================  ==================================  ==================================================================
+Domain                    Source                              Effect when reset alone
+========================  ==================================  ==================================================================
+PLL and reference         PLL lock loss                       As RESET_N, because every internal clock stops or moves. The lock loss resets core_clk, mac_tx_clk and reg_clk together.
+core_clk                  RESET_N, PLL lock loss              Whole slice. Registers and counters return to their reset values, outputs are disabled, both sides are brought up again, every link realigns, the time base must be re-armed and frames in flight are lost. Path-table RAM keeps its contents.
+sclk of one side          CTRL.side_reset, core reset         The six links of that side lose alignment, cut frames end with TRUNC, the side is brought up to the same phase and the links realign. The other side, the delay lines and the slot grid run on, so departures resume in the same slots. The output schedulers and control-frame queues of the reset side are not stopped or flushed. A control frame whose fragments are in progress when the reset lands is lost on the line, its remaining fragments leave as continuations that the link partner drops as out of sequence, and the next frame starts with a first fragment.
+one link's alignment      loss, LINK_CTRL relink or enable    That link realigns within the specification's 10 ms and returns to its prior latency (section 11.4). Other links are untouched.
+mac_tx_clk                CTRL.mac_reset, RESET_N, PLL lock   Both RGMII transmitters stop at once. A frame in progress is cut short without its FCS, so the PHY's receiver drops it, and it is not sent again. The frames committed behind it stay in the transmit FIFOs, and the first of them starts in the first cycle after the reset, its SFD 88 ns after the release. The SYNC edge search pauses until the capture window holds only samples taken after the reset, so no false edge is seen and an edge inside that time is not captured. The local count of mac_tx_clk is reloaded at the next midway edge.
+rgmii_rx_clk of one port  ETH_CTRL.rx_reset, RXC loss         The receive state machine of that port returns to idle, a partial frame is dropped and counted (port counter 4), and frames already committed to the receive FIFO are forwarded. Nothing is accepted from the pins until the reset ends. The other port and every link run on.
+reg_clk                   RESET_N, PLL lock loss              SPI port and register bus return to idle, MISO is released and a transfer in progress is dropped. Configuration in core_clk is kept. A reset of reg_clk alone has no source in this release.
+========================  ==================================  ==================================================================
 
-In the current RTL, mac_tx_clk and reg_clk are reset only together with
-core_clk, from one source. Their own effects above are what each domain's logic
-does when its reset is asserted, and the register unit testbench applies the
-reg_clk reset alone.
+The mac_tx_clk reset request is held for eight core_clk cycles and taken into
+mac_tx_clk through two flops. RXC loss is no RXC edge for 64 mac_tx_clk cycles.
+The register unit testbench applies the reg_clk reset alone, which no pin or
+register can cause in the slice.
 
 13.2 Transfers in Reset
 -----------------------
@@ -668,34 +695,181 @@ given in the Interface Specification, section 6.
 14 Ethernet and Timing Messages
 ===============================
 
-This section specifies the MAC release. None of it is built yet.
+14.1 Ports
+----------
 
 Each MAC runs RGMII at 1000 Mb/s only, and the PHY adds the RGMII clock delays
-(an assumed PHY mode). The receiver uses IDDRX1F with DELAYG on the data
-inputs, because RXC reaches the IOLOGIC through the primary clock tree. The
-transmitter uses ODDRX1F on mac_tx_clk. A received frame passes its FCS and
-length checks and crosses into core_clk through its receive FIFO, which is 16
-bits wide on the core side, because a byte per core_clk cycle (62.5 MB/s) is
-only half of line rate. A 16-entry destination-address table sends it to a mask
-of links. Broadcast and multicast frames use a programmed flood mask, and other
-frames are dropped and counted. A frame that finds no room in a link's
-control-frame queue is dropped and counted.
+(an assumed PHY mode). RXC reaches the IOLOGIC through the primary clock tree,
+so every receive data input and RX_CTL passes a DELAYG and an IDDRX1F clocked
+by RXC. The rising edge carries the low nibble and RX_DV, the falling edge the
+high nibble and RX_DV xor RX_ER. The receiver takes any number of preamble
+bytes and the SFD (0xD5), then frame bytes until RX_DV falls. The transmitter
+sends seven preamble bytes, the SFD and the frame through ODDRX1F cells on
+mac_tx_clk, with TXC forwarded by an ODDRX1F, and keeps at least 12 idle byte
+times between frames. A port is enabled by ETH_CTRL.enable, which also releases
+the PHY reset pin.
 
-Control frames reassembled from a link are FCS-checked, dropped and counted on
-failure, and otherwise sent to the port named by that link's register, through
-a round-robin arbiter into the MAC transmit FIFO. The control-frame queues, the
-reassembly buffers and both FIFOs move 16 bits per core_clk cycle.
+A received frame is checked as it arrives. A frame with an FCS error or RX_ER,
+a runt (under 64 bytes from destination address through FCS) or an oversize
+frame (over 1,522 bytes, the maximum with one 802.1Q tag) is dropped and
+counted. A good frame is committed whole to the port's receive FIFO of 4 KiB,
+which crosses into core_clk as an asynchronous FIFO and delivers 16 bits per
+core_clk cycle, because a byte per cycle (62.5 MB/s) is only half of line
+rate. A frame that meets a full receive FIFO is dropped and counted.
 
-IEEE 1588 event messages over Ethernet (EtherType 0x88F7, optionally behind one
-802.1Q tag) have their correction field increased by the residence time. The
-ingress point is the RGMII start-of-frame delimiter or the link start symbol of
-the first fragment. The egress point is the link start symbol of the first
-fragment or the RGMII start-of-frame delimiter. RGMII receive events are
-carried into mac_tx_clk, which is synchronous to the local count, so an RGMII
-end is resolved to 8 ns. A link end is exact on the 2 ns bit grid, because it
-is a start-symbol arrival or departure slot. The FCS is updated incrementally
-for the change of the correction field. The Ethernet drop counters are added
-to the counter index map with the MAC release.
+14.2 Control-Frame Record
+-------------------------
+
+The receive FIFOs, the control-frame queues, the reassembly buffers and the
+transmit FIFOs hold whole frames in 18-bit words. Bits 15 to 0 carry two frame
+bytes (the even byte in bits 7 to 0) and bits 17 and 16 their even parity. A
+frame is three header words followed by its bytes from the destination address
+through the FCS, and an odd length leaves the last upper byte 0. The header
+fields are given in the following table.
+
+=======  ======  ==============================================================
+Bits     Field   Meaning
+=======  ======  ==============================================================
+10-0     length  bytes from the destination address through the FCS
+11       ptp     IEEE 1588 event message (section 14.5)
+12       vlan    the message follows one 802.1Q tag
+13       port    receiving RGMII port, in the control-frame queues only
+47-16    stamp   ingress time, local count in ns at the pin (section 14.5)
+=======  ======  ==============================================================
+
+A frame is written first and committed with its header, so a reader never sees
+a partial frame. Every reader checks the parity of each word it reads. A data
+word with bad parity is counted, and the frame is marked bad at that reader
+(section 14.6). A header word with bad parity empties the whole RAM, counted,
+so a reader never loses its place.
+
+14.3 Forwarding
+---------------
+
+Each port has its own forwarder in core_clk, which reads its receive FIFO at
+16 bits per cycle. A frame whose destination address has the I/G bit set
+(broadcast and multicast) goes to the port's flood mask (ETH_FLOOD). Any other
+frame goes to the link mask of the lowest valid entry of the 16-entry address
+table (ETH_DA) that holds its destination address, and a frame that matches no
+entry is dropped and counted.
+
+A forwarder takes all the queues of its mask at once, or waits until none of
+them is being written by the other port's forwarder, so neither can hold one
+queue while waiting for another. When both want a queue in the same cycle, the
+one that did not win last time goes first, so the order between the ports is
+free. A queue whose free space is below the frame's three header words and
+ceil(length / 2) data words is left out and counts a drop, and a frame that no
+queue takes is counted at the port. The frame is then written to every taken
+queue in parallel while its FCS is checked, and a frame whose check fails is
+dropped in every queue and counted.
+
+14.4 Control-Frame Queues and Reassembly
+----------------------------------------
+
+Every output has a control-frame queue of 2 KiB, one DP16KD, next to its
+scheduler. The queue presents its head frame byte by byte, and the scheduler
+cuts it into fragments by the rule of section 10.2.
+
+Every receiver reassembles the control fragments of its link in a buffer of
+2 KiB. K28.2 opens a frame and K28.0 continues it. A continuation without an
+open frame, or a K28.2 while a frame is open, is a fragment out of sequence,
+and the open frame is dropped. At K23.7 the FCS residue and the length are
+checked, and a good frame is committed with the arrival time of its first
+fragment's start symbol as its stamp. A frame ended by K30.7 or by a loss of
+alignment, a bad frame and a frame larger than the free space are dropped and
+counted.
+
+LINK_CTRL.eth_port names the port that sends the control frames of a link. The
+transmit arbiter of each port serves the reassembly buffers of its links in
+round-robin order, one whole frame at a time, and moves each at 16 bits per
+cycle into the port's transmit FIFO of 4 KiB once the FIFO has room for the
+whole frame. The frame's FCS is checked during the copy, and a frame that fails
+is dropped and counted.
+
+14.5 Timing Messages
+--------------------
+
+An IEEE 1588 event message over Ethernet has EtherType 0x88F7, directly after
+the source address or after one 802.1Q tag, and a messageType of 0 to 3 (Sync,
+Delay_Req, Pdelay_Req, Pdelay_Resp). Its correctionField (frame bytes 22 to 29,
+or 26 to 33 behind a tag, big-endian, ns times 2^16) is increased on egress by
+the residence time, and the FCS is updated incrementally for the change. The
+residence time is the egress time less the stamp in the frame's header, both
+in local-count ns at the pins, added as an unsigned 32-bit value.
+
+The four time points are given in the following table.
+
+===============  ==================================================  ==========
+Point            Event at the pin                                    Resolution
+===============  ==================================================  ==========
+Link ingress     first bit of the first fragment's start symbol      exact, on the 2 ns bit grid (section 6.2)
+Link egress      first bit of the first fragment's start symbol      exact, the slot time
+RGMII egress     TXC rising edge that launches the SFD's low nibble  exact, mac_tx_clk is synchronous to the local count
+RGMII ingress    RXC rising edge that carries the SFD's low nibble   8 ns, see below
+===============  ==================================================  ==========
+
+RGMII receive events are carried into mac_tx_clk, which runs on the local
+count (mac_time, section 6.1), so an RGMII ingress stamp is resolved to one
+mac_tx_clk period. The SFD is flagged in RXC, the flag crosses into mac_tx_clk
+through two flops, and the stamp is mac_time at its arrival less a fixed
+latency. The stamp then returns to RXC through a handshake and is written into
+the frame's header at commit. The SFD flag changes three RXC periods after the
+RXC edge that carried the SFD, the first mac_tx_clk edge takes it 0 to 8 ns
+later, and the stamp is mac_time of the following edge less 36 ns plus the
+DELAYG setting. The stamp therefore lies within (-4, +4] ns of the true pin
+time, plus 2.4 ps of drift at 100 ppm over three periods. On the device a fixed
+bias b from the routed delay of the flag and from any difference between the
+RXC insertion delay and the DELAYG setting moves the window to (-4 + b, +4 + b]
+ns (Interface Timing Budgets, section 3). The worst error of a residence time
+is the ingress error, because the other three points are exact.
+
+The correction is made in an eight-byte window on the frame's byte stream, in
+the control-frame queue for link egress and in the transmitter for RGMII
+egress. When the last correctionField byte enters the window, all eight are
+replaced by their sum with the residence time, and the XOR difference is run
+through a CRC register that starts from zero. The register's value is XORed
+into the FCS bytes as they leave, which is the incremental update of section
+5.2, so an error already in the frame is never masked.
+
+14.6 Error Checks
+-----------------
+
+The FCS travels end to end and is checked where a frame enters the slice, at
+RGMII receive and at link reassembly. Inside the slice every RAM word carries
+byte parity, and a frame in which any data word is read with bad parity is
+marked at the next point where that is possible, so the far end drops it. The
+FCS is never recomputed, so an error that parity misses (two bits in one byte)
+still fails the far end's FCS check. The checks and their outcomes are given in
+the following table.
+
+========================  ======================  ==========================================================
+Check                     Where                   Failed frame
+========================  ======================  ==========================================================
+FCS, RGMII receive        receiver, before FIFO   dropped, port counter 4
+FCS, link reassembly      receiver, at K23.7      dropped, link control counter 1
+Parity, receive FIFO      forwarder               dropped in every queue, port counters 13 and 11
+Parity, queue             queue                   sent with K30.7 on its last fragment, link control counter 9 and output counter 13
+Parity, reassembly        transmit arbiter        dropped, link control counters 7 and 8
+Parity, transmit FIFO     transmitter             sent with TX_ER on its last byte, port counters 23 and 20
+========================  ======================  ==========================================================
+
+A frame that arrived with a bad FCS and is forwarded (for example a control
+frame that another slice sent with K23.7) keeps its bad FCS through the
+incremental update.
+
+14.7 Throughput
+---------------
+
+Each forwarder, queue write port, arbiter and FIFO moves 16 bits per core_clk
+cycle, 125 MB/s, which is more than the 123.4 MB/s of frame bytes that a port
+delivers with 1,522-byte frames at the minimum gap and more than the 95.2 MB/s
+of 64-byte frames, whose three header words take the forwarder 35 cycles
+(560 ns) against an arrival every 672 ns. A forwarder therefore keeps pace with
+its port except while it waits for a queue held by the other port, which lasts
+at most one maximum frame (764 cycles, 12.2 µs). The receive FIFO of 4 KiB
+holds that wait. The links take control traffic only in their gaps (section
+10.4), so at full IQ load the queues fill and frames are dropped and counted
+at the queues, as the requirements allow.
 
 15 SYNC Capture
 ===============

@@ -4,7 +4,8 @@ A twelve-link fronthaul switch slice for the LFE5U-85F, speed grade 8, CABGA554.
 come in and go out, all clocked from one 25 MHz reference. IQ frames are switched cut-through by path number, each
 output takes one configured input at a time, and every path is held at a programmed latency within one line symbol
 (20 ns) across resets, relinks and load. A 16 KiB SECDED delay line per output compensates up to 300 µs. A host
-configures the slice over SPI. The two RGMII ports are on the pinout and held idle in this release.
+configures the slice over SPI. Two RGMII ports forward Ethernet frames to and from the links' control-frame gaps,
+never delaying IQ, and IEEE 1588 event messages get their residence time in the correction field.
 
 ## Layout
 
@@ -29,20 +30,21 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the pin-check tests, the model's unit tests, the crossing-check tests, a Verilator lint of the whole design,
-the ten short top-level testbench cases against the reference model, synthesis of the whole design with Yosys, and
+the nineteen short top-level testbench cases against the reference model, synthesis of the whole design with Yosys,
 nextpnr's packing of that netlist onto the device (`--pack-only`), and the three planted faults, each of which must
-be caught. It took 11 minutes from a clean clone. Placement and routing take 25 to 45 minutes a seed and are left to
-the full-size runs.
+be caught. It took 16 minutes 28 seconds from a clean clone with an empty HOME, with other runs on the machine. Placement and routing are left to the full-size
+runs.
 
 Full-size runs, outside CI:
 
 | Command | What it does |
 |---|---|
 | `make release` | every full-size run below, from committed files |
-| `make sim-full` | the CI cases, the twenty-reset case (10 ms simulated) and 2 ms of 90 % load on every link |
+| `make sim-full` | the CI cases, twenty core resets (10 ms), 2 ms of 90 % load on every link, 2 ms of that load with both RGMII ports at line rate (ethload), and twenty cycles of every reset and relink under that load (resets20, 26 ms) |
 | `make cov` | line coverage of the RTL over the CI cases, failing under 90 % |
 | `make xcheck` | the four-state reset run in Icarus |
 | `make netlist` | the smoke case on the synthesized netlist |
+| `make units` | every unit testbench, the counter block's every-cycle run and its check that must fail |
 | `make ooc` | every unit placed and routed alone a third above its clock |
 | `make seeds` | place and route on seeds 1 to 4 side by side (router1, floorplan in flow/floorplan.py) |
 | `make bit crossings` | the bitstream, routed clock check and crossing check of the committed seed (2) |
@@ -53,39 +55,43 @@ never committed.
 
 ## Status
 
-The simulation figures come from commit 3103911 (RTL of ce14273, runs/s01-release-simulation); the place-and-route
-figures come from commit 8e804e1 (runs/r07-release). Commit 8e804e1 changed only the timing structure of the RTL
-(one slot grid copy per output, local configuration registers), and the thirteen CI cases pass on it.
+The figures below come from commit 2f32ae3 (the later commits change a comment, a record line of the model and the
+documents only):
+the simulation runs in runs/s02-release-simulation, the area in runs/a01-area, the unit timing in runs/ooc section
+10 and the placement attempts in runs/r08-whole-slice. The last routed place-and-route is r07 (commit 8e804e1),
+which has no Ethernet side.
 
 Met:
-- Twelve links carry IQ frames end to end in the top-level testbench at the pins, and every output frame matches the
-  bit-exact reference model in content, end symbol and departure slot. The thirteen CI cases pass (smoke, load90,
-  late, dr2, dr3, dr5, dr6, dr10, case2, resets3, registers, framing, ramerrors), also with the divider starting
-  at a random edge-clock edge after every reset.
-- Full-length runs (`make sim-full`): twenty core resets with traffic and a random divider start (10.1 ms, 425
-  frames, 24 gearing slips, every latency in window, a path to the bit between resets and within one symbol
-  across them) and 90 % of payload rate on all twelve links for 2 ms (979 frames, none lost).
-- Latency: pin-to-pin latency is L within [L - 2 ns, L + 20 ns) on every frame checked, and the minimum latency
-  LAT_MIN is 1,680 ns, under the 2 µs limit.
-- Place and route on the LFE5U-85F (r07, `--placer static`, router1, every clock constrained, no allow-fail option):
-  seeds 2 (committed), 3 and 4 meet every clock, core_clk 75.7 to 81.1 MHz against 62.5 and sclk 152 to 167 MHz
-  against 125; no hold violation reported; every clock crossing inside its bound; the bitstream packs. The pinout
-  is frozen from the first passing run (r06).
-- Pin and bank plan: 65 port bits checked against the device database with 0 errors, and the check fails on ten
-  broken variants.
-- Out-of-context timing a third above each clock (`runs/ooc`): every unit passes, the receiver after its fix at
-  172 to 197 MHz on sclk.
-- Planted faults: the three drawn faults (two RTL, one pin constraint) are caught by CI.
-- Four-state run in Icarus: no unknown value on any control output after reset.
-- Smoke case on the synthesized netlist: passes (235 model checks).
-- Line coverage of rtl/*.v by the thirteen CI cases: 95.3 % of 1,701 lines (92.9 % when the 44 excluded lines, each
-  listed with its reason in tb/coverage.sh, are counted as missed), against the 90 % target.
+- IQ and Ethernet at the pins against the bit-exact reference model: the nineteen CI cases pass (smoke, load90, late,
+  dr2, dr3, dr5, dr6, dr10, case2, resets3, registers, framing, ramerrors, ethbasic, ethptp, ethdrift, ethrate,
+  ethram, domains). They cover both ports at the minimum gap with stalls, FCS errors, runts, oversize frames, timing
+  messages with and without a tag in both directions, both received clocks drifting by up to 100 ppm against
+  mac_tx_clk and each other, single-bit errors in every new RAM, and each domain reset alone with an access in the
+  first cycle after it.
+- Full load (ethload, 3 ms): 90 % IQ on all twelve links while both ports offer line rate with mixed 64- to 1,522-byte
+  frames and timing messages; no IQ frame lost, every latency in its window, every delivered Ethernet frame equal to
+  the model's in content, FCS and correction field, every drop counted. Rates and drops are in runs/s02.
+- Twenty cycles of every allowed reset and relink under that load (resets20, 26 ms): every path's latency in its
+  window, a relinked path back to exactly its prior latency and no other path moving, both per path in runs/s02; the
+  worst of its 40 relinks realigned in 125.3 µs against 10 ms. The realignment bound, retries included, is 6.74 ms (Slice
+  Specification, section 11.3).
+- Latency: L within [L - 2 ns, L + 20 ns) on every frame; LAT_MIN is 1,680 ns, under the 2 µs limit.
+- Area: TRELLIS_COMB 70,880 of 83,640 (84.7 %) after `make pack`, under the 85 % working figure (runs/a01-area).
+- Out-of-context timing a third above each clock: all fifteen units pass, the counter block at 132.63 MHz against 83
+  (runs/ooc, section 10).
+- Line coverage of rtl/*.v over the CI cases: 94.5 % of 2,833 lines against the 90 % target.
+- Unit testbenches (`make units`) pass, and the counter block counts every event exactly with every strobe firing in
+  every cycle.
+- Pin and bank plan checked against the device database; the three planted faults are caught by CI.
 
 Open:
-- router1 did not converge on seed 1 of the release netlist (stopped after 42 minutes of routing), so the committed
-  seed is 2.
-- Ethernet MACs, control-frame reassembly and queues, timing-message correction, hitless remap procedure: specified,
-  not built. The RGMII pins are driven to a safe state (PHYs held in reset, transmit pins low).
+- The whole slice does not place: with flip-flops needing 82 % of the logic tiles (one CLK and LSR per tile) and
+  logic cells at 85 %, nextpnr's legaliser did not finish on any seed or placer (runs/r08-whole-slice). So there is no
+  routed timing, hold report, crossing check or bitstream with the Ethernet side, and the RGMII crossings in
+  doc/clocks.rst are not yet bounded from routed delays.
+- The RGMII receive delay is not set from the routed design, and several interface figures are assumed
+  (doc/io_timing.rst, section 5).
+- Hitless remap procedure and a reg_clk reset alone: not built.
 - Everything else not met is in `doc/known_issues.rst`.
 
 ## Known issues
