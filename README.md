@@ -32,7 +32,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the pin-check tests, the model's unit tests, the crossing-check tests, a Verilator lint of the whole design,
 the nineteen short top-level testbench cases against the reference model, synthesis of the whole design with Yosys,
 nextpnr's packing of that netlist onto the device (`--pack-only`), and the three planted faults, each of which must
-be caught. It took 16 minutes 28 seconds from a clean clone with an empty HOME, with other runs on the machine. Placement and routing are left to the full-size
+be caught. It took 15 minutes 7 seconds from a clean clone of commit ecc01fe with an empty HOME. Placement and routing are left to the full-size
 runs.
 
 Full-size runs, outside CI:
