@@ -12,20 +12,17 @@
 // groups, so the trees share their first level.
 
 // ----------------------------------------------------------------------------
-// Encoder
+// Data parities shared by encoder and decoder
 // ----------------------------------------------------------------------------
 
-module secded_enc #(
+// CHECK is always given by the encoder or decoder that instantiates it.
+module secded_fold #(
   parameter DATA  = 64,
-  parameter CHECK = 1 + (DATA <= 4   ? 3 :
-                         DATA <= 11  ? 4 :
-                         DATA <= 26  ? 5 :
-                         DATA <= 57  ? 6 :
-                         DATA <= 120 ? 7 :
-                         DATA <= 247 ? 8 : 9)
+  parameter CHECK = 8
 ) (
   input  wire [DATA-1:0]  data,
-  output wire [CHECK-1:0] check
+  output wire [CHECK-2:0] fold,
+  output wire             data_parity
 );
 
   localparam HAMMING = CHECK - 1;
@@ -87,10 +84,6 @@ module secded_enc #(
 
   genvar i;
   generate
-    if (CHECK != 1 + $clog2(DATA + CHECK)) begin : bad_check_width
-      secded_check_parameter_is_derived_from_data never_override_it ();
-    end
-
     for (i = 0; i < GROUPS; i = i + 1) begin : group
       localparam [DATA-1:0] MEMBERS = members(i);
       assign group_parity[i] = ^(data & MEMBERS);
@@ -99,15 +92,52 @@ module secded_enc #(
     for (i = 0; i < HAMMING; i = i + 1) begin : hamming
       if (i < 2) begin : bits
         localparam [DATA-1:0] COVERAGE = coverage(i);
-        assign check[i] = ^(data & COVERAGE);
+        assign fold[i] = ^(data & COVERAGE);
       end else begin : groups
         localparam [GROUPS-1:0] COVERAGE = group_coverage(i);
-        assign check[i] = ^(group_parity & COVERAGE);
+        assign fold[i] = ^(group_parity & COVERAGE);
       end
     end
   endgenerate
 
-  assign check[HAMMING] = ^{group_parity, check[HAMMING-1:0]};
+  assign data_parity = ^group_parity;
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Encoder
+// ----------------------------------------------------------------------------
+
+module secded_enc #(
+  parameter DATA  = 64,
+  parameter CHECK = 1 + (DATA <= 4   ? 3 :
+                         DATA <= 11  ? 4 :
+                         DATA <= 26  ? 5 :
+                         DATA <= 57  ? 6 :
+                         DATA <= 120 ? 7 :
+                         DATA <= 247 ? 8 : 9)
+) (
+  input  wire [DATA-1:0]  data,
+  output wire [CHECK-1:0] check
+);
+
+  localparam HAMMING = CHECK - 1;
+
+  wire data_parity;
+
+  generate
+    if (CHECK != 1 + $clog2(DATA + CHECK)) begin : bad_check_width
+      secded_check_parameter_is_derived_from_data never_override_it ();
+    end
+  endgenerate
+
+  secded_fold #(.DATA(DATA), .CHECK(CHECK)) parities (
+    .data        (data),
+    .fold        (check[HAMMING-1:0]),
+    .data_parity (data_parity)
+  );
+
+  assign check[HAMMING] = ^{data_parity, check[HAMMING-1:0]};
 
 endmodule
 
@@ -137,7 +167,6 @@ module secded_dec #(
 
   localparam HAMMING = CHECK - 1;
   localparam LAST    = DATA + HAMMING;
-  localparam GROUPS  = 1 << (HAMMING - 2);
 
   // Codeword position of data bit
   function integer code_position;
@@ -155,67 +184,21 @@ module secded_dec #(
     end
   endfunction
 
-  // Data bits covered by check bit
-  function [DATA-1:0] coverage;
-    input integer check_index;
-    integer j, shifted;
-    begin
-      coverage = {DATA{1'b0}};
-      for (j = 0; j < DATA; j = j + 1) begin
-        shifted     = code_position(j) >> check_index;
-        coverage[j] = shifted[0];
-      end
-    end
-  endfunction
-
-  // Data bits of one group of four positions
-  function [DATA-1:0] members;
-    input integer group_index;
-    integer j;
-    begin
-      members = {DATA{1'b0}};
-      for (j = 0; j < DATA; j = j + 1)
-        members[j] = (code_position(j) >> 2) == group_index;
-    end
-  endfunction
-
-  // Groups covered by check bit
-  function [GROUPS-1:0] group_coverage;
-    input integer check_index;
-    integer g, shifted;
-    begin
-      for (g = 0; g < GROUPS; g = g + 1) begin
-        shifted           = g >> (check_index - 2);
-        group_coverage[g] = shifted[0];
-      end
-    end
-  endfunction
-
-  (* keep *) wire [GROUPS-1:0]  group_parity;
+  wire [HAMMING-1:0] fold;
+  wire               data_parity;
   wire [HAMMING-1:0] syndrome;
   wire               parity;
   wire               odd_valid;
 
   // Syndrome and codeword parity
-  genvar i;
-  generate
-    for (i = 0; i < GROUPS; i = i + 1) begin : group
-      localparam [DATA-1:0] MEMBERS = members(i);
-      assign group_parity[i] = ^(data & MEMBERS);
-    end
+  secded_fold #(.DATA(DATA), .CHECK(CHECK)) parities (
+    .data        (data),
+    .fold        (fold),
+    .data_parity (data_parity)
+  );
 
-    for (i = 0; i < HAMMING; i = i + 1) begin : hamming
-      if (i < 2) begin : bits
-        localparam [DATA-1:0] COVERAGE = coverage(i);
-        assign syndrome[i] = ^{data & COVERAGE, check[i]};
-      end else begin : groups
-        localparam [GROUPS-1:0] COVERAGE = group_coverage(i);
-        assign syndrome[i] = ^{group_parity & COVERAGE, check[i]};
-      end
-    end
-  endgenerate
-
-  assign parity = ^{group_parity, check};
+  assign syndrome = fold ^ check[HAMMING-1:0];
+  assign parity   = ^{data_parity, check};
 
   // Odd error count
   assign odd_valid = parity && (syndrome <= LAST);
