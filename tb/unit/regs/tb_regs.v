@@ -673,14 +673,13 @@ module tb_regs;
     // Direct bus
     // ------------------------------------------------------------------------
 
-    task direct_access;
+    // Presents a request now, just after a clock edge, and waits for its answer
+    task direct_issue;
         input         write;
         input  [15:0] addr;
         input  [31:0] wdata;
         output [31:0] rdata;
         begin
-            @(posedge core_clk);
-            #1;
             direct_req   = 1'b1;
             direct_write = write;
             direct_addr  = addr;
@@ -693,6 +692,33 @@ module tb_regs;
                 #1;
             end
             rdata = bus_rdata;
+        end
+    endtask
+
+    task direct_access;
+        input         write;
+        input  [15:0] addr;
+        input  [31:0] wdata;
+        output [31:0] rdata;
+        begin
+            @(posedge core_clk);
+            #1;
+            direct_issue(write, addr, wdata, rdata);
+        end
+    endtask
+
+    // Core reset for some cycles, then a counter read in the first cycle after it
+    task reset_then_read;
+        input integer cycles;
+        input integer index;
+        reg   [31:0]  unused;
+        begin
+            @(posedge core_clk);
+            core_rst <= 1'b1;
+            repeat (cycles) @(posedge core_clk);
+            core_rst <= 1'b0;
+            #1;
+            direct_issue(1'b0, 16'h4000 + index, 32'd0, unused);
         end
     endtask
 
@@ -883,19 +909,7 @@ module tb_regs;
 
             // One-cycle reset in mid-traffic, a counter read in the first
             // cycle after it
-            @(posedge core_clk);
-            core_rst <= 1'b1;
-            @(posedge core_clk);
-            core_rst <= 1'b0;
-            #1;
-            direct_req = 1'b1; direct_write = 1'b0; direct_addr = 16'h4000 + 16'd405;
-            @(posedge core_clk);
-            #1;
-            direct_req = 1'b0;
-            while (!bus_ack) begin
-                @(posedge core_clk);
-                #1;
-            end
+            reset_then_read(1, 405);
 
             // Reads through the RAM clearing pass, then a stuck parity bit
             start = event_cycle;
@@ -1401,19 +1415,7 @@ module tb_regs;
         // Counters under load are cleared by a reset and read through the
         // RAM clearing pass, the first in the first cycle after the reset
         repeat (ROUND) @(posedge core_clk);
-        @(posedge core_clk);
-        core_rst <= 1'b1;
-        repeat (8) @(posedge core_clk);
-        core_rst <= 1'b0;
-        #1;
-        direct_req = 1'b1; direct_write = 1'b0; direct_addr = 16'h4000 + 16'd300;
-        @(posedge core_clk);
-        #1;
-        direct_req = 1'b0;
-        while (!bus_ack) begin
-            @(posedge core_clk);
-            #1;
-        end
+        reset_then_read(8, 300);
         start = event_cycle;
         while (event_cycle - start < CLEAR_END)
             direct_read_counter($random & 32'h3FF, data);
