@@ -55,8 +55,9 @@ never committed.
 
 ## Status
 
-The figures below come from commit 2f32ae3 (the later commits change a comment, a record line of the model and the
-documents only):
+The figures below come from commit 2f32ae3. Commit 611f5c9 then gives the SECDED encoder and decoder one shared
+parity-fold module, with the same function (proven equivalent), and packs to 70,904 TRELLIS_COMB (84.8 %). The other
+later commits change a comment, a record line of the model, a testbench task and the documents:
 the simulation runs in runs/s02-release-simulation, the area in runs/a01-area, the unit timing in runs/ooc section
 10 and the placement attempts in runs/r08-whole-slice. The last routed place-and-route is r07 (commit 8e804e1),
 which has no Ethernet side.
