@@ -79,9 +79,10 @@ ooc:
 
 synth:
 	@mkdir -p $(BUILD)/synth
-	$(PYTHON) scripts/cached.py $(BUILD)/synth/stamp --in $(RTL) flow/synth.ys \
-	    --out $(BUILD)/synth/fhs_top.json -- \
-	    yosys -q -l $(BUILD)/synth/yosys.log flow/synth.ys
+	$(PYTHON) scripts/cached.py $(BUILD)/synth/stamp --in $(RTL) flow/synth.ys flow/carry_map.v scripts/trim_carry.py \
+	    --out $(BUILD)/synth/fhs_top.json -- sh -c \
+	    "yosys -q -l $(BUILD)/synth/yosys.log flow/synth.ys && \
+	     $(PYTHON) scripts/trim_carry.py $(BUILD)/synth/fhs_top_yosys.json $(BUILD)/synth/fhs_top.json"
 
 pack: synth
 	$(NEXTPNR) --json $(BUILD)/synth/fhs_top.json --lpf $(LPF) --pack-only \

@@ -24,8 +24,16 @@ setattr -set keep 1 slot_grid/t:$dff slot_grid/t:$sdff slot_grid/t:$adff
 # ---- Synthesize ------------------------------------------------------------
 
 # Compares against constants go to LUTs rather than carry chains, which
-# takes about 1,200 TRELLIS_COMB off the slice.
-synth_ecp5 -top fhs_top -nowidelut -cmp2softlogic -json build/synth/fhs_top.json
+# takes about 1,200 TRELLIS_COMB off the slice. Odd-width adders with a
+# constant carry-in are mapped first by flow/carry_map.v.
+synth_ecp5 -top fhs_top -nowidelut -cmp2softlogic -run begin:map_gates
+techmap -map flow/carry_map.v
+synth_ecp5 -top fhs_top -nowidelut -cmp2softlogic -run map_gates: -json build/synth/fhs_top_yosys.json
+
+# nextpnr packs a feed-out CCU2C behind every connected last carry output,
+# although most drive nothing, and a feed-in in front of every constant
+# carry-in, although the chains of carry_map.v ignore theirs.
+# scripts/trim_carry.py unhooks both kinds of pin from this netlist.
 
 # ---- Report ----------------------------------------------------------------
 

@@ -58,7 +58,7 @@ if [ $use_rtl = 0 ]; then
     mv "$script.new" "$script"
 
     synth_start=$(date +%s)
-    python3 scripts/cached.py "$build/synth.stamp" --in rtl/*.v rtl/*.vh "$script" "${replacements[@]}" \
+    python3 scripts/cached.py "$build/synth.stamp" --in rtl/*.v rtl/*.vh flow/carry_map.v "$script" "${replacements[@]}" \
         --out "$netlist" -- yosys -q -l "$build/yosys.log" "$script" \
         || fail "synthesis failed, see $build/yosys.log"
     synth_seconds=$(( $(date +%s) - synth_start ))
