@@ -331,111 +331,62 @@ module regfile #(
     // Read data
     // ------------------------------------------------------------------------
 
-    // Every readable word is sampled each cycle into its own register, which
-    // is held at zero unless the bus address selects that word. A read then
-    // answers with the OR of all of them one cycle later, so the values are
-    // those of the request cycle and no wide multiplexer is needed.
-    localparam GLOBAL_WORDS = 16;
-    localparam LINK_WORDS   = 4 * 12;
-    localparam OUTPUT_WORDS = 3 * 12;
-    localparam ETH_WORDS    = 3 * 2;
-    localparam LINK_BASE    = GLOBAL_WORDS;
-    localparam OUTPUT_BASE  = LINK_BASE + LINK_WORDS;
-    localparam ETH_BASE     = OUTPUT_BASE + OUTPUT_WORDS;
-    localparam READ_WORDS   = ETH_BASE + ETH_WORDS;
-
-    genvar r;
-
-    wire [32*READ_WORDS-1:0] read_value;
-    wire [READ_WORDS-1:0]    read_select;
-    reg  [32*READ_WORDS-1:0] read_masked;
-
-    // Global words
-    wire [32*GLOBAL_WORDS-1:0] global_value = {
-        local_count,                                        // F
-        inject,                                             // E
-        sync_period,                                        // D
-        sync_last,                                          // C
-        offset_snapshot,                                    // B
-        tb_offset[31:0],                                    // A
-        tb_prog[63:32],                                     // 9
-        tb_prog[31:0],                                      // 8
-        32'd0,                                              // 7
-        scratch,                                            // 6
-        {27'd0, irq_enable},                                // 5
-        {27'd0, irq_status},                                // 4
-        {4'd0, link_aligned, 6'd0, right_phase_error, left_phase_error,
-         right_fail, left_fail, 1'b0, active_bank, tb_loaded,
-         right_ready, left_ready, pll_lock_sync},           // 3
-        32'd0,                                              // 2
-        VERSION_VALUE,                                      // 1
-        ID_VALUE};                                          // 0
-
-    assign read_value[0 +: 32*GLOBAL_WORDS] = global_value;
-
-    generate
-        for (i = 0; i < GLOBAL_WORDS; i = i + 1) begin : global_words
-            assign read_select[i] = is_global && register == i;
-        end
-
-        // Link and output words, register-major within each block
-        for (i = 0; i < 12; i = i + 1) begin : unit_words
-            assign read_value[32*(LINK_BASE + i) +: 32] =
-                {29'd0, link_eth_port[i], 1'b0, link_enable[i]};
-            assign read_value[32*(LINK_BASE + 12 + i) +: 32] =
-                {11'd0, link_phase[5*i +: 5], 1'b0, link_tap[7*i +: 7], 7'd0, link_aligned[i]};
-            assign read_value[32*(LINK_BASE + 24 + i) +: 32] = link_delay[32*i +: 32];
-            assign read_value[32*(LINK_BASE + 36 + i) +: 32] = {31'd0, link_delay_valid[i]};
-
-            assign read_value[32*(OUTPUT_BASE + i) +: 32] =
-                {20'd0, out_source[4*i +: 4], 6'd0, out_mode[i], out_enable[i]};
-            assign read_value[32*(OUTPUT_BASE + 12 + i) +: 32] = out_latency[32*i +: 32];
-            assign read_value[32*(OUTPUT_BASE + 24 + i) +: 32] =
-                {5'd0, out_queue_fill[11*i +: 11], 4'd0, out_fill[12*i +: 12]};
-        end
-
-        for (r = 0; r < 4; r = r + 1) begin : link_select
-            for (i = 0; i < 12; i = i + 1) begin : unit_select
-                assign read_select[LINK_BASE + 12*r + i] = is_link && register == r && unit == i;
-            end
-        end
-
-        for (r = 0; r < 3; r = r + 1) begin : output_select
-            for (i = 0; i < 12; i = i + 1) begin : unit_select
-                assign read_select[OUTPUT_BASE + 12*r + i] = is_output && register == r && unit == i;
-            end
-        end
-
-        // Ethernet port words
-        for (i = 0; i < 2; i = i + 1) begin : eth_words
-            assign read_value[32*(ETH_BASE + i) +: 32]     = {31'd0, eth_enable[i]};
-            assign read_value[32*(ETH_BASE + 2 + i) +: 32] = {20'd0, eth_flood[12*i +: 12]};
-            assign read_value[32*(ETH_BASE + 4 + i) +: 32] =
-                {eth_rx_clock_ok[i], 3'd0, eth_tx_fill[12*i +: 12], 4'd0, eth_rx_fill[12*i +: 12]};
-        end
-
-        for (r = 0; r < 3; r = r + 1) begin : eth_select
-            for (i = 0; i < 2; i = i + 1) begin : unit_select
-                assign read_select[ETH_BASE + 2*r + i] = is_eth && register == r && unit == i;
-            end
-        end
-
-        for (i = 0; i < READ_WORDS; i = i + 1) begin : read_sample
-            always @(posedge core_clk)
-                if (!read_select[i])
-                    read_masked[32*i +: 32] <= 32'd0;
-                else
-                    read_masked[32*i +: 32] <= read_value[32*i +: 32];
-        end
-    endgenerate
-
-    reg [31:0] read_data;
-    integer    w;
+    reg [31:0] global_data;
+    reg [31:0] link_data;
+    reg [31:0] output_data;
 
     always @(*) begin
-        read_data = 32'd0;
-        for (w = 0; w < READ_WORDS; w = w + 1)
-            read_data = read_data | read_masked[32*w +: 32];
+        case (register)
+            4'h0: global_data = ID_VALUE;
+            4'h1: global_data = VERSION_VALUE;
+            4'h3: global_data = {4'd0, link_aligned, 6'd0, right_phase_error, left_phase_error,
+                                 right_fail, left_fail, 1'b0, active_bank, tb_loaded,
+                                 right_ready, left_ready, pll_lock_sync};
+            4'h4: global_data = {27'd0, irq_status};
+            4'h5: global_data = {27'd0, irq_enable};
+            4'h6: global_data = scratch;
+            4'h8: global_data = tb_prog[31:0];
+            4'h9: global_data = tb_prog[63:32];
+            4'hA: global_data = tb_offset[31:0];
+            4'hB: global_data = offset_snapshot;
+            4'hC: global_data = sync_last;
+            4'hD: global_data = sync_period;
+            4'hE: global_data = inject;
+            4'hF: global_data = local_count;
+            default: global_data = 32'd0;
+        endcase
+    end
+
+    always @(*) begin
+        case (register)
+            4'h0: link_data = {29'd0, link_eth_port[unit], 1'b0, link_enable[unit]};
+            4'h1: link_data = {11'd0, link_phase[5*unit +: 5], 1'b0, link_tap[7*unit +: 7],
+                               7'd0, link_aligned[unit]};
+            4'h2: link_data = link_delay[32*unit +: 32];
+            4'h3: link_data = {31'd0, link_delay_valid[unit]};
+            default: link_data = 32'd0;
+        endcase
+    end
+
+    always @(*) begin
+        case (register)
+            4'h0: output_data = {20'd0, out_source[4*unit +: 4], 6'd0, out_mode[unit], out_enable[unit]};
+            4'h1: output_data = out_latency[32*unit +: 32];
+            4'h2: output_data = {5'd0, out_queue_fill[11*unit +: 11], 4'd0, out_fill[12*unit +: 12]};
+            default: output_data = 32'd0;
+        endcase
+    end
+
+    reg [31:0] eth_data;
+
+    always @(*) begin
+        case (register)
+            4'h0: eth_data = {31'd0, eth_enable[unit[0]]};
+            4'h1: eth_data = {20'd0, eth_flood[12*unit[0] +: 12]};
+            4'h2: eth_data = {eth_rx_clock_ok[unit[0]], 3'd0, eth_tx_fill[12*unit[0] +: 12],
+                              4'd0, eth_rx_fill[12*unit[0] +: 12]};
+            default: eth_data = 32'd0;
+        endcase
     end
 
     // ------------------------------------------------------------------------
@@ -445,7 +396,6 @@ module regfile #(
     localparam ACCESS_IDLE    = 2'd0;
     localparam ACCESS_PATH    = 2'd1;
     localparam ACCESS_COUNTER = 2'd2;
-    localparam ACCESS_READ    = 2'd3;
 
     reg [1:0] access_state;
     reg [5:0] access_timer;
@@ -479,23 +429,26 @@ module regfile #(
                             cnt_rd       <= 1'b1;
                             cnt_index    <= counter_index;
                             access_state <= ACCESS_COUNTER;
-                        end else if (!bus_write) begin
-                            access_state <= ACCESS_READ;
-                            if (is_global && register == 4'hA)
-                                offset_snapshot <= tb_offset[63:32];
                         end else begin
                             if (is_path)
                                 pt_wr[path_router] <= 1'b1;
-                            bus_ack   <= 1'b1;
-                            bus_rdata <= 32'd0;
+                            bus_ack <= 1'b1;
+                            if (bus_write)
+                                bus_rdata <= 32'd0;
+                            else if (is_global)
+                                bus_rdata <= global_data;
+                            else if (is_link)
+                                bus_rdata <= link_data;
+                            else if (is_output)
+                                bus_rdata <= output_data;
+                            else if (is_eth)
+                                bus_rdata <= eth_data;
+                            else
+                                bus_rdata <= 32'd0;
+                            if (!bus_write && is_global && register == 4'hA)
+                                offset_snapshot <= tb_offset[63:32];
                         end
                     end
-
-                ACCESS_READ: begin
-                    bus_ack      <= 1'b1;
-                    bus_rdata    <= read_data;
-                    access_state <= ACCESS_IDLE;
-                end
 
                 ACCESS_PATH: begin
                     access_timer <= access_timer + 6'd1;

@@ -43,8 +43,9 @@ module router (
   // the tap. At four beats in five cycles byte 7 of a header reaches the
   // input register at most nine cycles after its sop, and its decision is
   // registered one cycle later, which is when the sop reaches the tap.
-  localparam DELAY = 10;
-  localparam BEAT  = 16;
+  localparam       DELAY      = 10;
+  localparam       BEAT       = 16;
+  localparam       READ_START = 16 - DELAY;
 
   // --------------------------------------------------------------------------
   // Input register and beat delay
@@ -79,16 +80,27 @@ module router (
   wire       start    = in_valid && in_sop;
   wire [1:0] next_tag = tag + 2'd1;
 
-  // Beat: {tag, valid, sop, eop, data, status}
-  reg [BEAT*DELAY-1:0] pipe;
-  integer stage;
+  // Beat: {tag, valid, sop, eop, data, status}. The beats wait in a
+  // 16-word distributed RAM written every cycle and read DELAY words behind
+  // the write, which saves the flip-flops of a shift register. Only the
+  // valid bits, which a reset clears, stay in flip-flops.
+  reg [BEAT-1:0]  beat_ram [0:15];
+  reg [3:0]       write_slot, read_slot;
+  reg [DELAY-1:0] valid_pipe;
+
+  always @(posedge core_clk)
+    beat_ram[write_slot] <= {start ? next_tag : tag, in_valid, in_sop, in_eop, in_data, in_status};
 
   always @(posedge core_clk) begin
-    pipe <= {pipe[BEAT*(DELAY-1)-1:0],
-             start ? next_tag : tag, in_valid, in_sop, in_eop, in_data, in_status};
-    if (core_rst)
-      for (stage = 0; stage < DELAY; stage = stage + 1)
-        pipe[BEAT*stage + 13] <= 1'b0;
+    if (core_rst) begin
+      write_slot <= 4'd0;
+      read_slot  <= READ_START[3:0];
+      valid_pipe <= {DELAY{1'b0}};
+    end else begin
+      write_slot <= write_slot + 4'd1;
+      read_slot  <= read_slot + 4'd1;
+      valid_pipe <= {valid_pipe[DELAY-2:0], in_valid};
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -348,9 +360,9 @@ module router (
   // Lane output
   // --------------------------------------------------------------------------
 
-  wire [BEAT-1:0] tap = pipe[BEAT*DELAY-1 -: BEAT];
+  wire [BEAT-1:0] tap = beat_ram[read_slot];
   wire [1:0] tap_tag    = tap[15:14];
-  wire       tap_valid  = tap[13];
+  wire       tap_valid  = valid_pipe[DELAY-1];
   wire       tap_sop    = tap[12];
   wire       tap_eop    = tap[11];
   wire [7:0] tap_data   = tap[10:3];

@@ -314,7 +314,7 @@ module stats (
     wire [4:0] flush_group = host_turn ? host_group : scheduled;
 
     reg  [GROUPS-1:0] select_n;     // flush copy of this group's sums held at zero
-    reg  [GROUPS-1:0] clear;        // group's pending sums cleared
+    wire [GROUPS-1:0] clear_next;   // group's pending sum cleared next cycle
     reg  [3:0]        byte_take;
     reg  [3:0]        byte_keep_n;
 
@@ -322,10 +322,10 @@ module stats (
         for (g = 0; g < GROUPS; g = g + 1) begin : flush_select
             wire chosen = host_turn ? host_go && host_onehot[g] : scheduled_onehot[g];
 
-            always @(posedge core_clk) begin
+            assign clear_next[g] = core_rst || (chosen && !peek_now);
+
+            always @(posedge core_clk)
                 select_n[g] <= !chosen;
-                clear[g]    <= core_rst || (chosen && !peek_now);
-            end
         end
     endgenerate
 
@@ -422,6 +422,38 @@ module stats (
 
     wire [GROUPS*2*SUM_BITS-1:0] flush_copies;
 
+    // Each group keeps its pending sums in a 16-word distributed RAM, one word
+    // per position. The word is read asynchronously and rewritten with its new
+    // sum at the same clock edge, so it comes back after one revolution.
+    //
+    // A sum written while its group was cleared, or read in the 13 cycles
+    // after a reset, must read as zero. Its read is moved to words 12 to 15
+    // instead, which are never written and hold zero.
+
+    // Clears of the last revolution, one bit per group
+    reg [GROUPS-1:0] cleared_ring [0:15];
+    reg              after_reset;
+    integer          history_entry;
+
+    initial
+        for (history_entry = 0; history_entry < 16; history_entry = history_entry + 1)
+            cleared_ring[history_entry] = {GROUPS{1'b0}};
+
+    // Keeps words 12 to 15 zero if position starts above 11
+    wire ring_write = !(position[3] && position[2]);
+
+    // Upper read address bits, common part
+    wire       after_reset_next = core_rst || after_reset && !(host_turn && ring[0]);
+    wire [1:0] high_next        = next_position[3:2] | {2{after_reset_next}};
+
+    always @(posedge core_clk) begin
+        after_reset <= after_reset_next;
+        if (ring_write)
+            cleared_ring[position] <= clear_next;
+    end
+
+    wire [GROUPS-1:0] cleared = cleared_ring[position];
+
 `ifndef SYNTHESIS
     wire [GROUPS*2*POSITIONS-1:0] state_overflow;
     wire [GROUPS*2-1:0]           sum_overflow;
@@ -431,6 +463,24 @@ module stats (
 
     generate
         for (g = 0; g < GROUPS; g = g + 1) begin : group
+
+            // Sums of both halves, even counters low
+            reg  [2*SUM_BITS-1:0] sum_ring [0:15];
+            reg  [1:0]            read_high;
+            wire [2*SUM_BITS-1:0] sums_in;
+            wire [2*SUM_BITS-1:0] sums_out = sum_ring[{read_high, position[1:0]}];
+            integer               entry;
+
+            initial
+                for (entry = 0; entry < 16; entry = entry + 1)
+                    sum_ring[entry] = {(2*SUM_BITS){1'b0}};
+
+            always @(posedge core_clk) begin
+                read_high <= high_next | {2{cleared[g]}};
+                if (ring_write)
+                    sum_ring[position] <= sums_in;
+            end
+
             for (half = 0; half < 2; half = half + 1) begin : side
 
                 // Pending states, copied and cleared at their take
@@ -481,39 +531,25 @@ module stats (
                             gathered = gathered | copies[5*k +: 5];
                     end
 
-                    // Sums rotate with the ring, so the oldest stage always
-                    // belongs to the position being gathered.
-                    localparam STAGE_BITS = POSITIONS * SUM_BITS;
+                    reg  [SUM_BITS-1:0] flush_copy;
+                    wire [SUM_BITS-1:0] oldest = sums_out[half*SUM_BITS +: SUM_BITS];
+                    wire [SUM_BITS:0]   sum = {1'b0, oldest} +
+                                              {{(SUM_BITS-3){1'b0}}, LFSR_COUNTS[4*gathered[3:0] +: 4]} +
+                                              {{SUM_BITS{1'b0}}, gathered[4]};
 
-                    reg  [STAGE_BITS-1:0] stages;
-                    reg  [SUM_BITS-1:0]   flush_copy;
-                    wire [SUM_BITS-1:0]   oldest = stages[STAGE_BITS-1 -: SUM_BITS];
-                    wire [SUM_BITS:0]     sum = {1'b0, oldest} +
-                                                {{(SUM_BITS-3){1'b0}}, LFSR_COUNTS[4*gathered[3:0] +: 4]} +
-                                                {{SUM_BITS{1'b0}}, gathered[4]};
-
-                    always @(posedge core_clk) begin
-                        if (core_rst || clear[g])
-                            stages[SUM_BITS-1:0] <= {SUM_BITS{1'b0}};
-                        else
-                            stages[SUM_BITS-1:0] <= sum[SUM_BITS-1:0];
-
-                        if (core_rst)
-                            stages[STAGE_BITS-1:SUM_BITS] <= {(STAGE_BITS-SUM_BITS){1'b0}};
-                        else
-                            stages[STAGE_BITS-1:SUM_BITS] <= stages[STAGE_BITS-SUM_BITS-1:0];
-
+                    always @(posedge core_clk)
                         if (select_n[g])
                             flush_copy <= {SUM_BITS{1'b0}};
                         else
                             flush_copy <= sum[SUM_BITS-1:0];
-                    end
 
+                    assign sums_in[half*SUM_BITS +: SUM_BITS] = sum[SUM_BITS-1:0];
                     assign flush_copies[(2*g + half)*SUM_BITS +: SUM_BITS] = flush_copy;
 `ifndef SYNTHESIS
                     assign sum_overflow[2*g + half] = sum[SUM_BITS] && !core_rst;
 `endif
                 end else begin : unused
+                    assign sums_in[half*SUM_BITS +: SUM_BITS] = {SUM_BITS{1'b0}};
                     assign flush_copies[(2*g + half)*SUM_BITS +: SUM_BITS] = {SUM_BITS{1'b0}};
 `ifndef SYNTHESIS
                     assign sum_overflow[2*g + half] = 1'b0;

@@ -18,8 +18,8 @@ module xbar (
   localparam LANES = 12;
   localparam WIDTH = 35;
 
-  // Gated beat: {valid, sop, eop, byte, aux, mask bit, tvalid}
-  localparam BEAT = 21;
+  // Muxed beat: {valid, sop, eop, byte, aux, mask bit, tvalid}
+  localparam MUXED = 21;
 
   // --------------------------------------------------------------------------
   // Source stage
@@ -53,7 +53,7 @@ module xbar (
   end
 
   // --------------------------------------------------------------------------
-  // Selection and gated stage
+  // Selection and mid-die stage
   // --------------------------------------------------------------------------
 
   genvar o;
@@ -62,73 +62,60 @@ module xbar (
 
       reg [3:0]       requested;
       reg [3:0]       current;
-      reg [LANES-1:0] deselect;
+      reg [LANES-1:0] select;
       reg             hunting;
 
-      // Frame marks of the selected lane, for the source change only
-      reg     selected_sop, selected_eop;
-      integer lane;
+      // One-hot AND-OR select
+      reg [MUXED-1:0] muxed;
+      integer         lane;
       always @* begin
-        selected_sop = 1'b0;
-        selected_eop = 1'b0;
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-          selected_sop = selected_sop | (!deselect[lane] && source_sop[lane]);
-          selected_eop = selected_eop | (!deselect[lane] && source_eop[lane]);
-        end
+        muxed = {MUXED{1'b0}};
+        for (lane = 0; lane < LANES; lane = lane + 1)
+          if (select[lane])
+            muxed = muxed | {source_valid[lane], source_sop[lane],
+                             source_eop[lane], source_byte[8*lane +: 8],
+                             source_aux[8*lane +: 8], source_mask[12*lane + o],
+                             source_tvalid[lane]};
       end
 
       // Frame tracking on emitted beats
       reg  emitted_open;
-      wire pass      = !hunting || selected_sop;
-      wire pass_eop  = selected_eop && pass;
-      wire open_next = selected_sop || (emitted_open && !pass_eop);
+      wire pass      = !hunting || muxed[19];
+      wire pass_sop  = muxed[20] && muxed[19] && pass;
+      wire pass_eop  = muxed[20] && muxed[18] && pass;
+      wire open_next = pass_sop || (emitted_open && !pass_eop);
 
-      // Source change between frames. The select is kept inverted, so it
-      // drives the synchronous resets of the gated registers directly.
+      // Source change between frames
       always @(posedge core_clk) begin
         requested <= out_src[4*o +: 4];
         if (core_rst) begin
           current      <= 4'd15;
-          deselect     <= {LANES{1'b1}};
+          select       <= {LANES{1'b0}};
           hunting      <= 1'b1;
           emitted_open <= 1'b0;
         end else begin
           emitted_open <= open_next;
           if (!open_next && requested != current) begin
-            current  <= requested;
-            deselect <= ~({{(LANES-1){1'b0}}, 1'b1} << requested);
-            hunting  <= 1'b1;
-          end else if (selected_sop) begin
+            current <= requested;
+            select  <= {{(LANES-1){1'b0}}, 1'b1} << requested;
+            hunting <= 1'b1;
+          end else if (pass_sop) begin
             hunting <= 1'b0;
           end
         end
       end
 
-      // Every lane is registered once per output and cleared unless selected,
-      // so the selection costs an OR tree and no AND term. The beat gates
-      // follow one cycle later, beside the gated beats.
-      reg [BEAT*LANES-1:0] gated;
-      reg                  pass_gate, valid_gate;
-      integer              gate;
+      // Mid-die stage
+      reg [MUXED-1:0] mid;
 
       always @(posedge core_clk) begin
-        for (gate = 0; gate < LANES; gate = gate + 1)
-          if (deselect[gate])
-            gated[BEAT*gate +: BEAT] <= {BEAT{1'b0}};
-          else
-            gated[BEAT*gate +: BEAT] <= {source_valid[gate], source_sop[gate], source_eop[gate],
-                                         source_byte[8*gate +: 8], source_aux[8*gate +: 8],
-                                         source_mask[12*gate + o], source_tvalid[gate]};
-        pass_gate  <= pass;
-        valid_gate <= pass && !core_rst;
-      end
-
-      reg [BEAT-1:0] merged;
-      integer        term;
-      always @* begin
-        merged = {BEAT{1'b0}};
-        for (term = 0; term < LANES; term = term + 1)
-          merged = merged | gated[BEAT*term +: BEAT];
+        if (core_rst)
+          mid[20] <= 1'b0;
+        else
+          mid[20] <= muxed[20] && pass;
+        mid[19]   <= pass_sop;
+        mid[18]   <= pass_eop;
+        mid[17:0] <= muxed[17:0];
       end
 
       // ----------------------------------------------------------------------
@@ -146,14 +133,14 @@ module xbar (
           last_sop   <= 1'b0;
           last_eop   <= 1'b0;
         end else begin
-          last_valid <= merged[20] && valid_gate;
-          last_sop   <= merged[19];
-          last_eop   <= merged[18] && pass_gate;
+          last_valid <= mid[20];
+          last_sop   <= mid[19];
+          last_eop   <= mid[18];
         end
-        last_byte   <= merged[17:10];
-        last_aux    <= merged[9:2];
-        last_mask   <= merged[1];
-        last_tvalid <= merged[0];
+        last_byte   <= mid[17:10];
+        last_aux    <= mid[9:2];
+        last_mask   <= mid[1];
+        last_tvalid <= mid[0];
       end
 
       assign lanes_out[WIDTH*o +: WIDTH] = {last_valid, last_sop, last_eop, last_byte,
