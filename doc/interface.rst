@@ -217,9 +217,11 @@ The counters live in two DP16KD of 512 words of 72 bits, each word holding an
 even and an odd counter with even parity per byte. Every event strobe steps its
 own 4-bit LFSR, and a one-hot ring of 12 positions copies and clears the LFSRs
 of one position in each of 23 groups every cycle. The twelve copies of a group
-are gathered by OR in two register stages, so the take ring runs two positions
-ahead of the flush. Each group adds the gathered counts to a 10-bit pending sum
-per counter, kept in a shift register that turns with the ring. The ring's
+are gathered by OR, and the group adds the gathered counts to a 10-bit pending
+sum per counter. The sums of a group sit in a 16-word distributed RAM, one
+word per ring position, read and rewritten at that position in the same cycle.
+A sum that a flush or a core reset has cleared is read from one of the four
+words that are never written and hold zero. The ring's
 revolutions alternate between flushing one whole group into the RAM through one
 read-modify-write pipeline and serving host reads at their counter's position,
 so every counter reaches the RAM every 552 cycles. A strobe in every cycle

@@ -19,14 +19,16 @@ WIDTH, HEIGHT = 127, 96
 # ---- Unit colours ----------------------------------------------------------
 
 UNITS = [
-    (r"core\.link_rx_g\[\d+\]\.rx\.",    (220, 60, 60),   "link receiver"),
-    (r"core\.link_rx_g\[\d+\]\.route\.", (240, 160, 40),  "router"),
-    (r"core\.xbar\.",                    (200, 200, 40),  "crossbar"),
-    (r"core\.out_g\[\d+\]\.port\.",      (60, 120, 220),  "delay line and scheduler"),
-    (r"core\.out_g\[\d+\]\.tx\.",        (60, 190, 200),  "link transmitter"),
-    (r"core\.(regs|stats|spi|bridge)\.", (170, 90, 200),  "registers and counters"),
-    (r"core\.(timebase|slot_grid)\.",    (80, 190, 90),   "time base"),
-    (r"clocks\.",                        (255, 255, 255), "clocking"),
+    (r"core\.link_rx_g\[\d+\]\.rx\.",           (220, 60, 60),    "link receiver"),
+    (r"core\.link_rx_g\[\d+\]\.route\.",        (240, 160, 40),   "router"),
+    (r"core\.xbar\.",                           (200, 200, 40),   "crossbar"),
+    (r"core\.out_g\[\d+\]\.port\.",             (60, 120, 220),   "delay line and scheduler"),
+    (r"core\.out_g\[\d+\]\.tx\.",               (60, 190, 200),   "link transmitter"),
+    (r"core\.(regs|stats|spi|bridge)\.",        (170, 90, 200),   "registers and counters"),
+    (r"core\.(timebase|slot_grid)\.",           (80, 190, 90),    "time base"),
+    (r"core\.(eth_g\[\d+\]|forward)\.",         (240, 120, 200),  "Ethernet ports and forwarding"),
+    (r"core\.link_rx_g\[\d+\]\.reassembly\.",   (150, 230, 150),  "control-frame reassembly"),
+    (r"clocks\.",                               (255, 255, 255),  "clocking"),
 ]
 OTHER = (120, 120, 120)
 BACKGROUND = (24, 24, 24)
