@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.py  Edge strips for the gearing of each side
+# floorplan.py  Placement regions and the counter block rows
 # ----------------------------------------------------------------------------
 # Run by nextpnr-ecp5 --pre-place. Links 0 to 5 enter in bank 6 on the left
 # edge and 6 to 11 in bank 3 on the right edge. Each receiver's sclk side, each
@@ -35,17 +35,41 @@ for name, cell in ctx.cells:
 for region in sorted(counts):
     print("floorplan: %d cells in %s" % (counts[region], region))
 
+# ---- Ethernet ports --------------------------------------------------------
+
+# Each RGMII receiver and transmitter, with its FIFOs' logic, stays in a strip
+# along the row-0 edge next to its own pins, so the 125 MHz receive and
+# transmit logic does not spread towards the core side. Block RAMs and I/O
+# cells are left to the placer.
+ctx.createRectangularRegion("ethernet_0", 12, 1, 67, 24)
+ctx.createRectangularRegion("ethernet_1", 68, 1, 104, 24)
+
+PORT = re.compile(r"^core\.eth_g\[(\d)\]\.(?:rx|tx)\.")
+FIXED_TYPES = IO_CELLS + ("DP16KD", "IOLOGIC", "SIOLOGIC", "DCCA")
+
+port_cells = {}
+for name, cell in ctx.cells:
+    match = PORT.match(name)
+    if not match or cell.type in FIXED_TYPES:
+        continue
+    region = "ethernet_" + match.group(1)
+    ctx.constrainCellToRegion(name, region)
+    port_cells[region] = port_cells.get(region, 0) + 1
+
+for region in sorted(port_cells):
+    print("floorplan: %d cells in %s" % (port_cells[region], region))
+
 # ---- Counter block ---------------------------------------------------------
 
 # The counter block's pending LFSRs and their copies are cleared by the ring
 # position (LSR take[j] and ring_n[j]), which gives 24 control sets of about
-# 200 flip-flops that every group of counters shares. The strict legaliser
-# spreads them one set per tile around each group and then stalls
-# (runs/r09-release), so they are placed here in a block of rows, one row per
-# set in position order, each row in group order. A group's counters then
-# stand in one column, next to the gather logic that reads all twelve
-# positions. A flip-flop paired with the LUT that drives its DI goes with
-# that LUT into the same slice.
+# 200 flip-flops that every group of counters shares. Left to the strict
+# legaliser they are spread one set per tile around each group, which cost
+# 219k of wirelength against 121k to 127k with the rows (runs/r09-release).
+# They are placed here in a block of rows, one row per set in position order,
+# each row in group order, so a group's counters stand in one column next to
+# the gather logic that reads all twelve positions. A flip-flop paired with
+# the LUT that drives its DI goes with that LUT into the same slice.
 
 COUNTER = re.compile(r"^core\.stats\.group\[(\d+)\]\.side\[(\d+)\]\.slot\[(\d+)\]\.counter\.")
 BLOCK_X = (46, 86)
