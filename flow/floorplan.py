@@ -35,30 +35,6 @@ for name, cell in ctx.cells:
 for region in sorted(counts):
     print("floorplan: %d cells in %s" % (counts[region], region))
 
-# ---- Ethernet ports --------------------------------------------------------
-
-# Each RGMII receiver and transmitter, with its FIFOs' logic, stays in a strip
-# along the row-0 edge next to its own pins, so the 125 MHz receive and
-# transmit logic does not spread towards the core side. Block RAMs and I/O
-# cells are left to the placer.
-ctx.createRectangularRegion("ethernet_0", 12, 1, 67, 24)
-ctx.createRectangularRegion("ethernet_1", 68, 1, 104, 24)
-
-PORT = re.compile(r"^core\.eth_g\[(\d)\]\.(?:rx|tx)\.")
-FIXED_TYPES = IO_CELLS + ("DP16KD", "IOLOGIC", "SIOLOGIC", "DCCA")
-
-port_cells = {}
-for name, cell in ctx.cells:
-    match = PORT.match(name)
-    if not match or cell.type in FIXED_TYPES:
-        continue
-    region = "ethernet_" + match.group(1)
-    ctx.constrainCellToRegion(name, region)
-    port_cells[region] = port_cells.get(region, 0) + 1
-
-for region in sorted(port_cells):
-    print("floorplan: %d cells in %s" % (port_cells[region], region))
-
 # ---- Counter block ---------------------------------------------------------
 
 # The counter block's pending LFSRs and their copies are cleared by the ring
