@@ -138,8 +138,9 @@ nextpnr report of the full place and route and compared with these bounds by
 the crossing check (scripts/check_crossings.py). nextpnr reports one maximum per
 clock pair, so rows that share a pair share its figure. The figures of rows 1
 to 16 are from the committed seed of runs/r07-release, before the Ethernet side
-was built. Rows 17 to 27 have no routed figure, because the whole slice did
-not place (runs/r08-whole-slice), and the crossing check lists their bounds.
+was built. Rows 17 to 27 have no routed figure, because no seed of the whole
+slice finished routing (runs/r09-release), and the crossing check lists their
+bounds.
 
 ===  ===========================  ================================================  ===================================================  =======================================================  ===================================
 No.  Crossing                     Signals                                           Synchronizer                                         Bound                                                    Routed maximum
@@ -160,14 +161,14 @@ No.  Crossing                     Signals                                       
 14   PLL to core_clk              pll_lock for led[0]                               one register, quasi-static                           status only, the reset path is row 15                    in the pins to core_clk pair, 5.15 ns
 15   pins and PLL to all domains  reset_n, pll_lock                                 asynchronous assert, release through three flops     one per domain, table in section 5                       5.15 ns into core_clk
 16   line to edge clock           link_rx pads                                      DELAYF eye training                                  centred in the eye, Slice Specification section 11       trained, not a routed path
-17   rgmii_rx_clk to core_clk     receive FIFO commit pointer                       held value, toggle through two flops                 one core_clk period, the value is held two or more       not routed (r08)
-18   core_clk to rgmii_rx_clk     receive FIFO release pointer and toggle acks      held value, toggle through two flops                 one RXC period                                           not routed (r08)
-19   rgmii_rx_clk to mac_tx_clk   SFD flag                                          toggle through two flops                             one mac_tx_clk period, sets the stamp window             not routed (r08)
-20   mac_tx_clk to rgmii_rx_clk   ingress stamp and its toggle                      held value, toggle through two flops                 one RXC period                                           not routed (r08)
+17   rgmii_rx_clk to core_clk     receive FIFO commit pointer                       held value, toggle through two flops                 one core_clk period, the value is held two or more       not routed (r09)
+18   core_clk to rgmii_rx_clk     receive FIFO release pointer and toggle acks      held value, toggle through two flops                 one RXC period                                           not routed (r09)
+19   rgmii_rx_clk to mac_tx_clk   SFD flag                                          toggle through two flops                             one mac_tx_clk period, sets the stamp window             not routed (r09)
+20   mac_tx_clk to rgmii_rx_clk   ingress stamp and its toggle                      held value, toggle through two flops                 one RXC period                                           not routed (r09)
 21   rgmii_rx_clk to core_clk     receive events and good-frame lengths             gray counters and held values with toggles           one core_clk period                                      in the pair of row 17
 22   core_clk to rgmii_rx_clk     enable, port reset, injection arm, core reset     two flops each, reset asserted at once               level, quasi-static                                      in the pair of row 18
 23   rgmii_rx_clk to mac_tx_clk   RXC activity toggle for the loss detector         two flops                                            level change, counted over 64 cycles                     in the pair of row 19
-24   core_clk to mac_tx_clk       transmit FIFO commit pointer, enable, mac_reset   held value or level, two flops                       one mac_tx_clk period                                    not routed (r08)
+24   core_clk to mac_tx_clk       transmit FIFO commit pointer, enable, mac_reset   held value or level, two flops, mac_reset per port   one mac_tx_clk period                                    not routed (r09)
 25   mac_tx_clk to core_clk       transmit FIFO release pointer, transmit events    held value, gray counters, two flops                  one core_clk period                                      in the pair of row 7
 26   core_clk to mac_tx_clk       local count into mac_time                         loaded on the midway mac_tx_clk edge                 8 ns window, as row 7                                    in the pair of row 24
 27   PLL to core_clk              pll_lock for STATUS                               two flops                                            level, quasi-static                                      in the pins to core_clk pair, row 15
@@ -211,7 +212,7 @@ sclk_rst_left, right  bring-up (core_rst, CTRL.side_reset)  async assert, two sc
 detector reset        bring-up, each measurement            async assert, two sclk flops          phase detector and sclk_mid of that side
 link alignment        enable, relink, loss of alignment     enable and relink taken on E1         that link's eye training and alignment state
 rgmii_rx              ETH_CTRL.rx_reset, RXC loss, core     async assert, two RXC flops           receive state machine of that port; the FIFO pointers only with core_rst
-mac_rst (alone)       CTRL.mac_reset                        eight core_clk cycles, two flops      both transmitters, SYNC capture and mac_time; the transmit FIFO pointers only with core_rst
+mac_rst (alone)       CTRL.mac_reset                        eight core_clk cycles, two flops      both transmitters (each port its own two flops), SYNC capture and mac_time; the transmit FIFO pointers only with core_rst
 ====================  ====================================  ====================================  ==========================================================================
 
 Every domain reset is synchronous inside its domain. A core reset also holds

@@ -15,7 +15,11 @@ case, and the architecture was changed. No requirement was eased. Findings
 DR-1 to DR-11 come from that review and S-1 to S-3 from a second reading of the
 changed architecture, whose rules are settled in the Slice Specification
 (sections 7.3, 9.3 and 11.1). S-4 and S-5 were found by the first top-level
-testbench runs. The findings are given in the following table.
+testbench runs. C-8 to C-10 belong to the move of the pending counter sums
+and the router's beat delay into distributed RAM. C-8 and C-9 were settled
+while that change was written, and C-10 was found by a reading of it by
+someone who had not written it. The findings are given in the following
+table.
 
 =====  ================================================================================================================================  ========  ===========================================================================================================  =============================================================================================  ==========================================================================================
 ID     Failing case                                                                                                                      Severity  Fix                                                                                                          Test or run                                                                                    State
@@ -36,13 +40,16 @@ S-2    One line error in a launch stamp moves that frame's R and delays every fr
 S-3    With L at its minimum the reader opens a frame before the header's true length is written back                                    high      the writer passes each frame's true end and ingress status to the reader in an end record                    out_port tests trunc and underrun, framing case (link lost inside a frame)                     passed
 S-4    The receiver raised its end beat without fr_valid, so no frame ever ended at the router and every output aborted its first frame  high      the end beat is a valid beat                                                                                 smoke case                                                                                     found by the first top-level run, fixed, passed
 S-5    The minimum latency of 1,560 ns left headers 60 to 80 ns short of the look-ahead bound                                            high      LAT_MIN = 1,680 ns                                                                                           late case, rule_violation assertion                                                            found by the first top-level run, fixed, passed
-C-1    Per-unit event queues into one counter update per cycle lose events when all 495 strobes fire every second cycle                  high      a 4-bit LFSR per strobe, copied every 12 cycles into rotating 10-bit pending sums                            tb_regs worst rates (442 of 1,023), everycycle (552 of 1,023)                                  passed
+C-1    Per-unit event queues into one counter update per cycle lose events when all 495 strobes fire every second cycle                  high      a 4-bit LFSR per strobe, copied every 12 cycles into 10-bit pending sums                                     tb_regs worst rates (442 of 1,023), everycycle (552 of 1,023)                                  passed
 C-2    A host polling one counter position every 12 cycles takes every flush visit, so a pending sum wraps after 512 events              high      host reads are served only in alternate ring revolutions                                                     tb_regs back-to-back reads at the worst rates                                                  passed
 C-3    A read during the clearing pass wrote its word, and the later clearing write of that word erased the read's counts                medium    such a read is a peek, it writes nothing and the counts stay pending                                         tb_regs reads through the clearing window under load                                           passed
 C-4    With 16 ring positions a read can be answered after 35 cycles, past the 32-cycle bus limit                                        medium    12 positions, longest answer 28 cycles                                                                       tb_regs longest-wait report                                                                    passed
-C-5    A one-cycle reset cleared the first pending stage one cycle late and kept a count from before the reset                           medium    stage 0 and the byte totals are cleared by the reset itself                                                  tb_regs one-cycle reset under load                                                             passed
+C-5    A one-cycle reset cleared the first pending stage one cycle late and kept a count from before the reset                           medium    a reset clears the byte totals and sends the next 13 sum reads to zero words                                 tb_regs one-cycle reset under load                                                             passed
 C-6    The control-frame queue parity strobe was wired to link control counter 10, which has no slot in the counter map, so it read 0    medium    the strobe moved to k9, which the map covers                                                                 ethram case reads the counter after an injection                                               found by the independent reading and by the model's first top-level run, fixed, passed
 C-7    A stuck bit in a receive FIFO can raise a parity strobe on every word copied, 545 in 552 cycles, which wraps a 9-bit sum          low       10-bit pending sums, 552 events at most against 1,023 at one strobe per cycle                                tb_regs everycycle with a stuck parity bit, everycycle-bytes-over must fail                    passed, and everycycle fails with 9-bit sums
+C-8    With the pending sums in a RAM, a zero flag per group and revolution loses counts, because a flush clears one position            high      one clear bit per group and position, kept for one revolution in a 16 x 23 RAM                               old and new counter block cycle by cycle, 30 million random cycles                             passed, and a history that drops host clears fails it
+C-9    A strobe in the last reset cycle reaches its sum in the first cycle after the reset, so 12 zero reads keep it                     medium    reads go to the zero words until position 0 of the second revolution, 13 cycles                              the same comparison with resets of 1 to 20 cycles                                              passed, and a 12-cycle window fails it
+C-10   For ten cycles after a reset the router RAM returns beats from before the reset, with their valid bits low                        low       valid bits stay in flip-flops cleared by the reset, lane data is undefined while valid is low                independent old-against-new router comparison, 200,000 cycles with 406 resets                  passed, data differs only while valid is low (W-21)
 =====  ================================================================================================================================  ========  ===========================================================================================================  =============================================================================================  ==========================================================================================
 
 2 State of the Tests

@@ -34,16 +34,20 @@ T-1    Resource estimates of the plan per unit             output port 2,703 COM
                                                            against 2,500, routers and crossbar 7,673
                                                            against 6,000 (runs/a01-area, hierarchical
                                                            synthesis); the receiver is inside its 1,100
-T-2    Logic against the plan                              70,880 TRELLIS_COMB against the plan's 50,800
-                                                           LUTs; it packs into the device at 84.7 %
-                                                           (runs/a01-area)
-T-3    Whole slice placed and routed on four seeds, the    no seed of the whole slice finished placement:
-       committed seed and one other meeting every clock    flip-flops need 82 % of the logic tiles (one
-                                                           CLK and LSR per tile) while logic cells fill
-                                                           85 %, and the strict legaliser did not finish
-                                                           with the static, heap or annealing placer
-                                                           (runs/r08-whole-slice); r07 without the
-                                                           Ethernet side is the last routed release
+T-2    Logic against the plan, and the 85 % working        71,238 TRELLIS_COMB against the plan's 50,800
+       figure of the whole slice                           LUTs, packed at 85.2 % on 2001e70, 144 cells
+                                                           over the working figure, after the timing
+                                                           changes of round 2 added 202
+                                                           (runs/r09-release); 222e8f3 packed at 84.9 %
+T-3    Whole slice placed and routed on four seeds, the    every seed of both r09 netlists places, but no
+       committed seed and one other meeting every clock    seed finished routing: router1 left 231,259 to
+                                                           289,314 of 309,153 arcs after about 3,000 s on
+                                                           222e8f3, and the placement estimates were 47.7
+                                                           to 53.1 MHz for core_clk and 66.8 to 80.0 MHz
+                                                           for mac_tx_clk (runs/r09-release, round 2
+                                                           there); r07 without the Ethernet side is the
+                                                           last routed release. The routers need logic
+                                                           nearer r07's 79 % or fewer long nets
 =====  ==================================================  ==============================================
 
 The estimates are not cut targets of the specification, so the design is not
@@ -108,7 +112,18 @@ W-18   Three changes of the area round rest on conditions that hold by construct
 W-19   The error-injection decoder of the output ports is shared by all twelve outputs and its
        mask reaches every delay-line write port in one core_clk cycle. It is a test path driven
        from a quasi-static register, timed as an ordinary path.
-W-20   The register file answers a plain register read one core_clk cycle later than before the
-       area round (two cycles after the request). The SPI timing hides it, and the register
-       unit test and every top-level case pass.
+W-20   The register file answers a plain register read two core_clk cycles after the request,
+       from a sample of every unit's status taken in every cycle (about 1,000 flip-flops), so
+       the values are those of the request cycle. The SPI timing hides the extra cycle, and the
+       register unit test and every top-level case pass.
+W-21   For ten core_clk cycles after a core reset the router's beat RAM returns beats from
+       before the reset. Their valid bits are cleared, but the lane's data and status are
+       undefined then (x in Icarus, which an independent comparison found). Nothing downstream
+       reads them without valid.
+W-22   Yosys 0.69 crashed with a segmentation fault in opt_clean on the router's beat RAM while
+       its write shared an always block with reset logic. The write has its own block now, and
+       the cause inside Yosys was not looked into.
+W-23   The counter rows of flow/floorplan.py find the counter flip-flops by instance name and by
+       their LSR nets. The script stops the run when it does not find exactly 24 such sets, so a
+       renamed net fails loudly rather than silently unplacing the rows.
 =====  =========================================================================================

@@ -203,3 +203,31 @@ b32da2e) and then given OR-gathered groups and per-word read registers (a01). It
 17,047 on the way. The smallest margins are the MAC receiver's RXC
 (169.46 MHz, +1.5 %) and the output port (92.06 MHz, +10.9 %). Not checked here: seeds 2 and 3, hold, and the
 crossings, which belong to the full-device runs.
+
+## 11 Units Changed for Placement, Commit 2001e70
+
+The units whose RTL changed to make the whole slice place and to shorten its long paths (runs/r09-release) were run
+again alone, seed 1 each, with the same flow as section 10:
+
+```
+for unit in link_tx regs link_rx router timebase; do flow/ooc/run.sh $unit 1; done
+```
+
+Every one passed every clock target, as the following table shows.
+
+| Unit | COMB | FF | DP16KD | Clock | Target | Achieved | Margin |
+|---|--:|--:|--:|---|--:|--:|--:|
+| link_rx | 1,158 | 731 | 0 | sclk | 167 | 196.04 | +17.4 % |
+| | | | | core_clk | 83 | 113.37 | +36.6 % |
+| link_tx | 154 | 146 | 0 | sclk | 167 | 337.38 | +102.0 % |
+| | | | | core_clk | 83 | 212.09 | +155.5 % |
+| regs | 5,980 | 8,826 | 2 | reg_clk | 67 | 155.23 | +131.7 % |
+| | | | | core_clk | 83 | 135.08 | +62.7 % |
+| router | 7,801 | 6,406 | 12 | core_clk | 83 | 141.52 | +70.5 % |
+| timebase | 461 | 210 | 0 | mac_tx_clk | 167 | 214.78 | +28.6 % |
+| | | | | core_clk | 83 | 105.04 | +26.6 % |
+
+The counter block in `regs` lost 8,221 flip-flops against section 10 (pending sums in distributed RAM, register reads
+from sampled status) and kept its core_clk margin. The routers and crossbar lost 4,500 flip-flops and took 1,349
+logic cells more, since the crossbar selects its lanes again and each router's beat delay sits in a RAM. The other
+units were not run again.
