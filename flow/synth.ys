@@ -13,17 +13,13 @@ read_verilog -I rtl rtl/spi_port.v rtl/reg_bridge.v rtl/regfile.v rtl/stats.v
 read_verilog -I rtl rtl/frame_buf.v rtl/ptp_fix.v rtl/rgmii_rx.v rtl/rgmii_tx.v rtl/eth_fwd.v rtl/eth_tx_arb.v
 read_verilog -I rtl rtl/ctl_queue.v rtl/reasm.v rtl/ptp_parse.v rtl/event_cross.v
 
-# ---- Keep per-unit copies apart --------------------------------------------
+# ---- Keep the per-output slot grids apart -----------------------------------
 
 # The twelve slot grids are identical, so opt_merge would fold them back into
-# one grid whose nets cross the die. Their registers are marked keep, and so
-# are each receiver's copy of the local count and each Ethernet port's
-# copy of the MAC reset synchronizer.
+# one grid whose nets cross the die. Their registers are marked keep.
 hierarchy -top fhs_top
 proc
 setattr -set keep 1 slot_grid/t:$dff slot_grid/t:$sdff slot_grid/t:$adff
-setattr -set keep 1 link_rx/w:local_count %ci1 link_rx/t:$dff %i
-setattr -set keep 1 fhs_core/w:*port_reset_meta %ci1 fhs_core/w:*port_reset_sync %ci1 %u fhs_core/t:$dff %i
 
 # ---- Synthesize ------------------------------------------------------------
 

@@ -84,7 +84,6 @@ module fhs_core (
     wire [63:0] tb_prog;
     wire [31:0] sync_period;
     wire [31:0] local_count;
-    wire [31:0] local_count_next;
     wire [31:0] mac_time;
     wire [63:0] tb_offset;
     wire        tb_loaded;
@@ -92,22 +91,21 @@ module fhs_core (
     wire [7:0]  tb_events;
 
     timebase timebase (
-        .core_clk         (core_clk),
-        .core_rst         (core_rst),
-        .mac_tx_clk       (mac_tx_clk),
-        .mac_rst          (mac_rst_any),
-        .mac_hold         (mac_reset_level),
-        .sync_pad         (sync_in),
-        .arm              (tb_arm),
-        .prog             (tb_prog),
-        .sync_period      (sync_period),
-        .local_count      (local_count),
-        .local_count_next (local_count_next),
-        .mac_time         (mac_time),
-        .offset           (tb_offset),
-        .tb_loaded        (tb_loaded),
-        .sync_last        (sync_last),
-        .events           (tb_events)
+        .core_clk    (core_clk),
+        .core_rst    (core_rst),
+        .mac_tx_clk  (mac_tx_clk),
+        .mac_rst     (mac_rst_any),
+        .mac_hold    (mac_reset_level),
+        .sync_pad    (sync_in),
+        .arm         (tb_arm),
+        .prog        (tb_prog),
+        .sync_period (sync_period),
+        .local_count (local_count),
+        .mac_time    (mac_time),
+        .offset      (tb_offset),
+        .tb_loaded   (tb_loaded),
+        .sync_last   (sync_last),
+        .events      (tb_events)
     );
 
     // ---- Configuration and status buses --------------------------------
@@ -211,37 +209,37 @@ module fhs_core (
             wire [31:0] cf_t_rx;
 
             link_rx rx (
-                .eclk             (unit_eclk[i]),
-                .sclk             (unit_sclk[i]),
-                .sclk_rst         (unit_sclk_rst[i]),
-                .sclk_mid         (unit_sclk_mid[i]),
-                .pad_in           (link_rx[i]),
-                .core_clk         (core_clk),
-                .core_rst         (core_rst),
-                .local_count_next (local_count_next),
-                .enable           (link_enable[i]),
-                .relink_req       (link_relink[i]),
-                .side_ready       ((i < 6) ? side_ready_left : side_ready_right),
-                .tb_loaded        (tb_loaded),
-                .tb_offset_lo     (tb_offset[31:0]),
-                .aligned          (link_aligned[i]),
-                .rx_phase         (link_phase[i*5 +: 5]),
-                .rx_tap           (link_tap[i*7 +: 7]),
-                .delay_d          (link_delay[i*32 +: 32]),
-                .delay_valid      (link_delay_valid[i]),
-                .fr_valid         (fr_valid),
-                .fr_sop           (fr_sop),
-                .fr_eop           (fr_eop),
-                .fr_data          (fr_data),
-                .fr_status        (fr_status),
-                .fr_t_rx          (fr_t_rx),
-                .cf_valid         (cf_valid),
-                .cf_sof           (cf_sof),
-                .cf_eof           (cf_eof),
-                .cf_data          (cf_data),
-                .cf_kind          (cf_kind),
-                .cf_t_rx          (cf_t_rx),
-                .events           (link_events[i*8 +: 8])
+                .eclk         (unit_eclk[i]),
+                .sclk         (unit_sclk[i]),
+                .sclk_rst     (unit_sclk_rst[i]),
+                .sclk_mid     (unit_sclk_mid[i]),
+                .pad_in       (link_rx[i]),
+                .core_clk     (core_clk),
+                .core_rst     (core_rst),
+                .local_count  (local_count),
+                .enable       (link_enable[i]),
+                .relink_req   (link_relink[i]),
+                .side_ready   ((i < 6) ? side_ready_left : side_ready_right),
+                .tb_loaded    (tb_loaded),
+                .tb_offset_lo (tb_offset[31:0]),
+                .aligned      (link_aligned[i]),
+                .rx_phase     (link_phase[i*5 +: 5]),
+                .rx_tap       (link_tap[i*7 +: 7]),
+                .delay_d      (link_delay[i*32 +: 32]),
+                .delay_valid  (link_delay_valid[i]),
+                .fr_valid     (fr_valid),
+                .fr_sop       (fr_sop),
+                .fr_eop       (fr_eop),
+                .fr_data      (fr_data),
+                .fr_status    (fr_status),
+                .fr_t_rx      (fr_t_rx),
+                .cf_valid     (cf_valid),
+                .cf_sof       (cf_sof),
+                .cf_eof       (cf_eof),
+                .cf_data      (cf_data),
+                .cf_kind      (cf_kind),
+                .cf_t_rx      (cf_t_rx),
+                .events       (link_events[i*8 +: 8])
             );
 
             router route (
@@ -323,11 +321,11 @@ module fhs_core (
             wire [31:0] slot_time;
 
             slot_grid grid (
-                .core_clk         (core_clk),
-                .core_rst         (core_rst),
-                .local_count_next (local_count_next),
-                .slot_strobe      (slot_strobe),
-                .slot_time        (slot_time)
+                .core_clk    (core_clk),
+                .core_rst    (core_rst),
+                .local_count (local_count),
+                .slot_strobe (slot_strobe),
+                .slot_time   (slot_time)
             );
 
             out_port #(.OUTPUT(i)) port (
@@ -422,22 +420,12 @@ module fhs_core (
             wire [47:0] tx_wr_head;
             wire [11:0] tx_wr_free;
 
-            // The port's own synchronizer of the MAC reset request, so that
-            // the reset logic of a port does not reach across the die
-            reg         port_reset_meta, port_reset_sync;
-            wire        port_mac_rst = mac_rst || port_reset_sync;
-
-            always @(posedge mac_tx_clk) begin
-                port_reset_meta <= mac_reset_level;
-                port_reset_sync <= port_reset_meta;
-            end
-
             rgmii_rx #(.PORT(i)) rx (
                 .rxc           (rgmii_rxc[i]),
                 .rxd           (rgmii_rxd[i*4 +: 4]),
                 .rx_ctl        (rgmii_rx_ctl[i]),
                 .mac_tx_clk    (mac_tx_clk),
-                .mac_rst       (port_mac_rst),
+                .mac_rst       (mac_rst_any),
                 .mac_time      (mac_time),
                 .core_clk      (core_clk),
                 .core_rst      (core_rst),
@@ -496,7 +484,7 @@ module fhs_core (
                 .wr_free     (tx_wr_free),
                 .fill        (eth_tx_fill[i*12 +: 12]),
                 .mac_tx_clk  (mac_tx_clk),
-                .mac_rst     (port_mac_rst),
+                .mac_rst     (mac_rst_any),
                 .mac_time    (mac_time),
                 .enable      (eth_enable[i]),
                 .txc         (rgmii_txc[i]),

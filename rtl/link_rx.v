@@ -16,7 +16,7 @@ module link_rx #(
   input  wire        pad_in,
   input  wire        core_clk,
   input  wire        core_rst,
-  input  wire [31:0] local_count_next,
+  input  wire [31:0] local_count,
   input  wire        enable,
   input  wire        relink_req,
   input  wire        side_ready,
@@ -190,15 +190,6 @@ module link_rx #(
   // keeps its old value until the side runs again. It counts only once the
   // side is ready.
   wire       cap_live   = cap_aligned && side_ready && !core_rst;
-
-  // Own copy of the slice's local count
-  reg [31:0] local_count;
-
-  always @(posedge core_clk)
-    if (core_rst)
-      local_count <= 32'd0;
-    else
-      local_count <= local_count_next;
 
   always @(posedge core_clk) begin
     s1_valid   <= cap_valid && cap_live;

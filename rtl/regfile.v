@@ -331,50 +331,6 @@ module regfile #(
     // Read data
     // ------------------------------------------------------------------------
 
-    // Every value a read returns from another unit is sampled in every
-    // cycle, and a read answers one cycle after its request from the samples.
-    // The values are those of the request cycle, and no read path runs from
-    // the bus address across the die and back.
-    reg               pll_lock_held, left_ready_held, right_ready_held;
-    reg               left_fail_held, right_fail_held;
-    reg               left_phase_error_held, right_phase_error_held;
-    reg               tb_loaded_held;
-    reg [4:0]         irq_status_held;
-    reg [31:0]        tb_offset_held, sync_last_held, local_count_held;
-    reg [11:0]        link_aligned_held, link_delay_valid_held;
-    reg [12*7-1:0]    link_tap_held;
-    reg [12*5-1:0]    link_phase_held;
-    reg [12*32-1:0]   link_delay_held;
-    reg [12*12-1:0]   out_fill_held;
-    reg [12*11-1:0]   out_queue_fill_held;
-    reg [2*12-1:0]    eth_rx_fill_held, eth_tx_fill_held;
-    reg [1:0]         eth_rx_clock_ok_held;
-
-    always @(posedge core_clk) begin
-        pll_lock_held          <= pll_lock_sync;
-        left_ready_held        <= left_ready;
-        right_ready_held       <= right_ready;
-        left_fail_held         <= left_fail;
-        right_fail_held        <= right_fail;
-        left_phase_error_held  <= left_phase_error;
-        right_phase_error_held <= right_phase_error;
-        tb_loaded_held         <= tb_loaded;
-        irq_status_held        <= irq_status;
-        tb_offset_held         <= tb_offset[31:0];
-        sync_last_held         <= sync_last;
-        local_count_held       <= local_count;
-        link_aligned_held      <= link_aligned;
-        link_delay_valid_held  <= link_delay_valid;
-        link_tap_held          <= link_tap;
-        link_phase_held        <= link_phase;
-        link_delay_held        <= link_delay;
-        out_fill_held          <= out_fill;
-        out_queue_fill_held    <= out_queue_fill;
-        eth_rx_fill_held       <= eth_rx_fill;
-        eth_tx_fill_held       <= eth_tx_fill;
-        eth_rx_clock_ok_held   <= eth_rx_clock_ok;
-    end
-
     reg [31:0] global_data;
     reg [31:0] link_data;
     reg [31:0] output_data;
@@ -383,21 +339,20 @@ module regfile #(
         case (register)
             4'h0: global_data = ID_VALUE;
             4'h1: global_data = VERSION_VALUE;
-            4'h3: global_data = {4'd0, link_aligned_held, 6'd0, right_phase_error_held,
-                                 left_phase_error_held, right_fail_held, left_fail_held, 1'b0,
-                                 active_bank, tb_loaded_held, right_ready_held, left_ready_held,
-                                 pll_lock_held};
-            4'h4: global_data = {27'd0, irq_status_held};
+            4'h3: global_data = {4'd0, link_aligned, 6'd0, right_phase_error, left_phase_error,
+                                 right_fail, left_fail, 1'b0, active_bank, tb_loaded,
+                                 right_ready, left_ready, pll_lock_sync};
+            4'h4: global_data = {27'd0, irq_status};
             4'h5: global_data = {27'd0, irq_enable};
             4'h6: global_data = scratch;
             4'h8: global_data = tb_prog[31:0];
             4'h9: global_data = tb_prog[63:32];
-            4'hA: global_data = tb_offset_held;
+            4'hA: global_data = tb_offset[31:0];
             4'hB: global_data = offset_snapshot;
-            4'hC: global_data = sync_last_held;
+            4'hC: global_data = sync_last;
             4'hD: global_data = sync_period;
             4'hE: global_data = inject;
-            4'hF: global_data = local_count_held;
+            4'hF: global_data = local_count;
             default: global_data = 32'd0;
         endcase
     end
@@ -405,10 +360,10 @@ module regfile #(
     always @(*) begin
         case (register)
             4'h0: link_data = {29'd0, link_eth_port[unit], 1'b0, link_enable[unit]};
-            4'h1: link_data = {11'd0, link_phase_held[5*unit +: 5], 1'b0, link_tap_held[7*unit +: 7],
-                               7'd0, link_aligned_held[unit]};
-            4'h2: link_data = link_delay_held[32*unit +: 32];
-            4'h3: link_data = {31'd0, link_delay_valid_held[unit]};
+            4'h1: link_data = {11'd0, link_phase[5*unit +: 5], 1'b0, link_tap[7*unit +: 7],
+                               7'd0, link_aligned[unit]};
+            4'h2: link_data = link_delay[32*unit +: 32];
+            4'h3: link_data = {31'd0, link_delay_valid[unit]};
             default: link_data = 32'd0;
         endcase
     end
@@ -417,7 +372,7 @@ module regfile #(
         case (register)
             4'h0: output_data = {20'd0, out_source[4*unit +: 4], 6'd0, out_mode[unit], out_enable[unit]};
             4'h1: output_data = out_latency[32*unit +: 32];
-            4'h2: output_data = {5'd0, out_queue_fill_held[11*unit +: 11], 4'd0, out_fill_held[12*unit +: 12]};
+            4'h2: output_data = {5'd0, out_queue_fill[11*unit +: 11], 4'd0, out_fill[12*unit +: 12]};
             default: output_data = 32'd0;
         endcase
     end
@@ -428,8 +383,8 @@ module regfile #(
         case (register)
             4'h0: eth_data = {31'd0, eth_enable[unit[0]]};
             4'h1: eth_data = {20'd0, eth_flood[12*unit[0] +: 12]};
-            4'h2: eth_data = {eth_rx_clock_ok_held[unit[0]], 3'd0, eth_tx_fill_held[12*unit[0] +: 12],
-                              4'd0, eth_rx_fill_held[12*unit[0] +: 12]};
+            4'h2: eth_data = {eth_rx_clock_ok[unit[0]], 3'd0, eth_tx_fill[12*unit[0] +: 12],
+                              4'd0, eth_rx_fill[12*unit[0] +: 12]};
             default: eth_data = 32'd0;
         endcase
     end
@@ -441,7 +396,6 @@ module regfile #(
     localparam ACCESS_IDLE    = 2'd0;
     localparam ACCESS_PATH    = 2'd1;
     localparam ACCESS_COUNTER = 2'd2;
-    localparam ACCESS_READ    = 2'd3;
 
     reg [1:0] access_state;
     reg [5:0] access_timer;
@@ -475,32 +429,26 @@ module regfile #(
                             cnt_rd       <= 1'b1;
                             cnt_index    <= counter_index;
                             access_state <= ACCESS_COUNTER;
-                        end else if (!bus_write) begin
-                            access_state <= ACCESS_READ;
-                            if (is_global && register == 4'hA)
-                                offset_snapshot <= tb_offset[63:32];
                         end else begin
                             if (is_path)
                                 pt_wr[path_router] <= 1'b1;
-                            bus_ack   <= 1'b1;
-                            bus_rdata <= 32'd0;
+                            bus_ack <= 1'b1;
+                            if (bus_write)
+                                bus_rdata <= 32'd0;
+                            else if (is_global)
+                                bus_rdata <= global_data;
+                            else if (is_link)
+                                bus_rdata <= link_data;
+                            else if (is_output)
+                                bus_rdata <= output_data;
+                            else if (is_eth)
+                                bus_rdata <= eth_data;
+                            else
+                                bus_rdata <= 32'd0;
+                            if (!bus_write && is_global && register == 4'hA)
+                                offset_snapshot <= tb_offset[63:32];
                         end
                     end
-
-                ACCESS_READ: begin
-                    bus_ack      <= 1'b1;
-                    access_state <= ACCESS_IDLE;
-                    if (is_global)
-                        bus_rdata <= global_data;
-                    else if (is_link)
-                        bus_rdata <= link_data;
-                    else if (is_output)
-                        bus_rdata <= output_data;
-                    else if (is_eth)
-                        bus_rdata <= eth_data;
-                    else
-                        bus_rdata <= 32'd0;
-                end
 
                 ACCESS_PATH: begin
                     access_timer <= access_timer + 6'd1;

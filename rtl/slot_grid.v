@@ -7,7 +7,7 @@
 module slot_grid (
   input  wire        core_clk,
   input  wire        core_rst,
-  input  wire [31:0] local_count_next,
+  input  wire [31:0] local_count,
   output wire        slot_strobe,
   output wire [31:0] slot_time
 );
@@ -30,19 +30,16 @@ module slot_grid (
 
   reg        strobe;
   reg [31:0] time_ns;
-  reg [31:0] local_count;
 
   always @(posedge core_clk)
     if (core_rst) begin
-      phase       <= 3'd0;
-      strobe      <= 1'b1;
-      time_ns     <= FIRST_SLOT_NS;
-      local_count <= 32'd0;
+      phase   <= 3'd0;
+      strobe  <= 1'b1;
+      time_ns <= FIRST_SLOT_NS;
     end else begin
-      phase       <= phase_next;
-      strobe      <= (phase_next != 3'd4);
-      time_ns     <= local_count + lead_next;
-      local_count <= local_count_next;
+      phase   <= phase_next;
+      strobe  <= (phase_next != 3'd4);
+      time_ns <= local_count + lead_next;
     end
 
   assign slot_strobe = strobe;

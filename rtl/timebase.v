@@ -15,7 +15,6 @@ module timebase (
   input  wire [31:0] sync_period,
 
   output wire [31:0] local_count,
-  output wire [31:0] local_count_next,
   output reg  [31:0] mac_time,
   output reg  [63:0] offset,
   output reg         tb_loaded,
@@ -29,23 +28,19 @@ module timebase (
 
   // Kept 64 bits wide so that the loaded time base never wraps. The low word
   // is the slice-wide local count.
-  reg  [63:0] local_time;
-  reg         core_toggle;
-  wire [63:0] local_time_next = local_time + 64'd16;
+  reg [63:0] local_time;
+  reg        core_toggle;
 
   always @(posedge core_clk)
     if (core_rst) begin
       local_time  <= 64'd0;
       core_toggle <= 1'b0;
     end else begin
-      local_time  <= local_time_next;
+      local_time  <= local_time + 64'd16;
       core_toggle <= ~core_toggle;
     end
 
-  // Units keep their own copy of the count, loaded from this sum with the
-  // same reset, so that no unit reads a net that crosses the die.
-  assign local_count      = local_time[31:0];
-  assign local_count_next = local_time_next[31:0];
+  assign local_count = local_time[31:0];
 
   // ==========================================================================
   // SYNC capture on mac_tx_clk

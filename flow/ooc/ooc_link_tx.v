@@ -5,7 +5,7 @@
 module ooc_link_tx (
   input  wire        core_clk,
   input  wire        core_rst,
-  input  wire [31:0] local_count_next,
+  input  wire [31:0] local_count,
   input  wire        symbol_k,
   input  wire [7:0]  symbol_data,
   input  wire        eclk,
@@ -19,11 +19,11 @@ module ooc_link_tx (
   wire slot_strobe;
 
   slot_grid grid (
-    .core_clk         (core_clk),
-    .core_rst         (core_rst),
-    .local_count_next (local_count_next),
-    .slot_strobe      (slot_strobe),
-    .slot_time        (slot_time)
+    .core_clk    (core_clk),
+    .core_rst    (core_rst),
+    .local_count (local_count),
+    .slot_strobe (slot_strobe),
+    .slot_time   (slot_time)
   );
 
   // Scheduler output register

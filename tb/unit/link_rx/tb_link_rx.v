@@ -185,7 +185,7 @@ module tb_link_rx;
       link_rx #(.TRAIN_SYMBOLS(128)) receiver (
         .eclk(eclk), .sclk(sclk), .sclk_rst(sclk_rst), .sclk_mid(sclk_mid),
         .pad_in(pad),
-        .core_clk(core_clk), .core_rst(core_rst), .local_count_next(local_count + 32'd16),
+        .core_clk(core_clk), .core_rst(core_rst), .local_count(local_count),
         .enable(enable[g]), .relink_req(relink_req[g]), .side_ready(1'b1),
         .tb_loaded(tb_loaded), .tb_offset_lo(OFFSET_LO),
         .aligned(aligned[g]), .rx_phase(rx_phase[g]), .rx_tap(rx_tap[g]),

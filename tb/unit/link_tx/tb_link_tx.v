@@ -102,11 +102,11 @@ module tb_link_tx;
   wire        pad_out;
 
   slot_grid grid (
-    .core_clk         (core_clk),
-    .core_rst         (core_rst),
-    .local_count_next (local_count + 32'd16),
-    .slot_strobe      (slot_strobe),
-    .slot_time        (slot_time)
+    .core_clk    (core_clk),
+    .core_rst    (core_rst),
+    .local_count (local_count),
+    .slot_strobe (slot_strobe),
+    .slot_time   (slot_time)
   );
 
   link_tx dut (
