@@ -168,7 +168,7 @@ No.  Crossing                     Signals                                       
 21   rgmii_rx_clk to core_clk     receive events and good-frame lengths             gray counters and held values with toggles           one core_clk period                                      in the pair of row 17
 22   core_clk to rgmii_rx_clk     enable, port reset, injection arm, core reset     two flops each, reset asserted at once               level, quasi-static                                      in the pair of row 18
 23   rgmii_rx_clk to mac_tx_clk   RXC activity toggle for the loss detector         two flops                                            level change, counted over 64 cycles                     in the pair of row 19
-24   core_clk to mac_tx_clk       transmit FIFO commit pointer, enable, mac_reset   held value or level, two flops, mac_reset per port   one mac_tx_clk period                                    not routed (r09)
+24   core_clk to mac_tx_clk       transmit FIFO commit pointer, enable, mac_reset   held value or level, two flops                       one mac_tx_clk period                                    not routed (r09)
 25   mac_tx_clk to core_clk       transmit FIFO release pointer, transmit events    held value, gray counters, two flops                  one core_clk period                                      in the pair of row 7
 26   core_clk to mac_tx_clk       local count into mac_time                         loaded on the midway mac_tx_clk edge                 8 ns window, as row 7                                    in the pair of row 24
 27   PLL to core_clk              pll_lock for STATUS                               two flops                                            level, quasi-static                                      in the pins to core_clk pair, row 15
@@ -212,7 +212,7 @@ sclk_rst_left, right  bring-up (core_rst, CTRL.side_reset)  async assert, two sc
 detector reset        bring-up, each measurement            async assert, two sclk flops          phase detector and sclk_mid of that side
 link alignment        enable, relink, loss of alignment     enable and relink taken on E1         that link's eye training and alignment state
 rgmii_rx              ETH_CTRL.rx_reset, RXC loss, core     async assert, two RXC flops           receive state machine of that port; the FIFO pointers only with core_rst
-mac_rst (alone)       CTRL.mac_reset                        eight core_clk cycles, two flops      both transmitters (each port its own two flops), SYNC capture and mac_time; the transmit FIFO pointers only with core_rst
+mac_rst (alone)       CTRL.mac_reset                        eight core_clk cycles, two flops      both transmitters, SYNC capture and mac_time; the transmit FIFO pointers only with core_rst
 ====================  ====================================  ====================================  ==========================================================================
 
 Every domain reset is synchronous inside its domain. A core reset also holds

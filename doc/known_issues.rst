@@ -34,11 +34,10 @@ T-1    Resource estimates of the plan per unit             output port 2,703 COM
                                                            against 2,500, routers and crossbar 7,673
                                                            against 6,000 (runs/a01-area, hierarchical
                                                            synthesis); the receiver is inside its 1,100
-T-2    Logic against the plan, and the 85 % working        71,238 TRELLIS_COMB against the plan's 50,800
-       figure of the whole slice                           LUTs, packed at 85.2 % on 2001e70, 144 cells
-                                                           over the working figure, after the timing
-                                                           changes of round 2 added 202
-                                                           (runs/r09-release); 222e8f3 packed at 84.9 %
+T-2    Logic against the plan                              71,036 TRELLIS_COMB against the plan's 50,800
+                                                           LUTs; it packs into the device at 84.9 %,
+                                                           under the 85 % working figure
+                                                           (runs/r09-release, commit 222e8f3)
 T-3    Whole slice placed and routed on four seeds, the    every seed of both r09 netlists places, but no
        committed seed and one other meeting every clock    seed finished routing: router1 left 231,259 to
                                                            289,314 of 309,153 arcs after about 3,000 s on
@@ -48,6 +47,11 @@ T-3    Whole slice placed and routed on four seeds, the    every seed of both r0
                                                            there); r07 without the Ethernet side is the
                                                            last routed release. The routers need logic
                                                            nearer r07's 79 % or fewer long nets
+T-4    Every unit alone a third faster than its clock      the receiver's sclk reaches 164.37 MHz on seed
+                                                           1 against 167 (174.03 and 169.15 on seeds 2
+                                                           and 3), through eight LUT levels of the 8b/10b
+                                                           decoder's rule check, which 2f32ae3 made
+                                                           smaller (runs/ooc, section 11)
 =====  ==================================================  ==============================================
 
 The estimates are not cut targets of the specification, so the design is not
@@ -112,10 +116,11 @@ W-18   Three changes of the area round rest on conditions that hold by construct
 W-19   The error-injection decoder of the output ports is shared by all twelve outputs and its
        mask reaches every delay-line write port in one core_clk cycle. It is a test path driven
        from a quasi-static register, timed as an ordinary path.
-W-20   The register file answers a plain register read two core_clk cycles after the request,
-       from a sample of every unit's status taken in every cycle (about 1,000 flip-flops), so
-       the values are those of the request cycle. The SPI timing hides the extra cycle, and the
-       register unit test and every top-level case pass.
+W-20   The register read mux runs from the bus address out to the status of every unit and back
+       to the answer register in one core_clk cycle. On the placed slice it is the worst
+       core_clk path by the estimate of runs/r09-release (21.0 ns against 16). Sampling the
+       status in every cycle did not shorten it, because the samples were placed beside their
+       sources.
 W-21   For ten core_clk cycles after a core reset the router's beat RAM returns beats from
        before the reset. Their valid bits are cleared, but the lane's data and status are
        undefined then (x in Icarus, which an independent comparison found). Nothing downstream

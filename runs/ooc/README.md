@@ -231,3 +231,38 @@ The counter block in `regs` lost 8,221 flip-flops against section 10 (pending su
 from sampled status) and kept its core_clk margin. The routers and crossbar lost 4,500 flip-flops and took 1,349
 logic cells more, since the crossbar selects its lanes again and each router's beat delay sits in a RAM. The other
 units were not run again.
+
+The changes of 2001e70 were reverted in d7067a3, so link_rx, link_tx and timebase are again those of section 10, and
+the router is unchanged. The register port and counter block of the reverted RTL (222e8f3) ran again the same way:
+
+| Unit | COMB | FF | DP16KD | Clock | Target | Achieved | Margin |
+|---|--:|--:|--:|---|--:|--:|--:|
+| regs | 5,970 | 7,838 | 2 | reg_clk | 67 | 190.08 | +183.7 % |
+| | | | | core_clk | 83 | 134.66 | +62.2 % |
+
+The units whose RTL changed between a5405ef and 222e8f3 and that section 10 therefore no longer describes were run
+again on 222e8f3's RTL, seed 1, three at a time. The receiver missed its sclk target on seed 1, so seeds 2 and 3 of
+it were run as well. The results are given in the following table.
+
+| Unit | COMB | FF | DP16KD | Clock | Target | Achieved | Margin |
+|---|--:|--:|--:|---|--:|--:|--:|
+| frame_buf_async | 339 | 413 | 2 | wr_clk | 167 | 209.73 | +25.6 % |
+| | | | | rd_clk | 167 | 197.01 | +18.0 % |
+| frame_buf_sync | 332 | 372 | 1 | core_clk | 83 | 111.73 | +34.6 % |
+| link_rx, seed 1 | 1,162 | 699 | 0 | sclk | 167 | 164.37 | -1.6 %, missed |
+| | | | | core_clk | 83 | 110.91 | +33.6 % |
+| link_rx, seed 2 | 1,162 | 699 | 0 | sclk | 167 | 174.03 | +4.2 % |
+| | | | | core_clk | 83 | 107.47 | +29.5 % |
+| link_rx, seed 3 | 1,162 | 699 | 0 | sclk | 167 | 169.15 | +1.3 % |
+| | | | | core_clk | 83 | 117.16 | +41.2 % |
+| out_port | 2,844 | 1,632 | 9 | core_clk | 83 | 91.80 | +10.6 % |
+| reasm | 481 | 314 | 1 | clk | 83 | 94.07 | +13.3 % |
+| rgmii_rx | 796 | 754 | 2 | rxc | 167 | 183.72 | +10.0 % |
+| | | | | mac_tx_clk | 167 | 484.73 | +190.3 % |
+| | | | | core_clk | 83 | 178.79 | +115.4 % |
+
+The receiver's worst sclk path on seed 1 runs through eight LUT levels of the 8b/10b decoder's rule check
+(gear.lookup.b to gear.lookup.rules_ok). The decoder was made smaller again after section 10, in 2f32ae3
+(runs/a01-area), and the receiver went from 176.03 MHz there to 164.37 MHz, so it misses the third-above rule on seed
+1. It is listed in doc/known_issues.rst. The
+timebase, link_tx, ptp_fix, rgmii_tx, eth_fwd, eth_tx_arb and bringup units did not change and were not run again.

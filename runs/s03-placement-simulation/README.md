@@ -32,4 +32,6 @@ synchronizer. The domains case failed on it with eight frames cut and restarted 
 455104 got 455112"), since the reset reached the ports one mac_tx_clk cycle later. The port synchronizers keep the
 old timing and the case passes.
 
-Not run on 2001e70: line coverage (last 94.5 % on 2f32ae3) and the netlist smoke case.
+The changes of 2001e70 were reverted in d7067a3 (runs/r09-release), so the RTL on main is that of 222e8f3, and the
+rows for 222e8f3 above are the ones that describe it. Not run on either: the netlist smoke case. Line coverage was
+measured on 222e8f3's RTL as given below.
