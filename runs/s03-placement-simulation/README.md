@@ -22,6 +22,7 @@ count to the copy in each unit. Every run below passed.
 | Changed units | 2001e70 | link_rx, link_tx, clocks, phy and mac unit testbenches | passed |
 | Four-state reset run | 2001e70 | `make xcheck` | 246,411 samples, no unknown value |
 | Line coverage of rtl/*.v | d7067a3, the RTL of 222e8f3 | `COV_JOBS=5 make cov` | 94.5 % of 2,873 lines against 90 % |
+| Smoke case on the synthesized netlist | d7067a3 | `make netlist` | model 235 passed 0 failed, latency 127 passed 0 failed |
 | CI | d7067a3 | `env -i PATH=$PATH HOME= CI=true bash .ci/run` in a clean clone | passed in 11 min 14 s |
 
 The checks count exactly what they counted on 2f32ae3 (runs/s02), and the worst of the 40 relinks in resets20 still
@@ -35,4 +36,5 @@ synchronizer. The domains case failed on it with eight frames cut and restarted 
 old timing and the case passes.
 
 The changes of 2001e70 were reverted in d7067a3 (runs/r09-release), so the RTL on main is that of 222e8f3, and the
-rows for 222e8f3 and d7067a3 above are the ones that describe it. Not run on either: the netlist smoke case.
+rows for 222e8f3 and d7067a3 above are the ones that describe it. The netlist smoke case simulates the Yosys netlist
+with flow/carry_map.v applied, before the carry-pin trim, which changes only pins that nothing reads.
