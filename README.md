@@ -79,8 +79,8 @@ Met:
 - Out-of-context timing a third above each clock: every unit passed on a5405ef (runs/ooc section 10), and the units
   changed since were run again on this RTL (section 11); all pass except the receiver's sclk on seed 1 (below).
 - Line coverage of rtl/*.v over the CI cases: 94.5 % of 2,873 lines against the 90 % target.
-- The four-state reset run in Icarus (`make xcheck`) and every unit testbench pass, and the counter block counts every
-  event exactly with every strobe firing in every cycle.
+- The four-state reset run in Icarus (`make xcheck`), the smoke case on the synthesized netlist (`make netlist`) and
+  every unit testbench pass, and the counter block counts every event exactly with every strobe firing in every cycle.
 - Pin and bank plan checked against the device database; the three planted faults are caught by CI.
 
 Open:
