@@ -38,15 +38,16 @@ T-2    Logic against the plan                              71,036 TRELLIS_COMB a
                                                            LUTs; it packs into the device at 84.9 %,
                                                            under the 85 % working figure
                                                            (runs/r09-release, commit 222e8f3)
-T-3    Whole slice placed and routed on four seeds, the    every seed of both r09 netlists places, but no
-       committed seed and one other meeting every clock    seed finished routing: router1 left 231,259 to
-                                                           289,314 of 309,153 arcs after about 3,000 s on
-                                                           222e8f3, and the placement estimates were 47.7
+T-3    Whole slice placed and routed on four seeds, the    every seed places, but none finished routing:
+       committed seed and one other meeting every clock    router1 still had 71,411 to 258,970 of about
+                                                           309,200 arcs after about 9,000 s on the final
+                                                           netlist, and the placement estimates were 47.7
                                                            to 53.1 MHz for core_clk and 66.8 to 80.0 MHz
-                                                           for mac_tx_clk (runs/r09-release, round 2
-                                                           there); r07 without the Ethernet side is the
-                                                           last routed release. The routers need logic
-                                                           nearer r07's 79 % or fewer long nets
+                                                           for mac_tx_clk (runs/r09-release). At 85 %
+                                                           logic the legaliser moves cells far from their
+                                                           global positions. r07 without the Ethernet
+                                                           side is the last routed release, and the slice
+                                                           needs logic nearer r07's 79 %
 T-4    Every unit alone a third faster than its clock      the receiver's sclk reaches 164.37 MHz on seed
                                                            1 against 167 (174.03 and 169.15 on seeds 2
                                                            and 3), through eight LUT levels of the 8b/10b

@@ -84,9 +84,10 @@ Met:
 - Pin and bank plan checked against the device database; the three planted faults are caught by CI.
 
 Open:
-- No seed of the whole slice finished routing. router1 left 231,259 to 289,314 of 309,153 arcs after about 3,000 s
-  on the 222e8f3 netlist, and the placer's estimates are below target on core_clk (47.7 to 53.1 MHz against 62.5),
-  mac_tx_clk and both RGMII receive clocks (runs/r09-release). So there is no routed timing, hold report, crossing
+- No seed of the whole slice finished routing. router1 still had 71,411 to 258,970 of about 309,200 arcs after about
+  9,000 s, and the placer's estimates are below target on core_clk (47.7 to 53.1 MHz against 62.5), mac_tx_clk and
+  both RGMII receive clocks (runs/r09-release). At 85 % logic the legaliser moves cells far from their global
+  positions, and the slice needs logic nearer r07's 79 %. So there is no routed timing, hold report, crossing
   check or bitstream with the Ethernet side, and the RGMII crossings in doc/clocks.rst are not yet bounded from
   routed delays.
 - The RGMII receive delay is not set from the routed design, and several interface figures are assumed

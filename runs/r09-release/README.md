@@ -2,8 +2,8 @@
 
 The whole slice, Ethernet side included, now places on every seed. Two netlists ran with the release flow
 (`--placer static`, `flow/floorplan.py`, router1, every clock constrained from the 25 MHz reference, no allow-fail or
-allow-unconstrained option), four seeds side by side on one core each. Neither routed to the end within this
-session, so there is still no routed timing, hold report, crossing check or bitstream with the Ethernet side.
+allow-unconstrained option), four seeds side by side on one core each. No seed of either routed to the end, so
+there is still no routed timing, hold report, crossing check or bitstream with the Ethernet side.
 
 ## What made the slice place
 
@@ -55,7 +55,9 @@ Placement took about 17 minutes per seed. The placer's estimates were these, in 
 | rgmii1_rxc | 125 | 126.31 | 134.43 | 156.76 | 117.12 |
 | reg_clk | 50 | 128.40 | 143.35 | 142.76 | 132.63 |
 
-nextpnr prints no path after placement, so the placed netlist of seed 2 was read by a throwaway static estimate
+nextpnr prints no path after placement, so seed 2 was placed once more with `--no-route --timing-allow-fail` to write
+its placed netlist (the same placement, and no figure of this record comes from that run's timing), which a throwaway
+static estimate then read
 (LUT 0.40 ns, carry 0.06 ns per half, 0.30 ns plus 0.07 ns per tile of Manhattan distance per net). It agreed with
 nextpnr's figures within 2 ns (core_clk 21.0 against 19.1 ns, mac_tx_clk 14.7 against 14.3 ns) and named three
 broadcasts:
@@ -71,8 +73,9 @@ the bus address out to the far status and back, and port 0's receive logic sat b
 router1 had 309,153 to 309,266 arcs to route. After about 3,000 s, 231,259 to 289,314 were still unrouted on the four
 seeds, with batches of 1,000 iterations taking up to 350 s. A second router1 run on the placed netlist of seed 2, read back
 without the derived clock constraints, got to 126,432 after 1,600 s and stalled there, so the timing-driven rip-up
-is part of the slowness but not all of it. The four runs went on: after about 7,000 s seed 4 had 70,672 arcs left,
-seed 2 154,755, and seeds 1 and 3 about 259,000 each.
+is part of the slowness but not all of it. The four runs went on and were stopped after about 9,000 s of routing,
+with 71,411 (seed 4), 115,571 (seed 2), 133,951 (seed 3) and 258,970 (seed 1) arcs left and each batch of 1,000
+iterations taking 180 to 490 s (`estimates.txt`).
 
 The placement picture of seed 2 (`placement-round1-seed2.png`) shows the counter rows in the middle, the receivers
 along both edges and the delay lines filling the lower half.
