@@ -88,8 +88,8 @@ W-8    While the core is in reset a transmitter holds its pad low instead of sen
 W-9    nextpnr models no clock-network skew on this device, so its hold check covers data paths
        only. The sclk and core_clk tree skew behind the mid-edge handoffs is bounded by the 4 ns
        crossing bound, not by a hold analysis.
-W-10   router2 diverged on all four seeds of one netlist (runs/r05-router2-seeds), so the flow
-       uses router1.
+W-10   router2 diverged on all four seeds of one netlist (runs/r05-router2-seeds) and on the one
+       whole-slice seed it was tried on (runs/r09-release), so the flow uses router1.
 W-11   The coverage runs use the default divider start, so the gearing retry path is covered only
        by the random-start runs, which are not part of the coverage figure.
 W-12   The RGMII receive delay (DELAY_TAPS) is 0, because nextpnr does not report the clock
