@@ -81,7 +81,7 @@ def ignores_carry_in(cell, sinks):
 
 
 def main(argv):
-    parser = argparse.ArgumentParser(description="Unhook dead CCU2C carry outputs")
+    parser = argparse.ArgumentParser(description="Unhook carry pins the logic ignores")
     parser.add_argument("netlist_in")
     parser.add_argument("netlist_out")
     parser.add_argument("--top", default="fhs_top")
