@@ -79,116 +79,113 @@ module bringup #(
     else
       phase_toggle <= ~phase_toggle;
 
+  // Each register is loaded on decoded conditions of the state, so that
+  // the state turns into clock enables and set or reset inputs.
+  wire restart      = core_rst || side_reset_req;
+  wire waited       = (timer == WAIT_CYCLES);
+  wire in_stop      = (state == S_STOP);
+  wire in_start     = (state == S_START);
+  wire in_release   = (state == S_RELEASE);
+  wire in_measure   = (state == S_MEASURE);
+  wire in_slip_stop = (state == S_SLIP_STOP);
+  wire in_pulse     = (state == S_SLIP_PULSE);
+  wire in_slip_go   = (state == S_SLIP_START);
+  wire in_ready     = (state == S_READY);
+  wire timed        = in_stop || in_start || in_release || in_slip_stop || in_pulse || in_slip_go;
+
+  // measurement outcome
+  wire agreed       = (agree == AGREE_CYCLES);
+  wire matching     = (status_sync == status_last) && status_sync[0];
+  wire take_wanted  = in_measure && agreed && status_sync[1];
+  wire take_slip    = in_measure && agreed && !status_sync[1] && !slipped;
+  wire give_up      = in_measure && !take_wanted && !take_slip && (agreed || timer == MEASURE_CYCLES);
+  wire last_attempt = (attempts == MAX_ATTEMPTS - 3'd1);
+  wire take_fail    = give_up && last_attempt;
+  wire take_retry   = give_up && !last_attempt;
+
+  always @(posedge core_clk)
+    if (restart)
+      state <= S_STOP;
+    else
+      case (state)
+        S_STOP:       if (waited) state <= S_START;
+        S_START:      if (waited) state <= S_RELEASE;
+        S_RELEASE:    if (waited) state <= S_MEASURE;
+        S_MEASURE:    if (take_wanted) state <= S_READY;
+                      else if (take_slip) state <= S_SLIP_STOP;
+                      else if (take_fail) state <= S_FAIL;
+                      else if (take_retry) state <= S_STOP;
+        S_SLIP_STOP:  if (waited) state <= S_SLIP_PULSE;
+        S_SLIP_PULSE: if (waited) state <= S_SLIP_START;
+        S_SLIP_START: if (waited) state <= S_RELEASE;
+        default:      ;
+      endcase
+
+  // step timer, edge clock, divider and detector holds
   always @(posedge core_clk) begin
-    if (core_rst || side_reset_req) begin
-      state           <= S_STOP;
-      timer           <= 8'd0;
-      agree           <= 3'd0;
-      attempts        <= 3'd0;
-      slipped         <= 1'b0;
-      eclk_stop       <= 1'b1;
-      divider_reset   <= 1'b1;
-      divider_alignwd <= 1'b0;
-      side_hold       <= 1'b1;
-      detect_clear    <= 1'b1;
-      side_ready      <= 1'b0;
-      side_fail       <= 1'b0;
-      phase_error     <= 1'b0;
-    end else begin
+    if (restart || (timed && waited) || take_slip || take_retry || !(timed || in_measure))
+      timer <= 8'd0;
+    else
       timer <= timer + 8'd1;
 
-      case (state)
+    if (restart || take_slip || take_retry)
+      eclk_stop <= 1'b1;
+    else if ((in_stop || in_slip_go) && waited)
+      eclk_stop <= 1'b0;
 
-        // Full restart, edge clock stopped and divider held
-        S_STOP:
-          if (timer == WAIT_CYCLES) begin
-            eclk_stop <= 1'b0;
-            timer     <= 8'd0;
-            state     <= S_START;
-          end
+    if (restart || take_retry)
+      divider_reset <= 1'b1;
+    else if (in_start && waited)
+      divider_reset <= 1'b0;
 
-        S_START:
-          if (timer == WAIT_CYCLES) begin
-            divider_reset <= 1'b0;
-            timer         <= 8'd0;
-            state         <= S_RELEASE;
-          end
-
-        S_RELEASE:
-          if (timer == WAIT_CYCLES) begin
-            detect_clear <= 1'b0;
-            agree        <= 3'd0;
-            timer        <= 8'd0;
-            state        <= S_MEASURE;
-          end
-
-        // Read the detector until it holds one answer
-        S_MEASURE: begin
-          if (status_sync == status_last && status_sync[0])
-            agree <= (agree == AGREE_CYCLES) ? agree : agree + 3'd1;
-          else
-            agree <= 3'd0;
-
-          if (agree == AGREE_CYCLES && status_sync[1]) begin
-            side_hold  <= 1'b0;
-            side_ready <= 1'b1;
-            state      <= S_READY;
-          end else if (agree == AGREE_CYCLES && !slipped) begin
-            eclk_stop    <= 1'b1;
-            detect_clear <= 1'b1;
-            slipped      <= 1'b1;
-            timer        <= 8'd0;
-            state        <= S_SLIP_STOP;
-          end else if (agree == AGREE_CYCLES || timer == MEASURE_CYCLES) begin
-            if (attempts == MAX_ATTEMPTS - 3'd1) begin
-              side_fail <= 1'b1;
-              state     <= S_FAIL;
-            end else begin
-              attempts      <= attempts + 3'd1;
-              slipped       <= 1'b0;
-              eclk_stop     <= 1'b1;
-              divider_reset <= 1'b1;
-              detect_clear  <= 1'b1;
-              timer         <= 8'd0;
-              state         <= S_STOP;
-            end
-          end
-        end
-
-        // One-cycle slip, edge clock stopped around ALIGNWD
-        S_SLIP_STOP:
-          if (timer == WAIT_CYCLES) begin
-            divider_alignwd <= 1'b1;
-            timer           <= 8'd0;
-            state           <= S_SLIP_PULSE;
-          end
-
-        S_SLIP_PULSE:
-          if (timer == WAIT_CYCLES) begin
-            divider_alignwd <= 1'b0;
-            timer           <= 8'd0;
-            state           <= S_SLIP_START;
-          end
-
-        S_SLIP_START:
-          if (timer == WAIT_CYCLES) begin
-            eclk_stop <= 1'b0;
-            timer     <= 8'd0;
-            state     <= S_RELEASE;
-          end
-
-        S_READY: begin
-          timer <= 8'd0;
-          if (status_sync[2])
-            phase_error <= 1'b1;
-        end
-
-        default:
-          timer <= 8'd0;
-
-      endcase
-    end
+    if (restart || take_slip || take_retry)
+      detect_clear <= 1'b1;
+    else if (in_release && waited)
+      detect_clear <= 1'b0;
   end
+
+  // One-cycle slip, edge clock stopped around ALIGNWD
+  always @(posedge core_clk)
+    if (restart || (in_pulse && waited))
+      divider_alignwd <= 1'b0;
+    else if (in_slip_stop && waited)
+      divider_alignwd <= 1'b1;
+
+  // Read the detector until it holds one answer
+  always @(posedge core_clk) begin
+    if (restart || (in_release && waited) || (in_measure && !matching))
+      agree <= 3'd0;
+    else if (in_measure && !agreed)
+      agree <= agree + 3'd1;
+
+    if (restart)
+      attempts <= 3'd0;
+    else if (take_retry)
+      attempts <= attempts + 3'd1;
+
+    if (restart || take_retry)
+      slipped <= 1'b0;
+    else if (take_slip)
+      slipped <= 1'b1;
+  end
+
+  // outcome
+  always @(posedge core_clk)
+    if (restart) begin
+      side_hold   <= 1'b1;
+      side_ready  <= 1'b0;
+      side_fail   <= 1'b0;
+      phase_error <= 1'b0;
+    end else begin
+      if (take_wanted) begin
+        side_hold  <= 1'b0;
+        side_ready <= 1'b1;
+      end
+      if (take_fail)
+        side_fail <= 1'b1;
+      if (in_ready && status_sync[2])
+        phase_error <= 1'b1;
+    end
 
   // ==========================================================================
   // Divided-clock resets

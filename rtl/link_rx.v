@@ -178,12 +178,17 @@ module link_rx #(
 
   wire [7:0] extra_bits = ({25'd0, cap_tap} > TAP_EDGE_1 ? 8'd1 : 8'd0) +
                           ({25'd0, cap_tap} > TAP_EDGE_2 ? 8'd1 : 8'd0);
-  wire [7:0] lag_bits   = BASE_BITS[7:0] + extra_bits + {4'd0, cap_age};
 
-  // stage 1, exact time of every symbol
+  // One symbol is taken off here, so that the gap to the next expected
+  // symbol needs no adder of its own. Stage 2 adds it back.
+  localparam PRIOR_BITS = BASE_BITS + `FHS_SYMBOL_NS / 2;
+
+  wire [7:0] lag_bits   = PRIOR_BITS[7:0] + extra_bits + {4'd0, cap_age};
+
+  // stage 1, exact time of every symbol less one symbol
   reg        s1_valid, s1_k, s1_err, s1_aligned, s1_first;
   reg [7:0]  s1_data;
-  reg [31:0] s1_time;
+  reg [31:0] s1_prior;
   reg        seen;
 
   // The side's edge clock stops during bring-up, so the sclk alignment flag
@@ -198,7 +203,8 @@ module link_rx #(
     s1_data    <= cap_data;
     s1_aligned <= cap_live;
     s1_first   <= cap_valid && cap_live && !seen;
-    s1_time    <= local_count - {23'd0, lag_bits, 1'b0};
+    if (!s1_first)
+      s1_prior <= local_count - {23'd0, lag_bits, 1'b0};
     if (!cap_live)
       seen <= 1'b0;
     else if (cap_valid)
@@ -210,39 +216,53 @@ module link_rx #(
   reg [7:0]  s2_data;
   reg        s3_valid, s3_k, s3_err, s3_aligned, s3_first;
   reg [7:0]  s3_data;
-  reg [31:0] first_time;
   reg [31:0] residue_source;
   reg [4:0]  gap_phase;
   reg [31:0] sym_time;
-
-  wire [31:0] sym_following = sym_time + `FHS_SYMBOL_NS;
+  reg        phase_valid;
 
   // One mod-20 unit serves both residues. Its source holds the gap in stage
   // 2 and the first time in stage 3, where the new phase is taken directly.
   wire [4:0] residue   = mod20(residue_source);
   wire [4:0] new_phase = residue;
 
+  // One adder gives the gap in stage 1 and the first time in stage 2,
+  // while s1_prior holds.
+  wire [31:0] prior_sum;
+
+  select_add #(.WIDTH(32), .INVERT_HIGH(1)) prior_adder (
+    .select(s1_first), .high(sym_time), .low(`FHS_SYMBOL_NS), .addend(s1_prior),
+    .carry(s1_first), .sum(prior_sum)
+  );
+
   always @(posedge core_clk) begin
     {s2_valid, s2_k, s2_err, s2_aligned, s2_first, s2_data} <=
       {s1_valid, s1_k, s1_err, s1_aligned, s1_first, s1_data};
     {s3_valid, s3_k, s3_err, s3_aligned, s3_first, s3_data} <=
       {s2_valid, s2_k, s2_err, s2_aligned, s2_first, s2_data};
-    if (s1_first) begin
-      first_time     <= s1_time;
-      residue_source <= s1_time - sym_following;
-    end
-    if (s2_first) begin
-      gap_phase      <= residue;
-      residue_source <= first_time;
-    end
+    if (s1_first || s2_first)
+      residue_source <= prior_sum;
+    if (s2_first)
+      gap_phase <= residue;
   end
 
   // stage 4, keep the stored phase when the new one is within one bit
   reg        s4_valid, s4_k, s4_err, s4_aligned;
   reg [7:0]  s4_data;
   reg [4:0]  phase;
-  reg        phase_valid;
   reg        phase_changed;
+
+  // One adder steps the symbol time and moves the first time
+  wire        move_early = phase_valid && (gap_phase == 5'd2);
+  wire        move_late  = phase_valid && (gap_phase == 5'd18);
+  wire [31:0] sym_step   = !s3_first ? `FHS_SYMBOL_NS :
+                           move_early ? 32'hFFFFFFFE : move_late ? 32'd2 : 32'd0;
+  wire [31:0] sym_next;
+
+  select_add #(.WIDTH(32), .INVERT_HIGH(0)) symbol_adder (
+    .select(s3_first), .high(residue_source), .low(sym_time), .addend(sym_step),
+    .carry(1'b0), .sum(sym_next)
+  );
 
   always @(posedge core_clk) begin
     {s4_valid, s4_k, s4_err, s4_aligned, s4_data} <= {s3_valid, s3_k, s3_err, s3_aligned, s3_data};
@@ -252,15 +272,14 @@ module link_rx #(
       phase       <= 5'd0;
       sym_time    <= 32'd0;
     end else if (s3_first) begin
-      sym_time <= first_time + ((phase_valid && gap_phase == 5'd2)  ? 32'hFFFFFFFE :
-                                (phase_valid && gap_phase == 5'd18) ? 32'd2 : 32'd0);
+      sym_time <= sym_next;
       if (!phase_valid || (gap_phase != 5'd0 && gap_phase != 5'd2 && gap_phase != 5'd18)) begin
         phase         <= new_phase;
         phase_changed <= phase_valid;
         phase_valid   <= 1'b1;
       end
     end else if (s3_valid)
-      sym_time <= sym_following;
+      sym_time <= sym_next;
   end
 
   // ==========================================================================
@@ -282,7 +301,7 @@ module link_rx #(
   wire end_drop = is_k && s4_data == `FHS_K_ABORT;
 
   reg  [1:0]  frame_state;
-  reg  [11:0] count;
+  reg  [11:0] index;
   reg  [31:0] crc;
   reg         code_seen;
   reg  [31:0] t_start;
@@ -297,10 +316,65 @@ module link_rx #(
 
   crc32_byte frame_crc (.crc(crc), .data(s4_data), .next(crc_next));
 
-  wire        length_bad = ({5'd0, count} != {1'b0, length} + 17'd12);
+  // The byte index of a frame runs from minus the header and CRC bytes, so
+  // that it equals the length field at the end of a good frame.
+  localparam OVERHEAD = 12;
+
+  function [11:0] at;
+    input integer bytes;
+    integer       value;
+    begin
+      value = bytes - OVERHEAD;
+      at    = value[11:0];
+    end
+  endfunction
+
+  wire        length_fits = (length[15:12] == 4'd0) && (length[11:0] < at(0));
+  wire        length_bad  = !(length_fits && index == length[11:0]);
   wire [2:0]  iq_status  = code_seen  ? `FHS_ST_CODE :
                            length_bad ? `FHS_ST_LEN  :
                            (crc != RESIDUE) ? `FHS_ST_CRC : `FHS_ST_GOOD;
+
+  // Every register below is loaded on its own decoded condition, so that
+  // the frame state turns into clock enables and set or reset inputs
+  // rather than a select in front of each register.
+  wire in_iq    = (frame_state == F_IQ);
+  wire in_cf    = (frame_state == F_CF);
+  wire in_skip  = (frame_state == F_SKIP);
+  wire started  = (index != at(0));
+
+  // A start symbol opens a frame in every state
+  wire open     = beat && (iq_start || cf_start);
+
+  wire data     = beat && is_data;
+  wire iq_full  = (index == at(MAX_FRAME));
+  wire cf_full  = (index == at(`FHS_FRAGMENT_MAX)) || s4_err;
+  wire iq_byte  = in_iq && data && !iq_full;
+  wire cf_byte  = in_cf && data && !cf_full;
+
+  // frame ends
+  wire iq_cut   = in_iq && !s4_aligned;
+  wire iq_over  = in_iq && data && iq_full;
+  wire iq_end   = in_iq && beat && !is_data;
+  wire iq_close = iq_cut || iq_over || iq_end;
+  wire cf_cut   = in_cf && !s4_aligned;
+  wire cf_over  = in_cf && data && cf_full;
+  wire cf_close = cf_cut || cf_over || (in_cf && beat && !is_data);
+
+  wire [2:0] close_status = iq_cut   ? `FHS_ST_TRUNC :
+                            iq_over  ? `FHS_ST_LEN   :
+                            end_mid  ? iq_status     :
+                            end_drop ? `FHS_ST_TRUNC : `FHS_ST_CODE;
+  wire [2:0] close_kind   = (cf_cut || cf_over) ? 3'd4 :
+                            end_mid  ? 3'd2 :
+                            end_last ? 3'd3 : 3'd4;
+  // Status events are decoded apart from the status select, which keeps
+  // the CRC compare off a long path to the delay register.
+  wire       checked      = iq_end && end_mid && !code_seen && !length_bad;
+  wire       close_good   = checked && (crc == RESIDUE);
+  wire       close_crc    = checked && (crc != RESIDUE);
+  wire       close_len    = iq_over || (iq_end && end_mid && !code_seen && length_bad);
+  wire       close_trunc  = iq_cut || (iq_end && end_drop);
 
   reg         fr_valid_r, fr_sop_r, fr_eop_r;
   reg  [7:0]  fr_data_r;
@@ -312,151 +386,116 @@ module link_rx #(
   reg         delay_valid_r;
   reg  [7:0]  events_r;
 
-  // frame end with its status, eop only after a sop
-  task iq_end;
-    input [2:0] status;
-    begin
-      fr_valid_r  <= (count != 12'd0);
-      fr_eop_r    <= (count != 12'd0);
-      fr_status_r <= status;
-      events_r[0] <= (status == `FHS_ST_GOOD);
-      events_r[1] <= (status == `FHS_ST_CRC);
-      events_r[2] <= (status == `FHS_ST_LEN);
-      events_r[4] <= (status == `FHS_ST_TRUNC);
-      if (status == `FHS_ST_GOOD && tb_loaded) begin
-        delay_d_r     <= flight + tb_offset_lo;
-        delay_valid_r <= 1'b1;
-      end
-    end
-  endtask
-
-  task cf_end;
-    input [2:0] kind;
-    begin
-      cf_eof_r    <= (count != 12'd0);
-      cf_kind_r   <= kind;
-      events_r[7] <= (count != 12'd0) && (kind != 3'd4);
-    end
-  endtask
-
-  task open_frame;
-    begin
-      count     <= 12'd0;
-      crc       <= 32'hFFFFFFFF;
-      code_seen <= 1'b0;
-      t_start   <= sym_time;
-      cf_first  <= (s4_data == `FHS_K_CF_FIRST);
+  // frame state
+  always @(posedge core_clk)
+    if (core_rst)
+      frame_state <= F_IDLE;
+    else if (open)
       frame_state <= iq_start ? F_IQ : F_CF;
+    else if (iq_over || cf_over)
+      frame_state <= F_SKIP;
+    else if (iq_close || cf_close || (in_skip && (!s4_aligned || (beat && is_k))))
+      frame_state <= F_IDLE;
+
+  // frame contents
+  always @(posedge core_clk) begin
+    if (open)
+      index <= at(0);
+    else if (iq_byte || cf_byte)
+      index <= index + 12'd1;
+
+    if (open)
+      crc <= 32'hFFFFFFFF;
+    else if (iq_byte)
+      crc <= crc_next;
+
+    if (open)
+      code_seen <= 1'b0;
+    else if (iq_byte && s4_err)
+      code_seen <= 1'b1;
+
+    if (open) begin
+      t_start  <= sym_time;
+      cf_first <= (s4_data == `FHS_K_CF_FIRST);
     end
-  endtask
+
+    if (iq_byte && index == at(2)) stamp[31:24] <= s4_data;
+    if (iq_byte && index == at(3)) stamp[23:16] <= s4_data;
+    if (iq_byte && index == at(4)) stamp[15:8]  <= s4_data;
+    if (iq_byte && index == at(5)) stamp[7:0]   <= s4_data;
+    if (iq_byte && index == at(6)) length[15:8] <= s4_data;
+    if (iq_byte && index == at(7)) length[7:0]  <= s4_data;
+  end
 
   // A good frame ends at least six beats after its last stamp byte, so the
   // flight time registered a cycle earlier has settled by then.
   always @(posedge core_clk)
     flight <= t_start - stamp;
 
+  // IQ frame out, eop only after a sop
   always @(posedge core_clk) begin
-    fr_valid_r    <= 1'b0;
-    fr_sop_r      <= 1'b0;
-    fr_eop_r      <= 1'b0;
-    cf_valid_r    <= 1'b0;
-    cf_sof_r      <= 1'b0;
-    cf_eof_r      <= 1'b0;
-    events_r      <= 8'd0;
-    events_r[3]   <= beat && s4_err;
-    events_r[6]   <= phase_changed;
-    was_aligned   <= s4_aligned;
-
-    // alignment lost unless asked for
-    if (relink_req || !enable)
-      relink_seen <= 1'b1;
-    else if (s4_aligned && !was_aligned)
-      relink_seen <= 1'b0;
-    events_r[5] <= was_aligned && !s4_aligned && !relink_seen;
-    if (relink_req || (was_aligned && !s4_aligned))
-      delay_valid_r <= 1'b0;
-
-    case (frame_state)
-      F_IDLE:
-        if (beat && (iq_start || cf_start))
-          open_frame;
-
-      F_IQ:
-        if (!s4_aligned) begin
-          iq_end(`FHS_ST_TRUNC);
-          frame_state <= F_IDLE;
-        end else if (beat && is_data) begin
-          if (count == MAX_FRAME) begin
-            iq_end(`FHS_ST_LEN);
-            frame_state <= F_SKIP;
-          end else begin
-            fr_valid_r <= 1'b1;
-            fr_sop_r   <= (count == 12'd0);
-            fr_data_r  <= s4_data;
-            crc        <= crc_next;
-            count      <= count + 12'd1;
-            if (s4_err)
-              code_seen <= 1'b1;
-            case (count)
-              12'd2: stamp[31:24] <= s4_data;
-              12'd3: stamp[23:16] <= s4_data;
-              12'd4: stamp[15:8]  <= s4_data;
-              12'd5: stamp[7:0]   <= s4_data;
-              12'd6: length[15:8] <= s4_data;
-              12'd7: length[7:0]  <= s4_data;
-              default: ;
-            endcase
-          end
-        end else if (beat) begin
-          if (end_mid)
-            iq_end(iq_status);
-          else if (end_drop)
-            iq_end(`FHS_ST_TRUNC);
-          else
-            iq_end(`FHS_ST_CODE);
-          frame_state <= F_IDLE;
-          if (iq_start || cf_start)
-            open_frame;
-        end
-
-      F_CF:
-        if (!s4_aligned) begin
-          cf_end(3'd4);
-          frame_state <= F_IDLE;
-        end else if (beat && is_data) begin
-          if (count == `FHS_FRAGMENT_MAX || s4_err) begin
-            cf_end(3'd4);
-            frame_state <= F_SKIP;
-          end else begin
-            cf_valid_r <= 1'b1;
-            cf_sof_r   <= (count == 12'd0);
-            cf_kind_r  <= cf_first ? 3'd0 : 3'd1;
-            cf_data_r  <= s4_data;
-            count      <= count + 12'd1;
-          end
-        end else if (beat) begin
-          cf_end(end_mid ? 3'd2 : end_last ? 3'd3 : 3'd4);
-          frame_state <= F_IDLE;
-          if (iq_start || cf_start)
-            open_frame;
-        end
-
-      default: begin
-        if (!s4_aligned || (beat && is_k))
-          frame_state <= F_IDLE;
-        if (beat && (iq_start || cf_start))
-          open_frame;
-      end
-    endcase
-
-    if (core_rst) begin
-      frame_state   <= F_IDLE;
-      delay_valid_r <= 1'b0;
-      relink_seen   <= 1'b0;
-      was_aligned   <= 1'b0;
-      events_r      <= 8'd0;
-    end
+    fr_valid_r <= iq_byte || (iq_close && started);
+    fr_sop_r   <= iq_byte && !started;
+    fr_eop_r   <= iq_close && started;
+    if (iq_byte)
+      fr_data_r <= s4_data;
+    if (iq_close)
+      fr_status_r <= close_status;
   end
+
+  // control fragment out
+  always @(posedge core_clk) begin
+    cf_valid_r <= cf_byte;
+    cf_sof_r   <= cf_byte && !started;
+    cf_eof_r   <= cf_close && started;
+    if (cf_byte)
+      cf_data_r <= s4_data;
+    if (cf_byte)
+      cf_kind_r <= cf_first ? 3'd0 : 3'd1;
+    else if (cf_close)
+      cf_kind_r <= close_kind;
+  end
+
+  // one-way delay of the last good frame
+  always @(posedge core_clk) begin
+    if (close_good && tb_loaded)
+      delay_d_r <= flight + tb_offset_lo;
+
+    if (core_rst)
+      delay_valid_r <= 1'b0;
+    else if (close_good && tb_loaded)
+      delay_valid_r <= 1'b1;
+    else if (relink_req || (was_aligned && !s4_aligned))
+      delay_valid_r <= 1'b0;
+  end
+
+  // alignment lost unless asked for
+  always @(posedge core_clk)
+    if (core_rst) begin
+      relink_seen <= 1'b0;
+      was_aligned <= 1'b0;
+    end else begin
+      was_aligned <= s4_aligned;
+      if (relink_req || !enable)
+        relink_seen <= 1'b1;
+      else if (s4_aligned && !was_aligned)
+        relink_seen <= 1'b0;
+    end
+
+  // events
+  always @(posedge core_clk)
+    if (core_rst)
+      events_r <= 8'd0;
+    else begin
+      events_r[0] <= close_good;
+      events_r[1] <= close_crc;
+      events_r[2] <= close_len;
+      events_r[3] <= beat && s4_err;
+      events_r[4] <= close_trunc;
+      events_r[5] <= was_aligned && !s4_aligned && !relink_seen;
+      events_r[6] <= phase_changed;
+      events_r[7] <= cf_close && started && (close_kind != 3'd4);
+    end
 
   // ==========================================================================
   // Outputs
@@ -480,5 +519,101 @@ module link_rx #(
   assign cf_kind     = cf_kind_r;
   assign cf_t_rx     = t_start;
   assign events      = events_r;
+
+endmodule
+
+// ============================================================================
+// Selected operand adder
+// ============================================================================
+
+// sum = (select ? high : low) + addend + carry, with high optionally
+// inverted. In synthesis the select is folded into the LUT4 of each carry
+// half, whose propagate term then has four inputs: A = high, B = addend,
+// C = low and D = select. The generate term (INIT[3:0], A and B only) is
+// B, which is correct whenever the propagate term is 0, because the
+// selected operand then equals the addend. The bottom half of the chain
+// turns the carry input into the chain's carry, so CIN is left open.
+
+module select_add #(
+  parameter WIDTH       = 32,
+  parameter INVERT_HIGH = 0
+) (
+  input  wire             select,
+  input  wire [WIDTH-1:0] high,
+  input  wire [WIDTH-1:0] low,
+  input  wire [WIDTH-1:0] addend,
+  input  wire             carry,
+  output wire [WIDTH-1:0] sum
+);
+
+`ifdef SYNTHESIS
+
+  // propagate term, indexed by {D, C, B, A}
+  function [15:0] half_init;
+    input integer invert;
+    integer       index;
+    reg   [3:0]   pins;
+    begin
+      for (index = 0; index < 16; index = index + 1) begin
+        pins             = index[3:0];
+        half_init[index] = (pins[3] ? (pins[0] ^ (invert != 0)) : pins[2]) ^ pins[1];
+      end
+    end
+  endfunction
+
+  localparam [15:0] ADD_INIT = half_init(INVERT_HIGH);
+  localparam [15:0] GEN_INIT = 16'h000A;
+  localparam        HALVES   = (WIDTH + 2) / 2 * 2;
+
+  // half h holds bit h - 1, half 0 the carry input
+  wire [HALVES-1:0] a, b, c, d, s, chain;
+
+  assign a[WIDTH:0] = {high,   carry};
+  assign b[WIDTH:0] = {addend, 1'b0};
+  assign c[WIDTH:0] = {low,    1'b0};
+  assign d[WIDTH:0] = {{WIDTH{select}}, 1'b1};
+
+  genvar h;
+  generate
+    for (h = WIDTH + 1; h < HALVES; h = h + 1) begin : spare
+      assign a[h] = 1'b0;
+      assign b[h] = 1'b0;
+      assign c[h] = 1'b0;
+      assign d[h] = 1'b0;
+    end
+
+    for (h = 0; h < HALVES; h = h + 2) begin : slice
+      if (h == 0) begin : first
+        CCU2C #(
+          .INIT0(GEN_INIT), .INIT1(ADD_INIT),
+          .INJECT1_0("NO"), .INJECT1_1("NO")
+        ) cell (
+          .A0(a[0]), .B0(b[0]), .C0(c[0]), .D0(d[0]),
+          .A1(a[1]), .B1(b[1]), .C1(c[1]), .D1(d[1]),
+          .S0(s[0]), .S1(s[1]), .COUT(chain[0])
+        );
+      end else begin : next
+        CCU2C #(
+          .INIT0(ADD_INIT), .INIT1(ADD_INIT),
+          .INJECT1_0("NO"), .INJECT1_1("NO")
+        ) cell (
+          .CIN(chain[h-2]),
+          .A0(a[h]),   .B0(b[h]),   .C0(c[h]),   .D0(d[h]),
+          .A1(a[h+1]), .B1(b[h+1]), .C1(c[h+1]), .D1(d[h+1]),
+          .S0(s[h]),   .S1(s[h+1]), .COUT(chain[h])
+        );
+      end
+    end
+  endgenerate
+
+  assign sum = s[WIDTH:1];
+
+`else
+
+  wire [WIDTH-1:0] operand = select ? (INVERT_HIGH ? ~high : high) : low;
+
+  assign sum = operand + addend + {{WIDTH-1{1'b0}}, carry};
+
+`endif
 
 endmodule

@@ -6,7 +6,7 @@ module link_rx_gear #(
   parameter TAP_PS        = 25,      // DELAYF step
   parameter BIT_PS        = 2000,
   parameter SETTLE_CYCLES = 16,
-  parameter SWEEP_STEP    = 4,       // taps between tested taps in the sweep
+  parameter SWEEP_STEP    = 4,       // taps between tested taps, a power of two
   parameter TRAIN_SYMBOLS = 128,     // error-free symbols that pass a tap
   parameter COMMA_WAIT    = 2304,    // symbols to find a comma at one tap
   parameter COMMA_LIMIT   = 4096,    // symbols without a comma while aligned
@@ -190,12 +190,19 @@ module link_rx_gear #(
   reg        dec_comma;
   reg        dec_foreign;
 
+  // A symbol decoded in the cycle that ends on E0 is held here for one more
+  // cycle, to be handed over on E1. Symbols are at least two cycles apart
+  // outside the comma search, and the search reads none of the held fields.
+  wire hold = dec_valid && !sclk_mid;
+
   always @(posedge sclk) begin
     dec_valid   <= pre_valid;
-    dec_data    <= pre_data;
-    dec_k       <= pre_k;
-    dec_err     <= pre_err;
-    dec_age     <= pre_age;
+    if (!hold) begin
+      dec_data  <= pre_data;
+      dec_k     <= pre_k;
+      dec_err   <= pre_err;
+      dec_age   <= pre_age;
+    end
     dec_first   <= pre_first;
     dec_comma   <= pre_comma && !pre_err;
     dec_foreign <= pre_foreign;
@@ -225,21 +232,26 @@ module link_rx_gear #(
   reg [6:0]  tap;
   reg [6:0]  target;
 
-  // Runs of good taps
-  reg [7:0]  run_len;
-  reg [6:0]  run_start;
-  reg [7:0]  best_len;
-  reg [6:0]  best_start;
-  reg [7:0]  bad_len;
-  reg [7:0]  gap_len;
-  reg        seen_good;
+  // Runs of good taps, counted in tested taps
+  localparam STEP_SHIFT = $clog2(SWEEP_STEP);
+  localparam POINT_BITS = 7 - STEP_SHIFT;
+
+  wire [POINT_BITS-1:0] point = tap[6:STEP_SHIFT];
+
+  reg [POINT_BITS:0]   run_len;
+  reg [POINT_BITS-1:0] run_start;
+  reg [POINT_BITS:0]   best_len;
+  reg [POINT_BITS-1:0] best_start;
+  reg [POINT_BITS-1:0] best_end;
+  reg [POINT_BITS:0]   bad_len;
+  reg [POINT_BITS:0]   gap_len;
+  reg                  gap_seen;
+  reg                  seen_good;
 
   // Monitor while aligned
   reg [8:0]  window_count;
   reg [3:0]  error_count;
 
-  reg  [6:0] best_end;
-  reg  [7:0] eye_len;
   // Count limits one cycle late, which is safe because symbols come at
   // most every second cycle.
   reg        seek_over;
@@ -254,162 +266,149 @@ module link_rx_gear #(
 
   wire       deliver  = (state == S_ALIGNED) || (state == S_COMMA && dec_valid && dec_comma);
 
+  // The registers below are loaded on decoded conditions of the state, so
+  // that the state turns into their clock enables and set or reset inputs.
+  wire restart    = reset_local || !enable || relink;
+  wire in_idle    = (state == S_IDLE);
+  wire in_settle  = (state == S_SETTLE);
+  wire in_seek    = (state == S_SEEK);
+  wire in_check   = (state == S_CHECK);
+  wire in_step    = (state == S_STEP);
+  wire in_move    = (state == S_MOVE);
+  wire in_pick    = (state == S_PICK);
+  wire in_goto    = (state == S_GOTO);
+  wire in_comma   = (state == S_COMMA);
+  wire in_aligned = (state == S_ALIGNED);
+
+  wire settled    = in_settle && (count == SETTLE_CYCLES - 1);
+  wire moved      = in_move && (count == 13'd3);
+  wire seek_fail  = in_seek && dec_valid && !dec_first && seek_over;
+  wire check_bad  = in_check && dec_valid && (dec_err || dec_foreign);
+  wire check_pass = in_check && dec_valid && !(dec_err || dec_foreign) && train_over;
+  wire sweep      = in_step && !verify;
+  wire keep       = in_aligned && !lost;
+
   always @(posedge sclk)
-    if (reset_local || !enable || relink) begin
-      state       <= S_IDLE;
-      delay_loadn <= 1'b0;
-      delay_move  <= 1'b0;
-      search      <= 1'b0;
-      tap         <= 7'd0;
-      count       <= 13'd0;
-    end else begin
+    if (restart)
+      state <= S_IDLE;
+    else
       case (state)
-        S_IDLE: begin
-          delay_loadn <= 1'b0;
-          tap         <= 7'd0;
-          verify      <= 1'b0;
-          run_len     <= 8'd0;
-          best_len    <= 8'd0;
-          bad_len     <= 8'd0;
-          gap_len     <= 8'd0;
-          seen_good   <= 1'b0;
-          count       <= 13'd0;
-          state       <= S_SETTLE;
-        end
-
-        S_SETTLE: begin
-          delay_loadn <= 1'b1;
-          count       <= count + 13'd1;
-          if (count == SETTLE_CYCLES - 1) begin
-            count  <= 13'd0;
-            search <= 1'b1;
-            state  <= S_SEEK;
-          end
-        end
-
-        // comma search at this tap
-        S_SEEK:
-          if (dec_valid) begin
-            count <= count + 13'd1;
-            if (dec_first) begin
-              count  <= 13'd0;
-              state  <= S_CHECK;
-            end else if (seek_over) begin
-              search   <= 1'b0;
-              tap_good <= 1'b0;
-              state    <= S_STEP;
-            end
-          end
-
-        // error-free window
-        S_CHECK:
-          if (dec_valid) begin
-            count <= count + 13'd1;
-            if (dec_err || dec_foreign) begin
-              tap_good <= 1'b0;
-              state    <= S_STEP;
-            end else if (train_over) begin
-              tap_good <= 1'b1;
-              state    <= S_STEP;
-            end
-          end
-
-        S_STEP: begin
-          count <= 13'd0;
-          if (verify) begin
-            state <= tap_good ? S_COMMA : S_IDLE;
-          end else begin
-            if (tap_good) begin
-              if (run_len == 8'd0)
-                run_start <= tap;
-              if (run_len >= best_len) begin
-                best_len   <= run_len + STEP;
-                best_start <= (run_len == 8'd0) ? tap : run_start;
-                best_end   <= tap;
-              end
-              if (seen_good && bad_len != 8'd0) begin
-                gap_len <= bad_len;
-                eye_len <= UI_TAPS - bad_len;
-              end
-              run_len   <= run_len + STEP;
-              bad_len   <= 8'd0;
-              seen_good <= 1'b1;
-            end else begin
-              run_len <= 8'd0;
-              bad_len <= bad_len + STEP;
-            end
-            state <= (tap >= LAST_TAP) ? S_PICK : S_MOVE;
-          end
-        end
-
-        // one DELAYF step, taken on the falling edge of MOVE, repeated up
-        // to the next tested tap during the sweep
-        S_MOVE: begin
-          count      <= count + 13'd1;
-          delay_move <= (count[12:1] == 12'd0);
-          if (count == 13'd3) begin
-            tap   <= tap + 7'd1;
-            count <= 13'd0;
-            if (verify)
-              state <= S_GOTO;
-            else if (((tap + 7'd1) & STEP_MASK) == 7'd0)
-              state <= S_SETTLE;
-          end
-        end
-
-        // Centre in the widest run. A run cut off by either end of the tap
-        // range is centred half an eye from its inner edge, with the eye
-        // taken as one bit less the widest complete error band.
-        S_PICK: begin
-          delay_loadn <= 1'b0;
-          tap         <= 7'd0;
-          verify      <= 1'b1;
-          if (best_len == 8'd0)
-            state <= S_IDLE;
-          else begin
-            if (gap_len != 8'd0 && best_start == 7'd0 && best_len < eye_len)
-              target <= (best_end >= eye_len[7:1]) ? best_end - eye_len[7:1] : 7'd0;
-            else if (gap_len != 8'd0 && best_end == 7'd127 && best_len < eye_len)
-              target <= best_start + eye_len[7:1];
-            else
-              target <= best_start + ((best_len[6:0] - STEP[6:0]) >> 1);
-            state <= S_GOTO;
-          end
-        end
-
-        S_GOTO: begin
-          delay_loadn <= 1'b1;
-          count       <= 13'd0;
-          state       <= (tap == target) ? S_SETTLE : S_MOVE;
-        end
-
-        // wait for a comma at the chosen alignment
-        S_COMMA:
-          if (dec_valid) begin
-            count <= count + 13'd1;
-            if (dec_comma) begin
-              count <= 13'd0;
-              state <= S_ALIGNED;
-            end else if (dec_err || seek_over)
-              state <= S_IDLE;
-          end
-
-        S_ALIGNED:
-          if (lost)
-            state <= S_IDLE;
-          else if (dec_valid)
-            count <= dec_comma ? 13'd0 : count + 13'd1;
-
-        default:
-          state <= S_IDLE;
+        S_IDLE:    state <= S_SETTLE;
+        S_SETTLE:  if (settled) state <= S_SEEK;
+        S_SEEK:    if (dec_valid && dec_first) state <= S_CHECK;
+                   else if (seek_fail) state <= S_STEP;
+        S_CHECK:   if (check_bad || check_pass) state <= S_STEP;
+        S_STEP:    if (verify) state <= tap_good ? S_COMMA : S_IDLE;
+                   else state <= (tap >= LAST_TAP) ? S_PICK : S_MOVE;
+        S_MOVE:    if (moved && verify) state <= S_GOTO;
+                   else if (moved && (((tap + 7'd1) & STEP_MASK) == 7'd0)) state <= S_SETTLE;
+        S_PICK:    state <= (best_len == 0) ? S_IDLE : S_GOTO;
+        S_GOTO:    state <= (tap == target) ? S_SETTLE : S_MOVE;
+        S_COMMA:   if (dec_valid && dec_comma) state <= S_ALIGNED;
+                   else if (dec_valid && (dec_err || seek_over)) state <= S_IDLE;
+        S_ALIGNED: if (lost) state <= S_IDLE;
+        default:   state <= S_IDLE;
       endcase
 
-      if (found)
-        search <= 1'b0;
+  // symbol and cycle count
+  always @(posedge sclk)
+    if (restart || in_idle || in_step || in_goto || settled || moved ||
+        (dec_valid && ((in_seek && dec_first) || ((in_comma || keep) && dec_comma))))
+      count <= 13'd0;
+    else if (in_settle || in_move || (dec_valid && (in_seek || in_check || in_comma || keep)))
+      count <= count + 13'd1;
+
+  // DELAYF steps, taken on the falling edge of MOVE
+  always @(posedge sclk) begin
+    if (restart || in_idle || in_pick)
+      tap <= 7'd0;
+    else if (moved)
+      tap <= tap + 7'd1;
+
+    if (restart || in_idle || in_pick)
+      delay_loadn <= 1'b0;
+    else if (in_settle || in_goto)
+      delay_loadn <= 1'b1;
+
+    if (restart)
+      delay_move <= 1'b0;
+    else if (in_move)
+      delay_move <= (count[12:1] == 12'd0);
+
+    if (restart || found || seek_fail)
+      search <= 1'b0;
+    else if (settled)
+      search <= 1'b1;
+  end
+
+  // tap verdict and sweep or verify pass
+  always @(posedge sclk) begin
+    if (!restart && in_idle)
+      verify <= 1'b0;
+    else if (!restart && in_pick)
+      verify <= 1'b1;
+
+    if (!restart && (seek_fail || check_bad))
+      tap_good <= 1'b0;
+    else if (!restart && check_pass)
+      tap_good <= 1'b1;
+  end
+
+  // Runs of good taps, updated after every tested tap of the sweep
+  always @(posedge sclk)
+    if (!restart && in_idle) begin
+      run_len   <= 0;
+      best_len  <= 0;
+      bad_len   <= 0;
+      gap_seen  <= 1'b0;
+      seen_good <= 1'b0;
+    end else if (!restart && sweep) begin
+      if (tap_good) begin
+        if (run_len == 0)
+          run_start <= point;
+        if (run_len >= best_len) begin
+          best_len   <= run_len + 1'b1;
+          best_start <= (run_len == 0) ? point : run_start;
+          best_end   <= point;
+        end
+        if (seen_good && bad_len != 0) begin
+          gap_len  <= bad_len;
+          gap_seen <= 1'b1;
+        end
+        run_len   <= run_len + 1'b1;
+        bad_len   <= 0;
+        seen_good <= 1'b1;
+      end else begin
+        run_len <= 0;
+        bad_len <= bad_len + 1'b1;
+      end
+    end
+
+  // Centre in the widest run. A run cut off by either end of the tap range
+  // is centred half an eye from its inner edge, with the eye taken as one
+  // bit less the last complete error band. The sweep reaches tap 127 only
+  // with a step of one, so a run cut off at the top is never seen otherwise.
+  localparam TOP_TESTED = (LAST_COUNT == 127);
+
+  wire [7:0] best_taps  = {2'b00, best_len} << STEP_SHIFT;
+  wire [6:0] start_tap  = {2'b00, best_start} << STEP_SHIFT;
+  wire [6:0] end_tap    = {2'b00, best_end} << STEP_SHIFT;
+  wire [7:0] eye_len    = UI_TAPS - ({2'b00, gap_len} << STEP_SHIFT);
+  wire       eye_wider  = gap_seen && (best_taps < eye_len);
+  wire [7:0] left_edge  = {1'b0, end_tap} - {1'b0, eye_len[7:1]};
+
+  always @(posedge sclk)
+    if (!restart && in_pick && best_len != 0) begin
+      if (eye_wider && start_tap == 7'd0)
+        target <= left_edge[7] ? 7'd0 : left_edge[6:0];
+      else if (TOP_TESTED && eye_wider && end_tap == 7'd127)
+        target <= start_tap + eye_len[7:1];
+      else
+        target <= start_tap + ((best_taps[6:0] - STEP[6:0]) >> 1);
     end
 
   always @(posedge sclk)
-    if (state != S_ALIGNED) begin
+    if (!in_aligned) begin
       window_count <= 9'd0;
       error_count  <= 4'd0;
     end else if (dec_valid) begin
@@ -426,13 +425,9 @@ module link_rx_gear #(
   // ==========================================================================
 
   // hand_* are loaded on E1 only and read directly by core_clk registers.
-  // A symbol decoded in the cycle that ends on E0 waits one cycle in pend,
-  // and its age grows by the four bits of that cycle.
+  // A held symbol is marked in pend_valid, and its age grows by the four
+  // bits of the cycle it waited.
   reg        pend_valid;
-  reg [7:0]  pend_data;
-  reg        pend_k;
-  reg        pend_err;
-  reg [3:0]  pend_age;
 
   always @(posedge sclk)
     if (reset_local) begin
@@ -445,23 +440,11 @@ module link_rx_gear #(
       hand_valid   <= (dec_valid && deliver) || pend_valid;
       hand_aligned <= deliver;
       hand_tap     <= tap;
-      if (dec_valid && deliver) begin
-        hand_data <= dec_data;
-        hand_k    <= dec_k;
-        hand_err  <= dec_err;
-        hand_age  <= dec_age;
-      end else begin
-        hand_data <= pend_data;
-        hand_k    <= pend_k;
-        hand_err  <= pend_err;
-        hand_age  <= {pend_age[3:2] + 2'd1, pend_age[1:0]};
-      end
-    end else begin
-      pend_valid <= dec_valid && deliver;
-      pend_data  <= dec_data;
-      pend_k     <= dec_k;
-      pend_err   <= dec_err;
-      pend_age   <= dec_age;
-    end
+      hand_data    <= dec_data;
+      hand_k       <= dec_k;
+      hand_err     <= dec_err;
+      hand_age     <= pend_valid ? {dec_age[3:2] + 2'd1, dec_age[1:0]} : dec_age;
+    end else
+      pend_valid   <= dec_valid && deliver;
 
 endmodule

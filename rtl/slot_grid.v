@@ -22,24 +22,31 @@ module slot_grid (
   // Phase 4 of every five cycles is the gap. The phase runs on from reset
   // and is never taken from local_count, because 2^32 ns is not a multiple
   // of 80 ns and the grid must not move when the count wraps.
-  reg  [2:0] phase;
-  wire [2:0] phase_next = (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+  //
+  // The phase is kept as the lead of the next cycle's pin time over
+  // local_count, in 4 ns units, so that it enters the adder directly. A gap
+  // cycle already shows the next slot. The lead runs from 19 to 23, and
+  // only its low three bits step, which holds while the range stays inside
+  // one group of eight (check this if FIRST_SLOT_NS changes).
+  localparam [31:0] LEAD_NS    = FIRST_SLOT_NS + `FHS_CORE_STEP_NS;
+  localparam [4:0]  LEAD_FIRST = LEAD_NS[6:2];
+  localparam [4:0]  LEAD_GAP   = LEAD_FIRST + 5'd4;
 
-  // Pin time for the next cycle. A gap cycle already shows the next slot.
-  wire [31:0] lead_next = FIRST_SLOT_NS + `FHS_CORE_STEP_NS + {27'd0, phase_next, 2'b00};
+  reg  [4:0] lead;
+  wire [4:0] lead_next = (lead == LEAD_GAP) ? LEAD_FIRST : {lead[4:3], lead[2:0] + 3'd1};
 
   reg        strobe;
   reg [31:0] time_ns;
 
   always @(posedge core_clk)
     if (core_rst) begin
-      phase   <= 3'd0;
+      lead    <= LEAD_FIRST + 5'd1;
       strobe  <= 1'b1;
       time_ns <= FIRST_SLOT_NS;
     end else begin
-      phase   <= phase_next;
-      strobe  <= (phase_next != 3'd4);
-      time_ns <= local_count + lead_next;
+      lead    <= lead_next;
+      strobe  <= (lead != LEAD_GAP);
+      time_ns <= local_count + {25'd0, lead, 2'b00};
     end
 
   assign slot_strobe = strobe;

@@ -108,7 +108,9 @@ module timebase (
 
   // window_core holds samples taken at 32, 28, 24 and 20 ns before the core
   // edge whose local time sits in local_time now.
-  wire [63:0] edge_time = local_time - 64'd32 + {60'd0, first_bit, 2'b00};
+  // minus 32 plus 4 for each sample after the first, as one addend
+  wire [63:0] edge_back = {{59{1'b1}}, 1'b0, first_bit, 2'b00};
+  wire [63:0] edge_time = local_time + edge_back;
 
   wire [31:0] period_error = edge_time[31:0] - (sync_last + sync_period);
   wire        period_bad   = ($signed(period_error) > 32'sd8) || ($signed(period_error) < -32'sd8);
