@@ -352,9 +352,9 @@ module eth_fwd_port #(
   // two disagree is aborted in its queues.
   wire        take        = rx_valid && rx_ready;
   wire [11:0] rx_words    = {1'b0, rx_head[10:0]} + 12'd1;
-  wire [10:0] frame_words = (phase == IDLE) ? rx_words[11:1] : words;
-  wire [10:0] index       = (phase == IDLE) ? 11'd0 : count;
-  wire        count_end   = index + 11'd1 == frame_words;
+  // In IDLE the frame's first word is its last for a length of 1 or 2
+  wire        first_end   = rx_head[10:2] == 9'd0 && (rx_head[1] ^ rx_head[0]);
+  wire        count_end   = (phase == IDLE) ? first_end : count + 11'd1 == words;
   wire        word_end    = count_end || rx_last;
   wire        word_bad    = count_end != rx_last;
 

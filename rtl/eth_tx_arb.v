@@ -130,7 +130,10 @@ module eth_tx_arb #(
 
   wire [10:0] length    = head[10:0];
   wire [10:0] words     = length[10:1] + {10'd0, length[0]};
-  wire [11:0] need      = ({1'b0, length} + 12'd7) >> 1;
+  // Room for the data words and the three header words, from one
+  // subtraction (a frame of length L needs (L + 7) / 2 words, words + 3)
+  wire [12:0] spare     = {1'b0, wr_free} - {2'b00, words};
+  wire        room      = !spare[12] && (spare[11:2] != 10'd0 || spare[1:0] == 2'd3);
   // 64 to 1522 bytes, written out as gates because a compare with a
   // constant is built as a carry chain
   wire        too_long  = length[10] && (length[9] || (&length[8:4] &&
@@ -190,7 +193,7 @@ module eth_tx_arb #(
           drop_r     <= 1'b1;
           fcs_drop_r <= grant;
           state      <= HOLD;
-        end else if (wr_ready && wr_free >= need)
+        end else if (wr_ready && room)
           state <= COPY;
       end
 

@@ -335,6 +335,53 @@ module regfile #(
     reg [31:0] link_data;
     reg [31:0] output_data;
 
+    // Unit fields by a one-hot AND-OR rather than a binary multiplexer tree,
+    // which is no deeper. Each LUT takes two units with their select bits,
+    // and the keep attributes hold that pairing and the decode apart.
+    localparam FIELDS = 109;
+
+    (* keep *) wire [11:0]         unit_hit;
+    (* keep *) wire [6*FIELDS-1:0] pair_field;
+    wire [12*FIELDS-1:0]           unit_fields;
+    reg  [FIELDS-1:0]              field;
+    integer                        u;
+
+    generate
+        for (i = 0; i < 12; i = i + 1) begin : unit_field
+            assign unit_hit[i] = unit == i;
+            assign unit_fields[FIELDS*i +: FIELDS] =
+                {link_eth_port[i], link_enable[i], link_aligned[i], link_delay_valid[i],
+                 link_phase[5*i +: 5], link_tap[7*i +: 7], link_delay[32*i +: 32],
+                 out_source[4*i +: 4], out_mode[i], out_enable[i], out_latency[32*i +: 32],
+                 out_queue_fill[11*i +: 11], out_fill[12*i +: 12]};
+        end
+        for (i = 0; i < 6; i = i + 1) begin : unit_pair
+            assign pair_field[FIELDS*i +: FIELDS] =
+                (unit_fields[FIELDS*2*i +: FIELDS] & {FIELDS{unit_hit[2*i]}}) |
+                (unit_fields[FIELDS*(2*i+1) +: FIELDS] & {FIELDS{unit_hit[2*i+1]}});
+        end
+    endgenerate
+
+    always @(*) begin
+        field = {FIELDS{1'b0}};
+        for (u = 0; u < 6; u = u + 1)
+            field = field | pair_field[FIELDS*u +: FIELDS];
+    end
+
+    wire        unit_eth_port    = field[108];
+    wire        unit_enable      = field[107];
+    wire        unit_aligned     = field[106];
+    wire        unit_delay_valid = field[105];
+    wire [4:0]  unit_phase       = field[104:100];
+    wire [6:0]  unit_tap         = field[99:93];
+    wire [31:0] unit_delay       = field[92:61];
+    wire [3:0]  unit_source      = field[60:57];
+    wire        unit_mode        = field[56];
+    wire        unit_out_enable  = field[55];
+    wire [31:0] unit_latency     = field[54:23];
+    wire [10:0] unit_queue_fill  = field[22:12];
+    wire [11:0] unit_fill        = field[11:0];
+
     always @(*) begin
         case (register)
             4'h0: global_data = ID_VALUE;
@@ -359,20 +406,19 @@ module regfile #(
 
     always @(*) begin
         case (register)
-            4'h0: link_data = {29'd0, link_eth_port[unit], 1'b0, link_enable[unit]};
-            4'h1: link_data = {11'd0, link_phase[5*unit +: 5], 1'b0, link_tap[7*unit +: 7],
-                               7'd0, link_aligned[unit]};
-            4'h2: link_data = link_delay[32*unit +: 32];
-            4'h3: link_data = {31'd0, link_delay_valid[unit]};
+            4'h0: link_data = {29'd0, unit_eth_port, 1'b0, unit_enable};
+            4'h1: link_data = {11'd0, unit_phase, 1'b0, unit_tap, 7'd0, unit_aligned};
+            4'h2: link_data = unit_delay;
+            4'h3: link_data = {31'd0, unit_delay_valid};
             default: link_data = 32'd0;
         endcase
     end
 
     always @(*) begin
         case (register)
-            4'h0: output_data = {20'd0, out_source[4*unit +: 4], 6'd0, out_mode[unit], out_enable[unit]};
-            4'h1: output_data = out_latency[32*unit +: 32];
-            4'h2: output_data = {5'd0, out_queue_fill[11*unit +: 11], 4'd0, out_fill[12*unit +: 12]};
+            4'h0: output_data = {20'd0, unit_source, 6'd0, unit_mode, unit_out_enable};
+            4'h1: output_data = unit_latency;
+            4'h2: output_data = {5'd0, unit_queue_fill, 4'd0, unit_fill};
             default: output_data = 32'd0;
         endcase
     end

@@ -319,13 +319,13 @@ module rgmii_rx #(
   // free count and the limit are registered, so the decision is two cycles
   // old, and one more word is held back for a push in those cycles.
   reg  [11:0] free_seen;
-  reg  [11:0] free_limit;
+  reg  [3:0]  free_limit;
   reg         room;
 
   always @(posedge rxc) begin
     free_seen  <= fb_wr_free;
-    free_limit <= {9'd0, queue_words} + {11'd0, fb_valid} + 12'd4;
-    room       <= free_seen > free_limit;
+    free_limit <= {1'b0, queue_words} + {3'd0, fb_valid} + 4'd4;
+    room       <= free_seen[11:4] != 8'd0 || free_seen[3:0] > free_limit;
   end
 
   // ---- Frame outcome -------------------------------------------------------

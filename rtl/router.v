@@ -165,10 +165,10 @@ module router (
 
   // Magnitude above one symbol, either sign. A negative difference is tested
   // through its complement, which is one less than its magnitude.
-  wire [4:0] low_bits  = difference[31] ? ~difference[4:0] : difference[4:0];
-  wire       high_bits = difference[31] ? !(&difference[30:5]) : |difference[30:5];
-  wire       stamp_off = high_bits || (difference[31] ? low_bits >= `FHS_SYMBOL_NS
-                                                      : low_bits >  `FHS_SYMBOL_NS);
+  wire [4:0] low_bits  = difference[4:0] ^ {5{difference[31]}};
+  wire       high_bits = |(difference[30:5] ^ {26{difference[31]}});
+  wire       stamp_off = high_bits || low_bits > `FHS_SYMBOL_NS ||
+                         (difference[31] && low_bits == `FHS_SYMBOL_NS);
 
   // --------------------------------------------------------------------------
   // Path table

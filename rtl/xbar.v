@@ -18,14 +18,16 @@ module xbar (
   localparam LANES = 12;
   localparam WIDTH = 35;
 
-  // Muxed beat: {valid, sop, eop, byte, aux, mask bit, tvalid}
-  localparam MUXED = 21;
+  // Muxed beat: {kind, byte, aux, mask bit, tvalid}. A lane never marks
+  // one beat as both sop and eop, so the kind of a beat takes two bits
+  // (idle 00, body 01, sop 10, eop 11).
+  localparam MUXED = 20;
 
   // --------------------------------------------------------------------------
   // Source stage
   // --------------------------------------------------------------------------
 
-  reg [LANES-1:0]    source_valid, source_sop, source_eop, source_tvalid;
+  reg [LANES-1:0]    source_kind_high, source_kind_low, source_tvalid;
   reg [8*LANES-1:0]  source_byte;
   reg [8*LANES-1:0]  source_aux;
   reg [12*LANES-1:0] source_mask;
@@ -35,13 +37,11 @@ module xbar (
   always @(posedge core_clk) begin
     for (s = 0; s < LANES; s = s + 1) begin
       if (core_rst) begin
-        source_valid[s] <= 1'b0;
-        source_sop[s]   <= 1'b0;
-        source_eop[s]   <= 1'b0;
+        source_kind_high[s] <= 1'b0;
+        source_kind_low[s]  <= 1'b0;
       end else begin
-        source_valid[s] <= lanes_in[WIDTH*s + 34];
-        source_sop[s]   <= lanes_in[WIDTH*s + 34] && lanes_in[WIDTH*s + 33];
-        source_eop[s]   <= lanes_in[WIDTH*s + 34] && lanes_in[WIDTH*s + 32];
+        source_kind_high[s] <= lanes_in[WIDTH*s + 34] && (lanes_in[WIDTH*s + 33] || lanes_in[WIDTH*s + 32]);
+        source_kind_low[s]  <= lanes_in[WIDTH*s + 34] && !lanes_in[WIDTH*s + 33];
       end
 
       source_byte[8*s +: 8]   <= lanes_in[WIDTH*s + 32] ? {5'd0, lanes_in[WIDTH*s + 21 +: 3]}
@@ -72,18 +72,21 @@ module xbar (
         muxed = {MUXED{1'b0}};
         for (lane = 0; lane < LANES; lane = lane + 1)
           if (select[lane])
-            muxed = muxed | {source_valid[lane], source_sop[lane],
-                             source_eop[lane], source_byte[8*lane +: 8],
+            muxed = muxed | {source_kind_high[lane], source_kind_low[lane],
+                             source_byte[8*lane +: 8],
                              source_aux[8*lane +: 8], source_mask[12*lane + o],
                              source_tvalid[lane]};
       end
 
       // Frame tracking on emitted beats
       reg  emitted_open;
-      wire pass      = !hunting || muxed[19];
-      wire pass_sop  = muxed[20] && muxed[19] && pass;
-      wire pass_eop  = muxed[20] && muxed[18] && pass;
-      wire open_next = pass_sop || (emitted_open && !pass_eop);
+      wire muxed_valid = muxed[19] || muxed[18];
+      wire muxed_sop   = muxed[19] && !muxed[18];
+      wire muxed_eop   = muxed[19] && muxed[18];
+      wire pass        = !hunting || muxed_sop;
+      wire pass_sop    = muxed_sop;
+      wire pass_eop    = muxed_eop && pass;
+      wire open_next   = pass_sop || (emitted_open && !pass_eop);
 
       // Source change between frames
       always @(posedge core_clk) begin
@@ -106,13 +109,13 @@ module xbar (
       end
 
       // Mid-die stage
-      reg [MUXED-1:0] mid;
+      reg [MUXED:0] mid;
 
       always @(posedge core_clk) begin
         if (core_rst)
           mid[20] <= 1'b0;
         else
-          mid[20] <= muxed[20] && pass;
+          mid[20] <= muxed_valid && pass;
         mid[19]   <= pass_sop;
         mid[18]   <= pass_eop;
         mid[17:0] <= muxed[17:0];
