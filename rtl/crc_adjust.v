@@ -10,7 +10,7 @@ module crc_adjust (
   input  wire        start,
   input  wire [31:0] delta,
   input  wire [15:0] length,
-  output reg  [31:0] adjust,
+  output wire [31:0] adjust,
   output wire        done
 );
 
@@ -30,32 +30,85 @@ module crc_adjust (
 
   wire [16:0] steps_less = {1'b0, steps} - 17'd1;
   wire        steps_done = steps_less[16];
-  wire [31:0] next_adjust;
 
-  crc32_byte step (
-    .crc  (adjust),
-    .data (8'h00),
-    .next (next_adjust)
+  wire step_now = !steps_done || extra != 3'd0;
+
+  crc_zero_steps stepper (
+    .clk    (clk),
+    .rst    (rst),
+    .start  (start),
+    .delta  (delta),
+    .step   (step_now),
+    .adjust (adjust)
   );
 
   always @(posedge clk) begin
     if (rst) begin
-      adjust <= 32'h0;
-      steps  <= 16'd0;
-      extra  <= 3'd0;
+      steps <= 16'd0;
+      extra <= 3'd0;
     end else if (start) begin
-      adjust <= {delta[7:0], delta[15:8], delta[23:16], delta[31:24]};
-      steps  <= length;
-      extra  <= 3'd6;
+      steps <= length;
+      extra <= 3'd6;
     end else if (!steps_done) begin
-      adjust <= next_adjust;
-      steps  <= steps_less[15:0];
+      steps <= steps_less[15:0];
     end else if (extra != 3'd0) begin
-      adjust <= next_adjust;
-      extra  <= extra - 3'd1;
+      extra <= extra - 3'd1;
     end
   end
 
   assign done = steps_done && extra == 3'd0;
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Zero-byte CRC steps from a loaded change
+// ----------------------------------------------------------------------------
+
+// A zero byte moves the reflected CRC register to (crc >> 8) ^ term, where
+// term depends on crc[7:0] only. The table sits in block RAM and is read
+// with the low byte of the register's next value under the register's own
+// load, so the RAM's output always belongs to the register and term is ready
+// in the same cycle. The entry for zero is zero, which covers a reset.
+
+module crc_zero_steps (
+  input  wire        clk,
+  input  wire        rst,
+  input  wire        start,
+  input  wire [31:0] delta,
+  input  wire        step,
+  output reg  [31:0] adjust
+);
+
+  reg  [31:0] entries [0:255];
+  reg  [31:0] term;
+
+  function [31:0] entry_value;
+    input integer index_value;
+    integer bit_index;
+    begin
+      entry_value = index_value;
+      for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+        entry_value = (entry_value >> 1) ^ (entry_value[0] ? 32'hEDB88320 : 32'h0);
+    end
+  endfunction
+
+  integer entry;
+  initial
+    for (entry = 0; entry < 256; entry = entry + 1)
+      entries[entry] = entry_value(entry);
+
+  // The change is loaded byte-reversed
+  wire        load       = start || step;
+  wire [31:0] load_value = start ? {delta[7:0], delta[15:8], delta[23:16], delta[31:24]}
+                                 : {8'h00, adjust[31:8]} ^ term;
+
+  always @(posedge clk)
+    if (rst) begin
+      adjust <= 32'h0;
+      term   <= 32'h0;
+    end else if (load) begin
+      adjust <= load_value;
+      term   <= entries[load_value[7:0]];
+    end
 
 endmodule

@@ -59,7 +59,6 @@ module delay_reader (
   reg         cur_valid;
   reg         cur_active;
   reg  [11:0] cur_addr;
-  reg  [15:0] cur_length;
   reg  [11:0] read_ptr;
   reg  [12:0] words_issued;
 
@@ -67,21 +66,23 @@ module delay_reader (
   reg         ahead_known;
   reg         flushing;
 
-  // Latest end record
+  // Latest end record. The writer holds the fields until its next record,
+  // and the flag is clear on the cycle they change, because that frame's own
+  // header write cleared it, so the fields need no copy here.
   reg         record_valid;
-  reg  [11:0] record_hdr;
-  reg  [11:0] record_next;
-  reg  [15:0] record_bytes;
-  reg         record_error;
+  wire [11:0] record_hdr   = end_hdr_addr;
+  wire [11:0] record_next  = end_next_addr;
+  wire [15:0] record_bytes = end_bytes;
+  wire        record_error = end_error;
 
   wire record_for_next = record_valid && next_valid && !next_end_known && record_hdr == next_addr;
   wire record_for_cur  = record_valid && cur_valid && !cur_end_known && record_hdr == cur_addr;
 
   // The frame after the held one starts past its header and data words. The
   // 16-bit sum also gives the right word count for a frame cut to under four
-  // bytes, whose byte count has wrapped.
-  wire [15:0] next_bytes     = record_for_next ? record_bytes : next_end_bytes;
-  wire [15:0] next_words     = (next_bytes + 16'd11) >> 3;
+  // bytes, whose byte count has wrapped. An end record that arrives with the
+  // start already carries this address as its next address.
+  wire [15:0] next_words     = (next_end_bytes + 16'd11) >> 3;
   wire [11:0] next_following = next_addr + 12'd1 + next_words[11:0];
 
   // ==========================================================================
@@ -100,7 +101,7 @@ module delay_reader (
 
   wire [1:0] inflight = {1'b0, s1_valid && !s1_header && s1_tag == tag} +
                         {1'b0, s2_valid && !s2_header && s2_tag == tag};
-  wire [15:0] limit_bytes = (cur_end_known ? cur_end_bytes : cur_length) + 16'd11;
+  wire [15:0] limit_bytes = cur_end_bytes + 16'd11;
   wire [12:0] word_limit  = limit_bytes[15:3];
 
   wire header_busy = (s1_valid && s1_header) || (s2_valid && s2_header);
@@ -137,6 +138,8 @@ module delay_reader (
   wire fresh_bypass = fresh_valid && fresh_clean && !next_valid &&
                       (flushing || (ahead_known && write_at_ahead && write_addr[11] == ahead_addr[11]));
   wire header_read  = s2_valid && s2_header && !double;
+
+  wire [15:0] header_length = header_read ? decoded[15:0] : fresh_word[15:0];
 
   // One adder serves both pointers. A frame is taken only while none is
   // active and words are popped only while one is, so the released pointer
@@ -209,24 +212,21 @@ module delay_reader (
       // End records
       if (fresh_valid)
         record_valid <= 1'b0;
-      if (end_valid) begin
+      if (end_valid)
         record_valid <= 1'b1;
-        record_hdr   <= end_hdr_addr;
-        record_next  <= end_next_addr;
-        record_bytes <= end_bytes;
-        record_error <= end_error;
-      end
 
-      // Header fields, from the RAM ahead of the writer's copy
-      if (record_for_next || header_read) begin
-        next_end_bytes <= header_read ? decoded[15:0] : record_bytes;
+      // Header fields, from the RAM ahead of the writer's copy. Until the
+      // end is known the end byte count holds the header length, so the
+      // held and the current frame need no length register of their own.
+      if (record_for_next || fresh_bypass || header_read)
+        next_end_bytes <= (header_read || fresh_bypass) ? header_length : record_bytes;
+      if (record_for_next || header_read)
         next_end_error <= header_read ? decoded[62] : record_error;
-      end
       if (fresh_bypass || header_read) begin
         next_addr    <= header_read ? ahead_addr : write_addr;
         next_path    <= header_read ? decoded[55:48] : fresh_word[55:48];
         next_release <= header_read ? decoded[47:16] : fresh_word[47:16];
-        next_length  <= header_read ? decoded[15:0] : fresh_word[15:0];
+        next_length  <= header_length;
       end
       if (record_for_next || fresh_bypass || header_read)
         next_end_known <= header_read ? decoded[63] : !fresh_bypass;
@@ -284,11 +284,10 @@ module delay_reader (
         cur_valid     <= 1'b1;
         cur_active    <= 1'b1;
         cur_addr      <= next_addr;
-        cur_length    <= next_length;
         cur_end_known <= next_end_known || record_for_next;
         cur_end_bytes <= record_for_next ? record_bytes : next_end_bytes;
         cur_end_error <= record_for_next ? record_error : next_end_error;
-        ahead_addr    <= next_following;
+        ahead_addr    <= record_for_next ? record_next : next_following;
         ahead_known   <= next_end_known || record_for_next;
         tag           <= !tag;
         fifo_count    <= 2'd0;

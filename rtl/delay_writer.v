@@ -28,7 +28,7 @@ module delay_writer (
   output reg         wr_en,
   output reg         wr_header,
   output reg         wr_fresh,
-  output reg  [11:0] wr_addr,
+  output wire [11:0] wr_addr,
   output wire [63:0] wr_data,
 
   output reg         end_valid,
@@ -70,7 +70,6 @@ module delay_writer (
   reg  [11:0] write_ptr;
   reg  [11:0] frame_start;
   reg  [15:0] received;
-  reg  [15:0] stored;       // bytes stored less the four CRC bytes
   reg  [63:0] lanes;
   reg  [2:0]  lane_index;
   reg  [2:0]  crc_count;
@@ -127,13 +126,18 @@ module delay_writer (
   // Exactly four bytes after the header length
   wire end_flag = (ingress_status != `FHS_ST_GOOD) || cut || crc_count != 3'd4;
 
+  // The address is only used with wr_en. The header goes back to the frame
+  // start in the cycle after CLOSE, and every other write goes to the word
+  // the write pointer held one cycle earlier.
+  assign wr_addr = (state == REPORT) ? frame_start : commit_ptr;
+
   // ==========================================================================
   // RAM write data
   // ==========================================================================
 
   wire [7:0]  close_status = {1'b1, end_flag, late, time_error, 1'b0, ingress_status};
   wire [63:0] header_word  = {wr_fresh ? 8'h00 : close_status, path, release_time,
-                              wr_fresh ? length : stored};
+                              wr_fresh ? length : received};
 
   // The first byte of a word clears the rest, so a short last word is padded
   assign wr_data = wr_header ? header_word : lanes;
@@ -170,7 +174,6 @@ module delay_writer (
       lane_index   <= 3'd0;
       crc_count    <= 3'd0;
       received     <= 16'd0;
-      stored       <= 16'hFFFC;
     end else begin
       wr_en        <= 1'b0;
       wr_header    <= 1'b0;
@@ -181,22 +184,24 @@ module delay_writer (
       time_event   <= 1'b0;
       refuse_event <= 1'b0;
 
-      // RAM holds the word one cycle after the request. The address is
-      // only used with wr_en, so it follows the write pointer.
+      // RAM holds the word one cycle after the request
       commit_ptr <= write_ptr;
-      wr_addr    <= (state == CLOSE) ? frame_start : write_ptr;
       if (advance)
         write_ptr <= write_next;
 
+      // The received count stops with the cut, after which it is never
+      // used, and it drops by the four CRC bytes in CLOSE, so in REPORT it
+      // holds the bytes stored less four for the header and the end record.
+      if ((body_beat && body_fits) || state == CLOSE)
+        received <= received + (state == CLOSE ? 16'hFFFC : 16'd1);
+
       // Body bytes and packing
       if (body_beat) begin
-        received <= received + 16'd1;
         if (crc_first)
           crc_count <= 3'd1;
         else if (crc_count != 3'd0 && crc_count != 3'd7)
           crc_count <= crc_count + 3'd1;
         if (body_fits) begin
-          stored     <= stored + 16'd1;
           for (lane = 0; lane < 8; lane = lane + 1)
             if (lane_index == lane[2:0])
               lanes[8*(7-lane) +: 8] <= body_byte;
@@ -237,7 +242,6 @@ module delay_writer (
                 length[7:0] <= beat_data;
                 planned     <= (cfg_mode ? {launch_high, beat_aux} : rx_time) + cfg_latency;
                 received    <= 16'd0;
-                stored      <= 16'hFFFC;
                 lane_index  <= 3'd0;
                 crc_count   <= 3'd0;
                 cut         <= 1'b0;
@@ -296,7 +300,7 @@ module delay_writer (
           end_valid     <= 1'b1;
           end_hdr_addr  <= frame_start;
           end_next_addr <= write_ptr;
-          end_bytes     <= stored;
+          end_bytes     <= received;
           end_error     <= end_flag;
           state         <= IDLE;
         end

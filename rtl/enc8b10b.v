@@ -13,7 +13,8 @@ module enc8b10b (
   input  wire       disparity_in,
   output wire [9:0] code,
   output wire       disparity_out,
-  output wire       k_invalid
+  output wire       k_invalid,
+  output wire [9:0] code_flip
 );
 
   wire [4:0] x = data[4:0];
@@ -105,6 +106,20 @@ module enc8b10b (
 
   assign code = {four[0], four[1], four[2], four[3],
                  six[0], six[1], six[2], six[3], six[4], six[5]};
+
+  // --------------------------------------------------------------------------
+  // Difference to the other starting disparity
+  // --------------------------------------------------------------------------
+
+  // The other disparity inverts each sub-block that is inverted in one form
+  // only, and for D.x.7 it swaps the primary and alternate forms (f and j)
+  // when x is one of the six values that choose the alternate by disparity.
+  wire flip_six  = unbalanced6 || (x == 5'd7 && !k);
+  wire flip_four = unbalanced4 || y == 3'd3 || k_complement;
+  wire swap7     = !k && y == 3'd7 && (x == 5'd11 || x == 5'd13 || x == 5'd14 ||
+                                       x == 5'd17 || x == 5'd18 || x == 5'd20);
+
+  assign code_flip = {flip_four ^ swap7, flip_four, flip_four, flip_four ^ swap7, {6{flip_six}}};
 
   assign k_invalid = k && !(x == 5'd28 ||
                             (y == 3'd7 && (x == 5'd23 || x == 5'd27 || x == 5'd29 || x == 5'd30)));

@@ -42,12 +42,12 @@ module link_tx (
 
   // Both disparity forms go across and the line side picks one, so the
   // running disparity stays legal through a reset of either domain alone.
+  // The positive form goes as the sub-block inversions that turn the
+  // negative form into it, three bits in place of ten.
   wire [9:0] code_negative;
-  wire [9:0] code_positive;
+  wire [9:0] code_flip;
   wire       unbalanced;
   wire       unused_negative_k;
-  wire       unused_positive_disparity;
-  wire       unused_positive_k;
 
   enc8b10b encode_negative (
     .k             (send_k),
@@ -55,35 +55,27 @@ module link_tx (
     .disparity_in  (1'b0),
     .code          (code_negative),
     .disparity_out (unbalanced),
-    .k_invalid     (unused_negative_k)
-  );
-
-  enc8b10b encode_positive (
-    .k             (send_k),
-    .data          (send),
-    .disparity_in  (1'b1),
-    .code          (code_positive),
-    .disparity_out (unused_positive_disparity),
-    .k_invalid     (unused_positive_k)
+    .k_invalid     (unused_negative_k),
+    .code_flip     (code_flip)
   );
 
   // Handoff register, launched on E0
   reg [2:0] handoff_phase;
   reg       handoff_unbalanced;
   reg [9:0] handoff_negative;
-  reg [9:0] handoff_positive;
+  reg [2:0] handoff_flip;
 
   always @(posedge core_clk)
     if (core_rst) begin
       handoff_phase      <= DEAD;
       handoff_unbalanced <= 1'b0;
       handoff_negative   <= 10'd0;
-      handoff_positive   <= 10'd0;
+      handoff_flip       <= 3'd0;
     end else begin
       handoff_phase      <= phase;
       handoff_unbalanced <= unbalanced;
       handoff_negative   <= code_negative;
-      handoff_positive   <= code_positive;
+      handoff_flip       <= {code_flip[9], code_flip[8], code_flip[0]};
     end
 
   // ==========================================================================
@@ -94,19 +86,19 @@ module link_tx (
   reg [2:0] capture_phase;
   reg       capture_unbalanced;
   reg [9:0] capture_negative;
-  reg [9:0] capture_positive;
+  reg [2:0] capture_flip;
 
   always @(posedge sclk)
     if (sclk_rst) begin
       capture_phase      <= DEAD;
       capture_unbalanced <= 1'b0;
       capture_negative   <= 10'd0;
-      capture_positive   <= 10'd0;
+      capture_flip       <= 3'd0;
     end else if (sclk_mid) begin
       capture_phase      <= handoff_phase;
       capture_unbalanced <= handoff_unbalanced;
       capture_negative   <= handoff_negative;
-      capture_positive   <= handoff_positive;
+      capture_flip       <= handoff_flip;
     end
 
   // Gearbox schedule
@@ -120,6 +112,8 @@ module link_tx (
 
   // Running disparity follows the line
   reg        disparity;
+  wire [9:0] capture_positive = capture_negative ^ {capture_flip[2], {2{capture_flip[1]}}, capture_flip[2],
+                                                    {6{capture_flip[0]}}};
   wire [9:0] code = disparity ? capture_positive : capture_negative;
 
   reg  [3:0] word;

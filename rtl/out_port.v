@@ -172,6 +172,9 @@ module out_port #(
   // Delay line RAM, 2048 x 72
   // ==========================================================================
 
+  // The reader never uses a word read on the cycle it is written, so Yosys
+  // need not add bypass logic around the block RAM.
+  (* no_rw_check *)
   reg  [71:0] ram [0:2047];
   reg  [71:0] ram_q;
   wire [10:0] read_addr;

@@ -107,29 +107,29 @@ module out_sched (
   // it in the decision cycle put that route and a carry chain in one core_clk
   // period. The stamp bytes leave three slots after the start. The start is
   // decided on a strobe, so the slot time of the last strobe is still the
-  // start slot's time in the cycle that uses it.
+  // start slot's time in the cycle that uses it. The reader replaces the held
+  // header no earlier than that cycle's end, so its release time still serves.
   reg         start_late;
-  reg  [31:0] strobe_slot, start_release, offset_copy;
+  reg  [31:0] strobe_slot, offset_copy;
 
   always @(posedge clk) begin
     offset_copy <= tb_loaded ? tb_offset_lo : 32'd0;
     start_late  <= take && !rst;
     if (slot_strobe)
       strobe_slot <= slot_time;
-    if (take)
-      start_release <= next_release;
   end
 
   wire [31:0] departure = strobe_slot + offset_copy;
-  wire [31:0] delta     = start_release ^ departure;
+  wire [31:0] delta     = next_release ^ departure;
 
-  // Byte count of the frame after its header, one cycle behind the end record
+  // Byte count of the frame after its header, one cycle behind the end
+  // record. The reader holds the header length there until the end is known.
   reg  [15:0] frame_bytes;
 
   always @(posedge clk)
-    frame_bytes <= (cur_end_known ? cur_end_bytes : frame_length) + 16'd4;
+    frame_bytes <= cur_end_bytes + 16'd4;
 
-  reg  [31:0] adjust;
+  wire [31:0] adjust;
   wire [15:0] crc_offset   = position - frame_length;
   wire        crc_zone     = crc_offset[15:2] == 14'd0;
   wire [63:0] word_shift   = word_data >> {~position[2:0], 3'd0};
@@ -211,26 +211,19 @@ module out_sched (
   // the term is complete when the first CRC byte needs it. A header length
   // within three of 2^16 puts CRC bytes at the start of the body, long before
   // 6 + length steps, and for such a frame the register steps every cycle.
-  wire [31:0] adjust_next;
-
-  crc32_byte stamp_step (
-    .crc  (adjust),
-    .data (8'h00),
-    .next (adjust_next)
-  );
-
   wire length_wraps = &frame_length[15:2] && frame_length[1:0] != 2'd0;
   wire adjust_step  = length_wraps ||
                       (slot_strobe && state == HEADER && header_index[2:1] != 2'd0) ||
                       (slot_strobe && state == BODY && action == SEND_BYTE && !crc_zone);
 
-  always @(posedge clk)
-    if (rst)
-      adjust <= 32'd0;
-    else if (start_late)
-      adjust <= {delta[7:0], delta[15:8], delta[23:16], delta[31:24]};
-    else if (adjust_step)
-      adjust <= adjust_next;
+  crc_zero_steps stamp_steps (
+    .clk    (clk),
+    .rst    (rst),
+    .start  (start_late),
+    .delta  (delta),
+    .step   (adjust_step),
+    .adjust (adjust)
+  );
 
   // ==========================================================================
   // Slot state and transmit register
