@@ -335,6 +335,25 @@ module regfile #(
     reg [31:0] link_data;
     reg [31:0] output_data;
 
+    // A read is answered in three steps, because the status bits come from
+    // every unit on the die. The address decode is registered first, then the
+    // unit fields and the global and Ethernet words, and the last step picks
+    // the word beside the bus. The bridge holds the address until the answer.
+    reg [11:0] read_unit_hit;
+    reg [3:0]  read_register;
+    reg        read_global, read_link, read_output, read_eth, read_eth_unit;
+
+    always @(posedge core_clk) begin
+        read_unit_hit <= 12'd0;
+        read_unit_hit[unit] <= 1'b1;
+        read_register <= register;
+        read_global   <= is_global;
+        read_link     <= is_link;
+        read_output   <= is_output;
+        read_eth      <= is_eth;
+        read_eth_unit <= unit[0];
+    end
+
     // Unit fields by a one-hot AND-OR rather than a binary multiplexer tree,
     // which is no deeper. Each LUT takes two units with their select bits,
     // and the keep attributes hold that pairing and the decode apart.
@@ -348,7 +367,7 @@ module regfile #(
 
     generate
         for (i = 0; i < 12; i = i + 1) begin : unit_field
-            assign unit_hit[i] = unit == i;
+            assign unit_hit[i] = read_unit_hit[i];
             assign unit_fields[FIELDS*i +: FIELDS] =
                 {link_eth_port[i], link_enable[i], link_aligned[i], link_delay_valid[i],
                  link_phase[5*i +: 5], link_tap[7*i +: 7], link_delay[32*i +: 32],
@@ -362,11 +381,16 @@ module regfile #(
         end
     endgenerate
 
+    reg [FIELDS-1:0] field_any;
+
     always @(*) begin
-        field = {FIELDS{1'b0}};
+        field_any = {FIELDS{1'b0}};
         for (u = 0; u < 6; u = u + 1)
-            field = field | pair_field[FIELDS*u +: FIELDS];
+            field_any = field_any | pair_field[FIELDS*u +: FIELDS];
     end
+
+    always @(posedge core_clk)
+        field <= field_any;
 
     wire        unit_eth_port    = field[108];
     wire        unit_enable      = field[107];
@@ -383,7 +407,7 @@ module regfile #(
     wire [11:0] unit_fill        = field[11:0];
 
     always @(*) begin
-        case (register)
+        case (read_register)
             4'h0: global_data = ID_VALUE;
             4'h1: global_data = VERSION_VALUE;
             4'h3: global_data = {4'd0, link_aligned, 6'd0, right_phase_error, left_phase_error,
@@ -405,7 +429,7 @@ module regfile #(
     end
 
     always @(*) begin
-        case (register)
+        case (read_register)
             4'h0: link_data = {29'd0, unit_eth_port, 1'b0, unit_enable};
             4'h1: link_data = {11'd0, unit_phase, 1'b0, unit_tap, 7'd0, unit_aligned};
             4'h2: link_data = unit_delay;
@@ -415,7 +439,7 @@ module regfile #(
     end
 
     always @(*) begin
-        case (register)
+        case (read_register)
             4'h0: output_data = {20'd0, unit_source, 6'd0, unit_mode, unit_out_enable};
             4'h1: output_data = unit_latency;
             4'h2: output_data = {5'd0, unit_queue_fill, 4'd0, unit_fill};
@@ -426,14 +450,28 @@ module regfile #(
     reg [31:0] eth_data;
 
     always @(*) begin
-        case (register)
-            4'h0: eth_data = {31'd0, eth_enable[unit[0]]};
-            4'h1: eth_data = {20'd0, eth_flood[12*unit[0] +: 12]};
-            4'h2: eth_data = {eth_rx_clock_ok[unit[0]], 3'd0, eth_tx_fill[12*unit[0] +: 12],
-                              4'd0, eth_rx_fill[12*unit[0] +: 12]};
+        case (read_register)
+            4'h0: eth_data = {31'd0, eth_enable[read_eth_unit]};
+            4'h1: eth_data = {20'd0, eth_flood[12*read_eth_unit +: 12]};
+            4'h2: eth_data = {eth_rx_clock_ok[read_eth_unit], 3'd0, eth_tx_fill[12*read_eth_unit +: 12],
+                              4'd0, eth_rx_fill[12*read_eth_unit +: 12]};
             default: eth_data = 32'd0;
         endcase
     end
+
+    // Global and Ethernet words one step ahead of the answer
+    reg [31:0] global_word;
+    reg [31:0] eth_word;
+
+    always @(posedge core_clk) begin
+        global_word <= global_data;
+        eth_word    <= eth_data;
+    end
+
+    wire [31:0] read_word = read_global ? global_word :
+                            read_link   ? link_data   :
+                            read_output ? output_data :
+                            read_eth    ? eth_word    : 32'd0;
 
     // ------------------------------------------------------------------------
     // Access sequencer
@@ -442,6 +480,7 @@ module regfile #(
     localparam ACCESS_IDLE    = 2'd0;
     localparam ACCESS_PATH    = 2'd1;
     localparam ACCESS_COUNTER = 2'd2;
+    localparam ACCESS_READ    = 2'd3;
 
     reg [1:0] access_state;
     reg [5:0] access_timer;
@@ -475,26 +514,28 @@ module regfile #(
                             cnt_rd       <= 1'b1;
                             cnt_index    <= counter_index;
                             access_state <= ACCESS_COUNTER;
+                        end else if (!bus_write) begin
+                            access_state <= ACCESS_READ;
                         end else begin
                             if (is_path)
                                 pt_wr[path_router] <= 1'b1;
-                            bus_ack <= 1'b1;
-                            if (bus_write)
-                                bus_rdata <= 32'd0;
-                            else if (is_global)
-                                bus_rdata <= global_data;
-                            else if (is_link)
-                                bus_rdata <= link_data;
-                            else if (is_output)
-                                bus_rdata <= output_data;
-                            else if (is_eth)
-                                bus_rdata <= eth_data;
-                            else
-                                bus_rdata <= 32'd0;
-                            if (!bus_write && is_global && register == 4'hA)
-                                offset_snapshot <= tb_offset[63:32];
+                            bus_ack   <= 1'b1;
+                            bus_rdata <= 32'd0;
                         end
                     end
+
+                // The answer leaves two cycles after the request, and the
+                // high offset word is kept with the low one it belongs to
+                ACCESS_READ: begin
+                    access_timer <= access_timer + 6'd1;
+                    if (access_timer == 6'd0 && read_global && read_register == 4'hA)
+                        offset_snapshot <= tb_offset[63:32];
+                    if (access_timer == 6'd1) begin
+                        bus_ack      <= 1'b1;
+                        bus_rdata    <= read_word;
+                        access_state <= ACCESS_IDLE;
+                    end
+                end
 
                 ACCESS_PATH: begin
                     access_timer <= access_timer + 6'd1;

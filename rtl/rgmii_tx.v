@@ -56,14 +56,21 @@ module rgmii_tx #(
 
   // A core reset reaches the FIFO read side through two flops. mac_rst alone
   // stops the frame on the pins and drops its rest from the FIFO, so the
-  // committed frames behind it are kept.
-  reg [1:0] full_reset_sync;
+  // committed frames behind it are kept. mac_rst is taken into a local flop,
+  // one cycle late, because it comes from one synchronizer for the whole
+  // mac_tx_clk side and the FIFO read enables sit behind it. The flops are
+  // kept per port, since merged they would again reach across the die.
+  (* keep *) reg [1:0] full_reset_sync;
+  (* keep *) reg       mac_reset;
+  (* keep *) reg       tx_rst;
 
-  always @(posedge mac_tx_clk)
+  always @(posedge mac_tx_clk) begin
     full_reset_sync <= {full_reset_sync[0], core_rst};
+    mac_reset       <= mac_rst;
+    tx_rst          <= full_reset_sync[0] | mac_rst;
+  end
 
   wire full_rst = full_reset_sync[1];
-  wire tx_rst   = full_rst | mac_rst;
 
   // Event crossings take their far side again for a few cycles after reset
   reg [2:0] core_quiet;
@@ -248,7 +255,7 @@ module rgmii_tx #(
     rd_drop <= 1'b0;
     if (full_rst)
       head_open <= 1'b0;
-    else if (mac_rst) begin
+    else if (mac_reset) begin
       rd_drop   <= head_open;
       head_open <= 1'b0;
     end else if (start)

@@ -33,6 +33,8 @@ module tb_regs;
     end
 
     integer errors = 0;
+    integer offset_step, offset_wait;
+    reg [31:0] offset_low, offset_high;
 
     task fail;
         input [8*64-1:0] what;
@@ -1179,19 +1181,30 @@ module tb_regs;
         direct_access(1'b1, 16'h0004, 32'h1F, data);
         inject_manual = 1'b0;
 
-        // Offset changing on the cycle LO is read: LO and HI agree
-        @(posedge core_clk);
-        #1;
-        direct_req = 1'b1; direct_write = 1'b0; direct_addr = 16'h000A;
-        tb_offset = 64'h1111_2222_3333_4444;
-        @(posedge core_clk);
-        #1;
-        direct_req = 1'b0;
-        tb_offset = 64'h5555_6666_7777_8888;
-        @(posedge core_clk);
-        #1;
-        check("LO with new offset", bus_rdata, 32'h3333_4444);
-        direct_expect(16'h000B, 32'h1111_2222);
+        // Offset changing while LO is read, from the request cycle to the
+        // answer: LO and HI always come from one offset value
+        for (offset_step = 0; offset_step < 5; offset_step = offset_step + 1) begin
+            @(posedge core_clk);
+            #1;
+            tb_offset = 64'h1111_2222_3333_4444;
+            direct_req = 1'b1; direct_write = 1'b0; direct_addr = 16'h000A;
+            offset_wait = 0;
+            while (offset_wait == 0 || !bus_ack) begin
+                if (offset_wait == offset_step)
+                    tb_offset = 64'h5555_6666_7777_8888;
+                @(posedge core_clk);
+                #1;
+                direct_req  = 1'b0;
+                offset_wait = offset_wait + 1;
+            end
+            if (offset_wait <= offset_step)
+                tb_offset = 64'h5555_6666_7777_8888;
+            offset_low = bus_rdata;
+            direct_access(1'b0, 16'h000B, 32'd0, offset_high);
+            check("LO and HI from one offset",
+                  ({offset_high, offset_low} == 64'h1111_2222_3333_4444) ||
+                  ({offset_high, offset_low} == 64'h5555_6666_7777_8888), 1'b1);
+        end
 
         // ---- Counters under load ------------------------------------------
 
