@@ -7,7 +7,10 @@
 // pseudo dual-port form that Yosys maps onto DP16KD: port A writes with byte
 // enables on ADA3..ADA0, port B reads, and DOA carries bits 17:0 of the word
 // and DOB bits 35:18. A write and a read of one word on one edge return the
-// old word. Initial contents other than zero are refused.
+// old word. Initial contents are taken as Yosys writes them: 18-bit slot k
+// sits in INITVAL_(k / 16) at bits 20 (k % 16) upwards, a word of the 18-bit
+// form is one slot and a word of the 36-bit form is slots 2w and 2w + 1, low
+// half first. Other forms with contents other than zero are refused.
 
 module DP16KD (
   input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
@@ -106,26 +109,35 @@ module DP16KD (
 
   reg [WIDTH-1:0] memory [0:DEPTH-1];
 
-  integer index;
+  integer          index;
+  reg [20479:0]    contents;
+
   initial begin
     if (DATA_WIDTH_A != DATA_WIDTH_B || !(WIDTH == 1 || WIDTH == 2 || WIDTH == 4 ||
         WIDTH == 9 || WIDTH == 18 || WIDTH == 36)) begin
       $display("DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
       $finish(2);
     end
-    if ({INITVAL_00, INITVAL_01, INITVAL_02, INITVAL_03, INITVAL_04, INITVAL_05, INITVAL_06, INITVAL_07,
-         INITVAL_08, INITVAL_09, INITVAL_0A, INITVAL_0B, INITVAL_0C, INITVAL_0D, INITVAL_0E, INITVAL_0F,
-         INITVAL_10, INITVAL_11, INITVAL_12, INITVAL_13, INITVAL_14, INITVAL_15, INITVAL_16, INITVAL_17,
-         INITVAL_18, INITVAL_19, INITVAL_1A, INITVAL_1B, INITVAL_1C, INITVAL_1D, INITVAL_1E, INITVAL_1F,
-         INITVAL_20, INITVAL_21, INITVAL_22, INITVAL_23, INITVAL_24, INITVAL_25, INITVAL_26, INITVAL_27,
-         INITVAL_28, INITVAL_29, INITVAL_2A, INITVAL_2B, INITVAL_2C, INITVAL_2D, INITVAL_2E, INITVAL_2F,
-         INITVAL_30, INITVAL_31, INITVAL_32, INITVAL_33, INITVAL_34, INITVAL_35, INITVAL_36, INITVAL_37,
-         INITVAL_38, INITVAL_39, INITVAL_3A, INITVAL_3B, INITVAL_3C, INITVAL_3D, INITVAL_3E, INITVAL_3F} != 0) begin
-      $display("DP16KD %m: initial contents are not modelled");
+    contents = {INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
+                INITVAL_37, INITVAL_36, INITVAL_35, INITVAL_34, INITVAL_33, INITVAL_32, INITVAL_31, INITVAL_30,
+                INITVAL_2F, INITVAL_2E, INITVAL_2D, INITVAL_2C, INITVAL_2B, INITVAL_2A, INITVAL_29, INITVAL_28,
+                INITVAL_27, INITVAL_26, INITVAL_25, INITVAL_24, INITVAL_23, INITVAL_22, INITVAL_21, INITVAL_20,
+                INITVAL_1F, INITVAL_1E, INITVAL_1D, INITVAL_1C, INITVAL_1B, INITVAL_1A, INITVAL_19, INITVAL_18,
+                INITVAL_17, INITVAL_16, INITVAL_15, INITVAL_14, INITVAL_13, INITVAL_12, INITVAL_11, INITVAL_10,
+                INITVAL_0F, INITVAL_0E, INITVAL_0D, INITVAL_0C, INITVAL_0B, INITVAL_0A, INITVAL_09, INITVAL_08,
+                INITVAL_07, INITVAL_06, INITVAL_05, INITVAL_04, INITVAL_03, INITVAL_02, INITVAL_01, INITVAL_00};
+    if (contents != 0 && WIDTH != 18 && WIDTH != 36) begin
+      $display("DP16KD %m: initial contents of the %0d-bit form are not modelled", WIDTH);
       $finish(2);
     end
     for (index = 0; index < DEPTH; index = index + 1)
       memory[index] = {WIDTH{1'b0}};
+    if (WIDTH == 18)
+      for (index = 0; index < 1024; index = index + 1)
+        memory[index] = contents[index * 20 +: 18];
+    if (WIDTH == 36)
+      for (index = 0; index < 512; index = index + 1)
+        memory[index] = {contents[(2 * index + 1) * 20 +: 18], contents[2 * index * 20 +: 18]};
   end
 
   // ==========================================================================

@@ -172,8 +172,9 @@ def epoch_from_count(end_ns, value):
 
     SCK rise 24 is sampled by three reg_clk flops (R0..R2), the port raises
     host_req at R2 and the bridge its request at R3. Two core_clk flops
-    follow (C1, C2), bus_req rises at C3, and the register file takes the
-    count at C4, which is the value the count took at C3.
+    follow (C1, C2) and bus_req rises at C3. The register file registers the
+    address decode at C4 and takes the count into its global word at C5,
+    which is the value the count took at C4.
     """
     if value % CORE_PERIOD_NS:
         raise ReadbackError("LOCAL_COUNT 0x%08x is not a multiple of 16" % value)
@@ -182,8 +183,8 @@ def epoch_from_count(end_ns, value):
     r0 = first_edge_after(rise_24, REG_PERIOD_NS)
     r3 = r0 + 3 * REG_PERIOD_NS
     c1 = first_edge_after(r3, CORE_PERIOD_NS)
-    c3 = c1 + 2 * CORE_PERIOD_NS
-    epoch_ns = c3 - value
+    c4 = c1 + 3 * CORE_PERIOD_NS
+    epoch_ns = c4 - value
     if epoch_ns <= 0 or epoch_ns.denominator != 1:
         raise ReadbackError("epoch %s ns from LOCAL_COUNT is not a core_clk edge" % epoch_ns)
     return int(epoch_ns) * 1000
