@@ -32,7 +32,7 @@ def synthesize(tmp_path, carry_map):
     return netlist, netlist_json
 
 
-def prove(tmp_path, netlist):
+def prove(tmp_path, netlist, expect_fail=False):
     # The cell models are read from the installed Yosys library
     datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True).stdout.strip()
     models = f"{datdir}/lattice/common_sim.vh {datdir}/lattice/ccu2c_sim.vh"
@@ -43,6 +43,9 @@ def prove(tmp_path, netlist):
         "miter -equiv -flatten -make_assert gold gate miter; hierarchy -top miter; opt -fast; "
         "sat -verify -prove-asserts miter",
         tmp_path / "prove.log")
+    if expect_fail:
+        # A crash is not a caught fault: the proof must run and fail
+        return code != 0 and "FAIL!" in text and "SUCCESS!" not in text
     return code == 0 and "SUCCESS!" in text
 
 
@@ -65,4 +68,4 @@ def test_wrong_generator_is_caught(tmp_path):
     assert "16'h0001 : 16'h0000" in text
     broken.write_text(text.replace("16'h0001 : 16'h0000", "16'h0000 : 16'h0001"))
     netlist, _ = synthesize(tmp_path, broken)
-    assert not prove(tmp_path, netlist)
+    assert prove(tmp_path, netlist, expect_fail=True)
