@@ -21,6 +21,10 @@ hierarchy -top fhs_top
 proc
 setattr -set keep 1 slot_grid/t:$dff slot_grid/t:$sdff slot_grid/t:$adff
 
+# Registers marked local_copy repeat one signal beside its users (the core
+# reset copies, each RGMII transmitter's reset flops), so they are kept too.
+setattr -set keep 1 */a:local_copy %ci1 */t:$dff */t:$adff %u %i
+
 # ---- Synthesize ------------------------------------------------------------
 
 # Compares against constants go to LUTs rather than carry chains, which

@@ -24,6 +24,8 @@ module fhs_clocks #(
   output wire sclk_mid_right,
 
   output wire core_rst,
+  output wire core_rst_stage,
+  output wire core_rst_set,
   output wire mac_rst,
   output wire reg_rst,
   output wire sclk_rst_left,
@@ -118,7 +120,9 @@ module fhs_clocks #(
     else
       reg_sync <= {reg_sync[1:0], 1'b0};
 
-  assign core_rst = core_sync[2];
+  assign core_rst       = core_sync[2];
+  assign core_rst_stage = core_sync[1];
+  assign core_rst_set   = reset_any;
   assign mac_rst  = mac_sync[2];
   assign reg_rst  = reg_sync[2];
 

@@ -5,6 +5,8 @@
 module fhs_core (
     input  wire        core_clk,
     input  wire        core_rst,
+    input  wire        core_rst_stage,
+    input  wire        core_rst_set,
     input  wire        mac_tx_clk,
     input  wire        mac_rst,
     input  wire        reg_clk,
@@ -52,6 +54,40 @@ module fhs_core (
     localparam LINKS = 12;
     localparam LANE  = 35;
 
+    // ---- Core reset copies ---------------------------------------------
+
+    // The last stage of the core reset synchronizer is repeated for every
+    // unit, so no single net carries the reset to all flip-flops of the die.
+    // Each copy has the input and the asynchronous set of core_rst itself, so
+    // every copy equals core_rst in every cycle. flow/synth.ys keeps the
+    // copies apart, because opt_merge would fold them back into one.
+    localparam RESET_TIMEBASE = 0;
+    localparam RESET_XBAR     = 1;
+    localparam RESET_FORWARD  = 2;
+    localparam RESET_BRIDGE   = 3;
+    localparam RESET_REGS     = 4;
+    localparam RESET_STATS    = 5;
+    localparam RESET_RX       = 6;
+    localparam RESET_ROUTE    = RESET_RX + LINKS;
+    localparam RESET_REASM    = RESET_ROUTE + LINKS;
+    localparam RESET_PORT     = RESET_REASM + LINKS;
+    localparam RESET_GRID     = RESET_PORT + LINKS;
+    localparam RESET_ETH      = RESET_GRID + LINKS;
+    localparam RESET_COPIES   = RESET_ETH + 6;
+
+    (* local_copy *) reg [RESET_COPIES-1:0] core_rst_copy;
+
+    genvar copy;
+    generate
+        for (copy = 0; copy < RESET_COPIES; copy = copy + 1) begin : reset_copy
+            always @(posedge core_clk or posedge core_rst_set)
+                if (core_rst_set)
+                    core_rst_copy[copy] <= 1'b1;
+                else
+                    core_rst_copy[copy] <= core_rst_stage;
+        end
+    endgenerate
+
     // ---- mac_tx_clk reset -----------------------------------------------
 
     // CTRL.mac_reset resets the mac_tx_clk logic alone. The pulse is held for
@@ -92,7 +128,7 @@ module fhs_core (
 
     timebase timebase (
         .core_clk    (core_clk),
-        .core_rst    (core_rst),
+        .core_rst    (core_rst_copy[RESET_TIMEBASE]),
         .mac_tx_clk  (mac_tx_clk),
         .mac_rst     (mac_rst_any),
         .mac_hold    (mac_reset_level),
@@ -215,7 +251,7 @@ module fhs_core (
                 .sclk_mid     (unit_sclk_mid[i]),
                 .pad_in       (link_rx[i]),
                 .core_clk     (core_clk),
-                .core_rst     (core_rst),
+                .core_rst     (core_rst_copy[RESET_RX + i]),
                 .local_count  (local_count),
                 .enable       (link_enable[i]),
                 .relink_req   (link_relink[i]),
@@ -244,7 +280,7 @@ module fhs_core (
 
             router route (
                 .core_clk     (core_clk),
-                .core_rst     (core_rst),
+                .core_rst     (core_rst_copy[RESET_ROUTE + i]),
                 .fr_valid     (fr_valid),
                 .fr_sop       (fr_sop),
                 .fr_eop       (fr_eop),
@@ -273,7 +309,7 @@ module fhs_core (
 
             reasm reassembly (
                 .clk           (core_clk),
-                .rst           (core_rst),
+                .rst           (core_rst_copy[RESET_REASM + i]),
                 .cf_valid      (cf_valid),
                 .cf_sof        (cf_sof),
                 .cf_eof        (cf_eof),
@@ -300,7 +336,7 @@ module fhs_core (
 
     xbar xbar (
         .core_clk  (core_clk),
-        .core_rst  (core_rst),
+        .core_rst  (core_rst_copy[RESET_XBAR]),
         .lanes_in  (lanes_in),
         .out_src   (out_source),
         .lanes_out (lanes_out)
@@ -322,7 +358,7 @@ module fhs_core (
 
             slot_grid grid (
                 .core_clk    (core_clk),
-                .core_rst    (core_rst),
+                .core_rst    (core_rst_copy[RESET_GRID + i]),
                 .local_count (local_count),
                 .slot_strobe (slot_strobe),
                 .slot_time   (slot_time)
@@ -330,7 +366,7 @@ module fhs_core (
 
             out_port #(.OUTPUT(i)) port (
                 .core_clk       (core_clk),
-                .core_rst       (core_rst),
+                .core_rst       (core_rst_copy[RESET_PORT + i]),
                 .lane           (lanes_out[i*LANE +: LANE]),
                 .cfg_enable     (out_enable[i]),
                 .cfg_mode       (out_mode[i]),
@@ -365,7 +401,7 @@ module fhs_core (
 
             link_tx tx (
                 .core_clk (core_clk),
-                .core_rst (core_rst),
+                .core_rst (core_rst_copy[RESET_GRID + i]),
                 .tx_valid (tx_valid),
                 .tx_k     (tx_k),
                 .tx_data  (tx_data),
@@ -428,7 +464,7 @@ module fhs_core (
                 .mac_rst       (mac_rst_any),
                 .mac_time      (mac_time),
                 .core_clk      (core_clk),
-                .core_rst      (core_rst),
+                .core_rst      (core_rst_copy[RESET_ETH + 3 * i]),
                 .enable        (eth_enable[i]),
                 .port_reset    (eth_rx_reset[i]),
                 .rd_head_valid (mac_rx_head_valid[i]),
@@ -452,7 +488,7 @@ module fhs_core (
 
             eth_tx_arb #(.PORT(i)) arb (
                 .clk            (core_clk),
-                .rst            (core_rst),
+                .rst            (core_rst_copy[RESET_ETH + 3 * i + 1]),
                 .link_port      (link_eth_port),
                 .src_head_valid (reasm_head_valid),
                 .src_head       (reasm_head),
@@ -474,7 +510,7 @@ module fhs_core (
 
             rgmii_tx #(.PORT(i)) tx (
                 .core_clk    (core_clk),
-                .core_rst    (core_rst),
+                .core_rst    (core_rst_copy[RESET_ETH + 3 * i + 2]),
                 .wr_valid    (tx_wr_valid),
                 .wr_data     (tx_wr_data),
                 .wr_commit   (tx_wr_commit),
@@ -508,7 +544,7 @@ module fhs_core (
 
     eth_fwd forward (
         .clk           (core_clk),
-        .rst           (core_rst),
+        .rst           (core_rst_copy[RESET_FORWARD]),
         .rx_head_valid (mac_rx_head_valid),
         .rx_head       (mac_rx_head),
         .rx_valid      (mac_rx_valid),
@@ -567,7 +603,7 @@ module fhs_core (
         .host_done  (host_done),
         .host_rdata (host_rdata),
         .core_clk   (core_clk),
-        .core_rst   (core_rst),
+        .core_rst   (core_rst_copy[RESET_BRIDGE]),
         .bus_req    (bus_req),
         .bus_write  (bus_write),
         .bus_addr   (bus_addr),
@@ -584,7 +620,7 @@ module fhs_core (
 
     regfile regs (
         .core_clk          (core_clk),
-        .core_rst          (core_rst),
+        .core_rst          (core_rst_copy[RESET_REGS]),
         .bus_req           (bus_req),
         .bus_write         (bus_write),
         .bus_addr          (bus_addr),
@@ -701,7 +737,7 @@ module fhs_core (
 
     stats stats (
         .core_clk      (core_clk),
-        .core_rst      (core_rst),
+        .core_rst      (core_rst_copy[RESET_STATS]),
         .link_events   (link_counter_events),
         .out_events    (out_counter_events),
         .global_events (global_counter_events),

@@ -38,7 +38,7 @@ module fhs_top (
     wire core_clk, mac_tx_clk, reg_clk;
     wire eclk_left, eclk_right, sclk_left, sclk_right;
     wire sclk_mid_left, sclk_mid_right;
-    wire core_rst, mac_rst, reg_rst, sclk_rst_left, sclk_rst_right;
+    wire core_rst, core_rst_stage, core_rst_set, mac_rst, reg_rst, sclk_rst_left, sclk_rst_right;
     wire pll_lock, side_ready_left, side_ready_right;
     wire side_fail_left, side_fail_right, phase_error_left, phase_error_right;
     wire side_reset_left, side_reset_right;
@@ -60,6 +60,8 @@ module fhs_top (
         .sclk_mid_left        (sclk_mid_left),
         .sclk_mid_right       (sclk_mid_right),
         .core_rst             (core_rst),
+        .core_rst_stage       (core_rst_stage),
+        .core_rst_set         (core_rst_set),
         .mac_rst              (mac_rst),
         .reg_rst              (reg_rst),
         .sclk_rst_left        (sclk_rst_left),
@@ -80,6 +82,8 @@ module fhs_top (
     fhs_core core (
         .core_clk         (core_clk),
         .core_rst         (core_rst),
+        .core_rst_stage   (core_rst_stage),
+        .core_rst_set     (core_rst_set),
         .mac_tx_clk       (mac_tx_clk),
         .mac_rst          (mac_rst),
         .reg_clk          (reg_clk),

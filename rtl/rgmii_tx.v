@@ -59,10 +59,11 @@ module rgmii_tx #(
   // committed frames behind it are kept. mac_rst is taken into a local flop,
   // one cycle late, because it comes from one synchronizer for the whole
   // mac_tx_clk side and the FIFO read enables sit behind it. The flops are
-  // kept per port, since merged they would again reach across the die.
-  (* keep *) reg [1:0] full_reset_sync;
-  (* keep *) reg       mac_reset;
-  (* keep *) reg       tx_rst;
+  // kept per port by flow/synth.ys, since merged they would again reach
+  // across the die.
+  (* local_copy *) reg [1:0] full_reset_sync;
+  (* local_copy *) reg       mac_reset;
+  (* local_copy *) reg       tx_rst;
 
   always @(posedge mac_tx_clk) begin
     full_reset_sync <= {full_reset_sync[0], core_rst};
