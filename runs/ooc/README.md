@@ -266,3 +266,46 @@ The receiver's worst sclk path on seed 1 runs through eight LUT levels of the 8b
 (runs/a01-area), and the receiver went from 176.03 MHz there to 164.37 MHz, so it misses the third-above rule on seed
 1. It is listed in doc/known_issues.rst. The
 timebase, link_tx, ptp_fix, rgmii_tx, eth_fwd, eth_tx_arb and bringup units did not change and were not run again.
+
+## 12 Units Changed for Routing Room, Commit 20708e8
+
+The units whose RTL changed to bring the slice to 77.5 % of TRELLIS_COMB (runs/a02-area) ran again alone on
+20708e8's RTL, three at a time, seed 1 each and seeds 2 and 3 for the receiver and seed 2 for the output port:
+
+```
+BUILD=build/ooc-rc1 flow/ooc/run.sh UNIT SEED
+```
+
+Every run met every clock target, as the following table shows. Margins are against the target.
+
+| Unit | COMB | FF | DP16KD | Clock | Target | Achieved | Margin |
+|---|--:|--:|--:|---|--:|--:|--:|
+| link_rx, seed 1 | 845 | 630 | 0 | sclk | 167 | 194.89 | +16.7 % |
+| | | | | core_clk | 83 | 119.32 | +43.8 % |
+| link_rx, seed 2 | 845 | 630 | 0 | sclk | 167 | 180.51 | +8.1 % |
+| | | | | core_clk | 83 | 106.60 | +28.4 % |
+| link_rx, seed 3 | 845 | 630 | 0 | sclk | 167 | 190.22 | +13.9 % |
+| | | | | core_clk | 83 | 118.75 | +43.1 % |
+| out_port, seed 1 | 2,631 | 1,358 | 11 | core_clk | 83 | 90.89 | +9.5 % |
+| out_port, seed 2 | 2,631 | 1,358 | 11 | core_clk | 83 | 88.87 | +7.1 % |
+| link_tx | 137 | 100 | 0 | sclk | 167 | 280.27 | +67.8 % |
+| | | | | core_clk | 83 | 237.14 | +185.7 % |
+| regs | 5,883 | 8,026 | 2 | reg_clk | 67 | 185.49 | +176.9 % |
+| | | | | core_clk | 83 | 137.25 | +65.4 % |
+| router | 7,676 | 6,394 | 12 | core_clk | 83 | 148.13 | +78.5 % |
+| timebase | 452 | 208 | 0 | mac_tx_clk | 167 | 232.23 | +39.1 % |
+| | | | | core_clk | 83 | 116.18 | +40.0 % |
+| bringup | 96 | 57 | 0 | sclk | 167 | 319.69 | +91.4 % |
+| | | | | core_clk | 83 | 234.85 | +183.0 % |
+| rgmii_rx | 776 | 754 | 2 | rxc | 167 | 187.55 | +12.3 % |
+| | | | | mac_tx_clk | 167 | 403.55 | +141.6 % |
+| | | | | core_clk | 83 | 184.64 | +122.5 % |
+| rgmii_tx | 804 | 613 | 2 | mac_tx_clk | 167 | 196.00 | +17.4 % |
+| | | | | core_clk | 83 | 194.29 | +134.1 % |
+| eth_fwd | 2,079 | 1,164 | 0 | clk | 83 | 110.52 | +33.2 % |
+| eth_tx_arb | 578 | 159 | 0 | clk | 83 | 147.47 | +77.7 % |
+
+The receiver's sclk, which missed on seed 1 in section 11, now passes on all three seeds, because its gear and
+framer were rewritten with one decoded condition per register. The output port's worst path on both seeds lies
+inside the control-queue frame buffer, from its RAM output through the flush logic, which did not change. The
+frame buffers, reasm and ptp_fix did not change and were not run again.
