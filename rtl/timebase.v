@@ -49,10 +49,12 @@ module timebase (
   wire sync_rise_sample;
   wire sync_fall_sample;
 
+  // The SYNC pad is on the bottom edge, far from the mac_tx_clk reset, so its
+  // register is left without reset. window is reloaded under mac_rst anyway.
   IDDRX1F sync_iddr (
     .D    (sync_pad),
     .SCLK (mac_tx_clk),
-    .RST  (mac_rst),
+    .RST  (1'b0),
     .Q0   (sync_rise_sample),
     .Q1   (sync_fall_sample)
   );

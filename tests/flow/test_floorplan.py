@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# test_floorplan.py  Floorplan pin tables against the device database
+# ----------------------------------------------------------------------------
+
+import ast
+import os
+import pathlib
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import check_pins  # noqa: E402
+
+FLOORPLAN = ROOT / "flow" / "floorplan.py"
+LPF = ROOT / "constraints" / "fhs.lpf"
+DATABASE = os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database")
+IODB = os.path.join(DATABASE, "ECP5", "LFE5U-85F", "iodb.json")
+
+
+def tables(text):
+    values = {}
+    for node in ast.parse(text).body:
+        if isinstance(node, ast.Assign) and len(node.targets) == 1 and isinstance(node.targets[0], ast.Name):
+            name = node.targets[0].id
+            if name in ("LINK_PIN_ROWS", "PORT_PIN_COLUMNS"):
+                values[name] = ast.literal_eval(node.value)
+    if set(values) != {"LINK_PIN_ROWS", "PORT_PIN_COLUMNS"}:
+        raise AssertionError("floorplan pin tables not found: %s" % sorted(values))
+    return values
+
+
+def mismatches(text):
+    values = tables(text)
+    locate, _, _, _ = check_pins.parse_lpf(str(LPF))
+    sites = check_pins.load_package(IODB, "CABGA554")
+    errors = []
+
+    # Both pins of a link share the row of the table
+    for link in range(12):
+        for way in ("rx", "tx"):
+            row = sites[locate["link_%s[%d]" % (way, link)]]["row"]
+            if row != values["LINK_PIN_ROWS"][link]:
+                errors.append("link_%s[%d] is on row %d, table says %d" % (way, link, row, values["LINK_PIN_ROWS"][link]))
+
+    # Every pin of a port lies inside the table's column span
+    for port, (first, last) in enumerate(values["PORT_PIN_COLUMNS"]):
+        columns = [sites[site]["col"] for name, site in locate.items() if name.startswith("rgmii%d_" % port)]
+        if not columns:
+            errors.append("no pins found for rgmii%d" % port)
+        elif (min(columns), max(columns)) != (first, last):
+            errors.append("rgmii%d spans columns %d to %d, table says %d to %d" % (port, min(columns), max(columns), first, last))
+    return errors
+
+
+def test_tables_match_pins():
+    assert mismatches(FLOORPLAN.read_text()) == []
+
+
+def test_moved_row_fails():
+    text = FLOORPLAN.read_text().replace("LINK_PIN_ROWS = [53,", "LINK_PIN_ROWS = [52,", 1)
+    assert "LINK_PIN_ROWS = [52," in text
+    assert any("link_rx[0]" in error for error in mismatches(text))
+
+
+def test_moved_port_fails():
+    text = FLOORPLAN.read_text().replace("(71, 98)", "(72, 98)", 1)
+    assert "(72, 98)" in text
+    assert any("rgmii1" in error for error in mismatches(text))
+
+
+def test_missing_table_fails():
+    text = FLOORPLAN.read_text().replace("PORT_PIN_COLUMNS =", "PORT_COLUMNS =", 1)
+    with pytest.raises(AssertionError):
+        mismatches(text)
