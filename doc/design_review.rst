@@ -18,7 +18,11 @@ changed architecture, whose rules are settled in the Slice Specification
 testbench runs. C-8 to C-10 belong to the move of the pending counter sums
 and the router's beat delay into distributed RAM. C-8 and C-9 were settled
 while that change was written, and C-10 was found by a reading of it by
-someone who had not written it. The findings are given in the following
+someone who had not written it. The three-step register read, the transmit
+resets per RGMII port, the core reset copies and the CRC step tables in block
+RAM had one such reading each, with the register, MAC and output port unit
+testbenches, the nineteen CI cases and a synthesis of the slice, and only the
+transmit resets gave a finding (C-11). The findings are given in the following
 table.
 
 =====  ================================================================================================================================  ========  ===========================================================================================================  =============================================================================================  ==========================================================================================
@@ -50,6 +54,7 @@ C-7    A stuck bit in a receive FIFO can raise a parity strobe on every word cop
 C-8    With the pending sums in a RAM, a zero flag per group and revolution loses counts, because a flush clears one position            high      one clear bit per group and position, kept for one revolution in a 16 x 23 RAM                               old and new counter block cycle by cycle, 30 million random cycles                             passed, and a history that drops host clears fails it
 C-9    A strobe in the last reset cycle reaches its sum in the first cycle after the reset, so 12 zero reads keep it                     medium    reads go to the zero words until position 0 of the second revolution, 13 cycles                              the same comparison with resets of 1 to 20 cycles                                              passed, and a 12-cycle window fails it
 C-10   For ten cycles after a reset the router RAM returns beats from before the reset, with their valid bits low                        low       valid bits stay in flip-flops cleared by the reset, lane data is undefined while valid is low                independent old-against-new router comparison, 200,000 cycles with 406 resets                  passed, data differs only while valid is low (W-21)
+C-11   A mac_tx_clk reset landing on the edge after a start decision drops that committed frame, though none of it reached the pins      low       the FIFO head opens with the first preamble byte, so a reset in the start cycle leaves the frame whole       mac_tb tx_reset_start (fails before the fix), MAC unit tests, the nineteen CI cases            found by the independent reading, fixed, passed (one cycle later before per-port resets)
 =====  ================================================================================================================================  ========  ===========================================================================================================  =============================================================================================  ==========================================================================================
 
 2 State of the Tests

@@ -252,6 +252,9 @@ module rgmii_tx #(
 
   // ---- Head frame still in the FIFO ----------------------------------------
 
+  // The head opens with its first preamble byte, not at the start decision.
+  // A reset that lands in the start cycle then leaves the frame whole in the
+  // FIFO, because nothing of it has reached the pins or left the FIFO.
   always @(posedge mac_tx_clk) begin
     rd_drop <= 1'b0;
     if (full_rst)
@@ -259,10 +262,10 @@ module rgmii_tx #(
     else if (mac_reset) begin
       rd_drop   <= head_open;
       head_open <= 1'b0;
-    end else if (start)
-      head_open <= 1'b1;
-    else if (rd_ready && rd_valid && rd_last)
+    end else if (rd_ready && rd_valid && rd_last)
       head_open <= 1'b0;
+    else if (state == T_PRE && pre_count == 3'd0)
+      head_open <= 1'b1;
   end
 
   // ==========================================================================

@@ -1465,6 +1465,37 @@ module mac_tb;
     reconcile_tx(0);
   endtask
 
+  // ---- Transmit: mac_tx_clk reset at a start decision -------------------------
+
+  // The reset reaches the transmitter's own flop on the edge that ends the
+  // start cycle of the second frame, before any of its bytes is loaded for
+  // the pins. That frame has not begun, so it must leave whole after the reset.
+  task automatic test_tx_reset_start();
+    int id;
+    start_up();
+    tx_enable = 0;
+    for (int n = 0; n < 4; n++) begin
+      id = new_frame(random_range(100, 300), random_kind(), O_GOOD);
+      f_stamp[id] = mac_time;
+      tx_jobs.push_back(id);
+    end
+    core_wait(1000);
+    tx_enable = 1;
+
+    do begin
+      @(posedge mac_tx_clk);
+      #1;
+    end while (!(tx.state == 2'd1 && gap_frames == 1 && !in_frame));
+    mac_rst = 1;
+    $display("mac_tx_clk reset in the start cycle of the second frame at %0t", $time);
+    repeat (16) @(posedge mac_tx_clk);
+    mac_rst <= 0;
+    wait_tx_empty();
+    if (tx_cut != 0)
+      fail($sformatf("%0d transmit frames cut by a reset before their first byte", tx_cut));
+    reconcile_tx(0);
+  endtask
+
   // ---- Transmit: RAM error injection -----------------------------------------
 
   task automatic inject_tx(input int bit_index, input bit double, input bit header);
@@ -1576,6 +1607,7 @@ module mac_tb;
       "tx_gap":    test_tx_gap();
       "tx_full":   test_tx_full();
       "tx_reset":  test_tx_reset();
+      "tx_reset_start": test_tx_reset_start();
       "tx_inject": test_tx_inject();
       "loop":      test_loop();
       default:     fail($sformatf("unknown test %s", test));
