@@ -5,7 +5,8 @@
 module frame_buf #(
   parameter DEPTH_LOG2 = 10,
   parameter ASYNC      = 0,
-  parameter HEAD_SHIFT = 0
+  parameter HEAD_SHIFT = 0,
+  parameter PACED_READ = 0
 ) (
   input  wire                  wr_clk,
   input  wire                  wr_rst,
@@ -314,8 +315,12 @@ module frame_buf #(
       // A compare keeps the fill subtractor off the RAM enable
       assign waiting = fetch_ptr != commit_seen;
 
+      // With PACED_READ a read is issued only into a slot that is free
+      // whatever the reader does in this cycle, which keeps rd_ready off the
+      // RAM enable. It still fills at one word every other cycle, the rate of
+      // a byte-wide reader.
       wire advance = fetch_valid && out_free;
-      assign pipe_free = !fetch_valid || advance;
+      assign pipe_free = PACED_READ ? !fetch_valid || !stage_valid : !fetch_valid || advance;
 
       always @(posedge rd_clk) begin
         if (pipe_clear) begin

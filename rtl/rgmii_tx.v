@@ -108,7 +108,8 @@ module rgmii_tx #(
 
   frame_buf #(
     .DEPTH_LOG2 (11),
-    .ASYNC      (1)
+    .ASYNC      (1),
+    .PACED_READ (1)
   ) fifo (
     .wr_clk          (core_clk),
     .wr_rst          (core_rst),
