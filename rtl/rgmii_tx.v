@@ -100,7 +100,7 @@ module rgmii_tx #(
   wire        rd_valid;
   wire [15:0] rd_data;
   wire        rd_last;
-  wire        rd_ready;
+  reg         rd_ready;
   reg         rd_drop;
   wire [11:0] rd_fill;
   wire        fb_parity_error;
@@ -170,8 +170,6 @@ module rgmii_tx #(
   wire last_sent = state == T_DATA && send_last && !tx_rst;
   wire tx_error  = underrun || starved || parity_bad;
 
-  assign rd_ready = pushing && push_real && (push_odd || push_last);
-
   // After the last frame byte the window is drained with whatever rd_data holds
   wire [7:0] push_byte = push_odd ? rd_data[15:8] : rd_data[7:0];
 
@@ -188,40 +186,91 @@ module rgmii_tx #(
     .out_byte  (fix_byte)
   );
 
-  always @(posedge mac_tx_clk) begin
-    if (tx_rst) begin
-      state <= T_IDLE;
-      gap   <= 4'd15;
-    end else
-      case (state)
-        T_IDLE: begin
-          if (ready)
-            state <= T_START;
-          if (gap != 4'd15)
-            gap <= gap + 4'd1;
-        end
-        T_START:
-          state <= T_PRE;
-        T_PRE:
-          if (pre_count == 3'd7)
-            state <= T_DATA;
-        default:
-          if (last_sent) begin
-            state <= T_IDLE;
-            gap   <= 4'd0;
-          end
-      endcase
+  // ---- Next state ----------------------------------------------------------
+
+  // The state and the push position are registered from these, so rd_ready
+  // can be registered from them too. It then equals its combinational form
+  // in every cycle, and the FIFO's read enable starts at a flip-flop.
+  reg  [1:0]  state_next;
+  reg  [10:0] push_left_next;
+  reg         push_real_next;
+  reg         push_last_next;
+  reg         push_odd_next;
+
+  wire        tx_rst_next = full_reset_sync[0] | mac_rst;
+
+  always @* begin
+    state_next = state;
+    case (state)
+      T_IDLE:  if (ready) state_next = T_START;
+      T_START: state_next = T_PRE;
+      T_PRE:   if (pre_count == 3'd7) state_next = T_DATA;
+      default: if (last_sent) state_next = T_IDLE;
+    endcase
+    if (tx_rst)
+      state_next = T_IDLE;
   end
+
+  always @* begin
+    push_left_next = push_left;
+    push_real_next = push_real;
+    push_last_next = push_last;
+    push_odd_next  = push_odd;
+    if (start) begin
+      push_left_next = rd_head[10:0];
+      push_real_next = rd_head[10:0] != 11'd0;
+      push_last_next = rd_head[10:0] == 11'd1;
+      push_odd_next  = 1'b0;
+    end else if (pushing) begin
+      push_odd_next = ~push_odd;
+      if (push_real) begin
+        push_left_next = push_left - 11'd1;
+        push_real_next = push_left != 11'd1;
+        push_last_next = push_left == 11'd2;
+      end
+    end
+  end
+
+  always @(posedge mac_tx_clk) begin
+    state     <= state_next;
+    push_left <= push_left_next;
+    push_real <= push_real_next;
+    push_last <= push_last_next;
+    push_odd  <= push_odd_next;
+    rd_ready  <= (state_next == T_PRE || state_next == T_DATA) && !tx_rst_next &&
+                 push_real_next && (push_odd_next || push_last_next);
+
+    if (tx_rst)
+      gap <= 4'd15;
+    else if (state == T_IDLE && gap != 4'd15)
+      gap <= gap + 4'd1;
+    else if (last_sent)
+      gap <= 4'd0;
+  end
+
+`ifndef SYNTHESIS
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge mac_tx_clk)
+    if (tx_rst)
+      reset_seen <= 1'b1;
+
+  always @(posedge mac_tx_clk)
+    if (reset_seen && rd_ready !== (pushing && push_real && (push_odd || push_last)))
+    begin
+      $display("%0t rgmii_tx %0d: registered rd_ready differs from its combinational form", $time, PORT);
+      $stop;
+    end
+`endif
 
   always @(posedge mac_tx_clk) begin
     // Byte positions count down, so each decision is a registered flag
     if (start) begin
       pre_count  <= 3'd0;
       length     <= rd_head[10:0];
-      push_left  <= rd_head[10:0];
-      push_real  <= rd_head[10:0] != 11'd0;
-      push_last  <= rd_head[10:0] == 11'd1;
-      push_odd   <= 1'b0;
       send_left  <= rd_head[10:0];
       send_last  <= rd_head[10:1] == 10'd0;
       underrun   <= 1'b0;
@@ -231,14 +280,6 @@ module rgmii_tx #(
     end else begin
       if (state == T_PRE)
         pre_count <= pre_count + 3'd1;
-      if (pushing) begin
-        push_odd <= ~push_odd;
-        if (push_real) begin
-          push_left <= push_left - 11'd1;
-          push_real <= push_left != 11'd1;
-          push_last <= push_left == 11'd2;
-        end
-      end
       if (state == T_DATA) begin
         send_left <= send_left - 11'd1;
         send_last <= send_left == 11'd2;
