@@ -1,29 +1,25 @@
 # ----------------------------------------------------------------------------
-# floorplan.py  Regions beside the pins of each link and port
+# floorplan.py  Regions beside the pins of each link
 # ----------------------------------------------------------------------------
 # Run by nextpnr-ecp5 --pre-place. Links 0 to 5 enter in bank 6 on the left
-# edge and 6 to 11 in bank 3 on the right edge, and both RGMII ports sit on
-# the top edge. Left to itself the placer pulled the receivers' gearing to the
-# top corners, up to 75 rows from their pins, and put single flip-flops of the
-# MACs tens of tiles from their logic (runs/r10-release). So each link's
-# gearing and each port's MAC is kept in a box around its own pins, and each
-# side's bring-up in the strip of its side. The core logic is left free.
+# edge and 6 to 11 in bank 3 on the right edge. Left to itself the placer
+# pulled the receivers' gearing to the top corners, up to 75 rows from their
+# pins (runs/r10-release). So each link's gearing and transmitter is kept in a
+# box around its own pins, and each side's bring-up in the strip of its side.
+# Boxes for the RGMII ports beside their pins stalled the strict legaliser on
+# most seeds (runs/r10-release), so the MACs and the core logic are left free.
 
 import re
 
 LINK_ROWS  = 10    # rows either side of a link's pins
 EDGE_WIDTH = 24    # columns from the edge for the gearing
-PORT_DEPTH = 23    # rows from the top edge, down to the first block RAM row
-PORT_SLACK = 8     # columns either side of a port's pins
 
 # ---- Pin positions ---------------------------------------------------------
 
-# Tile rows of the link pins and tile columns of the port pins, for the sites
-# in constraints/fhs.lpf (tests/flow/test_floorplan.py compares them with the
-# device database)
+# Tile rows of the link pins, for the sites in constraints/fhs.lpf
+# (tests/flow/test_floorplan.py compares them with the device database)
 WIDTH, HEIGHT = 125, 94
 LINK_PIN_ROWS = [53, 56, 71, 74, 77, 80, 53, 56, 71, 74, 77, 80]
-PORT_PIN_COLUMNS = [(18, 65), (71, 98)]
 
 # ---- Regions ---------------------------------------------------------------
 
@@ -38,15 +34,10 @@ for link, row in enumerate(LINK_PIN_ROWS):
 ctx.createRectangularRegion("left_edge", 1, 1, EDGE_WIDTH, HEIGHT)
 ctx.createRectangularRegion("right_edge", WIDTH - EDGE_WIDTH + 1, 1, WIDTH, HEIGHT)
 
-for port, (first, last) in enumerate(PORT_PIN_COLUMNS):
-    ctx.createRectangularRegion("port%d" % port, max(1, first - PORT_SLACK), 1,
-                                min(WIDTH, last + PORT_SLACK), PORT_DEPTH)
-
 # ---- Cells -----------------------------------------------------------------
 
 LINK = re.compile(r"^core\.(?:link_rx_g\[(\d+)\]\.rx\.gear|out_g\[(\d+)\]\.tx)\.")
 SIDE = re.compile(r"^clocks\.bringup_(left|right)\.")
-PORT = re.compile(r"^core\.eth_g\[(\d)\]\.(?:rx|tx)\.")
 IO_CELLS = ("DELAYF", "DELAYG", "IDDRX1F", "IDDRX2F", "ODDRX1F", "ODDRX2F", "TRELLIS_IO",
             "IOLOGIC", "SIOLOGIC")
 
@@ -56,13 +47,10 @@ for name, cell in ctx.cells:
         continue
     link = LINK.match(name)
     side = SIDE.match(name)
-    port = PORT.match(name)
     if link:
         region = "link%s" % (link.group(1) or link.group(2))
     elif side:
         region = "%s_edge" % side.group(1)
-    elif port:
-        region = "port%s" % port.group(1)
     else:
         continue
     ctx.constrainCellToRegion(name, region)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# test_floorplan.py  Floorplan pin tables against the device database
+# test_floorplan.py  Floorplan pin rows against the device database
 # ----------------------------------------------------------------------------
 
 import ast
@@ -25,9 +25,9 @@ def tables(text):
     for node in ast.parse(text).body:
         if isinstance(node, ast.Assign) and len(node.targets) == 1 and isinstance(node.targets[0], ast.Name):
             name = node.targets[0].id
-            if name in ("LINK_PIN_ROWS", "PORT_PIN_COLUMNS"):
+            if name == "LINK_PIN_ROWS":
                 values[name] = ast.literal_eval(node.value)
-    if set(values) != {"LINK_PIN_ROWS", "PORT_PIN_COLUMNS"}:
+    if set(values) != {"LINK_PIN_ROWS"}:
         raise AssertionError("floorplan pin tables not found: %s" % sorted(values))
     return values
 
@@ -44,14 +44,6 @@ def mismatches(text):
             row = sites[locate["link_%s[%d]" % (way, link)]]["row"]
             if row != values["LINK_PIN_ROWS"][link]:
                 errors.append("link_%s[%d] is on row %d, table says %d" % (way, link, row, values["LINK_PIN_ROWS"][link]))
-
-    # Every pin of a port lies inside the table's column span
-    for port, (first, last) in enumerate(values["PORT_PIN_COLUMNS"]):
-        columns = [sites[site]["col"] for name, site in locate.items() if name.startswith("rgmii%d_" % port)]
-        if not columns:
-            errors.append("no pins found for rgmii%d" % port)
-        elif (min(columns), max(columns)) != (first, last):
-            errors.append("rgmii%d spans columns %d to %d, table says %d to %d" % (port, min(columns), max(columns), first, last))
     return errors
 
 
@@ -65,13 +57,7 @@ def test_moved_row_fails():
     assert any("link_rx[0]" in error for error in mismatches(text))
 
 
-def test_moved_port_fails():
-    text = FLOORPLAN.read_text().replace("(71, 98)", "(72, 98)", 1)
-    assert "(72, 98)" in text
-    assert any("rgmii1" in error for error in mismatches(text))
-
-
 def test_missing_table_fails():
-    text = FLOORPLAN.read_text().replace("PORT_PIN_COLUMNS =", "PORT_COLUMNS =", 1)
+    text = FLOORPLAN.read_text().replace("LINK_PIN_ROWS =", "LINK_ROWS_TABLE =", 1)
     with pytest.raises(AssertionError):
         mismatches(text)
