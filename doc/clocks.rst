@@ -177,9 +177,9 @@ No.  Crossing                     Signals                                       
 Rows 1 and 2 hold only in the wanted phase, which bring-up guarantees. Row 6
 works because every other mac_tx_clk rising edge lies midway between core_clk
 edges, and the falling edge 4 ns before it is clear of every core_clk edge. The
-change of the sampled toggle marks the midway edge, on which the window is
-reloaded, so core_clk always takes a window value that is 8 ns old and 8 ns
-from changing. In rows 9 and 10 the address, data and read data are launched
+change of the sampled toggle, retaken on the rising edge, marks the midway
+edge two cycles later, on which the window is reloaded, so core_clk always
+takes a window value that is 8 ns old and 8 ns from changing. In rows 9 and 10 the address, data and read data are launched
 with the handshake level and held while it is up, so they need no synchronizer
 of their own.
 

@@ -198,7 +198,10 @@ The value a core_clk edge loads into the local count is the time of that edge.
 mac_tx_clk has a rising edge with every core_clk edge and one midway between
 them, so its own copy of the count (mac_time) advances by 8 ns every cycle and
 is reloaded as local count plus 8 on every midway edge, where the core_clk
-value is 8 ns clear of changing.
+value is 8 ns clear of changing. A midway edge is found from the core toggle
+sampled on the falling edges two cycles before it, so after a core reset the
+first reload comes one core_clk cycle late, and one extra reload follows the
+last toggle before a reset.
 
 6.2 Arrival Time
 ----------------

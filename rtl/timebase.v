@@ -61,14 +61,25 @@ module timebase (
 
   // Every other mac_tx_clk rising edge falls midway between core_clk edges.
   // Sample the core toggle on the falling edge, 4 ns clear of every core
-  // edge, and mark the rising edge after a change as the midway one.
+  // edge, and retake it on the rising edge. A change between two retaken
+  // samples marks the edge after them as midway, and since the midway edges
+  // alternate, the mark is registered for the edge after that. Only a flop
+  // then follows the falling edge, whose crossing nextpnr does not time and
+  // so does not pull towards the loads. Around a core reset the first mark
+  // comes one core cycle late and one extra mark follows the last.
   reg toggle_fall;
   reg toggle_seen;
+  reg toggle_last;
+  reg at_mid;
 
   always @(negedge mac_tx_clk)
     toggle_fall <= core_toggle;
 
-  wire at_mid = (toggle_fall != toggle_seen);
+  always @(posedge mac_tx_clk) begin
+    toggle_seen <= toggle_fall;
+    toggle_last <= toggle_seen;
+    at_mid      <= toggle_seen != toggle_last;
+  end
 
   // Four samples per core period, oldest in bit 0, reloaded on the midway
   // edge so core_clk takes a value that is 8 ns old and 8 ns from changing.
@@ -85,7 +96,6 @@ module timebase (
       mac_time <= mac_time + 32'd8;
 
   always @(posedge mac_tx_clk) begin
-    toggle_seen <= toggle_fall;
     pair_last   <= {sync_fall_sample, sync_rise_sample};
     if (mac_rst)
       window <= 4'b1111;
