@@ -29,15 +29,15 @@ The figures below name the run that produced them.
 =====  ==================================================  ==============================================
 Item   Target                                              Best figure and limit
 =====  ==================================================  ==============================================
-T-1    Resource estimates of the plan per unit             output port 2,703 COMB per output against
-                                                           1,300, register port and counters 3,581
-                                                           against 2,500, routers and crossbar 7,673
-                                                           against 6,000 (runs/a01-area, hierarchical
-                                                           synthesis); the receiver is inside its 1,100
-T-2    Logic against the plan                              71,036 TRELLIS_COMB against the plan's 50,800
-                                                           LUTs; it packs into the device at 84.9 %,
-                                                           under the 85 % working figure
-                                                           (runs/r09-release, commit 222e8f3)
+T-1    Resource estimates of the plan per unit             output port 2,465 COMB per output against
+                                                           1,300, register file and counter block 4,809
+                                                           against 2,500, routers and crossbar 8,560
+                                                           against 6,000 (runs/a02-area, hierarchical
+                                                           synthesis of 20708e8); the receiver is inside
+                                                           its 1,100 at 772
+T-2    Logic against the plan                              64,802 TRELLIS_COMB against the plan's 50,800
+                                                           LUTs; it packs into the device at 77.5 %
+                                                           (runs/a02-area, commit 20708e8)
 T-3    Whole slice placed and routed on four seeds, the    every seed places, but none finished routing:
        committed seed and one other meeting every clock    router1 still had 71,411 to 258,970 of about
                                                            309,200 arcs after about 9,000 s on the final
@@ -48,11 +48,6 @@ T-3    Whole slice placed and routed on four seeds, the    every seed places, bu
                                                            global positions. r07 without the Ethernet
                                                            side is the last routed release, and the slice
                                                            needs logic nearer r07's 79 %
-T-4    Every unit alone a third faster than its clock      the receiver's sclk reaches 164.37 MHz on seed
-                                                           1 against 167 (174.03 and 169.15 on seeds 2
-                                                           and 3), through eight LUT levels of the 8b/10b
-                                                           decoder's rule check, which 2f32ae3 made
-                                                           smaller (runs/ooc, section 11)
 =====  ==================================================  ==============================================
 
 The estimates are not cut targets of the specification, so the design is not
@@ -117,11 +112,12 @@ W-18   Three changes of the area round rest on conditions that hold by construct
 W-19   The error-injection decoder of the output ports is shared by all twelve outputs and its
        mask reaches every delay-line write port in one core_clk cycle. It is a test path driven
        from a quasi-static register, timed as an ordinary path.
-W-20   The register read mux runs from the bus address out to the status of every unit and back
-       to the answer register in one core_clk cycle. On the placed slice it is the worst
-       core_clk path by the estimate of runs/r09-release (21.0 ns against 16). Sampling the
-       status in every cycle did not shorten it, because the samples were placed beside their
-       sources.
+W-20   The register read takes three core_clk steps (address decode, unit fields and words,
+       answer), because the one-cycle read mux ran from the bus address out to the status of
+       every unit and back (21.0 ns against 16 in runs/r09-release). Each step still carries
+       status from anywhere on the die to one register, so it stays among the long core_clk
+       paths. A register that changes every cycle (the local count) is sampled one cycle and
+       answered two cycles later than before.
 W-21   For ten core_clk cycles after a core reset the router's beat RAM returns beats from
        before the reset. Their valid bits are cleared, but the lane's data and status are
        undefined then (x in Icarus, which an independent comparison found). Nothing downstream
@@ -129,7 +125,64 @@ W-21   For ten core_clk cycles after a core reset the router's beat RAM returns 
 W-22   Yosys 0.69 crashed with a segmentation fault in opt_clean on the router's beat RAM while
        its write shared an always block with reset logic. The write has its own block now, and
        the cause inside Yosys was not looked into.
-W-23   The counter rows of flow/floorplan.py find the counter flip-flops by instance name and by
-       their LSR nets. The script stops the run when it does not find exactly 24 such sets, so a
-       renamed net fails loudly rather than silently unplacing the rows.
+W-23   The 72 core reset copies of fhs_core and each RGMII transmitter's reset flops are kept
+       apart by a setattr in flow/synth.ys that selects registers marked local_copy. A copy
+       whose attribute is lost would be merged again silently; the copy count is checked only
+       by reading the packed netlist (runs/r10-release). Yosys merges the second core reset
+       synchronizer stage into the copy of Ethernet port 0's receiver, which so also drives the
+       21 loads left on the common net. Both are equal in every cycle.
+W-24   The delay-line RAM is marked no_rw_check, so Yosys adds no bypass for a read of the
+       word being written, and such a read returns an undefined word. The reader never reads
+       a word in its write cycle (the commit pointer and the look-ahead guard keep it one word
+       behind); a monitor saw no such collision in the out_port unit tests and six top-level
+       cases, but it is not proven.
+W-25   The delay reader takes the writer's end-record fields directly instead of copying them,
+       and the scheduler uses the held release time in the cycle after a take. Both rest on
+       orderings that hold by construction (the record flag is clear while the fields change,
+       and the held header is not replaced before the end of that cycle); they were argued and
+       compared cycle by cycle with the earlier code, not proven.
+W-26   select_add (the receiver's two time adders) instantiates CCU2C cells in synthesis only.
+       Simulation, lint, coverage and the mutants see its plain sum; the cell form is covered
+       by the proof in tests/flow/test_select_add.py and by the netlist smoke case. Its first
+       cell's carry input is tied to zero by Yosys, so nextpnr packs a feed-in cell in front of
+       one of the two chains, because scripts/trim_carry.py unhooks a constant carry input only
+       when all four inputs of the bottom half are constant (two TRELLIS_COMB per receiver).
+W-27   The gear centres a run that reaches the top of the tap range only when the run ends at
+       tap 127, but with a sweep step of four the last tested tap is 124, so that case never
+       occurs. The behaviour is kept as it was; changing it would change the chosen tap.
+W-28   The slot grid stores its phase as the lead of the pin time, which relies on the lead
+       staying within 19 to 23 ns. That holds for FHS_FIRST_SLOT_NS of 60 and must be checked
+       again if that value changes.
+W-29   The crossbar carries each lane's beat as a two-bit type (idle, body, start, end), which
+       relies on the router never marking one beat as both start and end. The router's input
+       register rules that out; the crossbar was compared with its earlier form over 400,000
+       random cycles under that rule.
+W-30   tb_link_rx raises relink_req with a non-blocking assignment right after a clock edge,
+       so the RTL and a gate netlist of the receiver disagree by one cycle on delay_valid. The
+       test does not depend on it.
+W-31   The CRC step tables of the output ports are block RAM contents from an initial block.
+       The synthesized contents are exercised only by the netlist smoke case.
+W-32   Yosys warns "Drivers conflicting with a constant driver" on the loop variable of two
+       clocked blocks in eth_fwd. The netlist smoke case passes, and the cause was not looked
+       into.
+W-33   Boxes for the RGMII ports beside their pins stalled nextpnr's strict legaliser on most
+       seeds, and the cause inside the legaliser was not found (runs/r10-release, section 4).
+       The floorplan keeps only the link boxes and the bring-up strips, so each MAC's
+       placement, and with it its receive and transmit timing, is left to the placer.
+W-34   nextpnr reports one maximum delay per clock pair, so the crossing check compares the
+       asynchronous assertion of reset copies and of the bring-up's detector reset with the
+       bound of the data crossings of the same pair. On 855508c those assertions failed the
+       '<async>' to mac_tx_clk and core_clk to sclk_right bounds (runs/r10-release, section 2)
+       although their release passes two flops. Where an assertion sets the maximum, the data
+       crossings of that pair are not bounded by the check.
+W-35   The time base registers its midway mark from the core toggle sampled two cycles before,
+       which relies on mac_tx_clk being exactly twice core_clk from the same PLL. Around a core
+       reset the first reload of mac_time comes one core_clk cycle late and one extra reload
+       follows the last toggle, as the specification now says. The change removed a half-cycle
+       path that had been placed 77 tiles long (6.38 ns against 4 on 855508c seed 1,
+       runs/r10-release, section 2); no test runs the clocks at another ratio.
+W-36   A MAC reset that lands after the first preamble byte leaves a preamble-only burst on the
+       pins. The specification allows it as a cut frame, but the MAC unit testbench and the
+       model would flag it ("frame of -7 bytes", "cut after its SFD"), so that case is not
+       exercised.
 =====  =========================================================================================

@@ -309,3 +309,25 @@ The receiver's sclk, which missed on seed 1 in section 11, now passes on all thr
 framer were rewritten with one decoded condition per register. The output port's worst path on both seeds lies
 inside the control-queue frame buffer, from its RAM output through the flush logic, which did not change. The
 frame buffers, reasm and ptp_fix did not change and were not run again.
+
+## 13 Transmitter and Time Base Changed for the Whole Slice, Commit d9f7756
+
+The RGMII transmitter (paced FIFO reads and rd_ready from a flip-flop), the frame buffer and the time base (SYNC
+capture without reset) ran again alone on d9f7756's RTL, seed 1 each, with `flow/ooc/run.sh UNIT 1`. Every run met
+every clock target.
+
+| Unit | COMB | FF | DP16KD | Clock | Target | Achieved | Margin |
+|---|--:|--:|--:|---|--:|--:|--:|
+| rgmii_tx | 795 | 614 | 2 | mac_tx_clk | 167 | 195.85 | +17.3 % |
+| | | | | core_clk | 83 | 205.97 | +148.2 % |
+| frame_buf_async | 339 | 413 | 2 | wr_clk | 167 | 209.73 | +25.6 % |
+| | | | | rd_clk | 167 | 197.01 | +18.0 % |
+| timebase | 453 | 205 | 0 | mac_tx_clk | 167 | 206.61 | +23.7 % |
+| | | | | core_clk | 83 | 120.90 | +45.7 % |
+| timebase, 7f37c1f | 451 | 207 | 0 | mac_tx_clk | 167 | 285.39 | +70.9 % |
+| | | | | core_clk | 83 | 118.93 | +43.3 % |
+
+The time base ran once more on 7f37c1f, whose registered midway mark removed its half-cycle path. The
+frame_buf_async wrapper builds the buffer without PACED_READ, so the paced form is timed only inside rgmii_tx.
+Alone, rgmii_tx met mac_tx_clk by the same margin as before the change (196.00 MHz in section 12). Its misses on the
+whole slice come from placement across the die, not from its logic depth (runs/r10-release).
