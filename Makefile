@@ -5,7 +5,7 @@
 SHELL     := /bin/bash
 PYTHON    ?= python3
 BUILD     := build
-SEED      ?= 2
+SEED      ?= 1
 SEEDS     ?= 1 2 3 4
 OOC_SEED  ?= 1
 NEXTPNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8
@@ -105,9 +105,9 @@ crossings: pnr
 	$(PYTHON) scripts/check_timing.py $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 	$(PYTHON) scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 
-# The committed seed is 2, because router1 did not converge on seed 1 of the
-# release netlist (runs/r07-release). The release runs all
-# four seeds side by side and reports them.
+# The committed seed is 1, because router1 stalled on seed 2 of d9f7756 and
+# 7f37c1f with the links-only floorplan (runs/r10-release). The release runs
+# all four seeds side by side and reports them.
 seeds: synth
 	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & done; wait; \
 	for seed in $(SEEDS); do echo "seed $$seed:"; grep -E "Max frequency|ERROR" $(BUILD)/pnr/seed$$seed/nextpnr.log | tail -7; done

@@ -38,16 +38,27 @@ T-1    Resource estimates of the plan per unit             output port 2,465 COM
 T-2    Logic against the plan                              64,802 TRELLIS_COMB against the plan's 50,800
                                                            LUTs; it packs into the device at 77.5 %
                                                            (runs/a02-area, commit 20708e8)
-T-3    Whole slice placed and routed on four seeds, the    every seed places, but none finished routing:
-       committed seed and one other meeting every clock    router1 still had 71,411 to 258,970 of about
-                                                           309,200 arcs after about 9,000 s on the final
-                                                           netlist, and the placement estimates were 47.7
-                                                           to 53.1 MHz for core_clk and 66.8 to 80.0 MHz
-                                                           for mac_tx_clk (runs/r09-release). At 85 %
-                                                           logic the legaliser moves cells far from their
-                                                           global positions. r07 without the Ethernet
-                                                           side is the last routed release, and the slice
-                                                           needs logic nearer r07's 79 %
+T-3    Whole slice placed and routed on four seeds, the    no seed met every clock. Eight seeds of three
+       committed seed and one other meeting every clock    netlists routed (runs/r10-release). The best,
+                                                           d9f7756 seed 4 with port boxes, met all but
+                                                           mac_tx_clk at 90.76 MHz against 125, and
+                                                           d9f7756 seed 1 of the committed floorplan all
+                                                           but mac_tx_clk (91.91) and rgmii0_rxc
+                                                           (113.60). Both mac_tx_clk misses are the time
+                                                           base's half-cycle path that 7f37c1f removes,
+                                                           and 7f37c1f has no routed seed (router1 needs
+                                                           3,500 to 6,300 s on this slice). Of four tries
+                                                           on mac_tx_clk (local transmit resets, port
+                                                           boxes, paced FIFO reads with a registered
+                                                           rd_ready, the registered midway mark) the
+                                                           first three left it limited by placement
+                                                           across the die, and the fourth is not routed.
+                                                           The receive clocks pass with port boxes,
+                                                           which stall the legaliser (W-33), and miss on
+                                                           some seeds without them. The crossing check
+                                                           fails the '<async>' to mac_tx_clk pair on a
+                                                           reset assertion on every seed after 1a06e83
+                                                           (W-34)
 =====  ==================================================  ==============================================
 
 The estimates are not cut targets of the specification, so the design is not
