@@ -71,10 +71,10 @@ Met:
   26 ms), with the same check counts as before (runs/s05-release-simulation). The worst of the 40 relinks realigned
   in 125.3 µs against 10 ms.
 - Latency: L within [L - 2 ns, L + 20 ns) on every frame; LAT_MIN is 1,680 ns, under the 2 µs limit.
-- Logic: 64,770 TRELLIS_COMB (77.4 %), 47,164 TRELLIS_FF and 166 DP16KD on 1a06e83, under the 85 % working figure,
-  after the receiver, output port and shared units were made smaller (runs/a02-area).
+- Logic: 64,657 TRELLIS_COMB (77.3 %), 47,168 TRELLIS_FF and 166 DP16KD as packed by nextpnr, under the 85 %
+  working figure, after the receiver, output port and shared units were made smaller (runs/a02-area).
 - Out-of-context timing a third above each clock: every changed unit passes on 20708e8 (runs/ooc section 12) and
-  the transmitter, frame buffer and time base again on d9f7756 (section 13).
+  the transmitter, frame buffer and time base again on d9f7756, and the time base on 7f37c1f (section 13).
 - Line coverage of rtl/*.v over the CI cases: 95.3 % of 2,838 lines against the 90 % target.
 - The four-state reset run in Icarus (`make xcheck`), the smoke case on the synthesized netlist (`make netlist`, 235
   checks and 127 latency checks) and every unit testbench pass, and the counter block counts every event exactly
