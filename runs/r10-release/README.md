@@ -192,8 +192,8 @@ r07 routed the IQ path alone. The slice with the Ethernet side, against it:
 
 | Figure | r07 (8e804e1, seeds 2 to 4) | r10 (eight routed seeds) |
 |---|--:|--:|
-| TRELLIS_COMB | 66,452 (79 %) | 64,770 (77.4 %) |
-| TRELLIS_FF | 36,618 | 47,164 |
+| TRELLIS_COMB | 66,452 (79 %) | 64,761 to 64,770 (77.4 %); 64,657 on 7f37c1f |
+| TRELLIS_FF | 36,618 | 47,164 to 47,166; 47,168 on 7f37c1f |
 | DP16KD | 110 | 166 |
 | core_clk | 75.68 to 81.10 MHz | 72.47 to 81.51 MHz |
 | sclk_left | 152.00 to 166.72 MHz | 137.02 to 172.41 MHz |
