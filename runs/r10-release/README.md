@@ -69,7 +69,8 @@ RAM row, and leaves the SYNC capture without a reset. Two of its seeds routed:
 | reg_clk | 50 | 133.62 | 129.79 |
 | router1 time | | 6,262 s | 5,143 s |
 
-The receive clocks and both sclk gained 15 to 45 %. mac_tx_clk still failed: on seed 2 through the FIFO handshake of
+The receive clocks rose from 95.10 to 128.12 MHz on 1a06e83 to 138.39 to 153.37 MHz, and both sclk from 125.19 to
+147.06 MHz to 149.19 to 172.41 MHz. mac_tx_clk still failed: on seed 2 through the FIFO handshake of
 section 1, and on seed 1 through the time base's half-cycle path from its falling-edge sample of the core toggle,
 which had been placed 28 columns and 49 rows from the logic it feeds (6.38 ns against 4):
 
@@ -125,7 +126,7 @@ floorplan went from 41.5 to 100.6 MHz on d9f7756 to 85.5 to 98.9 MHz on 7f37c1f,
 
 With the port boxes, most seeds stalled in the strict legaliser. Variants of the floorplan were placed with
 `--no-route` on seeds 1 and 2 of 5c9de30, both of which had stalled with the committed boxes, and a run was called
-stalled when the legaliser had not finished after 12 minutes (the seeds that finished took under 7):
+stalled when the legaliser had not finished after 12 minutes (the seeds that legalised did so within about 7):
 
 | Netlist | Floorplan | Seeds legalised | Seeds stalled |
 |---|---|---|---|
@@ -137,6 +138,7 @@ stalled when the legaliser had not finished after 12 minutes (the seeds that fin
 | 5c9de30 | port boxes side by side, not overlapping | none | 1, 2 |
 | 5c9de30 | port boxes 34 rows deep | none | 1, 2 |
 | d9f7756 | link and port boxes | 4, 7, 9, 10 | 1, 2, 3, 5, 6, 8 |
+| d9f7756 | link boxes and receive-only port boxes | 1 | none; seed 2 was stopped undecided after 6 minutes |
 | d9f7756 | link boxes only | 1, 2, 3, 4 | none |
 
 The port boxes caused the stalls, and neither their block RAMs, their overlap nor their depth did. The cause inside
