@@ -183,10 +183,11 @@ port 0's SFD stamp enable, spread over 51 columns without a box (8.80 ns):
 The crossing check failed only on '<async>' to mac_tx_clk (8.89 ns against 8), the same reset assertion. No hold
 violation was reported, and the bitstream packed with `ecppack --compress` (1.7 MB).
 
-Seeds 3 and 4 of d9f7756 had about 45,500 arcs left after 5,600 s, and seed 2 made no progress at 207,070 arcs
-after 2,000 s and was stopped. Of 7f37c1f, seed 2 made no progress at 208,034 arcs after 2,000 s and was stopped,
-and seeds 1, 3 and 4 had 72,544, 84,412 and 75,660 arcs left after about 4,400 s, so the final netlist has no
-routed figure in this record. The committed seed is 1, which routed on 1a06e83, on 855508c and on d9f7756 with the links-only floorplan.
+Seeds 3 and 4 of d9f7756 had 35,456 and 35,811 arcs left after about 6,650 s, and seed 2 made no progress at
+207,070 arcs after 2,000 s and was stopped. Of 7f37c1f, seed 2 made no progress at 208,034 arcs after 2,000 s and
+was stopped, and seeds 1, 3 and 4 had 64,350, 78,069 and 64,421 arcs left after about 5,400 s, so the final
+netlist has no routed figure in this record. router2 (`--threads 4`) on seeds 1 and 4 of 7f37c1f still had 27,370
+and 30,065 overused wires at iterations 8 and 6 and was stopped. The committed seed is 1, which routed on 1a06e83, on 855508c and on d9f7756 with the links-only floorplan.
 
 ## 6 Against r07
 
