@@ -199,6 +199,11 @@ module rgmii_tx #(
 
   wire        tx_rst_next = full_reset_sync[0] | mac_rst;
 
+  // A word is taken on the odd byte, or on the last one, of a frame's push
+  function takes_word(input [1:0] at, input in_reset, input real_byte, input odd, input last);
+    takes_word = (at == T_PRE || at == T_DATA) && !in_reset && real_byte && (odd || last);
+  endfunction
+
   always @* begin
     state_next = state;
     case (state)
@@ -237,8 +242,7 @@ module rgmii_tx #(
     push_real <= push_real_next;
     push_last <= push_last_next;
     push_odd  <= push_odd_next;
-    rd_ready  <= (state_next == T_PRE || state_next == T_DATA) && !tx_rst_next &&
-                 push_real_next && (push_odd_next || push_last_next);
+    rd_ready  <= takes_word(state_next, tx_rst_next, push_real_next, push_odd_next, push_last_next);
 
     if (tx_rst)
       gap <= 4'd15;
@@ -259,7 +263,7 @@ module rgmii_tx #(
       reset_seen <= 1'b1;
 
   always @(posedge mac_tx_clk)
-    if (reset_seen && rd_ready !== (pushing && push_real && (push_odd || push_last)))
+    if (reset_seen && rd_ready !== takes_word(state, tx_rst, push_real, push_odd, push_last))
     begin
       $display("%0t rgmii_tx %0d: registered rd_ready differs from its combinational form", $time, PORT);
       $stop;

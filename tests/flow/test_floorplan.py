@@ -20,20 +20,16 @@ DATABASE = os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database")
 IODB = os.path.join(DATABASE, "ECP5", "LFE5U-85F", "iodb.json")
 
 
-def tables(text):
-    values = {}
+def link_pin_rows(text):
     for node in ast.parse(text).body:
         if isinstance(node, ast.Assign) and len(node.targets) == 1 and isinstance(node.targets[0], ast.Name):
-            name = node.targets[0].id
-            if name == "LINK_PIN_ROWS":
-                values[name] = ast.literal_eval(node.value)
-    if set(values) != {"LINK_PIN_ROWS"}:
-        raise AssertionError("floorplan pin tables not found: %s" % sorted(values))
-    return values
+            if node.targets[0].id == "LINK_PIN_ROWS":
+                return ast.literal_eval(node.value)
+    raise AssertionError("LINK_PIN_ROWS not found in the floorplan")
 
 
 def mismatches(text):
-    values = tables(text)
+    rows = link_pin_rows(text)
     locate, _, _, _ = check_pins.parse_lpf(str(LPF))
     sites = check_pins.load_package(IODB, "CABGA554")
     errors = []
@@ -42,12 +38,12 @@ def mismatches(text):
     for link in range(12):
         for way in ("rx", "tx"):
             row = sites[locate["link_%s[%d]" % (way, link)]]["row"]
-            if row != values["LINK_PIN_ROWS"][link]:
-                errors.append("link_%s[%d] is on row %d, table says %d" % (way, link, row, values["LINK_PIN_ROWS"][link]))
+            if row != rows[link]:
+                errors.append("link_%s[%d] is on row %d, table says %d" % (way, link, row, rows[link]))
     return errors
 
 
-def test_tables_match_pins():
+def test_rows_match_pins():
     assert mismatches(FLOORPLAN.read_text()) == []
 
 
