@@ -426,13 +426,27 @@ module rgmii_rx #(
         oversize <= 1'b1;
       if (word_full)
         full <= 1'b1;
-      if (at_stamp)
-        frame_stamp <= returned_stamp;
     end
 
-    if (end_ok)
-      commit_head <= {frame_stamp, 2'b00, 1'b0, vlan, ptp, count[10:0]};
     commit_pending <= end_ok && count[0];
+  end
+
+  // The stamp, the header and the good-frame record are loaded from
+  // registers, so the wide fan-out of sfd_found and end_ok stays with the
+  // byte counter. at_stamp holds from byte 16 to the next byte or SFD, and
+  // returned_stamp changes only after the next SFD, so every load in that
+  // span takes the same stamp. end_ok_seen follows end_ok by one cycle, in
+  // which count, ptp, vlan and frame_stamp still hold the ended frame's
+  // values (an SFD in that cycle clears them only at its end), and the
+  // FIFO reads the header in the commit cycle, at least one cycle later.
+  reg end_ok_seen;
+
+  always @(posedge rxc) begin
+    if (at_stamp)
+      frame_stamp <= returned_stamp;
+    end_ok_seen <= end_ok;
+    if (end_ok_seen)
+      commit_head <= {frame_stamp, 2'b00, 1'b0, vlan, ptp, count[10:0]};
   end
 
   // ---- Queue ---------------------------------------------------------------
@@ -542,7 +556,7 @@ module rgmii_rx #(
       good_toggle <= 1'b0;
       inj_toggle  <= 1'b0;
     end else begin
-      if (end_ok) begin
+      if (end_ok_seen) begin
         good_toggle <= ~good_toggle;
         good_length <= count[10:0];
         good_ptp    <= ptp;
