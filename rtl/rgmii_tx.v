@@ -150,6 +150,8 @@ module rgmii_tx #(
   reg        push_real;
   reg        push_last;
   reg        push_odd;
+  reg        push_second;
+  reg        pushing;
   reg [10:0] send_left;
   reg        send_last;
   reg [3:0]  gap;
@@ -165,7 +167,6 @@ module rgmii_tx #(
   wire ready    = state == T_IDLE && gap >= GAP_BYTES && tx_enable &&
                    rd_head_valid && rd_valid && !tx_rst;
   wire start    = state == T_START;
-  wire pushing   = (state == T_PRE || state == T_DATA) && !tx_rst;
   wire starved   = pushing && push_real && !rd_valid;
   wire last_sent = state == T_DATA && send_last && !tx_rst;
   wire tx_error  = underrun || starved || parity_bad;
@@ -189,13 +190,20 @@ module rgmii_tx #(
   // ---- Next state ----------------------------------------------------------
 
   // The state and the push position are registered from these, so rd_ready
-  // can be registered from them too. It then equals its combinational form
-  // in every cycle, and the FIFO's read enable starts at a flip-flop.
+  // and pushing can be registered from them too. Each then equals its
+  // combinational form in every cycle, and the FIFO's read enable starts at
+  // a flip-flop. push_last and push_second stand for push_left equal to 1
+  // and 2, and the head's length is compared in the decision cycle, while
+  // the head waits unread, so no next-state term compares a whole count.
   reg  [1:0]  state_next;
   reg  [10:0] push_left_next;
   reg         push_real_next;
   reg         push_last_next;
+  reg         push_second_next;
   reg         push_odd_next;
+  reg         head_empty;
+  reg         head_one;
+  reg         head_two;
 
   wire        tx_rst_next = full_reset_sync[0] | mac_rst;
 
@@ -217,32 +225,40 @@ module rgmii_tx #(
   end
 
   always @* begin
-    push_left_next = push_left;
-    push_real_next = push_real;
-    push_last_next = push_last;
-    push_odd_next  = push_odd;
+    push_left_next   = push_left;
+    push_real_next   = push_real;
+    push_last_next   = push_last;
+    push_second_next = push_second;
+    push_odd_next    = push_odd;
     if (start) begin
-      push_left_next = rd_head[10:0];
-      push_real_next = rd_head[10:0] != 11'd0;
-      push_last_next = rd_head[10:0] == 11'd1;
-      push_odd_next  = 1'b0;
+      push_left_next   = rd_head[10:0];
+      push_real_next   = !head_empty;
+      push_last_next   = head_one;
+      push_second_next = head_two;
+      push_odd_next    = 1'b0;
     end else if (pushing) begin
       push_odd_next = ~push_odd;
       if (push_real) begin
-        push_left_next = push_left - 11'd1;
-        push_real_next = push_left != 11'd1;
-        push_last_next = push_left == 11'd2;
+        push_left_next   = push_left - 11'd1;
+        push_real_next   = !push_last;
+        push_last_next   = push_second;
+        push_second_next = push_left == 11'd3;
       end
     end
   end
 
   always @(posedge mac_tx_clk) begin
-    state     <= state_next;
-    push_left <= push_left_next;
-    push_real <= push_real_next;
-    push_last <= push_last_next;
-    push_odd  <= push_odd_next;
-    rd_ready  <= takes_word(state_next, tx_rst_next, push_real_next, push_odd_next, push_last_next);
+    state       <= state_next;
+    push_left   <= push_left_next;
+    push_real   <= push_real_next;
+    push_last   <= push_last_next;
+    push_second <= push_second_next;
+    push_odd    <= push_odd_next;
+    pushing     <= (state_next == T_PRE || state_next == T_DATA) && !tx_rst_next;
+    rd_ready    <= takes_word(state_next, tx_rst_next, push_real_next, push_odd_next, push_last_next);
+    head_empty  <= rd_head[10:0] == 11'd0;
+    head_one    <= rd_head[10:0] == 11'd1;
+    head_two    <= rd_head[10:0] == 11'd2;
 
     if (tx_rst)
       gap <= 4'd15;
@@ -266,6 +282,17 @@ module rgmii_tx #(
     if (reset_seen && rd_ready !== takes_word(state, tx_rst, push_real, push_odd, push_last))
     begin
       $display("%0t rgmii_tx %0d: registered rd_ready differs from its combinational form", $time, PORT);
+      $stop;
+    end else if (reset_seen && pushing !== ((state == T_PRE || state == T_DATA) && !tx_rst)) begin
+      $display("%0t rgmii_tx %0d: registered pushing differs from its combinational form", $time, PORT);
+      $stop;
+    end else if (reset_seen && start && {head_two, head_one, head_empty} !==
+                 {rd_head[10:0] == 11'd2, rd_head[10:0] == 11'd1, rd_head[10:0] == 11'd0}) begin
+      $display("%0t rgmii_tx %0d: head length flags differ from the head in the start cycle", $time, PORT);
+      $stop;
+    end else if (reset_seen && (state == T_PRE || state == T_DATA) && push_real &&
+                 {push_second, push_last} !== {push_left == 11'd2, push_left == 11'd1}) begin
+      $display("%0t rgmii_tx %0d: push_last or push_second differs from the push count", $time, PORT);
       $stop;
     end
 `endif

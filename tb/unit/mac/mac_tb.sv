@@ -964,7 +964,7 @@ module mac_tb;
     core_wait(20);
     @(posedge core_clk);
     core_rst <= 0;
-    mac_rst  <= 0;
+    #1 mac_rst = 0;
     core_wait(20);
     started = 1;
   endtask
@@ -1419,11 +1419,13 @@ module mac_tb;
     // mac_tx_clk reset in the second frame
     do @(posedge txc); while (!(in_frame && cap_count > 300 && gap_frames == 1));
     tx_cut_ok = 1;
+    // mac_rst changes just after a mac_tx_clk edge, as the synchronizer
+    // register that drives it in the slice does
     @(posedge mac_tx_clk);
-    mac_rst <= 1;
+    #1 mac_rst = 1;
     $display("mac_tx_clk reset at %0t, frame byte %0d, %0d frames done", $time, cap_count, gap_frames);
     repeat (16) @(posedge mac_tx_clk);
-    mac_rst <= 0;
+    #1 mac_rst = 0;
     wait_tx_empty();
     if (tx_cut != 1)
       fail($sformatf("%0d transmit frames cut by the mac_tx_clk reset, expected 1", tx_cut));
@@ -1489,7 +1491,7 @@ module mac_tb;
     mac_rst = 1;
     $display("mac_tx_clk reset in the start cycle of the second frame at %0t", $time);
     repeat (16) @(posedge mac_tx_clk);
-    mac_rst <= 0;
+    #1 mac_rst = 0;
     wait_tx_empty();
     if (tx_cut != 0)
       fail($sformatf("%0d transmit frames cut by a reset before their first byte", tx_cut));
