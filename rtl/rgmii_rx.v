@@ -315,16 +315,21 @@ module rgmii_rx #(
   wire        queue_pop  = queue_count != 3'd0 && write_back == 2'd0;
 
   // wr_free counts the words left for the frame and its header, so a word
-  // needs its own place, the header's three and those still queued. The
-  // free count and the limit are registered, so the decision is two cycles
-  // old, and one more word is held back for a push in those cycles.
+  // needs its own place, the header's three and those still queued or
+  // staged. The free count and the limit are registered, so the decision
+  // is two cycles old, and one more word is held back for a push in those
+  // cycles.
   reg  [11:0] free_seen;
   reg  [3:0]  free_limit;
   reg         room;
+  reg         staged;
+  reg  [17:0] staged_entry;
+
+  wire        staged_word = staged && staged_entry[17:16] == OP_WORD;
 
   always @(posedge rxc) begin
     free_seen  <= fb_wr_free;
-    free_limit <= {1'b0, queue_words} + {3'd0, fb_valid} + 4'd4;
+    free_limit <= {1'b0, queue_words} + {3'd0, fb_valid} + {3'd0, staged_word} + 4'd4;
     room       <= free_seen[11:4] != 8'd0 || free_seen[3:0] > free_limit;
   end
 
@@ -451,21 +456,30 @@ module rgmii_rx #(
 
   // ---- Queue ---------------------------------------------------------------
 
+  // A push is staged in a register first, so the frame's outcome logic ends
+  // at a flip-flop beside the byte counter and the queue's enables start at
+  // one. Pushes keep their order and are at most one per cycle, and the
+  // staged word counts against the free space above.
   always @(posedge rxc) begin
-    if (push)
-      queue[queue_write] <= push_entry;
+    staged       <= push && !fifo_rst;
+    staged_entry <= push_entry;
+  end
+
+  always @(posedge rxc) begin
+    if (staged)
+      queue[queue_write] <= staged_entry;
     if (fifo_rst) begin
       queue_read  <= 2'd0;
       queue_write <= 2'd0;
       queue_count <= 3'd0;
       queue_words <= 3'd0;
     end else begin
-      if (push)
+      if (staged)
         queue_write <= queue_write + 2'd1;
       if (queue_pop)
         queue_read <= queue_read + 2'd1;
-      queue_count <= queue_count + {2'd0, push} - {2'd0, queue_pop};
-      queue_words <= queue_words + {2'd0, push && push_entry[17:16] == OP_WORD}
+      queue_count <= queue_count + {2'd0, staged} - {2'd0, queue_pop};
+      queue_words <= queue_words + {2'd0, staged_word}
                                  - {2'd0, queue_pop && queue_op == OP_WORD};
     end
   end
