@@ -206,7 +206,7 @@ module frame_buf #(
   wire          out_last;
   wire [1:0]    out_index;
 
-  wire out_bad    = word_bad(out_word);
+  wire out_bad;
   wire take       = rd_ready && out_valid && !out_header && !rd_drop;
   wire load       = out_valid && out_header && !head_valid;
   wire out_free   = !out_valid || take || load;
@@ -307,6 +307,7 @@ module frame_buf #(
       // An output register after the RAM keeps its slow clock-to-output off
       // the reader and the parity checks
       reg  [17:0] stage_word;
+      reg         stage_bad;
       reg         stage_valid;
       reg         stage_header;
       reg         stage_last;
@@ -342,13 +343,25 @@ module frame_buf #(
         end
         if (advance) begin
           stage_word   <= ram_q;
+          stage_bad    <= word_bad(ram_q);
           stage_header <= fetch_header;
           stage_last   <= fetch_last;
           stage_index  <= header_count - 2'd1;
         end
       end
 
+`ifndef SYNTHESIS
+      always @(posedge rd_clk)
+        if (stage_valid && stage_bad !== word_bad(stage_word)) begin
+          $display("%0t frame_buf: staged parity flag differs from the staged word", $time);
+          $stop;
+        end
+`endif
+
+      // The parity of the staged word is checked as it enters the stage, so
+      // a flush starts at a flip-flop
       assign out_word   = stage_word;
+      assign out_bad    = stage_bad;
       assign out_valid  = stage_valid;
       assign out_header = stage_header;
       assign out_last   = stage_last;
@@ -373,6 +386,7 @@ module frame_buf #(
       end
 
       assign out_word   = ram_q;
+      assign out_bad    = word_bad(ram_q);
       assign out_valid  = fetch_valid;
       assign out_header = fetch_header;
       assign out_last   = fetch_last;
