@@ -6,8 +6,11 @@
 # pulled the receivers' gearing to the top corners, up to 75 rows from their
 # pins (runs/r10-release). So each link's gearing and transmitter is kept in a
 # box around its own pins, and each side's bring-up in the strip of its side.
-# Boxes for the RGMII ports beside their pins stalled the strict legaliser on
-# most seeds (runs/r10-release), so the MACs and the core logic are left free.
+# Boxes for the RGMII ports' logic beside their pins stalled the strict
+# legaliser on most seeds (runs/r10-release, runs/r11-release). The static
+# placer legalises the block RAMs first and then places the logic around
+# them, so only each port FIFO's two block RAMs are kept in the RAM row
+# nearest the port's pins, and the MAC logic follows them and the pins.
 
 import re
 
@@ -20,6 +23,17 @@ EDGE_WIDTH = 24    # columns from the edge for the gearing
 # (tests/flow/test_floorplan.py compares them with the device database)
 WIDTH, HEIGHT = 125, 94
 LINK_PIN_ROWS = [53, 56, 71, 74, 77, 80, 53, 56, 71, 74, 77, 80]
+
+# The top block RAM row and, per FIFO, the first and last column of its
+# stretch of that row, within two columns of the span of the FIFO's own pins:
+# receive pins of port 0 in columns 54 to 65 and of port 1 in 71 to 80,
+# transmit pins of port 0 in 18 to 20 and 49, and of port 1 in 83 to 96.
+# tests/flow/test_floorplan.py compares the stretches with the pin columns
+# of the device database. The row and its RAM sites (at least four in each
+# stretch) were listed from nextpnr's device with a pre-place query.
+PORT_RAM_ROW = 22
+PORT_RAM_COLUMNS = {"eth_g[0].rx": (53, 65), "eth_g[1].rx": (70, 81),
+                    "eth_g[0].tx": (28, 47), "eth_g[1].tx": (82, 94)}
 
 # ---- Regions ---------------------------------------------------------------
 
@@ -34,10 +48,14 @@ for link, row in enumerate(LINK_PIN_ROWS):
 ctx.createRectangularRegion("left_edge", 1, 1, EDGE_WIDTH, HEIGHT)
 ctx.createRectangularRegion("right_edge", WIDTH - EDGE_WIDTH + 1, 1, WIDTH, HEIGHT)
 
+for fifo, (first, last) in PORT_RAM_COLUMNS.items():
+    ctx.createRectangularRegion("ram_" + fifo, first, PORT_RAM_ROW, last, PORT_RAM_ROW)
+
 # ---- Cells -----------------------------------------------------------------
 
 LINK = re.compile(r"^core\.(?:link_rx_g\[(\d+)\]\.rx\.gear|out_g\[(\d+)\]\.tx)\.")
 SIDE = re.compile(r"^clocks\.bringup_(left|right)\.")
+PORT_RAM = re.compile(r"^core\.(eth_g\[\d\]\.(?:rx|tx))\.fifo\.")
 IO_CELLS = ("DELAYF", "DELAYG", "IDDRX1F", "IDDRX2F", "ODDRX1F", "ODDRX2F", "TRELLIS_IO",
             "IOLOGIC", "SIOLOGIC")
 
@@ -47,7 +65,10 @@ for name, cell in ctx.cells:
         continue
     link = LINK.match(name)
     side = SIDE.match(name)
-    if link:
+    port_ram = PORT_RAM.match(name) if cell.type == "DP16KD" else None
+    if port_ram:
+        region = "ram_" + port_ram.group(1)
+    elif link:
         region = "link%s" % (link.group(1) or link.group(2))
     elif side:
         region = "%s_edge" % side.group(1)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# test_floorplan.py  Floorplan pin rows against the device database
+# test_floorplan.py  Floorplan pin rows and RAM stretches against the device database
 # ----------------------------------------------------------------------------
 
 import ast
@@ -20,18 +20,22 @@ DATABASE = os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database")
 IODB = os.path.join(DATABASE, "ECP5", "LFE5U-85F", "iodb.json")
 
 
-def link_pin_rows(text):
+def table(text, name):
     for node in ast.parse(text).body:
         if isinstance(node, ast.Assign) and len(node.targets) == 1 and isinstance(node.targets[0], ast.Name):
-            if node.targets[0].id == "LINK_PIN_ROWS":
+            if node.targets[0].id == name:
                 return ast.literal_eval(node.value)
-    raise AssertionError("LINK_PIN_ROWS not found in the floorplan")
+    raise AssertionError("%s not found in the floorplan" % name)
+
+
+def pin_sites():
+    locate, _, _, _ = check_pins.parse_lpf(str(LPF))
+    return locate, check_pins.load_package(IODB, "CABGA554")
 
 
 def mismatches(text):
-    rows = link_pin_rows(text)
-    locate, _, _, _ = check_pins.parse_lpf(str(LPF))
-    sites = check_pins.load_package(IODB, "CABGA554")
+    rows = table(text, "LINK_PIN_ROWS")
+    locate, sites = pin_sites()
     errors = []
 
     # Both pins of a link share the row of the table
@@ -57,3 +61,37 @@ def test_missing_table_fails():
     text = FLOORPLAN.read_text().replace("LINK_PIN_ROWS =", "LINK_ROWS_TABLE =", 1)
     with pytest.raises(AssertionError):
         mismatches(text)
+
+
+# ---- Port FIFO block RAM stretches -------------------------------------------
+
+PORT_PINS = {"rx": ("rxc", "rx_ctl", "rxd[0]", "rxd[1]", "rxd[2]", "rxd[3]"),
+             "tx": ("txc", "tx_ctl", "txd[0]", "txd[1]", "txd[2]", "txd[3]")}
+
+
+def ram_mismatches(text):
+    stretches = table(text, "PORT_RAM_COLUMNS")
+    locate, sites = pin_sites()
+    errors = []
+    for port in range(2):
+        for way, pins in PORT_PINS.items():
+            key = "eth_g[%d].%s" % (port, way)
+            if key not in stretches:
+                errors.append("%s has no block RAM stretch" % key)
+                continue
+            columns = [sites[locate["rgmii%d_%s" % (port, pin)]]["col"] for pin in pins]
+            first, last = stretches[key]
+            if first < min(columns) - 2 or last > max(columns) + 2:
+                errors.append("%s stretch %d to %d is not within two columns of its pins, %d to %d"
+                              % (key, first, last, min(columns), max(columns)))
+    return errors
+
+
+def test_ram_stretches_beside_pins():
+    assert ram_mismatches(FLOORPLAN.read_text()) == []
+
+
+def test_moved_ram_stretch_fails():
+    text = FLOORPLAN.read_text().replace('"eth_g[1].tx": (82, 94)', '"eth_g[1].tx": (40, 50)', 1)
+    assert '"eth_g[1].tx": (40, 50)' in text
+    assert any("eth_g[1].tx" in error for error in ram_mismatches(text))
