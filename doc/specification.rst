@@ -816,11 +816,11 @@ count (mac_time, section 6.1), so an RGMII ingress stamp is resolved to one
 mac_tx_clk period. The SFD is flagged in RXC, the flag crosses into mac_tx_clk
 through two flops, and the stamp is mac_time at its arrival less a fixed
 latency. The stamp then returns to RXC through a handshake and is written into
-the frame's header at commit. The SFD flag changes three RXC periods after the
+the frame's header at commit. The SFD flag changes two RXC periods after the
 RXC edge that carried the SFD, the first mac_tx_clk edge takes it 0 to 8 ns
-later, and the stamp is mac_time of the following edge less 36 ns plus the
+later, and the stamp is mac_time of the following edge less 28 ns plus the
 DELAYG setting. The stamp therefore lies within (-4, +4] ns of the true pin
-time, plus 2.4 ps of drift at 100 ppm over three periods. On the device a fixed
+time, plus 1.6 ps of drift at 100 ppm over two periods. On the device a fixed
 bias b from the routed delay of the flag and from any difference between the
 RXC insertion delay and the DELAYG setting moves the window to (-4 + b, +4 + b]
 ns (Interface Timing Budgets, section 3). The worst error of a residence time

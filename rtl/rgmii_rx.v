@@ -44,14 +44,14 @@ module rgmii_rx #(
   localparam [11:0] LENGTH_MIN = 12'd64;
   localparam [11:0] LENGTH_MAX = 12'd1522;
 
-  // The SFD toggle changes three RXC periods after the RXC edge of the SFD's
-  // first nibble (IDDRX1F, line register, toggle). The first mac_tx_clk edge
-  // after it takes it 0 to 8 ns later, and the stamp reads mac_time of the
-  // next edge. 24 + 8 + 4 ns puts the edge in the middle of that window, so
-  // the stamp error lies in (-4, +4] ns. DELAY_TAPS is set to the RXC
+  // The SFD toggle changes two RXC periods after the RXC edge of the SFD's
+  // first nibble (IDDRX1F, toggle). The first mac_tx_clk edge after it takes
+  // it 0 to 8 ns later, and the stamp reads mac_time of the next edge.
+  // 16 + 8 + 4 ns puts the edge in the middle of that window, so the stamp
+  // error lies in (-4, +4] ns. DELAY_TAPS is set to the RXC
   // insertion from the pin to the IOLOGIC, so its delay is added to refer
   // the stamp to the pin.
-  localparam [31:0] STAMP_LATENCY = 32'd36 + (DELAY_TAPS * 25 + 500) / 1000;
+  localparam [31:0] STAMP_LATENCY = 32'd28 + (DELAY_TAPS * 25 + 500) / 1000;
 
   // The stamp returned for a frame is taken at this byte, well after the
   // round trip of at most nine RXC periods from the SFD.
@@ -99,13 +99,10 @@ module rgmii_rx #(
   endgenerate
 
   // Rising edge: low nibble and RX_DV. Falling edge: high nibble and RX_DV ^ RX_ER.
-  reg [4:0] line_rise;
-  reg [4:0] line_fall;
-
-  always @(posedge rxc) begin
-    line_rise <= rise_bits;
-    line_fall <= fall_bits;
-  end
+  // The IDDRX1F outputs are registers at the pins and are used directly, so
+  // every path from the line starts beside the pins and pulls its logic there.
+  wire [4:0] line_rise = rise_bits;
+  wire [4:0] line_fall = fall_bits;
 
   wire       line_dv   = line_rise[4];
   wire       line_er   = line_rise[4] ^ line_fall[4];

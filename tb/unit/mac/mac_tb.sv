@@ -18,8 +18,8 @@ module mac_tb;
   localparam int PHY_TX_SKEW = 2000;
 
   // Receive stamp error bound: half of the 8 ns synchronizer window, the
-  // three RXC periods of the flag path at 100 ppm (2.4 ps) and 1 ps for the
-  // rounding of the PHY model's edges
+  // two RXC periods of the flag path at 100 ppm (1.6 ps, taken as the 2.4 ps
+  // of three) and 1 ps for the rounding of the PHY model's edges
   localparam longint STAMP_BOUND_PS = 4003;
 
   // Local count of the first mac_tx_clk edge at 4 ns; it wraps after 32.8 us
@@ -420,8 +420,8 @@ module mac_tb;
 
   // ---- Probes on the receive line registers ----------------------------------
 
-  // The receiver's line registers show a symbol two RXC periods after the
-  // pins. Each frame's first RX_DV there is tied to the reset state it met,
+  // The receiver's line (the IDDRX1F outputs) shows a symbol one RXC period
+  // after the pins. Each frame's first RX_DV there is tied to the reset state it met,
   // and a reset that finds the receiver inside a frame marks that frame cut.
   int  line_frame = -1;
   bit  line_dv_last = 0;
