@@ -386,7 +386,7 @@ module frame_buf #(
       end
 
       assign out_word   = ram_q;
-      assign out_bad    = word_bad(ram_q);
+      assign out_bad    = word_bad(out_word);
       assign out_valid  = fetch_valid;
       assign out_header = fetch_header;
       assign out_last   = fetch_last;

@@ -293,7 +293,8 @@ FRAME_HEAD_WORDS = 3
 # first estimates, to be replaced by the figures seen in the top-level runs.
 
 # Ingress stamp against the true SFD pin time, (-4, +4] ns with DELAYG at 0
-# and three RXC periods of drift at 100 ppm
+# and the drift of the flag path at 100 ppm. The path is two RXC periods
+# (1.6 ps); the window keeps the 2.4 ps of three
 RX_STAMP_EARLY_NS = 4
 RX_STAMP_LATE_NS  = 4
 RX_STAMP_DRIFT_NS = Fraction(24, 10000)
