@@ -331,3 +331,30 @@ The time base ran once more on 7f37c1f, whose registered midway mark removed its
 frame_buf_async wrapper builds the buffer without PACED_READ, so the paced form is timed only inside rgmii_tx.
 Alone, rgmii_tx met mac_tx_clk by the same margin as before the change (196.00 MHz in section 12). Its misses on the
 whole slice come from placement across the die, not from its logic depth (runs/r10-release).
+
+## 14 MAC Receiver, Transmitter and Frame Buffer Changed for the Whole Slice, Commit e80ef46
+
+The receiver (stamp and header from registers, pushes staged, line from the IDDRX1F outputs), the transmitter
+(pushing and the push-count and head flags registered) and the frame buffer (parity of the staged word taken as it
+enters the stage) ran alone on e80ef46's RTL, seed 1 each, with `flow/ooc/run.sh UNIT 1`. The same three ran on
+164a3e0, a trial that takes one parity flag per byte and is not on the main line (runs/r11-release, section 5).
+
+| Unit | Commit | COMB | FF | DP16KD | Clock | Target | Achieved | Margin |
+|---|---|--:|--:|--:|---|--:|--:|--:|
+| rgmii_rx | e80ef46 | 778 | 768 | 2 | rxc | 167 | 189.86 | +13.7 % |
+| | | | | | mac_tx_clk | 167 | 467.29 | +179.8 % |
+| | | | | | core_clk | 83 | 145.58 | +75.4 % |
+| rgmii_tx | e80ef46 | 796 | 618 | 2 | mac_tx_clk | 167 | 143.29 | -14.2 % |
+| | | | | | core_clk | 83 | 225.38 | +171.5 % |
+| frame_buf_async | e80ef46 | 336 | 412 | 2 | wr_clk | 167 | 207.94 | +24.5 % |
+| | | | | | rd_clk | 167 | 136.91 | -18.0 % |
+| rgmii_rx | 164a3e0 | 763 | 769 | 2 | rxc | 167 | 173.16 | +3.7 % |
+| rgmii_tx | 164a3e0 | 800 | 619 | 2 | mac_tx_clk | 167 | 152.86 | -8.5 % |
+| frame_buf_async | 164a3e0 | 331 | 413 | 2 | rd_clk | 167 | 146.39 | -12.3 % |
+
+The receiver passes. The transmitter and the frame buffer miss the third above mac_tx_clk, though both still
+exceed its 125 MHz: the staged parity flag is now taken from the block RAM's output, whose clock-to-output is 4.26
+ns on this device, through the parity LUTs. Before 90e63b3 the flag came from the staged word and the two units
+reached 195.85 and 197.01 MHz (section 13), but on the whole slice that path ran on through the flush to the
+pipeline clear (8.24 ns, runs/r11-release, section 1). The per-byte flags of 164a3e0 take three LUT levels from the
+RAM instead of four and gain 9.5 MHz. The misses are listed in doc/known_issues.rst (T-4).
