@@ -105,9 +105,9 @@ crossings: pnr
 	$(PYTHON) scripts/check_timing.py $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 	$(PYTHON) scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 
-# The committed seed is 1, because router1 stalled on seed 2 of d9f7756 and
-# 7f37c1f with the links-only floorplan (runs/r10-release). The release runs
-# all four seeds side by side and reports them.
+# The committed seed is 1, the routed seed of a27b7fa that missed only
+# mac_tx_clk (runs/r11-release). The release runs all four seeds side by
+# side and reports them.
 seeds: synth
 	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & done; wait; \
 	for seed in $(SEEDS); do echo "seed $$seed:"; grep -E "Max frequency|ERROR" $(BUILD)/pnr/seed$$seed/nextpnr.log | tail -7; done

@@ -38,27 +38,42 @@ T-1    Resource estimates of the plan per unit             output port 2,465 COM
 T-2    Logic against the plan                              64,802 TRELLIS_COMB against the plan's 50,800
                                                            LUTs; it packs into the device at 77.5 %
                                                            (runs/a02-area, commit 20708e8)
-T-3    Whole slice placed and routed on four seeds, the    no seed met every clock. Eight seeds of three
-       committed seed and one other meeting every clock    netlists routed (runs/r10-release). The best,
-                                                           d9f7756 seed 4 with port boxes, met all but
-                                                           mac_tx_clk at 90.76 MHz against 125, and
-                                                           d9f7756 seed 1 of the committed floorplan all
-                                                           but mac_tx_clk (91.91) and rgmii0_rxc
-                                                           (113.60). Both mac_tx_clk misses are the time
-                                                           base's half-cycle path that 7f37c1f removes,
-                                                           and 7f37c1f has no routed seed (router1 needs
-                                                           3,500 to 6,300 s on this slice). Of four tries
-                                                           on mac_tx_clk (local transmit resets, port
-                                                           boxes, paced FIFO reads with a registered
-                                                           rd_ready, the registered midway mark) the
-                                                           first three left it limited by placement
-                                                           across the die, and the fourth is not routed.
-                                                           The receive clocks pass with port boxes,
-                                                           which stall the legaliser (W-33), and miss on
-                                                           some seeds without them. The crossing check
-                                                           fails the '<async>' to mac_tx_clk pair on a
-                                                           reset assertion on every seed after 1a06e83
-                                                           (W-34)
+T-3    Whole slice placed and routed on four seeds, the    no seed met every clock. Of the release
+       committed seed and one other meeting every clock    netlist (a27b7fa, the same netlist as e80ef46)
+                                                           seeds 1, 3, 4 and 5 routed (runs/r11-release,
+                                                           section 4): seed 1 met all but mac_tx_clk
+                                                           (121.92 MHz against 125), seed 3 all but
+                                                           rgmii0_rxc (111.67), seed 5 missed mac_tx_clk
+                                                           (124.88) and rgmii1_rxc (107.39), and seed 4
+                                                           mac_tx_clk (115.31) and rgmii0_rxc (110.36).
+                                                           Seed 1's miss is the transmit FIFO's staged
+                                                           parity flag after the block RAM's 4.26 ns
+                                                           clock-to-output. The others are single cells
+                                                           placed tens of tiles from their logic: a
+                                                           receive FIFO's error-injection flag (seeds 3
+                                                           and 5), the mac_tx_clk reset OR across the die
+                                                           to the time base's SYNC window and the receive
+                                                           reset through the SFD flag to a byte register
+                                                           in the middle of the die (seed 4). Tries on
+                                                           the MAC clocks so far: local transmit resets,
+                                                           port logic boxes (they stall the legaliser,
+                                                           W-33), paced FIFO reads with a registered
+                                                           rd_ready, the registered midway mark,
+                                                           registered MAC decisions (runs/r11-release,
+                                                           section 2), the line at the IDDRX1F outputs
+                                                           and the port RAMs beside their pins. Each took
+                                                           away the path it was aimed at. One parity flag
+                                                           per byte (164a3e0, off the main line) had not
+                                                           finished routing
+T-4    Units a third faster than their clocks when         rgmii_tx reaches 143.29 MHz and
+       timed alone                                         frame_buf_async 136.91 MHz on mac_tx_clk or
+                                                           their read clock against 167 (e80ef46,
+                                                           runs/ooc section 14), both above the 125 MHz
+                                                           clock. The staged parity flag is taken from
+                                                           the block RAM's 4.26 ns clock-to-output, which
+                                                           took the flush path of 8.24 ns off the whole
+                                                           slice; per-byte flags (164a3e0, not merged)
+                                                           reach 152.86 and 146.39 MHz
 =====  ==================================================  ==============================================
 
 The estimates are not cut targets of the specification, so the design is not
@@ -176,16 +191,24 @@ W-31   The CRC step tables of the output ports are block RAM contents from an in
 W-32   Yosys warns "Drivers conflicting with a constant driver" on the loop variable of two
        clocked blocks in eth_fwd. The netlist smoke case passes, and the cause was not looked
        into.
-W-33   Boxes for the RGMII ports beside their pins stalled nextpnr's strict legaliser on most
-       seeds, and the cause inside the legaliser was not found (runs/r10-release, section 4).
-       The floorplan keeps only the link boxes and the bring-up strips, so each MAC's
-       placement, and with it its receive and transmit timing, is left to the placer.
+W-33   Boxes for the RGMII ports' logic beside their pins stalled nextpnr's strict legaliser
+       on most seeds: with both sides of each port on 11 of 20 seeds (runs/r10-release,
+       section 4), and with the receive side alone, with or without its FIFO, on all eight
+       seeds of e40f400 (runs/r11-release, section 3). nextpnr's static placer takes region
+       constraints only in its legaliser, which searches at random around each cell's
+       analytical position; why the search does not end was not found. The floorplan keeps
+       the link boxes, the bring-up strips and each port FIFO's two block RAMs in the top RAM
+       row beside its pins, which legalised on every seed tried; the MAC logic is left to the
+       placer.
 W-34   nextpnr reports one maximum delay per clock pair, so the crossing check compares the
        asynchronous assertion of reset copies and of the bring-up's detector reset with the
        bound of the data crossings of the same pair. On 855508c those assertions failed the
        '<async>' to mac_tx_clk and core_clk to sclk_right bounds (runs/r10-release, section 2)
-       although their release passes two flops. Where an assertion sets the maximum, the data
-       crossings of that pair are not bounded by the check.
+       although their release passes two flops, and on f59c827 seed 1 '<async>' to mac_tx_clk
+       failed at 8.28 ns (runs/r11-release, section 1). With the port RAMs beside their pins
+       the pair's maximum came to 4.67 to 6.48 ns and passed (runs/r11-release, section 4).
+       Where an assertion sets the maximum, the data crossings of that pair are not bounded by
+       the check.
 W-35   The time base registers its midway mark from the core toggle sampled two cycles before,
        which relies on mac_tx_clk being exactly twice core_clk from the same PLL. Around a core
        reset the first reload of mac_time comes one core_clk cycle late and one extra reload
@@ -196,4 +219,18 @@ W-36   A MAC reset that lands after the first preamble byte leaves a preamble-on
        pins. The specification allows it as a cut frame, but the MAC unit testbench and the
        model would flag it ("frame of -7 bytes", "cut after its SFD"), so that case is not
        exercised.
+W-37   rgmii_tx takes the head's length flags (0, 1 and 2 bytes) while the head waits. No test
+       sends a transmit frame shorter than 60 bytes, so a planted fault in the flag for two
+       bytes passed the MAC tests tx_gap and loop, the two it was run with. The simulation
+       check beside the flags compares them with the head in the start cycle and stops on a
+       wrong flag only in a run that sends such a frame.
+W-38   The port RAM stretches of the floorplan sit on RAM row 22, and each holds at least four
+       RAM sites. Both were listed from nextpnr's device with a pre-place query; the floorplan
+       test checks the stretches against the pins' columns in the device database, not the
+       row or the sites.
+W-39   The MAC unit testbench drove mac_rst with a zero-delay assignment at a mac_tx_clk edge,
+       and Verilator then let one always block of rgmii_tx see the new value in one read and
+       the old one in another, so the new pushing check stopped. The testbench now drives
+       mac_rst 1 ps after the edge, as the synchronizer register that drives it in the slice
+       does. The other testbenches were not searched for the same kind of drive.
 =====  =========================================================================================

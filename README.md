@@ -32,7 +32,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the pin-check tests, the model's unit tests, the crossing-check tests, a Verilator lint of the whole design,
 the nineteen short top-level testbench cases against the reference model, synthesis of the whole design with Yosys,
 nextpnr's packing of that netlist onto the device (`--pack-only`), and the three planted faults, each of which must
-be caught. It took 13 minutes 35 seconds from a clean clone of commit 7f37c1f with an empty HOME, while other runs
+be caught. It took 12 minutes 23 seconds from a clean clone of commit e80ef46 with an empty HOME, while other runs
 shared the machine. Placement and routing are left to the full-size runs.
 
 Full-size runs, outside CI:
@@ -55,9 +55,10 @@ never committed.
 
 ## Status
 
-The figures below come from commit 7f37c1f unless a line names another run: the simulation runs in
-runs/s05-release-simulation, the place-and-route runs in runs/r10-release, the logic figures in runs/a02-area and the
-unit timing in runs/ooc sections 12 and 13.
+The figures below come from commit e80ef46 unless a line names another run: the simulation runs in
+runs/s06-release-simulation, the place-and-route runs in runs/r11-release (their netlist, of a27b7fa, is the one
+e80ef46 synthesizes to), the logic figures in runs/a02-area and runs/r11-release, and the unit timing in runs/ooc
+sections 12 to 14.
 
 Met:
 - IQ and Ethernet at the pins against the bit-exact reference model: the nineteen CI cases pass (smoke, load90, late,
@@ -66,33 +67,35 @@ Met:
   messages with and without a tag in both directions, both received clocks drifting by up to 100 ppm against
   mac_tx_clk and each other, single-bit errors in every new RAM, and each domain reset alone with an access in the
   first cycle after it.
-- Full-size runs pass: resets (twenty core resets, 10 ms), load90full, ethload (3 ms of 90 % IQ on all twelve links
-  while both ports offer line rate) and resets20 (twenty cycles of every allowed reset and relink under that load,
-  26 ms), with the same check counts as before (runs/s05-release-simulation). The worst of the 40 relinks realigned
-  in 125.3 µs against 10 ms.
+- Full-size runs pass on a27b7fa: resets (twenty core resets, 10 ms), load90full, ethload (3 ms of 90 % IQ on all
+  twelve links while both ports offer line rate) and resets20 (twenty cycles of every allowed reset and relink under
+  that load, 26 ms), with the same check counts as before. The worst of the 40 relinks realigned in 125.3 µs against
+  10 ms.
 - Latency: L within [L - 2 ns, L + 20 ns) on every frame; LAT_MIN is 1,680 ns, under the 2 µs limit.
-- Logic: 64,657 TRELLIS_COMB (77.3 %), 47,168 TRELLIS_FF and 166 DP16KD as packed by nextpnr, under the 85 %
-  working figure, after the receiver, output port and shared units were made smaller (runs/a02-area).
-- Out-of-context timing a third above each clock: every changed unit passes on 20708e8 (runs/ooc section 12) and
-  the transmitter, frame buffer and time base again on d9f7756, and the time base on 7f37c1f (section 13).
-- Line coverage of rtl/*.v over the CI cases: 95.3 % of 2,838 lines against the 90 % target.
+- Logic: 64,729 TRELLIS_COMB (77.4 %), 47,194 TRELLIS_FF and 166 DP16KD as packed by nextpnr, under the 85 %
+  working figure.
+- Line coverage of rtl/*.v over the CI cases: 95.3 % of 2,852 lines against the 90 % target.
 - The four-state reset run in Icarus (`make xcheck`), the smoke case on the synthesized netlist (`make netlist`, 235
   checks and 127 latency checks) and every unit testbench pass, and the counter block counts every event exactly
   with every strobe firing in every cycle.
-- The whole slice with the Ethernet side places and routes: eight seeds of 1a06e83, 855508c and d9f7756 finished
-  routing with no hold or minimum-delay violation, the bitstreams of 1a06e83 seed 4 and d9f7756 seed 1 pack, and
-  the crossing check reads every clock pair, the RGMII crossings included, from routed delays (runs/r10-release,
-  doc/clocks.rst section 4). core_clk, both sclk and reg_clk met their targets on every routed seed.
+- The whole slice with the Ethernet side places and routes with the committed floorplan, which keeps each port
+  FIFO's block RAMs beside the port's pins: seeds 1, 3, 4 and 5 of a27b7fa finished routing with no hold or
+  minimum-delay violation, the crossing check passed all 23 clock pairs on each (doc/clocks.rst section 4 takes
+  its figures from seed 1), and the bitstream of seed 1 packs. core_clk, both sclk and reg_clk met their targets on
+  every routed seed.
 - Pin and bank plan checked against the device database; the three planted faults are caught by CI.
 
 Open:
-- No routed seed meets every clock (doc/known_issues.rst, T-3). mac_tx_clk reached 78.35 to 109.04 MHz against
-  125 on the eight routed seeds, limited last by the time base's half-cycle path, which 7f37c1f removes; no seed of
-  7f37c1f finished routing (runs/r10-release, section 5). The RGMII receive clocks pass with boxes beside their
-  pins (138.39 to 153.37 MHz), but those boxes stall nextpnr's strict legaliser on most seeds, so the committed
-  floorplan leaves the MACs free and rgmii0_rxc missed on d9f7756 seed 1 (113.60 MHz).
-- The crossing check fails the '<async>' to mac_tx_clk pair on every seed after 1a06e83, where a reset assertion
-  sets the reported maximum (8.89 to 11.70 ns against 8, W-34).
+- No routed seed meets every clock (doc/known_issues.rst, T-3). Seed 1, the committed seed, met every clock but
+  mac_tx_clk at 121.92 MHz against 125, limited by the transmit FIFO's staged parity flag after the block RAM's
+  4.26 ns clock-to-output, and seed 3 every clock but rgmii0_rxc (111.67). Seed 5 missed mac_tx_clk (124.88) and
+  rgmii1_rxc (107.39), seed 4 mac_tx_clk (115.31) and rgmii0_rxc (110.36); those misses are single cells placed far
+  from their logic, most often a receive FIFO's error-injection flag (runs/r11-release, section 4). A trial with one
+  parity flag per byte (164a3e0, off the main line) had not finished routing when this stop landed.
+- The MAC transmitter and the frame buffer, timed alone, reach 143.29 and 136.91 MHz against the 167 MHz of the
+  one-third rule (T-4).
+- Where a reset assertion sets a clock pair's reported maximum, the crossing check does not bound that pair's data
+  crossings (W-34).
 - The RGMII receive delay is not set from the routed design, and several interface figures are assumed
   (doc/io_timing.rst, section 5).
 - Hitless remap procedure and a reg_clk reset alone: not built.
