@@ -95,8 +95,8 @@ only in a comment.
 ## 4 The release netlist (a27b7fa)
 
 a27b7fa carries every change of section 2 and the port RAM stretches of 0dc31f3; e80ef46 synthesizes to the same
-netlist (runs/s06-release-simulation). Five seeds ran side by side. Seeds 1, 3, 4 and 5 finished routing; seed 2 still had 30,471 arcs left after
-6,914 s and was stopped.
+netlist (runs/s06-release-simulation). Five seeds ran side by side. Seeds 1, 3, 4 and 5 finished routing; seed 2
+still had 27,748 arcs left after 7,557 s and was stopped.
 
 | Clock | Target | Seed 1 | Seed 3 | Seed 4 | Seed 5 |
 |---|--:|--:|--:|--:|--:|
@@ -138,7 +138,7 @@ The same RAM path limited both routed seeds of 90e63b3 with the port RAM stretch
 mac_tx_clk at 121.71 MHz, 8.22 ns; seed 2: mac_tx_clk 118.62 and rgmii0_rxc 114.97, whose line register still sat
 at (26,9), 29 columns from its pins, before a27b7fa). 164a3e0, on a side branch, takes one parity flag per byte,
 three LUT levels from the RAM instead of four. Its five seeds were still routing when this record was written
-(41,006 to 76,386 arcs left after about 3,550 s), so it has no routed figure, and it is not on the main line.
+(36,026 to 74,164 arcs left after about 3,800 s), so it has no routed figure, and it is not on the main line.
 
 ## 5 Against r10
 
