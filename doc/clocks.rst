@@ -204,13 +204,13 @@ of every domain is given in the following table.
 Reset                 Source                                Synchronizer                          Resets
 ====================  ====================================  ====================================  ==========================================================================
 core_rst              RESET_N low or PLL unlocked           async assert, three core_clk flops    time base, slot grid, link receivers (core side), routers, crossbar, delay lines, schedulers, link transmitters (core side), registers, counters, register bridge (core side), both bring-up sequencers
-mac_rst               RESET_N low or PLL unlocked           async assert, three mac_tx_clk flops  SYNC IDDRX1F and sample window
+mac_rst               RESET_N low or PLL unlocked           async assert, three mac_tx_clk flops  both transmitters, RXC monitors and SYNC sample window, each through a registered copy of its own
 reg_rst               RESET_N low or PLL unlocked           async assert, three reg_clk flops     SPI port, register bridge (reg_clk side)
 sclk_rst_left, right  bring-up (core_rst, CTRL.side_reset)  async assert, two sclk flops          receive gearboxes, decoders and alignment of the six links, IDDRX2F and ODDRX2F, transmit gearboxes
 detector reset        bring-up, each measurement            async assert, two sclk flops          phase detector and sclk_mid of that side
 link alignment        enable, relink, loss of alignment     enable and relink taken on E1         that link's eye training and alignment state
 rgmii_rx              ETH_CTRL.rx_reset, RXC loss, core     async assert, two RXC flops           receive state machine of that port; the FIFO pointers only with core_rst
-mac_rst (alone)       CTRL.mac_reset                        eight core_clk cycles, two flops      both transmitters, SYNC capture and mac_time; the transmit FIFO pointers only with core_rst
+mac_rst (alone)       CTRL.mac_reset                        eight core_clk cycles, two flops      both transmitters, SYNC capture and mac_time, each through a registered copy of its own; the transmit FIFO pointers only with core_rst
 ====================  ====================================  ====================================  ==========================================================================
 
 Every domain reset is synchronous inside its domain. A core reset also holds

@@ -112,7 +112,16 @@ module fhs_core (
         mac_reset_sync <= mac_reset_meta;
     end
 
-    wire mac_rst_any = mac_rst || mac_reset_sync;
+    // One registered copy per user, because the OR of the two resets
+    // otherwise reaches across the die to every mac_tx_clk unit
+    localparam MAC_RESET_TIMEBASE = 0;
+    localparam MAC_RESET_PORT     = 1;
+    localparam MAC_RESET_COPIES   = 5;
+
+    (* local_copy *) reg [MAC_RESET_COPIES-1:0] mac_rst_copy;
+
+    always @(posedge mac_tx_clk)
+        mac_rst_copy <= {MAC_RESET_COPIES{mac_rst || mac_reset_sync}};
 
     // ---- Time base -----------------------------------------------------
 
@@ -130,7 +139,7 @@ module fhs_core (
         .core_clk    (core_clk),
         .core_rst    (core_rst_copy[RESET_TIMEBASE]),
         .mac_tx_clk  (mac_tx_clk),
-        .mac_rst     (mac_rst_any),
+        .mac_rst     (mac_rst_copy[MAC_RESET_TIMEBASE]),
         .mac_hold    (mac_reset_level),
         .sync_pad    (sync_in),
         .arm         (tb_arm),
@@ -461,7 +470,7 @@ module fhs_core (
                 .rxd           (rgmii_rxd[i*4 +: 4]),
                 .rx_ctl        (rgmii_rx_ctl[i]),
                 .mac_tx_clk    (mac_tx_clk),
-                .mac_rst       (mac_rst_any),
+                .mac_rst       (mac_rst_copy[MAC_RESET_PORT + 2 * i]),
                 .mac_time      (mac_time),
                 .core_clk      (core_clk),
                 .core_rst      (core_rst_copy[RESET_ETH + 3 * i]),
@@ -520,7 +529,7 @@ module fhs_core (
                 .wr_free     (tx_wr_free),
                 .fill        (eth_tx_fill[i*12 +: 12]),
                 .mac_tx_clk  (mac_tx_clk),
-                .mac_rst     (mac_rst_any),
+                .mac_rst     (mac_rst_copy[MAC_RESET_PORT + 2 * i + 1]),
                 .mac_time    (mac_time),
                 .enable      (eth_enable[i]),
                 .txc         (rgmii_txc[i]),

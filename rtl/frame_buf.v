@@ -163,18 +163,18 @@ module frame_buf #(
 
   always @(posedge wr_clk) begin
     if (wr_rst) begin
-      inj_arm_q   <= 1'b0;
-      inj_pending <= 1'b0;
-      inj_done    <= 1'b0;
+      inj_arm_q <= 1'b0;
+      inj_done  <= 1'b0;
     end else begin
       inj_arm_q <= inj_arm;
       inj_done  <= inj_apply;
-      if (inj_apply)
-        inj_pending <= 1'b0;
-      else if (inj_arm && !inj_arm_q)
-        inj_pending <= 1'b1;
     end
   end
+
+  // Cleared through its data input, not a reset of its own. A flip-flop
+  // whose LSR no neighbour shares was placed tens of tiles from the port.
+  always @(posedge wr_clk)
+    inj_pending <= !wr_rst && !inj_apply && (inj_pending || (inj_arm && !inj_arm_q));
 
   // ---- RAM write port ------------------------------------------------------
 
@@ -307,7 +307,7 @@ module frame_buf #(
       // An output register after the RAM keeps its slow clock-to-output off
       // the reader and the parity checks
       reg  [17:0] stage_word;
-      reg         stage_bad;
+      reg  [3:0]  stage_parity;
       reg         stage_valid;
       reg         stage_header;
       reg         stage_last;
@@ -343,7 +343,7 @@ module frame_buf #(
         end
         if (advance) begin
           stage_word   <= ram_q;
-          stage_bad    <= word_bad(ram_q);
+          stage_parity <= {^ram_q[15:12], ^ram_q[11:8], ^ram_q[7:4], ^ram_q[3:0]};
           stage_header <= fetch_header;
           stage_last   <= fetch_last;
           stage_index  <= header_count - 2'd1;
@@ -352,16 +352,19 @@ module frame_buf #(
 
 `ifndef SYNTHESIS
       always @(posedge rd_clk)
-        if (stage_valid && stage_bad !== word_bad(stage_word)) begin
-          $display("%0t frame_buf: staged parity flag differs from the staged word", $time);
+        if (stage_valid && stage_parity !== {^stage_word[15:12], ^stage_word[11:8],
+                                             ^stage_word[7:4], ^stage_word[3:0]}) begin
+          $display("%0t frame_buf: staged nibble parities differ from the staged word", $time);
           $stop;
         end
 `endif
 
-      // The parity of the staged word is checked as it enters the stage, so
-      // a flush starts at a flip-flop
+      // Each nibble's parity is taken as the word enters the stage, one LUT
+      // after the RAM's slow clock-to-output, and the check against the
+      // stored parity bits is finished from flip-flops
       assign out_word   = stage_word;
-      assign out_bad    = stage_bad;
+      assign out_bad    = (stage_parity[0] ^ stage_parity[1] ^ stage_word[16]) |
+                          (stage_parity[2] ^ stage_parity[3] ^ stage_word[17]);
       assign out_valid  = stage_valid;
       assign out_header = stage_header;
       assign out_last   = stage_last;

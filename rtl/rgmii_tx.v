@@ -56,11 +56,11 @@ module rgmii_tx #(
 
   // A core reset reaches the FIFO read side through two flops. mac_rst alone
   // stops the frame on the pins and drops its rest from the FIFO, so the
-  // committed frames behind it are kept. mac_rst is taken into a local flop,
-  // one cycle late, because it comes from one synchronizer for the whole
-  // mac_tx_clk side and the FIFO read enables sit behind it. The flops are
-  // kept per port by flow/synth.ys, since merged they would again reach
-  // across the die.
+  // committed frames behind it are kept. mac_rst comes from this port's own
+  // copy of the reset and is taken into a local flop once more, one cycle
+  // late, because the FIFO read enables sit behind it. The flops are kept
+  // per port by flow/synth.ys, since merged they would again reach across
+  // the die.
   (* local_copy *) reg [1:0] full_reset_sync;
   (* local_copy *) reg       mac_reset;
   (* local_copy *) reg       tx_rst;
@@ -207,9 +207,15 @@ module rgmii_tx #(
 
   wire        tx_rst_next = full_reset_sync[0] | mac_rst;
 
+  wire [10:0] head_length = rd_head[10:0];
+
+  function in_push(input [1:0] at, input in_reset);
+    in_push = (at == T_PRE || at == T_DATA) && !in_reset;
+  endfunction
+
   // A word is taken on the odd byte, or on the last one, of a frame's push
   function takes_word(input [1:0] at, input in_reset, input real_byte, input odd, input last);
-    takes_word = (at == T_PRE || at == T_DATA) && !in_reset && real_byte && (odd || last);
+    takes_word = in_push(at, in_reset) && real_byte && (odd || last);
   endfunction
 
   always @* begin
@@ -231,7 +237,7 @@ module rgmii_tx #(
     push_second_next = push_second;
     push_odd_next    = push_odd;
     if (start) begin
-      push_left_next   = rd_head[10:0];
+      push_left_next   = head_length;
       push_real_next   = !head_empty;
       push_last_next   = head_one;
       push_second_next = head_two;
@@ -254,11 +260,11 @@ module rgmii_tx #(
     push_last   <= push_last_next;
     push_second <= push_second_next;
     push_odd    <= push_odd_next;
-    pushing     <= (state_next == T_PRE || state_next == T_DATA) && !tx_rst_next;
+    pushing     <= in_push(state_next, tx_rst_next);
     rd_ready    <= takes_word(state_next, tx_rst_next, push_real_next, push_odd_next, push_last_next);
-    head_empty  <= rd_head[10:0] == 11'd0;
-    head_one    <= rd_head[10:0] == 11'd1;
-    head_two    <= rd_head[10:0] == 11'd2;
+    head_empty  <= head_length == 11'd0;
+    head_one    <= head_length == 11'd1;
+    head_two    <= head_length == 11'd2;
 
     if (tx_rst)
       gap <= 4'd15;
@@ -283,11 +289,11 @@ module rgmii_tx #(
     begin
       $display("%0t rgmii_tx %0d: registered rd_ready differs from its combinational form", $time, PORT);
       $stop;
-    end else if (reset_seen && pushing !== ((state == T_PRE || state == T_DATA) && !tx_rst)) begin
+    end else if (reset_seen && pushing !== in_push(state, tx_rst)) begin
       $display("%0t rgmii_tx %0d: registered pushing differs from its combinational form", $time, PORT);
       $stop;
     end else if (reset_seen && start && {head_two, head_one, head_empty} !==
-                 {rd_head[10:0] == 11'd2, rd_head[10:0] == 11'd1, rd_head[10:0] == 11'd0}) begin
+                 {head_length == 11'd2, head_length == 11'd1, head_length == 11'd0}) begin
       $display("%0t rgmii_tx %0d: head length flags differ from the head in the start cycle", $time, PORT);
       $stop;
     end else if (reset_seen && (state == T_PRE || state == T_DATA) && push_real &&
