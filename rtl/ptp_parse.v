@@ -19,9 +19,10 @@ module ptp_parse (
   reg        type_vlan;
   reg        inner_ptp;
 
-  // A start with the first byte counts that byte as byte 0
-  wire [4:0] position = start ? 5'd0 : index;
-  wire       event_type    = data[3:0] <= 4'd3;
+  // start comes with the SFD, a cycle before the frame's first byte, so the
+  // byte position is the index alone and start stays off the carry chain
+  wire [4:0] position   = index;
+  wire       event_type = data[3:0] <= 4'd3;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -73,5 +74,13 @@ module ptp_parse (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && start && valid) begin
+      $display("%0t ptp_parse: start and a frame byte in one cycle", $time);
+      $stop;
+    end
+`endif
 
 endmodule

@@ -183,16 +183,15 @@ module rgmii_rx #(
   reg       rd_hold;
   reg       rd_hold_armed;
 
+  // rd_hold is set through its data input, because with a set of its own
+  // it was placed across the die from the port
   always @(posedge core_clk) begin
     wr_reset_seen <= {wr_reset_seen[0], fifo_rst};
-    if (core_rst) begin
-      rd_hold       <= 1'b1;
+    rd_hold       <= core_rst || wr_reset_seen[1] || (rd_hold && !rd_hold_armed);
+    if (core_rst)
       rd_hold_armed <= 1'b0;
-    end else if (wr_reset_seen[1]) begin
-      rd_hold       <= 1'b1;
+    else if (wr_reset_seen[1])
       rd_hold_armed <= 1'b1;
-    end else if (rd_hold_armed)
-      rd_hold <= 1'b0;
   end
 
   wire rd_rst = core_rst | rd_hold;

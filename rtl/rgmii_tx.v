@@ -334,17 +334,14 @@ module rgmii_tx #(
   // The head opens with its first preamble byte, not at the start decision.
   // A reset that lands in the start cycle then leaves the frame whole in the
   // FIFO, because nothing of it has reached the pins or left the FIFO.
+  // Both flags are cleared through their data inputs. With a reset of their
+  // own they were placed a hundred tiles from the port.
+  wire head_taken = rd_ready && rd_valid && rd_last;
+  wire head_opens = state == T_PRE && pre_count == 3'd0;
+
   always @(posedge mac_tx_clk) begin
-    rd_drop <= 1'b0;
-    if (full_rst)
-      head_open <= 1'b0;
-    else if (mac_reset) begin
-      rd_drop   <= head_open;
-      head_open <= 1'b0;
-    end else if (rd_ready && rd_valid && rd_last)
-      head_open <= 1'b0;
-    else if (state == T_PRE && pre_count == 3'd0)
-      head_open <= 1'b1;
+    rd_drop   <= !full_rst && mac_reset && head_open;
+    head_open <= !full_rst && !mac_reset && !head_taken && (head_open || head_opens);
   end
 
   // ==========================================================================
