@@ -120,8 +120,12 @@ module fhs_core (
 
     (* local_copy *) reg [MAC_RESET_COPIES-1:0] mac_rst_copy;
 
-    always @(posedge mac_tx_clk)
-        mac_rst_copy <= {MAC_RESET_COPIES{mac_rst || mac_reset_sync}};
+    generate
+        for (copy = 0; copy < MAC_RESET_COPIES; copy = copy + 1) begin : mac_reset_copy
+            always @(posedge mac_tx_clk)
+                mac_rst_copy[copy] <= mac_rst || mac_reset_sync;
+        end
+    endgenerate
 
     // ---- Time base -----------------------------------------------------
 
