@@ -20,11 +20,11 @@ CI_CASES  := smoke load90 late dr2 dr5 dr6 dr10 case2 resets3 dr3 registers fram
 FULL_CASES := resets load90full ethload resets20
 UNITS     := clocks ethbuf fwd link_rx link_tx mac out_port phy reasm router
 
-.PHONY: test pins model-test flow-test mutants-test mutants lint sim sim-full units cov xcheck netlist ooc synth pack pnr bit crossings seeds release area clean
+.PHONY: test pins model-test flow-test mutants-test mutants lint sim sim-full units cov xcheck netlist ooc synth copies pack pnr bit crossings seeds release area clean
 
 # ---- Continuous integration ------------------------------------------------
 
-test: pins model-test flow-test mutants-test lint sim synth pack mutants
+test: pins model-test flow-test mutants-test lint sim synth copies pack mutants
 
 pins:
 	$(PYTHON) -m pytest -q tests/pins
@@ -83,6 +83,10 @@ synth:
 	    --out $(BUILD)/synth/fhs_top.json -- sh -c \
 	    "yosys -q -l $(BUILD)/synth/yosys.log flow/synth.ys && \
 	     $(PYTHON) scripts/trim_carry.py $(BUILD)/synth/fhs_top_yosys.json $(BUILD)/synth/fhs_top.json"
+
+# Reset copies that synthesis merged back into one flip-flop
+copies: synth
+	$(PYTHON) scripts/check_copies.py $(BUILD)/synth/fhs_top.json
 
 pack: synth
 	$(NEXTPNR) --json $(BUILD)/synth/fhs_top.json --lpf $(LPF) --pack-only \

@@ -151,11 +151,14 @@ W-21   For ten core_clk cycles after a core reset the router's beat RAM returns 
 W-22   Yosys 0.69 crashed with a segmentation fault in opt_clean on the router's beat RAM while
        its write shared an always block with reset logic. The write has its own block now, and
        the cause inside Yosys was not looked into.
-W-23   The 72 core reset copies of fhs_core and each RGMII transmitter's reset flops are kept
-       apart by a setattr in flow/synth.ys that selects registers marked local_copy. A copy
-       whose attribute is lost would be merged again silently; the copy count is checked only
-       by reading the packed netlist (runs/r10-release). Yosys merges the second core reset
-       synchronizer stage into the copy of Ethernet port 0's receiver, which so also drives the
+W-23   The 72 core reset copies and 5 MAC reset copies of fhs_core and each RGMII
+       transmitter's reset flops are kept apart by a setattr in flow/synth.ys that selects
+       registers marked local_copy. The MAC reset copies of a50d38a, written as one five-bit
+       register in one always block, were merged into one flip-flop all the same; written
+       one block per bit, as the core copies are, they stay apart. Why the keep did not hold
+       was not looked into. scripts/check_copies.py counts the flip-flops of every copy
+       register in the synthesized netlist in CI, and it failed on the a50d38a netlist.
+       Yosys merges the second core reset synchronizer stage into the copy of Ethernet port 0's receiver, which so also drives the
        21 loads left on the common net. Both are equal in every cycle.
 W-24   The delay-line RAM is marked no_rw_check, so Yosys adds no bypass for a read of the
        word being written, and such a read returns an undefined word. The reader never reads
