@@ -401,8 +401,8 @@ module tb_top;
       slot_expected = `PROBE_SLOT_TIME + 32'd20;
     end
 
-  // mac_tx_clk reset from CTRL.mac_reset, at the flop that resets the
-  // transmitters, and PLL lock for the log
+  // mac_tx_clk reset from CTRL.mac_reset, at the synchronizer ahead of the
+  // copies that reset the transmitters, and PLL lock for the log
   real mac_reset_on_ns;
 
   always @(posedge `PROBE_MAC_RESET)
