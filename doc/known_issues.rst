@@ -65,15 +65,6 @@ T-3    Whole slice placed and routed on four seeds, the    no seed met every clo
                                                            away the path it was aimed at. One parity flag
                                                            per byte (164a3e0, off the main line) had not
                                                            finished routing
-T-4    Units a third faster than their clocks when         rgmii_tx reaches 143.29 MHz and
-       timed alone                                         frame_buf_async 136.91 MHz on mac_tx_clk or
-                                                           their read clock against 167 (e80ef46,
-                                                           runs/ooc section 14), both above the 125 MHz
-                                                           clock. The staged parity flag is taken from
-                                                           the block RAM's 4.26 ns clock-to-output, which
-                                                           took the flush path of 8.24 ns off the whole
-                                                           slice; per-byte flags (164a3e0, not merged)
-                                                           reach 152.86 and 146.39 MHz
 =====  ==================================================  ==============================================
 
 The estimates are not cut targets of the specification, so the design is not

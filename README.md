@@ -78,6 +78,8 @@ Met:
 - The four-state reset run in Icarus (`make xcheck`), the smoke case on the synthesized netlist (`make netlist`, 235
   checks and 127 latency checks) and every unit testbench pass, and the counter block counts every event exactly
   with every strobe firing in every cycle.
+- Every unit changed for the whole slice passes out of context a third above its clock on 2a15f90: the MAC
+  transmitter at 177.27 MHz and the frame buffer's read side at 179.28 MHz against 167 (runs/ooc, section 15).
 - The whole slice with the Ethernet side places and routes with the committed floorplan, which keeps each port
   FIFO's block RAMs beside the port's pins: seeds 1, 3, 4 and 5 of a27b7fa finished routing with no hold or
   minimum-delay violation, the crossing check passed all 23 clock pairs on each (doc/clocks.rst section 4 takes
@@ -92,8 +94,6 @@ Open:
   rgmii1_rxc (107.39), seed 4 mac_tx_clk (115.31) and rgmii0_rxc (110.36); those misses are single cells placed far
   from their logic, most often a receive FIFO's error-injection flag (runs/r11-release, section 4). A trial with one
   parity flag per byte (164a3e0, off the main line) had not finished routing when this stop landed.
-- The MAC transmitter and the frame buffer, timed alone, reach 143.29 and 136.91 MHz against the 167 MHz of the
-  one-third rule (T-4).
 - Where a reset assertion sets a clock pair's reported maximum, the crossing check does not bound that pair's data
   crossings (W-34).
 - The RGMII receive delay is not set from the routed design, and several interface figures are assumed

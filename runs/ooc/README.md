@@ -358,3 +358,24 @@ ns on this device, through the parity LUTs. Before 90e63b3 the flag came from th
 reached 195.85 and 197.01 MHz (section 13), but on the whole slice that path ran on through the flush to the
 pipeline clear (8.24 ns, runs/r11-release, section 1). The per-byte flags of 164a3e0 take three LUT levels from the
 RAM instead of four and gain 9.5 MHz. The misses are listed in doc/known_issues.rst (T-4).
+
+## 15 Nibble Parities and Flags Cleared Through Their Data Inputs, Commit 2a15f90
+
+The frame buffer now stages the four nibble parities of the RAM word, one LUT after the block RAM's output, and
+finishes the check against the stored parity bits from flip-flops. The FIFO's injection flag, the transmitter's
+head_open and rd_drop, and the receiver's rd_hold are set and cleared through their data inputs, and the receiver's
+parser takes the byte position from its index alone. The three units ran alone on 2a15f90's RTL, seed 1 each, with
+`flow/ooc/run.sh UNIT 1`. Their sources are the same at 56b648d.
+
+| Unit | COMB | FF | DP16KD | Clock | Target | Achieved | Margin |
+|---|--:|--:|--:|---|--:|--:|--:|
+| rgmii_rx | 775 | 773 | 2 | rxc | 167 | 190.77 | +14.2 % |
+| | | | | mac_tx_clk | 167 | 468.16 | +180.3 % |
+| | | | | core_clk | 83 | 179.21 | +115.9 % |
+| rgmii_tx | 799 | 623 | 2 | mac_tx_clk | 167 | 177.27 | +6.1 % |
+| | | | | core_clk | 83 | 209.29 | +152.2 % |
+| frame_buf_async | 330 | 417 | 2 | wr_clk | 167 | 202.18 | +21.1 % |
+| | | | | rd_clk | 167 | 179.28 | +7.4 % |
+
+All three pass a third above their clocks. The transmitter and the frame buffer gain 34.0 and 42.4 MHz on e80ef46
+(section 14), because one LUT level instead of four follows the RAM's 4.26 ns clock-to-output.
