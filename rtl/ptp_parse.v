@@ -2,9 +2,7 @@
 // ptp_parse.v  IEEE 1588 event message detection on a byte stream
 // ----------------------------------------------------------------------------
 
-module ptp_parse #(
-  parameter START_WITH_BYTE = 1
-) (
+module ptp_parse (
   input  wire       clk,
   input  wire       rst,
   input  wire       start,
@@ -21,10 +19,9 @@ module ptp_parse #(
   reg        type_vlan;
   reg        inner_ptp;
 
-  // With START_WITH_BYTE a start in the cycle of a byte counts that byte as
-  // byte 0. Without it start comes a cycle ahead of the first byte, so the
-  // position is the index alone and start stays off the carry chain.
-  wire [4:0] position   = START_WITH_BYTE && start ? 5'd0 : index;
+  // start comes with the SFD, a cycle before the frame's first byte, so the
+  // byte position is the index alone and start stays off the carry chain
+  wire [4:0] position   = index;
   wire       event_type = data[3:0] <= 4'd3;
 
   always @(posedge clk) begin
@@ -80,7 +77,7 @@ module ptp_parse #(
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!START_WITH_BYTE && !rst && start && valid) begin
+    if (!rst && start && valid) begin
       $display("%0t ptp_parse: start and a frame byte in one cycle", $time);
       $stop;
     end

@@ -275,7 +275,7 @@ module rgmii_rx #(
     else if (sfd_found)
       sfd_toggle <= ~sfd_toggle;
 
-  ptp_parse #(.START_WITH_BYTE(0)) parse (
+  ptp_parse parse (
     .clk    (rxc),
     .rst    (rx_rst),
     .start  (sfd_found),

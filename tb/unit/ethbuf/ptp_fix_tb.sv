@@ -40,12 +40,22 @@ module ptp_fix_tb;
     .out_byte  (out_byte)
   );
 
+  // The parser takes its start a cycle ahead of the frame's first byte, as
+  // in the receiver, so its bytes come one cycle late
+  logic       parse_valid = 0;
+  logic [7:0] parse_data  = 0;
+
+  always @(posedge clk) begin
+    parse_valid <= push;
+    parse_data  <= in_byte;
+  end
+
   ptp_parse parse (
     .clk   (clk),
     .rst   (rst),
     .start (start),
-    .valid (push),
-    .data  (in_byte),
+    .valid (parse_valid),
+    .data  (parse_data),
     .ptp   (parse_ptp),
     .vlan  (parse_vlan)
   );
