@@ -5,8 +5,8 @@
 SHELL     := /bin/bash
 PYTHON    ?= python3
 BUILD     := build
-SEED      ?= 1
-SEEDS     ?= 1 2 3 4
+SEED      ?= 2
+SEEDS     ?= 1 2 3 4 5
 OOC_SEED  ?= 1
 NEXTPNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8
 export TMPDIR ?= /tmp
@@ -109,9 +109,9 @@ crossings: pnr
 	$(PYTHON) scripts/check_timing.py $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 	$(PYTHON) scripts/check_crossings.py $(BUILD)/pnr/seed$(SEED)/nextpnr.log
 
-# The committed seed is 1, the routed seed of a27b7fa that missed only
-# mac_tx_clk (runs/r11-release). The release runs all four seeds side by
-# side and reports them.
+# The committed seed is 2, which met every clock on 9106114
+# (runs/r12-release). The release runs five seeds side by side and reports
+# them.
 seeds: synth
 	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & done; wait; \
 	for seed in $(SEEDS); do echo "seed $$seed:"; grep -E "Max frequency|ERROR" $(BUILD)/pnr/seed$$seed/nextpnr.log | tail -7; done

@@ -137,36 +137,36 @@ different PLL outputs, so the routed delays of every crossing are read from the
 nextpnr report of the full place and route and compared with these bounds by
 the crossing check (scripts/check_crossings.py). nextpnr reports one maximum per
 clock pair, so rows that share a pair share its figure. The figures are from
-seed 1 of a27b7fa with the port RAM stretches of the floorplan (runs/r11-release,
-section 4), whose netlist is that of e80ef46.
+seed 2 of 9106114, the committed seed (runs/r12-release, section 3). Later
+commits up to the one the README names synthesize to the same netlist.
 
 ===  ===========================  ================================================  ===================================================  =======================================================  ===================================
 No.  Crossing                     Signals                                           Synchronizer                                         Bound                                                    Routed maximum
 ===  ===========================  ================================================  ===================================================  =======================================================  ===================================
-1    sclk to core_clk             link_rx_gear hand_* to link_rx cap_*              mid-edge handoff, launched on E1                     data delay plus tree skew inside the 8 ns window         1.65 ns left, 1.71 ns right
-2    core_clk to sclk             link_rx enable and relink, link_tx handoff_*      mid-edge handoff, captured on E1                     data delay plus tree skew inside the 8 ns window         1.41 ns left, 1.50 ns right
+1    sclk to core_clk             link_rx_gear hand_* to link_rx cap_*              mid-edge handoff, launched on E1                     data delay plus tree skew inside the 8 ns window         1.91 ns left, 1.55 ns right
+2    core_clk to sclk             link_rx enable and relink, link_tx handoff_*      mid-edge handoff, captured on E1                     data delay plus tree skew inside the 8 ns window         1.27 ns left, 2.66 ns right
 3    sclk to core_clk             phase detector status (valid, wanted, error)      two flops, quasi-static, seven agreeing samples      quasi-static, held for eight toggles                     in the sclk to core_clk pair, row 1
 4    core_clk to sclk             side_hold, detect_clear                           asynchronous assert, release through two sclk flops  release recovery met by the second flop                  in the core_clk to sclk pair, row 2
 5    core_clk to edge clock       ECLKSYNCB STOP, CLKDIVF RST and ALIGNWD           none, STOP sampled on the falling ECLKI edge         divider start phase is measured, not assumed             not reported by nextpnr
-6    core_clk to mac_tx_clk       time-base core toggle                             captured on the falling mac_tx_clk edge              4 ns from every core_clk edge, data delay below 4 ns     2.44 ns
-7    mac_tx_clk to core_clk       SYNC sample window                                reloaded on the midway mac_tx_clk edge               8 ns setup and 8 ns hold at the next core_clk edge       1.92 ns
-8    pad to mac_tx_clk            sync_in                                           IDDRX1F, then two register stages before use         asynchronous edge, resolved to 4 ns                      4.67 ns
-9    reg_clk to core_clk          register request level and held address and data  two flops on the request level                       data settles within 32 ns of the request edge            2.01 ns
-10   core_clk to reg_clk          acknowledge level and held read data              two flops on the acknowledge level                   data settles within 40 ns of the acknowledge edge        2.66 ns
+6    core_clk to mac_tx_clk       time-base core toggle                             captured on the falling mac_tx_clk edge              4 ns from every core_clk edge, data delay below 4 ns     2.40 ns
+7    mac_tx_clk to core_clk       SYNC sample window                                reloaded on the midway mac_tx_clk edge               8 ns setup and 8 ns hold at the next core_clk edge       2.44 ns
+8    pad to mac_tx_clk            sync_in                                           IDDRX1F, then two register stages before use         asynchronous edge, resolved to 4 ns                      6.01 ns
+9    reg_clk to core_clk          register request level and held address and data  two flops on the request level                       data settles within 32 ns of the request edge            1.88 ns
+10   core_clk to reg_clk          acknowledge level and held read data              two flops on the acknowledge level                   data settles within 40 ns of the acknowledge edge        3.06 ns
 11   core_clk to reg_clk          core_rst as seen by the register bridge           two flops                                            level, quasi-static                                      in the core_clk to reg_clk pair, row 10
-12   pins to reg_clk              spi_sck, spi_cs_n, spi_mosi                       two flops each, a third on SCK for edge detection    asynchronous, SPI limits in the Interface Specification  4.97 ns
-13   pin to MISO enable           spi_cs_n                                          none, gates the MISO enable directly                 releases MISO at once when CS_N rises                    6.89 ns pad to pad
-14   PLL to core_clk              pll_lock for led[0]                               one register, quasi-static                           status only, the reset path is row 15                    in the pins to core_clk pair, 10.33 ns
-15   pins and PLL to all domains  reset_n, pll_lock                                 asynchronous assert, release through three flops     one per domain, table in section 5                       10.33 ns into core_clk
+12   pins to reg_clk              spi_sck, spi_cs_n, spi_mosi                       two flops each, a third on SCK for edge detection    asynchronous, SPI limits in the Interface Specification  4.57 ns
+13   pin to MISO enable           spi_cs_n                                          none, gates the MISO enable directly                 releases MISO at once when CS_N rises                    7.93 ns pad to pad
+14   PLL to core_clk              pll_lock for led[0]                               one register, quasi-static                           status only, the reset path is row 15                    in the pins to core_clk pair, 9.58 ns
+15   pins and PLL to all domains  reset_n, pll_lock                                 asynchronous assert, release through three flops     one per domain, table in section 5                       9.58 ns into core_clk
 16   line to edge clock           link_rx pads                                      DELAYF eye training                                  centred in the eye, Slice Specification section 11       trained, not a routed path
-17   rgmii_rx_clk to core_clk     receive FIFO commit pointer                       held value, toggle through two flops                 one core_clk period, the value is held two or more       3.14 ns port 0, 2.86 ns port 1
-18   core_clk to rgmii_rx_clk     receive FIFO release pointer and toggle acks      held value, toggle through two flops                 one RXC period                                           6.83 ns port 0, 6.67 ns port 1
-19   rgmii_rx_clk to mac_tx_clk   SFD flag                                          toggle through two flops                             one mac_tx_clk period, sets the stamp window             1.89 ns port 0, 1.25 ns port 1
-20   mac_tx_clk to rgmii_rx_clk   ingress stamp and its toggle                      held value, toggle through two flops                 one RXC period                                           4.26 ns port 0, 2.47 ns port 1
+17   rgmii_rx_clk to core_clk     receive FIFO commit pointer                       held value, toggle through two flops                 one core_clk period, the value is held two or more       4.04 ns port 0, 3.57 ns port 1
+18   core_clk to rgmii_rx_clk     receive FIFO release pointer and toggle acks      held value, toggle through two flops                 one RXC period                                           5.22 ns port 0, 5.60 ns port 1
+19   rgmii_rx_clk to mac_tx_clk   SFD flag                                          toggle through two flops                             one mac_tx_clk period, sets the stamp window             1.23 ns port 0, 0.91 ns port 1
+20   mac_tx_clk to rgmii_rx_clk   ingress stamp and its toggle                      held value, toggle through two flops                 one RXC period                                           3.87 ns port 0, 1.81 ns port 1
 21   rgmii_rx_clk to core_clk     receive events and good-frame lengths             gray counters and held values with toggles           one core_clk period                                      in the pair of row 17
 22   core_clk to rgmii_rx_clk     enable, port reset, injection arm, core reset     two flops each, reset asserted at once               level, quasi-static                                      in the pair of row 18
 23   rgmii_rx_clk to mac_tx_clk   RXC activity toggle for the loss detector         two flops                                            level change, counted over 64 cycles                     in the pair of row 19
-24   core_clk to mac_tx_clk       transmit FIFO commit pointer, enable, mac_reset   held value or level, two flops                       one mac_tx_clk period                                    2.51 ns
+24   core_clk to mac_tx_clk       transmit FIFO commit pointer, enable, mac_reset   held value or level, two flops                       one mac_tx_clk period                                    3.47 ns
 25   mac_tx_clk to core_clk       transmit FIFO release pointer, transmit events    held value, gray counters, two flops                  one core_clk period                                      in the pair of row 7
 26   core_clk to mac_tx_clk       local count into mac_time                         loaded on the midway mac_tx_clk edge                 8 ns window, as row 7                                    in the pair of row 24
 27   PLL to core_clk              pll_lock for STATUS                               two flops                                            level, quasi-static                                      in the pins to core_clk pair, row 15

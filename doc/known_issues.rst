@@ -38,33 +38,6 @@ T-1    Resource estimates of the plan per unit             output port 2,465 COM
 T-2    Logic against the plan                              64,802 TRELLIS_COMB against the plan's 50,800
                                                            LUTs; it packs into the device at 77.5 %
                                                            (runs/a02-area, commit 20708e8)
-T-3    Whole slice placed and routed on four seeds, the    no seed met every clock. Of the release
-       committed seed and one other meeting every clock    netlist (a27b7fa, the same netlist as e80ef46)
-                                                           seeds 1, 3, 4 and 5 routed (runs/r11-release,
-                                                           section 4): seed 1 met all but mac_tx_clk
-                                                           (121.92 MHz against 125), seed 3 all but
-                                                           rgmii0_rxc (111.67), seed 5 missed mac_tx_clk
-                                                           (124.88) and rgmii1_rxc (107.39), and seed 4
-                                                           mac_tx_clk (115.31) and rgmii0_rxc (110.36).
-                                                           Seed 1's miss is the transmit FIFO's staged
-                                                           parity flag after the block RAM's 4.26 ns
-                                                           clock-to-output. The others are single cells
-                                                           placed tens of tiles from their logic: a
-                                                           receive FIFO's error-injection flag (seeds 3
-                                                           and 5), the mac_tx_clk reset OR across the die
-                                                           to the time base's SYNC window and the receive
-                                                           reset through the SFD flag to a byte register
-                                                           in the middle of the die (seed 4). Tries on
-                                                           the MAC clocks so far: local transmit resets,
-                                                           port logic boxes (they stall the legaliser,
-                                                           W-33), paced FIFO reads with a registered
-                                                           rd_ready, the registered midway mark,
-                                                           registered MAC decisions (runs/r11-release,
-                                                           section 2), the line at the IDDRX1F outputs
-                                                           and the port RAMs beside their pins. Each took
-                                                           away the path it was aimed at. One parity flag
-                                                           per byte (164a3e0, off the main line) had not
-                                                           finished routing
 =====  ==================================================  ==============================================
 
 The estimates are not cut targets of the specification, so the design is not
@@ -193,14 +166,16 @@ W-33   Boxes for the RGMII ports' logic beside their pins stalled nextpnr's stri
        analytical position; why the search does not end was not found. The floorplan keeps
        the link boxes, the bring-up strips and each port FIFO's two block RAMs in the top RAM
        row beside its pins, which legalised on every seed tried; the MAC logic is left to the
-       placer.
+       placer. A box for the counter block's logic, away from the ports, stalled the legaliser
+       on two of three seeds of 9106114 (runs/r12-release, section 2).
 W-34   nextpnr reports one maximum delay per clock pair, so the crossing check compares the
        asynchronous assertion of reset copies and of the bring-up's detector reset with the
        bound of the data crossings of the same pair. On 855508c those assertions failed the
        '<async>' to mac_tx_clk and core_clk to sclk_right bounds (runs/r10-release, section 2)
        although their release passes two flops, and on f59c827 seed 1 '<async>' to mac_tx_clk
        failed at 8.28 ns (runs/r11-release, section 1). With the port RAMs beside their pins
-       the pair's maximum came to 4.67 to 6.48 ns and passed (runs/r11-release, section 4).
+       the pair's maximum came to 4.67 to 6.48 ns and passed (runs/r11-release, section 4),
+       and to 3.92 to 6.70 ns on 9106114 (runs/r12-release, section 3).
        Where an assertion sets the maximum, the data crossings of that pair are not bounded by
        the check.
 W-35   The time base registers its midway mark from the core toggle sampled two cycles before,
@@ -227,4 +202,16 @@ W-39   The MAC unit testbench drove mac_rst with a zero-delay assignment at a ma
        the old one in another, so the new pushing check stopped. The testbench now drives
        mac_rst 1 ps after the edge, as the synchronizer register that drives it in the slice
        does. The other testbenches were not searched for the same kind of drive.
+W-40   A flip-flop whose LSR no other flip-flop shares, or a register on a receive clock, needs
+       a logic tile whose flip-flops all share its clock and LSR, because nextpnr allows one of
+       each per tile, and near the ports the tiles are shared with the counter block and the
+       link receivers. Such cells were placed 44 to 125 tiles from their logic on a27b7fa. The
+       worst ones now take their set and clear through their data inputs (runs/r12-release,
+       section 1), but a bit of each receiver's staged push entry, a bit of mac_time, the output
+       ports' injection flags, the transmit arbiters' parity flags and the receive-clock
+       registers with an enable (low_byte, commit_head, frame_stamp, the write queue) are left.
+       On 9106114 seed 1 low_byte was placed at (92,56), 50 rows from its logic, and rgmii0_rxc
+       missed at 121.04 MHz; seed 5 met it at 125.99 MHz on a staged-entry LSR, and the committed
+       seed 2 at 128.04 MHz on the CRC from the IDDRX1F outputs, margins of 1 to 3 %. Seeds 3
+       and 4 met it at 159.03 and 145.60 MHz.
 =====  =========================================================================================

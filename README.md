@@ -31,8 +31,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the pin-check tests, the model's unit tests, the crossing-check tests, a Verilator lint of the whole design,
 the nineteen short top-level testbench cases against the reference model, synthesis of the whole design with Yosys,
-a count of the reset copies in that netlist, nextpnr's packing of that netlist onto the device (`--pack-only`), and the three planted faults, each of which must
-be caught. It took 12 minutes 23 seconds from a clean clone of commit e80ef46 with an empty HOME, while other runs
+a count of the reset copies in that netlist, nextpnr's packing of that netlist onto the device (`--pack-only`), and
+the three planted faults, each of which must be caught. It took 12 minutes 23 seconds from a clean clone of commit e80ef46 with an empty HOME, while other runs
 shared the machine. Placement and routing are left to the full-size runs.
 
 Full-size runs, outside CI:
@@ -46,8 +46,8 @@ Full-size runs, outside CI:
 | `make netlist` | the smoke case on the synthesized netlist |
 | `make units` | every unit testbench, the counter block's every-cycle run and its check that must fail |
 | `make ooc` | every unit placed and routed alone a third above its clock |
-| `make seeds` | place and route on seeds 1 to 4 side by side (router1, floorplan in flow/floorplan.py) |
-| `make bit crossings` | the bitstream, routed clock check and crossing check of the committed seed (1) |
+| `make seeds` | place and route on seeds 1 to 5 side by side (router1, floorplan in flow/floorplan.py) |
+| `make bit crossings` | the bitstream, routed clock check and crossing check of the committed seed (2) |
 
 Tools used where they are installed: Yosys 0.69 with `synth_ecp5`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus Verilog 13, Python 3.11 (standard library; pytest for the tests). `build/` holds every generated file and is
@@ -55,10 +55,10 @@ never committed.
 
 ## Status
 
-The figures below come from commit e80ef46 unless a line names another run: the simulation runs in
-runs/s06-release-simulation, the place-and-route runs in runs/r11-release (their netlist, of a27b7fa, is the one
-e80ef46 synthesizes to), the logic figures in runs/a02-area and runs/r11-release, and the unit timing in runs/ooc
-sections 12 to 14.
+The figures below come from the RTL of commit 9106114, which no later commit changes, unless a line names another
+run: the simulation runs in runs/s07-release-simulation (on 56b648d and f1f77db), the place-and-route runs in
+runs/r12-release (the netlist of 9106114, which f1f77db synthesizes to byte for byte), the logic figures in
+runs/a02-area and runs/r12-release, and the unit timing in runs/ooc sections 12 to 15.
 
 Met:
 - IQ and Ethernet at the pins against the bit-exact reference model: the nineteen CI cases pass (smoke, load90, late,
@@ -67,33 +67,30 @@ Met:
   messages with and without a tag in both directions, both received clocks drifting by up to 100 ppm against
   mac_tx_clk and each other, single-bit errors in every new RAM, and each domain reset alone with an access in the
   first cycle after it.
-- Full-size runs pass on a27b7fa: resets (twenty core resets, 10 ms), load90full, ethload (3 ms of 90 % IQ on all
+- Full-size runs pass on 56b648d: resets (twenty core resets, 10 ms), load90full, ethload (3 ms of 90 % IQ on all
   twelve links while both ports offer line rate) and resets20 (twenty cycles of every allowed reset and relink under
   that load, 26 ms), with the same check counts as before. The worst of the 40 relinks realigned in 125.3 µs against
   10 ms.
 - Latency: L within [L - 2 ns, L + 20 ns) on every frame; LAT_MIN is 1,680 ns, under the 2 µs limit.
-- Logic: 64,729 TRELLIS_COMB (77.4 %), 47,194 TRELLIS_FF and 166 DP16KD as packed by nextpnr, under the 85 %
+- Logic: 64,680 TRELLIS_COMB (77.3 %), 47,219 TRELLIS_FF and 166 DP16KD as packed by nextpnr, under the 85 %
   working figure.
-- Line coverage of rtl/*.v over the CI cases: 95.3 % of 2,852 lines against the 90 % target.
+- Line coverage of rtl/*.v over the CI cases: 95.3 % of 2,844 lines against the 90 % target.
 - The four-state reset run in Icarus (`make xcheck`), the smoke case on the synthesized netlist (`make netlist`, 235
-  checks and 127 latency checks) and every unit testbench pass, and the counter block counts every event exactly
-  with every strobe firing in every cycle.
+  checks and 127 latency checks) and every unit testbench pass on f1f77db, and the counter block counts every event
+  exactly with every strobe firing in every cycle.
 - Every unit changed for the whole slice passes out of context a third above its clock on 2a15f90: the MAC
   transmitter at 177.27 MHz and the frame buffer's read side at 179.28 MHz against 167 (runs/ooc, section 15).
-- The whole slice with the Ethernet side places and routes with the committed floorplan, which keeps each port
-  FIFO's block RAMs beside the port's pins: seeds 1, 3, 4 and 5 of a27b7fa finished routing with no hold or
-  minimum-delay violation, the crossing check passed all 23 clock pairs on each (doc/clocks.rst section 4 takes
-  its figures from seed 1), and the bitstream of seed 1 packs. core_clk, both sclk and reg_clk met their targets on
-  every routed seed.
-- Pin and bank plan checked against the device database; the three planted faults are caught by CI.
+- The whole slice with the Ethernet side places and routes with the committed floorplan on five seeds side by side,
+  every clock constrained, both RGMII receive clocks included. Seeds 2 (the committed seed), 3, 4 and 5 meet every
+  clock; seed 1 meets every clock but rgmii0_rxc (121.04 MHz against 125, W-40). No seed reports a hold or
+  minimum-delay violation, the crossing check passes all 23 clock pairs on every seed (doc/clocks.rst section 4
+  takes its figures from seed 2), and the bitstreams of seeds 2 and 4 pack (runs/r12-release, section 3).
+- Pin and bank plan checked against the device database; the three planted faults are caught by CI, and CI counts
+  the reset copies in the synthesized netlist.
 
 Open:
-- No routed seed meets every clock (doc/known_issues.rst, T-3). Seed 1, the committed seed, met every clock but
-  mac_tx_clk at 121.92 MHz against 125, limited by the transmit FIFO's staged parity flag after the block RAM's
-  4.26 ns clock-to-output, and seed 3 every clock but rgmii0_rxc (111.67). Seed 5 missed mac_tx_clk (124.88) and
-  rgmii1_rxc (107.39), seed 4 mac_tx_clk (115.31) and rgmii0_rxc (110.36); those misses are single cells placed far
-  from their logic, most often a receive FIFO's error-injection flag (runs/r11-release, section 4). A trial with one
-  parity flag per byte (164a3e0, off the main line) had not finished routing when this stop landed.
+- rgmii0_rxc has the narrowest margin on the full device: 128.04 MHz on the committed seed, 125.99 on seed 5, and a
+  miss on seed 1 from a receive register placed far from its logic (W-40).
 - Where a reset assertion sets a clock pair's reported maximum, the crossing check does not bound that pair's data
   crossings (W-34).
 - The RGMII receive delay is not set from the routed design, and several interface figures are assumed
