@@ -32,7 +32,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the pin-check tests, the model's unit tests, the crossing-check tests, a Verilator lint of the whole design,
 the nineteen short top-level testbench cases against the reference model, synthesis of the whole design with Yosys,
 a count of the reset copies in that netlist, nextpnr's packing of that netlist onto the device (`--pack-only`), and
-the three planted faults, each of which must be caught. It took 12 minutes 23 seconds from a clean clone of commit e80ef46 with an empty HOME, while other runs
+the three planted faults, each of which must be caught. It took 11 minutes 35 seconds from a clean clone of commit bbde38d with an empty HOME, while other runs
 shared the machine. Placement and routing are left to the full-size runs.
 
 Full-size runs, outside CI:

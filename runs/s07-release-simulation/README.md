@@ -20,6 +20,7 @@ otherwise.
 | Line coverage of rtl/*.v | f1f77db | `make cov` | 95.3 % of 2,844 lines against 90 % |
 | Four-state reset run | f1f77db | `make xcheck` | 246,411 samples, no unknown value |
 | Smoke case on the synthesized netlist | f1f77db | `make netlist` | model 235 passed 0 failed, latency 127 passed 0 failed |
+| CI | bbde38d | `env -i PATH=/usr/local/bin:/usr/bin:/bin HOME= CI=true bash .ci/run` in a clean clone | passed in 11 min 35 s |
 | Model, flow, pin and mutant tests | f1f77db | `make model-test flow-test pins mutants-test` | 588, 37, 13 and 24 passed |
 
 The full-length cases of 56b648d counted exactly what they counted on a27b7fa (runs/s06-release-simulation):
