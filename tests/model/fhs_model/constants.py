@@ -350,9 +350,9 @@ ETH_SETTLE_NS   = 20000         # core reset to the ports counting again
 SIDE_TX_DOWN_NS = 45000         # side reset landing to its transmitters sending again
 ETH_DRAIN_NS    = 60000         # last Ethernet activity to counters being final
 
-# CTRL.mac_reset: landing of the write to the reset at the transmitters,
-# its length, the last transmit byte of a cut frame after it, and the SFD of
-# a committed frame after its end. The reset reaches each transmitter through
+# CTRL.mac_reset: landing of the write at the mac_tx_clk synchronizer, the
+# reset's length, the last transmit byte of a cut frame after it, and the SFD
+# of a committed frame after its end. The reset reaches each transmitter through
 # a registered copy of its own one cycle after the synchronizer, and is taken
 # into a flop of the transmitter one cycle later. The transmitter decides in
 # the first cycle after that flop's release, starts on the next edge and
