@@ -3,7 +3,7 @@
 # run.sh  Clocking unit tests in Icarus and Verilator
 # ----------------------------------------------------------------------------
 # Usage: run.sh [test ...], tests tb_prims tb_bringup tb_bringup_review
-# and tb_timebase.
+# tb_timebase and tb_bringup_retry.
 # OVERRIDE may name a folder whose files replace the sources of the same
 # name, which is how a broken model or block is shown to fail.
 
@@ -23,12 +23,12 @@ pick() {
 sources() {
   for file in "$ROOT"/sim/prims/*.v; do pick "$file"; done
   case $1 in
-    tb_bringup|tb_bringup_review) pick "$ROOT/rtl/bringup.v"; pick "$ROOT/rtl/fhs_clocks.v" ;;
+    tb_bringup|tb_bringup_review|tb_bringup_retry) pick "$ROOT/rtl/bringup.v"; pick "$ROOT/rtl/fhs_clocks.v" ;;
     tb_timebase) pick "$ROOT/rtl/timebase.v" ;;
   esac
 }
 
-for test in ${*:-tb_prims tb_bringup tb_bringup_review tb_timebase}; do
+for test in ${*:-tb_prims tb_bringup tb_bringup_review tb_timebase tb_bringup_retry}; do
   bench=$(pick "$ROOT/tb/unit/clocks/$test.v")
   files=$(sources "$test")
 
@@ -37,7 +37,11 @@ for test in ${*:-tb_prims tb_bringup tb_bringup_review tb_timebase}; do
   grep -q "^PASS $test" "$OUT/$test.icarus.log" \
     || { grep FAIL "$OUT/$test.icarus.log" | head -20; echo "FAIL $test icarus"; exit 1; }
 
-  verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique \
+  # The retry sweep takes about two minutes in either simulator
+  settings=
+  [ "$test" = tb_bringup_retry ] && settings=-GSTEP_PS=2
+
+  verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique $settings \
     --timescale 1ps/1ps -I"$ROOT/tb/unit/clocks" --top-module "$test" -Mdir "$OUT/$test.obj" -j 2 \
     "$bench" $files > "$OUT/$test.build.log" 2>&1 \
     || { tail -20 "$OUT/$test.build.log"; echo "FAIL $test verilator build"; exit 1; }
