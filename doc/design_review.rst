@@ -115,7 +115,9 @@ R-5    tb_bringup_review; no top-level case writes PHASE                        
 R-6    tb/unit/mac/run.sh pairing cases rxc_late and rxc_late_late (RXC started only after the core reset, in both pairings)                                                                                             0 of 258 good frames read in the pairing testbench before the fix (5147278)
 R-7    tb/unit/mac/run.sh pairing cases early, late and early_only, the last of which must fail with the late pairing shut off                                                                                           the pairing testbench did not build before the fix
 R-8    no test shows it, a reading of the documents against the RTL                                                                                                                                                      not applicable
-R-9    no committed test shows it; the phases case passes through the retry, and tb_bringup does not count retries                                                                                                       phases case bring-up 17 took 6,176 ns; pad sweeps outside the repository took it in 16 of 130 and 70 of 1,280 wanted starts
+R-9    tb_bringup_retry: pad loop delay over one core_clk period in 12 ps steps (2 ps in Verilator), both start phases, clean and with 400 ps of jitter, each retry and slip counted at the                             tb_bringup_retry on the RTL of da13bf2 (e43c6bb): 206 of 2,668 clean-pad wanted starts retried in
+       divider pins. It fails when a bring-up with a clean pad retries. With the planted copy in tb/unit/clocks/planted/switch_change, which ignores pad changes for six sclk cycles after the                          Icarus and 321 of 16,000 in Verilator, never twice, the longest bring-up 9,504 ns. The phases case
+       switch, it passes on 180c958 with no clean-pad retry in 5,336 Icarus and 32,000 Verilator bring-ups                                                                                                              bring-up 17 took 6,176 ns, and sweeps outside the repository took it in 70 of 1,280 wanted starts
 P-1    tb_regs reg_clk reset in mid-transfer: read cut by reg_rst, MISO released after reg_rst, first access after reg_rst, and CS_N at six points around the end of the reset; no test cuts a transfer short with CS_N  not applicable
 =====  ================================================================================================================================================================================================================  =======================================================================================================================================
 
