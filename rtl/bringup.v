@@ -265,6 +265,11 @@ module bringup #(
     end
 
   reg        last_bit;
+  reg        word_change;
+  reg        word_single;
+  reg  [1:0] word_position;
+  reg        word_frame;
+  reg  [2:0] window_base;
   reg        mid_locked;
   reg  [2:0] edge_bit;
   reg        late;
@@ -273,6 +278,8 @@ module bringup #(
   reg        valid;
   reg        wanted;
   reg        error;
+  reg        valid_status;
+  reg  [3:0] settle;
 
   // Q0 is the earliest bit, so bit i of the change mask marks an edge just
   // before sample i of this word.
@@ -286,8 +293,18 @@ module bringup #(
 
   wire [1:0] position = change[3] ? 2'd3 : change[2] ? 2'd2 : change[1] ? 2'd1 : 2'd0;
 
+  // Edge position, registered beside the pad
+  always @(posedge sclk) begin
+    last_bit      <= phase_word[3];
+    word_change   <= !detect_rst && change != 4'b0000;
+    word_single   <= single;
+    word_position <= position;
+    word_frame    <= frame;
+    window_base   <= reference_bit + window;
+  end
+
   // Words alternate between the two halves of the frame
-  wire [2:0] frame_bit = {frame, position};
+  wire [2:0] frame_bit = {word_frame, word_position};
 
   // An edge near a sampling point lands on either of two bits, so a run
   // keeps its earlier bit and whether the later one was seen, and the edge
@@ -296,22 +313,27 @@ module bringup #(
   wire [2:0] drift      = frame_bit - edge_bit;
   wire       near       = (drift == 3'd0) || (drift == 3'd1) || (drift == 3'd7 && !late);
   wire [2:0] placed     = (drift == 3'd1) ? frame_bit : edge_bit + {2'd0, late};
-  wire       settled    = single && run >= 4'd8 && near;
+  wire       settled    = word_single && run >= 4'd8 && near;
+  wire       on_placed  = (drift == 3'd1) || (drift == 3'd0 && !late);
+
 
   // An offset of 0 or 1 bit is the wanted phase with E0 on the edges where
   // frame is 1 before the edge, 4 or 5 the same with frame 0, and the other
   // four are the late phase.
-  wire [2:0] offset_bit = placed - reference_bit - window;
+  wire [2:0] offset_bit = placed - window_base;
   wire       in_wanted  = !offset_bit[1];
+  wire [2:0] lock_bit   = frame_bit - window_base;
 
   // After the lock only a move of two bits or more is an error
   reg  [2:0] locked_bit;
   wire [2:0] moved      = frame_bit - locked_bit;
   wire       jumped     = (moved != 3'd0) && (moved != 3'd1) && (moved != 3'd7);
 
-  always @(posedge sclk) begin
-    last_bit <= phase_word[3];
-
+  // Changes are ignored for 15 cycles after the switch to the toggle, longer
+  // than the pad loop. Reference edges still under way and the pad's change
+  // at the switch, which can fall one bit after the toggle's edges, would
+  // otherwise start a run on the wrong bit.
+  always @(posedge sclk)
     if (detect_rst) begin
       run           <= 4'd0;
       valid         <= 1'b0;
@@ -321,14 +343,18 @@ module bringup #(
       edge_bit      <= 3'd0;
       late          <= 1'b0;
       reference_bit <= 3'd0;
-    end else if (change != 4'b0000) begin
-      if (!single) begin
+      settle        <= 4'd0;
+    end else if (settle != 4'd0) begin
+      settle <= settle - 4'd1;
+    end else if (word_change) begin
+      if (!word_single) begin
         run   <= 4'd0;
         valid <= 1'b0;
       end else if (use_reference && run == 4'd15 && near) begin
         reference_bit <= placed;
         use_reference <= 1'b0;
         run           <= 4'd0;
+        settle        <= 4'd15;
       end else begin
         if (run != 4'd0 && near) begin
           run <= (run == 4'd15) ? run : run + 4'd1;
@@ -347,29 +373,33 @@ module bringup #(
           error <= 1'b1;
       end
     end
-  end
 
   // sclk_mid is set once from a settled wanted-phase edge, then free-runs
 
   // The lock waits for an edge on the placed bit, so the frame half of
-  // that edge is the placed one.
+  // that edge is the placed one. It is taken one cycle after the word, when
+  // frame has turned, so frame gives sclk_mid its value for this cycle.
   always @(posedge sclk)
     if (detect_rst) begin
       sclk_mid     <= 1'b0;
       mid_locked   <= 1'b0;
       locked_bit   <= 3'd0;
-    end else if (!mid_locked && !use_reference && settled && frame_bit == placed && in_wanted) begin
-      sclk_mid     <= frame ^ offset_bit[2];
-      locked_bit   <= placed;
+    end else if (!mid_locked && !use_reference && word_change && settled && on_placed && !lock_bit[1]) begin
+      sclk_mid     <= frame ^ lock_bit[2];
+      locked_bit   <= frame_bit;
       mid_locked   <= 1'b1;
     end else begin
       sclk_mid   <= ~sclk_mid;
     end
 
-  assign found_valid  = valid && (mid_locked || !wanted);
+  // Valid is registered once more so that one flop feeds its synchronizer
+  always @(posedge sclk)
+    valid_status <= !detect_rst && valid && (mid_locked || !wanted);
+
+  assign found_valid  = valid_status;
   assign found_wanted = wanted;
   assign found_error  = error;
   // Zero while the detector is held, since sclk may be stopped then
-  assign found_status = detect_rst ? 8'd0 : {found_valid, wanted, edge_bit + {2'd0, late}, reference_bit};
+  assign found_status = detect_rst ? 8'd0 : {valid_status, wanted, edge_bit + {2'd0, late}, reference_bit};
 
 endmodule
