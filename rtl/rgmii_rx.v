@@ -210,24 +210,29 @@ module rgmii_rx #(
 
   // ---- Reset synchronizers into rxc ----------------------------------------
 
-  // Requests are register outputs of core_clk and mac_tx_clk. Both resets are
-  // synchronous in rxc, so they take effect only while RXC runs. The FIFO
-  // request is therefore held until the write side has been seen in reset,
-  // and the read side is held below until then, so a port whose RXC starts
-  // after the core reset still resets its write side.
+  // Each synchronizer takes one register output, so no request is a glitch
+  // of two. Both resets are synchronous in rxc, so they take effect only
+  // while RXC runs. The FIFO request is therefore held until the write side
+  // has been seen in reset, and the read side is held below until then, so a
+  // port whose RXC starts after the core reset still resets its write side.
   reg       fifo_reset_hold;
-  wire      fifo_reset_request = fifo_reset_hold;
-  wire      rx_reset_request   = core_rst | port_hold | rxc_lost;
+  reg       rx_reset_core;
+  wire      rx_reset_request = rx_reset_core;
   reg [1:0] fifo_reset_sync;
   reg [1:0] rx_reset_sync;
+  reg [1:0] rx_lost_sync;
+
+  always @(posedge core_clk)
+    rx_reset_core <= core_rst | port_hold;
 
   always @(posedge rxc) begin
-    fifo_reset_sync <= {fifo_reset_sync[0], fifo_reset_request};
+    fifo_reset_sync <= {fifo_reset_sync[0], fifo_reset_hold};
     rx_reset_sync   <= {rx_reset_sync[0], rx_reset_request};
+    rx_lost_sync    <= {rx_lost_sync[0], rxc_lost};
   end
 
   assign fifo_rst = fifo_reset_sync[1];
-  wire   rx_rst   = rx_reset_sync[1];
+  wire   rx_rst   = rx_reset_sync[1] | rx_lost_sync[1];
 
   // ---- FIFO read side hold, core_clk ---------------------------------------
 

@@ -118,7 +118,7 @@ ROWS = [
         "1T", None, None, "receive FIFO release pointer, held value and toggles"),
     Row(19, r"rgmii[01]_rxc$", r"mac_tx_clk$", r"\.eth_g\[\d\]\.rx\.sfd_sample", {"data"},
         "1T", None, None, "SFD flag toggle, two flops"),
-    Row(20, r"mac_tx_clk$", r"rgmii[01]_rxc$", r"\.eth_g\[\d\]\.rx\.(returned_stamp|return_sample|rx_reset_sync)", DATA,
+    Row(20, r"mac_tx_clk$", r"rgmii[01]_rxc$", r"\.eth_g\[\d\]\.rx\.(returned_stamp|return_sample|rx_lost_sync)", DATA,
         "1T", None, None, "ingress stamp and its toggle, RXC loss reset"),
     Row(21, r"rgmii[01]_rxc$", r"core_clk$", r"\.eth_g\[\d\]\.rx\.(bytes|good_sample|inj_sample|wr_reset_seen|bad_count)|\.stats\.", DATA,
         "1T", None, None, "receive events and good-frame lengths, gray counters and held values"),

@@ -451,7 +451,7 @@ module mac_tb;
     line_dv_last = rx.line_rise[4] === 1'b1;
     if (rx.rx_rst && rx.state == 3'd3 && line_frame >= 0 && !f_cut[line_frame]) begin
       f_cut[line_frame] = 1;
-      f_core[line_frame] = rx.fifo_reset_request;
+      f_core[line_frame] = rx.fifo_reset_hold;
     end
     since_release = rx.rx_rst ? 0 : since_release + 1;
     if (rx.queue_count > 3'd4)
