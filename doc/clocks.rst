@@ -175,7 +175,7 @@ phase_status bits      Field
 [2:0]                  reference bit, as placed
 [5:3]                  toggle bit, as placed so far (the reference run's bit before the switch)
 [6]                    wanted phase (k of 0, 1, 4 or 5)
-[7]                    valid, toggle run of nine edges or more, and sclk_mid loaded if wanted
+[7]                    valid, toggle run of nine edges or more, and sclk_mid loaded if wanted, one sclk cycle later
 =====================  =====================================================================
 
 The sequencer takes valid, wanted and phase_error through two flops of their
@@ -185,22 +185,27 @@ core_clk.
 The switch from the reference to the toggle changes the pad's level whenever
 the two differ at that moment, and that change lands on the reference bit or
 four bits later. With the built-in window the wanted toggle lands on one of
-those bits or one bit before it. When it lands one bit before the switch
-change, the run takes the switch change as its later bit, the toggle is placed
-on a bit where no toggle edge lands, and sclk_mid is never loaded. The
-measurement then ends without an answer after 250 cycles and the sequencer
-retries, which costs 4.8 µs. The decision itself is not changed, because a
-wrong placement here stays in the wanted class and sclk_mid is loaded only from
-an edge on the placed bit. A pad-delay sweep like the first one of tb_bringup
-(0 to 16 ns in 250 ps steps, no jitter, both start phases), run in Icarus on
-the RTL of bf5d9fd with the attempts and the time to side_ready recorded, found
-this retry in 16 of the 130 bring-ups that started in the wanted phase, at pad
-delays of 6.0, 6.25, 8.0, 8.25, 10.0, 10.25, 12.0 and 12.25 ns on both sides,
-and in none of the 130 that started late. A finer sweep of the left side (50 ps
-steps, two core resets at each delay, wanted start) found one retry in 48 of
-640 bring-ups without jitter and in 22 of 640 with 400 ps of jitter, and never
-a second one. These sweep benches are not part of the repository, and side_fail
-from this cause was not seen.
+those bits or one bit before it. A reference edge launched before the switch
+is also still in the pad loop. Either change, taken as the first edge of the
+toggle's run, made the run place the toggle on a bit where no toggle edge
+lands, so sclk_mid was never loaded, the measurement ended without an answer
+after 250 cycles and the sequencer retried, at a cost of 4.8 µs. The detector
+therefore ignores the pad for 15 sclk cycles (120 ns) after the switch, which
+is longer than the pad loop and the IDDRX2F and detector stages together.
+tb_bringup_retry sweeps the pad loop delay over one core_clk period in both
+start phases, with and without 400 ps of jitter, and fails on any retry with a
+clean pad. On the RTL of da13bf2 it found the retry in 206 of 2,668 clean-pad
+bring-ups that started in the wanted phase (Icarus, 12 ps steps), at pad delays
+near 6, 8, 10 and 12 ns. On the RTL of b0810ea no clean-pad bring-up retries,
+in 2,668 per pass in Icarus and 16,000 per pass in Verilator. With jitter,
+Verilator saw two late-start bring-ups of 16,000 retry once (10,192 ns) and
+Icarus none.
+
+The edge position of each word is registered one sclk cycle beside the pad,
+so the detector's decision logic starts at a fabric flop and not at the
+IDDRX2F. sclk_mid is loaded one cycle after the word that carries the edge,
+from the frame bit of that cycle, which gives the same phase. The valid flag
+is registered in sclk ahead of its synchronizer, so one flop feeds it.
 
 3.3 Decision Margin
 -------------------
@@ -316,26 +321,27 @@ in 750 ps steps in both start phases, and tb_top checks every sclk edge of a
 ready side against core_clk in every case. The results are given in the
 following table.
 
-========================  ================  =================  ==============================  =================
-Run                       RTL of 804998e    RTL of 1430759     RTL of 4023bc8                  RTL of bf5d9fd
-========================  ================  =================  ==============================  =================
-pad delay sweep           56 of 260 wanted  218 of 260 wanted  260 of 260 wanted               260 of 260 wanted
-launch skew sweep         not run           not run            60 of 60 wanted                 60 of 60 wanted
-aperture sweep, -0.31 ns  not run           not run            48 of 320 raised phase_error    none of 320
-aperture sweep, -0.1 ns   not run           not run            146 of 320 raised phase_error,  none of 320
+========================  ================  =================  ==============================  =================  ========================
+Run                       RTL of 804998e    RTL of 1430759     RTL of 4023bc8                  RTL of bf5d9fd     RTL of b0810ea
+========================  ================  =================  ==============================  =================  ========================
+pad delay sweep           56 of 260 wanted  218 of 260 wanted  260 of 260 wanted               260 of 260 wanted  260 of 260 wanted
+launch skew sweep         not run           not run            60 of 60 wanted                 60 of 60 wanted    60 of 60 wanted
+aperture sweep, -0.31 ns  not run           not run            48 of 320 raised phase_error    none of 320        none of 320
+aperture sweep, -0.1 ns   not run           not run            146 of 320 raised phase_error,  none of 320        1 of 320 came up late
                                                                15 of 320 came up late
-offset write, ready side  not run           not run            phase_error set at once         no phase_error
-status before a measure   not run           not run            X in Icarus                     zero
-phases case               24 of 88 wanted   88 of 88 wanted    88 of 88 wanted                 88 of 88 wanted
-========================  ================  =================  ==============================  =================
+offset write, ready side  not run           not run            phase_error set at once         no phase_error     no phase_error
+status before a measure   not run           not run            X in Icarus                     zero               zero
+phases case               24 of 88 wanted   88 of 88 wanted    88 of 88 wanted                 88 of 88 wanted    88 of 88 wanted
+========================  ================  =================  ==============================  =================  ========================
 
 The RTL of 1430759 required eight edges on exactly one bit and failed only
 with jitter, by timing out or dropping valid. The figures of bf5d9fd come from
 tb/unit/clocks/run.sh (Icarus and Verilator alike) and the phases case in
 Verilator, and those of tb_bringup_review on 4023bc8 from the same testbench
-run in Icarus with the bringup.v of 4023bc8. tb_bringup checks phase_error
-only at its end and counts no retries, so the retries of section 3.2 pass it
-unseen.
+run in Icarus with the bringup.v of 4023bc8. The figures of b0810ea come from
+tb/unit/clocks/run.sh, which saw one late bring-up at -0.1 ns in each
+simulator (known issue W-51), and the phases case in Verilator. tb_bringup checks phase_error only at its
+end and counts no retries. tb_bringup_retry counts them (section 3.2).
 
 The RTL simulation has no setup or hold, so the model comparison and latency
 checks of the phases case pass on the earlier RTL as well. Only the sclk edge
@@ -489,3 +495,4 @@ alignment.
 What a reset of each domain alone does in mid-traffic, and the host's view of
 an access that meets it, are given in the Slice Specification, section 13, and
 the Interface Specification, section 6.
+

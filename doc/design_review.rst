@@ -68,7 +68,7 @@ R-5    tb_bringup checked phase_error only at the end, its 250 ps steps missed t
 R-6    A port whose RXC starts only after the core reset never delivered a frame or a count (0 of 258 good frames read), ETH_STATUS[31] set  high      the FIFO reset request is a core_clk register held until the write side is seen in reset (5147278)                        mac run.sh pairing rxc_late and rxc_late_late                                                  fixed in 5147278
 R-7    pairing_tb passed the DELAY_TAPS parameter that rgmii_rx no longer has, so the pairing cases and their fault check did not run        medium    the testbench runs at the built-in 39 taps with the delay ports tied, and the MAC unit run builds it (5147278)            mac run.sh pairing early, late and early_only                                                  fixed in 5147278
 R-8    The interface named DELAY_TAPS and a move count unlike the register file's, and the timing budget said another pairing gets no frame  low       the documents name the built-in 39 taps and one cycle count (941b1f9, 5d24285), the pairing sentence rewritten (abff0d8)  none, a reading                                                                                fixed
-R-9    The pad's change at the switch to the toggle is taken as the toggle's later bit, so the measurement times out and retries             low       none in this release, a retry costs 4.8 µs; ignoring the first change after the switch would avoid it                     phases case (one retry, 6,176 ns)                                                              open; never two retries in 1,280 bring-ups of a finer sweep
+R-9    The pad's change at the switch to the toggle is taken as the toggle's later bit, so the measurement times out and retries             low       pad changes ignored for 15 sclk cycles after the switch (b0810ea)                                                         tb_bringup_retry                                                                               passed, no clean-pad retry in either simulator
 P-1    The plan's reset table lists a register reset of reg_clk alone                                                                        low       none: written through the port it resets, and CS_N high already idles the port (Slice Specification, section 13.1)        tb_regs reg_clk reset in mid-transfer                                                          not built, reg_clk reset alone tested in the unit testbench
 =====  ====================================================================================================================================  ========  ========================================================================================================================  =============================================================================================  ==========================================================================================
 
@@ -115,9 +115,8 @@ R-5    tb_bringup_review; no top-level case writes PHASE                        
 R-6    tb/unit/mac/run.sh pairing cases rxc_late and rxc_late_late (RXC started only after the core reset, in both pairings)                                                                                             0 of 258 good frames read in the pairing testbench before the fix (5147278)
 R-7    tb/unit/mac/run.sh pairing cases early, late and early_only, the last of which must fail with the late pairing shut off                                                                                           the pairing testbench did not build before the fix
 R-8    no test shows it, a reading of the documents against the RTL                                                                                                                                                      not applicable
-R-9    tb_bringup_retry: pad loop delay over one core_clk period in 12 ps steps (2 ps in Verilator), both start phases, clean and with 400 ps of jitter, each retry and slip counted at the                             tb_bringup_retry on the RTL of da13bf2 (e43c6bb): 206 of 2,668 clean-pad wanted starts retried in
-       divider pins. It fails when a bring-up with a clean pad retries. With the planted copy in tb/unit/clocks/planted/switch_change, which ignores pad changes for six sclk cycles after the                          Icarus and 321 of 16,000 in Verilator, never twice, the longest bring-up 9,504 ns. The phases case
-       switch, it passes on 180c958 with no clean-pad retry in 5,336 Icarus and 32,000 Verilator bring-ups                                                                                                              bring-up 17 took 6,176 ns, and sweeps outside the repository took it in 70 of 1,280 wanted starts
+R-9    tb_bringup_retry: pad loop delay over one core_clk period in 12 ps steps (2 ps in Verilator), both start phases, clean and with 400 ps of jitter, each retry and slip counted at the divider pins. It fails when  tb_bringup_retry on the RTL of da13bf2: 206 of 2,668 clean-pad wanted starts retried in Icarus and 321 of 16,000 in Verilator, never twice, the longest bring-up 9,504 ns
+       a bring-up with a clean pad retries. On b0810ea no clean-pad bring-up retried (2,668 per pass in Icarus, 16,000 per pass in Verilator)
 P-1    tb_regs reg_clk reset in mid-transfer: read cut by reg_rst, MISO released after reg_rst, first access after reg_rst, and CS_N at six points around the end of the reset; no test cuts a transfer short with CS_N  not applicable
 =====  ================================================================================================================================================================================================================  =======================================================================================================================================
 

@@ -279,21 +279,30 @@ W-48   The top-level testbench has no RXC insertion, so the model's ingress wind
        the MAC unit testbench only. The ingress stamp is biased by -25 ps from rounding.
        ethcut's preamble-only bursts depend on where its resets land, so a later timing change
        could stop producing them; the MAC unit testbench produces every cut length.
-W-49   Found by reading the RGMII change, without a failing case: the receive reset request ORs
-       a core_clk and a mac_tx_clk register output ahead of one synchronizer, so one falling as
-       the other rises could give a one-cycle receive reset that cuts a frame (counted as an
-       error); the FIFO and receive resets release from separate synchronizers up to one RXC
-       cycle apart; and the transmitter gates rd_ready and pushing from the fhs_core reset copy
-       through logic, whose timing only the routed run shows.
+W-49   Found by reading the RGMII change, without a failing case: the FIFO and receive resets
+       release from separate synchronizers up to one RXC cycle apart, and the transmitter gates
+       rd_ready and pushing from the fhs_core reset copy through logic, whose timing only the
+       routed run shows. The receive reset request that ORed a core_clk and a mac_tx_clk flop
+       ahead of one synchronizer was split in 47973a6.
 W-50   Found with the phase decision: the route difference of the reference and toggle launch
        flops into the pad mux is not bounded, because no floorplan box holds them; the skew
        sweep of the clock unit testbench stays inside the window because the ECLKSYNCB model's
-       insertion must stay below 2 ns; the top-level phases case has no pad jitter; the 2-bit
-       offset crosses into sclk through plain flops, which is harmless when it is written before
-       a side reset as the interface says; the pad's change at the switch from the reference to
-       the toggle can be taken as the toggle's later bit, so the side does not lock, the
-       measurement times out and the sequence retries, which costs 4.8 µs (1 of 88 bring-ups in
-       the phases case, never two in a row in 1,280 of a finer sweep, design review R-9, not
-       fixed in this release); and found_valid is a combination of three sclk flops ahead of its
-       core_clk synchronizer.
+       insertion must stay below 2 ns; the top-level phases case has no pad jitter; and the
+       2-bit offset crosses into sclk through plain flops, which is harmless when it is written
+       before a side reset as the interface says. The retry after the switch to the toggle
+       (design review R-9) and the combined found_valid were fixed in b0810ea.
+W-51   tb_bringup_review fails on b0810ea: in its aperture sweep at -0.1 ns of launch skew with
+       400 ps of pad jitter, one bring-up of 320 comes up in the late phase while the detector
+       reads it as wanted, in Icarus and in Verilator. In the traced case the reference run
+       never saw its later bit in 16 edges, and the toggle run saw its later bit once, after
+       16 edges, which moved its placement into the wanted class. The detector of da13bf2
+       passes this sweep, and both detectors pass it with the pad delays shifted by 3, 7, 11
+       and 13 ps (none of 2,560 late each), so the placement rule of design review R-1 (the
+       later bit once seen) is not robust when the jitter exceeds the skew's distance from a
+       window edge. The rate is being measured and no fix is built.
+W-52   The IDDRX2F model's pad delay is an intra-assignment delay, which Verilator 5.046 treats
+       as inertial: a pad change that follows the last one sooner than the pad delay is dropped.
+       Verilator therefore misses the switch change at some pad delays and some jittered edges
+       near 16 ns of delay, and its retry and pad sweep figures differ from Icarus. Pad-timing
+       questions are settled in Icarus.
 =====  =========================================================================================
