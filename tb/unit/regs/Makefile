@@ -10,13 +10,14 @@ SEED  ?= 1
 SOURCES = $(RTL)/spi_port.v $(RTL)/reg_bridge.v $(RTL)/regfile.v $(RTL)/stats.v \
           $(ROOT)/flow/ooc/ooc_regs.v
 
-.PHONY: sim everycycle everycycle-bytes-over lint ooc
+.PHONY: sim everycycle everycycle-bytes-over counters counter-resets counters-host-clears-dropped \
+        counter-resets-window-12 lint ooc
 
 $(BUILD)/tb_regs.vvp: tb_regs.v $(SOURCES)
 	mkdir -p $(BUILD)
 	iverilog -g2012 -I$(RTL) -o $@ tb_regs.v $(SOURCES)
 
-sim: $(BUILD)/tb_regs.vvp
+sim: $(BUILD)/tb_regs.vvp counters counter-resets
 	vvp -n $(BUILD)/tb_regs.vvp | tee $(BUILD)/tb_regs.log
 	grep -q "^PASS tb_regs" $(BUILD)/tb_regs.log
 
@@ -36,6 +37,54 @@ everycycle-bytes-over: $(BUILD)/tb_regs.vvp
 	for counter in 610 626 642 658; do \
 	    grep -q "counter $$counter read .* expected exactly" $(BUILD)/everycycle-bytes-over.log || exit 1; done
 	grep -q "^FAIL tb_regs" $(BUILD)/everycycle-bytes-over.log
+
+# ---- Counter block against an exact event count -----------------------------
+
+COUNTER_SEED ?= 1
+VERILATOR    := verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique -j 3
+COUNTER_RUN  := +cycles=8000000
+RESET_RUN    := +cycles=2000000 +reset_gap=1000
+
+$(BUILD)/counters/rtl/stats.v: $(RTL)/stats.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# Planted blocks, one line of stats.v changed each. The first keeps only the
+# scheduled flushes in the clear history, the second ends the zero reads
+# after a reset at position 11 of the first revolution, 12 cycles.
+$(BUILD)/counters/host_clears_dropped/stats.v: $(RTL)/stats.v
+	mkdir -p $(@D)
+	sed 's/assign clear_next\[g\] = core_rst || (chosen \&\& !peek_now);/assign clear_next[g] = core_rst || (!host_turn \&\& scheduled_onehot[g]);/' $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/counters/window_12/stats.v: $(RTL)/stats.v
+	mkdir -p $(@D)
+	sed 's/after_reset \&\& !(host_turn \&\& ring\[0\]);/after_reset \&\& !ring[POSITIONS-1];/' $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/counters/%/Vtb_counters: tb_counters.v $(BUILD)/counters/%/stats.v
+	$(VERILATOR) --top-module tb_counters -Mdir $(@D) tb_counters.v $(@D)/stats.v > $(@D)/build.log 2>&1 || \
+	    { tail -20 $(@D)/build.log; exit 1; }
+
+counters: $(BUILD)/counters/rtl/Vtb_counters
+	$< +seed=$(COUNTER_SEED) $(COUNTER_RUN) | tee $(BUILD)/counters.log
+	grep -q "^PASS tb_counters" $(BUILD)/counters.log
+
+counter-resets: $(BUILD)/counters/rtl/Vtb_counters
+	$< +seed=$(COUNTER_SEED) $(RESET_RUN) | tee $(BUILD)/counter-resets.log
+	grep -q "^PASS tb_counters" $(BUILD)/counter-resets.log
+
+# These two pass only when the exact check finds counters off on the planted
+# block and the run reaches its end.
+counters-host-clears-dropped: $(BUILD)/counters/host_clears_dropped/Vtb_counters
+	$< +seed=$(COUNTER_SEED) $(COUNTER_RUN) | tee $(BUILD)/counters-host-clears-dropped.log
+	grep -q "^FAIL .*: counter [0-9]* read " $(BUILD)/counters-host-clears-dropped.log
+	grep -q "^FAIL tb_counters" $(BUILD)/counters-host-clears-dropped.log
+
+counter-resets-window-12: $(BUILD)/counters/window_12/Vtb_counters
+	$< +seed=$(COUNTER_SEED) $(RESET_RUN) | tee $(BUILD)/counter-resets-window-12.log
+	grep -q "^FAIL .*: counter [0-9]* read " $(BUILD)/counter-resets-window-12.log
+	grep -q "^FAIL tb_counters" $(BUILD)/counter-resets-window-12.log
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -I$(RTL) --top-module ooc_regs $(SOURCES)
