@@ -397,7 +397,7 @@ module tb_counters;
                 core_rst   = reset_left > 0;
                 if (!core_rst)
                     since_reset = 0;
-            end else if (reset_gap > 0 && cycle >= next_reset) begin
+            end else if (reset_gap > 0 && cycle >= next_reset && cycle < cycles) begin
                 reset_length = 1 + {$random(seed)} % 20;
                 reset_left   = reset_length;
                 reset_count  = reset_count + 1;
@@ -427,7 +427,7 @@ module tb_counters;
         repeat (4) @(negedge core_clk);
         core_rst = 1'b0;
 
-        while (cycle < cycles) begin
+        while (cycle < cycles || core_rst) begin
             @(negedge core_clk);
             cycle = cycle + 1;
             next_reset_state;
@@ -439,12 +439,13 @@ module tb_counters;
         end
 
         // Quiet, then every counter read exactly
-        cnt_rd = 1'b0;
-        while (read_open)
-            @(negedge core_clk);
+        @(negedge core_clk);
+        cnt_rd    = 1'b0;
         strobes   = 0;
         add_valid = 4'd0;
         {port_events, lctl_events, global_events, out_events, link_events} = 0;
+        while (read_open)
+            @(negedge core_clk);
         for (n = 0; n < COUNTERS; n = n + 1) begin
             read_index = n;
             read_exact = 1'b1;
