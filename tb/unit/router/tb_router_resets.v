@@ -277,6 +277,7 @@ module tb_router_resets;
   integer    open_id    [0:23];
   integer    open_index [0:23];
   reg [63:0] open_bytes [0:23];
+  reg [63:0] open_aux   [0:23];
   reg [11:0] open_mask  [0:23];
   integer    epoch = 0;
   integer    lane_beats = 0, output_beats = 0, frames_whole = 0;
@@ -318,8 +319,10 @@ module tb_router_resets;
 
         if (open_frame[n]) begin
           index = open_index[n];
-          if (index < 8)
+          if (index < 8) begin
             open_bytes[n][63 - 8*index -: 8] = data;
+            open_aux[n][63 - 8*index -: 8]   = aux;
+          end
 
           // The stamp carries the frame number
           if (index == 5) begin
@@ -336,12 +339,17 @@ module tb_router_resets;
           end
 
           id = open_id[n];
+          if (eop && id < 0)
+            fail("frame ended inside its header on lane", n, index);
           if (id >= 0 && id < frame_count && frame_epoch[id] == epoch) begin
+            aux_bytes = {t_rx_of(id), id[31:0]};
             if (index == 5)
               for (index = 0; index <= 5; index = index + 1) begin
                 expected = beat_of(id, index);
                 if (open_bytes[n][63 - 8*index -: 8] !== expected[10:3])
                   fail("header byte on lane", n, index);
+                if (open_aux[n][63 - 8*index -: 8] !== aux_bytes[63 - 8*index -: 8])
+                  fail("aux on lane", n, index);
               end
             index    = open_index[n];
             expected = beat_of(id, index);
@@ -351,8 +359,7 @@ module tb_router_resets;
               fail("sop or eop on lane", n, index);
             if (eop && status !== frame_status[id])
               fail("status on lane", n, index);
-            aux_bytes = {t_rx_of(id), id[31:0]};
-            if (index < 8 && aux !== aux_bytes[63 - 8*index -: 8])
+            if (index > 5 && index < 8 && aux !== aux_bytes[63 - 8*index -: 8])
               fail("aux on lane", n, index);
             if (index == 5 && open_mask[n] !== (n < 12 ? entry_mask[frame_path[id][3:0]]
                                                         : entry_mask[frame_path[id][3:0]] & (12'd1 << o)))
