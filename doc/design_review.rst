@@ -103,9 +103,9 @@ C-4    tb_regs counter reads against READ_LIMIT (31 cycles), longest wait 28 cyc
 C-5    tb_regs one-cycle reset under load                                                                                                                                                                                not shown
 C-6    ethram case reads link control counter 9 after each queue injection                                                                                                                                               ethram failed on the model's first run
 C-7    make -C tb/unit/regs everycycle with a stuck parity bit, and everycycle-bytes-over, which must fail                                                                                                               everycycle failed with 9-bit sums
-C-8    no committed test shows it; the cycle-by-cycle comparison ran in a harness outside the repository (runs/s03-placement-simulation), and everycycle reads every counter exactly                                     the outside comparison failed on a history that dropped host clears
-C-9    no committed test shows it; the same outside comparison with resets of 1 to 20 cycles, and tb_regs one-cycle reset under load                                                                                     the outside comparison failed with a 12-cycle window
-C-10   no committed test shows it; the outside router comparison (runs/s03-placement-simulation), and tb_router core reset in mid-frame                                                                                  not shown by a committed test
+C-8    tb_counters (make -C tb/unit/regs counters, in sim): 8,000,000 cycles at worst rates with back-to-back reads, 276,076 reads equal to an exact event count and 94,340 racing reads in bounds on 3a60aa4            counters-host-clears-dropped, a clear history of scheduled flushes only, fails 366,450 reads on 3a60aa4
+C-9    tb_counters counter-resets: 1,922 resets of 1 to 20 cycles at random points in 2,000,000 cycles under load, every strobe raised in the last reset cycle, 68,097 exact reads on 3a60aa4                            counter-resets-window-12, zero reads for 12 cycles, fails 3,584 reads, each one event over, on 3a60aa4
+C-10   tb_router_resets (tb/unit/router/run.sh): 1,000 resets of 1 to 20 cycles in and between frames, no valid beat from before a reset on any lane, crossbar outputs unchanged by lane bits while valid is low         ram_valid, valid bits read from the beat RAM, fails 599 event checks (stale sop beats counted as header discards) on 3a60aa4
 C-11   mac_tb tx_reset_start                                                                                                                                                                                             tx_reset_start failed on the RTL before the fix
 R-1    tb_bringup_review aperture sweeps at edge-clock insertions of 300 ps and 90 ps (320 bring-ups each, 20 µs watched after each)                                                                                     tb_bringup_review with the bringup.v of 4023bc8: 48 of 320 raised phase_error at -0.31 ns, 146 raised it and 15 came up late at -0.1 ns
 R-2    tb_bringup_review offset write to a ready side                                                                                                                                                                    phase_error set at once on 4023bc8
@@ -141,4 +141,6 @@ The release run of 15d1adf (runs/s08-release-simulation) then ran every unit
 testbench named in the table, the MAC pairing cases of R-6 and R-7 included,
 and every top-level case named, and all of them passed. The one case of that
 run that failed, ethcutsat, is named by no row (Known Issues, W-41). C-8 to
-C-10 have no committed test, R-4 and R-8 were readings, and R-9 is not fixed.
+C-10 had no committed test then, R-4 and R-8 were readings, and R-9 is not
+fixed. The tests of C-8 to C-10 in the table were added later and ran on
+3a60aa4, whose RTL is that of 15d1adf.

@@ -45,7 +45,7 @@ Full-size runs, outside CI:
 | `make cov` | line coverage of the RTL over the CI cases and random divider-start runs, failing under 90 % |
 | `make xcheck` | the four-state reset run in Icarus |
 | `make netlist` | the smoke case on the synthesized netlist |
-| `make units` | every unit testbench, the counter block's every-cycle run and its check that must fail, and the planted violations of the simulation checks |
+| `make units` | every unit testbench, the counter block's every-cycle and exact-count runs and their three checks that must fail, the router reset run and its check that must fail, and the planted violations of the simulation checks |
 | `make ooc` | every unit placed and routed alone a third above its clock |
 | `make seeds` | place and route on seeds 1 to 5 side by side (router1, floorplan in flow/floorplan.py) |
 | `make bit timing crossings` | the bitstream with its user code, the routed clock check and the crossing check of the committed seed (4) |
