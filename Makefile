@@ -73,7 +73,7 @@ units:
 	status=0; for unit in $(UNITS); do \
 	    echo "unit $$unit"; BUILD=$(CURDIR)/$(BUILD)/units/$$unit sh tb/unit/$$unit/run.sh > $(BUILD)/units-$$unit.out 2>&1 || \
 	    { echo "unit $$unit FAILED, see $(BUILD)/units-$$unit.out"; status=1; }; done; \
-	$(MAKE) -C tb/unit/regs sim everycycle everycycle-bytes-over BUILD=$(CURDIR)/$(BUILD)/units/regs \
+	$(MAKE) -C tb/unit/regs sim everycycle everycycle-bytes-over counters-host-clears-dropped counter-resets-window-12 BUILD=$(CURDIR)/$(BUILD)/units/regs \
 	    > $(BUILD)/units-regs.out 2>&1 || { echo "unit regs FAILED, see $(BUILD)/units-regs.out"; status=1; }; \
 	PLANT=$(CURDIR)/$(BUILD)/units/plant_checks sh tb/unit/plant_checks.sh > $(BUILD)/units-plant_checks.out 2>&1 || \
 	    { echo "planted check violations FAILED, see $(BUILD)/units-plant_checks.out"; status=1; }; exit $$status
