@@ -42,3 +42,11 @@
 `define PROBE_ETH_RX_RD_RST(p)  dut.core.eth_g[p].rx.fifo.rd_rst
 `define PROBE_ETH_RX_SEEN(p)    dut.core.eth_g[p].rx.fifo.crossing.commit_capture
 `define PROBE_ETH_RX_RESET(p)   dut.core.eth_g[p].rx.rx_rst
+
+// Queue admission in the forwarder: the grant, each port's mask and admit
+// bits, the free count two cycles before the grant, and the frame's header
+`define PROBE_FWD_GRANT         dut.core.forward.acquire_grant
+`define PROBE_FWD_MASK          dut.core.forward.acquire_mask
+`define PROBE_FWD_ADMIT         dut.core.forward.admit
+`define PROBE_FWD_FREE(q)       dut.core.forward.free_seen[q]
+`define PROBE_FWD_HEAD(p)       dut.core.forward.port[p].forwarder.head

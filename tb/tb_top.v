@@ -560,7 +560,7 @@ module tb_top;
           $fdisplay(log_fd, "rxphase %0d %0d  # at %.3f", p, `PROBE_RX_PHASE(p), local_ns);
           $fdisplay(log_fd, "align %0d %.3f", p, flag_ns);
         end else if (probe_aligned[p])
-          $fdisplay(log_fd, "# unaligned %0d %.3f", p, flag_ns);
+          $fdisplay(log_fd, "rxdown %0d %.3f", p, flag_ns);
         probe_aligned[p] = (`PROBE_ALIGNED(p) === 1'b1);
       end
 
@@ -573,7 +573,62 @@ module tb_top;
     end
   endgenerate
 
+  // Transmit side of each output as its transmitter sees it. The side's
+  // sclk reset stops the gearbox and leaves the pad low until it is released.
+  task transmit_edge;
+    input integer side;
+    input         down;
+    integer       output_index;
+    begin
+      for (output_index = 6 * side; output_index < 6 * side + 6; output_index = output_index + 1)
+        $fdisplay(log_fd, "%0s %0d %.3f", down ? "txdown" : "txup", output_index,
+                  $signed($time - epoch_ps) / 1000.0);
+    end
+  endtask
+
+  always @(`PROBE_SCLK_RST_LEFT)
+    if (epoch_ps != 0)
+      transmit_edge(0, `PROBE_SCLK_RST_LEFT === 1'b1);
+  always @(`PROBE_SCLK_RST_RIGHT)
+    if (epoch_ps != 0)
+      transmit_edge(1, `PROBE_SCLK_RST_RIGHT === 1'b1);
+
+  // Each sink logs only what it decodes, from the third comma after it
+  // locks until it is held or loses the line
+  generate
+    for (p = 0; p < LINKS; p = p + 1) begin : decode_g
+      always @(sink_checking[p])
+        if (epoch_ps != 0)
+          $fdisplay(log_fd, "decode %0d %.3f %0s", p, $signed($time - epoch_ps) / 1000.0,
+                    sink_checking[p] ? "on" : "off");
+    end
+  endgenerate
+
 `ifndef FHS_NO_ETH_PROBES
+
+  // Queue admissions, one record for each queue of a granted mask. The
+  // admit bit in the grant cycle compares the free count that the forwarder
+  // registered in the cycle before, so each queue keeps that count from the
+  // falling edge before. The time is the edge that starts the copy.
+  generate
+    for (p = 0; p < LINKS; p = p + 1) begin : admit_g
+      reg [10:0] free_before;
+      integer    port_index;
+
+      initial free_before = 11'd0;
+
+      always @(negedge `PROBE_CORE_CLK) begin
+        if (reset_n && epoch_ps != 0)
+          for (port_index = 0; port_index < 2; port_index = port_index + 1)
+            if (`PROBE_FWD_GRANT[port_index] === 1'b1 && `PROBE_FWD_MASK[12 * port_index + p] === 1'b1)
+              $fdisplay(log_fd, "qadmit %0d %.3f %0d %08x %0d %0d", p,
+                        $signed(core_rise_ps + 64'd16000 - epoch_ps) / 1000.0, port_index,
+                        port_index ? `PROBE_FWD_HEAD(1)[47:16] : `PROBE_FWD_HEAD(0)[47:16], free_before,
+                        `PROBE_FWD_ADMIT[12 * port_index + p]);
+        free_before = `PROBE_FWD_FREE(p);
+      end
+    end
+  endgenerate
 
   // Receive crossing of each RGMII port. Commits are queued in the rxc
   // domain with the line of the frame the PHY finished last, and each move

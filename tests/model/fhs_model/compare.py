@@ -107,6 +107,8 @@ def run(stimulus_path, log_path, stream=sys.stdout):
         return cannot_run("log %s has no rxphase records" % log_path)
     if stimulus.eth and not log.of_kind("ethin"):
         return cannot_run("log %s has no ethin records" % log_path)
+    if stimulus.eth and not log.of_kind("decode"):
+        return cannot_run("log %s has no decode records" % log_path)
     if stimulus.fragments and not log.of_kind("cfrx"):
         return cannot_run("log %s has no cfrx records" % log_path)
     if any(frame.length >= c.ETH_MIN and not frame.fcs_err and frame.rx_er is None for frame in stimulus.eth) \

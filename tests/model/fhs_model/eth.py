@@ -57,6 +57,8 @@ RX_INJECT_EXTRA_NS = 32             # arm crossing into rxc
 RX_FLUSH_SPAN_NS = 200000           # a receive FIFO flush follows its cause within this
 FWD_PREFETCH_WORDS = 16             # header, read queue and address words ahead of the copy
 LINK_REALIGN_NS = 400000            # a disturbed link may miss fragments this long
+SINK_DECODE_LAG_NS = 30             # a sink decodes a symbol at the first edge after its last bit, 5 bits late at most
+FWD_FREE_AHEAD_NS = 48              # the grant compares the free count of three cycles before the copy starts
 
 
 def words_of(length):
@@ -176,6 +178,9 @@ class Assembled:
     data: bytes = b""
     end_kind: str = "last"
     frame: Optional[object] = None
+    prefix: Optional[int] = None            # bytes seen before the sink was first held
+    hidden: list = field(default_factory=list)          # (slot, count) of fragments lost while it was held
+    end_at: Optional[Fraction] = None       # line free after the last fragment, seen or not
 
     @property
     def first_slot(self):
@@ -183,8 +188,14 @@ class Assembled:
 
     @property
     def free_at(self):
+        if self.end_at is not None:
+            return self.end_at
         slot, count = self.records[-1][1], self.records[-1][0].count
         return slot + fragment_span(count)
+
+    def fragments(self):
+        """(slot, count) of every fragment, those lost while the sink was held included."""
+        return sorted([(slot, record.count) for record, slot in self.records] + self.hidden)
 
 
 @dataclass
@@ -317,9 +328,13 @@ class EthChecker:
         self.mac_resets = {}                # segment -> [(assert, release, label)], local ns
         self.mac_windows = {}               # segment -> [(earliest, latest, label)] of resets without a record
         self.schedules = {}
+        self.outages = {}
+        self.queue_order = {}               # (segment, output) -> frames admitted, in grant order
+        self.decode = log.of_kind("decode")
+        self.admit_records = {}             # (segment, port, stamp) -> {output: qadmit record}
         self.stats = {"port_rx": [[0, 0] for _ in range(c.PORTS)], "port_tx": [[0, 0] for _ in range(c.PORTS)],
                       "link_frames": [0] * c.OUTPUTS, "link_bytes": [0] * c.OUTPUTS, "admission": [0, 0],
-                      "admission_open": {}}
+                      "admission_open": {}, "admission_probe": 0}
 
     # ------------------------------------------------------------------------
     # Helpers
@@ -338,9 +353,46 @@ class EthChecker:
     def schedule(self, segment, output):
         key = (segment.index, output)
         if key not in self.schedules:
-            outages = list(self.model.transmit_outages(segment, output))
-            self.schedules[key] = LineSchedule.from_prediction(self.prediction, segment, output, outages)
+            if self.decode:
+                self.schedules[key] = LineSchedule.from_prediction(self.prediction, segment, output,
+                                                                   hidden_sent=True)
+            else:
+                self.schedules[key] = LineSchedule.from_prediction(self.prediction, segment, output,
+                                                                   self.line_outages(segment, output))
         return self.schedules[key]
+
+    def line_outages(self, segment, output):
+        """Windows (local ns) in which the sink of output did not decode.
+
+        A side reset stops the output's transmitter while its scheduler runs
+        on, and the sink is held from the reset until it has seen three
+        commas again, so a fragment on the line then is lost. The windows
+        come from the decode records. A log without them gets the model's
+        outage window, 40 slots wider at the front for the landing window.
+        """
+        key = (segment.index, output)
+        if key in self.outages:
+            return self.outages[key]
+        if not self.decode:
+            windows = [(start - c.SYMBOL_NS * 40, stop)
+                       for start, stop in self.model.transmit_outages(segment, output)]
+        else:
+            windows = []
+            off = None
+            decoding = False
+            for record in self.decode:
+                if record.segment != segment.index or record.link != output:
+                    continue
+                if record.decoding and off is not None:
+                    windows.append((off, record.time))
+                    off = None
+                elif not record.decoding and decoding and off is None:
+                    off = record.time
+                decoding = decoding or record.decoding
+            if off is not None:
+                windows.append((off, self.local_end(segment)))
+        self.outages[key] = windows
+        return windows
 
     def records(self, kind):
         return self.log.of_kind(kind)
@@ -526,6 +578,46 @@ class EthChecker:
         self.committed = committed
         self._forward_bounds()
         self._forward_drops(committed)
+        self._admit_records(committed)
+
+    def _admit_records(self, committed):
+        """Pair every qadmit record with its committed frame by port and ingress stamp.
+
+        The forwarder writes one record for each queue of the mask it was
+        granted, so a frame with a certain mask has a record for each of its
+        outputs or none at all (never granted, around a flush or reset).
+        """
+        stamps = {(record.segment, record.port, record.stamp) for record in self.records("rxcommit")}
+        for record in self.records("qadmit"):
+            key = (record.segment, record.port, record.stamp)
+            if key not in stamps:
+                self.result.fail("out %d" % record.link, "log:%d" % record.line, "qadmit",
+                                 "a committed frame of port %d" % record.port, "stamp %08x" % record.stamp)
+                continue
+            outputs = self.admit_records.setdefault(key, {})
+            if record.link in outputs:
+                self.result.fail("out %d" % record.link, "log:%d" % record.line, "qadmit", "one record",
+                                 "second for stamp %08x" % record.stamp)
+                continue
+            outputs[record.link] = record
+        self.queue_order = {}
+        for frame in committed:
+            outputs = self.admit_records.get((frame.segment.index, frame.spec.port, frame.stamp))
+            if outputs is None:
+                continue
+            for output, record in outputs.items():
+                if record.admitted:
+                    self.queue_order.setdefault((frame.segment.index, output), []).append((record.time, frame))
+            if not frame.mask_certain:
+                continue
+            granted = sum(1 << output for output in outputs)
+            self.result.check(granted == frame.mask, "port %d" % frame.spec.port, frame.label, "granted mask",
+                              "%03x" % frame.mask, "%03x" % granted)
+        for key, order in self.queue_order.items():
+            self.queue_order[key] = [frame for _, frame in sorted(order, key=lambda item: item[0])]
+
+    def _admit_record(self, frame, output):
+        return self.admit_records.get((frame.segment.index, frame.spec.port, frame.stamp), {}).get(output)
 
     def _forward_bounds(self, anchored=False):
         """Latest time each committed frame can be visible in its queues (done_hi).
@@ -542,6 +634,7 @@ class EthChecker:
         by_port = [[frame for frame in committed if frame.spec.port == port] for port in range(c.PORTS)]
         caps = self._fifo_caps(by_port)
         low = [0, 0]
+        taken = [0, 0]
         known = set()
         for frame in committed:
             segment, port, mask = frame.segment, frame.spec.port, frame.mask
@@ -551,22 +644,33 @@ class EthChecker:
             ready = commit + c.FWD_START_LATE_NS
             if done[port][0] is segment:
                 ready = max(ready, done[port][1] + c.FWD_FRAME_GAP_NS)
-            start = ready
             others = by_port[1 - port]
             while low[1 - port] < len(others) and (others[low[1 - port]].segment.index < frame.segment.index
                                                    or (others[low[1 - port]].done_hi
                                                        and others[low[1 - port]].done_hi + MAX_COPY_NS < commit)):
                 low[1 - port] += 1
+
+            # A frame of the other port not yet bounded can wait behind the
+            # frames of its own port and for a copy of this port that was
+            # granted first, which this frame never was if it waits for it
+            chain = done[1 - port]
+            ends = []
             for other in others[low[1 - port]:]:
                 if other.segment is not frame.segment or other.commit.time > ready:
                     break
-                if not mask & (other.mask if other.mask is not None else 0xFFF):
-                    continue
-                copy = c.FWD_WORD_NS * words_of(len(other.data)) + c.FWD_COMMIT_NS
-                other_done = other.done_anchor if id(other) in known else \
-                    other.commit.time + c.FWD_START_LATE_NS + copy
-                if other.commit.time + c.FWD_START_EARLY_NS <= ready < other_done + c.FWD_HANDOVER_NS:
-                    start = max(start, other_done + c.FWD_HANDOVER_NS)
+                if id(other) in known:
+                    other_done = other.done_anchor
+                else:
+                    other_ready = other.commit.time + c.FWD_START_LATE_NS
+                    if chain[0] is segment:
+                        other_ready = max(other_ready, chain[1] + c.FWD_FRAME_GAP_NS)
+                    bounded = [(item, item.done_anchor) for item in by_port[port][low[port]:taken[port]]]
+                    other_start = _waited(other, other_ready, bounded)
+                    other_done = min(other_start, caps.get(id(other), other_start)) \
+                        + c.FWD_WORD_NS * words_of(len(other.data)) + c.FWD_COMMIT_NS
+                chain = (segment, other_done)
+                ends.append((other, other_done))
+            start = _waited(frame, ready, ends)
             if id(frame) in caps:
                 start = min(start, caps[id(frame)])
             frame.start_lo = commit + c.FWD_START_EARLY_NS
@@ -576,6 +680,7 @@ class EthChecker:
             if anchored and frame.delivered:
                 frame.done_anchor = min(frame.done_hi, min(item.first_slot for item in frame.delivered.values()))
             known.add(id(frame))
+            taken[port] += 1
             done[port] = (segment, frame.done_anchor)
 
     def _fifo_caps(self, by_port):
@@ -659,19 +764,27 @@ class EthChecker:
             segment = self.model.segments[segment_index]
             where = "out %d" % output
             records.sort(key=lambda record: (record.time, record.index))
-            outages = self.model.transmit_outages(segment, output)
+            outages = self.line_outages(segment, output)
             frames = []
             current = None
             previous_slot = Fraction(-10 ** 12)
             after_outage = False
             for record in records:
                 slot = snap(record.time, segment.tx_origin)
-                crossed = any(previous_slot < stop and start - c.SYMBOL_NS * 40 <= slot for start, stop in outages)
+                crossed = any(previous_slot < stop and start <= slot for start, stop in outages)
                 previous_slot = slot
-                inside = any(start - c.SYMBOL_NS * 40 <= slot <= stop for start, stop in outages)
+                inside = any(start <= slot <= stop for start, stop in outages)
                 if inside or crossed:
                     after_outage = True
-                    if current is not None:
+                    # With the sink's own windows an open frame runs on across
+                    # one, and the fragment rule tells which fragments it lost
+                    if current is not None and self.decode and not inside:
+                        if current.prefix is None:
+                            current.prefix = len(current.data)
+                        if record.start_kind == "first":
+                            current.end_kind = "cut"
+                            current = None
+                    elif current is not None:
                         current.end_kind = "cut"
                         current = None
                 if inside or (after_outage and record.start_kind == "next" and current is None):
@@ -701,6 +814,10 @@ class EthChecker:
                     current = None
             if current is not None:
                 current.end_kind = "open"
+                if self.decode and any(start > current.records[-1][1] for start, _ in outages):
+                    current.end_kind = "cut"
+                    if current.prefix is None:
+                        current.prefix = len(current.data)
             self.assembled[(segment_index, output)] = frames
 
             # A frame sent into a stopped transmitter holds the queue unseen
@@ -833,13 +950,31 @@ class EthChecker:
                 decision = (words, free_low)
             elif not unsure and free_high < words:
                 decision = (words, free_high)
-            frame.admission[output] = decision
             self.stats["admission"][decision is None] += 1
-            if decision is None:
+
+            # The admission record gives the free count the forwarder compared
+            record = self._admit_record(frame, output)
+            if record is not None:
+                self.stats["admission_probe"] += 1
+                rule = record.free >= words
+                self.result.check(record.admitted == rule, where, frame.label, "queue admission rule",
+                                  "%s (%d words free for %d)" % ("taken" if rule else "left out", record.free, words),
+                                  "taken" if record.admitted else "left out")
+                self.result.check(low <= record.time - FWD_FREE_AHEAD_NS and record.time <= high, where,
+                                  frame.label, "copy start", "%s..%s" % (text(low + FWD_FREE_AHEAD_NS), text(high)),
+                                  text(record.time))
+                if not unsure:
+                    self.result.check(free_low <= record.free <= free_high, where, frame.label, "queue free count",
+                                      "%d..%d" % (max(free_low, 0), free_high), record.free)
+                decision = (words, record.free)
+            elif decision is None:
                 reason = unsure or "frame size between the fill bounds"
                 self.stats["admission_open"][reason] = self.stats["admission_open"].get(reason, 0) + 1
+            frame.admission[output] = decision
 
             item = frame.delivered.get(output)
+            if item is not None and record is None:
+                self.result.fail(where, frame.label, "qadmit", "a record for the delivered frame", "missing")
             if decision is not None and item is not None:
                 self.result.check(decision[1] >= words, where, frame.label, "queue admission",
                                   "left out (at most %d words free for %d)" % (free_high, words), "delivered")
@@ -857,7 +992,9 @@ class EthChecker:
                 for index in range(pointers[port], min(len(queue), pointers[port] + SEARCH_AHEAD)):
                     frame = queue[index]
                     head = output in frame.damaged_queue and index == pointers[port]
-                    if item.end_kind == "open":
+                    if item.prefix is not None:
+                        same = _begins(frame.data, item.data[:item.prefix], head)
+                    elif item.end_kind == "open":
                         same = _begins(frame.data, item.data, head)
                     else:
                         same = frame.key == key or (head and len(frame.data) == len(item.data))
@@ -867,8 +1004,9 @@ class EthChecker:
                         break
             if found is None:
                 # Only a frame cut by a transmitter outage may go unnamed, and
-                # a fragment out of sequence has failed already
-                if item.end_kind not in ("cut", "broken"):
+                # a fragment out of sequence has failed already. Where the
+                # sink's windows are known, a cut frame has its first bytes.
+                if item.end_kind not in ("cut", "broken") or (item.prefix is not None and self.decode):
                     self.result.fail(where, "slot %s" % text(item.first_slot), "control frame",
                                      "a forwarded frame", "unknown, %d bytes ending %s" % (len(item.data),
                                                                                          item.end_kind))
@@ -891,9 +1029,121 @@ class EthChecker:
             self._fragments(segment, output, schedule, item, item.frame, previous)
             previous = item
 
+    def _first_fragment(self, segment, output, schedule, item, frame, previous):
+        """Length, earliest and latest slot of a delivered frame's first fragment."""
+        where, label = "out %d" % output, frame.label
+        record, slot = item.records[0]
+        length = len(frame.data)
+        if schedule.busy_until(slot) is not None:
+            self.result.fail(where, label, "fragment start", "free line", "inside an IQ frame")
+            return
+        if schedule.touches_uncertain(slot - c.SYMBOL_NS, slot + fragment_span(record.count)):
+            self.result.skip("fragment 0 length next to an uncertain IQ slot")
+            return
+        self.result.check(record.count == schedule.allowed(slot, length), where, label,
+                          "fragment 0 length", schedule.allowed(slot, length), record.count)
+        earliest = frame.commit.time + c.FWD_START_EARLY_NS + c.FWD_WORD_NS * words_of(length)
+        if previous is not None and previous.end_kind in ("last", "abort", "cut"):
+            earliest = max(earliest, previous.free_at)
+        self.result.check(slot >= earliest, where, label, "first fragment",
+                          "at or after %s" % text(earliest), text(slot))
+        ready = frame.done_hi + c.QUEUE_READY_NS
+        if previous is not None:
+            ready = max(ready, previous.free_at + c.QUEUE_NEXT_NS)
+        latest = schedule.first_eligible(ready, length)
+
+        # Across an outage the frame before may have gone unseen, unless the
+        # admission records show that the previous frame seen came right before
+        outages = self.line_outages(segment, output)
+        across = any(start <= slot and stop >= (previous.first_slot if previous else frame.commit.time)
+                     for start, stop in outages)
+        if across and previous is not None and previous.frame is not None and previous.end_at is not None:
+            across = self._queue_before(frame, output) is not previous.frame
+        if latest is not None and not across:
+            self.result.check(slot <= latest[0], where, label, "first fragment", "by %s" % text(latest[0]),
+                              text(slot))
+        else:
+            self.result.skip("first fragment deadline across a transmit outage")
+
+    def _queue_before(self, frame, output):
+        """The frame admitted to the queue of output just before frame, from the admission records."""
+        order = self.queue_order.get((frame.segment.index, output), [])
+        for number, other in enumerate(order):
+            if other is frame:
+                return order[number - 1] if number else None
+        return None
+
+    def _fragments_across(self, segment, output, schedule, item, frame, previous):
+        """A frame whose fragments went on while the sink of its output was held.
+
+        The scheduler runs on through a side reset, so the fragment rule
+        gives every fragment from the first one. Each must be seen in its
+        slot unless it reaches into a window in which the sink did not
+        decode. The bytes of each fragment seen are checked at its offset.
+        """
+        where, label = "out %d" % output, frame.label
+        outages = self.line_outages(segment, output)
+        length = len(frame.data)
+        damaged = frame.damaged_queue.get(output)
+        source = damaged[0] if damaged else frame.data
+        residence = (int(item.first_slot) - frame.stamp) & c.COUNT_MASK
+        expected_bytes = corrected(source, residence, ptp_flags(frame.data))
+        end_kind = "abort" if damaged and damaged[1] else "last"
+        self._first_fragment(segment, output, schedule, item, frame, previous)
+
+        pending = list(item.records)
+        hidden = []
+        remaining, offset, number = length, 0, 0
+        slot_of_end = None
+        while remaining > 0:
+            if number == 0:
+                expected = (item.first_slot, item.records[0][0].count)
+            else:
+                expected = schedule.first_eligible(slot_of_end, remaining)
+            if expected is None or expected[0] + fragment_span(expected[1]) >= self.local_end(segment):
+                self.count(segment, c.out_counter(output, c.C_OUT_FRAGMENT), number + 1, certain=False)
+                self.result.skip("later fragment with no eligible slot" if expected is None
+                                 else "fragment train cut, broken or left open")
+                return
+            slot, count = expected
+            if pending and pending[0][1] == slot:
+                record = pending.pop(0)[0]
+                ending = "more" if remaining > count else end_kind
+                self.result.check(record.count == count and record.end_kind == ending, where, label,
+                                  "fragment %d" % number, "%d bytes at %s ending %s" % (count, text(slot), ending),
+                                  "%d bytes ending %s" % (record.count, record.end_kind))
+                self.result.check(record.payload == expected_bytes[offset:offset + record.count], where, label,
+                                  "fragment %d bytes" % number, expected_bytes[offset:offset + 8].hex(),
+                                  record.payload[:8].hex())
+                count = record.count
+            elif any(slot + c.SYMBOL_NS * (count + 1) + SINK_DECODE_LAG_NS > off and slot < on for off, on in outages):
+                hidden.append((slot, count))
+            else:
+                self.result.fail(where, label, "fragment %d" % number, "%d bytes at %s" % (count, text(slot)),
+                                 "next seen at %s" % text(pending[0][1]) if pending else "missing")
+                return
+            remaining -= count
+            offset += count
+            slot_of_end = slot + fragment_span(count)
+            number += 1
+        if pending:
+            self.result.fail(where, label, "fragments", "%d bytes" % length,
+                             "more from %s" % text(pending[0][1]))
+            return
+        item.hidden = hidden
+        item.end_at = slot_of_end
+        self.count(segment, c.out_counter(output, c.C_OUT_FRAGMENT), number)
+        self.count(segment, c.out_counter(output, c.C_OUT_CF_SENT if end_kind == "last" else c.C_OUT_CF_ABORTED))
+        self.stats["link_frames"][output] += 1
+        self.stats["link_bytes"][output] += length
+        self.stats["across"] = self.stats.get("across", 0) + 1
+
     def _fragments(self, segment, output, schedule, item, frame, previous):
         where = "out %d" % output
         label = frame.label if frame is not None else "slot %s" % text(item.first_slot)
+        if item.prefix is not None and frame is not None:
+            self._fragments_across(segment, output, schedule, item, frame, previous)
+            return
         if item.end_kind == "open" and frame is not None:
             remaining = len(frame.data) - len(item.data)
             following = schedule.first_eligible(item.free_at, remaining)
@@ -921,31 +1171,7 @@ class EthChecker:
         slot_of_end = None
         for number, (record, slot) in enumerate(item.records):
             if number == 0:
-                busy = schedule.busy_until(slot)
-                if busy is not None:
-                    self.result.fail(where, label, "fragment start", "free line", "inside an IQ frame")
-                elif not schedule.touches_uncertain(slot - c.SYMBOL_NS, slot + fragment_span(record.count)):
-                    self.result.check(record.count == schedule.allowed(slot, remaining), where, label,
-                                      "fragment 0 length", schedule.allowed(slot, remaining), record.count)
-                    earliest = frame.commit.time + c.FWD_START_EARLY_NS + c.FWD_WORD_NS * words_of(length)
-                    if previous is not None and previous.end_kind in ("last", "abort"):
-                        earliest = max(earliest, previous.free_at)
-                    self.result.check(slot >= earliest, where, label, "first fragment",
-                                      "at or after %s" % text(earliest), text(slot))
-                    ready = frame.done_hi + c.QUEUE_READY_NS
-                    if previous is not None:
-                        ready = max(ready, previous.free_at + c.QUEUE_NEXT_NS)
-                    latest = schedule.first_eligible(ready, remaining)
-                    outages = self.model.transmit_outages(segment, output)
-                    if latest is not None and not any(start <= slot and stop >= (previous.first_slot if previous
-                                                                                  else frame.commit.time)
-                                                      for start, stop in outages):
-                        self.result.check(slot <= latest[0], where, label, "first fragment",
-                                          "by %s" % text(latest[0]), text(slot))
-                    else:
-                        self.result.skip("first fragment deadline across a transmit outage")
-                else:
-                    self.result.skip("fragment 0 length next to an uncertain IQ slot")
+                self._first_fragment(segment, output, schedule, item, frame, previous)
             else:
                 expected = schedule.first_eligible(slot_of_end, remaining)
                 if expected is None:
@@ -1020,7 +1246,7 @@ class EthChecker:
             schedule = self.schedule(segment, output)
             due = schedule.place(frame.done_hi + c.QUEUE_READY_NS, 2 * bound)
             finish = None if due is None else due[-1][0] + fragment_span(due[-1][1]) + c.QUEUE_NEXT_NS
-            outages = [(start, stop) for start, stop in self.model.transmit_outages(segment, output)
+            outages = [(start, stop) for start, stop in self.line_outages(segment, output)
                        if stop >= frame.commit.time]
             if outages:
                 worst = schedule.place(frame.done_hi + c.QUEUE_READY_NS, 2 * c.QUEUE_WORDS)
@@ -1775,8 +2001,10 @@ class EthChecker:
                 lines.append("segment %d drops: %s" % (segment.index, ", ".join(drops)))
         decided, undecided = self.stats["admission"]
         if decided + undecided:
-            lines.append("queue admissions: %d decided from the fill, %d left to the accounting check"
-                         % (decided, undecided))
+            left = sum(self.stats["admission_open"].values())
+            lines.append("queue admissions: %d, %d decided from their admission record, %d from the fill bounds "
+                         "alone, %d left to the accounting check"
+                         % (decided + undecided, self.stats["admission_probe"], decided, left))
             for reason, count in sorted(self.stats["admission_open"].items(), key=lambda item: -item[1]):
                 lines.append("  %6d %s" % (count, reason))
         if self.result.unchecked:
@@ -1801,13 +2029,29 @@ class EthChecker:
         return self.result
 
 
+def _waited(frame, ready, others):
+    """Latest forwarder start of frame from ready, waiting once for a copy of the other port.
+
+    others are (frame, latest end of its copy) of the other port in commit order.
+    """
+    start = ready
+    for other, other_done in others:
+        if other.segment is not frame.segment or other.commit.time > ready:
+            break
+        if not frame.mask & (other.mask if other.mask is not None else 0xFFF):
+            continue
+        if other.commit.time + c.FWD_START_EARLY_NS <= ready < other_done + c.FWD_HANDOVER_NS:
+            start = max(start, other_done + c.FWD_HANDOVER_NS)
+    return start
+
+
 def _read_surely(item, words, length, time):
     """Queue words of a delivered frame surely read once its fragments ended by time."""
     sent = 0
-    for record, slot in item.records:
-        if slot + c.SYMBOL_NS * (record.count + 1) > time:
+    for slot, count in item.fragments():
+        if slot + c.SYMBOL_NS * (count + 1) > time:
             break
-        sent += record.count
+        sent += count
     if sent >= length:
         return words
     return c.FRAME_HEAD_WORDS + sent // 2 if sent else 0
@@ -1815,9 +2059,10 @@ def _read_surely(item, words, length, time):
 
 def _read_maybe(item, words, length, time):
     """Queue words of a delivered frame that can be read once fragments start by time, prefetch aside."""
-    sent = sum(record.count for record, slot in item.records if slot <= time)
-    if sent >= length or (sent and item.end_kind not in ("last", "abort")
-                          and len(item.records) == sum(1 for _, slot in item.records if slot <= time)):
+    fragments = item.fragments()
+    sent = sum(count for slot, count in fragments if slot <= time)
+    if sent >= length or (sent and item.end_kind not in ("last", "abort") and item.end_at is None
+                          and len(fragments) == sum(1 for slot, _ in fragments if slot <= time)):
         return words
     return min(words, c.FRAME_HEAD_WORDS + ceil(sent / 2)) if sent else 0
 

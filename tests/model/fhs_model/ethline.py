@@ -46,14 +46,19 @@ class LineSchedule:
         self.uncertain = sorted(uncertain)
 
     @classmethod
-    def from_prediction(cls, prediction, segment, output, outages=()):
+    def from_prediction(cls, prediction, segment, output, outages=(), hidden_sent=False):
+        """With hidden_sent, a frame that only a side reset can hide at the pin still holds the line.
+
+        The scheduler runs on through a side reset, so where the outage is
+        known from the log it is no window of its own.
+        """
         frames = []
         uncertain = list(outages)
         for frame in prediction.frames:
             if frame.segment != segment.index or frame.output != output:
                 continue
             free_at = frame.departure + c.SYMBOL_NS * (len(frame.data) + 3)
-            if frame.optional or not frame.exact_length:
+            if (frame.optional and not (hidden_sent and frame.hidden)) or not frame.exact_length:
                 uncertain.append((frame.departure - c.SYMBOL_NS,
                                   free_at + c.ABORT_TAIL_NS + c.SYMBOL_NS * (c.RUNAWAY_BYTES - len(frame.data))))
             else:

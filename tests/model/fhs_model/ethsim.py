@@ -130,7 +130,7 @@ class QueueSim:
             data = corrected(source, residence, ptp_flags(frame.data))
             last = sent + count == len(frame.data)
             end = ("abort" if damaged and damaged[1] else "last") if last else "more"
-            if not any(start - c.SYMBOL_NS * 40 <= slot <= stop for start, stop in self.outages):
+            if not any(slot + c.SYMBOL_NS * (count + 2) > start and slot < stop for start, stop in self.outages):
                     self.emit(slot, "cftx %d %s %s %d %s %s" % (self.output, "%s", "first" if sent == 0 else "next",
                                                               count, end, data[sent:sent + count].hex()))
             self.line_free = slot + fragment_span(count)
@@ -249,7 +249,7 @@ class EthernetSim:
             stamp = int(frame.sfd // c.RX_STAMP_GRID_NS) * c.RX_STAMP_GRID_NS + c.RX_STAMP_PHASE_NS
             self.pending.append((segment, frame, commit, stamp & c.COUNT_MASK))
 
-    def _forwarder(self, frames_of, settings, queue=None, emit_commit=None):
+    def _forwarder(self, frames_of, settings, queue=None, emit_commit=None, emit_admit=None):
         """Receive FIFO and forwarder in time order; queue(segment, output) gives a QueueSim."""
         per_port = [[item for item in self.pending if item[1].spec.port == port] for port in range(c.PORTS)]
         fifo = [[] for _ in range(c.PORTS)]             # (read end, words) of committed frames
@@ -291,12 +291,15 @@ class EthernetSim:
             else:
                 end = start + c.FWD_WORD_NS * words + c.FWD_COMMIT_NS
                 for output in range(c.OUTPUTS):
-                    if queue is not None and mask >> output & 1 and source.damaged != "fcs" \
-                            and output not in source.flushed_queue:
-                        target = queue(segment, output)
-                        target.advance(start)
-                        if target.fill(start) + words <= c.QUEUE_WORDS:
-                            target.admit(source, end)
+                    if queue is None or not mask >> output & 1:
+                        continue
+                    target = queue(segment, output)
+                    target.advance(start)
+                    free = c.QUEUE_WORDS - target.fill(start)
+                    if emit_admit is not None:
+                        emit_admit(segment, output, start, port, source.stamp, free, free >= words)
+                    if free >= words and source.damaged != "fcs" and output not in source.flushed_queue:
+                        target.admit(source, end)
             free_at[port] = (segment.index, end)
             lock[port] = (segment.index, start, end, mask)
             fifo[port].append((segment.index, start, end, words))
@@ -336,14 +339,19 @@ class EthernetSim:
             key = (segment.index, output)
             if key not in queues:
                 queues[key] = QueueSim(checker.schedule(segment, output), output, emit_for(segment),
-                                       model.transmit_outages(segment, output))
+                                       checker.line_outages(segment, output))
             return queues[key]
 
         def frames_of(frame):
             source = by_line[frame.spec.line]
             return source if source.stamp is not None else None
 
-        self._forwarder(frames_of, checker.settings, queue=queue)
+        def emit_admit(segment, output, start, port, stamp, free, taken):
+            sim = segment.epoch_ns + start
+            lines.append((sim, "qadmit %d %s %d %08x %d %d" % (output, self.local_text(sim), port, stamp, free,
+                                                                 taken)))
+
+        self._forwarder(frames_of, checker.settings, queue=queue, emit_admit=emit_admit)
         for key, target in queues.items():
             target.advance(checker.local_end(model.segments[key[0]]))
         for sim, text in lines:

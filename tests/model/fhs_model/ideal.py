@@ -92,6 +92,30 @@ def ideal_log(stimulus, epoch_ns=EPOCH_NS, tx_origin=0):
         if not down:
             timed.append((sim, 3, "rx %d %s %d" % (frame.link, _time_text(sim - epochs[index]), frame.path)))
 
+    # Every sink decodes from its epoch on. A side reset holds its sinks from
+    # 40 slots ahead of its landing window, the margin that the model's
+    # outage window gives, to the end of that window.
+    if stimulus.has_ethernet():
+        for index, epoch in enumerate(epochs):
+            for output in range(c.OUTPUTS):
+                timed.append((Fraction(epoch), 2, "decode %d 0 on" % output))
+        for event in stimulus.events:
+            if event.kind != "reset_side":
+                continue
+            start = landings[id(event)][0]
+            index = segment_at(start)
+            if index is None:
+                continue
+            local = start - epochs[index]
+            stop = local + c.SIDE_TX_DOWN_NS
+            for output in (c.LEFT_LINKS if event.side == "left" else c.RIGHT_LINKS):
+                timed.append((start - c.SYMBOL_NS * 40, 2, "decode %d %s off" % (output,
+                                                                              _time_text(local - c.SYMBOL_NS * 40))))
+                timed.append((start, 2, "txdown %d %s" % (output, _time_text(local))))
+                timed.append((start + c.SIDE_TX_DOWN_NS - ALIGN_NS, 2,
+                              "txup %d %s" % (output, _time_text(stop - ALIGN_NS))))
+                timed.append((start + c.SIDE_TX_DOWN_NS, 2, "decode %d %s on" % (output, _time_text(stop))))
+
     # CTRL.mac_reset at the middle of its landing window, on the mac_tx_clk grid
     for op in stimulus.host:
         if op.kind == "write" and op.address == c.REG_CTRL and op.data & c.CTRL_MAC_RESET:

@@ -19,6 +19,11 @@
     rxcommit <port> <t_local_ns> <line> <stamp hex8> <head hex4>
     align <link> <t_local_ns>
     macreset <t_local_ns> <t_local_ns>     CTRL.mac_reset asserted and released at the transmitters
+    rxdown <link> <t_local_ns>                alignment lost
+    txdown|txup <output> <t_local_ns>         sclk reset of the output's side asserted, released
+    decode <output> <t_local_ns> on|off       the sink starts or stops decoding the output
+    qadmit <output> <t_local_ns> <port> <stamp hex8> <free> <0|1>
+                                              queue admission at the copy start, free count compared
 
 Local times may carry a fraction (decimal ns).  The tx bytes are one hex
 string or space-separated hex bytes.  Every record keeps its position in the
@@ -60,6 +65,9 @@ class Record:
     head: Optional[int] = None          # rxcommit
     what: Optional[str] = None          # ethfault
     until: Optional[Fraction] = None    # macreset release
+    free: Optional[int] = None          # qadmit free words
+    admitted: Optional[bool] = None     # qadmit outcome
+    decoding: Optional[bool] = None     # decode on
 
 
 @dataclass
@@ -230,6 +238,26 @@ def parse_log(text):
             record.until = _time(words[2], "time", number)
             if record.until <= record.time:
                 raise LogError("line %d: macreset ends before it starts" % number)
+        elif kind in ("rxdown", "txdown", "txup"):
+            if len(words) != 3:
+                raise LogError("line %d: %s <link> <t_local_ns>" % (number, kind))
+            record.link = _integer(words[1], "link", number, 0, 11)
+            record.time = _time(words[2], "time", number)
+        elif kind == "decode":
+            if len(words) != 4 or words[3] not in ("on", "off"):
+                raise LogError("line %d: decode <output> <t_local_ns> on|off" % number)
+            record.link = _integer(words[1], "output", number, 0, 11)
+            record.time = _time(words[2], "time", number)
+            record.decoding = words[3] == "on"
+        elif kind == "qadmit":
+            if len(words) != 7:
+                raise LogError("line %d: qadmit <output> <t> <port> <stamp> <free> <admit>" % number)
+            record.link = _integer(words[1], "output", number, 0, 11)
+            record.time = _time(words[2], "time", number)
+            record.port = _integer(words[3], "port", number, 0, 1)
+            record.stamp = _hex(words[4], "stamp", number, 32)
+            record.free = _integer(words[5], "free", number, 0, 2047)
+            record.admitted = _integer(words[6], "admit", number, 0, 1) == 1
         elif kind == "viol":
             if len(words) != 3:
                 raise LogError("line %d: viol <output> <t_local_ns>" % number)

@@ -94,6 +94,7 @@ class Predicted:
     late: bool = False
     time_error: bool = False
     optional: bool = False
+    hidden: bool = False                # optional only because a side reset can hide it at the pin
 
 
 @dataclass
@@ -1047,8 +1048,9 @@ class Model:
             if departure >= run_end:
                 continue
             optional = (local_end is not None and end_hi + c.P_OUT_NS >= local_end) or end_hi >= run_end
-            optional = optional or any(start <= end_hi + c.P_OUT_NS and departure <= stop
-                                       for start, stop in self.transmit_outages(segment, output))
+            hidden = not optional and any(start <= end_hi + c.P_OUT_NS and departure <= stop
+                                          for start, stop in self.transmit_outages(segment, output))
+            optional = optional or hidden
 
             # Egress stamp and CRC
             try:
@@ -1086,7 +1088,7 @@ class Model:
                 segment=segment.index, output=output, source=item.link, label=label,
                 t_rx=t_rx, release=Fraction(release), departure=departure, end_kind=end_kind,
                 data=bytes(data), care=care, exact_length=item.exact_length,
-                late=late, time_error=time_error, optional=optional))
+                late=late, time_error=time_error, optional=optional, hidden=hidden))
 
     def _inject_effect(self, where, label, item, hits, writes, previous_end, pins):
         """What the injections on one frame do.

@@ -803,6 +803,62 @@ def test_frame_that_fits_exactly_must_not_drop(admitted):
     assert status == 1, report
 
 
+def admit_records(outcome):
+    return [record for record in outcome.of("qadmit") if record.link == 4]
+
+
+def admit_line(record, free=None, admitted=None, time=None):
+    return "qadmit %d %.3f %d %08x %d %d" % (record.link, record.time if time is None else time, record.port,
+                                             record.stamp, record.free if free is None else free,
+                                             record.admitted if admitted is None else admitted)
+
+
+def test_admission_records(admitted):
+    # a takes 764 of the 1024 words, b (764) and e (35) find 260 and 0 free
+    outcome, _ = admitted
+    records = admit_records(outcome)
+    assert [(record.free, record.admitted) for record in records] == \
+        [(1024, True), (260, False), (260, True), (225, True), (0, False)]
+
+
+def test_wrong_admission_bit_fails(admitted):
+    outcome, _ = admitted
+    record = admit_records(outcome)[4]
+    status, report = outcome.compare(outcome.replace(admit_line(record), admit_line(record, admitted=1)))
+    assert status == 1 and "queue admission rule" in report, report
+
+
+def test_free_count_outside_fill_bounds_fails(admitted):
+    # 200 words still leave b out, so only the fill bounds can catch it
+    outcome, _ = admitted
+    record = admit_records(outcome)[1]
+    status, report = outcome.compare(outcome.replace(admit_line(record), admit_line(record, free=200)))
+    assert status == 1 and "queue free count" in report and "admission rule" not in report, report
+
+
+def test_missing_admission_record_fails(admitted):
+    outcome, _ = admitted
+    record = admit_records(outcome)[0]
+    status, report = outcome.compare(outcome.replace(admit_line(record) + "\n", ""))
+    assert status == 1 and "qadmit" in report, report
+
+
+def test_admission_of_unknown_frame_fails(admitted):
+    outcome, _ = admitted
+    record = admit_records(outcome)[0]
+    stray = admit_line(record).replace("%08x" % record.stamp, "%08x" % (record.stamp ^ 1))
+    status, report = outcome.compare(outcome.log + stray + "\n")
+    assert status == 1 and "a committed frame of port 0" in report, report
+
+
+def test_late_copy_start_fails(admitted):
+    outcome, _ = admitted
+    record = admit_records(outcome)[2]
+    late = admit_line(record, time=record.time + 4000)
+    status, report = outcome.compare(outcome.replace(admit_line(record), late))
+    assert status == 1 and "copy start" in report, report
+
+
 def test_frame_that_cannot_fit_must_not_be_sent(admitted):
     outcome, sent = admitted
     last = outcome.of("cftx", 4)[-1]
@@ -815,6 +871,54 @@ def test_frame_that_cannot_fit_must_not_be_sent(admitted):
         text = text.replace(read_line(index, old), read_line(index, new))
     status, report = outcome.compare(text)
     assert status == 1, report
+
+
+# ----------------------------------------------------------------------------
+# Side reset under control frames
+# ----------------------------------------------------------------------------
+HELD_DA = 0x020000000702
+
+
+def held_case():
+    # Frames of 1000 bytes take 22 us on the line. The left side reset lands
+    # in the third, and the fourth comes after the sink decodes again.
+    case = EthCase()
+    case.da(0, HELD_DA, [2])
+    case.enable()
+    start = case.ready()
+    for number, delay in enumerate((0, 30000, 60000, 130000)):
+        case.eth(0, start + delay, 1000, 900 + number, "da %012x" % HELD_DA)
+    case.line("event %d reset side left" % (start + 75000))
+    return case
+
+
+@pytest.fixture(scope="module")
+def held():
+    return held_case().run()
+
+
+def held_lines(outcome, output, low, high):
+    return [line for line in outcome.log.splitlines()
+            if line.startswith("cftx %d " % output) and low < float(line.split()[2]) < high]
+
+
+def test_held_sink_loses_fragments(held):
+    off = [record.time for record in held.of("decode", 2) if not record.decoding]
+    assert len(off) == 1
+    assert [end for _, _, end in held.frames_out(2)] == ["last", "last", None, "last"]
+
+
+def test_held_ideal_log_passes(held):
+    status, report = held.compare()
+    assert status == 0, report
+    assert "fragment record inside or after" not in report and "cut, broken" not in report, report
+
+
+def test_fragment_lost_outside_held_window_fails(held):
+    off, on = [record.time for record in held.of("decode", 2) if record.time > 0]
+    for line in (held_lines(held, 2, off - 5000, off - 2000)[0], held_lines(held, 2, on, on + 100000)[1]):
+        status, report = held.compare(held.replace(line + "\n", ""))
+        assert status == 1, report
 
 
 # ----------------------------------------------------------------------------

@@ -239,6 +239,17 @@ BAD_LOG = [
     "align 12 100",
     "align 0",
     "align 0 100 1",
+    "rxdown 12 100",
+    "txdown 0",
+    "txup 0 100 1",
+    "decode 0 100",
+    "decode 0 100 up",
+    "decode 12 100 on",
+    "qadmit 0 100 2 00000000 10 1",
+    "qadmit 0 100 0 00000000 2048 1",
+    "qadmit 0 100 0 00000000 10 2",
+    "qadmit 0 100 0 00000000 10",
+    "qadmit 0 100 0 0000000g 10 1",
 ]
 
 
@@ -257,8 +268,19 @@ def test_log_fields():
         "cftx 9 800 next 2 abort abcd",
         "rxcommit 1 4096 17 0000abcd 19f2",
         "align 3 2000",
+        "rxdown 5 700.5",
+        "txdown 6 800",
+        "txup 11 900",
+        "decode 2 1000 off",
+        "qadmit 7 4320 1 0000abcd 1021 0",
     ]) + "\n")
-    ethin, cfrx, ethtx, fault, cftx, commit, align = log.records[2:]
+    ethin, cfrx, ethtx, fault, cftx, commit, align, rxdown, txdown, txup, decode, admit = log.records[2:]
+    assert (rxdown.kind, rxdown.link, float(rxdown.time)) == ("rxdown", 5, 700.5)
+    assert (txdown.kind, txdown.link, txdown.time, txup.kind, txup.link, txup.time) == \
+        ("txdown", 6, 800, "txup", 11, 900)
+    assert (decode.link, decode.time, decode.decoding) == (2, 1000, False)
+    assert (admit.link, admit.time, admit.port, admit.stamp, admit.free, admit.admitted) == \
+        (7, 4320, 1, 0xABCD, 1021, False)
     assert (ethin.port, float(ethin.time), ethin.stim_line) == (1, 100.25, 5)
     assert (cfrx.link, cfrx.time, cfrx.stim_line) == (4, 300, 9)
     assert (ethtx.port, ethtx.time, ethtx.preamble, ethtx.sfd, ethtx.count, ethtx.er_at, ethtx.payload) == \
