@@ -57,6 +57,7 @@ RX_INJECT_EXTRA_NS = 32             # arm crossing into rxc
 RX_FLUSH_SPAN_NS = 200000           # a receive FIFO flush follows its cause within this
 FWD_PREFETCH_WORDS = 16             # header, read queue and address words ahead of the copy
 LINK_REALIGN_NS = 400000            # a disturbed link may miss fragments this long
+TX_DOWN_LATE_NS = 32                # a side reset's landing to its sclk reset, two core_clk cycles
 SINK_DECODE_LAG_NS = 30             # a sink decodes a symbol at the first edge after its last bit, 5 bits late at most
 FWD_FREE_AHEAD_NS = 48              # the grant compares the free count of three cycles before the copy starts
 
@@ -150,6 +151,7 @@ class RxFrame:
     no_destination: bool = False
     flushed_maybe: bool = False
     damaged: Optional[str] = None           # injection outcome in the receive FIFO
+    damaged_mask: Optional[int] = None      # destination of the damaged bytes
     done_hi: Fraction = Fraction(0)         # visible in its queues at the latest
     done_anchor: Fraction = Fraction(0)     # done_hi, or the first fragment seen if earlier
     delivered: dict = field(default_factory=dict)       # output -> assembled frame
@@ -608,11 +610,13 @@ class EthChecker:
             for output, record in outputs.items():
                 if record.admitted:
                     self.queue_order.setdefault((frame.segment.index, output), []).append((record.time, frame))
-            if not frame.mask_certain:
+            if not frame.mask_certain or frame.damaged == "lost" or \
+                    (frame.damaged == "fcs" and frame.damaged_mask is None):
                 continue
+            mask = frame.damaged_mask if frame.damaged == "fcs" else frame.mask
             granted = sum(1 << output for output in outputs)
-            self.result.check(granted == frame.mask, "port %d" % frame.spec.port, frame.label, "granted mask",
-                              "%03x" % frame.mask, "%03x" % granted)
+            self.result.check(granted == mask, "port %d" % frame.spec.port, frame.label, "granted mask",
+                              "%03x" % mask, "%03x" % granted)
         for key, order in self.queue_order.items():
             self.queue_order[key] = [frame for _, frame in sorted(order, key=lambda item: item[0])]
 
@@ -1410,6 +1414,40 @@ class EthChecker:
             frame.port_certain = False
         self.link_frames.append(frame)
 
+    def _check_transmit_outages(self):
+        """Each side reset stops the transmitters of its side once, as it lands, for at most SIDE_TX_DOWN_NS."""
+        if not self.decode:
+            return
+        windows = {}
+        down = {}
+        for record in self.log.records:
+            key = (record.segment, record.link)
+            if record.kind == "txdown":
+                down[key] = record.time
+            elif record.kind == "txup" and key in down:
+                windows.setdefault(key, []).append((down.pop(key), record.time))
+        for key, time in down.items():
+            windows.setdefault(key, []).append((time, None))
+        landings = self.model.landings()
+        for event in self.stimulus.events:
+            if event.kind != "reset_side":
+                continue
+            low, high = landings[id(event)]
+            segment = self.model.segment_of(low)
+            if segment is None or segment is not self.model.segment_of(high + c.SIDE_TX_DOWN_NS):
+                continue
+            low, high = segment.local(low), segment.local(high) + TX_DOWN_LATE_NS
+            for output in (c.LEFT_LINKS if event.side == "left" else c.RIGHT_LINKS):
+                found = [(start, stop) for start, stop in windows.get((segment.index, output), [])
+                         if low <= start <= high]
+                good = len(found) == 1 and found[0][1] is not None and found[0][1] - found[0][0] <= c.SIDE_TX_DOWN_NS
+                self.result.check(good, "out %d" % output, "stim:%d" % event.line, "transmit outage",
+                                  "one from %s..%s, %d ns at most" % (text(low), text(high), c.SIDE_TX_DOWN_NS),
+                                  ", ".join("%s..%s" % (text(start), text(stop) if stop is not None else "end")
+                                            for start, stop in found) or "none")
+                if found and found[0][1] is not None:
+                    self.stats.setdefault("tx_outages", []).append((found[0][0] - low, found[0][1] - found[0][0]))
+
     def _check_mac_resets(self):
         """Pair every CTRL.mac_reset write with its macreset record."""
         records = self.records("macreset")
@@ -1817,6 +1855,7 @@ class EthChecker:
                         try:
                             mask = self.settings.destination(segment, port, data, frame.commit.time,
                                                              frame.commit.time + c.FWD_DECIDE_NS)
+                            frame.damaged_mask = mask
                         except Ambiguous:
                             mask = 0
                         if mask is None:
@@ -2007,6 +2046,13 @@ class EthChecker:
                          % (decided + undecided, self.stats["admission_probe"], decided, left))
             for reason, count in sorted(self.stats["admission_open"].items(), key=lambda item: -item[1]):
                 lines.append("  %6d %s" % (count, reason))
+        outages = self.stats.get("tx_outages")
+        if outages:
+            lines.append("transmit outages after side resets: %d, sclk reset %s to %s ns after the landing window "
+                         "opened, %s to %s ns long" % (len(outages), text(min(item[0] for item in outages)),
+                                                       text(max(item[0] for item in outages)),
+                                                       text(min(item[1] for item in outages)),
+                                                       text(max(item[1] for item in outages))))
         if self.result.unchecked:
             lines.append("%d Ethernet checks could not be decided to the slot or cycle and were skipped"
                          % self.result.unchecked)
@@ -2022,6 +2068,7 @@ class EthChecker:
         self._reassemble()
         self._inject_links()
         self._transmit()
+        self._check_transmit_outages()
         self._receive_counters()
         self._reads()
         self._summary()

@@ -282,6 +282,8 @@ class EthernetSim:
                 mask = settings.destination(segment, port, data, commit, commit + c.FWD_DECIDE_NS)
             except Ambiguous:
                 mask = 0
+            if source.damaged == "fcs" and source.damaged_mask is not None:
+                mask = source.damaged_mask
             other = lock[1 - port]
             if other is not None and other[0] == segment.index and other[1] <= start < other[2] \
                     and mask and other[3] & mask:
