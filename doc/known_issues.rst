@@ -167,18 +167,23 @@ W-16   The domains case places its first-cycle accesses from internal reset prob
        each port's rx_rst), so it needs the RTL probes and does not run on the netlist. The rule
        that a transfer under way when the reg_clk reset ends is ignored is tested in the
        register unit testbench only.
-W-17   The model cannot decide some Ethernet checks to the slot or cycle near a disturbance,
-       because it knows a relink or side reset only to its 1 µs window and the testbench does
-       not record when a link goes down. In resets20 of the release run
-       (runs/s08-release-simulation) it skips 2,453 checks: 2,290 fragment records inside or
-       after a link outage, 75 first-fragment deadlines across a transmit outage, 73 fragment
-       trains cut or left open, 10 later fragments with no eligible slot and 5 first-fragment
-       lengths next to an uncertain IQ slot. 8,440 of 12,312 queue admissions are judged only by
-       the accounting check (5,702 with the output recovering from a disturbance, 2,738 with the
-       frame size between the fill bounds), and in ethload 486 of 1,097. ethcut skips 41 checks
-       of the first frame after a MAC reset that follows only cut frames. Testbench probes for
-       the link-loss cycle and for each admission's free-word count would decide them and are
-       not built.
+W-17   The testbench logs each link's loss of alignment, each side's transmit sclk reset,
+       the windows in which each sink does not decode, and every queue admission with the
+       free count it compared. From these the model decides all 12,312 queue admissions of
+       resets20 and all 1,097 of ethload, and runs the fragment rule of a frame through a
+       sink's window. In resets20 on 6f17471 (tb/run_case.sh, 207,085 model checks passed,
+       none failed) it still skips 991 checks, against 2,453 in runs/s08-release-simulation:
+       887 fragment records of frames whose first fragment fell into a sink's window, so
+       that their slots and correction field cannot be placed, 56 first-fragment deadlines
+       behind such a frame, and 48 fragment trains cut, broken or left open. A sink decodes
+       again only after three commas on one symbol boundary, which took up to 34 µs after
+       the transmitter's sclk reset was released (segment 0, output 2), and fragments in
+       that time are not judged. The free
+       count is checked against the fill bounds only where they are defined, which excludes
+       the recovery after a side reset, and the copy start's latest bound can lie tens of
+       microseconds late where the receive FIFO may have held a frame. ethcut still skips
+       41 checks of the first frame after a MAC reset that follows only cut frames, which
+       these records do not decide.
 W-19   The error-injection decoder of the output ports is shared by all twelve outputs and its
        mask reaches every delay-line write port in one core_clk cycle. It is a test path driven
        from a quasi-static register, timed as an ordinary path.

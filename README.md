@@ -99,7 +99,7 @@ Open:
 - The gearing phase window, the primitive conventions, the PLL zero phase and the RGMII timing at the PHY rest on
   figures no document gives, and are first-board measurements (section 3 of the known issues, with the bring-up
   guide).
-- The model still leaves 2,453 Ethernet checks of resets20 undecided near disturbances (W-17).
+- The model still leaves 991 Ethernet checks of resets20 undecided after side resets (W-17).
 - Hitless remapping is not part of release 1.0.
 - Everything else is in doc/known_issues.rst.
 

@@ -71,7 +71,7 @@ The points below are not settled by the interface description. They are listed i
 - An output's sent counter counts aborted frames too.
 - A default stamp uses the true pin time in whole ns, rounded down. Generated cases give every stamp explicitly.
 - A frame cut by a relink ends after an unknown number of bytes.
-- A side reset stops that side's transmitters for up to `SIDE_TX_DOWN_NS` from the early end of its landing window, so IQ frames and fragments leaving then are not judged.
+- A side reset stops that side's transmitters for up to `SIDE_TX_DOWN_NS` from the early end of its landing window, so IQ frames leaving then are not judged. The Ethernet checks take the sinks' own decode windows instead (section 8.5).
 
 ## 7 Ethernet Formats
 
@@ -121,8 +121,12 @@ The records that the testbench adds for the Ethernet side are listed in the foll
 | `rxcommit P T LINE STAMP HEAD` | probe | the core_clk edge at which the receive FIFO shows the frame, with head[47:16] and head[15:0] |
 | `align L T` | probe | written with every `rxphase` record |
 | `macreset T R` | probe | CTRL.mac_reset asserted at the transmitters at T and released at R |
+| `rxdown L T` | probe | link L lost alignment, T is the edge of its aligned flag |
+| `txdown O T`, `txup O T` | probe | the sclk reset of output O's side asserted and released |
+| `decode O T on\|off` | link capture | the sink of output O starts decoding (third comma on one boundary) or stops (held, or a line fault) |
+| `qadmit O T P STAMP FREE A` | probe | queue O in the mask granted to port P for the frame with ingress stamp STAMP, T the core_clk edge that starts the copy, FREE the free count that the grant compared and A the admit bit |
 
-The probes are taken only at the receive clock crossing and at alignment. The crossing decides the ingress stamp (to a window, because the stamp passes a synchronizer on a drifting clock) and which frames a full receive FIFO refuses, and `rxcommit` names exactly the frames that were committed. Nothing inside the forwarder, the queues, the scheduler, the reassembly buffers or the arbiter is probed.
+The probes are taken at the receive clock crossing, at alignment, at each side's sclk reset and at the forwarder's grant. The crossing decides the ingress stamp (to a window, because the stamp passes a synchronizer on a drifting clock) and which frames a full receive FIFO refuses, and `rxcommit` names exactly the frames that were committed. The grant registers each queue's free count two cycles before it (three cycles before the copy starts), and `qadmit` logs that count with the decision. Nothing inside the queues, the scheduler, the reassembly buffers or the arbiter is probed.
 
 ## 8 Ethernet Checks
 
@@ -135,8 +139,10 @@ The following checks allow no window. Each is one check in the count.
 | receive class | good, FCS or RX_ER, runt (below 64), oversize (above 1522), from the stimulus; a committed frame must be good |
 | receive head | HEAD of `rxcommit` is the length with the ptp and tagged bits of the frame's bytes |
 | destination | DA table entry with the lowest index, flood mask for a group address, none for an unknown DA |
-| queue admission | a frame is taken when the queue's free space at its admission is at least 3 + ceil(N / 2) words, and otherwise left out and counted, wherever the fill bounds of section 8.3 decide it |
-| fragments seen | every fragment on an output belongs to a forwarded frame, and a frame still open at the end of its segment has its next fragment due after that end |
+| queue admission | a frame is taken when the free count of its `qadmit` record is at least 3 + ceil(N / 2) words, and otherwise left out and counted; the admit bit must agree, a delivered frame needs a record, and a frame left out never leaves |
+| granted mask | the queues of a frame's `qadmit` records are its destination mask, or none when it was never granted |
+| transmit outage | every side reset has one `txdown` on each output of its side, from its landing window to two core_clk cycles after it, and the `txup` after it within `SIDE_TX_DOWN_NS` |
+| fragments seen | every fragment on an output belongs to a forwarded frame, and a frame still open at the end of its segment has its next fragment due after that end; a frame whose fragments run into a window in which the sink did not decode must show the fragments outside it (section 8.5) |
 | fragment length | in a free slot t, the largest n with 1 <= n <= min(36, remaining) and 20 (n + 3) <= R - t for the next IQ frame's release R |
 | continuation slot | every fragment after the first starts in the first slot where the rule allows one after the fragment before and its idle |
 | link fragment bytes | the frame's bytes with the correctionField increased by (first start slot - ingress stamp) x 2^16 and the FCS XOR-ed with the CRC of the change |
@@ -164,6 +170,8 @@ The following checks use the windows in `constants.py` (section "Ethernet ports 
 | receive commit | 8 to 400 ns after the last byte, on a core_clk edge |
 | first fragment | no earlier than the copy of the frame into its queue can end, and no later than the first allowed slot at or after the latest of the three bounds of section 8.2.2 |
 | transmit start | no earlier than reassembly, the copy into the transmit FIFO and its start latency allow, and every ns of waiting taken by other frames of the port |
+| copy start | T of each `qadmit` record at least 48 ns after the forwarder's earliest start and no later than its latest start (section 8.2.2) |
+| queue free count | FREE of each `qadmit` record within the free space that the fill bounds of section 8.3 leave, wherever they are defined |
 
 #### 8.2.1 Ingress Stamp
 
@@ -200,7 +208,7 @@ The model splits this path into the constants of the following table, each a wor
 | `FWD_HANDOVER_NS` | 48 ns | a queue that the other port released is taken 3 cycles after its frame is visible (settle count and two cycles of wr_ready) |
 | `QUEUE_NEXT_NS` | 100 ns | the queue's reader returns to WAIT after the last byte, loads the next header and fills the window, 10 cycles, so the next frame's first slot is 160 ns after the last byte's slot, 100 ns after the end of the fragment and its idle |
 
-A frame's latest start is the latest of its `rxcommit` plus `FWD_START_LATE_NS`, the port's previous frame visible plus `FWD_FRAME_GAP_NS`, and a frame of the other port in a common queue visible plus `FWD_HANDOVER_NS` where the forwarder can be waiting for it. The arbitration lets a port wait for one such frame only, which lasts at most one maximum frame (775 cycles, Interface Description). A frame is visible in its queues `FWD_COMMIT_NS` after the last of its 3 + D words has passed the copy at 16 ns a word. Its first fragment must leave in the first allowed slot at or after the later of that visibility plus `QUEUE_READY_NS` and the end of the queue's previous frame plus `QUEUE_NEXT_NS`. The earliest first fragment is checked against `FWD_START_EARLY_NS` and the copy alone, which is looser than the design.
+A frame's latest start is the latest of its `rxcommit` plus `FWD_START_LATE_NS`, the port's previous frame visible plus `FWD_FRAME_GAP_NS`, and a frame of the other port in a common queue visible plus `FWD_HANDOVER_NS` where the forwarder can be waiting for it. A frame of the other port that was committed later is bounded the same way, behind the frames of its own port and any copy of this port granted before it, because it can itself wait for those (in `ethbasic` stim:58 waited for stim:70 and so held stim:72 until 408,272 ns). The arbitration lets a port wait for one such frame only, which lasts at most one maximum frame (775 cycles, Interface Description). A frame is visible in its queues `FWD_COMMIT_NS` after the last of its 3 + D words has passed the copy at 16 ns a word. Its first fragment must leave in the first allowed slot at or after the later of that visibility plus `QUEUE_READY_NS` and the end of the queue's previous frame plus `QUEUE_NEXT_NS`. The earliest first fragment is checked against `FWD_START_EARLY_NS` and the copy alone, which is looser than the design.
 
 Each allowance is used in the CI cases. Without the lookup tie and the deferred commit `ethrate` has 142 late first fragments. With `QUEUE_READY_NS` one slot shorter it has 18, and the five cases have 732 once the two single-cycle allowances are also removed. With `QUEUE_NEXT_NS` one slot shorter the five cases have 73.
 
@@ -211,17 +219,23 @@ Where the order of two asynchronous events decides a frame's fate, the check is 
 | Drop | Allowed when |
 |---|---|
 | receive FIFO full | both ports fed a common queue in the preceding 65 us; otherwise a good frame without `rxcommit` fails |
-| queue full | the admission is left undecided by the fill bounds below, and the words of every frame that can be in the queue at admission exceed 1024; a frame that a later frame of the queue overtook was surely dropped |
+| queue full | the frame has no `qadmit` record for the queue and the fill bounds below leave its admission undecided, and the words of every frame that can be in the queue at admission exceed 1024; a frame that a later frame of the queue overtook was surely dropped |
 | reassembly buffer full | the frames of the link still in the buffer exceed 1024 words |
 | around a port receive reset, a PHY stop, a core reset or a side's transmitter outage | the frame may be delivered, counted or lost |
 
-Queue admission is judged from two bounds on the queue's fill at the admission instant, which lies in the forwarder's start window. The upper bound counts every earlier frame that can still hold words, less the words that its fragments on the line show surely read, and every frame of the other port whose admission can come first. The lower bound counts only the frames surely admitted earlier, less every byte of a fragment that can have started and less the `QUEUE_PREFETCH_WORDS` that the reader can hold ahead of the line. A frame that fits the free space left by the upper bound must be taken, and one that misses the free space left by the lower bound must be left out and counted. The fill is known to within that prefetch only while no fragment of the queue leaves during the window, so the bounds decide a frame only when its size lies outside their spread. Where they straddle it, and around a queue flush, a receive FIFO flush, a transmitter outage or a destination that a register write makes uncertain, only the accounting check above applies. In the runs of runs/s02-release-simulation that is 2 of 146 admissions in `ethram` (around the queue flush), 486 of 1,097 in `ethload` (fragments leaving while the start window is open) and 8,450 of 12,312 in `resets20`, where the resets and outages add to them, and none in the other cases.
+Every admission with a `qadmit` record is decided from the record's free count. The fill bounds then check that count. The upper bound counts every earlier frame that can still hold words, less the words that its fragments on the line show surely read, and every frame of the other port whose admission can come first. The lower bound counts only the frames surely admitted earlier, less every byte of a fragment that can have started and less the `QUEUE_PREFETCH_WORDS` that the reader can hold ahead of the line. The free count must lie between the free space that the two bounds leave. Around a queue flush, a receive FIFO flush, a transmitter outage or a destination that a register write makes uncertain the bounds are not defined, so only the record decides. In resets20 every one of the 12,312 admissions has its record, and the bounds alone would decide 5,853 of them. A frame without a record for a queue of its mask was never granted, and the bounds decide it where its size lies outside their spread, or else only the accounting check above applies.
 
 Each counter read at the end is compared with the count of the outcomes seen, as an exact value or as an interval where some outcome was uncertain. A counter read is judged only when it starts at least `ETH_DRAIN_NS` after the last Ethernet record of its segment.
 
 ### 8.4 Record Lines
 
-An Ethernet case prints `record:` lines ahead of the count. They give each port's offered and committed rate, each port's transmit rate, the control frames delivered into each link, the drop counts per segment, the queue admissions decided from the fill and those left to the accounting check, the latency of every path by alignment, the worst realignment time per link and the number of checks that no slot could decide.
+An Ethernet case prints `record:` lines ahead of the count. They give each port's offered and committed rate, each port's transmit rate, the control frames delivered into each link, the drop counts per segment, the queue admissions decided from their records, from the fill bounds alone and those left to the accounting check, the transmit outages of the side resets, the latency of every path by alignment, the worst realignment time per link and the number of checks that no slot could decide.
+
+### 8.5 Side Resets and the Sinks
+
+A side reset stops the transmitters of its side, while every output's scheduler and control queue run on. Each sink is held from the reset's CTRL write until both sides are ready again, and it decodes again only after three commas on one symbol boundary, which a long IQ frame can delay by tens of microseconds. The `decode` records give these windows, and the Ethernet checks use them in place of `SIDE_TX_DOWN_NS`.
+
+A fragment whose end symbol comes before a window, less the 30 ns a sink takes to decode a symbol, or whose start symbol comes after it, is logged. The fragment rule is applied to a frame from its first fragment through any window, because the scheduler does not see the outage. Every fragment that it gives must be seen in its slot with its bytes, unless it reaches into a window. A frame cut by a window is named by the bytes seen before it. The line after such a frame is known from the rule, so the first fragment of the next frame is judged as well when the `qadmit` records show that the next frame admitted was the next one seen. Fragments of a frame whose first fragment fell into a window cannot be placed and are still skipped.
 
 ## 9 Ethernet Cases
 
