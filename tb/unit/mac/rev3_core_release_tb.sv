@@ -1,0 +1,251 @@
+// ----------------------------------------------------------------------------
+// rev3_core_release_tb.sv  Receive frames around the end of a core reset
+// ----------------------------------------------------------------------------
+
+`timescale 1ps/1ps
+
+module rev3_core_release_tb;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // RXC runs at its own phase against core_clk, set by +rxc_phase=<ps>
+  int rxc_phase = 1000;
+
+  bit rxc = 0, core_clk = 0, mac_tx_clk = 0;
+
+  initial begin
+    void'($value$plusargs("rxc_phase=%d", rxc_phase));
+    #(rxc_phase);
+    forever #4000 rxc = ~rxc;
+  end
+
+  always #4000 mac_tx_clk = ~mac_tx_clk;
+  always #8000 core_clk = ~core_clk;
+
+  logic [31:0] mac_time = 0;
+  always @(posedge mac_tx_clk) mac_time <= mac_time + 8;
+
+  // ==========================================================================
+  // Receiver
+  // ==========================================================================
+
+  logic [3:0] rxd = 0;
+  logic       rx_ctl = 0;
+  bit         core_rst = 1, mac_rst = 1;
+
+  wire [7:0]  events;
+  wire        clock_ok, bytes_valid, inj_done, head_valid, data_valid, data_last;
+  wire [47:0] head;
+  wire [15:0] data;
+  wire [11:0] fill;
+  wire [10:0] bytes;
+
+  rgmii_rx #(.PORT(0)) dut (
+    .rxc (rxc), .rxd (rxd), .rx_ctl (rx_ctl),
+    .mac_tx_clk (mac_tx_clk), .mac_rst (mac_rst), .mac_time (mac_time),
+    .core_clk (core_clk), .core_rst (core_rst), .enable (1'b1), .port_reset (1'b0),
+    .delay_load (1'b0), .delay_move (1'b0), .delay_direction (1'b0), .delay_limit (),
+    .rd_head_valid (head_valid), .rd_head (head), .rd_valid (data_valid), .rd_data (data),
+    .rd_last (data_last), .rd_ready (1'b1), .rd_drop (1'b0), .fill (fill), .clock_ok (clock_ok),
+    .inj_arm (1'b0), .inj_bit (5'd0), .inj_double (1'b0), .inj_header (1'b0), .inj_done (inj_done),
+    .events (events), .bytes_valid (bytes_valid), .bytes (bytes)
+  );
+
+  // ==========================================================================
+  // Line
+  // ==========================================================================
+
+  // Data is set 2 ns ahead of each RXC edge
+  task automatic send_byte(input logic dv, input logic [7:0] value);
+    @(negedge rxc);
+    #2000;
+    rxd = value[3:0];
+    rx_ctl = dv;
+    @(posedge rxc);
+    #2000;
+    rxd = value[7:4];
+    rx_ctl = dv;
+  endtask
+
+  // Two 64-byte frames, bytes i * 37 + 11 and i * 53 + 7, each with its FCS
+  // from Python's zlib.crc32, low byte first
+  logic [7:0] frame [2][64];
+
+  initial begin
+    for (int i = 0; i < 60; i++) begin
+      frame[0][i] = 8'(i * 37 + 11);
+      frame[1][i] = 8'(i * 53 + 7);
+    end
+    {frame[0][63], frame[0][62], frame[0][61], frame[0][60]} = 32'hC9367EED;
+    {frame[1][63], frame[1][62], frame[1][61], frame[1][60]} = 32'h03362A6D;
+  end
+
+  task automatic send_frame(input int index, input int preamble);
+    for (int i = 0; i < preamble; i++)
+      send_byte(1'b1, 8'h55);
+    send_byte(1'b1, 8'hD5);
+    for (int i = 0; i < 64; i++)
+      send_byte(1'b1, frame[index][i]);
+    for (int i = 0; i < 12; i++)
+      send_byte(1'b0, 8'h00);
+  endtask
+
+  // ==========================================================================
+  // Reader
+  // ==========================================================================
+
+  int          words = 0;
+  logic [7:0]  got [0:2047];
+  logic [47:0] got_head;
+  int          read_first = 0;
+  int          read_second = 0;
+  int          read_bad = 0;
+  int          good_events = 0;
+  int          bad_events = 0;
+  string       last_bad;
+
+  function automatic int match(input int length);
+    bit same;
+    for (int index = 0; index < 2; index++) begin
+      same = (length == 64);
+      for (int i = 0; i < 64 && same; i++)
+        same = got[i] == frame[index][i];
+      if (same)
+        return index;
+    end
+    return -1;
+  endfunction
+
+  int index;
+
+  always @(posedge core_clk) begin
+    if (!core_rst && events[0])
+      good_events++;
+    if (!core_rst && events[1])
+      bad_events++;
+    if (data_valid === 1'b1) begin
+      if (words == 0)
+        got_head = head;
+      got[2 * words]     = data[7:0];
+      got[2 * words + 1] = data[15:8];
+      words++;
+      if (data_last === 1'b1 || words > 1000) begin
+        index = (words == (int'(got_head[10:0]) + 1) / 2) ? match(int'(got_head[10:0])) : -1;
+        if (index == 0)
+          read_first++;
+        else if (index == 1)
+          read_second++;
+        else begin
+          read_bad++;
+          last_bad = $sformatf("header length %0d, %0d words, first bytes %02x %02x %02x %02x",
+                               got_head[10:0], words, got[0], got[1], got[2], got[3]);
+        end
+        words = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reset edges
+  // ==========================================================================
+
+  time rx_release = 0, fifo_release = 0;
+
+  // +fifo_route=<ps> delays the FIFO reset request on its way to the first
+  // flop of its synchronizer, as a routed delay inside the one RXC period
+  // that the crossing is allowed. The synchronizer is then rebuilt here from
+  // the delayed request and forced over the receiver's own.
+  int         fifo_route = 0;
+  logic       fifo_request_routed = 1'b1;
+  logic [1:0] fifo_sync_model = 2'b11;
+
+  always @(dut.fifo_reset_hold)
+    fifo_request_routed <= #(fifo_route) dut.fifo_reset_hold;
+
+  always @(posedge rxc)
+    fifo_sync_model <= {fifo_sync_model[0], fifo_request_routed};
+
+  initial begin
+    void'($value$plusargs("fifo_route=%d", fifo_route));
+    if (fifo_route != 0)
+      force dut.fifo_reset_sync = fifo_sync_model;
+  end
+
+  always @(negedge dut.rx_rst)   rx_release = $time;
+  always @(negedge dut.fifo_rst) fifo_release = $time;
+
+  // ==========================================================================
+  // Sweep
+  // ==========================================================================
+
+  // A five-cycle core reset, then a burst with the given preamble whose
+  // first byte is put on the pins a given number of RXC edges after core_rst
+  // falls, then a second frame with seven preamble bytes. A frame that is
+  // read must be whole, the second one must always be read, and the first
+  // one must be read whenever its first byte came after the receive reset.
+  int errors = 0;
+  int trials = 0;
+  int preambles [5] = '{0, 1, 2, 3, 7};
+
+  initial begin
+    int first_before, second_before;
+    int bad_before, good_before;
+    time first_byte;
+    int first_taken;
+
+    repeat (20) @(posedge core_clk);
+    #1 core_rst = 0;
+    mac_rst = 0;
+    repeat (40) @(posedge core_clk);
+
+    foreach (preambles[p])
+      for (int offset = 0; offset <= 14; offset++) begin
+        first_before  = read_first;
+        second_before = read_second;
+        bad_before  = read_bad;
+        good_before = good_events;
+
+        @(posedge core_clk);
+        #1 core_rst = 1;
+        repeat (5) @(posedge core_clk);
+        #1 core_rst = 0;
+        repeat (offset) @(posedge rxc);
+        fork
+          send_frame(0, preambles[p]);
+          begin
+            @(posedge rxc);
+            first_byte = $time;
+          end
+        join
+        send_frame(1, 7);
+        repeat (60) @(posedge core_clk);
+
+        trials++;
+        first_taken = read_first - first_before;
+        $display("preamble %0d, first byte %0d RXC edges after core_rst fell: rx_rst released %0d ps, fifo_rst %0d ps before the first byte; frames read %0d and %0d, %0d bad, %0d good events",
+                 preambles[p], offset, longint'(first_byte) - longint'(rx_release),
+                 longint'(first_byte) - longint'(fifo_release),
+                 first_taken, read_second - second_before, read_bad - bad_before, good_events - good_before);
+        if (read_bad != bad_before) begin
+          $display("ERROR preamble %0d, offset %0d: a frame was read with wrong content (%s)",
+                   preambles[p], offset, last_bad);
+          errors++;
+        end
+        if (read_second - second_before != 1) begin
+          $display("ERROR preamble %0d, offset %0d: the second frame was not read once", preambles[p], offset);
+          errors++;
+        end
+        if (rx_release < first_byte && fifo_release < first_byte && first_taken != 1) begin
+          $display("ERROR preamble %0d, offset %0d: frame after the reset ended was not read", preambles[p], offset);
+          errors++;
+        end
+      end
+
+    $display("%0d trials, %0d errors", trials, errors);
+    $display("%s rev3_core_release_tb", errors == 0 ? "PASS" : "FAIL");
+    $finish;
+  end
+
+endmodule

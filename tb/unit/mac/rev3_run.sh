@@ -1,0 +1,62 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# rev3_run.sh  Receive reset release cases in Icarus and Verilator
+# ----------------------------------------------------------------------------
+# Usage: rev3_run.sh [CASE...], cases release and release_route.
+# RGMII_RX may name another rgmii_rx.v to run in place of rtl/rgmii_rx.v.
+
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD:-$root/build}/mac/rev3
+mkdir -p "$build"
+
+receiver=${RGMII_RX:-$root/rtl/rgmii_rx.v}
+files="$receiver"
+for file in rtl/frame_buf.v rtl/ptp_parse.v rtl/crc32_byte.v rtl/event_cross.v sim/prims/DELAYF.v sim/prims/IDDRX1F.v; do
+  [ -f "$root/$file" ] || { echo "rev3_run.sh: $file missing" >&2; exit 2; }
+  files="$files $root/$file"
+done
+[ -f "$receiver" ] || { echo "rev3_run.sh: $receiver missing" >&2; exit 2; }
+
+# ---- Builds -------------------------------------------------------------------
+
+iverilog -g2012 -o "$build/core_release.vvp" "$root/tb/unit/mac/rev3_core_release_tb.sv" $files \
+  > "$build/core_release.icarus.build.log" 2>&1 \
+  || { cat "$build/core_release.icarus.build.log"; echo "FAIL rev3 icarus build"; exit 1; }
+
+verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique \
+  +1364-2005ext+v --timescale 1ps/1ps -j 2 -I"$root/rtl" --top-module rev3_core_release_tb \
+  -Mdir "$build/core_release.obj" "$root/tb/unit/mac/rev3_core_release_tb.sv" $files \
+  > "$build/core_release.verilator.build.log" 2>&1 \
+  || { tail -20 "$build/core_release.verilator.build.log"; echo "FAIL rev3 verilator build"; exit 1; }
+
+# ---- Cases --------------------------------------------------------------------
+
+# release: no routed delay. release_route: the FIFO reset request reaches
+# its synchronizer 3 ns after the receive request, and RXC rises 1 ns after
+# core_clk, so the FIFO write side leaves reset one RXC cycle later.
+status=0
+for case in ${*:-release release_route}; do
+  case $case in
+    release)       args="+rxc_phase=5000" ;;
+    release_route) args="+rxc_phase=5000 +fifo_route=3000" ;;
+    *)             echo "rev3_run.sh: unknown case $case" >&2; exit 2 ;;
+  esac
+  for simulator in icarus verilator; do
+    log="$build/$case.$simulator.log"
+    if [ $simulator = icarus ]; then
+      vvp -n "$build/core_release.vvp" $args > "$log" 2>&1 || true
+    else
+      "$build/core_release.obj/Vrev3_core_release_tb" $args > "$log" 2>&1 || true
+    fi
+    if grep -q "^PASS rev3_core_release_tb" "$log"; then
+      echo "PASS $case $simulator: $(grep trials "$log")"
+    else
+      echo "FAIL $case $simulator: $(grep trials "$log" || echo no result)"
+      grep -m 4 "^ERROR" "$log" || true
+      status=1
+    fi
+  done
+done
+
+exit $status
