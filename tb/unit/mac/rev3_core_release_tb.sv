@@ -185,6 +185,7 @@ module rev3_core_release_tb;
   // falls, then a second frame with seven preamble bytes. A frame that is
   // read must be whole, the second one must always be read, and the first
   // one must be read whenever its first byte came after the receive reset.
+  // Four more copies of the second frame show whether the reader recovers.
   int errors = 0;
   int trials = 0;
   int preambles [5] = '{0, 1, 2, 3, 7};
@@ -220,6 +221,8 @@ module rev3_core_release_tb;
           end
         join
         send_frame(1, 7);
+        for (int n = 0; n < 4; n++)
+          send_frame(1, 7);
         repeat (60) @(posedge core_clk);
 
         trials++;
@@ -233,8 +236,9 @@ module rev3_core_release_tb;
                    preambles[p], offset, last_bad);
           errors++;
         end
-        if (read_second - second_before != 1) begin
-          $display("ERROR preamble %0d, offset %0d: the second frame was not read once", preambles[p], offset);
+        if (read_second - second_before != 5) begin
+          $display("ERROR preamble %0d, offset %0d: %0d of the 5 later frames read", preambles[p], offset,
+                   read_second - second_before);
           errors++;
         end
         if (rx_release < first_byte && fifo_release < first_byte && first_taken != 1) begin
