@@ -21,8 +21,11 @@ module rev3_core_release_tb;
     forever #4000 rxc = ~rxc;
   end
 
+  // core_clk stops low while core_run is clear, as at a PLL lock loss
+  bit core_run = 1;
+
   always #4000 mac_tx_clk = ~mac_tx_clk;
-  always #8000 core_clk = ~core_clk;
+  always #8000 core_clk = core_run & ~core_clk;
 
   logic [31:0] mac_time = 0;
   always @(posedge mac_tx_clk) mac_time <= mac_time + 8;
@@ -176,6 +179,53 @@ module rev3_core_release_tb;
   always @(negedge dut.rx_rst)   rx_release = $time;
   always @(negedge dut.fifo_rst) fifo_release = $time;
 
+  int errors = 0;
+  int trials = 0;
+
+  // Every SFD the receiver takes while the core reset is asserted
+  int taken_in_reset = 0;
+
+  always @(posedge rxc)
+    if (core_rst && dut.sfd_found)
+      taken_in_reset++;
+
+  // ==========================================================================
+  // Clock stop
+  // ==========================================================================
+
+  // With +stop the core reset is asserted between core_clk edges and
+  // core_clk stops for 2 us, as at a PLL lock loss, while two frames arrive.
+  // The receiver must take neither, and the frames after the reset must be
+  // read whole.
+  task automatic clock_stop();
+    int first_before = read_first;
+    int second_before = read_second;
+    @(posedge core_clk);
+    #3000 core_rst = 1;
+    #2000 core_run = 0;
+    send_frame(0, 7);
+    send_frame(0, 7);
+    #2000000;
+    core_run = 1;
+    repeat (8) @(posedge core_clk);
+    #1 core_rst = 0;
+    repeat (40) @(posedge core_clk);
+    for (int n = 0; n < 5; n++)
+      send_frame(1, 7);
+    repeat (60) @(posedge core_clk);
+    trials++;
+    $display("clock stop: %0d SFDs taken in reset, frames read %0d and %0d, %0d bad",
+             taken_in_reset, read_first - first_before, read_second - second_before, read_bad);
+    if (taken_in_reset != 0) begin
+      $display("ERROR clock stop: the receiver took %0d frames while the core reset was asserted", taken_in_reset);
+      errors++;
+    end
+    if (read_first != first_before || read_second - second_before != 5 || read_bad != 0) begin
+      $display("ERROR clock stop: frames read wrongly after the reset");
+      errors++;
+    end
+  endtask
+
   // ==========================================================================
   // Sweep
   // ==========================================================================
@@ -186,8 +236,6 @@ module rev3_core_release_tb;
   // read must be whole, the second one must always be read, and the first
   // one must be read whenever its first byte came after the receive reset.
   // Four more copies of the second frame show whether the reader recovers.
-  int errors = 0;
-  int trials = 0;
   int preambles [5] = '{0, 1, 2, 3, 7};
 
   initial begin
@@ -200,6 +248,13 @@ module rev3_core_release_tb;
     #1 core_rst = 0;
     mac_rst = 0;
     repeat (40) @(posedge core_clk);
+
+    if ($test$plusargs("stop")) begin
+      clock_stop();
+      $display("%0d trials, %0d errors", trials, errors);
+      $display("%s rev3_core_release_tb", errors == 0 ? "PASS" : "FAIL");
+      $finish;
+    end
 
     foreach (preambles[p])
       for (int offset = 0; offset <= 14; offset++) begin

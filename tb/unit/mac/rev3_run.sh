@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # rev3_run.sh  Receive reset release cases in Icarus and Verilator
 # ----------------------------------------------------------------------------
-# Usage: rev3_run.sh [CASE...], cases release and release_route.
+# Usage: rev3_run.sh [CASE...], cases release, release_route and stop.
 # RGMII_RX may name another rgmii_rx.v to run in place of rtl/rgmii_rx.v.
 
 set -e
@@ -34,12 +34,14 @@ verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique 
 
 # release: no routed delay. release_route: the FIFO reset request reaches
 # its synchronizer 3 ns after the receive request, and RXC rises 1 ns after
-# core_clk, so the FIFO write side leaves reset one RXC cycle later.
+# core_clk, so the FIFO write side leaves reset one RXC cycle later. stop:
+# core_clk stops for 2 us inside a core reset, as at a PLL lock loss.
 status=0
-for case in ${*:-release release_route}; do
+for case in ${*:-release release_route stop}; do
   case $case in
     release)       args="+rxc_phase=5000" ;;
     release_route) args="+rxc_phase=5000 +fifo_route=3000" ;;
+    stop)          args="+stop" ;;
     *)             echo "rev3_run.sh: unknown case $case" >&2; exit 2 ;;
   esac
   for simulator in icarus verilator; do
