@@ -1,0 +1,48 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# tb_rev3_run.sh  Bring-up sweeps in Icarus
+# ----------------------------------------------------------------------------
+# Usage: tb_rev3_run.sh [test ...], tests tb_rev3_sweep and tb_rev3_jitter.
+# Icarus only, because the Verilator pad model drops pad changes that come
+# sooner after the last one than the pad delay. OVERRIDE may name a folder
+# whose files replace the sources of the same name.
+
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${BUILD:-$root/build}/clocks/rev3
+mkdir -p "$out"
+
+pick() {
+  if [ -n "$OVERRIDE" ] && [ -f "$OVERRIDE/$(basename "$1")" ]; then
+    echo "$OVERRIDE/$(basename "$1")"
+  else
+    echo "$1"
+  fi
+}
+
+files=
+for file in "$root"/sim/prims/*.v "$root/rtl/bringup.v" "$root/rtl/fhs_clocks.v"; do
+  files="$files $(pick "$file")"
+done
+
+# tb_rev3_jitter is the sweep at the middle of the window with 1.5 ns of pad
+# jitter, under the 2 ns that the clock plan allows with the aperture
+status=0
+for test in ${*:-tb_rev3_sweep tb_rev3_jitter}; do
+  case $test in
+    tb_rev3_sweep)  bench=tb_rev3_sweep; args= ;;
+    tb_rev3_jitter) bench=tb_rev3_sweep; args="+insertion=990 +jitter=1500" ;;
+    *)              echo "tb_rev3_run.sh: unknown test $test" >&2; exit 2 ;;
+  esac
+  iverilog -g2012 -I "$root/tb/unit/clocks" -o "$out/$bench.vvp" "$(pick "$root/tb/unit/clocks/$bench.v")" $files
+  vvp -n "$out/$bench.vvp" $args > "$out/$test.log" 2>&1 || true
+  if grep -q "^PASS $bench" "$out/$test.log"; then
+    echo "PASS $test: $(tail -n 3 "$out/$test.log" | head -n 1)"
+  else
+    grep "^FAIL" "$out/$test.log" | head -n 10
+    echo "FAIL $test"
+    status=1
+  fi
+done
+
+exit $status
