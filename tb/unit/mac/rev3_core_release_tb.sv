@@ -10,15 +10,17 @@ module rev3_core_release_tb;
   // Clocks
   // ==========================================================================
 
-  // RXC runs at its own phase against core_clk, set by +rxc_phase=<ps>
+  // RXC runs at its own phase against core_clk, set by +rxc_phase=<ps>, and
+  // stops low while rxc_run is clear
   int rxc_phase = 1000;
+  bit rxc_run = 1;
 
   bit rxc = 0, core_clk = 0, mac_tx_clk = 0;
 
   initial begin
     void'($value$plusargs("rxc_phase=%d", rxc_phase));
     #(rxc_phase);
-    forever #4000 rxc = ~rxc;
+    forever #4000 rxc = rxc_run & ~rxc;
   end
 
   // core_clk stops low while core_run is clear, as at a PLL lock loss
@@ -227,6 +229,45 @@ module rev3_core_release_tb;
   endtask
 
   // ==========================================================================
+  // RXC starting after a core reset
+  // ==========================================================================
+
+  // With +rxc_late RXC stops, a core and mac_tx_clk reset follows, and RXC
+  // starts again a given time after it, first with no RXC loss seen (200 ns)
+  // and then with one (1 us). A frame with seven preamble bytes starts a
+  // given number of RXC edges after RXC is back, and four more follow. Every
+  // frame read must be whole, and the four must be read.
+  task automatic rxc_late_trial(input int quiet_ns, input int offset, input int preamble);
+    int first_before = read_first;
+    int second_before = read_second;
+    int bad_before = read_bad;
+    rxc_run = 0;
+    #1000000;
+    @(posedge core_clk);
+    #1 core_rst = 1;
+    mac_rst = 1;
+    repeat (5) @(posedge core_clk);
+    #1 core_rst = 0;
+    mac_rst = 0;
+    #(quiet_ns * 1000);
+    rxc_run = 1;
+    repeat (offset) @(posedge rxc);
+    send_frame(0, preamble);
+    for (int n = 0; n < 4; n++)
+      send_frame(1, 7);
+    repeat (60) @(posedge core_clk);
+    trials++;
+    $display("RXC back %0d ns after the reset, first byte %0d RXC edges later, preamble %0d: frames read %0d and %0d, %0d bad",
+             quiet_ns, offset, preamble, read_first - first_before, read_second - second_before,
+             read_bad - bad_before);
+    if (read_bad != bad_before || read_second - second_before != 4) begin
+      $display("ERROR RXC back %0d ns after the reset, offset %0d, preamble %0d: %0d bad, %0d of the 4 later frames read",
+               quiet_ns, offset, preamble, read_bad - bad_before, read_second - second_before);
+      errors++;
+    end
+  endtask
+
+  // ==========================================================================
   // Sweep
   // ==========================================================================
 
@@ -236,7 +277,7 @@ module rev3_core_release_tb;
   // read must be whole, the second one must always be read, and the first
   // one must be read whenever its first byte came after the receive reset.
   // Four more copies of the second frame show whether the reader recovers.
-  int preambles [5] = '{0, 1, 2, 3, 7};
+  int preambles [8] = '{0, 1, 2, 3, 4, 5, 6, 7};
 
   initial begin
     int first_before, second_before;
@@ -248,6 +289,17 @@ module rev3_core_release_tb;
     #1 core_rst = 0;
     mac_rst = 0;
     repeat (40) @(posedge core_clk);
+
+    if ($test$plusargs("rxc_late")) begin
+      foreach (preambles[p])
+        for (int offset = 0; offset <= 16; offset++) begin
+          rxc_late_trial(200, offset, preambles[p]);
+          rxc_late_trial(1000, offset, preambles[p]);
+        end
+      $display("%0d trials, %0d errors", trials, errors);
+      $display("%s rev3_core_release_tb", errors == 0 ? "PASS" : "FAIL");
+      $finish;
+    end
 
     if ($test$plusargs("stop")) begin
       clock_stop();

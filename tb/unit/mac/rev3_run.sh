@@ -2,7 +2,8 @@
 # ----------------------------------------------------------------------------
 # rev3_run.sh  Receive reset release cases in Icarus and Verilator
 # ----------------------------------------------------------------------------
-# Usage: rev3_run.sh [CASE...], cases release, release_route and stop.
+# Usage: rev3_run.sh [CASE...], cases release, release_route, stop and
+# rxc_late.
 # RGMII_RX may name another rgmii_rx.v to run in place of rtl/rgmii_rx.v.
 
 set -e
@@ -36,12 +37,14 @@ verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique 
 # its synchronizer 3 ns after the receive request, and RXC rises 1 ns after
 # core_clk, so the FIFO write side leaves reset one RXC cycle later. stop:
 # core_clk stops for 2 us inside a core reset, as at a PLL lock loss.
+# rxc_late: RXC starts 200 ns or 1 us after a core reset.
 status=0
-for case in ${*:-release release_route stop}; do
+for case in ${*:-release release_route stop rxc_late}; do
   case $case in
     release)       args="+rxc_phase=5000" ;;
     release_route) args="+rxc_phase=5000 +fifo_route=3000" ;;
     stop)          args="+stop" ;;
+    rxc_late)      args="+rxc_late" ;;
     *)             echo "rev3_run.sh: unknown case $case" >&2; exit 2 ;;
   esac
   for simulator in icarus verilator; do
