@@ -234,7 +234,7 @@ module rev3_core_release_tb;
 
   // With +rxc_late RXC stops, a core and mac_tx_clk reset follows, and RXC
   // starts again a given time after it, first with no RXC loss seen (200 ns)
-  // and then with one (1 us). A frame with seven preamble bytes starts a
+  // and then with one (1 us). A frame with the given preamble starts a
   // given number of RXC edges after RXC is back, and four more follow. Every
   // frame read must be whole, and the four must be read.
   task automatic rxc_late_trial(input int quiet_ns, input int offset, input int preamble);
@@ -290,69 +290,59 @@ module rev3_core_release_tb;
     mac_rst = 0;
     repeat (40) @(posedge core_clk);
 
-    if ($test$plusargs("rxc_late")) begin
+    if ($test$plusargs("rxc_late"))
       foreach (preambles[p])
         for (int offset = 0; offset <= 16; offset++) begin
           rxc_late_trial(200, offset, preambles[p]);
           rxc_late_trial(1000, offset, preambles[p]);
         end
-      $display("%0d trials, %0d errors", trials, errors);
-      $display("%s rev3_core_release_tb", errors == 0 ? "PASS" : "FAIL");
-      $finish;
-    end
-
-    if ($test$plusargs("stop")) begin
+    else if ($test$plusargs("stop"))
       clock_stop();
-      $display("%0d trials, %0d errors", trials, errors);
-      $display("%s rev3_core_release_tb", errors == 0 ? "PASS" : "FAIL");
-      $finish;
-    end
+    else
+      foreach (preambles[p])
+        for (int offset = 0; offset <= 14; offset++) begin
+          first_before  = read_first;
+          second_before = read_second;
+          bad_before  = read_bad;
+          good_before = good_events;
 
-    foreach (preambles[p])
-      for (int offset = 0; offset <= 14; offset++) begin
-        first_before  = read_first;
-        second_before = read_second;
-        bad_before  = read_bad;
-        good_before = good_events;
+          @(posedge core_clk);
+          #1 core_rst = 1;
+          repeat (5) @(posedge core_clk);
+          #1 core_rst = 0;
+          repeat (offset) @(posedge rxc);
+          fork
+            send_frame(0, preambles[p]);
+            begin
+              @(posedge rxc);
+              first_byte = $time;
+            end
+          join
+          for (int n = 0; n < 5; n++)
+            send_frame(1, 7);
+          repeat (60) @(posedge core_clk);
 
-        @(posedge core_clk);
-        #1 core_rst = 1;
-        repeat (5) @(posedge core_clk);
-        #1 core_rst = 0;
-        repeat (offset) @(posedge rxc);
-        fork
-          send_frame(0, preambles[p]);
-          begin
-            @(posedge rxc);
-            first_byte = $time;
+          trials++;
+          first_taken = read_first - first_before;
+          $display("preamble %0d, first byte %0d RXC edges after core_rst fell: rx_rst released %0d ps, fifo_rst %0d ps before the first byte; frames read %0d and %0d, %0d bad, %0d good events",
+                   preambles[p], offset, longint'(first_byte) - longint'(rx_release),
+                   longint'(first_byte) - longint'(fifo_release),
+                   first_taken, read_second - second_before, read_bad - bad_before, good_events - good_before);
+          if (read_bad != bad_before) begin
+            $display("ERROR preamble %0d, offset %0d: a frame was read with wrong content (%s)",
+                     preambles[p], offset, last_bad);
+            errors++;
           end
-        join
-        send_frame(1, 7);
-        for (int n = 0; n < 4; n++)
-          send_frame(1, 7);
-        repeat (60) @(posedge core_clk);
-
-        trials++;
-        first_taken = read_first - first_before;
-        $display("preamble %0d, first byte %0d RXC edges after core_rst fell: rx_rst released %0d ps, fifo_rst %0d ps before the first byte; frames read %0d and %0d, %0d bad, %0d good events",
-                 preambles[p], offset, longint'(first_byte) - longint'(rx_release),
-                 longint'(first_byte) - longint'(fifo_release),
-                 first_taken, read_second - second_before, read_bad - bad_before, good_events - good_before);
-        if (read_bad != bad_before) begin
-          $display("ERROR preamble %0d, offset %0d: a frame was read with wrong content (%s)",
-                   preambles[p], offset, last_bad);
-          errors++;
+          if (read_second - second_before != 5) begin
+            $display("ERROR preamble %0d, offset %0d: %0d of the 5 later frames read", preambles[p], offset,
+                     read_second - second_before);
+            errors++;
+          end
+          if (rx_release < first_byte && fifo_release < first_byte && first_taken != 1) begin
+            $display("ERROR preamble %0d, offset %0d: frame after the reset ended was not read", preambles[p], offset);
+            errors++;
+          end
         end
-        if (read_second - second_before != 5) begin
-          $display("ERROR preamble %0d, offset %0d: %0d of the 5 later frames read", preambles[p], offset,
-                   read_second - second_before);
-          errors++;
-        end
-        if (rx_release < first_byte && fifo_release < first_byte && first_taken != 1) begin
-          $display("ERROR preamble %0d, offset %0d: frame after the reset ended was not read", preambles[p], offset);
-          errors++;
-        end
-      end
 
     $display("%0d trials, %0d errors", trials, errors);
     $display("%s rev3_core_release_tb", errors == 0 ? "PASS" : "FAIL");
