@@ -172,10 +172,26 @@ module rev3_core_release_tb;
   always @(posedge rxc)
     fifo_sync_model <= {fifo_sync_model[0], fifo_request_routed};
 
+  // +seen_route=<ps> does the same for fifo_rst on its way back to the
+  // core_clk flops that see the write side in reset, which the crossing
+  // check bounds by one core_clk period
+  int         seen_route = 0;
+  logic       seen_routed = 1'b1;
+  logic [1:0] seen_model = 2'b11;
+
+  always @(dut.fifo_rst)
+    seen_routed <= #(seen_route) dut.fifo_rst;
+
+  always @(posedge core_clk)
+    seen_model <= {seen_model[0], seen_routed};
+
   initial begin
     void'($value$plusargs("fifo_route=%d", fifo_route));
+    void'($value$plusargs("seen_route=%d", seen_route));
     if (fifo_route != 0)
       force dut.fifo_reset_sync = fifo_sync_model;
+    if (seen_route != 0)
+      force dut.wr_reset_seen = seen_model;
   end
 
   always @(negedge dut.rx_rst)   rx_release = $time;

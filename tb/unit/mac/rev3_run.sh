@@ -2,8 +2,8 @@
 # ----------------------------------------------------------------------------
 # rev3_run.sh  Receive reset release cases in Icarus and Verilator
 # ----------------------------------------------------------------------------
-# Usage: rev3_run.sh [CASE...], cases release, release_route, stop and
-# rxc_late.
+# Usage: rev3_run.sh [CASE...], cases release, release_route, stop, rxc_late
+# and rxc_late_route.
 # RGMII_RX may name another rgmii_rx.v to run in place of rtl/rgmii_rx.v.
 
 set -e
@@ -37,15 +37,18 @@ verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique 
 # its synchronizer 3 ns after the receive request, and RXC rises 1 ns after
 # core_clk, so the FIFO write side leaves reset one RXC cycle later. stop:
 # core_clk stops for 2 us inside a core reset, as at a PLL lock loss.
-# rxc_late: RXC starts 200 ns or 1 us after a core reset.
+# rxc_late: RXC starts 200 ns or 1 us after a core reset. rxc_late_route:
+# the same with fifo_rst 15 ns late at its core_clk flops, inside their
+# bound of one core_clk period, and the request 3 ns late as above.
 status=0
-for case in ${*:-release release_route stop rxc_late}; do
+for case in ${*:-release release_route stop rxc_late rxc_late_route}; do
   case $case in
-    release)       args="+rxc_phase=5000" ;;
-    release_route) args="+rxc_phase=5000 +fifo_route=3000" ;;
-    stop)          args="+stop" ;;
-    rxc_late)      args="+rxc_late" ;;
-    *)             echo "rev3_run.sh: unknown case $case" >&2; exit 2 ;;
+    release)        args="+rxc_phase=5000" ;;
+    release_route)  args="+rxc_phase=5000 +fifo_route=3000" ;;
+    stop)           args="+stop" ;;
+    rxc_late)       args="+rxc_late" ;;
+    rxc_late_route) args="+rxc_late +fifo_route=3000 +seen_route=15000" ;;
+    *)              echo "rev3_run.sh: unknown case $case" >&2; exit 2 ;;
   esac
   for simulator in icarus verilator; do
     log="$build/$case.$simulator.log"
