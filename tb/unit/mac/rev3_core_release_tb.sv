@@ -161,29 +161,18 @@ module rev3_core_release_tb;
   // +fifo_route=<ps> delays the FIFO reset request on its way to the first
   // flop of its synchronizer, as a routed delay inside the one RXC period
   // that the crossing is allowed. The synchronizer is then rebuilt here from
-  // the delayed request and forced over the receiver's own.
+  // the delayed request and forced over the receiver's own. +seen_route=<ps>
+  // does the same for fifo_rst on its way back to the core_clk flops that
+  // see the write side in reset, which are allowed one core_clk period.
   int         fifo_route = 0;
-  logic       fifo_request_routed = 1'b1;
-  logic [1:0] fifo_sync_model = 2'b11;
-
-  always @(dut.fifo_reset_hold)
-    fifo_request_routed <= #(fifo_route) dut.fifo_reset_hold;
-
-  always @(posedge rxc)
-    fifo_sync_model <= {fifo_sync_model[0], fifo_request_routed};
-
-  // +seen_route=<ps> does the same for fifo_rst on its way back to the
-  // core_clk flops that see the write side in reset, which the crossing
-  // check bounds by one core_clk period
   int         seen_route = 0;
-  logic       seen_routed = 1'b1;
-  logic [1:0] seen_model = 2'b11;
+  wire [1:0]  fifo_sync_model;
+  wire [1:0]  seen_model;
 
-  always @(dut.fifo_rst)
-    seen_routed <= #(seen_route) dut.fifo_rst;
-
-  always @(posedge core_clk)
-    seen_model <= {seen_model[0], seen_routed};
+  rev3_routed_sync fifo_request (.clock (rxc), .request (dut.fifo_reset_hold), .route (fifo_route),
+                                 .sync (fifo_sync_model));
+  rev3_routed_sync seen_request (.clock (core_clk), .request (dut.fifo_rst), .route (seen_route),
+                                 .sync (seen_model));
 
   initial begin
     void'($value$plusargs("fifo_route=%d", fifo_route));
@@ -364,5 +353,28 @@ module rev3_core_release_tb;
     $display("%s rev3_core_release_tb", errors == 0 ? "PASS" : "FAIL");
     $finish;
   end
+
+endmodule
+
+// ============================================================================
+// Routed request into two flops
+// ============================================================================
+
+module rev3_routed_sync (
+  input  logic       clock,
+  input  logic       request,
+  input  int         route,
+  output logic [1:0] sync
+);
+
+  logic routed = 1'b1;
+
+  initial sync = 2'b11;
+
+  always @(request)
+    routed <= #(route) request;
+
+  always @(posedge clock)
+    sync <= {sync[0], routed};
 
 endmodule
