@@ -36,6 +36,10 @@ module rev3_core_release_tb;
   // Receiver
   // ==========================================================================
 
+  // The enable is tied high through every reset. In the slice a core reset
+  // clears ETH_CTRL.enable, which also holds the PHY in reset, so these
+  // cases test the receiver alone.
+
   logic [3:0] rxd = 0;
   logic       rx_ctl = 0;
   bit         core_rst = 1, mac_rst = 1;
