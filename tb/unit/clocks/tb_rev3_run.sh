@@ -2,10 +2,11 @@
 # ----------------------------------------------------------------------------
 # tb_rev3_run.sh  Bring-up sweeps in Icarus
 # ----------------------------------------------------------------------------
-# Usage: tb_rev3_run.sh [test ...], tests tb_rev3_sweep and tb_rev3_jitter.
-# Icarus only, because the Verilator pad model drops pad changes that come
-# sooner after the last one than the pad delay. OVERRIDE may name a folder
-# whose files replace the sources of the same name.
+# Usage: tb_rev3_run.sh [test ...], tests tb_rev3_sweep, tb_rev3_jitter and
+# tb_rev3_depth. Icarus only, because the Verilator pad model drops pad
+# changes that come sooner after the last one than the pad delay. OVERRIDE
+# may name a folder whose files replace the sources of the same name.
+# tb_rev3_depth reads the netlist of make synth, or NETLIST.
 
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -28,7 +29,18 @@ done
 # tb_rev3_jitter is the sweep at the middle of the window with 1.5 ns of pad
 # jitter, under the 2 ns that the clock plan allows with the aperture
 status=0
-for test in ${*:-tb_rev3_sweep tb_rev3_jitter}; do
+for test in ${*:-tb_rev3_sweep tb_rev3_jitter tb_rev3_depth}; do
+  if [ "$test" = tb_rev3_depth ]; then
+    netlist=${NETLIST:-${BUILD:-$root/build}/synth/fhs_top.json}
+    if python3 "$root/tb/unit/clocks/tb_rev3_depth.py" "$netlist"; then
+      echo "PASS $test"
+    else
+      echo "FAIL $test"
+      status=1
+    fi
+    continue
+  fi
+
   case $test in
     tb_rev3_sweep)  bench=tb_rev3_sweep; args= ;;
     tb_rev3_jitter) bench=tb_rev3_sweep; args="+insertion=990 +jitter=1500" ;;
