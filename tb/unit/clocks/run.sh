@@ -6,6 +6,7 @@
 # tb_timebase and tb_bringup_retry.
 # OVERRIDE may name a folder whose files replace the sources of the same
 # name, which is how a broken model or block is shown to fail.
+# tb_jitter_rate runs only when named, with the plusargs in JITTER_ARGS.
 
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -23,7 +24,7 @@ pick() {
 sources() {
   for file in "$ROOT"/sim/prims/*.v; do pick "$file"; done
   case $1 in
-    tb_bringup|tb_bringup_review|tb_bringup_retry) pick "$ROOT/rtl/bringup.v"; pick "$ROOT/rtl/fhs_clocks.v" ;;
+    tb_bringup|tb_bringup_review|tb_bringup_retry|tb_jitter_rate) pick "$ROOT/rtl/bringup.v"; pick "$ROOT/rtl/fhs_clocks.v" ;;
     tb_timebase) pick "$ROOT/rtl/timebase.v" ;;
   esac
 }
@@ -33,6 +34,17 @@ for test in ${*:-tb_prims tb_bringup tb_bringup_review tb_timebase tb_bringup_re
   files=$(sources "$test")
 
   iverilog -g2012 -I "$ROOT/tb/unit/clocks" -o "$OUT/$test.vvp" "$bench" $files
+
+  # The Verilator pad model drops pad changes closer together than the pad
+  # delay, so the jitter statistics are taken in Icarus alone
+  if [ "$test" = tb_jitter_rate ]; then
+    vvp -n "$OUT/$test.vvp" $JITTER_ARGS > "$OUT/$test.icarus.log"
+    grep -v "^\(left\|right\) side" "$OUT/$test.icarus.log"
+    grep -q "^PASS $test" "$OUT/$test.icarus.log" || { echo "FAIL $test icarus"; exit 1; }
+    echo "PASS $test, Icarus only"
+    continue
+  fi
+
   vvp -n "$OUT/$test.vvp" > "$OUT/$test.icarus.log"
   grep -q "^PASS $test" "$OUT/$test.icarus.log" \
     || { grep FAIL "$OUT/$test.icarus.log" | head -20; echo "FAIL $test icarus"; exit 1; }

@@ -12,64 +12,13 @@ module tb_bringup_retry;
   parameter integer STEP_PS   = 12;
   parameter integer JITTER_PS = 400;
 
-  // ==========================================================================
-  // Per-side monitors
-  // ==========================================================================
-
-  // Index 0 is the left side and 1 the right. Retries and slips are counted
-  // at the divider pins, so they do not rest on the sequencer's own count.
-  wire [1:0] ready_side    = {ready_right, ready_left};
-  wire [1:0] sclk_side     = {sclk_right, sclk_left};
-  wire [1:0] sclk_mid_side = {sclk_mid_right, sclk_mid_left};
-  wire [1:0] sclk_rst_side = {sclk_rst_right, sclk_rst_left};
-  wire [1:0] divider_rst   = {dut.divider_right.RST, dut.divider_left.RST};
-  wire [1:0] alignwd       = {dut.divider_right.ALIGNWD, dut.divider_left.ALIGNWD};
-
-  reg     counting = 1'b0;
-  time    core_rise = 0;
-  time    released = 0;
-  integer restarts [0:1];
-  integer slips [0:1];
-  integer late_edges [0:1];
-  time    ready_after [0:1];
-
-  always @(posedge core_clk) core_rise = $time;
-
-  always @(negedge core_rst) released = $time;
-
-  // A ready side puts every sclk rise 310 ps after a core edge (E0), or 8 ns
-  // after that with sclk_mid high (E1). The 310 ps are the edge-clock
-  // insertion and the divider delay of the models.
-  genvar side;
-
-  generate
-    for (side = 0; side < 2; side = side + 1) begin : monitor
-      time offset;
-
-      always @(posedge divider_rst[side])
-        if (counting) restarts[side] = restarts[side] + 1;
-
-      always @(posedge alignwd[side])
-        if (counting) slips[side] = slips[side] + 1;
-
-      always @(posedge ready_side[side])
-        if (counting) ready_after[side] = $time - released;
-
-      always @(posedge sclk_side[side])
-        if (counting && ready_side[side] && !sclk_rst_side[side]) begin
-          offset = $time - core_rise;
-          if (!((offset == 310 && !sclk_mid_side[side]) || (offset == 8310 && sclk_mid_side[side])))
-            late_edges[side] = late_edges[side] + 1;
-        end
-    end
-  endgenerate
+  `include "bringup_sides.vh"
 
   // ==========================================================================
   // Sweep
   // ==========================================================================
 
-  integer pass, delay, index, waited;
-  integer pad_delay [0:1];
+  integer pass, delay, index;
   integer attempts [0:1];
   reg     [7:0] status [0:1];
   reg     fail [0:1];
@@ -101,32 +50,9 @@ module tb_bringup_retry;
 
       for (delay = 0; delay < 16000; delay = delay + STEP_PS) begin
         // Core reset with the new pad delay
-        reset_n      = 1'b0;
-        counting     = 1'b0;
         pad_delay[0] = delay;
         pad_delay[1] = delay + STEP_PS / 2;
-        dut.divider_left.route_skew_ps     = late_start ? 0 : 3000;
-        dut.divider_right.route_skew_ps    = late_start ? 0 : 3000;
-        dut.phase_iddr_left.pad_delay_ps   = pad_delay[0];
-        dut.phase_iddr_right.pad_delay_ps  = pad_delay[1];
-        dut.phase_iddr_left.pad_jitter_ps  = jittered ? JITTER_PS : 0;
-        dut.phase_iddr_right.pad_jitter_ps = jittered ? JITTER_PS : 0;
-        #200000;
-        for (index = 0; index < 2; index = index + 1) begin
-          restarts[index]    = 0;
-          slips[index]       = 0;
-          late_edges[index]  = 0;
-          ready_after[index] = 0;
-        end
-        counting = 1'b1;
-        reset_n  = 1'b1;
-
-        // Four attempts take at most 39.3 us
-        waited = 0;
-        while (!(ready_left === 1'b1 && ready_right === 1'b1) && waited < 45) begin
-          #1000000;
-          waited = waited + 1;
-        end
+        start_sides(late_start, jittered ? JITTER_PS : 0);
         #400000;
 
         attempts[0] = dut.bringup_left.attempts;
