@@ -1,0 +1,433 @@
+// ----------------------------------------------------------------------------
+// bringup.v  Gearing phase bring-up for one side
+// ----------------------------------------------------------------------------
+
+module bringup #(
+  // Window of the toggle edge against the reference edge, in 2 ns bits
+  // modulo 8. It is floor(D / 2 ns), where D is the core_clk launch less the
+  // sclk launch at the pad (clock insertion and fabric route). The models
+  // give D = -0.31 ns, hence 7, and the routed bound is in the clock plan.
+  parameter [2:0] PHASE_WINDOW = 3'd7,
+  parameter [2:0] MAX_ATTEMPTS = 3'd4
+) (
+  input  wire       core_clk,
+  input  wire       core_rst,
+  input  wire       side_reset_req,
+
+  output reg        eclk_stop,
+  output reg        divider_reset,
+  output reg        divider_alignwd,
+  output wire       phase_out,
+
+  input  wire       sclk,
+  input  wire [3:0] phase_word,
+  output wire       sclk_rst,
+  output reg        sclk_mid,
+
+  output reg        side_ready,
+  output reg        side_fail,
+  output reg        phase_error,
+  output reg  [2:0] attempts,
+  output reg        slipped,
+
+  input  wire [1:0] phase_offset,
+  output reg  [7:0] phase_status
+);
+
+  // ==========================================================================
+  // Core-clock sequencer
+  // ==========================================================================
+
+  localparam S_STOP       = 4'd0;
+  localparam S_START      = 4'd1;
+  localparam S_RELEASE    = 4'd2;
+  localparam S_MEASURE    = 4'd3;
+  localparam S_SLIP_STOP  = 4'd4;
+  localparam S_SLIP_PULSE = 4'd5;
+  localparam S_SLIP_START = 4'd6;
+  localparam S_READY      = 4'd7;
+  localparam S_FAIL       = 4'd8;
+
+  localparam WAIT_CYCLES    = 8'd15;
+  localparam MEASURE_CYCLES = 8'd250;
+  localparam AGREE_CYCLES   = 3'd7;
+
+  reg  [3:0] state;
+  reg  [7:0] timer;
+  reg  [2:0] agree;
+  reg        side_hold;
+  reg        detect_clear;
+
+  // Detector status into core_clk
+  wire       found_valid;
+  wire       found_wanted;
+  wire       found_error;
+  reg  [2:0] status_meta;
+  reg  [2:0] status_sync;
+  reg  [2:0] status_last;
+
+  wire [7:0] found_status;
+  reg  [7:0] status_hold;
+
+  always @(posedge core_clk) begin
+    status_meta  <= {found_error, found_wanted, found_valid};
+    status_sync  <= status_meta;
+    status_last  <= status_sync;
+    status_hold  <= found_status;
+    phase_status <= status_hold;
+  end
+
+  reg phase_toggle;
+
+  always @(posedge core_clk)
+    if (core_rst)
+      phase_toggle <= 1'b0;
+    else
+      phase_toggle <= ~phase_toggle;
+
+  // Each register is loaded on decoded conditions of the state, so that
+  // the state turns into clock enables and set or reset inputs.
+  wire restart      = core_rst || side_reset_req;
+  wire waited       = (timer == WAIT_CYCLES);
+  wire in_stop      = (state == S_STOP);
+  wire in_start     = (state == S_START);
+  wire in_release   = (state == S_RELEASE);
+  wire in_measure   = (state == S_MEASURE);
+  wire in_slip_stop = (state == S_SLIP_STOP);
+  wire in_pulse     = (state == S_SLIP_PULSE);
+  wire in_slip_go   = (state == S_SLIP_START);
+  wire in_ready     = (state == S_READY);
+  wire timed        = in_stop || in_start || in_release || in_slip_stop || in_pulse || in_slip_go;
+
+  // measurement outcome
+  wire agreed       = (agree == AGREE_CYCLES);
+  wire matching     = (status_sync == status_last) && status_sync[0];
+  wire take_wanted  = in_measure && agreed && status_sync[1];
+  wire take_slip    = in_measure && agreed && !status_sync[1] && !slipped;
+  wire give_up      = in_measure && !take_wanted && !take_slip && (agreed || timer == MEASURE_CYCLES);
+  wire last_attempt = (attempts == MAX_ATTEMPTS - 3'd1);
+  wire take_fail    = give_up && last_attempt;
+  wire take_retry   = give_up && !last_attempt;
+
+  always @(posedge core_clk)
+    if (restart)
+      state <= S_STOP;
+    else
+      case (state)
+        S_STOP:       if (waited) state <= S_START;
+        S_START:      if (waited) state <= S_RELEASE;
+        S_RELEASE:    if (waited) state <= S_MEASURE;
+        S_MEASURE:    if (take_wanted) state <= S_READY;
+                      else if (take_slip) state <= S_SLIP_STOP;
+                      else if (take_fail) state <= S_FAIL;
+                      else if (take_retry) state <= S_STOP;
+        S_SLIP_STOP:  if (waited) state <= S_SLIP_PULSE;
+        S_SLIP_PULSE: if (waited) state <= S_SLIP_START;
+        S_SLIP_START: if (waited) state <= S_RELEASE;
+        default:      ;
+      endcase
+
+  // step timer, edge clock, divider and detector holds
+  always @(posedge core_clk) begin
+    if (restart || (timed && waited) || take_slip || take_retry || !(timed || in_measure))
+      timer <= 8'd0;
+    else
+      timer <= timer + 8'd1;
+
+    if (restart || take_slip || take_retry)
+      eclk_stop <= 1'b1;
+    else if ((in_stop || in_slip_go) && waited)
+      eclk_stop <= 1'b0;
+
+    if (restart || take_retry)
+      divider_reset <= 1'b1;
+    else if (in_start && waited)
+      divider_reset <= 1'b0;
+
+    if (restart || take_slip || take_retry)
+      detect_clear <= 1'b1;
+    else if (in_release && waited)
+      detect_clear <= 1'b0;
+  end
+
+  // One-cycle slip, edge clock stopped around ALIGNWD
+  always @(posedge core_clk)
+    if (restart || (in_pulse && waited))
+      divider_alignwd <= 1'b0;
+    else if (in_slip_stop && waited)
+      divider_alignwd <= 1'b1;
+
+  // Read the detector until it holds one answer
+  always @(posedge core_clk) begin
+    if (restart || (in_release && waited) || (in_measure && !matching))
+      agree <= 3'd0;
+    else if (in_measure && !agreed)
+      agree <= agree + 3'd1;
+
+    if (restart)
+      attempts <= 3'd0;
+    else if (take_retry)
+      attempts <= attempts + 3'd1;
+
+    if (restart || take_retry)
+      slipped <= 1'b0;
+    else if (take_slip)
+      slipped <= 1'b1;
+  end
+
+  // outcome
+  always @(posedge core_clk)
+    if (restart) begin
+      side_hold   <= 1'b1;
+      side_ready  <= 1'b0;
+      side_fail   <= 1'b0;
+      phase_error <= 1'b0;
+    end else begin
+      if (take_wanted) begin
+        side_hold  <= 1'b0;
+        side_ready <= 1'b1;
+      end
+      if (take_fail)
+        side_fail <= 1'b1;
+      if (in_ready && status_sync[2])
+        phase_error <= 1'b1;
+    end
+
+  // ==========================================================================
+  // Divided-clock resets
+  // ==========================================================================
+
+  // Both resets assert at once from core_clk and release on sclk, so they
+  // take effect while the divided clock is stopped.
+  reg [1:0] hold_sync;
+  reg [1:0] clear_sync;
+
+  always @(posedge sclk or posedge side_hold)
+    if (side_hold)
+      hold_sync <= 2'b11;
+    else
+      hold_sync <= {hold_sync[0], 1'b0};
+
+  always @(posedge sclk or posedge detect_clear)
+    if (detect_clear)
+      clear_sync <= 2'b11;
+    else
+      clear_sync <= {clear_sync[0], 1'b0};
+
+  assign sclk_rst = hold_sync[1];
+
+  wire detect_rst = clear_sync[1];
+
+  // ==========================================================================
+  // Phase-pad edge detector
+  // ==========================================================================
+
+  // The pad first carries the reference, launched on sclk every other cycle,
+  // then the core_clk toggle. Each edge is placed in an 8-bit frame of two
+  // words, so the pad loop delay is common to both and cancels in their
+  // difference. Only the launch skew D between the two is left, and the
+  // window PHASE_WINDOW must hold floor(D / 2 ns).
+  reg        frame;
+  reg        reference;
+  reg        use_reference;
+  reg  [1:0] offset_hold;
+  reg  [1:0] offset_meta;
+  reg  [1:0] offset_sync;
+
+  assign phase_out = use_reference ? reference : phase_toggle;
+
+  // Offset 0 to 3 moves the window by 0, +1, -2 and -1 bits. It is taken
+  // only while the detector is held, so a write to a ready side waits for
+  // its next bring-up.
+  reg  [2:0] window;
+
+  always @(posedge sclk)
+    if (detect_rst)
+      window <= PHASE_WINDOW + {offset_sync[1], offset_sync};
+
+  // The offset is retimed in core_clk beside the detector first, so the
+  // core_clk to sclk crossing stays short whatever drives phase_offset.
+  always @(posedge core_clk)
+    offset_hold <= phase_offset;
+
+  always @(posedge sclk) begin
+    offset_meta <= offset_hold;
+    offset_sync <= offset_meta;
+  end
+
+  always @(posedge sclk)
+    if (detect_rst) begin
+      frame     <= 1'b0;
+      reference <= 1'b0;
+    end else begin
+      frame     <= ~frame;
+      reference <= reference ^ frame;
+    end
+
+  reg        last_bit;
+  reg        word_change;
+  reg        word_single;
+  reg  [1:0] word_position;
+  reg        word_frame;
+  reg        mid_locked;
+  reg  [2:0] edge_bit;
+  reg        late;
+  reg  [6:0] hits;
+  reg  [6:0] run;
+  reg  [8:0] reference_position;
+  reg  [8:0] toggle_position;
+  reg        decide;
+  reg        valid;
+  reg        wanted;
+  reg        error;
+  reg        valid_status;
+  reg  [3:0] settle;
+
+  // Q0 is the earliest bit, so bit i of the change mask marks an edge just
+  // before sample i of this word.
+  wire [3:0] change = {phase_word[3] ^ phase_word[2],
+                       phase_word[2] ^ phase_word[1],
+                       phase_word[1] ^ phase_word[0],
+                       phase_word[0] ^ last_bit};
+
+  wire       single = (change == 4'b0001) || (change == 4'b0010) ||
+                      (change == 4'b0100) || (change == 4'b1000);
+
+  wire [1:0] position = change[3] ? 2'd3 : change[2] ? 2'd2 : change[1] ? 2'd1 : 2'd0;
+
+  // Edge position, registered beside the pad
+  always @(posedge sclk) begin
+    last_bit      <= phase_word[3];
+    word_change   <= !detect_rst && change != 4'b0000;
+    word_single   <= single;
+    word_position <= position;
+    word_frame    <= frame;
+  end
+
+  // Words alternate between the two halves of the frame
+  wire [2:0] frame_bit = {word_frame, word_position};
+
+  // An edge near a sampling point lands on either of two bits. A run keeps
+  // its earlier bit and counts the edges on the later one, and its position
+  // is the earlier bit plus the share of later edges, in 1/64 bit. Taking
+  // the share rather than the later bit seen once keeps the difference of
+  // two runs within half a bit of its mean when the pad jitters, whatever
+  // the highest jitter each run happened to see. Each run takes 32 edges.
+  // With 64 (EDGES_LOG2 6) the shares scatter less, and each run takes 32
+  // core_clk cycles longer.
+  localparam integer EDGES_LOG2 = 5;
+  localparam [6:0]   EDGES      = 7'd1 << EDGES_LOG2;
+
+  wire [2:0] drift        = frame_bit - edge_bit;
+  wire       near         = (drift == 3'd0) || (drift == 3'd1) || (drift == 3'd7 && !late);
+  wire       earlier      = (drift == 3'd7);
+  wire [2:0] run_bit      = earlier ? frame_bit : edge_bit;
+  wire [6:0] run_hits     = earlier ? run : hits + {6'd0, drift == 3'd1};
+  wire [8:0] run_position = {run_bit, 6'd0} + ({2'd0, run_hits} << (6 - EDGES_LOG2));
+  wire       run_full     = (run == EDGES - 7'd1);
+
+  // The toggle less the reference less the window lies within half a bit
+  // of 0 to 1 or 4 to 5 in the wanted phase and two bits from there in the
+  // late phase. Half a bit is added so that each class is a whole band.
+  wire [8:0] offset       = toggle_position - reference_position - {window, 6'd0} + 9'd32;
+  wire       in_wanted    = !offset[7];
+  wire       half         = offset[8];
+  wire [2:0] toggle_bit   = toggle_position[8:6] + {2'd0, toggle_position[5]};
+
+  // After the lock only a move of two bits or more is an error
+  reg  [2:0] locked_bit;
+  wire [2:0] moved      = frame_bit - locked_bit;
+  wire       jumped     = (moved != 3'd0) && (moved != 3'd1) && (moved != 3'd7);
+
+  // Changes are ignored for 15 cycles after the switch to the toggle, longer
+  // than the pad loop. Reference edges still under way and the pad's change
+  // at the switch, which can fall one bit after the toggle's edges, would
+  // otherwise start a run on the wrong bit. The answer is taken once, from
+  // the first EDGES edges of a toggle run, and then held.
+  always @(posedge sclk)
+    if (detect_rst) begin
+      run                <= 7'd0;
+      hits               <= 7'd0;
+      valid              <= 1'b0;
+      wanted             <= 1'b0;
+      error              <= 1'b0;
+      use_reference      <= 1'b1;
+      edge_bit           <= 3'd0;
+      late               <= 1'b0;
+      reference_position <= 9'd0;
+      toggle_position    <= 9'd0;
+      decide             <= 1'b0;
+      settle             <= 4'd0;
+    end else begin
+      decide <= 1'b0;
+
+      if (settle != 4'd0) begin
+        settle <= settle - 4'd1;
+      end else if (word_change) begin
+        if (!word_single) begin
+          run <= 7'd0;
+        end else if (use_reference && run_full && near) begin
+          reference_position <= run_position;
+          use_reference      <= 1'b0;
+          run                <= 7'd0;
+          settle             <= 4'd15;
+        end else begin
+          if (run != 7'd0 && near) begin
+            if (run != EDGES) begin
+              run      <= run + 7'd1;
+              edge_bit <= run_bit;
+              hits     <= run_hits;
+              if (drift != 3'd0)
+                late <= 1'b1;
+            end
+          end else begin
+            run      <= 7'd1;
+            edge_bit <= frame_bit;
+            hits     <= 7'd0;
+            late     <= 1'b0;
+          end
+          if (!use_reference && !valid && run_full && near) begin
+            toggle_position <= run_position;
+            decide          <= 1'b1;
+          end
+          if (mid_locked && jumped)
+            error <= 1'b1;
+        end
+      end
+
+      if (decide) begin
+        valid  <= 1'b1;
+        wanted <= in_wanted;
+      end
+    end
+
+  // sclk_mid is set once with the answer, then free-runs. Both sclk_mid and
+  // frame turn every cycle, so the half of the answer fixes their relation
+  // from whichever cycle it is loaded in.
+  always @(posedge sclk)
+    if (detect_rst) begin
+      sclk_mid     <= 1'b0;
+      mid_locked   <= 1'b0;
+      locked_bit   <= 3'd0;
+    end else if (decide && in_wanted) begin
+      sclk_mid     <= frame ^ half;
+      locked_bit   <= toggle_bit;
+      mid_locked   <= 1'b1;
+    end else begin
+      sclk_mid   <= ~sclk_mid;
+    end
+
+  // Valid is registered once more so that one flop feeds its synchronizer
+  always @(posedge sclk)
+    valid_status <= !detect_rst && valid && (mid_locked || !wanted);
+
+  wire [2:0] reference_bit = reference_position[8:6] + {2'd0, reference_position[5]};
+  wire [2:0] running_bit   = valid ? toggle_bit : edge_bit + {2'd0, late};
+
+  assign found_valid  = valid_status;
+  assign found_wanted = wanted;
+  assign found_error  = error;
+  // Zero while the detector is held, since sclk may be stopped then
+  assign found_status = detect_rst ? 8'd0 : {valid_status, wanted, running_bit, reference_bit};
+
+endmodule
