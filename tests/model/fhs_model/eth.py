@@ -58,6 +58,19 @@ RX_FLUSH_SPAN_NS = 200000           # a receive FIFO flush follows its cause wit
 FWD_PREFETCH_WORDS = 16             # header, read queue and address words ahead of the copy
 LINK_REALIGN_NS = 400000            # a disturbed link may miss fragments this long
 
+# Transmit arbiter and FIFO timing, from the copy end that the checks use
+# (first word plus 16 ns a word, header words included, one cycle after the
+# commit). A busy arbiter starts its next copy ARB_TURN_NS after that end, in
+# the three header writes, five HOLD cycles and PICK, LOAD and WAIT, and a link
+# whose frame was just copied shows its next head within those cycles. The
+# first preamble byte of a frame that finds the transmitter idle follows the
+# end by at least TX_FIRST_START_NS (header writes, pointer sync, three header
+# reads at one every other mac_tx_clk cycle, start) and by at most
+# TX_IDLE_START_NS, the worst phase of the commit pointer's round trip.
+ARB_TURN_NS       = 160
+TX_FIRST_START_NS = 128
+TX_IDLE_START_NS  = 232
+
 
 def words_of(length):
     """Buffer words of a frame: three header words and two bytes a word."""
@@ -1428,55 +1441,118 @@ class EthChecker:
                                                          record.sfd == c.SFD_BYTE))
 
     def _restart(self, segment, port, matched, cuts, per_link, resets):
-        """No frame starts inside a mac_tx_clk reset, and a committed frame leaves in its first cycle after."""
+        """No frame starts inside a mac_tx_clk reset, and a frame surely in the FIFO leaves in its first cycle after."""
         where = "port %d" % port
-        frames = [frame for queue in per_link.values() for frame in queue]
+        cut_by = {id(record): reset[2] for record, reset in cuts}
+        order = self._send_order(matched, cuts, per_link)
+        bounds = self._commit_bounds(segment, port, order)
         for on, release, label in resets:
             restart = release + c.MAC_RESTART_SFD_NS
-            after = [(record, frame) for record, frame in matched if record.time > on]
-            for record, frame in after:
-                self.result.check(record.time >= restart, where, frame.label, "start after " + label,
-                                  "SFD at or after %s" % text(restart), text(record.time))
+            first_byte = restart - c.RGMII_BYTE_NS * c.PREAMBLE_BYTES
+            after = [index for index, (record, _) in enumerate(order)
+                     if record.time > on and cut_by.get(id(record)) != label]
+            following = min((other[0] for other in resets if other[0] > on), default=None)
+            for index in after:
+                record, frame = order[index]
+                if following is not None and record.time > following:
+                    break
+                self.result.check(wire_begin(record) >= first_byte, where, self._tx_label(record, frame),
+                                  "start after " + label, "SFD at or after %s" % text(restart), text(record.time))
             if not after:
                 continue
-            record, frame = after[0]
-            cut = [item for item in cuts if item[1][2] == label]
-            committed = [other for other in frames if other.sent is not None and other.sent.time > on
-                         and other.cut is None
-                         and self._committed_by(other, frames, on)]
-            if committed:
-                self.result.check(record.time == restart, where, frame.label, "first frame after " + label,
-                                  "SFD at %s" % text(restart), text(record.time))
-                self.stats.setdefault("mac_restarts", []).append((port, label, frame.label,
+
+            # The transmitter is idle after the release, so a frame whose start
+            # latency has run out by the restart waits only for the reset
+            record, frame = order[after[0]]
+            bound = bounds[after[0]]
+            if bound is not None and bound + TX_IDLE_START_NS <= first_byte:
+                self.result.check(wire_begin(record) == first_byte, where, self._tx_label(record, frame),
+                                  "first frame after " + label, "SFD at %s" % text(restart), text(record.time))
+                self.stats.setdefault("mac_restarts", []).append((port, label, self._tx_label(record, frame),
                                                                   record.time - release))
-            elif cut:
-                self.result.skip("first frame after a MAC reset with only cut frames")
+                continue
+            self.result.skip("first frame after a MAC reset not surely in the transmit FIFO")
+            if bound is not None:
+                latest = bound + TX_IDLE_START_NS
+                self.result.check(wire_begin(record) <= latest, where, self._tx_label(record, frame),
+                                  "first frame after " + label, "first preamble byte by %s" % text(latest),
+                                  text(wire_begin(record)))
 
-    def _committed_by(self, frame, frames, time):
-        """frame is surely in the transmit FIFO at time, copied behind every frame that can go first."""
-        def ready(item, late):
-            return item.end + (c.REASM_DONE_LATE_NS if late else c.REASM_DONE_EARLY_NS) + c.ARB_START_NS
+    @staticmethod
+    def _tx_label(record, frame):
+        return frame.label if frame is not None else "log:%d" % record.line
 
-        # Round robin can serve another link's frame that became ready after
-        # this one while the arbiter was busy, so the frames ahead grow until
-        # none is ready before this frame's copy could start
-        latest = ready(frame, True)
-        begin = latest
-        while True:
-            ahead = sorted((other for other in frames if other is not frame and other.segment is frame.segment
-                            and ready(other, False) <= begin
-                            and (other.sent is None or other.sent.time > frame.end)),
-                           key=lambda other: ready(other, True))
-            free = Fraction(0)
-            for other in ahead:
-                free = max(free, ready(other, True)) + c.FWD_WORD_NS * words_of(len(other.data)) + c.ARB_START_NS
-            if max(free, latest) <= begin or begin >= time:
+    @staticmethod
+    def _send_order(matched, cuts, per_link):
+        """Every record of a port in time order with its frame, None where no frame was paired."""
+        frame_of = {id(record): frame for record, frame in matched}
+        for queue in per_link.values():
+            for frame in queue:
+                if frame.cut is not None and frame.sent is not None:
+                    frame_of[id(frame.sent)] = frame
+        records = [record for record, _ in matched] + [record for record, _ in cuts]
+        return [(record, frame_of.get(id(record))) for record in sorted(records, key=wire_begin)]
+
+    def _commit_bounds(self, segment, port, order):
+        """Latest copy end of every frame of a port, in the order it sent them, None where unknown.
+
+        The arbiter copies a port's frames in the order they leave, so each
+        bound follows from the one before it. A frame that never left may
+        have been copied in between unless a later frame of its link came
+        before, and it is counted whole. The first preamble byte of a frame
+        on the pins bounds its own copy end, which keeps the chain from
+        growing. A frame waits for room in the transmit FIFO until frames
+        ahead of it have left.
+        """
+        unsent = [frame for frame in self.link_frames if frame.segment is segment and frame.sent is None
+                  and (frame.port == port or not frame.port_certain)]
+        bounds = []
+        previous = Fraction(-10 ** 12)
+        copied = {}                                     # link -> end of its latest frame copied
+        held = []                                       # (freed by, words) of every frame copied
+        for record, frame in order:
+            if frame is None:
+                bounds.append(None)
+                previous = None
+                continue
+            words = words_of(len(frame.data))
+            between = []
+            while True:
+                bound = self._copy_bound(previous, frame, words, between, held)
+                more = [other for other in unsent if other not in between and bound is not None
+                        and other.end > copied.get(other.link, Fraction(-10 ** 12))
+                        and other.end + c.REASM_DONE_EARLY_NS < bound]
+                if not more:
+                    break
+                between += more
+            bounds.append(bound)
+            anchor = wire_begin(record) - TX_FIRST_START_NS
+            previous = anchor if bound is None else min(bound, anchor)
+            copied[frame.link] = max(copied.get(frame.link, frame.end), frame.end)
+            freed = wire_end(record) + c.TX_FREE_LAG_NS + (c.MAC_CUT_NS if frame.cut is not None else 0)
+            held.append((freed, words))
+        return bounds
+
+    @staticmethod
+    def _copy_bound(previous, frame, words, between, held):
+        """Latest copy end of frame after the one before it ended by previous, or None."""
+        if previous is None:
+            return None
+        extra = sum(words_of(len(other.data)) for other in between)
+        waiting = words + extra
+        if waiting > c.TX_FIFO_WORDS:
+            return None
+
+        # Room in the transmit FIFO comes as the frames ahead are released
+        room = previous
+        for freed in sorted({free_at for free_at, _ in held if free_at > previous}):
+            if sum(count for free_at, count in held if free_at > room) + waiting <= c.TX_FIFO_WORDS:
                 break
-            begin = max(free, latest)
-        if sum(words_of(len(other.data)) for other in ahead) + words_of(len(frame.data)) > c.TX_FIFO_WORDS:
-            return False
-        commit = max(free, latest) + c.FWD_WORD_NS * words_of(len(frame.data)) + c.FWD_COMMIT_NS
-        return commit < time
+            room = freed
+        ready = max([frame.end] + [other.end for other in between]) + c.REASM_DONE_LATE_NS + c.ARB_START_NS
+        start = max(previous + ARB_TURN_NS, ready, room + c.FWD_WORD_NS)
+        return start + sum(c.FWD_WORD_NS * words_of(len(other.data)) + ARB_TURN_NS for other in between) \
+            + c.FWD_WORD_NS * words
 
     def _expected_tx(self, frame, record):
         residence = (int(record.time) - frame.stamp) & c.COUNT_MASK
