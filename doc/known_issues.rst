@@ -252,11 +252,6 @@ W-40   A flip-flop whose LSR no other flip-flop shares, or a register on a recei
        MHz, rgmii1_rxc 151.88 to 165.18 MHz, runs/r13-release). Flip-flops whose reset three or
        fewer others share fell from 815 to 595 in the whole netlist; those left are mostly in
        the output ports' queue, reader, scheduler and writer.
-W-41   The case ethcutsat, in which three links feed each port faster than it sends and the MAC
-       is reset repeatedly, fails 6 checks: the first frame after a MAC reset starts up to 864
-       ns later than the 96 ns the model expects. The model's own ideal log fails 2 of them, so
-       the model's committed-frame bound is the likely cause, but that is not shown. The case
-       runs in sim-full and its failure is expected until this is settled.
 W-44   The new simulation checks of the shared reader, receiver and router conditions hold only
        over the runs made and are absent from the netlist run. The check of no read of a word in
        its write cycle covers issued reads only, and the crossbar has no check of its own beyond

@@ -151,7 +151,7 @@ The following checks allow no window. Each is one check in the count.
 | realignment | each alignment comes within 10 ms of its relink or side reset |
 | mac reset | every CTRL.mac_reset write has one `macreset` record, asserted within 0 to 32 ns after its landing window and 128 ns long |
 | cut frame | a frame on the transmit pins when the reset asserts ends within 16 ns, is a proper beginning of its bytes (no FCS, no TX_ER), is not counted as sent and never leaves again; without a `macreset` record every frame that spans the landing window must be cut |
-| restart | no frame starts before the SFD time R + 88 ns, and when a frame was surely in the transmit FIFO before the reset, the first SFD after it is exactly R + 88 ns (decision in the first cycle after the release) |
+| restart | no frame starts before the SFD time R + 96 ns, and the first frame after the reset has its SFD exactly at R + 96 ns (decision in the first cycle after the release) when it was surely ready in the transmit FIFO by then, as section 8.2.3 decides |
 | first frame after a receive reset | a frame marked `after_reset` is taken whole and committed |
 
 ### 8.2 Window Checks
@@ -164,6 +164,7 @@ The following checks use the windows in `constants.py` (section "Ethernet ports 
 | receive commit | 8 to 400 ns after the last byte, on a core_clk edge |
 | first fragment | no earlier than the copy of the frame into its queue can end, and no later than the first allowed slot at or after the latest of the three bounds of section 8.2.2 |
 | transmit start | no earlier than reassembly, the copy into the transmit FIFO and its start latency allow, and every ns of waiting taken by other frames of the port |
+| first frame after a MAC reset | when the restart is not decided, the first preamble byte no later than the frame's copy-end bound plus `TX_IDLE_START_NS` (section 8.2.3) |
 
 #### 8.2.1 Ingress Stamp
 
@@ -203,6 +204,20 @@ The model splits this path into the constants of the following table, each a wor
 A frame's latest start is the latest of its `rxcommit` plus `FWD_START_LATE_NS`, the port's previous frame visible plus `FWD_FRAME_GAP_NS`, and a frame of the other port in a common queue visible plus `FWD_HANDOVER_NS` where the forwarder can be waiting for it. The arbitration lets a port wait for one such frame only, which lasts at most one maximum frame (775 cycles, Interface Description). A frame is visible in its queues `FWD_COMMIT_NS` after the last of its 3 + D words has passed the copy at 16 ns a word. Its first fragment must leave in the first allowed slot at or after the later of that visibility plus `QUEUE_READY_NS` and the end of the queue's previous frame plus `QUEUE_NEXT_NS`. The earliest first fragment is checked against `FWD_START_EARLY_NS` and the copy alone, which is looser than the design.
 
 Each allowance is used in the CI cases. Without the lookup tie and the deferred commit `ethrate` has 142 late first fragments. With `QUEUE_READY_NS` one slot shorter it has 18, and the five cases have 732 once the two single-cycle allowances are also removed. With `QUEUE_NEXT_NS` one slot shorter the five cases have 73.
+
+#### 8.2.3 Transmit Arbiter and Restart
+
+A port's transmit arbiter copies frames into the transmit FIFO in the order they leave on the pins, so the model bounds the end of each copy from the copy before it. A copy end is taken, as in the other transmit checks, as the first data word plus 16 ns for each of the frame's 3 + D words, one core_clk cycle after the commit. The constants of the following table are in `eth.py`. They were counted in the RTL and seen in ethcutsat and ethcut, run on the RTL of da13bf2 with arbiter and transmitter probes in a copy of it (864 and 768 copies).
+
+| Constant | Value | Derivation |
+|---|---|---|
+| `ARB_TURN_NS` | 160 ns | a busy arbiter starts its next copy 10 cycles after the copy end (three header writes and five HOLD cycles after the commit, then PICK, LOAD and WAIT), so it commits every 16 (D + 13) ns, as seen on every back-to-back copy |
+| `TX_FIRST_START_NS` | 128 ns | least copy end to first preamble byte (header writes, pointer synchronizer, three header reads at one every other mac_tx_clk cycle, start), seen no lower than 168 ns |
+| `TX_IDLE_START_NS` | 232 ns | most copy end to first preamble byte with the transmitter idle, one cycle above the worst phase of the commit pointer's round trip, seen as 168, 184, 200 and 216 ns |
+
+A frame's copy ends by its words after the latest of the previous copy end plus `ARB_TURN_NS`, its reassembly end plus `REASM_DONE_LATE_NS` and `ARB_START_NS`, and room in the transmit FIFO, which frames ahead free `TX_FREE_LAG_NS` after their last byte. A frame of the port's links that never left is counted whole in every copy it can precede, which is every copy after the last frame of its link that left before it. The first preamble byte of a frame that left bounds its own copy end by `TX_FIRST_START_NS`, which keeps the bounds from drifting.
+
+The transmitter is idle after the release, and a frame already visible to the FIFO's read side is loaded as head within the reset. The first frame after a reset must therefore have its SFD exactly at R + 96 ns when its bound plus `TX_IDLE_START_NS` is no later than R + 40 ns, the restart's first preamble byte. Otherwise its first preamble byte must come by that sum, and the exact time is counted as undecided. A frame committed 16 ns before the reset asserted was seen to restart 32 ns late, because its commit had not yet crossed to the read side, so the rule cannot rest on the commit alone. On commit f161e1b the rule decides 15 of the 48 restarts of ethcutsat and 13 of the 64 of ethcut, each at 96 ns. With `ARB_TURN_NS` one cycle shorter the ethcutsat log fails 5 checks, and a copy of rgmii_tx.v that restarts one cycle late fails 15.
 
 ### 8.3 Accounting Checks
 
