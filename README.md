@@ -41,7 +41,7 @@ Full-size runs, outside CI:
 | Command | What it does |
 |---|---|
 | `make release` | every full-size run below from committed files, the five seeds beside the simulation runs, then the routed checks and bitstream of every finished seed; its record with commit, tool versions, stage times and bitstream checksum is `build/release/record.txt` |
-| `make sim-full` | the CI cases, twenty core resets (10 ms), 2 ms of 90 % load on every link, 2 ms of that load with both RGMII ports at line rate (ethload), twenty cycles of every reset and relink under that load (resets20, 26 ms), and ethcutsat, a listed miss (W-41) |
+| `make sim-full` | the CI cases, twenty core resets (10 ms), 2 ms of 90 % load on every link, 2 ms of that load with both RGMII ports at line rate (ethload), twenty cycles of every reset and relink under that load (resets20, 26 ms), and ethcutsat (24 MAC resets while three links feed each port faster than it sends) |
 | `make cov` | line coverage of the RTL over the CI cases and random divider-start runs, failing under 90 % |
 | `make xcheck` | the four-state reset run in Icarus |
 | `make netlist` | the smoke case on the synthesized netlist |
@@ -95,7 +95,6 @@ Open:
   seed 2 meets every clock. With the bring-up box seed 4 meets every clock but seed 2 misses sclk_left at 122.47 MHz
   on the same eight LUT levels, so no floorplan shows two seeds meeting every clock (T-3). A register stage inside
   the detector is the fix, and it is not built.
-- ethcutsat fails 6 checks of the first frame after a MAC reset (W-41), most likely in the model.
 - The gearing phase window, the primitive conventions, the PLL zero phase and the RGMII timing at the PHY rest on
   figures no document gives, and are first-board measurements (section 3 of the known issues, with the bring-up
   guide).
