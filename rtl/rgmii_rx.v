@@ -210,29 +210,29 @@ module rgmii_rx #(
 
   // ---- Reset synchronizers into rxc ----------------------------------------
 
-  // Each synchronizer takes one register output, so no request is a glitch
-  // of two. Both resets are synchronous in rxc, so they take effect only
-  // while RXC runs. The FIFO request is therefore held until the write side
-  // has been seen in reset, and the read side is held below until then, so a
-  // port whose RXC starts after the core reset still resets its write side.
+  // Each request has a synchronizer of its own, so none samples an OR of
+  // flops that change together, and the core reset copy still reaches RXC
+  // while core_clk is stopped. Both resets are synchronous in rxc, so they
+  // take effect only while RXC runs. The FIFO request is therefore held until
+  // the write side has been seen in reset, and the read side is held below
+  // until then, so a port whose RXC starts after the core reset still resets
+  // its write side. The receiver is held with the FIFO write side, so no
+  // frame starts into a FIFO that is still in reset.
   reg       fifo_reset_hold;
-  reg       rx_reset_core;
-  wire      rx_reset_request = rx_reset_core;
   reg [1:0] fifo_reset_sync;
   reg [1:0] rx_reset_sync;
+  reg [1:0] rx_hold_sync;
   reg [1:0] rx_lost_sync;
-
-  always @(posedge core_clk)
-    rx_reset_core <= core_rst | port_hold;
 
   always @(posedge rxc) begin
     fifo_reset_sync <= {fifo_reset_sync[0], fifo_reset_hold};
-    rx_reset_sync   <= {rx_reset_sync[0], rx_reset_request};
+    rx_reset_sync   <= {rx_reset_sync[0], core_rst};
+    rx_hold_sync    <= {rx_hold_sync[0], port_hold};
     rx_lost_sync    <= {rx_lost_sync[0], rxc_lost};
   end
 
   assign fifo_rst = fifo_reset_sync[1];
-  wire   rx_rst   = rx_reset_sync[1] | rx_lost_sync[1];
+  wire   rx_rst   = rx_reset_sync[1] | rx_hold_sync[1] | rx_lost_sync[1] | fifo_rst;
 
   // ---- FIFO read side hold, core_clk ---------------------------------------
 

@@ -122,7 +122,7 @@ ROWS = [
         "1T", None, None, "ingress stamp and its toggle, RXC loss reset"),
     Row(21, r"rgmii[01]_rxc$", r"core_clk$", r"\.eth_g\[\d\]\.rx\.(bytes|good_sample|inj_sample|wr_reset_seen|bad_count)|\.stats\.", DATA,
         "1T", None, None, "receive events and good-frame lengths, gray counters and held values"),
-    Row(22, r"core_clk$", r"rgmii[01]_rxc$", r"\.eth_g\[\d\]\.rx\.(enable_sync|fifo_reset_sync|rx_reset_sync|inj_arm_sync|fifo\.inj_|fifo\.ram)", DATA,
+    Row(22, r"core_clk$", r"rgmii[01]_rxc$", r"\.eth_g\[\d\]\.rx\.(enable_sync|fifo_reset_sync|rx_reset_sync|rx_hold_sync|inj_arm_sync|fifo\.inj_|fifo\.ram)", DATA,
         "1T", None, None, "enable, port reset, injection arm and held injection mask"),
     Row(23, r"rgmii[01]_rxc$", r"mac_tx_clk$", r"\.eth_g\[\d\]\.rx\.rxc_sample", {"data"},
         "1T", None, None, "RXC activity toggle, two flops"),

@@ -65,9 +65,9 @@ module reset_edge_tb;
 
   // ---- Sweep ---------------------------------------------------------------
 
-  // The receive reset request is forced, and let go just before byte
+  // The port reset synchronizer is forced high, and let go just before byte
   // 20 + offset of a burst whose first preamble byte is byte 20. The reset
-  // ends two RXC edges after the release.
+  // ends two RXC edges after the release, as after a request.
   int good_before;
   int errors = 0;
 
@@ -91,10 +91,10 @@ module reset_edge_tb;
 
     for (int offset = -4; offset <= 2; offset++) begin
       good_before = good;
-      force dut.rx_reset_request = 1'b1;
+      force dut.rx_hold_sync = 2'b11;
       foreach (burst[i]) begin
         if (i == 20 + offset)
-          release dut.rx_reset_request;
+          release dut.rx_hold_sync;
         send_byte(burst[i][8], burst[i][7:0]);
       end
       repeat (20) @(posedge core_clk);
