@@ -1,16 +1,16 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# tb_rev3_run.sh  Bring-up sweeps in Icarus
+# sweeps.sh  Bring-up sweeps in Icarus
 # ----------------------------------------------------------------------------
-# Usage: tb_rev3_run.sh [test ...], tests tb_rev3_sweep, tb_rev3_jitter and
-# tb_rev3_depth. Icarus only, because the Verilator pad model drops pad
+# Usage: sweeps.sh [test ...], tests tb_insertion_sweep, tb_insertion_jitter and
+# tb_lock_depth. Icarus only, because the Verilator pad model drops pad
 # changes that come sooner after the last one than the pad delay. OVERRIDE
 # may name a folder whose files replace the sources of the same name.
-# tb_rev3_depth reads the netlist of make synth, or NETLIST.
+# tb_lock_depth reads the netlist of make synth, or NETLIST.
 
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=${BUILD:-$root/build}/clocks/rev3
+out=${BUILD:-$root/build}/clocks/sweeps
 mkdir -p "$out"
 
 pick() {
@@ -26,13 +26,13 @@ for file in "$root"/sim/prims/*.v "$root/rtl/bringup.v" "$root/rtl/fhs_clocks.v"
   files="$files $(pick "$file")"
 done
 
-# tb_rev3_jitter is the sweep at the middle of the window with 1.5 ns of pad
+# tb_insertion_jitter is the sweep at the middle of the window with 1.5 ns of pad
 # jitter, under the 2 ns that the clock plan allows with the aperture
 status=0
-for test in ${*:-tb_rev3_sweep tb_rev3_jitter tb_rev3_depth}; do
-  if [ "$test" = tb_rev3_depth ]; then
+for test in ${*:-tb_insertion_sweep tb_insertion_jitter tb_lock_depth}; do
+  if [ "$test" = tb_lock_depth ]; then
     netlist=${NETLIST:-${BUILD:-$root/build}/synth/fhs_top.json}
-    if python3 "$root/tb/unit/clocks/tb_rev3_depth.py" "$netlist"; then
+    if python3 "$root/tb/unit/clocks/tb_lock_depth.py" "$netlist"; then
       echo "PASS $test"
     else
       echo "FAIL $test"
@@ -42,9 +42,9 @@ for test in ${*:-tb_rev3_sweep tb_rev3_jitter tb_rev3_depth}; do
   fi
 
   case $test in
-    tb_rev3_sweep)  bench=tb_rev3_sweep; args= ;;
-    tb_rev3_jitter) bench=tb_rev3_sweep; args="+insertion=990 +jitter=1500" ;;
-    *)              echo "tb_rev3_run.sh: unknown test $test" >&2; exit 2 ;;
+    tb_insertion_sweep)  bench=tb_insertion_sweep; args= ;;
+    tb_insertion_jitter) bench=tb_insertion_sweep; args="+insertion=990 +jitter=1500" ;;
+    *)              echo "sweeps.sh: unknown test $test" >&2; exit 2 ;;
   esac
   iverilog -g2012 -I "$root/tb/unit/clocks" -o "$out/$bench.vvp" "$(pick "$root/tb/unit/clocks/$bench.v")" $files
   vvp -n "$out/$bench.vvp" $args > "$out/$test.log" 2>&1 || true

@@ -1,9 +1,9 @@
 `timescale 1ps/1ps
 // ----------------------------------------------------------------------------
-// tb_rev3_sweep.v  Bring-up over edge-clock insertion and pad delay
+// tb_insertion_sweep.v  Bring-up over edge-clock insertion and pad delay
 // ----------------------------------------------------------------------------
 
-module tb_rev3_sweep;
+module tb_insertion_sweep;
 
   `include "bringup_bench.vh"
 
@@ -135,8 +135,8 @@ module tb_rev3_sweep;
     check(clean_retried == 0, "no retry with a clean pad");
     $display("%0d bring-ups, %0d wrong, %0d clean retried, %0d jittered retried", bringups, wrong_runs,
              clean_retried, jitter_retried);
-    if (errors == 0) $display("PASS tb_rev3_sweep");
-    else             $display("FAIL tb_rev3_sweep, %0d errors", errors);
+    if (errors == 0) $display("PASS tb_insertion_sweep");
+    else             $display("FAIL tb_insertion_sweep, %0d errors", errors);
     $finish;
   end
 

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# tb_rev3_depth.py  LUT levels into sclk_mid in a synthesized netlist
+# tb_lock_depth.py  LUT levels into sclk_mid in a synthesized netlist
 # ----------------------------------------------------------------------------
-"""usage: tb_rev3_depth.py NETLIST_JSON [LIMIT]
+"""usage: tb_lock_depth.py NETLIST_JSON [LIMIT]
 
 Exit 0 when the data input of each sclk_mid flop is at most LIMIT LUT levels
 (default 4) from the nearest flop or I/O cell, 1 when it is deeper, 2 when
@@ -27,7 +27,7 @@ def main():
             design = json.load(handle)
         module = design["modules"]["fhs_top"]
     except (OSError, ValueError, KeyError) as error:
-        print(f"tb_rev3_depth: cannot read {sys.argv[1]}: {error}", file=sys.stderr)
+        print(f"tb_lock_depth: cannot read {sys.argv[1]}: {error}", file=sys.stderr)
         return 2
 
     # Net names and drivers
@@ -87,7 +87,7 @@ def main():
             status = 1
 
     if found != 2:
-        print(f"tb_rev3_depth: {found} sclk_mid flops found, 2 expected", file=sys.stderr)
+        print(f"tb_lock_depth: {found} sclk_mid flops found, 2 expected", file=sys.stderr)
         return 2
     return status
 

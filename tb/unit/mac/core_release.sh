@@ -1,35 +1,35 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# rev3_run.sh  Receive reset release cases in Icarus and Verilator
+# core_release.sh  Receive reset release cases in Icarus and Verilator
 # ----------------------------------------------------------------------------
-# Usage: rev3_run.sh [CASE...], cases release, release_route, stop, rxc_late
+# Usage: core_release.sh [CASE...], cases release, release_route, stop, rxc_late
 # and rxc_late_route.
 # RGMII_RX may name another rgmii_rx.v to run in place of rtl/rgmii_rx.v.
 
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD:-$root/build}/mac/rev3
+build=${BUILD:-$root/build}/mac/core_release
 mkdir -p "$build"
 
 receiver=${RGMII_RX:-$root/rtl/rgmii_rx.v}
 files="$receiver"
 for file in rtl/frame_buf.v rtl/ptp_parse.v rtl/crc32_byte.v rtl/event_cross.v sim/prims/DELAYF.v sim/prims/IDDRX1F.v; do
-  [ -f "$root/$file" ] || { echo "rev3_run.sh: $file missing" >&2; exit 2; }
+  [ -f "$root/$file" ] || { echo "core_release.sh: $file missing" >&2; exit 2; }
   files="$files $root/$file"
 done
-[ -f "$receiver" ] || { echo "rev3_run.sh: $receiver missing" >&2; exit 2; }
+[ -f "$receiver" ] || { echo "core_release.sh: $receiver missing" >&2; exit 2; }
 
 # ---- Builds -------------------------------------------------------------------
 
-iverilog -g2012 -o "$build/core_release.vvp" "$root/tb/unit/mac/rev3_core_release_tb.sv" $files \
+iverilog -g2012 -o "$build/core_release.vvp" "$root/tb/unit/mac/core_release_tb.sv" $files \
   > "$build/core_release.icarus.build.log" 2>&1 \
-  || { cat "$build/core_release.icarus.build.log"; echo "FAIL rev3 icarus build"; exit 1; }
+  || { cat "$build/core_release.icarus.build.log"; echo "FAIL core_release icarus build"; exit 1; }
 
 verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique \
-  +1364-2005ext+v --timescale 1ps/1ps -j 2 -I"$root/rtl" --top-module rev3_core_release_tb \
-  -Mdir "$build/core_release.obj" "$root/tb/unit/mac/rev3_core_release_tb.sv" $files \
+  +1364-2005ext+v --timescale 1ps/1ps -j 2 -I"$root/rtl" --top-module core_release_tb \
+  -Mdir "$build/core_release.obj" "$root/tb/unit/mac/core_release_tb.sv" $files \
   > "$build/core_release.verilator.build.log" 2>&1 \
-  || { tail -20 "$build/core_release.verilator.build.log"; echo "FAIL rev3 verilator build"; exit 1; }
+  || { tail -20 "$build/core_release.verilator.build.log"; echo "FAIL core_release verilator build"; exit 1; }
 
 # ---- Cases --------------------------------------------------------------------
 
@@ -48,16 +48,16 @@ for case in ${*:-release release_route stop rxc_late rxc_late_route}; do
     stop)           args="+stop" ;;
     rxc_late)       args="+rxc_late" ;;
     rxc_late_route) args="+rxc_late +fifo_route=3000 +seen_route=15000" ;;
-    *)              echo "rev3_run.sh: unknown case $case" >&2; exit 2 ;;
+    *)              echo "core_release.sh: unknown case $case" >&2; exit 2 ;;
   esac
   for simulator in icarus verilator; do
     log="$build/$case.$simulator.log"
     if [ $simulator = icarus ]; then
       vvp -n "$build/core_release.vvp" $args > "$log" 2>&1 || true
     else
-      "$build/core_release.obj/Vrev3_core_release_tb" $args > "$log" 2>&1 || true
+      "$build/core_release.obj/Vcore_release_tb" $args > "$log" 2>&1 || true
     fi
-    if grep -q "^PASS rev3_core_release_tb" "$log"; then
+    if grep -q "^PASS core_release_tb" "$log"; then
       echo "PASS $case $simulator: $(grep trials "$log")"
     else
       echo "FAIL $case $simulator: $(grep trials "$log" || echo no result)"

@@ -1,10 +1,10 @@
 // ----------------------------------------------------------------------------
-// rev3_core_release_tb.sv  Receive frames around the end of a core reset
+// core_release_tb.sv  Receive frames around the end of a core reset
 // ----------------------------------------------------------------------------
 
 `timescale 1ps/1ps
 
-module rev3_core_release_tb;
+module core_release_tb;
 
   // ==========================================================================
   // Clocks
@@ -173,9 +173,9 @@ module rev3_core_release_tb;
   wire [1:0]  fifo_sync_model;
   wire [1:0]  seen_model;
 
-  rev3_routed_sync fifo_request (.clock (rxc), .request (dut.fifo_reset_hold), .route (fifo_route),
+  routed_sync fifo_request (.clock (rxc), .request (dut.fifo_reset_hold), .route (fifo_route),
                                  .sync (fifo_sync_model));
-  rev3_routed_sync seen_request (.clock (core_clk), .request (dut.fifo_rst), .route (seen_route),
+  routed_sync seen_request (.clock (core_clk), .request (dut.fifo_rst), .route (seen_route),
                                  .sync (seen_model));
 
   initial begin
@@ -354,7 +354,7 @@ module rev3_core_release_tb;
         end
 
     $display("%0d trials, %0d errors", trials, errors);
-    $display("%s rev3_core_release_tb", errors == 0 ? "PASS" : "FAIL");
+    $display("%s core_release_tb", errors == 0 ? "PASS" : "FAIL");
     $finish;
   end
 
@@ -364,7 +364,7 @@ endmodule
 // Routed request into two flops
 // ============================================================================
 
-module rev3_routed_sync (
+module routed_sync (
   input  logic       clock,
   input  logic       request,
   input  int         route,

@@ -119,4 +119,7 @@ if [ -z "$*" ]; then
   done
 fi
 
+# Receive reset release around a core reset
+BUILD=$(dirname "$build") sh "$root/tb/unit/mac/core_release.sh" || status=1
+
 exit $status
