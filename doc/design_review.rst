@@ -26,8 +26,9 @@ transmit resets gave a finding (C-11). R-1 to R-5 come from an independent
 reading of the gearing phase decision of 4023bc8 and its tests, fixed in
 bf5d9fd, R-6 to R-8 from an independent reading of the RGMII receive and
 transmit change, and R-9 from the runs made on bf5d9fd for the test table
-below. P-1
-records a row of the plan's reset table that the slice does not build. The
+below. R-10 to R-12 come from an independent reading of the detector stage of
+b0810ea and the receive reset change of 47973a6, and R-10 and R-11 were fixed
+in bd6c54a. P-1 records a row of the plan's reset table that the slice does not build. The
 findings are given in the following table.
 
 =====  ====================================================================================================================================  ========  ========================================================================================================================  =============================================================================================  ==========================================================================================
@@ -56,9 +57,9 @@ C-4    With 16 ring positions a read can be answered after 35 cycles, past the 3
 C-5    A one-cycle reset cleared the first pending stage one cycle late and kept a count from before the reset                               medium    a reset clears the byte totals and sends the next 13 sum reads to zero words                                              tb_regs one-cycle reset under load                                                             passed
 C-6    The control-frame queue parity strobe was wired to link control counter 10, which has no slot in the counter map, so it read 0        medium    the strobe moved to k9, which the map covers                                                                              ethram case reads the counter after an injection                                               found by the independent reading and by the model's first top-level run, fixed, passed
 C-7    A stuck bit in a receive FIFO can raise a parity strobe on every word copied, 545 in 552 cycles, which wraps a 9-bit sum              low       10-bit pending sums, 552 events at most against 1,023 at one strobe per cycle                                             tb_regs everycycle with a stuck parity bit, everycycle-bytes-over must fail                    passed, and everycycle fails with 9-bit sums
-C-8    With the pending sums in a RAM, a zero flag per group and revolution loses counts, because a flush clears one position                high      one clear bit per group and position, kept for one revolution in a 16 x 23 RAM                                            old and new counter block cycle by cycle, 30 million random cycles                             passed, and a history that drops host clears fails it
-C-9    A strobe in the last reset cycle reaches its sum in the first cycle after the reset, so 12 zero reads keep it                         medium    reads go to the zero words until position 0 of the second revolution, 13 cycles                                           the same comparison with resets of 1 to 20 cycles                                              passed, and a 12-cycle window fails it
-C-10   For ten cycles after a reset the router RAM returns beats from before the reset, with their valid bits low                            low       valid bits stay in flip-flops cleared by the reset, lane data is undefined while valid is low                             independent old-against-new router comparison, 200,000 cycles with 406 resets                  passed, data differs only while valid is low (W-21)
+C-8    With the pending sums in a RAM, a zero flag per group and revolution loses counts, because a flush clears one position                high      one clear bit per group and position, kept for one revolution in a 16 x 23 RAM                                            tb_counters (counters target), and its must-fail target                                        passed, and a history that drops host clears fails it
+C-9    A strobe in the last reset cycle reaches its sum in the first cycle after the reset, so 12 zero reads keep it                         medium    reads go to the zero words until position 0 of the second revolution, 13 cycles                                           tb_counters (counter-resets target), and its must-fail target                                              passed, and a 12-cycle window fails it
+C-10   For ten cycles after a reset the router RAM returns beats from before the reset, with their valid bits low                            low       valid bits stay in flip-flops cleared by the reset, lane data is undefined while valid is low                             tb_router_resets, 1,000 resets of 1 to 20 cycles, and ram_valid                                passed, data differs only while valid is low (W-21)
 C-11   A mac_tx_clk reset landing on the edge after a start decision drops that committed frame, though none of it reached the pins          low       the FIFO head opens with the first preamble byte, so a reset in the start cycle leaves the frame whole                    mac_tb tx_reset_start (fails before the fix), MAC unit tests, the nineteen CI cases            found by the independent reading, fixed, passed (one cycle later before per-port resets)
 R-1    With 400 ps of pad jitter near a sampling point, bring-ups inside the window raised phase_error or came up in the late phase          high      both edges on the later bit their run saw, reference after 16 edges, phase_error only on a two-bit move (bf5d9fd)         tb_bringup_review aperture sweeps                                                              fixed, passed (none of 640)
 R-2    A PHASE offset written to a ready side set phase_error at once                                                                        medium    the offset is taken only while the detector is held, so it waits for the next bring-up (bf5d9fd)                          tb_bringup_review offset case                                                                  fixed, passed
@@ -69,6 +70,10 @@ R-6    A port whose RXC starts only after the core reset never delivered a frame
 R-7    pairing_tb passed the DELAY_TAPS parameter that rgmii_rx no longer has, so the pairing cases and their fault check did not run        medium    the testbench runs at the built-in 39 taps with the delay ports tied, and the MAC unit run builds it (5147278)            mac run.sh pairing early, late and early_only                                                  fixed in 5147278
 R-8    The interface named DELAY_TAPS and a move count unlike the register file's, and the timing budget said another pairing gets no frame  low       the documents name the built-in 39 taps and one cycle count (941b1f9, 5d24285), the pairing sentence rewritten (abff0d8)  none, a reading                                                                                fixed
 R-9    The pad's change at the switch to the toggle is taken as the toggle's later bit, so the measurement times out and retries             low       pad changes ignored for 15 sclk cycles after the switch (b0810ea)                                                         tb_bringup_retry                                                                               passed, no clean-pad retry in either simulator
+R-10   A frame that starts while the receive FIFO's write side is still in reset after a core reset loses its first word, and the reader     low       the receiver is held with the FIFO write side (bd6c54a)                                                                   core_release cases release_route, rxc_late and rxc_late_route                                  passed
+       then loses its place
+R-11   With core_clk stopped inside a core reset the registered receive request of 47973a6 never asserted, so the receiver took frames       low       the core reset copy goes to its own RXC synchronizer, as before 47973a6 (bd6c54a)                                         core_release case stop                                                                         passed
+R-12   The sclk_mid input stays 7 and 8 LUT levels deep in the synthesized slice after the register stage of b0810ea                         medium    none built; the routed runs decide (Known Issues, W-53)                                                                   tb_lock_depth (fails above 4 levels)                                                           open
 P-1    The plan's reset table lists a register reset of reg_clk alone                                                                        low       none: written through the port it resets, and CS_N high already idles the port (Slice Specification, section 13.1)        tb_regs reg_clk reset in mid-transfer                                                          not built, reg_clk reset alone tested in the unit testbench
 =====  ====================================================================================================================================  ========  ========================================================================================================================  =============================================================================================  ==========================================================================================
 
@@ -117,6 +122,10 @@ R-7    tb/unit/mac/run.sh pairing cases early, late and early_only, the last of 
 R-8    no test shows it, a reading of the documents against the RTL                                                                                                                                                      not applicable
 R-9    tb_bringup_retry: pad loop delay over one core_clk period in 12 ps steps (2 ps in Verilator), both start phases, clean and with 400 ps of jitter, each retry and slip counted at the divider pins. It fails when  tb_bringup_retry on the RTL of da13bf2: 206 of 2,668 clean-pad wanted starts retried in Icarus and 321 of 16,000 in Verilator, never twice, the longest bring-up 9,504 ns
        a bring-up with a clean pad retries. On b0810ea no clean-pad bring-up retried (2,668 per pass in Icarus, 16,000 per pass in Verilator)
+R-10   tb/unit/mac/core_release.sh: frames with 0 to 7 preamble bytes started 0 to 16 RXC edges after a core reset, RXC started 200 ns or 1 µs after it, and extra route delays on the FIFO request inside the crossing  rxc_late on 47973a6: 54 of 272 trials failed in Icarus and 55 in Verilator; release_route 3 of 120
+       check's bounds, each frame read back byte for byte
+R-11   tb/unit/mac/core_release.sh stop: core_clk stopped for 2 µs inside a core reset, as at a PLL lock loss, with two frames sent meanwhile                                                                            stop on 47973a6: both frames taken
+R-12   tb/unit/clocks/sweeps.sh tb_lock_depth counts LUT levels into sclk_mid in the netlist of make synth                                                                                                               fails on b0810ea and later (7 and 8 levels)
 P-1    tb_regs reg_clk reset in mid-transfer: read cut by reg_rst, MISO released after reg_rst, first access after reg_rst, and CS_N at six points around the end of the reset; no test cuts a transfer short with CS_N  not applicable
 =====  ================================================================================================================================================================================================================  =======================================================================================================================================
 

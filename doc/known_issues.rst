@@ -189,8 +189,11 @@ W-19   The error-injection decoder of the output ports is shared by all twelve o
        from a quasi-static register, timed as an ordinary path.
 W-21   For ten core_clk cycles after a core reset the router's beat RAM returns beats from
        before the reset. Their valid bits are cleared, but the lane's data and status are
-       undefined then (x in Icarus, which an independent comparison found). Nothing downstream
-       reads them without valid.
+       undefined then (x in Icarus). Nothing downstream reads them without valid, and
+       tb_router_resets shows no stale valid beat in 1,000 resets. After a one-cycle reset a
+       crossbar output can also show sop or eop with valid low for one cycle (7 of 1,000
+       resets), because its middle stage keeps those bits. The delay writer reads them only
+       with valid.
 W-22   Yosys 0.69 crashed with a segmentation fault in opt_clean on the router's beat RAM while
        its write shared an always block with reset logic. The write has its own block now, and
        the cause inside Yosys was not looked into.
@@ -279,11 +282,11 @@ W-48   The top-level testbench has no RXC insertion, so the model's ingress wind
        the MAC unit testbench only. The ingress stamp is biased by -25 ps from rounding.
        ethcut's preamble-only bursts depend on where its resets land, so a later timing change
        could stop producing them; the MAC unit testbench produces every cut length.
-W-49   Found by reading the RGMII change, without a failing case: the FIFO and receive resets
-       release from separate synchronizers up to one RXC cycle apart, and the transmitter gates
+W-49   Found by reading the RGMII change, without a failing case: the transmitter gates
        rd_ready and pushing from the fhs_core reset copy through logic, whose timing only the
        routed run shows. The receive reset request that ORed a core_clk and a mac_tx_clk flop
-       ahead of one synchronizer was split in 47973a6.
+       ahead of one synchronizer, and the receiver leaving reset before its FIFO write side
+       (design review R-10), were fixed in bd6c54a.
 W-50   Found with the phase decision: the route difference of the reference and toggle launch
        flops into the pad mux is not bounded, because no floorplan box holds them; the skew
        sweep of the clock unit testbench stays inside the window because the ECLKSYNCB model's
@@ -293,16 +296,37 @@ W-50   Found with the phase decision: the route difference of the reference and 
        (design review R-9) and the combined found_valid were fixed in b0810ea.
 W-51   tb_bringup_review fails on b0810ea: in its aperture sweep at -0.1 ns of launch skew with
        400 ps of pad jitter, one bring-up of 320 comes up in the late phase while the detector
-       reads it as wanted, in Icarus and in Verilator. In the traced case the reference run
-       never saw its later bit in 16 edges, and the toggle run saw its later bit once, after
-       16 edges, which moved its placement into the wanted class. The detector of da13bf2
-       passes this sweep, and both detectors pass it with the pad delays shifted by 3, 7, 11
-       and 13 ps (none of 2,560 late each), so the placement rule of design review R-1 (the
-       later bit once seen) is not robust when the jitter exceeds the skew's distance from a
-       window edge. The rate is being measured and no fix is built.
+       reads it as wanted, in Icarus and in Verilator. The detector places each run on its later
+       bit once that bit is seen (design review R-1), which holds only while the jitter stays
+       below the launch skew's distance from the window edge. When the reference's latest
+       arrival over its 16 edges stops short of a sampling point that the toggle's latest
+       arrival passes, the difference comes out one bit high and late reads as wanted.
+       tb_jitter_rate (Icarus, 20,000 bring-ups per setting, runs/s09-phase-jitter) measured
+       one late bring-up at 90 ps insertion and 400 ps of jitter on both da13bf2 and b0810ea,
+       none at 200 ps of jitter or 300 ps insertion, 30 and 27 of 10,000 late starts inside the
+       worst pad-delay band, and 18 of 10,000 on b0810ea at 10 ps insertion. The same bench
+       fails da13bf2 and b0810ea alike, so the register stage is not the cause. A detector that
+       places each run on its mean position over 32 edges (tb/unit/clocks/planted/
+       mean_position) had no late bring-up in 120,000 and passes every clock unit test, with
+       median bring-up 640 ns (wanted start) and 1,264 ns (late start) longer. It was not synthesized or routed and is not built.
 W-52   The IDDRX2F model's pad delay is an intra-assignment delay, which Verilator 5.046 treats
        as inertial: a pad change that follows the last one sooner than the pad delay is dropped.
        Verilator therefore misses the switch change at some pad delays and some jittered edges
        near 16 ns of delay, and its retry and pad sweep figures differ from Icarus. Pad-timing
        questions are settled in Icarus.
+W-53   The sclk_mid input of each side's detector is still 7 (left) and 8 (right) LUT levels
+       deep in the synthesized slice after b0810ea, from edge_bit through the placed bit and the
+       wanted test, because synthesis of the whole design shares that logic with the lock.
+       tb/unit/clocks/sweeps.sh tb_lock_depth fails above 4 levels and fails on this RTL.
+       Whether sclk closes is therefore left to the routed runs (Targets, T-3).
+W-54   The interface's counter map lists global strobe 9 as spare, but the counter block counts
+       it into counter 393. The core ties that strobe to 0. The counter block's flush and read
+       schedule, on which tb_counters' racing-read check and host-read timing rest, is
+       described by no document.
+W-55   The model's transmit restart bound rests on three constants taken from the RTL and probe
+       runs (ARB_TURN_NS 160, TX_FIRST_START_NS 128, TX_IDLE_START_NS 232), not from the
+       specification, which does not say when a commit counts across the asynchronous FIFO.
+       33 of 48 restarts in ethcutsat and 51 of 64 in ethcut are checked only against an
+       upper bound. A copy start's latest bound can run tens of microseconds late, and a sink's
+       return to decoding after a transmitter restart, up to 34 µs in resets20, is not checked.
 =====  =========================================================================================
