@@ -479,7 +479,7 @@ reg_rst               RESET_N low or PLL unlocked           async assert, three 
 sclk_rst_left, right  bring-up (core_rst, CTRL.side_reset)  async assert, two sclk flops          receive gearboxes, decoders and alignment of the six links, IDDRX2F and ODDRX2F, transmit gearboxes
 detector reset        bring-up, each measurement            async assert, two sclk flops          phase detector and sclk_mid of that side
 link alignment        enable, relink, loss of alignment     enable and relink taken on E1         that link's eye training and alignment state
-rgmii_rx              ETH_CTRL.rx_reset, RXC loss, core     async assert, two RXC flops           receive state machine of that port; the FIFO pointers only with core_rst
+rgmii_rx              ETH_CTRL.rx_reset, RXC loss, core     two RXC flops for each source         receive state machine of that port, also held while its FIFO write side is in reset; the FIFO pointers only with core_rst
 mac_rst (alone)       CTRL.mac_reset                        eight core_clk cycles, two flops      both transmitters, SYNC capture and mac_time, each through a registered copy of its own; the transmit FIFO pointers only with core_rst
 ====================  ====================================  ====================================  ==========================================================================
 

@@ -17,11 +17,8 @@ with the residence time of timing messages, and is configured over SPI. VERSION
 reads 0x00010000, and the bitstream's user code names the commit it was built
 from (Interface Specification, section 3.6).
 
-The release commit is 15d1adf. Its RTL, constraints and flow are those of the
-release run of section 3. Later commits change documents, run records, the
-crossing check's table, the caching of the place-and-route stage and the
-floorplan, which keeps each side's bring-up beside its phase pad (de8b5e7); the
-RTL and the constraints are unchanged.
+The release commit is 4d8d379. Its RTL, constraints and flow are those of the
+release run of section 3. Later commits change documents and run records only.
 Hitless remapping is not part of this release.
 
 2 Changes Since the Last Routed Netlist
@@ -57,6 +54,19 @@ New cases phases, ethshort and ethcut, 13 planted faults    more of the Ethernet
 in CI                                                       bring-up exercised                  to 0186708
 Pin and bank plan checked against the device database,      hand-off documents                  a341a9b, be33e08, be81069
 bring-up guide, floorplan, release notes
+Bring-up beside each phase pad in a floorplan box, edge     sclk closes on every finished seed  de8b5e7, b0810ea
+position registered one stage beside the pad
+Phase pad ignored for 15 sclk cycles after the switch to    no retry with a clean pad           b0810ea
+the toggle, found_valid registered ahead of its
+synchronizer
+Core reset copy, port hold and RXC loss each with a         receive reset asserts with          47973a6, bd6c54a
+synchronizer of their own into RXC, receiver held with the  core_clk stopped, no frame starts
+FIFO write side                                             into a FIFO in reset
+Model restart bound from the arbiter's pace, link outages   ethcutsat passes, 1,462 fewer       f161e1b, 7c5ede0, 6f17471
+and queue admissions logged by the testbench                undecided checks in resets20
+Committed tests of the counter block and the router after   design review C-8 to C-10, R-9 to   d0a5855, daaca5e, e43c6bb,
+a reset, the bring-up retry, the receive reset release and  R-11 each shown by a test           a7554e9 to 58e9fcb,
+the jitter rate                                                                                 e417446
 ==========================================================  ==================================  ==========================
 
 3 Figures
@@ -124,6 +134,10 @@ W-36   a preamble-only burst after a MAC reset is checked as a cut     0d9f5f1
 W-37   frames under 64 bytes from a link are dropped and counted by    0d9f5f1
        the reassembly, and the transmitter's length flags are tested
        with frames of 1 to 63 bytes in the MAC testbench
+W-41   the model bounds the first frame after a MAC reset from the     f161e1b
+       transmit arbiter's pace, and ethcutsat passes
+R-9    the switch from the reference to the toggle no longer causes a  b0810ea
+       retry (W-50)
 =====  ==============================================================  ==========================
 
 5 Known Issues Open
