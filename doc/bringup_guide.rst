@@ -17,9 +17,8 @@ slice, places and routes it on the committed seed (4) with the committed
 floorplan, and packs the routed configuration with ``ecppack --compress``. The
 bitstream is build/pnr/seed4/fhs_top.bit, and its user code names the commit.
 The board log must name the user code and the bitstream's SHA-256 checksum.
-With the bring-up box beside the phase pads, seed 4 met every clock (sclk
-148.83 and 133.21 MHz, runs/r13-release, section 5). The release run of
-15d1adf, without that box, met every clock on seed 2 only (known issue T-3).
+In the release run of 4d8d379 seed 4 met every clock (sclk 164.15 and 132.86
+MHz, runs/r15-release), and its bitstream carries the user code 0x4d8d3790.
 
 The image uses ecppack's defaults for the configuration clock and the SPI read
 mode. ``--freq`` and ``--spimode`` only shorten the load from flash and are not

@@ -147,10 +147,10 @@ runs/s07-release-simulation, and the RTL has changed since that set. The
 twenty-reset case and the run with a random divider start at every reset belong
 to the full-size runs.
 
-The release run of 15d1adf (runs/s08-release-simulation) then ran every unit
-testbench named in the table, the MAC pairing cases of R-6 and R-7 included,
-and every top-level case named, and all of them passed. The one case of that
-run that failed, ethcutsat, is named by no row (Known Issues, W-41). C-8 to
-C-10 had no committed test then, R-4 and R-8 were readings, and R-9 is not
-fixed. The tests of C-8 to C-10 in the table were added later and ran on
-3a60aa4, whose RTL is that of 15d1adf.
+The release run of 4d8d379 (runs/s10-release-simulation) then ran every unit
+testbench named in the table and every top-level case named. Every top-level
+case passed. Of the unit testbenches, tb_bringup_review failed with one late
+bring-up of 320 (Known Issues, W-51), so the fix of R-1 is not shown on the
+release commit. The clock run.sh stops at its first failure, and tb_timebase
+and tb_bringup_retry were run after it in the same clone. tb_lock_depth of
+R-12 was not run on 4d8d379, and R-4 and R-8 were readings.

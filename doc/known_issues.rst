@@ -37,27 +37,11 @@ T-1    Resource estimates of the plan per unit             output port 2,465 COM
 T-2    Logic against the plan                              64,802 TRELLIS_COMB against the plan's 50,800
                                                            LUTs; it packs into the device at 77.5 %
                                                            (runs/a02-area, commit 20708e8)
-T-3    Every clock on the committed seed and one other     The release run of 15d1adf met every clock on
-       seed of the release run                             seed 2 only; seeds 1, 3, 4 and 5 missed sclk
-                                                           (119.33 to 123.33 MHz) on the phase detector's
-                                                           path from the phase pad's IDDRX2F through
-                                                           eight LUT levels to sclk_mid, spread over the
-                                                           edge strip. With the bring-up box beside the
-                                                           phase pads (de8b5e7), seed 4 meets every clock
-                                                           (sclk 148.83 and 133.21 MHz) and is the
-                                                           committed seed, but seed 2 still misses
-                                                           sclk_left at 122.47 MHz on the same eight
-                                                           levels inside the box, and seeds 1, 3 and 5
-                                                           had not finished routing (runs/r13-release,
-                                                           sections 1 and 5). A register stage inside the
-                                                           detector is the fix; a first attempt failed
-                                                           the clock unit test in Verilator and was
-                                                           dropped
 =====  ==================================================  ==============================================
 
 The estimates of T-1 and T-2 are not cut targets of the specification, so the
 design is not reduced to meet them. They are listed because the whole design
-must still fit and close on the device. T-3 is a target of this release.
+must still fit and close on the device.
 
 3 First-Board Measurements
 ==========================
@@ -171,9 +155,9 @@ W-17   The testbench logs each link's loss of alignment, each side's transmit sc
        the windows in which each sink does not decode, and every queue admission with the
        free count it compared. From these the model decides all 12,312 queue admissions of
        resets20 and all 1,097 of ethload, and runs the fragment rule of a frame through a
-       sink's window. In resets20 on 6f17471 (tb/run_case.sh, 207,085 model checks passed,
-       none failed) it still skips 991 checks, against 2,453 in runs/s08-release-simulation:
-       887 fragment records of frames whose first fragment fell into a sink's window, so
+       sink's window. In resets20 of the release run (runs/s10-release-simulation, 207,085
+       model checks passed, none failed) it still skips 987 checks, against 2,453 in
+       runs/s08-release-simulation: 883 fragment records of frames whose first fragment fell into a sink's window, so
        that their slots and correction field cannot be placed, 56 first-fragment deadlines
        behind such a frame, and 48 fragment trains cut, broken or left open. A sink decodes
        again only after three commas on one symbol boundary, which took up to 34 µs after
@@ -181,9 +165,9 @@ W-17   The testbench logs each link's loss of alignment, each side's transmit sc
        that time are not judged. The free
        count is checked against the fill bounds only where they are defined, which excludes
        the recovery after a side reset, and the copy start's latest bound can lie tens of
-       microseconds late where the receive FIFO may have held a frame. ethcut still skips
-       41 checks of the first frame after a MAC reset that follows only cut frames, which
-       these records do not decide.
+       microseconds late where the receive FIFO may have held a frame. ethcut skips 51 checks
+       in the release run, the restarts after a MAC reset that only an upper bound decides
+       (W-55).
 W-19   The error-injection decoder of the output ports is shared by all twelve outputs and its
        mask reaches every delay-line write port in one core_clk cycle. It is a test path driven
        from a quasi-static register, timed as an ordinary path.
@@ -318,7 +302,8 @@ W-53   The sclk_mid input of each side's detector is still 7 (left) and 8 (right
        deep in the synthesized slice after b0810ea, from edge_bit through the placed bit and the
        wanted test, because synthesis of the whole design shares that logic with the lock.
        tb/unit/clocks/sweeps.sh tb_lock_depth fails above 4 levels and fails on this RTL.
-       Whether sclk closes is therefore left to the routed runs (Targets, T-3).
+       In the release run seed 4's sclk_right meets 125 MHz with 0.47 ns of slack on that
+       path (runs/r15-release), so a later netlist change can bring it back to the limit.
 W-54   The interface's counter map lists global strobe 9 as spare, but the counter block counts
        it into counter 393. The core ties that strobe to 0. The counter block's flush and read
        schedule, on which tb_counters' racing-read check and host-read timing rest, is
@@ -329,4 +314,8 @@ W-55   The model's transmit restart bound rests on three constants taken from th
        33 of 48 restarts in ethcutsat and 51 of 64 in ethcut are checked only against an
        upper bound. A copy start's latest bound can run tens of microseconds late, and a sink's
        return to decoding after a transmitter restart, up to 34 µs in resets20, is not checked.
+W-56   tb/unit/clocks/run.sh stops at its first failing test, so while tb_bringup_review fails
+       (W-51) `make units` does not run tb_timebase and tb_bringup_retry; in the release run
+       they were run after it by hand (runs/s10-release-simulation). The insertion sweeps of
+       tb/unit/clocks/sweeps.sh and tb_jitter_rate run only when named.
 =====  =========================================================================================

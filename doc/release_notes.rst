@@ -73,39 +73,38 @@ the jitter rate                                                                 
 =========
 
 The figures of release 1.0 are given in the following table. The release run
-is `make release` in a clean clone of 15d1adf with an empty build folder
-(runs/r13-release and runs/s08-release-simulation).
+is `make release` in a clean clone of 4d8d379 with an empty build folder
+(runs/r15-release and runs/s10-release-simulation).
 
 ================================  ==============================================  ============================
 Figure                            Value                                           Run
 ================================  ==============================================  ============================
-Committed seed (2), every clock   met: core_clk 71.94, sclk 136.93 and 139.10,    r13, seed 2
-                                  mac_tx_clk 160.00, RXC 159.49 and 162.81,
-                                  reg_clk 158.60 MHz
-Other seeds                       seeds 1, 3, 4 and 5 miss sclk, 119.33 to        r13
-                                  123.33 MHz (Known Issues, T-3)
-Bring-up box, seeds 4 and 2       seed 4 meets every clock (sclk 148.83 and       r13, section 5
-                                  133.21 MHz) and is the committed seed of
-                                  de8b5e7; seed 2 misses sclk_left at 122.47 MHz
-Hold and minimum delay            no violation on any seed                        r13
-Crossing check                    every endpoint of every seed inside its bound,  r13, check of e3a971f
-                                  25,012 items on 38 rows
-Packed logic                      65,421 TRELLIS_COMB (78.2 %), 47,362            r13
-                                  TRELLIS_FF, 166 DP16KD
-Bitstream of seed 2               1,767,313 bytes, user code 0x15d1adf0,          r13
-                                  sha256 d25abe98...bd310365d (whole in the
-                                  record)
-Top-level cases                   26 of 27 passed; ethcutsat fails 6 checks, a    s08, sim-full
-                                  listed miss (W-41)
-Full-length resets                resets20 159,054 model and 4,244 latency        s08, sim-full
-                                  checks passed, worst relink 125.3 µs
-Unit testbenches                  every unit passed, 8 of 8 planted check         s08, units
-                                  violations caught
-Line coverage                     95.3 % of 2,869 lines                           s08, cov
-Four-state reset run              246,115 samples, no unknown value               s08, xcheck
-Synthesized netlist               smoke case, 235 model and 127 latency checks    s08, netlist
-Planted faults in CI              13 of 13 caught                                 s08, CI dry run
-Units alone                       every changed unit a third above its clocks     runs/ooc, section 16
+Committed seed (4), every clock   met: core_clk 79.10, sclk 164.15 and 132.86,    r15, seed 4
+                                  mac_tx_clk 135.48, RXC 171.53 and 153.56,
+                                  reg_clk 154.13 MHz
+Other seeds                       seeds 1, 2 and 5 meet every clock; seed 3 had   r15
+                                  not finished routing when the figures were
+                                  taken
+Hold and minimum delay            no violation on any finished seed               r15
+Crossing check                    every endpoint of seeds 1, 2, 4 and 5 inside    r15
+                                  its bound, 25,026 items on 38 rows
+Packed logic                      65,343 TRELLIS_COMB (78 %), 47,396 TRELLIS_FF,  r15, seed 4
+                                  166 DP16KD
+Bitstream of seed 4               1,762,813 bytes, user code 0x4d8d3790, sha256   r15
+                                  a88edc23...f09b8eca (whole in the run record)
+Top-level cases                   27 of 27 passed                                 s10, sim-full
+Full-length resets                resets20 207,085 model and 4,244 latency        s10, sim-full
+                                  checks passed, 987 checks skipped, worst
+                                  relink 125.3 µs
+Unit testbenches                  every unit passed except tb_bringup_review,     s10, units
+                                  one late bring-up of 320 (W-51); 8 of 8
+                                  planted check violations caught
+Line coverage                     95.1 % of 2,883 lines                           s10, cov
+Four-state reset run              245,989 samples, no unknown value               s10, xcheck
+Synthesized netlist               smoke case, 235 model and 127 latency checks    s10, netlist
+Planted faults in CI              13 of 13 caught                                 s10, CI dry run
+Units alone                       every changed unit a third above its clocks     runs/ooc, sections 16 and
+                                                                                  17
 ================================  ==============================================  ============================
 
 4 Known Issues Fixed
@@ -138,6 +137,9 @@ W-41   the model bounds the first frame after a MAC reset from the     f161e1b
        transmit arbiter's pace, and ethcutsat passes
 R-9    the switch from the reference to the toggle no longer causes a  b0810ea
        retry (W-50)
+T-3    the committed seed (4) and seeds 1, 2 and 5 of the release      de8b5e7, b0810ea
+       run meet every clock, after the bring-up box and the
+       registered edge position (runs/r15-release)
 =====  ==============================================================  ==========================
 
 5 Known Issues Open

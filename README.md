@@ -33,7 +33,7 @@ It runs the pin-check tests, the model's unit tests, the flow tests, the planted
 lint of the whole design, the twenty-two short top-level testbench cases against the reference model, synthesis of
 the whole design with Yosys, a count of the reset copies in that netlist, nextpnr's packing of that netlist onto the
 device (`--pack-only`), and the thirteen planted faults of tests/mutants/table.tsv that are not equivalent, each of
-which must be caught. It took 15 minutes 45 seconds from a clean clone of 408afd3 with an empty HOME, while three
+which must be caught. It took 15 minutes 14 seconds from a clean clone of 4d8d379 with an empty HOME, while five
 place-and-route runs shared the machine. Placement and routing are left to the full-size runs.
 
 Full-size runs, outside CI:
@@ -56,49 +56,48 @@ never committed.
 
 ## Status: release 1.0
 
-The release commit is 15d1adf. Its figures come from `make release` in a clean clone of 15d1adf with an empty build
-folder: runs/r13-release (place and route, five seeds) and runs/s08-release-simulation (simulation), with the units
-alone in runs/ooc section 16. Later commits change documents, run records, the crossing check's table (e3a971f),
-the `pnr` stage's handling of a seed that misses a clock (766ca40), and the floorplan, which now keeps each side's
-bring-up beside its phase pad, with seed 4 as the committed seed (de8b5e7, seeds 4 and 2 routed, runs/r13-release
-section 5). None changes the RTL or the constraints. The
-release notes are in doc/release_notes.rst and the hand-off documents in doc/ (pin and bank plan, clock and reset
-plan, external interface timing, floorplan, interface, first-board bring-up guide).
+The release commit is 4d8d379. Its figures come from `make release` in a clean clone of 4d8d379 with an empty build
+folder and an empty HOME: runs/r15-release (place and route) and runs/s10-release-simulation (simulation), with the
+units alone in runs/ooc sections 16 and 17. Later commits change documents and run records only. The release notes are in
+doc/release_notes.rst and the hand-off documents in doc/ (pin and bank plan, clock and reset plan, external
+interface timing, floorplan, interface, first-board bring-up guide).
 
 Met:
-- Seed 2 of the release run meets every clock on the full device with every clock constrained, both RGMII receive
-  clocks included: core_clk 71.94, sclk 136.93 and 139.10, mac_tx_clk 160.00, RXC 159.49 and 162.81, reg_clk 158.60
-  MHz. No seed reports a hold or minimum-delay violation. Its bitstream packs with the user code 0x15d1adf0, and
-  the record gives its checksum. With the bring-up box of the committed floorplan, seed 4 meets every clock (sclk
-  148.83 and 133.21 MHz) and its bitstream packs.
-- Both RGMII receive clocks meet their target on all five seeds (149.01 to 175.44 MHz), after the receive CRC register
-  and the flags taken through data inputs.
+- Seed 4, the committed seed, and seeds 1, 2 and 5 meet every clock on the full device with every clock constrained,
+  both RGMII receive clocks included. Seed 4: core_clk 79.10, sclk 164.15 and 132.86, mac_tx_clk 135.48, RXC 171.53
+  and 153.56, reg_clk 154.13 MHz. No seed reports a hold or minimum-delay violation. Seed 4's bitstream packs with
+  the user code 0x4d8d3790, and the record gives its checksum. Seed 3 was still routing when the figures were
+  taken.
 - The crossing check bounds every crossing endpoint on its own from nextpnr's SDF, reset assertions against bounds of
-  their own and the mid-edge handoffs on their hold side, and passes every seed (25,012 items on 38 rows, with the
-  rows of e3a971f).
+  their own and the mid-edge handoffs on their hold side, and passes seeds 1, 2, 4 and 5 (25,026 items on 38 rows).
 - The gearing phase is decided against an sclk reference edge through the same pad, so the decision does not rest on
-  the pad loop delay; the clock unit testbench and the phases case sweep the loop delay in both start phases, and the
-  PHASE register shows the measured bits and moves the window.
+  the pad loop delay. The pad is ignored for 15 sclk cycles after the switch to the toggle, so no bring-up with a
+  clean pad retries (tb_bringup_retry, none of 2,668 per pass in Icarus, 206 before the change). The PHASE register shows the
+  measured bits and moves the window.
 - RGMII receive delay through a DELAYF per input at the device's own SCLK_CENTERED value, settable by ETH_DELAY;
-  either IDDRX1F nibble pairing is received; the TXC output delay is a build setting; device figures replace assumed
-  ones in doc/io_timing.rst.
-- Simulation on 15d1adf: 26 of the 27 CI and full-length cases pass (resets20 159,054 model and 4,244 latency checks,
-  worst relink 125.3 µs against 10 ms), every unit testbench, the four-state reset run, the netlist smoke case (235
-  and 127 checks), and line coverage of 95.3 % of 2,869 lines. The simulation checks of the shared reader, receiver
-  and router conditions are on in every run, and each stopped on its planted violation.
+  either IDDRX1F nibble pairing is received; the receive reset asserts with core_clk stopped and holds the receiver
+  with its FIFO write side; the TXC output delay is a build setting; device figures replace assumed ones in
+  doc/io_timing.rst.
+- Simulation on 4d8d379: 27 of 27 CI and full-length cases pass (resets20 207,085 model and 4,244 latency checks,
+  every queue admission decided, worst relink 125.3 µs against 10 ms; ethcutsat passes), the four-state reset run,
+  the netlist smoke case (235 and 127 checks), and line coverage of 95.1 % of 2,883 lines. The simulation checks of
+  the shared reader, receiver and router conditions are on in every run, and each stopped on its planted violation.
+- Every row of the design review names a committed test, C-8 to C-10 and R-9 to R-12 included.
 - Thirteen planted faults, ten of them in the Ethernet logic, are each caught by a CI case.
-- Logic: 65,421 TRELLIS_COMB (78.2 %), 47,362 TRELLIS_FF and 166 DP16KD as packed, under the 85 % working figure.
+- Logic: 65,343 TRELLIS_COMB (78 %), 47,396 TRELLIS_FF and 166 DP16KD as packed, under the 85 % working figure.
 - The pin and bank plan is checked against the device database and the constraints by the pin check in CI.
 
 Open:
-- In the release run seeds 1, 3, 4 and 5 miss sclk by up to 5.7 MHz on the new phase detector's path, so only
-  seed 2 meets every clock. With the bring-up box seed 4 meets every clock but seed 2 misses sclk_left at 122.47 MHz
-  on the same eight LUT levels, so no floorplan shows two seeds meeting every clock (T-3). A register stage inside
-  the detector is the fix, and it is not built.
+- tb_bringup_review fails on the release commit: one bring-up of 320 comes up in the late phase at 0.1 ns of launch
+  skew with 400 ps of pad jitter. tb_jitter_rate measured the same rate on the detector before the register stage.
+  The placement rule is not robust when the jitter exceeds the skew's distance from the window edge; a mean-position rule
+  that passed 120,000 bring-ups is a planted copy only, not synthesized (W-51). Because the clock run.sh stops at its
+  first failure, `make units` fails on it.
+- The detector's lock path is still 7 and 8 LUT levels deep and leaves seed 4's sclk_right 0.47 ns of slack (W-53).
 - The gearing phase window, the primitive conventions, the PLL zero phase and the RGMII timing at the PHY rest on
   figures no document gives, and are first-board measurements (section 3 of the known issues, with the bring-up
   guide).
-- The model still leaves 991 Ethernet checks of resets20 undecided after side resets (W-17).
+- The model still leaves 987 Ethernet checks of resets20 undecided after link outages (W-17).
 - Hitless remapping is not part of release 1.0.
 - Everything else is in doc/known_issues.rst.
 
