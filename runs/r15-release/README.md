@@ -48,4 +48,6 @@ reset_n and pll_lock into the asynchronous reset flops). Section 4 of doc/clocks
 
 ## 3 Not checked
 
-Seed 3 is not in this record. The placement picture is `placement-4d8d379-seed4.png`.
+Seed 3 is not in this record. `4d8d379-release-record.txt` is the record of flow/release.sh as it stood at 14:35 UTC,
+with tool versions and the stage times so far; its seed 3, per-seed check and bitstream lines were not yet written,
+and the checksum above is from `sha256sum` of build/pnr/seed4/fhs_top.bit in the release clone. The placement picture is `placement-4d8d379-seed4.png`.
