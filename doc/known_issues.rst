@@ -314,8 +314,10 @@ W-55   The model's transmit restart bound rests on three constants taken from th
        33 of 48 restarts in ethcutsat and 51 of 64 in ethcut are checked only against an
        upper bound. A copy start's latest bound can run tens of microseconds late, and a sink's
        return to decoding after a transmitter restart, up to 34 µs in resets20, is not checked.
-W-56   tb/unit/clocks/run.sh stops at its first failing test, so while tb_bringup_review fails
-       (W-51) `make units` does not run tb_timebase and tb_bringup_retry; in the release run
-       they were run after it by hand (runs/s10-release-simulation). The insertion sweeps of
-       tb/unit/clocks/sweeps.sh and tb_jitter_rate run only when named.
+W-56   In the release run tb/unit/clocks/run.sh stopped at its first failing test, so while
+       tb_bringup_review failed (W-51) `make units` did not run tb_timebase and
+       tb_bringup_retry; they were run after it by hand (runs/s10-release-simulation). The
+       script now runs every test and fails at its end, seen with tb_bringup_review failing
+       between tb_prims and tb_timebase. The insertion sweeps of tb/unit/clocks/sweeps.sh and
+       tb_jitter_rate run only when named.
 =====  =========================================================================================

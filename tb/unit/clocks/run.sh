@@ -29,7 +29,10 @@ sources() {
   esac
 }
 
+# A failing test does not stop the others, and the run fails at its end
+status=0
 for test in ${*:-tb_prims tb_bringup tb_bringup_review tb_timebase tb_bringup_retry}; do
+  result=PASS
   bench=$(pick "$ROOT/tb/unit/clocks/$test.v")
   files=$(sources "$test")
 
@@ -40,14 +43,14 @@ for test in ${*:-tb_prims tb_bringup tb_bringup_review tb_timebase tb_bringup_re
   if [ "$test" = tb_jitter_rate ]; then
     vvp -n "$OUT/$test.vvp" $JITTER_ARGS > "$OUT/$test.icarus.log"
     grep -v "^\(left\|right\) side" "$OUT/$test.icarus.log"
-    grep -q "^PASS $test" "$OUT/$test.icarus.log" || { echo "FAIL $test icarus"; exit 1; }
-    echo "PASS $test, Icarus only"
+    if grep -q "^PASS $test" "$OUT/$test.icarus.log"; then echo "PASS $test, Icarus only"
+    else echo "FAIL $test icarus"; status=1; fi
     continue
   fi
 
   vvp -n "$OUT/$test.vvp" > "$OUT/$test.icarus.log"
   grep -q "^PASS $test" "$OUT/$test.icarus.log" \
-    || { grep FAIL "$OUT/$test.icarus.log" | head -20; echo "FAIL $test icarus"; exit 1; }
+    || { grep FAIL "$OUT/$test.icarus.log" | head -20; echo "FAIL $test icarus"; result=FAIL; }
 
   # The retry sweep takes about two minutes in either simulator
   settings=
@@ -59,7 +62,9 @@ for test in ${*:-tb_prims tb_bringup tb_bringup_review tb_timebase tb_bringup_re
     || { tail -20 "$OUT/$test.build.log"; echo "FAIL $test verilator build"; exit 1; }
   "$OUT/$test.obj/V$test" > "$OUT/$test.verilator.log"
   grep -q "^PASS $test" "$OUT/$test.verilator.log" \
-    || { grep FAIL "$OUT/$test.verilator.log" | head -20; echo "FAIL $test verilator"; exit 1; }
+    || { grep FAIL "$OUT/$test.verilator.log" | head -20; echo "FAIL $test verilator"; result=FAIL; }
 
-  echo "PASS $test"
+  if [ $result = PASS ]; then echo "PASS $test"; else status=1; fi
 done
+
+exit $status
