@@ -18,7 +18,8 @@ reads 0x00010000, and the bitstream's user code names the commit it was built
 from (Interface Specification, section 3.6).
 
 The release commit is 4d8d379. Its RTL, constraints and flow are those of the
-release run of section 3. Later commits change documents and run records only.
+release run of section 3. Later commits change documents, run records and the clock unit test
+runner (b80e8c9), which now runs every test before it fails.
 Hitless remapping is not part of this release.
 
 2 Changes Since the Last Routed Netlist

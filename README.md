@@ -58,7 +58,7 @@ never committed.
 
 The release commit is 4d8d379. Its figures come from `make release` in a clean clone of 4d8d379 with an empty build
 folder and an empty HOME: runs/r15-release (place and route) and runs/s10-release-simulation (simulation), with the
-units alone in runs/ooc sections 16 and 17. Later commits change documents and run records only. The release notes are in
+units alone in runs/ooc sections 16 and 17. Later commits change documents, run records and the clock unit test runner, which now runs every test before it fails (b80e8c9). The release notes are in
 doc/release_notes.rst and the hand-off documents in doc/ (pin and bank plan, clock and reset plan, external
 interface timing, floorplan, interface, first-board bring-up guide).
 
@@ -91,8 +91,7 @@ Open:
 - tb_bringup_review fails on the release commit: one bring-up of 320 comes up in the late phase at 0.1 ns of launch
   skew with 400 ps of pad jitter. tb_jitter_rate measured the same rate on the detector before the register stage.
   The placement rule is not robust when the jitter exceeds the skew's distance from the window edge; a mean-position rule
-  that passed 120,000 bring-ups is a planted copy only, not synthesized (W-51). Because the clock run.sh stops at its
-  first failure, `make units` fails on it.
+  that passed 120,000 bring-ups is a planted copy only, not synthesized (W-51). `make units` fails on it.
 - The detector's lock path is still 7 and 8 LUT levels deep and leaves seed 4's sclk_right 0.47 ns of slack (W-53).
 - The gearing phase window, the primitive conventions, the PLL zero phase and the RGMII timing at the PHY rest on
   figures no document gives, and are first-board measurements (section 3 of the known issues, with the bring-up
