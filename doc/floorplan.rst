@@ -60,8 +60,8 @@ MHz). With each side's bring-up within eight rows of its pad, seed 4 reached
 the path stays eight LUT levels deep inside the box (runs/r13-release, sections
 1 and 5). With the edge position registered one stage beside the pad
 (b0810ea) the path starts at a fabric flop inside the box, and every finished
-seed met sclk: four of four on 47973a6 (runs/r14-detector-stage) and four of
-four on the release commit 4d8d379, where seed 4's sclk_right has the least
+seed met sclk: four of four on 47973a6 (runs/r14-detector-stage) and five of
+five on the release commit 4d8d379, where seed 4's sclk_right has the least
 margin, 132.86 MHz (runs/r15-release).
 
 3 Why Only the Port RAMs Are Placed

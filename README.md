@@ -63,13 +63,12 @@ doc/release_notes.rst and the hand-off documents in doc/ (pin and bank plan, clo
 interface timing, floorplan, interface, first-board bring-up guide).
 
 Met:
-- Seed 4, the committed seed, and seeds 1, 2 and 5 meet every clock on the full device with every clock constrained,
+- All five seeds of the release run, seed 4 (the committed seed) included, meet every clock on the full device with every clock constrained,
   both RGMII receive clocks included. Seed 4: core_clk 79.10, sclk 164.15 and 132.86, mac_tx_clk 135.48, RXC 171.53
   and 153.56, reg_clk 154.13 MHz. No seed reports a hold or minimum-delay violation. Seed 4's bitstream packs with
-  the user code 0x4d8d3790, and the record gives its checksum. Seed 3 was still routing when the figures were
-  taken.
+  the user code 0x4d8d3790, and the record gives its checksum.
 - The crossing check bounds every crossing endpoint on its own from nextpnr's SDF, reset assertions against bounds of
-  their own and the mid-edge handoffs on their hold side, and passes seeds 1, 2, 4 and 5 (25,026 items on 38 rows).
+  their own and the mid-edge handoffs on their hold side, and passes all five seeds (25,026 items on 38 rows).
 - The gearing phase is decided against an sclk reference edge through the same pad, so the decision does not rest on
   the pad loop delay. The pad is ignored for 15 sclk cycles after the switch to the toggle, so no bring-up with a
   clean pad retries (tb_bringup_retry, none of 2,668 per pass in Icarus, 206 before the change). The PHASE register shows the

@@ -5,26 +5,26 @@ with the settings of r13 and r14: synthesis, then five seeds side by side (`--pl
 with the link boxes, the bring-up boxes beside the phase pads and the port RAM stretches, router1, every clock
 constrained, both RGMII receive clocks included, no allow-fail or allow-unconstrained option), while the simulation
 runs of runs/s10-release-simulation went on beside them. The netlist differs from r14 (47973a6) only in the receive
-reset synchronizers of bd6c54a. The timing, crossing and bitstream stages of seeds 1, 2, 4 and 5 were run by hand in the
-same clone with the same make targets once those seeds had routed, because flow/release.sh waits for every seed.
+reset synchronizers of bd6c54a. The timing and crossing stages of each seed were also run by hand in the same clone with the same make targets as
+soon as it had routed, because flow/release.sh waits for every seed; the record shows its own runs of them.
 
 ## 1 Results
 
-| Clock | Target | r13 seed 2 | r14 seed 4 | Seed 1 | Seed 2 | Seed 4 | Seed 5 |
+| Clock | Target | r12, five seeds | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
 |---|--:|--:|--:|--:|--:|--:|--:|
-| core_clk | 62.5 | 71.94 | 73.78 | 75.10 | 71.74 | 79.10 | 72.08 |
-| sclk_left | 125 | 136.93 | 152.88 | 159.34 | 151.35 | 164.15 | 149.19 |
-| sclk_right | 125 | 139.10 | 137.68 | 163.08 | 148.50 | 132.86 | 151.56 |
-| mac_tx_clk | 125 | 160.00 | 150.99 | 145.62 | 150.24 | 135.48 | 146.97 |
-| rgmii0_rxc | 125 | 159.49 | 151.01 | 167.62 | 175.32 | 171.53 | 166.64 |
-| rgmii1_rxc | 125 | 162.81 | 158.40 | 162.21 | 177.46 | 153.56 | 171.09 |
-| reg_clk | 50 | 158.60 | 162.36 | 160.28 | 173.94 | 154.13 | 156.91 |
-| pnr stage | | 5,116 s | 4,914 s | 3,868 s | 5,257 s | 3,196 s | 4,963 s |
+| core_clk | 62.5 | 73.38 to 78.38 | 75.10 | 71.74 | 74.62 | 79.10 | 72.08 |
+| sclk_left | 125 | 148.90 to 159.18 | 159.34 | 151.35 | 173.67 | 164.15 | 149.19 |
+| sclk_right | 125 | 154.20 to 168.04 | 163.08 | 148.50 | 151.08 | 132.86 | 151.56 |
+| mac_tx_clk | 125 | 139.49 to 155.16 | 145.62 | 150.24 | 137.80 | 135.48 | 146.97 |
+| rgmii0_rxc | 125 | **121.04** to 159.03 | 167.62 | 175.32 | 160.88 | 171.53 | 166.64 |
+| rgmii1_rxc | 125 | 155.13 to 166.75 | 162.21 | 177.46 | 150.22 | 153.56 | 171.09 |
+| reg_clk | 50 | 122.52 to 161.84 | 160.28 | 173.94 | 181.26 | 154.13 | 156.91 |
+| pnr stage | | | 3,868 s | 5,257 s | 5,699 s | 3,196 s | 4,963 s |
 
-Seed 4, the committed seed, and seeds 1, 2 and 5 meet every clock, so the target of the committed seed and one other
-is met. Seed 3 was still routing when these figures were taken (router1 overuse 14,615 at 14:33 UTC), and
-flow/release.sh writes its result into the record when it ends. No seed reported a hold or minimum-delay
-violation. The packed logic of seed 4 is 65,343 TRELLIS_COMB (78 %), 47,396 TRELLIS_FF and 166 DP16KD.
+All five seeds meet every clock, seed 4 (the committed seed) included, against four of five on 9106114 (r12), one of
+five on 15d1adf (r13, where four seeds missed sclk on the detector path at 119.33 to 123.33 MHz) and four of four
+finished on 47973a6 (r14). No seed reported a hold or minimum-delay violation. The packed logic of seed 4 is 65,343
+TRELLIS_COMB (78 %), 47,396 TRELLIS_FF and 166 DP16KD.
 
 The bitstream of seed 4 packs with the user code 0x4d8d3790: 1,762,813 bytes, sha256
 a88edc23be53c993ff4ea531053b672f3ba94b1bfc7b0cee0d1de87ff09b8eca.
@@ -41,13 +41,13 @@ netlist change can bring it back to the limit.
 
 ## 2 Crossings
 
-The crossing check passes seeds 1, 2, 4 and 5, 25,026 items on 24,914 endpoint inputs and 38 rows, with the rows of
+The crossing check passes all five seeds, 25,026 items on 24,914 endpoint inputs and 38 rows, with the rows of
 bd6c54a (`4d8d379-crossings-seed*.txt`). The SDF agrees with nextpnr's report at 110,797 of 110,854 timed endpoints
 and lies up to 18 ps above it at the other 57. The least margin behind a synchronizer stage is 4.87 ns (row 15,
 reset_n and pll_lock into the asynchronous reset flops). Section 4 of doc/clocks.rst takes its figures from seed 4.
 
-## 3 Not checked
+## 3 Record
 
-Seed 3 is not in this record. `4d8d379-release-record.txt` is the record of flow/release.sh as it stood at 14:35 UTC,
-with tool versions and the stage times so far; its seed 3, per-seed check and bitstream lines were not yet written,
-and the checksum above is from `sha256sum` of build/pnr/seed4/fhs_top.bit in the release clone. The placement picture is `placement-4d8d379-seed4.png`.
+`4d8d379-release-record.txt` is the record of flow/release.sh, with tool versions, stage times and the bitstream
+checksum. The units stage failed on tb_bringup_review (runs/s10-release-simulation). The placement picture is
+`placement-4d8d379-seed4.png`.
