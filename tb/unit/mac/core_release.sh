@@ -21,12 +21,12 @@ done
 
 # ---- Builds -------------------------------------------------------------------
 
-iverilog -g2012 -o "$build/core_release.vvp" "$root/tb/unit/mac/core_release_tb.sv" $files \
+iverilog -g2012 -I "$root/tb/unit/mac" -o "$build/core_release.vvp" "$root/tb/unit/mac/core_release_tb.sv" $files \
   > "$build/core_release.icarus.build.log" 2>&1 \
   || { cat "$build/core_release.icarus.build.log"; echo "FAIL core_release icarus build"; exit 1; }
 
 verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique \
-  +1364-2005ext+v --timescale 1ps/1ps -j 2 -I"$root/rtl" --top-module core_release_tb \
+  +1364-2005ext+v --timescale 1ps/1ps -j 2 -I"$root/rtl" -I"$root/tb/unit/mac" --top-module core_release_tb \
   -Mdir "$build/core_release.obj" "$root/tb/unit/mac/core_release_tb.sv" $files \
   > "$build/core_release.verilator.build.log" 2>&1 \
   || { tail -20 "$build/core_release.verilator.build.log"; echo "FAIL core_release verilator build"; exit 1; }

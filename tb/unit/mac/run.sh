@@ -94,7 +94,7 @@ if [ -z "$*" ]; then
   edge=$build-edge
   mkdir -p "$edge"
   verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique \
-    +1364-2005ext+v --timescale 1ps/1ps -j 2 -I"$root/rtl" --top-module reset_edge_tb -Mdir "$edge" \
+    +1364-2005ext+v --timescale 1ps/1ps -j 2 -I"$root/rtl" -I"$root/tb/unit/mac" --top-module reset_edge_tb -Mdir "$edge" \
     "$root/tb/unit/mac/reset_edge_tb.sv" "$root/tb/unit/mac/pairing_tb.sv" \
     $(echo "$files" | tr ' ' '\n' | grep -v '/IDDRX1F\.v$') > "$edge.log" 2>&1 || { cat "$edge.log"; exit 1; }
   for test in edge_early edge_late edge_early_only; do
@@ -117,9 +117,9 @@ if [ -z "$*" ]; then
       [ $result = pass ] || status=1
     fi
   done
-fi
 
-# Receive reset release around a core reset
-BUILD=$(dirname "$build") sh "$root/tb/unit/mac/core_release.sh" || status=1
+  # Receive reset release around a core reset
+  BUILD=$(dirname "$build") sh "$root/tb/unit/mac/core_release.sh" || status=1
+fi
 
 exit $status
