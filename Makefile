@@ -20,11 +20,11 @@ CI_CASES  := smoke load90 late dr2 dr5 dr6 dr10 case2 resets3 dr3 registers fram
 FULL_CASES := resets load90full ethload resets20 ethcutsat
 UNITS     := clocks ethbuf fwd link_rx link_tx mac out_port phy reasm router
 
-.PHONY: test pins model-test flow-test mutants-test mutants lint sim sim-full units cov xcheck netlist ooc synth copies pack pnr bit timing crossings seeds release area clean
+.PHONY: test pins model-test flow-test mutants-test mutants lint sim sim-full units cov xcheck netlist ooc synth copies depth pack pnr bit timing crossings seeds release area clean
 
 # ---- Continuous integration ------------------------------------------------
 
-test: pins model-test flow-test mutants-test lint sim synth copies pack mutants
+test: pins model-test flow-test mutants-test lint sim synth copies depth pack mutants
 
 pins:
 	$(PYTHON) -m pytest -q tests/pins
@@ -75,6 +75,8 @@ units:
 	    { echo "unit $$unit FAILED, see $(BUILD)/units-$$unit.out"; status=1; }; done; \
 	$(MAKE) -C tb/unit/regs sim everycycle everycycle-bytes-over counters-host-clears-dropped counter-resets-window-12 BUILD=$(CURDIR)/$(BUILD)/units/regs \
 	    > $(BUILD)/units-regs.out 2>&1 || { echo "unit regs FAILED, see $(BUILD)/units-regs.out"; status=1; }; \
+	BUILD=$(CURDIR)/$(BUILD)/units/clocks sh tb/unit/clocks/sweeps.sh tb_insertion_sweep tb_insertion_jitter > $(BUILD)/units-sweeps.out 2>&1 || \
+	    { echo "clock sweeps FAILED, see $(BUILD)/units-sweeps.out"; status=1; }; \
 	PLANT=$(CURDIR)/$(BUILD)/units/plant_checks sh tb/unit/plant_checks.sh > $(BUILD)/units-plant_checks.out 2>&1 || \
 	    { echo "planted check violations FAILED, see $(BUILD)/units-plant_checks.out"; status=1; }; exit $$status
 
@@ -95,6 +97,10 @@ synth:
 # Reset copies that synthesis merged back into one flip-flop
 copies: synth
 	$(PYTHON) scripts/check_copies.py $(BUILD)/synth/fhs_top.json
+
+# LUT levels into each side's sclk_mid flop
+depth: synth
+	$(PYTHON) tb/unit/clocks/tb_lock_depth.py $(BUILD)/synth/fhs_top.json
 
 pack: synth
 	$(NEXTPNR) --json $(BUILD)/synth/fhs_top.json --lpf $(LPF) --pack-only \

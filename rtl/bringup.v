@@ -269,16 +269,26 @@ module bringup #(
   reg        word_single;
   reg  [1:0] word_position;
   reg        word_frame;
-  reg  [2:0] window_base;
   reg        mid_locked;
   reg  [2:0] edge_bit;
   reg        late;
-  reg  [2:0] reference_bit;
-  reg  [3:0] run;
+  reg  [6:0] hits;
+  reg  [6:0] run;
+  reg  [2:0] reference_run_bit;
+  reg  [6:0] reference_hits;
+  reg  [8:0] reference_position;
+  reg  [8:0] reference_base;
+  reg  [2:0] toggle_run_bit;
+  reg  [6:0] toggle_hits;
+  reg  [8:0] toggle_position;
+  reg  [1:0] offset;
+  reg  [2:0] toggle_bit;
+  reg  [2:0] decide;
   reg        valid;
   reg        wanted;
   reg        error;
   reg        valid_status;
+  reg  [5:0] status_bits;
   reg  [3:0] settle;
 
   // Q0 is the earliest bit, so bit i of the change mask marks an edge just
@@ -300,29 +310,32 @@ module bringup #(
     word_single   <= single;
     word_position <= position;
     word_frame    <= frame;
-    window_base   <= reference_bit + window;
   end
 
   // Words alternate between the two halves of the frame
   wire [2:0] frame_bit = {word_frame, word_position};
 
-  // An edge near a sampling point lands on either of two bits, so a run
-  // keeps its earlier bit and whether the later one was seen, and the edge
-  // is placed on the later bit. Placing the reference and the toggle alike
-  // keeps their difference steady, and a phase change moves it by two.
-  wire [2:0] drift      = frame_bit - edge_bit;
-  wire       near       = (drift == 3'd0) || (drift == 3'd1) || (drift == 3'd7 && !late);
-  wire [2:0] placed     = (drift == 3'd1) ? frame_bit : edge_bit + {2'd0, late};
-  wire       settled    = word_single && run >= 4'd8 && near;
-  wire       on_placed  = (drift == 3'd1) || (drift == 3'd0 && !late);
+  // An edge near a sampling point lands on either of two bits. A run keeps
+  // its earlier bit and counts the edges on the later one, and its position
+  // is the earlier bit plus the share of later edges, in 1/64 bit. The share
+  // keeps the difference of the reference and toggle positions within half
+  // a bit of its mean when the pad jitters, where placing each run on its
+  // later bit once seen moves the difference by a whole bit with the
+  // highest jitter each run happened to see. Each run takes 64 edges, where
+  // the share of one run scatters by at most 1/16 bit (one standard
+  // deviation) and the half-bit margin of the decision is 5.7 of the
+  // difference's, against 4 with 32 edges.
+  localparam integer EDGES_LOG2 = 6;
+  localparam [6:0]   EDGES      = 7'd1 << EDGES_LOG2;
 
-
-  // An offset of 0 or 1 bit is the wanted phase with E0 on the edges where
-  // frame is 1 before the edge, 4 or 5 the same with frame 0, and the other
-  // four are the late phase.
-  wire [2:0] offset_bit = placed - window_base;
-  wire       in_wanted  = !offset_bit[1];
-  wire [2:0] lock_bit   = frame_bit - window_base;
+  wire [2:0] drift    = frame_bit - edge_bit;
+  wire       near     = (drift == 3'd0) || (drift == 3'd1) || (drift == 3'd7 && !late);
+  wire       earlier  = (drift == 3'd7);
+  wire [2:0] run_bit  = earlier ? frame_bit : edge_bit;
+  wire [6:0] hits_up  = hits + 7'd1;
+  wire [6:0] run_hits = earlier ? run : (drift == 3'd1) ? hits_up : hits;
+  wire       run_full = (run == EDGES - 7'd1);
+  wire       take     = word_change && settle == 4'd0 && word_single && run_full && near;
 
   // After the lock only a move of two bits or more is an error
   reg  [2:0] locked_bit;
@@ -332,74 +345,118 @@ module bringup #(
   // Changes are ignored for 15 cycles after the switch to the toggle, longer
   // than the pad loop. Reference edges still under way and the pad's change
   // at the switch, which can fall one bit after the toggle's edges, would
-  // otherwise start a run on the wrong bit.
+  // otherwise start a run on the wrong bit. The answer is taken once, from
+  // the first EDGES edges of a toggle run, and then held.
   always @(posedge sclk)
     if (detect_rst) begin
-      run           <= 4'd0;
-      valid         <= 1'b0;
-      wanted        <= 1'b0;
-      error         <= 1'b0;
+      run           <= 7'd0;
+      hits          <= 7'd0;
       use_reference <= 1'b1;
       edge_bit      <= 3'd0;
       late          <= 1'b0;
-      reference_bit <= 3'd0;
+      error         <= 1'b0;
       settle        <= 4'd0;
     end else if (settle != 4'd0) begin
       settle <= settle - 4'd1;
     end else if (word_change) begin
       if (!word_single) begin
-        run   <= 4'd0;
-        valid <= 1'b0;
-      end else if (use_reference && run == 4'd15 && near) begin
-        reference_bit <= placed;
+        run <= 7'd0;
+      end else if (use_reference && run_full && near) begin
         use_reference <= 1'b0;
-        run           <= 4'd0;
+        run           <= 7'd0;
         settle        <= 4'd15;
       end else begin
-        if (run != 4'd0 && near) begin
-          run <= (run == 4'd15) ? run : run + 4'd1;
-          if (drift == 3'd7)
-            edge_bit <= frame_bit;
-          if (drift != 3'd0)
-            late <= 1'b1;
+        if (run != 7'd0 && near) begin
+          if (run != EDGES) begin
+            run      <= run + 7'd1;
+            edge_bit <= run_bit;
+            hits     <= run_hits;
+            if (drift != 3'd0)
+              late <= 1'b1;
+          end
         end else begin
-          run      <= 4'd1;
+          run      <= 7'd1;
           edge_bit <= frame_bit;
+          hits     <= 7'd0;
           late     <= 1'b0;
         end
-        valid  <= !use_reference && run >= 4'd8 && near;
-        wanted <= in_wanted;
         if (mid_locked && jumped)
           error <= 1'b1;
       end
     end
 
-  // sclk_mid is set once from a settled wanted-phase edge, then free-runs
+  // The decision is pipelined over four cycles: the run's earlier bit and
+  // later-edge count, its position, the offset against the reference, and
+  // the answer. The reference's position and base are rebuilt every cycle
+  // from its run, which ends at least 15 cycles before any toggle run does.
+  // The toggle less the reference less the window lies within half a bit of
+  // 0 to 1 or 4 to 5 in the wanted phase and two bits from there in the late
+  // phase. Half a bit is taken off the base so that each class is a whole
+  // band of the difference's bit number, whose upper two bits are kept:
+  // the lower of them is 0 in the wanted phase, and the upper is the half.
+  always @(posedge sclk)
+    if (detect_rst) begin
+      reference_run_bit <= 3'd0;
+      reference_hits    <= 7'd0;
+      decide            <= 3'b000;
+      valid             <= 1'b0;
+      wanted            <= 1'b0;
+    end else begin
+      if (take && use_reference) begin
+        reference_run_bit <= run_bit;
+        reference_hits    <= run_hits;
+      end
+      decide <= {decide[1:0], take && !use_reference && !valid && decide == 3'b000};
+      if (decide[2]) begin
+        valid  <= 1'b1;
+        wanted <= !offset[0];
+      end
+    end
 
-  // The lock waits for an edge on the placed bit, so the frame half of
-  // that edge is the placed one. It is taken one cycle after the word, when
-  // frame has turned, so frame gives sclk_mid its value for this cycle.
+  wire [8:0] difference = toggle_position - reference_base;
+
+  always @(posedge sclk) begin
+    if (take) begin
+      toggle_run_bit <= run_bit;
+      toggle_hits    <= run_hits;
+    end
+    reference_position <= {reference_run_bit, 6'd0} + ({2'd0, reference_hits} << (6 - EDGES_LOG2));
+    reference_base     <= reference_position + {window, 6'd0} - 9'd32;
+    toggle_position    <= {toggle_run_bit, 6'd0} + ({2'd0, toggle_hits} << (6 - EDGES_LOG2));
+    offset             <= difference[8:7];
+    toggle_bit         <= toggle_position[8:6] + {2'd0, toggle_position[5]};
+  end
+
+  // sclk_mid is set once with the answer, then free-runs. Both sclk_mid and
+  // frame turn every cycle, so the half of the answer fixes their relation
+  // from whichever cycle it is loaded in.
   always @(posedge sclk)
     if (detect_rst) begin
       sclk_mid     <= 1'b0;
       mid_locked   <= 1'b0;
       locked_bit   <= 3'd0;
-    end else if (!mid_locked && !use_reference && word_change && settled && on_placed && !lock_bit[1]) begin
-      sclk_mid     <= frame ^ lock_bit[2];
-      locked_bit   <= frame_bit;
+    end else if (decide[2] && !offset[0]) begin
+      sclk_mid     <= frame ^ offset[1];
+      locked_bit   <= toggle_bit;
       mid_locked   <= 1'b1;
     end else begin
       sclk_mid   <= ~sclk_mid;
     end
 
-  // Valid is registered once more so that one flop feeds its synchronizer
-  always @(posedge sclk)
+  // Valid is registered once more so that one flop feeds its synchronizer,
+  // and the status bits are registered so that flops feed the status hold
+  wire [2:0] reference_bit = reference_position[8:6] + {2'd0, reference_position[5]};
+  wire [2:0] running_bit   = valid ? toggle_bit : edge_bit + {2'd0, late};
+
+  always @(posedge sclk) begin
     valid_status <= !detect_rst && valid && (mid_locked || !wanted);
+    status_bits  <= {running_bit, reference_bit};
+  end
 
   assign found_valid  = valid_status;
   assign found_wanted = wanted;
   assign found_error  = error;
   // Zero while the detector is held, since sclk may be stopped then
-  assign found_status = detect_rst ? 8'd0 : {valid_status, wanted, edge_bit + {2'd0, late}, reference_bit};
+  assign found_status = detect_rst ? 8'd0 : {valid_status, wanted, status_bits};
 
 endmodule

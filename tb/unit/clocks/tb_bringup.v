@@ -254,8 +254,9 @@ module tb_bringup;
     $finish;
   end
 
+  // Watchdog: the whole sequence ran to about 2.3 ms with 64-edge runs
   initial begin
-    #2000000000;
+    #4000000000;
     $display("FAIL tb_bringup, timeout");
     $finish;
   end

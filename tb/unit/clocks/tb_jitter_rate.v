@@ -22,8 +22,8 @@ module tb_jitter_rate;
   integer span      = 16000;
   integer seed      = 1;
   integer watch_ns  = 1000;
-  integer settle_ns = 0;
-  integer reference_run = 16;
+  integer settle_ns = 128;
+  integer reference_run = 64;
   reg [8*200-1:0] log_name;
   integer log_file  = 0;
 
