@@ -53,10 +53,33 @@ module IDDRX2F (
   reg [31:0] jitter_lfsr   = SEED ^ 32'h5bd1e995;
   reg        d_delayed;
 
+  // Each change travels in one of eight lanes, taken in turn, so changes
+  // closer together than the delay all arrive. Verilator treats an
+  // intra-assignment delay as inertial and would drop them.
+  reg  [7:0] lane_value = 8'd0;
+  reg  [7:0] lane_start = 8'd0;
+  reg  [2:0] lane       = 3'd0;
+  integer    lane_delay [0:7];
+
   always @(D) begin
     jitter_lfsr = {jitter_lfsr[30:0], jitter_lfsr[31] ^ jitter_lfsr[21] ^ jitter_lfsr[1] ^ jitter_lfsr[0]};
-    d_delayed <= #(pad_delay_ps + jitter_lfsr % (pad_jitter_ps + 1)) D;
+    if (pad_delay_ps != 0 || pad_jitter_ps != 0) begin
+      lane_value[lane] = D;
+      lane_delay[lane] = pad_delay_ps + jitter_lfsr % (pad_jitter_ps + 1);
+      lane_start[lane] = ~lane_start[lane];
+      lane             = lane + 3'd1;
+    end
   end
+
+  genvar i;
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : lanes
+      always @(lane_start[i]) begin
+        #(lane_delay[i]);
+        d_delayed <= lane_value[i];
+      end
+    end
+  endgenerate
 
   wire d_in = (pad_delay_ps == 0 && pad_jitter_ps == 0) ? D : d_delayed;
 
