@@ -36,7 +36,7 @@ from typing import Optional
 
 from . import constants as c
 from .ethframe import corrected, correction_offset, damage, fcs_good, head_of, identity, inject_bits, ptp_flags
-from .ethline import LineSchedule, fragment_span, snap
+from .ethline import LineSchedule, fragment_span, slot_at_or_after, snap
 from .model import Ambiguous, Register, inject_start_ps, signed32
 from .stim import CORE_RESETS
 
@@ -196,10 +196,11 @@ class Assembled:
     prefix: Optional[int] = None            # bytes seen before the sink was first held
     hidden: list = field(default_factory=list)          # (slot, count) of fragments lost while it was held
     end_at: Optional[Fraction] = None       # line free after the last fragment, seen or not
+    start: Optional[Fraction] = None        # slot of a first fragment lost while the sink was held
 
     @property
     def first_slot(self):
-        return self.records[0][1]
+        return self.start if self.start is not None else self.records[0][1]
 
     @property
     def free_at(self):
@@ -1043,8 +1044,8 @@ class EthChecker:
         schedule = self.schedule(segment, output)
         previous = None
         for item in assembled:
-            self._fragments(segment, output, schedule, item, item.frame, previous)
-            previous = item
+            follower = self._fragments(segment, output, schedule, item, item.frame, previous)
+            previous = follower or item
 
     def _first_fragment(self, segment, output, schedule, item, frame, previous):
         """Length, earliest and latest slot of a delivered frame's first fragment."""
@@ -1133,7 +1134,7 @@ class EthChecker:
                                   "fragment %d bytes" % number, expected_bytes[offset:offset + 8].hex(),
                                   record.payload[:8].hex())
                 count = record.count
-            elif any(slot + c.SYMBOL_NS * (count + 1) + SINK_DECODE_LAG_NS > off and slot < on for off, on in outages):
+            elif _unseen(outages, slot, count):
                 hidden.append((slot, count))
             else:
                 self.result.fail(where, label, "fragment %d" % number, "%d bytes at %s" % (count, text(slot)),
@@ -1143,10 +1144,16 @@ class EthChecker:
             offset += count
             slot_of_end = slot + fragment_span(count)
             number += 1
+        # Records left once the bytes are used up
+        follower = None
         if pending:
-            self.result.fail(where, label, "fragments", "%d bytes" % length,
-                             "more from %s" % text(pending[0][1]))
-            return
+            if not hidden or hidden[-1][0] + fragment_span(hidden[-1][1]) != slot_of_end:
+                self.result.fail(where, label, "fragments", "%d bytes" % length,
+                                 "more from %s" % text(pending[0][1]))
+                return
+            decided, follower = self._started_unseen(segment, output, schedule, frame, pending, slot_of_end)
+            if not decided:
+                return
         item.hidden = hidden
         item.end_at = slot_of_end
         self.count(segment, c.out_counter(output, c.C_OUT_FRAGMENT), number)
@@ -1154,13 +1161,102 @@ class EthChecker:
         self.stats["link_frames"][output] += 1
         self.stats["link_bytes"][output] += length
         self.stats["across"] = self.stats.get("across", 0) + 1
+        return follower
+
+    def _started_unseen(self, segment, output, schedule, frame, records, previous_end):
+        """Continuations seen after an outage that belong to the frame queued after frame.
+
+        The frame ended while the sink was held and the next one started
+        there, so the sink saw only the later fragments of the next one.
+        Its first fragment can take any free slot from its earliest start to
+        the rule's deadline. A start fits when every fragment ahead of the
+        seen ones reaches into an outage and the seen ones take their slots
+        with their lengths and bytes. Returns (decided, item of the next frame).
+        """
+        where = "out %d" % output
+        seen = [(slot, record.count) for record, slot in records]
+        order = self.queue_order.get((segment.index, output), [])
+        number = next((index for index, other in enumerate(order) if other is frame), None)
+        follower = order[number + 1] if number is not None and number + 1 < len(order) else None
+        if follower is None or output in follower.delivered:
+            self.result.fail(where, frame.label, "fragments", "%d bytes, then a frame started unseen"
+                             % len(frame.data), "more from %s" % text(seen[0][0]))
+            return False, None
+        if follower.damaged in ("lost", "fcs") or follower.mask is None:
+            self.result.skip("continuations of a frame started unseen with unknown bytes")
+            return True, None
+
+        # Every start slot the queue allows
+        outages = self.line_outages(segment, output)
+        length = len(follower.data)
+        earliest = max(follower.commit.time + c.FWD_START_EARLY_NS + c.FWD_WORD_NS * words_of(length), previous_end)
+        latest = schedule.first_eligible(max(follower.done_hi + c.QUEUE_READY_NS, previous_end + c.QUEUE_NEXT_NS),
+                                         length)
+        if latest is None:
+            self.result.skip("start of a frame unseen in an outage next to an uncertain IQ slot")
+            return True, None
+        fits, undecided = [], False
+        slot = slot_at_or_after(earliest, schedule.origin)
+        while slot <= latest[0]:
+            count = schedule.allowed(slot, length) if schedule.busy_until(slot) is None else 0
+            if count >= 1:
+                rest = schedule.place(slot + fragment_span(count), length - count)
+                if rest is None:
+                    undecided = True
+                else:
+                    placed = [(slot, count)] + rest
+                    head = len(placed) - len(seen)
+                    if head >= 1 and placed[head:] == seen and all(_unseen(outages, *part) for part in placed[:head]):
+                        fits.append(placed)
+                    elif all(_unseen(outages, *part) for part in placed):
+                        undecided = True
+            slot += c.SYMBOL_NS
+        if not fits:
+            if undecided:
+                self.result.skip("start of a frame unseen in an outage not decided")
+                return True, None
+            self.result.fail(where, follower.label, "fragments after an outage",
+                             "%d bytes started unseen by %s" % (length, text(latest[0])),
+                             ", ".join("%d at %s" % (count, text(slot)) for slot, count in seen))
+            return False, None
+
+        # Bytes with the residence time of the unseen start
+        damaged = follower.damaged_queue.get(output)
+        source = damaged[0] if damaged else follower.data
+        end_kind = "abort" if damaged and damaged[1] else "last"
+        payload = b"".join(record.payload for record, _ in records)
+        for placed in fits:
+            residence = (int(placed[0][0]) - follower.stamp) & c.COUNT_MASK
+            expected = corrected(source, residence, ptp_flags(follower.data))
+            head = len(placed) - len(seen)
+            offset = sum(count for _, count in placed[:head])
+            if expected[offset:] == payload:
+                break
+        for number, (record, slot) in enumerate(records):
+            ending = "more" if number + 1 < len(records) else end_kind
+            self.result.check(record.end_kind == ending, where, follower.label, "fragment at %s" % text(slot),
+                              "ending %s" % ending, "ending %s" % record.end_kind)
+            self.result.check(record.payload == expected[offset:offset + record.count], where, follower.label,
+                              "fragment bytes from %d" % offset, expected[offset:offset + 8].hex(),
+                              record.payload[:8].hex())
+            offset += record.count
+
+        item = Assembled(output, list(records), payload, records[-1][0].end_kind, follower, start=placed[0][0])
+        item.hidden = placed[:head]
+        item.end_at = placed[-1][0] + fragment_span(placed[-1][1])
+        follower.delivered[output] = item
+        self.count(segment, c.out_counter(output, c.C_OUT_FRAGMENT), len(placed))
+        self.count(segment, c.out_counter(output, c.C_OUT_CF_SENT if end_kind == "last" else c.C_OUT_CF_ABORTED))
+        self.stats["link_frames"][output] += 1
+        self.stats["link_bytes"][output] += length
+        self.stats["started_unseen"] = self.stats.get("started_unseen", 0) + 1
+        return True, item
 
     def _fragments(self, segment, output, schedule, item, frame, previous):
         where = "out %d" % output
         label = frame.label if frame is not None else "slot %s" % text(item.first_slot)
         if item.prefix is not None and frame is not None:
-            self._fragments_across(segment, output, schedule, item, frame, previous)
-            return
+            return self._fragments_across(segment, output, schedule, item, frame, previous)
         if item.end_kind == "open" and frame is not None:
             remaining = len(frame.data) - len(item.data)
             following = schedule.first_eligible(item.free_at, remaining)
@@ -2090,6 +2186,8 @@ class EthChecker:
         if delivered:
             lines.append("control frames into links: " + ", ".join("out %d %d frames %d bytes" % item
                                                                   for item in delivered))
+        if self.stats.get("started_unseen"):
+            lines.append("control frames started while their sink was held: %d" % self.stats["started_unseen"])
         names = {c.C_PORT_RX_FCS: "fcs/rx_er", c.C_PORT_RX_RUNT: "runt", c.C_PORT_RX_OVERSIZE: "oversize",
                  c.C_PORT_RX_FULL: "rx fifo full", c.C_PORT_NO_DEST: "no destination",
                  c.C_PORT_NO_QUEUE: "no queue", c.C_PORT_FWD_FCS: "fcs in forwarder"}
@@ -2188,6 +2286,11 @@ def _read_maybe(item, words, length, time):
                           and len(fragments) == sum(1 for slot, _ in fragments if slot <= time)):
         return words
     return min(words, c.FRAME_HEAD_WORDS + ceil(sent / 2)) if sent else 0
+
+
+def _unseen(outages, slot, count):
+    """A fragment in slot reaches into a window in which the sink did not decode."""
+    return any(slot + c.SYMBOL_NS * (count + 1) + SINK_DECODE_LAG_NS > off and slot < on for off, on in outages)
 
 
 def _begins(data, part, damaged):

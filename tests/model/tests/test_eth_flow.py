@@ -879,15 +879,18 @@ def test_frame_that_cannot_fit_must_not_be_sent(admitted):
 HELD_DA = 0x020000000702
 
 
-def held_case():
+HELD_FRAMES = [(0, 1000), (30000, 1000), (60000, 1000), (130000, 1000)]
+
+
+def held_case(frames=HELD_FRAMES):
     # Frames of 1000 bytes take 22 us on the line. The left side reset lands
     # in the third, and the fourth comes after the sink decodes again.
     case = EthCase()
     case.da(0, HELD_DA, [2])
     case.enable()
     start = case.ready()
-    for number, delay in enumerate((0, 30000, 60000, 130000)):
-        case.eth(0, start + delay, 1000, 900 + number, "da %012x" % HELD_DA)
+    for number, (delay, length) in enumerate(frames):
+        case.eth(0, start + delay, length, 900 + number, "da %012x" % HELD_DA)
     case.line("event %d reset side left" % (start + 75000))
     return case
 
@@ -895,6 +898,13 @@ def held_case():
 @pytest.fixture(scope="module")
 def held():
     return held_case().run()
+
+
+@pytest.fixture(scope="module")
+def followed():
+    # The 500-byte frame starts while the sink is held, after the third has
+    # ended unseen, so the sink sees only its later fragments.
+    return held_case(HELD_FRAMES[:3] + [(122000, 500)] + HELD_FRAMES[3:]).run()
 
 
 def held_lines(outcome, output, low, high):
@@ -919,6 +929,33 @@ def test_fragment_lost_outside_held_window_fails(held):
     for line in (held_lines(held, 2, off - 5000, off - 2000)[0], held_lines(held, 2, on, on + 100000)[1]):
         status, report = held.compare(held.replace(line + "\n", ""))
         assert status == 1, report
+
+
+def test_frame_started_while_held(followed):
+    on = max(record.time for record in followed.of("decode", 2))
+    seen = held_lines(followed, 2, on, on + 12000)
+    assert seen and all(" next " in line for line in seen)
+    assert seen[-1].split()[5] == "last"
+
+
+def test_followed_ideal_log_passes(followed):
+    status, report = followed.compare()
+    assert status == 0, report
+    assert "started unseen" not in report and "fragment record inside or after" not in report, report
+
+
+def test_frame_started_while_held_with_wrong_byte_fails(followed):
+    on = max(record.time for record in followed.of("decode", 2))
+    line = held_lines(followed, 2, on, on + 12000)[-1]
+    status, report = followed.compare(followed.replace(line + "\n", line[:-1] + "%x\n" % (int(line[-1], 16) ^ 1)))
+    assert status == 1 and "fragment bytes" in report, report
+
+
+def test_frame_started_while_held_missing_fragment_fails(followed):
+    on = max(record.time for record in followed.of("decode", 2))
+    line = held_lines(followed, 2, on, on + 12000)[2]
+    status, report = followed.compare(followed.replace(line + "\n", ""))
+    assert status == 1, report
 
 
 # ----------------------------------------------------------------------------
