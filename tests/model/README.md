@@ -244,13 +244,13 @@ Each counter read at the end is compared with the count of the outcomes seen, as
 
 ### 8.4 Record Lines
 
-An Ethernet case prints `record:` lines ahead of the count. They give each port's offered and committed rate, each port's transmit rate, the control frames delivered into each link, the drop counts per segment, the queue admissions decided from their records, from the fill bounds alone and those left to the accounting check, the transmit outages of the side resets, the latency of every path by alignment, the worst realignment time per link and the number of checks that no slot could decide.
+An Ethernet case prints `record:` lines ahead of the count. They give each port's offered and committed rate, each port's transmit rate, the control frames delivered into each link, the control frames that started while their sink was held, the drop counts per segment, the queue admissions decided from their records, from the fill bounds alone and those left to the accounting check, the transmit outages of the side resets, the latency of every path by alignment, the worst realignment time per link and the number of checks that no slot could decide.
 
 ### 8.5 Side Resets and the Sinks
 
 A side reset stops the transmitters of its side, while every output's scheduler and control queue run on. Each sink is held from the reset's CTRL write until both sides are ready again, and it decodes again only after three commas on one symbol boundary, which a long IQ frame can delay by tens of microseconds. The `decode` records give these windows, and the Ethernet checks use them in place of `SIDE_TX_DOWN_NS`.
 
-A fragment whose end symbol comes before a window, less the 30 ns a sink takes to decode a symbol, or whose start symbol comes after it, is logged. The fragment rule is applied to a frame from its first fragment through any window, because the scheduler does not see the outage. Every fragment that it gives must be seen in its slot with its bytes, unless it reaches into a window. A frame cut by a window is named by the bytes seen before it. The line after such a frame is known from the rule, so the first fragment of the next frame is judged as well when the `qadmit` records show that the next frame admitted was the next one seen. Fragments of a frame whose first fragment fell into a window cannot be placed and are still skipped.
+A fragment whose end symbol comes before a window, less the 30 ns a sink takes to decode a symbol, or whose start symbol comes after it, is logged. The fragment rule is applied to a frame from its first fragment through any window, because the scheduler does not see the outage. Every fragment that it gives must be seen in its slot with its bytes, unless it reaches into a window. A frame cut by a window is named by the bytes seen before it. The line after such a frame is known from the rule, so the first fragment of the next frame is judged as well when the `qadmit` records show that the next frame admitted was the next one seen. A frame can also end inside a window while the next frame admitted to its queue starts there, so the sink sees only continuations of the next frame after the window. These are checked as the next frame's fragments, with every free slot from its earliest start to its deadline tried as its first slot. A slot fits when every fragment before the seen ones reaches into the window and the seen ones come in their slots with their lengths, and the bytes are then checked at their offsets. A frame with no fitting slot fails. Where no slot fits and the line is uncertain, or every fragment of the next frame could have fallen into the window, the continuations are skipped. Fragments of any other frame whose first fragment fell into a window cannot be placed and are still skipped.
 
 ## 9 Ethernet Cases
 
