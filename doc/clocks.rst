@@ -96,15 +96,16 @@ technical note requires.
 One attempt takes at most 614 core_clk cycles, so a side that fails reports it
 within 2,456 cycles (39.3 µs). The bring-up times measured in the phases case
 are given in the following table, from the first core_clk cycle after a core
-reset to side_ready over the 88 side bring-ups of the case. The reference now
-takes 16 of its edges, one per core_clk cycle, where it took eight before.
+reset to side_ready over the 88 side bring-ups of the case. The reference and
+the toggle now take 64 edges each, one per core_clk cycle, where the reference
+took 16 and the toggle nine before d996d14.
 
-======================  ================  ====================  ===================================
-Start                   RTL of 804998e    RTL of 4023bc8        RTL of bf5d9fd
-======================  ================  ====================  ===================================
-wanted phase, no slip   1,088 ns          1,264 to 1,312 ns     1,376 to 1,424 ns, one at 6,176 ns
-late phase, one slip    2,432 ns          2,784 to 2,848 ns     3,008 to 3,088 ns
-======================  ================  ====================  ===================================
+======================  ================  ====================  ===================================  ====================
+Start                   RTL of 804998e    RTL of 4023bc8        RTL of bf5d9fd                       RTL of d996d14
+======================  ================  ====================  ===================================  ====================
+wanted phase, no slip   1,088 ns          1,264 to 1,312 ns     1,376 to 1,424 ns, one at 6,176 ns   3,168 to 3,184 ns
+late phase, one slip    2,432 ns          2,784 to 2,848 ns     3,008 to 3,088 ns                    6,592 to 6,624 ns
+======================  ================  ====================  ===================================  ====================
 
 The bring-up at 6,176 ns (bring-up 17 of the case, left side, pad delay 6 ns)
 found no answer in its first measurement and came up in the wanted phase on
@@ -129,18 +130,17 @@ through them is common to both and cancels in the difference of their bits.
 An edge within the IDDRX2F setup and hold window (0.38 ns, database, IOLOGIC
 IDDRX2F), or one moved by pad jitter, lands on either of two neighbouring bits
 from one edge to the next. The detector therefore follows each edge as a run.
-A run keeps the earlier of its bits and whether the later one has been seen,
-and the edge is placed on the later bit, or on the earlier one while only that
-has been seen. An edge more than one bit from the run, or a word with more
-than one edge, ends the run. The reference is placed by the sixteenth edge of
-its run, and the pad is then switched to the toggle. The toggle is placed in
-the same way, and its answer is valid from the ninth edge of its run. Both
-edges are placed alike, so their difference does not depend on which of its
-two bits a single edge happened to land on. The decision uses
+A run keeps the earlier of its bits and counts the edges that land on the
+later one, and its position is the earlier bit plus the share of later edges,
+in 1/64 bit. An edge more than one bit from the run, or a word with more than
+one edge, ends the run. The reference is placed from the first 64 edges of its
+run, and the pad is then switched to the toggle. The toggle is placed from the
+first 64 edges of its run, and the answer is taken once from it and held until
+the detector is next held. The decision uses
 
-    k = (toggle bit - reference bit - window) mod 8
+    k = (toggle position - reference position - window + 1/2 bit) mod 8 bits
 
-and is given in the following table.
+and its whole bits are classed as given in the following table.
 
 =====  ==============  =========================================================
 k      Phase           E0 edges
@@ -151,14 +151,14 @@ k      Phase           E0 edges
 6, 7   late            none, the side is slipped
 =====  ==============  =========================================================
 
-The same difference sets sclk_mid, which is loaded once to be high in the
-cycles that end on E1, and then free-runs. It is loaded from a toggle edge of
-a valid wanted-phase run that lands on the placed bit, because the frame half
-of that edge gives the E0 edges. A wanted answer is valid only once sclk_mid
-is loaded. When the side is ready the detector keeps running on the toggle.
-An edge on the locked bit or on either neighbour is accepted, and an edge two
-bits or more from it sets phase_error. A move of the divider into the other
-phase moves the edge by two bits.
+The same k sets sclk_mid, which is loaded once with the answer to be high in
+the cycles that end on E1, and then free-runs. Both sclk_mid and frame turn
+every sclk cycle, so bit 2 of k fixes their relation from whichever cycle it
+is loaded in. A wanted answer is valid only once sclk_mid is loaded. When the
+side is ready the detector keeps running on the toggle. An edge on the locked
+bit (the toggle position rounded to a whole bit) or on either neighbour is
+accepted, and an edge two bits or more from it sets phase_error. A move of the
+divider into the other phase moves the edge by two bits.
 
 The window is PHASE_WINDOW_LEFT or PHASE_WINDOW_RIGHT of fhs_clocks (both 7)
 plus the signed value of phase_offset_left or phase_offset_right. Offsets 0,
@@ -172,10 +172,10 @@ held. Its fields are given in the following table.
 =====================  =====================================================================
 phase_status bits      Field
 =====================  =====================================================================
-[2:0]                  reference bit, as placed
-[5:3]                  toggle bit, as placed so far (the reference run's bit before the switch)
+[2:0]                  reference position, rounded to a whole bit
+[5:3]                  toggle position rounded to a whole bit once valid, before that the running edge's later bit (the reference run's before the switch)
 [6]                    wanted phase (k of 0, 1, 4 or 5)
-[7]                    valid, toggle run of nine edges or more, and sclk_mid loaded if wanted, one sclk cycle later
+[7]                    valid, answer taken from 64 toggle edges, and sclk_mid loaded if wanted, one sclk cycle later
 =====================  =====================================================================
 
 The sequencer takes valid, wanted and phase_error through two flops of their
@@ -199,13 +199,22 @@ bring-ups that started in the wanted phase (Icarus, 12 ps steps), at pad delays
 near 6, 8, 10 and 12 ns. On the RTL of b0810ea no clean-pad bring-up retries,
 in 2,668 per pass in Icarus and 16,000 per pass in Verilator. With jitter,
 Verilator saw two late-start bring-ups of 16,000 retry once (10,192 ns) and
-Icarus none.
+Icarus none. On the RTL of d996d14 with the IDDRX2F model of 28f61cb, whose
+delay lanes keep pad changes that Verilator dropped before, no bring-up
+retried in either simulator, clean or jittered.
 
 The edge position of each word is registered one sclk cycle beside the pad,
-so the detector's decision logic starts at a fabric flop and not at the
-IDDRX2F. sclk_mid is loaded one cycle after the word that carries the edge,
-from the frame bit of that cycle, which gives the same phase. The valid flag
-is registered in sclk ahead of its synchronizer, so one flop feeds it.
+so the detector's run logic starts at a fabric flop and not at the IDDRX2F.
+The decision then takes four registered steps after the last toggle edge of
+the run: the run's earlier bit and count, its position, the offset against the
+reference, and the answer. The reference's position and its base (position
+plus window less half a bit) are rebuilt every sclk cycle from its run, which
+ends at least 15 cycles before any toggle run does. sclk_mid is therefore
+loaded from flops through two LUT levels (tb_lock_depth, section 3.4). The
+valid flag and the status bits are registered in sclk ahead of their
+synchronizer. A measurement takes about 2.3 µs of the 250 core_clk cycles
+(4 µs) that the sequencer waits, so a run of either edge that breaks once and
+starts again still ends within it.
 
 3.3 Decision Margin
 -------------------
@@ -242,15 +251,27 @@ the reference at the mux, which is
     D = (core_clk insertion - sclk insertion) + (toggle route - reference route)
 
 to the mux, plus the difference of two clock-to-Q delays of the same cell
-type. An edge is placed on the later bit of its run, which is the bit of its
-latest arrival, so the aperture and the jitter shift the placement of both
-edges alike. This holds while each edge spreads over no more than two bits,
-that is while the jitter plus the 0.38 ns window stays under 2 ns. Both edges
-then fall on the same 2 ns grid at an unknown fraction, and the difference of
-their bits is floor(D / 2 ns) or one more. The window w must therefore hold
-floor(D / 2 ns), and both outcomes fall in the wanted class exactly when
+type. Both edges pass the same pad, buffers and IDDRX2F aperture, so an edge
+that arrives a fraction x of a bit after a sampling point takes a mean position
+f(x) over many edges, and f is the same function for both. f rises with x and
+f(x + 1) = f(x) + 1, so with d = D / 2 ns the mean difference f(x + d) - f(x)
+lies between floor(d) and floor(d) + 1 at every x. The half bit added to k
+keeps each class boundary at least half a bit from that mean. The window w
+must hold floor(d), and the decision falls in the wanted class exactly when
 
     2 w ns <= D < (2 w + 2) ns, modulo 16 ns.
+
+The share of one run of 64 edges scatters by at most 1/16 bit (one standard
+deviation, edges split evenly), and the difference of two by at most 0.09 bit.
+The half-bit margin is therefore 5.7 standard deviations where both runs split
+their edges evenly, which happens only with D at an end of the window, and
+wider elsewhere. With independent draws a wrong class there has a probability
+of 6.4 x 10^-9 per measurement (96 or more of 128 draws on one side). This
+holds while each edge spreads over no more than two bits, that is while the
+jitter plus the 0.38 ns window stays under 2 ns, and while both edges see one
+spread. Jitter that only one launch clock carries moves that run's mean against
+the other's by up to half a bit where its edge sits at a sampling point (known
+issue W-57).
 
 The late phase moves the reference by 4 ns against the toggle, gives two bits
 less and falls in classes 2, 3, 6 or 7. The built-in w of 7 places D in
@@ -262,7 +283,12 @@ The decision of 4023bc8 kept the bit of the reference's first settled edge and
 classed every toggle edge on its own. An edge near a sampling point could then
 give a difference one bit off in either direction, so a ready side raised
 phase_error, or the late phase passed as wanted, inside the window (section
-3.4). The bounds of D are given in the following table.
+3.4). The decision of bf5d9fd to 4d8d379 placed each run on its later bit once
+seen. When the reference's latest arrival over its 16 edges fell short of a
+sampling point that the toggle's latest arrival passed, the difference came out
+one bit high, and about 0.3 % of late starts in one pad-delay band came up in
+the late phase with 400 ps of jitter (runs/s09-phase-jitter). The bounds of D
+are given in the following table.
 
 ==============================  ====================  ====================================================================
 Term                            Bound                 Reason
@@ -276,10 +302,8 @@ simulation models               D = -0.31 ns          ECLKSYNCB 300 ps and CLKDI
 The window exactly covers the assumed range, so the margin is 1 ns either side
 of its centre (D = -1 ns) and none at the ends of the assumption. The models'
 value lies 0.31 ns inside the upper end and 1.69 ns inside the lower end. The
-jitter takes nothing from this margin while both runs see their latest bit. A
-run that never saw its later bit is placed as if its edge came earlier by up to
-the edge's spread, so near an end of the window the margin shrinks by the
-difference of the latest arrivals that the two runs saw. Neither clock-tree
+jitter takes nothing from this margin and only scatters the decision within the
+half bit given above. Neither clock-tree
 term has a figure, and the window is an assumption to be checked on the first
 board. Just outside the window one of the two possible differences is late, so
 the side slips into the late phase, where the difference is two bits less and
@@ -321,18 +345,18 @@ in 750 ps steps in both start phases, and tb_top checks every sclk edge of a
 ready side against core_clk in every case. The results are given in the
 following table.
 
-========================  ================  =================  ==============================  =================  ========================
-Run                       RTL of 804998e    RTL of 1430759     RTL of 4023bc8                  RTL of bf5d9fd     RTL of b0810ea
-========================  ================  =================  ==============================  =================  ========================
-pad delay sweep           56 of 260 wanted  218 of 260 wanted  260 of 260 wanted               260 of 260 wanted  260 of 260 wanted
-launch skew sweep         not run           not run            60 of 60 wanted                 60 of 60 wanted    60 of 60 wanted
-aperture sweep, -0.31 ns  not run           not run            48 of 320 raised phase_error    none of 320        none of 320
-aperture sweep, -0.1 ns   not run           not run            146 of 320 raised phase_error,  none of 320        1 of 320 came up late
+========================  ================  =================  ==============================  =================  ========================  =================
+Run                       RTL of 804998e    RTL of 1430759     RTL of 4023bc8                  RTL of bf5d9fd     RTL of b0810ea            RTL of d996d14
+========================  ================  =================  ==============================  =================  ========================  =================
+pad delay sweep           56 of 260 wanted  218 of 260 wanted  260 of 260 wanted               260 of 260 wanted  260 of 260 wanted         260 of 260 wanted
+launch skew sweep         not run           not run            60 of 60 wanted                 60 of 60 wanted    60 of 60 wanted           60 of 60 wanted
+aperture sweep, -0.31 ns  not run           not run            48 of 320 raised phase_error    none of 320        none of 320               none of 320
+aperture sweep, -0.1 ns   not run           not run            146 of 320 raised phase_error,  none of 320        1 of 320 came up late     none of 320
                                                                15 of 320 came up late
-offset write, ready side  not run           not run            phase_error set at once         no phase_error     no phase_error
-status before a measure   not run           not run            X in Icarus                     zero               zero
-phases case               24 of 88 wanted   88 of 88 wanted    88 of 88 wanted                 88 of 88 wanted    88 of 88 wanted
-========================  ================  =================  ==============================  =================  ========================
+offset write, ready side  not run           not run            phase_error set at once         no phase_error     no phase_error            no phase_error
+status before a measure   not run           not run            X in Icarus                     zero               zero                      zero
+phases case               24 of 88 wanted   88 of 88 wanted    88 of 88 wanted                 88 of 88 wanted    88 of 88 wanted           88 of 88 wanted
+========================  ================  =================  ==============================  =================  ========================  =================
 
 The RTL of 1430759 required eight edges on exactly one bit and failed only
 with jitter, by timing out or dropping valid. The figures of bf5d9fd come from
@@ -340,8 +364,10 @@ tb/unit/clocks/run.sh (Icarus and Verilator alike) and the phases case in
 Verilator, and those of tb_bringup_review on 4023bc8 from the same testbench
 run in Icarus with the bringup.v of 4023bc8. The figures of b0810ea come from
 tb/unit/clocks/run.sh, which saw one late bring-up at -0.1 ns in each
-simulator (known issue W-51), and the phases case in Verilator. tb_bringup checks phase_error only at its
-end and counts no retries. tb_bringup_retry counts them (section 3.2).
+simulator, and the phases case in Verilator. The figures of d996d14 come from
+tb/unit/clocks/run.sh on 28f61cb (the same RTL with the lane pad model),
+Icarus and Verilator alike, and the phases case in Verilator. tb_bringup checks
+phase_error only at its end and counts no retries. tb_bringup_retry counts them (section 3.2).
 
 The RTL simulation has no setup or hold, so the model comparison and latency
 checks of the phases case pass on the earlier RTL as well. Only the sclk edge

@@ -89,6 +89,14 @@ W-15   The PLL model drops LOCK 80 to 160 ns after the reference stops and locks
 W-42   The LVCMOS25 outputs (RGMII transmit, phase pads) run at the device's default drive,
        because nextpnr sets DRIVE only on 3.3 V pins. The board team must check the RGMII
        transmit edges against the PHY (Pin and Bank Plan, section 2).
+W-57   The phase detector places each run on its mean position over 64 edges, which keeps the
+       decision half a bit from its class boundaries while the reference and the toggle see one
+       edge spread (Clock and Reset Plan, section 3.3). Jitter that only one launch clock
+       carries, core_clk against sclk, moves that run's mean by up to half a bit where its edge
+       sits at a sampling point, and is not modelled. The measured rate is the IDDRX2F model's
+       (no late bring-up in 80,000, runs/s11-phase-mean-position), and the bound of 6.4 x 10^-9
+       per measurement assumes independent edges. The first board reads the PHASE status over
+       many side resets, where the toggle bit less the reference bit must stay in one class.
 =====  =========================================================================================
 
 4 Rules for the Board and the Host
@@ -278,32 +286,6 @@ W-50   Found with the phase decision: the route difference of the reference and 
        2-bit offset crosses into sclk through plain flops, which is harmless when it is written
        before a side reset as the interface says. The retry after the switch to the toggle
        (design review R-9) and the combined found_valid were fixed in b0810ea.
-W-51   tb_bringup_review fails on b0810ea: in its aperture sweep at -0.1 ns of launch skew with
-       400 ps of pad jitter, one bring-up of 320 comes up in the late phase while the detector
-       reads it as wanted, in Icarus and in Verilator. The detector places each run on its later
-       bit once that bit is seen (design review R-1), which holds only while the jitter stays
-       below the launch skew's distance from the window edge. When the reference's latest
-       arrival over its 16 edges stops short of a sampling point that the toggle's latest
-       arrival passes, the difference comes out one bit high and late reads as wanted.
-       tb_jitter_rate (Icarus, 20,000 bring-ups per setting, runs/s09-phase-jitter) measured
-       one late bring-up at 90 ps insertion and 400 ps of jitter on both da13bf2 and b0810ea,
-       none at 200 ps of jitter or 300 ps insertion, 30 and 27 of 10,000 late starts inside the
-       worst pad-delay band, and 18 of 10,000 on b0810ea at 10 ps insertion. The same bench
-       fails da13bf2 and b0810ea alike, so the register stage is not the cause. A detector that
-       places each run on its mean position over 32 edges (tb/unit/clocks/planted/
-       mean_position) had no late bring-up in 120,000 and passes every clock unit test, with
-       median bring-up 640 ns (wanted start) and 1,264 ns (late start) longer. It was not synthesized or routed and is not built.
-W-52   The IDDRX2F model's pad delay is an intra-assignment delay, which Verilator 5.046 treats
-       as inertial: a pad change that follows the last one sooner than the pad delay is dropped.
-       Verilator therefore misses the switch change at some pad delays and some jittered edges
-       near 16 ns of delay, and its retry and pad sweep figures differ from Icarus. Pad-timing
-       questions are settled in Icarus.
-W-53   The sclk_mid input of each side's detector is still 7 (left) and 8 (right) LUT levels
-       deep in the synthesized slice after b0810ea, from edge_bit through the placed bit and the
-       wanted test, because synthesis of the whole design shares that logic with the lock.
-       tb/unit/clocks/sweeps.sh tb_lock_depth fails above 4 levels and fails on this RTL.
-       In the release run seed 4's sclk_right meets 125 MHz with 0.47 ns of slack on that
-       path (runs/r15-release), so a later netlist change can bring it back to the limit.
 W-54   The interface's counter map lists global strobe 9 as spare, but the counter block counts
        it into counter 393. The core ties that strobe to 0. The counter block's flush and read
        schedule, on which tb_counters' racing-read check and host-read timing rest, is
@@ -314,10 +296,4 @@ W-55   The model's transmit restart bound rests on three constants taken from th
        33 of 48 restarts in ethcutsat and 51 of 64 in ethcut are checked only against an
        upper bound. A copy start's latest bound can run tens of microseconds late, and a sink's
        return to decoding after a transmitter restart, up to 34 µs in resets20, is not checked.
-W-56   In the release run tb/unit/clocks/run.sh stopped at its first failing test, so while
-       tb_bringup_review failed (W-51) `make units` did not run tb_timebase and
-       tb_bringup_retry; they were run after it by hand (runs/s10-release-simulation). The
-       script now runs every test and fails at its end, seen with tb_bringup_review failing
-       between tb_prims and tb_timebase. The insertion sweeps of tb/unit/clocks/sweeps.sh and
-       tb_jitter_rate run only when named.
 =====  =========================================================================================
