@@ -32,8 +32,10 @@ The last routed netlist before this release was that of 9106114
 Change                                                      Effect                              Commits
 ==========================================================  ==================================  ==========================
 Gearing phase decided from the toggle edge against an sclk  decision independent of the phase   1430759, 09bbd85, 4023bc8,
-reference edge through the same pad, both edges placed on   pads' loop delay, window movable    bf5d9fd
-the later bit their run saw, PHASE register                 by register
+reference edge through the same pad, PHASE register         pads' loop delay, window movable    bf5d9fd
+                                                            by register
+Each edge run placed on its mean position over 64 edges,    no late bring-up under pad jitter,  d996d14
+the decision pipelined over four sclk cycles                sclk_mid two LUT levels deep
 RGMII receive delay through a DELAYF per input, starting    capture edge compensated by the     572ab5d, ca40f3c
 at the 39 taps of SCLK_CENTERED, moved by ETH_DELAY         device, settable on the board
 RGMII receive CRC from a fabric register, SFD found in      receive-clock margin, no            3cf40bc, e9fe07b, 5339fc9
@@ -65,6 +67,10 @@ synchronizer of their own into RXC, receiver held with the  core_clk stopped, no
 FIFO write side                                             into a FIFO in reset
 Model restart bound from the arbiter's pace, link outages   ethcutsat passes, 1,462 fewer       f161e1b, 7c5ede0, 6f17471
 and queue admissions logged by the testbench                undecided checks in resets20
+Model checks the continuation fragments of a frame that     resets20 decided across the longer  b4c144e
+started while its sink was held                             side-reset outage
+IDDRX2F model carries each delayed pad change in a lane of  Verilator keeps every pad change    28f61cb
+its own
 Committed tests of the counter block and the router after   design review C-8 to C-10, R-9 to   d0a5855, daaca5e, e43c6bb,
 a reset, the bring-up retry, the receive reset release and  R-11 each shown by a test           a7554e9 to 58e9fcb,
 the jitter rate                                                                                 e417446
@@ -136,6 +142,14 @@ W-41   the model bounds the first frame after a MAC reset from the     f161e1b
        transmit arbiter's pace, and ethcutsat passes
 R-9    the switch from the reference to the toggle no longer causes a  b0810ea
        retry (W-50)
+W-51   no late bring-up under pad jitter with each run on its mean     d996d14
+       position (tb_bringup_review passes, runs/s11-phase-mean-
+       position)
+W-52   the IDDRX2F model keeps pad changes closer together than its    28f61cb
+       delay in Verilator
+W-53   sclk_mid is two LUT levels from its flops (tb_lock_depth, run   d996d14
+       by make test)
+W-56   the clock unit runner runs every test before it fails           b80e8c9
 T-3    every seed of the release run, the committed seed (4)           de8b5e7, b0810ea
        included, meets every clock, after the bring-up box and the
        registered edge position (runs/r15-release)

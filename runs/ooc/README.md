@@ -426,3 +426,19 @@ with a synchronizer per reset source and the receiver held with its FIFO write s
 | | | | | core_clk | 83 | 175.28 | +111.2 % |
 
 Both pass a third above their clocks. The other units' synthesized logic did not change and they were not rerun.
+
+## 18 Mean-Position Phase Decision, Commit d996d14
+
+The bring-up detector ran alone on the RTL of d996d14, seeds 1 and 2, with `flow/ooc/run.sh bringup SEED`: each run
+placed on its mean position over 64 edges and the decision pipelined over four sclk cycles. The other units did not
+change and were not rerun.
+
+| Unit | COMB | FF | DP16KD | Clock | Target | Seed 1 | Seed 2 | Worse margin |
+|---|--:|--:|--:|---|--:|--:|--:|--:|
+| bringup | 235 | 171 | 0 | sclk | 167 | 214.96 | 200.08 | +19.8 % |
+| | | | | core_clk | 83 | 244.20 | 232.07 | +179.6 % |
+
+Both seeds pass a third above their clocks. The sclk margin is smaller than on 4d8d379 (+47.8 %), and the worst path
+now runs from edge_bit through the run's near test to the enable of the reference run registers (five LUT levels, 5.0
+ns on seed 2). The lock path into sclk_mid is two LUT levels, where it set the worst path of seed 4's sclk_right in
+the whole slice of 4d8d379 (runs/r15-release).
