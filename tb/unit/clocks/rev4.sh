@@ -1,0 +1,72 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# rev4.sh  Phase detector review cases in Icarus
+# ----------------------------------------------------------------------------
+# Usage: rev4.sh [case ...]. Icarus only, because the Verilator pad model
+# drops pad changes that come sooner after the last one than the pad delay.
+# OVERRIDE may name a folder whose files replace the sources of the same
+# name. Every case runs, and the script fails at its end if one failed.
+
+set -e
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=${BUILD:-$root/build}/clocks/rev4
+mkdir -p "$out"
+
+pick() {
+  if [ -n "$OVERRIDE" ] && [ -f "$OVERRIDE/$(basename "$1")" ]; then
+    echo "$OVERRIDE/$(basename "$1")"
+  else
+    echo "$1"
+  fi
+}
+
+# Case table: name, bench, sources (the detector alone or the clock block),
+# plusargs
+cases() {
+  cat <<EOF
+detector_clean      tb_rev4_detector  detector  +cases=3072 +seed=1
+detector_one_break  tb_rev4_detector  detector  +cases=3072 +seed=2 +breaks=1
+detector_run_ends   tb_rev4_detector  detector  +cases=256 +seed=4 +late_breaks=1
+EOF
+}
+
+status=0
+names=${*:-$(cases | awk '{print $1}')}
+for name in $names; do
+  line=$(cases | awk -v name="$name" '$1 == name')
+  if [ -z "$line" ]; then
+    echo "rev4.sh: unknown case $name" >&2
+    exit 2
+  fi
+  bench=$(echo "$line" | awk '{print $2}')
+  sources=$(echo "$line" | awk '{print $3}')
+  args=$(echo "$line" | awk '{$1 = $2 = $3 = ""; print}')
+
+  if [ "$sources" = detector ]; then
+    files=$(pick "$root/rtl/bringup.v")
+  else
+    files=
+    for file in "$root"/sim/prims/*.v "$root/rtl/bringup.v" "$root/rtl/fhs_clocks.v"; do
+      files="$files $(pick "$file")"
+    done
+  fi
+
+  if ! iverilog -g2012 -I "$root/tb/unit/clocks" -o "$out/$bench.vvp" \
+       "$(pick "$root/tb/unit/clocks/$bench.v")" $files > "$out/$name.build.log" 2>&1; then
+    tail -n 20 "$out/$name.build.log"
+    echo "FAIL $name, build"
+    status=1
+    continue
+  fi
+  vvp -n "$out/$bench.vvp" $args > "$out/$name.log" 2>&1 || true
+  if grep -q "^PASS $bench" "$out/$name.log"; then
+    echo "PASS $name: $(grep -v '^PASS\|finish called' "$out/$name.log" | tail -n 2 | tr '\n' ' ')"
+  else
+    grep "^FAIL at" "$out/$name.log" | head -n 5
+    grep -v "^FAIL at\|finish called" "$out/$name.log" | tail -n 3
+    echo "FAIL $name"
+    status=1
+  fi
+done
+
+exit $status
