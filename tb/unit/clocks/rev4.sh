@@ -27,6 +27,10 @@ cases() {
 detector_clean      tb_rev4_detector  detector  +cases=3072 +seed=1
 detector_one_break  tb_rev4_detector  detector  +cases=3072 +seed=2 +breaks=1
 detector_run_ends   tb_rev4_detector  detector  +cases=256 +seed=4 +late_breaks=1
+detector_status_k   tb_rev4_detector  detector  +cases=1024 +seed=5 +status_strict=1
+sides_middle        tb_rev4_sides     clocks    +insertion=300 +jitter=400
+sides_upper_end     tb_rev4_sides     clocks    +insertion=10 +jitter=1500
+sides_lower_end     tb_rev4_sides     clocks    +insertion=1890 +jitter=1500
 EOF
 }
 

@@ -16,13 +16,15 @@ module tb_rev4_detector;
   // of each measurement, and interrupts the share in 1/16 of cases that a
   // side reset cuts short with new edge statistics. late_breaks puts one
   // break near the end of the reference run and one near the end of the
-  // toggle run instead.
+  // toggle run instead. status_strict fails a ready side whose status fields
+  // give a late k.
   integer cases_wanted = 3072;
   integer seed         = 1;
   integer breaks       = 0;
   integer interrupts   = 4;
   integer watch_ns     = 600;
   integer late_breaks  = 0;
+  integer status_strict = 0;
 
   // ==========================================================================
   // Clocks and device under test
@@ -293,7 +295,7 @@ module tb_rev4_detector;
   // ==========================================================================
 
   integer cases = 0, decided = 0, interrupted = 0, timed_out = 0, wanted_cases = 0, late_cases = 0;
-  integer status_mismatches = 0, broken = 0;
+  integer status_mismatches = 0, broken = 0, status_late = 0, status_class;
   integer longest_measure = 0;
   time    measure_start, first_valid = 0;
 
@@ -354,6 +356,7 @@ module tb_rev4_detector;
     if ($value$plusargs("interrupts=%d", interrupts)) ;
     if ($value$plusargs("watch_ns=%d", watch_ns)) ;
     if ($value$plusargs("late_breaks=%d", late_breaks)) ;
+    if ($value$plusargs("status_strict=%d", status_strict)) ;
 
     new_case(0);
     #100000;
@@ -434,6 +437,13 @@ module tb_rev4_detector;
           check(phase_error === 1'b0, "no phase_error on the toggle's own two bits");
           expected_status = 8'hc0 + 8 * ((toggle_base_bit + (toggle_share >= 32)) % 8) +
                             (reference_base_bit + (reference_share >= 32)) % 8;
+          // The host reads k from the status fields as the interface gives it
+          status_class = (phase_status[5:3] - phase_status[2:0] - window_bits) & 7;
+          if (status_class == 2 || status_class == 3 || status_class == 6 || status_class == 7) begin
+            status_late = status_late + 1;
+            if (status_strict != 0)
+              check(1'b0, "status fields give the wanted k of the answer");
+          end
           if (phase_status !== expected_status) begin
             status_mismatches = status_mismatches + 1;
             if (status_mismatches < 5)
@@ -449,6 +459,7 @@ module tb_rev4_detector;
       pulse_side_reset;
     end
 
+    $display("%0d ready sides whose status fields give a late k", status_late);
     $display("longest measurement %0d core_clk cycles from its start to the answer, against 250", longest_measure);
     $display("%0d cases, %0d decided (%0d wanted, %0d late), %0d timed out, %0d cut short by a side reset, %0d run breaks, %0d status fields off the rounded means",
              cases, decided, wanted_cases, late_cases, timed_out, interrupted, broken, status_mismatches);
