@@ -176,15 +176,18 @@ module tb_rev4_detector;
     is_regular = (position == next_edge) || (position % 8 == base_bit) || (position % 8 == (base_bit + 1) % 8);
   endfunction
 
-  // Breaks near the run ends, at edge 62 or 63 of each run
+  // Breaks near the run ends, at edge 62 or 63 of each run unless the
+  // plusargs reference_break_edge and toggle_break_edge move them
+  integer reference_break_edge = 60, toggle_break_edge = 60;
+
   reg reference_broken = 1'b0, toggle_broken = 1'b0;
 
   always @(posedge sclk)
-    if (late_breaks != 0 && !dut.detect_rst && dut.settle == 4'd0 && dut.run == 7'd60) begin
-      if (dut.use_reference && !reference_broken) begin
+    if (late_breaks != 0 && !dut.detect_rst && dut.settle == 4'd0) begin
+      if (dut.use_reference && !reference_broken && dut.run == reference_break_edge) begin
         reference_broken = 1'b1;
         add_break(0);
-      end else if (!dut.use_reference && !toggle_broken && !dut.valid) begin
+      end else if (!dut.use_reference && !toggle_broken && !dut.valid && dut.run == toggle_break_edge) begin
         toggle_broken = 1'b1;
         add_break(0);
       end
@@ -357,6 +360,8 @@ module tb_rev4_detector;
     if ($value$plusargs("watch_ns=%d", watch_ns)) ;
     if ($value$plusargs("late_breaks=%d", late_breaks)) ;
     if ($value$plusargs("status_strict=%d", status_strict)) ;
+    if ($value$plusargs("reference_break_edge=%d", reference_break_edge)) ;
+    if ($value$plusargs("toggle_break_edge=%d", toggle_break_edge)) ;
 
     new_case(0);
     #100000;
