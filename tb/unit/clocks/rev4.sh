@@ -3,8 +3,9 @@
 # rev4.sh  Phase detector review cases in Icarus
 # ----------------------------------------------------------------------------
 # Usage: rev4.sh [case ...]. Icarus only, because the Verilator pad model
-# drops pad changes that come sooner after the last one than the pad delay.
-# OVERRIDE may name a folder whose files replace the sources of the same
+# drops pad changes that come sooner after the last one than the pad delay,
+# except the retry sweep, which runs through run.sh in both simulators to
+# show what those drops cost the measurement. OVERRIDE may name a folder whose files replace the sources of the same
 # name. Every case runs, and the script fails at its end if one failed.
 
 set -e
@@ -20,17 +21,19 @@ pick() {
   fi
 }
 
-# Case table: name, bench, sources (the detector alone or the clock block),
-# plusargs
+# Case table: name, bench, sources (the detector alone, the clock block or
+# run.sh), plusargs
 cases() {
   cat <<EOF
 detector_clean      tb_rev4_detector  detector  +cases=3072 +seed=1
 detector_one_break  tb_rev4_detector  detector  +cases=3072 +seed=2 +breaks=1
 detector_run_ends   tb_rev4_detector  detector  +cases=256 +seed=4 +late_breaks=1
 detector_status_k   tb_rev4_detector  detector  +cases=1024 +seed=5 +status_strict=1
+detector_lost_edges tb_rev4_detector  detector  +cases=512 +seed=6 +lost_percent=40
 sides_middle        tb_rev4_sides     clocks    +insertion=300 +jitter=400
 sides_upper_end     tb_rev4_sides     clocks    +insertion=10 +jitter=1500
 sides_lower_end     tb_rev4_sides     clocks    +insertion=1890 +jitter=1500
+retry_sweep         tb_bringup_retry  runsh
 EOF
 }
 
@@ -45,6 +48,17 @@ for name in $names; do
   bench=$(echo "$line" | awk '{print $2}')
   sources=$(echo "$line" | awk '{print $3}')
   args=$(echo "$line" | awk '{$1 = $2 = $3 = ""; print}')
+
+  if [ "$sources" = runsh ]; then
+    if sh "$root/tb/unit/clocks/run.sh" "$bench" > "$out/$name.log" 2>&1; then
+      echo "PASS $name"
+    else
+      grep -v "^FAIL at\|^retry:\|^- " "$out/$name.log" | tail -n 8
+      echo "FAIL $name"
+      status=1
+    fi
+    continue
+  fi
 
   if [ "$sources" = detector ]; then
     files=$(pick "$root/rtl/bringup.v")

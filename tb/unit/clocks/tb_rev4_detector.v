@@ -16,7 +16,8 @@ module tb_rev4_detector;
   // of each measurement, and interrupts the share in 1/16 of cases that a
   // side reset cuts short with new edge statistics. late_breaks puts one
   // break near the end of the reference run and one near the end of the
-  // toggle run instead. status_strict fails a ready side whose status fields
+  // toggle run instead. lost_percent drops that share of the edges, as the
+  // Verilator pad model does near 16 ns of pad delay. status_strict fails a ready side whose status fields
   // give a late k.
   integer cases_wanted = 3072;
   integer seed         = 1;
@@ -25,6 +26,7 @@ module tb_rev4_detector;
   integer watch_ns     = 600;
   integer late_breaks  = 0;
   integer status_strict = 0;
+  integer lost_percent  = 0;
 
   // ==========================================================================
   // Clocks and device under test
@@ -128,7 +130,7 @@ module tb_rev4_detector;
         bit_index = 8 * frame_count + 4 * dut.frame + word_bit;
         turn = 1'b0;
         if (bit_index == next_edge) begin
-          turn = 1'b1;
+          turn = (($random(seed) & 32'h7fffffff) % 100) >= lost_percent;
           schedule_edge(bit_index);
         end
         for (extra_index = 0; extra_index < extras; extra_index = extra_index + 1)
@@ -267,6 +269,11 @@ module tb_rev4_detector;
         toggle_share = pick_share(0);
       if (toggle_share < 0) toggle_share = 0;
       if (toggle_share > 64) toggle_share = 64;
+      // Lost edges would move a split run's mean, so those runs keep one bit
+      if (lost_percent != 0) begin
+        reference_share = (reference_share / 33) * 64;
+        toggle_share    = (toggle_share / 33) * 64;
+      end
       reference_pattern = pattern_of(reference_share);
       toggle_pattern    = pattern_of(toggle_share);
       expect_answer;
@@ -298,7 +305,7 @@ module tb_rev4_detector;
   // ==========================================================================
 
   integer cases = 0, decided = 0, interrupted = 0, timed_out = 0, wanted_cases = 0, late_cases = 0;
-  integer status_mismatches = 0, broken = 0, status_late = 0, status_class;
+  integer status_mismatches = 0, broken = 0, lost_answers = 0, status_late = 0, status_class;
   integer longest_measure = 0;
   time    measure_start, first_valid = 0;
 
@@ -320,6 +327,57 @@ module tb_rev4_detector;
           $display("FAIL at %0t ps: %0s, case %0d: reference %0d+%0d/64, toggle %0d+%0d/64, offset %0d",
                    $time, what, cases, reference_base_bit, reference_share, toggle_base_bit, toggle_share,
                    offset_value);
+      end
+    end
+  endtask
+
+  task judge_answer;
+    begin
+      check(dut.wanted == expected_wanted, "wanted decision as the mean positions give");
+      check(dut.mid_locked == expected_wanted, "sclk_mid loaded exactly for a wanted answer");
+      if (!expected_wanted)
+        late_cases = late_cases + 1;
+
+      if (expected_wanted && dut.wanted) begin
+        wanted_cases = wanted_cases + 1;
+        relation = sclk_mid ^ dut.frame;
+        check(relation == !expected_half, "sclk_mid against frame as the half of the answer gives");
+
+        // The side goes ready and stays clean while the toggle runs on
+        waited = 0;
+        while (!side_ready && retries == 0 && waited < 100) begin
+          @(posedge core_clk);
+          waited = waited + 1;
+        end
+        if (retries == 0) begin
+          check(side_ready === 1'b1, "wanted answer taken by the sequencer");
+          relation_bad = 0;
+          repeat (watch_ns / 8) begin
+            @(posedge sclk);
+            #1;
+            if ((sclk_mid ^ dut.frame) != relation)
+              relation_bad = relation_bad + 1;
+          end
+          check(relation_bad == 0, "sclk_mid relation kept while ready");
+          check(loads <= 1, "sclk_mid loaded once");
+          check(phase_error === 1'b0, "no phase_error on the toggle's own two bits");
+
+          // The host reads k from the status fields as the interface gives it
+          expected_status = 8'hc0 + 8 * ((toggle_base_bit + (toggle_share >= 32)) % 8) +
+                            (reference_base_bit + (reference_share >= 32)) % 8;
+          status_class = (phase_status[5:3] - phase_status[2:0] - window_bits) & 7;
+          if (status_class == 2 || status_class == 3 || status_class == 6 || status_class == 7) begin
+            status_late = status_late + 1;
+            if (status_strict != 0)
+              check(1'b0, "status fields give the wanted k of the answer");
+          end
+          if (phase_status !== expected_status) begin
+            status_mismatches = status_mismatches + 1;
+            if (status_mismatches < 5)
+              $display("status %b where the rounded mean positions give %b, case %0d", phase_status,
+                       expected_status, cases);
+          end
+        end
       end
     end
   endtask
@@ -360,6 +418,7 @@ module tb_rev4_detector;
     if ($value$plusargs("watch_ns=%d", watch_ns)) ;
     if ($value$plusargs("late_breaks=%d", late_breaks)) ;
     if ($value$plusargs("status_strict=%d", status_strict)) ;
+    if ($value$plusargs("lost_percent=%d", lost_percent)) ;
     if ($value$plusargs("reference_break_edge=%d", reference_break_edge)) ;
     if ($value$plusargs("toggle_break_edge=%d", toggle_break_edge)) ;
 
@@ -406,7 +465,8 @@ module tb_rev4_detector;
         waited = waited + 1;
       end
       cases = cases + 1;
-      // An answer in the cycle of a retry is lost with it
+      // An answer in the cycle of a retry, or one the sequencer cannot agree
+      // on before its 250 cycles end, is lost with the retry
       if (!dut.valid || retries != 0) begin
         timed_out = timed_out + 1;
         check(1'b0, "decision within the measurement");
@@ -416,58 +476,21 @@ module tb_rev4_detector;
           longest_measure = (first_valid - measure_start) / 16000;
         @(posedge sclk);
         #1;
-        check(dut.wanted == expected_wanted, "wanted decision as the mean positions give");
-        check(dut.mid_locked == expected_wanted, "sclk_mid loaded exactly for a wanted answer");
-        if (expected_wanted && dut.wanted) begin
-          wanted_cases = wanted_cases + 1;
-          relation = sclk_mid ^ dut.frame;
-          check(relation == !expected_half, "sclk_mid against frame as the half of the answer gives");
-
-          // The side goes ready and stays clean while the toggle runs on
-          waited = 0;
-          while (!side_ready && waited < 100) begin
-            @(posedge core_clk);
-            waited = waited + 1;
-          end
-          check(side_ready === 1'b1, "wanted answer taken by the sequencer");
-          relation_bad = 0;
-          repeat (watch_ns / 8) begin
-            @(posedge sclk);
-            #1;
-            if ((sclk_mid ^ dut.frame) != relation)
-              relation_bad = relation_bad + 1;
-          end
-          check(relation_bad == 0, "sclk_mid relation kept while ready");
-          check(loads <= 1, "sclk_mid loaded once");
-          check(phase_error === 1'b0, "no phase_error on the toggle's own two bits");
-          expected_status = 8'hc0 + 8 * ((toggle_base_bit + (toggle_share >= 32)) % 8) +
-                            (reference_base_bit + (reference_share >= 32)) % 8;
-          // The host reads k from the status fields as the interface gives it
-          status_class = (phase_status[5:3] - phase_status[2:0] - window_bits) & 7;
-          if (status_class == 2 || status_class == 3 || status_class == 6 || status_class == 7) begin
-            status_late = status_late + 1;
-            if (status_strict != 0)
-              check(1'b0, "status fields give the wanted k of the answer");
-          end
-          if (phase_status !== expected_status) begin
-            status_mismatches = status_mismatches + 1;
-            if (status_mismatches < 5)
-              $display("status %b where the rounded mean positions give %b, case %0d", phase_status,
-                       expected_status, cases);
-          end
-        end else if (!expected_wanted) begin
-          late_cases = late_cases + 1;
+        if (retries == 0)
+          judge_answer;
+        if (retries != 0) begin
+          lost_answers = lost_answers + 1;
+          check(1'b0, "answer taken before the retry at 250 cycles");
         end
       end
-
       new_case(cases);
       pulse_side_reset;
     end
 
     $display("%0d ready sides whose status fields give a late k", status_late);
     $display("longest measurement %0d core_clk cycles from its start to the answer, against 250", longest_measure);
-    $display("%0d cases, %0d decided (%0d wanted, %0d late), %0d timed out, %0d cut short by a side reset, %0d run breaks, %0d status fields off the rounded means",
-             cases, decided, wanted_cases, late_cases, timed_out, interrupted, broken, status_mismatches);
+    $display("%0d cases, %0d decided (%0d wanted, %0d late), %0d timed out, %0d answers lost to the retry, %0d cut short by a side reset, %0d run breaks, %0d status fields off the rounded means",
+             cases, decided, wanted_cases, late_cases, timed_out, lost_answers, interrupted, broken, status_mismatches);
     if (errors == 0) $display("PASS tb_rev4_detector");
     else             $display("FAIL tb_rev4_detector, %0d errors", errors);
     $finish;
