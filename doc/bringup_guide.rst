@@ -48,7 +48,7 @@ first sign of life, as listed in the following table.
 Output  Lit when                         Expected after RESET_N rises
 ======  ===============================  =======================================
 led[0]  PLL locked                       once ref_clk runs (known issue W-15)
-led[1]  both sides brought up            within 39.3 µs of led[0], or a fail bit
+led[1]  both sides brought up            within 58.5 µs of led[0], or a fail bit
 led[2]  every enabled link aligned       within 6.74 ms of the far ends sending
 led[3]  time base loaded                 after arming and the next SYNC edge
 ======  ===============================  =======================================

@@ -80,7 +80,7 @@ Step  Name     Action
 1     Stop     ECLKSYNCB stopped, CLKDIVF held in reset, sclk_rst and the phase detector held
 2     Start    edge clock released, divider still in reset
 3     Release  divider reset released, so the divider starts on one of two edge-clock edges
-4     Measure  detector released, it measures the reference edge and then the toggle edge (section 3.2), and the sequencer waits for seven agreeing samples of its answer, at most 250 cycles
+4     Measure  detector released, it measures the reference edge and then the toggle edge (section 3.2), and the sequencer waits for seven agreeing samples of its answer, at most 400 cycles
 5a    Ready    wanted phase seen, sclk_rst released through two sclk flops, side_ready set
 5b    Slip     wrong phase and no slip yet, so the edge clock is stopped, CLKDIVF ALIGNWD is pulsed for 16 cycles, the edge clock restarts and step 3 follows
 5c    Retry    wrong phase after a slip, or no answer, so the sequence restarts at step 1, four attempts in all before side_fail is set
@@ -93,8 +93,8 @@ edge-clock edge, which moves sclk by 4 ns into the other phase. The edge clock
 is stopped around the pulse, as the ECP5 and ECP5-5G High-Speed I/O Interface
 technical note requires.
 
-One attempt takes at most 614 core_clk cycles, so a side that fails reports it
-within 2,456 cycles (39.3 µs). The bring-up times measured in the phases case
+One attempt takes at most 914 core_clk cycles, so a side that fails reports it
+within 3,656 cycles (58.5 µs). The bring-up times measured in the phases case
 are given in the following table, from the first core_clk cycle after a core
 reset to side_ready over the 88 side bring-ups of the case. The reference and
 the toggle now take 64 edges each, one per core_clk cycle, where the reference
@@ -212,9 +212,11 @@ plus window less half a bit) are rebuilt every sclk cycle from its run, which
 ends at least 15 cycles before any toggle run does. sclk_mid is therefore
 loaded from flops through two LUT levels (tb_lock_depth, section 3.4). The
 valid flag and the status bits are registered in sclk ahead of their
-synchronizer. A measurement takes about 2.3 µs of the 250 core_clk cycles
-(4 µs) that the sequencer waits, so a run of either edge that breaks once and
-starts again still ends within it.
+synchronizer. A clean measurement answers about 140 core_clk cycles after it
+starts, and each run that breaks and starts again costs up to 64 more. The
+sequencer waits 400 cycles (6.4 µs), so two broken runs still end within it,
+where the 250 cycles used with the later-bit rule were too few for two
+(design review R-13).
 
 3.3 Decision Margin
 -------------------

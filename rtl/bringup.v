@@ -48,12 +48,14 @@ module bringup #(
   localparam S_READY      = 4'd7;
   localparam S_FAIL       = 4'd8;
 
-  localparam WAIT_CYCLES    = 8'd15;
-  localparam MEASURE_CYCLES = 8'd250;
+  // A measurement answers after about 140 cycles, and 400 leave room for a
+  // broken run of each edge
+  localparam WAIT_CYCLES    = 9'd15;
+  localparam MEASURE_CYCLES = 9'd400;
   localparam AGREE_CYCLES   = 3'd7;
 
   reg  [3:0] state;
-  reg  [7:0] timer;
+  reg  [8:0] timer;
   reg  [2:0] agree;
   reg        side_hold;
   reg        detect_clear;
@@ -130,9 +132,9 @@ module bringup #(
   // step timer, edge clock, divider and detector holds
   always @(posedge core_clk) begin
     if (restart || (timed && waited) || take_slip || take_retry || !(timed || in_measure))
-      timer <= 8'd0;
+      timer <= 9'd0;
     else
-      timer <= timer + 8'd1;
+      timer <= timer + 9'd1;
 
     if (restart || take_slip || take_retry)
       eclk_stop <= 1'b1;
@@ -283,6 +285,7 @@ module bringup #(
   reg  [8:0] toggle_position;
   reg  [1:0] offset;
   reg  [2:0] toggle_bit;
+  reg  [2:0] answer_bit;
   reg  [2:0] decide;
   reg        valid;
   reg        wanted;
@@ -414,6 +417,7 @@ module bringup #(
     end
 
   wire [8:0] difference = toggle_position - reference_base;
+  wire [2:0] reference_bit = reference_position[8:6] + {2'd0, reference_position[5]};
 
   always @(posedge sclk) begin
     if (take) begin
@@ -425,6 +429,7 @@ module bringup #(
     toggle_position    <= {toggle_run_bit, 6'd0} + ({2'd0, toggle_hits} << (6 - EDGES_LOG2));
     offset             <= difference[8:7];
     toggle_bit         <= toggle_position[8:6] + {2'd0, toggle_position[5]};
+    answer_bit         <= reference_bit + window + difference[8:6];
   end
 
   // sclk_mid is set once with the answer, then free-runs. Both sclk_mid and
@@ -443,10 +448,14 @@ module bringup #(
       sclk_mid   <= ~sclk_mid;
     end
 
+  // Once valid the toggle field is the rounded reference plus the window and
+  // the whole bits of the answer, so that toggle less reference less window
+  // in the status gives the class taken. The rounded toggle position can lie
+  // one bit off that near a class boundary.
+  wire [2:0] running_bit = valid ? answer_bit : edge_bit + {2'd0, late};
+
   // Valid is registered once more so that one flop feeds its synchronizer,
   // and the status bits are registered so that flops feed the status hold
-  wire [2:0] reference_bit = reference_position[8:6] + {2'd0, reference_position[5]};
-  wire [2:0] running_bit   = valid ? toggle_bit : edge_bit + {2'd0, late};
 
   always @(posedge sclk) begin
     valid_status <= !detect_rst && valid && (mid_locked || !wanted);

@@ -458,7 +458,7 @@ module tb_rev4_detector;
         end
       end
 
-      // Decision, within the sequencer's 250 core_clk cycles
+      // Decision, within the sequencer's measurement limit
       waited = 0;
       while (!dut.valid && retries == 0 && waited < 700) begin
         @(posedge sclk);
@@ -466,7 +466,7 @@ module tb_rev4_detector;
       end
       cases = cases + 1;
       // An answer in the cycle of a retry, or one the sequencer cannot agree
-      // on before its 250 cycles end, is lost with the retry
+      // on before its limit, is lost with the retry
       if (!dut.valid || retries != 0) begin
         timed_out = timed_out + 1;
         check(1'b0, "decision within the measurement");
@@ -480,7 +480,7 @@ module tb_rev4_detector;
           judge_answer;
         if (retries != 0) begin
           lost_answers = lost_answers + 1;
-          check(1'b0, "answer taken before the retry at 250 cycles");
+          check(1'b0, "answer taken before the retry");
         end
       end
       new_case(cases);
@@ -488,7 +488,7 @@ module tb_rev4_detector;
     end
 
     $display("%0d ready sides whose status fields give a late k", status_late);
-    $display("longest measurement %0d core_clk cycles from its start to the answer, against 250", longest_measure);
+    $display("longest measurement %0d core_clk cycles from its start to the answer", longest_measure);
     $display("%0d cases, %0d decided (%0d wanted, %0d late), %0d timed out, %0d answers lost to the retry, %0d cut short by a side reset, %0d run breaks, %0d status fields off the rounded means",
              cases, decided, wanted_cases, late_cases, timed_out, lost_answers, interrupted, broken, status_mismatches);
     if (errors == 0) $display("PASS tb_rev4_detector");
