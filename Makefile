@@ -77,6 +77,9 @@ units:
 	    > $(BUILD)/units-regs.out 2>&1 || { echo "unit regs FAILED, see $(BUILD)/units-regs.out"; status=1; }; \
 	BUILD=$(CURDIR)/$(BUILD)/units/clocks sh tb/unit/clocks/sweeps.sh tb_insertion_sweep tb_insertion_jitter > $(BUILD)/units-sweeps.out 2>&1 || \
 	    { echo "clock sweeps FAILED, see $(BUILD)/units-sweeps.out"; status=1; }; \
+	BUILD=$(CURDIR)/$(BUILD)/units/clocks sh tb/unit/clocks/detector.sh detector_clean detector_one_break detector_run_ends \
+	    detector_status_k detector_lost_edges sides_middle sides_upper_end sides_lower_end > $(BUILD)/units-detector.out 2>&1 || \
+	    { echo "detector cases FAILED, see $(BUILD)/units-detector.out"; status=1; }; \
 	PLANT=$(CURDIR)/$(BUILD)/units/plant_checks sh tb/unit/plant_checks.sh > $(BUILD)/units-plant_checks.out 2>&1 || \
 	    { echo "planted check violations FAILED, see $(BUILD)/units-plant_checks.out"; status=1; }; exit $$status
 

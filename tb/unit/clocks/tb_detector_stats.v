@@ -1,9 +1,9 @@
 `timescale 1ps/1ps
 // ----------------------------------------------------------------------------
-// tb_rev4_detector.v  Phase detector decision against edge statistics
+// tb_detector_stats.v  Phase detector decision against edge statistics
 // ----------------------------------------------------------------------------
 
-module tb_rev4_detector;
+module tb_detector_stats;
 
   integer errors = 0;
 
@@ -491,8 +491,8 @@ module tb_rev4_detector;
     $display("longest measurement %0d core_clk cycles from its start to the answer", longest_measure);
     $display("%0d cases, %0d decided (%0d wanted, %0d late), %0d timed out, %0d answers lost to the retry, %0d cut short by a side reset, %0d run breaks, %0d status fields off the rounded means",
              cases, decided, wanted_cases, late_cases, timed_out, lost_answers, interrupted, broken, status_mismatches);
-    if (errors == 0) $display("PASS tb_rev4_detector");
-    else             $display("FAIL tb_rev4_detector, %0d errors", errors);
+    if (errors == 0) $display("PASS tb_detector_stats");
+    else             $display("FAIL tb_detector_stats, %0d errors", errors);
     $finish;
   end
 

@@ -1,8 +1,8 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# rev4.sh  Phase detector review cases in Icarus
+# detector.sh  Phase detector cases in Icarus
 # ----------------------------------------------------------------------------
-# Usage: rev4.sh [case ...]. Icarus only, because the Verilator pad model
+# Usage: detector.sh [case ...]. Icarus only, because the Verilator pad model
 # drops pad changes that come sooner after the last one than the pad delay,
 # except the retry sweep, which runs through run.sh in both simulators to
 # show what those drops cost the measurement. OVERRIDE may name a folder whose files replace the sources of the same
@@ -10,7 +10,7 @@
 
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=${BUILD:-$root/build}/clocks/rev4
+out=${BUILD:-$root/build}/clocks/detector
 mkdir -p "$out"
 
 pick() {
@@ -25,14 +25,14 @@ pick() {
 # run.sh), plusargs
 cases() {
   cat <<EOF
-detector_clean      tb_rev4_detector  detector  +cases=3072 +seed=1
-detector_one_break  tb_rev4_detector  detector  +cases=3072 +seed=2 +breaks=1
-detector_run_ends   tb_rev4_detector  detector  +cases=256 +seed=4 +late_breaks=1
-detector_status_k   tb_rev4_detector  detector  +cases=1024 +seed=5 +status_strict=1
-detector_lost_edges tb_rev4_detector  detector  +cases=512 +seed=6 +lost_percent=40
-sides_middle        tb_rev4_sides     clocks    +insertion=300 +jitter=400
-sides_upper_end     tb_rev4_sides     clocks    +insertion=10 +jitter=1500
-sides_lower_end     tb_rev4_sides     clocks    +insertion=1890 +jitter=1500
+detector_clean      tb_detector_stats  detector  +cases=3072 +seed=1
+detector_one_break  tb_detector_stats  detector  +cases=3072 +seed=2 +breaks=1
+detector_run_ends   tb_detector_stats  detector  +cases=256 +seed=4 +late_breaks=1
+detector_status_k   tb_detector_stats  detector  +cases=1024 +seed=5 +status_strict=1
+detector_lost_edges tb_detector_stats  detector  +cases=512 +seed=6 +lost_percent=40
+sides_middle        tb_detector_sides     clocks    +insertion=300 +jitter=400
+sides_upper_end     tb_detector_sides     clocks    +insertion=10 +jitter=1500
+sides_lower_end     tb_detector_sides     clocks    +insertion=1890 +jitter=1500
 retry_sweep         tb_bringup_retry  runsh
 EOF
 }
@@ -42,7 +42,7 @@ names=${*:-$(cases | awk '{print $1}')}
 for name in $names; do
   line=$(cases | awk -v name="$name" '$1 == name')
   if [ -z "$line" ]; then
-    echo "rev4.sh: unknown case $name" >&2
+    echo "detector.sh: unknown case $name" >&2
     exit 2
   fi
   bench=$(echo "$line" | awk '{print $2}')

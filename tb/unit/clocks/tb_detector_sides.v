@@ -1,9 +1,9 @@
 `timescale 1ps/1ps
 // ----------------------------------------------------------------------------
-// tb_rev4_sides.v  Side resets inside a measurement, ready-side jitter
+// tb_detector_sides.v  Side resets inside a measurement, ready-side jitter
 // ----------------------------------------------------------------------------
 
-module tb_rev4_sides;
+module tb_detector_sides;
 
   `include "bringup_bench.vh"
 
@@ -136,8 +136,8 @@ module tb_rev4_sides;
 
     $display("%0d bring-ups judged, %0d wrong", runs, bad_runs);
     check(bad_runs == 0, "every bring-up ready in the wanted phase, clean");
-    if (errors == 0) $display("PASS tb_rev4_sides");
-    else             $display("FAIL tb_rev4_sides, %0d errors", errors);
+    if (errors == 0) $display("PASS tb_detector_sides");
+    else             $display("FAIL tb_detector_sides, %0d errors", errors);
     $finish;
   end
 
