@@ -269,25 +269,27 @@ follows.
    each, read STATUS and PHASE.
 3. Every bring-up must end with the side ready, no fail or phase_error bit,
    and the valid flag and the wanted decision set. The toggle bit less the
-   reference bit is noted each time, and it must be the same value every
-   time.
+   reference bit less the window is noted each time, and it must stay in one
+   class, 0 or 1, or 4 or 5 (modulo 8).
 4. Under full load on the six links of that side, link code errors (counter
    16 i + 4) must stay at 0, and with the time base loaded at both ends
    LINK_DELAY of each link must repeat to the bit after every side reset.
 5. Repeat for the other side.
 
 A ready side always shows a difference in the wanted class, so the class
-itself proves nothing. A difference that changes from one bring-up to the
+itself proves nothing. Within a class the value can move by one bit from one
+bring-up to the next, because the status gives the whole bits of a mean that
+can lie near a bit boundary. A class that changes from one bring-up to the
 next, or a bring-up that raises phase_error or side_fail, means that D lies
-near an end of the window, where a bring-up can slip into the late phase and
+near or beyond an end of the window, where a bring-up can slip into the late phase and
 be taken there (Clock and Reset Plan, section 3.3). The 20 resets are then
 repeated with the offset at 1 and at 3, each written before a side reset so
 that the detector takes it, and the offset under which the difference stays
 constant and step 4 passes is kept. The offset found is added, as a signed
 number, to PHASE_WINDOW_LEFT or PHASE_WINDOW_RIGHT for the production image,
 so that PHASE reads 0 there. A bring-up that needs a retry after a measurement
-without an answer (Clock and Reset Plan, section 3.2) takes about 6.2 µs
-instead of 1.4 µs and is not a fault.
+without an answer (Clock and Reset Plan, section 3.2) takes about 10 µs
+instead of 3.2 µs and is not a fault.
 
 Note that both phases of the divider give a stable bit difference, two bits
 apart, so a window placed on the late phase passes steps 2 and 3 as well. In

@@ -173,7 +173,7 @@ held. Its fields are given in the following table.
 phase_status bits      Field
 =====================  =====================================================================
 [2:0]                  reference position, rounded to a whole bit
-[5:3]                  toggle position rounded to a whole bit once valid, before that the running edge's later bit (the reference run's before the switch)
+[5:3]                  once valid the reference field plus the window plus the whole bits of k, before that the running edge's later bit (the reference run's before the switch)
 [6]                    wanted phase (k of 0, 1, 4 or 5)
 [7]                    valid, answer taken from 64 toggle edges, and sclk_mid loaded if wanted, one sclk cycle later
 =====================  =====================================================================

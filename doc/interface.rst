@@ -205,9 +205,9 @@ of a control-frame RAM word are its byte parity bits.
 3.4 Gearing Phase
 -----------------
 
-Each side's bring-up decides the gearing phase from the toggle bit less the
-reference bit of its phase detector, taken against a window (Clock and Reset
-Plan, section 3.2). The window is PHASE_WINDOW_LEFT or PHASE_WINDOW_RIGHT of
+Each side's bring-up decides the gearing phase from the toggle position less
+the reference position of its phase detector, each the mean over 64 edges,
+taken against a window (Clock and Reset Plan, section 3.2). The window is PHASE_WINDOW_LEFT or PHASE_WINDOW_RIGHT of
 fhs_clocks (7 in this release) plus the side's PHASE offset read as a signed
 number, so offsets 0, 1, 2 and 3 move it by 0, +1, -2 and -1 bits of 2 ns and
 the reset value 0 keeps the built-in window. An offset is quasi-static. The
