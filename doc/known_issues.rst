@@ -95,8 +95,13 @@ W-57   The phase detector places each run on its mean position over 64 edges, wh
        carries, core_clk against sclk, moves that run's mean by up to half a bit where its edge
        sits at a sampling point, and is not modelled. The measured rate is the IDDRX2F model's
        (no late bring-up in 80,000, runs/s11-phase-mean-position), and the bound of 6.4 x 10^-9
-       per measurement assumes independent edges. The first board reads the PHASE status over
-       many side resets, where the toggle bit less the reference bit must stay in one class.
+       per measurement assumes independent edges, where the model's LFSR correlates successive
+       ones. The reference and toggle runs lie about 1.1 µs apart, so a pad delay that drifts
+       between them enters the difference whole. Outside the window the mean-position rule
+       tends to take the late phase steadily rather than now and then, so a wrong window can
+       show as a steady class in the PHASE status, and only the link checks of the bring-up
+       guide find it (argued, not simulated). The first board reads the PHASE status over many side resets, where the
+       toggle bit less the reference bit less the window must stay in one class.
 =====  =========================================================================================
 
 4 Rules for the Board and the Host
