@@ -61,4 +61,7 @@ delivered 983 in Verilator.
 
 - The rates are the model's jitter, 0 to J ps from an LFSR per pad change. Jitter that only one launch clock
   carries is not modelled (known issue W-57).
-- tb_jitter_rate runs only when named; make units runs the clock unit tests and the insertion sweeps.
+- tb_jitter_rate runs only when named; make units runs the clock unit tests, the insertion sweeps and the detector
+  cases.
+- 13da047 later raised the sequencer's measurement limit from 250 to 400 core_clk cycles and changed the status
+  toggle field. The decision logic is unchanged, and the jitter-rate runs were not repeated on it.
