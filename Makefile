@@ -5,7 +5,7 @@
 SHELL     := /bin/bash
 PYTHON    ?= python3
 BUILD     := build
-SEED      ?= 4
+SEED      ?= 5
 SEEDS     ?= 1 2 3 4 5
 OOC_SEED  ?= 1
 NEXTPNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8
@@ -145,8 +145,9 @@ CHECK_CROSSINGS = $(PYTHON) scripts/check_crossings.py $(BUILD)/pnr/seed$(1)/rou
 crossings: pnr
 	$(call CHECK_CROSSINGS,$(SEED)); status=$$?; cat $(BUILD)/pnr/seed$(SEED)/crossings.txt; exit $$status
 
-# The committed seed is 4, which met every clock with the bring-up box beside
-# the phase pads (runs/r13-release, section 5). The release runs five seeds
+# The committed seed is 5, which met every clock with the most sclk margin in
+# the release run of 7bd806a, where seed 4 did not finish routing
+# (runs/r16-release). The release runs five seeds
 # side by side and reports the clocks and crossings of each finished one.
 seeds: synth
 	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & done; wait; \

@@ -391,7 +391,7 @@ every row must match at least one endpoint.
 Routed and cell delays are nextpnr's own, taken from the SDF. The latest
 arrival must agree with nextpnr's detailed report at every endpoint that
 nextpnr times, or the check cannot run. The SDF's route delays lie above those
-of nextpnr's own analysis at a few endpoints (57 of 110,854 on seed 4 of the release
+of nextpnr's own analysis at a few endpoints (85 of 111,086 on seed 5 of the release
 run, by at most 18 ps), so the check accepts up to 25 ps above nextpnr's figure and
 nothing below it. The input pad buffers and the setup and hold of the pad-data
 inputs of the I/O registers, which nextpnr does not model, come from the
@@ -400,46 +400,46 @@ source gives an LSR-to-Q delay, so the assertion through an asynchronous flop
 takes that flop's clock-to-Q figure. Bounds include the capture register's
 setup, and earliest arrivals have its hold subtracted and take the fastest
 figures of the SDF, which lie below those of nextpnr's own hold analysis. The
-figures in the last column are the check's output on seed 4 of the release run
-(4d8d379, runs/r15-release). The crossings are listed
+figures in the last column are the check's output on seed 5 of the release run
+(7bd806a, runs/r16-release). The crossings are listed
 in the following table.
 
 ===  ===========================  ================================================  ===================================================  =======================================================  ===================================
-No.  Crossing                     Signals                                           Synchronizer                                         Bound                                                    Routed, release seed 4
+No.  Crossing                     Signals                                           Synchronizer                                         Bound                                                    Routed, seed 5 of 7bd806a
 ===  ===========================  ================================================  ===================================================  =======================================================  ===================================
-1    sclk to core_clk             link_rx_gear hand_* to link_rx cap_*              mid-edge handoff, launched on E1                     4 ns latest, -4 ns earliest, launch on sclk_mid          1.82 ns, earliest 0.41 ns
-2    core_clk to sclk             link_rx enable and relink, link_tx handoff_*      mid-edge handoff, captured on E1                     4 ns latest, -4 ns earliest, capture on sclk_mid         1.54 ns, earliest 0.40 ns
-3    sclk to core_clk             phase detector status and edge bits               two flops, quasi-static, seven agreeing samples      one core_clk period                                      2.34 ns, 3.43 ns clear
-4    core_clk to sclk             side_hold, detect_clear                           asynchronous assert, release through two sclk flops  two sclk periods into the flops, assertion rule below    1.66 ns into, 4.96 ns through
-5    core_clk to edge clock       ECLKSYNCB STOP, CLKDIVF RST and ALIGNWD           none, STOP sampled on the falling ECLKI edge         one core_clk period, within a sequencer step             7.67 ns
-6    core_clk to mac_tx_clk       time-base core toggle                             captured on the falling mac_tx_clk edge              3 ns, 4 ns from every core_clk edge less 1 ns            0.94 ns
-7    mac_tx_clk to core_clk       SYNC sample window                                reloaded on the midway mac_tx_clk edge               7 ns, 8 ns less 1 ns                                     1.14 ns
+1    sclk to core_clk             link_rx_gear hand_* to link_rx cap_*              mid-edge handoff, launched on E1                     4 ns latest, -4 ns earliest, launch on sclk_mid          1.65 ns, earliest 0.40 ns
+2    core_clk to sclk             link_rx enable and relink, link_tx handoff_*      mid-edge handoff, captured on E1                     4 ns latest, -4 ns earliest, capture on sclk_mid         1.42 ns, earliest 0.40 ns
+3    sclk to core_clk             phase detector status and edge bits               two flops, quasi-static, seven agreeing samples      one core_clk period                                      1.63 ns, 2.77 ns clear
+4    core_clk to sclk             side_hold, detect_clear                           asynchronous assert, release through two sclk flops  two sclk periods into the flops, assertion rule below    2.05 ns into, 5.37 ns through
+5    core_clk to edge clock       ECLKSYNCB STOP, CLKDIVF RST and ALIGNWD           none, STOP sampled on the falling ECLKI edge         one core_clk period, within a sequencer step             7.20 ns
+6    core_clk to mac_tx_clk       time-base core toggle                             captured on the falling mac_tx_clk edge              3 ns, 4 ns from every core_clk edge less 1 ns            1.84 ns
+7    mac_tx_clk to core_clk       SYNC sample window                                reloaded on the midway mac_tx_clk edge               7 ns, 8 ns less 1 ns                                     1.22 ns
 8    pad to mac_tx_clk            sync_in                                           IDDRX1F, then two register stages before use         one mac_tx_clk period                                    1.32 ns
-9    reg_clk to core_clk          register request level and held address and data  two flops on the request level                       one core_clk period for the level, 32 ns for the data    0.97 ns level, 1.63 ns data
-10   core_clk to reg_clk          acknowledge level and held read data              two flops on the acknowledge level                   one reg_clk period for the level, 40 ns for the data     1.62 ns level, 1.61 ns data
-11   core_clk to reg_clk          core_rst as seen by the register bridge           two flops                                            one reg_clk period                                       1.37 ns
-12   pins to reg_clk              spi_sck, spi_cs_n, spi_mosi                       two flops each, a third on SCK for edge detection    one reg_clk period                                       2.96 ns
-13   pin to MISO enable           spi_cs_n                                          none, gates the MISO enable directly                 20 ns pad to pad                                         8.29 ns pad to pad
-14   PLL to core_clk              pll_lock for led[0]                               one register, quasi-static                           one core_clk period                                      3.86 ns, the flop of row 27
-15   pins and PLL to all domains  reset_n, pll_lock                                 asynchronous assert, release through three flops     assertion rule below                                     6.68 ns into, 13.57 ns through
+9    reg_clk to core_clk          register request level and held address and data  two flops on the request level                       one core_clk period for the level, 32 ns for the data    1.30 ns level, 2.18 ns data
+10   core_clk to reg_clk          acknowledge level and held read data              two flops on the acknowledge level                   one reg_clk period for the level, 40 ns for the data     1.37 ns level, 1.77 ns data
+11   core_clk to reg_clk          core_rst as seen by the register bridge           two flops                                            one reg_clk period                                       1.74 ns
+12   pins to reg_clk              spi_sck, spi_cs_n, spi_mosi                       two flops each, a third on SCK for edge detection    one reg_clk period                                       3.76 ns
+13   pin to MISO enable           spi_cs_n                                          none, gates the MISO enable directly                 20 ns pad to pad                                         8.98 ns pad to pad
+14   PLL to core_clk              pll_lock for led[0]                               one register, quasi-static                           one core_clk period                                      4.11 ns, the flop of row 27
+15   pins and PLL to all domains  reset_n, pll_lock                                 asynchronous assert, release through three flops     assertion rule below                                     8.63 ns into, 14.05 ns through
 16   line to edge clock           link_rx pads                                      DELAYF eye training                                  one edge-clock period, eye centred by training           0.77 ns
-17   rgmii_rx_clk to core_clk     receive FIFO commit pointer                       held value, toggle through two flops                 one core_clk period, the value is held two or more       1.79 ns
-18   core_clk to rgmii_rx_clk     receive FIFO release pointer and toggle acks      held value, toggle through two flops                 one RXC period                                           1.74 ns
-19   rgmii_rx_clk to mac_tx_clk   SFD flag                                          toggle through two flops                             one mac_tx_clk period, sets the stamp window             0.97 ns
-20   mac_tx_clk to rgmii_rx_clk   ingress stamp and its toggle, RXC loss reset      held value, toggle through two flops                 one RXC period                                           1.70 ns
-21   rgmii_rx_clk to core_clk     receive events and good-frame lengths             gray counters and held values with toggles           one core_clk period                                      2.08 ns
-22   core_clk to rgmii_rx_clk     enable, port reset, injection arm and mask, core  two flops each, the mask held while the arm crosses  one RXC period                                           7.34 ns
-23   rgmii_rx_clk to mac_tx_clk   RXC activity toggle for the loss detector         two flops                                            one mac_tx_clk period                                    1.01 ns
-24   core_clk to mac_tx_clk       transmit FIFO commit pointer, enable, mac_reset   held value or level, two flops                       one mac_tx_clk period                                    2.17 ns
-25   mac_tx_clk to core_clk       transmit FIFO release pointer, transmit events,   held value, gray counters, two flops                 one core_clk period                                      2.08 ns
+17   rgmii_rx_clk to core_clk     receive FIFO commit pointer                       held value, toggle through two flops                 one core_clk period, the value is held two or more       1.65 ns
+18   core_clk to rgmii_rx_clk     receive FIFO release pointer and toggle acks      held value, toggle through two flops                 one RXC period                                           2.14 ns
+19   rgmii_rx_clk to mac_tx_clk   SFD flag                                          toggle through two flops                             one mac_tx_clk period, sets the stamp window             1.01 ns
+20   mac_tx_clk to rgmii_rx_clk   ingress stamp and its toggle, RXC loss reset      held value, toggle through two flops                 one RXC period                                           2.40 ns
+21   rgmii_rx_clk to core_clk     receive events and good-frame lengths             gray counters and held values with toggles           one core_clk period                                      2.06 ns
+22   core_clk to rgmii_rx_clk     enable, port reset, injection arm and mask, core  two flops each, the mask held while the arm crosses  one RXC period                                           7.28 ns
+23   rgmii_rx_clk to mac_tx_clk   RXC activity toggle for the loss detector         two flops                                            one mac_tx_clk period                                    1.23 ns
+24   core_clk to mac_tx_clk       transmit FIFO commit pointer, enable, mac_reset   held value or level, two flops                       one mac_tx_clk period                                    3.39 ns
+25   mac_tx_clk to core_clk       transmit FIFO release pointer, transmit events,   held value, gray counters, two flops                 one core_clk period                                      3.29 ns
                                   RXC loss flag
-26   core_clk to mac_tx_clk       local count into mac_time                         loaded on the midway mac_tx_clk edge                 7 ns, 8 ns less 1 ns as row 7                            5.49 ns
-27   PLL to core_clk              pll_lock for STATUS                               two flops                                            one core_clk period                                      3.86 ns
+26   core_clk to mac_tx_clk       local count into mac_time                         loaded on the midway mac_tx_clk edge                 7 ns, 8 ns less 1 ns as row 7                            4.61 ns
+27   PLL to core_clk              pll_lock for STATUS                               two flops                                            one core_clk period                                      4.11 ns
 28   pad to edge clock            phase pad into its IDDRX2F                        none, sampled on purpose to place the toggle edge    one edge-clock period                                    1.21 ns
 29   pins to rgmii_rx_clk         RGMII receive data and control into IDDRX1F       source synchronous, External Interface Timing        half an RXC period                                       1.23 ns
-30   core_clk to sclk             phase_offset of the PHASE register                core_clk flop beside the detector, two sclk flops    one sclk period, quasi-static                            1.11 ns
-31   rgmii_rx_clk to core_clk     DELAYF CFLAG per RGMII port, ETH_DELAY limit      two flops                                            one core_clk period, quasi-static                        2.85 ns
-32   core_clk to RGMII DELAYF     load, move and direction of the RGMII inputs      held levels and one-cycle pulses from ETH_DELAY      one RXC period, quasi-static                             2.12 ns
+30   core_clk to sclk             phase_offset of the PHASE register                core_clk flop beside the detector, two sclk flops    one sclk period, quasi-static                            1.34 ns
+31   rgmii_rx_clk to core_clk     DELAYF CFLAG per RGMII port, ETH_DELAY limit      two flops                                            one core_clk period, quasi-static                        2.58 ns
+32   core_clk to RGMII DELAYF     load, move and direction of the RGMII inputs      held levels and one-cycle pulses from ETH_DELAY      one RXC period, quasi-static                             1.78 ns
 ===  ===========================  ================================================  ===================================================  =======================================================  ===================================
 
 Rows 1 and 2 hold only in the wanted phase, which bring-up guarantees. Launch
@@ -478,8 +478,8 @@ stage can release one period after a short assertion ends and the copy would
 otherwise enter reset after the rest of its domain has left it. An assertion
 leaves an asynchronous flop along the path its release takes, which is timed
 as an ordinary path, so from there it is bounded by two periods of that flop's
-clock and one period of the capturing clock. On seed 4 of the release run the
-least margin behind a synchronizer stage was 4.87 ns.
+clock and one period of the capturing clock. On seed 5 of the release run the
+least margin behind a synchronizer stage was 4.65 ns.
 
 Synthesis merges the led[0] register of row 14 into the first flop of row 27,
 and the check reports the same flop for both. The DELAYF move and load inputs

@@ -28,8 +28,11 @@ bf5d9fd, R-6 to R-8 from an independent reading of the RGMII receive and
 transmit change, and R-9 from the runs made on bf5d9fd for the test table
 below. R-10 to R-12 come from an independent reading of the detector stage of
 b0810ea and the receive reset change of 47973a6, and R-10 and R-11 were fixed
-in bd6c54a. P-1 records a row of the plan's reset table that the slice does not build. The
-findings are given in the following table.
+in bd6c54a. R-12 was fixed in d996d14, which places each edge run on its mean
+position, and R-13 to R-16 come from an independent reading of d996d14. R-14
+was fixed in 28f61cb and R-13 and R-15 in 13da047. P-1 records a row of the
+plan's reset table that the slice does not build. The findings are given in
+the following table.
 
 =====  ====================================================================================================================================  ========  ========================================================================================================================  =============================================================================================  ==========================================================================================
 ID     Failing case                                                                                                                          Severity  Fix                                                                                                                       Test or run                                                                                    State
@@ -61,7 +64,8 @@ C-8    With the pending sums in a RAM, a zero flag per group and revolution lose
 C-9    A strobe in the last reset cycle reaches its sum in the first cycle after the reset, so 12 zero reads keep it                         medium    reads go to the zero words until position 0 of the second revolution, 13 cycles                                           tb_counters (counter-resets target), and its must-fail target                                              passed, and a 12-cycle window fails it
 C-10   For ten cycles after a reset the router RAM returns beats from before the reset, with their valid bits low                            low       valid bits stay in flip-flops cleared by the reset, lane data is undefined while valid is low                             tb_router_resets, 1,000 resets of 1 to 20 cycles, and ram_valid                                passed, data differs only while valid is low (W-21)
 C-11   A mac_tx_clk reset landing on the edge after a start decision drops that committed frame, though none of it reached the pins          low       the FIFO head opens with the first preamble byte, so a reset in the start cycle leaves the frame whole                    mac_tb tx_reset_start (fails before the fix), MAC unit tests, the nineteen CI cases            found by the independent reading, fixed, passed (one cycle later before per-port resets)
-R-1    With 400 ps of pad jitter near a sampling point, bring-ups inside the window raised phase_error or came up in the late phase          high      both edges on the later bit their run saw, reference after 16 edges, phase_error only on a two-bit move (bf5d9fd)         tb_bringup_review aperture sweeps                                                              fixed, passed (none of 640)
+R-1    With 400 ps of pad jitter near a sampling point, bring-ups inside the window raised phase_error or came up in the late phase          high      each run on its mean position over 64 edges (d996d14), after the later-bit rule of bf5d9fd still came up late in 1 of     tb_bringup_review aperture sweeps, tb_jitter_rate                                              fixed, passed on 7bd806a (none of 640); none late in 80,000 (s11)
+                                                                                                                                                       320 on b0810ea; phase_error only on a two-bit move (bf5d9fd)
 R-2    A PHASE offset written to a ready side set phase_error at once                                                                        medium    the offset is taken only while the detector is held, so it waits for the next bring-up (bf5d9fd)                          tb_bringup_review offset case                                                                  fixed, passed
 R-3    The PHASE status read X in four-state simulation until a reference edge settled                                                       low       status zero while the detector is held, edge registers cleared by the detector reset (bf5d9fd)                            tb_bringup_review first check                                                                  fixed, passed (status 0 in Icarus)
 R-4    The interface and bring-up guide named the old threshold, PHASE_EDGE_BIT_LEFT and RIGHT, DELAY_TAPS and the old accept rule           low       documents brought up to bf5d9fd and the RGMII delay of main (941b1f9, 1f01aae)                                            none, a reading                                                                                fixed
@@ -73,7 +77,14 @@ R-9    The pad's change at the switch to the toggle is taken as the toggle's lat
 R-10   A frame that starts while the receive FIFO's write side is still in reset after a core reset loses its first word, and the reader     low       the receiver is held with the FIFO write side (bd6c54a)                                                                   core_release cases release_route, rxc_late and rxc_late_route                                  passed
        then loses its place
 R-11   With core_clk stopped inside a core reset the registered receive request of 47973a6 never asserted, so the receiver took frames       low       the core reset copy goes to its own RXC synchronizer, as before 47973a6 (bd6c54a)                                         core_release case stop                                                                         passed
-R-12   The sclk_mid input stays 7 and 8 LUT levels deep in the synthesized slice after the register stage of b0810ea                         medium    none built; the routed runs decide (Known Issues, W-53)                                                                   tb_lock_depth (fails above 4 levels)                                                           open
+R-12   The sclk_mid input stays 7 and 8 LUT levels deep in the synthesized slice after the register stage of b0810ea                         medium    decision pipelined over four sclk cycles, sclk_mid loaded from flops through two LUT levels (d996d14)                     tb_lock_depth (fails above 4 levels)                                                           fixed, passed on 7bd806a (2 levels), run by make test
+R-13   With 64-edge runs a measurement answered after 139 of the sequencer's 250 core_clk cycles, so two broken runs, or 40 % of pad edges   low       the sequencer waits 400 cycles (13da047)                                                                                  detector.sh detector_run_ends and detector_lost_edges                                          fixed, passed on 7bd806a
+       lost, timed out and the side retried, and a pad disturbed about once a microsecond ended in side_fail
+R-14   tb_bringup_retry failed in Verilator on d996d14: the pad model dropped changes near 16 ns of pad delay, and with R-13 224 of 32,000   medium    IDDRX2F model with a delay lane per change (28f61cb), and R-13                                                            tb_bringup_retry                                                                               fixed, passed on 7bd806a
+       jittered bring-ups retried and 170 ended wrong
+R-15   The PHASE status fields are rounded means, so toggle less reference less window read from them gave a late class for a side taken as  low       once valid the toggle field is the rounded reference plus window and the answer's whole bits (13da047)                    detector.sh detector_status_k                                                                  fixed, passed on 7bd806a
+       wanted in 62 of 1,024 cases near a class boundary
+R-16   The clock and reset plan, the design review and the known issues still described the later-bit rule after d996d14                     low       documents brought up to 13da047                                                                                           no test shows it, a reading of the documents against the RTL                                   fixed, not applicable
 P-1    The plan's reset table lists a register reset of reg_clk alone                                                                        low       none: written through the port it resets, and CS_N high already idles the port (Slice Specification, section 13.1)        tb_regs reg_clk reset in mid-transfer                                                          not built, reg_clk reset alone tested in the unit testbench
 =====  ====================================================================================================================================  ========  ========================================================================================================================  =============================================================================================  ==========================================================================================
 
@@ -112,7 +123,8 @@ C-8    tb_counters (make -C tb/unit/regs counters, in sim): 8,000,000 cycles at 
 C-9    tb_counters counter-resets: 1,922 resets of 1 to 20 cycles at random points in 2,000,000 cycles under load, every strobe raised in the last reset cycle, 68,097 exact reads on 3a60aa4                            counter-resets-window-12, zero reads for 12 cycles, fails 3,584 reads, each one event over, on 3a60aa4
 C-10   tb_router_resets (tb/unit/router/run.sh): 1,000 resets of 1 to 20 cycles in and between frames, no valid beat from before a reset on any lane, crossbar outputs unchanged by lane bits while valid is low         ram_valid, valid bits read from the beat RAM, fails 599 event checks (stale sop beats counted as header discards) on 3a60aa4
 C-11   mac_tb tx_reset_start                                                                                                                                                                                             tx_reset_start failed on the RTL before the fix
-R-1    tb_bringup_review aperture sweeps at edge-clock insertions of 300 ps and 90 ps (320 bring-ups each, 20 µs watched after each)                                                                                     tb_bringup_review with the bringup.v of 4023bc8: 48 of 320 raised phase_error at -0.31 ns, 146 raised it and 15 came up late at -0.1 ns
+R-1    tb_bringup_review aperture sweeps at edge-clock insertions of 300 ps and 90 ps (320 bring-ups each, 20 µs watched after each); tb_jitter_rate, 80,000 bring-ups with 400 ps of jitter over the whole pad-delay    tb_bringup_review with the bringup.v of 4023bc8: 48 of 320 raised phase_error at -0.31 ns, 146 raised it and 15 came up late at -0.1
+       range and the later-bit rule's worst band (runs/s11-phase-mean-position)                                                                                                                                          ns; on b0810ea to 4d8d379 1 of 320 came up late at -0.1 ns, and tb_jitter_rate found 27 of 20,000 late in the worst band (s09)
 R-2    tb_bringup_review offset write to a ready side                                                                                                                                                                    phase_error set at once on 4023bc8
 R-3    tb_bringup_review first check, status with no edge on the pad                                                                                                                                                     status X in Icarus on 4023bc8
 R-4    no test shows it, a reading of the documents against the RTL                                                                                                                                                      not applicable
@@ -125,7 +137,12 @@ R-9    tb_bringup_retry: pad loop delay over one core_clk period in 12 ps steps 
 R-10   tb/unit/mac/core_release.sh: frames with 0 to 7 preamble bytes started 0 to 16 RXC edges after a core reset, RXC started 200 ns or 1 µs after it, and extra route delays on the FIFO request inside the crossing  rxc_late on 47973a6: 54 of 272 trials failed in Icarus and 55 in Verilator; release_route 3 of 120
        check's bounds, each frame read back byte for byte
 R-11   tb/unit/mac/core_release.sh stop: core_clk stopped for 2 µs inside a core reset, as at a PLL lock loss, with two frames sent meanwhile                                                                            stop on 47973a6: both frames taken
-R-12   tb/unit/clocks/sweeps.sh tb_lock_depth counts LUT levels into sclk_mid in the netlist of make synth                                                                                                               fails on b0810ea and later (7 and 8 levels)
+R-12   tb_lock_depth (make depth, part of make test) counts LUT levels into sclk_mid in the netlist of make synth                                                                                                        fails on b0810ea to 4d8d379 (7 and 8 levels)
+R-13   tb/unit/clocks/detector.sh detector_run_ends (two run breaks at the runs' ends, 256 cases) and detector_lost_edges (40 % of pad edges lost, 512 cases), the detector alone with its sequencer; run by make units  d996d14: 254 of 256 and 33 of 512 timed out or answered too late, latest answer at cycle 246 or 249 of 250
+R-14   tb_bringup_retry in Verilator (2 ps steps, 16,000 bring-ups per pass)                                                                                                                                             d996d14 with the IDDRX2F model of 0fab6dc: 224 of 32,000 retried, 170 wrong; an intermediate model with a forked process per change
+                                                                                                                                                                                                                         lost changes in Icarus (s11)
+R-15   tb/unit/clocks/detector.sh detector_status_k (1,024 cases, class from the status fields against the answer)                                                                                                       d996d14: 62 of 1,024
+R-16   no test shows it, a reading of the documents against the RTL                                                                                                                                                      not applicable
 P-1    tb_regs reg_clk reset in mid-transfer: read cut by reg_rst, MISO released after reg_rst, first access after reg_rst, and CS_N at six points around the end of the reset; no test cuts a transfer short with CS_N  not applicable
 =====  ================================================================================================================================================================================================================  =======================================================================================================================================
 
@@ -147,10 +164,8 @@ runs/s07-release-simulation, and the RTL has changed since that set. The
 twenty-reset case and the run with a random divider start at every reset belong
 to the full-size runs.
 
-The release run of 4d8d379 (runs/s10-release-simulation) then ran every unit
-testbench named in the table and every top-level case named. Every top-level
-case passed. Of the unit testbenches, tb_bringup_review failed with one late
-bring-up of 320 (Known Issues, W-51), so the fix of R-1 is not shown on the
-release commit. The clock run.sh stops at its first failure, and tb_timebase
-and tb_bringup_retry were run after it in the same clone. tb_lock_depth of
-R-12 was not run on 4d8d379, and R-4 and R-8 were readings.
+The release run of 7bd806a (runs/s12-release-simulation) then ran every unit
+testbench named in the table and every top-level case named, and tb_lock_depth
+(make depth) was run in the same clone on the netlist of its synthesis. Every
+one passed, tb_bringup_review with none of 640 late or flagged, so each fix in
+the table is shown on the release commit. R-4, R-8 and R-16 were readings.

@@ -61,8 +61,12 @@ the path stays eight LUT levels deep inside the box (runs/r13-release, sections
 1 and 5). With the edge position registered one stage beside the pad
 (b0810ea) the path starts at a fabric flop inside the box, and every finished
 seed met sclk: four of four on 47973a6 (runs/r14-detector-stage) and five of
-five on the release commit 4d8d379, where seed 4's sclk_right has the least
-margin, 132.86 MHz (runs/r15-release).
+five on 4d8d379 (runs/r15-release). The mean-position detector of d996d14 has
+about a hundred more LUTs per side, and its run update is 10 LUT levels deep in
+the synthesized slice. On the release commit 7bd806a the three seeds that
+finished routing met sclk with that path as their worst, least 127.02 MHz on
+seed 3's sclk_left, and seeds 1 and 4 had not finished routing after 8,700 s
+(runs/r16-release).
 
 3 Why Only the Port RAMs Are Placed
 ===================================

@@ -168,13 +168,18 @@ W-17   The testbench logs each link's loss of alignment, each side's transmit sc
        the windows in which each sink does not decode, and every queue admission with the
        free count it compared. From these the model decides all 12,312 queue admissions of
        resets20 and all 1,097 of ethload, and runs the fragment rule of a frame through a
-       sink's window. In resets20 of the release run (runs/s10-release-simulation, 207,085
-       model checks passed, none failed) it still skips 987 checks, against 2,453 in
-       runs/s08-release-simulation: 883 fragment records of frames whose first fragment fell into a sink's window, so
-       that their slots and correction field cannot be placed, 56 first-fragment deadlines
-       behind such a frame, and 48 fragment trains cut, broken or left open. A sink decodes
+       sink's window. In resets20 of the release run (runs/s12-release-simulation, 207,181 model
+       checks passed, none failed) it still skips 920 checks, against 987 in
+       runs/s10-release-simulation: 832 fragment records of frames whose first fragment fell into
+       a sink's window, so that their slots and correction field cannot be placed, 49
+       first-fragment deadlines behind such a frame, and 39 fragment trains cut, broken or left
+       open. Two control frames that started while their sink was held are decided from their
+       continuation fragments. Only the next frame of the queue is matched to such
+       fragments, so a frame wholly unseen between the two would leave them skipped, and that
+       branch and its failure were not reached by any log or test. The transmit outage after a side reset is 6.6 µs long with the
+       64-edge phase decision, against 3.3 µs before. A sink decodes
        again only after three commas on one symbol boundary, which took up to 34 µs after
-       the transmitter's sclk reset was released (segment 0, output 2), and fragments in
+       the transmitter's sclk reset was released (segment 0, output 2, runs/s10), and fragments in
        that time are not judged. The free
        count is checked against the fill bounds only where they are defined, which excludes
        the recovery after a side reset, and the copy start's latest bound can lie tens of
@@ -301,4 +306,13 @@ W-55   The model's transmit restart bound rests on three constants taken from th
        33 of 48 restarts in ethcutsat and 51 of 64 in ethcut are checked only against an
        upper bound. A copy start's latest bound can run tens of microseconds late, and a sink's
        return to decoding after a transmitter restart, up to 34 µs in resets20, is not checked.
+W-58   The run update of the phase detector, from the registered edge position through the
+       near test and the run's take into the enable of late, is ten LUT levels deep in the
+       synthesized slice, where the detector alone maps it in five (runs/ooc, section 18). It
+       is the worst sclk path of every finished seed of the release run and leaves seed 3's
+       sclk_left 0.13 ns of slack (127.02 MHz, runs/r16-release), so a later netlist change can
+       take it past the limit. Seeds 1 and 4 of that run had not finished routing after about
+       8,700 s, seed 4 stalled near 84,000 overused arcs for 3,000 s, where every seed of
+       4d8d379 finished in 3,196 to 5,699 s. The cause of the slower routing was not found.
+       The committed seed moved from 4 to 5 after the run.
 =====  =========================================================================================

@@ -17,9 +17,10 @@ with the residence time of timing messages, and is configured over SPI. VERSION
 reads 0x00010000, and the bitstream's user code names the commit it was built
 from (Interface Specification, section 3.6).
 
-The release commit is 4d8d379. Its RTL, constraints and flow are those of the
-release run of section 3. Later commits change documents, run records and the clock unit test
-runner (b80e8c9), which now runs every test before it fails.
+The release commit is 7bd806a. Its RTL, constraints and flow are those of the
+release run of section 3. Later commits change documents, run records and the
+committed seed, which moved from 4 to 5 because seed 4 did not finish routing
+in that run (known issue W-58).
 Hitless remapping is not part of this release.
 
 2 Changes Since the Last Routed Netlist
@@ -34,8 +35,9 @@ Change                                                      Effect              
 Gearing phase decided from the toggle edge against an sclk  decision independent of the phase   1430759, 09bbd85, 4023bc8,
 reference edge through the same pad, PHASE register         pads' loop delay, window movable    bf5d9fd
                                                             by register
-Each edge run placed on its mean position over 64 edges,    no late bring-up under pad jitter,  d996d14
-the decision pipelined over four sclk cycles                sclk_mid two LUT levels deep
+Each edge run placed on its mean position over 64 edges,    no late bring-up under pad jitter,  d996d14, 13da047
+the decision pipelined over four sclk cycles, a 400-cycle   sclk_mid two LUT levels deep, two
+measurement limit, status toggle field giving the class     broken runs per measurement
 RGMII receive delay through a DELAYF per input, starting    capture edge compensated by the     572ab5d, ca40f3c
 at the 39 taps of SCLK_CENTERED, moved by ETH_DELAY         device, settable on the board
 RGMII receive CRC from a fabric register, SFD found in      receive-clock margin, no            3cf40bc, e9fe07b, 5339fc9
@@ -80,36 +82,39 @@ the jitter rate                                                                 
 =========
 
 The figures of release 1.0 are given in the following table. The release run
-is `make release` in a clean clone of 4d8d379 with an empty build folder
-(runs/r15-release and runs/s10-release-simulation).
+is `make release` in a clean clone of 7bd806a with an empty build folder
+(runs/r16-release and runs/s12-release-simulation).
 
 ================================  ==============================================  ============================
 Figure                            Value                                           Run
 ================================  ==============================================  ============================
-Committed seed (4), every clock   met: core_clk 79.10, sclk 164.15 and 132.86,    r15, seed 4
-                                  mac_tx_clk 135.48, RXC 171.53 and 153.56,
-                                  reg_clk 154.13 MHz
-Other seeds                       seeds 1, 2, 3 and 5 meet every clock            r15
-Hold and minimum delay            no violation on any seed                        r15
-Crossing check                    every endpoint of every seed inside its bound,  r15
-                                  25,026 items on 38 rows
-Packed logic                      65,343 TRELLIS_COMB (78 %), 47,396 TRELLIS_FF,  r15, seed 4
+Committed seed (5), every clock   met: core_clk 75.41, sclk 152.72 and 141.84,    r16, seed 5
+                                  mac_tx_clk 151.17, RXC 147.75 and 163.72,
+                                  reg_clk 157.78 MHz
+Other seeds                       seeds 2 and 3 meet every clock, seeds 1 and 4   r16
+                                  had not finished routing after 8,700 s
+Hold and minimum delay            no violation on any finished seed               r16
+Crossing check                    every endpoint of every finished seed inside    r16
+                                  its bound, 25,068 items on 38 rows
+Packed logic                      65,517 TRELLIS_COMB (78 %), 47,534 TRELLIS_FF,  r16, seed 5
                                   166 DP16KD
-Bitstream of seed 4               1,762,813 bytes, user code 0x4d8d3790, sha256   r15
-                                  a88edc23...f09b8eca (whole in the run record)
-Top-level cases                   27 of 27 passed                                 s10, sim-full
-Full-length resets                resets20 207,085 model and 4,244 latency        s10, sim-full
-                                  checks passed, 987 checks skipped, worst
+Bitstream of seed 5               1,775,196 bytes, user code 0x7bd806a0, sha256   r16
+                                  83602cc4...fc924d82 (whole in the run record)
+Top-level cases                   27 of 27 passed                                 s12, sim-full
+Full-length resets                resets20 207,181 model and 4,225 latency        s12, sim-full
+                                  checks passed, 920 checks skipped, worst
                                   relink 125.3 µs
-Unit testbenches                  every unit passed except tb_bringup_review,     s10, units
-                                  one late bring-up of 320 (W-51); 8 of 8
-                                  planted check violations caught
-Line coverage                     95.1 % of 2,883 lines                           s10, cov
-Four-state reset run              245,989 samples, no unknown value               s10, xcheck
-Synthesized netlist               smoke case, 235 model and 127 latency checks    s10, netlist
-Planted faults in CI              13 of 13 caught                                 s10, CI dry run
-Units alone                       every changed unit a third above its clocks     runs/ooc, sections 16 and
-                                                                                  17
+Unit testbenches                  every unit passed, tb_bringup_review and the    s12, units
+                                  detector cases included; 8 of 8 planted check
+                                  violations caught
+Lock path into sclk_mid           2 LUT levels on each side                       s12, make depth
+Late bring-ups under jitter       none of 80,000 with 400 ps of pad jitter        s11, tb_jitter_rate
+Line coverage                     95.2 % of 2,906 lines                           s12, cov
+Four-state reset run              244,227 samples, no unknown value               s12, xcheck
+Synthesized netlist               smoke case, 235 model and 127 latency checks    s12, netlist
+Planted faults in CI              13 of 13 caught                                 s12, CI dry run
+Units alone                       every changed unit a third above its clocks     runs/ooc, sections 16 to
+                                                                                  18
 ================================  ==============================================  ============================
 
 4 Known Issues Fixed
@@ -150,9 +155,10 @@ W-52   the IDDRX2F model keeps pad changes closer together than its    28f61cb
 W-53   sclk_mid is two LUT levels from its flops (tb_lock_depth, run   d996d14
        by make test)
 W-56   the clock unit runner runs every test before it fails           b80e8c9
-T-3    every seed of the release run, the committed seed (4)           de8b5e7, b0810ea
-       included, meets every clock, after the bring-up box and the
-       registered edge position (runs/r15-release)
+T-3    every seed of the release run of 4d8d379 met every clock,       de8b5e7, b0810ea
+       after the bring-up box and the registered edge position
+       (runs/r15-release); on 7bd806a every finished seed does
+       (runs/r16-release)
 =====  ==============================================================  ==========================
 
 5 Known Issues Open

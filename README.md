@@ -33,8 +33,9 @@ It runs the pin-check tests, the model's unit tests, the flow tests, the planted
 lint of the whole design, the twenty-two short top-level testbench cases against the reference model, synthesis of
 the whole design with Yosys, a count of the reset copies in that netlist, nextpnr's packing of that netlist onto the
 device (`--pack-only`), and the thirteen planted faults of tests/mutants/table.tsv that are not equivalent, each of
-which must be caught. It took 15 minutes 14 seconds from a clean clone of 4d8d379 with an empty HOME, while five
-place-and-route runs shared the machine. Placement and routing are left to the full-size runs.
+which must be caught. It also counts the LUT levels into each side's sclk_mid flop in that netlist. It took 19 minutes 17 seconds
+from a clean clone of 9cc155f with an empty HOME, while five place-and-route runs and the unit testbenches shared the
+machine. Placement and routing are left to the full-size runs.
 
 Full-size runs, outside CI:
 
@@ -45,10 +46,10 @@ Full-size runs, outside CI:
 | `make cov` | line coverage of the RTL over the CI cases and random divider-start runs, failing under 90 % |
 | `make xcheck` | the four-state reset run in Icarus |
 | `make netlist` | the smoke case on the synthesized netlist |
-| `make units` | every unit testbench, the counter block's every-cycle and exact-count runs and their three checks that must fail, the router reset run and its check that must fail, and the planted violations of the simulation checks |
+| `make units` | every unit testbench, the phase detector cases and insertion sweeps, the counter block's every-cycle and exact-count runs and their three checks that must fail, the router reset run and its check that must fail, and the planted violations of the simulation checks |
 | `make ooc` | every unit placed and routed alone a third above its clock |
 | `make seeds` | place and route on seeds 1 to 5 side by side (router1, floorplan in flow/floorplan.py) |
-| `make bit timing crossings` | the bitstream with its user code, the routed clock check and the crossing check of the committed seed (4) |
+| `make bit timing crossings` | the bitstream with its user code, the routed clock check and the crossing check of the committed seed (5) |
 
 Tools used where they are installed: Yosys 0.69 with `synth_ecp5`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus Verilog 13, Python 3.11 (standard library; pytest for the tests). `build/` holds every generated file and is
@@ -56,46 +57,48 @@ never committed.
 
 ## Status: release 1.0
 
-The release commit is 4d8d379. Its figures come from `make release` in a clean clone of 4d8d379 with an empty build
-folder and an empty HOME: runs/r15-release (place and route) and runs/s10-release-simulation (simulation), with the
-units alone in runs/ooc sections 16 and 17. Later commits change documents, run records and the clock unit test runner, which now runs every test before it fails (b80e8c9). The release notes are in
-doc/release_notes.rst and the hand-off documents in doc/ (pin and bank plan, clock and reset plan, external
-interface timing, floorplan, interface, first-board bring-up guide).
+The release commit is 7bd806a. Its figures come from `make release` in a clean clone of 7bd806a with an empty build
+folder and an empty HOME: runs/r16-release (place and route) and runs/s12-release-simulation (simulation), with the
+detector alone in runs/ooc section 18 and its jitter-rate runs in runs/s11-phase-mean-position. Later commits change
+documents, run records and the committed seed, which moved from 4 to 5 because seed 4 did not finish routing in the
+release run. The release notes are in doc/release_notes.rst and the hand-off documents in doc/ (pin and bank plan,
+clock and reset plan, external interface timing, floorplan, interface, first-board bring-up guide).
 
 Met:
-- All five seeds of the release run, seed 4 (the committed seed) included, meet every clock on the full device with every clock constrained,
-  both RGMII receive clocks included. Seed 4: core_clk 79.10, sclk 164.15 and 132.86, mac_tx_clk 135.48, RXC 171.53
-  and 153.56, reg_clk 154.13 MHz. No seed reports a hold or minimum-delay violation. Seed 4's bitstream packs with
-  the user code 0x4d8d3790, and the record gives its checksum.
+- Seed 5 (the committed seed) and seeds 2 and 3 meet every clock on the full device with every clock constrained,
+  both RGMII receive clocks included. Seed 5: core_clk 75.41, sclk 152.72 and 141.84, mac_tx_clk 151.17, RXC 147.75
+  and 163.72, reg_clk 157.78 MHz. No finished seed reports a hold or minimum-delay violation. Seed 5's bitstream
+  packs with the user code 0x7bd806a0, and the record gives its checksum.
 - The crossing check bounds every crossing endpoint on its own from nextpnr's SDF, reset assertions against bounds of
-  their own and the mid-edge handoffs on their hold side, and passes all five seeds (25,026 items on 38 rows).
+  their own and the mid-edge handoffs on their hold side, and passes every finished seed (25,068 items on 38 rows).
 - The gearing phase is decided against an sclk reference edge through the same pad, so the decision does not rest on
-  the pad loop delay. The pad is ignored for 15 sclk cycles after the switch to the toggle, so no bring-up with a
-  clean pad retries (tb_bringup_retry, none of 2,668 per pass in Icarus, 206 before the change). The PHASE register shows the
-  measured bits and moves the window.
+  the pad loop delay. Each edge run is placed on its mean position over 64 edges, which keeps the decision half a bit
+  from its class boundaries under pad jitter: tb_bringup_review passes (none of 640 late or flagged), and
+  tb_jitter_rate found no late bring-up in 80,000 with 400 ps of jitter, where the earlier rule brought up 27 of
+  20,000 late in its worst band. The decision is pipelined, so sclk_mid is two LUT levels from its flops. No bring-up
+  retries with a clean pad, and the PHASE register shows the measured bits and moves the window.
 - RGMII receive delay through a DELAYF per input at the device's own SCLK_CENTERED value, settable by ETH_DELAY;
   either IDDRX1F nibble pairing is received; the receive reset asserts with core_clk stopped and holds the receiver
   with its FIFO write side; the TXC output delay is a build setting; device figures replace assumed ones in
   doc/io_timing.rst.
-- Simulation on 4d8d379: 27 of 27 CI and full-length cases pass (resets20 207,085 model and 4,244 latency checks,
-  every queue admission decided, worst relink 125.3 µs against 10 ms; ethcutsat passes), the four-state reset run,
-  the netlist smoke case (235 and 127 checks), and line coverage of 95.1 % of 2,883 lines. The simulation checks of
-  the shared reader, receiver and router conditions are on in every run, and each stopped on its planted violation.
-- Every row of the design review names a committed test, C-8 to C-10 and R-9 to R-12 included.
+- Simulation on 7bd806a: 27 of 27 CI and full-length cases pass (resets20 207,181 model and 4,225 latency checks,
+  every queue admission decided, worst relink 125.3 µs against 10 ms; ethcutsat passes), every unit testbench
+  passes, the four-state reset run, the netlist smoke case (235 and 127 checks), and line coverage of 95.2 % of 2,906
+  lines. The simulation checks of the shared reader, receiver and router conditions are on in every run, and each
+  stopped on its planted violation.
+- Every row of the design review names a committed test, and each test passed on the release commit.
 - Thirteen planted faults, ten of them in the Ethernet logic, are each caught by a CI case.
-- Logic: 65,343 TRELLIS_COMB (78 %), 47,396 TRELLIS_FF and 166 DP16KD as packed, under the 85 % working figure.
+- Logic: 65,517 TRELLIS_COMB (78 %), 47,534 TRELLIS_FF and 166 DP16KD as packed, under the 85 % working figure.
 - The pin and bank plan is checked against the device database and the constraints by the pin check in CI.
 
 Open:
-- tb_bringup_review fails on the release commit: one bring-up of 320 comes up in the late phase at 0.1 ns of launch
-  skew with 400 ps of pad jitter. tb_jitter_rate measured the same rate on the detector before the register stage.
-  The placement rule is not robust when the jitter exceeds the skew's distance from the window edge; a mean-position rule
-  that passed 120,000 bring-ups is a planted copy only, not synthesized (W-51). `make units` fails on it.
-- The detector's lock path is still 7 and 8 LUT levels deep and leaves seed 4's sclk_right 0.47 ns of slack (W-53).
+- Seeds 1 and 4 of the release run had not finished routing after about 8,700 s, and the detector's run update is
+  ten LUT levels deep in the synthesized slice, leaving seed 3's sclk_left 0.13 ns of slack (W-58).
 - The gearing phase window, the primitive conventions, the PLL zero phase and the RGMII timing at the PHY rest on
   figures no document gives, and are first-board measurements (section 3 of the known issues, with the bring-up
-  guide).
-- The model still leaves 987 Ethernet checks of resets20 undecided after link outages (W-17).
+  guide). The phase decision's margin assumes both launch clocks show the same edge spread (W-57).
+- The model still leaves 920 Ethernet checks of resets20 undecided after link outages, each kind counted with its
+  reason (W-17).
 - Hitless remapping is not part of release 1.0.
 - Everything else is in doc/known_issues.rst.
 
