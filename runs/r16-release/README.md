@@ -22,7 +22,8 @@ crossing and bitstream stages of each finished seed were run by hand in the same
 | pnr stage | | 3,196 to 5,699 s | not finished | 8,841 s | 7,059 s | not finished | 8,408 s |
 
 Seeds 2, 3 and 5 meet every clock, and none reports a hold or minimum-delay violation. Seeds 1 and 4 had 22,140 and
-59,531 overused arcs left after about 8,700 s of routing, when this record was taken, and have no figures. Seed 4, the
+59,531 overused arcs left after about 8,700 s of routing, when this record was taken, and the run was stopped at
+20:37 UTC, so they have no figures. Seed 4, the
 committed seed until then, stalled near 84,000 overused arcs from 3,300 s to 6,200 s. The committed seed is now 5
 (Makefile), which has the most sclk margin of the finished seeds. Its packed logic is 65,517 TRELLIS_COMB (78 %),
 47,534 TRELLIS_FF and 166 DP16KD, and its bitstream packs with the user code 0x7bd806a0: 1,775,196 bytes, sha256
