@@ -456,7 +456,6 @@ module bringup #(
 
   // Valid is registered once more so that one flop feeds its synchronizer,
   // and the status bits are registered so that flops feed the status hold
-
   always @(posedge sclk) begin
     valid_status <= !detect_rst && valid && (mid_locked || !wanted);
     status_bits  <= {running_bit, reference_bit};

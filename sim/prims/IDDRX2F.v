@@ -63,12 +63,10 @@ module IDDRX2F (
 
   always @(D) begin
     jitter_lfsr = {jitter_lfsr[30:0], jitter_lfsr[31] ^ jitter_lfsr[21] ^ jitter_lfsr[1] ^ jitter_lfsr[0]};
-    if (pad_delay_ps != 0 || pad_jitter_ps != 0) begin
-      lane_value[lane] = D;
-      lane_delay[lane] = pad_delay_ps + jitter_lfsr % (pad_jitter_ps + 1);
-      lane_start[lane] = ~lane_start[lane];
-      lane             = lane + 3'd1;
-    end
+    lane_value[lane] = D;
+    lane_delay[lane] = pad_delay_ps + jitter_lfsr % (pad_jitter_ps + 1);
+    lane_start[lane] = ~lane_start[lane];
+    lane             = lane + 3'd1;
   end
 
   genvar i;
