@@ -13,13 +13,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD:-$root/build}/clocks/detector
 mkdir -p "$out"
 
-pick() {
-  if [ -n "$OVERRIDE" ] && [ -f "$OVERRIDE/$(basename "$1")" ]; then
-    echo "$OVERRIDE/$(basename "$1")"
-  else
-    echo "$1"
-  fi
-}
+. "$root/tb/unit/clocks/pick.sh"
 
 # Case table: name, bench, sources (the detector alone, the clock block or
 # run.sh), plusargs

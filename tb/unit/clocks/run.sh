@@ -13,13 +13,7 @@ ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=$ROOT/build/clocks/unit
 mkdir -p "$OUT"
 
-pick() {
-  if [ -n "$OVERRIDE" ] && [ -f "$OVERRIDE/$(basename "$1")" ]; then
-    echo "$OVERRIDE/$(basename "$1")"
-  else
-    echo "$1"
-  fi
-}
+. "$ROOT/tb/unit/clocks/pick.sh"
 
 sources() {
   for file in "$ROOT"/sim/prims/*.v; do pick "$file"; done

@@ -13,13 +13,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD:-$root/build}/clocks/sweeps
 mkdir -p "$out"
 
-pick() {
-  if [ -n "$OVERRIDE" ] && [ -f "$OVERRIDE/$(basename "$1")" ]; then
-    echo "$OVERRIDE/$(basename "$1")"
-  else
-    echo "$1"
-  fi
-}
+. "$root/tb/unit/clocks/pick.sh"
 
 files=
 for file in "$root"/sim/prims/*.v "$root/rtl/bringup.v" "$root/rtl/fhs_clocks.v"; do
