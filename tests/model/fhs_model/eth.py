@@ -1102,11 +1102,7 @@ class EthChecker:
         where, label = "out %d" % output, frame.label
         outages = self.line_outages(segment, output)
         length = len(frame.data)
-        damaged = frame.damaged_queue.get(output)
-        source = damaged[0] if damaged else frame.data
-        residence = (int(item.first_slot) - frame.stamp) & c.COUNT_MASK
-        expected_bytes = corrected(source, residence, ptp_flags(frame.data))
-        end_kind = "abort" if damaged and damaged[1] else "last"
+        expected_bytes, end_kind = _line_bytes(frame, output, item.first_slot)
         self._first_fragment(segment, output, schedule, item, frame, previous)
 
         pending = list(item.records)
@@ -1156,10 +1152,7 @@ class EthChecker:
                 return
         item.hidden = hidden
         item.end_at = slot_of_end
-        self.count(segment, c.out_counter(output, c.C_OUT_FRAGMENT), number)
-        self.count(segment, c.out_counter(output, c.C_OUT_CF_SENT if end_kind == "last" else c.C_OUT_CF_ABORTED))
-        self.stats["link_frames"][output] += 1
-        self.stats["link_bytes"][output] += length
+        self._sent(segment, output, number, end_kind, length)
         self.stats["across"] = self.stats.get("across", 0) + 1
         return follower
 
@@ -1221,13 +1214,9 @@ class EthChecker:
             return False, None
 
         # Bytes with the residence time of the unseen start
-        damaged = follower.damaged_queue.get(output)
-        source = damaged[0] if damaged else follower.data
-        end_kind = "abort" if damaged and damaged[1] else "last"
         payload = b"".join(record.payload for record, _ in records)
         for placed in fits:
-            residence = (int(placed[0][0]) - follower.stamp) & c.COUNT_MASK
-            expected = corrected(source, residence, ptp_flags(follower.data))
+            expected, end_kind = _line_bytes(follower, output, placed[0][0])
             head = len(placed) - len(seen)
             offset = sum(count for _, count in placed[:head])
             if expected[offset:] == payload:
@@ -1245,12 +1234,16 @@ class EthChecker:
         item.hidden = placed[:head]
         item.end_at = placed[-1][0] + fragment_span(placed[-1][1])
         follower.delivered[output] = item
-        self.count(segment, c.out_counter(output, c.C_OUT_FRAGMENT), len(placed))
+        self._sent(segment, output, len(placed), end_kind, length)
+        self.stats["started_unseen"] = self.stats.get("started_unseen", 0) + 1
+        return True, item
+
+    def _sent(self, segment, output, fragments, end_kind, length):
+        """Counters and statistics of a frame sent whole across an outage."""
+        self.count(segment, c.out_counter(output, c.C_OUT_FRAGMENT), fragments)
         self.count(segment, c.out_counter(output, c.C_OUT_CF_SENT if end_kind == "last" else c.C_OUT_CF_ABORTED))
         self.stats["link_frames"][output] += 1
         self.stats["link_bytes"][output] += length
-        self.stats["started_unseen"] = self.stats.get("started_unseen", 0) + 1
-        return True, item
 
     def _fragments(self, segment, output, schedule, item, frame, previous):
         where = "out %d" % output
@@ -1302,11 +1295,7 @@ class EthChecker:
                           "%d bytes ending %s" % (len(item.data), item.end_kind))
 
         # Bytes with the residence time of the first start symbol
-        residence = (int(item.first_slot) - frame.stamp) & c.COUNT_MASK
-        damaged = frame.damaged_queue.get(output)
-        source = damaged[0] if damaged else frame.data
-        expected = corrected(source, residence, ptp_flags(frame.data))
-        end_kind = "abort" if damaged and damaged[1] else "last"
+        expected, end_kind = _line_bytes(frame, output, item.first_slot)
         good = item.data == expected and item.end_kind == end_kind
         if not good:
             at = next((index for index in range(min(len(item.data), len(expected)))
@@ -2291,6 +2280,14 @@ def _read_maybe(item, words, length, time):
 def _unseen(outages, slot, count):
     """A fragment in slot reaches into a window in which the sink did not decode."""
     return any(slot + c.SYMBOL_NS * (count + 1) + SINK_DECODE_LAG_NS > off and slot < on for off, on in outages)
+
+
+def _line_bytes(frame, output, first_slot):
+    """The bytes a frame carries on output from its first slot, and the kind of its end symbol."""
+    damaged = frame.damaged_queue.get(output)
+    source = damaged[0] if damaged else frame.data
+    residence = (int(first_slot) - frame.stamp) & c.COUNT_MASK
+    return corrected(source, residence, ptp_flags(frame.data)), "abort" if damaged and damaged[1] else "last"
 
 
 def _begins(data, part, damaged):
