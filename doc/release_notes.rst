@@ -18,9 +18,9 @@ reads 0x00010000, and the bitstream's user code names the commit it was built
 from (Interface Specification, section 3.6).
 
 The release commit is 7bd806a. Its RTL, constraints and flow are those of the
-release run of section 3. Later commits change documents, run records and the
+release run of section 3. Later commits change documents, run records, the
 committed seed, which moved from 4 to 5 because seed 4 did not finish routing
-in that run (known issue W-58).
+in that run (known issue W-58), and test code and simulation models only.
 Hitless remapping is not part of this release.
 
 2 Changes Since the Last Routed Netlist

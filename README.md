@@ -60,8 +60,9 @@ never committed.
 The release commit is 7bd806a. Its figures come from `make release` in a clean clone of 7bd806a with an empty build
 folder and an empty HOME: runs/r16-release (place and route) and runs/s12-release-simulation (simulation), with the
 detector alone in runs/ooc section 18 and its jitter-rate runs in runs/s11-phase-mean-position. Later commits change
-documents, run records and the committed seed, which moved from 4 to 5 because seed 4 did not finish routing in the
-release run. The release notes are in doc/release_notes.rst and the hand-off documents in doc/ (pin and bank plan,
+documents, run records, the committed seed (moved from 4 to 5 because seed 4 did not finish routing in the release
+run), the clock test scripts, the reference model's helpers and the IDDRX2F simulation model (f1c9c95), none of them
+the RTL. The release notes are in doc/release_notes.rst and the hand-off documents in doc/ (pin and bank plan,
 clock and reset plan, external interface timing, floorplan, interface, first-board bring-up guide).
 
 Met:
