@@ -129,9 +129,9 @@ register map is given in the following table.
 Address                         Name                Access  Reset         Fields
 ==============================  ==================  ======  ============  =========================================================
 0x0000                          ID                  RO      0x46485331
-0x0001                          VERSION             RO      0x00010000    [31:16] major, [15:0] minor
-0x0002                          CTRL                WO      0             [0] tb_arm, [1] bank_swap, [4] side_reset_left, [5] side_reset_right, [6] mac_reset, self-clearing, reads 0
-0x0003                          STATUS              RO                    [0] pll_lock, [1] left_ready, [2] right_ready, [3] tb_loaded, [4] active_bank, [6] left_fail, [7] right_fail, [8] left_phase_error, [9] right_phase_error, [27:16] aligned[11:0]
+0x0001                          VERSION             RO      0x00010001    [31:16] major, [15:0] minor
+0x0002                          CTRL                WO      0             [0] tb_arm, [1] bank_swap (swap at once), [2] swap_at_time (swap at SWAP_TIME), [3] swap_cancel, [4] side_reset_left, [5] side_reset_right, [6] mac_reset, self-clearing, reads 0
+0x0003                          STATUS              RO                    [0] pll_lock, [1] left_ready, [2] right_ready, [3] tb_loaded, [4] active_bank, [5] swap_pending, [6] left_fail, [7] right_fail, [8] left_phase_error, [9] right_phase_error, [10] swap_armed, [11] bank_protect, [27:16] aligned[11:0]
 0x0004                          IRQ_STATUS          W1C     0             [0] drop, [1] ded, [2] sync error, [3] link down, [4] counter parity
 0x0005                          IRQ_ENABLE          RW      0             as IRQ_STATUS
 0x0006                          SCRATCH             RW      0
@@ -144,12 +144,13 @@ Address                         Name                Access  Reset         Fields
 0x000D                          SYNC_PERIOD         RW      1,000,000     expected SYNC period in ns
 0x000E                          INJECT              RW      0             see section 3.3
 0x000F                          LOCAL_COUNT         RO      0             local count when the read reaches core_clk
+0x0010                          SWAP_TIME           RW      0             local count value T of a timed swap, see section 3.2
 0x0100 + 16 i                   LINK_CTRL i         RW      0x00000001    [0] enable, [1] relink (self-clearing, reads 0), [2] eth_port, the port that sends the link's control frames
 0x0101 + 16 i                   LINK_STATUS i       RO                    [0] aligned, [14:8] DELAYF tap, [20:16] rx_phase in ns
 0x0102 + 16 i                   LINK_DELAY i        RO                    D, signed ns
 0x0103 + 16 i                   LINK_DELAY_VALID i  RO      0             [0] D valid
-0x0200 + 16 o                   OUT_CTRL o          RW      0             [0] enable, [1] mode (1 link-compensated), [11:8] source link
-0x0201 + 16 o                   OUT_LATENCY o       RW      2,000         L in ns
+0x0200 + 16 o + 8 b             OUT_CTRL o, b       RW      0             [0] enable, [1] mode (1 link-compensated), [11:8] source link
+0x0201 + 16 o + 8 b             OUT_LATENCY o, b    RW      2,000         L in ns
 0x0202 + 16 o                   OUT_STATUS o        RO      0             [11:0] delay-line fill in words, [26:16] control-frame queue fill in words
 0x0300 + 16 p                   ETH_CTRL p          RW      0             [0] enable (PHY reset released, receive and transmit on), [1] rx_reset (self-clearing, reads 0)
 0x0301 + 16 p                   ETH_FLOOD p         RW      0             [11:0] links that take broadcast and multicast frames from port p
@@ -161,8 +162,8 @@ Address                         Name                Access  Reset         Fields
 0x4000 + n                      COUNTER n           RO      0             section 4, n from 0 to 1023
 ==============================  ==================  ======  ============  =========================================================
 
-Link and output indices i and o run from 0 to 11, port p is 0 or 1, address
-entry e runs from 0 to 15, and other values in the unit field read 0. STATUS
+Link and output indices i and o run from 0 to 11, bank b is 0 or 1, port p is 0
+or 1, address entry e runs from 0 to 15, and other values in the unit field read 0. STATUS
 bits 6 to 9 come from the gearing bring-up of each side (Clock and Reset Plan,
 section 3). pll_lock reaches STATUS through a two-flop synchronizer. IRQ_N is
 low while any bit is set in both IRQ_STATUS and IRQ_ENABLE, one core_clk cycle
@@ -172,13 +173,24 @@ the bits that are not stored.
 3.2 Path Table
 --------------
 
-Each router has two banks of 256 entries. Lookups use the active bank
-(STATUS.active_bank), and host accesses use the bank named in the address.
-Writing CTRL.bank_swap toggles STATUS.active_bank at once, and each router takes
-the new bank for the first frame that starts after the write, so a shadow bank
-can be written and swapped without cutting a frame. The entries are block RAM.
-They read 0 (disabled) after configuration and keep their contents through a
-core reset. A read returns the entry corrected by its SECDED code.
+Each router has two banks of 256 entries, and each output has two banks of
+OUT_CTRL and OUT_LATENCY. A frame uses the bank that was active at its first
+header byte, and host accesses use the bank named in the address. The path
+entries are block RAM. They read 0 (disabled) after configuration and keep
+their contents through a core reset. A read returns the entry corrected by its
+SECDED code. The output banks are registers and return to their reset values
+in a core reset. The addresses of bank 0 are those of release 1.0.
+
+CTRL.bank_swap swaps the banks at once. CTRL.swap_at_time arms a swap at the
+local count value in SWAP_TIME, and CTRL.swap_cancel disarms it before it is
+taken. STATUS.swap_armed is set from the arming write until the swap.
+STATUS.swap_pending is set from the swap until every router has ended its
+frame of the old bank and every output serves the new bank, after which the
+old bank is the shadow. STATUS.bank_protect is set by the first swap command
+after a core reset. While it is set, a write to the active bank, or to either
+bank while a swap is armed or pending, and a swap command while a swap is armed
+or pending are refused and counted (global counter 3). The swap, its timing and
+the remap procedure are given in the Slice Specification, section 16.
 
 3.3 Error Injection
 -------------------
@@ -308,7 +320,8 @@ which is far above the 1,104 bytes that a 1 Gb/s port can bring in that time.
 
 A counter index is n = base + k. The bases are 16 i for link i, 192 + 16 o for
 output o, 384 for the global counters, 400 + 16 i for the control frames of
-link i and 608 + 32 p for Ethernet port p. The link counters are given in the
+link i, 608 + 32 p for Ethernet port p and 672 + o for the remap counter of
+output o. The link counters are given in the
 following table.
 
 =====  =========================================================================
@@ -360,10 +373,17 @@ k    Global event
 0    SYNC edges
 1    SYNC errors (edge more than 8 ns from its expected time)
 2    time-base loads
-3-7  spare
+3    host writes and swap commands refused by the bank protection
+4-7  spare
 8    counter RAM parity errors
 9    spare
 ===  =========================================================================
+
+The remap counter of output o (index 672 + o) counts the frame starts lost at
+that output across a swap: starts that its selector blanks, starts tagged with
+the new bank and addressed to it that pass on the new source's lane while the
+selector still serves the old one, and starts that its writer does not accept
+because it is still taking a frame. Each such start also raises the drop alarm.
 
 The control-frame counters of each link are given in the following table.
 
@@ -422,9 +442,9 @@ can be seen and both are correct.
 ======================  ==============================================================================
 Requests                Outcome
 ======================  ==============================================================================
-Path write and lookup   The router reads the entry once, when the frame's path byte arrives. A write that reaches the RAM first is used, and a write in the same cycle holds the read one cycle so that it returns the new entry. The frame sees the old or the new entry whole, never a mix, and which one is free. Writing the shadow bank and swapping it removes the choice.
+Path write and lookup   The router reads the entry once, when the frame's path byte arrives. A write that reaches the RAM first is used, and a write in the same cycle holds the read one cycle so that it returns the new entry. The frame sees the old or the new entry whole, never a mix, and which one is free. Writing the shadow bank and swapping it removes the choice, and once the bank protection is set a write to the active bank is refused.
 Path read and lookup    Lookups go first. The host read waits and is answered within 32 core_clk cycles.
-Bank swap and frame     A frame uses the bank that was active at its first header byte.
+Bank swap and frame     A frame uses the bank that its router sees at its first header byte, and a first header byte in the cycle the router sees the swap takes the new bank. Its output, enable, mode and L all come from that bank.
 Counter read and event  The read returns every event strobed before the read reaches the counter RAM. Later events appear in the next read. No event is lost or counted twice.
 Alarm and IRQ clear     The alarm wins and the bit stays set.
 INJECT write and done   The host write wins.

@@ -27,8 +27,8 @@ symbols.
 The slice contains the IQ path, the time base and SYNC capture, the host port,
 both RGMII MACs, the control-frame queues of the outputs, control-frame
 reassembly in the receivers and timing-message correction (sections 4, 10 and
-14). The shadow path table is built, and the hitless remap procedure that uses
-it is listed as not built in the known issues.
+14). A path remap is prepared in a shadow configuration and swapped at a frame
+boundary without losing a frame (section 16).
 
 The resource plan is given in the following table. The LUT figures are
 estimates and the RAM figures count DP16KD blocks.
@@ -927,3 +927,205 @@ Sync error threshold                    8 ns         design
 The alignment error enters every delay record D as a false asymmetry, and it
 stays well inside the stamp check's one symbol. The sync error threshold of
 8 ns leaves 4 ns for board skew drift above the 4 ns quantization.
+
+16 Hitless Path Remap
+=====================
+
+16.1 Shadow Configuration
+-------------------------
+
+Everything that decides where a frame goes and when it leaves is held in two
+banks, and one bit (STATUS.active_bank) names the bank in use. A remap is
+written into the other bank, the shadow, and takes effect at one swap. The
+banked fields are given in the following table, and their addresses are in the
+Interface Specification, section 3.
+
+==========================  ===============================  ==============================================
+Field                       Where it lives                   Used for
+==========================  ===============================  ==============================================
+Path entry (mask, enable)   router path table, 256 per bank  outputs of a frame, looked up at its path byte
+Output enable               register file, per output        whether the writer accepts the frame
+Output source link          register file and crossbar       the lane the output's selector takes
+Output mode                 register file, per output        R formula of section 7.1
+Output latency L            register file, per output        R formula of section 7.1
+==========================  ===============================  ==============================================
+
+After configuration and after a core reset, bank 0 is active, both banks of
+every output hold their reset values and the path-table RAM keeps its contents.
+Until the first swap command after that, a host write to either bank is taken
+as in release 1.0, and a write to the active bank changes the running
+configuration with the outcomes of the Interface Specification, section 5. The
+first swap command turns on the bank protection (STATUS.bank_protect), which
+stays on until the next core reset. From then on a write to the active bank,
+or to either bank while a swap is armed or pending, is refused, so the running
+configuration changes only at a swap.
+
+16.2 Swap
+---------
+
+A swap is commanded at once (CTRL.bank_swap) or at a time T of the local count
+(SWAP_TIME, then CTRL.swap_at_time). A timed swap is taken in the first core_clk
+cycle whose local count v satisfies (v - T) mod 2^32 < 2^31, so a T already
+passed when the command arrives is taken at once. CTRL.swap_cancel disarms a
+timed swap that has not been taken, and has no effect otherwise. A core reset
+disarms it too.
+
+The cycle in which STATUS.active_bank changes is the swap cycle. Every router
+sees the change SWAP_ROUTER cycles after it, and a frame whose first header
+byte reaches the router's input register in that cycle or later uses the new
+bank. A frame whose first header byte arrived earlier uses the old bank to its
+end. The router samples the bank once per frame, as release 1.0 does.
+
+Each frame carries its bank on its lane with every beat, and an idle lane
+carries the router's current bank. The swap also reaches the crossbar as a
+marker delayed by the router-to-selector latency (12 core_clk cycles, section
+8), so the marker and the first beat tagged with the new bank reach a selector
+in the same cycle.
+
+=============  =========  ====================================================
+Figure         Value      Meaning
+=============  =========  ====================================================
+SWAP_ROUTER    fixed      core_clk cycles from the swap cycle to the router's bank input
+Marker delay   12 cycles  from the router's bank input to the selector's marker
+Completion     bounded    by the longest frame, 2,060 bytes or 41.2 µs at 50 MB/s, plus the pipeline
+=============  =========  ====================================================
+
+16.3 Selection and Release Across a Swap
+----------------------------------------
+
+An output is unchanged when its source link is equal in both banks. Its
+selector keeps its lane and takes every frame start on it, whatever the
+frame's bank. The writer takes the frame's enable, mode and L from the frame's
+own bank, so a latency or mode change on an unchanged source needs no change of
+lane. An output whose four settings are equal in both banks sees no change at
+all.
+
+An output is changed when its source link differs between the banks. At the
+marker its selector stays on the old source's lane until the frame in progress
+there has ended, or moves at once when none is in progress. It then takes the
+new source's lane from the first start tagged with the new bank. A start on the
+new lane tagged with the old bank is blanked. A frame is therefore routed,
+selected and timed wholly under one configuration.
+
+The writer accepts a start in the cycle after an end, because two lanes give no
+idle gap between one frame's end and the next one's start. On one lane an end,
+an idle and a start keep three cycles apart.
+
+16.4 Completion
+---------------
+
+STATUS.swap_pending is set in the swap cycle. It is cleared when every router
+has ended the frame it had in progress when it saw the swap and every changed
+output serves the new bank's source. A router with no frame in progress is done
+at once, and a frame is ended by its end symbol, by the length limit of section
+3.2 or by a loss of alignment, so the pending time is bounded by the longest
+frame. When swap_pending clears, the old bank becomes the shadow and can be
+written again.
+
+16.5 Refused Writes and Commands
+--------------------------------
+
+While STATUS.bank_protect is set, the following are refused. A refused write
+changes nothing and a refused command has no effect. Each is counted by global
+counter 3 (Interface Specification, section 4.2). Reads are never refused.
+
+=====================================================  =======================================
+Request                                                Refused when
+=====================================================  =======================================
+PATH, OUT_CTRL or OUT_LATENCY write to bank b          b is the active bank
+PATH, OUT_CTRL or OUT_LATENCY write to either bank     a swap is armed or pending
+CTRL.bank_swap or CTRL.swap_at_time                    a swap is armed or pending
+=====================================================  =======================================
+
+A swap command while bank_protect is clear is never refused, because no swap
+can then be armed or pending.
+
+16.6 Hitless Rule
+-----------------
+
+An output takes one lane at a time, at up to 62.5 MB/s against 50 MB/s per
+lane, so it cannot receive the old source's last frame and the new source's
+first frame at once. A remap is hitless when every changed output meets the
+three conditions of the following table.
+
+===  ==========================================================================================
+No.  Condition
+===  ==========================================================================================
+1    The old source has no frame in progress at its router when the router sees the swap.
+2    The new source's first new-bank frame starts at its router after the old source's last frame has ended there.
+3    The first new-bank frame's R is no earlier than the end of the old source's last frame at the output pin.
+===  ==========================================================================================
+
+Condition 3 matters when L falls, on a changed or an unchanged output, and the
+far end then leaves a gap of at least L_old - L_new before its first new-bank
+frame. The slice guarantees the following, and the remap testbenches check each
+statement frame by frame against the reference model:
+
+- A path whose entry, output settings and source are equal in both banks loses
+  no frame, and each of its frames leaves in exactly the slot it would have
+  taken without the remap.
+- A changed output sends only whole frames, each from one source and at the
+  release time formed from its own bank's mode and L.
+- A remap that meets the three conditions loses no frame.
+- A remap that breaks them loses only frames of the outputs it changes. Every
+  frame start lost at a changed output is counted by that output's remap counter
+  (Interface Specification, section 4.2) and raises the drop alarm. A lost start
+  is one that the selector blanks, one tagged with the new bank and addressed to
+  the output that passes on the new source's lane while the selector still serves
+  the old lane, or one that the writer does not accept because it is still
+  taking a frame.
+- A frame whose R falls inside the frame ahead of it leaves 40 ns after that
+  frame's end, as in release 1.0, and is not counted as lost.
+
+16.7 Remap Procedure
+--------------------
+
+The far ends of the links must stop the old paths and start the new ones so
+that the swap falls between them at every router. A frame's first header byte
+reaches its router about D + 140 ns after its start symbol left the far end, so
+the host derives T from received times and not from launch times. The procedure
+is the following sequence of register accesses.
+
+1. Read STATUS and wait until swap_pending and swap_armed are clear.
+2. Write the whole new configuration into the shadow bank b (the bank that
+   STATUS.active_bank does not name). This is every path entry of every router
+   that the new configuration uses and OUT_CTRL and OUT_LATENCY of bank b for all
+   twelve outputs, because the shadow still holds the configuration of two
+   swaps ago. An output meant to stay unchanged gets the values of the active
+   bank.
+3. Read back the shadow entries if wanted. A refused write shows in global
+   counter 3.
+4. Agree with the far ends on the launch time E of the end of each old source's
+   last old-bank frame, on the local count. Then T = max over the old sources of
+   (E + D) + 140 ns + 80 ns, where the 80 ns covers the receiver's symbol
+   alignment and the router's input pipeline. Each new source's first new-bank
+   frame must start at the far end after T - D - 140 ns of its own link, and,
+   where L falls, no earlier than L_old - L_new after the old source's last
+   frame ends at the far end.
+5. Write SWAP_TIME = T, then CTRL.swap_at_time. For a remap with no traffic on
+   the changed paths, CTRL.bank_swap swaps at once.
+6. Read STATUS until swap_pending is clear, then read the remap counter of every
+   changed output and global counter 3. Zero counts confirm a hitless remap.
+
+A frame of a changed output's new source appears at the output pin at its own
+R, which is later than T by about L.
+
+16.8 Cases Around a Swap
+------------------------
+
+The outcome of each event that can meet a swap is given in the following table.
+
+==========================================  ==============================================================================
+Event                                       Outcome
+==========================================  ==============================================================================
+Swap in the cycle of a first header byte    The frame whose first header byte reaches the router's input register in the cycle the router sees the swap uses the new bank.
+Second swap before the first completes      Refused and counted (section 16.5). The first swap completes normally.
+Shadow write while a swap is pending        Refused and counted. The host writes after swap_pending clears.
+Core reset                                  An armed swap is disarmed and a pending one is abandoned. Bank 0 is active, bank_protect clears, both banks of every output return to their reset values and the path-table RAM keeps both banks.
+Side reset                                  The routers of that side end their frames in progress with TRUNC, which ends them for completion. The swap completes and the side's frames after the reset use the new bank.
+Relink of the old source                    The old source's frame in progress ends with TRUNC, so the changed output moves to the new source. The truncated frame is not counted as a remap loss.
+Relink of the new source                    The changed output moves at the marker as usual and waits on the new lane until the link sends its first new-bank frame. swap_pending does not wait for that frame.
+Remap into mode 1 while D is not valid      Taken. Frames in mode 1 use their unchecked stamp until D is valid (section 7.3), as in release 1.0.
+Single-bit error in a shadow path entry     A host read returns the corrected entry. After the swap each lookup of it is corrected and counted (link counter 12), as in the active bank.
+Router that never sees another frame        A router with no frame in progress is done at once. A frame in progress ends by its end symbol, the length limit or a loss of alignment, so completion never waits on a link's next frame.
+==========================================  ==============================================================================
