@@ -964,14 +964,15 @@ configuration changes only at a swap.
 ---------
 
 A swap is commanded at once (CTRL.bank_swap) or at a time T of the local count
-(SWAP_TIME, then CTRL.swap_at_time). A timed swap is taken in the first core_clk
-cycle whose local count v satisfies (v - T) mod 2^32 < 2^31, so a T already
-passed when the command arrives is taken at once. CTRL.swap_cancel disarms a
+(SWAP_TIME, then CTRL.swap_at_time). A timed swap is taken at the end of the
+first core_clk cycle whose local count v satisfies (v - T) mod 2^32 < 2^31, so
+a T already passed when the command arrives is taken at once. An immediate swap
+is taken at the end of the cycle in which the write reaches the register file. CTRL.swap_cancel disarms a
 timed swap that has not been taken, and has no effect otherwise. A core reset
 disarms it too.
 
-The cycle in which STATUS.active_bank changes is the swap cycle. Every router
-sees the change SWAP_ROUTER cycles after it, and a frame whose first header
+The first cycle in which STATUS.active_bank holds the new bank is the swap
+cycle. Every router sees the change SWAP_ROUTER cycles after it, and a frame whose first header
 byte reaches the router's input register in that cycle or later uses the new
 bank. A frame whose first header byte arrived earlier uses the old bank to its
 end. The router samples the bank once per frame, as release 1.0 does.
@@ -985,7 +986,7 @@ in the same cycle.
 =============  =========  ====================================================
 Figure         Value      Meaning
 =============  =========  ====================================================
-SWAP_ROUTER    fixed      core_clk cycles from the swap cycle to the router's bank input
+SWAP_ROUTER    2 cycles   from the swap cycle to the router's bank input
 Marker delay   12 cycles  from the router's bank input to the selector's marker
 Completion     bounded    by the longest frame, 2,060 bytes or 41.2 µs at 50 MB/s, plus the pipeline
 =============  =========  ====================================================
