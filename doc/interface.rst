@@ -145,6 +145,7 @@ Address                         Name                Access  Reset         Fields
 0x000E                          INJECT              RW      0             see section 3.3
 0x000F                          LOCAL_COUNT         RO      0             local count when the read reaches core_clk
 0x0010                          SWAP_TIME           RW      0             local count value T of a timed swap, see section 3.2
+0x0011                          SWAP_LAST           RO      0             local count of the last swap cycle
 0x0100 + 16 i                   LINK_CTRL i         RW      0x00000001    [0] enable, [1] relink (self-clearing, reads 0), [2] eth_port, the port that sends the link's control frames
 0x0101 + 16 i                   LINK_STATUS i       RO                    [0] aligned, [14:8] DELAYF tap, [20:16] rx_phase in ns
 0x0102 + 16 i                   LINK_DELAY i        RO                    D, signed ns
@@ -188,8 +189,9 @@ STATUS.swap_pending is set from the swap until every router has ended its
 frame of the old bank and every output serves the new bank, after which the
 old bank is the shadow. STATUS.bank_protect is set by the first swap command
 after a core reset. While it is set, a write to the active bank, or to either
-bank while a swap is armed or pending, and a swap command while a swap is armed
-or pending are refused and counted (global counter 3). The swap, its timing and
+bank while a swap is armed or pending, a SWAP_TIME write while a swap is armed or
+pending, and a swap command while a swap is armed or pending are refused and
+counted (global counter 3). The swap, its timing and
 the remap procedure are given in the Slice Specification, section 16.
 
 3.3 Error Injection
@@ -379,11 +381,13 @@ k    Global event
 9    spare
 ===  =========================================================================
 
-The remap counter of output o (index 672 + o) counts the frame starts lost at
-that output across a swap: starts that its selector blanks, starts tagged with
-the new bank and addressed to it that pass on the new source's lane while the
-selector still serves the old one, and starts that its writer does not accept
-because it is still taking a frame. Each such start also raises the drop alarm.
+The remap counter of output o (index 672 + o) counts the frames that output
+loses or delays across a swap: starts addressed to it that its selector blanks,
+starts tagged with the new bank and addressed to it that pass on the new
+source's lane while the selector still serves the old one, starts that its
+writer does not accept, and frames that leave more than one symbol after their
+R. Each lost start also raises the drop alarm (Slice Specification, section
+16.6).
 
 The control-frame counters of each link are given in the following table.
 
@@ -445,6 +449,8 @@ Requests                Outcome
 Path write and lookup   The router reads the entry once, when the frame's path byte arrives. A write that reaches the RAM first is used, and a write in the same cycle holds the read one cycle so that it returns the new entry. The frame sees the old or the new entry whole, never a mix, and which one is free. Writing the shadow bank and swapping it removes the choice, and once the bank protection is set a write to the active bank is refused.
 Path read and lookup    Lookups go first. The host read waits and is answered within 32 core_clk cycles.
 Bank swap and frame     A frame uses the bank that its router sees at its first header byte, and a first header byte in the cycle the router sees the swap takes the new bank. Its output, enable, mode and L all come from that bank.
+Swap cancel and swap    A cancel that reaches core_clk before the swap cycle disarms the swap. In the swap cycle or later it has no effect, and STATUS.swap_pending shows the swap.
+SWAP_TIME and swap      A SWAP_TIME write while a swap is armed or pending is refused and counted, so the armed time never moves.
 Counter read and event  The read returns every event strobed before the read reaches the counter RAM. Later events appear in the next read. No event is lost or counted twice.
 Alarm and IRQ clear     The alarm wins and the bit stays set.
 INJECT write and done   The host write wins.

@@ -967,29 +967,35 @@ A swap is commanded at once (CTRL.bank_swap) or at a time T of the local count
 (SWAP_TIME, then CTRL.swap_at_time). A timed swap is taken at the end of the
 first core_clk cycle whose local count v satisfies (v - T) mod 2^32 < 2^31, so
 a T already passed when the command arrives is taken at once. An immediate swap
-is taken at the end of the cycle in which the write reaches the register file. CTRL.swap_cancel disarms a
-timed swap that has not been taken, and has no effect otherwise. A core reset
-disarms it too.
+is taken at the end of the cycle in which the write reaches the register file.
+CTRL.swap_cancel disarms a timed swap that has not been taken, and has no effect
+in the cycle of the swap or later. A core reset disarms it too. SWAP_LAST holds
+the local count of the last swap cycle, so the host can see whether a timed swap
+came at T or later.
 
 The first cycle in which STATUS.active_bank holds the new bank is the swap
-cycle. Every router sees the change SWAP_ROUTER cycles after it, and a frame whose first header
-byte reaches the router's input register in that cycle or later uses the new
-bank. A frame whose first header byte arrived earlier uses the old bank to its
-end. The router samples the bank once per frame, as release 1.0 does.
+cycle. Every router sees the change SWAP_ROUTER cycles after it, in cycle s. A
+frame whose first header byte reaches the router's input register in cycle s or
+later uses the new bank, and one whose first header byte arrived earlier uses
+the old bank to its end. The router samples the bank once per frame, as release
+1.0 does. A frame is in progress at s when its first header byte came before s
+and its end comes in s or later.
 
-Each frame carries its bank on its lane with every beat, and an idle lane
-carries the router's current bank. The swap also reaches the crossbar as a
-marker delayed by the router-to-selector latency (12 core_clk cycles, section
-8), so the marker and the first beat tagged with the new bank reach a selector
-in the same cycle.
+Each frame carries its bank on its lane with every beat. An idle beat carries
+the router's bank input delayed by the lane latency, so the bank on a lane
+changes once per swap. A beat that a router takes in cycle c reaches the
+crossbar's selection stage in cycle c + 13. The swap marker reaches the
+selection stage in cycle s + 12, with the beats that the routers took in cycle
+s - 1, one cycle ahead of the first beat that can carry the new bank.
 
-=============  =========  ====================================================
+=============  =========  ====================================================================
 Figure         Value      Meaning
-=============  =========  ====================================================
-SWAP_ROUTER    2 cycles   from the swap cycle to the router's bank input
-Marker delay   12 cycles  from the router's bank input to the selector's marker
-Completion     bounded    by the longest frame, 2,060 bytes or 41.2 µs at 50 MB/s, plus the pipeline
-=============  =========  ====================================================
+=============  =========  ====================================================================
+SWAP_ROUTER    2 cycles   from the swap cycle to the routers' bank input, cycle s
+Lane latency   13 cycles  from the router's input register to the selection stage
+Marker         s + 12     cycle in which the marker is at the selection stage
+Completion     41.6 µs    longest time from the swap cycle to swap_pending clear (section 16.4)
+=============  =========  ====================================================================
 
 16.3 Selection and Release Across a Swap
 ----------------------------------------
@@ -1001,27 +1007,35 @@ own bank, so a latency or mode change on an unchanged source needs no change of
 lane. An output whose four settings are equal in both banks sees no change at
 all.
 
-An output is changed when its source link differs between the banks. At the
-marker its selector stays on the old source's lane until the frame in progress
-there has ended, or moves at once when none is in progress. It then takes the
-new source's lane from the first start tagged with the new bank. A start on the
-new lane tagged with the old bank is blanked. A frame is therefore routed,
+An output is changed when its source link differs between the banks. In the
+marker cycle its selector applies the release 1.0 between-frames test to the
+old lane's beat of that cycle. When no frame addressed to the output (its own
+mask bit set) is in progress on the old lane, it serves the new lane from the
+next cycle. Otherwise it stays on the old lane until that frame has ended and
+moves in the cycle after the end. A frame on the old lane that is not addressed
+to the output never holds the selector. On the new lane it takes the first
+start tagged with the new bank. A start on the new lane tagged with the old
+bank and addressed to the output is blanked. A frame is therefore routed,
 selected and timed wholly under one configuration.
 
 The writer accepts a start in the cycle after an end, because two lanes give no
 idle gap between one frame's end and the next one's start. On one lane an end,
-an idle and a start keep three cycles apart.
+an idle and a start keep three cycles apart. The selector emits only whole
+frames and no start while a frame it emitted is open, so the writer is always
+ready for a start. A writer that is not is a fault, which the writer's lost
+start strobe and a simulation assertion show.
 
 16.4 Completion
 ---------------
 
 STATUS.swap_pending is set in the swap cycle. It is cleared when every router
-has ended the frame it had in progress when it saw the swap and every changed
-output serves the new bank's source. A router with no frame in progress is done
-at once, and a frame is ended by its end symbol, by the length limit of section
-3.2 or by a loss of alignment, so the pending time is bounded by the longest
-frame. When swap_pending clears, the old bank becomes the shadow and can be
-written again.
+has ended the frame it had in progress at s, every output serves the new bank,
+and the last old-bank frame's last header byte has reached its writer, so the
+old bank is not released while a writer can still read it. A router with no
+frame in progress is done at once. A frame is ended by its end symbol, by the
+length limit of section 3.2 (2,060 bytes, 41.2 µs at 50 MB/s) or by a loss of
+alignment, so swap_pending clears at most 41.6 µs after the swap cycle. When it
+clears, the old bank becomes the shadow and can be written again.
 
 16.5 Refused Writes and Commands
 --------------------------------
@@ -1035,78 +1049,95 @@ Request                                                Refused when
 =====================================================  =======================================
 PATH, OUT_CTRL or OUT_LATENCY write to bank b          b is the active bank
 PATH, OUT_CTRL or OUT_LATENCY write to either bank     a swap is armed or pending
+SWAP_TIME write                                        a swap is armed or pending
 CTRL.bank_swap or CTRL.swap_at_time                    a swap is armed or pending
 =====================================================  =======================================
 
 A swap command while bank_protect is clear is never refused, because no swap
-can then be armed or pending.
+can then be armed or pending. An error injection armed for a path-table write
+waits for the next write that is taken.
 
 16.6 Hitless Rule
 -----------------
 
 An output takes one lane at a time, at up to 62.5 MB/s against 50 MB/s per
 lane, so it cannot receive the old source's last frame and the new source's
-first frame at once. A remap is hitless when every changed output meets the
-three conditions of the following table.
+first frame at once. A remap is hitless when the far ends' frames meet the
+three conditions of the following table at every router and output that the
+remap changes. A path changes when its entry differs between the banks or when
+an output in its mask changes its source, mode or L.
 
 ===  ==========================================================================================
 No.  Condition
 ===  ==========================================================================================
-1    The old source has no frame in progress at its router when the router sees the swap.
-2    The new source's first new-bank frame starts at its router after the old source's last frame has ended there.
-3    The first new-bank frame's R is no earlier than the end of the old source's last frame at the output pin.
+1    Every frame sent for the old configuration on a changed path reaches its router before s, and one addressed to a changed output has also ended there before s.
+2    Every frame sent for the new configuration on a changed path reaches its router at s or later.
+3    On every output whose source, mode or L changes, the first new-bank frame's R is at least 40 ns after the end symbol's slot of the last old-bank frame.
 ===  ==========================================================================================
 
-Condition 3 matters when L falls, on a changed or an unchanged output, and the
-far end then leaves a gap of at least L_old - L_new before its first new-bank
-frame. The slice guarantees the following, and the remap testbenches check each
-statement frame by frame against the reference model:
+Condition 3 is the departure rule of section 7.2 seen from the new frame. Where
+R falls, the far end leaves a gap of at least (L_old - m_old D_old) -
+(L_new - m_new D_new) before its first new frame, with m the mode (0 or 1) and
+D of the frame's source link, so a change from mode 0 to mode 1 counts as a
+fall of D. The slice guarantees the following, and the remap testbenches check
+each statement frame by frame against the reference model:
 
-- A path whose entry, output settings and source are equal in both banks loses
-  no frame, and each of its frames leaves in exactly the slot it would have
-  taken without the remap.
+- A path that the remap does not change loses no frame, and each of its frames
+  leaves in exactly the slot it would have taken without the remap.
 - A changed output sends only whole frames, each from one source and at the
   release time formed from its own bank's mode and L.
-- A remap that meets the three conditions loses no frame.
-- A remap that breaks them loses only frames of the outputs it changes. Every
-  frame start lost at a changed output is counted by that output's remap counter
-  (Interface Specification, section 4.2) and raises the drop alarm. A lost start
-  is one that the selector blanks, one tagged with the new bank and addressed to
-  the output that passes on the new source's lane while the selector still serves
-  the old lane, or one that the writer does not accept because it is still
-  taking a frame.
-- A frame whose R falls inside the frame ahead of it leaves 40 ns after that
-  frame's end, as in release 1.0, and is not counted as lost.
+- A remap that meets the three conditions loses no frame and delays none.
+- A remap that breaks them loses or delays only frames of the paths it changes,
+  and each such frame is counted. A frame of the old configuration that meets
+  the new bank, or the reverse, is discarded for its path and counted by link
+  counter 9 when its entry is disabled there. A start lost at a changed output
+  is counted by that output's remap counter and raises the drop alarm. A lost
+  start is one that the selector blanks, or one tagged with the new bank and
+  addressed to the output that passes on the new lane while the selector still
+  serves the old one. A frame that leaves more than one symbol after its R,
+  because its R fell inside the frame ahead (section 7.2), is counted by the
+  same remap counter.
 
 16.7 Remap Procedure
 --------------------
 
 The far ends of the links must stop the old paths and start the new ones so
-that the swap falls between them at every router. A frame's first header byte
-reaches its router about D + 140 ns after its start symbol left the far end, so
-the host derives T from received times and not from launch times. The procedure
-is the following sequence of register accesses.
+that the swap falls between them at every router. The timed procedure needs
+the time base loaded and D valid on every old and new source link. A symbol
+reaches the router's input register 73 to 113 ns after it reaches the receive
+pin. These figures are estimates from the receive pipeline of section 6.2 and
+the receiver's gearbox, and the remap testbench case measures them. Launch
+times on the far end's time base are converted to the local count by
+subtracting offset[31:0], as the stamp check does. The procedure is the
+following sequence of register accesses.
 
 1. Read STATUS and wait until swap_pending and swap_armed are clear.
-2. Write the whole new configuration into the shadow bank b (the bank that
-   STATUS.active_bank does not name). This is every path entry of every router
-   that the new configuration uses and OUT_CTRL and OUT_LATENCY of bank b for all
-   twelve outputs, because the shadow still holds the configuration of two
-   swaps ago. An output meant to stay unchanged gets the values of the active
-   bank.
+2. Write the shadow bank b (the bank that STATUS.active_bank does not name) so
+   that it holds exactly the new configuration. This is every path entry of
+   every router that differs from the new configuration, disabling the entries
+   it does not use, and OUT_CTRL and OUT_LATENCY of bank b for all twelve
+   outputs, because the shadow still holds the configuration of two swaps ago.
+   An output meant to stay unchanged gets the values of the active bank. A full
+   rewrite of every entry takes 34.4 ms at 5 MHz (3,072 writes of 11.2 µs).
 3. Read back the shadow entries if wanted. A refused write shows in global
    counter 3.
-4. Agree with the far ends on the launch time E of the end of each old source's
-   last old-bank frame, on the local count. Then T = max over the old sources of
-   (E + D) + 140 ns + 80 ns, where the 80 ns covers the receiver's symbol
-   alignment and the router's input pipeline. Each new source's first new-bank
-   frame must start at the far end after T - D - 140 ns of its own link, and,
-   where L falls, no earlier than L_old - L_new after the old source's last
-   frame ends at the far end.
-5. Write SWAP_TIME = T, then CTRL.swap_at_time. For a remap with no traffic on
-   the changed paths, CTRL.bank_swap swaps at once.
-6. Read STATUS until swap_pending is clear, then read the remap counter of every
-   changed output and global counter 3. Zero counts confirm a hitless remap.
+4. Agree with the far ends on the launch time E of the end of each changed
+   path's last old frame, on the local count. Then T is at least
+   max over the old sources of (E + D) + 160 ns, and each new source starts its
+   first new frame at the far end at T - D or later, with D of its own link.
+   The 160 ns covers the receive latency (113 ns), 20 ns of error in D, the swap
+   quantization (16 ns) and the swap's two cycles to the routers, less the
+   shortest receive latency for the new start. For equal D the least spacing
+   between the old end and the new start at the far ends is 160 ns, which fits
+   the idle gap of about 173 ns between 64-byte frames at 90 % load. Where R
+   falls, the gap of condition 3 is added.
+5. Write SWAP_TIME = T, then CTRL.swap_at_time. The arming write must reach
+   the slice before T, and two SPI writes take 22.4 µs at 5 MHz. For a remap with
+   no traffic on the changed paths, CTRL.bank_swap swaps at once.
+6. Read STATUS until swap_pending is clear. Then read SWAP_LAST, which must not
+   be later than T by more than one cycle, the remap counter of every changed
+   output, link counter 9 of every changed source, output counter 6 and global
+   counter 3. Unchanged counts confirm a hitless remap.
 
 A frame of a changed output's new source appears at the output pin at its own
 R, which is later than T by about L.
@@ -1119,14 +1150,18 @@ The outcome of each event that can meet a swap is given in the following table.
 ==========================================  ==============================================================================
 Event                                       Outcome
 ==========================================  ==============================================================================
-Swap in the cycle of a first header byte    The frame whose first header byte reaches the router's input register in the cycle the router sees the swap uses the new bank.
+Swap in the cycle of a first header byte    The frame whose first header byte reaches the router's input register in cycle s uses the new bank, and one in s - 1 the old bank.
 Second swap before the first completes      Refused and counted (section 16.5). The first swap completes normally.
 Shadow write while a swap is pending        Refused and counted. The host writes after swap_pending clears.
+Cancel racing the timed swap                A cancel that reaches core_clk before the swap cycle disarms the swap. One in the swap cycle or later has no effect, and swap_pending shows the swap.
 Core reset                                  An armed swap is disarmed and a pending one is abandoned. Bank 0 is active, bank_protect clears, both banks of every output return to their reset values and the path-table RAM keeps both banks.
-Side reset                                  The routers of that side end their frames in progress with TRUNC, which ends them for completion. The swap completes and the side's frames after the reset use the new bank.
-Relink of the old source                    The old source's frame in progress ends with TRUNC, so the changed output moves to the new source. The truncated frame is not counted as a remap loss.
+Side reset while armed                      The swap stays armed and is taken at T. The side's links realign and their frames after the swap use the new bank.
+Side reset while pending                    The routers of that side end their frames in progress with TRUNC, which ends them for completion, and the swap completes.
+reg_clk reset                               An armed or pending swap is kept, because the configuration lives in core_clk. A transfer cut by the reset is dropped, as in release 1.0.
+Relink of the old source                    The old source's frame in progress ends with TRUNC, so the changed output moves to the new source. The truncated frame is counted by link counter 5 and not as a remap loss.
 Relink of the new source                    The changed output moves at the marker as usual and waits on the new lane until the link sends its first new-bank frame. swap_pending does not wait for that frame.
 Remap into mode 1 while D is not valid      Taken. Frames in mode 1 use their unchecked stamp until D is valid (section 7.3), as in release 1.0.
+Remap into mode 1, time base not loaded     Taken. Every frame of the output is refused and counted by output counter 6, not by the remap counter.
 Single-bit error in a shadow path entry     A host read returns the corrected entry. After the swap each lookup of it is corrected and counted (link counter 12), as in the active bank.
 Router that never sees another frame        A router with no frame in progress is done at once. A frame in progress ends by its end symbol, the length limit or a loss of alignment, so completion never waits on a link's next frame.
 ==========================================  ==============================================================================
