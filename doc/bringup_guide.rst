@@ -77,7 +77,7 @@ given in the following table.
 Step  Address  Access  Value          Expected
 ====  =======  ======  =============  ===============================
 1     0x0000   read                   ID, 0x46485331
-2     0x0001   read                   VERSION, 0x00010000
+2     0x0001   read                   VERSION, 0x00010001
 3     0x0006   write   0xA5C3F00F     SCRATCH
 4     0x0006   read                   0xA5C3F00F
 5     0x0003   read                   STATUS, bits 0, 1 and 2 set
@@ -106,12 +106,13 @@ Step  Address  Register      Value       Effect
 3     0x0260   OUT_CTRL      0x00000001  output 6 enabled, mode 0, source link 0
 ====  =======  ============  ==========  ==================================================
 
-OUT_LATENCY o is at 0x0201 + 16 o and OUT_CTRL o at 0x0200 + 16 o, with the
-enable in [0], the mode in [1] (1 for link-compensated) and the source link in
-[11:8]. In mode 0 an L below LAT_MIN (1,680 ns) is raised to it and each such
-frame is counted as late. An output in mode 1 takes no frame until the time
-base is loaded (section 3.2). A path table in use is changed by writing the
-other bank and then CTRL.bank_swap, so no frame sees a half-written entry.
+OUT_LATENCY o is at 0x0201 + 16 o and OUT_CTRL o at 0x0200 + 16 o in bank 0
+(bank 1 adds 8), with the enable in [0], the mode in [1] (1 for
+link-compensated) and the source link in [11:8]. In mode 0 an L below LAT_MIN
+(1,680 ns) is raised to it and each such frame is counted as late. An output in
+mode 1 takes no frame until the time base is loaded (section 3.2). Until the
+first swap after configuration the active bank is written directly, as above.
+Later changes go through the shadow bank and a swap (section 3.5).
 
 3.2 Time Base
 -------------
@@ -161,6 +162,41 @@ because its two words are written one after the other.
 IRQ_ENABLE (0x0005) set to 0x0000001F lets every alarm drive IRQ_N low. The
 host reads IRQ_STATUS (0x0004) and writes back the bits it has handled, which
 clears them.
+
+3.5 Remapping Paths
+-------------------
+
+A running configuration is changed without a hit by writing the shadow bank
+and swapping it at a time T between the far ends' last old frame and first new
+frame (Slice Specification, section 16). The first swap turns on the bank
+protection, and from then on the active bank refuses writes. The time base
+must be loaded and D valid on every link whose paths change. The sequence is
+given in the following table, with the shadow bank b = 1 - STATUS[4].
+
+====  ===============  ==============  ==================  ============================================================
+Step  Address          Register        Value               Effect
+====  ===============  ==============  ==================  ============================================================
+1     0x0003           STATUS          read                [5] swap_pending and [10] swap_armed clear, [4] names the active bank
+2     0x1000 + ...     PATH i, b, p    new entry           every entry of bank b that differs from the new configuration, unused ones disabled
+3     0x0201 + 16 o    OUT_LATENCY o   L                   bank b (+ 8 b), all twelve outputs, unchanged ones with their active values
+4     0x0200 + 16 o    OUT_CTRL o      enable, mode, link  bank b (+ 8 b), all twelve outputs
+5     0x4183           COUNTER 387     read                refused writes, unchanged from before step 2
+6     0x0010           SWAP_TIME       T                   local count of the swap, derived below
+7     0x0002           CTRL            0x00000004          swap_at_time, must reach the slice before T
+8     0x0003           STATUS          read                until [5] swap_pending is clear, at most 41.6 µs after T
+9     0x0011           SWAP_LAST       read                no later than T + 16 ns
+10    0x42A0 + o       COUNTER 672+o   read                remap counter of every changed output, unchanged
+====  ===============  ==============  ==================  ============================================================
+
+T is derived from received times. With E the launch time, on the local count,
+of the end of the last old frame of each changed path and D the delay of its
+link, T is at least the largest E + D plus 160 ns. Each new source sends its
+first new frame at T - D of its own link or later. Where the release time of an
+output falls, the far end adds a gap of the fall, counting D for a change from
+mode 0 to mode 1. After step 8 link counter 9 of each changed source and output
+counter 6 are read as well, and unchanged counts confirm that nothing was lost.
+A remap that misses the timing loses only frames of the changed paths, and the
+remap counters and link counter 9 count each one.
 
 4 Status
 ========
