@@ -459,6 +459,11 @@ is reloaded, so core_clk always takes a window value that is 8 ns old and
 the phase error between PLL outputs, for which no device figure was found. In
 rows 9 and 10 the address, data and read data are launched with the handshake
 level and held while it is up, so they need no synchronizer of their own.
+The swap commands, SWAP_TIME and the banked output settings of the path remap
+reach core_clk as register writes through row 9 and need no crossing of their
+own. The swap itself, its marker, the bank bit on the lanes and the completion
+that clears swap_pending live in core_clk alone, and the timed swap compares
+SWAP_TIME with the local count in core_clk.
 
 The pointers of the asynchronous control-frame FIFOs (rows 17, 18, 24 and 25)
 jump by a whole frame, so a gray code cannot carry them. Each pointer is held
