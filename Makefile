@@ -109,6 +109,13 @@ pack: synth
 	$(NEXTPNR) --json $(BUILD)/synth/fhs_top.json --lpf $(LPF) --pack-only \
 	    --log $(BUILD)/synth/pack.log
 
+# Hierarchical synthesis, every unit counted apart
+area:
+	@mkdir -p $(BUILD)/area && rm -f $(BUILD)/area/utilization.txt $(BUILD)/area/table.txt
+	sed -e 's/synth_ecp5 -top/synth_ecp5 -noflatten -top/' -e 's#build/synth/#$(BUILD)/area/#g' flow/synth.ys > $(BUILD)/area/synth.ys
+	yosys -q -l $(BUILD)/area/yosys.log $(BUILD)/area/synth.ys
+	$(PYTHON) scripts/area_table.py $(BUILD)/area/utilization.txt > $(BUILD)/area/table.txt; status=$$?; cat $(BUILD)/area/table.txt; exit $$status
+
 # nextpnr exits with an error when a clock misses, but its routed outputs are
 # complete, so the stage counts as done when the configuration is written and
 # the clock check (timing) reports the miss. Otherwise a later check of that

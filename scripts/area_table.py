@@ -33,17 +33,29 @@ def parse(path):
             continue
         counts = dict.fromkeys(CELLS, 0)
         kids = []
+        declared, listed, group = None, 0, None
         for line in body.splitlines():
+            heading = re.match(r"^\s+(\d+) (cells|submodules)\s*$", line)
+            if heading:
+                group = heading.group(2)
+                if group == "cells":
+                    declared = int(heading.group(1))
+                continue
             found = re.match(r"^\s+(\d+)\s+(\S+)\s*$", line)
             if not found:
                 continue
             number, cell = int(found.group(1)), found.group(2)
+            if group == "cells" and line.startswith(" ") and re.match(r"^\s+\d+   \S", line):
+                listed += number
             if cell in CELLS:
                 counts[cell] = number
             elif cell.startswith("$paramod") or not cell.startswith("$") and cell[0].isalpha() \
                     and cell not in ("wires", "cells", "ports", "submodules") and not cell.isupper() \
                     and not cell.startswith("TRELLIS") and cell not in ("wire", "public"):
                 kids.append((number, cell))
+        # Every cell of a module is listed by type, so a shortfall is a line this parser missed
+        if declared is None or listed != declared:
+            raise SystemExit(f"{path}: module {module}: {listed} cells read of {declared}")
         local[module] = counts
         children[module] = kids
     if not local:
