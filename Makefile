@@ -165,11 +165,13 @@ seeds: synth
 
 # ---- Full-size release runs ------------------------------------------------
 
-# Simulation runs beside the five seeds, then the routed checks of every seed;
-# the record with commit, tool versions, stage times and the bitstream checksum
-# is $(BUILD)/release/record.txt
+# 3 h is 1.9 times the slowest healthy seed (5,699 s, r15) and above every seed that finished in r16 (8,841 s)
+PNR_LIMIT   ?= 10800
+RELEASE_SIM ?= yes
+
 release:
-	BUILD=$(BUILD) SEEDS="$(SEEDS)" SEED=$(SEED) PYTHON=$(PYTHON) flow/release.sh
+	BUILD=$(BUILD) SEEDS="$(SEEDS)" SEED=$(SEED) PYTHON=$(PYTHON) PNR_LIMIT=$(PNR_LIMIT) RELEASE_SIM=$(RELEASE_SIM) \
+	    flow/release.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb

@@ -27,16 +27,14 @@ status=0
     echo "verilator    $(verilator --version)"
     echo "iverilog     $(iverilog -V 2>&1 | head -1)"
     echo "python       $($python --version 2>&1)"
+    echo "committed seed $seed"
+    echo "seeds        $seeds, place and route stopped after $PNR_LIMIT s"
 } > "$record"
 
-# Run one make stage, log it and note its wall time and result
+# Run one make stage without a limit, log it and note its wall time and result
 stage() {
     local name=$1; shift
-    local start=$SECONDS
-    make "${make_args[@]}" "$@" > "$build/release/$name.out" 2>&1
-    local result=$?
-    printf '%-28s %6d s  %s\n' "$name" $((SECONDS - start)) "$([ $result -eq 0 ] && echo pass || echo FAIL)" >> "$record"
-    return $result
+    flow/stage.sh "$record" "$name" 0 "$build/release/$name.out" make "${make_args[@]}" "$@"
 }
 
 # ---- Synthesis -------------------------------------------------------------
@@ -45,37 +43,65 @@ stage synth synth || { echo "release: synthesis failed, see $build/release/synth
 
 # ---- Place and route beside the simulation runs ----------------------------
 
+declare -A pnr_job pnr_result
 for s in $seeds; do
-    stage "pnr-seed$s" pnr SEED="$s" &
+    flow/stage.sh "$record" "pnr-seed$s" "$PNR_LIMIT" "$build/release/pnr-seed$s.out" \
+        make "${make_args[@]}" pnr SEED="$s" &
+    pnr_job[$s]=$!
 done
 
-for name in sim-full units cov xcheck netlist; do
-    stage "$name" "$name" || status=1
+# The seeds run in the background, where an interrupt does not reach them
+trap 'kill -TERM "${pnr_job[@]}" 2>/dev/null; wait; echo "interrupted  $(date -u "+%H:%M:%S UTC")  FAIL" >> "$record"; exit 130' INT TERM HUP
+
+if [ "$RELEASE_SIM" = yes ]; then
+    for name in sim-full units cov xcheck netlist; do
+        stage "$name" "$name" || status=1
+    done
+else
+    echo "simulation   not run (RELEASE_SIM=$RELEASE_SIM), so this is no release run  FAIL" >> "$record"
+    status=1
+fi
+
+for s in $seeds; do
+    wait "${pnr_job[$s]}"
+    pnr_result[$s]=$?
 done
-wait
+trap - INT TERM HUP
 
 # ---- Routed checks of every finished seed ----------------------------------
 
 for s in $seeds; do
-    if [ ! -s "$build/pnr/seed$s/fhs_top.config" ]; then
-        echo "seed $s                       did not finish routing  FAIL" >> "$record"
+    seed_dir=$build/pnr/seed$s
+    if [ "${pnr_result[$s]}" -ne 0 ] || [ ! -s "$seed_dir/fhs_top.config" ]; then
         status=1
+        echo "seed $s       not finished, no routed checks  FAIL" >> "$record"
+        $python scripts/seed_record.py stopped "$seed_dir/nextpnr.log" >> "$record"
         continue
     fi
     stage "timing-seed$s" timing SEED="$s" || status=1
     stage "crossings-seed$s" crossings SEED="$s" || status=1
     stage "bit-seed$s" bit SEED="$s" || status=1
+    usercode=$(sed -n 's/^USERCODE //p' "$build/release/bit-seed$s.out")
+    echo "seed $s" >> "$record"
+    $python scripts/seed_record.py routed "$seed_dir" "$usercode" >> "$record" || status=1
 done
+
+# ---- Packed counts ---------------------------------------------------------
+
+packed_seed=$seed
+[[ " $seeds " == *" $seed "* ]] || packed_seed=${seeds%% *}
+echo "packed from  seed $packed_seed" >> "$record"
+$python scripts/seed_record.py packed "$build/pnr/seed$packed_seed/nextpnr.log" >> "$record" || status=1
 
 # ---- Committed seed --------------------------------------------------------
 
-bitstream=$build/pnr/seed$seed/fhs_top.bit
-if [ -s "$bitstream" ]; then
-    echo "bitstream    seed $seed sha256 $(sha256sum "$bitstream" | cut -d' ' -f1)" >> "$record"
+echo "finished     $(date -u '+%Y-%m-%d %H:%M:%S UTC')" >> "$record"
+if grep -q "^timing-seed$seed  *[0-9]* s  pass$" "$record"; then
+    echo "committed seed $seed met every clock" >> "$record"
 else
-    echo "bitstream    seed $seed missing  FAIL" >> "$record"
+    echo "committed seed $seed did not meet every clock or was not routed  FAIL" >> "$record"
     status=1
 fi
-echo "finished     $(date -u '+%Y-%m-%d %H:%M:%S UTC')" >> "$record"
+echo "release      $([ $status -eq 0 ] && echo pass || echo FAIL)" >> "$record"
 cat "$record"
 exit $status
