@@ -97,9 +97,15 @@ $python scripts/seed_record.py packed "$build/pnr/seed$packed_seed/nextpnr.log" 
 
 echo "finished     $(date -u '+%Y-%m-%d %H:%M:%S UTC')" >> "$record"
 if grep -q "^timing-seed$seed  *[0-9]* s  pass$" "$record"; then
-    echo "committed seed $seed met every clock" >> "$record"
+    echo "committed seed $seed met every clock, hold included" >> "$record"
+elif grep -q "^timing-seed$seed " "$record"; then
+    echo "committed seed $seed did not meet every clock, see $build/release/timing-seed$seed.out  FAIL" >> "$record"
+    status=1
+elif [[ " $seeds " == *" $seed "* ]]; then
+    echo "committed seed $seed did not finish routing, so no clock was checked  FAIL" >> "$record"
+    status=1
 else
-    echo "committed seed $seed did not meet every clock or was not routed  FAIL" >> "$record"
+    echo "committed seed $seed was not among the seeds run, so no clock was checked  FAIL" >> "$record"
     status=1
 fi
 echo "release      $([ $status -eq 0 ] && echo pass || echo FAIL)" >> "$record"
