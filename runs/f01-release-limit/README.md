@@ -45,5 +45,7 @@ copy.
 ## 3 Not done
 
 No seed of the whole slice was routed to the end through the new script, so the record of a finished seed has been
-checked only with the stand-in make and typed-in logs. The KILL after the grace period was needed only by the stand-in, because nextpnr stopped on
-the TERM.
+checked only with the stand-in make and typed-in logs. The KILL after the grace period was needed only by the
+stand-in, because nextpnr stopped on the TERM. A stop of the whole release run was tried once by hand, with TERM to
+flow/release.sh on the stand-in make and two held seeds: both were recorded as "interrupted after 2 s", the record
+ended with an interrupted line, and no stand-in process was left. That case has no committed test.
