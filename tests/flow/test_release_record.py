@@ -4,8 +4,10 @@
 
 import os
 import pathlib
+import signal
 import subprocess
 import sys
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 RELEASE = ROOT / "flow" / "release.sh"
@@ -19,7 +21,7 @@ case $target in
 pnr)
     mkdir -p "$dir"
     printf 'Info: Device utilisation:\nInfo: \t        TRELLIS_COMB:   65517/  83640    78%%\nInfo: \t          TRELLIS_FF:   47534/  83640    56%%\nInfo: \t              DP16KD:     166/    208    79%%\n\n' > "$dir/nextpnr.log"
-    case " $SLOW_SEEDS " in *" $seed "*) sleep 20;; esac
+    case " $SLOW_SEEDS " in *" $seed "*) sleep "${SLOW_SECONDS:-20}";; esac
     printf 'Info: Routing complete.\nInfo: Router1 time 4021.50s\n' >> "$dir/nextpnr.log"
     printf "Info: Max frequency for clock   '\$glbnet\$core_clk': 75.41 MHz (PASS at 62.50 MHz)\n" >> "$dir/nextpnr.log"
     echo config > "$dir/fhs_top.config";;
@@ -34,15 +36,19 @@ esac
 """
 
 
-def release(tmp_path, seeds, slow):
+def environment(tmp_path, seeds, slow, limit="2"):
     bin_dir = tmp_path / "bin"
     bin_dir.mkdir()
     (bin_dir / "make").write_text(FAKE_MAKE)
     (bin_dir / "make").chmod(0o755)
     build = tmp_path / "build"
-    env = {**os.environ, "PATH": f"{bin_dir}:{os.environ['PATH']}", "BUILD": str(build), "SEEDS": seeds,
-           "SEED": "2", "PYTHON": sys.executable, "PNR_LIMIT": "2", "RELEASE_SIM": "yes", "KILL_GRACE": "1",
-           "SLOW_SEEDS": slow}
+    return build, {**os.environ, "PATH": f"{bin_dir}:{os.environ['PATH']}", "BUILD": str(build), "SEEDS": seeds,
+                   "SEED": "2", "PYTHON": sys.executable, "PNR_LIMIT": limit, "RELEASE_SIM": "yes",
+                   "KILL_GRACE": "1", "SLOW_SEEDS": slow}
+
+
+def release(tmp_path, seeds, slow):
+    build, env = environment(tmp_path, seeds, slow)
     result = subprocess.run([str(RELEASE)], env=env, capture_output=True, text=True, timeout=60)
     return result, (build / "release" / "record.txt").read_text().splitlines()
 
@@ -75,3 +81,19 @@ def test_committed_seed_stopped_fails(tmp_path):
     result, record = release(tmp_path, "2", slow="2")
     assert result.returncode == 1
     assert record[-2] == "committed seed 2 did not finish routing, so no clock was checked  FAIL"
+
+
+def test_stopped_release_stops_its_seeds(tmp_path):
+    build, env = environment(tmp_path, "2 4", slow="2 4", limit="100")
+    env["RELEASE_SIM"] = "no"
+    env["SLOW_SECONDS"] = "4"
+    run = subprocess.Popen([str(RELEASE)], env=env, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    time.sleep(1.5)
+    run.send_signal(signal.SIGTERM)
+    assert run.wait(timeout=10) == 130
+    record = (build / "release" / "record.txt").read_text().splitlines()
+    assert sum("interrupted after" in line for line in record) == 2
+    assert record[-1].startswith("interrupted")
+    time.sleep(4)
+    for seed in (2, 4):
+        assert "Routing complete" not in (build / "pnr" / f"seed{seed}" / "nextpnr.log").read_text()

@@ -32,20 +32,18 @@ among the seeds run" for this case.
 
 ## 2 Flow tests
 
-The flow tests drive the wrapper and the whole script with stand-in commands and take about 14 s of the 24 s of
+The flow tests drive the wrapper and the whole script with stand-in commands and take about 19 s of the 31 s of
 `make flow-test`. The table below lists them with the result of each on the committed scripts and on a planted bad
 copy.
 
 | Test file | What it runs | Committed | Planted bad copy |
 |---|---|---|---|
 | test_stage_limit.py | flow/stage.sh on a stand-in nextpnr that ignores TERM and leaves a child: stopped past a 1 s limit, finished within 10 s, a failing command, the wrapper itself stopped | 4 passed | command run without `timeout`: 2 of 4 failed (exit 0 past the limit, command outlived its stopped wrapper); `timeout` without `--kill-after`: 2 of 4 failed (child outlived the limit) |
-| test_release_record.py | flow/release.sh on a stand-in make, with a seed held past a 2 s limit, every seed finished, and the committed seed stopped | 3 passed | release.sh passing a limit of 0 to the seeds: 2 of 3 failed (exit 0 and no stopped line) |
+| test_release_record.py | flow/release.sh on a stand-in make, with a seed held past a 2 s limit, every seed finished, the committed seed stopped, and the whole run stopped by TERM while two seeds are held | 4 passed | release.sh passing a limit of 0 to the seeds: 2 of 3 failed (exit 0 and no stopped line), before the fourth test was added; release.sh without its trap: 1 of 4 failed (the run died on the TERM without stopping its seeds) |
 | test_seed_record.py | scripts/seed_record.py on typed-in log lines, crossing summaries and bitstreams | 12 passed | each test of a missing or unparsed input is itself a bad input, and each fails with status 2 |
 
 ## 3 Not done
 
 No seed of the whole slice was routed to the end through the new script, so the record of a finished seed has been
 checked only with the stand-in make and typed-in logs. The KILL after the grace period was needed only by the
-stand-in, because nextpnr stopped on the TERM. A stop of the whole release run was tried once by hand, with TERM to
-flow/release.sh on the stand-in make and two held seeds: both were recorded as "interrupted after 2 s", the record
-ended with an interrupted line, and no stand-in process was left. That case has no committed test.
+stand-in, because nextpnr stopped on the TERM.
