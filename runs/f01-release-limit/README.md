@@ -40,7 +40,7 @@ copy.
 |---|---|---|---|
 | test_stage_limit.py | flow/stage.sh on a stand-in nextpnr that ignores TERM and leaves a child: stopped past a 1 s limit, finished within 10 s, a failing command, the wrapper itself stopped | 4 passed | command run without `timeout`: 2 of 4 failed (exit 0 past the limit, command outlived its stopped wrapper); `timeout` without `--kill-after`: 2 of 4 failed (child outlived the limit) |
 | test_release_record.py | flow/release.sh on a stand-in make, with a seed held past a 2 s limit, every seed finished, the committed seed stopped, and the whole run stopped by TERM while two seeds are held | 4 passed | release.sh passing a limit of 0 to the seeds: 2 of 3 failed (exit 0 and no stopped line), before the fourth test was added; release.sh without its trap: 1 of 4 failed (the run died on the TERM without stopping its seeds) |
-| test_seed_record.py | scripts/seed_record.py on typed-in log lines, crossing summaries and bitstreams | 12 passed | each test of a missing or unparsed input is itself a bad input, and each fails with status 2 |
+| test_seed_record.py | scripts/seed_record.py on typed-in log lines, crossing summaries and bitstreams | 12 passed | no planted copy; in the seven tests of a missing or unparsed input the script exits with status 2 |
 
 ## 3 Not done
 
