@@ -109,6 +109,13 @@ pack: synth
 	$(NEXTPNR) --json $(BUILD)/synth/fhs_top.json --lpf $(LPF) --pack-only \
 	    --log $(BUILD)/synth/pack.log
 
+# Hierarchical synthesis, every unit counted apart
+area:
+	@mkdir -p $(BUILD)/area && rm -f $(BUILD)/area/utilization.txt $(BUILD)/area/table.txt
+	sed -e 's/synth_ecp5 -top/synth_ecp5 -noflatten -top/' -e 's#build/synth/#$(BUILD)/area/#g' flow/synth.ys > $(BUILD)/area/synth.ys
+	yosys -q -l $(BUILD)/area/yosys.log $(BUILD)/area/synth.ys
+	$(PYTHON) scripts/area_table.py $(BUILD)/area/utilization.txt > $(BUILD)/area/table.txt; status=$$?; cat $(BUILD)/area/table.txt; exit $$status
+
 # nextpnr exits with an error when a clock misses, but its routed outputs are
 # complete, so the stage counts as done when the configuration is written and
 # the clock check (timing) reports the miss. Otherwise a later check of that
@@ -158,11 +165,13 @@ seeds: synth
 
 # ---- Full-size release runs ------------------------------------------------
 
-# Simulation runs beside the five seeds, then the routed checks of every seed;
-# the record with commit, tool versions, stage times and the bitstream checksum
-# is $(BUILD)/release/record.txt
+# 3 h is 1.9 times the slowest healthy seed (5,699 s, r15) and above every seed that finished in r16 (8,841 s)
+PNR_LIMIT   ?= 10800
+RELEASE_SIM ?= yes
+
 release:
-	BUILD=$(BUILD) SEEDS="$(SEEDS)" SEED=$(SEED) PYTHON=$(PYTHON) flow/release.sh
+	BUILD=$(BUILD) SEEDS="$(SEEDS)" SEED=$(SEED) PYTHON=$(PYTHON) PNR_LIMIT=$(PNR_LIMIT) RELEASE_SIM=$(RELEASE_SIM) \
+	    flow/release.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/tb
