@@ -19,6 +19,7 @@ module delay_writer (
 
   input  wire        cfg_enable,
   input  wire        cfg_mode,
+  input  wire        cfg_plan_mode,
   input  wire [31:0] cfg_latency,
 
   input  wire [11:0] release_ptr,
@@ -40,22 +41,26 @@ module delay_writer (
   output reg         drop_event,
   output reg         late_event,
   output reg         time_event,
-  output reg         refuse_event
+  output reg         refuse_event,
+  output reg         lost_start
 );
 
   localparam [2:0] IDLE   = 3'd0,
                    HEAD   = 3'd1,
                    PLAN   = 3'd2,
                    BODY   = 3'd3,
-                   DROP   = 3'd4,
-                   CLOSE  = 3'd5,
-                   REPORT = 3'd6;
+                   DROP   = 3'd4;
 
   localparam [31:0] LAT_MIN = `FHS_LAT_MIN_NS;
   localparam [31:0] SPAN    = `FHS_SPAN_NS;
 
   reg  [2:0]  state;
   reg  [2:0]  head_count;
+
+  // The header write-back and the end record of a frame run beside the
+  // next frame's header, so a start is taken in the cycle after an end
+  reg         closing;
+  reg         reporting;
 
   reg  [7:0]  path;
   reg  [31:0] stamp;
@@ -127,9 +132,9 @@ module delay_writer (
   wire end_flag = (ingress_status != `FHS_ST_GOOD) || cut || crc_count != 3'd4;
 
   // The address is only used with wr_en. The header goes back to the frame
-  // start in the cycle after CLOSE, and every other write goes to the word
+  // start in the cycle after closing, and every other write goes to the word
   // the write pointer held one cycle earlier.
-  assign wr_addr = (state == REPORT) ? frame_start : commit_ptr;
+  assign wr_addr = reporting ? frame_start : commit_ptr;
 
   // ==========================================================================
   // RAM write data
@@ -170,6 +175,9 @@ module delay_writer (
       late_event   <= 1'b0;
       time_event   <= 1'b0;
       refuse_event <= 1'b0;
+      lost_start   <= 1'b0;
+      closing      <= 1'b0;
+      reporting    <= 1'b0;
       cut          <= 1'b0;
       lane_index   <= 3'd0;
       crc_count    <= 3'd0;
@@ -183,6 +191,9 @@ module delay_writer (
       late_event   <= 1'b0;
       time_event   <= 1'b0;
       refuse_event <= 1'b0;
+      lost_start   <= beat_valid && beat_sop && beat_selected && state != IDLE;
+      closing      <= 1'b0;
+      reporting    <= closing;
 
       // RAM holds the word one cycle after the request
       commit_ptr <= write_ptr;
@@ -190,10 +201,10 @@ module delay_writer (
         write_ptr <= write_next;
 
       // The received count stops with the cut, after which it is never
-      // used, and it drops by the four CRC bytes in CLOSE, so in REPORT it
-      // holds the bytes stored less four for the header and the end record.
-      if ((body_beat && body_fits) || state == CLOSE)
-        received <= received + (state == CLOSE ? 16'hFFFC : 16'd1);
+      // used, and it drops by the four CRC bytes while closing, so for the
+      // end record it holds the bytes stored less four for the header.
+      if ((body_beat && body_fits) || closing)
+        received <= received + (closing ? 16'hFFFC : 16'd1);
 
       // Body bytes and packing
       if (body_beat) begin
@@ -240,7 +251,7 @@ module delay_writer (
               3'd6: begin length[15:8] <= beat_data;  launch_high[7:0]   <= beat_aux; end
               default: begin
                 length[7:0] <= beat_data;
-                planned     <= (cfg_mode ? {launch_high, beat_aux} : rx_time) + cfg_latency;
+                planned     <= (cfg_plan_mode ? {launch_high, beat_aux} : rx_time) + cfg_latency;
                 received    <= 16'd0;
                 lane_index  <= 3'd0;
                 crc_count   <= 3'd0;
@@ -264,7 +275,8 @@ module delay_writer (
             time_event  <= plan_timeerr;
             if (beat_valid && beat_eop) begin
               ingress_status <= beat_status;
-              state          <= CLOSE;
+              closing        <= 1'b1;
+              state          <= IDLE;
             end else begin
               state <= BODY;
             end
@@ -279,7 +291,8 @@ module delay_writer (
             ingress_status <= beat_status;
             if (lane_index != 3'd0)
               wr_en <= 1'b1;
-            state <= CLOSE;
+            closing <= 1'b1;
+            state   <= IDLE;
           end
         end
 
@@ -288,26 +301,38 @@ module delay_writer (
             state <= IDLE;
         end
 
-        // Write the header back with the true length and status
-        CLOSE: begin
-          wr_en     <= 1'b1;
-          wr_header <= 1'b1;
-          state     <= REPORT;
-        end
-
-        // End record, the cycle after the write-back reaches the RAM
-        REPORT: begin
-          end_valid     <= 1'b1;
-          end_hdr_addr  <= frame_start;
-          end_next_addr <= write_ptr;
-          end_bytes     <= received;
-          end_error     <= end_flag;
-          state         <= IDLE;
-        end
-
         default: state <= IDLE;
       endcase
+
+      // Write the header back with the true length and status
+      if (closing) begin
+        wr_en     <= 1'b1;
+        wr_header <= 1'b1;
+      end
+
+      // End record, the cycle after the write-back reaches the RAM
+      if (reporting) begin
+        end_valid     <= 1'b1;
+        end_hdr_addr  <= frame_start;
+        end_next_addr <= write_ptr;
+        end_bytes     <= received;
+        end_error     <= end_flag;
+      end
     end
   end
+
+`ifndef SYNTHESIS
+  /* verilator coverage_off */
+
+  // A header takes at least eight beats, so the next frame's first header
+  // write comes long after the write-back and end record of the one before
+  always @(posedge clk)
+    if (!rst && state == PLAN && (closing || reporting)) begin
+      $display("%0t delay_writer %m: header write while the last frame closes", $time);
+      $stop;
+    end
+
+  /* verilator coverage_on */
+`endif
 
 endmodule

@@ -56,7 +56,7 @@ module fhs_core (
 );
 
     localparam LINKS = 12;
-    localparam LANE  = 35;
+    localparam LANE  = 36;
 
     // ---- Core reset copies ---------------------------------------------
 
@@ -173,10 +173,12 @@ module fhs_core (
     wire [LINKS-1:0]      link_delay_valid;
     wire [LINKS*8-1:0]    link_events;
 
-    wire [LINKS-1:0]      out_enable;
-    wire [LINKS-1:0]      out_mode;
-    wire [LINKS*4-1:0]    out_source;
-    wire [LINKS*32-1:0]   out_latency;
+    wire [LINKS*2-1:0]    out_enable;
+    wire [LINKS*2-1:0]    out_mode;
+    wire [LINKS*8-1:0]    out_source;
+    wire [LINKS*64-1:0]   out_latency;
+    wire [LINKS-1:0]      out_lost_start;
+    wire [LINKS-1:0]      out_held;
     wire [LINKS*12-1:0]   out_fill;
     wire [LINKS*11-1:0]   out_queue_fill;
     wire [LINKS*16-1:0]   out_events;
@@ -184,6 +186,10 @@ module fhs_core (
     wire [LINKS-1:0]      out_violation;
 
     wire                  active_bank;
+    wire [LINKS-1:0]      old_open;
+    wire [LINKS-1:0]      on_bank;
+    wire [LINKS-1:0]      select_lost;
+    wire                  refuse_event;
     wire [LINKS-1:0]      pt_wr;
     wire [LINKS-1:0]      pt_rd;
     wire                  pt_bank;
@@ -211,6 +217,30 @@ module fhs_core (
 
     wire [LINKS*LANE-1:0] lanes_in;
     wire [LINKS*LANE-1:0] lanes_out;
+
+    // ---- Bank swap distribution ----------------------------------------
+
+    // The routers see STATUS.active_bank two cycles after the swap cycle.
+    // The marker follows their bank input by the lane latency less one, so
+    // it reaches the selection stage with the beats the routers took in the
+    // cycle before they saw the swap.
+    localparam SWAP_ROUTER  = 2;
+    localparam MARKER_DELAY = 12;
+
+    reg [SWAP_ROUTER-1:0]  route_bank_pipe;
+    reg [MARKER_DELAY-1:0] marker_pipe;
+
+    always @(posedge core_clk)
+        if (core_rst) begin
+            route_bank_pipe <= {SWAP_ROUTER{1'b0}};
+            marker_pipe     <= {MARKER_DELAY{1'b0}};
+        end else begin
+            route_bank_pipe <= {route_bank_pipe[SWAP_ROUTER-2:0], active_bank};
+            marker_pipe     <= {marker_pipe[MARKER_DELAY-2:0], route_bank_pipe[SWAP_ROUTER-1]};
+        end
+
+    wire route_bank = route_bank_pipe[SWAP_ROUTER-1];
+    wire marker     = marker_pipe[MARKER_DELAY-1];
 
     // ---- Side of every link --------------------------------------------
 
@@ -308,7 +338,7 @@ module fhs_core (
                 .delay_valid  (link_delay_valid[i]),
                 .tb_loaded    (tb_loaded),
                 .tb_offset_lo (tb_offset[31:0]),
-                .active_bank  (active_bank),
+                .active_bank  (route_bank),
                 .pt_wr        (pt_wr[i]),
                 .pt_bank      (pt_bank),
                 .pt_addr      (pt_addr),
@@ -321,6 +351,7 @@ module fhs_core (
                 .inj_double   (inj_double),
                 .inj_done     (router_inj_done[i]),
                 .lane         (lanes_in[i*LANE +: LANE]),
+                .old_open     (old_open[i]),
                 .events       (router_events[i*8 +: 8])
             );
 
@@ -351,12 +382,25 @@ module fhs_core (
         end
     endgenerate
 
+    wire [LINKS*4-1:0] out_source0, out_source1;
+
+    generate
+        for (i = 0; i < LINKS; i = i + 1) begin : source_banks
+            assign out_source0[4*i +: 4] = out_source[8*i +: 4];
+            assign out_source1[4*i +: 4] = out_source[8*i + 4 +: 4];
+        end
+    endgenerate
+
     xbar xbar (
-        .core_clk  (core_clk),
-        .core_rst  (core_rst_copy[RESET_XBAR]),
-        .lanes_in  (lanes_in),
-        .out_src   (out_source),
-        .lanes_out (lanes_out)
+        .core_clk   (core_clk),
+        .core_rst   (core_rst_copy[RESET_XBAR]),
+        .lanes_in   (lanes_in),
+        .out_src0   (out_source0),
+        .out_src1   (out_source1),
+        .marker     (marker),
+        .lanes_out  (lanes_out),
+        .on_bank    (on_bank),
+        .lost_start (select_lost)
     );
 
     // ---- Outputs -------------------------------------------------------
@@ -385,9 +429,9 @@ module fhs_core (
                 .core_clk       (core_clk),
                 .core_rst       (core_rst_copy[RESET_PORT + i]),
                 .lane           (lanes_out[i*LANE +: LANE]),
-                .cfg_enable     (out_enable[i]),
-                .cfg_mode       (out_mode[i]),
-                .cfg_latency    (out_latency[i*32 +: 32]),
+                .cfg_enable     (out_enable[i*2 +: 2]),
+                .cfg_mode       (out_mode[i*2 +: 2]),
+                .cfg_latency    (out_latency[i*64 +: 64]),
                 .tb_loaded      (tb_loaded),
                 .tb_offset_lo   (tb_offset[31:0]),
                 .slot_strobe    (slot_strobe),
@@ -413,6 +457,8 @@ module fhs_core (
                 .tx_data        (tx_data),
                 .fill_words     (out_fill[i*12 +: 12]),
                 .rule_violation (out_violation[i]),
+                .lost_start     (out_lost_start[i]),
+                .held_frame     (out_held[i]),
                 .events         (out_events[i*16 +: 16])
             );
 
@@ -728,6 +774,9 @@ module fhs_core (
         .cnt_index         (cnt_index),
         .cnt_rvalid        (cnt_rvalid),
         .cnt_rdata         (cnt_rdata),
+        .old_open          (old_open),
+        .on_bank           (on_bank),
+        .refuse_event      (refuse_event),
         .alarm             (alarm),
         .irq               (irq)
     );
@@ -741,6 +790,7 @@ module fhs_core (
     wire [LINKS*16-1:0] lctl_counter_events;
     wire [2*32-1:0]     port_counter_events;
     wire [15:0]         global_counter_events;
+    wire [LINKS*3-1:0]  remap_counter_events;
 
     generate
         for (i = 0; i < LINKS; i = i + 1) begin : counter_map
@@ -754,6 +804,9 @@ module fhs_core (
                                                       reasm_events[8*i + 7], reasm_events[8*i + 6],
                                                       reasm_events[8*i +: 6]};
         end
+        for (i = 0; i < LINKS; i = i + 1) begin : remap_counter_map
+            assign remap_counter_events[3*i +: 3] = {out_held[i], out_lost_start[i], select_lost[i]};
+        end
         for (i = 0; i < 2; i = i + 1) begin : port_counter_map
             assign port_counter_events[32*i +: 32] = {
                 8'd0,
@@ -766,7 +819,7 @@ module fhs_core (
         end
     endgenerate
 
-    assign global_counter_events = {8'd0, tb_events};
+    assign global_counter_events = {8'd0, tb_events[7:4], refuse_event, tb_events[2:0]};
 
     stats stats (
         .core_clk      (core_clk),
@@ -776,6 +829,7 @@ module fhs_core (
         .global_events (global_counter_events),
         .lctl_events   (lctl_counter_events),
         .port_events   (port_counter_events),
+        .remap_events  (remap_counter_events),
         .add_valid     (byte_add_valid),
         .add_value     (byte_add_value),
         .cnt_rd        (cnt_rd),
@@ -797,5 +851,45 @@ module fhs_core (
     end
 
     assign status_led = led_q;
+
+`ifndef SYNTHESIS
+    /* verilator coverage_off */
+
+    // ---- Swap checks ---------------------------------------------------
+
+    // A beat on a router lane reaches the selection stage in the next cycle,
+    // when the marker has moved on by one cycle. Every start and every idle
+    // beat between frames must therefore carry the marker's present bank,
+    // so no beat of the new bank reaches a selector ahead of the marker.
+    reg [LINKS-1:0] lane_open;
+    integer         lane;
+
+    always @(posedge core_clk)
+        if (core_rst) begin
+            lane_open <= {LINKS{1'b0}};
+        end else begin
+            for (lane = 0; lane < LINKS; lane = lane + 1) begin
+                if (((lanes_in[LANE*lane + 34] && lanes_in[LANE*lane + 33]) || !lane_open[lane]) &&
+                    lanes_in[LANE*lane + 35] != marker) begin
+                    $display("%0t fhs_core: lane %0d bank %0d ahead of the marker %0d", $time, lane,
+                             lanes_in[LANE*lane + 35], marker);
+                    $stop;
+                end
+                if (lanes_in[LANE*lane + 34] && (lanes_in[LANE*lane + 33] || lanes_in[LANE*lane + 32]))
+                    lane_open[lane] <= lanes_in[LANE*lane + 33];
+            end
+        end
+
+    // The selectors emit whole frames only, so no writer is ever offered a
+    // start while it is still taking a frame
+    always @(posedge core_clk)
+        if (!core_rst && |out_lost_start) begin
+            $display("%0t fhs_core: writer offered a start while taking a frame, outputs %h", $time,
+                     out_lost_start);
+            $stop;
+        end
+
+    /* verilator coverage_on */
+`endif
 
 endmodule

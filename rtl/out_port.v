@@ -9,10 +9,10 @@ module out_port #(
 ) (
   input  wire        core_clk,
   input  wire        core_rst,
-  input  wire [34:0] lane,
-  input  wire        cfg_enable,
-  input  wire        cfg_mode,
-  input  wire [31:0] cfg_latency,
+  input  wire [35:0] lane,
+  input  wire [1:0]  cfg_enable,
+  input  wire [1:0]  cfg_mode,
+  input  wire [63:0] cfg_latency,
   input  wire        tb_loaded,
   input  wire [31:0] tb_offset_lo,
   input  wire        slot_strobe,
@@ -38,6 +38,8 @@ module out_port #(
   output wire [7:0]  tx_data,
   output wire [11:0] fill_words,
   output wire        rule_violation,
+  output wire        lost_start,
+  output wire        held_frame,
   output wire [15:0] events
 );
 
@@ -53,6 +55,7 @@ module out_port #(
   wire [7:0] beat_aux    = lane[20:13];
   wire       beat_mask   = lane[1 + OUTPUT];
   wire       beat_tvalid = lane[0];
+  wire       beat_bank   = lane[35];
 
   // ==========================================================================
   // Writer
@@ -69,14 +72,19 @@ module out_port #(
   wire        drop_event, late_event, time_event, refuse_event;
 
   // Local copies of the output's configuration, registered next to the
-  // writer so the register file's outputs need not reach it in one cycle
-  reg        enable_local, mode_local;
+  // writer so the register file's outputs need not reach it in one cycle.
+  // Enable and mode at a start are taken by the start's own bank. Mode and
+  // L for the release time are picked by the bank of the beat before the
+  // last header byte, which belongs to the same frame.
+  reg [1:0]  enable_local, mode_local;
+  reg        mode_plan;
   reg [31:0] latency_local;
 
   always @(posedge core_clk) begin
     enable_local  <= cfg_enable;
     mode_local    <= cfg_mode;
-    latency_local <= cfg_latency;
+    mode_plan     <= cfg_mode[beat_bank];
+    latency_local <= beat_bank ? cfg_latency[63:32] : cfg_latency[31:0];
   end
 
   delay_writer writer (
@@ -90,8 +98,9 @@ module out_port #(
     .beat_aux      (beat_aux),
     .beat_selected (beat_mask),
     .beat_tvalid   (beat_tvalid),
-    .cfg_enable    (enable_local),
-    .cfg_mode      (mode_local),
+    .cfg_enable    (enable_local[beat_bank]),
+    .cfg_mode      (mode_local[beat_bank]),
+    .cfg_plan_mode (mode_plan),
     .cfg_latency   (latency_local),
     .release_ptr   (release_ptr),
     .fill_words    (fill_words),
@@ -109,7 +118,8 @@ module out_port #(
     .drop_event    (drop_event),
     .late_event    (late_event),
     .time_event    (time_event),
-    .refuse_event  (refuse_event)
+    .refuse_event  (refuse_event),
+    .lost_start    (lost_start)
   );
 
   // ==========================================================================
@@ -313,7 +323,8 @@ module out_port #(
     .sent_event     (sent_event),
     .abort_event    (abort_event),
     .underrun_event (underrun_event),
-    .fragment_event (fragment_event)
+    .fragment_event (fragment_event),
+    .held_event     (held_frame)
   );
 
   // ==========================================================================

@@ -44,7 +44,8 @@ module out_sched (
   output reg         sent_event,
   output reg         abort_event,
   output reg         underrun_event,
-  output reg         fragment_event
+  output reg         fragment_event,
+  output reg         held_event
 );
 
   localparam [1:0] IDLE   = 2'd0,
@@ -241,11 +242,13 @@ module out_sched (
       abort_event    <= 1'b0;
       underrun_event <= 1'b0;
       fragment_event <= 1'b0;
+      held_event     <= 1'b0;
     end else begin
       sent_event     <= 1'b0;
       abort_event    <= 1'b0;
       underrun_event <= 1'b0;
       fragment_event <= 1'b0;
+      held_event     <= 1'b0;
       tx_valid       <= slot_strobe;
       rule_violation <= next_load && rule_late;
 
@@ -259,7 +262,9 @@ module out_sched (
           gap_needed <= 1'b0;
 
         case (action)
+          // A start more than one symbol after R was held by the frame ahead
           SEND_START: begin
+            held_event   <= |start_gap[30:5] || start_gap[4:0] > `FHS_SYMBOL_NS;
             tx_data      <= `FHS_K_IQ_START;
             frame_path   <= next_path;
             frame_length <= next_length;

@@ -49,10 +49,10 @@ module regfile #(
     input  wire [12*32-1:0] link_delay,
     input  wire [11:0]    link_delay_valid,
 
-    output reg  [11:0]    out_enable,
-    output reg  [11:0]    out_mode,
-    output reg  [12*4-1:0]  out_source,
-    output reg  [12*32-1:0] out_latency,
+    output reg  [12*2-1:0]  out_enable,
+    output reg  [12*2-1:0]  out_mode,
+    output reg  [12*8-1:0]  out_source,
+    output reg  [12*64-1:0] out_latency,
     input  wire [12*12-1:0] out_fill,
     input  wire [12*11-1:0] out_queue_fill,
 
@@ -99,12 +99,16 @@ module regfile #(
     input  wire           cnt_rvalid,
     input  wire [31:0]    cnt_rdata,
 
+    input  wire [11:0]    old_open,
+    input  wire [11:0]    on_bank,
+    output reg            refuse_event,
+
     input  wire [4:0]     alarm,
     output reg            irq
 );
 
     localparam [31:0] ID_VALUE      = 32'h4648_5331;
-    localparam [31:0] VERSION_VALUE = 32'h0001_0000;
+    localparam [31:0] VERSION_VALUE = 32'h0001_0001;
 
     // ------------------------------------------------------------------------
     // Address decode
@@ -119,6 +123,7 @@ module regfile #(
     wire [3:0] path_router = path_block[3:0];
 
     wire is_global  = (bus_addr[15:4] == 12'h000);
+    wire is_swap    = (bus_addr[15:1] == 15'h0008);
     wire is_link    = (bus_addr[15:8] == 8'h01) && unit_ok;
     wire is_output  = (bus_addr[15:8] == 8'h02) && unit_ok;
     wire is_path    = (path_block < 7'd12);
@@ -145,6 +150,94 @@ module regfile #(
     always @(posedge core_clk) begin
         pll_lock_meta <= pll_lock;
         pll_lock_sync <= pll_lock_meta;
+    end
+
+    // ------------------------------------------------------------------------
+    // Bank swap
+    // ------------------------------------------------------------------------
+
+    reg        swap_armed;
+    reg        swap_pending;
+    reg        bank_protect;
+    reg        swap_started;
+    reg [31:0] swap_time;
+    reg [31:0] swap_last;
+    reg        old_any;
+    reg [11:0] on_bank_seen;
+    reg [1:0]  settle;
+
+    wire ctrl_write      = host_write_global && register == 4'h2;
+    wire swap_busy       = swap_armed || swap_pending;
+    wire command_refused = bank_protect && swap_busy;
+    wire swap_at_once    = ctrl_write && bus_wdata[1] && !command_refused;
+    wire swap_arm        = ctrl_write && bus_wdata[2] && !bus_wdata[1] && !command_refused;
+    wire swap_cancel     = ctrl_write && bus_wdata[3];
+
+    // The count is compared with T in every cycle, so a T that has passed
+    // when the arming write arrives is taken in that write's cycle
+    wire [31:0] swap_offset = local_count - swap_time;
+    wire        swap_timed  = (swap_armed || swap_arm) && !swap_offset[31] && !swap_cancel;
+    wire        swap_take   = swap_at_once || swap_timed;
+
+    // Writes to a bank the protection holds
+    wire write_bank   = is_path ? bus_addr[8] : register[3];
+    wire bank_refused = bank_protect && (swap_busy || write_bank == active_bank);
+    wire output_write = host_write_output && register[2:1] == 2'b00;
+    wire path_write   = bus_req && bus_write && is_path;
+    wire time_write   = bus_req && bus_write && is_swap && !bus_addr[0];
+    wire time_refused = bank_protect && swap_busy;
+
+    // The old bank is released once the routers have ended their old
+    // frames and every output serves the new bank, and four cycles more
+    // bring the last old header byte to its writer
+    wire all_moved    = on_bank_seen == {12{active_bank}};
+    wire swap_settled = swap_pending && !old_any && all_moved;
+
+    always @(posedge core_clk) begin
+        old_any      <= |old_open;
+        on_bank_seen <= on_bank;
+
+        if (core_rst) begin
+            active_bank  <= 1'b0;
+            swap_armed   <= 1'b0;
+            swap_pending <= 1'b0;
+            bank_protect <= 1'b0;
+            swap_started <= 1'b0;
+            swap_time    <= 32'd0;
+            swap_last    <= 32'd0;
+            settle       <= 2'd0;
+            refuse_event <= 1'b0;
+        end else begin
+            swap_started <= swap_take;
+            refuse_event <= (ctrl_write && (bus_wdata[1] || bus_wdata[2]) && command_refused) ||
+                            ((output_write || path_write) && bank_refused) ||
+                            (time_write && time_refused);
+
+            if (swap_take) begin
+                active_bank  <= ~active_bank;
+                swap_armed   <= 1'b0;
+                swap_pending <= 1'b1;
+                bank_protect <= 1'b1;
+            end else if (swap_arm) begin
+                swap_armed   <= 1'b1;
+                bank_protect <= 1'b1;
+            end else if (swap_cancel) begin
+                swap_armed <= 1'b0;
+            end
+
+            if (swap_started)
+                swap_last <= local_count;
+
+            if (time_write && !time_refused)
+                swap_time <= bus_wdata;
+
+            if (!swap_settled)
+                settle <= 2'd0;
+            else
+                settle <= settle + 2'd1;
+            if (swap_settled && settle == 2'd3)
+                swap_pending <= 1'b0;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -193,7 +286,6 @@ module regfile #(
         mac_reset        <= 1'b0;
 
         if (core_rst) begin
-            active_bank        <= 1'b0;
             tb_prog            <= 64'd0;
             sync_period        <= 32'd1_000_000;
             irq_status         <= 5'd0;
@@ -212,8 +304,6 @@ module regfile #(
                         side_reset_left  <= bus_wdata[4];
                         side_reset_right <= bus_wdata[5];
                         mac_reset        <= bus_wdata[6];
-                        if (bus_wdata[1])
-                            active_bank <= ~active_bank;
                     end
                     4'h5: irq_enable       <= bus_wdata[4:0];
                     4'h6: scratch          <= bus_wdata;
@@ -278,23 +368,23 @@ module regfile #(
                 if (core_rst) begin
                     link_enable[i]          <= 1'b1;
                     link_eth_port[i]        <= 1'b0;
-                    out_enable[i]           <= 1'b0;
-                    out_mode[i]             <= 1'b0;
-                    out_source[4*i +: 4]    <= 4'd0;
-                    out_latency[32*i +: 32] <= 32'd2000;
+                    out_enable[2*i +: 2]    <= 2'b00;
+                    out_mode[2*i +: 2]      <= 2'b00;
+                    out_source[8*i +: 8]    <= 8'd0;
+                    out_latency[64*i +: 64] <= {2{32'd2000}};
                 end else begin
                     if (host_write_link && unit == i && register == 4'h0) begin
                         link_enable[i] <= bus_wdata[0];
                         link_relink[i] <= bus_wdata[1];
                         link_eth_port[i] <= bus_wdata[2];
                     end
-                    if (host_write_output && unit == i && register == 4'h0) begin
-                        out_enable[i]        <= bus_wdata[0];
-                        out_mode[i]          <= bus_wdata[1];
-                        out_source[4*i +: 4] <= bus_wdata[11:8];
+                    if (output_write && !bank_refused && unit == i && register[0] == 1'b0) begin
+                        out_enable[2*i + register[3]]            <= bus_wdata[0];
+                        out_mode[2*i + register[3]]              <= bus_wdata[1];
+                        out_source[8*i + 4*register[3] +: 4]     <= bus_wdata[11:8];
                     end
-                    if (host_write_output && unit == i && register == 4'h1)
-                        out_latency[32*i +: 32] <= bus_wdata;
+                    if (output_write && !bank_refused && unit == i && register[0] == 1'b1)
+                        out_latency[64*i + 32*register[3] +: 32] <= bus_wdata;
                 end
             end
         end
@@ -398,6 +488,7 @@ module regfile #(
     reg [11:0] read_unit_hit;
     reg [3:0]  read_register;
     reg        read_global, read_link, read_output, read_eth, read_eth_unit;
+    reg        read_swap;
     reg        read_da, read_da_high;
     reg [3:0]  read_da_entry;
 
@@ -406,6 +497,7 @@ module regfile #(
         read_unit_hit[unit] <= 1'b1;
         read_register <= register;
         read_global   <= is_global;
+        read_swap     <= is_swap;
         read_link     <= is_link;
         read_output   <= is_output;
         read_eth      <= is_eth;
@@ -418,7 +510,7 @@ module regfile #(
     // Unit fields by a one-hot AND-OR rather than a binary multiplexer tree,
     // which is no deeper. Each LUT takes two units with their select bits,
     // and the keep attributes hold that pairing and the decode apart.
-    localparam FIELDS = 109;
+    localparam FIELDS = 147;
 
     (* keep *) wire [11:0]         unit_hit;
     (* keep *) wire [6*FIELDS-1:0] pair_field;
@@ -430,9 +522,11 @@ module regfile #(
         for (i = 0; i < 12; i = i + 1) begin : unit_field
             assign unit_hit[i] = read_unit_hit[i];
             assign unit_fields[FIELDS*i +: FIELDS] =
-                {link_eth_port[i], link_enable[i], link_aligned[i], link_delay_valid[i],
+                {out_source[8*i + 4 +: 4], out_mode[2*i + 1], out_enable[2*i + 1],
+                 out_latency[64*i + 32 +: 32],
+                 link_eth_port[i], link_enable[i], link_aligned[i], link_delay_valid[i],
                  link_phase[5*i +: 5], link_tap[7*i +: 7], link_delay[32*i +: 32],
-                 out_source[4*i +: 4], out_mode[i], out_enable[i], out_latency[32*i +: 32],
+                 out_source[8*i +: 4], out_mode[2*i], out_enable[2*i], out_latency[64*i +: 32],
                  out_queue_fill[11*i +: 11], out_fill[12*i +: 12]};
         end
         for (i = 0; i < 6; i = i + 1) begin : unit_pair
@@ -453,6 +547,10 @@ module regfile #(
     always @(posedge core_clk)
         field <= field_any;
 
+    wire [3:0]  unit_source1     = field[146:143];
+    wire        unit_mode1       = field[142];
+    wire        unit_out_enable1 = field[141];
+    wire [31:0] unit_latency1    = field[140:109];
     wire        unit_eth_port    = field[108];
     wire        unit_enable      = field[107];
     wire        unit_aligned     = field[106];
@@ -471,8 +569,9 @@ module regfile #(
         case (read_register)
             4'h0: global_data = ID_VALUE;
             4'h1: global_data = VERSION_VALUE;
-            4'h3: global_data = {4'd0, link_aligned, 6'd0, right_phase_error, left_phase_error,
-                                 right_fail, left_fail, 1'b0, active_bank, tb_loaded,
+            4'h3: global_data = {4'd0, link_aligned, 4'd0, bank_protect, swap_armed,
+                                 right_phase_error, left_phase_error, right_fail, left_fail,
+                                 swap_pending, active_bank, tb_loaded,
                                  right_ready, left_ready, pll_lock_sync};
             4'h4: global_data = {27'd0, irq_status};
             4'h5: global_data = {27'd0, irq_enable};
@@ -506,6 +605,8 @@ module regfile #(
             4'h0: output_data = {20'd0, unit_source, 6'd0, unit_mode, unit_out_enable};
             4'h1: output_data = unit_latency;
             4'h2: output_data = {5'd0, unit_queue_fill, 4'd0, unit_fill};
+            4'h8: output_data = {20'd0, unit_source1, 6'd0, unit_mode1, unit_out_enable1};
+            4'h9: output_data = unit_latency1;
             default: output_data = 32'd0;
         endcase
     end
@@ -564,12 +665,12 @@ module regfile #(
     reg [31:0] da_word;
 
     always @(posedge core_clk) begin
-        global_word <= global_data;
+        global_word <= read_swap ? (read_register[0] ? swap_last : swap_time) : global_data;
         eth_word    <= eth_data;
         da_word     <= da_data;
     end
 
-    wire [31:0] read_word = read_global ? global_word :
+    wire [31:0] read_word = read_global || read_swap ? global_word :
                             read_link   ? link_data   :
                             read_output ? output_data :
                             read_eth    ? eth_word    :
@@ -619,7 +720,7 @@ module regfile #(
                         end else if (!bus_write) begin
                             access_state <= ACCESS_READ;
                         end else begin
-                            if (is_path)
+                            if (is_path && !bank_refused)
                                 pt_wr[path_router] <= 1'b1;
                             bus_ack   <= 1'b1;
                             bus_rdata <= 32'd0;

@@ -35,7 +35,8 @@ module router (
   input  wire        inj_double,
   output reg         inj_done,
 
-  output wire [34:0] lane,
+  output wire [35:0] lane,
+  output wire        old_open,
   output reg  [7:0]  events
 );
 
@@ -44,8 +45,9 @@ module router (
   // input register at most nine cycles after its sop, and its decision is
   // registered one cycle later, which is when the sop reaches the tap.
   localparam       DELAY      = 10;
-  localparam       BEAT       = 16;
+  localparam       BEAT       = 17;
   localparam       READ_START = 16 - DELAY;
+  localparam [3:0] LAST_FILL  = DELAY - 1;
 
   // --------------------------------------------------------------------------
   // Input register and beat delay
@@ -57,6 +59,7 @@ module router (
   reg [31:0] t_rx;
   reg [1:0]  tag;
   reg        frame_bank;
+  reg        in_bank;
 
   always @(posedge core_clk) begin
     if (core_rst) begin
@@ -70,6 +73,7 @@ module router (
     end
     in_data   <= fr_data;
     in_status <= fr_status;
+    in_bank   <= active_bank;
 
     if (fr_valid && fr_sop) begin
       t_rx       <= fr_t_rx;
@@ -80,26 +84,30 @@ module router (
   wire       start    = in_valid && in_sop;
   wire [1:0] next_tag = tag + 2'd1;
 
-  // Beat: {tag, valid, sop, eop, data, status}. The beats wait in a
+  // Beat: {bank, tag, valid, sop, eop, data, status}. The beats wait in a
   // 16-word distributed RAM written every cycle and read DELAY words behind
   // the write, which saves the flip-flops of a shift register. Only the
-  // valid bits, which a reset clears, stay in flip-flops.
+  // valid bits, which a reset clears, stay in flip-flops. The bank of every
+  // beat is the bank input of its cycle, which is the frame's bank at its sop.
   reg [BEAT-1:0]  beat_ram [0:15];
   reg [3:0]       write_slot, read_slot;
   reg [DELAY-1:0] valid_pipe;
+  reg             primed;
 
   always @(posedge core_clk)
-    beat_ram[write_slot] <= {start ? next_tag : tag, in_valid, in_sop, in_eop, in_data, in_status};
+    beat_ram[write_slot] <= {in_bank, start ? next_tag : tag, in_valid, in_sop, in_eop, in_data, in_status};
 
   always @(posedge core_clk) begin
     if (core_rst) begin
       write_slot <= 4'd0;
       read_slot  <= READ_START[3:0];
       valid_pipe <= {DELAY{1'b0}};
+      primed     <= 1'b0;
     end else begin
       write_slot <= write_slot + 4'd1;
       read_slot  <= read_slot + 4'd1;
       valid_pipe <= {valid_pipe[DELAY-2:0], in_valid};
+      primed     <= primed || write_slot == LAST_FILL;
     end
   end
 
@@ -361,6 +369,7 @@ module router (
   // --------------------------------------------------------------------------
 
   wire [BEAT-1:0] tap = beat_ram[read_slot];
+  wire       tap_bank   = tap[16];
   wire [1:0] tap_tag    = tap[15:14];
   wire       tap_valid  = valid_pipe[DELAY-1];
   wire       tap_sop    = tap[12];
@@ -378,6 +387,7 @@ module router (
   reg [7:0]  lane_aux;
   reg [11:0] lane_mask;
   reg        lane_tvalid;
+  reg        lane_bank;
 
   always @(posedge core_clk) begin
     if (core_rst) begin
@@ -415,10 +425,44 @@ module router (
     lane_status <= tap_status;
     lane_mask   <= frame_mask;
     lane_tvalid <= frame_tvalid;
+
+    // A passed frame keeps the bank of its sop up to its eop, and every
+    // other beat carries the bank input of its own cycle. Until the RAM
+    // holds beats from after a reset, the bank input is taken undelayed.
+    if (tap_start || !passing)
+      lane_bank <= primed ? tap_bank : in_bank;
   end
 
-  assign lane = {lane_valid, lane_sop, lane_eop, lane_data, lane_status,
+  assign lane = {lane_bank, lane_valid, lane_sop, lane_eop, lane_data, lane_status,
                  lane_aux, lane_mask, lane_tvalid};
+
+  // --------------------------------------------------------------------------
+  // Frames of the other bank
+  // --------------------------------------------------------------------------
+
+  // A frame is live from its sop in the input register until its end leaves
+  // the tap. A frame cut by the next sop ends when that sop leaves the tap.
+  reg [3:0] slot_live;
+  reg [3:0] slot_bank;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      slot_live <= 4'd0;
+    end else begin
+      if (tap_valid && tap_eop)
+        slot_live[tap_tag] <= 1'b0;
+      if (tap_start)
+        slot_live[tap_tag - 2'd1] <= 1'b0;
+      if (start)
+        slot_live[next_tag] <= 1'b1;
+    end
+
+    if (start)
+      slot_bank[next_tag] <= frame_bank;
+  end
+
+  assign old_open = |(slot_live & (slot_bank ^ {4{active_bank}})) ||
+                    (start && frame_bank != active_bank);
 
 `ifndef SYNTHESIS
   /* verilator coverage_off */
@@ -428,6 +472,25 @@ module router (
     if (!core_rst && lane_sop && lane_eop) begin
       $display("%0t router %m: beat marked as both sop and eop", $time);
       $stop;
+    end
+
+  // The writer reads enable, mode and L by the bank of each beat, so a
+  // frame's bank must hold from its sop to its eop
+  reg lane_open;
+  reg lane_open_bank;
+
+  always @(posedge core_clk)
+    if (core_rst) begin
+      lane_open <= 1'b0;
+    end else if (lane_valid) begin
+      if (!lane_sop && lane_open && lane_bank != lane_open_bank) begin
+        $display("%0t router %m: bank changed inside a frame", $time);
+        $stop;
+      end
+      if (lane_sop || lane_eop)
+        lane_open <= lane_sop;
+      if (lane_sop)
+        lane_open_bank <= lane_bank;
     end
 
   /* verilator coverage_on */

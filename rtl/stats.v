@@ -11,6 +11,7 @@ module stats (
     input  wire [15:0]      global_events,
     input  wire [12*16-1:0] lctl_events,
     input  wire [2*32-1:0]  port_events,
+    input  wire [12*3-1:0]  remap_events,
     input  wire [3:0]       add_valid,
     input  wire [4*11-1:0]  add_value,
 
@@ -32,7 +33,7 @@ module stats (
     localparam GROUPS    = 23;
     localparam SUM_BITS  = 10;
     localparam BYTE_BITS = 20;
-    localparam STROBES   = 656;
+    localparam STROBES   = 668;
 
     // ------------------------------------------------------------------------
     // Counter map
@@ -40,7 +41,8 @@ module stats (
 
     // Groups 0 to 11 hold link i (positions 0 to 6) and link control block i
     // (positions 7 to 11), groups 12 to 19 three outputs per two groups,
-    // groups 20 and 21 the ports and group 22 the global counters.
+    // groups 20 and 21 the ports and group 22 the global counters
+    // (positions 0 to 2) and the remap counters (positions 3 to 8).
     function integer counter_at;
         input integer group;
         input integer position;
@@ -60,6 +62,8 @@ module stats (
                 counter_at = 608 + 32*(group - 20) + 2*position + half;
             end else if (position < 3) begin
                 counter_at = 384 + 2*(position == 2 ? 4 : position) + half;
+            end else if (position < 9) begin
+                counter_at = 672 + 2*(position - 3) + half;
             end
         end
     endfunction
@@ -81,7 +85,7 @@ module stats (
                     strobe_of = n;
             end else if (n < 400) begin
                 k = n - 384;
-                if (k <= 2 || k == 8 || k == 9)
+                if (k <= 3 || k == 8 || k == 9)
                     strobe_of = n;
             end else if (n < 592) begin
                 if ((n - 400) % 16 < 10)
@@ -90,6 +94,8 @@ module stats (
                 k = (n - 608) % 32;
                 if (k == 0 || (k >= 4 && k <= 14) || k == 16 || (k >= 20 && k <= 23))
                     strobe_of = n - 16;
+            end else if (n >= 672 && n < 684) begin
+                strobe_of = n - 16;
             end
         end
     endfunction
@@ -119,7 +125,7 @@ module stats (
                     k = (n - 608) % 32;
                     wide_words[16*group + position] =
                         (n >= 0 && n < 384 && n % 16 == 0) ||
-                        (n >= 608 && (k == 0 || k == 2 || k == 16 || k == 18));
+                        (n >= 608 && n < 672 && (k == 0 || k == 2 || k == 16 || k == 18));
                 end
         end
     endfunction
@@ -250,6 +256,10 @@ module stats (
             map_valid    = (unit_k < 4'd10);
             map_group    = unit[4:0] - 5'd25;
             map_position = 4'd7 + cnt_index[3:1];
+        end else if (unit == 6'd42) begin
+            map_valid    = (unit_k < 4'd12);
+            map_group    = GLOBAL_GROUP;
+            map_position = 4'd3 + {1'b0, cnt_index[3:1]};
         end else if (unit >= 6'd38 && unit < 6'd42) begin
             // Port p spans units 38 + 2p and 39 + 2p, its k[4] is unit[0]
             word          = {1'b0, unit[0], cnt_index[3:1]};
@@ -390,7 +400,40 @@ module stats (
 
     reg parity_event;
 
-    wire [STROBES-1:0] strobes = {port_events, lctl_events,
+    // The lost starts of one output from its selector and its writer, and
+    // its held frames, can come in one cycle. They pass one at a time from
+    // a backlog of up to three to the output's one remap strobe. Each kind
+    // comes at most once per frame start on the output, and starts are more
+    // than twelve cycles apart, so the backlog is empty again long before
+    // the next start.
+    wire [11:0] remap_strobes;
+
+`ifndef SYNTHESIS
+    wire [11:0] backlog_overflow;
+`endif
+
+    genvar r_out;
+
+    generate
+        for (r_out = 0; r_out < 12; r_out = r_out + 1) begin : remap_backlog
+            reg  [1:0] backlog;
+            wire [2:0] total = {1'b0, backlog} + remap_events[3*r_out] +
+                               remap_events[3*r_out + 1] + remap_events[3*r_out + 2];
+
+            always @(posedge core_clk)
+                if (core_rst)
+                    backlog <= 2'd0;
+                else
+                    backlog <= total[1:0] - {1'b0, total != 3'd0};
+
+            assign remap_strobes[r_out] = total != 3'd0;
+`ifndef SYNTHESIS
+            assign backlog_overflow[r_out] = !core_rst && total > 3'd4;
+`endif
+        end
+    endgenerate
+
+    wire [STROBES-1:0] strobes = {remap_strobes, port_events, lctl_events,
                                   global_events[15:9], parity_event, global_events[7:0],
                                   out_events, link_events};
 
@@ -705,7 +748,7 @@ module stats (
 
     generate
         for (u = 0; u < 12; u = u + 1) begin : alarm_units
-            assign drop_unit[u]      = out_events[16*u + 3];
+            assign drop_unit[u]      = out_events[16*u + 3] | remap_events[3*u] | remap_events[3*u + 1];
             assign ded_unit[u]       = out_events[16*u + 8] | link_events[16*u + 13];
             assign link_down_unit[u] = link_events[16*u + 6];
         end
@@ -730,10 +773,10 @@ module stats (
         events_lost = 0;
 
     always @(posedge core_clk)
-        if (|state_overflow || |sum_overflow || |byte_overflow) begin
+        if (|state_overflow || |sum_overflow || |byte_overflow || |backlog_overflow) begin
             events_lost <= events_lost + 1;
-            $display("%0t stats: pending count wrapped, events lost (state %h sum %h byte %h)",
-                     $time, state_overflow, sum_overflow, byte_overflow);
+            $display("%0t stats: pending count wrapped, events lost (state %h sum %h byte %h remap %h)",
+                     $time, state_overflow, sum_overflow, byte_overflow, backlog_overflow);
         end
 
     // The register file waits for each answer, so requests never overlap

@@ -2,32 +2,40 @@
 // xbar.v  Twelve-output lane crossbar, three register stages
 // ----------------------------------------------------------------------------
 
-// An output takes a new source only between the frames it emits, and blanks
-// the new lane up to that lane's next sop, so it carries whole frames only.
-// A source of 12 to 15 selects no lane. Each output keeps only its own mask
-// bit, and an eop beat also carries its status in the data byte.
+// Each output serves the source of the bank that the swap marker names. An
+// output whose source is equal in both banks never moves. A changed output
+// moves only between the frames addressed to it, and on the new lane it
+// waits for the first start of the marker's bank. Each output keeps only its
+// own mask bit. A source of 12 to 15 selects no lane, and an eop beat also
+// carries its status in the data byte.
+
+`include "fhs_defs.vh"
 
 module xbar (
   input  wire              core_clk,
   input  wire              core_rst,
-  input  wire [12*35-1:0]  lanes_in,
-  input  wire [12*4-1:0]   out_src,
-  output wire [12*35-1:0]  lanes_out
+  input  wire [12*36-1:0]  lanes_in,
+  input  wire [12*4-1:0]   out_src0,
+  input  wire [12*4-1:0]   out_src1,
+  input  wire              marker,
+  output wire [12*36-1:0]  lanes_out,
+  output wire [11:0]       on_bank,
+  output wire [11:0]       lost_start
 );
 
   localparam LANES = 12;
-  localparam WIDTH = 35;
+  localparam WIDTH = 36;
 
-  // Muxed beat: {kind, byte, aux, mask bit, tvalid}. A lane never marks
-  // one beat as both sop and eop, so the kind of a beat takes two bits
+  // Muxed beat: {kind, byte, aux, mask bit, tvalid, bank}. A lane never
+  // marks one beat as both sop and eop, so the kind of a beat takes two bits
   // (idle 00, body 01, sop 10, eop 11).
-  localparam MUXED = 20;
+  localparam MUXED = 21;
 
   // --------------------------------------------------------------------------
   // Source stage
   // --------------------------------------------------------------------------
 
-  reg [LANES-1:0]    source_kind_high, source_kind_low, source_tvalid;
+  reg [LANES-1:0]    source_kind_high, source_kind_low, source_tvalid, source_bank;
   reg [8*LANES-1:0]  source_byte;
   reg [8*LANES-1:0]  source_aux;
   reg [12*LANES-1:0] source_mask;
@@ -49,8 +57,11 @@ module xbar (
       source_aux[8*s +: 8]    <= lanes_in[WIDTH*s + 13 +: 8];
       source_mask[12*s +: 12] <= lanes_in[WIDTH*s + 1 +: 12];
       source_tvalid[s]        <= lanes_in[WIDTH*s];
+      source_bank[s]          <= lanes_in[WIDTH*s + 35];
     end
   end
+
+  wire [LANES-1:0] source_sop = source_kind_high & ~source_kind_low;
 
   // --------------------------------------------------------------------------
   // Selection and mid-die stage
@@ -60,10 +71,22 @@ module xbar (
   generate
     for (o = 0; o < LANES; o = o + 1) begin : output_port
 
-      reg [3:0]       requested;
+      reg [3:0]       source0, source1;
       reg [3:0]       current;
       reg [LANES-1:0] select;
+      reg [LANES-1:0] tap_select;
       reg             hunting;
+      reg             waiting;
+      reg             served;
+      reg             lost;
+
+      always @(posedge core_clk) begin
+        source0 <= out_src0[4*o +: 4];
+        source1 <= out_src1[4*o +: 4];
+      end
+
+      wire       unchanged = source0 == source1;
+      wire [3:0] requested = marker ? source1 : source0;
 
       // One-hot AND-OR select
       reg [MUXED-1:0] muxed;
@@ -75,50 +98,93 @@ module xbar (
             muxed = muxed | {source_kind_high[lane], source_kind_low[lane],
                              source_byte[8*lane +: 8],
                              source_aux[8*lane +: 8], source_mask[12*lane + o],
-                             source_tvalid[lane]};
+                             source_tvalid[lane], source_bank[lane]};
       end
 
-      // Frame tracking on emitted beats
-      reg  emitted_open;
-      wire muxed_valid = muxed[19] || muxed[18];
-      wire muxed_sop   = muxed[19] && !muxed[18];
-      wire muxed_eop   = muxed[19] && muxed[18];
-      wire pass        = !hunting || muxed_sop;
-      wire pass_sop    = muxed_sop;
-      wire pass_eop    = muxed_eop && pass;
-      wire open_next   = pass_sop || (emitted_open && !pass_eop);
+      // Narrow tap of the lane the output is waiting to move to
+      reg tapped_start;
+      integer tap_lane;
+      always @* begin
+        tapped_start = 1'b0;
+        for (tap_lane = 0; tap_lane < LANES; tap_lane = tap_lane + 1)
+          if (tap_select[tap_lane] && source_sop[tap_lane] && source_mask[12*tap_lane + o] &&
+              source_bank[tap_lane] == marker)
+            tapped_start = 1'b1;
+      end
 
-      // Source change between frames
+      // Frames on emitted beats, all of them and those addressed to this
+      // output. Only an addressed frame holds the output on its lane.
+      reg  emitted_open;
+      reg  addressed_open;
+      reg  open_bank;
+      wire muxed_valid = muxed[20] || muxed[19];
+      wire muxed_sop   = muxed[20] && !muxed[19];
+      wire muxed_eop   = muxed[20] && muxed[19];
+      wire muxed_mask  = muxed[2];
+      wire muxed_bank  = muxed[0];
+      wire bank_ok     = !hunting || unchanged || muxed_bank == marker;
+      wire pass_sop    = muxed_sop && bank_ok;
+      wire blank       = muxed_sop && muxed_mask && !bank_ok;
+      wire held        = (pass_sop && muxed_mask) || (addressed_open && !muxed_sop && !muxed_eop);
+      wire move        = !held && requested != current;
+
+      // A frame for other outputs that is open when the output moves is
+      // closed with an abort end, so the output still carries whole frames
+      wire cut         = move && emitted_open && !muxed_eop;
+      wire emit_sop    = pass_sop && !move;
+      wire emit_eop    = (muxed_eop && emitted_open) || cut;
+      wire emit        = emit_sop || (emitted_open && muxed_valid && !muxed_sop) || cut;
+
+      // A start of the marker's bank on the new lane is lost while a frame of
+      // the other bank still holds the output on its old lane
+      wire tap_lost = waiting && addressed_open && open_bank != marker && tapped_start;
+
       always @(posedge core_clk) begin
-        requested <= out_src[4*o +: 4];
         if (core_rst) begin
-          current      <= 4'd15;
-          select       <= {LANES{1'b0}};
-          hunting      <= 1'b1;
-          emitted_open <= 1'b0;
+          current        <= 4'd15;
+          select         <= {LANES{1'b0}};
+          tap_select     <= {LANES{1'b0}};
+          hunting        <= 1'b1;
+          emitted_open   <= 1'b0;
+          addressed_open <= 1'b0;
+          waiting        <= 1'b0;
+          served         <= 1'b0;
+          lost           <= 1'b0;
         end else begin
-          emitted_open <= open_next;
-          if (!open_next && requested != current) begin
+          emitted_open   <= emit_sop || (emitted_open && !move && !muxed_sop && !muxed_eop);
+          addressed_open <= held;
+          tap_select     <= {{(LANES-1){1'b0}}, 1'b1} << requested;
+          waiting        <= held && requested != current;
+          lost           <= blank || tap_lost;
+          if (move) begin
             current <= requested;
             select  <= {{(LANES-1){1'b0}}, 1'b1} << requested;
             hunting <= 1'b1;
           end else if (pass_sop) begin
             hunting <= 1'b0;
           end
+          if (!held || requested == current)
+            served <= marker;
         end
+
+        if (pass_sop)
+          open_bank <= muxed_bank;
       end
+
+      assign on_bank[o]    = served;
+      assign lost_start[o] = lost;
 
       // Mid-die stage
       reg [MUXED:0] mid;
 
       always @(posedge core_clk) begin
         if (core_rst)
-          mid[20] <= 1'b0;
+          mid[21] <= 1'b0;
         else
-          mid[20] <= muxed_valid && pass;
-        mid[19]   <= pass_sop;
-        mid[18]   <= pass_eop;
-        mid[17:0] <= muxed[17:0];
+          mid[21] <= emit;
+        mid[20]   <= emit_sop;
+        mid[19]   <= emit_eop;
+        mid[18:0] <= cut ? {5'd0, `FHS_ST_TRUNC, muxed[10:0]} : muxed[18:0];
       end
 
       // ----------------------------------------------------------------------
@@ -128,7 +194,7 @@ module xbar (
       reg             last_valid, last_sop, last_eop;
       reg [7:0]       last_byte;
       reg [7:0]       last_aux;
-      reg             last_mask, last_tvalid;
+      reg             last_mask, last_tvalid, last_bank;
 
       always @(posedge core_clk) begin
         if (core_rst) begin
@@ -136,17 +202,18 @@ module xbar (
           last_sop   <= 1'b0;
           last_eop   <= 1'b0;
         end else begin
-          last_valid <= mid[20];
-          last_sop   <= mid[19];
-          last_eop   <= mid[18];
+          last_valid <= mid[21];
+          last_sop   <= mid[20];
+          last_eop   <= mid[19];
         end
-        last_byte   <= mid[17:10];
-        last_aux    <= mid[9:2];
-        last_mask   <= mid[1];
-        last_tvalid <= mid[0];
+        last_byte   <= mid[18:11];
+        last_aux    <= mid[10:3];
+        last_mask   <= mid[2];
+        last_tvalid <= mid[1];
+        last_bank   <= mid[0];
       end
 
-      assign lanes_out[WIDTH*o +: WIDTH] = {last_valid, last_sop, last_eop, last_byte,
+      assign lanes_out[WIDTH*o +: WIDTH] = {last_bank, last_valid, last_sop, last_eop, last_byte,
                                             last_byte[2:0], last_aux,
                                             {LANES{1'b0}} | ({11'd0, last_mask} << o),
                                             last_tvalid};

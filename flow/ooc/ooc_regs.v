@@ -58,10 +58,10 @@ module ooc_regs #(
     input  wire [12*32-1:0] link_delay,
     input  wire [11:0]      link_delay_valid,
 
-    output wire [11:0]      out_enable,
-    output wire [11:0]      out_mode,
-    output wire [12*4-1:0]  out_source,
-    output wire [12*32-1:0] out_latency,
+    output wire [12*2-1:0]  out_enable,
+    output wire [12*2-1:0]  out_mode,
+    output wire [12*8-1:0]  out_source,
+    output wire [12*64-1:0] out_latency,
     input  wire [12*12-1:0] out_fill,
     input  wire [12*11-1:0] out_queue_fill,
 
@@ -108,6 +108,9 @@ module ooc_regs #(
     input  wire [15:0]      global_events,
     input  wire [12*16-1:0] lctl_events,
     input  wire [2*32-1:0]  port_events,
+    input  wire [12*3-1:0]  remap_events,
+    input  wire [11:0]      old_open,
+    input  wire [11:0]      on_bank,
     input  wire [3:0]       add_valid,
     input  wire [4*11-1:0]  add_value,
 
@@ -128,6 +131,7 @@ module ooc_regs #(
     wire [9:0]  cnt_index;
     wire [31:0] cnt_rdata;
     wire [4:0]  alarm;
+    wire        refuse_event;
 
     spi_port u_spi (
         .reg_clk(reg_clk), .reg_rst(reg_rst),
@@ -200,13 +204,15 @@ module ooc_regs #(
         .txfifo_inj_arm(txfifo_inj_arm), .txfifo_inj_done(txfifo_inj_done),
         .inj_bit(inj_bit), .inj_double(inj_double), .inj_header(inj_header),
         .cnt_rd(cnt_rd), .cnt_index(cnt_index), .cnt_rvalid(cnt_rvalid), .cnt_rdata(cnt_rdata),
+        .old_open(old_open), .on_bank(on_bank), .refuse_event(refuse_event),
         .alarm(alarm), .irq(irq)
     );
 
     stats u_stats (
         .core_clk(core_clk), .core_rst(core_rst),
-        .link_events(link_events), .out_events(out_events), .global_events(global_events),
-        .lctl_events(lctl_events), .port_events(port_events),
+        .link_events(link_events), .out_events(out_events),
+        .global_events(global_events | {12'd0, refuse_event, 3'd0}),
+        .lctl_events(lctl_events), .port_events(port_events), .remap_events(remap_events),
         .add_valid(add_valid), .add_value(add_value),
         .cnt_rd(cnt_rd), .cnt_index(cnt_index), .cnt_rvalid(cnt_rvalid), .cnt_rdata(cnt_rdata),
         .alarm(alarm)

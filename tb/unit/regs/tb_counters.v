@@ -51,7 +51,7 @@ module tb_counters;
     stats dut (
         .core_clk(core_clk), .core_rst(core_rst),
         .link_events(link_events), .out_events(out_events), .global_events(global_events),
-        .lctl_events(lctl_events), .port_events(port_events),
+        .lctl_events(lctl_events), .port_events(port_events), .remap_events(36'd0),
         .add_valid(add_valid), .add_value(add_value),
         .cnt_rd(cnt_rd), .cnt_index(cnt_index), .cnt_rvalid(cnt_rvalid), .cnt_rdata(cnt_rdata),
         .alarm(alarm)

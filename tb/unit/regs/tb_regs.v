@@ -89,9 +89,9 @@ module tb_regs;
     reg  [12*32-1:0] link_delay;
     reg  [11:0]      link_delay_valid;
 
-    wire [11:0]      out_enable, out_mode;
-    wire [12*4-1:0]  out_source;
-    wire [12*32-1:0] out_latency;
+    wire [12*2-1:0]  out_enable, out_mode;
+    wire [12*8-1:0]  out_source;
+    wire [12*64-1:0] out_latency;
     reg  [12*12-1:0] out_fill;
     reg  [12*11-1:0] out_queue_fill;
 
@@ -168,7 +168,8 @@ module tb_regs;
         .txfifo_inj_arm(txfifo_inj_arm), .txfifo_inj_done(txfifo_inj_done),
         .inj_bit(inj_bit), .inj_double(inj_double), .inj_header(inj_header),
         .link_events(link_events), .out_events(out_events), .global_events(global_events),
-        .lctl_events(lctl_events), .port_events(port_events),
+        .lctl_events(lctl_events), .port_events(port_events), .remap_events(36'd0),
+        .old_open(12'd0), .on_bank({12{active_bank}}),
         .add_valid(add_valid), .add_value(add_value),
         .irq(irq), .bus_ack(bus_ack), .bus_rdata(bus_rdata)
     );
@@ -369,7 +370,7 @@ module tb_regs;
                     counter_of = source;
             end else if (source < 400) begin
                 k = source - 384;
-                if (k <= 2 || k == 9)
+                if (k <= 3 || k == 9)
                     counter_of = source;
             end else if (source < 592) begin
                 if ((source - 400) % 16 < 10)
@@ -1080,7 +1081,7 @@ module tb_regs;
         // ---- Identity and reset values ------------------------------------
 
         spi_expect(16'h0000, 32'h4648_5331);
-        spi_expect(16'h0001, 32'h0001_0000);
+        spi_expect(16'h0001, 32'h0001_0001);
         spi_expect(16'h0002, 32'h0000_0000);
         spi_expect(16'h000D, 32'd1_000_000);
         spi_expect(16'h0201, 32'd2000);
@@ -1121,10 +1122,10 @@ module tb_regs;
             spi_expect(16'h0201 + 16*i, 32'd1560 + 37 * i);
             check("link_enable", link_enable[i], !i[0]);
             check("link_eth_port", link_eth_port[i], !i[0] && i[1]);
-            check("out_enable", out_enable[i], 1'b1);
-            check("out_mode", out_mode[i], i[1]);
-            check("out_source", out_source[4*i +: 4], i[3:0]);
-            check("out_latency", out_latency[32*i +: 32], 32'd1560 + 37 * i);
+            check("out_enable", out_enable[2*i], 1'b1);
+            check("out_mode", out_mode[2*i], i[1]);
+            check("out_source", out_source[8*i +: 4], i[3:0]);
+            check("out_latency", out_latency[64*i +: 32], 32'd1560 + 37 * i);
         end
 
         // Ethernet ports and the address table
@@ -1237,10 +1238,15 @@ module tb_regs;
         check("side reset right", right_pulses, 1);
         check("mac reset pulses", mac_pulses, 1);
         check("active bank", active_bank, 1'b1);
-        spi_expect(16'h0003, {4'd0, link_aligned, 6'd0, right_phase_error, left_phase_error,
+        spi_expect(16'h0003, {4'd0, link_aligned, 4'd0, 1'b1, 1'b0, right_phase_error, left_phase_error,
                               right_fail, left_fail, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b1});
         spi_write(16'h0002, 32'h0000_0002);
         check("active bank", active_bank, 1'b0);
+
+        // The swaps turned on the bank protection, which only a core reset
+        // clears, and the path table checks below write both banks
+        core_reset(20);
+        repeat (10) @(posedge core_clk);
         for (i = 0; i < 12; i = i + 3)
             spi_write(16'h0100 + 16*i, 32'h3);
         for (i = 0; i < 12; i = i + 1)
@@ -1574,7 +1580,7 @@ module tb_regs;
         repeat (10) @(posedge core_clk);
         spi_expect(16'h0006, 32'h0);
         spi_expect(16'h0201, 32'd2000);
-        check("config reset", out_enable, 12'd0);
+        check("config reset", out_enable, 24'd0);
         spi_expect(16'h0400 + 4*6, 32'd0);
         spi_expect(16'h0401 + 4*6, 32'd0);
         spi_expect(16'h0007, {phase_status_right, phase_status_left, 16'd0});

@@ -33,10 +33,21 @@ module router_slice (
   output wire [11:0]       inj_done,
 
   input  wire [12*4-1:0]   out_src,
-  output wire [12*35-1:0]  lanes,
-  output wire [12*35-1:0]  lanes_out,
+  output wire [12*36-1:0]  lanes,
+  output wire [12*36-1:0]  lanes_out,
+  output wire [11:0]       old_open,
+  output wire [11:0]       on_bank,
+  output wire [11:0]       lost_start,
   output wire [12*8-1:0]   events
 );
+
+  // Both banks name the same source, and the marker follows the bank
+  // input by twelve cycles as in the slice
+  reg [11:0] marker_pipe;
+
+  always @(posedge core_clk)
+    marker_pipe <= core_rst ? 12'd0 : {marker_pipe[10:0], active_bank};
+
 
   genvar i;
   generate
@@ -66,18 +77,23 @@ module router_slice (
         .inj_bit      (inj_bit),
         .inj_double   (inj_double),
         .inj_done     (inj_done[i]),
-        .lane         (lanes[35*i +: 35]),
+        .lane         (lanes[36*i +: 36]),
+        .old_open     (old_open[i]),
         .events       (events[8*i +: 8])
       );
     end
   endgenerate
 
   xbar crossbar (
-    .core_clk  (core_clk),
-    .core_rst  (core_rst),
-    .lanes_in  (lanes),
-    .out_src   (out_src),
-    .lanes_out (lanes_out)
+    .core_clk   (core_clk),
+    .core_rst   (core_rst),
+    .lanes_in   (lanes),
+    .out_src0   (out_src),
+    .out_src1   (out_src),
+    .marker     (marker_pipe[11]),
+    .lanes_out  (lanes_out),
+    .on_bank    (on_bank),
+    .lost_start (lost_start)
   );
 
 endmodule

@@ -39,8 +39,8 @@ module tb_router;
   reg               inj_double;
   wire [11:0]       inj_done;
   reg  [12*4-1:0]   out_src;
-  wire [12*35-1:0]  lanes;
-  wire [12*35-1:0]  lanes_out;
+  wire [12*36-1:0]  lanes;
+  wire [12*36-1:0]  lanes_out;
   wire [12*8-1:0]   events;
 
   router_slice dut (
@@ -455,9 +455,9 @@ module tb_router;
   always @(posedge core_clk)
     if (!core_rst) begin
       for (n = 0; n < 12; n = n + 1)
-        observe(n, lanes[35*n +: 35]);
+        observe(n, lanes[36*n +: 35]);
       for (n = 0; n < 12; n = n + 1)
-        observe(12 + n, lanes_out[35*n +: 35]);
+        observe(12 + n, lanes_out[36*n +: 35]);
       for (n = 0; n < LINKS; n = n + 1)
         for (b = 0; b < 8; b = b + 1)
           if (events[8*n + b])

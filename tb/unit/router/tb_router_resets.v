@@ -43,7 +43,7 @@ module tb_router_resets;
   reg  [12*4-1:0]   out_src   = {12{4'd15}};
   wire [11:0]       pt_rvalid, inj_done;
   wire [12*13-1:0]  pt_rdata;
-  wire [12*35-1:0]  lanes, lanes_out;
+  wire [12*36-1:0]  lanes, lanes_out;
   wire [12*8-1:0]   events;
 
   router_slice dut (
@@ -61,21 +61,24 @@ module tb_router_resets;
   // A second crossbar sees every lane with all but its valid bit replaced
   // by random bits while valid is low. Its outputs must match the slice's
   // wherever they are valid.
-  reg  [12*34-1:0] poison;
-  reg  [12*35-1:0] poisoned;
-  wire [12*35-1:0] shadow_out;
+  reg  [12*35-1:0] poison;
+  reg  [12*36-1:0] poisoned;
+  wire [12*36-1:0] shadow_out;
   integer          lane;
 
   always @* begin
     poisoned = lanes;
     for (lane = 0; lane < LINKS; lane = lane + 1)
-      if (!lanes[35*lane + 34])
-        poisoned[35*lane +: 34] = poison[34*lane +: 34];
+      if (!lanes[36*lane + 34]) begin
+        poisoned[36*lane +: 34]  = poison[35*lane +: 34];
+        poisoned[36*lane + 35]   = poison[35*lane + 34];
+      end
   end
 
   xbar shadow (
     .core_clk(core_clk), .core_rst(core_rst),
-    .lanes_in(poisoned), .out_src(out_src), .lanes_out(shadow_out)
+    .lanes_in(poisoned), .out_src0(out_src), .out_src1(out_src), .marker(1'b0),
+    .lanes_out(shadow_out), .on_bank(), .lost_start()
   );
 
   integer errors = 0;
@@ -387,10 +390,10 @@ module tb_router_resets;
   always @(posedge core_clk)
     if (!core_rst) begin
       for (lane = 0; lane < LINKS; lane = lane + 1) begin
-        observe(lane, lanes[35*lane +: 35]);
-        observe(12 + lane, lanes_out[35*lane +: 35]);
-        if (lanes_out[35*lane + 34] !== shadow_out[35*lane + 34] ||
-            (lanes_out[35*lane + 34] && lanes_out[35*lane +: 35] !== shadow_out[35*lane +: 35])) begin
+        observe(lane, lanes[36*lane +: 35]);
+        observe(12 + lane, lanes_out[36*lane +: 35]);
+        if (lanes_out[36*lane + 34] !== shadow_out[36*lane + 34] ||
+            (lanes_out[36*lane + 34] && lanes_out[36*lane +: 36] !== shadow_out[36*lane +: 36])) begin
           shadow_mismatches = shadow_mismatches + 1;
           fail("output changed by lane data while valid was low", lane, 0);
         end
@@ -559,7 +562,7 @@ module tb_router_resets;
       @(negedge core_clk);
       cycle = cycle + 1;
       for (lane = 0; lane < LINKS; lane = lane + 1)
-        poison[34*lane +: 34] = {$random(seed), $random(seed)};
+        poison[35*lane +: 35] = {$random(seed), $random(seed)};
       if (reset_left > 0) begin
         reset_left = reset_left - 1;
         core_rst   = reset_left > 0;
