@@ -11,7 +11,7 @@ SOURCES = $(RTL)/spi_port.v $(RTL)/reg_bridge.v $(RTL)/regfile.v $(RTL)/stats.v 
           $(ROOT)/flow/ooc/ooc_regs.v
 
 .PHONY: sim everycycle everycycle-bytes-over counters counter-resets counters-host-clears-dropped \
-        counter-resets-window-12 lint ooc
+        counter-resets-window-12 swap swap-cancel-ignored lint ooc
 
 $(BUILD)/tb_regs.vvp: tb_regs.v $(SOURCES)
 	mkdir -p $(BUILD)
@@ -85,6 +85,31 @@ counter-resets-window-12: $(BUILD)/counters/window_12/Vtb_counters
 	$< +seed=$(COUNTER_SEED) $(RESET_RUN) | tee $(BUILD)/counter-resets-window-12.log
 	grep -q "^FAIL .*: counter [0-9]* read " $(BUILD)/counter-resets-window-12.log
 	grep -q "^FAIL tb_counters" $(BUILD)/counter-resets-window-12.log
+
+# ---- Bank swap in the register file alone ----------------------------------
+
+$(BUILD)/swap/rtl/tb_swap.vvp: tb_swap.v $(RTL)/regfile.v
+	mkdir -p $(@D)
+	iverilog -g2012 -I$(RTL) -o $@ tb_swap.v $(RTL)/regfile.v
+
+swap: $(BUILD)/swap/rtl/tb_swap.vvp
+	vvp -n $< | tee $(BUILD)/swap.log
+	grep -q "^PASS tb_swap" $(BUILD)/swap.log
+
+# Planted register file whose timed swap ignores a cancel in the cycle it
+# is taken. The target passes only when tb_swap fails on the cancel at T.
+$(BUILD)/swap/cancel_ignored/regfile.v: $(RTL)/regfile.v
+	mkdir -p $(@D)
+	sed 's/!swap_offset\[31\] \&\& !swap_cancel;/!swap_offset[31];/' $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/swap/cancel_ignored/tb_swap.vvp: tb_swap.v $(BUILD)/swap/cancel_ignored/regfile.v
+	iverilog -g2012 -I$(RTL) -o $@ tb_swap.v $(@D)/regfile.v
+
+swap-cancel-ignored: $(BUILD)/swap/cancel_ignored/tb_swap.vvp
+	vvp -n $< | tee $(BUILD)/swap-cancel-ignored.log
+	grep -q "^FAIL cycle [0-9]*: cancel at T" $(BUILD)/swap-cancel-ignored.log
+	grep -q "^FAIL tb_swap" $(BUILD)/swap-cancel-ignored.log
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -I$(RTL) --top-module ooc_regs $(SOURCES)
