@@ -74,7 +74,7 @@ units:
 	    echo "unit $$unit"; BUILD=$(CURDIR)/$(BUILD)/units/$$unit sh tb/unit/$$unit/run.sh > $(BUILD)/units-$$unit.out 2>&1 || \
 	    { echo "unit $$unit FAILED, see $(BUILD)/units-$$unit.out"; status=1; }; done; \
 	$(MAKE) -C tb/unit/regs sim everycycle everycycle-bytes-over counters-host-clears-dropped counter-resets-window-12 \
-	    swap swap-cancel-ignored BUILD=$(CURDIR)/$(BUILD)/units/regs \
+	    swap swap-cancel-ignored remap-counts remap-counts-no-backlog BUILD=$(CURDIR)/$(BUILD)/units/regs \
 	    > $(BUILD)/units-regs.out 2>&1 || { echo "unit regs FAILED, see $(BUILD)/units-regs.out"; status=1; }; \
 	BUILD=$(CURDIR)/$(BUILD)/units/clocks sh tb/unit/clocks/sweeps.sh tb_insertion_sweep tb_insertion_jitter > $(BUILD)/units-sweeps.out 2>&1 || \
 	    { echo "clock sweeps FAILED, see $(BUILD)/units-sweeps.out"; status=1; }; \

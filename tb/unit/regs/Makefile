@@ -11,7 +11,7 @@ SOURCES = $(RTL)/spi_port.v $(RTL)/reg_bridge.v $(RTL)/regfile.v $(RTL)/stats.v 
           $(ROOT)/flow/ooc/ooc_regs.v
 
 .PHONY: sim everycycle everycycle-bytes-over counters counter-resets counters-host-clears-dropped \
-        counter-resets-window-12 swap swap-cancel-ignored lint ooc
+        counter-resets-window-12 swap swap-cancel-ignored remap-counts remap-counts-no-backlog lint ooc
 
 $(BUILD)/tb_regs.vvp: tb_regs.v $(SOURCES)
 	mkdir -p $(BUILD)
@@ -85,6 +85,32 @@ counter-resets-window-12: $(BUILD)/counters/window_12/Vtb_counters
 	$< +seed=$(COUNTER_SEED) $(RESET_RUN) | tee $(BUILD)/counter-resets-window-12.log
 	grep -q "^FAIL .*: counter [0-9]* read " $(BUILD)/counter-resets-window-12.log
 	grep -q "^FAIL tb_counters" $(BUILD)/counter-resets-window-12.log
+
+# ---- Remap counters, several lost starts of one output in one cycle ---------
+
+$(BUILD)/remap/rtl/stats.v: $(RTL)/stats.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# Planted block that drops the backlog, so only one of the strobes of an
+# output in one cycle is counted
+$(BUILD)/remap/no_backlog/stats.v: $(RTL)/stats.v
+	mkdir -p $(@D)
+	sed "s/backlog <= total\[1:0\] - {1'b0, total != 3'd0};/backlog <= 2'd0;/" $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/remap/%/Vtb_remap_counts: tb_remap_counts.v $(BUILD)/remap/%/stats.v
+	$(VERILATOR) --top-module tb_remap_counts -Mdir $(@D) tb_remap_counts.v $(@D)/stats.v > $(@D)/build.log 2>&1 || \
+	    { tail -20 $(@D)/build.log; exit 1; }
+
+remap-counts: $(BUILD)/remap/rtl/Vtb_remap_counts
+	$< | tee $(BUILD)/remap-counts.log
+	grep -q "^PASS tb_remap_counts" $(BUILD)/remap-counts.log
+
+remap-counts-no-backlog: $(BUILD)/remap/no_backlog/Vtb_remap_counts
+	$< | tee $(BUILD)/remap-counts-no-backlog.log
+	grep -q "^FAIL cycle [0-9]*: remap counter" $(BUILD)/remap-counts-no-backlog.log
+	grep -q "^FAIL tb_remap_counts" $(BUILD)/remap-counts-no-backlog.log
 
 # ---- Bank swap in the register file alone ----------------------------------
 
