@@ -378,13 +378,20 @@ module regfile #(
                         link_relink[i] <= bus_wdata[1];
                         link_eth_port[i] <= bus_wdata[2];
                     end
-                    if (output_write && !bank_refused && unit == i && register[0] == 1'b0) begin
-                        out_enable[2*i + register[3]]            <= bus_wdata[0];
-                        out_mode[2*i + register[3]]              <= bus_wdata[1];
-                        out_source[8*i + 4*register[3] +: 4]     <= bus_wdata[11:8];
+                    if (output_write && !bank_refused && unit == i && register == 4'h0) begin
+                        out_enable[2*i]      <= bus_wdata[0];
+                        out_mode[2*i]        <= bus_wdata[1];
+                        out_source[8*i +: 4] <= bus_wdata[11:8];
                     end
-                    if (output_write && !bank_refused && unit == i && register[0] == 1'b1)
-                        out_latency[64*i + 32*register[3] +: 32] <= bus_wdata;
+                    if (output_write && !bank_refused && unit == i && register == 4'h8) begin
+                        out_enable[2*i + 1]      <= bus_wdata[0];
+                        out_mode[2*i + 1]        <= bus_wdata[1];
+                        out_source[8*i + 4 +: 4] <= bus_wdata[11:8];
+                    end
+                    if (output_write && !bank_refused && unit == i && register == 4'h1)
+                        out_latency[64*i +: 32] <= bus_wdata;
+                    if (output_write && !bank_refused && unit == i && register == 4'h9)
+                        out_latency[64*i + 32 +: 32] <= bus_wdata;
                 end
             end
         end
