@@ -387,7 +387,8 @@ starts tagged with the new bank and addressed to it that pass on the new
 source's lane while the selector still serves the old one, starts that its
 writer does not accept, and frames that leave more than one symbol after their
 R. Each lost start also raises the drop alarm (Slice Specification, section
-16.6).
+16.6). Events of one output that come in one cycle reach its counter one per
+cycle, so a read can miss events of the last two cycles before it.
 
 The control-frame counters of each link are given in the following table.
 

@@ -965,13 +965,17 @@ configuration changes only at a swap.
 
 A swap is commanded at once (CTRL.bank_swap) or at a time T of the local count
 (SWAP_TIME, then CTRL.swap_at_time). A timed swap is taken at the end of the
-first core_clk cycle whose local count v satisfies (v - T) mod 2^32 < 2^31, so
-a T already passed when the command arrives is taken at once. An immediate swap
-is taken at the end of the cycle in which the write reaches the register file.
+first core_clk cycle whose local count v satisfies (v - T) mod 2^32 < 2^31,
+from the cycle of the arming write on, so a T already passed when the command
+arrives is taken at the end of that write's cycle. An immediate swap is taken
+at the end of the cycle in which the write reaches the register file, and a
+write that sets both bank_swap and swap_at_time swaps at once.
 CTRL.swap_cancel disarms a timed swap that has not been taken, and has no effect
-in the cycle of the swap or later. A core reset disarms it too. SWAP_LAST holds
-the local count of the last swap cycle, so the host can see whether a timed swap
-came at T or later.
+in the cycle of the swap or later. A cancel that reaches the register file in
+the cycle whose end would take the swap wins. A core reset disarms it too.
+SWAP_LAST holds the local count of the last swap cycle, so the host can see
+whether a timed swap came at T or later. The local count moves in steps of
+16 ns, so a timed swap taken on time has SWAP_LAST from T + 16 to T + 31 ns.
 
 The first cycle in which STATUS.active_bank holds the new bank is the swap
 cycle. Every router sees the change SWAP_ROUTER cycles after it, in cycle s. A
@@ -1013,7 +1017,9 @@ old lane's beat of that cycle. When no frame addressed to the output (its own
 mask bit set) is in progress on the old lane, it serves the new lane from the
 next cycle. Otherwise it stays on the old lane until that frame has ended and
 moves in the cycle after the end. A frame on the old lane that is not addressed
-to the output never holds the selector. On the new lane it takes the first
+to the output never holds the selector. When such a frame is open on the output
+as the selector moves, it is ended there with an abort, which the writer
+ignores because the frame does not carry its mask bit. On the new lane it takes the first
 start tagged with the new bank. A start on the new lane tagged with the old
 bank and addressed to the output is blanked. A frame is therefore routed,
 selected and timed wholly under one configuration.
@@ -1031,7 +1037,10 @@ start strobe and a simulation assertion show.
 STATUS.swap_pending is set in the swap cycle. It is cleared when every router
 has ended the frame it had in progress at s, every output serves the new bank,
 and the last old-bank frame's last header byte has reached its writer, so the
-old bank is not released while a writer can still read it. A router with no
+old bank is not released while a writer can still read it. The register file
+clears it in the fifth cycle after both the routers' old frames have reached
+their lanes and every output serves the new bank, which covers the three
+crossbar stages and the writer's copy of its settings. A router with no
 frame in progress is done at once. A frame is ended by its end symbol, by the
 length limit of section 3.2 (2,060 bytes, 41.2 µs at 50 MB/s) or by a loss of
 alignment, so swap_pending clears at most 41.6 µs after the swap cycle. When it
@@ -1135,7 +1144,7 @@ following sequence of register accesses.
    the slice before T, and two SPI writes take 22.4 µs at 5 MHz. For a remap with
    no traffic on the changed paths, CTRL.bank_swap swaps at once.
 6. Read STATUS until swap_pending is clear. Then read SWAP_LAST, which must not
-   be later than T by more than one cycle, the remap counter of every changed
+   be later than T + 31 ns (section 16.2), the remap counter of every changed
    output, link counter 9 of every changed source, output counter 6 and global
    counter 3. Unchanged counts confirm a hitless remap.
 
