@@ -442,3 +442,23 @@ Both seeds pass a third above their clocks. The sclk margin is smaller than on 4
 now runs from edge_bit through the run's near test to the enable of the reference run registers (five LUT levels, 5.0
 ns on seed 2). The lock path into sclk_mid is two LUT levels, where it set the worst path of seed 4's sclk_right in
 the whole slice of 4d8d379 (runs/r15-release).
+
+## 19 Hitless Remap, Commits 21f8b71 and 003c979
+
+The units that the remap changed ran alone, seed 1 each, with `BUILD=build/ooc-remap flow/ooc/run.sh UNIT 1`: the
+routers and crossbar (`router_slice`, bank bit, old_open, selection across a swap) and the output port (banked
+settings, start after an end, held-frame strobe) on 21f8b71, the register port and counters (banked output
+registers, swap, protection, remap counters) on 003c979. The crossbar has no wrapper of its own and is timed inside
+`router_slice`.
+
+| Unit | COMB | FF | DP16KD | Clock | Target | Achieved | Margin | Before (section) |
+|---|--:|--:|--:|---|--:|--:|--:|--:|
+| router | 8,482 | 6,755 | 12 | core_clk | 83 | 145.14 | +74.9 % | 148.13 (12) |
+| out_port | 2,694 | 1,361 | 11 | core_clk | 83 | 92.93 | +12.0 % | 90.89 (12) |
+| regs | 6,905 | 8,845 | 2 | reg_clk | 67 | 183.79 | +174.3 % | 199.20 (16) |
+| | | | | core_clk | 83 | 130.60 | +57.3 % | 141.20 (16) |
+
+Every unit passes a third above its clocks. The worst core_clk path of `router_slice` now runs from a crossbar
+source register through an output's sop decode, its hold test and the abort of a frame for other outputs into the
+reset of a mid-die register (6.89 ns). The output port's worst path still starts at the control-queue RAM output.
+Seeds 2 and 3 were not run.
