@@ -17,6 +17,8 @@ release_replaced#out_port#delay_reader.v#s/^        cur_valid     <= 1'"'"'b1;/ 
 first_twice#link_rx#link_rx.v#s/^      seen <= 1'"'"'b1;/      seen <= 1'"'"'b0;/#first symbol marked in stages 1 and 2
 stamp_late#link_rx#link_rx.v#s/index == at(5)) stamp\[7:0\]/index == length[11:0] - 12'"'"'d3) stamp[7:0]/#after its stamp changed
 sop_and_eop#router#router.v#s/lane_eop    <= tap_valid \&\& tap_pass \&\& tap_eop;/lane_eop    <= tap_valid \&\& tap_pass \&\& (tap_eop || tap_sop);/#beat marked as both sop and eop
+bank_in_frame#router#router.v#s/^    if (tap_start || !passing)$/    if (1'"'"'b1)/#bank changed inside a frame
+close_overlap#out_port#delay_writer.v#s/^      reporting    <= closing;/      reporting    <= closing || reporting;/#header write while the last frame closes
 '
 
 # Unit tests that reach each check, run from a copy of the tree
