@@ -101,7 +101,7 @@ synth:
 copies: synth
 	$(PYTHON) scripts/check_copies.py $(BUILD)/synth/fhs_top.json
 
-# LUT levels into each side's sclk_mid flop
+# LUT levels into each side's sclk_mid flop and run update flops
 depth: synth
 	$(PYTHON) tb/unit/clocks/tb_lock_depth.py $(BUILD)/synth/fhs_top.json
 

@@ -5,7 +5,7 @@
 # edge and 6 to 11 in bank 3 on the right edge. Left to itself the placer
 # pulled the receivers' gearing to the top corners, up to 75 rows from their
 # pins (runs/r10-release). So each link's gearing and transmitter is kept in a
-# box around its own pins, and each side's bring-up beside its phase pad.
+# box around its own pins, and each side's phase pad stage beside its pad.
 # Boxes for the RGMII ports' logic beside their pins stalled the strict
 # legaliser on most seeds (runs/r10-release, runs/r11-release). The static
 # placer legalises the block RAMs first and then places the logic around
@@ -25,10 +25,12 @@ PHASE_ROWS = 8     # rows either side of a phase pad for the bring-up
 WIDTH, HEIGHT = 125, 94
 LINK_PIN_ROWS = [53, 56, 71, 74, 77, 80, 53, 56, 71, 74, 77, 80]
 
-# Tile row of both phase pads (T3 and T24). The phase detector runs on sclk
-# from the pad's IDDRX2F through eight LUT levels, and with the bring-up
-# spread over the whole edge that path missed sclk on the full device
-# (runs/r13-release), so the bring-up is kept beside its pad.
+# Tile row of both phase pads (T3 and T24). Only the detector's pad stage is
+# kept beside its pad: the flops that register the IDDRX2F word and their
+# LUTs, the reference and toggle flops and the mux that drives the pad. With
+# the whole bring-up held there, the placed wire length of the slice grew by
+# 3 % and routing slowed by half once the mean-position detector had doubled
+# it (runs/r17-routing).
 PHASE_PAD_ROW = 83
 
 # The top block RAM row and, per FIFO, the first and last column of its
@@ -63,24 +65,54 @@ for fifo, (first, last) in PORT_RAM_COLUMNS.items():
 # ---- Cells -----------------------------------------------------------------
 
 LINK = re.compile(r"^core\.(?:link_rx_g\[(\d+)\]\.rx\.gear|out_g\[(\d+)\]\.tx)\.")
-SIDE = re.compile(r"^clocks\.bringup_(left|right)\.")
+PAD_STAGE = re.compile(r"^clocks\.bringup_(left|right)\.(?:last_bit|word_change|word_single|word_position|"
+                       r"word_frame|frame|reference|phase_toggle)_TRELLIS_FF_Q(?:_\d+)?$")
+PAD = re.compile(r"^phase_pad_(left|right)\$")
 PORT_RAM = re.compile(r"^core\.(eth_g\[\d\]\.(?:rx|tx))\.fifo\.")
 IO_CELLS = ("DELAYF", "DELAYG", "IDDRX1F", "IDDRX2F", "ODDRX1F", "ODDRX2F", "TRELLIS_IO",
             "IOLOGIC", "SIOLOGIC")
+
+# ---- Phase pad stage -------------------------------------------------------
+
+def logic_inputs(cell, levels):
+    found = []
+    for port in ("DI", "M", "A", "B", "C", "D"):
+        net = cell.ports[port].net if port in cell.ports else None
+        source = net.driver.cell if net is not None else None
+        if source is not None and source.type == "TRELLIS_COMB" and source.name.startswith("clocks."):
+            found.append(source.name)
+            if levels > 1:
+                found += logic_inputs(source, levels - 1)
+    return found
+
+pad_stage = {}
+for name, cell in ctx.cells:
+    pad = PAD.match(name) if cell.type == "TRELLIS_IO" else None
+    flop = PAD_STAGE.match(name) if cell.type == "TRELLIS_FF" else None
+    if pad and "I" in cell.ports and cell.ports["I"].net is not None:
+        driver = cell.ports["I"].net.driver.cell
+        if driver is not None and driver.type == "TRELLIS_COMB":
+            pad_stage[driver.name] = pad.group(1)
+    elif flop:
+        pad_stage[name] = flop.group(1)
+        for source in logic_inputs(cell, 2):
+            pad_stage[source] = flop.group(1)
+
+# ---- Cells -----------------------------------------------------------------
 
 counts = {}
 for name, cell in ctx.cells:
     if cell.type in IO_CELLS:
         continue
     link = LINK.match(name)
-    side = SIDE.match(name)
+    side = pad_stage.get(name)
     port_ram = PORT_RAM.match(name) if cell.type == "DP16KD" else None
     if port_ram:
         region = "ram_" + port_ram.group(1)
     elif link:
         region = "link%s" % (link.group(1) or link.group(2))
     elif side:
-        region = "%s_edge" % side.group(1)
+        region = "%s_edge" % side
     else:
         continue
     ctx.constrainCellToRegion(name, region)

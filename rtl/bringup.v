@@ -292,7 +292,7 @@ module bringup #(
   reg        error;
   reg        valid_status;
   reg  [5:0] status_bits;
-  reg  [3:0] settle;
+  reg  [4:0] settle;
 
   // Q0 is the earliest bit, so bit i of the change mask marks an edge just
   // before sample i of this word.
@@ -318,6 +318,29 @@ module bringup #(
   // Words alternate between the two halves of the frame
   wire [2:0] frame_bit = {word_frame, word_position};
 
+  // The run takes each word one sclk cycle later, with its drift already
+  // classed against both bits the run can hold by then: the bit it holds
+  // now, and the bit of the word it takes in this cycle. The run update
+  // then starts from flops and one select instead of a subtraction.
+  reg        step_single;
+  reg        step_break;
+  reg  [2:0] step_bit;
+  reg  [2:0] kept_class;
+  reg  [2:0] moved_class;
+  reg        edge_moved;
+
+  wire [2:0] drift_kept  = frame_bit - edge_bit;
+  wire [2:0] drift_moved = frame_bit - step_bit;
+
+  // class bits: drift 0, drift 1, drift 7
+  always @(posedge sclk) begin
+    step_single <= !detect_rst && word_change && word_single;
+    step_break  <= !detect_rst && word_change && !word_single;
+    step_bit    <= frame_bit;
+    kept_class  <= {drift_kept == 3'd7, drift_kept == 3'd1, drift_kept == 3'd0};
+    moved_class <= {drift_moved == 3'd7, drift_moved == 3'd1, drift_moved == 3'd0};
+  end
+
   // An edge near a sampling point lands on either of two bits. A run keeps
   // its earlier bit and counts the edges on the later one, and its position
   // is the earlier bit plus the share of later edges, in 1/64 bit. The share
@@ -331,61 +354,102 @@ module bringup #(
   localparam integer EDGES_LOG2 = 6;
   localparam [6:0]   EDGES      = 7'd1 << EDGES_LOG2;
 
-  wire [2:0] drift    = frame_bit - edge_bit;
-  wire       near     = (drift == 3'd0) || (drift == 3'd1) || (drift == 3'd7 && !late);
-  wire       earlier  = (drift == 3'd7);
-  wire [2:0] run_bit  = earlier ? frame_bit : edge_bit;
+  // The run's length and the settle count are also decoded into flops, and
+  // the update is split into kept decisions, each a few LUTs from flops.
+  // Synthesis of the whole slice otherwise folds them into one chain of
+  // up to ten LUT levels.
+  reg        run_empty;
+  reg        run_full;
+  reg        run_done;
+  reg        settled;
+
+  (* keep *) wire [2:0] drift_class = edge_moved ? moved_class : kept_class;
+  (* keep *) wire       near        = drift_class[0] || drift_class[1] || (drift_class[2] && !late);
+  (* keep *) wire       active      = step_single && settled;
+  (* keep *) wire       full_ready  = active && run_full;
+  (* keep *) wire       grow_ready  = active && !run_empty && !run_done && !(use_reference && run_full);
+  (* keep *) wire       switching   = full_ready && use_reference && near;
+  (* keep *) wire       starting    = active && (run_empty || !near);
+  (* keep *) wire       growing     = grow_ready && near;
+
+  wire       earlier  = drift_class[2];
+  wire [2:0] run_bit  = earlier ? step_bit : edge_bit;
   wire [6:0] hits_up  = hits + 7'd1;
-  wire [6:0] run_hits = earlier ? run : (drift == 3'd1) ? hits_up : hits;
-  wire       run_full = (run == EDGES - 7'd1);
-  wire       take     = word_change && settle == 4'd0 && word_single && run_full && near;
+  wire [6:0] run_hits = earlier ? run : drift_class[1] ? hits_up : hits;
+  wire       take     = full_ready && near;
 
   // After the lock only a move of two bits or more is an error
   reg  [2:0] locked_bit;
-  wire [2:0] moved      = frame_bit - locked_bit;
+  wire [2:0] moved      = step_bit - locked_bit;
   wire       jumped     = (moved != 3'd0) && (moved != 3'd1) && (moved != 3'd7);
 
-  // Changes are ignored for 15 cycles after the switch to the toggle, longer
-  // than the pad loop. Reference edges still under way and the pad's change
-  // at the switch, which can fall one bit after the toggle's edges, would
-  // otherwise start a run on the wrong bit. The answer is taken once, from
-  // the first EDGES edges of a toggle run, and then held.
+  // Changes are ignored for 15 cycles after the pad switches to the toggle,
+  // longer than the pad loop. Reference edges still under way and the pad's
+  // change at the switch, which can fall one bit after the toggle's edges,
+  // would otherwise start a run on the wrong bit. The switch reaches the pad
+  // one cycle after the word that decides it, so the count starts at 16. The
+  // answer is taken once, from the first EDGES edges of a toggle run, and
+  // then held.
   always @(posedge sclk)
     if (detect_rst) begin
       run           <= 7'd0;
+      run_empty     <= 1'b1;
+      run_full      <= 1'b0;
+      run_done      <= 1'b0;
       hits          <= 7'd0;
       use_reference <= 1'b1;
       edge_bit      <= 3'd0;
+      edge_moved    <= 1'b0;
       late          <= 1'b0;
       error         <= 1'b0;
-      settle        <= 4'd0;
-    end else if (settle != 4'd0) begin
-      settle <= settle - 4'd1;
-    end else if (word_change) begin
-      if (!word_single) begin
-        run <= 7'd0;
-      end else if (use_reference && run_full && near) begin
-        use_reference <= 1'b0;
-        run           <= 7'd0;
-        settle        <= 4'd15;
-      end else begin
-        if (run != 7'd0 && near) begin
-          if (run != EDGES) begin
-            run      <= run + 7'd1;
-            edge_bit <= run_bit;
-            hits     <= run_hits;
-            if (drift != 3'd0)
-              late <= 1'b1;
-          end
-        end else begin
-          run      <= 7'd1;
-          edge_bit <= frame_bit;
-          hits     <= 7'd0;
-          late     <= 1'b0;
-        end
-        if (mid_locked && jumped)
-          error <= 1'b1;
+      settle        <= 5'd0;
+      settled       <= 1'b1;
+    end else begin
+      edge_moved <= starting || (growing && earlier);
+
+      if (!settled) begin
+        settle  <= settle - 5'd1;
+        settled <= (settle == 5'd1);
       end
+
+      // run ends
+      if ((settled && step_break) || switching) begin
+        run       <= 7'd0;
+        run_empty <= 1'b1;
+        run_full  <= 1'b0;
+        run_done  <= 1'b0;
+      end
+
+      if (switching) begin
+        use_reference <= 1'b0;
+        settle        <= 5'd16;
+        settled       <= 1'b0;
+      end
+
+      if (growing) begin
+        run      <= run + 7'd1;
+        run_full <= (run == EDGES - 7'd2);
+        run_done <= run_full;
+        edge_bit <= run_bit;
+        hits     <= run_hits;
+        if (!drift_class[0])
+          late <= 1'b1;
+      end
+
+      if (starting) begin
+        run       <= 7'd1;
+        run_empty <= 1'b0;
+        run_full  <= 1'b0;
+        run_done  <= 1'b0;
+        edge_bit  <= step_bit;
+        hits      <= 7'd0;
+        late      <= 1'b0;
+      end
+
+      // mid_locked is only set once the pad carries the toggle, so no
+      // switch can fall in the same cycle
+      if (active && mid_locked && jumped)
+        error <= 1'b1;
     end
 
   // The decision is pipelined over four cycles: the run's earlier bit and
