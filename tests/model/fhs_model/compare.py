@@ -15,6 +15,7 @@ a record that the prediction needs (a check that cannot run fails).
 
 import argparse
 import sys
+from dataclasses import replace
 from fractions import Fraction
 
 from . import constants as c
@@ -86,6 +87,28 @@ def compare_frame(report, predicted, record, length):
     return good
 
 
+def compare_alternatives(report, predicted, record, length):
+    """Compare a tx record with a prediction that the swap window leaves open.
+
+    The record must match one of the permitted departures and its bytes;
+    mismatch lines are written only when none matches.
+    """
+    if not predicted.alternatives:
+        return compare_frame(report, predicted, record, length)
+    quiet = Report(_Sink())
+    options = [predicted] + [replace(predicted, departure=moment, data=data, alternatives=[])
+                             for moment, data in predicted.alternatives]
+    for option in options:
+        if compare_frame(quiet, option, record, length):
+            return True
+    return compare_frame(report, predicted, record, length)
+
+
+class _Sink:
+    def write(self, text):
+        pass
+
+
 def run(stimulus_path, log_path, stream=sys.stdout):
     """Run the comparison; returns the exit status."""
     def cannot_run(message):
@@ -139,6 +162,7 @@ def run(stimulus_path, log_path, stream=sys.stdout):
         seen.setdefault((record.segment, record.link), []).append(record)
     expected = {}
     matched = []
+    decided = 0
     for frame in prediction.frames:
         expected.setdefault((frame.segment, frame.output), []).append(frame)
     for key in sorted(set(seen) | set(expected)):
@@ -148,18 +172,28 @@ def run(stimulus_path, log_path, stream=sys.stdout):
         while index_wanted < len(wanted) or index_got < len(got):
             predicted = wanted[index_wanted] if index_wanted < len(wanted) else None
             record = got[index_got] if index_got < len(got) else None
+            times = [predicted.departure] + [moment for moment, _ in predicted.alternatives] \
+                if predicted is not None else []
             if predicted is not None and record is not None \
-                    and abs(record.time - predicted.departure) <= c.MATCH_WINDOW_NS:
+                    and any(abs(record.time - moment) <= c.MATCH_WINDOW_NS for moment in times):
                 index_wanted += 1
                 index_got += 1
                 if predicted.optional:
                     continue
-                if compare_frame(report, predicted, record, lengths[int(predicted.label.split(":")[1])]):
+                length = lengths[int(predicted.label.split(":")[1])]
+                if predicted.alternatives or predicted.maybe_absent:
+                    decided += 1
+                if compare_alternatives(report, predicted, record, length):
                     report.passed += 1
                     matched.append((predicted, record))
                 else:
                     report.failed += 1
-            elif predicted is None or (record is not None and record.time < predicted.departure):
+            elif predicted is not None and predicted.maybe_absent and \
+                    (record is None or record.time > max(times) + c.MATCH_WINDOW_NS):
+                index_wanted += 1
+                decided += 1
+                report.passed += 1
+            elif predicted is None or (record is not None and record.time < min(times)):
                 index_got += 1
                 report.line("out %d" % key[1], "log:%d" % record.line, "frame", "none",
                             "unexpected at %s" % _time_text(record.time))
@@ -213,6 +247,9 @@ def run(stimulus_path, log_path, stream=sys.stdout):
         for text in result.records:
             stream.write("record: %s\n" % text)
 
+    if prediction.undecided:
+        stream.write("record: %d frames with a first header byte in the swap's window of cycle s, "
+                     "%d of them decided among the permitted outcomes\n" % (prediction.undecided, decided))
     if report.passed + report.failed == 0:
         return cannot_run("nothing to check")
     stream.write("%d passed, %d failed\n" % (report.passed, report.failed))

@@ -149,6 +149,26 @@ SYNC_ERROR_NS   = 8
 OFFSET_TOLERANCE_NS = 4
 
 # ----------------------------------------------------------------------------
+# Swap timing, in core_clk cycles of 16 ns
+# ----------------------------------------------------------------------------
+# Symbol k of a frame (k = 0 the start symbol) is at the router's input
+# register in the first cycle whose local count is at least T_rx + 20 k + X,
+# with X somewhere in (EARLY, LATE]. Every frame of the load90, smoke,
+# resets3 and framing runs on the release 1.0 RTL (1c44e4d) fitted one X in
+# that window. Those runs only had T_rx of 0 mod 4, for which the window
+# names one cycle, so other phases can leave two cycles open.
+RX_ROUTER_EARLY_NS = 164
+RX_ROUTER_LATE_NS  = 168
+SWAP_ROUTER_CYCLES = 2          # swap cycle to cycle s, when the routers see it
+LANE_CYCLES     = 13            # router input register to the selection stage
+HELD_NS         = SYMBOL_NS     # a frame leaving later than R plus this is held
+# swap_pending clears after the last old frame's end at its router once
+# its header has reached the writer and the status has passed its
+# registers. The model knows the end only at the router, so it keeps
+# host writes clear of this much time after it.
+PENDING_TAIL_NS = 800
+
+# ----------------------------------------------------------------------------
 # Register map, word addresses
 # ----------------------------------------------------------------------------
 REG_ID          = 0x0000
@@ -164,17 +184,22 @@ REG_INJECT      = 0x000E
 REG_LINK_BASE   = 0x0100
 REG_OUT_BASE    = 0x0200
 REG_PATH_BASE   = 0x1000
+REG_SWAP_TIME   = 0x0010
+REG_SWAP_LAST   = 0x0011
 REG_COUNTER_BASE = 0x4000
 
 ID_VALUE        = 0x46485331
-VERSION_VALUE   = 0x00010000
+VERSION_VALUE   = 0x00010001
 
 CTRL_TB_ARM     = 0x01
 CTRL_BANK_SWAP  = 0x02
+CTRL_SWAP_AT_TIME = 0x04
+CTRL_SWAP_CANCEL = 0x08
 CTRL_MAC_RESET  = 0x40
 
 OUT_CTRL        = 0             # offsets inside an output's 16 words
 OUT_LATENCY     = 1
+OUT_BANK_STRIDE = 8             # bank 1 of OUT_CTRL and OUT_LATENCY
 OUT_LATENCY_RESET = 2000
 SYNC_PERIOD_RESET = 1000000
 
@@ -191,6 +216,7 @@ COUNTER_LINK_BASE = 0
 COUNTER_OUT_BASE  = 192
 COUNTER_GLOBAL_BASE = 384
 COUNTER_STRIDE  = 16
+COUNTER_REMAP_BASE = 672
 
 # link k
 C_LINK_GOOD       = 0           # 64 bit, k 0 and 1
@@ -224,6 +250,7 @@ C_OUT_FRAGMENT    = 11
 C_SYNC_EDGE       = 0
 C_SYNC_ERROR      = 1
 C_SYNC_LOAD       = 2
+C_REFUSED         = 3
 C_PARITY          = 8
 
 WIDE_COUNTERS = {C_LINK_GOOD, C_OUT_SENT}
@@ -244,9 +271,14 @@ def global_counter(k):
     return COUNTER_GLOBAL_BASE + k
 
 
-def out_register(output, offset):
-    """Word address of register offset of output."""
-    return REG_OUT_BASE + OUT_STRIDE * output + offset
+def out_register(output, offset, bank=0):
+    """Word address of register offset of output, in bank for OUT_CTRL and OUT_LATENCY."""
+    return REG_OUT_BASE + OUT_STRIDE * output + OUT_BANK_STRIDE * bank + offset
+
+
+def remap_counter(output):
+    """Counter index of the remap counter of output."""
+    return COUNTER_REMAP_BASE + output
 
 
 def link_register(link, offset):

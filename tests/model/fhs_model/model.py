@@ -43,7 +43,7 @@ from . import crc
 from .stim import CORE_RESETS
 
 ASSUMPTIONS = (
-    "core reset returns every register, path entry and counter to its reset value",
+    "core reset returns every register and counter to its reset value, and the path entries keep theirs",
     "the router checks the path entry before the header length",
     "an output's sent counter counts frames ending in K29.7 only; aborted frames count apart",
     "a default stamp uses the true pin time in whole ns, rounded down",
@@ -95,6 +95,8 @@ class Predicted:
     time_error: bool = False
     optional: bool = False
     hidden: bool = False                # optional only because a side reset can hide it at the pin
+    alternatives: list = field(default_factory=list)    # other permitted (departure, data), swap window
+    maybe_absent: bool = False          # the swap window also permits that the frame never leaves
 
 
 @dataclass
@@ -114,6 +116,9 @@ class Prediction:
     counters: List[dict] = field(default_factory=list)
     loads: List[LoadPrediction] = field(default_factory=list)
     received: int = 0
+    undecided: int = 0                  # frames whose bank the swap window leaves open
+    events: List[dict] = field(default_factory=list)   # per segment, {index: [local times]}
+    swaps: List[list] = field(default_factory=list)    # per segment, Swap records
 
 
 # ----------------------------------------------------------------------------
@@ -145,6 +150,35 @@ def round_to_phase(true_time, phase):
     """Nearest value congruent to phase mod 20 (T_rx from a true pin time)."""
     steps = floor((Fraction(true_time) - phase) / c.SYMBOL_NS + Fraction(1, 2))
     return phase + steps * c.SYMBOL_NS
+
+
+def release_time(item, mode, latency):
+    """(R, late, time error) of a lane frame under one mode and L, after the bounds."""
+    t_rx = item.t_rx
+    base = item.t_launch if mode == 1 else t_rx
+    ahead = ((base + latency) - t_rx) & c.COUNT_MASK
+    if ahead > c.SPAN_NS:
+        return t_rx + c.LAT_MIN_NS, False, True
+    if ahead < c.LAT_MIN_NS:
+        return t_rx + c.LAT_MIN_NS, True, False
+    return t_rx + ahead, False, False
+
+
+def egress_bytes(item, departure, offset):
+    """Bytes and care marks of a lane frame leaving at departure with the time-base offset."""
+    stamp_out = (round(departure) + offset) & c.COUNT_MASK
+    data = bytearray(item.data)
+    data[0] = 0
+    data[2:6] = stamp_out.to_bytes(4, "big")
+    care = list(item.care)
+    crc_at = c.HEADER_BYTES + item.frame.length
+    if len(data) >= crc_at + c.CRC_BYTES:
+        mask = crc.crc_bytes(crc.stamp_adjust(item.stamp, stamp_out, item.frame.length))
+        for index in range(c.CRC_BYTES):
+            data[crc_at + index] ^= mask[index]
+    else:
+        care[crc_at:] = [False] * max(0, len(care) - crc_at)
+    return data, care
 
 
 def wire_bytes(frame, stamp):
@@ -217,6 +251,18 @@ def event_landings(stimulus):
         if rank == 0:
             landings[id(events[number])] = (start + c.APPLY_EARLY_NS, start + c.APPLY_LATE_NS)
     return landings
+
+
+def banked(address, data):
+    """True for a write that the bank protection can refuse or that commands a swap."""
+    if address == c.REG_CTRL:
+        return bool(data & (c.CTRL_BANK_SWAP | c.CTRL_SWAP_AT_TIME | c.CTRL_SWAP_CANCEL))
+    if address == c.REG_SWAP_TIME:
+        return True
+    if c.REG_OUT_BASE <= address < c.REG_OUT_BASE + c.OUT_STRIDE * c.OUTPUTS:
+        offset = (address - c.REG_OUT_BASE) % c.OUT_STRIDE % c.OUT_BANK_STRIDE
+        return offset in (c.OUT_CTRL, c.OUT_LATENCY)
+    return c.REG_PATH_BASE <= address < c.REG_PATH_BASE + c.PATH_LINK_STRIDE * c.LINKS
 
 
 def frame_writes(pin, length):
@@ -331,6 +377,52 @@ class Register:
                 raise Ambiguous("register write lands while it is read")
         return result
 
+    def final(self):
+        """Value once every write has landed."""
+        return self.writes[-1][2] if self.writes else self.reset_value
+
+    def written_within(self, time_lo, time_hi):
+        """True when a write can land inside [time_lo, time_hi]."""
+        return any(apply_lo <= time_hi and apply_hi >= time_lo for apply_lo, apply_hi, _ in self.writes)
+
+
+def cycle_after(time, strict=False):
+    """Local count of the first core_clk cycle at (or strictly after) time."""
+    steps = Fraction(time) / c.CORE_STEP_NS
+    cycle = ceil(steps)
+    if strict and cycle == steps:
+        cycle += 1
+    return cycle * c.CORE_STEP_NS
+
+
+def router_cycles(t_rx, symbol):
+    """(lo, hi) cycle in which symbol k of a frame is at the router's input register."""
+    base = Fraction(t_rx) + c.SYMBOL_NS * symbol
+    return (cycle_after(base + c.RX_ROUTER_EARLY_NS, strict=True), cycle_after(base + c.RX_ROUTER_LATE_NS))
+
+
+@dataclass
+class Swap:
+    """One bank swap taken by the register file.
+
+    taken is the (lo, hi) local count of the cycle at whose end it is
+    taken, exact for a timed swap.  The routers see it in cycle s.
+    """
+    taken: tuple
+    new_bank: int
+    timed: bool
+    line: int
+    pending_end: tuple = (None, None)
+
+    @property
+    def swap_cycle(self):
+        return (self.taken[0] + c.CORE_STEP_NS, self.taken[1] + c.CORE_STEP_NS)
+
+    @property
+    def s(self):
+        step = c.CORE_STEP_NS * (1 + c.SWAP_ROUTER_CYCLES)
+        return (self.taken[0] + step, self.taken[1] + step)
+
 
 class Segment:
     """State of one epoch: from a core reset's end to the next reset."""
@@ -340,10 +432,14 @@ class Segment:
         self.epoch_ns = epoch_ns            # sim ns
         self.end_ns = end_ns                # sim ns of the next reset or None
         self.tx_origin = tx_origin          # local ns
-        self.out_ctrl = [Register(0) for _ in range(c.OUTPUTS)]
-        self.out_latency = [Register(c.OUT_LATENCY_RESET) for _ in range(c.OUTPUTS)]
+        self.out_ctrl = [[Register(0) for _ in range(c.BANKS)] for _ in range(c.OUTPUTS)]
+        self.out_latency = [[Register(c.OUT_LATENCY_RESET) for _ in range(c.BANKS)] for _ in range(c.OUTPUTS)]
+        self.live_ctrl = [[] for _ in range(c.OUTPUTS)]     # writes to the active bank before protection
         self.paths = {}                     # (link, bank, path) -> Register
-        self.swaps = []                     # apply windows of bank swaps
+        self.previous = None                # segment before the last core reset, whose path entries stay
+        self.swaps = []                     # Swap records in order
+        self.protect_from = None            # landing window of the first swap command
+        self.events = {}                    # counter index -> local times, remap and refusal counters
         self.arms = []                      # apply windows of tb_arm
         self.tb_prog = [Register(0), Register(0)]
         self.sync_period = Register(c.SYNC_PERIOD_RESET)
@@ -361,17 +457,45 @@ class Segment:
     def count(self, index, amount=1):
         self.counters[index] = self.counters.get(index, 0) + amount
 
+    def count_at(self, index, time):
+        self.count(index)
+        self.events.setdefault(index, []).append(time)
+
     def path_entry(self, link, bank, path):
         key = (link, bank, path)
         if key not in self.paths:
-            self.paths[key] = Register(0)
+            kept = self.previous.path_entry(link, bank, path).final() if self.previous else 0
+            self.paths[key] = Register(kept)
         return self.paths[key]
 
-    def active_bank(self, time_lo, time_hi):
-        settled = sum(1 for _, hi in self.swaps if hi < time_lo)
-        if any(lo <= time_hi and hi >= time_lo for lo, hi in self.swaps):
-            raise Ambiguous("bank swap lands at a frame boundary")
-        return settled & 1
+    def banks_at(self, cycle_lo, cycle_hi):
+        """Banks a frame whose first header byte is at the router in [cycle_lo, cycle_hi] can take.
+
+        A timed swap names its cycle s exactly, so two banks come back only
+        when the header byte's own window holds s.  An immediate swap lands
+        somewhere in its write's window, which the model does not resolve.
+        """
+        banks = {0}
+        for swap in self.swaps:
+            s_lo, s_hi = swap.s
+            if cycle_lo >= s_hi:
+                banks = {swap.new_bank}
+            elif cycle_hi >= s_lo:
+                if not swap.timed:
+                    raise Ambiguous("bank swap lands at a frame boundary")
+                banks = banks | {swap.new_bank}
+        return banks
+
+    def bank_at(self, time):
+        """Active bank at local time in the register file, None near a swap cycle."""
+        bank = 0
+        for swap in self.swaps:
+            lo, hi = swap.swap_cycle
+            if time >= hi:
+                bank = swap.new_bank
+            elif time >= lo:
+                return None
+        return bank
 
     def time_base(self, time_lo, time_hi):
         """(loaded, offset) in force somewhere in [time_lo, time_hi]."""
@@ -408,6 +532,13 @@ class LaneFrame:
     path: int = 0
     time_error: bool = False
     pin: Optional[Fraction] = None      # true local pin time of the start symbol
+    masks: dict = field(default_factory=dict)   # bank -> output mask, one entry per bank it can take
+    sop: tuple = (0, 0)                 # router cycles of the first header byte, lo and hi
+    end: tuple = (0, 0)                 # router cycles of the end
+
+    @property
+    def banks(self):
+        return sorted(self.masks)
 
 
 # ----------------------------------------------------------------------------
@@ -425,6 +556,8 @@ class Model:
         self._time_floor = []
         self._time_ceiling = []
         self._register_relinks = []
+        self._banked_ops = []
+        self.lost_starts = []
         self._build_segments()
 
     def issue(self, where, frame, field_name, expected="", got=""):
@@ -453,6 +586,8 @@ class Model:
             if len(origins) != 1:
                 raise ModelInputError("segment %d has %d txslot records, needs one" % (index, len(origins)))
             self.segments.append(Segment(index, epoch_ns, end_ns, origins[0]))
+            if index:
+                self.segments[-1].previous = self.segments[-2]
         if any(record.segment < 0 for record in self.log.records if record.kind != "read"):
             raise ModelInputError("log records before the first epoch")
 
@@ -499,11 +634,11 @@ class Model:
                 continue
             low, high = segment.local(apply_lo), segment.local(apply_hi)
             address, data = op.address, op.data
+            if banked(address, data):
+                self._banked_ops.append((segment, low, high, op))
             if address == c.REG_CTRL:
                 if data & c.CTRL_TB_ARM:
                     segment.arms.append((low, high))
-                if data & c.CTRL_BANK_SWAP:
-                    segment.swaps.append((low, high))
             elif address in (c.REG_TB_PROG_LO, c.REG_TB_PROG_HI):
                 segment.tb_prog[address - c.REG_TB_PROG_LO].write(low, high, data)
             elif address == c.REG_SYNC_PERIOD:
@@ -515,22 +650,147 @@ class Model:
                 segment.inject.write(low, high, data)
                 if data >> 31 & 1 and not data >> 16 & 7:
                     segment.inject_arms[data >> 12 & 0xF].append((low, high))
-            elif c.REG_OUT_BASE <= address < c.REG_OUT_BASE + c.OUT_STRIDE * c.OUTPUTS:
-                output, offset = divmod(address - c.REG_OUT_BASE, c.OUT_STRIDE)
-                if offset == c.OUT_CTRL:
-                    segment.out_ctrl[output].write(low, high, data)
-                elif offset == c.OUT_LATENCY:
-                    segment.out_latency[output].write(low, high, data)
-            elif c.REG_PATH_BASE <= address < c.REG_PATH_BASE + c.PATH_LINK_STRIDE * c.LINKS:
-                link, rest = divmod(address - c.REG_PATH_BASE, c.PATH_LINK_STRIDE)
-                bank, path = divmod(rest, c.PATH_BANK_STRIDE)
-                segment.path_entry(link, bank, path).write(low, high, data & 0x1FFF)
             elif c.REG_LINK_BASE <= address < c.REG_LINK_BASE + c.LINK_STRIDE * c.LINKS:
                 link, offset = divmod(address - c.REG_LINK_BASE, c.LINK_STRIDE)
                 if offset == c.LINK_CTRL and not (data & 1):
                     self.issue("host", "stim:%d" % op.line, "write", "link enabled", "link disable not modelled")
                 if offset == c.LINK_CTRL and data & 2:
                     self._register_relinks.append((segment.epoch_ns + high, link))
+
+    # ------------------------------------------------------------------------
+    # Banks, swaps and refusals
+    # ------------------------------------------------------------------------
+    def _router_spans(self, arrivals):
+        """Per segment, (link, first header byte, end) router cycles of every received frame."""
+        spans = {}
+        for (index, link), items in arrivals.items():
+            for frame, t_rx, _, lost in items:
+                sent = c.HEADER_BYTES + frame.length + c.CRC_BYTES if frame.trunc is None else frame.trunc
+                sent = min(sent, c.RUNAWAY_BYTES)
+                end_lo = router_cycles(t_rx, 1 + sent)[0]
+                end_hi = router_cycles(t_rx, 1 + sent + (c.ABORT_TAIL_NS // c.SYMBOL_NS if lost else 0))[1]
+                if lost:
+                    end_lo = router_cycles(t_rx, 1 + c.HEADER_BYTES)[0]
+                spans.setdefault(index, []).append((link, router_cycles(t_rx, 1), (end_lo, end_hi)))
+        return spans
+
+    def _take_swap(self, segment, taken, timed, line, spans):
+        active = segment.swaps[-1].new_bank if segment.swaps else 0
+        swap = Swap(taken=taken, new_bank=1 - active, timed=timed, line=line)
+        s_lo, s_hi = swap.s
+        done_lo, done_hi = s_lo, s_hi
+        for _, (sop_lo, sop_hi), (end_lo, end_hi) in spans.get(segment.index, []):
+            if sop_lo < s_hi and end_hi >= s_lo:
+                done_hi = max(done_hi, end_hi)
+                if sop_hi < s_lo and end_lo >= s_hi:
+                    done_lo = max(done_lo, end_lo)
+        swap.pending_end = (done_lo, done_hi + c.PENDING_TAIL_NS)
+        segment.swaps.append(swap)
+        return swap
+
+    def _state(self, segment, time, armed):
+        """(protect, armed or pending, active bank) at a local time; raises Ambiguous."""
+        protect = False
+        if segment.protect_from is not None:
+            lo, hi = segment.protect_from
+            if lo <= time <= hi:
+                raise Ambiguous("write lands with the first swap command")
+            protect = time > hi
+        busy = armed is not None
+        for swap in segment.swaps:
+            lo, hi = swap.taken[0], swap.pending_end[1]
+            if swap.taken[1] <= time < swap.pending_end[0]:
+                busy = True
+            elif lo <= time <= hi:
+                raise Ambiguous("write lands while the swap completes")
+        bank = segment.bank_at(time)
+        if bank is None:
+            raise Ambiguous("write lands in the swap cycle")
+        return protect, busy, bank
+
+    def _apply_banked(self, spans):
+        """Bank registers, path entries and swap commands in order, with their refusals."""
+        armed = {}                      # segment index -> (take cycle lo, hi, stimulus line)
+        for segment, low, high, op in sorted(self._banked_ops, key=lambda item: (item[3].time_ns, item[3].line)):
+            label = "stim:%d" % op.line
+            address, data = op.address, op.data
+
+            # An armed swap whose time has come is taken first
+            pending = armed.get(segment.index)
+            if pending is not None and pending[1] < low - c.CORE_STEP_NS:
+                self._take_swap(segment, (pending[0], pending[1]), pending[3], pending[2], spans)
+                armed.pop(segment.index)
+                pending = None
+            elif pending is not None and pending[0] <= high + c.CORE_STEP_NS:
+                self.issue("host", label, "write", "clear of the timed swap", "lands at its cycle")
+                continue
+            try:
+                before = self._state(segment, low, pending)
+                after = self._state(segment, high, pending)
+            except Ambiguous as reason:
+                self.issue("host", label, "write", "settled", str(reason))
+                continue
+            if before != after:
+                self.issue("host", label, "write", "settled", "bank state changes while the write lands")
+                continue
+            protect, busy, active = before
+
+            # Swap commands
+            if address == c.REG_CTRL:
+                if data & c.CTRL_SWAP_CANCEL and pending is not None:
+                    armed.pop(segment.index)
+                    pending = None
+                if data & (c.CTRL_BANK_SWAP | c.CTRL_SWAP_AT_TIME):
+                    if protect and busy:
+                        segment.count_at(c.global_counter(c.C_REFUSED), high)
+                        continue
+                    if segment.protect_from is None:
+                        segment.protect_from = (low, high)
+                    if data & c.CTRL_BANK_SWAP:
+                        self._take_swap(segment, (cycle_after(low), cycle_after(high)), False, op.line, spans)
+                    else:
+                        target = segment.swap_time.value(low, high) if hasattr(segment, "swap_time") else 0
+                        target = Fraction(target)
+                        if target > high + c.CORE_STEP_NS:
+                            take = cycle_after(target)
+                            armed[segment.index] = (take, take, op.line, True)
+                        else:
+                            armed[segment.index] = (cycle_after(low), cycle_after(high) + c.CORE_STEP_NS,
+                                                    op.line, False)
+                continue
+
+            # Banked settings, refused while protected and busy or active
+            if address == c.REG_SWAP_TIME:
+                refused = protect and busy
+            elif address >= c.REG_PATH_BASE:
+                bank = (address - c.REG_PATH_BASE) % c.PATH_LINK_STRIDE // c.PATH_BANK_STRIDE
+                refused = protect and (busy or bank == active)
+            else:
+                bank = (address - c.REG_OUT_BASE) % c.OUT_STRIDE // c.OUT_BANK_STRIDE
+                refused = protect and (busy or bank == active)
+            if refused:
+                segment.count_at(c.global_counter(c.C_REFUSED), high)
+                continue
+            if address == c.REG_SWAP_TIME:
+                if not hasattr(segment, "swap_time"):
+                    segment.swap_time = Register(0)
+                segment.swap_time.write(low, high, data)
+            elif address >= c.REG_PATH_BASE:
+                link, rest = divmod(address - c.REG_PATH_BASE, c.PATH_LINK_STRIDE)
+                segment.path_entry(link, bank, rest % c.PATH_BANK_STRIDE).write(low, high, data & 0x1FFF)
+            else:
+                output, offset = divmod(address - c.REG_OUT_BASE, c.OUT_STRIDE)
+                register = segment.out_ctrl if offset % c.OUT_BANK_STRIDE == c.OUT_CTRL else segment.out_latency
+                register[output][bank].write(low, high, data)
+                if register is segment.out_ctrl and not segment.swaps and bank == 0:
+                    segment.live_ctrl[output].append((low, high, data))
+
+        # Swaps still armed at the end of their segment
+        for index, (take_lo, take_hi, line, exact) in armed.items():
+            segment = self.segments[index]
+            end = segment.local_end()
+            if end is None or take_hi < end:
+                self._take_swap(segment, (take_lo, take_hi), exact, line, spans)
 
     # ------------------------------------------------------------------------
     # Time base
@@ -840,11 +1100,16 @@ class Model:
                 if frame.path >> 8:
                     segment.count(c.link_counter(link, c.C_LINK_DISCARD_PATH))
                     continue
-                bank = segment.active_bank(*window)
-                entry = segment.path_entry(link, bank, frame.path & 0xFF).value(*window)
+                sop = router_cycles(t_rx, 1)
+                entries = {bank: segment.path_entry(link, bank, frame.path & 0xFF).value(*window)
+                           for bank in segment.banks_at(*sop)}
             except Ambiguous as reason:
                 self.issue(where, label, "router", "settled", str(reason))
                 continue
+            if len({entry >> 12 & 1 for entry in entries.values()}) > 1:
+                self.issue(where, label, "router", "one outcome", "entry enabled in one bank only at the swap")
+                continue
+            entry = entries[min(entries)]
             if not entry & 0x1000:
                 segment.count(c.link_counter(link, c.C_LINK_DISCARD_PATH))
                 continue
@@ -880,7 +1145,9 @@ class Model:
                                   t_launch=t_launch, stamp=stamp, data=data, care=care,
                                   exact_length=exact, end_lo=end_lo, end_hi=end_hi,
                                   path=frame.path, time_error=time_error,
-                                  pin=Fraction(true_sim) - segment.epoch_ns))
+                                  pin=Fraction(true_sim) - segment.epoch_ns,
+                                  masks={bank: value & 0xFFF for bank, value in entries.items()},
+                                  sop=sop, end=(router_cycles(t_rx, end_lo)[0], router_cycles(t_rx, end_hi)[1])))
         return lane
 
     def transmit_outages(self, segment, output):
@@ -896,20 +1163,32 @@ class Model:
     # ------------------------------------------------------------------------
     def _selected(self, segment, output, lanes):
         """Lane frames taken by an output's selector: [(lane frame, certain)]."""
-        register = segment.out_ctrl[output]
-        initial = (register.reset_value >> 8) & 0xF
+        first_s = segment.swaps[0].s[0] if segment.swaps else None
+        taken = self._selected_live(segment, output, lanes, first_s)
+        source = (segment.out_ctrl[output][0].final() >> 8) & 0xF
+        for number, swap in enumerate(segment.swaps):
+            taken += self._selected_swap(segment, output, lanes, swap, source,
+                                         segment.swaps[number + 1].s[0] if number + 1 < len(segment.swaps)
+                                         else None)
+            source = (segment.out_ctrl[output][swap.new_bank].final() >> 8) & 0xF
+        taken.sort(key=lambda pair: pair[0].t_rx)
+        return taken
+
+    def _selected_live(self, segment, output, lanes, until):
+        """Frames taken before the first swap, with the source changes of release 1.0."""
+        initial = 0
         begin_lo = begin_hi = Fraction(-10 ** 12)
         taken = []
         changes = []
         source = initial
-        for apply_lo, apply_hi, value in sorted(register.writes, key=lambda item: item[0]):
+        for apply_lo, apply_hi, value in sorted(segment.live_ctrl[output], key=lambda item: item[0]):
             new_source = (value >> 8) & 0xF
             if new_source != source:
                 changes.append((apply_lo - c.DECIDE_NS, apply_hi, new_source))
                 source = new_source
         source = initial
         for window_lo, window_hi, new_source in changes + [(None, None, None)]:
-            old = lanes.get(source, [])
+            old = [item for item in lanes.get(source, []) if until is None or item.sop[1] < until]
             for item in old:
                 after_begin = item.t_rx > begin_hi + c.SWITCH_GUARD_NS
                 before_end = window_lo is None or item.t_rx < window_lo
@@ -930,7 +1209,60 @@ class Model:
                 return moment
             begin_lo, begin_hi = switch_time(window_lo), switch_time(window_hi)
             source = new_source
-        taken.sort(key=lambda pair: pair[0].t_rx)
+        return taken
+
+    def _selected_swap(self, segment, output, lanes, swap, old_source, until):
+        """Frames taken from one swap's cycle s up to the next swap's.
+
+        All lanes have one latency, so the selector is followed on the
+        routers' cycles: its marker test sees the old lane's beat of s - 1,
+        and serving a lane from cycle x means taking starts that routers
+        took in x or later.
+        """
+        where = "out %d" % output
+        s_lo, s_hi = swap.s
+        new_source = (segment.out_ctrl[output][swap.new_bank].final() >> 8) & 0xF
+        inside = [item for item in lanes.get(new_source, [])
+                  if item.sop[1] >= s_lo and (until is None or item.sop[1] < until)]
+        if new_source == old_source:
+            return [(item, True) for item in inside]
+
+        # A frame addressed to the output in progress on the old lane holds it
+        old_bank = 1 - swap.new_bank
+        move_lo, move_hi = s_lo, s_hi
+        for item in lanes.get(old_source, []):
+            if len(item.banks) > 1:
+                if any(mask >> output & 1 for mask in item.masks.values()):
+                    self.issue(where, frame_label(item.frame), "selector", "one bank",
+                               "start on a changed output's old lane at cycle s")
+                continue
+            if item.banks != [old_bank] or not item.masks[old_bank] >> output & 1:
+                continue
+            if item.sop[1] < s_lo and item.end[0] >= s_hi:
+                move_lo = max(move_lo, item.end[0] + c.CORE_STEP_NS)
+                move_hi = max(move_hi, item.end[1] + c.CORE_STEP_NS)
+            elif item.sop[0] < s_hi and item.end[1] >= s_lo:
+                self.issue(where, frame_label(item.frame), "selector", "settled", "old frame ends at cycle s")
+                move_hi = max(move_hi, item.end[1] + c.CORE_STEP_NS)
+
+        # New lane from the first start tagged with the new bank
+        taken = []
+        for item in inside:
+            if item.banks != [swap.new_bank]:
+                if any(bank != swap.new_bank and mask >> output & 1 for bank, mask in item.masks.items()) \
+                        or item.masks.get(swap.new_bank, 0) >> output & 1:
+                    self.issue(where, frame_label(item.frame), "selector", "one bank",
+                               "start on a changed output's new lane at cycle s")
+                continue
+            addressed = item.masks[swap.new_bank] >> output & 1
+            if item.sop[0] >= move_hi:
+                taken.append((item, True))
+            elif item.sop[1] < move_lo:
+                if addressed:
+                    segment.count_at(c.remap_counter(output), item.sop[1])
+                    self.lost_starts.append((segment.index, output, item))
+            elif addressed:
+                self.issue(where, frame_label(item.frame), "selector", "clear of the move", "start at the move")
         return taken
 
     # ------------------------------------------------------------------------
@@ -945,42 +1277,50 @@ class Model:
         previous_end = None                 # (lo, hi) pin time of the last end symbol
         pending, arms = None, sorted(segment.inject_arms[output])
         selected = self._selected(segment, output, lanes)
-        pins = [item.pin for item, _ in selected if item.mask >> output & 1]
+        pins = [item.pin for item, _ in selected if any(mask >> output & 1 for mask in item.masks.values())]
         for item, certain in selected:
             label = frame_label(item.frame)
-            if not item.mask >> output & 1:
+            if not any(mask >> output & 1 for mask in item.masks.values()):
                 continue
             if not certain:
                 self.issue(where, label, "source", "settled", "source change lands at this frame")
                 continue
+
+            # Acceptance, mode and L from each bank the frame can take
             window = (item.t_rx, item.t_rx + c.DECIDE_NS)
+            choices = set()
             try:
-                control = segment.out_ctrl[output].value(*window, extract=lambda value: value & 3)
-                latency = segment.out_latency[output].value(*window)
+                for bank, mask in item.masks.items():
+                    control = segment.out_ctrl[output][bank].value(*window, extract=lambda value: value & 3)
+                    latency = segment.out_latency[output][bank].value(*window)
+                    if not mask >> output & 1 or not control & 1:
+                        choices.add(None)
+                    elif control & 2 and not item.tvalid:
+                        choices.add("refused")
+                    else:
+                        choices.add((control >> 1 & 1, latency))
             except Ambiguous as reason:
                 self.issue(where, label, "writer", "settled", str(reason))
                 continue
-            if not control & 1:
+            if len(item.masks) > 1:
+                self.result.undecided += 1
+            if "refused" in choices and len(choices) > 1:
+                self.issue(where, label, "writer", "one outcome", "mode 1 refusal in one bank only")
                 continue
-            mode = control >> 1 & 1
-            if mode == 1 and not item.tvalid:
+            if choices == {"refused"}:
                 segment.count(c.out_counter(output, c.C_OUT_NOT_ACCEPTED))
                 continue
-
-            # Release time
+            maybe_absent = None in choices
+            choices = sorted(choice for choice in choices if choice is not None)
+            if not choices:
+                continue
+            if len(choices) > 1 or maybe_absent:
+                if segment.inject_arms[output]:
+                    self.issue(where, label, "injection", "no swap window", "not modelled")
+                    continue
+            mode, latency = choices[0]
             t_rx = item.t_rx
-            base = item.t_launch if mode == 1 else t_rx
-            release32 = (base + latency) & c.COUNT_MASK
-            ahead = (release32 - t_rx) & c.COUNT_MASK
-            late = time_error = False
-            if ahead > c.SPAN_NS:
-                time_error = True
-                release = t_rx + c.LAT_MIN_NS
-            elif ahead < c.LAT_MIN_NS:
-                late = True
-                release = t_rx + c.LAT_MIN_NS
-            else:
-                release = t_rx + ahead
+            release, late, time_error = release_time(item, mode, latency)
 
             # Delay-line room
             need = frame_words(item.frame.length)
@@ -1025,20 +1365,29 @@ class Model:
                 cut_at = c.HEADER_BYTES + c.WORD_BYTES * effect
             end_symbols = (item.end_lo, item.end_hi) if cut_at is None else (1 + cut_at, 1 + cut_at)
 
-            # Departure slot
-            if previous_end is None:
-                departure = next_slot(release, origin)
-            else:
-                departure = next_slot(max(release, previous_end[0] + c.IDLE_GAP_NS), origin)
-                if departure != next_slot(max(release, previous_end[1] + c.IDLE_GAP_NS), origin):
-                    self.issue(where, label, "departure", "settled", "previous frame end unknown")
-                    continue
-            end_lo = departure + c.SYMBOL_NS * end_symbols[0]
-            end_hi = departure + c.SYMBOL_NS * end_symbols[1]
+            # Departure slot, and the slots of the other permitted releases
+            departures = []
+            for alternative in [release] + [release_time(item, *choice)[0] for choice in choices[1:]]:
+                if previous_end is None:
+                    departures.append(next_slot(alternative, origin))
+                else:
+                    departures.append(next_slot(max(alternative, previous_end[0] + c.IDLE_GAP_NS), origin))
+                    if departures[-1] != next_slot(max(alternative, previous_end[1] + c.IDLE_GAP_NS), origin):
+                        departures[-1] = None
+            if None in departures:
+                self.issue(where, label, "departure", "settled", "previous frame end unknown")
+                continue
+            departure = departures[0]
+            end_lo = min(departures) + c.SYMBOL_NS * end_symbols[0]
+            end_hi = max(departures) + c.SYMBOL_NS * end_symbols[1]
             if cut_at is not None and next_header(item, pins) <= end_hi:
                 self.issue(where, label, "injection", "frame alone in the line", "next frame before the abort")
                 continue
+            if maybe_absent and previous_end is not None:
+                end_lo = min(end_lo, previous_end[0])
             previous_end = (end_lo, end_hi)
+            if departure - release > c.HELD_NS:
+                segment.count_at(c.remap_counter(output), departure)
             queue = [(freed, words) for freed, words in queue if freed > window[0] - c.RELEASE_GUARD_NS]
             queue.append((end_hi, need))
 
@@ -1054,22 +1403,17 @@ class Model:
 
             # Egress stamp and CRC
             try:
-                _, offset = segment.time_base(departure - c.READ_AHEAD_NS, departure)
+                alternatives = []
+                for number, moment in enumerate(departures):
+                    _, offset = segment.time_base(moment - c.READ_AHEAD_NS, moment)
+                    bytes_out, care = egress_bytes(item, moment, offset)
+                    if number == 0:
+                        data = bytes_out
+                    else:
+                        alternatives.append((moment, bytes(bytes_out)))
             except Ambiguous as reason:
                 self.issue(where, label, "egress stamp", "settled", str(reason))
                 continue
-            stamp_out = (round(departure) + offset) & c.COUNT_MASK
-            data = bytearray(item.data)
-            data[0] = 0
-            data[2:6] = stamp_out.to_bytes(4, "big")
-            care = list(item.care)
-            crc_at = c.HEADER_BYTES + item.frame.length
-            if len(data) >= crc_at + c.CRC_BYTES:
-                mask = crc.crc_bytes(crc.stamp_adjust(item.stamp, stamp_out, item.frame.length))
-                for index in range(c.CRC_BYTES):
-                    data[crc_at + index] ^= mask[index]
-            else:
-                care[crc_at:] = [False] * max(0, len(care) - crc_at)
             end_kind = "good" if item.status == c.ST_GOOD else "abort"
             if cut_at is not None:
                 del data[cut_at:]
@@ -1088,7 +1432,8 @@ class Model:
                 segment=segment.index, output=output, source=item.link, label=label,
                 t_rx=t_rx, release=Fraction(release), departure=departure, end_kind=end_kind,
                 data=bytes(data), care=care, exact_length=item.exact_length,
-                late=late, time_error=time_error, optional=optional, hidden=hidden))
+                late=late, time_error=time_error, optional=optional, hidden=hidden,
+                alternatives=alternatives, maybe_absent=maybe_absent))
 
     def _inject_effect(self, where, label, item, hits, writes, previous_end, pins):
         """What the injections on one frame do.
@@ -1127,6 +1472,7 @@ class Model:
         self._time_base()
         pairs = self._match_rx()
         arrivals = self._arrivals(pairs)
+        self._apply_banked(self._router_spans(arrivals))
         self.result.received = sum(len(items) for items in arrivals.values())
         for segment in self.segments:
             lanes = {}
@@ -1136,6 +1482,8 @@ class Model:
             for output in range(c.OUTPUTS):
                 self._output(segment, output, lanes)
             self.result.counters.append(dict(segment.counters))
+            self.result.events.append({index: sorted(times) for index, times in segment.events.items()})
+            self.result.swaps.append(list(segment.swaps))
         self.result.frames.sort(key=lambda frame: (frame.segment, frame.output, frame.departure))
         return self.result
 

@@ -92,10 +92,10 @@ class Case:
     def path(self, link, path, mask, enable=True, bank=0):
         self.write(0x1000 + 0x200 * link + 0x100 * bank + path, mask | (0x1000 if enable else 0))
 
-    def output(self, index, mode=0, source=0, latency=None, enable=True):
+    def output(self, index, mode=0, source=0, latency=None, enable=True, bank=0):
         if latency is not None:
-            self.write(0x0201 + 16 * index, latency)
-        self.write(0x0200 + 16 * index, (1 if enable else 0) | (mode << 1) | (source << 8))
+            self.write(0x0201 + 16 * index + 8 * bank, latency)
+        self.write(0x0200 + 16 * index + 8 * bank, (1 if enable else 0) | (mode << 1) | (source << 8))
 
     def time_base(self, edge_ns, value):
         """SYNC at edge_ns, armed so that the time base reads value there."""

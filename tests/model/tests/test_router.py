@@ -51,8 +51,9 @@ def test_bank_swap_takes_effect_at_next_frame():
     case.link(0)
     case.path(0, 5, 0x002, bank=0)
     case.path(0, 5, 0x004, bank=1)
-    case.output(1, mode=0, latency=2000)
-    case.output(2, mode=0, latency=2000)
+    for bank in (0, 1):
+        case.output(1, mode=0, latency=2000, bank=bank)
+        case.output(2, mode=0, latency=2000, bank=bank)
     before = case.frame(0, BASE, 5, 2048)
     case.write(0x0002, 0x2, at=EPOCH_NS + BASE - 11000 + 6000)
     after = case.frame(0, BASE + 50000, 5, 64, seed=2)
