@@ -97,10 +97,10 @@ class Builder:
         mask = sum(1 << output for output in outputs)
         return self.write(c.path_register(link, bank, path), 0x1000 | mask)
 
-    def output(self, output, source, mode=0, latency=None):
+    def output(self, output, source, mode=0, latency=None, bank=0, enable=True):
         if latency is not None:
-            self.write(c.out_register(output, c.OUT_LATENCY), latency)
-        return self.write(c.out_register(output, c.OUT_CTRL), (source << 8) | (mode << 1) | 1)
+            self.write(c.out_register(output, c.OUT_LATENCY, bank), latency)
+        return self.write(c.out_register(output, c.OUT_CTRL, bank), (source << 8) | (mode << 1) | int(enable))
 
     def arm(self):
         """Program TB_PROG for the SYNC edge after the arm write and arm.
@@ -468,7 +468,7 @@ REG_SCRATCH      = 0x0006
 REG_PHASE        = 0x0007
 REG_SYNC_LAST    = 0x000C
 REG_LOCAL_COUNT  = 0x000F
-REG_UNMAPPED     = 0x0010
+REG_UNMAPPED     = 0x0012
 LINK_STATUS      = 1
 LINK_DELAY       = 2
 LINK_DELAY_VALID = 3
@@ -505,6 +505,8 @@ def registers(seed):
     build.write(c.out_register(6, c.OUT_LATENCY), c.OUT_LATENCY_RESET)
     build.output(6, 0)
     build.output(0, 6, mode=1)
+    build.output(6, 0, latency=c.OUT_LATENCY_RESET, bank=1)
+    build.output(0, 6, mode=1, bank=1)
 
     # Delay-line errors in the first word of output 6 and a header check bit of output 0
     build.write(c.REG_INJECT, inject_word(6, 5), block=False)
@@ -523,6 +525,8 @@ def registers(seed):
     build.read(c.link_register(0, c.LINK_CTRL), 1)
     build.read(c.out_register(0, c.OUT_CTRL), 0x603)
     build.read(c.out_register(6, c.OUT_LATENCY), c.OUT_LATENCY_RESET)
+    build.read(c.out_register(0, c.OUT_CTRL, 1), 0x603)
+    build.read(c.REG_SWAP_TIME, 0)
     start = build.configured()
 
     # Traffic with header faults, then a bank swap
@@ -540,7 +544,7 @@ def registers(seed):
 
     # Every register once
     build.host_time = max(build.host_time, start + 48000)
-    build.read(c.REG_STATUS, 0x0041001F, mask=0x0041001F)
+    build.read(c.REG_STATUS, 0x0041081F, mask=0x00410C3F)
     build.read(REG_IRQ_STATUS, 0x4, mask=0x4)
     build.write(REG_IRQ_STATUS, 0x1F, block=False)
     build.read(c.REG_TB_OFFSET_LO)
@@ -574,6 +578,7 @@ def registers(seed):
     build.read(counter + c.link_counter(6, c.C_LINK_GOOD))
     build.read(counter + c.link_counter(6, c.C_LINK_GOOD) + 1, 0)
     build.read(counter + COUNTER_SPARE, 0)
+    build.read(counter + c.global_counter(c.C_REFUSED), 0)
 
     # RESET_N resets reg_clk too, so a read cut by it is dropped and has no
     # defined data. The next read sees the reset values.
@@ -735,7 +740,7 @@ DESCRIPTIONS = {
     "resets3": "three core resets with traffic",
     "load90full": "90 % of payload rate on every link for 2 ms",
     "dr3": "300 us of 64-byte payloads at full load",
-    "registers": "every register, error injection, bank swap, IRQ, read cut by a reset",
+    "registers": "every register, error injection, bank swap with both output banks, IRQ, read cut by a reset",
     "framing": "link loss in a frame, runaway and code errors, side reset",
     "ramerrors": "delay-line double errors in a header and a payload word, one single",
     "phases": "gearing brought up 44 times across the phase pads' loop delay",
