@@ -751,12 +751,19 @@ SCENARIOS.update(ethcases.SCENARIOS)
 DESCRIPTIONS.update(ethcases.DESCRIPTIONS)
 
 
+def _remap_scenarios():
+    from . import remapcases
+    SCENARIOS.update(remapcases.SCENARIOS)
+    DESCRIPTIONS.update(remapcases.DESCRIPTIONS)
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m fhs_model.gen", description="write stimulus files")
     parser.add_argument("--out", default=os.path.join("tests", "cases"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args(argv)
+    _remap_scenarios()
     names = arguments.names or list(SCENARIOS)
     for name in names:
         if name not in SCENARIOS:

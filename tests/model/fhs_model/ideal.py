@@ -46,10 +46,10 @@ def pin_time_ps(stimulus, frame):
     return phase + step * ceil((frame.time_ns * 1000 - phase) / step)
 
 
-def ideal_log(stimulus, epoch_ns=EPOCH_NS, tx_origin=0):
+def ideal_log(stimulus, epoch_ns=EPOCH_NS, tx_origin=0, reset_epoch_ns=RESET_EPOCH_NS):
     """Return the text of the ideal log for stimulus."""
     resets = [event.time_ns for event in stimulus.events if event.kind in CORE_RESETS]
-    epochs = [epoch_ns] + [time + RESET_EPOCH_NS for time in resets]
+    epochs = [epoch_ns] + [time + reset_epoch_ns for time in resets]
     bounds = resets + [None]
     timed = []                                  # (sim ns, order, text)
     landings = event_landings(stimulus)

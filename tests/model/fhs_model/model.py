@@ -473,7 +473,8 @@ class Segment:
 
         A timed swap names its cycle s exactly, so two banks come back only
         when the header byte's own window holds s.  An immediate swap lands
-        somewhere in its write's window, which the model does not resolve.
+        somewhere in its write's window, so every frame in that window can
+        take either bank.
         """
         banks = {0}
         for swap in self.swaps:
@@ -481,8 +482,6 @@ class Segment:
             if cycle_lo >= s_hi:
                 banks = {swap.new_bank}
             elif cycle_hi >= s_lo:
-                if not swap.timed:
-                    raise Ambiguous("bank swap lands at a frame boundary")
                 banks = banks | {swap.new_bank}
         return banks
 
@@ -1165,12 +1164,16 @@ class Model:
         """Lane frames taken by an output's selector: [(lane frame, certain)]."""
         first_s = segment.swaps[0].s[0] if segment.swaps else None
         taken = self._selected_live(segment, output, lanes, first_s)
-        source = (segment.out_ctrl[output][0].final() >> 8) & 0xF
         for number, swap in enumerate(segment.swaps):
-            taken += self._selected_swap(segment, output, lanes, swap, source,
+            try:
+                old_source, new_source = [(segment.out_ctrl[output][bank].value(*swap.s) >> 8) & 0xF
+                                          for bank in (1 - swap.new_bank, swap.new_bank)]
+            except Ambiguous as reason:
+                self.issue("out %d" % output, "stim:%d" % swap.line, "source", "settled", str(reason))
+                continue
+            taken += self._selected_swap(segment, output, lanes, swap, old_source, new_source,
                                          segment.swaps[number + 1].s[0] if number + 1 < len(segment.swaps)
                                          else None)
-            source = (segment.out_ctrl[output][swap.new_bank].final() >> 8) & 0xF
         taken.sort(key=lambda pair: pair[0].t_rx)
         return taken
 
@@ -1211,7 +1214,7 @@ class Model:
             source = new_source
         return taken
 
-    def _selected_swap(self, segment, output, lanes, swap, old_source, until):
+    def _selected_swap(self, segment, output, lanes, swap, old_source, new_source, until):
         """Frames taken from one swap's cycle s up to the next swap's.
 
         All lanes have one latency, so the selector is followed on the
@@ -1221,7 +1224,6 @@ class Model:
         """
         where = "out %d" % output
         s_lo, s_hi = swap.s
-        new_source = (segment.out_ctrl[output][swap.new_bank].final() >> 8) & 0xF
         inside = [item for item in lanes.get(new_source, [])
                   if item.sop[1] >= s_lo and (until is None or item.sop[1] < until)]
         if new_source == old_source:
@@ -1302,8 +1304,6 @@ class Model:
             except Ambiguous as reason:
                 self.issue(where, label, "writer", "settled", str(reason))
                 continue
-            if len(item.masks) > 1:
-                self.result.undecided += 1
             if "refused" in choices and len(choices) > 1:
                 self.issue(where, label, "writer", "one outcome", "mode 1 refusal in one bank only")
                 continue
@@ -1314,6 +1314,8 @@ class Model:
             choices = sorted(choice for choice in choices if choice is not None)
             if not choices:
                 continue
+            if len(choices) > 1 or maybe_absent:
+                self.result.undecided += 1
             if len(choices) > 1 or maybe_absent:
                 if segment.inject_arms[output]:
                     self.issue(where, label, "injection", "no swap window", "not modelled")
