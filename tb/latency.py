@@ -6,9 +6,11 @@
 
 Each good tx record on an output in pin-to-pin mode is paired with the rx
 record of the same frame, found by path, length and payload.  Its latency
-must lie in [L - 2 ns, L + 20 ns), and all frames of one input, output,
-path and L must agree to within one bit (2 ns) across resets and relinks.
-Every frame and every such group is one check.
+must lie in [L - 2 ns, L + 20 ns), with mode and L from the bank that the
+frame's router saw, and all frames of one input, output, path and L must
+agree to within one bit (2 ns) across resets, relinks and swaps.  Every
+frame and every such group is one check.  The banks, swaps and refused
+writes come from the reference model.
 
 Path, length and payload repeat every 256 frame seeds, and a frame lost in
 a reset never leaves, so only an arrival of the same core reset segment and
@@ -21,7 +23,8 @@ from fractions import Fraction
 
 try:
     from fhs_model.log import LogError, read_log
-    from fhs_model.stim import CORE_RESETS, StimulusError, read_stimulus
+    from fhs_model.model import Ambiguous, Model, ModelInputError, router_cycles
+    from fhs_model.stim import StimulusError, read_stimulus
 except ImportError as error:
     sys.stderr.write("latency: cannot import fhs_model (%s); "
                      "run with PYTHONPATH=tests/model\n" % error)
@@ -35,8 +38,6 @@ LAT_MIN_NS = 1680          # pin-to-pin floor, FHS_LAT_MIN_NS of the slice
 SPAN_NS = 327680           # largest release time after arrival that the writer keeps
 HOLD_MAX_NS = SPAN_NS + LAT_MIN_NS
 LATENCY_RESET_NS = 2000
-OUT_BASE = 0x0200
-OUT_STRIDE = 16
 SPI_WRITE_NS = 56 * 200
 RX_EARLY_NS = 2
 RX_LATE_NS = 30
@@ -51,35 +52,41 @@ def payload_byte(seed, index):
 
 
 class Settings:
-    """Mode, latency and source of every output over simulation time."""
+    """Mode, latency and source of every output, from each frame's bank."""
 
-    def __init__(self, stimulus):
-        self.changes = []
-        for op in stimulus.host:
-            if op.kind != "write" or not OUT_BASE <= op.address < OUT_BASE + 12 * OUT_STRIDE:
-                continue
-            output, offset = divmod(op.address - OUT_BASE, OUT_STRIDE)
-            if offset in (0, 1):
-                self.changes.append((op.time_ns, output, offset, op.data))
-        self.resets = sorted(event.time_ns for event in stimulus.events
-                             if event.kind in CORE_RESETS)
+    def __init__(self, stimulus, log):
+        self.model = Model(stimulus, log)
+        self.model.run()
 
-    def at(self, output, time_ns):
-        """(mode, latency, source, settled) of an output at a simulation time."""
-        mode, latency, source, changed = 0, LATENCY_RESET_NS, None, None
-        last_reset = max([reset for reset in self.resets if reset <= time_ns], default=None)
-        for when, number, offset, data in self.changes:
-            if number != output or when > time_ns:
-                continue
-            if last_reset is not None and when < last_reset:
-                continue
-            if offset == 0:
-                mode = (data >> 1) & 1
-                source = (data >> 8) & 0xF
-            else:
-                latency = data
-            changed = when
-        settled = changed is None or time_ns - changed >= SETTLE_NS
+    def at(self, output, arrival_ns, departure_ns):
+        """(mode, latency, source, settled) for a frame of an output arriving at a simulation time.
+
+        The frame takes the bank its router saw, and it is judged only when
+        that bank is certain or both banks agree, and no write to that
+        bank's settings landed from SETTLE_NS before its arrival to its
+        departure.
+        """
+        segment = self.model.segment_of(arrival_ns)
+        if segment is None:
+            return 0, LATENCY_RESET_NS, None, False
+        local = segment.local(arrival_ns)
+        banks = segment.banks_at(*router_cycles(local, 1))
+        values = set()
+        settled = True
+        for bank in banks:
+            control, latency = segment.out_ctrl[output][bank], segment.out_latency[output][bank]
+            window = (local - SETTLE_NS, segment.local(departure_ns))
+            if control.written_within(*window) or latency.written_within(*window):
+                settled = False
+            try:
+                value = control.value(local, local)
+                values.add(((value >> 1) & 1, latency.value(local, local), (value >> 8) & 0xF))
+            except Ambiguous:
+                settled = False
+                values.add((0, LATENCY_RESET_NS, None))
+        if len(values) > 1:
+            settled = False
+        mode, latency, source = sorted(values, key=str)[0]
         return mode, latency, source, settled
 
 
@@ -125,32 +132,36 @@ def departures(log):
 
 
 def check(stimulus, log, stream):
-    settings = Settings(stimulus)
+    settings = Settings(stimulus, log)
     received = arrivals(stimulus, log)
     passed = failed = skipped = fixed = 0
     groups = {}
 
-    # Frames, each against the window of its output
+    # Frames, each against the settings of its own bank
     for sent in sorted(departures(log), key=lambda item: item["sim"]):
-        mode, latency, source, settled = settings.at(sent["output"], sent["sim"])
-        if mode != 0:
-            continue
-        fixed += 1
         candidates = [item for item in received
                       if sent["output"] not in item["paired"] and item["identity"] == sent["identity"]
                       and item["segment"] == sent["segment"]
-                      and sent["sim"] - HOLD_MAX_NS <= item["sim"] < sent["sim"]
-                      and (source is None or item["link"] == source)]
-        if not candidates:
-            stream.write("out %d log:%d no rx record pairs with this frame\n"
-                         % (sent["output"], sent["line"]))
-            failed += 1
+                      and sent["sim"] - HOLD_MAX_NS <= item["sim"] < sent["sim"]]
+        arrival = None
+        for item in candidates:
+            mode, latency, source, settled = settings.at(sent["output"], item["sim"], sent["sim"])
+            if source is None or item["link"] == source:
+                arrival = item
+                break
+        if arrival is None:
+            if any(settings.at(sent["output"], item["sim"], sent["sim"])[0] == 0 for item in candidates) \
+                    or not candidates:
+                stream.write("out %d log:%d no rx record pairs with this frame\n"
+                             % (sent["output"], sent["line"]))
+                failed += 1
             continue
-        arrival = candidates[0]
+        if mode != 0:
+            continue
+        fixed += 1
         # One arrival can leave on several outputs, so pairing is per output
         arrival["paired"].add(sent["output"])
-        _, latency_at_rx, _, settled_at_rx = settings.at(sent["output"], arrival["sim"])
-        if not (settled and settled_at_rx) or latency_at_rx != latency:
+        if not settled:
             skipped += 1
             continue
         value = sent["sim"] - arrival["sim"]
@@ -208,10 +219,10 @@ def main(argv=None):
     try:
         stimulus = read_stimulus(arguments.stimulus)
         log = read_log(arguments.log)
-    except (OSError, StimulusError, LogError) as error:
+        return check(stimulus, log, sys.stdout)
+    except (OSError, StimulusError, LogError, ModelInputError) as error:
         sys.stdout.write("error: %s\n" % error)
         return 2
-    return check(stimulus, log, sys.stdout)
 
 
 if __name__ == "__main__":

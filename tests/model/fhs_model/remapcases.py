@@ -236,8 +236,10 @@ def remap(seed):
     # ---- Swap 1: two sources change sides with RM-1 spacing, multicast,
     # ---- latency up, mode 0 to 1, starts before s and one in cycle s
     first = base.copy()
-    first.outputs[3] = (2, 0, c.OUT_LATENCY_RESET, True)         # link 9 to link 2
-    first.outputs[4] = (1, 0, c.OUT_LATENCY_RESET, True)         # link 10 to link 1
+    # Outputs 3 and 4 raise L by 100 ns, so the new frame one or two cycles
+    # behind the old one still has its R 40 ns after the old end's slot
+    first.outputs[3] = (2, 0, 2100, True)                       # link 9 to link 2
+    first.outputs[4] = (1, 0, 2100, True)                       # link 10 to link 1
     first.paths[(2, path_of(2))] = (1 << 8) | (1 << 3)
     first.paths[(1, path_of(1))] = (1 << 7) | (1 << 4)
     first.paths.pop((9, path_of(9)))
@@ -269,7 +271,7 @@ def remap(seed):
     # ---- output 0, a long frame keeps the swap pending, and a second swap
     # ---- and a shadow write meet it
     second = first.copy()
-    second.outputs[3] = (9, 0, c.OUT_LATENCY_RESET, True)
+    second.outputs[3] = (9, 0, 2100, True)
     second.paths[(9, path_of(9))] = 1 << 3
     second.paths[(2, path_of(2))] = 1 << 8
     second.outputs[0] = (6, 0, 2500, True)                      # L down by 1500

@@ -30,7 +30,7 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the pin-check tests, the model's unit tests, the flow tests, the planted-fault tool's tests, a Verilator
-lint of the whole design, the twenty-two short top-level testbench cases against the reference model, synthesis of
+lint of the whole design, the twenty-three short top-level testbench cases against the reference model, synthesis of
 the whole design with Yosys, a count of the reset copies in that netlist, nextpnr's packing of that netlist onto the
 device (`--pack-only`), and the thirteen planted faults of tests/mutants/table.tsv that are not equivalent, each of
 which must be caught. It also counts the LUT levels into each side's sclk_mid flop in that netlist. It took 19 minutes 17 seconds
