@@ -11,7 +11,6 @@ every link around those frames.
 """
 
 import copy
-from fractions import Fraction
 from math import ceil
 
 from . import constants as c
