@@ -45,6 +45,7 @@ RX_LATE_NS = 30
 # Frames within this time after a setting is written are not judged, because
 # the write lands somewhere inside its SPI transfer and handshake.
 SETTLE_NS = SPI_WRITE_NS + 1000
+HELD_NS = SYMBOL_NS
 
 
 def payload_byte(seed, index):
@@ -56,7 +57,14 @@ class Settings:
 
     def __init__(self, stimulus, log):
         self.model = Model(stimulus, log)
-        self.model.run()
+        prediction = self.model.run()
+        self.held = {(frame.segment, frame.output, frame.departure) for frame in prediction.frames
+                     if frame.departure - frame.release > HELD_NS}
+
+    def held_frame(self, output, segment, departure_ns):
+        """True for a frame that the model has leave late behind the frame ahead, counted as held."""
+        local = departure_ns - self.model.segments[segment].epoch_ns
+        return any((segment, output, local + shift) in self.held for shift in (-1, 0, 1))
 
     def at(self, output, arrival_ns, departure_ns):
         """(mode, latency, source, settled) for a frame of an output arriving at a simulation time.
@@ -134,7 +142,7 @@ def departures(log):
 def check(stimulus, log, stream):
     settings = Settings(stimulus, log)
     received = arrivals(stimulus, log)
-    passed = failed = skipped = fixed = 0
+    passed = failed = skipped = fixed = held = 0
     groups = {}
 
     # Frames, each against the settings of its own bank
@@ -163,6 +171,9 @@ def check(stimulus, log, stream):
         arrival["paired"].add(sent["output"])
         if not settled:
             skipped += 1
+            continue
+        if settings.held_frame(sent["output"], sent["segment"], sent["sim"]):
+            held += 1
             continue
         value = sent["sim"] - arrival["sim"]
         label = "out %d log:%d stim:%d" % (sent["output"], sent["line"], arrival["frame"].line)
@@ -195,6 +206,9 @@ def check(stimulus, log, stream):
 
     if skipped:
         stream.write("note: %d frames next to a setting change not judged\n" % skipped)
+    if held:
+        stream.write("note: %d frames held behind the frame ahead, counted by the remap counter, "
+                     "not judged\n" % held)
     stream.write("%d passed, %d failed\n" % (passed, failed))
     if failed:
         return 1

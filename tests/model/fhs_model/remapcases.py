@@ -340,7 +340,165 @@ def remap(seed):
     return build.finish(4000)
 
 
-SCENARIOS = {"remap": remap}
+# ----------------------------------------------------------------------------
+# Full-length case
+# ----------------------------------------------------------------------------
+def remapfull(seed, cycles=5):
+    """Pairs of outputs trade sources at timed swaps under 90 % load, among every kind of reset."""
+    from .ethcases import EthMixin, mac
+    from .gen import ALIGN_NS, CONFIG_START_NS, RELINK_GAP_NS, RESET_SETTLE_NS
+
+    class FullBuilder(EthMixin, RemapBuilder):
+        pass
+
+    build = FullBuilder("remapfull", seed)
+    build.eth_setup()
+    for link in range(c.LINKS):
+        build.link(link, phase_ps=build.random.randrange(0, 900), delay_ns=build.random.randrange(100, 400))
+    build.phy(0, ppm=[(0, 80)])
+    build.phy(1, ppm=[(0, -80)])
+    build.sync(20000)
+    sizes = [64, 128, 512, 1024, 1518]
+    iq_sizes = [256, 512, 1024, 2048]
+    phase = RELINK_GAP_NS + 20000
+    remap_step = 160000
+    cycle = ALIGN_NS + 300000 + 2 * phase + 3 * remap_step + 260000
+    counter = c.REG_COUNTER_BASE
+    pairs = [(0, 6), (1, 4), (7, 10), (2, 9), (3, 8), (5, 11)]
+    broken = False
+    remaps = 0
+    for index in range(cycles):
+        origin = index * cycle
+        if index:
+            build.event(origin, "reset_core")
+            build.epoch = origin + RESET_EPOCH_SIM_NS
+            for bank in build.banks:
+                bank.outputs = Config().outputs
+            build.active = 0
+        build.host_time = origin + (CONFIG_START_NS if index == 0 else RESET_SETTLE_NS)
+
+        # Bank 0 as the outputs' own crossing links, the time base, the ports
+        config = Config()
+        for output in range(c.OUTPUTS):
+            link = crossing(output)
+            config.paths[(link, path_of(link))] = 1 << output
+            config.outputs[output] = (link, output & 1, c.OUT_LATENCY_RESET + 200 * (output & 1), True)
+        build.write_bank(0, config, block=True)
+        build.write_bank(1, config)
+        build.arm()
+        build.da(0, mac(0x0701), [1, 7])
+        build.da(1, mac(0x0702), [4, 10])
+        build.link_port(9, 1)
+        build.enable_ports()
+        aligned = max(origin + ALIGN_NS + 20000, build.host_time + 5000)
+
+        # Events: side left with a right relink, side right with a left
+        # relink, each with a receive reset of one port, and a MAC reset
+        left_event = aligned + 150000 + 2 * remap_step
+        right_event = left_event + phase
+        stop = origin + cycle - 60000
+        right_link, left_link = 6 + index % 6, index % 6
+        build.event(left_event, "reset_side", side="left")
+        build.event(left_event, "relink", link=right_link)
+        build.event(right_event, "reset_side", side="right")
+        build.event(right_event, "relink", link=left_link)
+        down = {link: [] for link in range(c.LINKS)}
+        for link in range(c.LINKS):
+            if link < 6 or link == right_link:
+                down[link].append((left_event - 3000, left_event + RELINK_GAP_NS))
+            if link >= 6 or link == left_link:
+                down[link].append((right_event - 3000, right_event + RELINK_GAP_NS))
+            for window in down[link]:
+                build.hold_quiet(link, *window)
+
+        # Remaps: two with every link up, two while the left side realigns
+        # and two while the right side does
+        # The testbench's host sends a relink or side reset as a transfer of
+        # its own, so host writes keep 30 us clear of the events
+        moments = [aligned + 150000, aligned + 150000 + remap_step,
+                   left_event + 170000, left_event + 170000 + remap_step,
+                   right_event + 170000, right_event + 170000 + remap_step]
+        last_s = None
+        for number, moment in enumerate(moments):
+            current = build.banks[build.active].copy()
+            usable = [pair for pair in pairs
+                      if all(not any(low - 70000 <= moment + 10000 and moment - 150000 <= high
+                                     for low, high in down[current.outputs[output][0]]) for output in pair)]
+            if not usable:
+                continue
+            pair = usable[(index + number) % len(usable)]
+            new = current.copy()
+            first_output, second_output = pair
+            first_link = current.outputs[first_output][0]
+            second_link = current.outputs[second_output][0]
+            new.outputs[first_output] = (second_link,) + current.outputs[first_output][1:]
+            new.outputs[second_output] = (first_link,) + current.outputs[second_output][1:]
+            new.paths[(first_link, path_of(first_link))] = 1 << second_output
+            new.paths[(second_link, path_of(second_link))] = 1 << first_output
+            if current.outputs[first_output][1] == current.outputs[second_output][1] == 0:
+                latency = current.outputs[first_output][2]
+                new.outputs[first_output] = (second_link, 0, latency + 100, True)
+            # The last swap has completed, 41.6 us at most after it
+            build.host_time = max(build.host_time, moment - 140000)
+            if last_s is not None:
+                build.host_time = max(build.host_time, build.sim(last_s) + 45000)
+            build.write_bank(1 - build.active, new)
+            target, last_s = build.arm_swap(0)
+            if build.sim(target) > moment + 10000:
+                raise ValueError("remapfull: remap %d of cycle %d runs late" % (number, index))
+            remaps += 1
+
+            # Far ends stop the old paths 160 ns ahead of T and start the new ones at T
+            for link in (first_link, second_link):
+                build.hold_quiet(link, build.sim(target - PROCEDURE_NS - 400), build.sim(target + 300))
+            if not broken and index == 0 and number == 0:
+                # T inside a 2,048-byte frame of the old source of the first output
+                frame_t_rx = target - 20000
+                frame_t_rx -= (frame_t_rx + build.epoch) % c.SYMBOL_NS
+                build.quiet[first_link] = [window for window in build.quiet[first_link]
+                                           if window[1] < build.sim(target - 30000)]
+                build.hold_quiet(first_link, build.sim(frame_t_rx) - 3000, build.sim(frame_t_rx) + 45000)
+                build.place(first_link, frame_t_rx, path_of(first_link), 2048)
+                broken = True
+        build.host_time = max(build.host_time, left_event - 2000)
+        build.write(c.eth_register(0, c.ETH_CTRL), c.ETH_CTRL_ENABLE | c.ETH_CTRL_RX_RESET, block=False)
+        build.host_time = max(build.host_time, right_event - 2000)
+        build.write(c.eth_register(1, c.ETH_CTRL), c.ETH_CTRL_ENABLE | c.ETH_CTRL_RX_RESET, block=False)
+        build.host_time = max(build.host_time, right_event + phase + 20000)
+        build.write(c.REG_CTRL, c.CTRL_MAC_RESET, block=False)
+
+        # IQ at 90 % on every link, both ports at line rate, control frames
+        build.background(range(c.LINKS), aligned, stop, iq_sizes, 0.9)
+        for port in range(c.PORTS):
+            build.port_free[port] = max(build.port_free[port], aligned)
+            build.line_rate(port, aligned + 300 * port, stop - 40000, sizes, [mac(0x0701 + port)], ptp_every=7)
+        for link in (3, 9):
+            time_ns = aligned + 5000
+            while time_ns < stop - 60000:
+                if not any(low - 3000 <= time_ns <= high for low, high in down[link]):
+                    build.control(link, time_ns, build.random.choice([64, 200, 600]), sizes=(36, 30),
+                                  ptp=link % 4, correction=time_ns)
+                time_ns += 30000
+
+        # Remap counters and refusals before the next core reset
+        build.host_time = max(build.host_time, stop + 20000)
+        for output in range(c.OUTPUTS):
+            build.read(counter + c.remap_counter(output))
+        build.read(counter + c.global_counter(c.C_REFUSED))
+
+    build.sort_frames()
+    if remaps < 20 or not broken:
+        raise ValueError("remapfull: %d remaps, rule broken %s" % (remaps, broken))
+    expect_from_model(build, 0)
+    port = c.port_counter
+    build.read_counters(ports=(), extra=[port(number, k) for number in range(c.PORTS)
+                                         for k in (c.C_PORT_RX_GOOD, c.C_PORT_FORWARDED, c.C_PORT_TX_SENT)])
+    return build.eth_finish()
+
+
+SCENARIOS = {"remap": remap, "remapfull": remapfull}
 DESCRIPTIONS = {
     "remap": "three swaps under load, RM-1 and RM-2 placements, refused swap and write",
+    "remapfull": "pairs of outputs trade sources at timed swaps under 90 % load with side, core, "
+                 "MAC and receive resets, relinks and one swap inside a 2,048-byte frame",
 }
