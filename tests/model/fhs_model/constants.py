@@ -151,14 +151,15 @@ OFFSET_TOLERANCE_NS = 4
 # ----------------------------------------------------------------------------
 # Swap timing, in core_clk cycles of 16 ns
 # ----------------------------------------------------------------------------
-# Symbol k of a frame (k = 0 the start symbol) is at the router's input
-# register in the first cycle whose local count is at least T_rx + 20 k + X,
-# with X somewhere in (EARLY, LATE]. Every frame of the load90, smoke,
-# resets3 and framing runs on the release 1.0 RTL (1c44e4d) fitted one X in
-# that window. Those runs only had T_rx of 0 mod 4, for which the window
-# names one cycle, so other phases can leave two cycles open.
-RX_ROUTER_EARLY_NS = 164
-RX_ROUTER_LATE_NS  = 168
+# Symbol k of a frame (k = 0 the start symbol) is taken by the router's
+# input register (it is on fr_*, as in section 16.2) in the first cycle
+# whose local count is at least T_rx + 20 k + X, with X somewhere in
+# (EARLY, LATE]. Every frame of the load90, smoke, resets3 and framing runs
+# on the release 1.0 RTL (1c44e4d) fitted one X in that window, the register
+# showing the byte one cycle later. Those runs only had T_rx of 0 mod 4, for
+# which the window names one cycle, so other phases can leave two open.
+RX_ROUTER_EARLY_NS = 148
+RX_ROUTER_LATE_NS  = 152
 SWAP_ROUTER_CYCLES = 2          # swap cycle to cycle s, when the routers see it
 LANE_CYCLES     = 13            # router input register to the selection stage
 HELD_NS         = SYMBOL_NS     # a frame leaving later than R plus this is held

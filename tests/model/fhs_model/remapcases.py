@@ -251,7 +251,7 @@ def remap(seed):
     build.host_time = max(build.host_time, start + 2000)
     build.write_bank(1, first)
     build.read(c.out_register(3, c.OUT_CTRL, 1), first.control(3))
-    _, s1 = build.arm_swap(2 * CYCLE)
+    _, s1 = build.arm_swap(CYCLE)
     build.place_ending(9, s1 - CYCLE, path_of(9), 64)           # old end in s - 1, new start in s
     build.place_at_sop(2, s1, path_of(2), 128)
     build.place_ending(10, s1 - CYCLE, path_of(10), 96)         # old end in s - 1, new start in s + 1
@@ -275,7 +275,7 @@ def remap(seed):
     second.paths[(2, path_of(2))] = 1 << 8
     second.outputs[0] = (6, 0, 2500, True)                      # L down by 1500
     build.write_bank(0, second)
-    target, s2 = build.arm_swap(0)
+    target, s2 = build.arm_swap(4 * CYCLE)
     build.place_at_sop(7, s2 - CYCLE * 190, path_of(7), 2048)   # in progress at s, pending for 40 us
     rm2 = {11: 3, 3: 8, 4: 10, 5: 5, 8: 12}
     for link, offset in rm2.items():

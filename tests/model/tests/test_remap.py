@@ -8,7 +8,7 @@ from fhs_model import compare
 from fhs_model.model import router_cycles
 from slice_case import EPOCH_NS, Case, by_line, counter, frames_of, link_counter, no_issues
 
-BASE = 200000
+BASE = 200032                  # s = BASE + 48 is 0 mod 80, a cycle that 20 ns grids reach
 REFUSED = 384 + 3
 SWAP_TIME = 0x0010
 CTRL = 0x0002
@@ -181,7 +181,7 @@ def test_new_start_one_cycle_after_old_end_is_taken():
 
 
 def held_to(after_end):
-    """Old frame addressed to output 0 ends in cycle s + 2, link 1 starts after_end cycles later."""
+    """Old frame addressed to output 0 ends in cycle s + 5, link 1 starts after_end cycles later."""
     case = Case(end_ns=400000)
     case.link(0)
     case.link(1)
@@ -189,7 +189,7 @@ def held_to(after_end):
     case.path(1, 6, 0x001, bank=1)
     both_banks(case, 0, 0, source_new=1, latency_new=2100)
     s = timed_swap(case, BASE)
-    end = s + 32
+    end = s + 80
     old = case.frame(0, t_rx_at(end, symbol=77), 5, 64)
     new = case.frame(1, t_rx_at(end + 16 * after_end), 6, 64, seed=2)
     return case.predict(), old, new
@@ -233,12 +233,12 @@ def test_held_frame_counted_when_latency_falls_without_gap():
 def undecided_case():
     """A T_rx of 6 mod 16 whose header byte window holds cycle s, on an output whose L changes."""
     case = Case(end_ns=400000)
-    case.link(0, rxphase=6)
+    case.link(0, rxphase=14)
     case.path(0, 5, 0x001, bank=0)
     case.path(0, 5, 0x001, bank=1)
     both_banks(case, 0, 0, latency=2000, latency_new=2400)
     s = timed_swap(case, BASE)
-    t_rx = next(t for t in range(s - 260, s - 100) if t % 20 == 6 and router_cycles(t, 1) == (s - 16, s))
+    t_rx = next(t for t in range(s - 260, s - 60) if t % 20 == 14 and router_cycles(t, 1) == (s - 16, s))
     line = case.frame(0, t_rx, 5, 64)
     return case, line
 
@@ -250,7 +250,7 @@ def test_undecided_frame_permits_both_banks():
     frame = by_line(prediction, line)
     assert prediction.undecided == 1
     assert [moment - frame.t_rx for moment in [frame.departure] + [m for m, _ in frame.alternatives]] \
-        == [2014, 2414]
+        == [2006, 2406]
 
 
 def compare_with(case, departure_shift, folder):
