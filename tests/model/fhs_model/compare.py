@@ -247,6 +247,14 @@ def run(stimulus_path, log_path, stream=sys.stdout):
         for text in result.records:
             stream.write("record: %s\n" % text)
 
+    for index, swaps in enumerate(prediction.swaps):
+        if swaps:
+            lost = sum(1 for item in engine.lost_starts if item[0] == index)
+            held = sum(1 for item in engine.held if item[0] == index)
+            refused = prediction.counters[index].get(c.global_counter(c.C_REFUSED), 0)
+            stream.write("record: segment %d, %d swaps (%d timed), %d lost starts, %d held frames, "
+                         "%d refused writes and commands\n"
+                         % (index, len(swaps), sum(1 for swap in swaps if swap.timed), lost, held, refused))
     if prediction.undecided:
         stream.write("record: %d frames with a first header byte in the swap's window of cycle s, "
                      "%d of them decided among the permitted outcomes\n" % (prediction.undecided, decided))

@@ -557,6 +557,7 @@ class Model:
         self._register_relinks = []
         self._banked_ops = []
         self.lost_starts = []
+        self.held = []
         self._build_segments()
 
     def issue(self, where, frame, field_name, expected="", got=""):
@@ -1390,6 +1391,7 @@ class Model:
             previous_end = (end_lo, end_hi)
             if departure - release > c.HELD_NS:
                 segment.count_at(c.remap_counter(output), departure)
+                self.held.append((segment.index, output, item))
             queue = [(freed, words) for freed, words in queue if freed > window[0] - c.RELEASE_GUARD_NS]
             queue.append((end_hi, need))
 

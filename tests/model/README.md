@@ -66,7 +66,7 @@ window, is reported as a model issue rather than guessed, so a scenario must avo
 
 The points below are not settled by the interface description. They are listed in `model.ASSUMPTIONS` and must be revisited when it settles them.
 
-- A core reset returns every register, path entry and counter to its reset value.
+- A core reset returns every register and counter to its reset value, and the path entries keep theirs.
 - The router checks the header length before the path entry.
 - An output's sent counter counts aborted frames too.
 - A default stamp uses the true pin time in whole ns, rounded down. Generated cases give every stamp explicitly.
@@ -280,3 +280,32 @@ The points below are listed in `eth.ASSUMPTIONS`.
 - The residence time is added to the correctionField as an unsigned 32-bit value.
 - A frame cut on the transmit pins by CTRL.mac_reset is lost, and the transmit FIFO keeps only the frames behind it.
 
+
+## 11 Hitless Remap
+
+### 11.1 Banks and Swaps
+
+Every output keeps OUT_CTRL and OUT_LATENCY in two banks, and the path entries are kept per bank as before, through core resets too. Host writes of the banked registers, of SWAP_TIME and of the swap commands are applied in order, with the bank protection of specification section 16.5. A refused write changes nothing and is counted by global counter 3 at the time it lands. A timed swap is taken at the end of the first cycle whose local count reaches T, so its swap cycle, SWAP_LAST and the routers' cycle s are known exactly. A timed swap whose T has passed when its arming write lands, and an immediate swap, are taken somewhere in the write's landing window. Before the first swap command a write to bank 0 changes the running configuration as in release 1.0.
+
+A swap stays pending until the last frame that a router had in progress at s has ended, plus `PENDING_TAIL_NS` for its header to reach the writer. A host write whose landing window meets a change of the protection, the active bank, the armed state or the pending state is an issue, so a case keeps its writes clear of them.
+
+### 11.2 Cycle s and the Swap Window
+
+A frame takes the bank in force when its router takes the first header byte, on the router's fr_* input. The model places symbol k of a frame in the first cycle whose local count is at least T_rx + 20 k + X, with X in (148, 152] ns (`RX_ROUTER_EARLY_NS`, `RX_ROUTER_LATE_NS`). The window was fitted to every frame of the load90, smoke, resets3 and framing runs on the release 1.0 RTL, whose T_rx phases were all 0 mod 4. For those phases the window names one cycle. For a T_rx of 6 mod 16 it names two, because the 4 ns of X reach across a cycle boundary, so such a frame whose two cycles are s - 1 and s is undecided. An immediate swap leaves every frame whose cycle falls inside its landing window undecided as well.
+
+An undecided frame is predicted under both banks. When its router, selector and writer outcomes are equal in both, nothing is left open. Otherwise the frame is given each permitted departure with its own egress stamp and CRC, and possibly no departure at all when one bank does not send it to the output. compare accepts the record that matches any one of them and reports, on a `record:` line, how many frames were undecided and how many of those it matched. A frame whose banks would differ in its routing, its mode 1 refusal, or a changed output's selection is an issue instead, and the generator keeps frames out of that place.
+
+### 11.3 Selection and Release
+
+An output whose source link is equal in both banks takes every frame on its lane, each with the mask, enable, mode and L of its own bank. A changed output stays on the old lane while a frame addressed to it by the old bank is in progress there at s, and serves the new lane from the cycle after that frame's end, or from s. Every start on the new lane that carries the new bank and the output's mask bit before then is a lost start on the remap counter (672 + o). A frame that leaves more than 20 ns after its R, because the frame ahead holds the line, is a held frame on the same counter. Lost starts and held frames are counted with their time, so a counter read gets the count up to its own time.
+
+### 11.4 Remap Cases
+
+The cases in the following table are written by `gen` from `remapcases.py`. The generator places frames on exact router cycles by assuming the testbench epoch of the release 1.0 runs (5,180 ns, and 1,036 ns after a core reset) and partner phases below 1 ns. The model itself takes the epoch from the log.
+
+| Case | Simulated | Content |
+|---|---|---|
+| `remap` | 1.45 ms | three swaps at 70 % load, two sources crossing the die with the new start one and two cycles after the old end, multicast, latency up and down, mode 0 to 1, a first header byte in cycle s, starts in each of the 12 cycles before s, T by the procedure, a second swap and a shadow write refused while pending, an immediate swap |
+| `remapfull` | 11.6 ms | 22 timed swaps in which pairs of outputs trade sources under 90 % IQ on every link, both ports at line rate, five core resets, side resets, relinks, MAC and receive resets, one swap inside a 2,048-byte frame of the old source |
+
+The latency check takes each frame's mode and L from the bank its router saw, and it leaves out the frames whose banks differ at s and the frames that the model holds behind the frame ahead.
