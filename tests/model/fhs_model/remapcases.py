@@ -362,9 +362,9 @@ def remapfull(seed, cycles=5):
     iq_sizes = [256, 512, 1024, 2048]
     phase = RELINK_GAP_NS + 20000
     remap_step = 160000
-    cycle = ALIGN_NS + 300000 + 2 * phase + 3 * remap_step + 260000
+    cycle = ALIGN_NS + 300000 + 2 * phase + 3 * remap_step + 460000
     counter = c.REG_COUNTER_BASE
-    pairs = [(0, 6), (1, 4), (7, 10), (2, 9), (3, 8), (5, 11)]
+    pairs = [(0, 6), (1, 4), (7, 10), (2, 9), (3, 8), (5, 11), (2, 3), (8, 9), (0, 5), (6, 11)]
     broken = False
     remaps = 0
     for index in range(cycles):
@@ -396,7 +396,7 @@ def remapfull(seed, cycles=5):
         # relink, each with a receive reset of one port, and a MAC reset
         left_event = aligned + 150000 + 2 * remap_step
         right_event = left_event + phase
-        stop = origin + cycle - 60000
+        stop = origin + cycle - 260000
         right_link, left_link = 6 + index % 6, index % 6
         build.event(left_event, "reset_side", side="left")
         build.event(left_event, "relink", link=right_link)
@@ -416,8 +416,8 @@ def remapfull(seed, cycles=5):
         # The testbench's host sends a relink or side reset as a transfer of
         # its own, so host writes keep 30 us clear of the events
         moments = [aligned + 150000, aligned + 150000 + remap_step,
-                   left_event + 170000, left_event + 170000 + remap_step,
-                   right_event + 170000, right_event + 170000 + remap_step]
+                   left_event + 200000, left_event + 200000 + remap_step,
+                   right_event + 200000, right_event + 200000 + remap_step]
         last_s = None
         for number, moment in enumerate(moments):
             current = build.banks[build.active].copy()
@@ -480,11 +480,13 @@ def remapfull(seed, cycles=5):
                                   ptp=link % 4, correction=time_ns)
                 time_ns += 30000
 
-        # Remap counters and refusals before the next core reset
+        # Remap counters and refusals, all read before the next core reset
         build.host_time = max(build.host_time, stop + 20000)
         for output in range(c.OUTPUTS):
             build.read(counter + c.remap_counter(output))
         build.read(counter + c.global_counter(c.C_REFUSED))
+        if build.host_time > origin + cycle - 20000:
+            raise ValueError("remapfull: host transfers of cycle %d run into the next core reset" % index)
 
     build.sort_frames()
     if remaps < 20 or not broken:
