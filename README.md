@@ -42,7 +42,7 @@ Full-size runs, outside CI:
 | Command | What it does |
 |---|---|
 | `make release` | every full-size run below from committed files, the five seeds beside the simulation runs, then the routed checks and bitstream of every finished seed; its record with commit, tool versions, stage times and bitstream checksum is `build/release/record.txt` |
-| `make sim-full` | the CI cases, twenty core resets (10 ms), 2 ms of 90 % load on every link, 2 ms of that load with both RGMII ports at line rate (ethload), twenty cycles of every reset and relink under that load (resets20, 26 ms), ethcutsat (24 MAC resets while three links feed each port faster than it sends), and remapfull (22 timed swaps under 90 % load among every kind of reset and relink, one of them inside a 2,048-byte frame, 11.6 ms) |
+| `make sim-full` | the CI cases, twenty core resets (10 ms), 2 ms of 90 % load on every link, 2 ms of that load with both RGMII ports at line rate (ethload), twenty cycles of every reset and relink under that load (resets20, 26 ms), ethcutsat (24 MAC resets while three links feed each port faster than it sends), and remapfull (22 timed swaps under 90 % load among every kind of reset and relink, one of them inside a 2,048-byte frame, 12.4 ms) |
 | `make cov` | line coverage of the RTL over the CI cases and random divider-start runs, failing under 90 % |
 | `make xcheck` | the four-state reset run in Icarus |
 | `make netlist` | the smoke case on the synthesized netlist |
