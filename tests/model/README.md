@@ -306,6 +306,6 @@ The cases in the following table are written by `gen` from `remapcases.py`. The 
 | Case | Simulated | Content |
 |---|---|---|
 | `remap` | 1.45 ms | three swaps at 70 % load, two sources crossing the die with the new start one and two cycles after the old end, multicast, latency up and down, mode 0 to 1, a first header byte in cycle s, starts in each of the 12 cycles before s, T by the procedure, a second swap and a shadow write refused while pending, an immediate swap |
-| `remapfull` | 12.4 ms | 22 timed swaps in which pairs of outputs trade sources under 90 % IQ on every link, both ports at line rate, five core resets, side resets, relinks, MAC and receive resets, one swap inside a 2,048-byte frame of the old source |
+| `remapfull` | 12.4 ms | 22 timed swaps in which pairs of outputs trade sources under 90 % IQ on every link, both ports at line rate, four core resets, side resets, relinks, MAC and receive resets, one swap inside a 2,048-byte frame of the old source |
 
 The latency check takes each frame's mode and L from the bank its router saw, and it leaves out the frames whose banks differ at s and the frames that the model holds behind the frame ahead.
