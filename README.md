@@ -30,7 +30,7 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the pin-check tests, the model's unit tests, the flow tests, the planted-fault tool's tests, a Verilator
-lint of the whole design, the twenty-two short top-level testbench cases against the reference model, synthesis of
+lint of the whole design, the twenty-three short top-level testbench cases against the reference model, synthesis of
 the whole design with Yosys, a count of the reset copies in that netlist, nextpnr's packing of that netlist onto the
 device (`--pack-only`), and the thirteen planted faults of tests/mutants/table.tsv that are not equivalent, each of
 which must be caught. It also counts the LUT levels into each side's sclk_mid flop in that netlist. It took 19 minutes 17 seconds
@@ -44,7 +44,7 @@ Full-size runs, outside CI:
 | `make release` | every full-size run below from committed files: synthesis, the five seeds beside the simulation runs, then the clock check, crossing check and bitstream of every finished seed. Each seed's place and route is stopped after `PNR_LIMIT` seconds (10,800 by default). A stopped seed is recorded as not finished and fails the run, while the other seeds are still checked. The record, `build/release/record.txt`, holds the commit, tool versions, committed seed, stage times, each finished seed's router time, routed clocks, hold result, crossing summary and bitstream (size, user code and sha256), the packed counts, and whether the committed seed met every clock. `RELEASE_SIM=no` leaves out the simulation runs and fails the run |
 | `make release PNR_LIMIT=N` | sets the limit in seconds. The default of 10,800 s is 1.9 times the slowest healthy seed (5,699 s in runs/r15-release, placement included) and above every seed that finished in runs/r16-release (8,841 s), so a loaded machine still routes a healthy seed. The release 1.0 netlist's seed 4, whose routing alone took 12,874 s in a later full run that runs/ does not keep, is stopped, and its seed 1 (9,781 s of routing) ends near the limit |
 | `make area` | hierarchical synthesis (`synth_ecp5 -noflatten`) and the per-unit table of `scripts/area_table.py` in build/area/ (runs/a03-remap-baseline) |
-| `make sim-full` | the CI cases, twenty core resets (10 ms), 2 ms of 90 % load on every link, 2 ms of that load with both RGMII ports at line rate (ethload), twenty cycles of every reset and relink under that load (resets20, 26 ms), and ethcutsat (24 MAC resets while three links feed each port faster than it sends) |
+| `make sim-full` | the CI cases, twenty core resets (10 ms), 2 ms of 90 % load on every link, 2 ms of that load with both RGMII ports at line rate (ethload), twenty cycles of every reset and relink under that load (resets20, 26 ms), ethcutsat (24 MAC resets while three links feed each port faster than it sends), and remapfull (22 timed swaps under 90 % load among every kind of reset and relink, one of them inside a 2,048-byte frame, 12.4 ms) |
 | `make cov` | line coverage of the RTL over the CI cases and random divider-start runs, failing under 90 % |
 | `make xcheck` | the four-state reset run in Icarus |
 | `make netlist` | the smoke case on the synthesized netlist |
