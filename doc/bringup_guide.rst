@@ -184,7 +184,7 @@ Step  Address          Register        Value               Effect
 6     0x0010           SWAP_TIME       T                   local count of the swap, derived below
 7     0x0002           CTRL            0x00000004          swap_at_time, must reach the slice before T
 8     0x0003           STATUS          read                until [5] swap_pending is clear, at most 41.6 µs after T
-9     0x0011           SWAP_LAST       read                no later than T + 16 ns
+9     0x0011           SWAP_LAST       read                no later than T + 31 ns
 10    0x42A0 + o       COUNTER 672+o   read                remap counter of every changed output, unchanged
 ====  ===============  ==============  ==================  ============================================================
 

@@ -269,7 +269,7 @@ with the core.
 3.6 Identification
 ------------------
 
-VERSION reads 0x00010000 in this release (1.0), with the major number in
+VERSION reads 0x00010001 in this release (1.1), with the major number in
 [31:16] and the minor number in [15:0].
 
 The bitstream carries a 32-bit USERCODE that names the source it was built

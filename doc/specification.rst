@@ -1112,10 +1112,12 @@ each statement frame by frame against the reference model:
 
 The far ends of the links must stop the old paths and start the new ones so
 that the swap falls between them at every router. The timed procedure needs
-the time base loaded and D valid on every old and new source link. A symbol
-reaches the router's input register 73 to 113 ns after it reaches the receive
-pin. These figures are estimates from the receive pipeline of section 6.2 and
-the receiver's gearbox, and the remap testbench case measures them. Launch
+the time base loaded and D valid on every old and new source link. A router
+takes a frame's first header byte 149 to 168 ns after the frame's start symbol
+reaches the receive pin, and a frame's end symbol no later than 168 ns after
+it reaches the pin. These figures come from the top-level simulation runs of
+release 1.0, and the reference model places each frame's cycle s from them.
+Launch
 times on the far end's time base are converted to the local count by
 subtracting offset[31:0], as the stamp check does. The procedure is the
 following sequence of register accesses.
@@ -1134,9 +1136,12 @@ following sequence of register accesses.
    path's last old frame, on the local count. Then T is at least
    max over the old sources of (E + D) + 160 ns, and each new source starts its
    first new frame at the far end at T - D or later, with D of its own link.
-   The 160 ns covers the receive latency (113 ns), 20 ns of error in D, the swap
-   quantization (16 ns) and the swap's two cycles to the routers, less the
-   shortest receive latency for the new start. For equal D the least spacing
+   The routers see a swap taken at T between T + 48 and T + 64 ns, after the
+   16 ns quantization of the local count, the swap cycle and SWAP_ROUTER. The
+   old end reaches its router by E + D + 20 + 168 ns, with 20 ns of error in D,
+   which is 20 ns ahead of T + 48. The new start's first header byte reaches
+   its router no earlier than T - 20 + 149 ns, which is 65 ns after T + 64.
+   For equal D the least spacing
    between the old end and the new start at the far ends is 160 ns, which fits
    the idle gap of about 173 ns between 64-byte frames at 90 % load. Where R
    falls, the gap of condition 3 is added.
