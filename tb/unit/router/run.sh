@@ -3,8 +3,8 @@
 # run.sh  Build and run the router unit testbenches
 # ----------------------------------------------------------------------------
 # Usage: tb/unit/router/run.sh [build folder [run ...]], runs tb_secded,
-# tb_router, tb_router_resets and ram_valid by default. RTL may name another
-# RTL folder. Exits non-zero unless every testbench prints its PASS line and
+# tb_router, tb_router_resets, tb_router_bank and ram_valid by default. RTL
+# may name another RTL folder. Exits non-zero unless every testbench prints its PASS line and
 # ram_valid fails.
 #
 # ram_valid is tb_router_resets on a planted router.v whose tap valid bit is
@@ -26,7 +26,7 @@ if cmp -s "$rtl/router.v" "$build/ram_valid.rtl/router.v"; then
   status=1
 fi
 
-for run in ${*:-tb_secded tb_router tb_router_resets ram_valid}; do
+for run in ${*:-tb_secded tb_router tb_router_resets tb_router_bank ram_valid}; do
   bench=$run
   router=$rtl/router.v
   if [ "$run" = ram_valid ]; then
@@ -34,11 +34,14 @@ for run in ${*:-tb_secded tb_router tb_router_resets ram_valid}; do
     router=$build/ram_valid.rtl/router.v
   fi
 
+  source=$root/tb/unit/router/$bench.v
+  [ -f "$source" ] || source=$root/tb/unit/router/$bench.sv
+
   rm -rf "$build/$run"
   if ! verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique \
        --timescale 1ps/1ps -j 2 -I"$rtl" --top-module "$bench" -Mdir "$build/$run" \
        "$rtl/secded.v" "$router" "$rtl/xbar.v" \
-       "$root/tb/unit/router/router_slice.v" "$root/tb/unit/router/$bench.v" \
+       "$root/tb/unit/router/router_slice.v" "$source" \
        > "$build/$run.build.log" 2>&1; then
     echo "FAIL $run: build, see $build/$run.build.log"
     status=1
