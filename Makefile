@@ -18,7 +18,7 @@ LPF       := constraints/fhs.lpf
 CI_CASES  := smoke load90 late dr2 dr5 dr6 dr10 case2 resets3 dr3 registers framing ramerrors phases remap \
              ethbasic ethptp ethdrift ethrate ethram domains ethshort ethcut
 FULL_CASES := resets load90full ethload resets20 ethcutsat remapfull
-UNITS     := clocks ethbuf fwd link_rx link_tx mac out_port phy reasm router
+UNITS     := clocks ethbuf fwd link_rx link_tx mac out_port phy reasm router xbar
 
 .PHONY: test pins model-test flow-test mutants-test mutants lint sim sim-full units cov xcheck netlist ooc synth copies depth pack pnr bit timing crossings seeds release area clean
 
