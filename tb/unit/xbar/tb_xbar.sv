@@ -546,6 +546,19 @@ module tb_xbar;
     void'(add_frame("before9", 9, 0, 12'h100, m - 500, 64));
     g = add_frame("relinked9", 9, 1, 12'h100, m + 600, 64);
     expect_frame(8, g);
+
+    // Output 10: the old end one cycle after the marker meets the first
+    // new-bank start, which is lost, then an old-bank start for another
+    // output on the new lane, which is not
+    source(10, 10, 11);
+    f = add_frame("old10", 10, 0, 12'h400, m + 1 - beat_cycle(0, 8 + 64 + 4), 64);
+    g = add_frame("lost11", 11, 1, 12'h400, m + 1, 64);
+    h = add_frame("other11", 11, 0, 12'h800, end_of(g) + 3, 64);
+    expect_frame(10, f);
+    expect_lost(10, g);
+    g = add_frame("new11", 11, 1, 12'h400, end_of(h) + 3, 64);
+    expect_frame(10, g);
+    serve_at[10] = m + 2;
     marker_to(m, 1);
     end_scenario();
 
