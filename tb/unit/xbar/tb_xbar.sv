@@ -65,11 +65,13 @@ module tb_xbar;
   // Frames
   // ==========================================================================
 
-  // The marker changes on the port in the cycle whose lane beats the routers
-  // took in the cycle before they saw the swap, so old-bank starts come up to
-  // and including the marker cycle and new-bank starts from the next one.
-  // The marker is taken through the source register with the lanes, which
-  // puts it at the selection stage in s + 12.
+  // Frame times are port cycles, the cycle a beat is on lanes_in. The marker
+  // cycle m of a scenario is the one whose beats the routers took in s - 1,
+  // so old-bank starts come up to m and new-bank starts from m + 1. These
+  // beats are at the selection stage in m + 1, with the marker. The core
+  // delays the marker 12 cycles from the routers' bank input, so the marker
+  // port changes in m + 1 and the crossbar uses it unregistered.
+  // +marker_port=N moves it, to tell a one-cycle shift from other faults.
   typedef struct {
     int          lane;
     bit          bank;
@@ -128,13 +130,23 @@ module tb_xbar;
   // Lane driver
   // ==========================================================================
 
-  bit marker_at [HISTORY];
+  int marker_port = 1;
+  int marker_cycles [$];
+  int marker_values [$];
+
+  function automatic bit port_bank(input int k);
+    automatic bit value = 0;
+    for (int i = 0; i < marker_cycles.size(); i++)
+      if (marker_cycles[i] + 1 <= k)
+        value = 1'(marker_values[i]);
+    return value;
+  endfunction
 
   always @(negedge clk) begin
     automatic logic [LANES*WIDTH-1:0] next = '0;
     automatic int k = edge_count;
     for (int lane = 0; lane < LANES; lane++) begin
-      next[WIDTH*lane + 35] = marker_at[(k - 1) % HISTORY];
+      next[WIDTH*lane + 35] = port_bank(k);
       for (int f = 0; f < frame_count; f++)
         if (frames[f].lane == lane && k >= frames[f].first && k <= frame_last(f)) begin
           if (beat_index(f, k) >= 0)
@@ -162,7 +174,6 @@ module tb_xbar;
   int serve_at        [LANES];
   bit bank_unchecked  [LANES];
   bit order_unchecked [LANES];
-  int marker_cycles   [$];
   int lost_seen = 0, frames_seen = 0, beats_seen = 0;
 
   task automatic expect_frame(input int o, input int f);
@@ -222,7 +233,6 @@ module tb_xbar;
 
   always @(posedge clk) begin
     automatic int k = edge_count;
-    marker_at[k % HISTORY] = marker;
     for (int o = 0; o < LANES; o++)
       on_history[k % HISTORY][o] = on_bank[o];
 
@@ -308,9 +318,10 @@ module tb_xbar;
 
   task automatic marker_to(input int target, input bit value);
     marker_cycles.push_back(target);
+    marker_values.push_back(value);
     fork
       begin
-        to_edge(target);
+        to_edge(target + marker_port);
         marker = value;
       end
     join_none
@@ -330,6 +341,7 @@ module tb_xbar;
     marker = 0;
     frame_count = 0;
     marker_cycles.delete();
+    marker_values.delete();
     for (int o = 0; o < LANES; o++) begin
       frames_head[o] = 0;
       frames_tail[o] = 0;
@@ -351,7 +363,7 @@ module tb_xbar;
     for (int i = 0; i < marker_cycles.size(); i++) begin
       automatic int m = marker_cycles[i];
       automatic int window_end = (i + 1 < marker_cycles.size()) ? marker_cycles[i + 1] : stop;
-      automatic bit value = marker_at[m % HISTORY];
+      automatic bit value = 1'(marker_values[i]);
       for (int o = 0; o < LANES; o++) begin
         automatic int serve = (serve_at[o] >= 0 && i == 0) ? serve_at[o] : m + 1;
         automatic int change = -1;
@@ -408,6 +420,7 @@ module tb_xbar;
   int m, m2, f, g, h, e;
 
   initial begin
+    void'($value$plusargs("marker_port=%d", marker_port));
     repeat (5) @(negedge clk);
 
     // Unchanged outputs, each with a start in one of the twelve cycles up to
@@ -585,6 +598,7 @@ module tb_xbar;
     core_rst = 1;
     marker = 0;
     marker_cycles.delete();
+    marker_values.delete();
     // Frames cut by the reset are not owed, and the reset state is bank 0
     frames_head[0] = frames_tail[0];
     frames_head[1] = frames_tail[1];
