@@ -174,7 +174,7 @@ module tb_xbar;
   int serve_at        [LANES];
   bit bank_unchecked  [LANES];
   bit order_unchecked [LANES];
-  int lost_seen = 0, frames_seen = 0, beats_seen = 0;
+  int lost_seen = 0, frames_seen = 0, beats_seen = 0, cut_seen = 0;
 
   task automatic expect_frame(input int o, input int f);
     expected_frames[o][frames_tail[o]] = f;
@@ -264,9 +264,14 @@ module tb_xbar;
             lost_done[o][n] = 1;
           end
 
-        // A frame not addressed to the output may stop at a move
-        if (track[o] >= 0 && !addressed(track[o], o) && !seen[34] && beat_index(track[o], cycle) >= 0)
+        // A frame not addressed to the output may stop at a move, or end
+        // there with an end beat of its own
+        if (track[o] >= 0 && !addressed(track[o], o) && beat_index(track[o], cycle) >= 0 &&
+            (!seen[34] || (seen[32] && beat_index(track[o], cycle) != frames[track[o]].beats - 1))) begin
           track[o] = -1;
+          cut_seen++;
+          seen[34] = 1'b0;
+        end
 
         if (seen[34] && seen[33]) begin
           automatic int f = find_start(o, cycle);
@@ -613,7 +618,8 @@ module tb_xbar;
       if (on_bank[o] !== 1'b0)
         fail($sformatf("output %0d: on_bank %b after the core reset", o, on_bank[o]));
 
-    $display("lost starts matched %0d, errors %0d", lost_seen, errors);
+    $display("lost starts matched %0d, frames for other outputs cut at a move %0d, errors %0d", lost_seen,
+             cut_seen, errors);
     if (errors == 0)
       $display("PASS tb_xbar");
     else
