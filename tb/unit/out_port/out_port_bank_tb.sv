@@ -155,8 +155,9 @@ module out_port_bank_tb;
   // ==========================================================================
 
   // Each frame starts in the cycle given, and its beats skip every fifth
-  // cycle from there, so two frames can follow at any distance as they do
-  // when the crossbar moves between lanes
+  // cycle at a phase set by its path, so two frames can follow at any
+  // distance as they do when the crossbar moves between lanes, and a gap can
+  // fall anywhere in the header
   logic [7:0] frame_bytes [MAX_BYTES];
   longint     last_end_cycle = 0;
 
@@ -207,7 +208,7 @@ module out_port_bank_tb;
     end
 
     for (longint c = first; ; c++) begin
-      if ((c - first) % 5 == 4)
+      if (c > first && (c - first + path) % 5 == 4)
         lane <= {bank, 35'd0};
       else if (n < total) begin
         lane <= {bank, 1'b1, n == 0, 1'b0, frame_bytes[n], 3'd0, (n < 8) ? aux[63 - 8 * n -: 8] : 8'h00,

@@ -126,7 +126,7 @@ module tb_router_bank;
   int  lane_frame = -1;
   int  lane_beats = 0;
   int  last_reset = -100;
-  int  old_checks = 0, old_high = 0, idle_checks = 0, beat_checks = 0;
+  int  old_checks = 0, old_high = 0, idle_checks = 0, beat_checks = 0, gap_checks = 0;
 
   function automatic bit old_expected(input int sample);
     for (int f = 0; f < frame_count; f++)
@@ -194,7 +194,14 @@ module tb_router_bank;
         end
       end else if (lane[34]) begin
         fail("beat on the lane outside a frame");
-      end else if (lane_frame < 0) begin
+      end else if (lane_frame >= 0) begin
+        // A gap inside a frame keeps the frame's bank, or the lane's bank
+        // would change more than once per swap
+        gap_checks++;
+        if (lane[35] !== frames[lane_frame].bank)
+          fail($sformatf("gap after beat %0d of %s carries bank %b, its bank is %b", lane_beats,
+                         frames[lane_frame].name, lane[35], frames[lane_frame].bank));
+      end else begin
         idle_checks++;
         if (lane[35] !== active_at[(k - LANE_CYCLES) % HISTORY])
           fail($sformatf("idle lane carries bank %b, bank input %0d edges before is %b", lane[35],
@@ -526,8 +533,8 @@ module tb_router_bank;
       for (int f = 0; f < frame_count; f++)
         $display("%s first %0d last %0d passed %0d", frames[f].name, frames[f].first, frames[f].last,
                  frames[f].passed);
-    $display("frames %0d, beats checked %0d, idle cycles checked %0d, old_open checked %0d (high %0d)",
-             frame_count, beat_checks, idle_checks, old_checks, old_high);
+    $display("frames %0d, beats checked %0d, gaps in frames %0d, idle cycles %0d, old_open checked %0d (high %0d)",
+             frame_count, beat_checks, gap_checks, idle_checks, old_checks, old_high);
     $display("corrected lookups %0d, path discards %0d, errors %0d", corrected_seen, discarded_seen, errors);
     if (errors == 0)
       $display("PASS tb_router_bank");

@@ -297,6 +297,8 @@ module tb_xbar;
             track[o] = -1;
           end else if (n < 0 && seen[34]) begin
             fail($sformatf("output %0d: beat in a gap of %s", o, frames[track[o]].name));
+          end else if (n < 0 && seen[35] !== frames[track[o]].bank) begin
+            fail($sformatf("output %0d: gap in %s carries bank %b", o, frames[track[o]].name, seen[35]));
           end else if (n >= 0) begin
             check_beat(o, seen, track[o], n);
             if (n == frames[track[o]].beats - 1)
