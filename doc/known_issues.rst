@@ -10,15 +10,9 @@ The weaknesses are grouped by what they ask of the board team.
 1 Parts Not Built
 =================
 
-The following parts of the specification are not built in this release.
-
-=====  ==================================================  ==============================================
-Item   Part                                                State of the logic
-=====  ==================================================  ==============================================
-B-1    Hitless remapping with a shadow path table          two path-table banks and the bank swap at a
-                                                           frame boundary are built, the remap procedure
-                                                           is not
-=====  ==================================================  ==============================================
+Every part of the specification is built in this release. Hitless path
+remapping, the last part listed here in release 1.0, is built and tested
+(Release Notes, release 1.1).
 
 2 Targets Not Met
 =================
@@ -315,4 +309,37 @@ W-58   The run update of the phase detector, from the registered edge position t
        8,700 s, seed 4 stalled near 84,000 overused arcs for 3,000 s, where every seed of
        4d8d379 finished in 3,196 to 5,699 s. The cause of the slower routing was not found.
        The committed seed moved from 4 to 5 after the run.
+W-59   The lost start of the writer (a start offered while a frame is open) and the crossbar's
+       blanking of an old-bank start addressed to the output cannot happen in the slice, because
+       the selector emits whole frames and hunts for the new bank. They are shown only by the
+       crossbar and output port unit testbenches and by a simulation assertion at the top level,
+       and no top-level case reaches them. The model does not predict them.
+W-60   Remap events of one output reach the counter block one per cycle from a small backlog, so
+       a read in the two cycles after a burst can miss its last events. This rests on lost
+       starts of one output coming more than 12 cycles apart, which a simulation check flags
+       when it fails, and tb_remap_counts shows three strobes of one cycle counted.
+W-61   A held frame is counted only when it leaves more than 20 ns after its R. A frame whose R
+       lies on the slot grid and leaves exactly one slot late is within one symbol and is not
+       counted. Held frames are shown by the output port unit testbench only, because the remap
+       case raises L on its RM-1 outputs to keep the 40 ns rule, and no top-level case has one.
+W-62   swap_pending clears in the fifth cycle after the routers' old frames and the outputs'
+       moves, a wait that lets the last old-bank header byte reach its writer. The margin is
+       argued from the pipeline, not proven, and the model checks the clear only against a
+       window (router end plus 800 ns) because the top-level cases read STATUS after it settles.
+W-63   The model places a frame's first header byte on the router's cycle from the release 1.0
+       runs, whose T_rx phases were all 0 mod 4 ns. For other phases its window may leave two
+       cycles open. No top-level case places a frame inside that window, so the comparison's
+       choice among permitted outcomes is exercised by the model's unit tests only. The remap
+       generator places RM-1 and RM-2 frames by the testbench's epoch, and a change of that
+       epoch would move them without an error (the model still checks what happens).
+W-64   The drop alarm raised by a lost start (IRQ_STATUS bit 0) is not modelled, and no top-
+       level case reads it after a remap that breaks the rule. The renumbering of a path on an
+       unchanged source and a frame sent one frame early or late across the swap (a break of
+       conditions 1 and 2 counted by link counter 9) have no top-level case. A shadow entry left
+       enabled from two swaps ago, which the procedure's step 2 prevents, has none either.
+W-65   The writer reads the bank for mode and L in the cycle before a frame's last header byte,
+       which can be a gap cycle. It relies on the router and crossbar carrying the frame's bank
+       in gap cycles, which the router and crossbar unit testbenches check, where the lane
+       contract promises the bank only on beats. In the first ten cycles after a core reset the
+       idle lane carries the bank input undelayed, which is 0 then.
 =====  =========================================================================================
