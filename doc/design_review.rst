@@ -169,3 +169,37 @@ testbench named in the table and every top-level case named, and tb_lock_depth
 (make depth) was run in the same clone on the netlist of its synthesis. Every
 one passed, tb_bringup_review with none of 640 late or flagged, so each fix in
 the table is shown on the release commit. R-4, R-8 and R-16 were readings.
+
+3 Review of the Hitless Remap
+=============================
+
+RM-1 to RM-4 are the findings of the plan's review of the remap, each built
+into the specification (section 16) and the RTL. RS-1 to RS-10 come from an
+independent reading of the first text of section 16, worked on paper against
+the release 1.0 RTL before any remap RTL was written, and each was fixed in
+the specification before the RTL. The findings, their tests and the runs that
+saw the tests fail on a fault are given in the following table.
+
+=====  ====================================================================================================  ========  ===============================================================================================  ========================================================================================================================  ================================================================================
+ID     Failing case                                                                                          Severity  Fix                                                                                              Test or run                                                                                                               Seen to fail without the fix
+=====  ====================================================================================================  ========  ===============================================================================================  ========================================================================================================================  ================================================================================
+RM-1   A changed output's new start one or two cycles after the old end streamed into an idle writer unseen  high      the writer accepts a start in the cycle after an end                                             out_port_bank_tb starts 1, 2 and 3 cycles after an end; tb_xbar new starts 1 and 2 cycles after the old end; case remap   release 1.0 writer behind the new ports fails back_to_back
+                                                                                                                                                                                                                        (links 9 to 2 and 10 to 1)
+RM-2   Selectors acted on the swap before the frames tagged around it arrived, so unchanged outputs lost     high      bank on every lane beat, marker at the selection stage one cycle ahead of the first new-bank     tb_xbar start in each of the 12 cycles up to the marker and a second marker; case remap starts in each of the 12 cycles   marker delay planted at 13 stops case registers; tb_xbar +marker_port shift
+       frames                                                                                                          beat, unchanged outputs take every start                                                         before s over two swaps; marker assertion in fhs_core                                                                     fails
+RM-3   Frames lost by a remap that breaks the rule were not counted                                          medium    narrow tap of the new lane, blanked and untaken starts and held frames counted by the remap      tb_xbar 2,048-byte frame with addressed and unaddressed starts; case remapfull (one swap inside a 2,048-byte frame, 3     tb_xbar without the tap: 25 errors
+                                                                                                                       counters 672 + o                                                                                 lost starts counted as the model predicts)
+RM-4   The far end cannot switch at the same instant as the slice                                            medium    T derived from received times (section 16.7), first new frame at its own R                       case remap (swap 2 at the procedure's bounds with non-zero D) and case remapfull                                          not shown
+RS-1   The T formula of the procedure let the first new frame be routed with the old bank                    high      T bound from the receive latency to the router (149 to 168 ns), 20 ns of D error and the swap    case remap swap 2 at the bounds                                                                                           not shown; the procedure as first written was not run
+                                                                                                                       quantization (section 16.7)
+RS-2   The hitless rule missed path-entry changes on unchanged sources                                       high      conditions stated per changed path from the far ends' frames, link counter 9 read in step 6      case remap multicast mask changes across swap 1                                                                           not shown; no case sends a frame one frame early or late (W-64)
+RS-3   A break of condition 3 delayed frames without a count                                                 high      frames leaving more than one symbol after R counted by the remap counter (held_frame)            out_port_bank_tb held_frame against its reference                                                                         release 1.0 writer fails bank_latency (no held_frame)
+RS-4   A changed output waited for old-lane frames not addressed to it                                       medium    only a frame with the output's own mask bit holds the selector                                   tb_xbar frame for another output never holds the selector                                                                 not shown
+RS-5   Swap timing in cycles, in progress and the blank count were not fixed                                 medium    SWAP_ROUTER 2, lane latency 13, marker at s + 12, blank counted only with the own mask bit       tb_router_bank header byte at s - 1, s and s + 1; tb_xbar marker timing and an old-bank start for another output          tb_xbar +marker_port shift fails
+RS-6   Requests meeting the timed swap had no outcome                                                        medium    cancel rule, SWAP_TIME refused while armed or pending, SWAP_LAST                                 tb_swap cancel before and in the swap cycle, passed T, SWAP_LAST, refusals                                                planted register file ignoring a cancel at T fails tb_swap
+RS-7   Step 2 left entries of two swaps ago enabled                                                          medium    step 2 writes every differing entry and disables unused ones                                     no test, a procedure rule (W-64)                                                                                          not applicable
+RS-8   Completion could release the old bank while a writer still read it                                    low       swap_pending clears after the last old header byte reached its writer, bound 41.6 µs             tb_swap completion after the old frames and the outputs' move                                                             not shown (W-62)
+RS-9   Rows missing for side reset while armed, reg_clk reset, injection on a refused write, mode 1 without  low       rows added to section 16.8                                                                       out_port_bank_tb mode 1 without a time base; case remapfull side resets; others not tested                                partly shown
+       a time base
+RS-10  The bank on an idle lane could go back                                                                low       idle beats carry the bank input delayed by the lane latency                                      tb_router_bank idle lane bank                                                                                             release 1.0 router behind the new ports fails tb_router_bank
+=====  ====================================================================================================  ========  ===============================================================================================  ========================================================================================================================  ================================================================================
