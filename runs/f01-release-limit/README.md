@@ -42,8 +42,30 @@ copy.
 | test_release_record.py | flow/release.sh on a stand-in make, with a seed held past a 2 s limit, every seed finished, the committed seed stopped, and the whole run stopped by TERM while two seeds are held | 4 passed | release.sh passing a limit of 0 to the seeds: 2 of 3 failed (exit 0 and no stopped line), before the fourth test was added; release.sh without its trap: 1 of 4 failed (the run died on the TERM without stopping its seeds) |
 | test_seed_record.py | scripts/seed_record.py on typed-in log lines, crossing summaries and bitstreams | 12 passed | no planted copy; in the seven tests of a missing or unparsed input the script exits with status 2 |
 
-## 3 Not done
+## 3 Finished seed on the whole slice
 
-No seed of the whole slice was routed to the end through the new script, so the record of a finished seed has been
-checked only with the stand-in make and typed-in logs. The KILL after the grace period was needed only by the
-stand-in, because nextpnr stopped on the TERM.
+Seed 3 of the same netlist was placed and routed by `make pnr SEED=3` (02:19 to 04:12 UTC, router time 5,825 s, which
+is within the range of a healthy seed's whole stage and above r15's fastest). Then `make release RELEASE_SIM=no
+SEEDS=3 SEED=3` ran on 1729db8, found the place-and-route stage cached, and ran the clock check, the crossing check
+and the bitstream itself in 25 s. Its record is `1729db8-release-record-seed3.txt`, and the seed's lines are:
+
+    seed 3
+      router time         5825 s
+      core_clk                      75.16 MHz  target   62.50 MHz  pass
+      sclk_left                    127.02 MHz  target  125.00 MHz  pass
+      sclk_right                   148.79 MHz  target  125.00 MHz  pass
+      hold           no violation
+      crossings      25068 crossing items on 24956 endpoint inputs, 38 rows, 0 failed
+      bitstream      1776089 bytes  user code 0x1729db80  sha256 010841b9e33ee711c19148ed6ccd780de1e982a30fa314a569697753bf30c5fe
+    committed seed 3 met every clock, hold included
+    release      FAIL
+
+Every clock figure equals seed 3 of runs/r16-release. The run fails only because the simulations were left out.
+SEED=3 was given for this run alone, and the committed seed stays 5.
+
+## 4 Not done
+
+The place and route of the finished seed ran before the script, not under its limit, so no whole-slice seed has
+passed through the limit to the end. The KILL after the grace period was needed only by the stand-in, because
+nextpnr stopped on the TERM. No full `make release` with the simulations and five seeds was run, and `make test`
+was not run, only `make flow-test` (77 passed).
