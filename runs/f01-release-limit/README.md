@@ -44,8 +44,8 @@ copy.
 
 ## 3 Finished seed on the whole slice
 
-Seed 3 of the same netlist was placed and routed by `make pnr SEED=3` (02:19 to 04:12 UTC, router time 5,825 s, which
-is within the range of a healthy seed's whole stage and above r15's fastest). Then `make release RELEASE_SIM=no
+Seed 3 of the same netlist was placed and routed by `make pnr SEED=3` (02:25 to 04:12 UTC, 6,408 s in all and 5,825 s of
+routing, under the limit of 10,800 s). Then `make release RELEASE_SIM=no
 SEEDS=3 SEED=3` ran on 1729db8, found the place-and-route stage cached, and ran the clock check, the crossing check
 and the bitstream itself in 25 s. Its record is `1729db8-release-record-seed3.txt`, and the seed's lines are:
 
