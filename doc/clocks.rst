@@ -98,14 +98,16 @@ within 3,656 cycles (58.5 µs). The bring-up times measured in the phases case
 are given in the following table, from the first core_clk cycle after a core
 reset to side_ready over the 88 side bring-ups of the case. The reference and
 the toggle now take 64 edges each, one per core_clk cycle, where the reference
-took 16 and the toggle nine before d996d14.
+took 16 and the toggle nine before d996d14. The run stage of 81c379c (section
+3.2) adds one sclk cycle to each run, which adds 16 ns to a measurement
+or nothing, depending on where the answer falls against the core_clk samples.
 
-======================  ================  ====================  ===================================  ====================
-Start                   RTL of 804998e    RTL of 4023bc8        RTL of bf5d9fd                       RTL of d996d14
-======================  ================  ====================  ===================================  ====================
-wanted phase, no slip   1,088 ns          1,264 to 1,312 ns     1,376 to 1,424 ns, one at 6,176 ns   3,168 to 3,184 ns
-late phase, one slip    2,432 ns          2,784 to 2,848 ns     3,008 to 3,088 ns                    6,592 to 6,624 ns
-======================  ================  ====================  ===================================  ====================
+======================  ================  ====================  ===================================  ====================  ====================
+Start                   RTL of 804998e    RTL of 4023bc8        RTL of bf5d9fd                       RTL of d996d14        RTL of 81c379c
+======================  ================  ====================  ===================================  ====================  ====================
+wanted phase, no slip   1,088 ns          1,264 to 1,312 ns     1,376 to 1,424 ns, one at 6,176 ns   3,168 to 3,184 ns     3,184 to 3,200 ns
+late phase, one slip    2,432 ns          2,784 to 2,848 ns     3,008 to 3,088 ns                    6,592 to 6,624 ns     6,624 to 6,656 ns
+======================  ================  ====================  ===================================  ====================  ====================
 
 The bring-up at 6,176 ns (bring-up 17 of the case, left side, pad delay 6 ns)
 found no answer in its first measurement and came up in the wanted phase on
@@ -205,8 +207,18 @@ retried in either simulator, clean or jittered.
 
 The edge position of each word is registered one sclk cycle beside the pad,
 so the detector's run logic starts at a fabric flop and not at the IDDRX2F.
-The decision then takes four registered steps after the last toggle edge of
-the run: the run's earlier bit and count, its position, the offset against the
+The run takes each word one sclk cycle later. By then the word's drift from
+the run is already classed (0, 1 or 7 bits) against both bits the run can
+hold in that cycle, the bit it holds and the bit of the word it takes just
+before, and the run's length and the settle count are decoded in flops. The
+run update is therefore 6 LUT levels deep in the synthesized slice, where it
+was 10 on 7bd806a (tb_lock_depth, runs/r17-routing). Because the switch to
+the toggle now reaches the pad one cycle after the word that decides it, the
+settle count starts at 16, and the pad is still ignored for 15 cycles after
+the switch. With that count set back to 15, the detector of 7bd806a and this
+one were run side by side on 6,000 random word streams, and every run, answer
+and sclk_mid agreed one cycle apart (runs/r17-routing). The decision then
+takes four registered steps after the last toggle edge of the run: the run's earlier bit and count, its position, the offset against the
 reference, and the answer. The reference's position and its base (position
 plus window less half a bit) are rebuilt every sclk cycle from its run, which
 ends at least 15 cycles before any toggle run does. sclk_mid is therefore
@@ -347,18 +359,18 @@ in 750 ps steps in both start phases, and tb_top checks every sclk edge of a
 ready side against core_clk in every case. The results are given in the
 following table.
 
-========================  ================  =================  ==============================  =================  ========================  =================
-Run                       RTL of 804998e    RTL of 1430759     RTL of 4023bc8                  RTL of bf5d9fd     RTL of b0810ea            RTL of d996d14
-========================  ================  =================  ==============================  =================  ========================  =================
-pad delay sweep           56 of 260 wanted  218 of 260 wanted  260 of 260 wanted               260 of 260 wanted  260 of 260 wanted         260 of 260 wanted
-launch skew sweep         not run           not run            60 of 60 wanted                 60 of 60 wanted    60 of 60 wanted           60 of 60 wanted
-aperture sweep, -0.31 ns  not run           not run            48 of 320 raised phase_error    none of 320        none of 320               none of 320
-aperture sweep, -0.1 ns   not run           not run            146 of 320 raised phase_error,  none of 320        1 of 320 came up late     none of 320
+========================  ================  =================  ==============================  =================  ========================  =================  =================
+Run                       RTL of 804998e    RTL of 1430759     RTL of 4023bc8                  RTL of bf5d9fd     RTL of b0810ea            RTL of d996d14     RTL of 81c379c
+========================  ================  =================  ==============================  =================  ========================  =================  =================
+pad delay sweep           56 of 260 wanted  218 of 260 wanted  260 of 260 wanted               260 of 260 wanted  260 of 260 wanted         260 of 260 wanted  260 of 260 wanted
+launch skew sweep         not run           not run            60 of 60 wanted                 60 of 60 wanted    60 of 60 wanted           60 of 60 wanted    60 of 60 wanted
+aperture sweep, -0.31 ns  not run           not run            48 of 320 raised phase_error    none of 320        none of 320               none of 320        none of 320
+aperture sweep, -0.1 ns   not run           not run            146 of 320 raised phase_error,  none of 320        1 of 320 came up late     none of 320        none of 320
                                                                15 of 320 came up late
-offset write, ready side  not run           not run            phase_error set at once         no phase_error     no phase_error            no phase_error
-status before a measure   not run           not run            X in Icarus                     zero               zero                      zero
-phases case               24 of 88 wanted   88 of 88 wanted    88 of 88 wanted                 88 of 88 wanted    88 of 88 wanted           88 of 88 wanted
-========================  ================  =================  ==============================  =================  ========================  =================
+offset write, ready side  not run           not run            phase_error set at once         no phase_error     no phase_error            no phase_error     no phase_error
+status before a measure   not run           not run            X in Icarus                     zero               zero                      zero               zero
+phases case               24 of 88 wanted   88 of 88 wanted    88 of 88 wanted                 88 of 88 wanted    88 of 88 wanted           88 of 88 wanted    88 of 88 wanted
+========================  ================  =================  ==============================  =================  ========================  =================  =================
 
 The RTL of 1430759 required eight edges on exactly one bit and failed only
 with jitter, by timing out or dropping valid. The figures of bf5d9fd come from
@@ -368,7 +380,8 @@ run in Icarus with the bringup.v of 4023bc8. The figures of b0810ea come from
 tb/unit/clocks/run.sh, which saw one late bring-up at -0.1 ns in each
 simulator, and the phases case in Verilator. The figures of d996d14 come from
 tb/unit/clocks/run.sh on 28f61cb (the same RTL with the lane pad model),
-Icarus and Verilator alike, and the phases case in Verilator. tb_bringup checks
+Icarus and Verilator alike, and the phases case in Verilator, and those of
+81c379c from the same runs on that commit. tb_bringup checks
 phase_error only at its end and counts no retries. tb_bringup_retry counts them (section 3.2).
 
 The RTL simulation has no setup or hold, so the model comparison and latency

@@ -23,7 +23,7 @@ Region                      Tiles                              Cells            
 ==========================  =================================  ===============================================  =========================================================
 link0 to link5              columns 1 to 24, pin row +-10      each link's receive gearing and its transmitter   sclk paths from the IOLOGIC to the gearbox stay short
 link6 to link11             columns 102 to 125, pin row +-10   as above, right side                             as above
-left_edge, right_edge       columns 1 to 24, 102 to 125,       each side's bring-up sequencer and detector      the detector's sclk paths from the phase pad's IDDRX2F stay short
+left_edge, right_edge       columns 1 to 24, 102 to 125,       each side's phase pad stage (about 20 cells)     the paths from the phase pad's IDDRX2F and to its output stay short
                             pad row 83 +-8
 ram_eth_g[p].rx, .tx        RAM row 22, a stretch per FIFO     the two block RAMs of each port FIFO             the MAC logic follows its RAMs and pins to the top edge
 ==========================  =================================  ===============================================  =========================================================
@@ -34,6 +34,13 @@ port 0 in columns 53 to 65, receive port 1 in 70 to 81, transmit port 0 in 28
 to 47 and transmit port 1 in 82 to 94. tests/flow/test_floorplan.py checks the
 link rows and the RAM stretches against the pin positions of the device
 database.
+
+The phase pad stage of a side is the flops that register each IDDRX2F word
+(last_bit, word_change, word_single, word_position, word_frame) with the LUTs
+up to two levels before them, the frame, reference and toggle flops with
+their LUTs, and the LUT that drives the pad. flow/floorplan.py finds them by
+cell name and by tracing the pad's input net. The rest of the bring-up is
+left to the placer.
 
 Cells of the I/O types (TRELLIS_IO, DELAYF, DELAYG, IDDRX1F, IDDRX2F, ODDRX1F,
 ODDRX2F and the IOLOGIC sites) are never constrained, because the pins place
@@ -67,6 +74,27 @@ the synthesized slice. On the release commit 7bd806a the three seeds that
 finished routing met sclk with that path as their worst, least 127.02 MHz on
 seed 3's sclk_left, and seeds 1 and 4 had not finished routing after 8,700 s
 (runs/r16-release).
+
+2.2 Only the Pad Stage Beside the Pads
+--------------------------------------
+
+With the whole bring-up held in the strips, the doubled detector of d996d14
+lengthened the placed wiring of the whole slice, not of the strips. Over five
+seeds each, the placer's wire length rose from 592,000 to 604,000 on 4d8d379
+to 614,000 to 622,000 on 7bd806a, most of it in the output ports, whose delay
+line RAMs spread over more RAM rows. The estimated wire demand rose near RAM
+rows 22 and 46, while the strips stayed below the mean demand of the die,
+with their logic fill unchanged at 77 to 83 %. Over the five seeds of each
+commit, the routing time ranks with the demand above 150 tile lengths per
+tile with a rank correlation of 0.7 (runs/r17-routing, section 1).
+
+The strips now hold only the pad stage (section 1). The run update no longer
+needs to sit beside the pad, because it starts at the registered word and is
+6 LUT levels deep (Clock and Reset Plan, section 3.2). With the pad stage
+alone in the strips, the wire length of the five seeds of 81c379c is 580,946
+to 594,937. With no bring-up region at all, the seed tried had 600,834, the
+most demand above 150 of any placement, and an estimated sclk_left of 117.30
+MHz, so the pad stage stays boxed.
 
 3 Why Only the Port RAMs Are Placed
 ===================================
