@@ -82,19 +82,17 @@ With the whole bring-up held in the strips, the doubled detector of d996d14
 lengthened the placed wiring of the whole slice, not of the strips. Over five
 seeds each, the placer's wire length rose from 592,000 to 604,000 on 4d8d379
 to 614,000 to 622,000 on 7bd806a, most of it in the output ports, whose delay
-line RAMs spread over more RAM rows. The estimated wire demand rose near RAM
-rows 22 and 46, while the strips stayed below the mean demand of the die,
-with their logic fill unchanged at 77 to 83 %. Over the five seeds of each
-commit, the routing time ranks with the demand above 150 tile lengths per
-tile with a rank correlation of 0.7 (runs/r17-routing, section 1).
+line RAMs spread over more RAM rows. The strips stayed below the mean wire
+demand of the die, with their logic fill unchanged at 75 to 84 %
+(runs/r17-routing, section 1).
 
 The strips now hold only the pad stage (section 1). The run update no longer
 needs to sit beside the pad, because it starts at the registered word and is
 6 LUT levels deep (Clock and Reset Plan, section 3.2). With the pad stage
-alone in the strips, the wire length of the five seeds of 81c379c is 580,946
-to 594,937. With no bring-up region at all, the seed tried had 600,834, the
-most demand above 150 of any placement, and an estimated sclk_left of 117.30
-MHz, so the pad stage stays boxed.
+alone in the strips, the five seeds of 81c379c place at 580,946 to 594,937,
+and the output ports take about 30,000 less wire than on 4d8d379. With no
+bring-up region at all, the seed tried placed at 600,834 with an estimated
+sclk_left of 117.30 MHz, so the pad stage stays boxed.
 
 3 Why Only the Port RAMs Are Placed
 ===================================

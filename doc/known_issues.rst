@@ -306,13 +306,18 @@ W-55   The model's transmit restart bound rests on three constants taken from th
        33 of 48 restarts in ethcutsat and 51 of 64 in ethcut are checked only against an
        upper bound. A copy start's latest bound can run tens of microseconds late, and a sink's
        return to decoding after a transmitter restart, up to 34 µs in resets20, is not checked.
-W-58   The run update of the phase detector, from the registered edge position through the
-       near test and the run's take into the enable of late, is ten LUT levels deep in the
-       synthesized slice, where the detector alone maps it in five (runs/ooc, section 18). It
-       is the worst sclk path of every finished seed of the release run and leaves seed 3's
-       sclk_left 0.13 ns of slack (127.02 MHz, runs/r16-release), so a later netlist change can
-       take it past the limit. Seeds 1 and 4 of that run had not finished routing after about
-       8,700 s, seed 4 stalled near 84,000 overused arcs for 3,000 s, where every seed of
-       4d8d379 finished in 3,196 to 5,699 s. The cause of the slower routing was not found.
-       The committed seed moved from 4 to 5 after the run.
+W-58   The run update of the phase detector was ten LUT levels deep in the synthesized slice of
+       7bd806a and the worst sclk path of every finished seed of its release run (0.13 ns of
+       slack on seed 3's sclk_left, runs/r16-release), and seeds 1 and 4 of that run did not
+       finish routing. The slower routing came from holding the whole bring-up in the strips
+       beside the phase pads, which made the placed wire length of the slice 3 % longer once the
+       detector had doubled (runs/r17-routing, section 1). On 81c379c the run update is 6 LUT
+       levels (make depth fails above 6), only the pad stage is held in the strips, and seeds 1,
+       3, 4 and 5 spent 3,315 to 4,494 s in the router and met every clock, with the detector's
+       latest arrival 0.4 to 1.5 ns before that of the worst sclk path. Open: seed 2 still had
+       about 30,000 arcs to route after 4,700 s, so one seed in five still routes slowly. Seed 4
+       fails crossing row 6 (the time-base toggle into the falling mac_tx_clk edge, 3.03 ns
+       against 3.00 ns), because no region keeps those two flops together, and seed 5 has 0.06
+       ns left there. The new detector was compared with the old one only by a side-by-side
+       simulation on 6,000 random word streams, whose bench is not committed.
 =====  =========================================================================================

@@ -28,9 +28,9 @@ LINK_PIN_ROWS = [53, 56, 71, 74, 77, 80, 53, 56, 71, 74, 77, 80]
 # Tile row of both phase pads (T3 and T24). Only the detector's pad stage is
 # kept beside its pad: the flops that register the IDDRX2F word and their
 # LUTs, the reference and toggle flops and the mux that drives the pad. With
-# the whole bring-up held there, the placed wire length of the slice grew by
-# 3 % and routing slowed by half once the mean-position detector had doubled
-# it (runs/r17-routing).
+# the whole bring-up held there, the mean-position detector, which doubled
+# it, made the placed wire length of the slice 3 % longer and its routing
+# slower on every seed (runs/r17-routing).
 PHASE_PAD_ROW = 83
 
 # The top block RAM row and, per FIFO, the first and last column of its

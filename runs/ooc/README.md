@@ -442,3 +442,18 @@ Both seeds pass a third above their clocks. The sclk margin is smaller than on 4
 now runs from edge_bit through the run's near test to the enable of the reference run registers (five LUT levels, 5.0
 ns on seed 2). The lock path into sclk_mid is two LUT levels, where it set the worst path of seed 4's sclk_right in
 the whole slice of 4d8d379 (runs/r15-release).
+
+## 19 Run Update One Stage Later, Commit 81c379c
+
+The bring-up detector ran alone on the RTL of 81c379c, seeds 1 and 2, with `BUILD=dir flow/ooc/run.sh bringup SEED`.
+The run takes each word one sclk cycle later with its drift already classed, and the run's flags and settle count
+are flops (Clock and Reset Plan, section 3.2). The other units did not change and were not rerun.
+
+| Unit | COMB | FF | DP16KD | Clock | Target | Seed 1 | Seed 2 | Worse margin |
+|---|--:|--:|--:|---|--:|--:|--:|--:|
+| bringup | 261 | 192 | 0 | sclk | 167 | 226.24 | 236.24 | +35.5 % |
+| | | | | core_clk | 83 | 227.22 | 236.80 | +173.8 % |
+
+Both seeds pass a third above their clocks, and the worse sclk margin rose from +19.8 % on d996d14 to +35.5 %, for 26
+more COMB and 21 more flip-flops. The worst sclk path of seed 1 now runs from late through the near test into the
+run update, 4.42 ns in all.
