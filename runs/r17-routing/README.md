@@ -21,12 +21,14 @@ output ports (`core.out_g`) account for 15,000 of the 19,000 added tile lengths,
 spread further: the summed column and row span of each output's eight RAMs was 929 to 1,015 on 4d8d379
 and 1,036 to 1,081 on 77cb63e (all twelve outputs, five seeds each).
 
-The floorplan was then changed on the netlist of 77cb63e alone. With only the detector's pad stage in the strips
-(about 20 cells a side), seeds 1 and 4 placed at 576,157 and 590,145, shorter than any seed of 4d8d379. With no
-bring-up region at all, seed 4 placed at 600,834 and its sclk_left estimate fell to 117.30 MHz. The two pad-stage
+The floorplan was then changed and the netlist of 77cb63e placed again. With only the detector's pad stage in the
+strips (about 20 cells a side), seeds 1 and 4 placed at 576,157 and 590,145, shorter than any seed of 4d8d379. With
+no bring-up region at all, seed 4 placed at 600,834 and its sclk_left estimate fell to 117.30 MHz. The two pad-stage
 placements used a version of the floorplan script that held the same pad stage without the pad mux. Holding about
 390 cells a side at the die edge therefore lengthens the wiring of the whole slice. How the static placer passes
-that on to the delay line RAMs was not found.
+that on to the delay line RAMs was not found. On the netlist of 4d8d379, whose bring-up is about 236 cells a side,
+the floorplan of 81c379c placed seeds 1 and 4 at 589,622 and 600,750, within the range of its own floorplan, so the
+whole bring-up in the strips cost wire only once the detector had doubled.
 
 The placed figures of both commits are given in the following table, with the pnr stage times of runs/r15-release
 and runs/r16-release. In r16, seeds 1 and 4 had 22,140 and 59,531 arcs left after about 8,700 s.
@@ -43,9 +45,11 @@ and runs/r16-release. In r16, seeds 1 and 4 had 22,140 and 59,531 arcs left afte
 | 77cb63e | 3 | 618,840 | 251,757 | 70.83, 200.47 | 152, 2,198 | 2,539, 387, 77.8 % | 2,594, 389, 79.5 % | 7,059 s stage |
 | 77cb63e | 4 | 616,463 | 261,943 | 70.64, 210.66 | 190, 3,288 | 2,532, 390, 77.6 % | 2,656, 389, 81.4 % | not finished |
 | 77cb63e | 5 | 622,258 | 258,283 | 71.10, 194.46 | 168, 2,335 | 2,562, 390, 78.5 % | 2,597, 390, 79.6 % | 8,408 s stage |
-| 77cb63e, pad stage only | 1 | 576,157 | | 67.39, 189.25 | 115, 1,191 | 2,519, 20, 77.2 % | 2,530, 31, 77.5 % | not routed |
-| 77cb63e, pad stage only | 4 | 590,145 | | 68.52, 200.68 | 123, 1,326 | 2,524, 19, 77.3 % | 2,547, 67, 78.0 % | not routed |
-| 77cb63e, no bring-up region | 4 | 600,834 | | 69.38, 218.08 | 227, 4,831 | 2,559, 9, 78.4 % | 2,529, 9, 77.5 % | not routed |
+| 4d8d379, pad stage only | 1 | 589,622 | 210,907 | 68.42, 223.82 | 182, 3,083 | 2,474, 19, 75.8 % | 2,458, 19, 75.3 % | not routed |
+| 4d8d379, pad stage only | 4 | 600,750 | 221,691 | 69.32, 274.75 | 304, 7,742 | 2,490, 20, 76.3 % | 2,580, 20, 79.0 % | not routed |
+| 77cb63e, pad stage only | 1 | 576,157 | 208,559 | 67.39, 189.25 | 115, 1,191 | 2,519, 20, 77.2 % | 2,530, 31, 77.5 % | not routed |
+| 77cb63e, pad stage only | 4 | 590,145 | 218,327 | 68.52, 200.68 | 123, 1,326 | 2,524, 19, 77.3 % | 2,547, 67, 78.0 % | not routed |
+| 77cb63e, no bring-up region | 4 | 600,834 | 226,731 | 69.38, 218.08 | 227, 4,831 | 2,559, 9, 78.4 % | 2,529, 9, 77.5 % | not routed |
 
 The RUDY demand does not predict the routing time across commits. Within each of the two commits, the demand above
 150 ranks with the routing time with a rank correlation of 0.7 (seeds 1 and 4 of 77cb63e ranked by the arcs they had
