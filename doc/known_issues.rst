@@ -312,12 +312,13 @@ W-58   The run update of the phase detector was ten LUT levels deep in the synth
        finish routing. The slower routing came from holding the whole bring-up in the strips
        beside the phase pads, which made the placed wire length of the slice 3 % longer once the
        detector had doubled (runs/r17-routing, section 1). On 81c379c the run update is 6 LUT
-       levels (make depth fails above 6), only the pad stage is held in the strips, and seeds 1,
-       3, 4 and 5 spent 3,315 to 4,494 s in the router and met every clock, with the detector's
-       latest arrival 0.4 to 1.5 ns before that of the worst sclk path. Open: seed 2 still had
-       about 30,000 arcs to route after 4,700 s, so one seed in five still routes slowly. Seed 4
-       fails crossing row 6 (the time-base toggle into the falling mac_tx_clk edge, 3.03 ns
-       against 3.00 ns), because no region keeps those two flops together, and seed 5 has 0.06
-       ns left there. The new detector was compared with the old one only by a side-by-side
-       simulation on 6,000 random word streams, whose bench is not committed.
+       levels (make depth fails above 6), only the pad stage is held in the strips, and all five
+       seeds met every clock, with the detector's latest arrival 0.4 to 1.5 ns before that of
+       the worst sclk path. Seeds 1, 3, 4 and 5 spent 3,315 to 4,494 s in the router. Open: seed
+       2 took 6,873 s (a pnr stage of 7,482 s, above the 3,196 to 5,699 s of 4d8d379), so one
+       seed in five still routes slowly, for a reason not found. Seed 4 fails crossing row 6
+       (the time-base toggle into the falling mac_tx_clk edge, 3.03 ns against 3.00 ns), because
+       no region keeps those two flops together, and seed 5 has 0.06 ns left there. The new
+       detector was compared with the old one only by a side-by-side simulation on 6,000 random
+       word streams, whose bench is not committed.
 =====  =========================================================================================

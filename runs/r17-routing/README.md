@@ -55,8 +55,9 @@ The RUDY demand does not predict the routing time across commits. Within each of
 150 ranks with the routing time with a rank correlation of 0.7 (seeds 1 and 4 of 77cb63e ranked by the arcs they had
 left), and the peak of 77cb63e lies in RAM row 21 or 22 beside the port FIFO RAMs on three of its five seeds. The
 placements of 81c379c (section 3) have 186 to 266 tiles over 150 and 2,943 to 5,490 of demand above it, as much as
-the worst seeds of 77cb63e, with their peak in that row on all four seeds read, and yet they route fastest of all.
-The half-perimeter is the figure that follows the routing time here.
+the worst seeds of 77cb63e, with their peak in that row on four of them, and yet four of the five route within the
+range of 4d8d379. The half-perimeter follows the routing time better, though seed 2 of 81c379c routed slowly at an
+ordinary 594,937.
 
 ## 2 Fix
 
@@ -95,21 +96,21 @@ held bit differed in 106,724 cycles. That bench needs the old detector as its re
 `make pnr` ran seeds 1 to 5 side by side from 03:38 UTC. The results are given in the following table, with r15 and
 r16 for comparison (MHz, and the lowest and highest seed of r15).
 
-| Clock | Target | r15, five seeds | r16 seeds 2, 3, 5 | Seed 1 | Seed 3 | Seed 4 | Seed 5 |
-|---|--:|--:|--:|--:|--:|--:|--:|
-| core_clk | 62.5 | 71.74 to 79.10 | 72.71 to 75.41 | 68.60 | 70.16 | 78.34 | 71.41 |
-| sclk_left | 125 | 149.19 to 173.67 | 127.02 to 152.72 | 168.01 | 161.08 | 163.61 | 167.11 |
-| sclk_right | 125 | 132.86 to 163.08 | 141.84 to 148.79 | 157.04 | 155.16 | 156.49 | 143.29 |
-| mac_tx_clk | 125 | 135.48 to 150.24 | 138.73 to 151.17 | 148.77 | 149.25 | 153.66 | 144.09 |
-| rgmii0_rxc | 125 | 160.88 to 175.32 | 147.75 to 164.99 | 169.09 | 156.99 | 152.77 | 166.81 |
-| rgmii1_rxc | 125 | 150.22 to 177.46 | 162.07 to 167.50 | 163.64 | 174.98 | 160.13 | 160.62 |
-| reg_clk | 50 | 154.13 to 181.26 | 154.39 to 165.65 | 165.56 | 170.68 | 180.21 | 180.15 |
-| Placed half-perimeter | | 592,302 to 603,654 | 613,589 to 622,258 | 594,160 | 593,437 | 580,946 | 593,668 |
-| Router time | | | | 4,494 s | 3,901 s | 4,021 s | 3,315 s |
-| pnr stage | | 3,196 to 5,699 s | 7,059 to 8,841 s | 5,130 s | 4,520 s | 4,753 s | 4,055 s |
-| Crossing check | | pass | pass | pass | pass | 1 failed | pass |
+| Clock | Target | r15, five seeds | r16 seeds 2, 3, 5 | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|---|--:|--:|--:|--:|--:|--:|--:|--:|
+| core_clk | 62.5 | 71.74 to 79.10 | 72.71 to 75.41 | 68.60 | 77.51 | 70.16 | 78.34 | 71.41 |
+| sclk_left | 125 | 149.19 to 173.67 | 127.02 to 152.72 | 168.01 | 164.61 | 161.08 | 163.61 | 167.11 |
+| sclk_right | 125 | 132.86 to 163.08 | 141.84 to 148.79 | 157.04 | 165.40 | 155.16 | 156.49 | 143.29 |
+| mac_tx_clk | 125 | 135.48 to 150.24 | 138.73 to 151.17 | 148.77 | 153.66 | 149.25 | 153.66 | 144.09 |
+| rgmii0_rxc | 125 | 160.88 to 175.32 | 147.75 to 164.99 | 169.09 | 169.92 | 156.99 | 152.77 | 166.81 |
+| rgmii1_rxc | 125 | 150.22 to 177.46 | 162.07 to 167.50 | 163.64 | 169.58 | 174.98 | 160.13 | 160.62 |
+| reg_clk | 50 | 154.13 to 181.26 | 154.39 to 165.65 | 165.56 | 166.50 | 170.68 | 180.21 | 180.15 |
+| Placed half-perimeter | | 592,302 to 603,654 | 613,589 to 622,258 | 594,160 | 594,937 | 593,437 | 580,946 | 593,668 |
+| Router time | | | | 4,494 s | 6,873 s | 3,901 s | 4,021 s | 3,315 s |
+| pnr stage | | 3,196 to 5,699 s | 7,059 to 8,841 s | 5,130 s | 7,482 s | 4,520 s | 4,753 s | 4,055 s |
+| Crossing check | | pass | pass | pass | pass | pass | 1 failed | pass |
 
-Seeds 1, 3, 4 and 5 meet every clock with no hold or minimum-delay violation (`make timing`, `81c379c-timing-*.txt`).
+Every seed meets every clock with no hold or minimum-delay violation (`make timing`, `81c379c-timing-*.txt`).
 Seed 4, which stalled near 84,000 arcs from 3,300 s to 6,200 s in r16, had 15,250 arcs left at 3,300 s and finished
 at 4,021 s. Its batches of 1,000 router iterations took at most 103 s, and two took over 50 s. The arcs still to
 route (the router log's remaining arcs column) are given in the following table.
@@ -120,16 +121,20 @@ route (the router log's remaining arcs column) are given in the following table.
 | 2,000 s | 53,688 | 60,931 | 45,861 | 45,788 | 36,794 |
 | 3,300 s | 30,393 | 35,967 | 17,796 | 15,250 | 1,640 |
 | 4,000 s | 16,140 | 35,591 | done | 614 | done |
+| 5,000 s | done | 28,284 | | done | |
+| 6,000 s | | 22,963 | | | |
 
-Seed 2 slowed instead near 36,000 arcs after 3,000 s, with six batches over 50 s (up to 232 s), and had 29,894
-arcs left at 4,754 s, when this record was written. It was left running in the build folder of this run.
+Seed 2 stalled instead near 36,000 arcs from 3,300 s to 4,000 s, with ten batches over 50 s (up to 306 s), and
+finished at 6,873 s. Its pnr stage of 7,482 s lies above the range of r15 and below its own 8,841 s in r16, so one
+seed in five still routes slowly, and nothing in its placed figures (`congestion-81c379c.txt`) sets it apart from the others.
 
-The worst sclk path of every finished seed is now in the link receivers' gearing. The latest arrival at any detector
+The worst sclk path of every seed is now in the link receivers' gearing. The latest arrival at any detector
 flop and at any sclk flop, from nextpnr's report, is given in the following table (ns, period 8 ns).
 
 | Seed | sclk_left, any flop | sclk_left, detector | sclk_right, any flop | sclk_right, detector |
 |---|--:|--:|--:|--:|
 | 1 | 5.87 | 5.23 | 6.37 | 5.96 |
+| 2 | 6.07 | 4.90 | 6.05 | 5.17 |
 | 3 | 5.92 | 4.91 | 6.45 | 5.04 |
 | 4 | 6.11 | 4.68 | 6.39 | 4.93 |
 | 5 | 5.98 | 4.97 | 6.98 | 5.73 |
@@ -137,14 +142,15 @@ flop and at any sclk flop, from nextpnr's report, is given in the following tabl
 On seed 3 of r16 the detector's run update arrived at 7.87 ns. The detector alone (`flow/ooc/run.sh bringup`) now
 reaches 226.24 and 236.24 MHz on sclk on seeds 1 and 2 (runs/ooc, section 19).
 
-The crossing check passes seeds 1, 3 and 5, 25,084 items on 24,972 endpoint inputs and 38 rows. On seed 4 it
+The crossing check passes seeds 1, 2, 3 and 5, 25,084 items on 24,972 endpoint inputs and 38 rows. On seed 4 it
 fails row 6, the time-base toggle captured on the falling mac_tx_clk edge:
 
       6      1     3.03     3.00        -        -  FAIL    core.timebase.toggle_fall_TRELLIS_FF_Q.M from core.timebase.core_toggle_TRELLIS_FF_Q
 
 No floorplan region holds those two flops, and the placer put them 25 columns and 23 rows apart on seed 4 and 49
 columns apart on seed 5, where the same row takes 2.94 ns. The row took 0.92 to 1.84 ns on every earlier seed of r15
-and r16. It is a placement weakness of the time base that this change exposed, and it is not fixed here.
+and r16, and 2.07 ns on seed 2. It is a placement weakness of the time base that
+this change exposed, and it is not fixed here.
 
 ## 4 Simulation
 
@@ -159,8 +165,7 @@ sequencer's waits did not change.
 
 ## 5 Not Checked
 
-Seed 2 of 81c379c had not finished routing, so it has no routed figures. The bitstream was not packed, and
-`make release`, `make sim-full`, `make cov`, `make xcheck`, `make netlist` and `make mutants` were not run. Seeds
-1, 3, 4 and 5 were routed with 81c379c, whose floorplan script differs from the later one only in a comment. The
+The bitstream was not packed, and
+`make release`, `make sim-full`, `make cov`, `make xcheck`, `make netlist` and `make mutants` were not run. The five seeds were routed with 81c379c, whose floorplan script differs from the later one only in a comment. The
 route difference of the reference and toggle launch paths into the pad mux was not read from the routed seeds
 (known issue W-50). The RUDY figures are an estimate, and the router's own congestion by location was not read.
