@@ -6,7 +6,9 @@ cenote-fhs Twelve-Link Fronthaul Switch Slice
 Release Notes
 -------------------------------------------------------
 
-1 Release 1.0
+@@RELEASE11@@
+
+2 Release 1.0
 =============
 
 Release 1.0 is the first image of the slice for a board. It switches IQ
@@ -18,13 +20,13 @@ reads 0x00010000, and the bitstream's user code names the commit it was built
 from (Interface Specification, section 3.6).
 
 The release commit is 7bd806a. Its RTL, constraints and flow are those of the
-release run of section 3. Later commits change documents, run records, the
+release run of section 2.2. Later commits change documents, run records, the
 committed seed, which moved from 4 to 5 because seed 4 did not finish routing
 in that run (known issue W-58), and test code and simulation models only.
 Hitless remapping is not part of this release.
 
-2 Changes Since the Last Routed Netlist
-=======================================
+2.1 Changes Since the Last Routed Netlist
+-----------------------------------------
 
 The last routed netlist before this release was that of 9106114
 (runs/r12-release). The changes are given in the following table.
@@ -78,8 +80,8 @@ a reset, the bring-up retry, the receive reset release and  R-11 each shown by a
 the jitter rate                                                                                 e417446
 ==========================================================  ==================================  ==========================
 
-3 Figures
-=========
+2.2 Figures
+-----------
 
 The figures of release 1.0 are given in the following table. The release run
 is `make release` in a clean clone of 7bd806a with an empty build folder
@@ -117,8 +119,8 @@ Units alone                       every changed unit a third above its clocks   
                                                                                   18
 ================================  ==============================================  ============================
 
-4 Known Issues Fixed
-====================
+2.3 Known Issues Fixed
+----------------------
 
 The entries below left the Known Issues list in this release. They are given
 in the following table.
@@ -161,8 +163,8 @@ T-3    every seed of the release run of 4d8d379 met every clock,       de8b5e7, 
        (runs/r16-release)
 =====  ==============================================================  ==========================
 
-5 Known Issues Open
-===================
+2.4 Known Issues Open
+---------------------
 
 The open entries are listed in the Known Issues document, grouped by what they
 ask of the board team: the first-board measurements (gearing phase window,
