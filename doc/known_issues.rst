@@ -158,28 +158,28 @@ W-16   The domains case places its first-cycle accesses from internal reset prob
        each port's rx_rst), so it needs the RTL probes and does not run on the netlist. The rule
        that a transfer under way when the reg_clk reset ends is ignored is tested in the
        register unit testbench only.
-W-17   The testbench logs each link's loss of alignment, each side's transmit sclk reset,
-       the windows in which each sink does not decode, and every queue admission with the
-       free count it compared. From these the model decides all 12,312 queue admissions of
-       resets20 and all 1,097 of ethload, and runs the fragment rule of a frame through a
-       sink's window. In resets20 of the release run (runs/s12-release-simulation, 207,181 model
-       checks passed, none failed) it still skips 920 checks, against 987 in
-       runs/s10-release-simulation: 832 fragment records of frames whose first fragment fell into
-       a sink's window, so that their slots and correction field cannot be placed, 49
-       first-fragment deadlines behind such a frame, and 39 fragment trains cut, broken or left
-       open. Two control frames that started while their sink was held are decided from their
-       continuation fragments. Only the next frame of the queue is matched to such
-       fragments, so a frame wholly unseen between the two would leave them skipped, and that
-       branch and its failure were not reached by any log or test. The transmit outage after a side reset is 6.6 µs long with the
-       64-edge phase decision, against 3.3 µs before. A sink decodes
-       again only after three commas on one symbol boundary, which took up to 34 µs after
-       the transmitter's sclk reset was released (segment 0, output 2, runs/s10), and fragments in
-       that time are not judged. The free
-       count is checked against the fill bounds only where they are defined, which excludes
-       the recovery after a side reset, and the copy start's latest bound can lie tens of
-       microseconds late where the receive FIFO may have held a frame. ethcut skips 51 checks
-       in the release run, the restarts after a MAC reset that only an upper bound decides
-       (W-55).
+W-17   The testbench logs each link's loss of alignment, each side's transmit sclk reset, the
+       windows in which each sink does not decode, and every queue admission with the free count
+       it compared. From these the model decides all 12,312 queue admissions of resets20 and all
+       1,097 of ethload, and runs the fragment rule of a frame through a sink's window. In
+       resets20 of the release run of ad73859 (runs/s13-release-simulation, 207,216 model checks
+       passed, none failed) it still skips 914 checks, against 920 in
+       runs/s12-release-simulation: 828 fragment records of frames whose first fragment fell
+       into a sink's window, so that their slots and correction field cannot be placed, 48
+       first-fragment deadlines behind such a frame, and 38 fragment trains cut, broken or left
+       open. remapfull skips 101 of the same kinds (75, 11 and 6) and 9 first frames after a MAC
+       reset that are not surely in the transmit FIFO. Two control frames that started while
+       their sink was held are decided from their continuation fragments. Only the next frame of
+       the queue is matched to such fragments, so a frame wholly unseen between the two would
+       leave them skipped, and that branch and its failure were not reached by any log or test.
+       The transmit outage after a side reset is 6.6 µs long with the 64-edge phase decision,
+       against 3.3 µs before. A sink decodes again only after three commas on one symbol
+       boundary, which took up to 34 µs after the transmitter's sclk reset was released (segment
+       0, output 2, runs/s10), and fragments in that time are not judged. The free count is
+       checked against the fill bounds only where they are defined, which excludes the recovery
+       after a side reset, and the copy start's latest bound can lie tens of microseconds late
+       where the receive FIFO may have held a frame. ethcut skips 51 checks in the release run,
+       the restarts after a MAC reset that only an upper bound decides (W-55).
 W-19   The error-injection decoder of the output ports is shared by all twelve outputs and its
        mask reaches every delay-line write port in one core_clk cycle. It is a test path driven
        from a quasi-static register, timed as an ordinary path.
