@@ -177,8 +177,12 @@ RM-1 to RM-4 are the findings of the plan's review of the remap, each built
 into the specification (section 16) and the RTL. RS-1 to RS-10 come from an
 independent reading of the first text of section 16, worked on paper against
 the release 1.0 RTL before any remap RTL was written, and each was fixed in
-the specification before the RTL. The findings, their tests and the runs that
-saw the tests fail on a fault are given in the following table.
+the specification before the RTL. Every test named passed in the release run
+of ad73859 (runs/s13-release-simulation), the unit testbenches in make units
+and the cases in make sim-full. The runs that saw a test fail on a fault were
+made on scratch copies while the tests were written, and only the planted
+check violations and faults m18 and m19 are committed. The findings, their
+tests and those runs are given in the following table.
 
 =====  ====================================================================================================  ========  ===============================================================================================  ========================================================================================================================  ================================================================================
 ID     Failing case                                                                                          Severity  Fix                                                                                              Test or run                                                                                                               Seen to fail without the fix
