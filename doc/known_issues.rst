@@ -314,7 +314,9 @@ W-58   The run update of the phase detector was ten LUT levels deep in the synth
        (the time-base toggle into the falling mac_tx_clk edge, 3.03 ns against 3.00 ns), because
        no region keeps those two flops together, and seed 5 has 0.06 ns left there. The new
        detector was compared with the old one only by a side-by-side simulation on 6,000 random
-       word streams, whose bench is not committed.
+       word streams, whose bench is not committed. tb_jitter_rate was not run on 81c379c, so its
+       80,000 bring-ups without a late one are those of d996d14 (runs/s11-phase-mean-position),
+       which decides by the same rule one sclk cycle earlier.
 W-59   The lost start of the writer (a start offered while a frame is open) and the crossbar's
        blanking of an old-bank start addressed to the output cannot happen in the slice, because
        the selector emits whole frames and hunts for the new bank. They are shown only by the
