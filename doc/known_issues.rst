@@ -350,4 +350,8 @@ W-65   The writer reads the bank for mode and L in the cycle before a frame's la
        in gap cycles, which the router and crossbar unit testbenches check, where the lane
        contract promises the bank only on beats. In the first ten cycles after a core reset the
        idle lane carries the bank input undelayed, which is 0 then.
+W-66   In remapfull of the release run of ad73859 (runs/s13-release-simulation) the relink of
+       link 6 at 1,307 µs, made in the same cycle as a side reset of the left side, realigned in
+       912 µs, while every other relink of that case and of resets20 realigned in 108.6 to 125.3
+       µs. It is inside the 10 ms of the specification, and its cause was not looked into.
 =====  =========================================================================================
