@@ -12,7 +12,7 @@ unit testbenches of the swap joined the runs.
 | Unit testbenches | `make units` (release run, 3,299 s) | every unit passed, tb_router_bank, tb_xbar, out_port_bank_tb, tb_swap and tb_remap_counts included, tb_bringup_review, tb_bringup_retry, the eight detector cases and both insertion sweeps (3,584 and 512 bring-ups, none wrong or retried); the must-fail runs failed as required, 10 of 10 planted check violations caught |
 | Line coverage of rtl/*.v | `make cov` (release run, 405 s) | 95.4 % of 3,039 lines against 90 % |
 | Four-state reset run | `make xcheck` (release run, 373 s) | 244,218 samples from 11,820 ns, no unknown value |
-| Smoke case on the synthesized netlist | `make netlist` (release run) | @@NETLIST@@ |
+| Smoke case on the synthesized netlist | `make netlist` (release run, 1,369 s) | model 235 passed, latency 127 passed |
 | CI dry run | `env -i HOME=<empty> PATH=$PATH bash .ci/run` in a clean clone of ad73859 | passed in 2,075 s (34.6 min) beside the release run's five seeds, sim-full and the routing study's five seeds, with the machine's load near 20; 23 cases, 15 of 15 planted faults caught |
 
 The remap cases counted:
