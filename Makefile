@@ -35,8 +35,9 @@ flow-test:
 mutants-test:
 	$(PYTHON) -m pytest -q tests/mutants
 
-# Each row builds its own simulation model, and every build uses all cores
-MUTANT_JOBS ?= 3
+# Each row builds its own simulation model with every core, then simulates on
+# one, so five rows at once keep the cores busy while the longest case runs
+MUTANT_JOBS ?= 5
 
 mutants:
 	$(PYTHON) scripts/mutants.py run --table tests/mutants/table.tsv --jobs $(MUTANT_JOBS) --build $(BUILD)/mutants

@@ -32,10 +32,11 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the pin-check tests, the model's unit tests, the flow tests, the planted-fault tool's tests, a Verilator
 lint of the whole design, the twenty-three short top-level testbench cases against the reference model, synthesis of
 the whole design with Yosys, a count of the reset copies in that netlist, nextpnr's packing of that netlist onto the
-device (`--pack-only`), and the thirteen planted faults of tests/mutants/table.tsv that are not equivalent, each of
-which must be caught. It also counts the LUT levels into each side's sclk_mid flop in that netlist. It took 19 minutes 17 seconds
-from a clean clone of 9cc155f with an empty HOME, while five place-and-route runs and the unit testbenches shared the
-machine. Placement and routing are left to the full-size runs.
+device (`--pack-only`), and the fifteen planted faults of tests/mutants/table.tsv that are not equivalent, each of
+which must be caught. It also counts the LUT levels into each side's sclk_mid and run-update flops in that netlist.
+It passed in 2,075 s from a clean clone of ad73859 with an empty HOME, while ten place-and-route runs and the release
+simulations shared the machine at a load near 20 (runs/s13-release-simulation). The CI run of the last stop, on
+77cb63e, took 1,262 s. Placement and routing are left to the full-size runs.
 
 Full-size runs, outside CI:
 
