@@ -22,15 +22,25 @@ The figures below name the run that produced them.
 =====  ==================================================  ==============================================
 Item   Target                                              Best figure and limit
 =====  ==================================================  ==============================================
-T-1    Resource estimates of the plan per unit             output port 2,465 COMB per output against
-                                                           1,300, register file and counter block 4,809
-                                                           against 2,500, routers and crossbar 8,560
-                                                           against 6,000 (runs/a02-area, hierarchical
-                                                           synthesis of 20708e8); the receiver is inside
-                                                           its 1,100 at 772
-T-2    Logic against the plan                              64,802 TRELLIS_COMB against the plan's 50,800
-                                                           LUTs; it packs into the device at 77.5 %
-                                                           (runs/a02-area, commit 20708e8)
+T-1    Resource estimates of the plan per unit             output port 2,519 COMB per output against
+                                                           1,300, register file and counter block 5,711
+                                                           against 2,500, routers and crossbar 9,293
+                                                           against 6,000 (runs/a04-remap-area,
+                                                           hierarchical synthesis of the remap RTL); the
+                                                           receiver is inside its 1,100 at 773
+T-2    Logic against the plan                              67,539 TRELLIS_COMB against the plan's 50,800
+                                                           LUTs; it packs into the device at 80.7 %
+                                                           (runs/r18-release, ad73859)
+T-4    Release 1.1 on the full device, the committed seed  In the release run of ad73859 no seed finished
+       and one other meeting every clock                   routing within 10,800 s, with 15,519 (seed 5)
+                                                           to 58,675 arcs left (runs/r18-release). The
+                                                           remap makes the placed wire length 8 % longer
+                                                           (641k against 594k tile lengths on seed 5),
+                                                           mostly in the register file's nets that carry
+                                                           both banks of every output's settings, so
+                                                           routing stalls. One attempt; the next holds
+                                                           the second bank of the settings in the output
+                                                           ports.
 =====  ==================================================  ==============================================
 
 The estimates of T-1 and T-2 are not cut targets of the specification, so the

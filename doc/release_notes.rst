@@ -6,7 +6,99 @@ cenote-fhs Twelve-Link Fronthaul Switch Slice
 Release Notes
 -------------------------------------------------------
 
-@@RELEASE11@@
+1 Release 1.1
+=============
+
+Release 1.1 adds hitless path remapping. A new configuration is written into a
+shadow bank of the path tables and output settings and swapped at once or at a
+programmed local-count time, and a remap that follows the procedure loses and
+delays no frame (Slice Specification, section 16, and First-Board Bring-Up
+Guide, section 3.5). VERSION reads 0x00010001.
+
+The candidate commit is ad73859, on which the release run of section 1.2 ran.
+No seed of its release run finished routing inside the limit of 10,800 s, so
+release 1.1 is not closed on the full device and this commit is a candidate,
+not a release. Its simulation runs all pass.
+
+1.1 Changes Since Release 1.0
+-----------------------------
+
+The changes are given in the following table.
+
+==========================================================  ==================================  ==========================
+Change                                                      Effect                              Commits
+==========================================================  ==================================  ==========================
+Shadow bank of every output's enable, source, mode and L,   remap without a hit, each frame     7e7ad51, 3dcfe86, 21f8b71,
+swap at once or at SWAP_TIME, bank bit on every lane beat,  routed, selected and timed under    003c979, 44e58b8
+swap marker at the crossbar, selection across a swap,       one configuration
+start accepted in the cycle after an end
+Bank protection with a refused-write count, swap_pending,   the host sees the swap complete     21f8b71, 003c979
+swap_armed, SWAP_LAST, remap counters per output            and every frame lost or held
+Remap in the reference model, cases remap (CI) and          every frame across 25 swaps         1996ccf, 3aa6af1, ac94d02,
+remapfull (sim-full), latency check per frame's bank        predicted and checked               95b2b14, 3a76f94
+Unit testbenches of the swap in the router, crossbar,       each case of section 16.8 that a    82bc42a to ad73859,
+output port and register file, planted faults m18 and m19   unit can show                       433edb2, f19f428, 9379922
+Phase detector takes each word one sclk stage later, only   run update 6 LUT levels instead of  81c379c
+its pad stage held beside the pad                           10, placed wire length back to the
+                                                            range of 4d8d379
+Release run stops a seed after PNR_LIMIT and makes its      a release record without hand-run   5cdcdc4, 3a33387, 0aed70c
+whole record, make area                                     stages                              4a2630a
+==========================================================  ==================================  ==========================
+
+1.2 Figures
+-----------
+
+The figures of the candidate are given in the following table. The release run
+is `make release` in a clean clone of ad73859 with an empty build folder and an
+empty HOME (runs/r18-release and runs/s13-release-simulation).
+
+================================  ==============================================  ============================
+Figure                            Value                                           Run
+================================  ==============================================  ============================
+Committed seed (5), every clock   not routed: stopped after 10,800 s with         r18
+                                  15,519 arcs left in the router's queue
+Other seeds                       none finished, 33,304 to 58,675 arcs left       r18
+                                  at the stop
+Packed logic                      67,539 TRELLIS_COMB (80.7 %), 48,743            r18
+                                  TRELLIS_FF, 166 DP16KD
+Router units                      6,540 COMB against 6,300 before, 3.8 % of the   a04, a03
+                                  tenth allowed
+Top-level cases                   29 of 29 passed, remap and remapfull included   s13, sim-full
+Remaps                            remapfull: 22 timed swaps, 75,379 model and     s13, sim-full
+                                  1,358 latency checks, the 3 lost starts of the
+                                  swap inside a 2,048-byte frame counted as
+                                  predicted; remap: 899 and 845 checks, 2
+                                  refused requests counted
+Full-length resets                resets20 207,216 model and 4,225 latency        s13, sim-full
+                                  checks, worst relink 125.3 µs
+Unit testbenches                  every unit passed, the swap benches and the     s13, units
+                                  detector cases included; 10 of 10 planted
+                                  check violations caught
+Line coverage                     95.4 % of 3,039 lines                           s13, cov
+Four-state reset run              244,218 samples, no unknown value               s13, xcheck
+Synthesized netlist               smoke case, 235 model and 127 latency checks    s13, netlist
+Planted faults in CI              15 of 15 caught, m18 and m19 by case remap      CI dry run of ad73859
+================================  ==============================================  ============================
+
+1.3 Known Issues Fixed
+----------------------
+
+The entries below left the Known Issues list in this release. They are given
+in the following table.
+
+=====  ==============================================================  ==========================
+Item   Fix                                                             Commits
+=====  ==============================================================  ==========================
+B-1    hitless remapping with a shadow path table is built and tested  21f8b71 to ad73859
+=====  ==============================================================  ==========================
+
+1.4 Known Issues Open
+---------------------
+
+W-58 keeps the remaining weakness of the routing time and crossing row 6, and
+W-59 to W-65 list the remap's weaknesses. T-4 states that release 1.1 does not yet
+route on the full device, with its cause and the fix planned.
+
 
 2 Release 1.0
 =============

@@ -58,52 +58,58 @@ Tools used where they are installed: Yosys 0.69 with `synth_ecp5`, nextpnr-ecp5 
 Icarus Verilog 13, Python 3.11 (standard library; pytest for the tests). `build/` holds every generated file and is
 never committed.
 
-## Status: release 1.0
+## Status: release 1.1 candidate
 
-The release commit is 7bd806a. Its figures come from `make release` in a clean clone of 7bd806a with an empty build
-folder and an empty HOME: runs/r16-release (place and route) and runs/s12-release-simulation (simulation), with the
-detector alone in runs/ooc section 18 and its jitter-rate runs in runs/s11-phase-mean-position. Later commits change
-documents, run records, the committed seed (moved from 4 to 5 because seed 4 did not finish routing in the release
-run), the clock test scripts, the reference model's helpers and the IDDRX2F simulation model (f1c9c95), none of them
-the RTL. The release notes are in doc/release_notes.rst and the hand-off documents in doc/ (pin and bank plan,
-clock and reset plan, external interface timing, floorplan, interface, first-board bring-up guide).
+Release 1.1 adds hitless path remapping (Slice Specification, section 16). Its candidate commit is ad73859, and its
+figures come from `make release` in a clean clone of ad73859 with an empty build folder and an empty HOME:
+runs/r18-release (place and route) and runs/s13-release-simulation (simulation), with the routers' logic in
+runs/a04-remap-area against the release 1.0 baseline of runs/a03-remap-baseline, and the routing-time study of the
+detector change in runs/r17-routing. Later commits change documents, run records and a comment of the floorplan
+script and the number of planted faults run at once, not the RTL. Release 1.0 (7bd806a) is described in
+doc/release_notes.rst section 2.
 
 Met:
-- Seed 5 (the committed seed) and seeds 2 and 3 meet every clock on the full device with every clock constrained,
-  both RGMII receive clocks included. Seed 5: core_clk 75.41, sclk 152.72 and 141.84, mac_tx_clk 151.17, RXC 147.75
-  and 163.72, reg_clk 157.78 MHz. No finished seed reports a hold or minimum-delay violation. Seed 5's bitstream
-  packs with the user code 0x7bd806a0, and the record gives its checksum.
-- The crossing check bounds every crossing endpoint on its own from nextpnr's SDF, reset assertions against bounds of
-  their own and the mid-edge handoffs on their hold side, and passes every finished seed (25,068 items on 38 rows).
-- The gearing phase is decided against an sclk reference edge through the same pad, so the decision does not rest on
-  the pad loop delay. Each edge run is placed on its mean position over 64 edges, which keeps the decision half a bit
-  from its class boundaries under pad jitter: tb_bringup_review passes (none of 640 late or flagged), and
-  tb_jitter_rate found no late bring-up in 80,000 with 400 ps of jitter, where the earlier rule brought up 27 of
-  20,000 late in its worst band. The decision is pipelined, so sclk_mid is two LUT levels from its flops. No bring-up
-  retries with a clean pad, and the PHASE register shows the measured bits and moves the window.
-- RGMII receive delay through a DELAYF per input at the device's own SCLK_CENTERED value, settable by ETH_DELAY;
-  either IDDRX1F nibble pairing is received; the receive reset asserts with core_clk stopped and holds the receiver
-  with its FIFO write side; the TXC output delay is a build setting; device figures replace assumed ones in
-  doc/io_timing.rst.
-- Simulation on 7bd806a: 27 of 27 CI and full-length cases pass (resets20 207,181 model and 4,225 latency checks,
-  every queue admission decided, worst relink 125.3 µs against 10 ms; ethcutsat passes), every unit testbench
-  passes, the four-state reset run, the netlist smoke case (235 and 127 checks), and line coverage of 95.2 % of 2,906
-  lines. The simulation checks of the shared reader, receiver and router conditions are on in every run, and each
-  stopped on its planted violation.
-- Every row of the design review names a committed test, and each test passed on the release commit.
-- Thirteen planted faults, ten of them in the Ethernet logic, are each caught by a CI case.
-- Logic: 65,517 TRELLIS_COMB (78 %), 47,534 TRELLIS_FF and 166 DP16KD as packed, under the 85 % working figure.
-- The pin and bank plan is checked against the device database and the constraints by the pin check in CI.
+- Hitless path remapping: a shadow bank of the path entries and of every output's enable, source, mode and L,
+  swapped at once or at a local-count time T; each frame carries its bank on its lane, the swap marker reaches the
+  crossbar with the first new-bank beat, and an output whose source changes moves between the frames addressed to it.
+  Bank protection refuses and counts writes to the active or pending bank, STATUS shows the swap armed and pending,
+  SWAP_LAST gives its cycle, and a remap counter per output counts every start lost and every frame held.
+- The host procedure, with T derived from received times, is in the bring-up guide (section 3.5). An independent
+  reading of the specification before the RTL gave RS-1 to RS-10, each fixed and tested (design review, section 3).
+- The routers grow by 3.8 % in COMB and 2.4 % in flip-flops against the tenth allowed (runs/a04-remap-area).
+- The reference model predicts every frame across a swap. Case remap (CI) passes with 899 model and 845 latency checks
+  across three swaps with the RM-1 and RM-2 placements, and case remapfull (sim-full) passes 22 timed swaps under
+  90 % load among every kind of reset and relink, 75,379 model and 1,358 latency checks, with the 3 starts lost by
+  the swap inside a 2,048-byte frame counted as predicted. Unit testbenches of the router, crossbar, output port and
+  register file cover the cases of section 16.8 that a unit can show. Planted faults m18 and m19 in the remap logic
+  are caught by case remap.
+- The phase detector's run update is 6 LUT levels instead of 10, and with only its pad stage beside the pad the
+  release 1.0 netlist routes seeds 1 and 4 in 4,494 and 4,021 s again, with every clock met on all five seeds
+  (runs/r17-routing).
+- The release run stops a seed after PNR_LIMIT (10,800 s) and makes its whole record itself.
+- Simulation on ad73859: 29 of 29 CI and full-length cases pass (resets20 207,216 model and 4,225 latency checks,
+  worst relink 125.3 µs against 10 ms), every unit testbench passes with the swap benches and the detector cases,
+  the four-state reset run, the netlist smoke case (235 and 127 checks), and line coverage of 95.4 % of 3,039
+  lines (runs/s13-release-simulation). Fifteen planted faults are each caught by a CI case.
+- The pin and bank plan is checked against the device database and the constraints by the pin check in CI, and the
+  constraint file's pin lines are unchanged since the freeze.
 
 Open:
-- Seeds 1 and 4 of the release run had not finished routing after about 8,700 s, and the detector's run update is
-  ten LUT levels deep in the synthesized slice, leaving seed 3's sclk_left 0.13 ns of slack (W-58).
+- Release 1.1 does not yet close on the full device. In the release run of ad73859 no seed finished routing within
+  the 10,800 s limit, with 15,519 to 58,675 arcs still to route, so the committed seed (5) has no routed figures
+  and no bitstream (runs/r18-release, known issue T-4). The remap makes the placed wire length 8 % longer,
+  mostly in the register file's nets that carry both banks of every output's settings. The packed logic is
+  67,539 TRELLIS_COMB (80.7 %), 48,743 TRELLIS_FF and 166 DP16KD.
+- One seed in five of the release 1.0 netlist with the new detector still routes slowly (seed 2, 6,873 s), and
+  seed 4 of it misses crossing row 6 by 0.03 ns (W-58).
+- The remap's weaknesses are W-59 to W-65: blanking and the writer's lost start are reached only by unit tests, held
+  frames and the drop alarm have no top-level case, the model's swap window rests on a few phases. One relink of
+  remapfull took 912 µs against about 120 µs for the others, for a reason not looked into (W-66).
 - The gearing phase window, the primitive conventions, the PLL zero phase and the RGMII timing at the PHY rest on
   figures no document gives, and are first-board measurements (section 3 of the known issues, with the bring-up
   guide). The phase decision's margin assumes both launch clocks show the same edge spread (W-57).
-- The model still leaves 920 Ethernet checks of resets20 undecided after link outages, each kind counted with its
-  reason (W-17).
-- Hitless remapping is not part of release 1.0.
+- The model leaves 914 Ethernet checks of resets20 undecided after link outages, each kind counted with its reason
+  (W-17).
 - Everything else is in doc/known_issues.rst.
 
 ## Known issues
