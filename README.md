@@ -84,8 +84,8 @@ Met:
   register file cover the cases of section 16.8 that a unit can show. Planted faults m18 and m19 in the remap logic
   are caught by case remap.
 - The phase detector's run update is 6 LUT levels instead of 10, and with only its pad stage beside the pad the
-  release 1.0 netlist routes seeds 1 and 4 in 4,494 and 4,021 s again, with every clock met on all five seeds
-  (runs/r17-routing).
+  release 1.0 RTL with this detector (81c379c) spends 4,494 and 4,021 s routing seeds 1 and 4, inside the range of
+  release 1.0's predecessor, with every clock met on all five seeds (runs/r17-routing).
 - The release run stops a seed after PNR_LIMIT (10,800 s) and makes its whole record itself.
 - Simulation on ad73859: 29 of 29 CI and full-length cases pass (resets20 207,216 model and 4,225 latency checks,
   worst relink 125.3 µs against 10 ms), every unit testbench passes with the swap benches and the detector cases,
