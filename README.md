@@ -34,9 +34,9 @@ lint of the whole design, the twenty-three short top-level testbench cases again
 the whole design with Yosys, a count of the reset copies in that netlist, nextpnr's packing of that netlist onto the
 device (`--pack-only`), and the fifteen planted faults of tests/mutants/table.tsv that are not equivalent, each of
 which must be caught. It also counts the LUT levels into each side's sclk_mid and run-update flops in that netlist.
-It passed in 2,075 s from a clean clone of ad73859 with an empty HOME, while ten place-and-route runs and the release
-simulations shared the machine at a load near 20 (runs/s13-release-simulation). The CI run of the last stop, on
-77cb63e, took 1,262 s. Placement and routing are left to the full-size runs.
+It passed in 1,300 s (21 min 40 s) from a clean clone of 9f9a8ae with an empty HOME on an otherwise idle machine,
+and in 2,075 s from a clean clone of ad73859 while ten place-and-route runs and the release simulations shared the
+machine (runs/s13-release-simulation). Placement and routing are left to the full-size runs.
 
 Full-size runs, outside CI:
 

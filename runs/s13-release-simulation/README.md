@@ -35,7 +35,8 @@ first-fragment deadlines across a transmit outage, 38 fragment trains cut or lef
 The worst relink of resets20 realigned in 125.3 µs.
 
 The CI dry run took 2,075 s because it shared the machine with ten place-and-route runs and the release simulations.
-The last CI time on a machine shared with one release run was 1,262 s (stop of 7bd806a). The case remap is the longest
+A second dry run, in a clean clone of 9f9a8ae (the same RTL and tests, with five planted faults run at once) on an
+otherwise idle machine, passed in 1,300 s, against 1,262 s for the CI run of 77cb63e. The case remap is the longest
 CI case (246 s in the release run), and `make mutants` has two more rows.
 
 Not run on ad73859: tb_jitter_rate, whose figures are those of runs/s11-phase-mean-position on d996d14, and the
