@@ -109,6 +109,7 @@ Host setup margin for MISO at 5 MHz        20 ns          100 ns half period les
 Read answer window at 5 MHz                1,700 ns       24th rising edge to the falling edge after the 32nd
 Read answer from the register bus          1,280 ns max   bridge time-out, so the answer is always in time
 Write in effect after the last rising SCK  100 to 200 ns  from the synchronizer depths
+LOCAL_COUNT after the 24th rising SCK      108 to 144 ns  three reg_clk and four core_clk stages, pad delay not included
 =========================================  =============  ===============================================
 
 A read that is not answered in time returns 0xFFFFFFFF. This happens only when
@@ -143,7 +144,7 @@ Address                         Name                Access  Reset         Fields
 0x000C                          SYNC_LAST           RO      0             local count at the last SYNC edge
 0x000D                          SYNC_PERIOD         RW      1,000,000     expected SYNC period in ns
 0x000E                          INJECT              RW      0             see section 3.3
-0x000F                          LOCAL_COUNT         RO      0             local count when the read reaches core_clk
+0x000F                          LOCAL_COUNT         RO      0             local count of the core_clk edge that takes the read, 108 to 144 ns after the 24th rising SCK (section 2.2)
 0x0010                          SWAP_TIME           RW      0             local count value T of a timed swap, see section 3.2
 0x0011                          SWAP_LAST           RO      0             local count of the last swap cycle
 0x0100 + 16 i                   LINK_CTRL i         RW      0x00000001    [0] enable, [1] relink (self-clearing, reads 0), [2] eth_port, the port that sends the link's control frames
@@ -151,7 +152,7 @@ Address                         Name                Access  Reset         Fields
 0x0102 + 16 i                   LINK_DELAY i        RO                    D, signed ns
 0x0103 + 16 i                   LINK_DELAY_VALID i  RO      0             [0] D valid
 0x0200 + 16 o + 8 b             OUT_CTRL o, b       RW      0             [0] enable, [1] mode (1 link-compensated), [11:8] source link
-0x0201 + 16 o + 8 b             OUT_LATENCY o, b    RW      2,000         L in ns
+0x0201 + 16 o + 8 b             OUT_LATENCY o, b    RW      2,000         [31:0] L in ns, all 32 bits held (the SPAN bound of Slice Specification, section 7.1, covers any value)
 0x0202 + 16 o                   OUT_STATUS o        RO      0             [11:0] delay-line fill in words, [26:16] control-frame queue fill in words
 0x0300 + 16 p                   ETH_CTRL p          RW      0             [0] enable (PHY reset released, receive and transmit on), [1] rx_reset (self-clearing, reads 0)
 0x0301 + 16 p                   ETH_FLOOD p         RW      0             [11:0] links that take broadcast and multicast frames from port p
@@ -334,7 +335,7 @@ k      Link event
 3      frames with status LEN
 4      symbols with a code or disparity error while aligned
 5      frames with status TRUNC
-6      alignment lost without a relink request or disable
+6      alignment lost without a relink request or disable, a side reset included
 7      relink stored a new phase
 8      control fragments received
 9      frames discarded for their path (unknown, disabled or uncorrectable entry)
@@ -382,13 +383,14 @@ k    Global event
 ===  =========================================================================
 
 The remap counter of output o (index 672 + o) counts the frames that output
-loses or delays across a swap: starts addressed to it that its selector blanks,
-starts tagged with the new bank and addressed to it that pass on the new
-source's lane while the selector still serves the old one, starts that its
-writer does not accept, and frames that leave more than one symbol after their
-R. Each lost start also raises the drop alarm (Slice Specification, section
-16.6). Events of one output that come in one cycle reach its counter one per
-cycle, so a read can miss events of the last two cycles before it.
+loses across a swap: starts addressed to it that its selector blanks, starts
+tagged with the new bank and addressed to it that pass on the new source's lane
+while the selector still serves the old one, and starts that its writer does not
+accept. It also counts every frame that leaves more than one symbol after its R,
+with or without a swap (a lower L under a queued frame included). Each lost
+start also raises the drop alarm (Slice Specification, section 16.6). Events of
+one output that come in one cycle reach its counter one per cycle, so a read can
+miss events of the last two cycles before it.
 
 The control-frame counters of each link are given in the following table.
 
@@ -473,7 +475,7 @@ including one that arrives in the first cycle after the reset ends.
 ============================  ==============================================================================
 Reset                         Host access
 ============================  ==============================================================================
-core_clk (RESET_N, PLL lock)  RESET_N and PLL lock loss also reset reg_clk, so a transfer in progress is dropped as for a reg_clk reset and MISO is released (the host reads the board's idle level, 0x00000000 in the testbench). The refusal of the bridge (a read returns 0xFFFFFFFF, a write is dropped) applies only to a core reset that reg_clk does not share, which no pin can cause in this release. An access that arrives 60 ns or more after the end is executed. A request left open across the reset is never executed.
+core_clk (RESET_N, PLL lock)  RESET_N and PLL lock loss also reset reg_clk, so a transfer in progress is dropped as for a reg_clk reset and MISO is released (the host reads the board's idle level, 0x00000000 in the testbench). The refusal of the bridge (a read returns 0xFFFFFFFF, a write is dropped) applies only to a core reset that reg_clk does not share, which no pin can cause in this release. An access whose CS_N falls 60 ns or more after RESET_N rises, or after the PLL locks again, is executed. A request left open across the reset is never executed.
 reg_clk                       A transfer in progress is dropped and MISO is released. CS_N passes a two-flop synchronizer that runs through the reset, so a transfer is accepted when its CS_N falls less than one reg_clk cycle (20 ns) before the reset ends or later. A transfer whose CS_N fell earlier is ignored until CS_N rises, however many bits follow, and MISO stays released. Configuration is kept.
 sclk of one side              Registers stay accessible. LINK_STATUS.aligned reads 0 for the six links of the side until they realign.
 one link's alignment          Registers stay accessible. LINK_DELAY_VALID reads 0 until the next GOOD frame after alignment.

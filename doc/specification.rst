@@ -111,7 +111,7 @@ Code  Name   Condition
 ====  =====  ==================================================================
 4     TRUNC  K30.7 received, or the link lost alignment inside the frame
 3     CODE   code or disparity error, or an unexpected K symbol inside the frame
-2     LEN    byte count after the start differs from length + 12, or more than 2,060 bytes without an end (the end is then forced)
+2     LEN    byte count after the start differs from length + 12, or more than 2,060 bytes without an end (the end is then forced, and the receiver ignores the symbols up to the next K symbol and counts none of them)
 1     CRC    CRC residue wrong
 0     GOOD   K29.7, residue correct, byte count matches the header
 ====  =====  ==================================================================
@@ -213,13 +213,16 @@ counts symbols, so::
   T_rx = P0 + 20 ns x n
 
 where P0 is the time of the first symbol after alignment and n is the number of
-symbols delivered since. P0 is taken from the local count less the fixed
-receive pipeline (56.7 ns from the simulation models, taking a local count value v
-as the core_clk edge at epoch + v), less 2 ns per bit of
-gearbox age, less the DELAYF delay rounded to whole bits, and it falls on the
-2 ns bit grid. The phase rx_phase = T_rx mod 20 (0, 2, .. 18) is reported per
-link. Slow phase wander never moves one frame against the next, because no
-frame is stamped on its own.
+symbols delivered since. P0 is taken from the local count less the fixed receive
+pipeline (56.7 ns from the simulation models, taking a local count value v as
+the core_clk edge at epoch + v), less 2 ns per bit of gearbox age, less the
+DELAYF delay, with the sum rounded up to whole bits, and it falls on the 2 ns
+bit grid. T_rx therefore lies before the pin time of the start symbol's first
+bit by the round-up (0 to 2 ns) plus the error of the pipeline figure and of the
+trained sample point against the bit centre. In the simulation models it lies
+0.5 to 2.4 ns before the pin time. The phase rx_phase = T_rx mod 20 (0, 2, ..
+18) is reported per link. Slow phase wander never moves one frame against the
+next, because no frame is stamped on its own.
 
 A relink keeps the stored phase when the newly measured one is within one bit
 (2 ns, modulo 20) of it. Otherwise the new phase is stored and counted (link
@@ -287,11 +290,13 @@ offset[31:0] (offset 0 while the time base is not loaded), and the CRC is
 updated for it as in section 5.2.
 
 Because T_rx is the aligned phase plus whole symbols and the grid is fixed, R
-mod 20 is constant for a path, and the wait from R to its slot (0 to 18 ns) is
-the same for every frame. A path's pin-to-pin latency is therefore L plus a
-constant below one symbol. Across a core reset the epoch moves against the link
-partners, so that constant may change, but the latency stays within one symbol
-of L.
+mod 20 is constant for a path, and the wait from R to its slot (0 to 19 ns for L
+in whole ns) is the same for every frame. A path's pin-to-pin latency is
+therefore L plus a constant below one symbol. That constant is the wait less the
+distance of T_rx before the pin time (section 6.2), so in the simulation models
+a mode-0 path's latency lies between L - 2.4 ns and L + 18.6 ns. Across a core
+reset the epoch moves against the link partners, so that constant may change,
+but the latency stays within one symbol of L.
 
 7.3 Stamp Check
 ---------------
@@ -634,7 +639,7 @@ error is always counted, and corrected where the RAM carries SECDED.
 RAM                  Protection   Error   Response
 ===================  ===========  ======  ===================================================================
 Delay line, payload  SECDED       single  corrected, output counter 7
-Delay line, payload  SECDED       double  frame aborted with K30.7, output counters 8 and 2, reader skips to the frame end
+Delay line, payload  SECDED       double  frame aborted with K30.7, output counters 8 and 2, reader skips to the frame end, DED alarm
 Delay line, header   SECDED       single  corrected, output counter 7
 Delay line, header   SECDED       double  line flushed to the writer's next frame start, output counters 8 and 9, DED alarm
 Path table entry     SECDED       single  corrected at every lookup, link counter 12
@@ -765,7 +770,8 @@ Each port has its own forwarder in core_clk, which reads its receive FIFO at
 (broadcast and multicast) goes to the port's flood mask (ETH_FLOOD). Any other
 frame goes to the link mask of the lowest valid entry of the 16-entry address
 table (ETH_DA) that holds its destination address, and a frame that matches no
-entry is dropped and counted.
+entry is dropped and counted. A frame whose flood mask or address-entry link
+mask is empty also counts as having no destination (port counter 8).
 
 A forwarder takes all the queues of its mask at once, or waits until none of
 them is being written by the other port's forwarder, so neither can hold one
@@ -905,9 +911,10 @@ which the edge fell.
 The host writes TB_PROG and sets CTRL.tb_arm. The first SYNC edge after that
 loads offset = TB_PROG - t_sync and sets tb_loaded. An edge in the same cycle as
 the arming write is taken as having reached the pin before the write and is not
-used. Later edges are compared with the previous edge plus SYNC_PERIOD, and a
-difference beyond 8 ns counts a sync error (global counter 1) and raises the
-sync alarm. They never reload the offset unless the time base is armed again.
+used. Every edge after the first since a core reset is compared with the edge
+before it plus SYNC_PERIOD, whether or not the time base is armed or loaded, and
+a difference beyond 8 ns counts a sync error (global counter 1) and raises the
+sync alarm. Edges never reload the offset unless the time base is armed again.
 
 The sync pulse is assumed to be launched from the reference at both ends of
 every link. The following table gives the budget for the alignment of the two
