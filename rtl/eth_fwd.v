@@ -517,6 +517,13 @@ module eth_fwd_port #(
   reg        copy_active, copy_last, copy_bad, end_pending, end_good;
   reg [1:0]  copy_index;
 
+  // A frame given up after a parity error in its address words is counted
+  // as a parity drop, whatever the lookup gave. When the last frame's abort
+  // takes the same cycle, the drop is counted in the next one.
+  wire parity_drop = give_up && (read_bad || rx_parity_error);
+  reg  parity_late;
+  wire parity_count = parity_drop || parity_late;
+
   wire from_address = copy_index < address_count;
 
   assign commit_request = end_pending && end_good;
@@ -530,8 +537,10 @@ module eth_fwd_port #(
       end_pending <= 1'b0;
       hold        <= 12'd0;
       events      <= 4'd0;
+      parity_late <= 1'b0;
     end else begin
-      events <= {end_commit, end_abort, no_queue, no_address};
+      events      <= {end_commit, end_abort || parity_count, no_queue && !parity_drop, no_address && !parity_drop};
+      parity_late <= parity_count && end_abort;
 
       if (start) begin
         copy_active <= 1'b1;

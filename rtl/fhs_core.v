@@ -841,13 +841,18 @@ module fhs_core (
 
     // ---- Status LEDs ---------------------------------------------------
 
+    // A lock loss stops core_clk, so the LEDs clear with the lock
     reg [3:0] led_q;
 
-    always @(posedge core_clk) begin
-        led_q[0] <= pll_lock;
-        led_q[1] <= side_ready_left & side_ready_right;
-        led_q[2] <= &(link_aligned | ~link_enable);
-        led_q[3] <= tb_loaded;
+    always @(posedge core_clk or negedge pll_lock) begin
+        if (!pll_lock) begin
+            led_q <= 4'd0;
+        end else begin
+            led_q[0] <= pll_lock;
+            led_q[1] <= side_ready_left & side_ready_right;
+            led_q[2] <= &(link_aligned | ~link_enable);
+            led_q[3] <= tb_loaded;
+        end
     end
 
     assign status_led = led_q;

@@ -292,7 +292,6 @@ module regfile #(
             irq_enable         <= 5'd0;
             scratch            <= 32'd0;
             inject             <= 32'd0;
-            irq                <= 1'b0;
             phase_offset_left  <= 2'd0;
             phase_offset_right <= 2'd0;
         end else begin
@@ -328,9 +327,15 @@ module regfile #(
                 inject <= {bus_wdata[31], 12'd0, bus_wdata[18:12], 3'd0, bus_wdata[8:0]};
             else if (inject_arm && inject_port_ok && inject_done)
                 inject[31] <= 1'b0;
-
-            irq <= |(irq_status & irq_enable);
         end
+    end
+
+    // A lock loss stops core_clk, so the interrupt clears with the lock
+    always @(posedge core_clk or negedge pll_lock) begin
+        if (!pll_lock)
+            irq <= 1'b0;
+        else
+            irq <= !core_rst && |(irq_status & irq_enable);
     end
 
     genvar i;
@@ -347,10 +352,24 @@ module regfile #(
             assign reasm_inj_arm[i]  = inject_arm && inject_target == TARGET_REASM && inject_unit == i;
         end
         for (i = 0; i < 2; i = i + 1) begin : inject_port_select
-            assign rxfifo_inj_arm[i] = inject_arm && inject_target == TARGET_RXFIFO && inject_unit == i;
             assign txfifo_inj_arm[i] = inject_arm && inject_target == TARGET_TXFIFO && inject_unit == i;
         end
     endgenerate
+
+    // The receive FIFO arms are sampled on RXC, and a decode of INJECT bits
+    // that change together can glitch, so each arm leaves its own flop.
+    reg [1:0] rxfifo_arm;
+
+    always @(posedge core_clk) begin
+        if (core_rst) begin
+            rxfifo_arm <= 2'b00;
+        end else begin
+            rxfifo_arm[0] <= inject_arm && inject_target == TARGET_RXFIFO && inject_unit == 4'd0;
+            rxfifo_arm[1] <= inject_arm && inject_target == TARGET_RXFIFO && inject_unit == 4'd1;
+        end
+    end
+
+    assign rxfifo_inj_arm = rxfifo_arm;
 
     assign inj_bit    = inject[6:0];
     assign inj_double = inject[7];
