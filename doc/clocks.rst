@@ -529,7 +529,9 @@ rgmii_rx              ETH_CTRL.rx_reset, RXC loss, core     two RXC flops for ea
 mac_rst (alone)       CTRL.mac_reset                        eight core_clk cycles, two flops      both transmitters, SYNC capture and mac_time, each through a registered copy of its own; the transmit FIFO pointers only with core_rst
 ====================  ====================================  ====================================  ==========================================================================
 
-Every domain reset is synchronous inside its domain. A core reset also holds
+Every domain reset is synchronous inside its domain. The exceptions are the
+status LEDs and the interrupt output, which the falling PLL lock clears
+asynchronously, because core_clk stops with the lock. A core reset also holds
 both sides in reset, because it restarts both bring-up sequencers, which stop
 the edge clocks and hold the dividers. The order after RESET_N rises is
 therefore the PLL domains first, then each side's bring-up, then the links'

@@ -868,7 +868,7 @@ Check                     Where                   Failed frame
 ========================  ======================  ==========================================================
 FCS, RGMII receive        receiver, before FIFO   dropped, port counter 4
 FCS, link reassembly      receiver, at K23.7      dropped, link control counter 1
-Parity, receive FIFO      forwarder               dropped in every queue, port counters 13 and 11
+Parity, receive FIFO      forwarder               dropped in every queue, port counters 13 and 11, also when an address word fails and the frame finds no destination or queue
 Parity, queue             queue                   sent with K30.7 on its last fragment, link control counter 9 and output counter 13
 Parity, reassembly        transmit arbiter        dropped, link control counters 7 and 8
 Parity, transmit FIFO     transmitter             sent with TX_ER on its last byte, port counters 23 and 20
