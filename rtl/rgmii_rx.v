@@ -85,16 +85,19 @@ module rgmii_rx #(
   reg       delay_load_n;
   reg       delay_step;
   reg       delay_down;
-  reg [1:0] delay_limit_sync;
+  reg [4:0] delay_flag_meta;
+  reg [4:0] delay_flag_sync;
 
+  // Each flag is synchronized alone, because their OR could glitch
   always @(posedge core_clk) begin
-    delay_load_n     <= ~(core_rst | delay_load);
-    delay_step       <= delay_move & ~core_rst;
-    delay_down       <= delay_direction;
-    delay_limit_sync <= {delay_limit_sync[0], |delay_flags};
+    delay_load_n    <= ~(core_rst | delay_load);
+    delay_step      <= delay_move & ~core_rst;
+    delay_down      <= delay_direction;
+    delay_flag_meta <= delay_flags;
+    delay_flag_sync <= delay_flag_meta;
   end
 
-  assign delay_limit = delay_limit_sync[1];
+  assign delay_limit = |delay_flag_sync;
 
   // ---- Delay and capture ---------------------------------------------------
 
@@ -668,12 +671,12 @@ module rgmii_rx #(
 
   reg [2:0] good_sample;
   reg [2:0] inj_sample;
-  reg [1:0] clock_sync;
+  reg [1:0] lost_sync;
 
   always @(posedge core_clk) begin
     good_sample <= {good_sample[1:0], good_toggle};
     inj_sample  <= {inj_sample[1:0], inj_toggle};
-    clock_sync  <= {clock_sync[0], ~rxc_lost};
+    lost_sync   <= {lost_sync[0], rxc_lost};
 
     if (core_hold) begin
       events      <= 8'd0;
@@ -692,6 +695,6 @@ module rgmii_rx #(
     end
   end
 
-  assign clock_ok = clock_sync[1];
+  assign clock_ok = !lost_sync[1];
 
 endmodule
