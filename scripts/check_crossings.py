@@ -280,35 +280,23 @@ def clock_name(net_name):
     return net_name.replace("$glbnet$", "").split("$")[0]
 
 
-class Design:
-    """Netlist of the routed design with nextpnr's delays and arrival times."""
+class Netlist:
+    """Cells, nets and clock names of a flattened nextpnr netlist, packed or routed."""
 
-    def __init__(self, routed_path, sdf_path, report_path, cells_path):
-        self.trellis = TrellisTiming(cells_path)
-        self.route, self.arcs, self.checks = read_sdf(sdf_path)
-        self.sources = [
-            f"routed delays, cell arcs, setup and hold: nextpnr SDF {sdf_path}",
-            f"cross-check of every timed endpoint: nextpnr detailed report {report_path}",
-            f"pad buffers, IOLOGIC pad-data checks, LUT RAM write to read: Trellis database {self.trellis.path}",
-            "asynchronous LSR to Q: the flip-flop's own CLK to Q figure, for want of an LSR arc in either source",
-        ]
+    def __init__(self, path, stage="routed"):
         try:
-            with open(routed_path) as handle:
-                routed = json.load(handle)
-            with open(report_path) as handle:
-                self.report = json.load(handle)
+            with open(path) as handle:
+                netlist = json.load(handle)
         except (OSError, ValueError) as error:
-            raise CannotRun(f"cannot read the routed design: {error}")
-        if "detailed_net_timings" not in self.report or not self.report["detailed_net_timings"]:
-            raise CannotRun(f"{report_path} has no detailed_net_timings (nextpnr --detailed-timing-report)")
-
-        modules = routed.get("modules", {})
+            raise CannotRun(f"cannot read the {stage} design: {error}")
+        modules = netlist.get("modules", {}) if isinstance(netlist, dict) else {}
         if len(modules) != 1:
-            raise CannotRun(f"{routed_path} holds {len(modules)} modules, expected the flattened top")
+            raise CannotRun(f"{path} holds {len(modules)} modules, expected the flattened top")
         top = next(iter(modules.values()))
-        speed = str(top.get("settings", {}).get("arch.speed", "")).strip()
+        self.settings = top.get("settings", {})
+        speed = str(self.settings.get("arch.speed", "")).strip()
         if speed != "8":
-            raise CannotRun(f"{routed_path} was not routed for speed grade 8 (arch.speed '{speed}')")
+            raise CannotRun(f"{path} was not {stage} for speed grade 8 (arch.speed '{speed}')")
 
         self.cells = top["cells"]
         self.net_names = {}
@@ -336,6 +324,37 @@ class Design:
     def clock_of(self, cell, port):
         bit = self.net_of(cell, port)
         return clock_name(self.net_names.get(bit, "")) if bit is not None else None
+
+    def pin_class(self, name, port):
+        kind = self.cells[name]["type"]
+        parameters = self.cells[name]["parameters"]
+        if port == "LSR" or re.fullmatch(r"RST[AB]", port):
+            return "async" if kind == "TRELLIS_FF" and parameters.get("SRMODE") == "ASYNC" else "lsr"
+        if port in ("CE", "WRE", "SLIP") or re.fullmatch(r"(CE|OCE|WE|CS)[AB]\d?", port):
+            return "enable"
+        return "data"
+
+
+class Design(Netlist):
+    """Netlist of the routed design with nextpnr's delays and arrival times."""
+
+    def __init__(self, routed_path, sdf_path, report_path, cells_path):
+        self.trellis = TrellisTiming(cells_path)
+        self.route, self.arcs, self.checks = read_sdf(sdf_path)
+        self.sources = [
+            f"routed delays, cell arcs, setup and hold: nextpnr SDF {sdf_path}",
+            f"cross-check of every timed endpoint: nextpnr detailed report {report_path}",
+            f"pad buffers, IOLOGIC pad-data checks, LUT RAM write to read: Trellis database {self.trellis.path}",
+            "asynchronous LSR to Q: the flip-flop's own CLK to Q figure, for want of an LSR arc in either source",
+        ]
+        try:
+            with open(report_path) as handle:
+                self.report = json.load(handle)
+        except (OSError, ValueError) as error:
+            raise CannotRun(f"cannot read the routed design: {error}")
+        if "detailed_net_timings" not in self.report or not self.report["detailed_net_timings"]:
+            raise CannotRun(f"{report_path} has no detailed_net_timings (nextpnr --detailed-timing-report)")
+        super().__init__(routed_path)
 
     def route_delay(self, bit, sink):
         driver = self.drivers.get(bit)
@@ -391,15 +410,6 @@ class Design:
     def pad_delay(self, name, source, sink):
         io_type = self.cells[name]["attributes"].get("IO_TYPE", "")
         return self.trellis.path_delay(f"PIO:IOTYPE={io_type}", source, sink)
-
-    def pin_class(self, name, port):
-        kind = self.cells[name]["type"]
-        parameters = self.cells[name]["parameters"]
-        if port == "LSR" or re.fullmatch(r"RST[AB]", port):
-            return "async" if kind == "TRELLIS_FF" and parameters.get("SRMODE") == "ASYNC" else "lsr"
-        if port in ("CE", "WRE", "SLIP") or re.fullmatch(r"(CE|OCE|WE|CS)[AB]\d?", port):
-            return "enable"
-        return "data"
 
     # ---- Arrival times -----------------------------------------------------------
 
