@@ -20,11 +20,11 @@ CI_CASES  := smoke load90 late dr2 dr5 dr6 dr10 case2 resets3 dr3 registers fram
 FULL_CASES := resets load90full ethload resets20 ethcutsat remapfull
 UNITS     := clocks ethbuf fwd link_rx link_tx mac out_port phy reasm router xbar
 
-.PHONY: test pins model-test flow-test mutants-test mutants lint sim sim-full units cov xcheck netlist ooc synth copies depth pack pnr bit timing crossings seeds release area clean
+.PHONY: test pins model-test flow-test mutants-test mutants lint sim sim-full units cov xcheck netlist ooc synth copies depth pack syncs pnr bit timing crossings seeds release area clean
 
 # ---- Continuous integration ------------------------------------------------
 
-test: pins model-test flow-test mutants-test lint sim synth copies depth pack mutants
+test: pins model-test flow-test mutants-test lint sim synth copies depth pack syncs mutants
 
 pins:
 	$(PYTHON) -m pytest -q tests/pins
@@ -109,7 +109,12 @@ depth: synth
 
 pack: synth
 	$(NEXTPNR) --json $(BUILD)/synth/fhs_top.json --lpf $(LPF) --pack-only \
-	    --log $(BUILD)/synth/pack.log
+	    --write $(BUILD)/synth/packed.json --log $(BUILD)/synth/pack.log
+
+# Logic in front of every synchronizer and crossing endpoint of the packed netlist
+syncs: pack
+	$(PYTHON) scripts/check_syncs.py $(BUILD)/synth/packed.json > $(BUILD)/synth/syncs.txt; status=$$?; \
+	cat $(BUILD)/synth/syncs.txt; exit $$status
 
 # Hierarchical synthesis, every unit counted apart
 area:

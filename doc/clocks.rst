@@ -506,6 +506,23 @@ own edge, so they are listed by the check and not bounded. Those of the RGMII
 inputs come from core_clk into I/O logic clocked by RXC, so row 32 bounds them
 by one RXC period, although they too act on their own edge.
 
+The synchronizer check (scripts/check_syncs.py, make syncs) reads the packed
+netlist that make pack writes, so it needs no placement and runs in make test
+on each change. It traces each endpoint input back through LUTs, carry cells
+and LUT RAM reads to the flip-flops, pads, PLL lock, DELAYF flags and reset
+assertions that launch it, and an input reached from another clock must match
+a row of its table, which uses the row numbers of the table above. The first
+flop of a synchronizer must be driven by the launching flip-flop or pad itself
+with no LUT between, because a LUT whose inputs change on one edge can glitch
+and the synchronizer would pass the glitch on as an event. Registers that
+sample a held bus straight from its register are held to the same rule, so
+logic added later in front of them is seen. Logic is allowed only in rows that
+name a held value together with the register that holds it, or a timed
+crossing that the routed check bounds. The check fails on an input fed through
+logic that its row does not allow, on an input that no row takes or that the
+two tables number differently, on a row that takes nothing, and on a cell,
+port or clock that it has no model for. Its report is build/synth/syncs.txt.
+
 5 Resets
 ========
 
