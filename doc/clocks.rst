@@ -433,7 +433,7 @@ No.  Crossing                     Signals                                       
 11   core_clk to reg_clk          core_rst as seen by the register bridge           two flops                                            one reg_clk period                                       1.74 ns
 12   pins to reg_clk              spi_sck, spi_cs_n, spi_mosi                       two flops each, a third on SCK for edge detection    one reg_clk period                                       3.76 ns
 13   pin to MISO enable           spi_cs_n                                          none, gates the MISO enable directly                 20 ns pad to pad                                         8.98 ns pad to pad
-14   PLL to core_clk              pll_lock for led[0]                               one register, quasi-static                           one core_clk period                                      4.11 ns, the flop of row 27
+14   PLL to core_clk              pll_lock for led[0]                               one register, quasi-static, cleared with the lock    one core_clk period                                      4.11 ns, the flop of row 27
 15   pins and PLL to all domains  reset_n, pll_lock                                 asynchronous assert, release through three flops     assertion rule below                                     8.63 ns into, 14.05 ns through
 16   line to edge clock           link_rx pads                                      DELAYF eye training                                  one edge-clock period, eye centred by training           0.77 ns
 17   rgmii_rx_clk to core_clk     receive FIFO commit pointer                       held value, toggle through two flops                 one core_clk period, the value is held two or more       1.65 ns
@@ -451,7 +451,7 @@ No.  Crossing                     Signals                                       
 28   pad to edge clock            phase pad into its IDDRX2F                        none, sampled on purpose to place the toggle edge    one edge-clock period                                    1.21 ns
 29   pins to rgmii_rx_clk         RGMII receive data and control into IDDRX1F       source synchronous, External Interface Timing        half an RXC period                                       1.23 ns
 30   core_clk to sclk             phase_offset of the PHASE register                core_clk flop beside the detector, two sclk flops    one sclk period, quasi-static                            1.34 ns
-31   rgmii_rx_clk to core_clk     DELAYF CFLAG per RGMII port, ETH_DELAY limit      two flops                                            one core_clk period, quasi-static                        2.58 ns
+31   rgmii_rx_clk to core_clk     DELAYF CFLAG per RGMII port, ETH_DELAY limit      two flops per flag, then their OR                    one core_clk period, quasi-static                        2.58 ns
 32   core_clk to RGMII DELAYF     load, move and direction of the RGMII inputs      held levels and one-cycle pulses from ETH_DELAY      one RXC period, quasi-static                             1.78 ns
 ===  ===========================  ================================================  ===================================================  =======================================================  ===================================
 
@@ -499,8 +499,9 @@ as an ordinary path, so from there it is bounded by two periods of that flop's
 clock and one period of the capturing clock. On seed 5 of the release run the
 least margin behind a synchronizer stage was 4.65 ns.
 
-Synthesis merges the led[0] register of row 14 into the first flop of row 27,
-and the check reports the same flop for both. The DELAYF move and load inputs
+The led[0] register of row 14 is a flop of its own, because it also takes the
+asynchronous clear of the lock. In 7bd806a synthesis merged it into the first
+flop of row 27, so the table gives that flop's figure for both. The DELAYF move and load inputs
 of the link receivers are driven from sclk and step the delay line on their
 own edge, so they are listed by the check and not bounded. Those of the RGMII
 inputs come from core_clk into I/O logic clocked by RXC, so row 32 bounds them
