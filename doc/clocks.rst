@@ -548,8 +548,8 @@ mac_rst (alone)       CTRL.mac_reset                        eight core_clk cycle
 ====================  ====================================  ====================================  ==========================================================================
 
 Every domain reset is synchronous inside its domain. The exceptions are the
-status LEDs and the interrupt output, which the falling PLL lock clears
-asynchronously, because core_clk stops with the lock. A core reset also holds
+status LEDs, the interrupt output and the PHY reset outputs, which the falling
+PLL lock clears asynchronously, because core_clk stops with the lock. A core reset also holds
 both sides in reset, because it restarts both bring-up sequencers, which stop
 the edge clocks and hold the dividers. The order after RESET_N rises is
 therefore the PLL domains first, then each side's bring-up, then the links'

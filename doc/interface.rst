@@ -52,8 +52,8 @@ led[3:0]            out  4      4     LVCMOS33      core_clk              AD25 A
 
 The status outputs are given in the following table. Each is registered on
 core_clk and is high when its condition holds. When the PLL loses lock, which
-stops core_clk, all four are cleared at once with the lock, and irq_n is
-released high in the same way.
+stops core_clk, all four are cleared at once with the lock, irq_n is released
+high and both PHY reset outputs are pulled low in the same way.
 
 ======  =========================================================
 Output  Condition

@@ -509,10 +509,14 @@ module fhs_core (
     wire [3:0]    byte_add_valid;
     wire [4*11-1:0] byte_add_value;
 
+    // A lock loss stops core_clk, so the PHY resets assert with the lock
     reg  [1:0]    phy_run;
 
-    always @(posedge core_clk)
-        phy_run <= core_rst ? 2'b00 : eth_enable;
+    always @(posedge core_clk or negedge pll_lock)
+        if (!pll_lock)
+            phy_run <= 2'b00;
+        else
+            phy_run <= core_rst ? 2'b00 : eth_enable;
 
     assign rgmii_phy_reset_n = phy_run;
 
