@@ -110,6 +110,8 @@ ROWS = [
         "assert", None, None, "reset assertion through the reset flops, in every domain"),
     Row(15, r"assert core_rst_set reg_clk$", r"pad$", r"^spi_miso\$tr_io$", {"pad"},
         "assert", None, None, "reset assertion to the MISO enable"),
+    Row(15, r"assert clocks\.pll_lock\S* core_clk$", r"pad$", r"^(led\[\d\]|irq_n|rgmii[01]_phy_reset_n)\$tr_io$",
+        {"pad"}, "assert", None, None, "lock loss to the status and PHY reset pins, cleared through their flops"),
     Row(16, r"pin link_rx\[\d+\]$", r"eclk_(left|right)$", r"^link_rx\[\d+\]\$tr_io\$IOL$", {"data"},
         "1T", None, None, "link pads into IDDRX2F behind DELAYF"),
     Row(17, r"rgmii[01]_rxc$", r"core_clk$", r"\.eth_g\[\d\]\.rx\.fifo\.crossing\.(commit_capture|commit_post_meta|release_take_meta)", DATA,
