@@ -182,6 +182,95 @@ module tb_top;
       end
   end
 
+  // ==========================================================================
+  // Status pins through a PLL lock loss
+  // ==========================================================================
+
+  // The PLL model drops LOCK 80 to 160 ns after the last reference edge and
+  // locks 5 us after the reference returns, so every LED must be low and
+  // irq_n high from 200 ns after the stop until then. With +pll_irq_low the
+  // case must also have irq_n low at the stop, so that edge is exercised.
+  localparam [63:0] STATUS_DROP_PS    = 64'd200000;
+  localparam [63:0] STATUS_RELOCK_PS  = 64'd5000000;
+  localparam [63:0] STATUS_LOCKED_PS  = 64'd6000000;
+  localparam [63:0] STATUS_BRINGUP_PS = 64'd20000000;
+
+  reg [3:0]  status_led_low;
+  reg        status_irq_high;
+  reg        status_irq_low_wanted;
+  reg        status_reported;
+  integer    status_errors;
+  integer    status_fd;
+  reg [63:0] status_stop_ps;
+  reg [63:0] status_return_ps;
+  reg [63:0] status_led_fall_ps;
+  reg [63:0] status_lock_ps;
+
+  task status_fail;
+    input [8*80-1:0] what;
+    begin
+      status_errors = status_errors + 1;
+      $fdisplay(log_fd, "# fail pll status %0s, led %b irq_n %b at %.3f", what, led, irq_n,
+                $signed($time - epoch_ps) / 1000.0);
+    end
+  endtask
+
+  // One failure for each lock loss in which a pin leaves its reset level
+  always @(led or irq_n or status_led_low or status_irq_high)
+    if (!status_reported && (((led & status_led_low) !== 4'b0000) || (status_irq_high && irq_n !== 1'b1))) begin
+      status_reported = 1'b1;
+      status_fail("pin left its reset level in the lock loss");
+    end
+
+  always @(negedge led[0])
+    status_led_fall_ps = $time;
+
+  initial begin
+    status_led_low        = 4'b0000;
+    status_irq_high       = 1'b0;
+    status_reported       = 1'b0;
+    status_errors         = 0;
+    status_led_fall_ps    = 0;
+    status_irq_low_wanted = $test$plusargs("pll_irq_low");
+    open_vectors(status_fd);
+    while (read_vector(status_fd))
+      if (v_kind == `VEC_PLL_LOSS) begin
+        status_stop_ps   = v_time;
+        status_return_ps = v_time + v_a * 64'd1000;
+        if (v_time > $time)
+          #(v_time - $time);
+        if (led[1:0] !== 2'b11)
+          status_fail("not locked with both sides up at the stop");
+        if (status_irq_low_wanted && irq_n !== 1'b0)
+          status_fail("no enabled alarm at the stop");
+
+        // Reference stopped, then back until the earliest lock
+        #(STATUS_DROP_PS);
+        status_reported = 1'b0;
+        status_led_low  = 4'b1111;
+        status_irq_high = 1'b1;
+        #(status_return_ps + STATUS_RELOCK_PS - $time);
+
+        // Locked again, then both sides brought up
+        status_led_low = 4'b1110;
+        while (led[0] !== 1'b1 && $time < status_return_ps + STATUS_LOCKED_PS)
+          #1000;
+        status_lock_ps = $time;
+        if (led[0] !== 1'b1)
+          status_fail("led[0] not back within 6 us of the reference");
+        status_led_low = 4'b0000;
+        while (led[1] !== 1'b1 && $time < status_lock_ps + STATUS_BRINGUP_PS)
+          #1000;
+        if (led[1:0] !== 2'b11)
+          status_fail("sides not back within 20 us of the lock");
+        status_irq_high = 1'b0;
+        if (status_led_fall_ps > status_stop_ps)
+          $fdisplay(log_fd, "# pll status: led[0] low %0d ns after the stop, back %0d ns after the reference, sides up %0d ns later",
+                    (status_led_fall_ps - status_stop_ps) / 1000, (status_lock_ps - status_return_ps) / 1000,
+                    ($time - status_lock_ps) / 1000);
+      end
+  end
+
   reg [63:0] sync_width_ps;
 
   initial begin
@@ -740,7 +829,7 @@ module tb_top;
   initial begin
     #3;
     #(end_ps - $time);
-    failures = spi_errors + probe_errors;
+    failures = spi_errors + probe_errors + status_errors;
     frames   = 0;
     for (link_index = 0; link_index < LINKS; link_index = link_index + 1) begin
       failures = failures + sink_errors[link_index];

@@ -475,6 +475,11 @@ LINK_DELAY_VALID = 3
 OUT_STATUS       = 2
 ETH_DELAY        = 3
 COUNTER_SPARE    = 393
+IRQ_SYNC_ERROR   = 0x4
+STATUS_LOCKED_UP = 0x7          # pll_lock, left_ready, right_ready
+STATUS_TB_LOADED = 0x8
+PLL_SYNC_PERIOD_NS = 4000
+PLL_STOP_NS      = 5000
 
 
 def inject_word(unit, bit, double=False, header=False, table=False):
@@ -721,10 +726,35 @@ def ramerrors(seed):
     return stimulus
 
 
+def pllstatus(seed):
+    """A PLL lock loss while both sides are up and an enabled alarm holds IRQ_N low.
+
+    SYNC comes every 4 us against the reset period of 1 ms, so every edge
+    after the first is a sync error. The testbench judges the LEDs and IRQ_N
+    through the loss (+pll_irq_low in tests/cases/pllstatus.args), and the
+    reads show the alarm before it and the lock and both sides after it.
+    """
+    return _pll_loss("pllstatus", seed)
+
+
+def _pll_loss(name, seed):
+    build = Builder(name, seed)
+    build.sync(PLL_SYNC_PERIOD_NS, prog=0)
+    build.write(REG_IRQ_ENABLE, IRQ_SYNC_ERROR)
+    build.read(REG_IRQ_STATUS, expect=IRQ_SYNC_ERROR, mask=IRQ_SYNC_ERROR)
+    stop = build.host_time + 2000
+    build.event(stop, "pll_loss", duration_ns=PLL_STOP_NS)
+    build.host_time = stop + PLL_STOP_NS + RESET_SETTLE_NS
+    build.read(c.REG_STATUS, expect=STATUS_LOCKED_UP, mask=STATUS_LOCKED_UP | STATUS_TB_LOADED)
+    build.read(REG_IRQ_ENABLE, expect=0)
+    return build.finish(0)
+
+
 SCENARIOS = {
     "smoke": smoke, "load90": load90, "late": late, "dr2": dr2, "dr5": dr5, "dr6": dr6,
     "dr10": dr10, "case2": case2, "resets": resets, "resets3": resets3, "load90full": load90full, "dr3": dr3,
     "registers": registers, "framing": framing, "ramerrors": ramerrors, "phases": phases,
+    "pllstatus": pllstatus,
 }
 
 DESCRIPTIONS = {
@@ -744,6 +774,7 @@ DESCRIPTIONS = {
     "framing": "link loss in a frame, runaway and code errors, side reset",
     "ramerrors": "delay-line double errors in a header and a payload word, one single",
     "phases": "gearing brought up 44 times across the phase pads' loop delay",
+    "pllstatus": "PLL lock loss with both sides up and an enabled alarm",
 }
 
 

@@ -170,3 +170,34 @@ def test_frame_after_receive_reset_must_be_taken(tmp_path, ideal):
     status, report = compare_text(tmp_path, CASE.read_text(), "\n".join(kept) + "\n")
     assert status == 1
     assert "stim:%d" % line in report
+
+
+# ---- PLL lock loss with an enabled alarm ------------------------------------
+
+CASES = ROOT / "tests" / "cases"
+PLL_CASES = {"pllstatus": ["+pll_irq_low"]}
+
+
+@pytest.mark.parametrize("name", sorted(PLL_CASES))
+def test_pll_generator_writes_committed_case(tmp_path, name):
+    assert generate(["--out", str(tmp_path), "--seed", "1", name]) == 0
+    assert (tmp_path / (name + ".stim")).read_text() == (CASES / (name + ".stim")).read_text()
+
+
+@pytest.mark.parametrize("name", sorted(PLL_CASES))
+def test_pll_case_content(name):
+    stimulus = read_stimulus(str(CASES / (name + ".stim")))
+    assert [event.kind for event in stimulus.events] == ["pll_loss"]
+    assert (CASES / (name + ".args")).read_text().split() == PLL_CASES[name]
+    stop = stimulus.events[0].time_ns
+    enable = next(op for op in stimulus.host if op.kind == "write" and op.address == 0x0005)
+    alarm_read = next(op for op in stimulus.host if op.kind == "read" and op.address == 0x0004)
+    assert enable.data & 0x4 and alarm_read.time_ns + c.SPI_READ_NS < stop
+    assert stimulus.sync.period_ns != c.SYNC_PERIOD_RESET
+
+
+@pytest.mark.parametrize("name", sorted(PLL_CASES))
+def test_pll_case_passes_its_ideal_log(tmp_path, name):
+    text = (CASES / (name + ".stim")).read_text()
+    status, report = compare_text(tmp_path, text, ideal_log(parse_stimulus(text)))
+    assert status == 0, report
