@@ -119,6 +119,7 @@ module fwd_tb;
     bit          bad;           // a data word read with bad parity, aborted
     bit          fcs_bad;       // FCS broken, passed on unchanged
     int          parity_at;     // word reported by the parity pulse, -1 none
+    bit          parity_seen;   // that word was read, so the pulse came
     bit          lost;          // in flight at a reset, outcome free
     logic [11:0] delivered;
     logic [11:0] aborted;
@@ -225,8 +226,10 @@ module fwd_tb;
         if (rx_drop[p])
           fail($sformatf("port %0d took a word and dropped in one cycle", p));
         // frame_buf pulses a cycle after the take, an event register one later
-        if (rx_word[p] == f.parity_at)
+        if (rx_word[p] == f.parity_at) begin
           parity_line[p][(parity_delay != 0) ? parity_delay - 1 : (f.number % 2)] = 1;
+          f.parity_seen = 1;
+        end
         rx_word[p]++;
         if (rx_word[p] == f.words.size()) begin
           f.read_whole = 1;
@@ -524,7 +527,10 @@ module fwd_tb;
                        f.read_whole, reached));
       if ((f.delivered & f.aborted) != 0)
         fail($sformatf("port %0d frame %0d committed and aborted", f.port, f.number));
-      if ((reached & f.dropped) != 0 || (reached | f.dropped) != f.targets)
+      // A parity error seen before the decision may also end the frame
+      // before any queue is taken
+      if ((reached & f.dropped) != 0 ||
+          ((reached | f.dropped) != f.targets && !(f.parity_seen && reached == 0 && f.dropped == 0)))
         fail($sformatf("port %0d frame %0d mask %h reached %h dropped %h", f.port, f.number,
                        f.targets, reached, f.dropped));
       if (f.bad && f.aborted != reached)
@@ -536,12 +542,13 @@ module fwd_tb;
                        f.delivered));
       for (int q = 0; q < 12; q++)
         if (f.dropped[q]) expected_drops[q]++;
-      if (f.targets == 0)
+      // A frame read with bad parity counts as such, whatever else ended it
+      if (f.parity_seen)
+        expected_events[f.port][2]++;
+      else if (f.targets == 0)
         expected_events[f.port][0]++;
       else if (reached == 0)
         expected_events[f.port][1]++;
-      else if (f.bad)
-        expected_events[f.port][2]++;
       else
         expected_events[f.port][3]++;
     end
@@ -652,6 +659,114 @@ module fwd_tb;
   task automatic reset_end(input int cycles);
     repeat (cycles) @(posedge clk);
     rst <= 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Parity errors in address words
+  // ==========================================================================
+
+  // Word w of a frame holds address bytes 2w (bits 7:0) and 2w + 1, and bits
+  // 16 and 17 are the parity bits, which leave the address intact
+  function automatic logic [47:0] flipped(input logic [47:0] address, input int word,
+                                          input int bit_index);
+    int at;
+    if (bit_index >= 16) return address;
+    at = 40 - 8 * (2 * word + bit_index / 8) + bit_index % 8;
+    address[at] = !address[at];
+    return address;
+  endfunction
+
+  int address_cases = 0, address_wrong = 0;
+
+  function automatic string table_name(input int table_kind);
+    return (table_kind == 0) ? "unmatched" : (table_kind == 1) ? "matched" : "no room";
+  endfunction
+
+  // One frame whose address word w is read with bad parity (bit b inverted
+  // below 16), then a clean frame, back to back or after the first has
+  // gone. The damaged address matches nothing (unmatched), its own entry or
+  // the flood mask (matched), or only queues without room (no room). Either
+  // way the frame must count as a parity error and nothing else.
+  task automatic address_error(input int port, input int word, input int bit_index,
+                               input int delay, input int table_kind, input bit back_to_back);
+    frame_t      damaged_frame, clean_frame;
+    logic [47:0] station, damaged, clean_address;
+    int          counted [2][4];
+    int          expected [4];
+    string       case_name;
+
+    station = unicast(0);
+    damaged = flipped(station, word, bit_index);
+    da_valid   = '0;
+    flood_mask = '0;
+    da_addr[0 +: 48] = station;
+    da_mask[0 +: 12] = 12'h001;
+    da_valid[0]      = 1'b1;
+    clean_address    = station;
+    if (table_kind != 0) begin
+      da_addr[48 +: 48]         = damaged;
+      da_mask[12 +: 12]         = 12'h002;
+      da_valid[1]               = 1'b1;
+      flood_mask[12*port +: 12] = 12'h004;
+    end
+    if (table_kind == 2) begin
+      for (int q = 0; q < 3; q++) begin
+        space[q]       = 0;
+        space_fixed[q] = 1;
+      end
+      da_addr[48*3 +: 48] = unicast(3);
+      da_mask[12*3 +: 12] = 12'h008;
+      da_valid[3]         = 1'b1;
+      clean_address       = unicast(3);
+    end
+    parity_delay = delay;
+    counted = events;
+
+    damaged_frame = make_frame(port, station, pick(64, 364), 1);
+    damaged_frame.parity_at = word;
+    if (bit_index < 16)
+      damaged_frame.words[word][bit_index] = !damaged_frame.words[word][bit_index];
+    damaged_frame.targets = destination(port, damaged);
+    clean_frame = make_frame(port, clean_address, pick(64, 364), 0);
+    offer(damaged_frame, 0);
+    if (!back_to_back)
+      drain(20000);
+    offer(clean_frame, 0);
+    drain(20000);
+
+    expected = '{0, 0, 1, 1};
+    address_cases++;
+    case_name = $sformatf("%s, port %0d word %0d bit %0d delay %0d", table_name(table_kind), port,
+                          word, bit_index, delay);
+    if (back_to_back)
+      case_name = {case_name, ", back to back"};
+    for (int p = 0; p < 2; p++) begin
+      bit wrong = 0;
+      for (int k = 0; k < 4; k++)
+        if (events[p][k] - counted[p][k] != ((p == port) ? expected[k] : 0))
+          wrong = 1;
+      if (wrong && p == port)
+        address_wrong++;
+      if (wrong)
+        fail($sformatf("%s: port %0d counted no destination %0d, no queue %0d, parity %0d, forwarded %0d, expected %0d %0d %0d %0d",
+                       case_name, p, events[p][0] - counted[p][0], events[p][1] - counted[p][1],
+                       events[p][2] - counted[p][2], events[p][3] - counted[p][3],
+                       (p == port) ? expected[0] : 0, (p == port) ? expected[1] : 0,
+                       (p == port) ? expected[2] : 0, (p == port) ? expected[3] : 0));
+    end
+    if (!damaged_frame.parity_seen)
+      fail({case_name, ": damaged word never read"});
+    if (damaged_frame.delivered != 0)
+      fail($sformatf("%s: damaged frame committed to %h", case_name, damaged_frame.delivered));
+    if (clean_frame.delivered != clean_frame.targets)
+      fail($sformatf("%s: clean frame delivered %h of %h", case_name, clean_frame.delivered,
+                     clean_frame.targets));
+
+    if (table_kind == 2)
+      for (int q = 0; q < 3; q++) begin
+        space[q]       = capacity;
+        space_fixed[q] = 0;
+      end
   endtask
 
   // ==========================================================================
@@ -859,6 +974,20 @@ module fwd_tb;
         reset_end(0);
         traffic(20, 30, 10);
         drain(400000);
+      end
+
+      // Every bit of each address word, parity bits included, on both ports
+      // and with the pulse one or two cycles after the word
+      "address": begin
+        for (int table_kind = 0; table_kind < 3; table_kind++)
+          for (int port = 0; port < 2; port++)
+            for (int word = 0; word < 3; word++)
+              for (int bit_index = 0; bit_index < 18; bit_index++)
+                for (int delay = 1; delay <= 2; delay++)
+                  address_error(port, word, bit_index, delay, table_kind,
+                                (bit_index + delay) % 3 == 0);
+        $display("address: %0d of %0d damaged frames counted otherwise than as a parity error",
+                 address_wrong, address_cases);
       end
 
       default: fail({"unknown test ", test_name});

@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl=${RTL:-$root/rtl}
 build=${BUILD:-$root/build/fwd/sim}
 seed=${SEED:-1}
-tests=${*:-"basic lookup flood hammer full stall parity late rate reset xcheck"}
+tests=${*:-"basic lookup flood hammer full stall parity late address rate reset xcheck"}
 mkdir -p "$build"
 
 verilator --binary --timing -Wno-fatal -O2 --x-assign unique --x-initial unique \
