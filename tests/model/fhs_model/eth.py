@@ -2019,9 +2019,11 @@ class EthChecker:
                             frame.damaged_mask = mask
                         except Ambiguous:
                             mask = 0
+                        # A frame read with bad parity counts as such even where its
+                        # address, damaged or not, has no destination
                         if mask is None:
                             frame.damaged = "lost"
-                            self.count(segment, c.port_counter(port, c.C_PORT_NO_DEST))
+                            self.count(segment, c.port_counter(port, c.C_PORT_FWD_FCS))
 
     def _inject_queues(self):
         for segment in self.model.segments:

@@ -472,6 +472,39 @@ def ethram(seed):
     return build.eth_finish()
 
 
+def ethaddr(seed):
+    """Receive FIFO injections into DA bytes 0 and 1, every bit on both ports.
+
+    The flood masks are empty, so a damaged I/G bit and every damaged data
+    bit leave an address with no destination, and bits 16 and 17 are parity
+    bits on an intact address. Each frame must count as a parity error
+    (port counters 13 and 11) and never as a frame without a destination.
+    """
+    build = builder("ethaddr", seed)
+    build.phy(0)
+    build.phy(1)
+    station = {0: mac(0x0600), 1: mac(0x0601)}
+    build.da(0, station[0], [0])
+    build.da(1, station[1], [6])
+    build.enable_ports()
+    build.host_time = max(build.host_time, build.ports_ready())
+
+    # The next word the receive FIFO stores is the frame's first data word
+    for bit in range(18):
+        for port in range(c.PORTS):
+            when = build.write(c.REG_INJECT, inject_value(c.INJECT_RX_FIFO, port, bit), block=False)
+            build.eth(port, when + c.INJECT_LATE_NS + RX_INJECT_SETTLE_NS, build.random.randrange(64, 365),
+                      da=station[port])
+
+    # Clean frames after the errors
+    time_ns = max(build.host_time, build.eth_last) + 5000
+    for port in range(c.PORTS):
+        build.eth(port, time_ns, build.random.randrange(64, 365), da=station[port])
+    build.read_counters(port_counters=(c.C_PORT_RX_GOOD, c.C_PORT_NO_DEST, c.C_PORT_NO_QUEUE, c.C_PORT_FWD_FCS,
+                                       c.C_PORT_RX_PARITY, c.C_PORT_FORWARDED))
+    return build.eth_finish()
+
+
 def ethload(seed):
     build = builder("ethload", seed)
     for link in range(c.LINKS):
@@ -804,7 +837,7 @@ def ethcutsat(seed):
     return ethcut(seed, "ethcutsat", resets=24, senders={0: (0, 2, 4), 1: (6, 8, 10)})
 
 
-SCENARIOS = {"ethbasic": ethbasic, "ethshort": ethshort, "ethcut": ethcut, "ethcutsat": ethcutsat, "ethptp": ethptp, "ethdrift": ethdrift, "ethrate": ethrate, "ethram": ethram,
+SCENARIOS = {"ethbasic": ethbasic, "ethshort": ethshort, "ethcut": ethcut, "ethcutsat": ethcutsat, "ethptp": ethptp, "ethdrift": ethdrift, "ethrate": ethrate, "ethram": ethram, "ethaddr": ethaddr,
              "ethload": ethload, "resets20": resets20, "resets2": resets2, "domains": domains}
 DESCRIPTIONS = {
     "ethbasic": "both ports, minimum gap, FCS, RX_ER, runt, oversize, unknown DA, broadcast, link control frames",
@@ -812,6 +845,7 @@ DESCRIPTIONS = {
     "ethdrift": "both RXC drifting and stepping between -100 and +100 ppm at line rate",
     "ethrate": "both ports at line rate into free links, 64-byte frames first",
     "ethram": "single, parity, double and header injections into every control-frame buffer",
+    "ethaddr": "receive FIFO injections into every bit of DA bytes 0 and 1 on both ports",
     "ethload": "90 % IQ on every link, both ports at line rate, control frames from every partner, 2 ms",
     "resets20": "twenty of each reset: core, side left and right, relinks, port receive, under full load",
     "resets2": "two cycles of resets20",

@@ -14,7 +14,7 @@ from fhs_model.ideal import ideal_log
 from fhs_model.stim import read_stimulus
 
 CASES = pathlib.Path(__file__).resolve().parents[2] / "cases"
-CI_CASES = ["ethbasic", "ethptp", "ethdrift", "ethrate", "ethram", "domains", "ethshort", "ethcut"]
+CI_CASES = ["ethbasic", "ethptp", "ethdrift", "ethrate", "ethram", "ethaddr", "domains", "ethshort", "ethcut"]
 
 
 @pytest.mark.parametrize("name", CI_CASES)

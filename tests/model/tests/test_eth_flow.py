@@ -1178,6 +1178,53 @@ def test_ram_error_ideal_log_passes(ram_errors):
 
 
 # ----------------------------------------------------------------------------
+# Receive FIFO errors in the destination address
+# ----------------------------------------------------------------------------
+def address_error_case():
+    # Bit 5 leaves a unicast address that no entry holds, bit 0 makes it a
+    # group address with an empty flood mask, and bit 16 is a parity bit on a
+    # frame whose intact address has no entry. Each is a parity error only.
+    case = EthCase()
+    case.da(0, RAM_DA, [2])
+    case.enable()
+    for bit, address, seed in ((5, RAM_DA, 1101), (0, RAM_DA, 1102), (16, 0x020000000999, 1103)):
+        case.write(0x000E, inject(bit, 4, 0))
+        at = case.ready()
+        case.host_ns = at + 40000
+        case.eth(0, at, 100, seed, "da %012x" % address)
+    at = case.ready()
+    case.eth(0, at, 100, 1104, "da %012x" % RAM_DA)
+    case.read(port_k(0, 8), port_k(0, 9), port_k(0, 11), port_k(0, 13), port_k(0, 14))
+    return case, frame_bytes(100, 1104, da=RAM_DA)
+
+
+@pytest.fixture(scope="module")
+def address_errors():
+    case, clean = address_error_case()
+    return case.run(), clean
+
+
+def test_address_parity_error_counted_as_parity(address_errors):
+    outcome, clean = address_errors
+    assert outcome.reads == {port_k(0, 8): 0, port_k(0, 9): 0, port_k(0, 11): 3, port_k(0, 13): 3,
+                             port_k(0, 14): 1}
+    assert [frame[1:] for frame in outcome.frames_out(2)] == [(clean, "last")]
+
+
+def test_address_parity_error_as_no_destination_fails(address_errors):
+    outcome, _ = address_errors
+    text = outcome.replace(read_line(port_k(0, 8), 0), read_line(port_k(0, 8), 3))
+    status, report = outcome.compare(text.replace(read_line(port_k(0, 11), 3), read_line(port_k(0, 11), 0)))
+    assert status == 1, report
+
+
+def test_address_error_ideal_log_passes(address_errors):
+    outcome, _ = address_errors
+    status, report = outcome.compare()
+    assert status == 0, report
+
+
+# ----------------------------------------------------------------------------
 # Transmit and receive records that must fail
 # ----------------------------------------------------------------------------
 def ethtx_line(record):
