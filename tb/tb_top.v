@@ -190,6 +190,9 @@ module tb_top;
   // locks 5 us after the reference returns, so every LED must be low and
   // irq_n high from 200 ns after the stop until then. With +pll_irq_low the
   // case must also have irq_n low at the stop, so that edge is exercised.
+  // With +pll_phy_reset both PHY reset pins must be high at the stop and low
+  // from 200 ns after it until both sides are up again, because the reset
+  // clears ETH_CTRL.enable.
   localparam [63:0] STATUS_DROP_PS    = 64'd200000;
   localparam [63:0] STATUS_RELOCK_PS  = 64'd5000000;
   localparam [63:0] STATUS_LOCKED_PS  = 64'd6000000;
@@ -199,6 +202,9 @@ module tb_top;
   reg        status_irq_high;
   reg        status_irq_low_wanted;
   reg        status_reported;
+  reg        status_phy_wanted;
+  reg        status_phy_low;
+  reg        status_phy_reported;
   integer    status_errors;
   integer    status_fd;
   reg [63:0] status_stop_ps;
@@ -222,6 +228,12 @@ module tb_top;
       status_fail("pin left its reset level in the lock loss");
     end
 
+  always @(rgmii0_phy_reset_n or rgmii1_phy_reset_n or status_phy_low)
+    if (!status_phy_reported && status_phy_low && {rgmii1_phy_reset_n, rgmii0_phy_reset_n} !== 2'b00) begin
+      status_phy_reported = 1'b1;
+      status_fail("PHY reset pin released in the lock loss");
+    end
+
   always @(negedge led[0])
     status_led_fall_ps = $time;
 
@@ -232,6 +244,9 @@ module tb_top;
     status_errors         = 0;
     status_led_fall_ps    = 0;
     status_irq_low_wanted = $test$plusargs("pll_irq_low");
+    status_phy_wanted     = $test$plusargs("pll_phy_reset");
+    status_phy_low        = 1'b0;
+    status_phy_reported   = 1'b0;
     open_vectors(status_fd);
     while (read_vector(status_fd))
       if (v_kind == `VEC_PLL_LOSS) begin
@@ -243,12 +258,16 @@ module tb_top;
           status_fail("not locked with both sides up at the stop");
         if (status_irq_low_wanted && irq_n !== 1'b0)
           status_fail("no enabled alarm at the stop");
+        if (status_phy_wanted && {rgmii1_phy_reset_n, rgmii0_phy_reset_n} !== 2'b11)
+          status_fail("a PHY reset pin low at the stop");
 
         // Reference stopped, then back until the earliest lock
         #(STATUS_DROP_PS);
         status_reported = 1'b0;
         status_led_low  = 4'b1111;
         status_irq_high = 1'b1;
+        status_phy_reported = 1'b0;
+        status_phy_low  = status_phy_wanted;
         #(status_return_ps + STATUS_RELOCK_PS - $time);
 
         // Locked again, then both sides brought up
@@ -264,6 +283,7 @@ module tb_top;
         if (led[1:0] !== 2'b11)
           status_fail("sides not back within 20 us of the lock");
         status_irq_high = 1'b0;
+        status_phy_low  = 1'b0;
         if (status_led_fall_ps > status_stop_ps)
           $fdisplay(log_fd, "# pll status: led[0] low %0d ns after the stop, back %0d ns after the reference, sides up %0d ns later",
                     (status_led_fall_ps - status_stop_ps) / 1000, (status_lock_ps - status_return_ps) / 1000,

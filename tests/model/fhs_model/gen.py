@@ -737,9 +737,21 @@ def pllstatus(seed):
     return _pll_loss("pllstatus", seed)
 
 
-def _pll_loss(name, seed):
+def pllphy(seed):
+    """pllstatus with both RGMII ports enabled, for the PHY reset pins (+pll_phy_reset).
+
+    The case is left out of CI_CASES while rgmii*_phy_reset_n keep their level
+    until core_clk returns, and it is run with tb/run_case.sh.
+    """
+    return _pll_loss("pllphy", seed, ports=True)
+
+
+def _pll_loss(name, seed, ports=False):
     build = Builder(name, seed)
     build.sync(PLL_SYNC_PERIOD_NS, prog=0)
+    if ports:
+        for port in range(c.PORTS):
+            build.write(c.eth_register(port, c.ETH_CTRL), c.ETH_CTRL_ENABLE)
     build.write(REG_IRQ_ENABLE, IRQ_SYNC_ERROR)
     build.read(REG_IRQ_STATUS, expect=IRQ_SYNC_ERROR, mask=IRQ_SYNC_ERROR)
     stop = build.host_time + 2000
@@ -747,6 +759,8 @@ def _pll_loss(name, seed):
     build.host_time = stop + PLL_STOP_NS + RESET_SETTLE_NS
     build.read(c.REG_STATUS, expect=STATUS_LOCKED_UP, mask=STATUS_LOCKED_UP | STATUS_TB_LOADED)
     build.read(REG_IRQ_ENABLE, expect=0)
+    if ports:
+        build.read(c.eth_register(0, c.ETH_CTRL), expect=0)
     return build.finish(0)
 
 
@@ -754,7 +768,7 @@ SCENARIOS = {
     "smoke": smoke, "load90": load90, "late": late, "dr2": dr2, "dr5": dr5, "dr6": dr6,
     "dr10": dr10, "case2": case2, "resets": resets, "resets3": resets3, "load90full": load90full, "dr3": dr3,
     "registers": registers, "framing": framing, "ramerrors": ramerrors, "phases": phases,
-    "pllstatus": pllstatus,
+    "pllstatus": pllstatus, "pllphy": pllphy,
 }
 
 DESCRIPTIONS = {
@@ -775,6 +789,7 @@ DESCRIPTIONS = {
     "ramerrors": "delay-line double errors in a header and a payload word, one single",
     "phases": "gearing brought up 44 times across the phase pads' loop delay",
     "pllstatus": "PLL lock loss with both sides up and an enabled alarm",
+    "pllphy": "PLL lock loss with both RGMII ports enabled",
 }
 
 

@@ -175,7 +175,7 @@ def test_frame_after_receive_reset_must_be_taken(tmp_path, ideal):
 # ---- PLL lock loss with an enabled alarm ------------------------------------
 
 CASES = ROOT / "tests" / "cases"
-PLL_CASES = {"pllstatus": ["+pll_irq_low"]}
+PLL_CASES = {"pllstatus": ["+pll_irq_low"], "pllphy": ["+pll_irq_low", "+pll_phy_reset"]}
 
 
 @pytest.mark.parametrize("name", sorted(PLL_CASES))
@@ -194,6 +194,8 @@ def test_pll_case_content(name):
     alarm_read = next(op for op in stimulus.host if op.kind == "read" and op.address == 0x0004)
     assert enable.data & 0x4 and alarm_read.time_ns + c.SPI_READ_NS < stop
     assert stimulus.sync.period_ns != c.SYNC_PERIOD_RESET
+    ports = {op.address for op in stimulus.host if op.kind == "write" and op.data == 1 and op.time_ns < stop}
+    assert ports >= ({0x0300, 0x0310} if "+pll_phy_reset" in PLL_CASES[name] else set())
 
 
 @pytest.mark.parametrize("name", sorted(PLL_CASES))
