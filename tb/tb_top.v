@@ -188,7 +188,10 @@ module tb_top;
 
   // The PLL model drops LOCK 80 to 160 ns after the last reference edge and
   // locks 5 us after the reference returns, so every LED must be low and
-  // irq_n high from 200 ns after the stop until then. With +pll_irq_low the
+  // irq_n high from 200 ns after the stop until then. The core then leaves
+  // reset three core_clk cycles after the lock and a bring-up takes at least
+  // 3 us, so led[3:1] must also stay low for 1 us after led[0] rises, and
+  // led[0] must stay high until both sides are up. With +pll_irq_low the
   // case must also have irq_n low at the stop, so that edge is exercised.
   // With +pll_phy_reset both PHY reset pins must be high at the stop and low
   // from 200 ns after it until both sides are up again, because the reset
@@ -196,9 +199,11 @@ module tb_top;
   localparam [63:0] STATUS_DROP_PS    = 64'd200000;
   localparam [63:0] STATUS_RELOCK_PS  = 64'd5000000;
   localparam [63:0] STATUS_LOCKED_PS  = 64'd6000000;
+  localparam [63:0] STATUS_QUIET_PS   = 64'd1000000;
   localparam [63:0] STATUS_BRINGUP_PS = 64'd20000000;
 
   reg [3:0]  status_led_low;
+  reg [3:0]  status_led_high;
   reg        status_irq_high;
   reg        status_irq_low_wanted;
   reg        status_reported;
@@ -222,8 +227,9 @@ module tb_top;
   endtask
 
   // One failure for each lock loss in which a pin leaves its reset level
-  always @(led or irq_n or status_led_low or status_irq_high)
-    if (!status_reported && (((led & status_led_low) !== 4'b0000) || (status_irq_high && irq_n !== 1'b1))) begin
+  always @(led or irq_n or status_led_low or status_led_high or status_irq_high)
+    if (!status_reported && (((led & status_led_low) !== 4'b0000) || ((~led & status_led_high) !== 4'b0000) ||
+                             (status_irq_high && irq_n !== 1'b1))) begin
       status_reported = 1'b1;
       status_fail("pin left its reset level in the lock loss");
     end
@@ -239,6 +245,7 @@ module tb_top;
 
   initial begin
     status_led_low        = 4'b0000;
+    status_led_high       = 4'b0000;
     status_irq_high       = 1'b0;
     status_reported       = 1'b0;
     status_errors         = 0;
@@ -277,12 +284,15 @@ module tb_top;
         status_lock_ps = $time;
         if (led[0] !== 1'b1)
           status_fail("led[0] not back within 6 us of the reference");
+        status_led_high = 4'b0001;
+        #(STATUS_QUIET_PS);
         status_led_low = 4'b0000;
         while (led[1] !== 1'b1 && $time < status_lock_ps + STATUS_BRINGUP_PS)
           #1000;
         if (led[1:0] !== 2'b11)
           status_fail("sides not back within 20 us of the lock");
         status_irq_high = 1'b0;
+        status_led_high = 4'b0000;
         status_phy_low  = 1'b0;
         if (status_led_fall_ps > status_stop_ps)
           $fdisplay(log_fd, "# pll status: led[0] low %0d ns after the stop, back %0d ns after the reference, sides up %0d ns later",
