@@ -2020,10 +2020,12 @@ class EthChecker:
                         except Ambiguous:
                             mask = 0
                         # A frame read with bad parity counts as such even where its
-                        # address, damaged or not, has no destination
+                        # address, damaged or not, has no destination. Two bits in
+                        # one byte pass the parity check and leave the lookup to judge.
                         if mask is None:
                             frame.damaged = "lost"
-                            self.count(segment, c.port_counter(port, c.C_PORT_FWD_FCS))
+                            self.count(segment, c.port_counter(port, c.C_PORT_FWD_FCS if parity
+                                                               else c.C_PORT_NO_DEST))
 
     def _inject_queues(self):
         for segment in self.model.segments:

@@ -1180,15 +1180,22 @@ def test_ram_error_ideal_log_passes(ram_errors):
 # ----------------------------------------------------------------------------
 # Receive FIFO errors in the destination address
 # ----------------------------------------------------------------------------
+DOUBLE = 1 << 7
+
+
 def address_error_case():
     # Bit 5 leaves a unicast address that no entry holds, bit 0 makes it a
     # group address with an empty flood mask, and bit 16 is a parity bit on a
     # frame whose intact address has no entry. Each is a parity error only.
+    # Bits 4 and 5 together pass the byte's parity, so that frame has no
+    # destination and nothing else.
     case = EthCase()
     case.da(0, RAM_DA, [2])
     case.enable()
-    for bit, address, seed in ((5, RAM_DA, 1101), (0, RAM_DA, 1102), (16, 0x020000000999, 1103)):
-        case.write(0x000E, inject(bit, 4, 0))
+    for value, address, seed in ((inject(5, 4, 0), RAM_DA, 1101), (inject(0, 4, 0), RAM_DA, 1102),
+                                 (inject(16, 4, 0), 0x020000000999, 1103),
+                                 (inject(4, 4, 0) | DOUBLE, RAM_DA, 1105)):
+        case.write(0x000E, value)
         at = case.ready()
         case.host_ns = at + 40000
         case.eth(0, at, 100, seed, "da %012x" % address)
@@ -1206,14 +1213,14 @@ def address_errors():
 
 def test_address_parity_error_counted_as_parity(address_errors):
     outcome, clean = address_errors
-    assert outcome.reads == {port_k(0, 8): 0, port_k(0, 9): 0, port_k(0, 11): 3, port_k(0, 13): 3,
+    assert outcome.reads == {port_k(0, 8): 1, port_k(0, 9): 0, port_k(0, 11): 3, port_k(0, 13): 3,
                              port_k(0, 14): 1}
     assert [frame[1:] for frame in outcome.frames_out(2)] == [(clean, "last")]
 
 
 def test_address_parity_error_as_no_destination_fails(address_errors):
     outcome, _ = address_errors
-    text = outcome.replace(read_line(port_k(0, 8), 0), read_line(port_k(0, 8), 3))
+    text = outcome.replace(read_line(port_k(0, 8), 1), read_line(port_k(0, 8), 4))
     status, report = outcome.compare(text.replace(read_line(port_k(0, 11), 3), read_line(port_k(0, 11), 0)))
     assert status == 1, report
 
