@@ -738,11 +738,7 @@ def pllstatus(seed):
 
 
 def pllphy(seed):
-    """pllstatus with both RGMII ports enabled, for the PHY reset pins (+pll_phy_reset).
-
-    The case is left out of CI_CASES while rgmii*_phy_reset_n keep their level
-    until core_clk returns, and it is run with tb/run_case.sh.
-    """
+    """pllstatus with both RGMII ports enabled, for the PHY reset pins (+pll_phy_reset)."""
     return _pll_loss("pllphy", seed, ports=True)
 
 
