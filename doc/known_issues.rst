@@ -364,4 +364,33 @@ W-66   In remapfull of the release run of ad73859 (runs/s13-release-simulation) 
        link 6 at 1,307 µs, made in the same cycle as a side reset of the left side, realigned in
        912 µs, while every other relink of that case and of resets20 realigned in 108.6 to 125.3
        µs. It is inside the 10 ms of the specification, and its cause was not looked into.
+W-67   Through a PLL lock loss the link transmit pads, the RGMII transmit pins (TXC, TXD and
+       TX_CTL) and the phase pads keep their last level until the clocks return. Their DDR output
+       cells and the flops in front of them run on the stopped clocks and take their resets only
+       through those clocks, so TX_CTL can stay high while TXC is stopped. The transmitters
+       reset within a few cycles of the clocks' return. Only the status LEDs, IRQ_N and the PHY
+       reset pins are cleared by the lock itself, and no testbench checks the other pins
+       through a lock loss.
+W-68   The lock-loss checks of the testbench (cases pllstatus, pllphy and domains) use the PLL
+       model's timing (W-15). Each case stops the reference once for 5 µs. A reference glitch too
+       short to drop LOCK and a second loss during bring-up are not tested.
+W-69   A frame with a parity error in an address word that finds every queue of its mask full
+       counts as a parity drop at the port and also steps the queue-drop counter of each full
+       queue (output counter 14). The specification does not say whether such a frame counts
+       there, and no test checks that counter for it.
+W-70   Slice Specification sections 14.3 and 14.4 say that the forwarder and the transmit
+       arbiter check the FCS as they copy a frame, while section 14.6 and the RTL check it only
+       where a frame enters the slice (RGMII receive and link reassembly). The forwarder and
+       the arbiter check parity and length, and the forwarder unit testbench expects a frame
+       with a broken FCS to pass unchanged.
+W-71   The synchronizer check (make syncs) is structural. It does not show that a held value is
+       held while it is sampled, that a synchronizer has its second flop, or that a bus sampled
+       directly is gray coded. Its rows match synthesized cell names, so a renamed register
+       fails the check until both crossing tables are edited. Its endpoints come from its own
+       model of the packed cells rather than from nextpnr's timing data. It checks the delay
+       path inside an I/O register only at the pad, and it places the read-side reset and chip
+       select of a 36-bit block RAM on the read clock. It treats every LUT as logic, including a
+       one-input inverter. No planted fault in tests/mutants exercises it, and its flow tests
+       plant each kind of fault in small netlists instead. The routed crossing check passes over
+       a cell that feeds itself, where this check stops.
 =====  =========================================================================================

@@ -43,6 +43,16 @@ its pad stage held beside the pad                           10, placed wire leng
                                                             range of 4d8d379
 Release run stops a seed after PNR_LIMIT and makes its      a release record without hand-run   5cdcdc4, 3a33387, 0aed70c
 whole record, make area                                     stages                              4a2630a
+Status LEDs, IRQ_N and both PHY reset pins cleared by the   a lock loss sets these pins as      563861a, 7309b24
+falling PLL lock                                            RESET_N does
+Receive FIFO injection arm from a core_clk flop, DELAYF     no logic glitch reaches the first   563861a, 9584fab
+limit flags and RXC loss flag synchronized one by one       flop of a synchronizer
+Parity error in an address word counted as a parity drop    port counters 13 and 11 for every   563861a
+whatever the lookup gives                                   frame read with bad parity
+Synchronizer check of the packed netlist in CI (make        logic in front of a synchronizer    a662863, 1333fcc, 59c6c17
+syncs)                                                      fails on every change
+Lock-loss checks at the pins, cases pllstatus, pllphy and   each of these faults fails its      a66614d to 9e0311b,
+ethaddr, forwarder unit test address                        test before the change              f34e12e
 ==========================================================  ==================================  ==========================
 
 1.2 Figures

@@ -30,14 +30,15 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the pin-check tests, the model's unit tests, the flow tests, the planted-fault tool's tests, a Verilator lint
-of the whole design, the twenty-three short top-level testbench cases against the reference model, synthesis of the
+of the whole design, the twenty-six short top-level testbench cases against the reference model, synthesis of the
 whole design with Yosys, a count of the reset copies in that netlist, nextpnr's packing of that netlist onto the
 device (`--pack-only`), the synchronizer check on the packed netlist (`make syncs`), and the fifteen planted faults of
 tests/mutants/table.tsv that are not equivalent, each of which must be caught. It also counts the LUT levels into each
 side's sclk_mid and run-update flops in that netlist.
-It passed in 1,300 s (21 min 40 s) from a clean clone of 9f9a8ae with an empty HOME on an otherwise idle machine,
-and in 2,075 s from a clean clone of ad73859 while ten place-and-route runs and the release simulations shared the
-machine (runs/s13-release-simulation). Placement and routing are left to the full-size runs.
+It passed in 2,218 s (37 min) from a clean clone of 96e4441 with an empty HOME while the five seeds of the release
+run of 7309b24 and the simulation runs of 96e4441 shared the machine (runs/s14-release-simulation). On an otherwise
+idle machine it passed in 1,300 s from a clean clone of 9f9a8ae, before the synchronizer check and three of the cases
+were added. Placement and routing are left to the full-size runs.
 
 Full-size runs, outside CI:
 
