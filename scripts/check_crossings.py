@@ -102,14 +102,16 @@ ROWS = [
         "1T", None, None, "SPI pins into two flops"),
     Row(13, r"pin spi_cs_n$", r"pad$", r"^spi_miso\$tr_io$", {"pad"},
         20.0, None, None, "CS_N to the MISO enable, pad to pad"),
-    Row(14, r"pll_lock$", r"core_clk$", r"\.regs\.pll_lock_meta|led_q", {"data"},
-        "1T", None, None, "pll_lock for led[0], one register shared with row 27"),
+    Row(14, r"pll_lock$", r"core_clk$", r"\.regs\.pll_lock_meta|^led_TRELLIS_FF_Q", {"data"},
+        "1T", None, None, "pll_lock for led[0], a flop of its own with the asynchronous clear of the lock"),
     Row(15, r"pin reset_n$|pll_lock$", r"core_clk$|mac_tx_clk$|reg_clk$", r"", {"async"},
         "2T", None, None, "reset_n and pll_lock into the asynchronous reset flops"),
     Row(15, r"assert core_rst_set .*", r"core_clk$|mac_tx_clk$|reg_clk$|rgmii[01]_rxc$", r"", DATA | {"async"},
         "assert", None, None, "reset assertion through the reset flops, in every domain"),
     Row(15, r"assert core_rst_set reg_clk$", r"pad$", r"^spi_miso\$tr_io$", {"pad"},
         "assert", None, None, "reset assertion to the MISO enable"),
+    Row(15, r"assert clocks\.pll_lock\S* core_clk$", r"pad$", r"^(led\[\d\]|irq_n|rgmii[01]_phy_reset_n)\$tr_io$",
+        {"pad"}, "assert", None, None, "lock loss to the status and PHY reset pins, cleared through their flops"),
     Row(16, r"pin link_rx\[\d+\]$", r"eclk_(left|right)$", r"^link_rx\[\d+\]\$tr_io\$IOL$", {"data"},
         "1T", None, None, "link pads into IDDRX2F behind DELAYF"),
     Row(17, r"rgmii[01]_rxc$", r"core_clk$", r"\.eth_g\[\d\]\.rx\.fifo\.crossing\.(commit_capture|commit_post_meta|release_take_meta)", DATA,
@@ -128,7 +130,7 @@ ROWS = [
         "1T", None, None, "RXC activity toggle, two flops"),
     Row(24, r"core_clk$", r"mac_tx_clk$", r"\.eth_g\[\d\]\.tx\.|\.mac_reset_meta", DATA,
         "1T", None, None, "transmit FIFO commit pointer, enable and mac_reset, two flops"),
-    Row(25, r"mac_tx_clk$", r"core_clk$", r"\.eth_g\[\d\]\.tx\.|\.eth_g\[\d\]\.rx\.clock_sync|\.stats\.", DATA,
+    Row(25, r"mac_tx_clk$", r"core_clk$", r"\.eth_g\[\d\]\.tx\.|\.eth_g\[\d\]\.rx\.lost_sync|\.stats\.", DATA,
         "1T", None, None, "transmit FIFO release pointer, transmit events and RXC loss flag"),
     Row(26, r"core_clk$", r"mac_tx_clk$", r"\.timebase\.mac_time", DATA,
         7.0, None, None, "local count into mac_time on the midway edge, 8 ns less 1 ns"),
@@ -140,7 +142,7 @@ ROWS = [
         "0.5T", None, None, "RGMII receive pins into IDDRX1F, half an RXC period"),
     Row(30, r"core_clk$", r"sclk_(left|right)$", r"^clocks\.bringup_(left|right)\.offset_meta", {"data"},
         "1T", None, None, "PHASE offsets, two flops"),
-    Row(31, r"rgmii[01]_rxc$|delay flag .*", r"core_clk$", r"\.eth_g\[\d\]\.rx\.delay_limit_sync", {"data"},
+    Row(31, r"rgmii[01]_rxc$|delay flag .*", r"core_clk$", r"\.eth_g\[\d\]\.rx\.delay_flag_meta", {"data"},
         "1T", None, None, "DELAYF CFLAG, two flops"),
     Row(32, r"core_clk$", r"rgmii[01]_rxc$", r"^rgmii[01]_(rxd\[\d\]|rx_ctl)\$tr_io\$IOL$", {"data"},
         "1T", None, None, "RGMII DELAYF load, move and direction, quasi-static"),
@@ -280,35 +282,23 @@ def clock_name(net_name):
     return net_name.replace("$glbnet$", "").split("$")[0]
 
 
-class Design:
-    """Netlist of the routed design with nextpnr's delays and arrival times."""
+class Netlist:
+    """Cells, nets and clock names of a flattened nextpnr netlist, packed or routed."""
 
-    def __init__(self, routed_path, sdf_path, report_path, cells_path):
-        self.trellis = TrellisTiming(cells_path)
-        self.route, self.arcs, self.checks = read_sdf(sdf_path)
-        self.sources = [
-            f"routed delays, cell arcs, setup and hold: nextpnr SDF {sdf_path}",
-            f"cross-check of every timed endpoint: nextpnr detailed report {report_path}",
-            f"pad buffers, IOLOGIC pad-data checks, LUT RAM write to read: Trellis database {self.trellis.path}",
-            "asynchronous LSR to Q: the flip-flop's own CLK to Q figure, for want of an LSR arc in either source",
-        ]
+    def __init__(self, path, stage="routed"):
         try:
-            with open(routed_path) as handle:
-                routed = json.load(handle)
-            with open(report_path) as handle:
-                self.report = json.load(handle)
+            with open(path) as handle:
+                netlist = json.load(handle)
         except (OSError, ValueError) as error:
-            raise CannotRun(f"cannot read the routed design: {error}")
-        if "detailed_net_timings" not in self.report or not self.report["detailed_net_timings"]:
-            raise CannotRun(f"{report_path} has no detailed_net_timings (nextpnr --detailed-timing-report)")
-
-        modules = routed.get("modules", {})
+            raise CannotRun(f"cannot read the {stage} design: {error}")
+        modules = netlist.get("modules", {}) if isinstance(netlist, dict) else {}
         if len(modules) != 1:
-            raise CannotRun(f"{routed_path} holds {len(modules)} modules, expected the flattened top")
+            raise CannotRun(f"{path} holds {len(modules)} modules, expected the flattened top")
         top = next(iter(modules.values()))
-        speed = str(top.get("settings", {}).get("arch.speed", "")).strip()
+        self.settings = top.get("settings", {})
+        speed = str(self.settings.get("arch.speed", "")).strip()
         if speed != "8":
-            raise CannotRun(f"{routed_path} was not routed for speed grade 8 (arch.speed '{speed}')")
+            raise CannotRun(f"{path} was not {stage} for speed grade 8 (arch.speed '{speed}')")
 
         self.cells = top["cells"]
         self.net_names = {}
@@ -336,6 +326,37 @@ class Design:
     def clock_of(self, cell, port):
         bit = self.net_of(cell, port)
         return clock_name(self.net_names.get(bit, "")) if bit is not None else None
+
+    def pin_class(self, name, port):
+        kind = self.cells[name]["type"]
+        parameters = self.cells[name]["parameters"]
+        if port == "LSR" or re.fullmatch(r"RST[AB]", port):
+            return "async" if kind == "TRELLIS_FF" and parameters.get("SRMODE") == "ASYNC" else "lsr"
+        if port in ("CE", "WRE", "SLIP") or re.fullmatch(r"(CE|OCE|WE|CS)[AB]\d?", port):
+            return "enable"
+        return "data"
+
+
+class Design(Netlist):
+    """Netlist of the routed design with nextpnr's delays and arrival times."""
+
+    def __init__(self, routed_path, sdf_path, report_path, cells_path):
+        self.trellis = TrellisTiming(cells_path)
+        self.route, self.arcs, self.checks = read_sdf(sdf_path)
+        self.sources = [
+            f"routed delays, cell arcs, setup and hold: nextpnr SDF {sdf_path}",
+            f"cross-check of every timed endpoint: nextpnr detailed report {report_path}",
+            f"pad buffers, IOLOGIC pad-data checks, LUT RAM write to read: Trellis database {self.trellis.path}",
+            "asynchronous LSR to Q: the flip-flop's own CLK to Q figure, for want of an LSR arc in either source",
+        ]
+        try:
+            with open(report_path) as handle:
+                self.report = json.load(handle)
+        except (OSError, ValueError) as error:
+            raise CannotRun(f"cannot read the routed design: {error}")
+        if "detailed_net_timings" not in self.report or not self.report["detailed_net_timings"]:
+            raise CannotRun(f"{report_path} has no detailed_net_timings (nextpnr --detailed-timing-report)")
+        super().__init__(routed_path)
 
     def route_delay(self, bit, sink):
         driver = self.drivers.get(bit)
@@ -391,15 +412,6 @@ class Design:
     def pad_delay(self, name, source, sink):
         io_type = self.cells[name]["attributes"].get("IO_TYPE", "")
         return self.trellis.path_delay(f"PIO:IOTYPE={io_type}", source, sink)
-
-    def pin_class(self, name, port):
-        kind = self.cells[name]["type"]
-        parameters = self.cells[name]["parameters"]
-        if port == "LSR" or re.fullmatch(r"RST[AB]", port):
-            return "async" if kind == "TRELLIS_FF" and parameters.get("SRMODE") == "ASYNC" else "lsr"
-        if port in ("CE", "WRE", "SLIP") or re.fullmatch(r"(CE|OCE|WE|CS)[AB]\d?", port):
-            return "enable"
-        return "data"
 
     # ---- Arrival times -----------------------------------------------------------
 
