@@ -28,19 +28,27 @@ T-1    Resource estimates of the plan per unit             output port 2,519 COM
                                                            against 6,000 (runs/a04-remap-area,
                                                            hierarchical synthesis of the remap RTL); the
                                                            receiver is inside its 1,100 at 773
-T-2    Logic against the plan                              67,539 TRELLIS_COMB against the plan's 50,800
-                                                           LUTs; it packs into the device at 80.7 %
-                                                           (runs/r18-release, ad73859)
-T-4    Release 1.1 on the full device, the committed seed  In the release run of ad73859 no seed finished
-       and one other meeting every clock                   routing within 10,800 s, with 15,519 (seed 5)
-                                                           to 58,675 arcs left (runs/r18-release). The
-                                                           remap makes the placed wire length 8 % longer
-                                                           (641k against 594k tile lengths on seed 5),
-                                                           mostly in the register file's nets that carry
-                                                           both banks of every output's settings, so
-                                                           routing stalls. One attempt; the next holds
-                                                           the second bank of the settings in the output
-                                                           ports.
+T-2    Logic against the plan                              67,590 TRELLIS_COMB against the plan's 50,800
+                                                           LUTs; it packs into the device at 80.8 %
+                                                           (runs/r19-release, 7309b24)
+T-4    Release 1.1 on the full device, the committed seed  In the release runs of ad73859 and 7309b24 no
+       and one other meeting every clock                   seed finished routing within 10,800 s, with
+                                                           27,430 (seed 1) to 53,492 (seed 5) arcs left
+                                                           on 7309b24 (runs/r18-release,
+                                                           runs/r19-release). The remap makes the placed
+                                                           wire length longer, and the seeds of 7309b24
+                                                           place at 637k to 684k tile lengths against
+                                                           594k for the release 1.0 RTL that routed in
+                                                           3,315 s. On seed 5 of 709b78f the register
+                                                           file's read-back multiplexer holds 31,665 of
+                                                           the register file's 44,175 tile lengths, and
+                                                           one merged injection mask serves all twelve
+                                                           outputs. Neither run changed the routing load,
+                                                           so one attempt stands; the next selects the
+                                                           register inside each unit before the read-back
+                                                           multiplexer, keeps an injection mask per
+                                                           output and moves the FIFO RAMs off the
+                                                           crossbar's rows.
 =====  ==================================================  ==============================================
 
 The estimates of T-1 and T-2 are not cut targets of the specification, so the

@@ -62,12 +62,12 @@ never committed.
 
 ## Status: release 1.1 candidate
 
-Release 1.1 adds hitless path remapping (Slice Specification, section 16). Its candidate commit is ad73859, and its
-figures come from `make release` in a clean clone of ad73859 with an empty build folder and an empty HOME:
-runs/r18-release (place and route) and runs/s13-release-simulation (simulation), with the routers' logic in
-runs/a04-remap-area against the release 1.0 baseline of runs/a03-remap-baseline, and the routing-time study of the
-detector change in runs/r17-routing. Later commits change documents, run records and a comment of the floorplan
-script and the number of planted faults run at once, not the RTL. Release 1.0 (7bd806a) is described in
+Release 1.1 adds hitless path remapping (Slice Specification, section 16). Its RTL is that of 7309b24, and its
+figures come from two runs in clean clones with an empty build folder and an empty HOME: `make release` of 7309b24
+for place and route (runs/r19-release), and the simulation runs of 96e4441, which adds tests and tables but no RTL
+(runs/s14-release-simulation). The routers' logic is in runs/a04-remap-area against the release 1.0 baseline of
+runs/a03-remap-baseline, and the routing-time study of the detector change in runs/r17-routing. Commits after 96e4441
+change documents and run records only. Release 1.0 (7bd806a) is described in
 doc/release_notes.rst section 2.
 
 Met:
@@ -76,37 +76,39 @@ Met:
   crossbar with the first new-bank beat, and an output whose source changes moves between the frames addressed to it.
   Bank protection refuses and counts writes to the active or pending bank, STATUS shows the swap armed and pending,
   SWAP_LAST gives its cycle, and a remap counter per output counts every start lost and every frame held.
-- The host procedure, with T derived from received times, is in the bring-up guide (section 3.5). An independent
-  reading of the specification before the RTL gave RS-1 to RS-10, each fixed and tested (design review, section 3).
-- The routers grow by 3.8 % in COMB and 2.4 % in flip-flops against the tenth allowed (runs/a04-remap-area).
-- The reference model predicts every frame across a swap. Case remap (CI) passes with 899 model and 845 latency checks
-  across three swaps with the RM-1 and RM-2 placements, and case remapfull (sim-full) passes 22 timed swaps under
-  90 % load among every kind of reset and relink, 75,379 model and 1,358 latency checks, with the 3 starts lost by
-  the swap inside a 2,048-byte frame counted as predicted. Unit testbenches of the router, crossbar, output port and
-  register file cover the cases of section 16.8 that a unit can show. Planted faults m18 and m19 in the remap logic
-  are caught by case remap.
-- The phase detector's run update is 6 LUT levels instead of 10, and with only its pad stage beside the pad the
-  release 1.0 RTL with this detector (81c379c) spends 4,494 and 4,021 s routing seeds 1 and 4, inside the range of
-  release 1.0's predecessor, with every clock met on all five seeds (runs/r17-routing).
-- The release run stops a seed after PNR_LIMIT (10,800 s) and makes its whole record itself.
-- Simulation on ad73859: 29 of 29 CI and full-length cases pass (resets20 207,216 model and 4,225 latency checks,
-  worst relink 125.3 µs against 10 ms), every unit testbench passes with the swap benches and the detector cases,
-  the four-state reset run, the netlist smoke case (235 and 127 checks), and line coverage of 95.4 % of 3,039
-  lines (runs/s13-release-simulation). Fifteen planted faults are each caught by a CI case.
+  The host procedure is in the bring-up guide (section 3.5), and RS-1 to RS-10 of the design review are fixed and
+  tested. The routers grow by 3.8 % in COMB and 2.4 % in flip-flops against the tenth allowed (runs/a04-remap-area).
+- A PLL lock loss now clears the status LEDs and IRQ_N and asserts both PHY resets at once, from the lock itself,
+  as RESET_N does. Cases pllstatus and pllphy (CI) and domains check the pins through a 5 µs loss of the reference
+  and fail on the earlier RTL.
+- No logic stands in front of the first flop of any synchronizer: the receive FIFO injection arm of each port
+  leaves its own core_clk flop, and the DELAYF limit flags and the RXC loss flag are synchronized before their OR and
+  inversion. The synchronizer check (`make syncs`, in CI) reads the packed netlist, fails on the earlier RTL at six
+  endpoints and passes all 25,990 crossing items on 7309b24.
+- A frame whose address word is read with bad parity counts as a parity drop (port counters 13 and 11) whatever the
+  lookup gives. Case ethaddr (CI) and the forwarder unit test `address` (648 damaged frames) fail on the earlier RTL
+  and pass.
+- Simulation of 96e4441: 32 of 32 CI and full-length cases pass (resets20 207,216 model and 4,225 latency checks,
+  worst relink 125.3 µs; remapfull 22 timed swaps with 75,379 model and 1,358 latency checks), every unit testbench with the swap benches, the forwarder's address test and the detector cases, the
+  four-state reset run and line coverage of 95.4 % of 3,055 lines. The netlist smoke case was still running when
+  these records were written and has no result here
+  (runs/s14-release-simulation). Fifteen planted faults are each caught by a CI case.
 - The pin and bank plan is checked against the device database and the constraints by the pin check in CI, and the
   constraint file's pin lines are unchanged since the freeze.
 
 Open:
-- Release 1.1 does not yet close on the full device. In the release run of ad73859 no seed finished routing within
-  the 10,800 s limit, with 15,519 to 58,675 arcs still to route, so the committed seed (5) has no routed figures
-  and no bitstream (runs/r18-release, known issue T-4). The remap makes the placed wire length 8 % longer,
-  mostly in the register file's nets that carry both banks of every output's settings. The packed logic is
-  67,539 TRELLIS_COMB (80.7 %), 48,743 TRELLIS_FF and 166 DP16KD.
-- One seed in five of the release 1.0 netlist with the new detector still routes slowly (seed 2, 6,873 s), and
-  seed 4 of it misses crossing row 6 by 0.03 ns (W-58).
-- The remap's weaknesses are W-59 to W-65: blanking and the writer's lost start are reached only by unit tests, held
-  frames and the drop alarm have no top-level case, the model's swap window rests on a few phases. One relink of
-  remapfull took 912 µs against about 120 µs for the others, for a reason not looked into (W-66).
+- Release 1.1 does not yet close on the full device. In the release run of 7309b24 no seed finished routing within
+  the 10,800 s limit, with 27,430 (seed 1) to 53,492 (seed 5, the committed seed) arcs still to route, as on ad73859
+  (runs/r18-release), so the committed seed has no routed clock, hold, crossing or bitstream figure (runs/r19-release,
+  known issue T-4). The seeds place at 637k to 684k tile lengths against 594k for the release 1.0 RTL that routed
+  quickly. The lock-loss, synchronizer and parity changes therefore have no routed sign-off either. The packed logic
+  is 67,590 TRELLIS_COMB (80.8 %), 48,764 TRELLIS_FF and 166 DP16KD.
+- One seed in five of the release 1.0 netlist with the new detector routes slowly (seed 2, 6,873 s), and seed 4 of it
+  misses crossing row 6 by 0.03 ns (W-58).
+- The remap's weaknesses are W-59 to W-65, and one relink of remapfull takes 912 µs against about 120 µs for the
+  others (W-66). Through a lock loss the link, RGMII transmit and phase pads keep their last level until the clocks
+  return (W-67), and the lock-loss tests rest on the PLL model (W-68). W-69 to W-71 list the counter, FCS wording and
+  synchronizer-check limits found with these changes.
 - The gearing phase window, the primitive conventions, the PLL zero phase and the RGMII timing at the PHY rest on
   figures no document gives, and are first-board measurements (section 3 of the known issues, with the bring-up
   guide). The phase decision's margin assumes both launch clocks show the same edge spread (W-57).
