@@ -90,7 +90,7 @@ Unit testbenches                  every unit passed, the swap benches, the      
                                   violations caught
 Line coverage                     95.4 % of 3,055 lines                           s14, cov
 Four-state reset run              244,218 samples, no unknown value               s14, xcheck
-Synthesized netlist               not finished when this table was written         s14, netlist
+Synthesized netlist               smoke case, 235 model and 127 latency checks     s14, netlist
 Synchronizer check                25,990 crossing items, 0 failed                 CI dry runs of s14
 Planted faults in CI              15 of 15 caught, m18 and m19 by case remap      CI dry runs of s14
 ================================  ==============================================  ============================

@@ -89,10 +89,14 @@ Met:
   lookup gives. Case ethaddr (CI) and the forwarder unit test `address` (648 damaged frames) fail on the earlier RTL
   and pass.
 - Simulation of 96e4441: 32 of 32 CI and full-length cases pass (resets20 207,216 model and 4,225 latency checks,
-  worst relink 125.3 µs; remapfull 22 timed swaps with 75,379 model and 1,358 latency checks), every unit testbench with the swap benches, the forwarder's address test and the detector cases, the
-  four-state reset run and line coverage of 95.4 % of 3,055 lines. The netlist smoke case was still running when
-  these records were written and has no result here
+  worst relink 125.3 µs; remapfull 22 timed swaps with 75,379 model and 1,358 latency checks), every unit testbench
+  passes with the swap benches, the forwarder's address test and the detector cases, and so do the four-state reset
+  run, the netlist smoke case (235 and 127 checks) and line coverage of 95.4 % of 3,055 lines
   (runs/s14-release-simulation). Fifteen planted faults are each caught by a CI case.
+- The phase detector's run update is 6 LUT levels instead of 10, and with only its pad stage beside the pad the
+  release 1.0 RTL with this detector (81c379c) spends 4,494 and 4,021 s routing seeds 1 and 4, inside the range of
+  release 1.0's predecessor, with every clock met on all five seeds (runs/r17-routing).
+- The release run stops a seed after PNR_LIMIT (10,800 s) and makes its whole record itself.
 - The pin and bank plan is checked against the device database and the constraints by the pin check in CI, and the
   constraint file's pin lines are unchanged since the freeze.
 

@@ -15,7 +15,7 @@ a parity drop.
 | Unit testbenches | `make units` (4,905 s) | every unit passed, the forwarder's `address` test with 0 of 648 damaged frames miscounted, the eight detector cases, both insertion sweeps (3,584 and 512 bring-ups, none wrong or retried); the must-fail runs failed as required, 10 of 10 planted check violations caught |
 | Line coverage of rtl/*.v | `make cov` (567 s) | 95.4 % of 3,055 lines against 90 % |
 | Four-state reset run | `make xcheck` (747 s) | 244,218 samples from 11,820 ns, no unknown value |
-| Smoke case on the synthesized netlist | `make netlist` | started at 00:52 UTC and still simulating when this record was written, so no result is counted here |
+| Smoke case on the synthesized netlist | `make netlist` (3,204 s) | model 235 passed, latency 127 passed |
 | CI dry run | `env -i HOME=<empty> PATH=$PATH bash .ci/run` in a clean clone of 96e4441 | passed in 2,218 s beside the five seeds and sim-full; 26 cases, the synchronizer check with 25,990 items and 0 failed, 15 of 15 planted faults caught |
 | CI dry run | the same in a clean clone of c30cd2c (96e4441 merged into main) | passed in 2,329 s beside the five seeds and the unit runs, with the same counts |
 
