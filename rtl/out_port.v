@@ -133,13 +133,12 @@ module out_port #(
     .check (check)
   );
 
-  // The mask is decoded from the shared bit number without a register, so the
-  // twelve outputs can share one decoder once the design is flattened. The
-  // mask is kept as a net, because the mapper otherwise folds the decoder into
-  // every output's write data, where the twelve copies can no longer merge.
+  // The mask is decoded from the shared bit number without a register. It is
+  // not kept as a net: the mapper folds each mask bit into that output's
+  // write-data LUT, so the twelve outputs share only the group and place
+  // decodes and not 72 mask nets that each reach every output.
   reg        inj_arm_q;
   reg        inj_pending;
-  (* keep *)
   reg [71:0] inj_mask;
 
   wire       inj_apply = inj_pending && wr_en && (!inj_header || wr_header);

@@ -504,14 +504,11 @@ module regfile #(
     // ------------------------------------------------------------------------
 
     reg [31:0] global_data;
-    reg [31:0] link_data;
-    reg [31:0] output_data;
 
     // A read is answered in three steps, because the status bits come from
     // every unit on the die. The address decode is registered first, then the
-    // unit fields and the global and Ethernet words, and the last step picks
+    // unit word and the global and Ethernet words, and the last step picks
     // the word beside the bus. The bridge holds the address until the answer.
-    reg [11:0] read_unit_hit;
     reg [3:0]  read_register;
     reg        read_global, read_link, read_output, read_eth, read_eth_unit;
     reg        read_swap;
@@ -519,8 +516,6 @@ module regfile #(
     reg [3:0]  read_da_entry;
 
     always @(posedge core_clk) begin
-        read_unit_hit <= 12'd0;
-        read_unit_hit[unit] <= 1'b1;
         read_register <= register;
         read_global   <= is_global;
         read_swap     <= is_swap;
@@ -533,63 +528,59 @@ module regfile #(
         read_da_entry <= da_entry;
     end
 
-    // Unit fields by a one-hot AND-OR rather than a binary multiplexer tree,
-    // which is no deeper. Each LUT takes two units with their select bits,
-    // and the keep attributes hold that pairing and the decode apart.
-    localparam FIELDS = 147;
-
-    (* keep *) wire [11:0]         unit_hit;
-    (* keep *) wire [6*FIELDS-1:0] pair_field;
-    wire [12*FIELDS-1:0]           unit_fields;
-    reg  [FIELDS-1:0]              field;
-    integer                        u;
+    // Each link and output unit picks its register first, so only one 32-bit
+    // word per unit crosses the die to the OR that picks the unit. The select
+    // flops of a unit hold its hit in their data, so the twelve sets differ,
+    // and the unit words are kept as nets, so the mapper cannot mix the units
+    // into the register select. The placer can then keep each unit's flops
+    // and multiplexer beside its fields.
+    reg  [11:0]      unit_link_hit, unit_output_hit;
+    reg  [4*12-1:0]  unit_register;
+    (* keep *)
+    reg  [32*12-1:0] unit_words;
+    reg  [31:0]      unit_any;
+    reg  [31:0]      unit_word;
+    reg  [31:0]      link_word_i, output_word_i;
+    integer          u;
 
     generate
-        for (i = 0; i < 12; i = i + 1) begin : unit_field
-            assign unit_hit[i] = read_unit_hit[i];
-            assign unit_fields[FIELDS*i +: FIELDS] =
-                {out_source[8*i + 4 +: 4], out_mode[2*i + 1], out_enable[2*i + 1],
-                 out_latency[64*i + 32 +: 32],
-                 link_eth_port[i], link_enable[i], link_aligned[i], link_delay_valid[i],
-                 link_phase[5*i +: 5], link_tap[7*i +: 7], link_delay[32*i +: 32],
-                 out_source[8*i +: 4], out_mode[2*i], out_enable[2*i], out_latency[64*i +: 32],
-                 out_queue_fill[11*i +: 11], out_fill[12*i +: 12]};
-        end
-        for (i = 0; i < 6; i = i + 1) begin : unit_pair
-            assign pair_field[FIELDS*i +: FIELDS] =
-                (unit_fields[FIELDS*2*i +: FIELDS] & {FIELDS{unit_hit[2*i]}}) |
-                (unit_fields[FIELDS*(2*i+1) +: FIELDS] & {FIELDS{unit_hit[2*i+1]}});
+        for (i = 0; i < 12; i = i + 1) begin : unit_select
+            always @(posedge core_clk) begin
+                unit_link_hit[i]        <= is_link && unit == i;
+                unit_output_hit[i]      <= is_output && unit == i;
+                unit_register[4*i +: 4] <= (is_link || is_output) && unit == i ? register : 4'd0;
+            end
         end
     endgenerate
 
-    reg [FIELDS-1:0] field_any;
-
     always @(*) begin
-        field_any = {FIELDS{1'b0}};
-        for (u = 0; u < 6; u = u + 1)
-            field_any = field_any | pair_field[FIELDS*u +: FIELDS];
+        unit_any = 32'd0;
+        for (u = 0; u < 12; u = u + 1) begin
+            case (unit_register[4*u +: 4])
+                4'h0:    link_word_i = {29'd0, link_eth_port[u], 1'b0, link_enable[u]};
+                4'h1:    link_word_i = {11'd0, link_phase[5*u +: 5], 1'b0, link_tap[7*u +: 7], 7'd0,
+                                        link_aligned[u]};
+                4'h2:    link_word_i = link_delay[32*u +: 32];
+                4'h3:    link_word_i = {31'd0, link_delay_valid[u]};
+                default: link_word_i = 32'd0;
+            endcase
+            case (unit_register[4*u +: 4])
+                4'h0:    output_word_i = {20'd0, out_source[8*u +: 4], 6'd0, out_mode[2*u], out_enable[2*u]};
+                4'h1:    output_word_i = out_latency[64*u +: 32];
+                4'h2:    output_word_i = {5'd0, out_queue_fill[11*u +: 11], 4'd0, out_fill[12*u +: 12]};
+                4'h8:    output_word_i = {20'd0, out_source[8*u + 4 +: 4], 6'd0, out_mode[2*u + 1],
+                                          out_enable[2*u + 1]};
+                4'h9:    output_word_i = out_latency[64*u + 32 +: 32];
+                default: output_word_i = 32'd0;
+            endcase
+            unit_words[32*u +: 32] = (link_word_i & {32{unit_link_hit[u]}}) |
+                                     (output_word_i & {32{unit_output_hit[u]}});
+            unit_any = unit_any | unit_words[32*u +: 32];
+        end
     end
 
     always @(posedge core_clk)
-        field <= field_any;
-
-    wire [3:0]  unit_source1     = field[146:143];
-    wire        unit_mode1       = field[142];
-    wire        unit_out_enable1 = field[141];
-    wire [31:0] unit_latency1    = field[140:109];
-    wire        unit_eth_port    = field[108];
-    wire        unit_enable      = field[107];
-    wire        unit_aligned     = field[106];
-    wire        unit_delay_valid = field[105];
-    wire [4:0]  unit_phase       = field[104:100];
-    wire [6:0]  unit_tap         = field[99:93];
-    wire [31:0] unit_delay       = field[92:61];
-    wire [3:0]  unit_source      = field[60:57];
-    wire        unit_mode        = field[56];
-    wire        unit_out_enable  = field[55];
-    wire [31:0] unit_latency     = field[54:23];
-    wire [10:0] unit_queue_fill  = field[22:12];
-    wire [11:0] unit_fill        = field[11:0];
+        unit_word <= unit_any;
 
     always @(*) begin
         case (read_register)
@@ -613,27 +604,6 @@ module regfile #(
             4'hE: global_data = inject;
             4'hF: global_data = local_count;
             default: global_data = 32'd0;
-        endcase
-    end
-
-    always @(*) begin
-        case (read_register)
-            4'h0: link_data = {29'd0, unit_eth_port, 1'b0, unit_enable};
-            4'h1: link_data = {11'd0, unit_phase, 1'b0, unit_tap, 7'd0, unit_aligned};
-            4'h2: link_data = unit_delay;
-            4'h3: link_data = {31'd0, unit_delay_valid};
-            default: link_data = 32'd0;
-        endcase
-    end
-
-    always @(*) begin
-        case (read_register)
-            4'h0: output_data = {20'd0, unit_source, 6'd0, unit_mode, unit_out_enable};
-            4'h1: output_data = unit_latency;
-            4'h2: output_data = {5'd0, unit_queue_fill, 4'd0, unit_fill};
-            4'h8: output_data = {20'd0, unit_source1, 6'd0, unit_mode1, unit_out_enable1};
-            4'h9: output_data = unit_latency1;
-            default: output_data = 32'd0;
         endcase
     end
 
@@ -697,8 +667,8 @@ module regfile #(
     end
 
     wire [31:0] read_word = read_global || read_swap ? global_word :
-                            read_link   ? link_data   :
-                            read_output ? output_data :
+                            read_link   ? unit_word   :
+                            read_output ? unit_word   :
                             read_eth    ? eth_word    :
                             read_da     ? da_word     : 32'd0;
 
