@@ -652,7 +652,8 @@ class Model:
                     segment.inject_arms[data >> 12 & 0xF].append((low, high))
             elif c.REG_LINK_BASE <= address < c.REG_LINK_BASE + c.LINK_STRIDE * c.LINKS:
                 link, offset = divmod(address - c.REG_LINK_BASE, c.LINK_STRIDE)
-                if offset == c.LINK_CTRL and not (data & 1):
+                # A link without a link line carries no frame or fragment, so disabling it changes no prediction
+                if offset == c.LINK_CTRL and not (data & 1) and link in self.stimulus.links:
                     self.issue("host", "stim:%d" % op.line, "write", "link enabled", "link disable not modelled")
                 if offset == c.LINK_CTRL and data & 2:
                     self._register_relinks.append((segment.epoch_ns + high, link))

@@ -103,3 +103,14 @@ def test_source_change_waits_for_frame_end():
     assert frame.data == egress(1, BASE + 2000, 2048, 1)
     assert by_line(prediction, new).data == egress(2, BASE + 80004 + 2000 + 16, 64, 4)
     assert crossing and late_old
+
+
+# ---- Link disable -----------------------------------------------------------
+
+def test_link_disable_refused_only_on_a_link_line():
+    case = Case(end_ns=100000)
+    case.link(0)
+    partnered = case.write(0x0100, 0x0)
+    case.write(0x0110, 0x4)
+    issues = [issue for issue in case.predict().issues if issue.got == "link disable not modelled"]
+    assert [issue.frame for issue in issues] == ["stim:%d" % partnered]
