@@ -15,8 +15,8 @@ RTL       := $(sort $(wildcard rtl/*.v)) rtl/fhs_defs.vh
 PRIMS     := $(sort $(wildcard sim/prims/*.v))
 LPF       := constraints/fhs.lpf
 
-CI_CASES  := smoke load90 late dr2 dr5 dr6 dr10 case2 resets3 dr3 registers framing ramerrors phases remap pllstatus \
-             pllphy ethbasic ethptp ethdrift ethrate ethram ethaddr domains ethshort ethcut
+CI_CASES  := smoke load90 late dr2 dr5 dr6 dr10 case2 resets3 dr3 registers readback framing ramerrors phases remap \
+             pllstatus pllphy ethbasic ethptp ethdrift ethrate ethram ethaddr domains ethshort ethcut
 FULL_CASES := resets load90full ethload resets20 ethcutsat remapfull
 UNITS     := clocks ethbuf fwd link_rx link_tx mac out_port phy reasm router xbar
 
