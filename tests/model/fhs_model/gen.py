@@ -760,10 +760,56 @@ def _pll_loss(name, seed, ports=False):
     return build.finish(0)
 
 
+def readback(seed):
+    """Every link and output unit register written with values apart per unit and bank, then read back.
+
+    Bank 1 latencies also carry bit 19 + o, and bit 31 on odd outputs, beyond SPAN, because the register
+    holds all 32 bits. LINK_STATUS is masked in aligned, tap and rx_phase and LINK_DELAY is read unchecked,
+    because no link line drives them. OUT_STATUS reads 0 with no frame.
+    """
+    build = Builder("readback", seed)
+    for output in range(c.OUTPUTS):
+        for bank in (0, 1):
+            source = (output + 5 + 2 * bank) % c.OUTPUTS
+            flags = (output + bank) & 3
+            latency = 2000 + 23457 * output if bank == 0 else \
+                (3001 + 24681 * output) | 1 << (19 + output) | (output & 1) << 31
+            build.write(c.out_register(output, c.OUT_CTRL, bank), source << 8 | flags, block=False)
+            build.write(c.out_register(output, c.OUT_LATENCY, bank), latency, block=False)
+
+    # Enable is unit bit 0 xor bit 2 and the port bit 1 xor bit 3
+    link_ctrl = [(link ^ link >> 2) & 1 | ((link >> 1 ^ link >> 3) & 1) << 2 for link in range(c.LINKS)]
+    for link in range(c.LINKS):
+        build.write(c.link_register(link, c.LINK_CTRL), link_ctrl[link], block=False)
+
+    unused_link = list(range(4, 16))
+    for link in range(c.LINKS):
+        build.read(c.link_register(link, 0), expect=link_ctrl[link])
+        build.read(c.link_register(link, 1), expect=0, mask=0xFFE080FE)
+        build.read(c.link_register(link, 2))
+        build.read(c.link_register(link, 3), expect=0)
+        build.read(c.link_register(link, unused_link[link]), expect=0)
+    for unit, register in ((12, 0), (13, 1), (14, 3), (15, 15)):
+        build.read(c.REG_LINK_BASE + c.LINK_STRIDE * unit + register, expect=0)
+
+    unused_output = [3, 4, 5, 6, 7, 10, 11, 12, 13, 14, 15]
+    for output in range(c.OUTPUTS):
+        base = c.out_register(output, c.OUT_CTRL)
+        build.read(base + 0, expect=(output + 5) % c.OUTPUTS << 8 | output & 3)
+        build.read(base + 1, expect=2000 + 23457 * output)
+        build.read(base + 2, expect=0)
+        build.read(base + 8, expect=(output + 7) % c.OUTPUTS << 8 | (output + 1) & 3)
+        build.read(base + 9, expect=(3001 + 24681 * output) | 1 << (19 + output) | (output & 1) << 31)
+        build.read(base + unused_output[output % len(unused_output)], expect=0)
+    for unit, register in ((12, 0), (13, 1), (14, 8), (15, 9)):
+        build.read(c.out_register(0, c.OUT_CTRL) + 16 * unit + register, expect=0)
+    return build.finish(0)
+
+
 SCENARIOS = {
     "smoke": smoke, "load90": load90, "late": late, "dr2": dr2, "dr5": dr5, "dr6": dr6,
     "dr10": dr10, "case2": case2, "resets": resets, "resets3": resets3, "load90full": load90full, "dr3": dr3,
-    "registers": registers, "framing": framing, "ramerrors": ramerrors, "phases": phases,
+    "registers": registers, "readback": readback, "framing": framing, "ramerrors": ramerrors, "phases": phases,
     "pllstatus": pllstatus, "pllphy": pllphy,
 }
 
@@ -781,6 +827,7 @@ DESCRIPTIONS = {
     "load90full": "90 % of payload rate on every link for 2 ms",
     "dr3": "300 us of 64-byte payloads at full load",
     "registers": "every register, error injection, bank swap with both output banks, IRQ, read cut by a reset",
+    "readback": "every link and output unit register written and read back, units 12 to 15 read as 0",
     "framing": "link loss in a frame, runaway and code errors, side reset",
     "ramerrors": "delay-line double errors in a header and a payload word, one single",
     "phases": "gearing brought up 44 times across the phase pads' loop delay",
