@@ -5,7 +5,7 @@
 SHELL     := /bin/bash
 PYTHON    ?= python3
 BUILD     := build
-SEED      ?= 5
+SEED      ?= 4
 SEEDS     ?= 1 2 3 4 5
 OOC_SEED  ?= 1
 NEXTPNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8
@@ -159,10 +159,10 @@ CHECK_CROSSINGS = $(PYTHON) scripts/check_crossings.py $(BUILD)/pnr/seed$(1)/rou
 crossings: pnr
 	$(call CHECK_CROSSINGS,$(SEED)); status=$$?; cat $(BUILD)/pnr/seed$(SEED)/crossings.txt; exit $$status
 
-# The committed seed is 5, which met every clock with the most sclk margin in
-# the release run of 7bd806a, where seed 4 did not finish routing
-# (runs/r16-release). The release runs five seeds
-# side by side and reports the clocks and crossings of each finished one.
+# The committed seed is 4, which placed the release 1.1 netlist with the
+# least wire and the least congestion of seeds 1 to 8 (runs/r20-routing-load).
+# The release runs five seeds side by side and reports the clocks and
+# crossings of each finished one.
 seeds: synth
 	for seed in $(SEEDS); do $(MAKE) --no-print-directory pnr SEED=$$seed > $(BUILD)/pnr-seed$$seed.out 2>&1 & done; wait; \
 	for seed in $(SEEDS); do echo "seed $$seed:"; grep -E "Max frequency|ERROR" $(BUILD)/pnr/seed$$seed/nextpnr.log | tail -7; \

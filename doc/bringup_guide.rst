@@ -13,9 +13,9 @@ First-Board Bring-Up Guide
 --------------------------
 
 The image is built from a clean checkout with ``make bit``. It synthesizes the
-slice, places and routes it on the committed seed (5) with the committed
+slice, places and routes it on the committed seed (4) with the committed
 floorplan, and packs the routed configuration with ``ecppack --compress``. The
-bitstream is build/pnr/seed5/fhs_top.bit, and its user code names the commit.
+bitstream is build/pnr/seed4/fhs_top.bit, and its user code names the commit.
 The board log must name the user code and the bitstream's SHA-256 checksum.
 In the release run of 7bd806a seed 5 met every clock (sclk 152.72 and 141.84
 MHz, runs/r16-release), and its bitstream carries the user code 0x7bd806a0.

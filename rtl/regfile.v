@@ -528,15 +528,13 @@ module regfile #(
         read_da_entry <= da_entry;
     end
 
-    // Each link and output unit picks its register first, so only one 32-bit
-    // word per unit crosses the die to the OR that picks the unit. The select
-    // flops of a unit hold its hit in their data, so the twelve sets differ,
-    // and the unit words are kept as nets, so the mapper cannot mix the units
-    // into the register select. The placer can then keep each unit's flops
-    // and multiplexer beside its fields.
+    // Each link and output unit picks its register, and the twelve words are
+    // ORed into the unit word. The select flops of a unit hold its hit in
+    // their data, so the twelve sets are not merged. The mapper is free to mix
+    // the units into the register select, because the unit words kept as nets
+    // placed no shorter.
     reg  [11:0]      unit_link_hit, unit_output_hit;
     reg  [4*12-1:0]  unit_register;
-    (* keep *)
     reg  [32*12-1:0] unit_words;
     reg  [31:0]      unit_any;
     reg  [31:0]      unit_word;

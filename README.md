@@ -30,7 +30,7 @@ The test command, which CI runs through `.ci/run`, is:
     make test
 
 It runs the pin-check tests, the model's unit tests, the flow tests, the planted-fault tool's tests, a Verilator lint
-of the whole design, the twenty-six short top-level testbench cases against the reference model, synthesis of the
+of the whole design, the twenty-seven short top-level testbench cases against the reference model, synthesis of the
 whole design with Yosys, a count of the reset copies in that netlist, nextpnr's packing of that netlist onto the
 device (`--pack-only`), the synchronizer check on the packed netlist (`make syncs`), and the fifteen planted faults of
 tests/mutants/table.tsv that are not equivalent, each of which must be caught. It also counts the LUT levels into each
@@ -54,7 +54,7 @@ Full-size runs, outside CI:
 | `make units` | every unit testbench, the phase detector cases and insertion sweeps, the counter block's every-cycle and exact-count runs and their three checks that must fail, the router reset run and its check that must fail, and the planted violations of the simulation checks |
 | `make ooc` | every unit placed and routed alone a third above its clock |
 | `make seeds` | place and route on seeds 1 to 5 side by side (router1, floorplan in flow/floorplan.py) |
-| `make bit timing crossings` | the bitstream with its user code, the routed clock check and the crossing check of the committed seed (5) |
+| `make bit timing crossings` | the bitstream with its user code, the routed clock check and the crossing check of the committed seed (4) |
 
 Tools used where they are installed: Yosys 0.69 with `synth_ecp5`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus Verilog 13, Python 3.11 (standard library; pytest for the tests). `build/` holds every generated file and is
