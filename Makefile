@@ -160,7 +160,8 @@ crossings: pnr
 	$(call CHECK_CROSSINGS,$(SEED)); status=$$?; cat $(BUILD)/pnr/seed$(SEED)/crossings.txt; exit $$status
 
 # The committed seed is 4, which placed the release 1.1 netlist with the
-# least wire and the least congestion of seeds 1 to 8 (runs/r20-routing-load).
+# least wire and the lowest mean wire demand of seeds 1 to 8
+# (runs/r20-routing-load).
 # The release runs five seeds side by side and reports the clocks and
 # crossings of each finished one.
 seeds: synth

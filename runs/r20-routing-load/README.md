@@ -1,0 +1,77 @@
+# r20 Routing Load of the Release 1.1 Netlist (7309b24, 2887418)
+
+No seed of 7309b24 finished routing within 10,800 s (runs/r19-release). That record measured three causes on the
+placed slice: the register file's read-back multiplexer, one injection mask shared by all twelve delay lines, and
+the hot block RAM row of the RGMII FIFOs. This record changes the first two in the RTL, measures the third in the
+floorplan, and names the committed seed of the next release run from the placements. Every run used nextpnr 0.11.1
+and Yosys 0.69 with the options of `make pnr` on a host shared with other jobs. The placements were made without
+routing (`--no-route --write placed.json`, the other options as `make pnr`), and `scripts/congestion.py` gives the
+wire demand per tile (RUDY, in tile lengths per tile).
+
+## 1 Changes
+
+The read path of the link and output units no longer brings 147 setting and status bits of every unit to a shared
+AND-OR. Each unit picks its register into one 32-bit word, and the twelve words are ORed into the unit word in the
+same cycle as before, so a read answers two cycles after its request as it did. The unit select flops carry their
+unit's hit in their data, so synthesis does not merge them. Each output's injection mask is no longer kept as a
+net, so the mapper folds it into that output's write-data LUTs and only the group and place decodes are shared.
+
+Two other forms were placed and dropped. With each unit word kept as a net (the netlist "keep" below), the read
+path took 23,808 tile lengths on seed 4 against 23,924 without, and the whole slice placed longer on five of eight
+seeds. With the port FIFO RAMs free of their regions (floorplan A), seeds 4 and 5 placed at 658,865 and 650,927,
+and with link boxes of 14 rows and 32 columns (floorplan C) at 631,332 and 637,547, against 615,055 and 630,882
+with the committed floorplan. The floorplan is therefore unchanged.
+
+The packed logic of 2887418 is given in the following table against 7309b24.
+
+| Netlist | LUT4 | TRELLIS_FF | CCU2C | DP16KD |
+|---|--:|--:|--:|--:|
+| 7309b24 | 48,883 | 48,764 | 7,532 | 166 |
+| 2887418 | 49,153 | 48,709 | 7,529 | 166 |
+| keep | 49,125 | 48,709 | 7,529 | 166 |
+
+## 2 Placements
+
+The half-perimeter of every seed is given in the following table. The figures of 7309b24 are those of its release
+run, and those of the new netlists are the placer's last iteration.
+
+| Seed | 7309b24 | 2887418 | keep |
+|--:|--:|--:|--:|
+| 1 | 637,311 | 637,560 | 658,274 |
+| 2 | 673,749 | 639,223 | 629,651 |
+| 3 | 642,761 | 636,548 | 629,419 |
+| 4 | 651,854 | 615,055 | 634,742 |
+| 5 | 684,221 | 630,882 | 653,820 |
+| 6 | | 624,160 | 644,743 |
+| 7 | | 634,821 | 636,121 |
+| 8 | | 656,779 | 652,529 |
+| Mean of 1 to 5 | 657,979 | 631,854 | 641,181 |
+
+On seed 4 of 2887418 the read path (the unit words, their select flops and the unit word) takes 23,924 tile lengths
+against 32,299 for the AND-OR and its selects on seed 5 of 7309b24, and the delay lines' write data and mask nets
+take 30,716 against 39,538. Those two account for about 17k of the 26k by which the mean of seeds 1 to 5 fell. The
+rest is the placer's scatter, which spans 42k across the eight seeds of one netlist.
+
+The congestion of seed 4 is given in the following table against seed 5 of 7309b24, the committed seed of r19
+(`congestion-2887418-seed4.txt`, runs/r19-release).
+
+| Placement | Half-perimeter | Demand mean, peak | Tiles over 150, demand above it | Tiles over 175 |
+|---|--:|--:|--:|--:|
+| 7309b24, seed 5 | 684,147 | 76.63, 257.10 | 465, 12,775 | 185 |
+| 2887418, seed 4 | 614,981 | 71.09, 196.08 | 125, 1,716 | 25 |
+
+The peak is still in RAM row 22 beside the receive FIFO RAMs (X67 to X79, Y21 to Y22), 61 below that of 7309b24.
+Seeds 1 to 8 of 2887418 have 101 to 341 tiles over 150, and seeds 3 (101), 7 (115) and 1 (123) have fewer than
+seed 4, whose mean demand is the lowest.
+
+## 3 Committed seed
+
+The committed seed is named before the release run. Seed 4 placed 2887418 with the least wire and the lowest mean
+demand of seeds 1 to 8, so it replaces seed 5, which had been chosen on the release 1.0 netlist.
+
+## 4 Not done
+
+- The shared group and place decodes of the injection could be made per output only by taking the bit number into
+  each output when the injection is armed. A host that rewrites INJECT while an injection is pending would then see
+  the old bit used, which is a change of behaviour, so it was not made.
+- The RAM rows hold 166 of the 208 block RAMs, so the receive FIFO RAMs have no emptier stretch near their pins.
