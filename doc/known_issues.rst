@@ -401,4 +401,13 @@ W-71   The synchronizer check (make syncs) is structural. It does not show that 
        one-input inverter. No planted fault in tests/mutants exercises it, and its flow tests
        plant each kind of fault in small netlists instead. The routed crossing check passes over
        a cell that feeds itself, where this check stops.
+W-72   Case readback tells the twelve link units apart only by the two bits it writes (enable
+       and Ethernet port), so two links with the same pattern could swap read words unseen. It
+       reads LINK_STATUS with aligned, tap and phase masked, LINK_DELAY unchecked and OUT_STATUS
+       at 0, because no link line drives them, and its bank-1 latencies lie above SPAN to reach
+       every bit. It assumes that bits outside the named fields read 0, which the Interface
+       Specification states only for the address entries.
+W-73   The delay lines share the group and place decodes of INJECT's bit number, which cross the
+       die to all twelve outputs. Per-output decodes would take the bit when the injection is
+       armed, which changes what a rewrite of INJECT during a pending injection does.
 =====  =========================================================================================
