@@ -53,6 +53,11 @@ Synchronizer check of the packed netlist in CI (make        logic in front of a 
 syncs)                                                      fails on every change
 Lock-loss checks at the pins, cases pllstatus, pllphy and   each of these faults fails its      a66614d to 9e0311b,
 ethaddr, forwarder unit test address                        test before the change              f34e12e
+Link and output unit registers picked inside each unit      mean placed wire of seeds 1 to 5    4bece04, 2887418
+before the unit, delay-line injection mask folded into      4.0 % shorter, committed seed 4
+each output's write data
+Case readback (CI), every link and output unit register     a unit or register mixed up in the  a103883, b5fb607,
+of both banks written and read back                         read path fails the case            6c9193e
 ==========================================================  ==================================  ==========================
 
 1.2 Figures

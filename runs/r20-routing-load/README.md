@@ -30,6 +30,11 @@ The packed logic of 2887418 is given in the following table against 7309b24.
 | 2887418 | 49,153 | 48,709 | 7,529 | 166 |
 | keep | 49,125 | 48,709 | 7,529 | 166 |
 
+In the hierarchical count of `make area` (a clean clone of 92947d0, which has the RTL of 2887418), the register file
+takes 3,040 COMB against 2,679 in runs/a04-remap-area and the twelve output ports 29,592 against 30,228. The
+per-unit select costs 361 COMB more than the shared AND-OR, and the folded masks 636 fewer than twelve separate
+decoders, while the flat netlist, where the twelve decoders had merged into one, grows by 270 LUT4.
+
 ## 2 Placements
 
 The half-perimeter of every seed is given in the following table. The figures of 7309b24 are those of its release
@@ -64,12 +69,27 @@ The peak is still in RAM row 22 beside the receive FIFO RAMs (X67 to X79, Y21 to
 Seeds 1 to 8 of 2887418 have 101 to 341 tiles over 150, and seeds 3 (101), 7 (115) and 1 (123) have fewer than
 seed 4, whose mean demand is the lowest.
 
-## 3 Committed seed
+## 3 Flow settings measured on the same netlist
+
+Four flow settings were tried on the netlist of 2887418 beside the release run, each once. They are given in the
+following table, with seed 4 of the release run (runs/r21-release) as the reference at the same router time.
+
+| Setting | Result |
+|---|---|
+| router2 with `--router2-alt-weights`, 4 threads, on the placement of seed 4 | 65,899 overused wires after the first iteration, 23,569 after 15 and 23,295 after 24, where it was stopped; router2 without the option had diverged on 7309b24 |
+| `--placer heap --placer-heap-beta 0.75`, seed 4 | no placement: "Unable to find legal placement for cell 'core.link_rx_g[7].rx.gear.deliver_LUT4_D'" after 107,744,641 attempts, in the link box |
+| `--no-tmdriv`, seed 4 | placed at 656,897; 143,849 arcs left at 951 s of routing against 134,803 for the release seed |
+| `synth_ecp5` without `-nowidelut` | 50,577 LUT4, 4,724 PFUMX and 470 L6MUX21; seed 4 placed at 733,633 after the first placer iteration against 681,914, and was stopped |
+
+The old read path with the new injection mask (the register file of 7309b24) placed seeds 3, 4 and 5 at 635,198,
+659,228 and 658,377 with 48,889 LUT4, so the per-unit select is kept.
+
+## 4 Committed seed
 
 The committed seed is named before the release run. Seed 4 placed 2887418 with the least wire and the lowest mean
 demand of seeds 1 to 8, so it replaces seed 5, which had been chosen on the release 1.0 netlist.
 
-## 4 Not done
+## 5 Not done
 
 - The shared group and place decodes of the injection could be made per output only by taking the bit number into
   each output when the injection is armed. A host that rewrites INJECT while an injection is pending would then see
