@@ -28,27 +28,32 @@ T-1    Resource estimates of the plan per unit             output port 2,519 COM
                                                            against 6,000 (runs/a04-remap-area,
                                                            hierarchical synthesis of the remap RTL); the
                                                            receiver is inside its 1,100 at 773
-T-2    Logic against the plan                              67,590 TRELLIS_COMB against the plan's 50,800
-                                                           LUTs; it packs into the device at 80.8 %
-                                                           (runs/r19-release, 7309b24)
-T-4    Release 1.1 on the full device, the committed seed  In the release runs of ad73859 and 7309b24 no
-       and one other meeting every clock                   seed finished routing within 10,800 s, with
-                                                           27,430 (seed 1) to 53,492 (seed 5) arcs left
-                                                           on 7309b24 (runs/r18-release,
-                                                           runs/r19-release). The remap makes the placed
-                                                           wire length longer, and the seeds of 7309b24
-                                                           place at 637k to 684k tile lengths against
-                                                           594k for the release 1.0 RTL that routed in
-                                                           3,315 s. On seed 5 of 709b78f the register
-                                                           file's read-back multiplexer holds 31,665 of
-                                                           the register file's 44,175 tile lengths, and
-                                                           one merged injection mask serves all twelve
-                                                           outputs. Neither run changed the routing load,
-                                                           so one attempt stands; the next selects the
-                                                           register inside each unit before the read-back
-                                                           multiplexer, keeps an injection mask per
-                                                           output and moves the FIFO RAMs off the
-                                                           crossbar's rows.
+T-2    Logic against the plan                              67,854 TRELLIS_COMB against the plan's 50,800
+                                                           LUTs; it packs into the device at 81.1 %
+                                                           (runs/r21-release, 2887418)
+T-4    Release 1.1 on the full device, the committed seed  In the release run of 2887418 no seed finished
+       and one other meeting every clock                   routing within 10,800 s. The committed seed 4
+                                                           had 15,849 arcs left and seeds 1, 2, 3 and 5
+                                                           had 35,258 to 45,365 (runs/r21-release),
+                                                           against 27,430 to 53,492 on 7309b24
+                                                           (runs/r19-release). The runs of ad73859 and
+                                                           7309b24 did not change the routing load. The
+                                                           first attempt that did picks each unit's
+                                                           register before the unit in the read path and
+                                                           folds the injection masks into the write data,
+                                                           which shortens the mean placed wire of seeds 1
+                                                           to 5 by 4.0 % (runs/r20-routing-load). Freeing
+                                                           the FIFO RAMs from their row, larger link
+                                                           boxes, router2 with alternate weights, the
+                                                           heap placer, placement without timing and wide
+                                                           LUTs were each measured there and did not
+                                                           help. The limit is taken to be the fill,
+                                                           67,854 TRELLIS_COMB against 65,517 for the
+                                                           release 1.0 netlist that routed. The next
+                                                           attempt cuts it. Reading the host-written
+                                                           settings from distributed RAM copies takes 427
+                                                           TRELLIS_COMB off but placed seeds 3 to 5
+                                                           longer, so more must go.
 =====  ==================================================  ==============================================
 
 The estimates of T-1 and T-2 are not cut targets of the specification, so the

@@ -15,10 +15,11 @@ programmed local-count time, and a remap that follows the procedure loses and
 delays no frame (Slice Specification, section 16, and First-Board Bring-Up
 Guide, section 3.5). VERSION reads 0x00010001.
 
-The candidate RTL is that of 7309b24, on which the release run of section 1.2
-ran. No seed of that run, or of the run of ad73859 before it, finished routing
-inside the limit of 10,800 s, so release 1.1 is not closed on the full device
-and this commit is a candidate, not a release. Its simulation runs all pass.
+The candidate RTL is that of 2887418, on which the release run of section 1.2
+ran. No seed of that run, or of the runs of ad73859 and 7309b24 before it,
+finished routing inside the limit of 10,800 s, so release 1.1 is not closed on
+the full device and this commit is a candidate, not a release. Its simulation
+runs all pass.
 
 1.1 Changes Since Release 1.0
 -----------------------------
@@ -64,40 +65,41 @@ of both banks written and read back                         read path fails the 
 -----------
 
 The figures of the candidate are given in the following table. Place and route
-is `make release` in a clean clone of 7309b24, and simulation the release flow's
-simulation stages in a clean clone of 96e4441, which has the same RTL, each with
-an empty build folder and an empty HOME (runs/r19-release and
-runs/s14-release-simulation).
+is `make release` in a clean clone of 2887418, and simulation the release flow's
+simulation stages in two other clean clones of 2887418, each with an empty build
+folder and an empty HOME (runs/r21-release and runs/s15-release-simulation).
 
 ================================  ==============================================  ============================
 Figure                            Value                                           Run
 ================================  ==============================================  ============================
-Committed seed (5), every clock   not routed: stopped after 10,800 s with         r19
-                                  53,492 arcs left in the router's queue
-Other seeds                       none finished, 27,430 to 50,529 arcs left       r19
+Committed seed (4), every clock   not routed: stopped after 10,800 s with         r21
+                                  15,849 arcs left in the router's queue
+Other seeds                       none finished, 35,258 to 45,365 arcs left       r21
                                   at the stop
-Packed logic                      67,590 TRELLIS_COMB (80.8 %), 48,764            r19
+Placed wire of seeds 1 to 5       615,055 to 639,223 tile lengths, mean 4.0 %     r20, r21
+                                  below 7309b24
+Packed logic                      67,854 TRELLIS_COMB (81.1 %), 48,709            r21
                                   TRELLIS_FF, 166 DP16KD
 Router units                      6,540 COMB against 6,300 before, 3.8 % of the   a04, a03
                                   tenth allowed
-Top-level cases                   32 of 32 passed, remap, remapfull, pllstatus,   s14, sim-full
-                                  pllphy and ethaddr included
-Remaps                            remapfull: 22 timed swaps, 75,379 model and     s14, sim-full
+Top-level cases                   33 of 33 passed, remap, remapfull, pllstatus,   s15, sim-full
+                                  pllphy, ethaddr and readback included
+Remaps                            remapfull: 22 timed swaps, 75,379 model and     s15, sim-full
                                   1,358 latency checks, the 3 lost starts of the
                                   swap inside a 2,048-byte frame counted as
                                   predicted; remap: 899 and 845 checks, 2
                                   refused requests counted
-Full-length resets                resets20 207,216 model and 4,225 latency        s14, sim-full
+Full-length resets                resets20 207,216 model and 4,225 latency        s15, sim-full
                                   checks, worst relink 125.3 µs
-Unit testbenches                  every unit passed, the swap benches, the        s14, units
+Unit testbenches                  every unit passed, the swap benches, the        s15, units
                                   forwarder's address test and the detector
                                   cases included; 10 of 10 planted check
                                   violations caught
-Line coverage                     95.4 % of 3,055 lines                           s14, cov
-Four-state reset run              244,218 samples, no unknown value               s14, xcheck
-Synthesized netlist               smoke case, 235 model and 127 latency checks     s14, netlist
-Synchronizer check                25,990 crossing items, 0 failed                 CI dry runs of s14
-Planted faults in CI              15 of 15 caught, m18 and m19 by case remap      CI dry runs of s14
+Line coverage                     95.4 % of 3,059 lines                           s15, cov
+Four-state reset run              244,218 samples, no unknown value               s15, xcheck
+Synthesized netlist               smoke case, 235 model and 127 latency checks    s15, netlist
+Synchronizer check                25,990 crossing items, 0 failed                 CI dry runs of s15
+Planted faults in CI              15 of 15 caught, m18 and m19 by case remap      CI dry runs of s15
 ================================  ==============================================  ============================
 
 1.3 Known Issues Fixed
@@ -117,7 +119,8 @@ B-1    hitless remapping with a shadow path table is built and tested  21f8b71 t
 
 W-58 keeps the remaining weakness of the routing time and crossing row 6, and
 W-59 to W-66 list the remap's weaknesses. W-67 to W-71 list the weaknesses
-found with the lock-loss, synchronizer and parity changes. T-4 states that
+found with the lock-loss, synchronizer and parity changes, and W-72 and W-73
+those of case readback and of the shared injection decodes. T-4 states that
 release 1.1 does not yet route on the full device, with its cause and the next
 attempt.
 

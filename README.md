@@ -62,12 +62,13 @@ never committed.
 
 ## Status: release 1.1 candidate
 
-Release 1.1 adds hitless path remapping (Slice Specification, section 16). Its RTL is that of 7309b24, and its
-figures come from two runs in clean clones with an empty build folder and an empty HOME: `make release` of 7309b24
-for place and route (runs/r19-release), and the simulation runs of 96e4441, which adds tests and tables but no RTL
-(runs/s14-release-simulation). The routers' logic is in runs/a04-remap-area against the release 1.0 baseline of
-runs/a03-remap-baseline, and the routing-time study of the detector change in runs/r17-routing. Commits after 96e4441
-change documents and run records only. Release 1.0 (7bd806a) is described in
+Release 1.1 adds hitless path remapping (Slice Specification, section 16). Its RTL is that of 2887418, and its
+figures come from runs in clean clones of 2887418 with an empty build folder and an empty HOME: `make release` for
+place and route (runs/r21-release) and the release flow's simulation stages beside it
+(runs/s15-release-simulation). The routing-load study that chose the read-path change and the committed seed 4 is
+runs/r20-routing-load, the routers' logic is in runs/a04-remap-area against the release 1.0 baseline of
+runs/a03-remap-baseline, and the routing-time study of the detector change is runs/r17-routing. Commits after
+2887418 change documents, run records and a Makefile comment only. Release 1.0 (7bd806a) is described in
 doc/release_notes.rst section 2.
 
 Met:
@@ -84,15 +85,17 @@ Met:
 - No logic stands in front of the first flop of any synchronizer: the receive FIFO injection arm of each port
   leaves its own core_clk flop, and the DELAYF limit flags and the RXC loss flag are synchronized before their OR and
   inversion. The synchronizer check (`make syncs`, in CI) reads the packed netlist, fails on the earlier RTL at six
-  endpoints and passes all 25,990 crossing items on 7309b24.
+  endpoints and passes all 25,990 crossing items on 2887418.
 - A frame whose address word is read with bad parity counts as a parity drop (port counters 13 and 11) whatever the
   lookup gives. Case ethaddr (CI) and the forwarder unit test `address` (648 damaged frames) fail on the earlier RTL
   and pass.
-- Simulation of 96e4441: 32 of 32 CI and full-length cases pass (resets20 207,216 model and 4,225 latency checks,
+- Simulation of 2887418: 33 of 33 CI and full-length cases pass (resets20 207,216 model and 4,225 latency checks,
   worst relink 125.3 µs; remapfull 22 timed swaps with 75,379 model and 1,358 latency checks), every unit testbench
   passes with the swap benches, the forwarder's address test and the detector cases, and so do the four-state reset
-  run, the netlist smoke case (235 and 127 checks) and line coverage of 95.4 % of 3,055 lines
-  (runs/s14-release-simulation). Fifteen planted faults are each caught by a CI case.
+  run, the netlist smoke case (235 and 127 checks) and line coverage of 95.4 % of 3,059 lines
+  (runs/s15-release-simulation). Case readback (CI) writes and reads back every link and output unit register of both
+  banks, and fails when two units' read words are swapped or a register drops out of the read path. Fifteen planted
+  faults are each caught by a CI case.
 - The phase detector's run update is 6 LUT levels instead of 10, and with only its pad stage beside the pad the
   release 1.0 RTL with this detector (81c379c) spends 4,494 and 4,021 s routing seeds 1 and 4, inside the range of
   release 1.0's predecessor, with every clock met on all five seeds (runs/r17-routing).
@@ -101,18 +104,20 @@ Met:
   constraint file's pin lines are unchanged since the freeze.
 
 Open:
-- Release 1.1 does not yet close on the full device. In the release run of 7309b24 no seed finished routing within
-  the 10,800 s limit, with 27,430 (seed 1) to 53,492 (seed 5, the committed seed) arcs still to route, as on ad73859
-  (runs/r18-release), so the committed seed has no routed clock, hold, crossing or bitstream figure (runs/r19-release,
-  known issue T-4). The seeds place at 637k to 684k tile lengths against 594k for the release 1.0 RTL that routed
-  quickly. The lock-loss, synchronizer and parity changes therefore have no routed sign-off either. The packed logic
-  is 67,590 TRELLIS_COMB (80.8 %), 48,764 TRELLIS_FF and 166 DP16KD.
+- Release 1.1 does not yet close on the full device. In the release run of 2887418 no seed finished routing within
+  the 10,800 s limit. The committed seed 4 had 15,849 arcs still to route and the others 35,258 to 45,365
+  (runs/r21-release, known issue T-4), so the committed seed has no routed clock, hold, crossing or bitstream
+  figure, and the lock-loss, synchronizer and parity changes have no routed sign-off either. The read-path and
+  injection-mask change shortened the mean placed wire by 4.0 % and the arcs left by a sixth against 7309b24
+  (runs/r19-release). The packed logic is 67,854 TRELLIS_COMB (81.1 %), 48,709 TRELLIS_FF and 166 DP16KD, against
+  65,517 TRELLIS_COMB for the release 1.0 netlist that routed, and the next attempt cuts that fill.
 - One seed in five of the release 1.0 netlist with the new detector routes slowly (seed 2, 6,873 s), and seed 4 of it
   misses crossing row 6 by 0.03 ns (W-58).
 - The remap's weaknesses are W-59 to W-65, and one relink of remapfull takes 912 µs against about 120 µs for the
   others (W-66). Through a lock loss the link, RGMII transmit and phase pads keep their last level until the clocks
   return (W-67), and the lock-loss tests rest on the PLL model (W-68). W-69 to W-71 list the counter, FCS wording and
-  synchronizer-check limits found with these changes.
+  synchronizer-check limits found with these changes, and W-72 and W-73 the limits of case
+  readback and of the shared injection decodes.
 - The gearing phase window, the primitive conventions, the PLL zero phase and the RGMII timing at the PHY rest on
   figures no document gives, and are first-board measurements (section 3 of the known issues, with the bring-up
   guide). The phase decision's margin assumes both launch clocks show the same edge spread (W-57).

@@ -78,11 +78,18 @@ following table, with seed 4 of the release run (runs/r21-release) as the refere
 |---|---|
 | router2 with `--router2-alt-weights`, 4 threads, on the placement of seed 4 | 65,899 overused wires after the first iteration, 23,569 after 15 and 23,295 after 24, where it was stopped; router2 without the option had diverged on 7309b24 |
 | `--placer heap --placer-heap-beta 0.75`, seed 4 | no placement: "Unable to find legal placement for cell 'core.link_rx_g[7].rx.gear.deliver_LUT4_D'" after 107,744,641 attempts, in the link box |
-| `--no-tmdriv`, seed 4 | placed at 656,897; 143,849 arcs left at 951 s of routing against 134,803 for the release seed |
+| `--no-tmdriv`, seed 4 | placed at 656,897; 143,849 arcs left at 951 s of routing against 134,803 for the release seed, and 90,249 at 7,376 s against 36,800 at 7,244 s, where it was stopped |
 | `synth_ecp5` without `-nowidelut` | 50,577 LUT4, 4,724 PFUMX and 470 L6MUX21; seed 4 placed at 733,633 after the first placer iteration against 681,914, and was stopped |
 
 The old read path with the new injection mask (the register file of 7309b24) placed seeds 3, 4 and 5 at 635,198,
 659,228 and 658,377 with 48,889 LUT4, so the per-unit select is kept.
+
+A third read path was synthesized and placed after the release run had started, and is not in the tree: the
+host-written settings (LINK_CTRL, both banks of OUT_CTRL and OUT_LATENCY) read from 16-word distributed RAM copies
+written with the live registers, as the address table is read, leaving only the status fields on the per-unit
+path. It packs to 67,427 TRELLIS_COMB against 67,854 (48,594 LUT4, 48,823 TRELLIS_FF, 410 TRELLIS_DPR16X4), and its
+register file unit testbenches pass, but seeds 3, 4 and 5 placed at 665,064, 625,190 and 638,610, longer than
+2887418 on all three.
 
 ## 4 Committed seed
 
