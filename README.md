@@ -35,10 +35,10 @@ whole design with Yosys, a count of the reset copies in that netlist, nextpnr's 
 device (`--pack-only`), the synchronizer check on the packed netlist (`make syncs`), and the fifteen planted faults of
 tests/mutants/table.tsv that are not equivalent, each of which must be caught. It also counts the LUT levels into each
 side's sclk_mid and run-update flops in that netlist.
-It passed in 2,218 s (37 min) from a clean clone of 96e4441 with an empty HOME while the five seeds of the release
-run of 7309b24 and the simulation runs of 96e4441 shared the machine (runs/s14-release-simulation). On an otherwise
-idle machine it passed in 1,300 s from a clean clone of 9f9a8ae, before the synchronizer check and three of the cases
-were added. Placement and routing are left to the full-size runs.
+It passed in 2,174 s (36 min) from a clean clone of 39afd7a with an empty HOME, with one place-and-route run as
+the only other job, and in 2,881 s from a clean clone of 92947d0 beside the release run of 2887418
+(runs/s15-release-simulation). That is above the twenty minutes CI aims at; on 9f9a8ae, before the synchronizer
+check and four of the cases, it took 1,300 s. Placement and routing are left to the full-size runs.
 
 Full-size runs, outside CI:
 
@@ -111,6 +111,8 @@ Open:
   injection-mask change shortened the mean placed wire by 4.0 % and the arcs left by a sixth against 7309b24
   (runs/r19-release). The packed logic is 67,854 TRELLIS_COMB (81.1 %), 48,709 TRELLIS_FF and 166 DP16KD, against
   65,517 TRELLIS_COMB for the release 1.0 netlist that routed, and the next attempt cuts that fill.
+- CI takes 2,174 s with the machine nearly idle, against the twenty minutes it aims at. The time of each of its
+  stages was not measured, and it has not been shortened.
 - One seed in five of the release 1.0 netlist with the new detector routes slowly (seed 2, 6,873 s), and seed 4 of it
   misses crossing row 6 by 0.03 ns (W-58).
 - The remap's weaknesses are W-59 to W-65, and one relink of remapfull takes 912 µs against about 120 µs for the

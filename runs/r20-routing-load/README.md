@@ -89,7 +89,8 @@ host-written settings (LINK_CTRL, both banks of OUT_CTRL and OUT_LATENCY) read f
 written with the live registers, as the address table is read, leaving only the status fields on the per-unit
 path. It packs to 67,427 TRELLIS_COMB against 67,854 (48,594 LUT4, 48,823 TRELLIS_FF, 410 TRELLIS_DPR16X4), and its
 register file unit testbenches pass, but seeds 3, 4 and 5 placed at 665,064, 625,190 and 638,610, longer than
-2887418 on all three.
+2887418 on all three. Routed alone on the otherwise quiet machine, its seed 4 had 177,777 arcs left after 1,011 s
+of routing, where seed 4 of 2887418 had 131,597 at 1,000 s in the release run.
 
 ## 4 Committed seed
 

@@ -14,6 +14,7 @@ committed seed, and adds case readback to CI.
 | Four-state reset run | `make xcheck` (650 s) | 244,218 samples from 11,820 ns, no unknown value |
 | Smoke case on the synthesized netlist | `make netlist` (2,977 s) | model 235 passed, latency 127 passed |
 | CI dry run | `env -i HOME=<empty> PATH=<system path> bash .ci/run` in a clean clone of 92947d0 | passed in 2,881 s beside the five seeds, the netlist case and the placement runs; 27 cases, the synchronizer check with 25,990 items and 0 failed, 15 of 15 planted faults caught |
+| CI dry run | the same in a clean clone of 39afd7a, with one place-and-route run beside it | passed in 2,174 s with the same counts |
 
 Case readback counted 128 model checks and no latency check, since it carries no frame. It reads every link and
 output unit register once after writing values that differ per unit and bank.
