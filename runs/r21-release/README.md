@@ -40,8 +40,9 @@ five seeds in runs/r16-release before the other two were stopped at about 8,700 
 a limit that runs/ does not keep (5,884 to 12,874 s of routing). With the detector fix it spent 4,494
 and 4,021 s routing seeds 1 and 4 (runs/r17-routing). The remap added about 2,000 TRELLIS_COMB (67,539 on ad73859,
 runs/r18-release), and this change adds 264 more while it shortens the wire. The next attempt therefore cuts the
-fill, for example by reading the host-written settings from distributed RAM copies (427 TRELLIS_COMB fewer,
-runs/r20-routing-load), and compares the routing trend of its seeds with this table before a full run.
+fill and compares the routing trend of its seeds with this table before a full run. Reading the host-written
+settings from distributed RAM copies takes 427 TRELLIS_COMB off, but its seed 4 placed and routed worse than seed 4
+here (runs/r20-routing-load), so it is not enough alone.
 
 ## 3 Not checked
 
