@@ -220,7 +220,7 @@ DELAYF delay, with the sum rounded up to whole bits, and it falls on the 2 ns
 bit grid. T_rx therefore lies before the pin time of the start symbol's first
 bit by the round-up (0 to 2 ns) plus the error of the pipeline figure and of the
 trained sample point against the bit centre. In the simulation models it lies
-0.5 to 2.4 ns before the pin time. The phase rx_phase = T_rx mod 20 (0, 2, ..
+0.4 to 2.6 ns before the pin time. The phase rx_phase = T_rx mod 20 (0, 2, ..
 18) is reported per link. Slow phase wander never moves one frame against the
 next, because no frame is stamped on its own.
 
@@ -294,7 +294,7 @@ mod 20 is constant for a path, and the wait from R to its slot (0 to 19 ns for L
 in whole ns) is the same for every frame. A path's pin-to-pin latency is
 therefore L plus a constant below one symbol. That constant is the wait less the
 distance of T_rx before the pin time (section 6.2), so in the simulation models
-a mode-0 path's latency lies between L - 2.4 ns and L + 18.6 ns. Across a core
+a mode-0 path's latency lies between L - 2.6 ns and L + 18.6 ns. Across a core
 reset the epoch moves against the link partners, so that constant may change,
 but the latency stays within one symbol of L.
 
