@@ -231,7 +231,8 @@ W-26   select_add (the receiver's two time adders) instantiates CCU2C cells in s
        by the proof in tests/flow/test_select_add.py and by the netlist smoke case. Its first
        cell's carry input is tied to zero by Yosys, so nextpnr packs a feed-in cell in front of
        one of the two chains, because scripts/trim_carry.py unhooks a constant carry input only
-       when all four inputs of the bottom half are constant (two TRELLIS_COMB per receiver).
+       when the bottom half's LUT4 output is 0 whatever its inputs (two TRELLIS_COMB per
+       receiver).
 W-27   The gear centres a run that reaches the top of the tap range only when the run ends at
        tap 127, but with a sweep step of four the last tested tap is 124, so that case never
        occurs. The behaviour is kept as it was; changing it would change the chosen tap.

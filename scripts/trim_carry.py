@@ -8,9 +8,9 @@ Yosys leaves the last COUT of a carry chain on a net of its own even when
 nothing reads it, and nextpnr-ecp5 then packs a feed-out CCU2C behind it.
 It also packs a feed-in CCU2C in front of every chain whose CIN is a
 constant, which is wasted on the chains of flow/carry_map.v: their bottom
-half has constant inputs that hold its LUT4 output at 0, so neither its carry
-out nor the upper half depends on CIN (its own sum S0 drives nothing). Each
-unhooked pin saves two TRELLIS_COMB, and the logic is unchanged.
+half holds its LUT4 output at 0 for any value of its inputs, so neither its
+carry out nor the upper half depends on CIN (its own sum S0 drives nothing).
+Each unhooked pin saves two TRELLIS_COMB, and the logic is unchanged.
 
 usage: trim_carry.py IN_JSON OUT_JSON [--top NAME]
 A netlist without the top module, a CCU2C without a one-bit COUT or CIN, or
@@ -63,11 +63,13 @@ def trim(netlist, top):
 
 
 def ignores_carry_in(cell, sinks):
-    # Lower half with constant inputs whose LUT4 output is 0, unused S0
+    # Lower half whose LUT4 output is 0 for every value of its inputs, with
+    # D0 and C0 constant and S0 unused. A0 and B0 may be signals: they feed
+    # the LUT2 that then alone gives the half's carry out.
     pins = cell["connections"]
     params = cell.get("parameters", {})
     inputs = [pins.get(port, ["x"])[0] for port in ("D0", "C0", "B0", "A0")]
-    if any(bit not in ("0", "1") for bit in inputs):
+    if any(bit not in ("0", "1") for bit in inputs[:2]):
         return False
     if str(params.get("INJECT1_0", "YES")) != "NO":
         return False
@@ -76,8 +78,14 @@ def ignores_carry_in(cell, sinks):
     init = str(params.get("INIT0", ""))
     if len(init) != 16 or any(bit not in "01" for bit in init):
         raise ValueError(f"CCU2C INIT0 {init!r} not a 16-bit binary string")
-    index = int("".join(inputs), 2)
-    return init[15 - index] == "0"
+    choices = [(bit,) if bit in ("0", "1") else ("0", "1") for bit in inputs]
+    for d in choices[0]:
+        for c in choices[1]:
+            for b in choices[2]:
+                for a in choices[3]:
+                    if init[15 - int(d + c + b + a, 2)] != "0":
+                        return False
+    return True
 
 
 def main(argv):

@@ -16,7 +16,12 @@ module carry_adders (
     output wire [8:0]        signed_difference9,
     output wire              less,
     output wire              signed_less,
-    output wire              greater_equal
+    output wire              greater_equal,
+    output wire [7:0]        difference8,
+    output wire [9:0]        sum10_plus1,
+    output wire [11:0]       difference12_minus1,
+    output wire              less16,
+    output wire              signed_greater_equal10
 );
 
     assign sum5               = a[4:0] + b[4:0];
@@ -29,5 +34,10 @@ module carry_adders (
     assign less               = a[10:0] < b[10:0];
     assign signed_less        = c < d;
     assign greater_equal      = a[6:0] >= b[6:0];
+    assign difference8        = a[7:0] - b[7:0];
+    assign sum10_plus1        = a[9:0] + b[9:0] + 10'd1;
+    assign difference12_minus1 = a[11:0] + ~b[11:0];
+    assign less16             = a[15:0] < b[15:0];
+    assign signed_greater_equal10 = $signed(a[9:0]) >= $signed(b[9:0]);
 
 endmodule

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# test_carry_map.py  Constant-carry adder map, proven against the RTL
+# test_carry_map.py  Constant-carry adder maps, proven against the RTL
 # ----------------------------------------------------------------------------
 
 import json
@@ -59,13 +59,31 @@ def test_map_is_equivalent_and_saves_feed_ins(tmp_path):
     assert result.returncode == 0, result.stderr
     cells = json.loads(trimmed.read_text())["modules"]["carry_adders"]["cells"].values()
     free = [cell for cell in cells if cell["type"] == "CCU2C" and cell["connections"]["CIN"] == ["x"]]
-    assert len(free) >= 5
+    # Generators of the odd-width map have constant inputs, those of the
+    # even-width map take bit 0 on A0 and B0
+    odd = [cell for cell in free if cell["connections"]["A0"] in (["0"], ["1"])]
+    even = [cell for cell in free if cell["connections"]["A0"] not in (["0"], ["1"])]
+    assert len(odd) >= 5
+    assert len(even) >= 4
+
+
+def caught(tmp_path, good, bad):
+    # The map with one planted fault must synthesize and fail the proof
+    broken = tmp_path / "broken_map.v"
+    text = MAP.read_text()
+    assert good in text
+    broken.write_text(text.replace(good, bad))
+    netlist, _ = synthesize(tmp_path, broken)
+    return prove(tmp_path, netlist, expect_fail=True)
 
 
 def test_wrong_generator_is_caught(tmp_path):
-    broken = tmp_path / "broken_map.v"
-    text = MAP.read_text()
-    assert "16'h0001 : 16'h0000" in text
-    broken.write_text(text.replace("16'h0001 : 16'h0000", "16'h0000 : 16'h0001"))
-    netlist, _ = synthesize(tmp_path, broken)
-    assert prove(tmp_path, netlist, expect_fail=True)
+    assert caught(tmp_path, "16'h0001 : 16'h0000", "16'h0000 : 16'h0001")
+
+
+def test_wrong_even_generator_is_caught(tmp_path):
+    assert caught(tmp_path, "(CARRY_IN ? 4'b1011 : 4'b0010)", "(CARRY_IN ? 4'b0010 : 4'b1011)")
+
+
+def test_even_sum_bit_zero_is_caught(tmp_path):
+    assert caught(tmp_path, "A_buf[0] ^ BB[0] ^ CARRY_IN}", "A_buf[0] ^ BB[0]}")

@@ -95,6 +95,24 @@ def test_constant_carry_generator_loses_its_cin(tmp_path):
     assert cells["loose"]["connections"]["CIN"] == ["0"]
 
 
+def test_generator_with_signal_inputs_loses_its_cin(tmp_path):
+    # Even-width map: bit 0 on A0 and B0, LUT4 zero wherever D0 = 1, C0 = 0
+    design = netlist()
+    cells = design["modules"]["fhs_top"]["cells"]
+    cells["even"] = generator("0000000000001011")
+    cells["even"]["connections"].update(A0=[2], B0=[3])
+    cells["reached"] = generator("0000010000001011")
+    cells["reached"]["connections"].update(A0=[2], B0=[3])
+    cells["signal_d"] = generator("0000000000001011")
+    cells["signal_d"]["connections"].update(A0=[2], B0=[3], D0=[4])
+    result, target = run(tmp_path, design)
+    assert result.returncode == 0, result.stderr
+    cells = json.loads(target.read_text())["modules"]["fhs_top"]["cells"]
+    assert cells["even"]["connections"]["CIN"] == ["x"]
+    assert cells["reached"]["connections"]["CIN"] == ["0"]
+    assert cells["signal_d"]["connections"]["CIN"] == ["0"]
+
+
 def test_malformed_init_fails(tmp_path):
     design = netlist()
     design["modules"]["fhs_top"]["cells"]["held"] = generator("12")
