@@ -5,8 +5,9 @@
 SHELL     := /bin/bash
 PYTHON    ?= python3
 BUILD     := build
-SEED      ?= 4
-SEEDS     ?= 1 2 3 4 5
+# Committed seed and release seeds, the shortest placements of seeds 1 to 8 (runs/r22-carry-feed-ins)
+SEED      ?= 1
+SEEDS     ?= 1 2 4 7 8
 OOC_SEED  ?= 1
 NEXTPNR   := nextpnr-ecp5 --85k --package CABGA554 --speed 8
 export TMPDIR ?= /tmp

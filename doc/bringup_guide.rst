@@ -15,7 +15,7 @@ First-Board Bring-Up Guide
 The image is built from a clean checkout with ``make bit``. It synthesizes the
 slice, places and routes it on the committed seed (4) with the committed
 floorplan, and packs the routed configuration with ``ecppack --compress``. The
-bitstream is build/pnr/seed4/fhs_top.bit, and its user code names the commit.
+bitstream is build/pnr/seed1/fhs_top.bit, and its user code names the commit.
 The board log must name the user code and the bitstream's SHA-256 checksum.
 In the release run of 7bd806a seed 5 met every clock (sclk 152.72 and 141.84
 MHz, runs/r16-release), and its bitstream carries the user code 0x7bd806a0.
@@ -36,7 +36,7 @@ configuration-mode pin settings are taken from it and not repeated here.
 * JTAG loads fhs_top.bit into the configuration SRAM. The image is lost at
   power-off, which suits the first board. A player that takes SVF needs
   ``ecppack --svf`` run on the same routed configuration
-  (build/pnr/seed4/fhs_top.config).
+  (build/pnr/seed1/fhs_top.config).
 * Master SPI boots the device from a flash on the bank 8 pins at power-up or
   on PROGRAMN. The bitstream is written to the flash from offset 0. The device
   database names AE2 as MOSI, AD2 as MISO and AA2 as CSSPIN, and the flash

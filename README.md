@@ -44,7 +44,7 @@ Full-size runs, outside CI:
 
 | Command | What it does |
 |---|---|
-| `make release` | every full-size run below from committed files: synthesis, the five seeds beside the simulation runs, then the clock check, crossing check and bitstream of every finished seed. Each seed's place and route is stopped after `PNR_LIMIT` seconds (10,800 by default). A stopped seed is recorded as not finished and fails the run, while the other seeds are still checked. The record, `build/release/record.txt`, holds the commit, tool versions, committed seed, stage times, each finished seed's router time, routed clocks, hold result, crossing summary and bitstream (size, user code and sha256), the packed counts, and whether the committed seed met every clock. `RELEASE_SIM=no` leaves out the simulation runs and fails the run |
+| `make release` | every full-size run below from committed files: synthesis, the five seeds of `SEEDS` (1, 2, 4, 7 and 8) beside the simulation runs, then the clock check, crossing check and bitstream of every finished seed. Each seed's place and route is stopped after `PNR_LIMIT` seconds (10,800 by default). A stopped seed is recorded as not finished and fails the run, while the other seeds are still checked. The record, `build/release/record.txt`, holds the commit, tool versions, committed seed, stage times, each finished seed's router time, routed clocks, hold result, crossing summary and bitstream (size, user code and sha256), the packed counts, and whether the committed seed met every clock. `RELEASE_SIM=no` leaves out the simulation runs and fails the run |
 | `make release PNR_LIMIT=N` | sets the limit in seconds. The default of 10,800 s is 1.9 times the slowest healthy seed (5,699 s in runs/r15-release, placement included) and above every seed that finished in runs/r16-release (8,841 s), so a loaded machine still routes a healthy seed. The release 1.0 netlist's seed 4, whose routing alone took 12,874 s in a later full run that runs/ does not keep, is stopped, and its seed 1 (9,781 s of routing) ends near the limit |
 | `make area` | hierarchical synthesis (`synth_ecp5 -noflatten`) and the per-unit table of `scripts/area_table.py` in build/area/ (runs/a03-remap-baseline) |
 | `make sim-full` | the CI cases, twenty core resets (10 ms), 2 ms of 90 % load on every link, 2 ms of that load with both RGMII ports at line rate (ethload), twenty cycles of every reset and relink under that load (resets20, 26 ms), ethcutsat (24 MAC resets while three links feed each port faster than it sends), and remapfull (22 timed swaps under 90 % load among every kind of reset and relink, one of them inside a 2,048-byte frame, 12.4 ms) |
@@ -53,8 +53,8 @@ Full-size runs, outside CI:
 | `make netlist` | the smoke case on the synthesized netlist |
 | `make units` | every unit testbench, the phase detector cases and insertion sweeps, the counter block's every-cycle and exact-count runs and their three checks that must fail, the router reset run and its check that must fail, and the planted violations of the simulation checks |
 | `make ooc` | every unit placed and routed alone a third above its clock |
-| `make seeds` | place and route on seeds 1 to 5 side by side (router1, floorplan in flow/floorplan.py) |
-| `make bit timing crossings` | the bitstream with its user code, the routed clock check and the crossing check of the committed seed (4) |
+| `make seeds` | place and route on the seeds of `SEEDS` side by side (router1, floorplan in flow/floorplan.py) |
+| `make bit timing crossings` | the bitstream with its user code, the routed clock check and the crossing check of the committed seed (1) |
 
 Tools used where they are installed: Yosys 0.69 with `synth_ecp5`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
 Icarus Verilog 13, Python 3.11 (standard library; pytest for the tests). `build/` holds every generated file and is
