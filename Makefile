@@ -24,16 +24,48 @@ UNITS     := clocks ethbuf fwd link_rx link_tx mac out_port phy reasm router xba
 
 # ---- Continuous integration ------------------------------------------------
 
-test: pins model-test flow-test mutants-test lint sim synth copies depth pack syncs mutants
+# make test runs its stages side by side, each in a make of its own whose
+# output goes to build/ci/STAGE.log. Stage makes get the caller's flags without
+# the job server, so Verilator's make -j and the flow tests' make -n see what
+# they see in a serial run.
+STAGE_FLAGS := $(MAKEFLAGS)
+ifeq ($(MAKECMDGOALS),test)
+MAKEFLAGS   += --jobs --keep-going
+TEST_START  := $(shell date +%s)
+endif
+
+test: $(addprefix stage-,pins model-test flow-test mutants-test lint sim synth copies depth pack syncs mutants)
+	@echo "test: $(words $^) stages passed in $$(( $$(date +%s) - $(TEST_START) )) s"
+
+# Netlist stages
+stage-copies stage-depth stage-pack: stage-synth
+stage-syncs: stage-pack
+
+# Synthesis is the longest single-threaded stage, so the simulation stages
+# yield the cores to it and to the flow tests, whose limits are in wall time
+stage-sim stage-mutants: NICE := nice -n 10
+
+# A stage make takes synth and pack as made (-o), so the netlist is written
+# once, by its own stage, while the stages after it read it
+stage-%:
+	@mkdir -p $(BUILD)/ci; echo "$*: started, log in $(BUILD)/ci/$*.log"; start=$$(date +%s); \
+	MAKEFLAGS='$(STAGE_FLAGS)' $(NICE) $(MAKE) $(addprefix -o ,$(filter-out $*,synth pack)) $* > $(BUILD)/ci/$*.log 2>&1; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status = 0 ]; then echo "$*: passed in $$seconds s"; exit 0; fi; \
+	echo "$*: FAILED (exit $$status) in $$seconds s, last lines of $(BUILD)/ci/$*.log:"; \
+	tail -n 40 $(BUILD)/ci/$*.log | sed 's/^/    /'; exit $$status
+
+# Each pytest stage keeps its own cache, because the stages run at once
+PYTEST = $(PYTHON) -m pytest -q -o cache_dir=$(abspath $(BUILD))/pytest/$@
 
 pins:
-	$(PYTHON) -m pytest -q tests/pins
+	$(PYTEST) tests/pins
 
 flow-test:
-	$(PYTHON) -m pytest -q tests/flow
+	$(PYTEST) tests/flow
 
 mutants-test:
-	$(PYTHON) -m pytest -q tests/mutants
+	$(PYTEST) tests/mutants
 
 # Each row builds its own simulation model with every core, then simulates on
 # one, so five rows at once keep the cores busy while the longest case runs
@@ -43,7 +75,7 @@ mutants:
 	$(PYTHON) scripts/mutants.py run --table tests/mutants/table.tsv --jobs $(MUTANT_JOBS) --build $(BUILD)/mutants
 
 model-test:
-	PYTHONPATH=tests/model $(PYTHON) -m pytest -q tests/model/tests
+	PYTHONPATH=tests/model $(PYTEST) tests/model/tests
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
