@@ -35,10 +35,16 @@ whole design with Yosys, a count of the reset copies in that netlist, nextpnr's 
 device (`--pack-only`), the synchronizer check on the packed netlist (`make syncs`), and the fifteen planted faults of
 tests/mutants/table.tsv that are not equivalent, each of which must be caught. It also counts the LUT levels into each
 side's sclk_mid and run-update flops in that netlist.
-It passed in 2,174 s (36 min) from a clean clone of 39afd7a with an empty HOME, with one place-and-route run as
-the only other job, and in 2,881 s from a clean clone of 92947d0 beside the release run of 2887418
-(runs/s15-release-simulation). That is above the twenty minutes CI aims at; on 9f9a8ae, before the synchronizer
-check and four of the cases, it took 1,300 s. Placement and routing are left to the full-size runs.
+
+The stages run side by side, each in a make of its own whose output goes to build/ci/STAGE.log, and the console
+shows when each starts and ends. A failing stage is named there with the last 40 lines of its log, the other stages
+run on, and `make test` exits non-zero. The reset-copy count, the LUT-level count and packing wait for synthesis, and
+the synchronizer check waits for packing. The cases and the planted faults run at nice 10, because synthesis and the
+stages after it are the longest chain. A CI dry run from a clean clone of d3a7285 with an empty HOME passed in 981 s
+(16 min), against 2,179 s for the serial stages of 0b2659c under the same conditions (runs/c01-ci-stages). Both runs
+were held to nine of the fifteen cores (`taskset -c 6-14`) while a place-and-route release run and other long runs
+shared the machine. The time on the whole machine alone was not measured, and synthesis with the netlist stages
+after it (about 760 s) should set it. Placement and routing are left to the full-size runs.
 
 Full-size runs, outside CI:
 
@@ -100,6 +106,8 @@ Met:
   release 1.0 RTL with this detector (81c379c) spends 4,494 and 4,021 s routing seeds 1 and 4, inside the range of
   release 1.0's predecessor, with every clock met on all five seeds (runs/r17-routing).
 - The release run stops a seed after PNR_LIMIT (10,800 s) and makes its whole record itself.
+- CI runs its stages side by side and passed in 981 s on nine cores beside a release run, within its twenty-minute aim
+  (runs/c01-ci-stages). Its time on the whole machine alone has not been measured.
 - The pin and bank plan is checked against the device database and the constraints by the pin check in CI, and the
   constraint file's pin lines are unchanged since the freeze.
 
@@ -111,8 +119,6 @@ Open:
   injection-mask change shortened the mean placed wire by 4.0 % and the arcs left by a sixth against 7309b24
   (runs/r19-release). The packed logic is 67,854 TRELLIS_COMB (81.1 %), 48,709 TRELLIS_FF and 166 DP16KD, against
   65,517 TRELLIS_COMB for the release 1.0 netlist that routed, and the next attempt cuts that fill.
-- CI takes 2,174 s with the machine nearly idle, against the twenty minutes it aims at. The time of each of its
-  stages was not measured, and it has not been shortened.
 - One seed in five of the release 1.0 netlist with the new detector routes slowly (seed 2, 6,873 s), and seed 4 of it
   misses crossing row 6 by 0.03 ns (W-58).
 - The remap's weaknesses are W-59 to W-65, and one relink of remapfull takes 912 µs against about 120 µs for the
