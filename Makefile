@@ -35,7 +35,10 @@ MAKEFLAGS   += --jobs --keep-going
 TEST_START  := $(shell date +%s)
 endif
 
-test: $(addprefix stage-,pins model-test flow-test mutants-test lint sim synth copies depth pack syncs mutants)
+TEST_STAGES := $(addprefix stage-,pins model-test flow-test mutants-test lint sim synth copies depth pack syncs mutants)
+.PHONY: $(TEST_STAGES)
+
+test: $(TEST_STAGES)
 	@echo "test: $(words $^) stages passed in $$(( $$(date +%s) - $(TEST_START) )) s"
 
 # Netlist stages
@@ -48,7 +51,7 @@ stage-sim stage-mutants: NICE := nice -n 10
 
 # A stage make takes synth and pack as made (-o), so the netlist is written
 # once, by its own stage, while the stages after it read it
-stage-%:
+$(TEST_STAGES): stage-%:
 	@mkdir -p $(BUILD)/ci; echo "$*: started, log in $(BUILD)/ci/$*.log"; start=$$(date +%s); \
 	MAKEFLAGS='$(STAGE_FLAGS)' $(NICE) $(MAKE) $(addprefix -o ,$(filter-out $*,synth pack)) $* > $(BUILD)/ci/$*.log 2>&1; \
 	status=$$?; seconds=$$(( $$(date +%s) - start )); \

@@ -227,5 +227,8 @@ def test_pack_writes_what_the_check_reads(tmp_path):
 
 
 def test_ci_runs_the_check():
-    target = next(line for line in (ROOT / "Makefile").read_text().splitlines() if line.startswith("test:"))
-    assert " pack syncs" in target
+    lines = (ROOT / "Makefile").read_text().splitlines()
+    target = next(line for line in lines if line.startswith("test:"))
+    assert "$(TEST_STAGES)" in target
+    stages = next(line for line in lines if line.startswith("TEST_STAGES :="))
+    assert " pack syncs" in stages
