@@ -28,32 +28,34 @@ T-1    Resource estimates of the plan per unit             output port 2,519 COM
                                                            against 6,000 (runs/a04-remap-area,
                                                            hierarchical synthesis of the remap RTL); the
                                                            receiver is inside its 1,100 at 773
-T-2    Logic against the plan                              67,854 TRELLIS_COMB against the plan's 50,800
-                                                           LUTs; it packs into the device at 81.1 %
-                                                           (runs/r21-release, 2887418)
-T-4    Release 1.1 on the full device, the committed seed  In the release run of 2887418 no seed finished
-       and one other meeting every clock                   routing within 10,800 s. The committed seed 4
-                                                           had 15,849 arcs left and seeds 1, 2, 3 and 5
-                                                           had 35,258 to 45,365 (runs/r21-release),
-                                                           against 27,430 to 53,492 on 7309b24
-                                                           (runs/r19-release). The runs of ad73859 and
-                                                           7309b24 did not change the routing load. The
-                                                           first attempt that did picks each unit's
-                                                           register before the unit in the read path and
-                                                           folds the injection masks into the write data,
-                                                           which shortens the mean placed wire of seeds 1
-                                                           to 5 by 4.0 % (runs/r20-routing-load). Freeing
-                                                           the FIFO RAMs from their row, larger link
-                                                           boxes, router2 with alternate weights, the
-                                                           heap placer, placement without timing and wide
-                                                           LUTs were each measured there and did not
-                                                           help. The limit is taken to be the fill,
-                                                           67,854 TRELLIS_COMB against 65,517 for the
-                                                           release 1.0 netlist that routed. The next
-                                                           attempt cuts it. Reading the host-written
-                                                           settings from distributed RAM copies takes 427
-                                                           TRELLIS_COMB off but placed seeds 3 to 5
-                                                           longer, so more must go.
+T-2    Logic against the plan                              67,002 TRELLIS_COMB against the plan's 50,800
+                                                           LUTs; it packs into the device at 80.1 %
+                                                           (runs/r23-release, f375867)
+T-4    Release 1.1 on the full device, the committed seed  Three changes aimed at the routing have each
+       and one other meeting every clock                   been measured in a release run, and no seed
+                                                           finished routing within 10,800 s in any of
+                                                           them: the detector with only its pad stage
+                                                           beside the pad (ad73859, runs/r18-release), the
+                                                           read path picked inside each unit with the
+                                                           injection masks folded into the write data
+                                                           (2887418, runs/r21-release), and the carry map
+                                                           without feed-in cells, 852 TRELLIS_COMB fewer,
+                                                           with the committed seed chosen from eight
+                                                           placements (f375867, runs/r23-release). The
+                                                           best figure is 15,849 arcs left on seed 4 of
+                                                           2887418. On f375867 the committed seed 1 had
+                                                           16,246 arcs left and seeds 2, 4, 7 and 8 had
+                                                           26,317 to 56,092. The limit is router1's time
+                                                           on this placement of an 80 % filled device. The
+                                                           hot tiles sit in block RAM rows 21 and 22 by the
+                                                           RGMII FIFO RAMs, and the placer's scatter across
+                                                           seeds of one netlist (about 40k tile lengths)
+                                                           exceeds what either of the last two changes
+                                                           took off. So there is no routed clock, hold,
+                                                           crossing or bitstream figure for release 1.1.
+                                                           Not taken up: the distributed-RAM read path (427
+                                                           TRELLIS_COMB, runs/r20-routing-load) and the 75
+                                                           carry feed-outs (150, runs/r22-carry-feed-ins).
 =====  ==================================================  ==============================================
 
 The estimates of T-1 and T-2 are not cut targets of the specification, so the
@@ -416,4 +418,8 @@ W-72   Case readback tells the twelve link units apart only by the two bits it w
 W-73   The delay lines share the group and place decodes of INJECT's bit number, which cross the
        die to all twelve outputs. Per-output decodes would take the bit when the injection is
        armed, which changes what a rewrite of INJECT during a pending injection does.
+W-74   The static placer does not give the same placement for a seed on every run. Seed 8 of
+       f375867 placed at 634,628 tile lengths on all cores and at 620,421 held to six cores
+       (runs/r23-release), while seeds 1, 2, 4 and 7 matched. A committed seed chosen from
+       placement runs is therefore sure of its placement only where the release run repeats it.
 =====  =========================================================================================

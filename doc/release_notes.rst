@@ -15,11 +15,11 @@ programmed local-count time, and a remap that follows the procedure loses and
 delays no frame (Slice Specification, section 16, and First-Board Bring-Up
 Guide, section 3.5). VERSION reads 0x00010001.
 
-The candidate RTL is that of 2887418, on which the release run of section 1.2
-ran. No seed of that run, or of the runs of ad73859 and 7309b24 before it,
-finished routing inside the limit of 10,800 s, so release 1.1 is not closed on
-the full device and this commit is a candidate, not a release. Its simulation
-runs all pass.
+The candidate RTL is that of 2887418, and its netlist that of f375867, on which
+the release run of section 1.2 ran. No seed of that run, or of the runs of
+ad73859, 7309b24 and 2887418 before it, finished routing inside the limit of
+10,800 s, so release 1.1 is not closed on the full device and this commit is a
+candidate, not a release. Its simulation runs all pass.
 
 1.1 Changes Since Release 1.0
 -----------------------------
@@ -59,26 +59,32 @@ before the unit, delay-line injection mask folded into      4.0 % shorter, commi
 each output's write data
 Case readback (CI), every link and output unit register     a unit or register mixed up in the  a103883, b5fb607,
 of both banks written and read back                         read path fails the case            6c9193e
+Carry map for even-width adders with a constant             475 of 577 feed-in cells gone,      0b2659c, f375867
+carry-in and BI, committed seed 1 from eight placements     852 TRELLIS_COMB fewer
+Slice Specification T_rx and mode-0 latency range           0.4 to 2.6 ns and L - 2.6 ns, the   e439255
+                                                            range of the simulation models
 ==========================================================  ==================================  ==========================
 
 1.2 Figures
 -----------
 
 The figures of the candidate are given in the following table. Place and route
-is `make release` in a clean clone of 2887418, and simulation the release flow's
-simulation stages in two other clean clones of 2887418, each with an empty build
-folder and an empty HOME (runs/r21-release and runs/s15-release-simulation).
+is `make release` in a clean clone of f375867, the netlist case the release
+flow's netlist stage in another clean clone of f375867, and the RTL simulation
+the release flow's simulation stages in two clean clones of 2887418, which has
+the same RTL, each with an empty build folder and an empty HOME
+(runs/r23-release, runs/s16-netlist-simulation and runs/s15-release-simulation).
 
 ================================  ==============================================  ============================
 Figure                            Value                                           Run
 ================================  ==============================================  ============================
-Committed seed (4), every clock   not routed: stopped after 10,800 s with         r21
-                                  15,849 arcs left in the router's queue
-Other seeds                       none finished, 35,258 to 45,365 arcs left       r21
+Committed seed (1), every clock   not routed: stopped after 10,800 s with         r23
+                                  16,246 arcs left in the router's queue
+Other seeds                       none finished, 26,317 to 56,092 arcs left       r23
                                   at the stop
-Placed wire of seeds 1 to 5       615,055 to 639,223 tile lengths, mean 4.0 %     r20, r21
-                                  below 7309b24
-Packed logic                      67,854 TRELLIS_COMB (81.1 %), 48,709            r21
+Placed wire of seeds 1 to 8       620,421 to 661,451 tile lengths, mean of        r22, r23
+                                  seeds 1 to 8 1.5 % above 2887418
+Packed logic                      67,002 TRELLIS_COMB (80.1 %), 48,709            r23
                                   TRELLIS_FF, 166 DP16KD
 Router units                      6,540 COMB against 6,300 before, 3.8 % of the   a04, a03
                                   tenth allowed
@@ -97,7 +103,7 @@ Unit testbenches                  every unit passed, the swap benches, the      
                                   violations caught
 Line coverage                     95.4 % of 3,059 lines                           s15, cov
 Four-state reset run              244,218 samples, no unknown value               s15, xcheck
-Synthesized netlist               smoke case, 235 model and 127 latency checks    s15, netlist
+Synthesized netlist               smoke case, 235 model and 127 latency checks    s16, netlist
 Synchronizer check                25,990 crossing items, 0 failed                 CI dry runs of s15
 Planted faults in CI              15 of 15 caught, m18 and m19 by case remap      CI dry runs of s15
 ================================  ==============================================  ============================
@@ -120,9 +126,10 @@ B-1    hitless remapping with a shadow path table is built and tested  21f8b71 t
 W-58 keeps the remaining weakness of the routing time and crossing row 6, and
 W-59 to W-66 list the remap's weaknesses. W-67 to W-71 list the weaknesses
 found with the lock-loss, synchronizer and parity changes, and W-72 and W-73
-those of case readback and of the shared injection decodes. T-4 states that
-release 1.1 does not yet route on the full device, with its cause and the next
-attempt.
+those of case readback and of the shared injection decodes, and W-74 the
+static placer's change of placement with the cores it runs on. T-4 states that
+release 1.1 does not route on the full device after three changes aimed at the
+routing, with its best figure and what limits it.
 
 
 2 Release 1.0

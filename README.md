@@ -69,13 +69,15 @@ never committed.
 ## Status: release 1.1 candidate
 
 Release 1.1 adds hitless path remapping (Slice Specification, section 16). Its RTL is that of 2887418, and its
-figures come from runs in clean clones of 2887418 with an empty build folder and an empty HOME: `make release` for
-place and route (runs/r21-release) and the release flow's simulation stages beside it
-(runs/s15-release-simulation). The routing-load study that chose the read-path change and the committed seed 4 is
-runs/r20-routing-load, the routers' logic is in runs/a04-remap-area against the release 1.0 baseline of
-runs/a03-remap-baseline, and the routing-time study of the detector change is runs/r17-routing. Commits after
-2887418 change documents, run records and a Makefile comment only. Release 1.0 (7bd806a) is described in
-doc/release_notes.rst section 2.
+netlist that of f375867, whose carry map packs the slice without most of nextpnr's feed-in cells. Place and route
+comes from `make release` in a clean clone of f375867 with an empty build folder and an empty HOME
+(runs/r23-release), and the netlist case from the release flow's netlist stage in another clean clone of f375867
+beside it (runs/s16-netlist-simulation). The RTL simulation runs are those of 2887418 in clean clones
+(runs/s15-release-simulation), since f375867 changes no RTL. The carry-map study and the eight placements that chose
+the committed seed 1 are runs/r22-carry-feed-ins, and the earlier routing-load study runs/r20-routing-load. The
+routers' logic is in runs/a04-remap-area against the release 1.0 baseline of runs/a03-remap-baseline, and the
+routing-time study of the detector change is runs/r17-routing. Commits after f375867 change documents, run records,
+the CI stage runner and one flow test. Release 1.0 (7bd806a) is described in doc/release_notes.rst section 2.
 
 Met:
 - Hitless path remapping: a shadow bank of the path entries and of every output's enable, source, mode and L,
@@ -99,33 +101,43 @@ Met:
   worst relink 125.3 µs; remapfull 22 timed swaps with 75,379 model and 1,358 latency checks), every unit testbench
   passes with the swap benches, the forwarder's address test and the detector cases, and so do the four-state reset
   run, the netlist smoke case (235 and 127 checks) and line coverage of 95.4 % of 3,059 lines
-  (runs/s15-release-simulation). Case readback (CI) writes and reads back every link and output unit register of both
+  (runs/s15-release-simulation). The netlist smoke case passes with the same counts on the netlist of f375867
+  (runs/s16-netlist-simulation). Case readback (CI) writes and reads back every link and output unit register of both
   banks, and fails when two units' read words are swapped or a register drops out of the read path. Fifteen planted
   faults are each caught by a CI case.
 - The phase detector's run update is 6 LUT levels instead of 10, and with only its pad stage beside the pad the
   release 1.0 RTL with this detector (81c379c) spends 4,494 and 4,021 s routing seeds 1 and 4, inside the range of
   release 1.0's predecessor, with every clock met on all five seeds (runs/r17-routing).
 - The release run stops a seed after PNR_LIMIT (10,800 s) and makes its whole record itself.
+- The carry map starts even-width adders with a constant carry-in and BI without nextpnr's feed-in cell, which
+  leaves 102 of 577 feed-ins and takes 852 TRELLIS_COMB off the slice (67,002, 80.1 %). CI proves the map equivalent
+  to the RTL per adder, and two planted faults in it fail the proof (runs/r22-carry-feed-ins).
+- The Slice Specification gives T_rx 0.4 to 2.6 ns before the pin time in the simulation models and a mode-0 latency
+  from L - 2.6 ns to L + 18.6 ns (sections 6.2 and 7.2). A sweep of every link over the far-end bit phase on a 50 ps
+  grid gave 0.453 to 2.492 ns; that sweep is not part of this tree and was not repeated here.
 - CI runs its stages side by side and passed in 981 s on nine cores beside a release run, within its twenty-minute aim
   (runs/c01-ci-stages). Its time on the whole machine alone has not been measured.
 - The pin and bank plan is checked against the device database and the constraints by the pin check in CI, and the
   constraint file's pin lines are unchanged since the freeze.
 
 Open:
-- Release 1.1 does not yet close on the full device. In the release run of 2887418 no seed finished routing within
-  the 10,800 s limit. The committed seed 4 had 15,849 arcs still to route and the others 35,258 to 45,365
-  (runs/r21-release, known issue T-4), so the committed seed has no routed clock, hold, crossing or bitstream
-  figure, and the lock-loss, synchronizer and parity changes have no routed sign-off either. The read-path and
-  injection-mask change shortened the mean placed wire by 4.0 % and the arcs left by a sixth against 7309b24
-  (runs/r19-release). The packed logic is 67,854 TRELLIS_COMB (81.1 %), 48,709 TRELLIS_FF and 166 DP16KD, against
-  65,517 TRELLIS_COMB for the release 1.0 netlist that routed, and the next attempt cuts that fill.
+- Release 1.1 does not close on the full device. In the release run of f375867 no seed finished routing within the
+  10,800 s limit. The committed seed 1 had 16,246 arcs still to route and seeds 2, 4, 7 and 8 had 26,317 to 56,092
+  (runs/r23-release), so the committed seed has no routed clock, hold, crossing or bitstream figure, and the
+  lock-loss, synchronizer and parity changes have no routed sign-off either. Three changes aimed at the routing have
+  now each missed in a release run: the detector's pad stage (runs/r18-release), the read path and injection masks
+  (runs/r21-release, best figure 15,849 arcs left on seed 4 of 2887418) and the carry map with a committed seed chosen
+  from eight placements. The packed logic is 67,002 TRELLIS_COMB (80.1 %), 48,709 TRELLIS_FF and 166 DP16KD. Known
+  issue T-4 gives what limits it: router1's time on this placement of the filled device, with the hot tiles by the
+  RGMII FIFO RAMs and a placer scatter larger than either of the last two changes took off.
 - One seed in five of the release 1.0 netlist with the new detector routes slowly (seed 2, 6,873 s), and seed 4 of it
   misses crossing row 6 by 0.03 ns (W-58).
 - The remap's weaknesses are W-59 to W-65, and one relink of remapfull takes 912 µs against about 120 µs for the
   others (W-66). Through a lock loss the link, RGMII transmit and phase pads keep their last level until the clocks
   return (W-67), and the lock-loss tests rest on the PLL model (W-68). W-69 to W-71 list the counter, FCS wording and
-  synchronizer-check limits found with these changes, and W-72 and W-73 the limits of case
-  readback and of the shared injection decodes.
+  synchronizer-check limits found with these changes, W-72 and W-73 the limits of case
+  readback and of the shared injection decodes, and W-74 the static placer's change of placement with the cores it
+  runs on.
 - The gearing phase window, the primitive conventions, the PLL zero phase and the RGMII timing at the PHY rest on
   figures no document gives, and are first-board measurements (section 3 of the known issues, with the bring-up
   guide). The phase decision's margin assumes both launch clocks show the same edge spread (W-57).
