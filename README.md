@@ -43,8 +43,9 @@ the synchronizer check waits for packing. The cases and the planted faults run a
 stages after it are the longest chain. A CI dry run from a clean clone of d3a7285 with an empty HOME passed in 981 s
 (16 min), against 2,179 s for the serial stages of 0b2659c under the same conditions (runs/c01-ci-stages). Both runs
 were held to nine of the fifteen cores (`taskset -c 6-14`) while a place-and-route release run and other long runs
-shared the machine. The time on the whole machine alone was not measured, and synthesis with the netlist stages
-after it (about 760 s) should set it. Placement and routing are left to the full-size runs.
+shared the machine. On the whole machine with no other job, a dry run from a clean clone of 646fcc0 passed in 834 s
+(14 min), set by synthesis (792 s) and the netlist stages after it (runs/c01-ci-stages). Placement and routing are
+left to the full-size runs.
 
 Full-size runs, outside CI:
 
@@ -115,8 +116,8 @@ Met:
 - The Slice Specification gives T_rx 0.4 to 2.6 ns before the pin time in the simulation models and a mode-0 latency
   from L - 2.6 ns to L + 18.6 ns (sections 6.2 and 7.2). A sweep of every link over the far-end bit phase on a 50 ps
   grid gave 0.453 to 2.492 ns; that sweep is not part of this tree and was not repeated here.
-- CI runs its stages side by side and passed in 981 s on nine cores beside a release run, within its twenty-minute aim
-  (runs/c01-ci-stages). Its time on the whole machine alone has not been measured.
+- CI runs its stages side by side and passed in 834 s from a clean clone of 646fcc0 on the whole machine, within its
+  twenty-minute aim, and in 981 s on nine cores beside a release run (runs/c01-ci-stages).
 - The pin and bank plan is checked against the device database and the constraints by the pin check in CI, and the
   constraint file's pin lines are unchanged since the freeze.
 

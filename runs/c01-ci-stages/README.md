@@ -89,7 +89,21 @@ status 2 after 1,150 s. The console named the stage 52 s in, with the pytest fai
 The other eleven stages ran to the end and passed, and the run ended with `make: Target 'test' not remade because of
 errors.`
 
-## 5 Not checked
+## 5 Whole machine
 
-The time on all fifteen cores with the machine otherwise idle was not measured. The stage times of section 1 come
-from one serial run, not from a separate clone per stage.
+A dry run from a clean clone of 646fcc0, which adds the phony stage targets to d3a7285, ran on all fifteen cores
+after the release run of runs/r23-release had ended, with no other job. It passed in 834 s, of which `make test` took
+822 s, with the same counts. The stage times were:
+
+    sim: passed in 607 s
+    mutants: passed in 725 s
+    synth: passed in 792 s
+    pack: passed in 19 s
+    syncs: passed in 11 s
+    test: 12 stages passed in 822 s
+
+Synthesis and the netlist stages after it set the time, as the processor time of section 3 predicted.
+
+## 6 Not checked
+
+The stage times of section 1 come from one serial run, not from a separate clone per stage.
