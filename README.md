@@ -64,7 +64,7 @@ Full-size runs, outside CI:
 | `make bit timing crossings` | the bitstream with its user code, the routed clock check and the crossing check of the committed seed (1) |
 
 Tools used where they are installed: Yosys 0.69 with `synth_ecp5`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046,
-Icarus Verilog 13, Python 3.11 (standard library; pytest for the tests). `build/` holds every generated file and is
+Icarus Verilog 13, Python 3.13 (standard library; pytest for the tests). `build/` holds every generated file and is
 never committed.
 
 ## Status: release 1.1 candidate
