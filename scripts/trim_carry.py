@@ -19,6 +19,7 @@ netlist it did not read in full.
 """
 
 import argparse
+import itertools
 import json
 import sys
 
@@ -79,13 +80,7 @@ def ignores_carry_in(cell, sinks):
     if len(init) != 16 or any(bit not in "01" for bit in init):
         raise ValueError(f"CCU2C INIT0 {init!r} not a 16-bit binary string")
     choices = [(bit,) if bit in ("0", "1") else ("0", "1") for bit in inputs]
-    for d in choices[0]:
-        for c in choices[1]:
-            for b in choices[2]:
-                for a in choices[3]:
-                    if init[15 - int(d + c + b + a, 2)] != "0":
-                        return False
-    return True
+    return all(init[15 - int("".join(bits), 2)] == "0" for bits in itertools.product(*choices))
 
 
 def main(argv):
