@@ -78,8 +78,8 @@ beside it (runs/s16-netlist-simulation). The RTL simulation runs are those of 28
 the committed seed 1 are runs/r22-carry-feed-ins, and the earlier routing-load study runs/r20-routing-load. The
 routers' logic is in runs/a04-remap-area against the release 1.0 baseline of runs/a03-remap-baseline, and the
 routing-time study of the detector change is runs/r17-routing. Commits after f375867 change documents, run records,
-the CI stage runner, one flow test and the
-form of one loop in scripts/trim_carry.py, whose output is unchanged. Release 1.0 (7bd806a) is described in doc/release_notes.rst section 2.
+the CI stage runner, one flow test and the form of one loop in scripts/trim_carry.py, whose output is unchanged.
+Release 1.0 (7bd806a) is described in doc/release_notes.rst section 2.
 
 Met:
 - Hitless path remapping: a shadow bank of the path entries and of every output's enable, source, mode and L,
