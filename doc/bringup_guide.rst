@@ -13,7 +13,7 @@ First-Board Bring-Up Guide
 --------------------------
 
 The image is built from a clean checkout with ``make bit``. It synthesizes the
-slice, places and routes it on the committed seed (4) with the committed
+slice, places and routes it on the committed seed (1) with the committed
 floorplan, and packs the routed configuration with ``ecppack --compress``. The
 bitstream is build/pnr/seed1/fhs_top.bit, and its user code names the commit.
 The board log must name the user code and the bitstream's SHA-256 checksum.
